@@ -1,0 +1,41 @@
+{
+  "top": "txd",
+  "files": [
+    "rtl/txd_pkg.sv",
+    "rtl/txd_reset_sync.sv",
+    "rtl/txd_clock_gate.sv",
+    "rtl/txd_sram_256x64.sv",
+    "rtl/txd_sram_256x32.sv",
+    "rtl/txd_rate_table.sv",
+    "rtl/txd_input.sv",
+    "rtl/txd_dct_lane.sv",
+    "rtl/txd_idtx_lane.sv",
+    "rtl/txd_wht_lane.sv",
+    "rtl/txd_select.sv",
+    "rtl/txd_output.sv",
+    "rtl/txd_regs.sv",
+    "rtl/txd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "axi_clk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "txd_tb",
+    "files": ["tb/txd_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/txd_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/txd_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,256 @@
+Interface
+=========
+
+This is what the block shows at its ports and registers. The numbers and
+rules here are the ones that the testbench checks. Arithmetic results are
+defined in the Arithmetic chapter.
+
+Ports
+-----
+
+=================  =====  =======  ==================================================
+port               dir    width    function
+=================  =====  =======  ==================================================
+clk                in     1        core clock, 1.0 GHz
+axi_clk            in     1        register clock, 500 MHz, clk divided by 2
+rst_n              in     1        core reset, active low
+axi_rst_n          in     1        register reset, active low
+in_valid           in     1        sample beat valid
+in_ready           out    1        sample beat accepted when high with in_valid
+in_first           in     1        first beat of a block
+in_data            in     64       one row: source in 31:0, prediction in 63:32
+in_desc            in     96       block descriptor, read with the first beat
+rec_valid          out    1        reconstruction beat valid (no ready)
+rec_data           out    32       one reconstructed row
+rec_first          out    1        first row of a block
+rec_ctx            out    4        context tag of the block
+ec_valid           out    1        level beat valid
+ec_ready           in     1        level beat accepted when high with ec_valid
+ec_data            out    64       four 16-bit levels of one row
+ec_type            out    2        chosen type: 0 DCT_DCT, 1 IDTX, 2 WHT
+ec_ctx             out    4        context tag of the block
+ec_first           out    1        first beat of a block
+ec_last            out    1        last beat of a block
+axi_awvalid        in     1        AXI4-Lite write address valid
+axi_awready        out    1        write address ready
+axi_awaddr         in     12       write byte address
+axi_wvalid         in     1        write data valid
+axi_wready         out    1        write data ready
+axi_wdata          in     32       write data
+axi_wstrb          in     4        write byte strobes
+axi_bvalid         out    1        write response valid
+axi_bready         in     1        write response ready
+axi_bresp          out    2        write response
+axi_arvalid        in     1        read address valid
+axi_arready        out    1        read address ready
+axi_araddr         in     12       read byte address
+axi_rvalid         out    1        read data valid
+axi_rready         in     1        read data ready
+axi_rdata          out    32       read data
+axi_rresp          out    2        read response
+scan_en            in     1        scan shift enable
+scan_mode          in     1        scan mode
+scan_in            in     8        scan chain inputs
+scan_out           out    8        scan chain outputs, low while scan_mode is low
+=================  =====  =======  ==================================================
+
+In the beat formats below, sample c of a row sits in bits 8c+7:8c and level c
+in bits 16c+15:16c, with c = 0 the leftmost column.
+
+Sample stream
+-------------
+
+A block is four beats, rows 0 to 3 in order, and a beat transfers in a cycle
+in which in_valid and in_ready are both high. The first beat carries
+in_first high and the descriptor on in_desc. in_desc is not read on the other
+beats. Blocks of different contexts may follow in any order. A context must
+not send a block before the last reconstruction beat of its previous block.
+
+The block accepts a last beat no earlier than 8 cycles after the previous
+block's last beat. in_ready can also be low because all 64 slots are in use,
+because CTRL.RUN is clear, because a rate-table write is waiting, or during
+and for three cycles after a core reset. in_ready depends on the beat's
+position in the block and not on in_valid. A master may hold in_valid low
+between beats.
+
+Descriptor:
+
+=======  ====================================================
+bits     field
+=======  ====================================================
+11:0     dc quantizer step (AV1 dc_q)
+23:12    ac quantizer step (AV1 ac_q)
+39:24    dc forward quantizer factor
+55:40    ac forward quantizer factor
+63:56    forward rounding offset
+87:64    lambda
+88       DCT_DCT allowed
+89       IDTX allowed
+90       WHT allowed
+91       lossless segment permitted
+95:92    context tag, tile x 3 + plane
+=======  ====================================================
+
+The CTRL enables are sampled together with the descriptor at the first beat,
+and both apply to the block until it has left.
+
+Protocol errors
+---------------
+
+A beat that is expected to be a first beat but has in_first low is
+discarded, and the protocol-error counter counts it. A beat with in_first high
+at rows 1 to 3 is taken as a data beat of the current block, and is counted.
+A context tag above 11 is counted, and the block is processed with
+plane = tag mod 3. A beat discarded for framing does not touch the slot count.
+
+Reconstruction
+--------------
+
+For each block, in arrival order, four beats rows 0 to 3 are sent in four
+consecutive cycles with rec_valid high. rec_first is high on row 0, and
+rec_ctx holds the block's tag on every beat. The last beat leaves at most 46
+cycles after the block's last input beat was accepted, and this does not
+depend on ec_ready. There is no ready: the predictor must take every beat.
+
+Levels
+------
+
+For each block, in arrival order, four beats rows 0 to 3 carry the chosen
+candidate's levels, with ec_type, ec_ctx, ec_first on row 0 and ec_last on
+row 3. Levels are signed, two's complement. A beat transfers when ec_valid and
+ec_ready are both high. Once ec_valid is high, it and the beat's fields hold
+until the transfer. A block's slot is freed when its last level beat
+transfers, and a block is held in its slot for as long as the entropy coder
+stalls. At the target rate the entropy coder must take a block's four beats
+within 8 cycles on average.
+
+Register interface
+------------------
+
+The registers are 32 bits wide at word addresses. Bits 1:0 of an address are
+ignored. A write applies its byte strobes to RW fields. An address that is not
+listed reads 0 and answers SLVERR (2) to reads and writes, and such a write
+changes nothing. Every other access answers OKAY (0).
+
+The slave takes one write and one read at a time. It raises awready and
+wready together for one cycle, in the second axi_clk cycle in which awvalid
+and wvalid are both high and no write response is waiting. It raises arready
+for one cycle in the second cycle in which arvalid is high and no read
+response is waiting. bvalid follows the write handshake by one cycle, except
+for rate-table writes (below), and rvalid follows the read handshake by one
+cycle. A read and a write that are accepted at the same edge are independent.
+If they name the same register, the read returns the value from before the
+write.
+
+=======  ============  ====  =========  ===============================================
+address  name          type  reset      contents
+=======  ============  ====  =========  ===============================================
+0x000    ID            RO    0x54584401 block identifier and version
+0x004    CTRL          RW    0x0000000E bit 0 RUN, bit 1 DCT_EN, bit 2 IDTX_EN,
+                                        bit 3 WHT_EN; other bits read 0
+0x008    STATUS        RO    see below  bit 0 core reset active, bit 1 rate-table write
+                                        waiting, bit 2 input stopped, bits 14:8 slots
+                                        in use (0 to 64)
+0x00C    COUNT_CLEAR   WO    0          write 1 to bit k to clear counter k below
+0x010    COUNT_DCT     RO    0          blocks that chose DCT_DCT (counter 0)
+0x014    COUNT_IDTX    RO    0          blocks that chose IDTX (counter 1)
+0x018    COUNT_WHT     RO    0          blocks that chose WHT (counter 2)
+0x01C    COUNT_NONE    RO    0          blocks with no eligible candidate (counter 3)
+0x020    COUNT_PROTO   RO    0          protocol errors (counter 4)
+0x100    RATE_DCT      RW    none       DCT_DCT lane table, 8 words
+0x120    RATE_IDTX     RW    none       IDTX lane table, 8 words
+0x140    RATE_WHT      RW    none       WHT lane table, 8 words
+=======  ============  ====  =========  ===============================================
+
+RUN must be set before the input accepts a block, and clearing it stops the
+input at the next block boundary. The counters are 32 bits and wrap. A block
+is counted by type when its decision is made. A counter cleared in the same
+axi_clk cycle as an event of its own loses that event. COUNT_CLEAR reads 0.
+STATUS bits 2 and 14:8 and the counters are held in the core domain, and read
+0 while the core is in reset.
+
+A rate table's word k, at offset 4k, holds entries 4k' to 4k'+3 of one half,
+where words 0 to 3 are the luma half and words 4 to 7 the chroma half, and
+k' = k mod 4. Entry e of the word sits in bits 8(e mod 4)+7:8(e mod 4). The
+tables have no reset, so software writes all 24 words before the first block.
+
+Rate-table writes
+-----------------
+
+A write to a rate table is accepted like any other, and then held. The input
+stops at the next block boundary, so the block being received is finished,
+and no first beat is accepted after that. Once every accepted block has left
+the rate stages of all three lanes, the entry is written and bvalid rises. The
+input starts again in the cycle after bvalid rises, without waiting for
+bready. So every block whose first beat was accepted before bvalid uses the
+old entries, and every later block uses the new ones. A read of the table
+while the write is held returns the old contents.
+
+Resets
+------
+
+=============  ==========  ====================================  ========================
+reset          minimum     clears                                keeps
+=============  ==========  ====================================  ========================
+rst_n          16 clk      every block in flight and its slot,   registers, rate tables,
+               cycles      partly sent ones included; counters   AXI state
+                           and STATUS core fields
+axi_rst_n      8 axi_clk   CTRL, the AXI handshake, a held       blocks in flight, slots,
+               cycles      rate-table write                      counters, rate tables
+=============  ==========  ====================================  ========================
+
+Both clocks must run while a reset is applied. Each reset is taken into its
+own domain through three flip-flops on both edges, so it acts three cycles of
+its clock after the pin falls and ends three cycles after the pin rises. From
+the first cycle in which the synchronized reset is active until it ends,
+in_ready (for rst_n) or awready, wready and arready (for axi_rst_n) are low.
+rst_n is the reset of the encoder pipeline, and the predictor and the entropy
+coder take it too.
+
+During a core reset rec_valid and ec_valid are low from the first cycle of the
+synchronized reset, and a block whose beats were partly sent is not finished.
+AXI reads of core-domain fields return 0. A rate-table write held when the
+core reset starts, or accepted during it, completes. After the reset the slots
+are empty and the first beat in the first cycle in which in_ready is high is
+accepted as a first beat.
+
+During an AXI reset the slave accepts nothing and its outputs are low. A
+rate-table write that has not been applied is abandoned and its entries keep
+their old contents. CTRL returns to 0x0000000E, so RUN is clear and the input
+stops at the next block boundary. Blocks already accepted finish with the
+enables sampled at their first beat, and their outputs follow as usual.
+
+Shared resources
+----------------
+
+==================================  =================================================
+requests that meet                  outcome
+==================================  =================================================
+AXI write and read of one register  the read returns the value before the write
+at one edge
+rate-table write, blocks in flight  held until the rate stages are empty (above)
+read of a core counter or STATUS    returns 0 during the core reset, the live value
+during a core reset                 otherwise
+counter clear and count event in    the event is lost
+one axi_clk cycle
+slot reuse                          a slot is taken at a first beat only after its
+                                    previous block's last level beat has transferred
+level macro, lane write and output  the write goes first; the read waits a cycle
+read in one cycle
+reconstruction macro, lane write    the read goes first; the write waits in the
+and output read in one cycle        lane's four-word write buffer
+input buffer, stream write and      the read goes first; the write waits in the
+DCT_DCT read in one cycle           input's four-word write buffer
+==================================  =================================================
+
+None of the buffered writes is visible at the ports, and none delays a port.
+
+Scan
+----
+
+In scan shift (scan_mode and scan_en high) both clock pins carry the 100 MHz
+test clock. Eight chains run from scan_in[k] to scan_out[k]. Scan flops of
+the ASAP7 library have an inverting output, so a chain inverts data an odd or
+even number of times, which the scan shift simulation takes into account.
+The reset synchronizers are not on a chain. scan_out is low while scan_mode is
+low.

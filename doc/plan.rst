@@ -1,0 +1,223 @@
+Uttoxeter-TXD plan
+==================
+
+Uttoxeter-TXD (top module and sign-off level ``txd``) is the 4x4
+screen-content transform decision and reconstruction path of an AV1 encoder.
+For each 4x4 block it computes three candidates, DCT_DCT, IDTX and the
+lossless Walsh-Hadamard transform (WHT), picks the one with the lowest
+J = D + lambda x R, sends its levels and type to the entropy coder and its
+reconstruction back to the predictor. It is hardened once on ASAP7 at
+1.0 GHz and placed twice on the chip, once per encoder pipeline.
+
+The specification is this plan together with the chapters Interface (ports,
+registers, resets), Arithmetic (every result to the bit) and Floorplan
+(outline, macros, pins, power grid and clock tree). The design review is kept
+in Design review.
+
+Rate and lane width
+-------------------
+
+Each lane takes P = 2 samples a cycle, so a pass over a block lasts 16/P = 8
+cycles and the block takes one 4x4 block every 8 cycles. Each instance
+carries half of 4K120 4:4:4 screen content, which is
+3840 x 2160 x 3 x 120 / 2 = 1.49 Gsamples/s against the 2 Gsamples/s of
+P = 2 at 1.0 GHz, a load of 75%. P is a parameter of the lanes, fixed at 2
+by the macros: at P = 4 each level macro would be written in every cycle and
+could never be read, and P = 3 has no whole-cycle schedule.
+
+Units
+-----
+
+==============  ================  ============================================
+unit            module            function
+==============  ================  ============================================
+input           ``txd_input``     capture register, framing, slots, pacing,
+                                  staging banks, input buffer writes
+DCT_DCT lane    ``txd_dct_lane``  forward 2-D DCT, quantize, rate, dequantize,
+                                  inverse 2-D DCT, reconstruct, SSE
+IDTX lane       ``txd_idtx_lane`` the same chain around the identity transform
+lossless lane   ``txd_wht_lane``  forward WHT and rate, zero distortion
+selector        ``txd_select``    lambda x R, J, the decision, the counters
+output          ``txd_output``    reconstruction port, decision queue, level
+                                  port, slot release
+register file   ``txd_regs``      AXI4-Lite slave, CTRL, STATUS, counter
+                                  read-back, rate-table writes
+rate table      ``txd_rate_table``  one lane's table, placed beside its lane
+==============  ================  ============================================
+
+Macros, clock gates and synchronizers sit behind ``txd_sram_256x64``,
+``txd_sram_256x32``, ``txd_clock_gate`` and ``txd_reset_sync``. The register
+file, the three rate tables and the AXI interface run on axi_clk, and
+everything else on clk.
+
+The 12 contexts (four tiles by three planes, tag = tile x 3 + plane) arrive
+interleaved. Blocks are processed in arrival order and keep their tag to
+both outputs. A context sends its next block only after this block's
+reconstruction, so the latency bound is a contract with the predictor.
+
+Pipeline and latency
+--------------------
+
+Cycles count from the cycle in which a block's last input beat is accepted
+(cycle 0). The input accepts a last beat no earlier than 8 cycles after the
+previous one, so every block starts its forward column pass in cycle 2 and
+no lane ever waits for another block.
+
+=============================================  ======  ==================
+step                                           stages  last result, cycle
+=============================================  ======  ==================
+capture register, staging bank write           1       1
+forward column pass, 8 cycles                  2       11
+forward row pass                               2       15
+quantize, rate lookup beside it                2       17
+dequantize                                     2       19
+inverse row pass with its clamps               2       23
+inverse column pass, after the last inverse    2       33
+row
+round, add prediction, clip, SSE               2       35
+J = D + lambda x R and compare                 2       37
+read the chosen reconstruction, four beats     2 + 4   43
+=============================================  ======  ==================
+
+Three cycles are kept in reserve against the limit of 46, so a stage added
+anywhere in this chain must be paid for by another. The forward column pass
+reads the whole staging bank and emits the intermediate in row order, so the
+row pass starts on row 0 at once. The inverse column pass must wait for the
+last inverse row. Its transpose buffer has two banks, because the next
+block's inverse rows arrive while the column pass reads. The IDTX lane is
+elementwise and has its J inputs by about cycle 16, the WHT lane by about
+cycle 12. Back-pressure from the entropy coder never delays the
+reconstruction, because the reconstruction port has no ready.
+
+Memories
+--------
+
+Every macro is single-ported, with a registered read and no write mask. A
+block owns one of 64 slots from its first beat until its last level beat has
+transferred, and every macro is indexed by the slot: word 4 x slot + row in
+the level and reconstruction macros, and word 4 x (slot / 2) + row in the
+input buffer of the slot's parity. Slots are taken in ring order, so
+successive blocks alternate between the two input buffers.
+
+===================================  ================  =====================================
+instance                             macro             contents
+===================================  ================  =====================================
+``u_inbuf0``, ``u_inbuf1``           fakeram_256x64    source (31:0) and prediction (63:32)
+                                                       rows of even and odd slots
+``u_lvl_dct``, ``u_lvl_idtx``,       fakeram_256x64    one candidate's levels, four 16-bit
+``u_lvl_wht``                                          levels a word
+``u_rec_dct``, ``u_rec_idtx``        fakeram7_256x32   one candidate's reconstruction rows
+===================================  ================  =====================================
+
+Reads with a fixed time (the DCT_DCT lane's read of the input buffer and the
+reconstruction output) go first. Level writes also have fixed times and go
+before level reads. Every other writer has a write buffer of four words, so a
+deferred write never stalls a lane. The source rows that the DCT_DCT lane
+reads are kept, in two sets used by alternate blocks, for the lossless
+candidate's reconstruction, which is the source itself. Half of each input
+buffer's words are unused, because 64 slots is the most that the level and
+reconstruction macros hold.
+
+Internal interfaces
+-------------------
+
+All of these run on clk except the rate-table write bus.
+
+Block start, from the input to the three lanes and the selector. ``blk_start``
+is high for one cycle, in cycle 2 of the block, and ``blk_start_next`` in the
+cycle before. The other signals are stable from the cycle of blk_start for 8
+cycles, because they come straight from the staging bank.
+
+=====================  =====  ===================================================
+signal                 width  contents
+=====================  =====  ===================================================
+blk_residual           144    e at position i in bits 9i+8:9i, signed
+blk_source             128    source sample i in bits 8i+7:8i
+blk_pred               128    prediction sample i in bits 8i+7:8i
+blk_slot               6      the block's slot
+blk_ctx                4      context tag
+blk_chroma             1      plane of the tag is not 0
+blk_dc_q, blk_ac_q     12     dequantizer steps
+blk_dc_fq, blk_ac_fq   16     forward quantizer factors
+blk_rnd                8      forward rounding offset
+blk_lambda             24     lambda
+blk_eligible           3      bit 0 DCT_DCT, bit 1 IDTX, bit 2 WHT: allowed, enabled
+                              and, for WHT, lossless permitted
+=====================  =====  ===================================================
+
+Each lane reports to the selector in block order, with one-cycle pulses:
+``rate_valid`` with ``rate`` (13 bits), and ``dist_valid`` with ``dist``
+(20 bits). The WHT lane gives no dist_valid. A lane raises dist_valid only
+once every reconstruction row of the block is in its macro, so the output's
+read after the decision never meets a buffered row of the same block.
+
+Each lane writes its own level macro with ``lvl_we``, ``lvl_addr`` and
+``lvl_wdata``, at fixed times and never deferred. The DCT_DCT and IDTX lanes
+write their reconstruction macro through a write buffer of four words, and
+hold a write in any cycle in which the output's ``rec_rd_*`` input says that
+the output reads that macro. The DCT_DCT lane reads the input buffer of the
+block's slot parity, four rows, and gets the word a cycle later. It passes the
+source half of each word to the output as ``keep_valid``, ``keep_row``,
+``keep_set`` (slot parity) and ``keep_data``.
+
+Each lane looks up two costs a cycle in its rate table, ``rt_chroma``,
+``rt_index0``, ``rt_index1`` (4 bits each, min(abs(level), 15)), and gets
+``rt_cost0`` and ``rt_cost1`` in the same cycle. The lane adds the escape term
+itself.
+
+The selector gives the output one pulse ``dec_valid`` with ``dec_type``,
+``dec_slot`` and ``dec_ctx``, in block order. The output reads the
+reconstruction macro of the chosen type in the four cycles after it (or
+takes the kept source rows for WHT) and sends the rows two cycles later. It
+queues the decision for the level port, reads the chosen level macro in
+cycles in which its lane does not write, and gives the input
+``slot_release`` when a block's last level beat transfers.
+
+A rate-table write is a four-phase handshake between the register file and
+the input. The register file raises ``tbl_req`` after the write handshake.
+The input stops at the next block boundary and raises ``tbl_grant`` once it
+holds no accepted block and every lane's ``rate_busy`` is low, or at once
+while the core is in reset. The register file then writes the entry, raises
+bvalid and drops tbl_req, and the input drops tbl_grant and starts again.
+Both signals are levels, because a clk pulse can fall between two axi_clk
+edges.
+
+Clocks, resets and modes
+------------------------
+
+==========  =========  ==========  ======================================
+clock       port       functional  scan shift
+==========  =========  ==========  ======================================
+clk         clk        1.0 ns      10 ns
+axi_clk     axi_clk    2.0 ns      10 ns, the same edges as clk
+==========  =========  ==========  ======================================
+
+The chip delivers both clocks from one divider with balanced latency, so
+paths between them are synchronous and timed, 1 ns in each direction. Both
+trees are built to one insertion-delay target. The skew between the two
+clock pins at the block boundary must stay within 10 ps at every corner. This
+is an integration requirement, and the constraints add it to the uncertainty
+of every path between clk and axi_clk.
+
+Each domain has its own active-low reset, taken in through a three-stage
+``txd_reset_sync`` that synchronizes both edges and has no asynchronous
+clear. A pin that falls shortly before an edge can then only delay the reset
+by one cycle, and every flop of the domain sees the reset at the same edge.
+Control and valid state takes the synchronized reset synchronously, because
+ASAP7's scan flops have no asynchronous reset. Datapath registers have no
+reset. The minimum lengths, 16 clk cycles for rst_n and 8 axi_clk cycles for
+axi_rst_n, cover the three synchronizer cycles, one cycle for the clock gates
+to open, and the deepest control pipeline.
+
+Clock gates sit near the root, one for each unit and one for each rate table.
+A gate's enable comes from a flop beside it, set a cycle ahead from the
+block's valid pipeline, so it times at 1 GHz against the gate's early clock.
+The capture register, in_ready, the AXI handshake flops, the gate enables and
+the reset synchronizers stay on the ungated clocks. Every unit gate is held
+open while its synchronized reset is active, so the flops behind it are
+reset. A rate table's gate opens only for a write.
+
+The modes are ``func`` (scan_en and scan_mode low) and ``shift`` (both high,
+100 MHz on both clock pins). Scan is full. Eight chains are stitched by
+placement, with lengths within 10% of each other. The gate test enables are
+driven by scan_en, and scan_out is held low while scan_mode is low.
