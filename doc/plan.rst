@@ -146,7 +146,7 @@ blk_eligible           3      bit 0 DCT_DCT, bit 1 IDTX, bit 2 WHT: allowed, ena
 =====================  =====  ===================================================
 
 Each lane reports to the selector in block order, with one-cycle pulses:
-``rate_valid`` with ``rate`` (13 bits), and ``dist_valid`` with ``dist``
+``rate_valid`` with ``rate`` (13 bits), and ``dist_valid`` with ``distortion``
 (20 bits). The WHT lane gives no dist_valid. A lane raises dist_valid only
 once every reconstruction row of the block is in its macro, so the output's
 read after the decision never meets a buffered row of the same block.

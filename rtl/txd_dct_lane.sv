@@ -43,7 +43,7 @@ module txd_dct_lane #(
   output logic         rate_valid,
   output logic [12:0]  rate,
   output logic         dist_valid,
-  output logic [19:0]  dist,
+  output logic [19:0]  distortion,
   output logic         rate_busy,
   output logic         busy
 );
