@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and worked concrete cases through it. A second reading of the plan
+against the requirements added the cases C1 to C3. Each row gives the
+failing case, its severity, the fix now in the specification, and the test
+or run that covers it. Bench runs are named by their ``+test=`` argument
+(Verification chapter).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Blocks A, B, C sent back to back in 4 cycles each: B waits for the
+       column pass and reaches 47 cycles, and C overwrites the staging bank
+       that A's column pass still reads.
+     - serious
+     - A last beat is accepted no earlier than 8 cycles after the previous
+       one, and a bank is freed only when its column pass ends.
+     - bench ``burst`` (back-to-back and gapped blocks, latency on every
+       block); goal bench_max_latency_cycles
+   * - R2
+     - After idle every gate is closed while in_ready is high, so a first
+       beat and its descriptor are lost; awvalid and arvalid alike.
+     - serious
+     - Ungated capture register with in_ready beside it; the input gate opens
+       from the captured valid. The AXI readies wait a cycle for the
+       register file's gate.
+     - bench ``burst`` and ``idle`` (idle gaps of every length before a
+       block and an AXI access)
+   * - R3
+     - A gate whose enable flop starts at 0 leaves a valid bit behind it
+       unreset, so the selector sees a phantom block.
+     - serious
+     - Every unit gate is held open while its synchronized reset is active.
+       Three-stage synchronizers, minimum lengths 16 and 8 cycles.
+     - signoff gatesim from random starts; four-state reset simulation;
+       bench ``resets``
+   * - R4
+     - A core reset alone discards half-sent blocks, stranding the predictor
+       and the entropy coder.
+     - serious
+     - rst_n is the encoder pipeline's reset, shared with both neighbours.
+       The Interface chapter states every port during and after it.
+     - bench ``core_reset``
+   * - R5
+     - A rate-table write in mid-block splits one block's rate between old
+       and new entries, and an AXI reset changes enables of blocks in flight.
+     - serious
+     - Enables sampled at the first beat and carried with the block. Table
+       writes held to a block boundary with the rate stages empty.
+     - bench ``tables`` and ``axi_reset``
+   * - R6
+     - The locked ceiling of 100,000 cells allows three times the plan.
+     - serious
+     - No change: the ceiling guards against runaway growth. The planned size
+       is tracked by the count of each synthesis.
+     - first synthesis count in runs/ and the README
+   * - R7
+     - Block n+1's read of its source rows overwrites block n's kept rows
+       before n's lossless reconstruction leaves.
+     - minor
+     - Two sets of kept rows, used by alternate blocks.
+     - bench ``types`` (lossless on consecutive blocks), ``workload``
+   * - R8
+     - Registered readies are still high at the first edge of a reset.
+     - minor
+     - Readies gated by the synchronized reset.
+     - bench ``core_reset``, ``resets`` (reset in the cycle of a handshake)
+   * - R9
+     - Blocking AXI reads of core registers during a core reset would stall
+       the bus for the whole reset.
+     - minor
+     - They complete with the reset values.
+     - bench ``core_reset`` (reads of every counter and STATUS)
+   * - R10
+     - Stopping the input at once on an AXI reset strands a partly received
+       block.
+     - minor
+     - The input stops at the next block boundary.
+     - bench ``axi_reset`` (reset at each beat of a block)
+   * - R11
+     - The inverse row pass had three stages against two for the column pass
+       of the same depth.
+     - minor
+     - Both have two stages, which keeps three cycles of reserve.
+     - placed timing at SS (runs/)
+   * - R12
+     - Eight equal chains each in one domain fit only some axi_clk shares of
+       the flops.
+     - minor
+     - The split follows the first scan insertion, with one lock-up latch
+       where no split keeps lengths within 10%.
+     - scan shift simulation; floorplan and scan check
+   * - R13
+     - Rails in the macro channels are isolated because the macros block M1
+       to M4.
+     - minor
+     - M9 pitch follows the macro row, with straps in every channel and via
+       stacks to the SRAM stripes on M4.
+     - signoff grid and ir
+   * - R14
+     - A synchronous reset on every flop costs about 10% of the cell area.
+     - minor
+     - Only control and valid state is reset.
+     - four-state reset simulation
+   * - R15
+     - The ready budgets had no stated source.
+     - minor
+     - in_ready takes the 500 ps of the other outputs to the predictor,
+       ec_ready the 450 ps of the stream inputs.
+     - signoff sdc check
+   * - R16
+     - The axi_* port budget also matches axi_rst_n.
+     - minor
+     - No change: the reset is under a maximum-delay exception, and excepted
+       ports are not held to port budgets.
+     - signoff sdc and constrained checks
+   * - C1
+     - An asynchronously asserted reset, falling 20 ps before an edge, reaches
+       the D inputs of control flops directly from the synchronizer, so some
+       reset a cycle later or go metastable, and the other domain samples
+       them unsynchronized.
+     - serious
+     - The synchronizer takes both edges through three flops, with no
+       asynchronous clear, and its output drives every reset, gate enable and
+       ready gate of its domain.
+     - synchronizer structure in signoff crossings; bench ``resets`` and
+       ``axi_reset``
+   * - C2
+     - 20 ps of skew between the clk and axi_clk pins, which the block never
+       sees, breaks a clk to axi_clk path repaired to zero hold slack.
+     - serious
+     - The integration requires at most 10 ps of skew between the two clock
+       pins at every corner, and the constraints add it to the setup and hold
+       uncertainty between the clocks in both directions.
+     - constraints; signoff slack in both modes
+   * - C3
+     - Blocks accepted between a rate-table update and its write response,
+       while the master holds bready low, use a table that the model does
+       not expect.
+     - serious
+     - The input stays stopped until bvalid rises. Blocks accepted before
+       bvalid use the old entries, and all later blocks the new ones.
+     - bench ``tables`` (bready held low after table writes)
