@@ -4,4 +4,12 @@ module txd_clock_gate (
   input  logic test_enable,
   output logic gated_clk
 );
+
+  ICGx2_ASAP7_75t_R u_icg (
+    .GCLK (gated_clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .CLK  (clk)
+  );
+
 endmodule

@@ -6,4 +6,15 @@ module txd_sram_256x32 (
   input  logic [31:0] wdata,
   output logic [31:0] rdata
 );
+
+  // read data is valid only in the cycle after a read with ce high
+  fakeram7_256x32 u_macro (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (ce)
+  );
+
 endmodule
