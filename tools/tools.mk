@@ -1,0 +1,17 @@
+# tool commands of the flow; the Makefile and the flow scripts use only these names
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQCHECK := eqcheck
+
+# synthesis: script, output folder, threads, sources
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# layout: OpenROAD command line and Tcl, steps of its own in the hooks
+PNR_RUN = $(PNR) -exit
+FLOW_HOOKS := tools/hooks
+
+# equivalence: reference from the RTL, job file and proof, in one script
+EQUIV_SCRIPT := tools/equivalence.tcl
+EQUIV_RUN = tclsh $(EQUIV_SCRIPT)
