@@ -1,0 +1,75 @@
+set design_top txd
+
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# libraries
+proc corner_libs {corner vts} {
+  set stamps {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+  set files {}
+  foreach vt $vts {
+    dict for {group stamp} $stamps {
+      set name asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$stamp.lib
+      if {[file exists $::lib_dir/$name.gz]} {
+        lappend files $::lib_dir/$name.gz
+      } else {
+        lappend files $::lib_dir/$name
+      }
+    }
+  }
+  return $files
+}
+set macro_masters {fakeram_256x64 fakeram7_256x32}
+set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+
+# synthesis
+set synth_vts {R L}
+set synth_libs [concat [corner_libs SS $synth_vts] $macro_libs]
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQN* DLL* DHL*}
+
+# layout libraries, the thresholds of synthesis
+set layout_vts $synth_vts
+set slow_libs [concat [corner_libs SS $layout_vts] $macro_libs]
+set fast_libs [concat [corner_libs FF $layout_vts] $macro_libs]
+set cell_lefs [lmap vt $layout_vts { string cat $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*}
+
+# floorplan
+set core_utilization 0.52
+set die_aspect 1.6
+set core_margin 2.16
+set site_width 0.054
+set row_height 0.27
+set macro_order {u_inbuf0 u_inbuf1 u_rec_idtx u_rec_dct u_lvl_wht u_lvl_idtx u_lvl_dct}
+set macro_orient {MY R0 MY R0 MY R0 MY}
+set macro_channel 12.0
+set macro_halo 1.08
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+set pin_hor_layer M4
+set pin_ver_layer M5
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set strap_width 1.6
+set strap_spacing 1.0
+set m8_width 0.08
+set m8_pitch 5.4
+
+# scan
+set scan_chains 8
+set scan_balance 0.10
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_buffer BUFx4_ASAP7_75t_R
+
+# placement
+set place_density 0.62

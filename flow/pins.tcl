@@ -1,0 +1,31 @@
+# pin edges: stream and reconstruction west above the macro row, entropy coder east,
+# register interface, clocks, resets and scan north
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_top [ord::dbu_to_microns [$die yMax]]
+set die_right [ord::dbu_to_microns [$die xMax]]
+set row_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set row_top [expr {max($row_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+  }
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+set west_edge [format "left:%.3f-%.3f" [expr {$row_top + 2.0}] [expr {$die_top - 2.0}]]
+set_io_pin_constraint -pin_names [port_names {in_* rec_*}] -region $west_edge
+set_io_pin_constraint -pin_names [port_names {ec_*}] -region right:*
+set_io_pin_constraint -pin_names [port_names {axi_* clk rst_n scan_*}] -region top:*
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2.0

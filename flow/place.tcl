@@ -1,0 +1,45 @@
+source flow/config.tcl
+source flow/read_libs.tcl
+read_db $results/floorplan/txd.odb
+read_sdc constraints/txd_func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $layout_dont_use
+source flow/hook.tcl
+file mkdir $results/place/reports
+run_hook place_pre
+
+# first placement, from the guides
+source flow/guides.tcl
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# scan chains by location
+source flow/scan_stitch.tcl
+
+# port buffers, the scan_en tree and the rest of the electrical repair
+buffer_ports -inputs -outputs
+foreach port {scan_en scan_mode} {
+  set net [get_nets -of_objects [get_ports $port]]
+  insert_buffer -buffer_cell $scan_buffer -net [get_full_name $net] -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+run_hook place_post
+source flow/place_reports.tcl
+
+write_db $results/place/txd.odb
+write_def $results/place/txd.def
+write_verilog $results/place/txd.v
+
+# netlist for the equivalence check, without the scan outputs that the RTL ties low
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match {scan_out*} [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog $results/place/txd_eq.v

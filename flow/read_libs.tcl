@@ -1,0 +1,5 @@
+set results $::env(RESULTS)
+set_thread_count $::env(THREADS)
+foreach lib $slow_libs {
+  read_liberty $lib
+}
