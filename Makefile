@@ -1,0 +1,80 @@
+include tools/tools.mk
+
+THREADS := 8
+BUILD ?= build/txd
+SIGNOFF_CONFIG ?= signoff/txd.toml
+
+RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: synth floorplan place early check-floorplan eqcheck ci-flow FORCE
+.DELETE_ON_ERROR:
+
+# a stage runs again only when the content of its inputs changes: each stamp holds the
+# hash of the inputs and is rewritten only when that hash differs
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(BUILD)/synth/inputs.sha: design.json $(RTL) constraints/txd_func.sdc tools/synth.tcl flow/config.tcl FORCE
+	$(stamp)
+
+$(BUILD)/synth/txd.v: $(BUILD)/synth/inputs.sha
+	rm -rf $(BUILD)/synth/stages
+	$(SYNTH_RUN) $(BUILD)/synth $(THREADS) $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; false)
+	@grep -E "^synth:" $(BUILD)/synth/synth.log
+
+synth: $(BUILD)/synth/txd.v
+
+# floorplan, scan flops, pins and power grid
+FLOORPLAN_SCRIPTS := flow/config.tcl flow/read_libs.tcl flow/read_design.tcl flow/floorplan.tcl \
+  flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/hook.tcl constraints/txd_func.sdc
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/txd.v $(FLOORPLAN_SCRIPTS) FORCE
+	$(stamp)
+
+$(BUILD)/floorplan/txd.def: $(BUILD)/floorplan/inputs.sha
+	RESULTS=$(BUILD) THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) $(PNR_RUN) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 \
+	  || (tail -20 $(BUILD)/floorplan/floorplan.log; false)
+	@grep -E "^(floorplan|scan|power grid):" $(BUILD)/floorplan/floorplan.log
+
+floorplan: $(BUILD)/floorplan/txd.def
+
+# placement, scan chains, electrical repair and detailed placement
+PLACE_SCRIPTS := flow/config.tcl flow/read_libs.tcl flow/place.tcl flow/guides.tcl flow/scan_stitch.tcl \
+  flow/place_reports.tcl flow/hook.tcl constraints/txd_func.sdc $(wildcard $(FLOW_HOOKS)/place_*.tcl)
+
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/txd.def $(PLACE_SCRIPTS) FORCE
+	$(stamp)
+
+$(BUILD)/place/txd.def: $(BUILD)/place/inputs.sha
+	RESULTS=$(BUILD) THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) $(PNR_RUN) flow/place.tcl > $(BUILD)/place/place.log 2>&1 \
+	  || (tail -20 $(BUILD)/place/place.log; false)
+	@grep -E "^(scan|place):" $(BUILD)/place/place.log
+
+place: $(BUILD)/place/txd.def
+
+# sign-off's early checks on the placed layout
+early: $(BUILD)/place/txd.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/txd.def
+
+# floorplan and scan targets
+check-floorplan: $(BUILD)/place/txd.def
+	START_DEF=$(BUILD)/floorplan/txd.def CHECK_DEF=$(BUILD)/place/txd.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+# equivalence of the placed netlist with the RTL
+EQ_DIR := $(BUILD)/eqcheck
+
+$(EQ_DIR)/inputs.sha: $(BUILD)/place/txd.def $(BUILD)/synth/txd.v design.json $(RTL) flow/config.tcl $(EQUIV_SCRIPT) FORCE
+	$(stamp)
+
+$(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
+	rm -f $@
+	$(EQUIV_RUN) $(EQ_DIR) $(BUILD) $(THREADS) $(RTL)
+	touch $@
+
+eqcheck: $(EQ_DIR)/pass
+
+ci-flow: synth floorplan place early check-floorplan eqcheck
