@@ -109,8 +109,10 @@ module txd_input #(
     end
   end
 
+  // The data flops load on in_valid alone, which keeps in_ready off their
+  // enable path. A beat that is not accepted is loaded again until it is.
   always_ff @(posedge clk) begin
-    if (handshake) begin
+    if (in_valid) begin
       cap_row <= beat_row;
       cap_first <= in_first;
       cap_data <= in_data;
@@ -118,7 +120,7 @@ module txd_input #(
   end
 
   always_ff @(posedge clk) begin
-    if (handshake && beat_row == 2'd0) begin
+    if (in_valid && beat_row == 2'd0) begin
       cap_desc <= in_desc;
       cap_enable <= type_enable;
     end

@@ -152,21 +152,45 @@ module txd_output (
   assign rec_valid = rec_valid_q & ~rst;
 
   // decision store, one entry per slot
+  // The decision is registered before it is stored, so the store and its
+  // forwarding path start from flops.
+  logic             stored_valid;
+  logic [1:0]       stored_type;
+  logic [5:0]       stored_slot;
+  logic [3:0]       stored_ctx;
   logic [SLOTS-1:0] store_valid;
   logic [1:0]       store_type [SLOTS];
   logic [3:0]       store_ctx [SLOTS];
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      stored_valid <= 1'b0;
+    end else begin
+      stored_valid <= dec_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (dec_valid) begin
-      store_type[dec_slot] <= dec_type;
-      store_ctx[dec_slot] <= dec_ctx;
+      stored_type <= dec_type;
+      stored_slot <= dec_slot;
+      stored_ctx <= dec_ctx;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stored_valid) begin
+      store_type[stored_slot] <= stored_type;
+      store_ctx[stored_slot] <= stored_ctx;
     end
   end
 
   // level read of the head slot
-  // The head entry is kept in registers, with the store written in the same
-  // cycle forwarded, so the read strobes start from flops.
+  // The head entry is kept in registers. The entry after it is looked up
+  // from flops alone and taken when the head's last row is read, so the read
+  // strobes and the lane's busy stay off the store's read mux.
   logic [5:0] head_slot;
+  logic [5:0] head_slot_after;
   logic [1:0] head_row;
   logic       head_valid;
   logic [1:0] head_type;
@@ -174,18 +198,16 @@ module txd_output (
   logic       head_free;
   logic       level_read;
   logic       head_done;
-  logic [5:0] head_slot_next;
 
   logic       fetch_valid;
   logic [1:0] fetch_row;
   logic [1:0] fetch_type;
   logic [3:0] fetch_ctx;
 
-  logic [1:0] queue_count;
-  logic       out_valid;
+  logic [1:0] beat_count;
   logic [1:0] beats_held;
 
-  assign beats_held = queue_count + 2'(out_valid) + 2'(fetch_valid);
+  assign beats_held = beat_count + 2'(fetch_valid);
 
   always_comb begin
     case (head_type)
@@ -202,41 +224,76 @@ module txd_output (
   assign lvl_rd_addr = {head_slot, head_row};
 
   assign head_done = level_read & (head_row == 2'd3);
-  assign head_slot_next = head_slot + 6'(head_done);
+
+  // both candidates for the head entry come from flops and the decision
+  // port, and head_done only picks between them
+  logic       dec_at_head;
+  logic       dec_after_head;
+  logic       stay_valid;
+  logic [1:0] stay_type;
+  logic [3:0] stay_ctx;
+  logic       after_valid;
+  logic [1:0] after_type;
+  logic [3:0] after_ctx;
+
+  assign dec_at_head = stored_valid & (stored_slot == head_slot);
+  assign dec_after_head = stored_valid & (stored_slot == head_slot_after);
+
+  assign stay_valid = dec_at_head | head_valid;
+  assign stay_type = dec_at_head ? stored_type : head_type;
+  assign stay_ctx = dec_at_head ? stored_ctx : head_ctx;
+  assign after_valid = dec_after_head | store_valid[head_slot_after];
+  assign after_type = dec_after_head ? stored_type : store_type[head_slot_after];
+  assign after_ctx = dec_after_head ? stored_ctx : store_ctx[head_slot_after];
+
+  // The finished slot's valid bit is cleared a cycle later from registers,
+  // which keeps the 64 clear enables off the read strobe's path. Its next
+  // decision cannot come that soon.
+  logic       finished;
+  logic [5:0] finished_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finished <= 1'b0;
+    end else begin
+      finished <= head_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_done) begin
+      finished_slot <= head_slot;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       store_valid <= '0;
       head_slot <= 6'd0;
+      head_slot_after <= 6'd1;
       head_row <= 2'd0;
       head_valid <= 1'b0;
     end else begin
-      if (dec_valid) begin
-        store_valid[dec_slot] <= 1'b1;
+      if (stored_valid) begin
+        store_valid[stored_slot] <= 1'b1;
+      end
+      if (finished) begin
+        store_valid[finished_slot] <= 1'b0;
       end
       if (head_done) begin
-        store_valid[head_slot] <= 1'b0;
+        head_slot <= head_slot_after;
+        head_slot_after <= head_slot_after + 6'd1;
       end
-      head_slot <= head_slot_next;
       if (level_read) begin
         head_row <= head_row + 2'd1;
       end
-      if (dec_valid && dec_slot == head_slot_next) begin
-        head_valid <= 1'b1;
-      end else if (head_done) begin
-        head_valid <= store_valid[head_slot_next];
-      end
+      head_valid <= head_done ? after_valid : stay_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (dec_valid && dec_slot == head_slot_next) begin
-      head_type <= dec_type;
-      head_ctx <= dec_ctx;
-    end else begin
-      head_type <= store_type[head_slot_next];
-      head_ctx <= store_ctx[head_slot_next];
-    end
+    head_type <= head_done ? after_type : stay_type;
+    head_ctx <= head_done ? after_ctx : stay_ctx;
   end
 
   // level data, the cycle after the read
@@ -257,97 +314,109 @@ module txd_output (
   end
 
   typedef struct packed {
-    logic [63:0] data;
-    logic [1:0]  kind;
-    logic [3:0]  ctx;
-    logic        first;
-    logic        last;
-  } beat_t;
+    logic [1:0] kind;
+    logic [3:0] ctx;
+    logic       first;
+    logic       last;
+  } beat_tag_t;
 
-  beat_t fetch_beat;
+  logic [63:0] fetch_data;
+  beat_tag_t   fetch_tag;
 
   always_comb begin
     case (fetch_type)
-      TYPE_DCT: fetch_beat.data = lvl_dct_rdata;
-      TYPE_IDTX: fetch_beat.data = lvl_idtx_rdata;
-      default: fetch_beat.data = lvl_wht_rdata;
+      TYPE_DCT: fetch_data = lvl_dct_rdata;
+      TYPE_IDTX: fetch_data = lvl_idtx_rdata;
+      default: fetch_data = lvl_wht_rdata;
     endcase
-    fetch_beat.kind = fetch_type;
-    fetch_beat.ctx = fetch_ctx;
-    fetch_beat.first = (fetch_row == 2'd0);
-    fetch_beat.last = (fetch_row == 2'd3);
+    fetch_tag.kind = fetch_type;
+    fetch_tag.ctx = fetch_ctx;
+    fetch_tag.first = (fetch_row == 2'd0);
+    fetch_tag.last = (fetch_row == 2'd3);
   end
 
-  // beat queue and output register
-  // Reads are issued only while fewer than three beats are held, counting the
-  // one in flight, so two queue entries take every beat of a stall.
-  beat_t queue [2];
-  beat_t out_beat;
-  logic  out_load;
-  logic  transfer;
+  // beat buffer
+  // Three entries in a ring drive the ec_ ports from flops through a mux on
+  // the read pointer, so ec_ready only moves the pointer and the count and
+  // never steers the wide data. Reads are issued only while fewer than three
+  // beats are held, counting the one in flight.
+  logic [63:0] beat_data [3];
+  beat_tag_t   beat_tag [3];
+  logic [1:0]  write_ptr;
+  logic [1:0]  read_ptr;
+  logic        transfer;
 
-  assign transfer = out_valid & ec_ready;
-  assign out_load = ~out_valid | ec_ready;
+  assign transfer = (beat_count != 2'd0) & ec_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count <= 2'd0;
-      out_valid <= 1'b0;
+      beat_count <= 2'd0;
+      write_ptr <= 2'd0;
+      read_ptr <= 2'd0;
       slot_release <= 1'b0;
     end else begin
-      if (out_load) begin
-        out_valid <= (queue_count != 2'd0) | fetch_valid;
-      end
-      case ({out_load && queue_count != 2'd0, fetch_valid && !(out_load && queue_count == 2'd0)})
-        2'b10: queue_count <= queue_count - 2'd1;
-        2'b01: queue_count <= queue_count + 2'd1;
-        default: queue_count <= queue_count;
-      endcase
-      slot_release <= transfer & out_beat.last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (out_load && queue_count != 2'd0) begin
-      queue[0] <= queue[1];
+      beat_count <= beat_count + 2'(fetch_valid) - 2'(transfer);
       if (fetch_valid) begin
-        queue[queue_count == 2'd2 ? 1 : 0] <= fetch_beat;
+        write_ptr <= (write_ptr == 2'd2) ? 2'd0 : write_ptr + 2'd1;
       end
-    end else if (fetch_valid && !(out_load && queue_count == 2'd0)) begin
-      queue[queue_count[0]] <= fetch_beat;
+      if (transfer) begin
+        read_ptr <= (read_ptr == 2'd2) ? 2'd0 : read_ptr + 2'd1;
+      end
+      slot_release <= transfer & head_beat_tag.last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_beat.kind <= 2'd0;
-      out_beat.ctx <= 4'd0;
-      out_beat.first <= 1'b0;
-      out_beat.last <= 1'b0;
-    end else if (out_load) begin
-      if (queue_count != 2'd0) begin
-        out_beat <= queue[0];
-      end else if (fetch_valid) begin
-        out_beat <= fetch_beat;
+      for (int entry = 0; entry < 3; entry++) begin
+        beat_tag[entry] <= '0;
       end
+    end else if (fetch_valid) begin
+      beat_tag[write_ptr] <= fetch_tag;
     end
   end
 
-  assign ec_valid = out_valid & ~rst;
-  assign ec_data = out_beat.data;
-  assign ec_type = out_beat.kind;
-  assign ec_ctx = out_beat.ctx;
-  assign ec_first = out_beat.first;
-  assign ec_last = out_beat.last;
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      beat_data[write_ptr] <= fetch_data;
+    end
+  end
 
-  assign busy = read_active | data_valid | rec_valid_q | (store_valid != '0)
-              | fetch_valid | (queue_count != 2'd0) | out_valid | slot_release;
+  assign ec_valid = (beat_count != 2'd0) & ~rst;
+  logic [63:0] head_beat_data;
+  beat_tag_t   head_beat_tag;
+
+  always_comb begin
+    case (read_ptr)
+      2'd1: begin
+        head_beat_data = beat_data[1];
+        head_beat_tag = beat_tag[1];
+      end
+      2'd2: begin
+        head_beat_data = beat_data[2];
+        head_beat_tag = beat_tag[2];
+      end
+      default: begin
+        head_beat_data = beat_data[0];
+        head_beat_tag = beat_tag[0];
+      end
+    endcase
+  end
+
+  assign ec_data = head_beat_data;
+  assign ec_type = head_beat_tag.kind;
+  assign ec_ctx = head_beat_tag.ctx;
+  assign ec_first = head_beat_tag.first;
+  assign ec_last = head_beat_tag.last;
+
+  assign busy = read_active | data_valid | rec_valid_q | stored_valid | (store_valid != '0) | finished
+              | fetch_valid | (beat_count != 2'd0) | slot_release;
 
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(dec_valid && read_active && read_row != 2'd3))
         else $error("decision arrived during the reconstruction read of the previous one");
-      assert (!(dec_valid && store_valid[dec_slot]))
+      assert (!(stored_valid && store_valid[stored_slot]))
         else $error("decision for a slot whose levels are still held");
     end
   end
