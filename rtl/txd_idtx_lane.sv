@@ -138,9 +138,6 @@ module txd_idtx_lane #(
   end
 
   // per-sample chain
-  logic [7:0]  source [RECON + 1][P];
-  logic [7:0]  pred [ROW + 1][P];
-  logic        negative [ROW + 1][P];
   logic [7:0]  residual [P];
   logic [10:0] t_magnitude [P];
   logic [10:0] coef_magnitude [P];
@@ -160,6 +157,9 @@ module txd_idtx_lane #(
   logic [3:0]  table_index [P];
 
   for (genvar lane = 0; lane < P; lane++) begin : g_lane
+    logic [7:0]  source [RECON + 1];
+    logic [7:0]  pred [ROW + 1];
+    logic        negative [ROW + 1];
     logic [8:0]  residual_in;
     logic [31:0] t_product;
     logic [31:0] coef_product;
@@ -176,21 +176,18 @@ module txd_idtx_lane #(
 
     always_ff @(posedge clk) begin
       residual[lane] <= residual_in[7:0] ^ {8{residual_in[8]}};
-      source[SELECT][lane] <= blk_source[8 * (2 * pair_now + lane) +: 8];
-      pred[SELECT][lane] <= blk_pred[8 * (2 * pair_now + lane) +: 8];
-      negative[SELECT][lane] <= residual_in[8];
     end
 
     // forward identity, in sign and magnitude: a negative residual is held as
     // its complement, one less than its magnitude, and the one is folded into
     // the rounding constant
-    assign t_product = times_s2({24'd0, residual[lane]}) + (negative[SELECT][lane] ? 32'd6304 : 32'd512);
+    assign t_product = times_s2({24'd0, residual[lane]}) + (negative[SELECT] ? 32'd6304 : 32'd512);
 
     always_ff @(posedge clk) begin
       t_magnitude[lane] <= t_product[20:10];
     end
 
-    assign coef_product = times_s2({21'd0, t_magnitude[lane]}) + (negative[FORWARD][lane] ? 32'd2047 : 32'd2048);
+    assign coef_product = times_s2({21'd0, t_magnitude[lane]}) + (negative[FORWARD] ? 32'd2047 : 32'd2048);
 
     always_ff @(posedge clk) begin
       coef_magnitude[lane] <= coef_product[22:12];
@@ -210,7 +207,7 @@ module txd_idtx_lane #(
 
     // level, rate lookup and escape term
     assign table_index[lane] = magnitude[lane] > 11'd15 ? 4'd15 : magnitude[lane][3:0];
-    assign level[lane] = negative[LEVEL][lane] ? 16'd0 - 16'(magnitude[lane]) : 16'(magnitude[lane]);
+    assign level[lane] = negative[LEVEL] ? 16'd0 - 16'(magnitude[lane]) : 16'(magnitude[lane]);
 
     always_ff @(posedge clk) begin
       escape[lane] <= txd_pkg::escape_cost(15'(magnitude[lane]));
@@ -226,7 +223,7 @@ module txd_idtx_lane #(
 
     always_ff @(posedge clk) begin
       if (dequant_sum[22:15] != 8'd0) begin
-        deq_magnitude[lane] <= negative[DEQUANT][lane] ? 16'd32768 : 16'd32767;
+        deq_magnitude[lane] <= negative[DEQUANT] ? 16'd32768 : 16'd32767;
       end else begin
         deq_magnitude[lane] <= 16'(dequant_sum[14:0]);
       end
@@ -235,21 +232,21 @@ module txd_idtx_lane #(
     // inverse identity, row pass with its clamp; u reaches 32768 exactly when
     // the dequantized magnitude reaches 23169, for either sign, so the clamp is
     // decided from the register and not from the top bit of the sum
-    assign u_product = times_s2({16'd0, deq_magnitude[lane]}) + (negative[CLAMP][lane] ? 32'd2047 : 32'd2048);
+    assign u_product = times_s2({16'd0, deq_magnitude[lane]}) + (negative[CLAMP] ? 32'd2047 : 32'd2048);
     assign u_magnitude = u_product[27:12];
 
     always_ff @(posedge clk) begin
       if (deq_magnitude[lane] >= 16'd23169) begin
-        v_signed[lane] <= negative[CLAMP][lane] ? ~17'd32768 : 17'd32767;
+        v_signed[lane] <= negative[CLAMP] ? ~17'd32768 : 17'd32767;
       end else begin
-        v_signed[lane] <= {1'b0, u_magnitude} ^ {17{negative[CLAMP][lane]}};
+        v_signed[lane] <= {1'b0, u_magnitude} ^ {17{negative[CLAMP]}};
       end
     end
 
     // column pass, both roundings and the prediction in one sum: a negative
     // value is held as its complement, and the missing one enters as 5793
     assign v_product = times_s2({{15{v_signed[lane][16]}}, v_signed[lane]});
-    assign y = v_product[28:0] + (negative[ROW][lane] ? 29'd40609 : 29'd34816) + {5'd0, pred[ROW][lane], 16'd0};
+    assign y = v_product[28:0] + (negative[ROW] ? 29'd40609 : 29'd34816) + {5'd0, pred[ROW], 16'd0};
 
     always_ff @(posedge clk) begin
       recon_sum[lane] <= y[28:16];
@@ -269,21 +266,24 @@ module txd_idtx_lane #(
     assign recon[lane] = recon_clipped;
 
     always_ff @(posedge clk) begin
-      if (source[RECON][lane] < recon_clipped) begin
-        error_magnitude[lane] <= recon_clipped - source[RECON][lane];
+      if (source[RECON] < recon_clipped) begin
+        error_magnitude[lane] <= recon_clipped - source[RECON];
       end else begin
-        error_magnitude[lane] <= source[RECON][lane] - recon_clipped;
+        error_magnitude[lane] <= source[RECON] - recon_clipped;
       end
     end
 
     // carried samples
     always_ff @(posedge clk) begin
+      source[SELECT] <= blk_source[8 * (2 * pair_now + lane) +: 8];
+      pred[SELECT] <= blk_pred[8 * (2 * pair_now + lane) +: 8];
+      negative[SELECT] <= residual_in[8];
       for (int stage = 1; stage <= RECON; stage++) begin
-        source[stage][lane] <= source[stage - 1][lane];
+        source[stage] <= source[stage - 1];
       end
       for (int stage = 1; stage <= ROW; stage++) begin
-        pred[stage][lane] <= pred[stage - 1][lane];
-        negative[stage][lane] <= negative[stage - 1][lane];
+        pred[stage] <= pred[stage - 1];
+        negative[stage] <= negative[stage - 1];
       end
     end
   end
