@@ -5,8 +5,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# the M9 pitch is a third of the step between macro channels, with one pair centred in
-# every channel, so that each macro also has a pair above it for its stripes
+# the M9 pitch is a quarter of the step between macro channels, with one pair centred in
+# every channel; at a third the narrow 256x32 macros would miss one net of their pair
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
@@ -25,7 +25,7 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
     lappend channel_centres [expr {([lindex $right 0] + [lindex $left 1]) / 2.0}]
   }
 }
-set m9_pitch [expr {([lindex $channel_centres end] - [lindex $channel_centres 0]) / (3.0 * ([llength $channel_centres] - 1))}]
+set m9_pitch [expr {([lindex $channel_centres end] - [lindex $channel_centres 0]) / (4.0 * ([llength $channel_centres] - 1))}]
 set m9_pitch [expr {round($m9_pitch / 0.08) * 0.08}]
 set pair_half [expr {$strap_width + $strap_spacing / 2.0}]
 set first_centre [expr {[lindex $channel_centres 0] - $core_left}]
