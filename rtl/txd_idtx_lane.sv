@@ -141,8 +141,9 @@ module txd_idtx_lane #(
   logic [7:0]  residual [P];
   logic [10:0] t_magnitude [P];
   logic [10:0] coef_magnitude [P];
-  logic [21:0] quant_low [P];
-  logic [20:0] quant_high [P];
+  logic [19:0] quant_low [P];
+  logic [19:0] quant_middle [P];
+  logic [18:0] quant_high [P];
   logic [10:0] magnitude [P];
   logic [17:0] dequant_low [P];
   logic [16:0] dequant_high [P];
@@ -193,13 +194,14 @@ module txd_idtx_lane #(
       coef_magnitude[lane] <= coef_product[22:12];
     end
 
-    // quantize, as two partial products
+    // quantize, as three partial products
     always_ff @(posedge clk) begin
-      quant_low[lane] <= coef_magnitude[lane][5:0] * factor[lane];
-      quant_high[lane] <= coef_magnitude[lane][10:6] * factor[lane];
+      quant_low[lane] <= coef_magnitude[lane][3:0] * factor[lane];
+      quant_middle[lane] <= coef_magnitude[lane][7:4] * factor[lane];
+      quant_high[lane] <= coef_magnitude[lane][10:8] * factor[lane];
     end
 
-    assign quant_sum = {quant_high[lane], 6'd0} + 27'(quant_low[lane]) + {11'd0, rnd, 8'd0};
+    assign quant_sum = {quant_high[lane], 8'd0} + {3'd0, quant_middle[lane], 4'd0} + 27'(quant_low[lane]) + {11'd0, rnd, 8'd0};
 
     always_ff @(posedge clk) begin
       magnitude[lane] <= quant_sum[26:16];
