@@ -1,0 +1,23 @@
+#!/usr/bin/env bash
+# usage: run.sh [+seed=N] [+inject_error]
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=$root/build/regs/regs
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+mkdir -p "$build"
+
+verilator --binary --timing --assert -j 2 \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  --top-module txd_regs_tb --Mdir "$build" -o txd_regs_tb \
+  "$root/rtl/txd_clock_gate.sv" \
+  "$root/rtl/txd_rate_table.sv" \
+  "$root/rtl/txd_regs.sv" \
+  "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  "$here/txd_regs_tb.sv" > "$build/build.log" 2>&1 || {
+  tail -40 "$build/build.log"
+  exit 1
+}
+
+"$build/txd_regs_tb" "$@"
