@@ -140,6 +140,8 @@ module tb_idtx_lane;
 
   int errors;
   int cycle;
+  int delayed;
+  int gated;
 
   function automatic logic [8:0] residual_of(int block, int position);
     return 9'(source[block][8 * position +: 8]) - 9'(pred[block][8 * position +: 8]);
@@ -309,6 +311,9 @@ module tb_idtx_lane;
     int row;
     logic [7:0] address;
 
+    if (!gate_latch) begin
+      gated++;
+    end
     if (rst) begin
       level_queue.delete();
       recon_queue.delete();
@@ -396,6 +401,9 @@ module tb_idtx_lane;
             fail(block, $sformatf("reconstruction macro row %0d wrong at dist_valid", row));
           end
         end
+        if (cycle > start_cycle[block] + DIST_LATENCY) begin
+          delayed++;
+        end
         if (cycle < start_cycle[block] + DIST_LATENCY || cycle > start_cycle[block] + DIST_LIMIT) begin
           fail(block, $sformatf("dist_valid %0d cycles after start", cycle - start_cycle[block]));
         end
@@ -419,6 +427,8 @@ module tb_idtx_lane;
     load_vectors();
     schedule();
     errors = 0;
+    delayed = 0;
+    gated = 0;
     current = -1;
     blocked_left = 0;
     unblocked_run = 0;
@@ -452,7 +462,8 @@ module tb_idtx_lane;
     if (errors != 0 && failed == 0) begin
       failed = 1;
     end
-    $display("%0d blocks dropped by resets in flight", dropped);
+    $display("%0d blocks dropped by resets in flight, %0d distortions held for the write buffer, %0d of %0d cycles with the clock gated",
+             dropped, delayed, gated, last_cycle);
     $display("idtx_lane: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "idtx_lane unit test failed");

@@ -102,6 +102,7 @@ module tb_wht_lane;
 
   int errors;
   int cycle;
+  int gated;
 
   function automatic logic [8:0] residual_of(int block, int position);
     return 9'(source[block][8 * position +: 8]) - 9'(pred[block][8 * position +: 8]);
@@ -229,6 +230,9 @@ module tb_wht_lane;
     int row;
     logic [7:0] address;
 
+    if (!gate_latch) begin
+      gated++;
+    end
     if (rst) begin
       level_queue.delete();
       rate_queue.delete();
@@ -293,6 +297,7 @@ module tb_wht_lane;
     load_vectors();
     schedule();
     errors = 0;
+    gated = 0;
     current = -1;
     rst = 1'b1;
     blk_start = 1'b0;
@@ -323,7 +328,7 @@ module tb_wht_lane;
     if (errors != 0 && failed == 0) begin
       failed = 1;
     end
-    $display("%0d blocks dropped by resets in flight", dropped);
+    $display("%0d blocks dropped by resets in flight, %0d of %0d cycles with the clock gated", dropped, gated, last_cycle);
     $display("wht_lane: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "wht_lane unit test failed");
