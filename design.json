@@ -29,7 +29,10 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=idle", "+test=burst", "+test=backpressure",
+                 "+test=core_reset", "+test=axi_reset", "+test=resets", "+test=regs",
+                 "+test=tables", "+test=types", "+test=errors", "+test=random +seed=7"]
   },
   "spec": "doc/plan.rst",
   "model": "model/txd_model.py",
