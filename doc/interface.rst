@@ -164,8 +164,11 @@ address  name          type  reset      contents
 
 RUN must be set before the input accepts a block, and clearing it stops the
 input at the next block boundary. The counters are 32 bits and wrap. A block
-is counted by type when its decision is made. A counter cleared in the same
-axi_clk cycle as an event of its own loses that event. COUNT_CLEAR reads 0.
+is counted by its chosen type when its decision is made, so a block with no
+eligible candidate counts in both COUNT_DCT and COUNT_NONE. COUNT_CLEAR takes
+byte strobes like a RW register, and reads 0. A counter cleared in the same
+axi_clk cycle as an event of its own loses that event, and a read of a counter
+in the axi_clk cycle in which its clear is applied returns 0.
 STATUS bits 2 and 14:8 and the counters are held in the core domain, and read
 0 while the core is in reset.
 
@@ -233,6 +236,8 @@ read of a core counter or STATUS    returns 0 during the core reset, the live va
 during a core reset                 otherwise
 counter clear and count event in    the event is lost
 one axi_clk cycle
+counter read in the cycle in which  returns 0
+its clear is applied
 slot reuse                          a slot is taken at a first beat only after its
                                     previous block's last level beat has transferred
 level macro, lane write and output  the write goes first; the read waits a cycle

@@ -75,12 +75,14 @@ inverse row pass with its clamps               2       23
 inverse column pass, after the last inverse    2       33
 row
 round, add prediction, clip, SSE               2       35
-J = D + lambda x R and compare                 2       37
-read the chosen reconstruction, four beats     2 + 4   43
+J = D + lambda x R and compare                 1       36
+read the chosen reconstruction, four beats     2 + 4   42
 =============================================  ======  ==================
 
-Three cycles are kept in reserve against the limit of 46, so a stage added
-anywhere in this chain must be paid for by another. The forward column pass
+Four cycles are kept in reserve against the limit of 46, so a stage added
+anywhere in this chain must be paid for by another. The selector needs one
+stage after the DCT_DCT distortion, not two, because it compares the other
+candidates' J against lambda x R of DCT_DCT before the distortion arrives. The forward column pass
 reads the whole staging bank and emits the intermediate in row order, so the
 row pass starts on row 0 at once. The inverse column pass must wait for the
 last inverse row. Its transpose buffer has two banks, because the next
