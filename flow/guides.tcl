@@ -5,6 +5,7 @@ set guides {
   u_input*           {0.00 0.40 0.14 1.00}
   u_dct.u_fwd*       {0.14 0.78 0.52 1.00}
   u_dct.u_quant*     {0.52 0.78 0.70 1.00}
+  u_rate_*.u_gate*   {0.44 0.92 0.56 1.00}
   u_rate_dct*        {0.70 0.78 0.78 1.00}
   u_dct.u_dequant*   {0.56 0.40 0.76 0.60}
   u_dct.u_inv_row*   {0.38 0.40 0.56 0.60}

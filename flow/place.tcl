@@ -43,3 +43,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 write_verilog $results/place/txd_eq.v
+
+# congestion estimate of the placed design, for the run table; the database is already written
+file delete $results/place/reports/congestion.rpt
+global_route -allow_congestion -congestion_report_file $results/place/reports/congestion.rpt
+set overflow 0
+if {[file exists $results/place/reports/congestion.rpt]} {
+  set report [open $results/place/reports/congestion.rpt]
+  set overflow [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+set figures [open $results/place/figures.txt a]
+puts $figures "overflow_edges $overflow"
+close $figures
+puts "place: global route estimate, $overflow congested gcell edges"
