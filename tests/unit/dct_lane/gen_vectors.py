@@ -78,7 +78,7 @@ def quantizer(rng, kind):
     return rng.randrange(4096), rng.randrange(4096), rng.randrange(65536), rng.randrange(65536), rng.randrange(256)
 
 
-def block_record(rng, table, slot, start, reset_at):
+def block_record(rng, table, slot, start, reset_at, steady):
     kind = rng.choices(("uniform", "positive", "negative", "checker", "corner", "smooth"), (50, 5, 5, 8, 12, 20))[0]
     src, pred = samples(rng, kind)
     qkind = rng.choices(("extreme", "fine", "matched", "random", "wrap"), (15, 10, 35, 30, 10))[0]
@@ -115,8 +115,8 @@ def block_record(rng, table, slot, start, reset_at):
         "ac_fq": ac_fq,
         "rnd": rnd,
         "chroma": chroma,
-        "read_after": int(rng.random() < 0.8),
-        "read_delay": rng.randrange(4),
+        "read_after": 1 if steady else int(rng.random() < 0.8),
+        "read_delay": 1 if steady else rng.randrange(4),
         "slot": slot,
         "start": start,
         "reset_at": reset_at,
@@ -137,8 +137,12 @@ def main():
     parser.add_argument("--blocks", type=int, default=600)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--resets", type=int, default=3, help="core resets in mid-traffic")
+    parser.add_argument("--steady", action="store_true",
+                        help="blocks 8 cycles apart, each read back one cycle after its decision, no resets")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.steady:
+        args.resets = 0
 
     rng = random.Random(args.seed)
     table = ([rng.randrange(256) for _ in range(16)], [rng.randrange(256) for _ in range(16)])
@@ -150,14 +154,14 @@ def main():
     for index in range(args.blocks):
         reset_at = 0
         if index > 0:
-            gap = rng.choices((8, rng.randrange(9, 17), rng.randrange(17, 90)), (65, 25, 10))[0]
+            gap = 8 if args.steady else rng.choices((8, rng.randrange(9, 17), rng.randrange(17, 90)), (65, 25, 10))[0]
             if index in reset_blocks:
                 reset_at = start + rng.randrange(1, 46)
                 slot = 0
                 start = max(start + gap, reset_at + RESET_CYCLES + 1)
             else:
                 start += gap
-        records.append(block_record(rng, table, slot, start, reset_at))
+        records.append(block_record(rng, table, slot, start, reset_at, args.steady))
         slot = (slot + 1) % 64
 
     os.makedirs(args.out, exist_ok=True)

@@ -159,12 +159,16 @@ module tb_dct_lane;
   int rows_written [MAX_BLOCKS];
   int errors = 0;
   int checked_blocks = 0;
+  int failed_blocks = 0;
+  bit block_failed [MAX_BLOCKS];
   int dist_offset_min = 1000;
   int dist_offset_max = 0;
   int rec_offset_min [4];
   int rec_offset_max [4];
   int blocked_cycles = 0;
   int delayed_writes = 0;
+  int gated_cycles = 0;
+  int dropped_blocks = 0;
 
   function automatic int start_of(input int block);
     return int'(records[block][START +: 20]);
@@ -178,10 +182,19 @@ module tb_dct_lane;
     return records[block][SLOT +: 6];
   endfunction
 
+  // a mismatch counts against the oldest block in the lane, or alone when there is none
   task automatic fail(input string message);
+    int block;
+    block = inflight.size() != 0 ? inflight[0] : -1;
     errors++;
+    if (block < 0) begin
+      failed_blocks++;
+    end else if (!block_failed[block]) begin
+      block_failed[block] = 1'b1;
+      failed_blocks++;
+    end
     if (errors <= ERROR_LIMIT) begin
-      $display("ERROR cycle %0d: %s", cycle, message);
+      $display("MISMATCH cycle %0d block %0d: %s", cycle, block, message);
     end
   endtask
 
@@ -218,6 +231,7 @@ module tb_dct_lane;
     logic [5:0] slot;
     if (next_block < block_count && reset_of(next_block) == cycle) begin
       reset_until = cycle + RESET_CYCLES;
+      dropped_blocks += inflight.size();
       inflight.delete();
       burst_start.delete();
       window_end = -1;
@@ -287,6 +301,9 @@ module tb_dct_lane;
     int          row;
     logic [5:0]  slot;
 
+    if (!gate_open) begin
+      gated_cycles++;
+    end
     if (!rst) begin
       want_level = 1'b0;
       want_rate = 1'b0;
@@ -335,6 +352,10 @@ module tb_dct_lane;
         if (offset >= 1) begin
           want_busy = 1'b1;
         end
+      end
+
+      if ($isunknown({lvl_we, rate_valid, inb_rd, keep_valid, rec_we, dist_valid, rate_busy, busy})) begin
+        fail("unknown control output");
       end
 
       if (lvl_we !== want_level) begin
@@ -457,17 +478,17 @@ module tb_dct_lane;
     end
 
     // offsets printed as cycles of the plan, where blk_start is cycle 2
-    $display("blocks %0d, checked %0d, reconstruction blocked in %0d cycles, %0d rows written late", block_count, checked_blocks, blocked_cycles, delayed_writes);
+    $display("%0d blocks, %0d dropped by resets in flight, %0d cycles with the clock gated, reconstruction macro read in %0d cycles, %0d rows written late",
+             block_count, dropped_blocks, gated_cycles, blocked_cycles, delayed_writes);
     $display("rate_valid cycle 18, level writes cycles 11 13 15 17");
     for (int row = 0; row < 4; row++) begin
       $display("reconstruction row %0d written in cycles %0d to %0d", row, rec_offset_min[row] + 2, rec_offset_max[row] + 2);
     end
     $display("dist_valid in cycles %0d to %0d", dist_offset_min + 2, dist_offset_max + 2);
+    $display("dct_lane: %0d passed, %0d failed", checked_blocks - failed_blocks, failed_blocks);
     if (errors != 0 || checked_blocks == 0) begin
-      $display("FAIL: %0d errors", errors);
-      $fatal(1, "dct_lane unit test failed");
+      $fatal(1, "dct_lane: %0d mismatches", errors);
     end
-    $display("PASS");
     $finish;
   end
 
