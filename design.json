@@ -8,6 +8,14 @@
     "rtl/txd_sram_256x32.sv",
     "rtl/txd_rate_table.sv",
     "rtl/txd_input.sv",
+    "rtl/txd_dct_scale.sv",
+    "rtl/txd_dct_rotate.sv",
+    "rtl/txd_dct_fwd.sv",
+    "rtl/txd_dct_quant.sv",
+    "rtl/txd_dct_dequant.sv",
+    "rtl/txd_dct_inv_row.sv",
+    "rtl/txd_dct_inv_col.sv",
+    "rtl/txd_dct_recon.sv",
     "rtl/txd_dct_lane.sv",
     "rtl/txd_idtx_lane.sv",
     "rtl/txd_wht_lane.sv",
