@@ -179,9 +179,7 @@ of that word at its next read-back and follows the value read. The write must
 be abandoned when a block was half received at the reset and no core reset
 was under way, because the write cannot have been applied then.
 
-A block with no eligible candidate is counted in COUNT_NONE and also in
-COUNT_DCT, since DCT_DCT is chosen for it. ec_type and ec_ctx are checked on
-row 0 only. STATUS bit 2 is expected set while idle with RUN clear and clear
+ec_type and ec_ctx are checked on row 0 only. STATUS bit 2 is expected set while idle with RUN clear and clear
 while idle with RUN set. A held rate-table write counts as an outstanding
 write, so no second write is accepted until its response has been taken.
 STATUS bit 0 and the core fields are judged only for reads whose handshake
