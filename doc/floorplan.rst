@@ -1,0 +1,215 @@
+Floorplan
+=========
+
+The block is a 1.6:1 rectangle with its seven SRAM macros in one row along the
+south edge and the logic north of it. Pins of the sample stream and the
+reconstruction port are on the west edge, the entropy-coder port on the east
+edge, and the register interface, clocks, resets and scan on the north edge.
+Signals are routed on M1 to M7, and power uses M8 and M9 above the rails on
+M1 and M2. The scripts are ``flow/floorplan.tcl`` and the files that it
+sources, with their settings in ``flow/config.tcl``. Every object is found by
+query, by master and parent name for the macros and by port name for the pins.
+
+Outline
+-------
+
+The core is sized from the cell area of the first synthesis and the macro
+area, at 52% utilization over the whole core:
+
+.. math::
+
+   A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.52}
+
+The cell area counts every flip-flop at the size of its scan twin, because the
+swap to scan flops follows the floorplan (SDFHx1 is 0.3645 um2 against 0.2916
+um2 for DFFHQNx1). The macro area is five fakeram_256x64 of 16.72 x 42.0 um
+and two fakeram7_256x32 of 8.36 x 42.0 um, 4,213 um2 in all. The die is then
+1.6 times as wide as it is high, and the core lies inside it with a margin of
+2.16 um on the west, east and north sides and none on the south side, where
+the macro row stands flush with both die and core. 2.16 um is a whole number
+of rows (0.27 um) and of M4 track pitches (0.048 um), so the macro pins fall
+on M4 tracks and the rows start on the macro edges. Core width and height are
+rounded up to whole sites and rows, which leaves the utilization a little
+under 52%.
+
+======================================  ====================  =====================
+figure                                  planned               first run
+======================================  ====================  =====================
+logic cells after synthesis             43,500                34,742
+cell area with scan flops               5,500 um2             5,333 um2
+macro area                              4,210 um2             4,213 um2
+core                                    172 x 108 um          170.96 x 107.46 um
+die                                                           175.28 x 109.62 um
+starting utilization                    52%                   51.9%
+======================================  ====================  =====================
+
+The first synthesis has about a fifth fewer logic cells than the 43,500 of the
+plan. The core is sized from the count that synthesis gives, and neither logic
+nor padding is added to reach the planned figure.
+
+Macro row
+---------
+
+The fakeram views have all their pins on M4 along the west edge of the LEF.
+Neighbours are therefore mirrored in pairs so that their pin edges face one
+shared channel, and the backs of adjacent pairs abut. From west to east:
+
+===========  ================  ===========  ===============================
+instance     macro             orientation  pin edge faces
+===========  ================  ===========  ===============================
+u_inbuf0     fakeram_256x64    MY           channel 1
+u_inbuf1     fakeram_256x64    R0           channel 1
+u_rec_idtx   fakeram7_256x32   MY           channel 2
+u_rec_dct    fakeram7_256x32   R0           channel 2
+u_lvl_wht    fakeram_256x64    MY           channel 3
+u_lvl_idtx   fakeram_256x64    R0           channel 3
+u_lvl_dct    fakeram_256x64    MY           the strip east of the row
+===========  ================  ===========  ===============================
+
+u_inbuf0 starts at the west edge of the core. The row is 136.3 um long, five
+macros of 16.72 um, two of 8.36 um and three channels of 12 um, and the strip
+east of it takes the rest of the core width (34.6 um in the first run). The
+output unit, which reads the level macros and drives the east pins, fills most
+of that strip.
+
+Each channel is 12 um wide. A halo of 1.08 um (four rows) keeps cells off the
+macro edges so that the router can reach the pins, which leaves 9.84 um of
+rows, about 413 um2 beside the 42 um macro edge. A channel serves two macros
+with up to 278 signal pins. The SRAM inputs need about 50 ps of hold at every
+corner, about five buffers an input (74 inputs on a 256x64 macro, 0.073 um2 a
+BUFx2), so hold buffers take some 54 um2, or 13% of the channel, and the rest
+holds the address and data logic at the block's density. The pins escape
+north on M3 and M5, which give about 480 vertical tracks across the channel.
+At 6 um the tracks would fall short of the pin count and the hold buffers
+would take a third of the rows.
+
+Pins
+----
+
+==================================  ======  ==============================
+ports                               edge    section
+==================================  ======  ==============================
+in_*, rec_*                         west    above the macro row
+ec_*                                east    whole edge
+axi_* (but axi_clk, axi_rst_n)      north   78% to 98% of the width
+clk, axi_clk, rst_n, axi_rst_n      north   46% to 54% of the width
+scan_en, scan_mode, scan_in,        north   16% to 44% of the width
+scan_out
+==================================  ======  ==============================
+
+Horizontal pins are on M4 and vertical pins on M5. The register interface
+sits above the register file in the north-east, and the clock pins in the
+middle of the north edge, where the clock trees start.
+
+Power grid
+----------
+
+============  =========  ===========  ==========  ==========================
+layer         direction  width        pitch       role
+============  =========  ===========  ==========  ==========================
+M1, M2        rails      0.018 um     0.54 um     standard-cell rails
+M8            straps     0.08 um      5.4 um      pairs midway between rails
+M9            straps     1.6 um       9.28 um     pairs, 1.0 um apart; pins
+============  =========  ===========  ==========  ==========================
+
+The rails are joined to M9 by via stacks at every crossing. M8 runs parallel
+to the rails, so a wide M8 strap would block the stacks of the rails beneath
+it. Each M8 strap is therefore narrow and lies midway between two rails,
+where the stacks pass beside it, and it joins the M9 straps of its net.
+
+The macros block M1 to M4. The M9 pitch is a quarter of the step between the
+macro channels (37.1 um), and a VDD and VSS pair is centred in every channel,
+so the rails in each channel have their own straps. With that pitch every
+macro, the narrow 256x32 ones included, also has a pair above it, and the M4
+supply stripes of each SRAM are joined to M9 by their own via stacks (a
+macro grid for both SRAM masters). The strip east of the row is covered by the
+same pitch. The M9 straps are the block's supply pins. The via arrays between
+M8 and M9, and the stacks, use a cut pitch of 0.114 um.
+
+Clock plan
+----------
+
+clk and axi_clk enter at the middle of the north edge. Each clock gate is the
+first cell below its root, with its enable flop beside it, so the ungated
+trunk runs from the pin to the gates and each gated tree spreads from its gate
+over its unit. The placer puts each gate near the centroid of the flops that
+it clocks, and the enable flops next to the gates. The capture register,
+in_ready, the AXI handshake flops and the reset synchronizers stay on the
+ungated trees. Both clock trees are built later to one insertion-delay target
+and are routed on M4 to M7.
+
+Placement guides
+----------------
+
+The guides give each unit a start area along the data flow, as shares of the
+core. Registers start in their unit's area and the other cells beside the
+cells that they connect to. Global placement then moves every cell freely,
+so there are no fences.
+
+=====================  ==================================================
+unit                   start area (x, y as shares of the core)
+=====================  ==================================================
+u_input                west, 0 to 0.14, above the row
+u_dct.u_fwd            upper band, 0.14 to 0.52
+u_dct.u_quant          upper band, 0.52 to 0.70, above the level macros
+u_rate_dct             upper band, 0.70 to 0.78
+u_dct.u_dequant        lower band, 0.56 to 0.76
+u_dct.u_inv_row        lower band, 0.38 to 0.56
+u_dct.u_inv_col        lower band, 0.24 to 0.38
+u_dct.u_recon          lower band, 0.14 to 0.24, above the input buffers
+u_idtx, u_rate_idtx    middle band, 0.14 to 0.40
+u_wht, u_rate_wht      middle band, 0.40 to 0.52
+u_select               middle band, 0.52 to 0.66
+u_output               east strip and above the level macros, 0.76 to 1
+u_regs                 north-east, 0.78 to 1, under the register pins
+clock gates            north middle, beside the clock pins
+=====================  ==================================================
+
+The bands are the part of the core north of the macro row: the lower band
+from 0.40 to 0.60 of the core height, the middle band to 0.78 and the upper
+band to the north edge. In the first run most units stayed near their start
+areas. The clock gates moved to the centroids of their flops, and the IDTX
+rate table moved east beside the other two tables, towards the register file,
+whose write and read-back buses to each table are wider than the lookup.
+
+Scan
+----
+
+Every flip-flop but the reset synchronizers is swapped for its scan twin
+after the floorplan (SDFH of the same drive and threshold, which has QN like
+DFFHQN). After the first global placement the flops are stitched into eight
+chains from scan_in[k] to scan_out[k]. Each clock domain gets a share of the
+chains, and the split is the one of the seven possible that keeps the chain
+lengths closest, provided they lie within 10% of each other. Within a domain
+the flops are ordered in columns from west to east, walked up and down in
+turn, and cut into chains of equal length. If no split of eight keeps the
+lengths within 10%, one chain runs through the axi_clk flops and on into the
+clk flops through a DLLx1 lock-up latch clocked by axi_clk. Each scan_out is
+driven by an AND with scan_mode, so it stays low outside scan, and scan_en
+reaches the scan enables through a buffer tree that electrical repair builds.
+
+In the first run the axi_clk domain had 870 scan flops and clk 5,677, so one
+chain of 870 took axi_clk and seven of 811 took clk, a spread of 7%.
+
+Check
+-----
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` in OpenROAD on
+the placed DEF and on the floorplan DEF. It fails on any of these:
+
+- the outline is more than 1% from 1.6:1
+- the starting utilization, cells and macros of the floorplan over the core,
+  is more than one point from 52%
+- a macro is out of order, not flush with the south edge, in the wrong
+  orientation, or a channel is more than 1 um from 12 um or has no rows
+- a standard cell lies within a macro halo
+- a port is off its edge, or a signal pin is above M7
+- the flow's signal or clock routing layers reach beyond M1 to M7, or a supply
+  strap lies on a layer other than M1, M2, M8 and M9
+- a chain breaks, does not end in an AND with scan_mode before its scan_out,
+  or there are not eight chains, lengths spread by more than 10%, or more than
+  one chain crosses between clock domains
+- a flop other than a synchronizer flop is not a scan flop or is not on a
+  chain, or a synchronizer flop is scanned
+- scan_en does not reach every scan enable through buffers, or one net of its
+  tree has more than 64 loads
