@@ -15,6 +15,8 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 
 # scan chains by location
 source flow/scan_stitch.tcl
+write_db $results/place/global.odb
+write_def $results/place/global.def
 
 # port buffers, the scan_en tree and the rest of the electrical repair
 buffer_ports -inputs -outputs

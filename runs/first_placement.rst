@@ -4,7 +4,7 @@ First placement of the complete RTL
 This was the first run of ``make ci-flow`` on the complete RTL (commit 341f2d4).
 The file list was that of design.json with the eight DCT_DCT submodule files
 (``rtl/txd_dct_*.sv`` other than the lane) added before the lane, since
-design.json does not list them yet. The whole flow took 76 s on 8 threads.
+design.json did not list them then. The whole flow took 76 s on 8 threads.
 The tools' own lines are kept in ``tools/logs/first_placement.txt``.
 
 Size
