@@ -30,7 +30,7 @@ synth: $(BUILD)/synth/txd.v
 
 # floorplan, scan flops, pins and power grid
 FLOORPLAN_SCRIPTS := flow/config.tcl flow/read_libs.tcl flow/read_design.tcl flow/floorplan.tcl \
-  flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/hook.tcl constraints/txd_func.sdc
+  flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/rc.tcl flow/hook.tcl constraints/txd_func.sdc
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/txd.v $(FLOORPLAN_SCRIPTS) FORCE
 	$(stamp)
@@ -44,7 +44,7 @@ floorplan: $(BUILD)/floorplan/txd.def
 
 # placement, scan chains, electrical repair and detailed placement
 PLACE_SCRIPTS := flow/config.tcl flow/read_libs.tcl flow/place.tcl flow/guides.tcl flow/scan_stitch.tcl \
-  flow/place_reports.tcl flow/hook.tcl constraints/txd_func.sdc $(wildcard $(FLOW_HOOKS)/place_*.tcl)
+  flow/place_reports.tcl flow/rc.tcl flow/hook.tcl constraints/txd_func.sdc $(wildcard $(FLOW_HOOKS)/place_*.tcl)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/txd.def $(PLACE_SCRIPTS) FORCE
 	$(stamp)

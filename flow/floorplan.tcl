@@ -3,7 +3,7 @@ source flow/read_design.tcl
 read_verilog $results/synth/txd.v
 link_design $design_top
 read_sdc constraints/txd_func.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -2,7 +2,7 @@ source flow/config.tcl
 source flow/read_libs.tcl
 read_db $results/floorplan/txd.odb
 read_sdc constraints/txd_func.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $layout_dont_use
 source flow/hook.tcl
