@@ -170,8 +170,6 @@ module txd_input #(
       slots_used <= slots_used + 7'(cap_block_first) - 7'(slot_release);
       if (cap_last) begin
         slot_head <= slot_head + 6'd1;
-      end
-      if (cap_last) begin
         pace <= PACE_LOAD;
       end else if (pace != 3'd0) begin
         pace <= pace - 3'd1;

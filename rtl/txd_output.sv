@@ -51,6 +51,13 @@ module txd_output (
   import txd_pkg::TYPE_IDTX;
   import txd_pkg::TYPE_WHT;
 
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [3:0] ctx;
+    logic       first;
+    logic       last;
+  } beat_tag_t;
+
   // kept source rows, one set per slot parity
   logic [31:0] keep_rows [2][4];
 
@@ -225,8 +232,8 @@ module txd_output (
 
   assign head_done = level_read & (head_row == 2'd3);
 
-  // both candidates for the head entry come from flops and the decision
-  // port, and head_done only picks between them
+  // both candidates for the next head entry come from flops, and head_done
+  // only picks between them
   logic       dec_at_head;
   logic       dec_after_head;
   logic       stay_valid;
@@ -313,13 +320,6 @@ module txd_output (
     end
   end
 
-  typedef struct packed {
-    logic [1:0] kind;
-    logic [3:0] ctx;
-    logic       first;
-    logic       last;
-  } beat_tag_t;
-
   logic [63:0] fetch_data;
   beat_tag_t   fetch_tag;
 
@@ -342,6 +342,8 @@ module txd_output (
   // beats are held, counting the one in flight.
   logic [63:0] beat_data [3];
   beat_tag_t   beat_tag [3];
+  logic [63:0] oldest_data;
+  beat_tag_t   oldest_tag;
   logic [1:0]  write_ptr;
   logic [1:0]  read_ptr;
   logic        transfer;
@@ -362,7 +364,7 @@ module txd_output (
       if (transfer) begin
         read_ptr <= (read_ptr == 2'd2) ? 2'd0 : read_ptr + 2'd1;
       end
-      slot_release <= transfer & head_beat_tag.last;
+      slot_release <= transfer & oldest_tag.last;
     end
   end
 
@@ -382,32 +384,29 @@ module txd_output (
     end
   end
 
-  assign ec_valid = (beat_count != 2'd0) & ~rst;
-  logic [63:0] head_beat_data;
-  beat_tag_t   head_beat_tag;
-
   always_comb begin
     case (read_ptr)
       2'd1: begin
-        head_beat_data = beat_data[1];
-        head_beat_tag = beat_tag[1];
+        oldest_data = beat_data[1];
+        oldest_tag = beat_tag[1];
       end
       2'd2: begin
-        head_beat_data = beat_data[2];
-        head_beat_tag = beat_tag[2];
+        oldest_data = beat_data[2];
+        oldest_tag = beat_tag[2];
       end
       default: begin
-        head_beat_data = beat_data[0];
-        head_beat_tag = beat_tag[0];
+        oldest_data = beat_data[0];
+        oldest_tag = beat_tag[0];
       end
     endcase
   end
 
-  assign ec_data = head_beat_data;
-  assign ec_type = head_beat_tag.kind;
-  assign ec_ctx = head_beat_tag.ctx;
-  assign ec_first = head_beat_tag.first;
-  assign ec_last = head_beat_tag.last;
+  assign ec_valid = (beat_count != 2'd0) & ~rst;
+  assign ec_data = oldest_data;
+  assign ec_type = oldest_tag.kind;
+  assign ec_ctx = oldest_tag.ctx;
+  assign ec_first = oldest_tag.first;
+  assign ec_last = oldest_tag.last;
 
   assign busy = read_active | data_valid | rec_valid_q | stored_valid | (store_valid != '0) | finished
               | fetch_valid | (beat_count != 2'd0) | slot_release;
