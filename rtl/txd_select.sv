@@ -49,43 +49,55 @@ module txd_select (
   // pointers carry a wrap bit above the index
   logic [3:0]  push_ptr;
   logic [3:0]  issue_ptr;
-  logic [3:0]  combine_ptr;
+  logic [3:0]  final_ptr;
   logic [3:0]  decide_ptr;
 
-  // held lane results
-  logic        wht_rate_full;
-  logic [12:0] wht_rate_held;
-  logic        idtx_rate_full;
-  logic [12:0] idtx_rate_held;
-  logic        idtx_dist_full;
-  logic [19:0] idtx_dist_held;
-  logic        dct_rate_full;
-  logic [12:0] dct_rate_held;
+  // held lane results, rates indexed by type
+  logic        rate_valid [3];
+  logic [12:0] rate_value [3];
+  logic        rate_taken [3];
+  logic        rate_full [3];
+  logic [12:0] rate_held [3];
+  logic        dist_full;
+  logic [19:0] dist_held;
 
   // multiplier issue
   logic [1:0]  issue_type;
   logic        issue;
   logic [23:0] issue_lambda;
   logic [12:0] issue_rate;
-  logic [19:0] issue_addend;
 
   // multiplier stages
+  logic        operand_valid;
+  logic [1:0]  operand_type;
+  logic [23:0] operand_lambda;
+  logic [12:0] operand_rate;
   logic        partial_valid;
   logic [1:0]  partial_type;
-  logic [28:0] partial_low;
-  logic [28:0] partial_mid;
-  logic [27:0] partial_high;
+  logic [30:0] partial_low;
+  logic [29:0] partial_high;
   logic        product_valid;
   logic [1:0]  product_type;
-  logic [37:0] product;
+  logic [36:0] product;
 
-  // best of IDTX and WHT
-  logic [2:0]  combine_eligible;
-  logic        idtx_better;
-  logic        best_valid;
-  logic [1:0]  best_type;
-  logic [37:0] best_cost;
-  logic [38:0] margin;
+  // differences of the three products
+  logic [36:0] wht_product;
+  logic [36:0] idtx_product;
+  logic [37:0] wht_minus_idtx;
+  logic [37:0] wht_minus_dct;
+  logic [37:0] idtx_minus_dct;
+  logic        pending_push;
+  logic        pending_full;
+  logic [21:0] pending_gap;
+  logic [21:0] pending_wht;
+  logic [21:0] pending_idtx;
+
+  // IDTX distortion added
+  logic        final_fire;
+  logic [2:0]  final_eligible;
+  logic [21:0] idtx_total;
+  logic        idtx_beats_wht;
+  logic        alt_idtx;
 
   // verdict
   logic        verdict_valid;
@@ -120,6 +132,23 @@ module txd_select (
     return {ptr[3], ptr[2:0] + 3'd1};
   endfunction
 
+  // sign, at least 2^20, and the low 20 bits
+  function automatic logic [21:0] margin_flags(input logic [37:0] value);
+    return {value[37], !value[37] && value[36:20] != '0, value[19:0]};
+  endfunction
+
+  // limited to [-2^20, 2^20], where a distortion below 2^20 added to it still
+  // gives the right sign and the right side of 2^20
+  function automatic logic [21:0] margin_clamp(input logic [37:0] value);
+    if (value[37] && value[36:20] != '1) begin
+      return 22'h30_0000;
+    end
+    if (!value[37] && value[36:20] != '0) begin
+      return 22'h10_0000;
+    end
+    return value[21:0];
+  endfunction
+
   // ring push
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,7 +176,7 @@ module txd_select (
   // ring reads
   always_comb begin
     issue_lambda = '0;
-    combine_eligible = '0;
+    final_eligible = '0;
     head_word = '0;
     head_slot = '0;
     head_ctx = '0;
@@ -155,8 +184,8 @@ module txd_select (
       if (issue_ptr[2:0] == 3'(entry)) begin
         issue_lambda |= ring_word[entry];
       end
-      if (combine_ptr[2:0] == 3'(entry)) begin
-        combine_eligible |= ring_eligible[entry];
+      if (final_ptr[2:0] == 3'(entry)) begin
+        final_eligible |= ring_eligible[entry];
       end
       if (decide_ptr[2:0] == 3'(entry)) begin
         head_word |= ring_word[entry];
@@ -166,45 +195,53 @@ module txd_select (
     end
   end
 
-  // lane results wait here for the multiplier
-  always_ff @(posedge clk) begin
-    if (wht_rate_valid) begin
-      wht_rate_held <= wht_rate;
+  // a rate waits here for its turn at the multiplier, a cycle or two
+  assign rate_valid[TYPE_DCT] = dct_rate_valid;
+  assign rate_valid[TYPE_IDTX] = idtx_rate_valid;
+  assign rate_valid[TYPE_WHT] = wht_rate_valid;
+  assign rate_value[TYPE_DCT] = dct_rate;
+  assign rate_value[TYPE_IDTX] = idtx_rate;
+  assign rate_value[TYPE_WHT] = wht_rate;
+
+  for (genvar kind = 0; kind < 3; kind++) begin : g_rate
+    assign rate_taken[kind] = issue && issue_type == 2'(kind);
+
+    always_ff @(posedge clk) begin
+      if (rate_valid[kind]) begin
+        rate_held[kind] <= rate_value[kind];
+      end
     end
-    if (idtx_rate_valid) begin
-      idtx_rate_held <= idtx_rate;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        rate_full[kind] <= 1'b0;
+      end else begin
+        rate_full[kind] <= rate_valid[kind] || (rate_full[kind] && !rate_taken[kind]);
+      end
     end
-    if (idtx_dist_valid) begin
-      idtx_dist_held <= idtx_dist;
-    end
-    if (dct_rate_valid) begin
-      dct_rate_held <= dct_rate;
-    end
+
+    rate_held_once: assert property (@(posedge clk) disable iff (rst)
+      rate_valid[kind] && rate_full[kind] |-> rate_taken[kind]);
   end
 
+  // products issue per block in the order WHT, IDTX, DCT_DCT, each on its rate alone
   always_comb begin
     case (issue_type)
-      TYPE_WHT: issue = wht_rate_full;
-      TYPE_IDTX: issue = idtx_rate_full && idtx_dist_full;
-      default: issue = dct_rate_full;
+      TYPE_WHT: begin
+        issue = rate_full[TYPE_WHT];
+        issue_rate = rate_held[TYPE_WHT];
+      end
+      TYPE_IDTX: begin
+        issue = rate_full[TYPE_IDTX];
+        issue_rate = rate_held[TYPE_IDTX];
+      end
+      default: begin
+        issue = rate_full[TYPE_DCT];
+        issue_rate = rate_held[TYPE_DCT];
+      end
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wht_rate_full <= 1'b0;
-      idtx_rate_full <= 1'b0;
-      idtx_dist_full <= 1'b0;
-      dct_rate_full <= 1'b0;
-    end else begin
-      wht_rate_full <= wht_rate_valid || (wht_rate_full && !(issue && issue_type == TYPE_WHT));
-      idtx_rate_full <= idtx_rate_valid || (idtx_rate_full && !(issue && issue_type == TYPE_IDTX));
-      idtx_dist_full <= idtx_dist_valid || (idtx_dist_full && !(issue && issue_type == TYPE_IDTX));
-      dct_rate_full <= dct_rate_valid || (dct_rate_full && !(issue && issue_type == TYPE_DCT));
-    end
-  end
-
-  // products issue per block in the order WHT, IDTX, DCT_DCT
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_type <= TYPE_WHT;
@@ -221,33 +258,37 @@ module txd_select (
     end
   end
 
-  always_comb begin
-    case (issue_type)
-      TYPE_WHT: issue_rate = wht_rate_held;
-      TYPE_IDTX: issue_rate = idtx_rate_held;
-      default: issue_rate = dct_rate_held;
-    endcase
-  end
-
-  assign issue_addend = (issue_type == TYPE_IDTX) ? idtx_dist_held : 20'd0;
-
-  // three partial products, the IDTX distortion added to the lowest
+  // operands, registered so that no select reaches the multiplier
   always_ff @(posedge clk) begin
     if (rst) begin
-      partial_valid <= 1'b0;
+      operand_valid <= 1'b0;
     end else begin
-      partial_valid <= issue;
+      operand_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    partial_type <= issue_type;
-    partial_low <= 29'(issue_lambda * issue_rate[3:0]) + 29'(issue_addend);
-    partial_mid <= 29'(issue_lambda * issue_rate[8:4]);
-    partial_high <= 28'(issue_lambda * issue_rate[12:9]);
+    operand_type <= issue_type;
+    operand_lambda <= issue_lambda;
+    operand_rate <= issue_rate;
   end
 
-  // cost, lambda * rate plus distortion
+  // two partial products
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= operand_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partial_type <= operand_type;
+    partial_low <= operand_lambda * operand_rate[6:0];
+    partial_high <= operand_lambda * operand_rate[12:7];
+  end
+
+  // lambda x rate
   always_ff @(posedge clk) begin
     if (rst) begin
       product_valid <= 1'b0;
@@ -258,47 +299,82 @@ module txd_select (
 
   always_ff @(posedge clk) begin
     product_type <= partial_type;
-    product <= 38'(partial_low) + {5'd0, partial_mid, 4'd0} + {1'b0, partial_high, 9'd0};
+    product <= 37'(partial_low) + {partial_high, 7'd0};
   end
 
-  // running best of the identity and lossless candidates
-  assign idtx_better = !best_valid || product <= best_cost;
-
+  // products held until their block's DCT_DCT product
   always_ff @(posedge clk) begin
     if (product_valid && product_type == TYPE_WHT) begin
-      best_valid <= combine_eligible[2];
-      best_type <= TYPE_WHT;
-      best_cost <= product;
-    end else if (product_valid && product_type == TYPE_IDTX && combine_eligible[1] && idtx_better) begin
-      best_valid <= 1'b1;
-      best_type <= TYPE_IDTX;
-      best_cost <= product;
+      wht_product <= product;
+    end
+    if (product_valid && product_type == TYPE_IDTX) begin
+      idtx_product <= product;
+    end
+  end
+
+  // with DCT_DCT last, a candidate's margin over it is its J minus lambda x R
+  // of DCT_DCT, and IDTX beats WHT when its distortion is at most the gap
+  assign wht_minus_idtx = {1'b0, wht_product} - {1'b0, idtx_product};
+  assign wht_minus_dct = {1'b0, wht_product} - {1'b0, product};
+  assign idtx_minus_dct = {1'b0, idtx_product} - {1'b0, product};
+
+  // the differences and the IDTX distortion wait for each other; the next
+  // block's differences follow 8 cycles later, in cycle 30
+  assign pending_push = product_valid && product_type == TYPE_DCT;
+
+  always_ff @(posedge clk) begin
+    if (pending_push) begin
+      pending_gap <= margin_flags(wht_minus_idtx);
+      pending_wht <= margin_flags(wht_minus_dct);
+      pending_idtx <= margin_clamp(idtx_minus_dct);
+    end
+    if (idtx_dist_valid) begin
+      dist_held <= idtx_dist;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      combine_ptr <= '0;
+      pending_full <= 1'b0;
+      dist_full <= 1'b0;
+    end else begin
+      pending_full <= pending_push || (pending_full && !final_fire);
+      dist_full <= idtx_dist_valid || (dist_full && !final_fire);
+    end
+  end
+
+  // best of IDTX and WHT, and its margin over DCT_DCT
+  assign final_fire = pending_full && dist_full;
+  assign idtx_total = {2'd0, dist_held} + pending_idtx;
+  assign idtx_beats_wht = !pending_gap[21] && (pending_gap[20] || dist_held <= pending_gap[19:0]);
+  assign alt_idtx = final_eligible[1] && (!final_eligible[2] || idtx_beats_wht);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_ptr <= '0;
       verdict_valid <= 1'b0;
     end else begin
-      verdict_valid <= product_valid && product_type == TYPE_DCT;
-      if (product_valid && product_type == TYPE_DCT) begin
-        combine_ptr <= next_ptr(combine_ptr);
+      verdict_valid <= final_fire;
+      if (final_fire) begin
+        final_ptr <= next_ptr(final_ptr);
       end
     end
   end
 
-  // largest DCT_DCT distortion with which DCT_DCT still wins
-  assign margin = {1'b0, best_cost} - {1'b0, product};
-
   always_ff @(posedge clk) begin
-    verdict_ptr <= combine_ptr;
-    verdict_negative <= margin[38];
-    verdict_large <= |margin[37:20];
-    verdict_threshold <= margin[19:0];
-    verdict_alt_valid <= best_valid;
-    verdict_alt_type <= best_type;
-    verdict_dct_eligible <= combine_eligible[0];
+    verdict_ptr <= final_ptr;
+    if (alt_idtx) begin
+      verdict_negative <= idtx_total[21];
+      verdict_large <= !idtx_total[21] && idtx_total[20];
+      verdict_threshold <= idtx_total[19:0];
+    end else begin
+      verdict_negative <= pending_wht[21];
+      verdict_large <= pending_wht[20];
+      verdict_threshold <= pending_wht[19:0];
+    end
+    verdict_alt_valid <= final_eligible[1] || final_eligible[2];
+    verdict_alt_type <= alt_idtx ? TYPE_IDTX : TYPE_WHT;
+    verdict_dct_eligible <= final_eligible[0];
   end
 
   // verdict word {none, compare, type, threshold}
@@ -379,41 +455,21 @@ module txd_select (
 
   assign busy = push_ptr != decide_ptr || count_clear != 5'd0;
 
-  // lane order and ring depth
-  property ring_room;
-    @(posedge clk) disable iff (rst) blk_start |-> push_ptr != {!decide_ptr[3], decide_ptr[2:0]};
-  endproperty
-  assert property (ring_room);
+  // lane order and held results
+  ring_room: assert property (@(posedge clk) disable iff (rst)
+    blk_start |-> push_ptr != {!decide_ptr[3], decide_ptr[2:0]});
 
-  property issue_pushed;
-    @(posedge clk) disable iff (rst) issue |-> issue_ptr != push_ptr;
-  endproperty
-  assert property (issue_pushed);
+  issue_pushed: assert property (@(posedge clk) disable iff (rst)
+    issue |-> issue_ptr != push_ptr);
 
-  property wht_held_once;
-    @(posedge clk) disable iff (rst) wht_rate_valid && wht_rate_full |-> issue && issue_type == TYPE_WHT;
-  endproperty
-  assert property (wht_held_once);
+  pending_held_once: assert property (@(posedge clk) disable iff (rst)
+    pending_push && pending_full |-> final_fire);
 
-  property idtx_rate_held_once;
-    @(posedge clk) disable iff (rst) idtx_rate_valid && idtx_rate_full |-> issue && issue_type == TYPE_IDTX;
-  endproperty
-  assert property (idtx_rate_held_once);
+  dist_held_once: assert property (@(posedge clk) disable iff (rst)
+    idtx_dist_valid && dist_full |-> final_fire);
 
-  property idtx_dist_held_once;
-    @(posedge clk) disable iff (rst) idtx_dist_valid && idtx_dist_full |-> issue && issue_type == TYPE_IDTX;
-  endproperty
-  assert property (idtx_dist_held_once);
-
-  property dct_held_once;
-    @(posedge clk) disable iff (rst) dct_rate_valid && dct_rate_full |-> issue && issue_type == TYPE_DCT;
-  endproperty
-  assert property (dct_held_once);
-
-  property verdict_ready;
-    @(posedge clk) disable iff (rst)
-      dct_dist_valid |-> combine_ptr != decide_ptr && !(verdict_valid && verdict_ptr == decide_ptr);
-  endproperty
-  assert property (verdict_ready);
+  // the IDTX distortion must arrive at least three cycles before the DCT_DCT one
+  verdict_ready: assert property (@(posedge clk) disable iff (rst)
+    dct_dist_valid |-> final_ptr != decide_ptr && !(verdict_valid && verdict_ptr == decide_ptr));
 
 endmodule
