@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# usage: run.sh [+seed=N] [+inject_error]
+# usage: run.sh [+seed=N] [+inject_error], with OUT naming the build folder
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=$root/build/regs/select
+build=${OUT:-$root/build/unit/select}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 
@@ -20,4 +20,7 @@ verilator --binary --timing --assert -j 2 \
   exit 1
 }
 
-"$build/txd_select_tb" "$@"
+# result times across the lanes' whole range, then from a model of the write
+# buffers that the output's reads hold up
+"$build/txd_select_tb" +lanes=envelope "$@"
+"$build/txd_select_tb" +lanes=buffered "$@"
