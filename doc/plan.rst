@@ -87,8 +87,10 @@ reads the whole staging bank and emits the intermediate in row order, so the
 row pass starts on row 0 at once. The inverse column pass must wait for the
 last inverse row. Its transpose buffer has two banks, because the next
 block's inverse rows arrive while the column pass reads. The IDTX lane is
-elementwise and has its J inputs by about cycle 16, the WHT lane by about
-cycle 12. Back-pressure from the entropy coder never delays the
+elementwise and gives its rate in cycle 16 and its distortion in cycles 20 to
+26, the WHT lane its rate in cycle 13. The selector needs the IDTX distortion
+at least 3 cycles before the DCT_DCT distortion, which it gets by 6 cycles or
+more. Back-pressure from the entropy coder never delays the
 reconstruction, because the reconstruction port has no ready.
 
 Memories
