@@ -63,34 +63,47 @@ Cycles count from the cycle in which a block's last input beat is accepted
 previous one, so every block starts its forward column pass in cycle 2 and
 no lane ever waits for another block.
 
-=============================================  ======  ==================
-step                                           stages  last result, cycle
-=============================================  ======  ==================
-capture register, staging bank write           1       1
-forward column pass, 8 cycles                  2       11
-forward row pass                               2       15
-quantize, rate lookup beside it                2       17
-dequantize                                     2       19
-inverse row pass with its clamps               2       23
-inverse column pass, after the last inverse    2       33
-row
-round, add prediction, clip, SSE               2       35
-J = D + lambda x R and compare                 1       36
-read the chosen reconstruction, four beats     2 + 4   42
-=============================================  ======  ==================
+The table gives the planned budget and the cycle that the RTL reaches.
 
-Four cycles are kept in reserve against the limit of 46, so a stage added
-anywhere in this chain must be paid for by another. The selector needs one
-stage after the DCT_DCT distortion, not two, because it compares the other
-candidates' J against lambda x R of DCT_DCT before the distortion arrives. The forward column pass
-reads the whole staging bank and emits the intermediate in row order, so the
-row pass starts on row 0 at once. The inverse column pass must wait for the
-last inverse row. Its transpose buffer has two banks, because the next
-block's inverse rows arrive while the column pass reads. The IDTX lane is
-elementwise and gives its rate in cycle 16 and its distortion in cycles 20 to
-26, the WHT lane its rate in cycle 13. The selector needs the IDTX distortion
-at least 3 cycles before the DCT_DCT distortion, which it gets by 6 cycles or
-more. Back-pressure from the entropy coder never delays the
+=============================================  ======  ======  ========
+step                                           stages  budget  as built
+=============================================  ======  ======  ========
+capture register, staging bank write           1       1       1
+forward column pass, 8 cycles                  2       11      11
+forward row pass                               2       15      14
+quantize, rate lookup beside it                2       17      18
+dequantize                                     2       19      18
+inverse row pass with its clamps               2       23      22
+inverse column pass, after the last inverse    2       33      31
+row
+round, add prediction, clip, SSE, rows in the  2       35      32 to 34
+reconstruction macro
+J = D + lambda x R and compare                 1       36      33 to 35
+read the chosen reconstruction, four beats     2 + 4   42      39 to 41
+=============================================  ======  ======  ========
+
+The rate sum lands a cycle later than budgeted because the looked-up costs
+are registered before they are added, which keeps the lookup through the
+other clock's table off the adder. The steps after it gain two cycles, since
+the inverse row pass folds its first butterfly into the transpose buffer and
+the reconstruction merges rounding with the prediction add. The DCT_DCT
+distortion is raised once the block's last reconstruction row is in its
+macro. When the output reads that macro for the previous block, the rows wait
+in the lane's write buffer for up to two cycles, which gives the range in the
+table. The selector needs one stage after the DCT_DCT distortion, not two,
+because it compares the other candidates' J against lambda x R of DCT_DCT
+before the distortion arrives. At least five cycles are left against the
+limit of 46, so a stage added anywhere in this chain must be paid for by
+another.
+
+The forward column pass reads the whole staging bank and emits the
+intermediate in row order, so the row pass starts on row 0 at once. The
+inverse column pass must wait for the last inverse row. Its transpose buffer
+has two banks, because the next block's inverse rows arrive while the column
+pass reads. The IDTX lane is elementwise and gives its rate in cycle 16 and
+its distortion in cycles 20 to 26, the WHT lane its rate in cycle 13. The
+selector needs the IDTX distortion at least 3 cycles before the DCT_DCT
+distortion, which it gets by 6 cycles or more. Back-pressure from the entropy coder never delays the
 reconstruction, because the reconstruction port has no ready.
 
 Memories
