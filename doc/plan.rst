@@ -79,7 +79,7 @@ row
 round, add prediction, clip, SSE, rows in the  2       35      32 to 34
 reconstruction macro
 J = D + lambda x R and compare                 1       36      33 to 35
-read the chosen reconstruction, four beats     2 + 4   42      39 to 41
+read the chosen reconstruction, four beats     2 + 4   42      39 to 42
 =============================================  ======  ======  ========
 
 The rate sum lands a cycle later than budgeted because the looked-up costs
@@ -92,7 +92,7 @@ macro. When the output reads that macro for the previous block, the rows wait
 in the lane's write buffer for up to two cycles, which gives the range in the
 table. The selector needs one stage after the DCT_DCT distortion, not two,
 because it compares the other candidates' J against lambda x R of DCT_DCT
-before the distortion arrives. At least five cycles are left against the
+before the distortion arrives. At least four cycles are left against the
 limit of 46, so a stage added anywhere in this chain must be paid for by
 another.
 
