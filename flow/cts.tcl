@@ -1,0 +1,77 @@
+set stage cts
+set stage_input place
+source flow/backend_read.tcl
+source flow/hook.tcl
+run_hook cts_pre
+
+# one tree per clock from buffers of one threshold; the buffer distance keeps the long root
+# wires to the unit gates under the slew of the leaves
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_slew $clock_max_slew -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+report_cts -out_file $results/cts/reports/tree.rpt
+
+# the chip balances clk and axi_clk at the pins, so the later tree sets the insertion delay and the
+# other gets delay cells at its root, each sized to bring the mean arrivals closest at both corners
+proc clock_gaps {} {
+  set gaps {}
+  foreach corner {slow fast} {
+    lappend gaps [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival axi_clk $corner]}]
+  }
+  return $gaps
+}
+proc worst_gap {} {
+  tcl::mathfunc::max {*}[lmap gap [clock_gaps] { expr {abs($gap)} }]
+}
+set gaps [clock_gaps]
+puts [format "clock tree: mean arrival of clk less axi_clk %.1f ps slow, %.1f ps fast" {*}$gaps]
+set early [expr {[lindex $gaps 0] > 0 ? "axi_clk" : "clk"}]
+set port_box [[lindex [[[ord::get_db_block] findBTerm $early] getBPins] 0] getBBox]
+set port_xy [list [ord::dbu_to_microns [$port_box xCenter]] [ord::dbu_to_microns [$port_box yCenter]]]
+set best [worst_gap]
+set delay_cells {}
+while {$best > $balance_tolerance && [llength $delay_cells] < $balance_max_cells} {
+  set net [get_full_name [get_nets -of_objects [get_ports $early]]]
+  set cell [insert_buffer -buffer_cell [lindex $balance_cells 0] -net $net -location $port_xy \
+    -buffer_name ${early}_balance -net_name ${early}_balanced]
+  set name [get_full_name $cell]
+  estimate_parasitics -placement
+  set choice ""
+  foreach master $balance_cells {
+    replace_cell $name $master
+    set gap [worst_gap]
+    if {$gap < $best} {
+      set best $gap
+      set choice $master
+    }
+  }
+  if {$choice eq ""} {
+    remove_buffers $name
+    estimate_parasitics -placement
+    break
+  }
+  replace_cell $name $choice
+  lappend delay_cells "$name $choice"
+}
+set gaps [clock_gaps]
+puts [format "clock tree: delay cells on %s {%s}, gap now %.1f ps slow, %.1f ps fast" $early [join $delay_cells ", "] {*}$gaps]
+
+# port budgets count from the mean arrival of the built tree
+read_sdc constraints/txd_func.sdc
+estimate_parasitics -placement
+report_clock_skew > $results/cts/reports/skew_before_repair.rpt
+
+# setup at the slow corner and hold at both, with margins for routing and extraction
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+run_hook cts_post
+source flow/backend_reports.tcl
+
+write_db $results/cts/txd.odb
+write_def $results/cts/txd.def
