@@ -1,0 +1,62 @@
+BUILD ?= build/txd
+BACKEND_THREADS := 6
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+PYTHON_EXE ?= python3
+
+.PHONY: cts route final gds picture
+
+BACKEND_SCRIPTS := flow/config.tcl flow/backend_config.tcl flow/backend_read.tcl flow/backend_reports.tcl \
+  flow/hook.tcl constraints/txd_func.sdc
+
+define backend_run
+	RESULTS=$(BUILD) THREADS=$(BACKEND_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) $(PNR_RUN) flow/$(1).tcl > $(BUILD)/$(2)/$(2).log 2>&1 \
+	  || (tail -20 $(BUILD)/$(2)/$(2).log; false)
+	@grep -E "^(clock tree|$(2)):" $(BUILD)/$(2)/$(2).log
+endef
+
+# clock tree and timing repair after it
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/txd.def flow/cts.tcl $(BACKEND_SCRIPTS) $(wildcard $(FLOW_HOOKS)/cts_*.tcl) FORCE
+	$(stamp)
+
+$(BUILD)/cts/txd.def: $(BUILD)/cts/inputs.sha
+	$(call backend_run,cts,cts)
+
+cts: $(BUILD)/cts/txd.def
+
+# global route, repair, detailed route and repair on extracted wires
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/txd.def flow/route.tcl $(BACKEND_SCRIPTS) $(wildcard $(FLOW_HOOKS)/route_*.tcl) FORCE
+	$(stamp)
+
+$(BUILD)/route/txd.def: $(BUILD)/route/inputs.sha
+	$(call backend_run,route,route)
+
+route: $(BUILD)/route/txd.def
+
+# filler, final database, netlist and parasitics
+$(BUILD)/final/inputs.sha: $(BUILD)/route/txd.def flow/finish.tcl $(BACKEND_SCRIPTS) $(wildcard $(FLOW_HOOKS)/final_*.tcl) FORCE
+	$(stamp)
+
+$(BUILD)/final/txd.def: $(BUILD)/final/inputs.sha
+	$(call backend_run,finish,final)
+
+final: $(BUILD)/final/txd.def
+
+# GDS from the final DEF and the kit's cell layouts, with the LEFs named here and not looked up beside the DEF
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+GDS_CELLS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final/txd.gds: $(BUILD)/final/txd.def scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py $< $@ txd $(PLATFORM_DIR)/KLayout/asap7.lyt $(GDS_LEFS) -- $(GDS_CELLS)
+
+gds: $(BUILD)/final/txd.gds
+
+# layout picture, cut to 32 colors to stay small
+doc/layout.png: $(BUILD)/final/txd.def flow/finish_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$(BUILD)/final/layout_full.png LAYOUT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/finish_picture.tcl > $(BUILD)/final/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/final/picture.log; false)
+	convert $(BUILD)/final/layout_full.png -colors 32 PNG8:$@
+
+picture: doc/layout.png
