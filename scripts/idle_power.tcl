@@ -1,0 +1,35 @@
+source flow/config.tcl
+set_thread_count $::env(POWER_THREADS)
+
+# typical corner, thresholds of the netlist
+set vts $::env(POWER_VTS)
+read_lef $tech_lef
+foreach vt $vts {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+foreach lib [concat [corner_libs TT $vts] $macro_libs] {
+  read_liberty $lib
+}
+
+read_def $::env(POWER_DEF)
+read_sdc constraints/txd_func.sdc
+source flow/rc.tcl
+
+# parasitics: extracted where the layout has them, else estimated from placement
+if {$::env(POWER_SPEF) ne ""} {
+  read_spef $::env(POWER_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+
+# activity of one window of a testbench run
+read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+puts "idle_power: activity annotation"
+report_activity_annotation
+puts "idle_power: power"
+report_power -digits 4
+puts "idle_power: done"
