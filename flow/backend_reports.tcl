@@ -26,15 +26,20 @@ foreach clock {clk axi_clk} {
   }
 }
 
-# macro clock pins against the register mean, midway between early and late as for the registers
+# clock pins of the macros and unit gates, midway between early and late as for the registers
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     set pin [get_pins [$inst getName]/clk]
-    foreach corner {slow fast} {
-      with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-      if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-        lappend clock_lines [format "%s %s clk pin %.1f ps" [$inst getName] $corner [expr {($early + $late) / 2}]]
-      }
+  } elseif {[string match ICG* [$master getName]]} {
+    set pin [get_pins [$inst getName]/CLK]
+  } else {
+    continue
+  }
+  foreach corner {slow fast} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {[regexp {\((\w+) \^\) r ([-\d.]+):([-\d.]+)} $text -> clock early late]} {
+      lappend clock_lines [format "%s %s %s pin %.1f ps" [$inst getName] $corner $clock [expr {($early + $late) / 2}]]
     }
   }
 }

@@ -4,6 +4,15 @@ source flow/backend_read.tcl
 source flow/hook.tcl
 run_hook cts_pre
 
+# the unit and rate-table gates keep the sites that placement gave them, beside their enable flops
+# and near the root, because the tree builder would move each towards its registers and lengthen
+# the free-running part of the tree
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # one tree per clock from buffers of one threshold; the buffer distance keeps the long root
 # wires to the unit gates under the slew of the leaves
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
