@@ -97,11 +97,13 @@ workload           the 240 workload blocks, one every 8       mean interval of t
 idle               1,000 cycles with no traffic and no        no output moves while idle, then one block  R2
                    register access, then one block and        and the register values
                    reads
-burst              back-to-back blocks over 12, 6, 4, 3 and   latency of every block                      R1, R2
-                   2 contexts, gaps of 0 to 20 cycles
-                   before every beat and block, idle gaps
-                   of 0 to 20 cycles and 400 cycles before
-                   a block and before a register access
+burst              back-to-back blocks over 12, 6, 4, 3 and   latency of every block, the lanes'          R1, R2
+                   2 contexts, each type forced on every      reconstruction writes meeting the output's
+                   block with gaps of 0 to 7 cycles between   reads at every alignment
+                   blocks, gaps of 0 to 20 cycles before
+                   every beat and block, idle gaps of 0 to
+                   20 cycles and 400 cycles before a block
+                   and before a register access
 backpressure       96 blocks with random ec_ready and         no first beat accepted with 64 slots in     R1
                    stalls, then ec_ready low until every      use, STATUS shows 64, the drain
                    slot is taken, then a random drain
@@ -133,19 +135,26 @@ tables             rate-table writes whose handshake lands    the decision of ev
                    at each offset 0 to 15 from a marked       table that applies by the bvalid rule,
                    block's first beat, around blocks whose    bready held low for 12 cycles on every
                    decision the write changes                 third write
-types              every allowed and lossless pattern under   COUNT_NONE, tie order, the kept source      R7
-                   every CTRL enable pattern (128 blocks),    rows of consecutive lossless blocks
-                   the ties set, 24 blocks with lossless
-                   forced on consecutive blocks
-errors             the extremes set (tags 12 to 15, largest   COUNT_PROTO, every good block correct
-                   lambda, steps, factors and levels, the
-                   AV1 clamps), lone beats with in_first
-                   low, in_first on rows 1 to 3, tags above
-                   11 on workload blocks
-random             the random set with random gaps, random    everything above under random timing
-                   ec_ready and stalls, rate-table writes
-                   at random times with random strobes,
-                   CTRL enables changed between groups
+types              every allowed and lossless pattern under   COUNT_NONE, tie order, every rate (a rate   R7
+                   every CTRL enable pattern (128 blocks),    error flips a decision at the crossing),
+                   the ties set, lambda on both sides of      the kept source rows of consecutive
+                   the J crossing of each pair of             lossless blocks
+                   candidates (extremes set, every fourth
+                   workload and random block), 24 blocks
+                   with lossless forced on consecutive
+                   blocks
+errors             the extremes set (tags 12 to 15, largest   COUNT_PROTO, every good block correct,
+                   lambda, steps, factors and levels, the     each lane's levels and reconstruction at
+                   AV1 clamps), then each of its blocks with  the clamps
+                   one type forced, lone beats with
+                   in_first low, in_first on rows 1 to 3,
+                   tags above 11 on workload blocks
+random             the random set twice, the second time      everything above under random timing
+                   with one type forced on each block, with
+                   random gaps, random ec_ready and stalls,
+                   rate-table writes at random times with
+                   random strobes, CTRL enables changed
+                   between groups
 =================  =========================================  ==========================================  ========
 
 The run ``random`` takes ``+seed=N`` (1 by default). ``+max_errors=N``
