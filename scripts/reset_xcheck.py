@@ -52,7 +52,7 @@ def main():
 
     print(f"reset_xcheck: {args.netlist}")
     for name, cycles in unknown_cycles.items():
-        print(f"reset_xcheck: {name} unknown in {len(cycles)} cycles, the first {cycles[0]} cycles after release")
+        print(f"reset_xcheck: {name} unknown in {len(cycles)} cycles, from cycle {cycles[0]} after release")
     if status != 0 or summary is None:
         print(f"reset_xcheck: FAIL, simulation ended with status {status} and no summary, see {log_path}")
         return 1
