@@ -5,7 +5,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: cts route final gds picture
 
-BACKEND_SCRIPTS := flow/config.tcl flow/backend_config.tcl flow/backend_read.tcl flow/backend_reports.tcl \
+BACKEND_SCRIPTS := flow/config.tcl flow/backend_config.tcl flow/backend_read.tcl flow/backend_reports.tcl flow/rc.tcl \
   flow/hook.tcl constraints/txd_func.sdc
 
 define backend_run

@@ -17,7 +17,7 @@ if {$stage_input ne "place"} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/txd_func.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $layout_dont_use
