@@ -78,3 +78,28 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
 eqcheck: $(EQ_DIR)/pass
 
 ci-flow: synth floorplan place early check-floorplan eqcheck
+
+include flow/backend.mk
+include flow/checks.mk
+
+# continuous integration: the sign-off command on the sources, the model's self-test,
+# the unit benches and the flow through placement with its own checks
+.PHONY: ci ci-source model-test unit signoff
+
+ci-source:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
+
+model-test:
+	python3 model/test_model.py
+
+UNIT_BENCHES := $(sort $(wildcard tests/unit/*/run.sh))
+
+unit:
+	@set -e; for bench in $(UNIT_BENCHES); do echo "unit: $$bench"; bash $$bench; done
+
+ci: model-test ci-source unit ci-flow
+
+# every level to GDS, then the whole sign-off and the project's own checks
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) own-checks
