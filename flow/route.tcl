@@ -41,6 +41,14 @@ if {$antennas > 0} {
 detailed_route -output_drc $results/route/reports/drc.rpt -verbose 1
 write_db $results/route/detailed.odb
 
+# markers left, told apart by net, since the grid's own show up here too
+set report [open $results/route/reports/drc.rpt]
+set markers [lsearch -all -inline [split [read $report] \n] "*srcs:*"]
+close $report
+set supply_markers [llength [lsearch -all -regexp $markers {srcs:( net:(VDD|VSS))+\s*$}]]
+set signal_markers [expr {[llength $markers] - $supply_markers}]
+puts "route: $signal_markers router markers on signal nets, $supply_markers on supply nets"
+
 # repair on extracted wires, routing each round again
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
