@@ -248,6 +248,453 @@ def _mask_in_range_dc(residual_value):
     raise ValueError("no wrapping dc step for residual %d" % residual_value)
 
 
+# rounding edges of the forward transforms
+
+ROW_WEIGHTS = (
+    (model.C32, model.C32, model.C32, model.C32),
+    (model.C16, model.C48, -model.C48, -model.C16),
+    (model.C32, -model.C32, -model.C32, model.C32),
+    (model.C48, -model.C16, model.C16, -model.C48),
+)
+
+
+def fdct4_products(values):
+    return [sum(w * v for w, v in zip(weights, values)) for weights in ROW_WEIGHTS]
+
+
+def edge_offset(product):
+    # distance from the rounding point of round12, negative below it
+    return product % 4096 - 2048
+
+
+def _column_pass(residual):
+    t = [0] * 16
+    for c in range(4):
+        values = model.fdct4([residual[4 * r + c] << 2 for r in range(4)])
+        for r in range(4):
+            t[4 * r + c] = values[r]
+    return t
+
+
+def _row_pass(t):
+    return [value for r in range(4) for value in model.fdct4(t[4 * r:4 * r + 4])]
+
+
+def forward_edges(residual):
+    """Offset from the rounding point of every forward product, by site."""
+    edges = {}
+    t = _column_pass(residual)
+    for c in range(4):
+        column = [residual[4 * r + c] << 2 for r in range(4)]
+        for k, product in enumerate(fdct4_products(column)):
+            edges[("column", c, k)] = edge_offset(product)
+    for r in range(4):
+        for k, product in enumerate(fdct4_products(t[4 * r:4 * r + 4])):
+            edges[("row", r, k)] = edge_offset(product)
+    for position, e in enumerate(residual):
+        product = (e << 2) * model.S2
+        edges[("identity", 1, position)] = edge_offset(product)
+        edges[("identity", 2, position)] = edge_offset(model.round12(product) * model.S2)
+    return edges
+
+
+def _closest(offsets):
+    offsets = set(offsets)
+    return max(o for o in offsets if o < 0), min(o for o in offsets if o >= 0)
+
+
+def _edge_targets():
+    # the closest offsets below and at or above the rounding point that each kind of site can reach
+    # (the scale of four in the column pass and the even constants leave gaps of 64, 4 and 16)
+    samples = range(-255, 256)
+    return {
+        ("column", 0): _closest(edge_offset(4 * model.C32 * total) for total in range(-1020, 1021)),
+        ("column", 1): (-4, 0),
+        ("row", 0): (-16, 0),
+        ("row", 1): (-1, 0),
+        ("identity", 1): _closest(edge_offset((e << 2) * model.S2) for e in samples),
+        ("identity", 2): _closest(edge_offset(model.round12((e << 2) * model.S2) * model.S2)
+                                  for e in samples),
+    }
+
+
+EDGE_TARGETS = _edge_targets()
+EDGE_SIDES = ("below", "above")
+
+
+def _target(site, side):
+    kind = (site[0], site[1]) if site[0] == "identity" else (site[0], site[2] % 2)
+    return EDGE_TARGETS[kind][EDGE_SIDES.index(side)]
+
+
+def _column_step_shows(residual, column, output, step):
+    # a column-pass result one unit off must reach a coefficient
+    t = _column_pass(residual)
+    moved = list(t)
+    moved[4 * output + column] += step
+    return _row_pass(moved) != _row_pass(t)
+
+
+def _identity_levels(desc):
+    return desc["dc_fq"] == 0xFFFF and desc["ac_fq"] == 0xFFFF and desc["rnd"] == 128
+
+
+def edge_coverage(blocks):
+    """Sites and sides whose product sits at its closest to the rounding point, in a block whose levels
+    equal its coefficients and whose only allowed candidate is that transform."""
+    covered = set()
+    for src, pred, desc96 in blocks:
+        desc = model.unpack_desc(desc96)
+        if not _identity_levels(desc) or desc["allowed"] not in (0b001, 0b010):
+            continue
+        residual = model.residual_block(src, pred)
+        for site, offset in forward_edges(residual).items():
+            if (site[0] == "identity") != (desc["allowed"] == 0b010):
+                continue
+            for side in EDGE_SIDES:
+                if offset != _target(site, side):
+                    continue
+                if site[0] == "column" and not _column_step_shows(
+                        residual, site[1], site[2], 1 if side == "below" else -1):
+                    continue
+                covered.add((site, side))
+    return covered
+
+
+def all_edges():
+    sites = [("column", c, k) for c in range(4) for k in range(4)]
+    sites += [("row", r, k) for r in range(4) for k in range(4)]
+    sites += [("identity", stage, p) for stage in (1, 2) for p in range(16)]
+    return {(site, side) for site in sites for side in EDGE_SIDES}
+
+
+def _column_from(s0, s1, d0, d1):
+    if (s0 - d0) % 2 or (s1 - d1) % 2:
+        return None
+    samples = [(s0 + d0) // 2, (s1 + d1) // 2, (s1 - d1) // 2, (s0 - d0) // 2]
+    if max(map(abs, samples)) > 255:
+        return None
+    return samples
+
+
+def _solve(weight, need, modulus):
+    gcd = math.gcd(weight, modulus)
+    if need % gcd:
+        return None
+    modulus //= gcd
+    return (need // gcd) * pow(weight // gcd, -1, modulus) % modulus, modulus
+
+
+def _column_edge(rng, output, offset):
+    # one column whose column-pass product of this output sits at the offset
+    while True:
+        if output in (0, 2):
+            totals = [v for v in range(-1020, 1021) if edge_offset(4 * model.C32 * v) == offset]
+            total = rng.choice(totals)
+            s0 = rng.randint(-200, 200)
+            s1 = total - s0 if output == 0 else s0 - total
+            d0 = s0 % 2 + 2 * rng.randint(-60, 60)
+            d1 = s1 % 2 + 2 * rng.randint(-60, 60)
+        else:
+            # 4 * (C48 * d1 + C16 * d0) for output 1, 4 * (C48 * d0 - C16 * d1) for output 3
+            free = rng.randint(-150, 150)
+            need = ((offset + 2048) // 4 - (model.C16 * free if output == 1 else -model.C16 * free)) % 1024
+            value, _ = _solve(model.C48, need, 1024)
+            value = value - 1024 if value > 511 else value
+            d0, d1 = (free, value) if output == 1 else (value, free)
+            s0 = d0 % 2 + 2 * rng.randint(-60, 60)
+            s1 = d1 % 2 + 2 * rng.randint(-60, 60)
+        samples = _column_from(s0, s1, d0, d1)
+        if samples is not None:
+            column = [e << 2 for e in samples]
+            assert edge_offset(fdct4_products(column)[output]) == offset
+            return samples
+
+
+def _column_for_output(rng, output, value):
+    # column samples whose column-pass result of this output is the value
+    if output in (0, 2):
+        signs = (1, 1, 1, 1) if output == 0 else (1, -1, -1, 1)
+        guess = round(value * 4096 / (4 * model.C32))
+        for total in range(guess - 2, guess + 3):
+            if abs(total) <= 1020 and model.round12(4 * model.C32 * total) == value:
+                base, extra = divmod(total, 4)
+                return [s * (base + (index < extra)) for index, s in enumerate(signs)]
+        return None
+    for free in rng.sample(range(-510, 511), 1021):
+        low = 1024 * value - 512 + (-model.C16 * free if output == 1 else model.C16 * free)
+        other = -(-low // model.C48)
+        if model.C48 * other > low + 1023 or abs(other) > 510:
+            continue
+        d0, d1 = (free, other) if output == 1 else (other, free)
+        samples = _column_from(d0 % 2, d1 % 2, d0, d1)
+        if samples is not None:
+            assert model.fdct4([e << 2 for e in samples])[output] == value
+            return samples
+    return None
+
+
+def _row_edge(rng, row, output, offset):
+    # a residual whose row-pass product (row, output) sits at the offset, set through one column
+    while True:
+        residual = [rng.randint(-100, 100) for _ in range(16)]
+        for column in rng.sample(range(4), 4):
+            t = _column_pass(residual)
+            current = fdct4_products(t[4 * row:4 * row + 4])[output]
+            solution = _solve(ROW_WEIGHTS[output][column], (offset - edge_offset(current)) % 4096, 4096)
+            if solution is None:
+                continue
+            step, modulus = solution
+            start = t[4 * row + column] + step
+            values = [v for v in range(start - 8 * modulus, start + 8 * modulus, modulus)
+                      if abs(v) <= model.DCT_INTERMEDIATE_LIMIT]
+            for value in rng.sample(values, len(values)):
+                samples = _column_for_output(rng, row, value)
+                if samples is None:
+                    continue
+                for r in range(4):
+                    residual[4 * r + column] = samples[r]
+                assert forward_edges(residual)[("row", row, output)] == offset
+                return residual
+
+
+def rounding_edge_residuals():
+    """Residuals that put every forward product at its rounding point and just below it, with the
+    candidate that must be allowed alone."""
+    rng = random.Random(5)
+    residuals = []
+    for output in range(4):
+        for side in EDGE_SIDES:
+            offset = _target(("column", 0, output), side)
+            columns = [_column_edge(rng, output, offset) for _ in range(4)]
+            residual = [columns[c][r] for r in range(4) for c in range(4)]
+            step = 1 if side == "below" else -1
+            for c in range(4):
+                while not _column_step_shows(residual, c, output, step):
+                    samples = _column_edge(rng, output, offset)
+                    for r in range(4):
+                        residual[4 * r + c] = samples[r]
+            residuals.append((residual, 0b001))
+    for row in range(4):
+        for output in range(4):
+            for side in EDGE_SIDES:
+                residuals.append((_row_edge(rng, row, output, _target(("row", row, output), side)), 0b001))
+    for stage in (1, 2):
+        for side in EDGE_SIDES:
+            offset = _target(("identity", stage, 0), side)
+            choices = [e for e in range(-255, 256)
+                       if forward_edges([e] * 16)[("identity", stage, 0)] == offset]
+            residuals.append(([rng.choice(choices) for _ in range(16)], 0b010))
+    return residuals
+
+
+# escape boundaries of the rate estimate
+
+ESCAPE_MAGNITUDES = sorted({14} | {(1 << k) + 14 for k in range(13)} | {(1 << k) + 15 for k in range(13)})
+LEVEL_PEAKS = {"dct": 8159, "idtx": 2041, "wht": 1020}
+RATE_ERRORS = ("increase", "decrease")
+
+
+def escape_targets():
+    return {(lane, magnitude, parity, error) for lane in model.LANES for magnitude in ESCAPE_MAGNITUDES
+            if magnitude <= LEVEL_PEAKS[lane] for parity in (0, 1) for error in RATE_ERRORS}
+
+
+def rate_edge_coverage(results):
+    """Lane, level magnitude, column parity and sign of a rate error that would flip the decision,
+    in blocks with two eligible candidates whose J are tied or one unit apart."""
+    covered = set()
+    for result in results:
+        eligible = [k for k in range(3) if (result["eligible"] >> k) & 1]
+        if len(eligible) != 2 or result["desc"]["lambda"] == 0:
+            continue
+        for lane, other in (eligible, eligible[::-1]):
+            gap = result[model.LANES[lane]]["j"] - result[model.LANES[other]]["j"]
+            earlier = lane < other
+            errors = []
+            if gap == 0:
+                errors.append("increase" if earlier else "decrease")
+            if gap == (1 if earlier else -1):
+                errors.append("decrease" if earlier else "increase")
+            for position, level in enumerate(result[model.LANES[lane]]["levels"]):
+                if abs(level) in ESCAPE_MAGNITUDES:
+                    for error in errors:
+                        covered.add((model.LANES[lane], abs(level), position % 2, error))
+    return covered
+
+
+def _level(coef, fq):
+    return (abs(coef) * fq + (128 << 8)) >> 16
+
+
+def _factor_for(coef, magnitude):
+    # forward factor that quantizes the coefficient to exactly this magnitude at rnd 128, or None
+    fq = max(-(-((magnitude << 16) - (128 << 8)) // abs(coef)), 0) if coef else 0
+    if fq <= 0xFFFF and _level(coef, fq) == magnitude:
+        return fq
+    return None
+
+
+def _wht_placements(rng):
+    # boundary levels packed into few blocks, as far as the residual range allows
+    placements = sorted(((m, parity) for m in ESCAPE_MAGNITUDES if m <= LEVEL_PEAKS["wht"]
+                         for parity in (0, 1)), reverse=True)
+    blocks = []
+    for magnitude, parity in placements:
+        for levels in blocks + [[0] * 16]:
+            free = [p for p in range(16) if p % 2 == parity and levels[p] == 0]
+            placed = False
+            for _ in range(12 if free else 0):
+                trial = list(levels)
+                trial[rng.choice(free)] = magnitude * rng.choice((-1, 1))
+                residual = model.iwht2d([4 * level for level in trial])
+                if max(map(abs, residual)) <= 255:
+                    levels[:] = trial
+                    placed = True
+                    break
+            if placed:
+                if levels not in blocks:
+                    blocks.append(levels)
+                break
+    residuals = []
+    for levels in blocks:
+        residual = model.iwht2d([4 * level for level in levels])
+        assert model.fwht2d(residual) == levels
+        residuals.append((residual, 0x0100, 0x0100))
+    return residuals
+
+
+def _idtx_placements(rng):
+    coefs = {e: model.fidtx2d([e] * 16)[0] for e in range(256)}
+    small = [m for m in ESCAPE_MAGNITUDES if m <= 255]
+    large = [m for m in ESCAPE_MAGNITUDES if 255 < m <= LEVEL_PEAKS["idtx"]]
+    residuals = []
+
+    # every small boundary in both column parities, at a factor of one eighth
+    by_level = {}
+    for e, coef in coefs.items():
+        by_level.setdefault(_level(coef, 8192), e)
+    assert len(small) == 16 and all(m in by_level for m in small)
+    for flip in (0, 1):
+        residual = [0] * 16
+        for index, magnitude in enumerate(small):
+            residual[index ^ flip] = by_level[magnitude] * rng.choice((-1, 1))
+        residuals.append((residual, 8192, 8192))
+
+    # large boundaries in pairs, one at the dc position and one at an odd column
+    for index, magnitude in enumerate(large):
+        partner = large[index ^ 1]
+        residual = [rng.randint(-20, 20) for _ in range(16)]
+        factors = []
+        for position, target in ((0, magnitude), (1 + 2 * (index % 8), partner)):
+            while True:
+                e = rng.randint(target // 8 + 1, 255)
+                fq = _factor_for(coefs[e], target)
+                if fq is not None:
+                    break
+            residual[position] = e * rng.choice((-1, 1))
+            factors.append(fq)
+        residuals.append((residual, factors[0], factors[1]))
+    return residuals
+
+
+def _dct_placements(rng):
+    magnitudes = [m for m in ESCAPE_MAGNITUDES if m <= LEVEL_PEAKS["dct"]]
+    residuals = []
+    for index, magnitude in enumerate(magnitudes):
+        # each boundary once at the dc position and once at an odd column, a large one beside a small one
+        partner = magnitudes[-1 - index]
+        position = (1, 3, 5, 7, 9, 11, 13, 15)[index % 8]
+        # the basis function itself, which the Walsh-Hadamard transform spreads over several levels
+        u, v = divmod(position, 4)
+        pattern = [math.cos((2 * r + 1) * u * math.pi / 8) * math.cos((2 * c + 1) * v * math.pi / 8)
+                   for r in range(4) for c in range(4)]
+        pattern = [value / max(map(abs, pattern)) for value in pattern]
+        gain = abs(model.fdct2d([round(100 * value) for value in pattern])[position]) / 100
+        while True:
+            mean = (magnitude // 32 + rng.randint(1, 4)) * rng.choice((-1, 1))
+            amplitude = partner / gain + rng.randint(1, 4)
+            residual = [mean + round(amplitude * value) for value in pattern]
+            if max(map(abs, residual)) > 255:
+                continue
+            coef = model.fdct2d(residual)
+            dc_fq = _factor_for(coef[0], magnitude)
+            ac_fq = _factor_for(coef[position], partner)
+            if dc_fq is not None and ac_fq is not None:
+                residuals.append((residual, dc_fq, ac_fq))
+                break
+    return residuals
+
+
+def _rate_edge(rng, tables, residual, dc_fq, ac_fq, lane, one_apart, tag):
+    # lambda, quantizer steps and prediction that put the lane's J on a competitor's, or one unit past it
+    src, pred = _from_residual(residual, base=128)
+    probe = model.process_block(src, pred, model.pack_desc(1, 1, dc_fq, ac_fq, 128, 0, 7, 1, tag), tables)
+    rates = [probe[name]["rate"] for name in model.LANES]
+    levels = {k: probe[model.LANES[k]]["levels"] for k in (0, 1)}
+
+    # the competitor with the closer rate first, because a tie then takes fewer trials
+    others = sorted((k for k in range(3) if k != lane), key=lambda k: abs(rates[lane] - rates[k]))
+    for other in others:
+        delta = (1 if lane < other else -1) if one_apart else 0
+        allowed = (1 << lane) | (1 << other)
+        rate_gap = rates[lane] - rates[other]
+        if rate_gap == 0:
+            continue
+        ranges = [(max(0, -e), min(255, 255 - e)) for e in residual]
+        for _ in range(100):
+            # distortion moves with the steps and, through the clamp to 8 bits, with the prediction
+            dc_q, ac_q = (rng.randrange(1, 1 << rng.choice((4, 8, 12))) for _ in range(2))
+            res = {}
+            for k, inverse in ((0, model.idct2d), (1, model.iidtx2d)):
+                if k in (lane, other):
+                    res[k] = inverse(model.dequantize(levels[k], dc_q, ac_q))
+
+            def error(k, i, p):
+                return (p + residual[i] - model.clip8u(p + res[k][i])) ** 2
+
+            pred = [rng.randint(low, high) for low, high in ranges]
+            dist = [0, 0, 0]
+            for k in res:
+                dist[k] = sum(error(k, i, p) for i, p in enumerate(pred))
+
+            for _ in range(200):
+                numerator = delta - (dist[lane] - dist[other])
+                if numerator % rate_gap == 0 and 0 < numerator // rate_gap < 1 << 24:
+                    break
+                i = rng.randrange(16)
+                p = rng.randint(*ranges[i])
+                for k in res:
+                    dist[k] += error(k, i, p) - error(k, i, pred[i])
+                pred[i] = p
+            else:
+                continue
+            src = [p + e for p, e in zip(pred, residual)]
+            desc = model.pack_desc(dc_q, ac_q, dc_fq, ac_fq, 128, numerator // rate_gap, allowed, 1, tag)
+            result = model.process_block(src, pred, desc, tables)
+            assert result[model.LANES[lane]]["j"] - result[model.LANES[other]]["j"] == delta
+            return src, pred, desc
+    return None
+
+
+def rate_edge_blocks(tables):
+    """Blocks with lane levels at every escape boundary, each lane's J tied with, or one unit from, a
+    competitor's, so that a rate error of either sign changes the decision."""
+    rng = random.Random(6)
+    makers = ((model.DCT_DCT, _dct_placements), (model.IDTX, _idtx_placements), (model.WHT, _wht_placements))
+    blocks = []
+    for lane, placements in makers:
+        for residual, dc_fq, ac_fq in placements(rng):
+            for one_apart in (0, 1):
+                for _ in range(8):
+                    block = _rate_edge(rng, tables, residual, dc_fq, ac_fq, lane, one_apart, len(blocks) % 12)
+                    if block:
+                        break
+                assert block, "no tie for %s levels %s" % (model.LANES[lane], residual)
+                blocks.append(block)
+    return blocks
+
+
 def extremes_blocks():
     rng = random.Random(3)
     blocks = []
@@ -316,6 +763,11 @@ def extremes_blocks():
         pred = [rng.choice((0, 255)) for _ in range(16)]
         add(src, pred, rng.choice((0, 4095)), rng.choice((0, 4095)), rng.choice((0, 65535)),
             rng.choice((0, 65535)), rng.choice((0, 255)), rng.choice((0, 0xFFFFFF)))
+
+    # levels equal to the coefficients, so that a product rounded the other way reaches ec_data
+    for residual, allowed in rounding_edge_residuals():
+        src, pred = _from_residual(residual)
+        add(src, pred, 1, 1, 65535, 65535, 128, 1, allowed, 0)
     return blocks
 
 
@@ -403,7 +855,7 @@ def ties_blocks(tables):
         lossless = combination >> 3
         desc = model.pack_desc(4, 4, 16384, 16384, 128, 9, allowed, lossless, combination % 12)
         blocks.append((src, list(src), desc))
-    return blocks
+    return blocks + rate_edge_blocks(tables)
 
 
 # records
@@ -492,6 +944,8 @@ def summarize(name, blocks, results, tables, report):
     }
     for lane in model.LANES:
         features["level_peak_" + lane] = _peak(results, lane)
+    features["rounding_edges"] = len(edge_coverage(blocks) & all_edges())
+    features["escape_edges"] = len(rate_edge_coverage(results) & escape_targets())
 
     report("%s: %d blocks" % (name, len(results)))
     report("  chosen: " + ", ".join("%s %d" % (model.TYPE_NAMES[k], types[k]) for k in range(3)))
@@ -534,11 +988,13 @@ def check_coverage(name, hits, types, ties, changed, features):
         assert features["level_peak_dct"] == 8159 and features["level_peak_wht"] == 1020
         assert features["level_peak_idtx"] == model.IDTX_COEF_LIMIT
         assert features["sse_max"] == 16 * 255 * 255
+        assert features["rounding_edges"] == len(all_edges()), features["rounding_edges"]
     if name == "ties":
         for tie in ((0, 1), (0, 2), (1, 2), (0, 1, 2)):
             assert ties[tie], tie
         assert all(changed), changed
         assert features["no_candidate"]
+        assert features["escape_edges"] == len(escape_targets()), features["escape_edges"]
 
 
 # files

@@ -432,6 +432,133 @@ def test_committed_vectors_current():
             assert handle.read() == "\n".join(lines) + "\n", name + " is out of date"
 
 
+# vectors at the rounding edges and escape boundaries
+
+def _records(name):
+    return [gen_cases.unpack_record(record)
+            for record in gen_cases.read_hex_lines(_vector_files()[name + ".hex"])[:-1]]
+
+
+def _moved_levels(residual, site, amount):
+    # forward transform and identity quantizer with one product moved by amount before rounding
+    def products(values, pass_name, index):
+        result = gen_cases.fdct4_products(values)
+        for k in range(4):
+            if site == (pass_name, index, k):
+                result[k] += amount
+        return [model.round12(p) for p in result]
+
+    if site[0] == "identity":
+        levels = []
+        for position, e in enumerate(residual):
+            t = (e << 2) * model.S2 + (amount if site == ("identity", 1, position) else 0)
+            coef = model.round12(model.round12(t) * model.S2 + (amount if site == ("identity", 2, position) else 0))
+            levels.append(coef)
+        return model.quantize(levels, 0xFFFF, 0xFFFF, 128)
+    t = [0] * 16
+    for c in range(4):
+        values = products([residual[4 * r + c] << 2 for r in range(4)], "column", c)
+        for r in range(4):
+            t[4 * r + c] = values[r]
+    coef = []
+    for r in range(4):
+        coef += products(t[4 * r:4 * r + 4], "row", r)
+    return model.quantize(coef, 0xFFFF, 0xFFFF, 128)
+
+
+def test_fdct4_products():
+    rng = random.Random(71)
+    for _ in range(5000):
+        values = [rng.randint(-2885, 2885) for _ in range(4)]
+        assert [model.round12(p) for p in gen_cases.fdct4_products(values)] == model.fdct4(values)
+
+
+def test_edge_targets_reachable():
+    assert gen_cases.EDGE_TARGETS[("column", 0)] == (-64, 0)
+    for _, at in gen_cases.EDGE_TARGETS.values():
+        assert at >= 0
+    offsets = {gen_cases.edge_offset(4 * (model.C48 * d1 + model.C16 * d0))
+               for d0 in range(-20, 21) for d1 in range(-510, 511)}
+    assert {-4, 0} <= offsets and not any(-4 < o < 0 for o in offsets)
+
+
+def test_rounding_edges_reach_levels():
+    # every forward product, moved across its rounding point, changes a level of an extremes record
+    # whose only allowed candidate carries it to ec_data
+    missing = set(gen_cases.all_edges())
+    for fields in _records("extremes"):
+        desc = model.unpack_desc(fields["desc"])
+        if not gen_cases._identity_levels(desc) or desc["allowed"] not in (0b001, 0b010):
+            continue
+        residual = model.residual_block(fields["src"], fields["pred"])
+        lane = "dct" if desc["allowed"] == 0b001 else "idtx"
+        levels = fields[lane + "_levels"]
+        assert _moved_levels(residual, ("identity", 1, 0) if lane == "idtx" else ("row", 0, 0), 0) == levels
+        for site, offset in gen_cases.forward_edges(residual).items():
+            if (site[0] == "identity") != (lane == "idtx"):
+                continue
+            for side in gen_cases.EDGE_SIDES:
+                if (site, side) in missing and offset == gen_cases._target(site, side):
+                    amount = -offset if side == "below" else -offset - 1
+                    if _moved_levels(residual, site, amount) != levels:
+                        missing.discard((site, side))
+    assert not missing, sorted(missing)
+
+
+def _rate_with(levels, table16, magnitude_bit):
+    # the rate with one bit of the magnitude taken as 0 in the escape compare
+    total = 0
+    for level in levels:
+        m = abs(level)
+        cost = table16[min(m, 15)]
+        if (m & ~(1 << magnitude_bit)) >= 15:
+            cost += 8 + 16 * ((m - 14).bit_length() - 1)
+        total += cost
+    return total
+
+
+def test_escape_compare_bits_change_decisions():
+    # for each lane and each magnitude bit that the lane reaches, a ties record whose decision
+    # changes when that bit is lost in the escape compare
+    tables = gen_cases.table_sets()[0]
+    results = [model.process_block(f["src"], f["pred"], f["desc"], tables) for f in _records("ties")]
+    for lane_index, lane in enumerate(model.LANES):
+        for bit in range(13):
+            if (1 << bit) + 14 > gen_cases.LEVEL_PEAKS[lane]:
+                continue
+            flipped = False
+            for result in results:
+                half = result["desc"]["chroma"]
+                cost = [result[name]["j"] for name in model.LANES]
+                wrong = _rate_with(result[lane]["levels"], tables[lane][half], bit)
+                cost[lane_index] += result["desc"]["lambda"] * (wrong - result[lane]["rate"])
+                if model.decide(*cost, result["eligible"])[0] != result["type"]:
+                    flipped = True
+                    break
+            assert flipped, (lane, bit)
+
+
+def test_rate_edges_flip_both_ways():
+    tables = gen_cases.table_sets()[0]
+    results = [model.process_block(f["src"], f["pred"], f["desc"], tables) for f in _records("ties")]
+    assert gen_cases.escape_targets() <= gen_cases.rate_edge_coverage(results)
+    for result in results:
+        eligible = [k for k in range(3) if (result["eligible"] >> k) & 1]
+        if len(eligible) != 2:
+            continue
+        for lane in eligible:
+            for error in (-1, 1):
+                cost = [result[name]["j"] for name in model.LANES]
+                cost[lane] += result["desc"]["lambda"] * error
+                changed = model.decide(*cost, result["eligible"])[0] != result["type"]
+                gap = cost[lane] - cost[sum(eligible) - lane] - result["desc"]["lambda"] * error
+                earlier = lane == min(eligible)
+                expected = (gap == 0 and (error > 0) == earlier) or (gap == (1 if earlier else -1) and
+                                                                     (error < 0) == earlier)
+                if expected:
+                    assert changed, (result["desc"], lane, error)
+
+
 def main():
     tests = [(name, value) for name, value in sorted(globals().items())
              if name.startswith("test_") and callable(value)]
