@@ -139,10 +139,13 @@ types              every allowed and lossless pattern under   COUNT_NONE, tie or
                    every CTRL enable pattern (128 blocks),    error flips a decision at the crossing),
                    the ties set, lambda on both sides of      the kept source rows of consecutive
                    the J crossing of each pair of             lossless blocks
-                   candidates (extremes set, every fourth
-                   workload and random block), 24 blocks
-                   with lossless forced on consecutive
-                   blocks
+                   candidates (extremes and ties sets,
+                   every fourth workload and random block,
+                   then the extremes and ties sets again
+                   with the DCT_DCT and IDTX tables zeroed
+                   and with the WHT table zeroed), 24
+                   blocks with lossless forced on
+                   consecutive blocks
 errors             the extremes set (tags 12 to 15, largest   COUNT_PROTO, every good block correct,
                    lambda, steps, factors and levels, the     each lane's levels and reconstruction at
                    AV1 clamps), then each of its blocks with  the clamps
