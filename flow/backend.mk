@@ -3,7 +3,7 @@ BACKEND_THREADS := 6
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 PYTHON_EXE ?= python3
 
-.PHONY: cts route final gds picture
+.PHONY: cts route eco final gds picture
 
 BACKEND_SCRIPTS := flow/config.tcl flow/backend_config.tcl flow/backend_read.tcl flow/backend_reports.tcl flow/rc.tcl \
   flow/hook.tcl constraints/txd_func.sdc
@@ -32,8 +32,26 @@ $(BUILD)/route/txd.def: $(BUILD)/route/inputs.sha
 
 route: $(BUILD)/route/txd.def
 
+# threshold swaps for leakage on the routed database, then the threshold mix and leakage at TT before and after
+define vt_report
+	RESULTS=$(BUILD) VT_STAGE=$(1) THREADS=$(BACKEND_THREADS) $(PNR_RUN) flow/eco_vt_report.tcl > $(BUILD)/eco/vt_$(1).log 2>&1 \
+	  || (tail -20 $(BUILD)/eco/vt_$(1).log; false)
+	@grep "^vt:" $(BUILD)/eco/vt_$(1).log
+endef
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/txd.def flow/eco_leakage.tcl flow/eco_vt_report.tcl $(BACKEND_SCRIPTS) \
+  $(wildcard $(FLOW_HOOKS)/eco_*.tcl) FORCE
+	$(stamp)
+
+$(BUILD)/eco/txd.def: $(BUILD)/eco/inputs.sha
+	$(call backend_run,eco_leakage,eco)
+	$(call vt_report,route)
+	$(call vt_report,eco)
+
+eco: $(BUILD)/eco/txd.def
+
 # filler, final database, netlist and parasitics
-$(BUILD)/final/inputs.sha: $(BUILD)/route/txd.def flow/finish.tcl $(BACKEND_SCRIPTS) $(wildcard $(FLOW_HOOKS)/final_*.tcl) FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/txd.def flow/finish.tcl $(BACKEND_SCRIPTS) $(wildcard $(FLOW_HOOKS)/final_*.tcl) FORCE
 	$(stamp)
 
 $(BUILD)/final/txd.def: $(BUILD)/final/inputs.sha

@@ -1,5 +1,5 @@
 set stage final
-set stage_input route
+set stage_input eco
 source flow/backend_read.tcl
 source flow/hook.tcl
 run_hook final_pre
