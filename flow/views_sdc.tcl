@@ -1,0 +1,28 @@
+source flow/config.tcl
+set results $::env(RESULTS)
+set views $::env(VIEWS)
+set mode $::env(VIEW_MODE)
+set_thread_count $::env(THREADS)
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $results/final/txd.odb
+read_spef $results/final/txd.spef
+
+# the port budgets are written against this layout's clock arrivals, so the file needs no helper
+set ::clock_tree_built 1
+read_sdc constraints/txd_$mode.sdc
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $views/txd_$mode.sdc
+
+# figures that the views must give again when they are read back
+with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
+with_output_to_variable annotation {report_parasitic_annotation}
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+set figures [open $views/txd_$mode.figures w]
+puts $figures [format "setup_wns_ps %.1f" [worst_slack -max]]
+puts $figures [format "hold_wns_ps %.1f" [worst_slack -min]]
+puts $figures "unconstrained_endpoints [llength [lsearch -all -regexp [split $unconstrained \n] {^\s+\S+/\S+}]]"
+puts $figures "unannotated_drivers $unannotated"
+close $figures
