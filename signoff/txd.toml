@@ -1,4 +1,4 @@
-include = "signoff/txd.limits.toml"
+include = ["signoff/txd.limits.toml", "signoff/txd_bumps.toml"]
 design = "design.json"
 
 [files]
