@@ -41,6 +41,11 @@ $(VIEWS)/txd_ss.lib $(VIEWS)/txd_ff.lib: $(VIEWS)/txd_%.lib: $(VIEWS)/txd_model.
 	$(call view_run,VIEW_CORNER=$*,views_timing,timing_$*)
 	@grep "^views:" $(VIEWS)/timing_$*.log
 
+# threshold mix and standard-cell leakage at TT, before and after leakage recovery
+$(VIEWS)/vt.rpt: $(BUILD)/eco/txd.def
+	@mkdir -p $(@D)
+	grep -h "^vt:" $(BUILD)/eco/vt_route.log $(BUILD)/eco/vt_eco.log > $@
+
 VIEW_FILES := $(addprefix $(VIEWS)/,txd.gds txd.lef txd_ss.lib txd_ff.lib txd.v txd.spef txd_func.sdc txd_shift.sdc)
 
 # every view read back from its file; OpenSTA in openroad passes no clock through a gate whose test
@@ -59,4 +64,4 @@ $(VIEWS)/check.rpt: $(VIEW_FILES) flow/views_check.tcl flow/views_gds.py
 	mv $@.new $@
 	@cat $@
 
-views: $(VIEWS)/check.rpt
+views: $(VIEWS)/check.rpt $(VIEWS)/vt.rpt
