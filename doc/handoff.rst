@@ -73,9 +73,9 @@ Constraints
 -----------
 
 The source constraints take each port budget from the mean clock arrival at
-the registers, through the sign-off helper that they load. The written files
-name the chosen register clock pin as ``-reference_pin``, so they need no
-helper and apply to ``txd.v`` as it stands. They name internal pins and are
+the registers, through procedures of the sign-off command that they load. The
+written files name the chosen register clock pin as ``-reference_pin``, so they
+load nothing and apply to ``txd.v`` as it stands. They name internal pins and are
 meant for timing the block itself, not for a top that uses the models.
 
 Read-back checks
