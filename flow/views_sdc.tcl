@@ -10,7 +10,7 @@ foreach lib $slow_libs {
 read_db $results/final/txd.odb
 read_spef $results/final/txd.spef
 
-# the port budgets are written against this layout's clock arrivals, so the file loads no procedures of its own
+# the port budgets are written against this layout's clock arrivals, so the written file stands alone
 set ::clock_tree_built 1
 read_sdc constraints/txd_$mode.sdc
 set_propagated_clock [all_clocks]
