@@ -1,6 +1,10 @@
 include = ["signoff/txd.limits.toml", "signoff/txd_bumps.toml"]
 design = "design.json"
 
+# clk and axi_clk come from one divider on the chip, with axi_clk rising on every other
+# clk edge, and the constraints time the paths between them at 1 ns
+related_clocks = [["axi_clk", "clk"]]
+
 [files]
 synth = "build/txd/synth/txd.v"
 def = "build/txd/final/txd.def"
@@ -34,3 +38,8 @@ reason = "both resets are asynchronous pins, synchronized on both edges by three
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words at word addresses, and the byte-address bits 1:0 are ignored as the register interface specifies"
