@@ -81,6 +81,7 @@ ci-flow: synth floorplan place early check-floorplan eqcheck
 
 include flow/backend.mk
 include flow/checks.mk
+include flow/views.mk
 
 # continuous integration: the sign-off command on the sources, the model's self-test,
 # the unit benches and the flow through placement with its own checks
