@@ -3,3 +3,8 @@ grid-m8-wide,341f2d4,floorplan (failed),,,,,,,,power_grid.rst
 grid-m8-narrow,341f2d4,floorplan (failed),,,,,,,,power_grid.rst
 grid-m9-third,341f2d4,floorplan,,,,,,,,power_grid.rst
 first-place,341f2d4,detailed placement,33.5,0.0,23.2,0,,5479,36454,first_placement.rst
+backend-first-route,341f2d4,final,46.1,0.0,13.9,1546,4120,5757,39220,backend_routing_layers.rst
+backend-no-cut,341f2d4,gds,37.0,0.0,9.6,0,4120,5714,38778,backend_clock_tree.rst
+backend-gates-held,341f2d4,gds,24.4,0.0,11.1,0,4120,5693,38509,backend_clock_tree.rst
+eco-leakage,9df3b4f,final,25.6,0.0,9.5,0,,5809,39047,eco_leakage.rst
+signoff-1,9df3b4f,whole sign-off,31.5,0.0,10.2,0,2909,5809,39047,signoff_1.rst
