@@ -24,6 +24,12 @@ foreach port {scan_en scan_mode} {
   set net [get_nets -of_objects [get_ports $port]]
   insert_buffer -buffer_cell $scan_buffer -net [get_full_name $net] -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
+
+# the port buffers skip the scan outputs, which stitching drove from their AND gates
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set net [get_nets -of_objects [get_ports "scan_out\[$index\]"]]
+  insert_buffer -buffer_cell $scan_buffer -net [get_full_name $net] -buffer_name scan_out_port_buffer_$index -net_name scan_out_driven_$index
+}
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
