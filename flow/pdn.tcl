@@ -1,4 +1,5 @@
-# rails on M1 and M2, mesh on M8 and M9, M4 supply stripes of the SRAMs joined to M9
+# rails on M1 and M2, a mesh of M8 and M9 reached through narrow M7 straps, and the M4
+# supply stripes of the SRAMs stacked to M7 straps of their own
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -39,16 +40,24 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M8 runs parallel to the rails, so its straps are narrow and lie midway between two rails,
-# clear of the stacks that rise from the rails to M9
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {2 * $row_height - $m8_width}] -pitch $m8_pitch \
-  -offset [expr {$row_height / 2.0 - $m8_width / 2.0}]
+# the rails cannot be stacked through M8 straps, which run parallel to them, so their
+# stacks end on narrow M7 straps every 2.32 um, which keeps every point of a rail near a
+# stack, and M8 joins M7 and M9 wherever they cross
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m9_pitch / 4.0 - $m7_width}] \
+  -pitch [expr {$m9_pitch / 2.0}] -offset [expr {$m9_offset + ($strap_width - $m7_width) / 2.0}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+
+# stacks of one row of cuts, so that their pads stay within the deck's widest horizontal
+# metal on M5; the cut pitch keeps V6 and V8 cuts apart
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.114 -max_rows 1 -max_columns 2
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+add_pdn_stripe -grid sram -layer M7 -width $m7_sram_width -spacing $m7_sram_spacing -pitch $m7_sram_pitch -offset 0.5
+add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch 0.114 -max_rows 1 -max_columns 4
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch 0.114
 
 pdngen
