@@ -5,8 +5,8 @@ The block is a 1.6:1 rectangle with its seven SRAM macros in one row along the
 south edge and the logic north of it. Pins of the sample stream and the
 reconstruction port are on the west edge, the entropy-coder port on the east
 edge, and the register interface, clocks, resets and scan on the north edge.
-Signals are routed on M1 to M7, and power uses M8 and M9 above the rails on
-M1 and M2. The scripts are ``flow/floorplan.tcl`` and the files that it
+Signals are routed on M1 to M7. The supply mesh is on M8 and M9 above the
+rails on M1 and M2, joined to them through narrow straps on M7. The scripts are ``flow/floorplan.tcl`` and the files that it
 sources, with their settings in ``flow/config.tcl``. Every object is found by
 query, by master and parent name for the macros and by port name for the pins.
 
@@ -104,27 +104,41 @@ middle of the north edge, where the clock trees start.
 Power grid
 ----------
 
-============  =========  ===========  ==========  ==========================
-layer         direction  width        pitch       role
-============  =========  ===========  ==========  ==========================
-M1, M2        rails      0.018 um     0.54 um     standard-cell rails
-M8            straps     0.08 um      5.4 um      pairs midway between rails
-M9            straps     1.6 um       9.28 um     pairs, 1.0 um apart; pins
-============  =========  ===========  ==========  ==========================
+=========  =========  ========  ========  =========================================
+layer      direction  width     pitch     role
+=========  =========  ========  ========  =========================================
+M1, M2     rails      0.018 um  0.54 um   standard-cell rails
+M7         straps     0.288 um  4.64 um   VDD and VSS every 2.32 um, taking the rail
+                                          stacks; one under each VSS strap of M9
+M7         straps     0.544 um  2.4 um    over each macro, taking the SRAM stacks
+M8         straps     2.0 um    6.0 um    VDD and VSS 1.0 um apart, across the core
+M9         straps     2.0 um    9.28 um   VDD and VSS 1.0 um apart; supply pins
+=========  =========  ========  ========  =========================================
 
-The rails are joined to M9 by via stacks at every crossing. M8 runs parallel
-to the rails, so a wide M8 strap would block the stacks of the rails beneath
-it. Each M8 strap is therefore narrow and lies midway between two rails,
-where the stacks pass beside it, and it joins the M9 straps of its net.
+M8 and M9 form the mesh and are joined at every crossing, and M7 joins M8
+wherever they cross. The rails rise to the M7 straps through stacks of one
+cut across, and the M4 supply stripes of each SRAM rise to the macro's own M7
+straps in the same way. All arrays use a cut pitch of 0.114 um.
+
+The rails cannot be stacked to M9 directly. M8 runs parallel to them, so every
+rail under or beside an M8 strap would lose its stacks, and without wide M8
+straps a bump feeds little more than the M9 straps under its pad. The stacks
+therefore end on narrow M7 straps, which cover 12% of M7 over the logic and
+leave the rest to signals. The M7 pitch keeps every point of a rail within
+2.32 um of a stack, because the rails are the weakest part of the path (about
+70 ohm/um on M1).
 
 The macros block M1 to M4. The M9 pitch is a quarter of the step between the
 macro channels (37.1 um), and a VDD and VSS pair is centred in every channel,
-so the rails in each channel have their own straps. With that pitch every
-macro, the narrow 256x32 ones included, also has a pair above it, and the M4
-supply stripes of each SRAM are joined to M9 by their own via stacks (a
-macro grid for both SRAM masters). The strip east of the row is covered by the
-same pitch. The M9 straps are the block's supply pins. The via arrays between
-M8 and M9, and the stacks, use a cut pitch of 0.114 um.
+so the rails in each channel have their own straps, and every macro, the
+narrow 256x32 ones included, has a whole pair above it. The strip east of the
+row is covered by the same pitch.
+
+With the chip's bumps on a 50 um grid as the only feed points, the static drop
+of the first full run with this grid was 2.54% on VDD and 2.79% on VSS
+(19.5 mV, limit 3%), with each SRAM at 5.9 mW. The DRC deck found nothing beyond the rules that stock blocks
+also break. The grids that led to this one are recorded in
+runs/power_grid.rst.
 
 Clock plan
 ----------
@@ -204,8 +218,10 @@ the placed DEF and on the floorplan DEF. It fails on any of these:
   orientation, or a channel is more than 1 um from 12 um or has no rows
 - a standard cell lies within a macro halo
 - a port is off its edge, or a signal pin is above M7
-- the flow's signal or clock routing layers reach beyond M1 to M7, or a supply
-  strap lies on a layer other than M1, M2, M8 and M9
+- the flow's signal or clock routing layers reach beyond M1 to M7, a supply
+  strap lies on a layer other than M1, M2, M7, M8 and M9 or is wider than
+  0.544 um on M7, or supply straps cover more than a fifth of M7
+- a supply net is not in one piece, or a cell's supply pin is not on it
 - a chain breaks, does not end in an AND with scan_mode before its scan_out,
   or there are not eight chains, lengths spread by more than 10%, or more than
   one chain crosses between clock domains

@@ -8,3 +8,7 @@ backend-no-cut,341f2d4,gds,37.0,0.0,9.6,0,4120,5714,38778,backend_clock_tree.rst
 backend-gates-held,341f2d4,gds,24.4,0.0,11.1,0,4120,5693,38509,backend_clock_tree.rst
 eco-leakage,9df3b4f,final,25.6,0.0,9.5,0,,5809,39047,eco_leakage.rst
 signoff-1,9df3b4f,whole sign-off,31.5,0.0,10.2,0,2909,5809,39047,signoff_1.rst
+grid-m8-macros,9df3b4f,gds,24.9,0.0,9.2,,0,5723,38334,power_grid.rst
+grid-m7-wide,9df3b4f,gds,37.7,0.0,10.7,,1478,5759,38594,power_grid.rst
+grid-m7-cut,9df3b4f,gds,26.2,0.0,10.7,,0,5707,38155,power_grid.rst
+grid-m7-dense,9df3b4f,gds,29.4,0.0,11.3,,0,5699,38080,power_grid.rst
