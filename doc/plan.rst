@@ -96,15 +96,20 @@ before the distortion arrives. At least four cycles are left against the
 limit of 46, so a stage added anywhere in this chain must be paid for by
 another.
 
-The forward column pass reads the whole staging bank and emits the
-intermediate in row order, so the row pass starts on row 0 at once. The
+The input keeps two staging banks, a receive bank that fills from the
+capture register and an active bank that holds the block for the lanes from
+cycle 2 for 8 cycles. The active bank also serves as the four-word write
+buffer of the input buffers, so a block never waits for a free bank. The
+forward column pass reads the whole active bank and emits the intermediate in
+row order, so the row pass starts on row 0 at once. The
 inverse column pass must wait for the last inverse row. Its transpose buffer
 has two banks, because the next block's inverse rows arrive while the column
 pass reads. The IDTX lane is elementwise and gives its rate in cycle 16 and
 its distortion in cycles 20 to 26, the WHT lane its rate in cycle 13. The
 selector needs the IDTX distortion at least 3 cycles before the DCT_DCT
-distortion, which it gets by 6 cycles or more. Back-pressure from the entropy coder never delays the
-reconstruction, because the reconstruction port has no ready.
+distortion, which it gets by 6 cycles or more. Back-pressure from the
+entropy coder never delays the reconstruction, because the reconstruction
+port has no ready.
 
 Memories
 --------

@@ -197,6 +197,29 @@ write, so no second write is accepted until its response has been taken.
 STATUS bit 0 and the core fields are judged only for reads whose handshake
 lies between 6 cycles after the rst_n pin falls and 2 cycles after it rises.
 
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. The
+bench catches 29 of the first and 19 of the second. Two survive, and both were
+shown to change no output:
+
+- In the forward DCT_DCT column pass, bit 0 of the operand of the C32
+  multiply stuck at 1 in its ``<<< 4`` term adds 16 to the product only when
+  the operand is even. The operand is the residual times 4 summed, so every
+  product is a multiple of 64, and 16 more never crosses a rounding point of
+  round12. All 2,048 operand values were simulated, and a SAT proof of the
+  two expressions passed.
+- In the DCT_DCT reconstruction write buffer, the term ``count != 0`` of the
+  pending flag stuck at 0. The flag only keeps the lane's clock running, and
+  whenever the buffer holds a row, either a step of the block is still active
+  or the SSE-done flag is set, which stays until the block's last row has been
+  written. A model check of the original against the mutated buffer under the
+  lane's step pipeline proved the lane's busy output equal in every cycle,
+  with the buffer's own three assertions taken as assumptions.
+
+Both stay listed as survivors. The design was not changed for them.
+
 Not checked
 -----------
 
