@@ -243,3 +243,23 @@ The modes are ``func`` (scan_en and scan_mode low) and ``shift`` (both high,
 100 MHz on both clock pins). Scan is full. Eight chains are stitched by
 placement, with lengths within 10% of each other. The gate test enables are
 driven by scan_en, and scan_out is held low while scan_mode is low.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9df3b4f, the last change to ``rtl/``, after the
+first whole sign-off run on it passed. From then on a change to the RTL needs
+a reason from a report, a review or a failing test, named in its commit.
+
+The outline that the first synthesis and the 52% starting utilization give,
+for the locked limits:
+
+=================  ==========================
+figure             value
+=================  ==========================
+die                174.906 x 109.350 um
+die area           19,126 um2
+core               170.586 x 107.190 um
+core area          18,285 um2
+aspect ratio       1.600
+=================  ==========================
