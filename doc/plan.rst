@@ -244,6 +244,21 @@ The modes are ``func`` (scan_en and scan_mode low) and ``shift`` (both high,
 placement, with lengths within 10% of each other. The gate test enables are
 driven by scan_en, and scan_out is held low while scan_mode is low.
 
+Power and bumps
+---------------
+
+The supplies enter through the chip's bump array over the block. The array
+has a 50 um pitch, a common micro-bump pitch for a die of this kind, with VDD
+and VSS bumps in a checkerboard, so each rail has a bump every 70.7 um along
+the diagonals. The block is placed with its origin on a corner of the array,
+which puts bumps at (25 + 50i, 25 + 50j) um, three of each rail over the die.
+Each bump's 16 um pad feeds the M9 straps of its own net that it covers, and
+these points, and no other, are the feed points of the static drop
+(``scripts/bump_sources.py`` writes them into the sign-off configuration from
+the final layout). The drop is computed at TT with the workload's activity and
+each SRAM active. Its limit of 3% is the block's share of the chip's budget.
+The grid is described in the Floorplan chapter.
+
 RTL freeze
 ----------
 
