@@ -248,9 +248,9 @@ Power and bumps
 ---------------
 
 The supplies enter through the chip's bump array over the block. The array
-has a 50 um pitch, a common micro-bump pitch for a die of this kind, with VDD
-and VSS bumps in a checkerboard, so each rail has a bump every 70.7 um along
-the diagonals. The block is placed with its origin on a corner of the array,
+is taken to have a 50 um pitch, with VDD and VSS bumps in a checkerboard, so
+each rail has a bump every 70.7 um along the diagonals. The chip's bump plan
+must confirm this pitch, because the drop depends on it. The block is placed with its origin on a corner of the array,
 which puts bumps at (25 + 50i, 25 + 50j) um, three of each rail over the die.
 Each bump's 16 um pad feeds the M9 straps of its own net that it covers, and
 these points, and no other, are the feed points of the static drop
