@@ -62,6 +62,8 @@ Power
 
 The supplies VDD and VSS are on the M8 and M9 mesh over the whole block.
 Static IR drop is computed with the chip's bumps over the block as the only
-feed points and each SRAM drawing 3 mW, and the limit of 3% per rail is the
-block's share of the chip's budget. Idle power, with no blocks and no register
+feed points, on a 50 um array with VDD and VSS in a checkerboard and the
+block's origin on a corner of the array, and with each SRAM active. The limit
+of 3% per rail is the block's share of the chip's budget, and the block uses
+2.8% of it, so a sparser bump array over the block is not allowed. Idle power, with no blocks and no register
 accesses, is at most 15% of the standard-cell power at the sustained load.
