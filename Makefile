@@ -6,7 +6,7 @@ SIGNOFF_CONFIG ?= signoff/txd.toml
 
 RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: synth floorplan place early check-floorplan eqcheck ci-flow FORCE
+.PHONY: synth floorplan place early check-floorplan equivalence ci-flow FORCE
 .DELETE_ON_ERROR:
 
 # a stage runs again only when the content of its inputs changes: each stamp holds the
@@ -65,7 +65,7 @@ check-floorplan: $(BUILD)/place/txd.def
 	START_DEF=$(BUILD)/floorplan/txd.def CHECK_DEF=$(BUILD)/place/txd.def openroad -exit -no_init scripts/check_floorplan.tcl
 
 # equivalence of the placed netlist with the RTL
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equivalence
 
 $(EQ_DIR)/inputs.sha: $(BUILD)/place/txd.def $(BUILD)/synth/txd.v design.json $(RTL) flow/config.tcl $(EQUIV_SCRIPT) FORCE
 	$(stamp)
@@ -75,9 +75,9 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
 	$(EQUIV_RUN) $(EQ_DIR) $(BUILD) $(THREADS) $(RTL)
 	touch $@
 
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
-ci-flow: synth floorplan place early check-floorplan eqcheck
+ci-flow: synth floorplan place early check-floorplan equivalence
 
 include flow/backend.mk
 include flow/checks.mk
