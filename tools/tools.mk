@@ -15,3 +15,6 @@ FLOW_HOOKS := tools/hooks
 # equivalence: reference from the RTL, job file and proof, in one script
 EQUIV_SCRIPT := tools/equivalence.tcl
 EQUIV_RUN = tclsh $(EQUIV_SCRIPT)
+
+# four-state simulation of a netlist with zero cell delays, one thread
+NETLIST_SIM = $(SIM) sim -nospecify --threads 1 --build-threads 1
