@@ -8,8 +8,6 @@ CHECKS_BUILD ?= $(BUILD)/checks
 CHECK_THREADS := 3
 KIT_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
-# four-state simulation of a netlist with zero cell delays, one thread
-NETLIST_SIM ?= $(SIM) sim -nospecify --threads 1 --build-threads 1
 
 # the kit models RVT cells only, so the other thresholds get renamed copies of them
 KIT_CELL_MODELS := $(addprefix $(KIT_DIR)/verilog/stdcell/, \
