@@ -10,8 +10,10 @@ reconstruction back to the predictor. It is hardened once on ASAP7 at
 1.0 GHz and placed twice on the chip, once per encoder pipeline.
 
 The specification is this plan together with the chapters Interface (ports,
-registers, resets), Arithmetic (every result to the bit) and Floorplan
-(outline, macros, pins, power grid and clock tree). The design review is kept
+registers, resets), Arithmetic (every result to the bit), Floorplan (outline,
+macros, pins and power grid) and Clock tree (structure, slew and skew plan).
+The block is hardened flat as one level, so no timing merge across a
+hierarchy is needed, and the drop limit of 3% is not shared between levels. The design review is kept
 in Design review.
 
 Rate and lane width
