@@ -97,6 +97,7 @@ UNIT_BENCHES := $(sort $(wildcard tests/unit/*/run.sh))
 
 unit:
 	@set -e; for bench in $(UNIT_BENCHES); do echo "unit: $$bench"; bash $$bench; done
+	@set -e; for unit in input output; do echo "unit: tests/unit/top_smoke/run.sh $$unit"; bash tests/unit/top_smoke/run.sh $$unit; done
 
 ci: model-test ci-source unit ci-flow
 

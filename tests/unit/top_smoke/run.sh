@@ -15,7 +15,7 @@ case $bench in
   top)
     top=top_smoke_tb
     sources=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$root/design.json'))['files']))")
-    sources="$sources $here/fakeram_models.sv"
+    sources="$sources $root/tests/netlist/sram_models.sv"
     ;;
   input)
     top=input_tb
