@@ -45,7 +45,10 @@ project's own checks pass on the same layout: scan shift through all eight
 chains, the four-state reset simulation, idle power and the Vt mix. CI runs
 the model's self-test, the sign-off command on the sources with coverage and
 mutants, the unit benches, and the flow through placement with the early
-checks, the floorplan and scan check and the equivalence proof.
+checks, the floorplan and scan check and the equivalence proof. A clean
+checkout of commit `ebda105` rebuilt every stage with `make signoff` from an empty
+build folder in 9 minutes, to the same verdict, with the figures of
+runs/signoff.csv matched by the record check.
 
 Open and caveats:
 
