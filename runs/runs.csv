@@ -14,3 +14,4 @@ grid-m7-cut,9df3b4f,gds,26.2,0.0,10.7,,0,5707,38155,power_grid.rst
 grid-m7-dense,9df3b4f,gds,29.4,0.0,11.3,,0,5699,38080,power_grid.rst
 place-9df3b4f,9df3b4f,detailed placement,8.7,0.0,22.9,0,,5453,35572,
 signoff-2,9df3b4f,whole sign-off (PASS),33.4,0.0,11.1,0,0,5699,38080,signoff_2.rst
+signoff-clean,9df3b4f,whole sign-off from a clean checkout of ebda105 (PASS),33.4,0.0,11.1,0,0,5699,38080,signoff_2.rst

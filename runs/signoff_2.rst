@@ -38,3 +38,9 @@ The drop is within 0.21 points of its limit on VSS, with each SRAM counted at
 5.9 mW (its Liberty clock power plus the 3 mW of the limits). The deck ran on
 40 of the die's 198 windows, and the RTL comparison rests on random cycles for
 the dequantizer's product bits, as the notes say.
+
+A clean checkout of commit ebda105, with an empty build folder, rebuilt every
+stage with ``make signoff`` in 9 minutes and gave the same verdict and the same
+figures (setup +33.4 ps, hold +11.1 ps, drop 2.788%, 38,080 placed cells), and
+the record check matched all 21 figures of runs/signoff.csv. The own checks
+passed there too.
