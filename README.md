@@ -54,8 +54,8 @@ Open and caveats:
 
 - The power grid adds narrow M7 supply straps under the M9 straps, which the
   rail stacks land on, and SRAM straps on M7. The plan puts power on M8 and M9
-  only. Signals stay on M1 to M7 and the straps take about 12% of M7 over the
-  logic. The reason is in [runs/power_grid.rst](runs/power_grid.rst).
+  only. Signals stay on M1 to M7, and the supply straps cover 18% of M7 over the
+  die. The reason is in [runs/power_grid.rst](runs/power_grid.rst).
 - Every SRAM figure rests on the kit's abstract, typical-only SRAM views:
   paths into the macros, their power and the static drop are estimates. The
   drop counts each SRAM at 5.9 mW, its Liberty clock power plus the 3 mW of the
@@ -79,7 +79,7 @@ The test command, which CI runs, is
 It runs the model's self-test, the sign-off command on the sources (lock,
 design, bench, coverage, mutants), the unit benches, and the flow through
 placement with sign-off's early checks, the floorplan and scan check and the
-equivalence proof of the placed netlist. It takes about four minutes.
+equivalence proof of the placed netlist. It takes about five minutes.
 
     make signoff
 
