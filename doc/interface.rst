@@ -94,6 +94,16 @@ bits     field
 The CTRL enables are sampled together with the descriptor at the first beat,
 and both apply to the block until it has left.
 
+A first beat is taken under the CTRL value that the core sees in the cycle of
+its transfer. In clk cycle k, in_ready is high for a first beat only if RUN is
+set in cycles k-1 and k, no rate-table write is held in cycles k-1 and k, a
+slot is free and the core is not in reset. The enables that the block keeps
+are those of cycle k. A CTRL write accepted at an axi_clk edge changes what the
+core sees from that edge on, so a first beat in the clk cycle that begins at
+the edge of a RUN-clearing write is refused, and the first beat after a
+RUN-setting write can transfer in the second clk cycle after its edge. The
+AXI reset acts on RUN and the enables at the edge given under Resets.
+
 Protocol errors
 ---------------
 
@@ -163,7 +173,8 @@ address  name          type  reset      contents
 =======  ============  ====  =========  ===============================================
 
 RUN must be set before the input accepts a block, and clearing it stops the
-input at the next block boundary. The counters are 32 bits and wrap. A block
+input at the next block boundary, by the cycle rule under Sample stream. The
+counters are 32 bits and wrap from 0xFFFFFFFF to 0. A block
 is counted by its chosen type when its decision is made, so a block with no
 eligible candidate counts in both COUNT_DCT and COUNT_NONE. COUNT_CLEAR takes
 byte strobes like a RW register, and reads 0. A counter cleared in the same
@@ -171,6 +182,10 @@ axi_clk cycle as an event of its own loses that event, and a read of a counter
 in the axi_clk cycle in which its clear is applied returns 0.
 STATUS bits 2 and 14:8 and the counters are held in the core domain, and read
 0 while the core is in reset.
+
+While bvalid is low, bresp is 0, and while rvalid is low, rdata and rresp are
+0. Each protocol error under Protocol errors adds 1 to COUNT_PROTO within
+three clk cycles after the beat that caused it.
 
 A rate table's word k, at offset 4k, holds entries 4k' to 4k'+3 of one half,
 where words 0 to 3 are the luma half and words 4 to 7 the chroma half, and
@@ -217,11 +232,28 @@ core reset starts, or accepted during it, completes. After the reset the slots
 are empty and the first beat in the first cycle in which in_ready is high is
 accepted as a first beat.
 
-During an AXI reset the slave accepts nothing and its outputs are low. A
-rate-table write that has not been applied is abandoned and its entries keep
-their old contents. CTRL returns to 0x0000000E, so RUN is clear and the input
-stops at the next block boundary. Blocks already accepted finish with the
-enables sampled at their first beat, and their outputs follow as usual.
+During an AXI reset the slave accepts nothing and its outputs are low. CTRL
+returns to 0x0000000E, so RUN is clear and the input stops at the next block
+boundary. The reset acts at edge R, the third rising edge of axi_clk after
+axi_rst_n falls. From R on, the core sees RUN clear and all three enables set,
+so a first beat in the clk cycle that begins at R, or later, is refused. A
+first beat before R is taken under the CTRL value of its cycle. Blocks already
+accepted finish with the enables sampled at their first beat, and their
+outputs follow as usual.
+
+A rate-table write that is held when the AXI reset acts has one of these
+outcomes, where W is the axi_clk edge at which the entry would be written,
+the edge at which bvalid would rise without the reset:
+
+======================  ==============================================
+reset acts at           outcome
+======================  ==============================================
+W-1 or earlier          the write is abandoned and the entries keep
+                        their old contents; no response is sent
+W                       the entry is written; no response is sent
+W+1 or later            the entry is written and bvalid rises at W as
+                        usual; the reset ends the response at R
+======================  ==============================================
 
 Shared resources
 ----------------
@@ -236,6 +268,12 @@ read of a core counter or STATUS    returns 0 during the core reset, the live va
 during a core reset                 otherwise
 counter clear and count event in    the event is lost
 one axi_clk cycle
+counter at 0xFFFFFFFF and an event  the counter wraps to 0
+CTRL write and a first beat         the beat is taken under the CTRL value of its
+                                    cycle (Sample stream)
+AXI reset and a first beat          refused from edge R on (Resets)
+AXI reset and a held rate-table     written or abandoned by the edge at which the
+write                               reset acts (Resets)
 counter read in the cycle in which  returns 0
 its clear is applied
 slot reuse                          a slot is taken at a first beat only after its
@@ -259,3 +297,16 @@ the ASAP7 library have an inverting output, so a chain inverts data an odd or
 even number of times, which the scan shift simulation takes into account.
 The reset synchronizers are not on a chain. scan_out is low while scan_mode is
 low.
+
+Leaving scan
+------------
+
+Scan shift and capture overwrite every flop on the chains, among them CTRL,
+the slot state, the counters and the rate tables. The reset synchronizers are
+not on a chain and take no part in scan. scan_mode does not force them into
+reset, so that capture cycles also test the logic behind the synchronized
+resets. After scan_mode and scan_en fall, both clocks must run and both resets
+must be applied for at least their minimum lengths (16 clk and 8 axi_clk
+cycles). Software then writes all 24 rate-table words and sets RUN. Until
+then, the state left by scan has no defined meaning, and the outputs must be
+ignored.
