@@ -239,7 +239,7 @@ module txd (
     enable_wht <= rst_core | blk_start_next | blk_start | wht_busy;
     enable_select <= rst_core | blk_start_next | blk_start | input_capture_valid
                    | (count_clear != 5'd0) | dct_busy | idtx_busy | wht_busy | select_busy;
-    enable_output <= rst_core | select_busy | dct_busy | output_busy;
+    enable_output <= rst_core | select_busy | dct_busy | dec_valid | output_busy;
   end
 
   always_ff @(posedge axi_clk) begin

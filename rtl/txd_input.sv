@@ -79,10 +79,11 @@ module txd_input #(
   logic [1:0] beat_row_next;
   logic       ready_q;
   logic       ready_next;
+  logic       first_open;
 
   assign handshake = in_valid & in_ready;
   assign discard_beat = (beat_row == 2'd0) & ~in_first;
-  assign in_ready = ready_q & ~rst;
+  assign in_ready = ready_q & ~rst & (first_open | (beat_row != 2'd0));
 
   always_comb begin
     beat_row_next = beat_row;
@@ -187,6 +188,10 @@ module txd_input #(
 
   assign slot_free = (slots_used != SLOTS_FULL) | slot_release;
   assign first_ok = run & ~tbl_req & slot_free;
+
+  // A first beat also needs RUN and no held table write in its own cycle, so
+  // that a CTRL write or an AXI reset takes effect at the edge where it acts.
+  assign first_open = run & ~tbl_req;
 
   always_comb begin
     case (beat_row_next)

@@ -159,8 +159,10 @@ module txd_regs (
     end
   end
 
-  assign run = ctrl[0];
-  assign type_enable = ctrl[3:1];
+  // The core sees the reset value from the edge at which the reset acts,
+  // because the gated clock may reset CTRL itself up to two edges later.
+  assign run = ctrl[0] && !rst;
+  assign type_enable = rst ? 3'b111 : ctrl[3:1];
 
   // the clear lasts one cycle, which the valid of the handshake keeps clocked
   always_ff @(posedge gclk) begin
