@@ -33,16 +33,21 @@ set a [expr {1.0 / $die_aspect}]
 set b [expr {-($m + 2.0 * $m / $die_aspect)}]
 set c [expr {2.0 * $m * $m - $core_target}]
 set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_width [expr {ceil(($die_width - 2.0 * $m) / $site_width) * $site_width}]
-set core_height [expr {ceil(($die_width / $die_aspect - $m) / $row_height) * $row_height}]
+set derived_width [expr {ceil(($die_width - 2.0 * $m) / $site_width) * $site_width}]
+set derived_height [expr {ceil(($die_width / $die_aspect - $m) / $row_height) * $row_height}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, 52%% at 1.6:1 gives a core of %.3f x %.3f um" \
+  $cell_area $macro_area $derived_width $derived_height]
+
+lassign $core_frozen core_width core_height
 set die_width [expr {$core_width + 2.0 * $m}]
 set die_height [expr {$core_height + $m}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m 0 [expr {$m + $core_width}] $core_height]
 source $platform_dir/openRoad/make_tracks.tcl
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: frozen core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # macro row, west to east, mirrored in pairs to face shared channels
 proc find_macro {parent} {
