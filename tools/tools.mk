@@ -8,6 +8,9 @@ EQCHECK := eqcheck
 # synthesis: script, output folder, threads, sources
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
+# one unit synthesized alone without constraints: output folder, threads, module, sources
+UNIT_SYNTH_RUN = $(SYNTH) tools/unit_sizes.tcl
+
 # layout: OpenROAD command line and Tcl, steps of its own in the hooks
 PNR_RUN = $(PNR) -exit
 FLOW_HOOKS := tools/hooks
