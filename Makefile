@@ -6,7 +6,7 @@ SIGNOFF_CONFIG ?= signoff/txd.toml
 
 RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: synth floorplan place early check-floorplan equivalence ci-flow FORCE
+.PHONY: synth unit-sizes floorplan place early check-floorplan equivalence ci-flow FORCE
 .DELETE_ON_ERROR:
 
 # a stage runs again only when the content of its inputs changes: each stamp holds the
@@ -27,6 +27,20 @@ $(BUILD)/synth/txd.v: $(BUILD)/synth/inputs.sha
 	@grep -E "^synth:" $(BUILD)/synth/synth.log
 
 synth: $(BUILD)/synth/txd.v
+
+# cells of each unit synthesized alone, against the plan's estimates
+SIZED_UNITS := txd_input txd_dct_lane txd_idtx_lane txd_wht_lane txd_select txd_output txd_regs txd_rate_table
+
+$(BUILD)/unit_sizes/sizes.txt: $(BUILD)/synth/inputs.sha tools/unit_sizes.tcl
+	@mkdir -p $(@D)
+	for unit in $(SIZED_UNITS); do \
+	  $(UNIT_SYNTH_RUN) $(@D) 2 $$unit $(RTL) > $(@D)/$$unit.log 2>&1 || { tail -20 $(@D)/$$unit.log; exit 1; }; \
+	  grep "^unit:" $(@D)/$$unit.log || { echo "no cell count for $$unit"; exit 1; }; \
+	done > $@.new
+	mv $@.new $@
+	@cat $@
+
+unit-sizes: $(BUILD)/unit_sizes/sizes.txt
 
 # floorplan, scan flops, pins and power grid
 FLOORPLAN_SCRIPTS := flow/config.tcl flow/read_libs.tcl flow/read_design.tcl flow/floorplan.tcl \
