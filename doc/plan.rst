@@ -57,6 +57,40 @@ interleaved. Blocks are processed in arrival order and keep their tag to
 both outputs. A context sends its next block only after this block's
 reconstruction, so the latency bound is a contract with the predictor.
 
+Size
+----
+
+The plan estimated about 43,500 logic cells, and about 50,000 placed cells
+with scan, the clock tree and repair buffers. Synthesis gives 34,006 cells,
+and the routed block has 38,673. With P fixed at 2 the transform lanes carry
+two samples a cycle, and they multiply only by AV1's fixed cosine constants,
+which map to shifts and adds, and by the quantizer factors. They came out at
+a little over half of their estimate. The input's staging banks and the
+output's 64-entry decision store came out above theirs. No logic or padding
+is added to reach the estimate. The outline was sized from the synthesis of
+the frozen RTL (33,719 cells) and is kept for later netlists (Floorplan
+chapter).
+
+Each unit below was synthesized alone without constraints (``make
+unit-sizes``), so the units add up to less than the flat synthesis, whose
+timing repair and top-level cells add about 2,200 cells.
+
+==========================  ==============  =============
+unit                        estimate        synthesized
+==========================  ==============  =============
+input                       2,500           3,333
+DCT_DCT lane                17,000          9,565
+IDTX lane                   10,000          5,418
+lossless lane               3,000           1,248
+selector                    3,000           3,542
+output                      2,000           4,190
+register file and three     6,000           4,481
+rate tables
+total                       43,500          31,777
+flat synthesis                              34,006
+placed and routed           about 50,000    38,673
+==========================  ==============  =============
+
 Pipeline and latency
 --------------------
 
