@@ -70,11 +70,24 @@ $(BUILD)/final/txd.gds: $(BUILD)/final/txd.def scripts/gds_merge.py
 
 gds: $(BUILD)/final/txd.gds
 
-# layout picture, cut to 32 colors to stay small
-doc/layout.png: $(BUILD)/final/txd.def flow/finish_picture.tcl
-	LAYOUT_DEF=$< LAYOUT_IMAGE=$(BUILD)/final/layout_full.png LAYOUT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/finish_picture.tcl > $(BUILD)/final/picture.log 2>&1 \
-	  || (tail -20 $(BUILD)/final/picture.log; false)
-	convert $(BUILD)/final/layout_full.png -colors 32 PNG8:$@
+# pictures of the final layout, palette images without the date chunks so that an unchanged layout
+# gives the same file
+PICTURE_PNG := +dither -define png:exclude-chunks=date,time
 
-picture: doc/layout.png
+# floorplan: macros, cells by unit and pins by interface, without wires
+doc/floorplan.png: $(BUILD)/final/txd.def flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py $< $(BUILD)/final/floorplan_full.png 800 $(GDS_LEFS) \
+	  > $(BUILD)/final/floorplan_picture.log 2>&1 || (cat $(BUILD)/final/floorplan_picture.log; false)
+	@grep "^picture:" $(BUILD)/final/floorplan_picture.log
+	convert $(BUILD)/final/floorplan_full.png $(PICTURE_PNG) -set comment "made by make picture with flow/floorplan_picture.py" \
+	  PNG8:$@
+
+# routed layout, cut to 32 colors to stay small
+doc/layout_routed.png: $(BUILD)/final/txd.def flow/finish_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$(BUILD)/final/layout_routed_full.png LAYOUT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads 2 -exit flow/finish_picture.tcl > $(BUILD)/final/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/final/picture.log; false)
+	convert $(BUILD)/final/layout_routed_full.png -colors 32 $(PICTURE_PNG) \
+	  -set comment "made by make picture with flow/finish_picture.tcl" PNG8:$@
+
+picture: doc/floorplan.png doc/layout_routed.png
