@@ -151,3 +151,63 @@ counted cells, and prints the count and share of each threshold.
 
 The check was seen to fail on a netlist in which every RVT cell was renamed
 to its LVT twin (RVT 0%).
+
+Planted faults
+--------------
+
+The four own checks and the floorplan check (``scripts/check_floorplan.tcl``,
+run by CI) are also entered in ``signoff/txd.toml`` as planted faults. The
+sign-off command copies the project and its build, runs the fault's
+script from ``tests/faults/`` in the copy to damage one built file, and then
+runs the check's make target there. The fault is caught when the target
+fails and prints the phrase in the table below, which the target must not
+print on an undamaged copy. The scripts stop with an error when they cannot
+find what they are meant to damage, so a renamed instance or pin shows up as
+a failed build of the fault and not as a catch.
+
+========================  =================================================  =====================  ==============================
+fault                     bad input                                          make target            phrase
+========================  =================================================  =====================  ==============================
+``scan_chain_cut``        SI of the first scan flop that follows another     ``check-scan``         ``scan flops are on no chain``
+                          scan flop and has a logic gate on D, moved to
+                          its own D net
+``valid_without_reset``   D of ``u_output.rec_valid_q`` tied to its own      ``check-reset``        ``rec_valid unknown in``
+                          output
+``clock_gate_open``       ENA of ``u_gate_dct.u_icg`` tied to 1              ``check-idle-power``   ``idle_power: FAIL``
+``slvt_over_cap``         RVT cells renamed to their SLVT twins, in          ``check-vt``           ``is over 25%``
+                          netlist order, until SLVT is 30% of the cells
+``pin_off_edge``          ec_valid moved to the west edge of the placed      ``check-floorplan``    ``off: ec_valid (east)``
+                          DEF, at the same height
+========================  =================================================  =====================  ==============================
+
+The first four damage the final netlist and the last one the placed DEF.
+``check-floorplan`` depends on the placed DEF, and make would place the
+design again in the copy, or synthesize it again, whenever a source of those
+stages differs from the one that was built, which would also overwrite the
+damage. That fault therefore runs ``make -o build/txd/place/txd.def
+check-floorplan``. The clock gate fault is planted only with ``--release``
+because the idle power check simulates and analyses two runs.
+
+The idle power script prints the same ``FAIL`` line for a failed testbench
+run or an incomplete report as for the ratio, so the phrase alone does not
+show the cause. Its log in the run below gave the ratio.
+
+The table gives the run of ``signoff run signoff/txd.toml --only faults`` on
+the layout of this build, in which all four faults were caught in 108 s. A
+release run does not take ``--only``, so the clock gate fault was run alone,
+with the same entry in a configuration of its own, and was caught in 104 s.
+It has not yet run as part of a whole release run.
+
+=========================  ==========================================================
+fault                      what the check printed
+=========================  ==========================================================
+``scan_chain_cut``         chain 6 passes through an AO32x1 after 497 flops, 330 of
+                           6661 scan flops are on no chain, and no delay repeats the
+                           input of chain 6
+``valid_without_reset``    rec_valid unknown in 197 of the 200 cycles after release,
+                           from cycle 3
+``clock_gate_open``        idle 3.243 mW against 15.561 mW sustained, ratio
+                           20.8%, against 4.0% on the undamaged copy
+``slvt_over_cap``          SLVT 30.0% is over 25% (11,602 of 38,673 cells swapped)
+``pin_off_edge``           1 of 47 checks failed, ec_valid (east) off its edge
+=========================  ==========================================================

@@ -43,3 +43,43 @@ workload = "test=workload"
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are 32-bit words at word addresses, and the byte-address bits 1:0 are ignored as the register interface specifies"
+
+# own checks, each fed one bad input
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py build/txd/final/txd.v"
+command = "make check-scan"
+says = "scan flops are on no chain"
+needs = ["build/txd/final/txd.v", "build/txd/checks/models/asap7_cells.v"]
+
+[[fault]]
+name = "valid_without_reset"
+build = "python3 tests/faults/hold_reset.py build/txd/final/txd.v 'u_output.rec_valid_q$_DFF_P_'"
+command = "make check-reset"
+says = "rec_valid unknown in"
+needs = ["build/txd/final/txd.v", "build/txd/checks/models/asap7_cells.v"]
+
+[[fault]]
+name = "clock_gate_open"
+build = "python3 tests/faults/open_clock_gate.py build/txd/final/txd.v u_gate_dct.u_icg"
+command = "make check-idle-power"
+says = "idle_power: FAIL"
+needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/final/txd.spef",
+         "build/txd/checks/models/asap7_cells.v"]
+release = true
+
+[[fault]]
+name = "slvt_over_cap"
+build = "python3 tests/faults/raise_slvt.py build/txd/final/txd.v 30"
+command = "make check-vt"
+says = "is over 25%"
+needs = ["build/txd/final/txd.v"]
+
+# -o keeps make from remaking the damaged placement, which it would do from synthesis on
+# whenever a source of those stages differs from the one that was built
+[[fault]]
+name = "pin_off_edge"
+build = "python3 tests/faults/move_pin.py build/txd/place/txd.def ec_valid west"
+command = "make -o build/txd/place/txd.def check-floorplan"
+says = "off: ec_valid (east)"
+needs = ["build/txd/floorplan/txd.def", "build/txd/place/txd.def"]
