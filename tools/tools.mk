@@ -15,6 +15,9 @@ UNIT_SYNTH_RUN = $(SYNTH) tools/unit_sizes.tcl
 PNR_RUN = $(PNR) -exit
 FLOW_HOOKS := tools/hooks
 
+# first line of every file that the layout tool writes, naming the tool and its version
+PNR_STAMP := generated-by: $(PNR)
+
 # equivalence: reference from the RTL, job file and proof, in one script
 EQUIV_SCRIPT := tools/equivalence.tcl
 EQUIV_RUN = tclsh $(EQUIV_SCRIPT)
