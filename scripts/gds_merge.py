@@ -55,7 +55,10 @@ def main(arguments):
         if index is None or merged_top.begin_shapes_rec(index).at_end():
             sys.exit(f"gds_merge: the via layer {number}/0 is empty")
 
-    merged.write(gds_file)
+    # no time stamps, so that one layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(gds_file, options)
     print(f"gds_merge: {gds_file}, {merged.cells()} cells, black boxes: {', '.join(empty) or 'none'}")
 
 

@@ -66,17 +66,22 @@ class Structure:
             self.driver[left] = ("assign", right, None)
 
     def through_buffers(self, net):
+        # timing repair also buffers with pairs of inverters; an odd count names the net as inverted
+        inverted = False
         for _ in range(64):
             source = self.driver.get(net)
             if source is None or source[0] == "port":
-                return net
+                break
             if source[0] == "assign":
                 net = source[1]
             elif family(source[0]) in ("BUF", "HB1", "HB2", "HB3", "HB4"):
                 net = net_of(source[2], "A")
+            elif family(source[0]) == "INV":
+                net = net_of(source[2], "A")
+                inverted = not inverted
             else:
-                return net
-        return net
+                break
+        return f"inverted {net}" if inverted else net
 
     def trace(self, chain):
         # scan flops from scan_in to scan_out, the inversions on the way, and the fault if any

@@ -83,3 +83,57 @@ build = "python3 tests/faults/move_pin.py build/txd/place/txd.def ec_valid west"
 command = "make -o build/txd/place/txd.def check-floorplan"
 says = "off: ec_valid (east)"
 needs = ["build/txd/floorplan/txd.def", "build/txd/place/txd.def"]
+
+# hand-off views kept in views/ by make views-commit, equal to those of each build
+[[rebuilt]]
+committed = "views/txd.lef"
+built = "build/txd/views/txd.lef"
+
+[[rebuilt]]
+committed = "views/txd_ss.lib"
+built = "build/txd/views/txd_ss.lib"
+
+[[rebuilt]]
+committed = "views/txd_ff.lib"
+built = "build/txd/views/txd_ff.lib"
+
+[[rebuilt]]
+committed = "views/txd_shift_ss.lib"
+built = "build/txd/views/txd_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/txd_shift_ff.lib"
+built = "build/txd/views/txd_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/txd_func.sdc"
+built = "build/txd/views/txd_func.sdc"
+
+[[rebuilt]]
+committed = "views/txd_shift.sdc"
+built = "build/txd/views/txd_shift.sdc"
+
+[[rebuilt]]
+committed = "views/vt.rpt"
+built = "build/txd/views/vt.rpt"
+
+# hand-off views: a model arc dropped, and a loaded net left without parasitics; -o keeps make from
+# remaking the final layout, whose stamps it would otherwise check
+[[fault]]
+name = "model_arc_dropped"
+build = "tclsh tests/model_check/drop_arc.tcl drop 'in_desc[66]' build/txd/views/txd_ss.lib build/txd/views/txd_ss.lib"
+command = "make model-check"
+says = "differ from flat timing"
+needs = ["build/txd/views/txd.v", "build/txd/views/txd.spef", "build/txd/views/txd_ss.lib", "build/txd/views/txd_ff.lib",
+         "build/txd/views/txd_shift_ss.lib", "build/txd/views/txd_shift_ff.lib"]
+
+[[fault]]
+name = "spef_net_dropped"
+build = "python3 tests/faults/drop_spef_net.py build/txd/views/txd.spef"
+command = "make -o build/txd/final/txd.def -o build/txd/final/txd.gds -o build/txd/eco/txd.def build/txd/views/check.rpt"
+says = "unannotated driver on a loaded net"
+needs = ["build/txd/views/txd.gds", "build/txd/views/txd.lef", "build/txd/views/txd.v", "build/txd/views/txd.spef",
+         "build/txd/views/txd_ss.lib", "build/txd/views/txd_ff.lib", "build/txd/views/txd_shift_ss.lib",
+         "build/txd/views/txd_shift_ff.lib", "build/txd/views/txd_func.sdc", "build/txd/views/txd_shift.sdc",
+         "build/txd/views/check.rpt", "build/txd/final/txd.def", "build/txd/final/txd.odb", "build/txd/final/txd.gds"]
+
