@@ -2,68 +2,451 @@ Integration notes
 =================
 
 The block is placed twice on the chip, once per encoder pipeline. Each copy
-is the same hardened macro, with its own clocks, resets, sample stream,
-reconstruction port, entropy-coder port and register interface.
+is the same hard macro, ``txd``, with its own clocks, resets, sample stream,
+reconstruction port, entropy-coder port, register interface and scan chains.
+
+The figures in this chapter are those of the layout of commit b1f7370 and of
+the views built from it, unless another run is named. They are renewed at
+each release. The views committed in ``views/`` are equal to those in
+``build/txd/views/`` for this layout, and the Hand-off views chapter
+describes how each is made and checked.
+
+========================================================  ===============================================
+view                                                      used at the chip for
+========================================================  ===============================================
+``views/txd.lef``                                         placement, signal and supply pins, blockage
+``views/txd_ss.lib``, ``views/txd_ff.lib``                functional timing at SS and FF
+``views/txd_shift_ss.lib``, ``views/txd_shift_ff.lib``    scan shift timing at SS and FF
+``views/txd_scan.def``                                    the eight chains for ATPG (DEF SCANCHAINS)
+``views/txd_power.rpt``                                   power at TT, sustained and idle
+``txd.gds``, ``txd.v``, ``txd.spef``                      GDS merge, flat timing and LVS of the top, from
+                                                          ``build/txd/views/`` (not committed)
+========================================================  ===============================================
+
+Placement
+---------
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The abstract measures 174.906 x 109.350 um with its origin at the lower left
+corner. The seven SRAMs stand in a row along the south edge, which has no
+signal pins. The 403 signal pins lie on the other three edges, on M4 along
+the west and east edges and on M5 along the north edge, each 0.024 um wide
+and 0.084 um deep. Positions below are in block coordinates and were read
+from ``views/txd.lef``.
+
+=====  =====  ====  ===============  =================  ======================================
+edge   layer  pins  inputs, outputs  span (um)          ports, span (um)
+=====  =====  ====  ===============  =================  ======================================
+west   M4     201   162, 39          y 44.06 to 90.65   rec_* 44.06 to 47.64, in_* 49.73 to
+                                                        90.65
+east   M4     74    1, 73            y 2.11 to 39.86    ec_*
+north  M5     128   79, 49           x 28.03 to 171.38  scan_* 28.03 to 76.92, clk 80.45,
+                                                        rst_n, axi_rst_n and axi_clk 94.18 to
+                                                        94.39, other axi_* 136.42 to 171.38
+south         0
+=====  =====  ====  ===============  =================  ======================================
+
+Orientation
+~~~~~~~~~~~
+
+Both copies are placed in R0 (DEF ``N``). The supply pins are vertical M9
+straps in VSS and VDD pairs. In each pair VSS lies 3.0 um west of VDD, centre
+to centre, and the next pair follows 6.28 um further east, so the pattern is
+not symmetric in x. The signal pins follow the preferred directions of the
+kit, horizontal on M4 and vertical on M5.
+
+==========================  ===============================  ==============================  ==============================
+orientation (DEF)           M9 straps                        pin edges                       use
+==========================  ===============================  ==============================  ==============================
+R0 (N)                      the pattern under Supply         as planned                      both copies
+MX (FS)                     same x positions as R0, so on    clocks, resets, register        only where the chip reaches
+                            the same grid                    interface and scan on the       those pins from the south,
+                                                             south edge, macro row north     and a new drop run
+MY (FN)                     VDD west of VSS in every pair,   stream and reconstruction on    only with a chip grid and bump
+                            which no shift brings onto the   the east edge, entropy coder    phase made for that copy, with
+                            grid of an R0 copy               on the west                     a new drop run
+R180 (S)                    as MY                            as MY, and north pins south     as MY
+R90 (W), R270 (E), FW, FE   horizontal, across M9            M4 pins on the north and        not allowed
+                                                             south edges, across M4
+==========================  ===============================  ==============================  ==============================
+
+The static drop was computed for R0 only. Any other orientation changes
+which straps the bumps feed, and the 0.21 points of margin on VSS (under
+Power) leave little room for that.
+
+Blockage and keep-out
+~~~~~~~~~~~~~~~~~~~~~
+
+The abstract blocks M1 to M9 and the threshold implant layers over its whole
+area, from y = -0.027 um to the north edge. The chip therefore routes no
+wire over the block, and its M8 and M9 mesh stops at the block.
+
+Chip cells and chip supply straps are kept 1.08 um (four rows) from the
+outline on all sides. This is the halo that the block keeps around its own
+SRAMs so that the router can reach their pins, and it also clears the block's
+shapes that cross the south edge, by 0.046 um in the GDS
+(``build/txd/views/check.rpt``) and 0.027 um in the abstract's blockage.
+
+Supply
+~~~~~~
+
+VDD and VSS are pins on the M9 straps (``views/txd.lef``). The straps run
+from y = -0.009 um, just past the south edge, to y = 107.199 um, 2.151 um
+short of the north edge.
+
+=====  =====  ==========  =====  ======  ===================  ===================  ========
+net    layer  direction   width  straps  first strap, x (um)  last strap, x (um)   pitch
+=====  =====  ==========  =====  ======  ===================  ===================  ========
+VSS    M9     vertical    2.0    19      2.824 to 4.824       169.864 to 171.864   9.28 um
+VDD    M9     vertical    2.0    18      5.824 to 7.824       163.584 to 165.584   9.28 um
+=====  =====  ==========  =====  ======  ===================  ===================  ========
+
+The supply enters through the chip's bumps over the block, whose pads land
+on these straps, and the static drop counts these feed points alone. A chip
+M9 strap may also meet a strap of the same net end-on at the south edge. The
+chip's M8 does not connect to the block. The abstract also lists 39 M7 shapes
+of each net (0.544 x 0.032 um) and one VSS shape on M8 (0.04 um high, x 2.16
+to 172.746 um), all on the south edge, where the SRAM straps on M7 and one M8
+strap end at the outline. They are not connection points, and the keep-out
+above keeps the chip's straps clear of them.
+
+The drop assumes a bump array of 50 um pitch with VDD and VSS in a
+checkerboard and 16 um pads, and the block's origin on a corner of the
+array's cells (``scripts/bump_sources.py``). The bumps then lie at
+(25 + 50i, 25 + 50j) um in block coordinates, VDD where i + j is even, and
+each pad feeds the straps of its net within 8 um of its centre. The chip's
+bump plan must confirm this array, because the drop depends on it.
+
+==============  =====  ==============================  ===================
+bump (um)       net    M9 straps fed, centre x (um)    feed heights y (um)
+==============  =====  ==============================  ===================
+(25, 25)        VDD    25.384                          25
+(75, 25)        VSS    68.784, 78.064                  25
+(125, 25)       VDD    118.184, 127.464                25
+(25, 75)        VSS    22.384, 31.664                  75
+(75, 75)        VDD    71.784, 81.064                  75
+(125, 75)       VSS    124.464                         75
+==============  =====  ==============================  ===================
+
+The feed points are those of ``signoff/txd_bumps.toml``, which ``make
+signoff`` writes from the final layout.
+
+Two copies
+~~~~~~~~~~
+
+Each copy must have its origin on a corner of the bump array with a VDD bump
+at (25, 25) in block coordinates. The origins of the two copies therefore
+differ by (50a, 50b) um with a + b even. In one row the smallest such step is 200 um,
+which leaves 25.094 um between the outlines and 22.93 um between the
+keep-outs. Stacked, the step is also 200 um and leaves 90.65 um. A step that
+puts the second copy on the other phase of the checkerboard is not covered
+by the drop run.
 
 Clocks
 ------
 
-clk (1.0 GHz) and axi_clk (500 MHz) must come from one divider, with
-axi_clk rising with every other clk edge at the pins. Paths between the two
-clocks inside the block are timed as synchronous, at 1 ns in each direction.
-The skew between the two clock pins must stay within 10 ps at every corner.
-This is a requirement on the chip's clock tree, and chip timing must check it,
-because the block's Liberty model does not contain the block's internal paths
-between the two clocks. Both clock trees inside the block are built to one
-insertion-delay target, which the Liberty models give.
+==========  ==========  ===========================  =================  ==================
+clock       pin         functional                   scan shift         pin load, SS / FF
+==========  ==========  ===========================  =================  ==================
+clk         clk         1.0 ns                       10 ns              8.72 / 9.18 fF
+axi_clk     axi_clk     2.0 ns, clk divided by 2     10 ns, the same    0.754 / 0.830 fF
+                                                     edges as clk
+==========  ==========  ===========================  =================  ==================
+
+clk and axi_clk must come from one divider, with axi_clk rising on every
+other rising edge of clk at the pins. Paths between the two clocks inside the
+block are timed as synchronous, at 1 ns in each direction. The skew between
+the two clock pins of a copy must stay within 10 ps at every corner and in
+both modes. The block's constraints add these 10 ps to the uncertainty of
+every path between the clocks (40 ps setup, 18 ps hold), so its slack holds
+only while the chip keeps the skew. The models contain no path between the
+clocks inside the block, so chip timing must check the skew itself.
+
+Note that the clk pin loads its driver more than ten times as much as the
+axi_clk pin (pin loads from ``views/txd_ss.lib`` and ``views/txd_ff.lib``),
+so equal drivers do not give equal arrival. In the model check each pin had a separate BUFx12f, and clk
+arrived 10.1 ps after axi_clk at SS (``build/txd/model_check/model_check.rpt``).
+The chip's clock tree must balance the two pins to the limit.
 
 In scan shift both pins carry the 100 MHz test clock with the same edges.
 
-Resets
-------
+Insertion delay
+~~~~~~~~~~~~~~~
 
-rst_n is the reset of the encoder pipeline, and the predictor and the entropy
-coder that connect to this copy must be reset by it too. It must be held for
-at least 16 clk cycles with both clocks running. axi_rst_n resets the
-register interface and must be held for at least 8 axi_clk cycles. Both are
-taken in through synchronizers, so they may be asserted and released at any
-time relative to the clocks. The effect of each is described in the Interface
-chapter.
+Both trees inside the block are built to one insertion-delay target. The
+models give it as minimum and maximum clock tree path arcs, which contain the
+block's 5% derates. The figures below are the rising arcs at 10 ps of
+transition at the pin, from ``views/txd_ss.lib`` and ``views/txd_ff.lib``.
+The shift models give the same rising arcs. Each further 10 ps of transition
+adds about 2 to 3 ps.
 
-Start-up
---------
+======  ==========  ==========  ==========
+corner  clock       min         max
+======  ==========  ==========  ==========
+SS      clk         175.8 ps    204.1 ps
+SS      axi_clk     201.3 ps    217.4 ps
+FF      clk         100.8 ps    126.2 ps
+FF      axi_clk     112.1 ps    123.7 ps
+======  ==========  ==========  ==========
 
-After both resets, software writes the 24 words of the three rate tables,
-which have no reset, and then sets CTRL.RUN. The input accepts no block before
-RUN is set.
+Resets and start-up
+-------------------
 
-Port timing
------------
+==========  ===============  ================================================
+reset       minimum          effect (Interface chapter, Resets)
+==========  ===============  ================================================
+rst_n       16 clk cycles    core: blocks in flight, slots, counters
+axi_rst_n   8 axi_clk        register interface: CTRL, the AXI handshake, a
+            cycles           held rate-table write
+==========  ===============  ================================================
 
-Port budgets count from the mean clock arrival at the block's registers.
+Both clocks must run while either reset is applied. Each reset is taken into
+its domain through three flip-flops on both edges, without an asynchronous
+clear, so it acts three cycles of its clock after the pin falls and ends
+three cycles after the pin rises. The pins may therefore change at any time
+relative to the clocks. The two resets may be released in either order,
+because a rate-table write accepted during a core reset completes. rst_n is
+the reset of the encoder pipeline, and the predictor and the entropy coder
+that connect to a copy must take the same rst_n.
 
-=====================  ========  ===========  ==========================
-ports                  clock     budget       side
-=====================  ========  ===========  ==========================
-in_* inputs            clk       450 ps in    west
-in_ready               clk       500 ps out   west
-rec_*                  clk       500 ps out   west
-ec_* outputs           clk       400 ps out   east
-ec_ready               clk       450 ps in    east
-axi_*                  axi_clk   700 ps       north
-scan_*                 both      30% of 10 ns north
-=====================  ========  ===========  ==========================
+After power-up the chip brings up each copy in this order:
 
-Every input is taken to be driven by a BUFx4_ASAP7_75t_R and every output to
-carry 10 fF.
+1. Start both clocks from the divider, with scan_mode and scan_en low.
+2. Hold rst_n low for at least 16 clk cycles and axi_rst_n low for at least
+   8 axi_clk cycles, then release both. in_ready stays low during the core
+   reset and for three cycles after it.
+3. Write all 24 rate-table words (RATE_DCT, RATE_IDTX and RATE_WHT, 0x100
+   to 0x15C), which have no reset, and take each write response.
+4. Set CTRL.RUN, for example by writing 0x0000000F, which also keeps the
+   three type enables set. The first beat can transfer in the second clk
+   cycle after the edge of this write.
+
+The input accepts no block before RUN is set.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers of the
+clock given, and all minimum delays are 0. The figures are in
+``signoff/txd.limits.toml`` and ``constraints/txd_func.sdc``.
+
+============================  ========  ============  ============  ======
+ports                         clock     input delay   output delay  edge
+============================  ========  ============  ============  ======
+in_* inputs                   clk       450 ps                      west
+in_ready                      clk                     500 ps        west
+rec_*                         clk                     500 ps        west
+ec_* outputs                  clk                     400 ps        east
+ec_ready                      clk       450 ps                      east
+axi_* inputs                  axi_clk   700 ps                      north
+axi_* outputs                 axi_clk                 700 ps        north
+scan_en, scan_mode, scan_in   clk       300 ps                      north
+scan_out                      clk                     300 ps        north
+============================  ========  ============  ============  ======
+
+In scan shift each port has 3,000 ps, which is 30% of the 10 ns period,
+against clk for the core and scan ports and against axi_clk for the axi_*
+ports (``constraints/txd_shift.sdc``). Every input is taken to be driven by a
+BUFx4_ASAP7_75t_R and every output to carry 10 fF.
+
+rst_n and axi_rst_n are asynchronous and have no budget. Each reaches only
+the first stage of its synchronizer, bounded to one period of its clock
+(1,000 ps and 2,000 ps without clock latency), and has no hold check.
+
+Timing models
+-------------
+
+The chip times each copy with ``txd_ss.lib`` and ``txd_ff.lib`` in the
+functional mode and with ``txd_shift_ss.lib`` and ``txd_shift_ff.lib`` in
+scan shift. The functional models give scan_out no arc, because scan_mode
+low holds it at 0. scan_en and scan_mode have no arc in any model, because
+each mode holds them constant.
+
+Chip timing must derate the model instances with the block's 5% (0.95 early,
+1.05 late), like any other cell. The clock-to-output arcs are written at
+nominal delay, while the setup, hold and clock tree path arcs already
+contain the 5%. With the model instances kept out of the derate, their
+outputs came out 17 to 29 ps optimistic at SS against flat timing (Hand-off
+views chapter, Timing models against flat timing).
+
+No port path passes an SRAM, so the arcs do not rest on the SRAM views. The
+block's internal paths into and out of its SRAMs, which the models hide, are
+timed on the kit's typical-only SRAM views with a 10% derate, so the block's
+slack on them is an estimate.
+
+The model check places two copies on a small top, with a register at every
+pin and the scan outputs of the first copy joined to the scan inputs of the
+second, and times each boundary path with the models and flat. Its bounds
+are 2.0 ps optimistic and 5.0 ps pessimistic at each of the 790 boundary
+ports. The figures are slack in ps from
+``build/txd/model_check/model_check.rpt``, which ended in PASS.
+
+=====  ======  ===============  =============  ===============================  ====================
+mode   corner  worst setup,     worst hold,    largest model - flat             whole top flat,
+               model / flat     model / flat                                    setup / hold
+=====  ======  ===============  =============  ===============================  ====================
+func   SS      349.8 / 348.9    45.5 / 44.6    -1.89, u_a/ec_last setup         29.4 / 33.9
+func   FF      667.0 / 666.2    6.5 / 5.6      -1.44, u_a/ec_data[63] setup     396.2 / 5.6
+shift  SS      8934.3 / 8934.5  45.5 / 44.6    -1.89, u_a/ec_last setup         8934.5 / 33.9
+shift  FF      9459.1 / 9459.3  6.5 / 5.6      -1.44, u_a/ec_data[63] setup     9459.3 / 5.6
+=====  ======  ===============  =============  ===============================  ====================
+
+Scan
+----
+
+Scan is full, with eight chains from scan_in[k] to scan_out[k]. Each scan_out
+is driven through an AND with scan_mode and is low while scan_mode is low.
+The six reset synchronizer flops are not scanned. The chains are described
+for ATPG in ``views/txd_scan.def`` (DEF SCANCHAINS, flops in shift order
+under the component names of the final DEF, with the polarity of each flop),
+summarized in ``views/txd_scan.txt``.
+
+==========  =========  =========  ============================================
+mode        scan_mode  scan_en    clock pins and resets
+==========  =========  =========  ============================================
+shift       1          1          clk and axi_clk on one 100 MHz test clock,
+                                  rst_n and axi_rst_n high
+capture     1          0          test clock pulses of the pattern, rst_n and
+                                  axi_rst_n high for at least three edges of
+                                  each clock before the pulse
+functional  0          0          clk at 1.0 ns, axi_clk at 2.0 ns
+==========  =========  =========  ============================================
+
+In shift scan_en opens every clock gate. In capture each gate follows its
+enable flop, which is itself on a chain. The scan shift check shifted all
+eight chains at their traced lengths and polarities on the final netlist.
+
+=====  ========  =====  =============
+chain  clock     flops  polarity
+=====  ========  =====  =============
+0      axi_clk   870    non-inverting
+1      clk       827    inverting
+2      clk       827    inverting
+3      clk       827    inverting
+4      clk       828    non-inverting
+5      clk       827    inverting
+6      clk       827    inverting
+7      clk       828    non-inverting
+=====  ========  =====  =============
+
+The chains hold 6,661 flops and their lengths lie within 4.9% of each other
+(``views/txd_scan.txt``). No chain crosses between clocks, and there are no
+lock-up latches. scan_in[0] and scan_out[0] are timed against axi_clk in the
+shift models, the other scan pins against clk.
+
+Chaining the two copies
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When scan_out[k] of one copy drives scan_in[k] of the other, the chip has
+eight chains of 1,654 to 1,740 flops, and each of them is non-inverting,
+since the two halves of a chain have the same polarity. Chain 0 then runs
+from axi_clk flops to axi_clk flops, the others from clk to clk. The link is
+timed by the shift models. In the model check, with the pins joined directly
+and without lock-up latches, the links had at least 9,481.7 ps of setup slack
+at SS and 236.8 ps (SS) and 102.5 ps (FF) of hold slack, and the models
+agreed with flat timing within 0.9 ps (``build/txd/model_check/``, the
+shift slack files). The chip must time the links with the skew of its
+test clock between the two copies.
+
+Leaving scan
+~~~~~~~~~~~~
+
+Shift and capture overwrite every flop on the chains, CTRL, the slot state,
+the counters and the rate tables among them. scan_mode does not force the
+reset synchronizers into reset. After scan_mode and scan_en fall, both clocks
+must run, both resets must be applied for at least their minimum lengths
+(16 clk and 8 axi_clk cycles), and software must write all 24 rate-table
+words and then set RUN, as at start-up. Until then the outputs have no
+defined meaning and the predictor and the entropy coder must ignore them
+(Interface chapter, Leaving scan).
 
 Power
 -----
 
-The supplies VDD and VSS are on the M8 and M9 mesh over the whole block.
-Static IR drop is computed with the chip's bumps over the block as the only
-feed points, on a 50 um array with VDD and VSS in a checkerboard and the
-block's origin on a corner of the array, and with each SRAM active. The limit
-of 3% per rail is the block's share of the chip's budget, and the block uses
-2.8% of it, so a sparser bump array over the block is not allowed. Idle power, with no blocks and no register
-accesses, is at most 15% of the standard-cell power at the sustained load.
+Power at TT (0.70 V, 25 C) of one copy, from ``views/txd_power.rpt``. The
+sustained window paces one block every 8 cycles over the 12 contexts, and the
+idle window has no blocks.
+
+========================  ==============  ==============
+part                      sustained       idle
+========================  ==============  ==============
+SRAMs (7)                 20.085 mW       19.732 mW
+clock network (278)       3.431 mW        0.430 mW
+registers (6,667)         7.720 mW        0.189 mW
+other logic (31,728)      4.410 mW        0.005 mW
+standard cells            15.561 mW       0.624 mW
+total                     35.646 mW       20.356 mW
+========================  ==============  ==============
+
+Idle standard-cell power is 4.0% of the sustained figure, against the
+block's limit of 15%. The SRAM figures rest on the kit's typical-only SRAM
+Liberty and are estimates. That Liberty charges energy at every clock edge,
+and the SRAM clock pins hang on the ungated root tree, so by these views the
+SRAMs draw almost as much power idle as loaded, and an idle copy draws about
+20 mW. The chip's standby budget must allow for this until real SRAM views
+are available. The sign-off command's figure, which averages the whole
+workload run and adds 3 mW for each SRAM, is 53.595 mW.
+
+The static drop of run signoff-2 was 2.54% on VDD and 2.79% on VSS
+(19.5 mV), within 0.21 points of the block's limit of 3% per rail, which is
+its share of the chip's budget. It was computed at TT with the workload's
+activity, each SRAM at 5.9 mW (its Liberty clock power and the 3 mW of the
+limits) and the bumps above as the only feed points. A sparser bump array over the block is
+therefore not allowed.
+
+Sign-off notes
+--------------
+
+The whole sign-off passed in run signoff-2, on the layout of commit e50d99b
+with the RTL of commit 9df3b4f (38,080 placed cells). The views in this
+chapter are of the layout of commit b1f7370 (38,673 cells), which also
+carries the RTL change of commit 427c500 (CTRL acts at the edge where the AXI
+reset acts, and the output clock gate opens for the decision). A whole
+sign-off run on this layout is not yet recorded in ``runs/``. What the
+sign-off does not cover is listed under Open items.
+
+Open items
+----------
+
+- The chip's bump plan must confirm the bump array under Supply. No
+  orientation other than R0, and no copy on the other phase of the
+  checkerboard, has a drop run.
+- No timing of the real chip top with the two copies has been run. The model
+  check covers a small top with registers at the pins.
+- The skew between the clk and axi_clk pins is a requirement on the chip's
+  clock tree that the block cannot check (Clocks).
+- No whole sign-off run of the layout of commit b1f7370 is recorded.
+- The DRC deck ran on 40 of the die's 198 windows, as the sign-off command
+  chooses, and found no marker beyond the rules that stock blocks also
+  break.
+- The RTL comparison is not a full proof. 594 of its 20,615 compare points
+  (the dequantizer's product bits) rest on 20,000 random cycles.
+- LVS and the equivalence proof treat the SRAMs as black boxes. The GDS
+  holds each SRAM as an empty cell of its LEF size, because the kit ships no
+  layout for these macros, so the chip's GDS merge must supply them.
+- Timing, power and drop on the SRAMs rest on their typical-only views and
+  are estimates. The SRAM clock pins are on the ungated root tree, so idle
+  power depends on the real SRAMs.
+- The kit defines no antenna rules, and the abstract has no antenna data.
+- The power grid uses narrow M7 supply straps under the M9 straps and over
+  the SRAMs, where the plan puts power on M8 and M9 only. They cover 18% of
+  M7 over the die, as the floorplan check measures it.
+- The capture cycle is not timed by any mode of the block's constraints, and
+  scan_en has no arc in either model, so its switch between shift and
+  capture is untimed at the block's pins.
+- The model check does not check the minimum period and pulse width arcs,
+  the pin limits of the models or power. The model writer gives ec_ready a
+  falling hold arc 2.9 ps above the timer's worst path, for a cause not
+  found.
+- The SCANCHAINS section was read back by OpenROAD once by hand and is not
+  part of the make rules.
+- The testbench does not check counter wrap, the loss of a count that meets
+  its clear in the same axi_clk cycle, or read data and responses while
+  their valid is low (Verification chapter, Not checked).
+- Two mutants survive, both shown to change no output.
+- The planted clock gate fault has run alone in a separate configuration but
+  not yet as part of a whole release run.
+- The synthesized size is about a fifth below the planned 43,500 logic
+  cells, and the core is sized from the real count.
