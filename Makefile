@@ -124,3 +124,10 @@ signoff/txd_bumps.toml: $(BUILD)/final/txd.def scripts/bump_sources.py
 signoff: gds signoff/txd_bumps.toml
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks
+
+# a release: the whole sign-off with the own checks, the model check, and the sign-off command's
+# release bars in a run of their own
+.PHONY: release
+release: signoff
+	$(MAKE) model-check
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release

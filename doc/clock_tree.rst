@@ -2,7 +2,7 @@ Clock tree
 ==========
 
 Each of the two clocks has its own tree, built from its pin on the north edge
-(clk at x = 80.6 um, axi_clk at x = 94.6 um) by the clock tree step of the
+(clk at x = 80.4 um, axi_clk at x = 94.4 um) by the clock tree step of the
 layout flow, ``flow/cts.tcl``, with its settings in ``flow/backend_config.tcl``.
 The trees use LVT buffers only: BUFx12f at the root and BUFx12f, BUFx8 and
 BUFx4 below it. LVT was chosen over RVT for the shorter insertion delay, which
