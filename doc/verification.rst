@@ -2,16 +2,17 @@ Verification
 ============
 
 The top-level testbench (``tb/txd_tb.sv``, top module ``txd_tb``) holds one
-instance of the block, ``dut``, and works through its ports alone. It was
-written from the Interface and Arithmetic chapters without the RTL. Every
-output is checked against the test vectors in ``tests/cases``, which the
-reference model writes, and against rules of its own for rate, decision,
-ordering and timing. The testbench runs in Verilator (``--binary --timing``)
-from the repository root, once for each ``+test=`` argument listed in
-``design.json``. A run passes when its last line is ``BENCH PASS``. Any failed
-check prints a line with the cycle and the block's record, and the run then
-ends with ``BENCH FAIL`` and ``$error`` (after ten errors, or at its end). A
-watchdog ends a run that passes 200,000 clk cycles.
+instance of the block, ``dut``, and works through its ports alone, except in
+the run ``wrap`` described under Runs. It was written from the Interface and
+Arithmetic chapters without the RTL. Every output is checked against the
+test vectors in ``tests/cases``, which the reference model writes, and
+against rules of its own for rate, decision, ordering and timing. The
+testbench runs in Verilator (``--binary --timing``) from the repository root,
+once for each ``+test=`` argument listed in ``design.json``. A run passes when
+its last line is ``BENCH PASS``. Any failed check prints a line with the cycle
+and the block's record, and the run then ends with ``BENCH FAIL`` and
+``$error`` (after ten errors, or at its end). A watchdog ends a run that
+passes 200,000 clk cycles.
 
 Testbench
 ---------
@@ -60,9 +61,9 @@ whose first beat came before that use the old entries.
 port                checks
 ==================  =======================================================
 sample stream       a last beat no earlier than 8 cycles after the previous
-                    one, no first beat while 64 blocks hold slots, while
-                    RUN is clear or while a rate-table write is held, and
-                    in_ready low during the core reset
+                    one, no first beat while 64 blocks hold slots, the
+                    first-beat rule below in every cycle, and in_ready low
+                    during the core reset
 reconstruction      the blocks in arrival order, four beats in consecutive
                     cycles, rec_first on row 0, rec_ctx on every beat, the
                     rows of the chosen candidate (the source for WHT), and
@@ -75,12 +76,25 @@ register interface  awready with wready in the second cycle of a request,
                     arready likewise, bvalid and rvalid in the next cycle
                     (bvalid later for rate-table writes), responses held
                     until taken, OKAY or SLVERR, read data of ID, CTRL,
-                    COUNT_CLEAR, the rate tables and unmapped addresses, and
-                    every handshake output low during the AXI reset
+                    COUNT_CLEAR, the rate tables and unmapped addresses,
+                    every handshake output low during the AXI reset, and
+                    rdata, rresp and bresp 0 in every clk cycle in which
+                    their valid is low
 counters            read at the end of every run and compared with the
                     bench's counts
 scan_out            low in every cycle
 ==================  =======================================================
+
+The first-beat rule is checked in both directions in every run. The bench
+keeps, for each clk cycle, the CTRL value and the held rate-table write that
+the core sees in it: a CTRL write takes effect in the cycle that begins at
+its handshake edge, an AXI reset in the cycle that begins at edge R, a held
+write from its handshake edge until the edge at which bvalid rises. A first
+beat transferred in cycle k is an error unless RUN was set and no rate-table
+write was held in cycles k-1 and k, and the block is scored with the enables
+of cycle k. A beat in the first position that is refused although RUN was set
+and no write was held in both cycles, with a slot free (see below), is also
+an error.
 
 Runs
 ----
@@ -95,8 +109,10 @@ workload           the 240 workload blocks, one every 8       mean interval of t
                    cycles round robin over 12 contexts,       beats over the middle 80% of blocks
                    ec_ready high, inputs held between beats   (at most 8)
 idle               1,000 cycles with no traffic and no        no output moves while idle, then one block  R2
-                   register access, then one block and        and the register values
-                   reads
+                   register access, then one block and        and the register values, and the last
+                   reads, then six isolated blocks, one of    reconstruction beat of every isolated
+                   each type chosen with beats back to back   block in cycle 39
+                   and one with gaps of 1 to 3 cycles
 burst              back-to-back blocks over 12, 6, 4, 3 and   latency of every block, the lanes'          R1, R2
                    2 contexts, each type forced on every      reconstruction writes meeting the output's
                    block with gaps of 0 to 7 cycles between   reads at every alignment
@@ -116,9 +132,11 @@ core_reset         continuous traffic with random ec_ready,   blocks in flight d
 axi_reset          axi_rst_n for 8 axi_clk cycles at each     the blocks in flight finish with the        R5, R10,
                    beat of a block (two clock phases), with   enables sampled at their first beat (IDTX   C1
                    CTRL = 0x5 and blocks whose decision       only), a block offered after the reset
-                   depends on the enables                     waits for RUN, CTRL reads 0xE in the first
-                                                              cycle after the reset, the tables keep
-                                                              their contents
+                   depends on the enables, then the           waits for RUN, CTRL reads 0xE in the first
+                   first-beat sweep and the held-write        cycle after the reset, the tables keep
+                   sweep below                                their contents, the exact cycle and
+                                                              enables of every swept first beat, and the
+                                                              outcome of the held write at each edge
 resets             rst_n, axi_rst_n and both, at minimum      every access completes or is abandoned      R3, R8,
                    length, acting in every cycle of a write   by the reset, a held write completes in a   C1
                    and of a read, and in every cycle of a     core reset and is abandoned in an AXI
@@ -129,8 +147,8 @@ regs               the register map with random byte          reset values, RW b
                    writes to read-only registers, blocks      per bit, the read of a write's register at
                    that raise each counter, a write and a     the same edge returns the old value, a
                    read at the same edge, every handshake     second write waits for a held one, STATUS
-                   delay, a write held behind a half-sent     bits 0, 1 and 14:8, no block before RUN
-                   block
+                   delay, a write held behind a half-sent     bits 0, 1 and 14:8, no block before RUN,
+                   block, and the count-clear sweep below     and the count-clear sweep
 tables             rate-table writes whose handshake lands    the decision of every block under the       R5, C3
                    at each offset 0 to 15 from a marked       table that applies by the bvalid rule,
                    block's first beat, around blocks whose    bready held low for 12 cycles on every
@@ -146,9 +164,12 @@ types              every allowed and lossless pattern under   COUNT_NONE, tie or
                    and with the WHT table zeroed), 24
                    blocks with lossless forced on
                    consecutive blocks
-errors             the extremes set (tags 12 to 15, largest   COUNT_PROTO, every good block correct,
-                   lambda, steps, factors and levels, the     each lane's levels and reconstruction at
-                   AV1 clamps), then each of its blocks with  the clamps
+errors             each protocol error alone (a lone beat     COUNT_PROTO up by exactly 1 after each
+                   with in_first low, in_first on row 1, 2    error alone, COUNT_PROTO at the end,
+                   or 3, tag 12, 14 or 15), then the          every good block correct, each lane's
+                   extremes set (tags 12 to 15, largest       levels and reconstruction at the clamps
+                   lambda, steps, factors and levels, the
+                   AV1 clamps), then each of its blocks with
                    one type forced, lone beats with
                    in_first low, in_first on rows 1 to 3,
                    tags above 11 on workload blocks
@@ -159,6 +180,61 @@ random             the random set twice, the second time      everything above u
                    random strobes, CTRL enables changed
                    between groups
 =================  =========================================  ==========================================  ========
+
+First-beat sweep. Each of five changes is placed against a first beat that
+is offered, with in_valid and in_first held, from 3 cycles before to 3 cycles
+after cycle X, the first clk cycle in which the core sees the change. The
+changes are a CTRL write that clears RUN, one that sets RUN, one that changes
+the enables with RUN set, an AXI reset acting at X, and a rate-table write
+accepted at the edge that starts X. Every type is allowed and one is enabled,
+so ec_type shows the enables that the block kept. The expected cycle of
+transfer, counted from X, is:
+
+=====================  ==================================  =====================
+change                 beat offered in cycle -3 to -1      beat offered in 0 to 3
+=====================  ==================================  =====================
+RUN cleared            at once, old enables                after the next
+                                                           RUN-setting write
+RUN set                in cycle 1, new enables             in cycle 1 or at once,
+                                                           new enables
+enables changed        at once, old enables                at once, new enables
+AXI reset              at once, old enables                after the next
+                                                           RUN-setting write
+rate-table write       at once                             in the cycle after
+                                                           bvalid rises
+=====================  ==================================  =====================
+
+A beat held back by a cleared RUN must still be waiting 24 cycles after X. It
+is then taken in the second cycle after the edge of the next RUN-setting
+write, with that write's enables.
+
+Held-write sweep. A block is sent and a rate-table write follows it, so that
+the write is held until the block has left the rate stages. A reference run
+without a reset finds W, the axi_clk edge at which bvalid rises. The same
+stimulus is then replayed with the AXI reset acting at W-2, W-1, W, W+1 and
+W+2, and the word is read back after each reset. The block is deterministic,
+so W does not move, and the replays at W+1 and W+2 must raise bvalid at
+exactly that edge. The reset at W-1 or earlier must leave the old word and
+send no response, at W write the word without a response, and later write it
+with bvalid at W.
+
+Count-clear sweep. A lone beat with in_first low is sent, and COUNT_PROTO is
+read with the handshake 0 to 5 cycles after the beat. The first delay that
+shows the count must be at most 3, and the count is taken to land at the end
+of the cycle before that read. COUNT_CLEAR of bit 4 is then written with its
+handshake from 6 cycles before to 2 cycles after the count's cycle. The clear
+is applied in the axi_clk cycle that begins at its handshake edge. The count
+must survive when its cycle comes after that axi_clk cycle, be lost when it
+falls within it, and be cleared when it comes before it. A read accepted at
+the end of that axi_clk cycle must return 0, and a clear of bits 3:0 in the
+same place must leave the count.
+
+The run ``wrap`` deposits 0xFFFFFFFE into the five counters inside the
+block, sends one event of each counter twice, and checks that every counter
+reads 0xFFFFFFFF and then 0. It reaches inside the block, so it exists only
+when the bench is built with the macro ``COUNTER_DEPOSIT``, and it is not one
+of the runs in ``design.json``, which sign-off and the netlist simulations
+use.
 
 The run ``random`` takes ``+seed=N`` (1 by default). ``+max_errors=N``
 changes the number of errors after which a run stops, and ``+cases=DIR``
@@ -172,24 +248,22 @@ latency of any block. The workload run prints ``FIGURE
 block_interval_cycles`` and its steady-state window as ``FIGURE
 steady_start_ns`` and ``FIGURE steady_end_ns``, which bound the activity used
 for the sustained power. The idle run prints ``FIGURE idle_start_ns`` and
-``FIGURE idle_end_ns`` for the idle power.
+``FIGURE idle_end_ns`` for the idle power. The runs idle, axi_reset and regs
+also print the cycles that their isolated blocks and sweeps measured.
 
 Rules applied where the specification gives no cycle
 -----------------------------------------------------
 
-The Interface chapter does not give the cycle in which a CTRL write or a held
-rate-table write stops the input. The bench allows 8 clk cycles after the
-write handshake (or after an AXI reset takes effect) before it counts a first
-beat as taken wrongly. A first beat in those cycles takes the enables from
-before the change when RUN was set before it. The bench checks that the old
-and new enables give the same decision there, and the runs avoid such blocks.
+The Interface chapter does not give the cycle from which a freed slot can be
+taken. The bench asks for in_ready on a first beat only when fewer than 64
+slots were in use at the start of the cycle before, so a slot freed by a last
+level beat in cycle j is required from cycle j+2. The block takes it then.
 
-A held rate-table write can be applied at the edge where an AXI reset takes
-effect, with its bvalid then held low by the reset. After an AXI reset that
-meets a held write, the bench therefore accepts the old or the new contents
-of that word at its next read-back and follows the value read. The write must
-be abandoned when a block was half received at the reset and no core reset
-was under way, because the write cannot have been applied then.
+Outside the held-write sweep the bench does not know W. After an AXI reset
+that meets a held write, it accepts the old or the new contents of that word
+at its next read-back and follows the value read. The write must be abandoned
+when a block was half received at the reset and no core reset was under way,
+because the write cannot have been applied then.
 
 ec_type and ec_ctx are checked on row 0 only. STATUS bit 2 is expected set while idle with RUN clear and clear
 while idle with RUN set. A held rate-table write counts as an outstanding
@@ -223,7 +297,12 @@ Both stay listed as survivors. The design was not changed for them.
 Not checked
 -----------
 
-The bench does not check counter wrap, the loss of a count that meets a
-COUNT_CLEAR in the same axi_clk cycle, read data and responses while their
-valid is low, or scan shift, which has a simulation of its own. Random start
-states and the netlists are run by sign-off (gatesim) with these same runs.
+Counter wrap is checked only by the run ``wrap``, which sign-off does not
+run. The loss of a count that meets a clear is checked for COUNT_PROTO alone,
+and the count's cycle is found through the read timing rather than given by
+the Interface chapter. The enables that an AXI reset sets from edge R are not
+seen at the ports, because RUN is clear from the same edge and a block can
+only start after a RUN-setting write. Leaving scan is not simulated with the
+RTL, which has no scan chains, and scan shift has a simulation of its own on
+the netlist. Random start states and the netlists are run by sign-off
+(gatesim) with these same runs.

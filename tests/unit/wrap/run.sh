@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# counter wrap: the top-level bench with a counter preload that reaches inside the block
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+sources=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$root/design.json'))['files']))")
+build=$root/build/ctrl/wrap
+mkdir -p "$build"
+
+verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -DCOUNTER_DEPOSIT \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-INITIALDLY -Wno-UNOPTFLAT -Wno-ZERODLY \
+  --top-module txd_tb --Mdir "$build" -o txd_tb \
+  $sources "$root/tests/netlist/sram_models.sv" \
+  "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  "$root/tb/txd_tb.sv" > "$build/build.log" 2>&1 || {
+  tail -40 "$build/build.log"
+  exit 1
+}
+
+cd "$root"
+"$build/txd_tb" +test=wrap "$@" | tee "$build/run.log"
+grep -q "BENCH PASS" "$build/run.log"
