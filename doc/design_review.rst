@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it and worked concrete cases through it. A second reading of the plan
-against the requirements added the cases C1 to C3. Each row gives the
+The rows R1 to R16 are faults of the plan that were found before design
+work, each by working a concrete case through the plan. A second reading of
+the plan against the requirements added the cases C1 to C3, and a reading of
+the finished RTL against the interface added D1 to D5. Each row gives the
 failing case, its severity, the fix now in the specification, and the test
 or run that covers it. Bench runs are named by their ``+test=`` argument
 (Verification chapter).
@@ -150,3 +151,55 @@ or run that covers it. Bench runs are named by their ``+test=`` argument
      - The input stays stopped until bvalid rises. Blocks accepted before
        bvalid use the old entries, and all later blocks the new ones.
      - bench ``tables`` (bready held low after table writes)
+   * - D1
+     - CTRL sits behind the register file's gated clock, so after axi_rst_n
+       the core kept RUN and the old enables for one or two more axi_clk
+       edges, depending on whether awvalid, wvalid or arvalid was high, and a
+       first beat in between was taken. A RUN-clearing write likewise let one
+       more first beat through, because in_ready was registered from the
+       cycle before.
+     - serious
+     - The core sees CTRL's reset value from the edge at which the reset
+       acts, and in_ready for a first beat also needs RUN and no held table
+       write in its own cycle. The Interface chapter gives the cycle rule.
+     - bench: the rule checked on every first beat of every run;
+       ``axi_reset`` sweeps RUN-clearing, RUN-setting and enable-changing
+       writes, the AXI reset and a table write across a held first beat
+   * - D2
+     - A held rate-table write met by an AXI reset was written or dropped
+       depending on the edge, and the interface did not say which.
+     - minor
+     - No RTL change. The Resets section gives the outcome for the reset
+       acting before W, at W and after W, where W is the edge of the write.
+     - bench ``axi_reset``: a reference run finds W, then the reset acts at
+       W-2 to W+2 and the word and bvalid are checked
+   * - D3
+     - When scan_mode falls with rst_n high, the core runs on the shifted-in
+       state and the rate tables hold scan data.
+     - minor
+     - No RTL change. The Interface chapter (Leaving scan) and the
+       integration notes require both resets at their minimum length with
+       the clocks running and all 24 table words written before RUN. The
+       synchronizers are not held in reset by scan_mode, so that capture
+       also tests the logic behind them.
+     - not simulated: the RTL has no scan chains, and the netlist scan
+       check covers shift only
+   * - D4
+     - The bench did not test counter wrap, a clear meeting a count in one
+       axi_clk cycle, response fields while their valid is low, or each kind
+       of protocol error alone.
+     - minor
+     - No RTL change. The Interface chapter gives the wrap and the response
+       fields while valid is low.
+     - unit bench ``wrap``; bench ``regs`` (clear swept around a count),
+       ``errors`` (each kind alone), every run (fields while valid is low)
+   * - D5
+     - The output unit's clock gate had no term for the decision cycle, so
+       after idle the output missed the cycle after the decision, and an
+       isolated block's last reconstruction beat left at cycle 40 instead of
+       the plan's 39.
+     - minor
+     - The decision holds the output gate open, as every other enable is set
+       a cycle ahead of its work.
+     - bench ``idle``: six isolated blocks of each chosen type must leave at
+       cycle 39
