@@ -117,6 +117,18 @@ built = "build/txd/views/txd_shift.sdc"
 committed = "views/vt.rpt"
 built = "build/txd/views/vt.rpt"
 
+[[rebuilt]]
+committed = "views/txd_power.rpt"
+built = "build/txd/views/txd_power.rpt"
+
+[[rebuilt]]
+committed = "views/txd_scan.def"
+built = "build/txd/views/txd_scan.def"
+
+[[rebuilt]]
+committed = "views/txd_scan.txt"
+built = "build/txd/views/txd_scan.txt"
+
 # hand-off views: a model arc dropped, and a loaded net left without parasitics; -o keeps make from
 # remaking the final layout, whose stamps it would otherwise check
 [[fault]]
