@@ -15,3 +15,6 @@ grid-m7-dense,9df3b4f,gds,29.4,0.0,11.3,,0,5699,38080,power_grid.rst
 place-9df3b4f,9df3b4f,detailed placement,8.7,0.0,22.9,0,,5453,35572,
 signoff-2,9df3b4f,whole sign-off (PASS),33.4,0.0,11.1,0,0,5699,38080,signoff_2.rst
 signoff-clean,9df3b4f,whole sign-off from a clean checkout of ebda105 (PASS),33.4,0.0,11.1,0,0,5699,38080,signoff_2.rst
+signoff-3,427c500,whole sign-off (FAIL: bench copy in between),34.2,0.0,10.6,0,0,5758,38673,signoff_3.rst
+signoff-4,427c500,whole sign-off (PASS),34.2,0.0,10.6,0,0,5758,38673,signoff_3.rst
+release-check,427c500,release bars (PASS),34.2,0.0,10.6,0,0,5758,38673,signoff_3.rst
