@@ -63,14 +63,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # power grid
-set strap_width 2.0
-set strap_spacing 1.0
-set m7_width 0.288
-set m7_sram_width 0.544
-set m7_sram_pitch 2.4
-set m7_sram_spacing 0.656
-set m8_pitch 6.0
-set m8_offset 1.0
+set m9_strap_width 0.66
+set m8_strap_width 0.40
 
 # scan
 set scan_chains 8

@@ -76,3 +76,112 @@ over the logic.
 Not checked: the deck ran on 40 of the die's 198 windows, as the sign-off
 command chooses. The drop rests on the SRAMs' Liberty and the fixed 3 mW, so
 it is an estimate.
+
+Rails stacked to M9
+-------------------
+
+The grids above still carry supply straps on M7, which the layers target keeps
+for signals. The grid recorded here has no strap between M3 and M7: the only
+supply metal there is the stacks and their pads. The rails on M1 and M2 and the
+M4 supply stripes of the SRAMs rise straight to M9, which runs across them, and
+M8, which runs along them, is laid over every third rail line, each strap over a
+rail of its own net, so that the stacks of the two rails between two straps
+pass beside them. These runs took the RTL of commit cbb2d8a to GDS and were
+judged by the sign-off command's grid, routing, drc, ir, electrical and slack
+checks, with the bump feed points regenerated from each layout and each SRAM at
+5.9 mW as before.
+
+The grid generator gives no stack to a rail that lies under an M8 strap of its
+own net. With the M8 straps in its definition the whole core was left as one
+channel:
+
+.. code-block:: text
+
+   [WARNING PDN-0178] Remaining channel (2.1600, 42.9210) - (172.7460, 107.1990) on M2 for nets: VDD, VSS
+   [ERROR PDN-0179] Unable to repair all channels.
+
+The generator therefore builds the rails, M9 and the stacks, the M8 straps are
+drawn after it by the power grid script, which takes out the stacks that a
+strap would touch and the top cuts of those wholly under a strap of their own
+net, and a second pass of the generator over the existing wires adds the
+arrays between M8 and M9. Two faults of that script were found on the way. A
+half strap of M8 on the VSS rail at the south edge took that rail's stacks
+with it, and the grid check cut off 574 pins of the first row (``fail
+connected/VSS: 574 pins and shapes are cut off: PHY_EDGE_ROW_0_2_Left_159/VSS,
+...``). The rail needs no strap, because its stacks reach M9 like the others.
+SRAM pads that a strap of their own net only partly covered left 330 router
+markers on M8 (78 Metal Spacing, 252 Min Step), and these stacks are now taken
+out as well.
+
+=========================================  ========  ========  ============  ========  =======
+grid                                       drop VDD  drop VSS  beyond stock  setup     hold
+=========================================  ========  ========  ============  ========  =======
+M7 straps every 2.32 um (the grid above)   2.54%     2.79%     none          +33.4 ps  +11.1 ps
+M9 1.2 um every 2.32 um, M8 0.36 um        3.64%     3.70%     none          +28.3 ps  +11.2 ps
+M9 0.6 um every 1.16 um, M8 0.40 um        3.01%     3.47%     none          +31.9 ps  +11.8 ps
+the same, M8 widened between stacks,       2.43%     2.89%     13 M8.S.4     +30.9 ps  +10.8 ps
+M9 0.64 um
+the same, M9 0.66 um, widening kept        2.40%     2.85%     none          +25.3 ps  +11.7 ps
+whole at the north edge
+the same, widening also over the stacks    2.33%     2.80%     none          +25.3 ps  +11.7 ps
+of the strap's own net
+=========================================  ========  ========  ============  ========  =======
+
+Beyond stock counts the deck's markers in rules that stock blocks do not break.
+Slack is the sign-off command's, at the slow corner for setup and the fast one
+for hold. The first grid lost at the SRAMs, most at the narrow
+u_rec_dct (25.5 mV on VDD). It had a single VDD strap of M9 over that macro and
+32 stacks from its VDD stripes, against 165 to the M7 straps of the grid
+above. Each SRAM draws about 8.4 mA, and a stack from M4 to M9 has about
+20 ohm of cuts, 11.8 ohm of that in its single V5 cut, so each of those stacks
+dropped some 5 mV by that count. Halving the M9 step doubled the stacks of
+every macro (u_rec_dct has 96 on VDD and 99 on VSS in the last grid) and
+brought u_rec_dct to 21.1 mV.
+
+The worst point then moved to u_inbuf0 on VSS (24.3 mV), the macro farthest
+from the VSS bumps, where the current crosses the die in M8. Straps of 0.40 um
+on 1.62 um for each net give M8 about 1.6 ohm per square and net, against
+1.2 ohm for the 2 um straps on 6 um of the grid above. Between the stacks each
+strap now widens to 0.77 um, within 40 nm of its neighbours, in pieces under
+1.8 um long so that the wide-metal spacing of 0.5 um never applies. The
+widened pieces at the north edge were first cut at the core edge, which left
+edges of 70 nm beside the pads of the top rail and broke M8.S.4 13 times
+(``fail rule/M8.S.4: 13 of 'Min. spacing between two M8' edges, when one of the
+edges is >= 60 nm and < 80 nm : 60nm' at (138.82, 107.16)``). They now run
+whole, past the core edge and inside the die. The last step stopped notching
+the widened pieces at the stacks that lie wholly under the strap of their own
+net, which halves the notches over the logic.
+
+The last grid passes the grid, routing, drc, ir, electrical and slack checks:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+   drop/VDD  2.326 % (at most 3), 16.3 mV at u_rec_dct.u_macro (72.166, 21.168)
+   drop/VSS  2.7997 % (at most 3), 19.6 mV at u_inbuf0.u_macro (10.52, 20.784)
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+
+Its VSS drop equals that of the grid with M7 straps within 0.1 mV, and its VDD
+drop is 1.5 mV lower. Setup slack came out 8 ps lower than in the sign-off run
+of the grid above (+25.3 against +33.4 ps) and hold 0.6 ps higher, with 38,341
+cells, 5,728 um2 and a global route with no overflow (the first routes were
+short of 258 tracks, against 228). Supply straps cover 0% of M7 as the
+floorplan check measures it, and the longest piece of supply metal on M3 to M7
+is a stack pad of 0.40 um.
+
+These figures set the limits of the grid. An M8 strap can be at most 0.42 um
+wide on its rail line, because the pads of the rails on either side lie
+0.27 um from its centre and need 40 nm. The straps take out 1,822 of the 4,389
+SRAM stacks (u_inbuf0 keeps 231 on VSS, against 385 in the grid above), and
+949 of the rest land on a strap of their own net. Every rail point is within
+1.16 um of a stack of its own net (2.32 um in the grid above), through 21,973
+stacks of about 46 ohm each. The single V5 cut of a stack
+(11.8 ohm) is the largest single resistance between an SRAM stripe and M9.
+
+Not checked: the deck ran on 40 of the die's 198 windows, as in every run of
+this record, and the bump feed points now fall on more and narrower M9 straps
+under each 16 um pad (20 a net against 5), which is where the pads lie but is
+a different model from that of the grid above. The drop rests on the SRAMs'
+Liberty and the fixed 3 mW, so it is an estimate. The whole sign-off, the
+equivalence proof and the project's own checks were not run on this layout.

@@ -172,10 +172,9 @@ foreach {kind range} [list signal $signal_layers clock $clock_layers] {
   check [expr {$low_level >= 1 && $high_level <= 7}] "$kind routing on $range, within M1 to M7"
 }
 
-# supply straps: rails on M1 and M2, the mesh on M8 and M9, and on M7 only the narrow
-# straps that take the rail stacks, so that M7 keeps most of its tracks for signals
+# supply straps: rails on M1 and M2, the mesh on M8 and M9; on M3 to M7 only the pads of
+# the via stacks, so that those layers keep all their tracks for signals
 set stray {}
-set m7_supply 0.0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
@@ -187,21 +186,14 @@ foreach net [$block getNets] {
       }
       set layer [[$sbox getTechLayer] getName]
       set length [um [expr {max([$sbox getDX], [$sbox getDY])}]]
-      set width [um [expr {min([$sbox getDX], [$sbox getDY])}]]
-      if {$length <= 2.0} {
-        continue
-      }
-      if {$layer eq "M7" && $width <= 0.544} {
-        set m7_supply [expr {$m7_supply + $length * $width}]
-      } elseif {$layer ni {M1 M2 M8 M9}} {
+      if {$layer ni {M1 M2 M8 M9} && $length > 2.0} {
         lappend stray "[$net getName] $layer [format %.1f $length] um"
       }
     }
   }
 }
-check [expr {[llength $stray] == 0}] "supply straps on M1, M2, M8 and M9, and narrow ones on M7; others: [lrange $stray 0 4]"
-set m7_share [expr {$m7_supply / ([um [$die dx]] * [um [$die dy]])}]
-check [expr {$m7_share <= 0.20}] [format "supply straps cover %.1f%% of M7, at most 20%%" [expr {100 * $m7_share}]]
+check [expr {[llength $stray] == 0}] \
+  "supply straps on M1, M2, M8 and M9 only, stack pads elsewhere; [llength $stray] others: [lrange $stray 0 4]"
 
 # every supply shape and cell pin joined to the grid
 foreach supply {VDD VSS} {
