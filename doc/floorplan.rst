@@ -6,7 +6,8 @@ south edge and the logic north of it. Pins of the sample stream and the
 reconstruction port are on the west edge, the entropy-coder port on the east
 edge, and the register interface, clocks, resets and scan on the north edge.
 Signals are routed on M1 to M7. The supply mesh is on M8 and M9 above the
-rails on M1 and M2, joined to them through narrow straps on M7. The scripts are ``flow/floorplan.tcl`` and the files that it
+rails on M1 and M2, joined to them by via stacks, so M3 to M7 carry no supply
+strap. The scripts are ``flow/floorplan.tcl`` and the files that it
 sources, with their settings in ``flow/config.tcl``. Every object is found by
 query, by master and parent name for the macros and by port name for the pins.
 
@@ -108,37 +109,37 @@ Power grid
 layer      direction  width     pitch     role
 =========  =========  ========  ========  =========================================
 M1, M2     rails      0.018 um  0.54 um   standard-cell rails
-M7         straps     0.288 um  4.64 um   VDD and VSS every 2.32 um, taking the rail
-                                          stacks; one under each VSS strap of M9
-M7         straps     0.544 um  2.4 um    over each macro, taking the SRAM stacks
-M8         straps     2.0 um    6.0 um    VDD and VSS 1.0 um apart, across the core
-M9         straps     2.0 um    9.28 um   VDD and VSS 1.0 um apart; supply pins
+M8         straps     0.40 um   1.62 um   over every third rail line, each over a
+           (along                         rail of its own net; 0.77 um between the
+           rails)                         stacks, in pieces under 1.8 um
+M9         straps     0.66 um   2.32 um   VDD and VSS alternating every 1.16 um, a
+           (across                        pair centred in every macro channel;
+           rails)                         supply pins
 =========  =========  ========  ========  =========================================
 
-M8 and M9 form the mesh and are joined at every crossing, and M7 joins M8
-wherever they cross. The rails rise to the M7 straps through stacks of one
-cut across, and the M4 supply stripes of each SRAM rise to the macro's own M7
-straps in the same way. All arrays use a cut pitch of 0.114 um.
+The rails rise straight to M9 through stacks of one cut across, and the M4
+supply stripes of each SRAM rise to M9 in the same way, so M3 to M7 carry only
+the stacks and their pads (0.40 um at most). M8 runs along the rails, and a
+rail under an M8 strap of its own net gets no stack from the grid generator.
+The generator therefore builds the rails, the M9 straps and the stacks, and
+``flow/pdn.tcl`` then draws the M8 straps over every third rail line, takes out
+the stacks that a strap would touch or come near, and has the generator add
+the arrays between M8 and M9. An M8 strap can be at most 0.42 um wide on its
+rail line, because the pads of the neighbouring rails need 40 nm. Between the
+stacks it widens to 0.77 um, in pieces under 1.8 um long so that the
+wide-metal spacing never applies. All arrays use a cut pitch of 0.114 um.
 
-The rails cannot be stacked to M9 directly. M8 runs parallel to them, so every
-rail under or beside an M8 strap would lose its stacks, and without wide M8
-straps a bump feeds little more than the M9 straps under its pad. The stacks
-therefore end on narrow M7 straps, which cover 12% of M7 over the logic and
-leave the rest to signals. The M7 pitch keeps every point of a rail within
-2.32 um of a stack, because the rails are the weakest part of the path (about
-70 ohm/um on M1).
+Every rail point lies within 1.16 um of a stack of its own net, because the
+rails are the weakest part of the path (about 70 ohm/um on M1). The macros
+block M1 to M4. The M9 step of 1.16 um puts a VDD and VSS pair in every macro
+channel and several straps of each net over every SRAM, the narrow 256x32
+ones included. The strip east of the row is covered by the same step.
 
-The macros block M1 to M4. The M9 pitch is a quarter of the step between the
-macro channels (37.1 um), and a VDD and VSS pair is centred in every channel,
-so the rails in each channel have their own straps, and every macro, the
-narrow 256x32 ones included, has a whole pair above it. The strip east of the
-row is covered by the same pitch.
-
-With the chip's bumps on a 50 um grid as the only feed points, the static drop
-of the first full run with this grid was 2.54% on VDD and 2.79% on VSS
-(19.5 mV, limit 3%), with each SRAM at 5.9 mW. The DRC deck found nothing beyond the rules that stock blocks
-also break. The grids that led to this one are recorded in
-runs/power_grid.rst.
+With the chip's bumps on a 50 um grid as the only feed points, each bump pad
+of 16 um lands on four M9 straps of its net. The drop of the release layout
+is given in the README, and the grids that led to this one, among them three
+earlier M8 and M9 grids and the grid with M7 straps that the block used
+before, are recorded in runs/power_grid.rst.
 
 Clock plan
 ----------
@@ -218,9 +219,8 @@ the placed DEF and on the floorplan DEF. It fails on any of these:
   orientation, or a channel is more than 1 um from 12 um or has no rows
 - a standard cell lies within a macro halo
 - a port is off its edge, or a signal pin is above M7
-- the flow's signal or clock routing layers reach beyond M1 to M7, a supply
-  strap lies on a layer other than M1, M2, M7, M8 and M9 or is wider than
-  0.544 um on M7, or supply straps cover more than a fifth of M7
+- the flow's signal or clock routing layers reach beyond M1 to M7, or a
+  supply shape longer than 2 um lies on a layer other than M1, M2, M8 and M9
 - a supply net is not in one piece, or a cell's supply pin is not on it
 - a chain breaks, does not end in an AND with scan_mode before its scan_out,
   or there are not eight chains, lengths spread by more than 10%, or more than
