@@ -136,7 +136,7 @@ channel and several straps of each net over every SRAM, the narrow 256x32
 ones included. The strip east of the row is covered by the same step.
 
 With the chip's bumps on a 50 um grid as the only feed points, each bump pad
-of 16 um lands on four M9 straps of its net. The drop of the release layout
+of 16 um lands on six or seven M9 straps of its net. The drop of the release layout
 is given in the README, and the grids that led to this one, among them three
 earlier M8 and M9 grids and the grid with M7 straps that the block used
 before, are recorded in runs/power_grid.rst.

@@ -69,9 +69,10 @@ scan_mode low holds it at 0.
 ===========================  ==========  ==========  ============================================
 arc kind                     functional  scan shift  note
 ===========================  ==========  ==========  ============================================
-clock to output              306         322         a late and an early group for each output
+clock to output              308         324         a late and an early group for each output
                                                      that switches in the mode, 153 in the
-                                                     functional mode and 161 in shift
+                                                     functional mode and 161 in shift, and
+                                                     a second pair on in_ready
 setup                        234         234
 hold                         232         232
 clock tree path, min / max   2 / 2       2 / 2       one each for clk and axi_clk
@@ -83,7 +84,10 @@ eight scan_out pins and the low two bits of axi_awaddr and axi_araddr. In the
 shift models six pins have none, scan_en, scan_mode and the same four address
 bits. scan_en and scan_mode are held constant in each mode. The address bits
 are ignored, since the registers sit at word addresses. No combinational path
-crosses the block, so every output is timed from a clock edge.
+crosses the block, so every output is timed from a clock edge. in_ready has
+arcs from both clocks, because RUN and a held rate-table write in the register
+file act on it in the same cycle (Interface chapter). The figures are those of
+the release 1.0 layout.
 
 Constraints
 -----------
@@ -126,52 +130,63 @@ Read-back checks
 ----------------
 
 ``make views`` fails if any of these fails. The figures are those of the
-layout of commit cbb2d8a.
+release 1.0 layout.
 
 ========================  ===========================================================  ==========================
 view                      check                                                        result
 ========================  ===========================================================  ==========================
-``txd.gds``               KLayout reads it, one top cell ``txd``, its box within       pass, 179 cells, 45 layers
+``txd.gds``               KLayout reads it, one top cell ``txd``, its box within       pass, 223 cells, 41 layers
                           0.05 um of the abstract's size
 ``txd.lef``               size equals the final DEF's die, signal pins equal the       pass, 403 pins
                           netlist's ports in name and direction, VDD and VSS present
-``txd_ss.lib``,           pins equal the netlist's ports in name and direction,        pass, 780 arcs each
+``txd_ss.lib``,           pins equal the netlist's ports in name and direction,        pass, 782 arcs each
 ``txd_ff.lib``            setup, hold and clock-to-output arcs present
-``txd_shift_ss.lib``,     the same, and on every scan_in setup and hold arcs, on       pass, 796 arcs each,
+``txd_shift_ss.lib``,     the same, and on every scan_in setup and hold arcs, on       pass, 798 arcs each,
 ``txd_shift_ff.lib``      every scan_out clock-to-output arcs, from the clock that     scan_in[0] and scan_out[0]
                           times that port on the netlist at 100 MHz                    on axi_clk, the others on
                                                                                        clk
-``txd.v``                 links against the kit's SS libraries and the SRAM views      pass, 38,087 instances
-``txd.spef``              every driver without parasitics is on a net without a        pass, 18 unannotated, none
+``txd.v``                 links against the kit's SS libraries and the SRAM views      pass, 38,277 instances
+``txd.spef``              every driver without parasitics is on a net without a        pass, 20 unannotated, none
                           load, and none is partly annotated                           loaded
-``txd.spef``,             on ``txd.v`` at SS: setup and hold WNS within 0.5 ps of the  pass, +28.9 ps and
-``txd_func.sdc``          layout's own with the source SDC, the same unconstrained     +32.9 ps against +28.9 ps
-                          endpoints and unannotated drivers, both slacks met           and +32.9 ps
-``txd_shift.sdc``         the same, in shift mode                                      pass, +734.8 ps and
-                                                                                       +32.9 ps
+``txd.spef``,             on ``txd.v`` at SS: setup and hold WNS within 0.5 ps of the  pass, +24.8 ps and
+``txd_func.sdc``          layout's own with the source SDC, the same unconstrained     +36.9 ps against +24.8 ps
+                          endpoints and unannotated drivers, both slacks met           and +36.9 ps
+``txd_shift.sdc``         the same, in shift mode                                      pass, +734.7 ps and
+                                                                                       +36.9 ps
 ========================  ===========================================================  ==========================
 
 OpenROAD (``openroad``) reads back the abstract, the functional models, the
 netlist and the SPEF with the functional SDC. The layout tool reads back the
 shift models, and the netlist and the SPEF with the SDC of each mode. Both
 check the parasitics and the functional constraints as the table gives, but
-the worst slacks in OpenROAD (+29.5 ps setup, +32.8 ps hold) must only be met
-and are not compared with the layout's. OpenSTA in ``openroad`` times an output delay from the late clock
-arrival at its reference pin, where the layout tool takes the early one. On
-this layout the layout tool's worst setup path, from the last stage of the core
-reset synchronizer to rec_valid, has +28.9 ps there and +56.7 ps in
-``openroad``. The shift mode is read back by the layout tool alone, because
-OpenSTA in ``openroad`` passes no clock through a clock gate whose test enable
-is held at 1, and so leaves the gated registers of the shift mode untimed.
+the worst slacks in OpenROAD (+25.3 ps setup, +36.9 ps hold) must only be met
+and are not compared with the layout's. OpenSTA in ``openroad`` times an
+output delay from the late clock arrival at its reference pin, where the
+layout tool takes the early one. The shift mode is read back by the layout
+tool alone, because OpenSTA in ``openroad`` passes no clock through a clock
+gate whose test enable is held at 1, and so leaves the gated registers of the
+shift mode untimed.
 
-The 18 drivers without parasitics are all the inverted carry output (CON) of a
+Note that the sign-off command and the layout tool also read an output budget
+given with ``-reference_pin`` differently. At SS in the functional mode the
+sign-off command gives +59.5 ps on its worst output path, from the last stage
+of the AXI reset synchronizer (``u_rst_sync_axi.sync_stage3``) to in_ready,
+and +73.7 ps from the last stage of the core one to rec_valid. The layout
+tool's read-back gives +24.8 ps as the worst setup slack of the whole block
+and names no path, so its slack on these two paths cannot be read from the
+views' logs. Both readings are met.
+
+The 20 drivers without parasitics are all the inverted carry output (CON) of a
 full adder (FAx1) whose carry is not used. In the final DEF
 each of their nets connects to that adder pin alone and has no wire, so
-extraction writes no ``*D_NET`` for it. Every one of the 41,201 nets of the
+extraction writes no ``*D_NET`` for it. Every one of the 41,316 nets of the
 final DEF that connects two or more pins has a ``*D_NET`` in ``txd.spef``. The
-read-back was seen to fail on a copy of ``txd.spef`` without the ``*D_NET`` of
-one loaded net (``_11478_``, from the sum output of the same kind of adder to
-an AO32 input), also with the layout's unannotated count raised to match.
+read-back was seen to fail on a copy of an earlier ``txd.spef`` without the
+``*D_NET`` of one loaded net (``_11478_``, from the sum output of the same
+kind of adder to an AO32 input), also with the layout's unannotated count
+raised to match. The sign-off run of the release 1.0 layout plants the same
+kind of fault (``spef_net_dropped``), and the read-back failed on it with
+``unannotated driver on a loaded net``.
 
 Not checked by ``make views``: the models against flat timing of a top, the
 GDS against the DRC and LVS decks (sign-off runs both on the final GDS), and
@@ -197,15 +212,15 @@ activity of every pin from the dump and reports the power of each cell.
 =========  ==============  =================  ==============================================
 window     plusarg         time, clk cycles   stimulus
 =========  ==============  =================  ==============================================
-sustained  +test=workload  682.5 to 2210.5    blocks from ``tests/cases/workload.hex``, one
+sustained  +test=workload  674.5 to 2202.5    blocks from ``tests/cases/workload.hex``, one
                            ns, 1,528 cycles   every 8 cycles over the 12 contexts, rate
                                               tables from ``tests/cases/tables.hex``
-idle       +test=idle      470.5 to 1470.5    no block, rate tables as above
+idle       +test=idle      462.5 to 1462.5    no block, rate tables as above
                            ns, 1,000 cycles
 =========  ==============  =================  ==============================================
 
 The SRAMs are the seven macros. The clock network contains every cell whose
-output is a clock, which are the 249 clock tree buffers and the 10 clock gates.
+output is a clock, which are the 294 clock tree buffers and the 10 clock gates.
 Its switching power is that of the clock nets, whose load includes the clock
 pins of registers and SRAMs, while the internal power at a register's clock
 pin counts under registers. The wire from each clock pin of the block to its
@@ -213,22 +228,22 @@ first buffer is driven from outside and is not counted, and neither are
 glitches. The report fails unless the parts add up to the layout tool's own
 power groups.
 
-The figures below come from the layout of commit cbb2d8a, with every pin
+The figures below come from the release 1.0 layout, with every pin
 annotated from the dump in both windows.
 
 ==========================  ============  ============
 part                        sustained     idle
 ==========================  ============  ============
-SRAMs (7)                   20.085 mW     19.732 mW
-clock network (259 cells)   3.470 mW      0.418 mW
-of which clock nets         2.354 mW      0.239 mW
-registers (6,667)           7.730 mW      0.189 mW
-other logic (31,154)        4.317 mW      0.005 mW
-standard cells              15.517 mW     0.611 mW
-total                       35.602 mW     20.344 mW
+SRAMs (7)                   20.067 mW     19.732 mW
+clock network (304 cells)   3.473 mW      0.399 mW
+of which clock nets         2.323 mW      0.236 mW
+registers (6,667)           7.733 mW      0.188 mW
+other logic (31,299)        4.335 mW      0.004 mW
+standard cells              15.541 mW     0.591 mW
+total                       35.608 mW     20.324 mW
 ==========================  ============  ============
 
-Idle standard-cell power is 3.9% of the sustained figure, against the limit
+Idle standard-cell power is 3.8% of the sustained figure, against the limit
 of 15%. The SRAM figures rest on the typical-only fakeram Liberty and are
 estimates. That Liberty charges energy at every clock edge, and the SRAM clock
 pins hang on the ungated root tree, so the SRAMs draw almost as much power idle
@@ -236,25 +251,25 @@ as loaded.
 
 The report also quotes sign-off's own figure, power_mw, from the sign-off
 report of the same layout, and fails if that report is missing, lacks the
-figure or names another DEF. Sign-off gives 53.534 mW on the run test=workload
+figure or names another DEF. Sign-off gives 53.558 mW on the run test=workload
 in the mode func at TT. The two figures differ in method, not in the layout.
 
 =============  ===============  ==========  ==================================
 part           this report,     sign-off    sign-off figure
                sustained
 =============  ===============  ==========  ==================================
-SRAMs          20.085 mW        41.023 mW   macro_power_mw
-clock network  3.470 mW         2.841 mW    clock_power_mw
-registers      7.730 mW         6.315 mW    sequential_power_mw
-other logic    4.317 mW         3.355 mW    combinational_power_mw
-total          35.602 mW        53.534 mW   power_mw
+SRAMs          20.067 mW        41.005 mW   macro_power_mw
+clock network  3.473 mW         2.839 mW    clock_power_mw
+registers      7.733 mW         6.337 mW    sequential_power_mw
+other logic    4.335 mW         3.377 mW    combinational_power_mw
+total          35.608 mW        53.558 mW   power_mw
 =============  ===============  ==========  ==================================
 
 Sign-off adds the 3.0 mW of ``power.macro_mw`` to each of the seven SRAMs,
-21.0 mW in all, which leaves 20.023 mW from their Liberty against 20.085 mW
-here. It averages over the whole run of 2,454.5 ns, with reset, the rate
+21.0 mW in all, which leaves 20.005 mW from their Liberty against 20.067 mW
+here. It averages over the whole run of 2,446.5 ns, with reset, the rate
 table set-up, the first blocks and the drain, so its standard-cell figure is
-12.511 mW against 15.517 mW in the steady window. Its activity comes from a
+12.553 mW against 15.541 mW in the steady window. Its activity comes from a
 two-state simulation of its own and its parasitics from its own extraction at
 TT, where this report reads a four-state dump and the SPEF of the final stage.
 
@@ -295,22 +310,24 @@ chain  clock    flops  polarity       clock gates
 1      clk      827    inverting      input, DCT_DCT, IDTX, root
 2      clk      827    inverting      input, DCT_DCT, IDTX, WHT, root
 3      clk      827    inverting      input, DCT_DCT, IDTX, WHT
-4      clk      828    non-inverting  all six clk gates, root
-5      clk      827    inverting      all six clk gates
-6      clk      827    inverting      five clk gates, root
-7      clk      828    non-inverting  DCT_DCT, select, output
+4      clk      828    non-inverting  input, DCT_DCT, IDTX, WHT, select,
+                                      root
+5      clk      827    inverting      all six clk gates, root
+6      clk      827    inverting      DCT_DCT, WHT, select, output, root
+7      clk      828    non-inverting  select, output
 =====  =======  =====  =============  ==================================
 
-The chains hold 6,661 flops and their lengths lie within 4.9% of each other.
-No chain crosses between clocks, so there are no lock-up latches. Every flop
-is an SDFH with output QN only. Links on chains 2 to 6 also pass through 88
-inverters in all, because timing repair rebuffered nets that the chains share
-with the logic, so the polarity of a flop follows from the DEF and not from its
-place. In capture each clock gate follows its enable flop (``enable_dct`` and
-the others, ``gate_enable`` in the rate tables), which is itself on a chain and
-opens the gate when it holds 1. The six reset synchronizer flops are not
-scanned. With rst_n and axi_rst_n held high for three edges of each clock they
-release both resets before capture.
+The figures are those of the release 1.0 layout. The chains hold 6,661 flops
+and their lengths lie within 4.9% of each other. No chain crosses between
+clocks, so there are no lock-up latches. Every flop is an SDFH with output QN
+only. Links on chains 1 to 6 also pass through 60 inverters in all, because
+timing repair rebuffered nets that the chains share with the logic, so the
+polarity of a flop follows from the DEF and not from its place. In capture
+each clock gate follows its enable flop (``enable_dct`` and the others,
+``gate_enable`` in the rate tables), which is itself on a chain and opens the
+gate when it holds 1. The six reset synchronizer flops are not scanned. With
+rst_n and axi_rst_n held high for three edges of each clock they release both
+resets before capture.
 
 The SCANCHAINS section, merged into the final DEF, was read by OpenROAD and
 written back with the same chains, pins, partitions and order. This was done
@@ -389,8 +406,8 @@ check from the registers that drive rst_n and axi_rst_n. The 10 ps of skew
 that the integration notes allow between the clk and axi_clk pins of a copy is
 added to the uncertainty of every path between the two clocks (40 ps setup,
 18 ps hold), as in the block's own constraints. The top's drivers bring each
-copy's clk pin later than its axi_clk pin by 9.5 ps at SS and 4.3 ps at FF in
-func, and by 2.9 ps and 1.2 ps in shift, so the flat runs time the paths
+copy's clk pin later than its axi_clk pin by 9.9 ps at SS and 4.3 ps at FF in
+func, and by 3.2 ps and 1.2 ps in shift, so the flat runs time the paths
 inside the copies with that skew and the allowance on top of it.
 
 Method
@@ -404,18 +421,19 @@ only as in the block's flow, and ``txd.spef`` once for each copy
 (``read_spef -path``).
 
 The timer joins no top pin to the port wire of a copy, so every port wire
-loses its resistance: each copy's clock then reaches its registers 2.5 ps
-early at SS, and the spread below widened to -5.9 to +3.8 ps. The check
-therefore writes the 794 wires that cross the boundary again as top nets,
-each from its top pin through the block's own port wire (``txd_pair.spef``
-in the results), and reads them after the copies' parasitics.
+loses its resistance. When the check was set up, on an earlier layout, each
+copy's clock then reached its registers 2.5 ps early at SS and the spread of
+model against flat slack widened to -5.9 to +3.8 ps. The check therefore
+writes the 794 wires that cross the boundary again as top nets, each from its
+top pin through the block's own port wire (``txd_pair.spef`` in the results),
+and reads them after the copies' parasitics.
 
-The model instance takes the top's 5% cell derate like any other cell.
-The model's clock-to-output arcs are written at nominal delay, while its
-setup, hold and clock tree path arcs already contain the block's 5%. With
-the model kept out of the derate, its outputs were 17 to 29 ps optimistic
-at SS. Chip timing must therefore derate the model too, with the block's
-5%.
+The model instance takes the top's 5% cell derate like any other cell. The
+model's clock-to-output arcs are written at nominal delay, while its setup,
+hold and clock tree path arcs already contain the block's 5%. When the check
+was set up, the model kept out of the derate gave outputs 17 to 29 ps
+optimistic at SS. Chip timing must therefore derate the model too, with the
+block's 5%.
 
 The slack of a port is the worst setup and hold slack at the top pin that
 only that port's paths pass: the output of the launching register for an
@@ -434,39 +452,48 @@ On a failing port it prints a ``MISMATCH`` line and ends with
 Bounds
 ~~~~~~
 
-The spread was measured before the bounds were set. The figures are the
-model's slack minus the flat slack, in ps, over both modes.
+The bounds were set from the spread measured on an earlier layout and are
+kept. The figures below are the model's slack minus the flat slack on the
+release 1.0 layout, in ps, over both modes.
 
 =========================  ================  ================
 ports and check            SS                FF
 =========================  ================  ================
-inputs, setup              -0.6 to +0.8      -0.3 to +0.5
-inputs, hold               -3.6 to +0.3      -2.3 to +0.2
-outputs, setup             -1.4 to 0.0       -1.0 to -0.3
-outputs, hold              -0.2 to +0.5      -0.1 to +0.5
-scan links, setup          -0.2 to +0.5      -0.5 to +0.3
-scan links, hold           -0.8 to -0.4      -0.7 to -0.2
+inputs, setup              -0.54 to +1.15    -0.25 to +0.90
+inputs, hold               -1.39 to +0.21    -1.11 to +0.10
+outputs, setup             -1.98 to -0.23    -1.51 to -0.14
+outputs, hold              -0.21 to +0.98    -0.08 to +0.93
+scan links, setup          -0.41 to +0.17    -0.51 to +0.06
+scan links, hold           -0.98 to -0.35    -0.59 to -0.19
 =========================  ================  ================
 
-Three things that the model cannot represent account for it.
+The largest difference is now on output setup, 1.98 ps pessimistic at SS
+(ec_data[43] in func, ec_data[60] in shift) and 1.51 ps at FF (ec_type[0]).
+The ec_ready hold discrepancy, which was the largest when the bounds were set
+(3.6 ps pessimistic at SS and 2.3 ps at FF), is 1.26 ps at SS and 0.94 ps at
+FF on this layout and no longer stands out from the other clk inputs. The
+ports on axi_clk lie within 0.55 ps.
+
+Three things that the model cannot represent account for the spread.
 
 - The model gives each pin its port wire as one capacitance. The top's driver
   then sees the whole wire instead of the load behind its resistance, which
-  makes each clock driver 0.7 ps slower at SS in the model run. The output
-  tables also take the external load at the pin instead of at the far end of
-  the wire: on rec_data[3] the model's clock-to-output lies 0.7 to 1.6 ps
-  above flat timing at the table points themselves.
-- The operating points fall between table points, at 12 to 14 ps of clock
-  slew in the first cell of tables whose delay rises about 5 ps over their
-  first 20 ps. On rec_data[3] and ec_ready the difference at the operating
-  point lies within the differences at the neighbouring table points, so the
-  interpolation adds little.
-- The model writer gives ec_ready, for a falling input, a hold arc 2.9 ps
-  above the timer's own worst path on the same netlist, parasitics and
-  constraints, with or without derates. Writing the model again from the
-  netlist gives the same table, and its rising arc agrees within 0.01 ps.
-  The cause lies in the model writer and was not found. This makes ec_ready
-  the largest difference, 3.6 ps pessimistic at SS and 2.3 ps at FF.
+  in the model run brings the clk pin of each copy 1.3 ps later at SS and
+  1.2 ps later at FF, and the axi_clk pin within 0.02 ps of flat timing. The
+  clk registers therefore launch and capture later in the model run, so the
+  clk outputs come out pessimistic for setup and optimistic for hold, and the
+  clk inputs the other way round. The output tables also take the external
+  load at the pin instead of at the far end of the wire.
+- The operating points fall between table points, in the first cells of
+  tables whose delay is not linear in the clock slew. On the earlier layout
+  this added little at rec_data[3] and ec_ready, and it was not measured
+  again.
+- On the earlier layout the model writer gave ec_ready, for a falling input,
+  a hold arc 2.9 ps above the timer's own worst path on the same netlist,
+  parasitics and constraints, with or without derates. Writing the model
+  again from the netlist gave the same table, and its rising arc agreed
+  within 0.01 ps. The cause lies in the model writer and was not found. The
+  arc was not examined again on the release 1.0 layout.
 
 The derates add nothing here. A model arc takes the top's 5% as a whole,
 and flat timing takes 5% on each cell and wire, but 10% on an SRAM. No
@@ -474,38 +501,41 @@ boundary path passes an SRAM, which the output figures confirm. A port fed
 from an SRAM without a register would lie 5% of the SRAM's delay off.
 
 The bounds follow from these causes. Optimism hides a miss at the top, and
-only the lumped wire and the interpolation can make a model optimistic. They
-were seen to 0.8 ps, and the bound of 2 ps is about twice that and a quarter
-of the hold uncertainty. Pessimism costs margin but hides nothing. The bound
-of 5 ps is the sum of the two pessimistic causes at SS, 3.6 ps on ec_ready and
-1.4 ps on the outputs. A dropped arc or an arc moved by tens of picoseconds
-lies far outside both.
+only the lumped wire and the interpolation can make a model optimistic. When
+the bounds were set the optimism was seen to 0.8 ps, and the bound of 2 ps is
+about twice that and a quarter of the hold uncertainty. Pessimism costs
+margin but hides nothing. The bound of 5 ps was the sum of the two
+pessimistic causes at SS then, 3.6 ps on ec_ready and 1.4 ps on the outputs.
+On the release 1.0 layout the model is at most 1.15 ps optimistic and
+1.98 ps pessimistic. A dropped arc or an arc moved by tens of picoseconds lies
+far outside both bounds.
 
 Results
 ~~~~~~~
 
-The figures come from the views of the layout of commit cbb2d8a, written by
-``make views`` with the shift models. Slack is in ps, and each run time is one
-session on four threads. The whole target took 9.4 s.
+The figures come from the views of the release 1.0 layout, written by
+``make views`` with the shift models, and the check ended in PASS. Slack is
+in ps, and each run time is one session on four threads. The report was
+written 8.0 s after the top's netlist.
 
-=====  ======  ===============  ===============  =========================  ============
-mode   corner  worst setup,     worst hold,      largest model - flat       run time,
-               model / flat     model / flat                                model / flat
-=====  ======  ===============  ===============  =========================  ============
-func   SS      346.0 / 345.6    39.7 / 39.8      -3.58, u_a/ec_ready hold   0.3 / 1.7 s
-func   FF      665.3 / 665.0    3.5 / 3.5        -2.26, u_a/ec_ready hold   0.2 / 1.7 s
-shift  SS      9003.0 / 9003.1  39.7 / 39.8      -3.58, u_a/ec_ready hold   0.2 / 1.7 s
-shift  FF      9507.1 / 9507.1  3.5 / 3.5        -2.26, u_a/ec_ready hold   0.2 / 1.7 s
-=====  ======  ===============  ===============  =========================  ============
+=====  ======  ===============  ===============  ============================  ============
+mode   corner  worst setup,     worst hold,      largest model - flat          run time,
+               model / flat     model / flat                                   model / flat
+=====  ======  ===============  ===============  ============================  ============
+func   SS      339.1 / 338.0    39.1 / 38.2      -1.98, u_a/ec_data[43] setup  0.3 / 1.2 s
+func   FF      660.7 / 659.8    4.6 / 3.7        -1.51, u_a/ec_type[0] setup   0.2 / 1.4 s
+shift  SS      8946.1 / 8946.3  39.1 / 38.2      -1.98, u_a/ec_data[60] setup  0.3 / 1.6 s
+shift  FF      9462.3 / 9462.4  4.6 / 3.7        -1.51, u_a/ec_type[0] setup   0.3 / 1.6 s
+=====  ======  ===============  ===============  ============================  ============
 
 The worst setup port is u_a/in_valid in func and u_a/axi_araddr[5] in shift,
-and the worst hold port is u_a/axi_rresp[0] in both. The scan links from
-``u_a`` to ``u_b`` have at least 9446 ps of setup slack and 249 ps (SS) and
-118 ps (FF) of hold slack, and their models agree with flat timing within
-0.8 ps. Flat timing of the whole top, paths inside the copies included, gives
-29.4 ps of setup slack at SS and 3.5 ps of hold slack at FF in func, the
-latter at the same boundary port. Slack on paths through the SRAMs rests on
-their typical views and is an estimate.
+and the worst hold port is u_a/ec_data[56] in both. The scan links from
+``u_a`` to ``u_b`` have at least 9,459.2 ps of setup slack and 266.5 ps (SS)
+and 116.9 ps (FF) of hold slack, and their models agree with flat timing
+within 1.0 ps. Flat timing of the whole top, paths inside the copies
+included, gives 25.3 ps of setup slack at SS and 3.7 ps of hold slack at FF in
+func, the latter at the same boundary port. Slack on paths through the SRAMs
+rests on their typical views and is an estimate.
 
 Damaged models
 ~~~~~~~~~~~~~~
@@ -526,7 +556,9 @@ the model run`` (and the same for ``u_b``). The second moves both
 clock-to-output arcs of one output by 30 ps. The check then printed
 ``pessimistic by 32.69 ps`` for setup and ``optimistic by 28.96 ps`` for hold
 on rec_data[3] of both copies. Both runs ended with ``port checks differ from
-flat timing`` and exit status 2 from make.
+flat timing`` and exit status 2 from make. The sign-off run of the release 1.0
+layout plants the first of these faults (``model_arc_dropped``), and the check
+failed on it in the same way.
 
 Not checked: the minimum period and pulse width arcs, the pin limits of the
 models, and power, which the models do not contain.

@@ -5,8 +5,8 @@ The block is placed twice on the chip, once per encoder pipeline. Each copy
 is the same hard macro, ``txd``, with its own clocks, resets, sample stream,
 reconstruction port, entropy-coder port, register interface and scan chains.
 
-The figures in this chapter are those of the layout of commit b1f7370 and of
-the views built from it, unless another run is named. They are renewed at
+The figures in this chapter are those of the release 1.0 layout and of the
+views built from it, unless another run is named. They are renewed at
 each release. The views committed in ``views/`` are equal to those in
 ``build/txd/views/`` for this layout, and the Hand-off views chapter
 describes how each is made and checked.
@@ -52,10 +52,13 @@ Orientation
 ~~~~~~~~~~~
 
 Both copies are placed in R0 (DEF ``N``). The supply pins are vertical M9
-straps in VSS and VDD pairs. In each pair VSS lies 3.0 um west of VDD, centre
-to centre, and the next pair follows 6.28 um further east, so the pattern is
-not symmetric in x. The signal pins follow the preferred directions of the
-kit, horizontal on M4 and vertical on M5.
+straps, VSS and VDD in turn every 1.16 um. The first VSS strap is centred
+3.094 um from the west edge and the last 2.452 um from the east edge, so the
+pattern is not symmetric in x. Mirrored east to west (MY or R180) it is the
+same pattern 0.642 um further west, so such a copy lands on the grid of an R0
+copy only when its origin is moved 0.642 um east, modulo the 2.32 um step of
+each net. The signal pins follow the preferred directions of the kit,
+horizontal on M4 and vertical on M5.
 
 ==========================  ===============================  ==============================  ==============================
 orientation (DEF)           M9 straps                        pin edges                       use
@@ -64,9 +67,10 @@ R0 (N)                      the pattern under Supply         as planned         
 MX (FS)                     same x positions as R0, so on    clocks, resets, register        only where the chip reaches
                             the same grid                    interface and scan on the       those pins from the south,
                                                              south edge, macro row north     and a new drop run
-MY (FN)                     VDD west of VSS in every pair,   stream and reconstruction on    only with a chip grid and bump
-                            which no shift brings onto the   the east edge, entropy coder    phase made for that copy, with
-                            grid of an R0 copy               on the west                     a new drop run
+MY (FN)                     VSS centred at 2.452 + 2.32k um  stream and reconstruction on    only with the origin moved as
+                            from the origin, on the grid of  the east edge, entropy coder    above, a bump phase made for
+                            an R0 copy only with the origin  on the west                     that copy and a new drop run
+                            moved 0.642 um east
 R180 (S)                    as MY                            as MY, and north pins south     as MY
 R90 (W), R270 (E), FW, FE   horizontal, across M9            M4 pins on the north and        not allowed
                                                              south edges, across M4
@@ -80,37 +84,38 @@ Blockage and keep-out
 ~~~~~~~~~~~~~~~~~~~~~
 
 The abstract blocks M1 to M9 and the threshold implant layers over its whole
-area, from y = -0.027 um to the north edge. The chip therefore routes no
+area, from y = -0.040 um to the north edge. The chip therefore routes no
 wire over the block, and its M8 and M9 mesh stops at the block.
 
 Chip cells and chip supply straps are kept 1.08 um (four rows) from the
 outline on all sides. This is the halo that the block keeps around its own
 SRAMs so that the router can reach their pins, and it also clears the block's
 shapes that cross the south edge, by 0.046 um in the GDS
-(``build/txd/views/check.rpt``) and 0.027 um in the abstract's blockage.
+(``build/txd/views/check.rpt``) and 0.040 um in the abstract's blockage.
 
 Supply
 ~~~~~~
 
-VDD and VSS are pins on the M9 straps (``views/txd.lef``). The straps run
-from y = -0.009 um, just past the south edge, to y = 107.199 um, 2.151 um
-short of the north edge.
+VDD and VSS are pins on the M9 straps (``views/txd.lef``), which are the only
+supply shapes of the abstract. Inside the block the rails and the SRAM supply
+stripes rise to M9 through via stacks, so M3 to M7 carry no supply straps. The
+VDD straps run from y = -0.009 um, just past the south edge, to y = 107.230 um,
+2.120 um short of the north edge. The VSS straps end at y = 107.199 um, and
+the 27 of them over the three macro channels and the strip east of the macro
+row start at y = -0.040 um, the others at y = -0.009 um.
 
 =====  =====  ==========  =====  ======  ===================  ===================  ========
 net    layer  direction   width  straps  first strap, x (um)  last strap, x (um)   pitch
 =====  =====  ==========  =====  ======  ===================  ===================  ========
-VSS    M9     vertical    2.0    19      2.824 to 4.824       169.864 to 171.864   9.28 um
-VDD    M9     vertical    2.0    18      5.824 to 7.824       163.584 to 165.584   9.28 um
+VSS    M9     vertical    0.66   74      2.764 to 3.424       172.124 to 172.784   2.32 um
+VDD    M9     vertical    0.66   73      3.924 to 4.584       170.964 to 171.624   2.32 um
 =====  =====  ==========  =====  ======  ===================  ===================  ========
 
-The supply enters through the chip's bumps over the block, whose pads land
-on these straps, and the static drop counts these feed points alone. A chip
-M9 strap may also meet a strap of the same net end-on at the south edge. The
-chip's M8 does not connect to the block. The abstract also lists 39 M7 shapes
-of each net (0.544 x 0.032 um) and one VSS shape on M8 (0.04 um high, x 2.16
-to 172.746 um), all on the south edge, where the SRAM straps on M7 and one M8
-strap end at the outline. They are not connection points, and the keep-out
-above keeps the chip's straps clear of them.
+VSS and VDD alternate every 1.16 um, centre to centre. The supply enters
+through the chip's bumps over the block, whose pads land on these straps, and
+the static drop counts these feed points alone. A chip M9 strap may also meet
+a strap of the same net end-on at the south edge. The chip's M8 does not
+connect to the block.
 
 The drop assumes a bump array of 50 um pitch with VDD and VSS in a
 checkerboard and 16 um pads, and the block's origin on a corner of the
@@ -119,19 +124,20 @@ array's cells (``scripts/bump_sources.py``). The bumps then lie at
 each pad feeds the straps of its net within 8 um of its centre. The chip's
 bump plan must confirm this array, because the drop depends on it.
 
-==============  =====  ==============================  ===================
-bump (um)       net    M9 straps fed, centre x (um)    feed heights y (um)
-==============  =====  ==============================  ===================
-(25, 25)        VDD    25.384                          25
-(75, 25)        VSS    68.784, 78.064                  25
-(125, 25)       VDD    118.184, 127.464                25
-(25, 75)        VSS    22.384, 31.664                  75
-(75, 75)        VDD    71.784, 81.064                  75
-(125, 75)       VSS    124.464                         75
-==============  =====  ==============================  ===================
+==============  =====  ================  ===============================  ===================
+bump (um)       net    M9 straps fed     centre x of those straps (um)    feed height y (um)
+==============  =====  ================  ===============================  ===================
+(25, 25)        VDD    7                 18.174 to 32.094                 25
+(75, 25)        VSS    7                 68.054 to 81.974                 25
+(125, 25)       VDD    7                 117.934 to 131.854               25
+(25, 75)        VSS    7                 17.014 to 30.934                 75
+(75, 75)        VDD    6                 69.214 to 80.814                 75
+(125, 75)       VSS    6                 119.094 to 130.694               75
+==============  =====  ================  ===============================  ===================
 
-The feed points are those of ``signoff/txd_bumps.toml``, which ``make
-signoff`` writes from the final layout.
+This gives 20 feed points for each net. They are those of
+``signoff/txd_bumps.toml``, which ``make signoff`` writes from the final
+layout.
 
 Two copies
 ~~~~~~~~~~
@@ -150,8 +156,8 @@ Clocks
 ==========  ==========  ===========================  =================  ==================
 clock       pin         functional                   scan shift         pin load, SS / FF
 ==========  ==========  ===========================  =================  ==================
-clk         clk         1.0 ns                       10 ns              8.72 / 9.18 fF
-axi_clk     axi_clk     2.0 ns, clk divided by 2     10 ns, the same    0.754 / 0.830 fF
+clk         clk         1.0 ns                       10 ns              9.08 / 9.53 fF
+axi_clk     axi_clk     2.0 ns, clk divided by 2     10 ns, the same    1.363 / 1.592 fF
                                                      edges as clk
 ==========  ==========  ===========================  =================  ==================
 
@@ -164,10 +170,11 @@ every path between the clocks (40 ps setup, 18 ps hold), so its slack holds
 only while the chip keeps the skew. The models contain no path between the
 clocks inside the block, so chip timing must check the skew itself.
 
-Note that the clk pin loads its driver more than ten times as much as the
+Note that the clk pin loads its driver six to seven times as much as the
 axi_clk pin (pin loads from ``views/txd_ss.lib`` and ``views/txd_ff.lib``),
-so equal drivers do not give equal arrival. In the model check each pin had a separate BUFx12f, and clk
-arrived 10.1 ps after axi_clk at SS (``build/txd/model_check/model_check.rpt``).
+so equal drivers do not give equal arrival. In the model check each pin had a
+separate BUFx12f, and clk arrived 9.9 ps after axi_clk at SS
+(``build/txd/model_check/model_check.rpt``).
 The chip's clock tree must balance the two pins to the limit.
 
 In scan shift both pins carry the 100 MHz test clock with the same edges.
@@ -180,15 +187,15 @@ models give it as minimum and maximum clock tree path arcs, which contain the
 block's 5% derates. The figures below are the rising arcs at 10 ps of
 transition at the pin, from ``views/txd_ss.lib`` and ``views/txd_ff.lib``.
 The shift models give the same rising arcs. Each further 10 ps of transition
-adds about 2 to 3 ps.
+adds about 2 to 3 ps at SS and 1 to 2 ps at FF.
 
 ======  ==========  ==========  ==========
 corner  clock       min         max
 ======  ==========  ==========  ==========
-SS      clk         175.8 ps    204.1 ps
-SS      axi_clk     201.3 ps    217.4 ps
-FF      clk         100.8 ps    126.2 ps
-FF      axi_clk     112.1 ps    123.7 ps
+SS      clk         167.97 ps   196.95 ps
+SS      axi_clk     196.03 ps   211.05 ps
+FF      clk         98.73 ps    118.44 ps
+FF      axi_clk     107.86 ps   118.28 ps
 ======  ==========  ==========  ==========
 
 Resets and start-up
@@ -262,14 +269,16 @@ The chip times each copy with ``txd_ss.lib`` and ``txd_ff.lib`` in the
 functional mode and with ``txd_shift_ss.lib`` and ``txd_shift_ff.lib`` in
 scan shift. The functional models give scan_out no arc, because scan_mode
 low holds it at 0. scan_en and scan_mode have no arc in any model, because
-each mode holds them constant.
+each mode holds them constant. in_ready has clock-to-output arcs from both
+clk and axi_clk, because RUN and a held rate-table write in the register file
+act on it in the same cycle (Interface chapter).
 
 Chip timing must derate the model instances with the block's 5% (0.95 early,
 1.05 late), like any other cell. The clock-to-output arcs are written at
 nominal delay, while the setup, hold and clock tree path arcs already
-contain the 5%. With the model instances kept out of the derate, their
-outputs came out 17 to 29 ps optimistic at SS against flat timing (Hand-off
-views chapter, Timing models against flat timing).
+contain the 5%. When the model check was set up, the model instances kept
+out of the derate gave outputs 17 to 29 ps optimistic at SS against flat
+timing (Hand-off views chapter, Timing models against flat timing).
 
 No port path passes an SRAM, so the arcs do not rest on the SRAM views. The
 block's internal paths into and out of its SRAMs, which the models hide, are
@@ -287,10 +296,10 @@ ports. The figures are slack in ps from
 mode   corner  worst setup,     worst hold,    largest model - flat             whole top flat,
                model / flat     model / flat                                    setup / hold
 =====  ======  ===============  =============  ===============================  ====================
-func   SS      349.8 / 348.9    45.5 / 44.6    -1.89, u_a/ec_last setup         29.4 / 33.9
-func   FF      667.0 / 666.2    6.5 / 5.6      -1.44, u_a/ec_data[63] setup     396.2 / 5.6
-shift  SS      8934.3 / 8934.5  45.5 / 44.6    -1.89, u_a/ec_last setup         8934.5 / 33.9
-shift  FF      9459.1 / 9459.3  6.5 / 5.6      -1.44, u_a/ec_data[63] setup     9459.3 / 5.6
+func   SS      339.1 / 338.0    39.1 / 38.2    -1.98, u_a/ec_data[43] setup     25.3 / 36.9
+func   FF      660.7 / 659.8    4.6 / 3.7      -1.51, u_a/ec_type[0] setup      396.2 / 3.7
+shift  SS      8946.1 / 8946.3  39.1 / 38.2    -1.98, u_a/ec_data[60] setup     8946.3 / 36.9
+shift  FF      9462.3 / 9462.4  4.6 / 3.7      -1.51, u_a/ec_type[0] setup      9461.5 / 3.7
 =====  ======  ===============  =============  ===============================  ====================
 
 Scan
@@ -344,9 +353,9 @@ eight chains of 1,654 to 1,740 flops, and each of them is non-inverting,
 since the two halves of a chain have the same polarity. Chain 0 then runs
 from axi_clk flops to axi_clk flops, the others from clk to clk. The link is
 timed by the shift models. In the model check, with the pins joined directly
-and without lock-up latches, the links had at least 9,481.7 ps of setup slack
-at SS and 236.8 ps (SS) and 102.5 ps (FF) of hold slack, and the models
-agreed with flat timing within 0.9 ps (``build/txd/model_check/``, the
+and without lock-up latches, the links had at least 9,459.2 ps of setup slack
+at SS and 266.5 ps (SS) and 116.9 ps (FF) of hold slack, and the models
+agreed with flat timing within 1.0 ps (``build/txd/model_check/``, the
 shift slack files). The chip must time the links with the skew of its
 test clock between the two copies.
 
@@ -372,40 +381,42 @@ idle window has no blocks.
 ========================  ==============  ==============
 part                      sustained       idle
 ========================  ==============  ==============
-SRAMs (7)                 20.085 mW       19.732 mW
-clock network (278)       3.431 mW        0.430 mW
-registers (6,667)         7.720 mW        0.189 mW
-other logic (31,728)      4.410 mW        0.005 mW
-standard cells            15.561 mW       0.624 mW
-total                     35.646 mW       20.356 mW
+SRAMs (7)                 20.067 mW       19.732 mW
+clock network (304)       3.473 mW        0.399 mW
+registers (6,667)         7.733 mW        0.188 mW
+other logic (31,299)      4.335 mW        0.004 mW
+standard cells            15.541 mW       0.591 mW
+total                     35.608 mW       20.324 mW
 ========================  ==============  ==============
 
-Idle standard-cell power is 4.0% of the sustained figure, against the
+Idle standard-cell power is 3.8% of the sustained figure, against the
 block's limit of 15%. The SRAM figures rest on the kit's typical-only SRAM
 Liberty and are estimates. That Liberty charges energy at every clock edge,
 and the SRAM clock pins hang on the ungated root tree, so by these views the
 SRAMs draw almost as much power idle as loaded, and an idle copy draws about
 20 mW. The chip's standby budget must allow for this until real SRAM views
 are available. The sign-off command's figure, which averages the whole
-workload run and adds 3 mW for each SRAM, is 53.595 mW.
+workload run and adds 3 mW for each SRAM, is 53.558 mW.
 
-The static drop of run signoff-2 was 2.54% on VDD and 2.79% on VSS
-(19.5 mV), within 0.21 points of the block's limit of 3% per rail, which is
-its share of the chip's budget. It was computed at TT with the workload's
-activity, each SRAM at 5.9 mW (its Liberty clock power and the 3 mW of the
-limits) and the bumps above as the only feed points. A sparser bump array over the block is
-therefore not allowed.
+The sign-off command's static drop on the release 1.0 layout is 2.32% on VDD
+(16.2 mV, at u_rec_dct) and 2.79% on VSS (19.6 mV, at u_inbuf0), within
+0.21 points of the block's limit of 3% per rail, which is its share of the
+chip's budget. It was computed at TT with the workload's activity, each SRAM
+at 5.9 mW (its Liberty clock power and the 3 mW of the limits) and the 20 feed
+points of each net under Supply as the only sources. A sparser bump array over
+the block is therefore not allowed.
 
 Sign-off notes
 --------------
 
-The whole sign-off passed in run signoff-2, on the layout of commit e50d99b
-with the RTL of commit 9df3b4f (38,080 placed cells). The views in this
-chapter are of the layout of commit b1f7370 (38,673 cells), which also
-carries the RTL change of commit 427c500 (CTRL acts at the edge where the AXI
-reset acts, and the output clock gate opens for the decision). A whole
-sign-off run on this layout is not yet recorded in ``runs/``. What the
-sign-off does not cover is listed under Open items.
+The views in this chapter are of the release 1.0 layout (38,270 placed
+cells). It carries the RTL change of commit 427c500 (CTRL acts at the edge
+where the AXI reset acts, and the output clock gate opens for the decision)
+and the power grid whose rails and SRAM stripes rise straight to M9, with the
+outline unchanged. The sign-off command passed on this layout with no check
+left unrun (``build/signoff/txd/report.json``), but the run is not yet
+recorded in ``runs/``. What the sign-off does not cover is listed under Open
+items.
 
 Open items
 ----------
@@ -417,11 +428,10 @@ Open items
   check covers a small top with registers at the pins.
 - The skew between the clk and axi_clk pins is a requirement on the chip's
   clock tree that the block cannot check (Clocks).
-- No whole sign-off run of the layout of commit b1f7370 is recorded.
 - The DRC deck ran on 40 of the die's 198 windows, as the sign-off command
   chooses, and found no marker beyond the rules that stock blocks also
   break.
-- The RTL comparison is not a full proof. 594 of its 20,615 compare points
+- The RTL comparison is not a full proof. 596 of its 20,615 compare points
   (the dequantizer's product bits) rest on 20,000 random cycles.
 - LVS and the equivalence proof treat the SRAMs as black boxes. The GDS
   holds each SRAM as an empty cell of its LEF size, because the kit ships no
@@ -430,23 +440,17 @@ Open items
   are estimates. The SRAM clock pins are on the ungated root tree, so idle
   power depends on the real SRAMs.
 - The kit defines no antenna rules, and the abstract has no antenna data.
-- The power grid uses narrow M7 supply straps under the M9 straps and over
-  the SRAMs, where the plan puts power on M8 and M9 only. They cover 18% of
-  M7 over the die, as the floorplan check measures it.
 - The capture cycle is not timed by any mode of the block's constraints, and
   scan_en has no arc in either model, so its switch between shift and
   capture is untimed at the block's pins.
 - The model check does not check the minimum period and pulse width arcs,
-  the pin limits of the models or power. The model writer gives ec_ready a
-  falling hold arc 2.9 ps above the timer's worst path, for a cause not
-  found.
+  the pin limits of the models or power. On an earlier layout the model
+  writer gave ec_ready a falling hold arc 2.9 ps above the timer's worst
+  path, for a cause not found. On the release 1.0 layout ec_ready lies
+  1.3 ps below flat timing at SS, and the arc was not examined again.
 - The SCANCHAINS section was read back by OpenROAD once by hand and is not
   part of the make rules.
-- The testbench does not check counter wrap, the loss of a count that meets
-  its clear in the same axi_clk cycle, or read data and responses while
-  their valid is low (Verification chapter, Not checked).
 - Two mutants survive, both shown to change no output.
-- The planted clock gate fault has run alone in a separate configuration but
-  not yet as part of a whole release run.
 - The synthesized size is about a fifth below the planned 43,500 logic
-  cells, and the core is sized from the real count.
+  cells (Plan, Size), and the outline is the one sized from the synthesis
+  of the frozen RTL.

@@ -86,7 +86,7 @@ supply metal there is the stacks and their pads. The rails on M1 and M2 and the
 M4 supply stripes of the SRAMs rise straight to M9, which runs across them, and
 M8, which runs along them, is laid over every third rail line, each strap over a
 rail of its own net, so that the stacks of the two rails between two straps
-pass beside them. These runs took the RTL of commit cbb2d8a to GDS and were
+pass beside them. These runs took the sources of commit cbb2d8a (RTL of 9df3b4f) to GDS and were
 judged by the sign-off command's grid, routing, drc, ir, electrical and slack
 checks, with the bump feed points regenerated from each layout and each SRAM at
 5.9 mW as before.
