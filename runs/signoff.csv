@@ -1,20 +1,20 @@
 name,figure,value
 txd,bench_block_interval_cycles,8
-txd,bench_idle_end_ns,1470.5
-txd,bench_idle_start_ns,470.5
+txd,bench_idle_end_ns,1462.5
+txd,bench_idle_start_ns,462.5
 txd,bench_latency_cycles,41
-txd,bench_steady_end_ns,2210.5
-txd,bench_steady_start_ns,682.5
-txd,cell_area_um2,5698.58
+txd,bench_steady_end_ns,2202.5
+txd,bench_steady_start_ns,674.5
+txd,cell_area_um2,5716.95
 txd,core_area_um2,18285.1
 txd,die_area_um2,19126
 txd,excepted_endpoints,8
 txd,exceptions,12
-txd,hold_slack_ns,0.0111
+txd,hold_slack_ns,0.010714
 txd,max_delays_ns,3
 txd,period_ns,1
-txd,power_mw,53.5337
-txd,setup_slack_ns,0.033377
-txd,synth_cells,33719
+txd,power_mw,53.5577
+txd,setup_slack_ns,0.029968
+txd,synth_cells,33999
 txd,timed_endpoints,27858
-txd,wire_length_um,231826
+txd,wire_length_um,233296
