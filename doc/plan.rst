@@ -298,9 +298,11 @@ The grid is described in the Floorplan chapter.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9df3b4f, the last change to ``rtl/``, after the
-first whole sign-off run on it passed. From then on a change to the RTL needs
-a reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit 9df3b4f, after the first whole sign-off run on
+it passed. From then on a change to the RTL needs a reason from a report, a
+review or a failing test, named in its commit. The one change since is commit
+427c500, for the findings D1 and D5 of the design review. The outline below
+stays as it was frozen, and the floorplan keeps it for later netlists.
 
 The outline that the first synthesis and the 52% starting utilization give,
 for the locked limits:
