@@ -73,3 +73,16 @@ sign-off command's rebuilt check (11 of 11 equal).
 A whole run with ``--record`` on the same layout (8 min 28 s) passed again
 and wrote the figures above into ``runs/signoff.csv``, which every later run
 is held to within 2%.
+
+Run release-clean
+-----------------
+
+A clean clone of commit 4739e15, with an empty build folder, ran
+``make release`` from synthesis to the release bars in 26 min 29 s and
+passed every part: the whole sign-off (SIGNOFF PASS, 31 checks, record
+21 of 21), the own checks, the model check and the release bars (SIGNOFF
+PASS, faults 7 of 7). Its final DEF, GDS, netlist and SPEF have the SHA-256
+sums given above, byte for byte, and all eleven views it built equal the
+committed ones. The GDS is reproducible because the merge writes no time
+stamps. Release 1.0 is therefore commit 4739e15. Later commits change only
+documents and run records.

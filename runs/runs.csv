@@ -25,3 +25,4 @@ grid-m8-widened-edge,9df3b4f,gds (grid candidate),22.1,0.0,12.0,0,0,5728,38341,p
 grid-m8-widened-own,9df3b4f,gds (grid candidate),22.2,0.0,12.0,0,0,5728,38341,power_grid.rst
 release-main,427c500,make release (whole sign-off PASS; release bars PASS),30.0,0.0,10.7,0,0,5717,38270,release_1.0.rst
 record-1.0,427c500,whole sign-off with --record (PASS),30.0,0.0,10.7,0,0,5717,38270,release_1.0.rst
+release-clean,427c500,make release from a clean clone of 4739e15 (PASS),30.0,0.0,10.7,0,0,5717,38270,release_1.0.rst

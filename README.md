@@ -8,9 +8,13 @@ J = D + lambda x R, sends its levels to the entropy coder and its
 reconstruction back to the predictor. It takes one block every 8 cycles and
 returns each reconstruction at most 46 cycles after the block's last beat.
 
-Release 1.0 is this layout: the whole sign-off, the project's own checks, the
-model check and the sign-off command's release bars all pass on it (run
-release-main in [runs/release_1.0.rst](runs/release_1.0.rst)).
+Release 1.0 is commit `4739e15`. A clean clone of it, with an empty build
+folder, ran `make release` in 26 minutes, and the whole sign-off, the
+project's own checks, the model check and the sign-off command's release bars
+all passed, with the GDS, netlist and SPEF byte for byte those of the run in
+the working checkout (runs release-main and release-clean in
+[runs/release_1.0.rst](runs/release_1.0.rst)). Later commits change only
+documents and run records.
 
 ![floorplan](doc/floorplan.png)
 
@@ -23,7 +27,7 @@ pins by interface on the west, east and north edges. The routed view is
 ## Targets and results
 
 Figures from the whole sign-off run, the own checks and the release run of
-release 1.0 (run release-main). The RTL was frozen at commit `9df3b4f` and
+release 1.0 (runs release-main and release-clean, identical). The RTL was frozen at commit `9df3b4f` and
 changed once after that, at `427c500`, for two findings of the design review
 (D1 and D5).
 
