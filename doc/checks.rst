@@ -193,10 +193,11 @@ run or an incomplete report as for the ratio, so the phrase alone does not
 show the cause. Its log in the run below gave the ratio.
 
 The table gives the run of ``signoff run signoff/txd.toml --only faults`` on
-the layout of this build, in which all four faults were caught in 108 s. A
-release run does not take ``--only``, so the clock gate fault was run alone,
-with the same entry in a configuration of its own, and was caught in 104 s.
-It has not yet run as part of a whole release run.
+an earlier layout, in which the first four faults were caught in 108 s. The
+clock gate fault was first run alone, with the same entry in a configuration
+of its own, because a release run does not take ``--only``. The release runs
+of release 1.0 planted all seven faults, those of the model check and the
+read-back included, and caught each of them (runs/release_1.0.rst).
 
 =========================  ==========================================================
 fault                      what the check printed

@@ -298,7 +298,7 @@ Not checked
 -----------
 
 Counter wrap is checked only by the run ``wrap``, which sign-off does not
-run. The loss of a count that meets a clear is checked for COUNT_PROTO alone,
+run and CI runs as a unit bench (``tests/unit/wrap/run.sh``). The loss of a count that meets a clear is checked for COUNT_PROTO alone,
 and the count's cycle is found through the read timing rather than given by
 the Interface chapter. The enables that an AXI reset sets from edge R are not
 seen at the ports, because RUN is clear from the same edge and a block can
