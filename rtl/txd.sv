@@ -348,10 +348,12 @@ module txd (
   );
 
 
-  // The macros run on the ungated clock because each one is shared by two
-  // units behind different gates. Their chip enables are low when idle.
+  // Each macro has its own clock gate, opened by its chip enable in the cycles in which it is
+  // read or written (see txd_sram_256x64), because each one is shared by two units behind
+  // different unit gates. The gates pass the clock in scan shift.
   txd_sram_256x64 u_inbuf0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (inb0_ce),
     .we    (inb0_we),
     .addr  (inb0_addr),
@@ -361,6 +363,7 @@ module txd (
 
   txd_sram_256x64 u_inbuf1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (inb1_ce),
     .we    (inb1_we),
     .addr  (inb1_addr),
@@ -531,6 +534,7 @@ module txd (
   // level macros, the lane's write goes first
   txd_sram_256x64 u_lvl_dct (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (dct_lvl_we | lvl_dct_rd),
     .we    (dct_lvl_we),
     .addr  (dct_lvl_we ? dct_lvl_addr : lvl_rd_addr),
@@ -540,6 +544,7 @@ module txd (
 
   txd_sram_256x64 u_lvl_idtx (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (idtx_lvl_we | lvl_idtx_rd),
     .we    (idtx_lvl_we),
     .addr  (idtx_lvl_we ? idtx_lvl_addr : lvl_rd_addr),
@@ -549,6 +554,7 @@ module txd (
 
   txd_sram_256x64 u_lvl_wht (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (wht_lvl_we | lvl_wht_rd),
     .we    (wht_lvl_we),
     .addr  (wht_lvl_we ? wht_lvl_addr : lvl_rd_addr),
@@ -559,6 +565,7 @@ module txd (
   // reconstruction macros, the output's read goes first
   txd_sram_256x32 u_rec_dct (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (rec_dct_rd | dct_rec_we),
     .we    (dct_rec_we & ~rec_dct_rd),
     .addr  (rec_dct_rd ? rec_rd_addr : dct_rec_addr),
@@ -568,6 +575,7 @@ module txd (
 
   txd_sram_256x32 u_rec_idtx (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (rec_idtx_rd | idtx_rec_we),
     .we    (idtx_rec_we & ~rec_idtx_rd),
     .addr  (rec_idtx_rd ? rec_rd_addr : idtx_rec_addr),

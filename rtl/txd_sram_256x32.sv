@@ -1,5 +1,6 @@
 module txd_sram_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -7,13 +8,26 @@ module txd_sram_256x32 (
   output logic [31:0] rdata
 );
 
+  // The macro's clock runs only in the cycles in which it is read or written. With ce low the
+  // macro neither reads nor writes and keeps its output, so gating its clock then changes
+  // nothing at the ports. ce comes from registers through a few gates, and the gate's latch
+  // takes it before the rising edge (its slack is in the run record of the clock tree).
+  logic gclk;
+
+  txd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
+
   // read data is valid only in the cycle after a read with ce high
   fakeram7_256x32 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (gclk),
     .ce_in   (ce)
   );
 
