@@ -72,7 +72,7 @@ be unknown. The chain length is therefore measured by the walking bits and
 compared with the stitched netlist, and the polarity is derived from the
 netlist and confirmed by the simulation.
 
-The check was seen to fail on two netlists edited by hand.
+The check was seen to fail on two edited netlists.
 
 =============================================  ===============================================
 bad input                                      result
@@ -192,23 +192,21 @@ The idle power script prints the same ``FAIL`` line for a failed testbench
 run or an incomplete report as for the ratio, so the phrase alone does not
 show the cause. Its log in the run below gave the ratio.
 
-The table gives the run of ``signoff run signoff/txd.toml --only faults`` on
-an earlier layout, in which the first four faults were caught in 108 s. The
-clock gate fault was first run alone, with the same entry in a configuration
-of its own, because a release run does not take ``--only``. The release runs
-of release 1.0 planted all seven faults, those of the model check and the
-read-back included, and caught each of them (runs/release_1.0.rst).
+The table gives what each check printed in the release bars of run
+release-main (runs/release_1.0.rst, Planted faults), which planted all seven
+faults, those of the model check and the read-back included, and caught each
+of them in 104 s.
 
 =========================  ==========================================================
-fault                      what the check printed
+fault                      what the check printed in run release-main
 =========================  ==========================================================
 ``scan_chain_cut``         chain 6 passes through an AO32x1 after 497 flops, 330 of
                            6661 scan flops are on no chain, and no delay repeats the
                            input of chain 6
 ``valid_without_reset``    rec_valid unknown in 197 of the 200 cycles after release,
                            from cycle 3
-``clock_gate_open``        idle 3.243 mW against 15.561 mW sustained, ratio
-                           20.8%, against 4.0% on the undamaged copy
-``slvt_over_cap``          SLVT 30.0% is over 25% (11,602 of 38,673 cells swapped)
-``pin_off_edge``           1 of 47 checks failed, ec_valid (east) off its edge
+``clock_gate_open``        idle 3.170 mW against 15.541 mW sustained, ratio
+                           20.4%, against 3.8% on the undamaged layout
+``slvt_over_cap``          SLVT 30.0% is over 25% (11,482 of 38,270 cells swapped)
+``pin_off_edge``           1 of 46 checks failed, ec_valid (east) off its edge
 =========================  ==========================================================

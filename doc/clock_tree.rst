@@ -2,7 +2,7 @@ Clock tree
 ==========
 
 Each of the two clocks has its own tree, built from its pin on the north edge
-(clk at x = 80.4 um, axi_clk at x = 94.4 um) by the clock tree step of the
+(clk at x = 80.46 um, axi_clk at x = 94.38 um) by the clock tree step of the
 layout flow, ``flow/cts.tcl``, with its settings in ``flow/backend_config.tcl``.
 The trees use LVT buffers only: BUFx12f at the root and BUFx12f, BUFx8 and
 BUFx4 below it. LVT was chosen over RVT for the shorter insertion delay, which
@@ -24,56 +24,61 @@ SRAM clock pins hang on the root tree.
 ==========================  =========  =========  ====================  ==============
 gate                        clock      registers  site, um              arrival at SS
 ==========================  =========  =========  ====================  ==============
-u_gate_input                clk        825        42.6, 65.9            49.9 ps
-u_gate_dct                  clk        1,672      85.3, 71.8            49.3 ps
-u_gate_idtx                 clk        1,130      85.2, 71.3            49.2 ps
-u_gate_wht                  clk        156        84.2, 72.4            92.8 ps
-u_gate_select               clk        676        87.5, 72.1            49.4 ps
-u_gate_output               clk        1,042      115.1, 43.2           53.2 ps
+u_gate_input                clk        825        34.8, 69.9            86.4 ps
+u_gate_dct                  clk        1,672      78.6, 75.6            56.1 ps
+u_gate_idtx                 clk        1,130      78.3, 76.1            56.1 ps
+u_gate_wht                  clk        156        80.0, 75.6            107.6 ps
+u_gate_select               clk        790        82.0, 76.1            55.9 ps
+u_gate_output               clk        1,042      129.0, 46.7           56.9 ps
 ungated                     clk        179 and    root tree
                                        7 SRAMs
-u_gate_regs                 axi_clk    94         146.2, 106.4          112.9 ps
-u_rate_dct.u_gate           axi_clk    256        143.6, 101.5          88.6 ps
-u_rate_idtx.u_gate          axi_clk    256        120.7, 105.0          89.3 ps
-u_rate_wht.u_gate           axi_clk    256        144.6, 100.2          88.4 ps
+u_gate_regs                 axi_clk    94         144.8, 106.4          118.4 ps
+u_rate_dct.u_gate           axi_clk    256        144.7, 99.4           108.1 ps
+u_rate_idtx.u_gate          axi_clk    256        117.3, 101.0          109.4 ps
+u_rate_wht.u_gate           axi_clk    256        144.6, 99.6           89.5 ps
 ungated                     axi_clk    11         root tree
 ==========================  =========  =========  ====================  ==============
 
+The figures are those of release 1.0 (runs/release_1.0.rst, Clock tree).
 Arrivals are the mean of the early and late arrival at the gate's clock pin on
 the routed and extracted layout. A gate over few registers gets its clock later
 in the tree, so that its registers are balanced with the rest. Without the
 hold on their sites, the tree step moved the gates up to 29 um towards their
-registers and away from their enable flops.
+registers and away from their enable flops (first placement, runs
+backend-no-cut and backend-gates-held in runs/backend_clock_tree.rst).
 
 The SRAM clock pins are sinks of the clk tree at the level of the registers,
 and the tree balances them with the registers. They are therefore not taken
-off the tree before it is built. Their arrivals lie within 6.5 ps of the
-register mean at SS and within 3.5 ps at FF.
+off the tree before it is built. In release 1.0 their arrivals lie within
+4.1 ps of the clk mean at SS and within 8.0 ps at FF.
 
 Insertion delay
 ---------------
 
 The chip delivers clk and axi_clk with balanced latency, and the paths between
 them are timed at 1 ns. Both trees are therefore built to one insertion delay.
-The clk tree, with 5,687 sinks, sets it. The axi_clk tree, with 873 sinks,
-comes out about 32 ps earlier at SS and 18 ps earlier at FF, and gets delay
-cells at its root. The tree step adds one cell at a time at the pin, tries
-BUFx2, BUFx3, BUFx4, BUFx5, BUFx6f and BUFx8 in it, and keeps the size that
-brings the mean register arrivals of the two clocks closest at both corners.
-It stops when the larger of the two gaps is under 3 ps or when no size lowers
-it. One BUFx2 was kept.
+The clk tree, with 5,801 sinks in release 1.0, sets it. The axi_clk tree, with
+873 sinks, came out 41.3 ps earlier at SS and 25.5 ps earlier at FF, and gets
+delay cells at its root. The tree step adds one cell at a time at the pin,
+tries BUFx2, BUFx3, BUFx4, BUFx5, BUFx6f and BUFx8 in it, and keeps the size
+that brings the mean register arrivals of the two clocks closest at both
+corners. It stops when the larger of the two gaps is under 3 ps or when no size
+lowers it. In release 1.0 a BUFx2 and a BUFx6f were kept, which left clk 2.5 ps
+early at SS and 1.4 ps late at FF.
 
 ==================  =========  ==============  ==============
-corner              clock      before balance  routed
+corner              clock      after the tree  routed
 ==================  =========  ==============  ==============
-SS                  clk        205.6 ps        194.3 ps
-SS                  axi_clk    173.9 ps        192.9 ps
-FF                  clk        114.0 ps        108.8 ps
-FF                  axi_clk    96.0 ps         106.7 ps
+SS                  clk        213.3 ps        206.1 ps
+SS                  axi_clk    215.8 ps        207.8 ps
+FF                  clk        119.6 ps        115.9 ps
+FF                  axi_clk    118.1 ps        114.1 ps
 ==================  =========  ==============  ==============
 
-The first column is the placement estimate right after the tree, the second
-the router's extraction of the routed layout.
+The table gives the mean arrival at the registers in release 1.0
+(runs/release_1.0.rst). The first column is the placement estimate after the
+tree step, with its delay cells and repair, the second the router's
+extraction of the routed layout.
 
 Slew and skew
 -------------
@@ -81,9 +86,9 @@ Slew and skew
 Sign-off allows 60 ps of slew at the register clock pins at the typical corner.
 The tree aims at 45 ps at the leaves at SS, where slews are about 1.4 times
 those at TT, so the limit is met at the slow corner too. Long root wires are
-buffered every 60 um at most (``-distance_between_buffers``). Without that,
-the root net of clk ran about 100 um to one gate and its clock pin saw 72 ps
-at SS. The buffering added 12 ps of insertion delay.
+buffered every 60 um at most (``-distance_between_buffers``). Without that, the
+root net of clk ran about 100 um to one gate and its clock pin saw 72 ps at SS.
+The buffering added 12 ps of insertion delay (runs/backend_clock_tree.rst).
 
 The skew limit of the tree is 30 ps. Sign-off holds the registers on port
 paths to the larger of 5% of the period and 30 ps from the mean arrival, which
@@ -104,35 +109,36 @@ both are repaired on extracted wires with margins of 5 ps.
 Figures
 -------
 
-Routed layout, extracted by the router, as of the first placement of the
-complete RTL (36,454 placed cells):
+Routed layout of release 1.0 (runs release-main and release-clean,
+runs/release_1.0.rst, 38,270 placed cells), extracted by the router:
 
 ==============================  =============  =============
 figure                          SS             FF
 ==============================  =============  =============
-clk mean register arrival       194.3 ps       108.8 ps
-clk registers, earliest         187.5 ps       101.0 ps
-clk registers, latest           200.8 ps       113.7 ps
-axi_clk mean register arrival   192.9 ps       106.7 ps
-largest offset from the mean    6.8 ps         7.8 ps
-largest register clock slew     46.9 ps
+clk mean sink arrival           206.1 ps       115.9 ps
+clk sinks, earliest             196.9 ps       109.6 ps
+clk sinks, latest               212.2 ps       123.9 ps
+axi_clk mean register arrival   207.8 ps       114.1 ps
+largest offset from the mean    9.2 ps         8.0 ps
+largest clock pin slew          44.4 ps
 ==============================  =============  =============
 
-The same layout in sign-off's timing (slack, clocks):
+The clk sinks are its registers and the seven SRAM clock pins. The same
+layout in sign-off's timing (slack, clocks):
 
 ==============================  ========================
 figure                          value
 ==============================  ========================
-clock latency, SS               196.0 ps
-clock skew                      13.8 ps
-port register skew              5.5 ps (limit 50 ps)
-clock slew, TT                  33.6 ps (limit 60 ps)
-setup slack                     +35.4 ps
-hold slack                      +11.2 ps at FF
+clock latency, SS               209.7 ps
+clock skew                      16.3 ps
+port register skew              9.5 ps (limit 50 ps)
+clock slew, TT                  32.3 ps (limit 60 ps)
+setup slack                     +30.0 ps
+hold slack                      +10.7 ps at FF
 ==============================  ========================
 
 Slack on paths to and from the SRAMs rests on their typical-only timing views
-and is an estimate. The tree took 233 clock buffers and one delay cell. Hold
-repair added 1,169 buffers after the tree and 695 after global routing, most
-of them on scan paths into SI pins and on the SRAM inputs, which need 50 ps of
-hold.
+and is an estimate. The trees took 292 clock buffers and two delay cells. Hold
+repair added 1,345 buffers after the tree and 839 after global routing. On the
+first placement most of them sat on scan paths into SI pins and on the SRAM
+inputs, which need 50 ps of hold (runs/backend_clock_tree.rst, Hold).

@@ -63,7 +63,7 @@ or run that covers it. Bench runs are named by their ``+test=`` argument
      - serious
      - No change: the ceiling guards against runaway growth. The planned size
        is tracked by the count of each synthesis.
-     - first synthesis count in runs/ and the README
+     - first synthesis count in runs/first_placement.rst and the README
    * - R7
      - Block n+1's read of its source rows overwrites block n's kept rows
        before n's lossless reconstruction leaves.
@@ -92,7 +92,7 @@ or run that covers it. Bench runs are named by their ``+test=`` argument
        of the same depth.
      - minor
      - Both have two stages, which keeps three cycles of reserve.
-     - placed timing at SS (runs/)
+     - placed timing at SS (run first-place, runs/first_placement.rst)
    * - R12
      - Eight equal chains each in one domain fit only some axi_clk shares of
        the flops.

@@ -14,8 +14,10 @@ query, by master and parent name for the macros and by port name for the pins.
 Outline
 -------
 
-The core is sized from the cell area of the first synthesis and the macro
-area, at 52% utilization over the whole core:
+The core is sized from the cell area of a synthesis and the macro area, at
+52% utilization over the whole core. It was last sized from the synthesis of
+the frozen RTL (run signoff-2, runs/signoff_2.rst), and later netlists keep
+that outline, because its die area is a locked limit:
 
 .. math::
 
@@ -33,20 +35,24 @@ on M4 tracks and the rows start on the macro edges. Core width and height are
 rounded up to whole sites and rows, which leaves the utilization a little
 under 52%.
 
-======================================  ====================  =====================
-figure                                  planned               first run
-======================================  ====================  =====================
-logic cells after synthesis             43,500                34,742
-cell area with scan flops               5,500 um2             5,333 um2
-macro area                              4,210 um2             4,213 um2
-core                                    172 x 108 um          170.96 x 107.46 um
-die                                                           175.28 x 109.62 um
-starting utilization                    52%                   51.9%
-======================================  ====================  =====================
+============================  ============  ====================  ======================
+figure                        planned       first-place           release 1.0
+============================  ============  ====================  ======================
+logic cells after synthesis   43,500        34,742                34,006
+cell area with scan flops     5,500 um2     5,333 um2             5,319 um2
+macro area                    4,210 um2     4,213 um2             4,213 um2
+core                          172 x 108 um  170.96 x 107.46 um    170.586 x 107.190 um
+die                                         175.28 x 109.62 um    174.906 x 109.350 um
+starting utilization          52%           51.9%                 52.1%
+============================  ============  ====================  ======================
 
-The first synthesis has about a fifth fewer logic cells than the 43,500 of the
-plan. The core is sized from the count that synthesis gives, and neither logic
-nor padding is added to reach the planned figure.
+The measured columns are the first placement of the complete RTL
+(runs/first_placement.rst) and release 1.0 (runs/release_1.0.rst), whose core
+is the frozen one. The release netlist is a little larger than the one that
+sized the frozen core, so it starts just over 52%. The first synthesis has
+about a fifth fewer logic cells than the 43,500 of the plan. The core is sized
+from the count that synthesis gives, and neither logic nor padding is added to
+reach the planned figure.
 
 Macro row
 ---------
@@ -69,7 +75,7 @@ u_lvl_dct    fakeram_256x64    MY           the strip east of the row
 
 u_inbuf0 starts at the west edge of the core. The row is 136.3 um long, five
 macros of 16.72 um, two of 8.36 um and three channels of 12 um, and the strip
-east of it takes the rest of the core width (34.6 um in the first run). The
+east of it takes the rest of the core width (about 34 um in the frozen core). The
 output unit, which reads the level macros and drives the east pins, fills most
 of that strip.
 
@@ -135,11 +141,11 @@ block M1 to M4. The M9 step of 1.16 um puts a VDD and VSS pair in every macro
 channel and several straps of each net over every SRAM, the narrow 256x32
 ones included. The strip east of the row is covered by the same step.
 
-With the chip's bumps on a 50 um grid as the only feed points, each bump pad
-of 16 um lands on six or seven M9 straps of its net. The drop of the release layout
-is given in the README, and the grids that led to this one, among them three
-earlier M8 and M9 grids and the grid with M7 straps that the block used
-before, are recorded in runs/power_grid.rst.
+With the chip's bumps on a 50 um grid as the only feed points, each bump pad of
+16 um lands on six or seven M9 straps of its net. The drop of the release 1.0
+layout is 2.32% on VDD and 2.79% on VSS (runs/release_1.0.rst), and the grids
+that led to this one, among them three earlier M8 and M9 grids and the grid
+with M7 straps that the block used before, are recorded in runs/power_grid.rst.
 
 Clock plan
 ----------
@@ -180,12 +186,13 @@ u_regs                 north-east, 0.78 to 1, under the register pins
 clock gates            north middle, beside the clock pins
 =====================  ==================================================
 
-The bands are the part of the core north of the macro row: the lower band
-from 0.40 to 0.60 of the core height, the middle band to 0.78 and the upper
-band to the north edge. In the first run most units stayed near their start
-areas. The clock gates moved to the centroids of their flops, and the IDTX
-rate table moved east beside the other two tables, towards the register file,
-whose write and read-back buses to each table are wider than the lookup.
+The bands are the part of the core north of the macro row: the lower band from
+0.40 to 0.60 of the core height, the middle band to 0.78 and the upper band to
+the north edge. In the first placement (run first-place) most units stayed near
+their start areas. The clock gates moved to the centroids of their flops, and
+the IDTX rate table moved east beside the other two tables, towards the
+register file, whose write and read-back buses to each table are wider than the
+lookup.
 
 Scan
 ----
@@ -203,8 +210,10 @@ clk flops through a DLLx1 lock-up latch clocked by axi_clk. Each scan_out is
 driven by an AND with scan_mode, so it stays low outside scan, and scan_en
 reaches the scan enables through a buffer tree that electrical repair builds.
 
-In the first run the axi_clk domain had 870 scan flops and clk 5,677, so one
-chain of 870 took axi_clk and seven of 811 took clk, a spread of 7%.
+In the first placement (run first-place) the axi_clk domain had 870 scan
+flops and clk 5,677, so one chain of 870 took axi_clk and seven of 811 took
+clk, a spread of 7%. In release 1.0 clk has 5,791 scan flops in seven chains
+of 827 or 828, a spread of 4.9% (``views/txd_scan.txt`` of that release).
 
 Check
 -----

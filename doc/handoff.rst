@@ -87,7 +87,8 @@ are ignored, since the registers sit at word addresses. No combinational path
 crosses the block, so every output is timed from a clock edge. in_ready has
 arcs from both clocks, because RUN and a held rate-table write in the register
 file act on it in the same cycle (Interface chapter). The figures are those of
-the release 1.0 layout.
+the release 1.0 layout (run release-main, runs/release_1.0.rst, Hand-off
+views).
 
 Constraints
 -----------
@@ -103,8 +104,12 @@ session by file name.
 Committed views
 ---------------
 
-``views/`` holds the abstract, the four timing models, both written SDCs and
-the Vt report. ``make views-commit`` runs ``make views`` and, once every
+``views/`` holds eleven views: the abstract (``txd.lef``), the four timing
+models (``txd_ss.lib``, ``txd_ff.lib``, ``txd_shift_ss.lib``,
+``txd_shift_ff.lib``), both written SDCs (``txd_func.sdc``,
+``txd_shift.sdc``), the Vt report (``vt.rpt``), the power report
+(``txd_power.rpt``) and the scan description (``txd_scan.def``,
+``txd_scan.txt``). ``make views-commit`` runs ``make views`` and, once every
 read-back check has passed, copies these files from ``build/txd/views/``. Each
 of them begins with a comment in its own syntax that names the make target
 and the script that generated it. In the files of the layout tool this line
@@ -119,18 +124,18 @@ A view is added to the committed set through ``COMMITTED_VIEWS`` in
 ``flow/views.mk``. It needs a rule that writes its first line in the same way,
 and a ``[[rebuilt]]`` entry of its own.
 
-The views are reproducible. After ``build/txd/views/`` was deleted and built
-again from the same layout, every view and both figure files were equal byte
-for byte to those of the first build. Only the run times and memory figures in
-the logs differed. The GDS view is a copy of the final GDS, which holds the
-time of the GDS merge in its library and structure headers, so a new merge of
-the same DEF gives a different file.
+The views are reproducible. In run release-clean (runs/release_1.0.rst) a
+clean clone built all eleven views equal to the committed ones, and a GDS,
+netlist and SPEF with the same SHA-256 sums as run release-main. The GDS view
+is a copy of the final GDS, and the merge (``scripts/gds_merge.py``) writes no
+time stamps into its library and structure headers, so one DEF always gives
+the same file.
 
 Read-back checks
 ----------------
 
 ``make views`` fails if any of these fails. The figures are those of the
-release 1.0 layout.
+release 1.0 layout (run release-main, runs/release_1.0.rst, Hand-off views).
 
 ========================  ===========================================================  ==========================
 view                      check                                                        result
@@ -169,12 +174,12 @@ shift mode untimed.
 
 Note that the sign-off command and the layout tool also read an output budget
 given with ``-reference_pin`` differently. At SS in the functional mode the
-sign-off command gives +59.5 ps on its worst output path, from the last stage
-of the AXI reset synchronizer (``u_rst_sync_axi.sync_stage3``) to in_ready,
-and +73.7 ps from the last stage of the core one to rec_valid. The layout
-tool's read-back gives +24.8 ps as the worst setup slack of the whole block
-and names no path, so its slack on these two paths cannot be read from the
-views' logs. Both readings are met.
+sign-off command of run release-main gives +59.5 ps on its worst output path,
+from the last stage of the AXI reset synchronizer
+(``u_rst_sync_axi.sync_stage3``) to in_ready, and +73.7 ps from the last stage
+of the core one to rec_valid. The layout tool's read-back gives +24.8 ps as the
+worst setup slack of the whole block and names no path, so its slack on these
+two paths cannot be read from the views' logs. Both readings are met.
 
 The 20 drivers without parasitics are all the inverted carry output (CON) of a
 full adder (FAx1) whose carry is not used. In the final DEF
@@ -184,8 +189,8 @@ final DEF that connects two or more pins has a ``*D_NET`` in ``txd.spef``. The
 read-back was seen to fail on a copy of an earlier ``txd.spef`` without the
 ``*D_NET`` of one loaded net (``_11478_``, from the sum output of the same
 kind of adder to an AO32 input), also with the layout's unannotated count
-raised to match. The sign-off run of the release 1.0 layout plants the same
-kind of fault (``spef_net_dropped``), and the read-back failed on it with
+raised to match. The release bars of run release-main plant the same kind of
+fault (``spef_net_dropped``), and the read-back failed on it with
 ``unannotated driver on a loaded net``.
 
 Not checked by ``make views``: the models against flat timing of a top, the
@@ -228,8 +233,8 @@ first buffer is driven from outside and is not counted, and neither are
 glitches. The report fails unless the parts add up to the layout tool's own
 power groups.
 
-The figures below come from the release 1.0 layout, with every pin
-annotated from the dump in both windows.
+The figures below come from ``views/txd_power.rpt`` of release 1.0 (run
+release-main), with every pin annotated from the dump in both windows.
 
 ==========================  ============  ============
 part                        sustained     idle
@@ -317,21 +322,20 @@ chain  clock    flops  polarity       clock gates
 7      clk      828    non-inverting  select, output
 =====  =======  =====  =============  ==================================
 
-The figures are those of the release 1.0 layout. The chains hold 6,661 flops
-and their lengths lie within 4.9% of each other. No chain crosses between
-clocks, so there are no lock-up latches. Every flop is an SDFH with output QN
-only. Links on chains 1 to 6 also pass through 60 inverters in all, because
-timing repair rebuffered nets that the chains share with the logic, so the
-polarity of a flop follows from the DEF and not from its place. In capture
-each clock gate follows its enable flop (``enable_dct`` and the others,
-``gate_enable`` in the rate tables), which is itself on a chain and opens the
-gate when it holds 1. The six reset synchronizer flops are not scanned. With
-rst_n and axi_rst_n held high for three edges of each clock they release both
-resets before capture.
+The figures are those of ``views/txd_scan.txt`` of release 1.0 (run
+release-main). The chains hold 6,661 flops and their lengths lie within 4.9% of
+each other. No chain crosses between clocks, so there are no lock-up latches.
+Every flop is an SDFH with output QN only. Links on chains 1 to 6 also pass
+through 60 inverters in all, because timing repair rebuffered nets that the
+chains share with the logic, so the polarity of a flop follows from the DEF and
+not from its place. In capture each clock gate follows its enable flop
+(``enable_dct`` and the others, ``gate_enable`` in the rate tables), which is
+itself on a chain and opens the gate when it holds 1. The six reset
+synchronizer flops are not scanned. With rst_n and axi_rst_n held high for
+three edges of each clock they release both resets before capture.
 
-The SCANCHAINS section, merged into the final DEF, was read by OpenROAD and
-written back with the same chains, pins, partitions and order. This was done
-once by hand and is not part of the make rules.
+No make rule reads the SCANCHAINS section back into a layout tool, and no run
+record holds such a read-back.
 
 Make targets
 ------------
@@ -341,19 +345,19 @@ The rules are in ``flow/views_reports.mk`` and are collected in
 (``build/signoff/txd/report.json`` by default), so the power report needs a
 sign-off run on the same layout.
 
-===============================  =========================================  ============
-target                           made from                                  run time
-===============================  =========================================  ============
-``$(VIEWS)/txd_power.rpt``       final netlist, DEF and SPEF, testbench,    about 50 s,
-                                 sign-off report                            2 threads
-``$(REPORTS)/scan/shift.txt``    final netlist, scan shift simulation       4 s
-``$(VIEWS)/txd_scan.def``,       final netlist and DEF, ``shift.txt``       4 s
+===============================  =========================================
+target                           made from
+===============================  =========================================
+``$(VIEWS)/txd_power.rpt``       final netlist, DEF and SPEF, testbench,
+                                 sign-off report
+``$(REPORTS)/scan/shift.txt``    final netlist, scan shift simulation
+``$(VIEWS)/txd_scan.def``,       final netlist and DEF, ``shift.txt``
 ``$(VIEWS)/txd_scan.txt``
-===============================  =========================================  ============
+===============================  =========================================
 
-Both reports were written twice from the same inputs and were identical. Each
-script was seen to fail, with exit status 1 and no report written, on these
-inputs.
+In run release-clean both reports came out equal to the committed ones of run
+release-main. Each script was seen to fail, with exit status 1 and no report
+written, on these inputs.
 
 =============================================  ===============================================
 bad input                                      result
@@ -454,7 +458,8 @@ Bounds
 
 The bounds were set from the spread measured on an earlier layout and are
 kept. The figures below are the model's slack minus the flat slack on the
-release 1.0 layout, in ps, over both modes.
+release 1.0 layout, in ps, over both modes (run release-main,
+runs/release_1.0.rst, Model check).
 
 =========================  ================  ================
 ports and check            SS                FF
@@ -513,10 +518,9 @@ far outside both bounds.
 Results
 ~~~~~~~
 
-The figures come from the views of the release 1.0 layout, written by
-``make views`` with the shift models, and the check ended in PASS. Slack is
-in ps, and each run time is one session on four threads. The report was
-written 8.0 s after the top's netlist.
+The figures come from the model check of run release-main on the views of
+release 1.0 (runs/release_1.0.rst, Model check), and the check ended in PASS.
+Slack is in ps, and each run time is one session on four threads.
 
 =====  ======  ===============  ===============  ============================  ============
 mode   corner  worst setup,     worst hold,      largest model - flat          run time,
@@ -556,9 +560,9 @@ the model run`` (and the same for ``u_b``). The second moves both
 clock-to-output arcs of one output by 30 ps. The check then printed
 ``pessimistic by 32.69 ps`` for setup and ``optimistic by 28.96 ps`` for hold
 on rec_data[3] of both copies. Both runs ended with ``port checks differ from
-flat timing`` and exit status 2 from make. The sign-off run of the release 1.0
-layout plants the first of these faults (``model_arc_dropped``), and the check
-failed on it in the same way.
+flat timing`` and exit status 2 from make. The release bars of run
+release-main plant the first of these faults (``model_arc_dropped``), and the
+check failed on it in the same way.
 
 Not checked: the minimum period and pulse width arcs, the pin limits of the
 models, and power, which the models do not contain.

@@ -6,10 +6,11 @@ is the same hard macro, ``txd``, with its own clocks, resets, sample stream,
 reconstruction port, entropy-coder port, register interface and scan chains.
 
 The figures in this chapter are those of the release 1.0 layout and of the
-views built from it, unless another run is named. They are renewed at
-each release. The views committed in ``views/`` are equal to those in
-``build/txd/views/`` for this layout, and the Hand-off views chapter
-describes how each is made and checked.
+views built from it (runs release-main and release-clean,
+runs/release_1.0.rst), unless another run is named. They are renewed at each
+release. The eleven views committed in ``views/`` are those that the
+sign-off's rebuilt check found equal to the build of release 1.0, and the
+Hand-off views chapter describes how each is made and checked.
 
 ========================================================  ===============================================
 view                                                      used at the chip for
@@ -17,8 +18,12 @@ view                                                      used at the chip for
 ``views/txd.lef``                                         placement, signal and supply pins, blockage
 ``views/txd_ss.lib``, ``views/txd_ff.lib``                functional timing at SS and FF
 ``views/txd_shift_ss.lib``, ``views/txd_shift_ff.lib``    scan shift timing at SS and FF
+``views/txd_func.sdc``, ``views/txd_shift.sdc``           timing the block itself in each mode, port
+                                                          budgets resolved
 ``views/txd_scan.def``                                    the eight chains for ATPG (DEF SCANCHAINS)
+``views/txd_scan.txt``                                    summary of the chains, modes and clock gates
 ``views/txd_power.rpt``                                   power at TT, sustained and idle
+``views/vt.rpt``                                          cells by threshold, standard-cell leakage
 ``txd.gds``, ``txd.v``, ``txd.spef``                      GDS merge, flat timing and LVS of the top, from
                                                           ``build/txd/views/`` (not committed)
 ========================================================  ===============================================
@@ -90,8 +95,8 @@ wire over the block, and its M8 and M9 mesh stops at the block.
 Chip cells and chip supply straps are kept 1.08 um (four rows) from the
 outline on all sides. This is the halo that the block keeps around its own
 SRAMs so that the router can reach their pins, and it also clears the block's
-shapes that cross the south edge, by 0.046 um in the GDS
-(``build/txd/views/check.rpt``) and 0.040 um in the abstract's blockage.
+shapes that cross the south edge, by 0.046 um in the GDS (read-back of run
+release-main, runs/release_1.0.rst) and 0.040 um in the abstract's blockage.
 
 Supply
 ~~~~~~
@@ -171,11 +176,11 @@ only while the chip keeps the skew. The models contain no path between the
 clocks inside the block, so chip timing must check the skew itself.
 
 Note that the clk pin loads its driver six to seven times as much as the
-axi_clk pin (pin loads from ``views/txd_ss.lib`` and ``views/txd_ff.lib``),
-so equal drivers do not give equal arrival. In the model check each pin had a
-separate BUFx12f, and clk arrived 9.9 ps after axi_clk at SS
-(``build/txd/model_check/model_check.rpt``).
-The chip's clock tree must balance the two pins to the limit.
+axi_clk pin (pin loads from ``views/txd_ss.lib`` and ``views/txd_ff.lib``), so
+equal drivers do not give equal arrival. In the model check each pin had a
+separate BUFx12f, and clk arrived 9.9 ps after axi_clk at SS (model check of
+run release-main, runs/release_1.0.rst). The chip's clock tree must balance the
+two pins to the limit.
 
 In scan shift both pins carry the 100 MHz test clock with the same edges.
 
@@ -289,8 +294,8 @@ The model check places two copies on a small top, with a register at every
 pin and the scan outputs of the first copy joined to the scan inputs of the
 second, and times each boundary path with the models and flat. Its bounds
 are 2.0 ps optimistic and 5.0 ps pessimistic at each of the 790 boundary
-ports. The figures are slack in ps from
-``build/txd/model_check/model_check.rpt``, which ended in PASS.
+ports. The figures are slack in ps from the model check of run release-main
+(runs/release_1.0.rst, Model check), which ended in PASS.
 
 =====  ======  ===============  =============  ===============================  ====================
 mode   corner  worst setup,     worst hold,    largest model - flat             whole top flat,
@@ -348,16 +353,16 @@ shift models, the other scan pins against clk.
 Chaining the two copies
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-When scan_out[k] of one copy drives scan_in[k] of the other, the chip has
-eight chains of 1,654 to 1,740 flops, and each of them is non-inverting,
-since the two halves of a chain have the same polarity. Chain 0 then runs
-from axi_clk flops to axi_clk flops, the others from clk to clk. The link is
-timed by the shift models. In the model check, with the pins joined directly
-and without lock-up latches, the links had at least 9,459.2 ps of setup slack
-at SS and 266.5 ps (SS) and 116.9 ps (FF) of hold slack, and the models
-agreed with flat timing within 1.0 ps (``build/txd/model_check/``, the
-shift slack files). The chip must time the links with the skew of its
-test clock between the two copies.
+When scan_out[k] of one copy drives scan_in[k] of the other, the chip has eight
+chains of 1,654 to 1,740 flops, and each of them is non-inverting, since the
+two halves of a chain have the same polarity. Chain 0 then runs from axi_clk
+flops to axi_clk flops, the others from clk to clk. The link is timed by the
+shift models. In the model check, with the pins joined directly and without
+lock-up latches, the links had at least 9,459.2 ps of setup slack at SS and
+266.5 ps (SS) and 116.9 ps (FF) of hold slack, and the models agreed with flat
+timing within 1.0 ps (run release-main, runs/release_1.0.rst, Model check). The
+chip must time the links with the skew of its test clock between the two
+copies.
 
 Leaving scan
 ~~~~~~~~~~~~
@@ -413,9 +418,10 @@ The views in this chapter are of the release 1.0 layout (38,270 placed
 cells). It carries the RTL change of commit 427c500 (CTRL acts at the edge
 where the AXI reset acts, and the output clock gate opens for the decision)
 and the power grid whose rails and SRAM stripes rise straight to M9, with the
-outline unchanged. The sign-off command passed on this layout with no check
-left unrun (``build/signoff/txd/report.json``), but the run is not yet
-recorded in ``runs/``. What the sign-off does not cover is listed under Open
+outline unchanged. The whole sign-off and the release bars passed on this
+layout with no check left unrun, in the working checkout and from a clean
+clone of commit 4739e15 (runs release-main and release-clean,
+runs/release_1.0.rst). What the sign-off does not cover is listed under Open
 items.
 
 Open items
@@ -432,7 +438,8 @@ Open items
   chooses, and found no marker beyond the rules that stock blocks also
   break.
 - The RTL comparison is not a full proof. 596 of its 20,615 compare points
-  (the dequantizer's product bits) rest on 20,000 random cycles.
+  (the dequantizer's product bits) rest on 20,000 random cycles (run
+  release-main).
 - LVS and the equivalence proof treat the SRAMs as black boxes. The GDS
   holds each SRAM as an empty cell of its LEF size, because the kit ships no
   layout for these macros, so the chip's GDS merge must supply them.
@@ -448,8 +455,8 @@ Open items
   writer gave ec_ready a falling hold arc 2.9 ps above the timer's worst
   path, for a cause not found. On the release 1.0 layout ec_ready lies
   1.3 ps below flat timing at SS, and the arc was not examined again.
-- The SCANCHAINS section was read back by OpenROAD once by hand and is not
-  part of the make rules.
+- No make rule reads the SCANCHAINS section back into a layout tool, and no
+  run record holds such a read-back.
 - Two mutants survive, both shown to change no output.
 - The synthesized size is about a fifth below the planned 43,500 logic
   cells (Plan, Size), and the outline is the one sized from the synthesis

@@ -152,25 +152,25 @@ cycle. A read and a write that are accepted at the same edge are independent.
 If they name the same register, the read returns the value from before the
 write.
 
-=======  ============  ====  =========  ===============================================
-address  name          type  reset      contents
-=======  ============  ====  =========  ===============================================
-0x000    ID            RO    0x54584401 block identifier and version
-0x004    CTRL          RW    0x0000000E bit 0 RUN, bit 1 DCT_EN, bit 2 IDTX_EN,
-                                        bit 3 WHT_EN; other bits read 0
-0x008    STATUS        RO    see below  bit 0 core reset active, bit 1 rate-table write
-                                        waiting, bit 2 input stopped, bits 14:8 slots
-                                        in use (0 to 64)
-0x00C    COUNT_CLEAR   WO    0          write 1 to bit k to clear counter k below
-0x010    COUNT_DCT     RO    0          blocks that chose DCT_DCT (counter 0)
-0x014    COUNT_IDTX    RO    0          blocks that chose IDTX (counter 1)
-0x018    COUNT_WHT     RO    0          blocks that chose WHT (counter 2)
-0x01C    COUNT_NONE    RO    0          blocks with no eligible candidate (counter 3)
-0x020    COUNT_PROTO   RO    0          protocol errors (counter 4)
-0x100    RATE_DCT      RW    none       DCT_DCT lane table, 8 words
-0x120    RATE_IDTX     RW    none       IDTX lane table, 8 words
-0x140    RATE_WHT      RW    none       WHT lane table, 8 words
-=======  ============  ====  =========  ===============================================
+=======  ============  ====  ==========  ===============================================
+address  name          type  reset       contents
+=======  ============  ====  ==========  ===============================================
+0x000    ID            RO    0x54584401  block identifier and version
+0x004    CTRL          RW    0x0000000E  bit 0 RUN, bit 1 DCT_EN, bit 2 IDTX_EN,
+                                         bit 3 WHT_EN; other bits read 0
+0x008    STATUS        RO    see below   bit 0 core reset active, bit 1 rate-table write
+                                         waiting, bit 2 input stopped, bits 14:8 slots
+                                         in use (0 to 64)
+0x00C    COUNT_CLEAR   WO    0           write 1 to bit k to clear counter k below
+0x010    COUNT_DCT     RO    0           blocks that chose DCT_DCT (counter 0)
+0x014    COUNT_IDTX    RO    0           blocks that chose IDTX (counter 1)
+0x018    COUNT_WHT     RO    0           blocks that chose WHT (counter 2)
+0x01C    COUNT_NONE    RO    0           blocks with no eligible candidate (counter 3)
+0x020    COUNT_PROTO   RO    0           protocol errors (counter 4)
+0x100    RATE_DCT      RW    none        DCT_DCT lane table, 8 words
+0x120    RATE_IDTX     RW    none        IDTX lane table, 8 words
+0x140    RATE_WHT      RW    none        WHT lane table, 8 words
+=======  ============  ====  ==========  ===============================================
 
 RUN must be set before the input accepts a block, and clearing it stops the
 input at the next block boundary, by the cycle rule under Sample stream. The

@@ -30,22 +30,22 @@ could never be read, and P = 3 has no whole-cycle schedule.
 Units
 -----
 
-==============  ================  ============================================
-unit            module            function
-==============  ================  ============================================
-input           ``txd_input``     capture register, framing, slots, pacing,
-                                  staging banks, input buffer writes
-DCT_DCT lane    ``txd_dct_lane``  forward 2-D DCT, quantize, rate, dequantize,
-                                  inverse 2-D DCT, reconstruct, SSE
-IDTX lane       ``txd_idtx_lane`` the same chain around the identity transform
-lossless lane   ``txd_wht_lane``  forward WHT and rate, zero distortion
-selector        ``txd_select``    lambda x R, J, the decision, the counters
-output          ``txd_output``    reconstruction port, decision queue, level
-                                  port, slot release
-register file   ``txd_regs``      AXI4-Lite slave, CTRL, STATUS, counter
-                                  read-back, rate-table writes
+==============  ==================  ============================================
+unit            module              function
+==============  ==================  ============================================
+input           ``txd_input``       capture register, framing, slots, pacing,
+                                    staging banks, input buffer writes
+DCT_DCT lane    ``txd_dct_lane``    forward 2-D DCT, quantize, rate, dequantize,
+                                    inverse 2-D DCT, reconstruct, SSE
+IDTX lane       ``txd_idtx_lane``   the same chain around the identity transform
+lossless lane   ``txd_wht_lane``    forward WHT and rate, zero distortion
+selector        ``txd_select``      lambda x R, J, the decision, the counters
+output          ``txd_output``      reconstruction port, decision queue, level
+                                    port, slot release
+register file   ``txd_regs``        AXI4-Lite slave, CTRL, STATUS, counter
+                                    read-back, rate-table writes
 rate table      ``txd_rate_table``  one lane's table, placed beside its lane
-==============  ================  ============================================
+==============  ==================  ============================================
 
 Macros, clock gates and synchronizers sit behind ``txd_sram_256x64``,
 ``txd_sram_256x32``, ``txd_clock_gate`` and ``txd_reset_sync``. The register
@@ -60,23 +60,24 @@ reconstruction, so the latency bound is a contract with the predictor.
 Size
 ----
 
-The plan estimated about 43,500 logic cells, and about 50,000 placed cells
-with scan, the clock tree and repair buffers. Synthesis gives 34,006 cells,
-and the routed block has 38,673. With P fixed at 2 the transform lanes carry
-two samples a cycle, and they multiply only by AV1's fixed cosine constants,
-which map to shifts and adds, and by the quantizer factors. They came out at
-a little over half of their estimate. The input's staging banks and the
-output's 64-entry decision store came out above theirs. No logic or padding
-is added to reach the estimate. The outline was sized from the synthesis of
-the frozen RTL (33,719 cells) and is kept for later netlists (Floorplan
-chapter).
+The plan estimated about 43,500 logic cells, and about 50,000 placed cells with
+scan, the clock tree and repair buffers. In release 1.0 synthesis gives 34,006
+cells and the routed block has 38,270 (runs/release_1.0.rst). With P fixed at 2
+the transform lanes carry two samples a cycle, and they multiply only by AV1's
+fixed cosine constants, which map to shifts and adds, and by the quantizer
+factors. They came out at a little over half of their estimate. The input's
+staging banks and the output's 64-entry decision store came out above theirs.
+No logic or padding is added to reach the estimate. The outline was sized from
+the synthesis of the frozen RTL (33,719 cells in run signoff-2,
+runs/signoff_2.rst) and is kept for later netlists (Floorplan chapter).
 
-Each unit below was synthesized alone without constraints (``make
-unit-sizes``), so the units add up to less than the flat synthesis, whose
-timing repair and top-level cells add about 2,200 cells.
+Each unit below was synthesized alone without constraints (``make unit-sizes``
+on the RTL of release 1.0, runs/release_1.0.rst), so the units add up to less
+than the flat synthesis, whose timing repair and top-level cells add about
+2,200 cells.
 
 ==========================  ==============  =============
-unit                        estimate        synthesized
+unit                        estimate        release 1.0
 ==========================  ==============  =============
 input                       2,500           3,333
 DCT_DCT lane                17,000          9,565
@@ -88,7 +89,7 @@ register file and three     6,000           4,481
 rate tables
 total                       43,500          31,777
 flat synthesis                              34,006
-placed and routed           about 50,000    38,673
+placed and routed           about 50,000    38,270
 ==========================  ==============  =============
 
 Pipeline and latency
@@ -304,8 +305,8 @@ review or a failing test, named in its commit. The one change since is commit
 427c500, for the findings D1 and D5 of the design review. The outline below
 stays as it was frozen, and the floorplan keeps it for later netlists.
 
-The outline that the first synthesis and the 52% starting utilization give,
-for the locked limits:
+The outline that the synthesis of the frozen RTL and the 52% starting
+utilization give (run signoff-2, runs/signoff_2.rst), for the locked limits:
 
 =================  ==========================
 figure             value

@@ -274,9 +274,10 @@ lies between 6 cycles after the rst_n pin falls and 2 cycles after it rises.
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic. The
-bench catches 29 of the first and 19 of the second. Two survive, and both were
-shown to change no output:
+Sign-off draws 30 mutants over all modules and 20 more in control logic. In
+the sign-off of release 1.0 (run release-main, runs/release_1.0.rst) the bench
+caught 29 of the first and 19 of the second. Two survive, and both were shown
+to change no output:
 
 - In the forward DCT_DCT column pass, bit 0 of the operand of the C32
   multiply stuck at 1 in its ``<<< 4`` term adds 16 to the product only when

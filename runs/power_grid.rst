@@ -49,18 +49,18 @@ such pads without breaking M8.S.1. The rail stacks were therefore ended below
 M8: first on nothing but M9 with M8 over the macros only, then on narrow M7
 straps under a full M8 mesh.
 
-===============================  ==========  ==========  ======================
-grid                             drop VDD    drop VSS    deck, beyond stock
-===============================  ==========  ==========  ======================
-M8 0.08 um between rails         14.05%      15.18%      2,909 markers
-M8 1.6 um over macros only       5.24%       7.24%       none
-M7 0.544 um under M9, M8 2.0 um  3.22%       3.29%       1,478 V6.S.1-2-3
+===============================  ==============  ==========  ==========  ======================
+grid                             run             drop VDD    drop VSS    deck, beyond stock
+===============================  ==============  ==========  ==========  ======================
+M8 0.08 um between rails         signoff-1       14.05%      15.18%      2,909 markers
+M8 1.6 um over macros only       grid-m8-macros  5.24%       7.24%       none
+M7 0.544 um under M9, M8 2.0 um  grid-m7-wide    3.22%       3.29%       1,478 V6.S.1-2-3
 at 6.0 um, M9 2.0 um
-the same, cut pitch 0.114 um,    2.64%       3.09%       none
+the same, cut pitch 0.114 um,    grid-m7-cut     2.64%       3.09%       none
 own M7 straps over each SRAM
-the same, M7 0.288 um every      2.54%       2.79%       none
+the same, M7 0.288 um every      grid-m7-dense   2.54%       2.79%       none
 2.32 um
-===============================  ==========  ==========  ======================
+===============================  ==============  ==========  ==========  ======================
 
 Where the drop stayed high it lay at the SRAMs in the south-west, farthest
 from their net's bumps, until the M8 mesh and the SRAMs' own M7 straps came
@@ -68,10 +68,10 @@ in. The last miss was a clock buffer in the first channel (21.6 mV at
 (29.2, 14.0)), at the far end of a rail from its stack. Halving the M7 pitch
 brought every rail point within 2.32 um of a stack.
 
-The last grid passed every check of a whole sign-off run on that layout but
-record (the run had no row of its own), with setup +33.4 ps and hold
-+11.1 ps, 38,080 cells and 54.6% utilization. M7 supply straps cover 12% of M7
-over the logic.
+The last grid (run grid-m7-dense) passed every check of a whole sign-off run
+on that layout but record (the run had no row of its own), with setup
++33.4 ps and hold +11.1 ps, 38,080 cells and 54.6% utilization. M7 supply
+straps cover 12% of M7 over the logic.
 
 Not checked: the deck ran on 40 of the die's 198 windows, as the sign-off
 command chooses. The drop rests on the SRAMs' Liberty and the fixed 3 mW, so
@@ -113,23 +113,26 @@ SRAM pads that a strap of their own net only partly covered left 330 router
 markers on M8 (78 Metal Spacing, 252 Min Step), and these stacks are now taken
 out as well.
 
-=========================================  ========  ========  ============  ========  =======
-grid                                       drop VDD  drop VSS  beyond stock  setup     hold
-=========================================  ========  ========  ============  ========  =======
-M7 straps every 2.32 um (the grid above)   2.54%     2.79%     none          +33.4 ps  +11.1 ps
-M9 1.2 um every 2.32 um, M8 0.36 um        3.64%     3.70%     none          +28.3 ps  +11.2 ps
-M9 0.6 um every 1.16 um, M8 0.40 um        3.01%     3.47%     none          +31.9 ps  +11.8 ps
-the same, M8 widened between stacks,       2.43%     2.89%     13 M8.S.4     +30.9 ps  +10.8 ps
+=========================================  ====================  ========  ========  ============  ========  ========
+grid                                       run                   drop VDD  drop VSS  beyond stock  setup     hold
+=========================================  ====================  ========  ========  ============  ========  ========
+M7 straps every 2.32 um (the grid above)   signoff-2             2.54%     2.79%     none          +33.4 ps  +11.1 ps
+M9 1.2 um every 2.32 um, M8 0.36 um        grid-m9-stack         3.64%     3.70%     none          +28.3 ps  +11.2 ps
+M9 0.6 um every 1.16 um, M8 0.40 um        grid-m9-half-step     3.01%     3.47%     none          +31.9 ps  +11.8 ps
+the same, M8 widened between stacks,       grid-m8-widened       2.43%     2.89%     13 M8.S.4     +30.9 ps  +10.8 ps
 M9 0.64 um
-the same, M9 0.66 um, widening kept        2.40%     2.85%     none          +25.3 ps  +11.7 ps
+the same, M9 0.66 um, widening kept        grid-m8-widened-edge  2.40%     2.85%     none          +25.3 ps  +11.7 ps
 whole at the north edge
-the same, widening also over the stacks    2.33%     2.80%     none          +25.3 ps  +11.7 ps
+the same, widening also over the stacks    grid-m8-widened-own   2.33%     2.80%     none          +25.3 ps  +11.7 ps
 of the strap's own net
-=========================================  ========  ========  ============  ========  =======
+=========================================  ====================  ========  ========  ============  ========  ========
 
 Beyond stock counts the deck's markers in rules that stock blocks do not break.
 Slack is the sign-off command's, at the slow corner for setup and the fast one
-for hold. The first grid lost at the SRAMs, most at the narrow
+for hold, and the rows of these runs in runs.csv give the same figures. The
+flow's own timing at its final stage gave 0.9 to 4.0 ps less setup slack on the
+same layouts (+24.5, +27.9, +30.0, +22.1 and +22.2 ps from the second row on).
+The first grid lost at the SRAMs, most at the narrow
 u_rec_dct (25.5 mV on VDD). It had a single VDD strap of M9 over that macro and
 32 stacks from its VDD stripes, against 165 to the M7 straps of the grid
 above. Each SRAM draws about 8.4 mA, and a stack from M4 to M9 has about
@@ -152,7 +155,8 @@ whole, past the core edge and inside the die. The last step stopped notching
 the widened pieces at the stacks that lie wholly under the strap of their own
 net, which halves the notches over the logic.
 
-The last grid passes the grid, routing, drc, ir, electrical and slack checks:
+The last grid (run grid-m8-widened-own) passes the grid, routing, drc, ir,
+electrical and slack checks:
 
 .. code-block:: text
 
@@ -164,11 +168,12 @@ The last grid passes the grid, routing, drc, ir, electrical and slack checks:
 
 Its VSS drop equals that of the grid with M7 straps within 0.1 mV, and its VDD
 drop is 1.5 mV lower. Setup slack came out 8 ps lower than in the sign-off run
-of the grid above (+25.3 against +33.4 ps) and hold 0.6 ps higher, with 38,341
-cells, 5,728 um2 and a global route with no overflow (the first routes were
-short of 258 tracks, against 228). Supply straps cover 0% of M7 as the
-floorplan check measures it, and the longest piece of supply metal on M3 to M7
-is a stack pad of 0.40 um.
+of the grid above on the same RTL (+25.3 against +33.4 ps, runs
+grid-m8-widened-own and signoff-2) and hold 0.6 ps higher, with 38,341 cells,
+5,728 um2 and a global route with no overflow (the first routes were short of
+258 tracks, against 228). Supply straps cover 0% of M7 as the floorplan check
+measures it, and the longest piece of supply metal on M3 to M7 is a stack pad
+of 0.40 um.
 
 These figures set the limits of the grid. An M8 strap can be at most 0.42 um
 wide on its rail line, because the pads of the rails on either side lie

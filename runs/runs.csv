@@ -18,11 +18,11 @@ signoff-clean,9df3b4f,whole sign-off from a clean checkout of ebda105 (PASS),33.
 signoff-3,427c500,whole sign-off (FAIL: bench copy in between),34.2,0.0,10.6,0,0,5758,38673,signoff_3.rst
 signoff-4,427c500,whole sign-off (PASS),34.2,0.0,10.6,0,0,5758,38673,signoff_3.rst
 release-check,427c500,release bars (PASS),34.2,0.0,10.6,0,0,5758,38673,signoff_3.rst
-grid-m9-stack,9df3b4f,gds (grid candidate),24.5,0.0,11.8,0,0,5759,38637,power_grid.rst
-grid-m9-half-step,9df3b4f,gds (grid candidate),27.9,0.0,12.1,0,0,5713,38205,power_grid.rst
-grid-m8-widened,9df3b4f,gds (grid candidate),30.0,0.0,10.3,0,13,5750,38555,power_grid.rst
-grid-m8-widened-edge,9df3b4f,gds (grid candidate),22.1,0.0,12.0,0,0,5728,38341,power_grid.rst
-grid-m8-widened-own,9df3b4f,gds (grid candidate),22.2,0.0,12.0,0,0,5728,38341,power_grid.rst
+grid-m9-stack,9df3b4f,gds and sign-off layout checks (grid candidate),28.3,0.0,11.2,0,0,5759,38637,power_grid.rst
+grid-m9-half-step,9df3b4f,gds and sign-off layout checks (grid candidate),31.9,0.0,11.8,0,0,5713,38205,power_grid.rst
+grid-m8-widened,9df3b4f,gds and sign-off layout checks (grid candidate),30.9,0.0,10.8,0,13,5750,38555,power_grid.rst
+grid-m8-widened-edge,9df3b4f,gds and sign-off layout checks (grid candidate),25.3,0.0,11.7,0,0,5728,38341,power_grid.rst
+grid-m8-widened-own,9df3b4f,gds and sign-off layout checks (grid candidate),25.3,0.0,11.7,0,0,5728,38341,power_grid.rst
 release-main,427c500,make release (whole sign-off PASS; release bars PASS),30.0,0.0,10.7,0,0,5717,38270,release_1.0.rst
 record-1.0,427c500,whole sign-off with --record (PASS),30.0,0.0,10.7,0,0,5717,38270,release_1.0.rst
 release-clean,427c500,make release from a clean clone of 4739e15 (PASS),30.0,0.0,10.7,0,0,5717,38270,release_1.0.rst

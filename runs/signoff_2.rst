@@ -29,6 +29,11 @@ placed cells               39,047             38,080
 power at TT, workload      53.7 mW            53.5 mW
 =========================  =================  =================
 
+The sign-off's size check counted 33,719 cells in the synthesis of this run.
+The floorplan, which then sized the core from each synthesis at 52% and 1.6:1,
+gave a core of 170.586 x 107.190 um and a die of 174.906 x 109.350 um
+(19,126 um2). This outline was frozen with the RTL (Plan, RTL freeze).
+
 The project's own checks passed on the same netlist and layout (``make
 own-checks``): all eight chains shifted at their traced lengths and
 polarities, no control output unknown after the resets, idle power 0.611 mW

@@ -18,18 +18,19 @@ documents and run records.
 
 ![floorplan](doc/floorplan.png)
 
-The picture is the floorplan of the routed layout: the seven SRAM macros along
-the south edge, standard cells shaded by unit (cells that synthesis left
-without a unit name take the unit of the registers they connect to), and the
-pins by interface on the west, east and north edges. The routed view is
-[doc/layout_routed.png](doc/layout_routed.png).
+The picture is the floorplan of the routed layout of release 1.0: the seven
+SRAM macros along the south edge, standard cells shaded by unit (cells that
+synthesis left without a unit name take the unit of the registers they connect
+to), and the pins by interface on the west, east and north edges. The routed
+view is [doc/layout_routed.png](doc/layout_routed.png).
 
 ## Targets and results
 
 Figures from the whole sign-off run, the own checks and the release run of
-release 1.0 (runs release-main and release-clean, identical). The RTL was frozen at commit `9df3b4f` and
-changed once after that, at `427c500`, for two findings of the design review
-(D1 and D5).
+release 1.0 (runs release-main and release-clean, identical, in
+[runs/release_1.0.rst](runs/release_1.0.rst)). The RTL was frozen at commit
+`9df3b4f` and changed once after that, at `427c500`, for two findings of the
+design review (D1 and D5).
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -72,20 +73,22 @@ Open and caveats:
   which the standard-cell idle limit leaves out.
 - The DRC deck ran on 40 of the die's 198 windows, and the RTL comparison
   rests on 20,000 random cycles for 596 of 20,615 compare points (the
-  dequantizer's product bits).
+  dequantizer's product bits, run release-main).
 - Two mutants survive; both were shown to change no output
   ([doc/verification.rst](doc/verification.rst)).
 - The stacked power grid gives 0.03 points more drop on VSS than the earlier
-  grid with M7 straps (2.79% against 2.76% on the same RTL) and 8 ps less
-  setup slack ([runs/power_grid.rst](runs/power_grid.rst)).
+  grid with M7 straps and 4.2 ps less setup slack, on the same RTL (2.79%
+  against 2.76% and +30.0 against +34.2 ps, runs release-main and signoff-4 in
+  [runs/release_1.0.rst](runs/release_1.0.rst) and
+  [runs/signoff_3.rst](runs/signoff_3.rst)).
 - Leaving scan is specified (both resets, then all 24 table words) but not
   simulated, and the capture mode of scan is timed by no constraint mode.
 - OpenSTA, which sign-off runs, times an output budget that names a register
   clock pin from the late clock arrival there, and the layout tool from the
   early one, so sign-off's output slacks (+59.5 ps worst at SS) read higher
   than the layout tool's. The layout tool's worst slack of the whole block is
-  +24.8 ps, so every output is met in both readings
-  ([doc/handoff.rst](doc/handoff.rst)).
+  +24.8 ps, so every output is met in both readings (run release-main,
+  [doc/handoff.rst](doc/handoff.rst)).
 - The bump array (50 um, checkerboard) that the drop assumes must be confirmed
   by the chip's bump plan, and chip timing must derate the timing models by
   the block's 5% ([doc/integration.rst](doc/integration.rst)).
