@@ -1,5 +1,9 @@
 # tool commands of the flow; the Makefile and the flow scripts use only these names
 
+# the kit as installed with the layout tool; the flow's scripts read it from the environment
+KIT_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+export KIT_DIR
+
 SYNTH := gatesyn
 PNR := laypnr
 SIM := poppy
