@@ -8,10 +8,10 @@ module txd_sram_256x64 (
   output logic [63:0] rdata
 );
 
-  // The macro's clock runs only in the cycles in which it is read or written. With ce low the
-  // macro neither reads nor writes and keeps its output, so gating its clock then changes
-  // nothing at the ports. ce comes from registers through a few gates, and the gate's latch
-  // takes it before the rising edge (its slack is in the run record of the clock tree).
+  // The macro's clock runs only in the cycles in which it is read or written. With ce low an
+  // edge neither reads nor writes, and rdata is used only in the cycle after a read, so the
+  // missing edges change nothing at the ports. ce comes from registers through a few gates,
+  // and the gate's latch takes it before the rising edge.
   logic gclk;
 
   txd_clock_gate u_gate (
