@@ -76,6 +76,25 @@ foreach parent $macro_order orient $macro_orient {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The row on the south edge is kept empty, because a cell's own layout reaches up to 46 nm below
+# its boundary and a rail on the edge gets via stacks that reach 40 nm below it. Its rows and
+# taps are taken out here, so that the grid draws no rail there, and the rows are put back under
+# a placement blockage once the grid is drawn, so that the core stays flush with the macros.
+set die_bottom [[$block getDieArea] yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master && [[$inst getBBox] yMin] == $die_bottom} {
+    odb::dbInst_destroy $inst
+  }
+}
+set edge_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $die_bottom} {
+    lappend edge_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] [$row getDirection] \
+      [$row getSiteCount] [$row getSpacing]]
+    odb::dbRow_destroy $row
+  }
+}
+
 # scan flops in place of the plain ones
 source flow/scan_swap.tcl
 
@@ -84,6 +103,12 @@ source flow/pins.tcl
 
 # power grid
 source flow/pdn.tcl
+
+# empty row on the south edge
+foreach row $edge_rows {
+  set box [[odb::dbRow_create $block {*}$row] getBBox]
+  odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 
 write_db $results/floorplan/txd.odb
 write_def $results/floorplan/txd.def

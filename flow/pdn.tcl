@@ -191,3 +191,31 @@ pdngen -reset
 define_pdn_grid -existing -name mesh
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 pdngen
+
+# The generator runs every M9 strap 9 nm below the core, which on the south side is the die
+# edge, so the straps and their pin shapes are cut back to the edge.
+set die_bottom [[$block getDieArea] yMin]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox yMin] < $die_bottom} {
+        odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] $die_bottom [$sbox xMax] [$sbox yMax] \
+          [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+      }
+    }
+  }
+  set bterm [$block findBTerm $net]
+  foreach bpin [$bterm getBPins] {
+    set status [$bpin getPlacementStatus]
+    set boxes [lmap box [$bpin getBoxes] {
+      list [$box getTechLayer] [$box xMin] [expr {max([$box yMin], $die_bottom)}] [$box xMax] [$box yMax]
+    }]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    $bpin setPlacementStatus $status
+    foreach box $boxes {
+      odb::dbBox_create $bpin {*}$box
+    }
+  }
+}

@@ -1,4 +1,4 @@
-"""Read back the hand-off GDS and hold its top cell to the abstract's size.
+"""Read back the hand-off GDS and hold every shape of its top cell inside the abstract's outline.
 
 Usage: views_gds.py GDS LEF TOP
 """
@@ -22,15 +22,27 @@ def main(gds_file, lef_file, top_name):
         sys.exit(f"views: FAIL {lef_file} gives no SIZE")
     width, height = float(size.group(1)), float(size.group(2))
 
-    # supply straps may end a few nanometres past the die, so the box is compared to 0.05 um
-    box = layout.top_cell().dbbox()
-    edges = (box.left, box.bottom, box.right - width, box.top - height)
-    layers = sum(1 for index in layout.layer_indexes() if not layout.top_cell().bbox_per_layer(index).empty())
+    # every shape of every layer inside the outline, and the outline filled to its edges
+    top = layout.top_cell()
+    outline = db.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))
+    outside = []
+    layers = 0
+    for index in layout.layer_indexes():
+        box = top.bbox_per_layer(index)
+        if box.empty():
+            continue
+        layers += 1
+        if not outline.contains(box.p1) or not outline.contains(box.p2):
+            info = layout.get_info(index)
+            outside.append(f"{info.layer}/{info.datatype} {box.to_dtype(layout.dbu)}")
+    box = top.dbbox()
     message = (f"{gds_file} reads with top cell {top_name}, {layout.cells()} cells, {layers} layers, "
                f"box {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f} um")
-    if max(abs(edge) for edge in edges) > 0.05:
+    if outside:
+        sys.exit(f"views: FAIL {message}, layers outside the abstract's {width} x {height} um: {', '.join(outside)}")
+    if top.bbox() != outline:
         sys.exit(f"views: FAIL {message}, against the abstract's {width} x {height} um")
-    print(f"views: {message}")
+    print(f"views: {message}, no shape outside the abstract's {width} x {height} um")
 
 
 if __name__ == "__main__":
