@@ -57,7 +57,7 @@ $(BUILD)/floorplan/txd.def: $(BUILD)/floorplan/inputs.sha
 floorplan: $(BUILD)/floorplan/txd.def
 
 # placement, scan chains, electrical repair and detailed placement
-PLACE_SCRIPTS := flow/config.tcl flow/read_libs.tcl flow/place.tcl flow/guides.tcl flow/scan_stitch.tcl \
+PLACE_SCRIPTS := flow/config.tcl flow/read_libs.tcl flow/place.tcl flow/guides.tcl flow/scan_stitch.tcl flow/spares.tcl \
   flow/place_reports.tcl flow/rc.tcl flow/hook.tcl constraints/txd_func.sdc $(wildcard $(FLOW_HOOKS)/place_*.tcl)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/txd.def $(PLACE_SCRIPTS) FORCE

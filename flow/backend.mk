@@ -1,12 +1,11 @@
 BUILD ?= build/txd
 BACKEND_THREADS := 6
-PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 PYTHON_EXE ?= python3
 
 .PHONY: cts route eco final gds picture
 
 BACKEND_SCRIPTS := flow/config.tcl flow/backend_config.tcl flow/backend_read.tcl flow/backend_reports.tcl flow/rc.tcl \
-  flow/hook.tcl constraints/txd_func.sdc
+  flow/hook.tcl flow/spares_check.tcl constraints/txd_func.sdc
 
 define backend_run
 	RESULTS=$(BUILD) THREADS=$(BACKEND_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) $(PNR_RUN) flow/$(1).tcl > $(BUILD)/$(2)/$(2).log 2>&1 \
@@ -60,13 +59,13 @@ $(BUILD)/final/txd.def: $(BUILD)/final/inputs.sha
 final: $(BUILD)/final/txd.def
 
 # GDS from the final DEF and the kit's cell layouts, with the LEFs named here and not looked up beside the DEF
-GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-GDS_CELLS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram7_256x32.lef
+GDS_CELLS := $(foreach vt,R L,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(BUILD)/final/txd.gds: $(BUILD)/final/txd.def scripts/gds_merge.py
-	$(PYTHON_EXE) scripts/gds_merge.py $< $@ txd $(PLATFORM_DIR)/KLayout/asap7.lyt $(GDS_LEFS) -- $(GDS_CELLS)
+	$(PYTHON_EXE) scripts/gds_merge.py $< $@ txd $(KIT_DIR)/KLayout/asap7.lyt $(GDS_LEFS) -- $(GDS_CELLS)
 
 gds: $(BUILD)/final/txd.gds
 

@@ -1,6 +1,8 @@
 # clock tree
 set clock_vt L
 set clock_root_buffer BUFx12f_ASAP7_75t_$clock_vt
+set clock_input_buffer BUFx12f_ASAP7_75t_$clock_vt
+set clock_input_sizes [lmap size {16f 12f 10 8 6f 5 4 3} { string cat BUFx${size}_ASAP7_75t_$clock_vt }]
 set clock_buffers [list BUFx12f_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx4_ASAP7_75t_$clock_vt]
 set clock_wire_layer M5
 set clock_max_slew 45
@@ -11,7 +13,7 @@ set balance_tolerance 3.0
 set balance_max_cells 8
 
 # repair after the tree, in ps
-set setup_margin 10
+set setup_margin 30
 set hold_margin 12
 
 # routing

@@ -6,8 +6,6 @@ DEF ?= $(BUILD)/final/txd.def
 SPEF ?= $(BUILD)/final/txd.spef
 CHECKS_BUILD ?= $(BUILD)/checks
 CHECK_THREADS := 3
-KIT_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-
 
 # the kit models RVT cells only, so the other thresholds get renamed copies of them
 KIT_CELL_MODELS := $(addprefix $(KIT_DIR)/verilog/stdcell/, \
@@ -37,7 +35,10 @@ IDLE_POWER_CHECK = python3 scripts/idle_power.py --netlist $(NETLIST) --def $(DE
 
 VT_CHECK = python3 scripts/vt_mix.py --netlist $(NETLIST)
 
-.PHONY: check-scan check-reset check-idle-power check-vt own-checks
+SPARE_CHECK = python3 scripts/spare_check.py --netlist $(NETLIST) --def $(DEF) --spares $(BUILD)/place/spares.txt \
+  $(addprefix --lef ,$(CHECK_LEFS))
+
+.PHONY: check-scan check-reset check-idle-power check-vt check-spares own-checks
 
 check-scan: $(CELL_MODELS)
 	$(SCAN_CHECK)
@@ -51,6 +52,9 @@ check-idle-power: $(CELL_MODELS)
 check-vt:
 	$(VT_CHECK)
 
+check-spares:
+	$(SPARE_CHECK)
+
 # every check runs, and the target fails if any of them failed
 own-checks: $(CELL_MODELS)
 	@failed=""; \
@@ -58,5 +62,6 @@ own-checks: $(CELL_MODELS)
 	$(RESET_CHECK) || failed="$$failed check-reset"; \
 	$(IDLE_POWER_CHECK) || failed="$$failed check-idle-power"; \
 	$(VT_CHECK) || failed="$$failed check-vt"; \
+	$(SPARE_CHECK) || failed="$$failed check-spares"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"

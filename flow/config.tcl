@@ -1,10 +1,9 @@
 set design_top txd
 
-if {[info exists ::env(FLOW_HOME)]} {
-  set platform_dir $::env(FLOW_HOME)/platforms/asap7
-} else {
-  set platform_dir /opt/orfs/flow/platforms/asap7
+if {![info exists ::env(KIT_DIR)]} {
+  error "config: KIT_DIR is not set; run the flow through make, whose tool layer sets it"
 }
+set platform_dir $::env(KIT_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 
@@ -75,3 +74,31 @@ set scan_buffer BUFx4_ASAP7_75t_R
 
 # placement
 set place_density 0.62
+
+# spare cells
+# a group holds the mix below (kind, cell, count, level its inputs are tied to). Each unit gets
+# groups in proportion to its cells, at least one, so that the spare gates come to about spare_share
+# of all cells. The library has no 2:1 mux, and AO22 with a spare inverter on the select stands in.
+set spare_share 0.01
+set spare_mix {
+  nand NAND2x1_ASAP7_75t_R 4 high
+  nor  NOR2x1_ASAP7_75t_R  4 low
+  inv  INVx2_ASAP7_75t_R   3 low
+  buf  BUFx2_ASAP7_75t_R   2 low
+  mux  AO22x1_ASAP7_75t_R  1 low
+  flop SDFHx1_ASAP7_75t_R  2 low
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_units {
+  u_input     u_gate_input.u_icg
+  u_dct       u_gate_dct.u_icg
+  u_idtx      u_gate_idtx.u_icg
+  u_wht       u_gate_wht.u_icg
+  u_select    u_gate_select.u_icg
+  u_output    u_gate_output.u_icg
+  u_regs      u_gate_regs.u_icg
+  u_rate_dct  u_rate_dct.u_gate.u_icg
+  u_rate_idtx u_rate_idtx.u_gate.u_icg
+  u_rate_wht  u_rate_wht.u_gate.u_icg
+}

@@ -15,10 +15,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # one tree per clock from buffers of one threshold; the buffer distance keeps the long root
 # wires to the unit gates under the slew of the leaves
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance
+set tree_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers -distance_between_buffers $clock_buffer_distance]
+run_hook cts_tree
+clock_tree_synthesis {*}$tree_args
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+
+# first stage of each tree beside its pin
+# The tree builder puts its root buffer at the centre of the sinks, about 40 um from the clk pin.
+# A buffer at each pin drives that wire instead of the chip, so both pins load the chip alike.
+foreach port {clk axi_clk} {
+  set pin_box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set pin_xy [list [ord::dbu_to_microns [$pin_box xCenter]] [ord::dbu_to_microns [$pin_box yCenter]]]
+  set cell [insert_buffer -buffer_cell $clock_input_buffer -net [get_full_name [get_nets -of_objects [get_ports $port]]] \
+    -location $pin_xy -buffer_name ${port}_input -net_name ${port}_input_buffered]
+  dict set input_cells $port [get_full_name $cell]
+}
+detailed_placement
 estimate_parasitics -placement
 report_cts -out_file $results/cts/reports/tree.rpt
 
@@ -37,6 +50,24 @@ proc worst_gap {} {
 set gaps [clock_gaps]
 puts [format "clock tree: mean arrival of clk less axi_clk %.1f ps slow, %.1f ps fast" {*}$gaps]
 set early [expr {[lindex $gaps 0] > 0 ? "axi_clk" : "clk"}]
+set late [expr {$early eq "clk" ? "axi_clk" : "clk"}]
+
+# the later tree's input buffer is sized for the shortest insertion delay, which every port budget carries
+set input_cell [dict get $input_cells $late]
+set choice $clock_input_buffer
+set shortest [mean_clock_arrival $late slow]
+foreach master $clock_input_sizes {
+  replace_cell $input_cell $master
+  set arrival [mean_clock_arrival $late slow]
+  if {$arrival < $shortest} {
+    set shortest $arrival
+    set choice $master
+  }
+}
+replace_cell $input_cell $choice
+set gaps [clock_gaps]
+puts [format "clock tree: %s input buffer %s, mean arrival of clk less axi_clk %.1f ps slow, %.1f ps fast" \
+  $late $choice {*}$gaps]
 set port_box [[lindex [[[ord::get_db_block] findBTerm $early] getBPins] 0] getBBox]
 set port_xy [list [ord::dbu_to_microns [$port_box xCenter]] [ord::dbu_to_microns [$port_box yCenter]]]
 set best [worst_gap]
@@ -64,8 +95,22 @@ while {$best > $balance_tolerance && [llength $delay_cells] < $balance_max_cells
   replace_cell $name $choice
   lappend delay_cells "$name $choice"
 }
+
+# the input buffer's size trims what the delay cells leave
+set input_cell [dict get $input_cells $early]
+set choice $clock_input_buffer
+foreach master $clock_input_sizes {
+  replace_cell $input_cell $master
+  set gap [worst_gap]
+  if {$gap < $best} {
+    set best $gap
+    set choice $master
+  }
+}
+replace_cell $input_cell $choice
 set gaps [clock_gaps]
-puts [format "clock tree: delay cells on %s {%s}, gap now %.1f ps slow, %.1f ps fast" $early [join $delay_cells ", "] {*}$gaps]
+puts [format "clock tree: delay cells on %s {%s}, input buffer %s, gap now %.1f ps slow, %.1f ps fast" \
+  $early [join $delay_cells ", "] $choice {*}$gaps]
 
 # port budgets count from the mean arrival of the built tree
 read_sdc constraints/txd_func.sdc

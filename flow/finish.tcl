@@ -9,6 +9,8 @@ filler_placement $filler_masters
 global_connect
 check_placement
 
+source flow/spares_check.tcl
+
 # final database, written before extraction, which drops the router's patches
 write_db $results/final/txd.odb
 write_def $results/final/txd.def

@@ -15,6 +15,9 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 
 # scan chains by location
 source flow/scan_stitch.tcl
+
+# spare cells, after stitching so that no spare flop joins a chain
+source flow/spares.tcl
 write_db $results/place/global.odb
 write_def $results/place/global.def
 
@@ -31,7 +34,9 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   insert_buffer -buffer_cell $scan_buffer -net [get_full_name $net] -buffer_name scan_out_port_buffer_$index -net_name scan_out_driven_$index
 }
 estimate_parasitics -placement
-repair_design -case_ports
+set repair_args {}
+run_hook place_repair
+repair_design {*}$repair_args
 detailed_placement
 improve_placement
 check_placement

@@ -13,7 +13,7 @@ global_route -congestion_report_file $results/route/reports/congestion.rpt -verb
 
 # repair on global-route parasitics, then route the changed nets again
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
@@ -49,9 +49,8 @@ set supply_markers [llength [lsearch -all -regexp $markers {srcs:( net:(VDD|VSS)
 set signal_markers [expr {[llength $markers] - $supply_markers}]
 puts "route: $signal_markers router markers on signal nets, $supply_markers on supply nets"
 
-# repair on extracted wires, routing each round again
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+# repair on extracted wires stands in the hooks, since OpenROAD has no command for it
+run_hook route_repair
 set antennas [check_antennas -report_file $results/route/reports/antenna.rpt]
 puts "route: $antennas antenna violations after detailed routing"
 if {$antennas > 0} {
@@ -65,5 +64,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $results/route/txd.spef
 }
 source flow/backend_reports.tcl
+source flow/spares_check.tcl
 write_db $results/route/txd.odb
 write_def $results/route/txd.def

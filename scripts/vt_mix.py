@@ -8,6 +8,7 @@ SLVT_MAX_PCT = 25.0
 RVT_MIN_PCT = 35.0
 
 THRESHOLDS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+SPARE_PREFIX = "spare_"
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD_CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL|SRAM)$")
 
@@ -188,12 +189,15 @@ def main():
 
     counts = collections.Counter()
     unknown = collections.Counter()
-    for master, _, _ in netlist.instances:
+    spares = collections.Counter()
+    for master, name, _ in netlist.instances:
         group = classify(master, args.macro)
         if group is None:
             unknown[master] += 1
         else:
             counts[group] += 1
+            if name.startswith(SPARE_PREFIX) and group in THRESHOLDS.values():
+                spares["tie" if master.startswith("TIE") else "gate"] += 1
 
     cells = sum(counts[vt] for vt in THRESHOLDS.values())
     print(f"vt_mix: {args.netlist}")
@@ -202,6 +206,7 @@ def main():
         share = 100.0 * counts[vt] / cells if cells else 0.0
         print(f"{vt:<10} {counts[vt]:>8} {share:>7.1f}%")
     print(f"{'total':<10} {cells:>8}")
+    print(f"counted in the total: {spares['gate']} spare gates and {spares['tie']} tie cells of their inputs ({SPARE_PREFIX}*)")
     print(f"left out: {counts['physical']} tap, fill and decap cells, {counts['macro']} macros")
 
     failures = []

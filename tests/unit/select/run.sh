@@ -5,7 +5,7 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${OUT:-$root/build/unit/select}
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cells=${KIT_DIR:?run through make, whose tool layer sets KIT_DIR}/verilog/stdcell
 mkdir -p "$build"
 
 verilator --binary --timing --assert -j 2 \

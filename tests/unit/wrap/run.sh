@@ -4,7 +4,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cells=${KIT_DIR:?run through make, whose tool layer sets KIT_DIR}/verilog/stdcell
 sources=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$root/design.json'))['files']))")
 build=$root/build/ctrl/wrap
 mkdir -p "$build"
