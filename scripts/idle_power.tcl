@@ -32,4 +32,27 @@ puts "idle_power: activity annotation"
 report_activity_annotation
 puts "idle_power: power"
 report_power -digits 4
+
+# macros one by one, with the activity that the tool gives each of their pins
+set scene [sta::cmd_scene]
+puts "idle_power: macro libraries"
+foreach lib $macro_libs {
+  puts $lib
+}
+puts "idle_power: macros"
+set macro_pins {}
+foreach inst [sta::network_leaf_instances] {
+  set lib_cell [get_lib_cells -quiet -of_objects $inst]
+  if {$lib_cell eq "" || !([get_property $lib_cell is_memory] || [get_property $lib_cell is_macro])} {
+    continue
+  }
+  lassign [sta::instance_power $inst $scene] internal switching leakage
+  puts [format "%s %s %.6e %.6e %.6e" [get_full_name $inst] [get_property $inst ref_name] $internal $switching \
+    $leakage]
+  lappend macro_pins {*}[get_pins -of_objects $inst]
+}
+puts "idle_power: macro pins"
+foreach pin $macro_pins {
+  puts "[get_full_name $pin] [get_property $pin activity]"
+}
 puts "idle_power: done"

@@ -77,27 +77,35 @@ def check_split(name, parts, groups):
             raise ReportError(f"{name}: no cell counted as {part}")
 
 
-def signoff_settings(config_path):
-    # power settings of the sign-off configuration and the files it includes
+def signoff_settings(config_path, overrides):
+    # power settings and files of the sign-off configuration and the files it includes, with the
+    # entries of [vars] put in as the command does
     settings = {}
     files = {}
+    variables = {}
     pending = [config_path]
+
+    def expand(text):
+        names = dict(os.environ, **variables, **overrides)
+        return re.sub(r"\$(\w+)", lambda match: names.get(match.group(1), match.group(0)), text)
+
     while pending:
-        path = pending.pop(0)
+        path = expand(pending.pop(0))
         with open(os.path.join(ROOT, path), "rb") as handle:
             data = tomllib.load(handle)
+        variables.update(data.get("vars", {}))
         include = data.get("include", [])
         pending += [include] if isinstance(include, str) else include
         settings.update(data.get("power", {}))
         files.update(data.get("files", {}))
-    return settings, files
+    return settings, {key: expand(value) if isinstance(value, str) else value for key, value in files.items()}
 
 
-def signoff_power(report_path, config_path, layout):
+def signoff_power(report_path, config_path, overrides, layout):
     try:
         with open(report_path) as handle:
             report = json.load(handle)
-        settings, files = signoff_settings(config_path)
+        settings, files = signoff_settings(config_path, overrides)
     except (OSError, ValueError) as error:
         raise ReportError(f"sign-off report or configuration unreadable: {error}")
     figures = report.get("figures", {})
@@ -130,6 +138,8 @@ def main():
     add_arguments(parser)
     parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run on the same layout")
     parser.add_argument("--signoff-config", default="signoff/txd.toml")
+    parser.add_argument("--signoff-var", action="append", default=[], metavar="NAME=VALUE",
+                        help="an entry of the configuration's [vars] as given to the sign-off run with -D")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -138,7 +148,8 @@ def main():
         for path in list(VECTORS.values()) + [SPLIT_SCRIPT, args.signoff_config]:
             if not os.path.isfile(os.path.join(ROOT, path)):
                 raise ReportError(f"{path} is missing")
-        signoff = signoff_power(args.signoff_report, args.signoff_config, args.layout)
+        overrides = dict(item.split("=", 1) for item in args.signoff_var)
+        signoff = signoff_power(args.signoff_report, args.signoff_config, overrides, args.layout)
         runs.prepare()
         runs.simulate()
         table = runs.analyze()
@@ -196,6 +207,7 @@ def main():
     lines.append(f"{'run':<10} {'part':<22} {'cells':>6} {'internal':>9} {'switching':>9} {'leakage':>9} "
                  f"{'total':>9}  {'corner':<6} {'activity':<{width}}  layout")
     cells_total = {}
+    whole_total = {}
     for name in ("sustained", "idle"):
         parts, _ = splits[name]
 
@@ -207,10 +219,14 @@ def main():
 
         clock_parts = [parts[part] for part in ("clock_buffer", "clock_gate", "clock_other")]
         clock = [sum(values[index] for values in clock_parts) for index in range(4)]
-        sram = parts["sram"]
+        macros = runs.macros[name]
+        sram = [len(macros), sum(macro.internal for macro in macros), sum(macro.switching for macro in macros),
+                sum(macro.leakage for macro in macros)]
         register = parts["register"]
         other = parts["other"]
         lines.append(row("SRAMs", *sram))
+        for macro in macros:
+            lines.append(row(f"  {macro.name}", 1, macro.internal, macro.switching, macro.leakage))
         lines.append(row("clock network", *clock))
         buffer = parts["clock_buffer"]
         gate = parts["clock_gate"]
@@ -226,9 +242,22 @@ def main():
         lines.append(row("standard cells", *cells))
         lines.append(row("total", *[cells[index] + sram[index] for index in range(4)]))
         cells_total[name] = sum(cells[1:4])
+        whole_total[name] = cells_total[name] + sum(sram[1:4])
     lines.append("")
     lines.append(f"Idle standard-cell power is {100.0 * cells_total['idle'] / cells_total['sustained']:.1f}% of the "
-                 f"sustained figure ({cells_total['idle'] * 1e3:.3f} against {cells_total['sustained'] * 1e3:.3f} mW).")
+                 f"sustained figure ({cells_total['idle'] * 1e3:.3f} against {cells_total['sustained'] * 1e3:.3f} mW). "
+                 f"With the SRAMs, the whole block's idle power is "
+                 f"{100.0 * whole_total['idle'] / whole_total['sustained']:.1f}% of its sustained power "
+                 f"({whole_total['idle'] * 1e3:.3f} against {whole_total['sustained'] * 1e3:.3f} mW).")
+    lines.append("")
+
+    # clock edges that reach each macro
+    lines.append("SRAM clock pins, toggles in the window")
+    lines.append(f"{'macro':<20} {'master':<16} {'sustained':>10} {'idle':>10}")
+    toggles = {name: {macro.name: macro.clock_toggles for macro in runs.macros[name]} for name in runs.runs}
+    for macro in runs.macros["sustained"]:
+        lines.append(f"{macro.name:<20} {macro.master:<16} {toggles['sustained'][macro.name]:>10} "
+                     f"{toggles['idle'].get(macro.name, 0):>10}")
     lines.append("")
 
     # method
@@ -241,16 +270,31 @@ def main():
         "The clock network is every cell whose output is a clock. Its switching power is that of the clock "
         "nets, whose load includes the clock pins of registers and SRAMs. The internal power at a register's "
         "clock pin counts under registers. The wire from each clock pin of the block to its first buffer is "
-        "driven from outside and is not counted, and glitches are not counted. The SRAM figures rest on the "
-        "typical-only fakeram Liberty and are estimates. That Liberty charges energy at every clock edge, and "
-        "the SRAM clock pins are on the ungated root tree, so the SRAMs draw almost as much idle as loaded.", WRAP)
+        "driven from outside and is not counted, and glitches are not counted.", WRAP)
+    lines.append("")
+    left_out = runs.tool_leaves_bus_pins.get("sustained", 0.0)
+    used = {runs.macro_models[master] for master in runs.macro_masters.values()}
+    cycle = " or ".join(sorted({f"{2 * model.energy[model.clocks[0]] * 1e12:.2f} pJ" for model in used}))
+    bus = " or ".join(sorted({f"{model.energy[pin] * 1e12:.3f} pJ" for model in used for pin in model.energy
+                              if model.widths[pin] > 1}))
+    tool_note = "."
+    if left_out:
+        tool_note = (f", except that the tool charges nothing at the bus pins, which the Liberty gives {bus} a "
+                     f"toggle ({left_out * 1e3:.3f} mW in the sustained window, included here).")
+    lines += textwrap.wrap(
+        "Each SRAM is counted from its Liberty: the energy of every toggle of its pins in the dump, and its "
+        "leakage. The switching power of its output nets is the layout tool's. The SRAM figures rest on the "
+        f"typical-only fakeram Liberty and are estimates. That Liberty charges {cycle} for each cycle at the "
+        "clock pin whether or not the SRAM is read or written, so an SRAM draws power in every cycle in which "
+        "its clock pin toggles. The layout tool's own figure for each SRAM agrees with the same count on the "
+        "pins that the tool charges" + tool_note, WRAP)
     lines.append("")
 
     # sign-off's own figure
     figures = signoff["figures"]
     sustained_parts, masters = splits["sustained"]
     sustained_clock = sum(sum(sustained_parts[part][1:4]) for part in ("clock_buffer", "clock_gate", "clock_other"))
-    ours = {"SRAMs": sum(sustained_parts["sram"][1:4]), "clock network": sustained_clock,
+    ours = {"SRAMs": sum(macro.total for macro in runs.macros["sustained"]), "clock network": sustained_clock,
             "registers": sum(sustained_parts["register"][1:4]), "other logic": sum(sustained_parts["other"][1:4])}
     ours["total"] = sum(ours.values())
     theirs = {"SRAMs": ("macro_power_mw", figures["macro_power_mw"]),
@@ -279,7 +323,7 @@ def main():
     lines += textwrap.wrap(
         f"Sign-off adds the power.macro_mw of its configuration to every SRAM ({added_parts}), {added:.3f} mW "
         f"in all. Without that, its SRAM figure is {figures['macro_power_mw'] - added:.3f} mW against "
-        f"{ours['SRAMs'] * 1e3:.3f} mW here, from the Liberty power alone.", WRAP)
+        f"{ours['SRAMs'] * 1e3:.3f} mW here, from the Liberty alone.", WRAP)
     lines.append("")
     lines += textwrap.wrap(
         f"Sign-off averages over the whole run from time 0, with reset, the rate-table set-up, the first blocks "
@@ -297,7 +341,8 @@ def main():
         handle.write("\n".join(lines) + "\n")
     os.replace(out + ".new", out)
     print(f"power_report: sustained {ours['total'] * 1e3:.3f} mW, standard cells "
-          f"{cells_total['sustained'] * 1e3:.3f} mW, idle standard cells {cells_total['idle'] * 1e3:.3f} mW; "
+          f"{cells_total['sustained'] * 1e3:.3f} mW, idle standard cells {cells_total['idle'] * 1e3:.3f} mW, "
+          f"idle whole block {whole_total['idle'] * 1e3:.3f} mW; "
           f"sign-off's power_mw {figures['power_mw']:.3f} mW")
     print(f"power_report: wrote {args.out}")
     return 0
