@@ -96,6 +96,7 @@ ci-flow: synth floorplan place early check-floorplan equivalence
 include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/clock_margin.mk
 include tests/model_check/model_check.mk
 
 # continuous integration: the sign-off command on the sources, the model's self-test,
