@@ -71,6 +71,7 @@ set scan_balance 0.10
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_buffer BUFx4_ASAP7_75t_R
+set reset_buffer BUFx4f_ASAP7_75t_L
 
 # placement
 set place_density 0.62

@@ -31,7 +31,8 @@ set tns_floor [total_negative_slack -max]
 puts [format "eco: setup floor %.1f ps, hold floor %.1f ps" $setup_floor $hold_floor]
 
 # candidates below RVT, with the most setup slack first
-# cells that drive a clock keep their threshold, because the tree was balanced with them
+# cells that drive a clock keep their threshold, because the tree was balanced with them, and so do
+# cells set dont_touch
 set vt_order {SL L R}
 set candidates {}
 foreach cell [get_cells *] {
@@ -40,6 +41,9 @@ foreach cell [get_cells *] {
   }
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
   if {$outputs eq "" || 1 in [lmap pin $outputs { sta::is_clock $pin }]} {
+    continue
+  }
+  if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
     continue
   }
   set slack 1e9

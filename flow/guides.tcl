@@ -26,7 +26,7 @@ set guides {
 
 # the guides only set where global placement starts: registers and other named cells
 # start in their unit's box, the rest beside the cells that they connect to, and the
-# placer then moves every cell freely, so there are no fences
+# placer then moves every cell freely, except the two rate tables held in regions below
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x [$core xMin]
@@ -134,4 +134,26 @@ foreach inst $movable {
   }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+
+# the rate tables of IDTX and WHT stay beside their lanes, since the placer would otherwise pull
+# them towards the register file along the write and read-back buses and stretch the lookups
+set rate_regions {
+  idtx {0.34 0.60 0.40 0.78}
+  wht  {0.48 0.60 0.54 0.78}
+}
+foreach {lane box} $rate_regions {
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block rate_$lane]
+  odb::dbBox_create $region [expr {$core_x + round($x0 * $core_dx)}] [expr {$core_y + round($y0 * $core_dy)}] \
+    [expr {$core_x + round($x1 * $core_dx)}] [expr {$core_y + round($y1 * $core_dy)}]
+  $region setRegionType INCLUSIVE
+  set members 0
+  foreach inst $movable {
+    if {[string match u_rate_$lane.entry* [$inst getName]]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts "guides: $members cells of u_rate_$lane held in [join $box { }] of the core"
 }

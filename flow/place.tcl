@@ -22,7 +22,20 @@ write_db $results/place/global.odb
 write_def $results/place/global.def
 
 # port buffers, the scan_en tree and the rest of the electrical repair
+# Each reset pin drives only the first stage of its synchronizer, and its buffer's delay comes off
+# the reset's 1 ns budget, which counts from the mean clock arrival, so the reset pins get a faster
+# port buffer beside the pin, kept from repair and threshold swaps.
+set reset_nets [get_nets -of_objects [get_ports {rst_n axi_rst_n}]]
+set_dont_touch $reset_nets
 buffer_ports -inputs -outputs
+unset_dont_touch $reset_nets
+foreach port {rst_n axi_rst_n} {
+  set pin_box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set pin_xy [list [ord::dbu_to_microns [$pin_box xCenter]] [ord::dbu_to_microns [$pin_box yCenter]]]
+  set cell [insert_buffer -buffer_cell $reset_buffer -net [get_full_name [get_nets -of_objects [get_ports $port]]] \
+    -location $pin_xy -buffer_name ${port}_port_buffer -net_name ${port}_buffered]
+  set_dont_touch $cell
+}
 foreach port {scan_en scan_mode} {
   set net [get_nets -of_objects [get_ports $port]]
   insert_buffer -buffer_cell $scan_buffer -net [get_full_name $net] -buffer_name ${port}_port_buffer -net_name ${port}_buffered
