@@ -115,7 +115,12 @@ unit:
 	@set -e; for bench in $(UNIT_BENCHES); do echo "unit: $$bench"; bash $$bench; done
 	@set -e; for unit in input output; do echo "unit: tests/unit/top_smoke/run.sh $$unit"; bash tests/unit/top_smoke/run.sh $$unit; done
 
-ci: model-test ci-source unit ci-flow
+# the layout scripts keep to OpenROAD's commands and options, the tool layer's hooks aside
+.PHONY: check-commands
+check-commands:
+	python3 scripts/check_commands.py $(sort $(wildcard flow/*.tcl scripts/*.tcl tests/model_check/*.tcl))
+
+ci: model-test ci-source check-commands unit ci-flow
 
 # feed points of the static drop, from the chip's bump array over the final layout
 signoff/txd_bumps.toml: $(BUILD)/final/txd.def scripts/bump_sources.py
