@@ -97,6 +97,7 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/clock_margin.mk
+include flow/ir_phases.mk
 include tests/model_check/model_check.mk
 
 # continuous integration: the sign-off command on the sources, the model's self-test,

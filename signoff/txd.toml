@@ -1,14 +1,19 @@
-include = ["signoff/txd.limits.toml", "signoff/txd_bumps.toml"]
+include = ["signoff/txd.limits.toml", "$bumps"]
 design = "design.json"
 
 # clk and axi_clk come from one divider on the chip, with axi_clk rising on every other
 # clk edge, and the constraints time the paths between them at 1 ns
 related_clocks = [["axi_clk", "clk"]]
 
+# another bump alignment or build is judged with -D bumps=FILE or -D layout=FOLDER
+[vars]
+bumps = "signoff/txd_bumps.toml"
+layout = "build/txd"
+
 [files]
-synth = "build/txd/synth/txd.v"
-def = "build/txd/final/txd.def"
-gds = "build/txd/final/txd.gds"
+synth = "$layout/synth/txd.v"
+def = "$layout/final/txd.def"
+gds = "$layout/final/txd.gds"
 
 [[mode]]
 name = "func"
@@ -83,6 +88,13 @@ build = "python3 tests/faults/move_pin.py build/txd/place/txd.def ec_valid west"
 command = "make -o build/txd/place/txd.def check-floorplan"
 says = "off: ec_valid (east)"
 needs = ["build/txd/floorplan/txd.def", "build/txd/place/txd.def"]
+
+[[fault]]
+name = "spare_untied"
+build = "python3 tests/faults/untie_spare.py build/txd/final/txd.v spare_dct_nand_0 A"
+command = "make check-spares"
+says = "is floating"
+needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/place/spares.txt"]
 
 # hand-off views kept in views/ by make views-commit, equal to those of each build
 [[rebuilt]]

@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import json
+import os
+import re
+import sys
+import tomllib
+
+NETS = ("VDD", "VSS")
+ORIENTATIONS = {"r0": "R0", "mx": "MX", "my": "MY", "r180": "R180"}
+ITEM = re.compile(r"^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \(([-\d.]+), ([-\d.]+)\)")
+
+
+class Missing(Exception):
+    pass
+
+
+def describe(variant):
+    words = variant.split("_")
+    if words[0] not in ORIENTATIONS:
+        raise Missing("%s: unknown orientation %s" % (variant, words[0]))
+    phase = "VDD"
+    offsets = []
+    for word in words[1:]:
+        if word == "vss":
+            phase = "VSS"
+        elif re.fullmatch(r"[xy]\d+(\.\d+)?", word):
+            offsets.append("+%s %s" % (word[1:], word[0]))
+        else:
+            raise Missing("%s: unknown part %s" % (variant, word))
+    return " ".join(["%s, %s at (25, 25)" % (ORIENTATIONS[words[0]], phase)] + offsets)
+
+
+def feed_counts(path):
+    if not os.path.isfile(path):
+        raise Missing("no feed file %s" % path)
+    with open(path, "rb") as handle:
+        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    counts = {net: len(sources.get(net, [])) for net in NETS}
+    for net, count in counts.items():
+        if count == 0:
+            raise Missing("%s has no %s feed points" % (path, net))
+    return counts
+
+
+def worst_pin(path, net):
+    if not os.path.isfile(path):
+        raise Missing("no %s" % path)
+    worst = None
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            try:
+                volts = float(row["Voltage"])
+                place = (row["Instance"], float(row["X location"]), float(row["Y location"]))
+            except (KeyError, TypeError, ValueError):
+                raise Missing("%s: unreadable row %s" % (path, row))
+            # the worst VDD pin has the lowest voltage, the worst VSS pin the highest
+            key = -volts if net == "VDD" else volts
+            if worst is None or key > worst[0]:
+                worst = (key, volts, place)
+    if worst is None:
+        raise Missing("%s holds no pins" % path)
+    return worst[1], worst[2]
+
+
+def read_run(folder, layout, counts):
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        raise Missing("no %s" % path)
+    with open(path) as handle:
+        report = json.load(handle)
+    ir = report.get("checks", {}).get("ir")
+    if not isinstance(ir, dict) or ir.get("status") not in ("pass", "fail"):
+        raise Missing("%s: the ir check did not run to an end (%s)" % (path, ir.get("status") if isinstance(ir, dict) else "absent"))
+
+    layout_def = os.path.join(layout, "final", "txd.def")
+    if layout_def not in report.get("inputs", {}):
+        raise Missing("%s: the run did not read %s" % (path, layout_def))
+
+    notes = " ".join(ir.get("notes", []))
+    for net in NETS:
+        if not re.search(r"\b%s at the %d points of power.sources" % (net, counts[net]), notes):
+            raise Missing("%s: %s was not fed at the %d points of the feed file (%s)" % (path, net, counts[net], notes))
+
+    items = {item.get("name"): item for item in ir.get("items", [])}
+    result = {}
+    for net in NETS:
+        item = items.get("drop/%s" % net)
+        if item is None:
+            raise Missing("%s: no drop/%s item" % (path, net))
+        match = ITEM.match(item.get("text", ""))
+        if not match:
+            raise Missing("%s: unread drop/%s text: %s" % (path, net, item.get("text")))
+        percent, limit, millivolts, instance, x, y = match.groups()
+        volts, place = worst_pin(os.path.join(folder, "ir", "%s.voltage.csv" % net), net)
+        if place[0] != instance or abs(place[1] - float(x)) > 0.001 or abs(place[2] - float(y)) > 0.001:
+            raise Missing("%s: worst %s pin of the voltage file %s is not the report's %s (%s, %s)"
+                          % (path, net, place, instance, x, y))
+        result[net] = {"percent": float(percent), "limit": float(limit), "millivolts": float(millivolts),
+                       "place": "%s (%s, %s)" % (instance, x, y), "status": item.get("status")}
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--runs", required=True, help="folder holding ir_VARIANT of each run")
+    parser.add_argument("--feeds", required=True, help="folder holding VARIANT.toml of each run")
+    parser.add_argument("--layout", required=True, help="build folder of the layout the runs judged")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("variants", nargs="+")
+    args = parser.parse_args()
+
+    if os.path.exists(args.out):
+        os.remove(args.out)
+    rows = []
+    try:
+        for variant in args.variants:
+            counts = feed_counts(os.path.join(args.feeds, variant + ".toml"))
+            drops = read_run(os.path.join(args.runs, "ir_" + variant), args.layout, counts)
+            rows.append((variant, describe(variant), counts, drops))
+    except (Missing, OSError, ValueError) as error:
+        print("ir_phases: FAIL, %s" % error)
+        return 2
+
+    header = ("variant", "placement", "feeds VDD/VSS", "VDD %", "VDD mV", "VDD worst pin", "VSS %", "VSS mV", "VSS worst pin")
+    table = [header]
+    for variant, text, counts, drops in rows:
+        table.append((variant, text, "%d/%d" % (counts["VDD"], counts["VSS"]),
+                      "%.3f" % drops["VDD"]["percent"], "%.1f" % drops["VDD"]["millivolts"], drops["VDD"]["place"],
+                      "%.3f" % drops["VSS"]["percent"], "%.1f" % drops["VSS"]["millivolts"], drops["VSS"]["place"]))
+    widths = [max(len(row[column]) for row in table) for column in range(len(header))]
+
+    worst = max(((drops[net]["percent"], variant, net, drops[net]) for variant, text, counts, drops in rows for net in NETS),
+                key=lambda entry: entry[0])
+    percent, variant, net, drop = worst
+    over = [(variant_name, net_name) for variant_name, text, counts, drops in rows for net_name in NETS
+            if drops[net_name]["percent"] > drops[net_name]["limit"]]
+
+    with open(args.out, "w") as out:
+        out.write("static drop of %s/final/txd.def at each bump alignment, sign-off's ir check\n\n" % args.layout)
+        for row in table:
+            out.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
+        out.write("\nworst: %s %s %.3f %% at %s, %.3f points %s the limit of %g %%\n"
+                  % (variant, net, percent, drop["place"], abs(drop["limit"] - percent),
+                     "over" if percent > drop["limit"] else "under", drop["limit"]))
+    with open(args.out) as written:
+        sys.stdout.write(written.read())
+    if over:
+        print("ir_phases: FAIL, over the limit: %s" % ", ".join("%s %s" % entry for entry in over))
+        return 1
+    print("ir_phases: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
