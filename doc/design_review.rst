@@ -3,8 +3,9 @@ Design review
 
 The rows R1 to R16 are faults of the plan that were found before design
 work, each by working a concrete case through the plan. A second reading of
-the plan against the requirements added the cases C1 to C3, and a reading of
-the finished RTL against the interface added D1 to D5. Each row gives the
+the plan against the requirements added the cases C1 to C3, a reading of
+the finished RTL against the interface added D1 to D5, and a reading of
+release 1.0 as a hand-off added H1 to H8. Each row gives the
 failing case, its severity, the fix now in the specification, and the test
 or run that covers it. Bench runs are named by their ``+test=`` argument
 (Verification chapter).
@@ -203,3 +204,87 @@ or run that covers it. Bench runs are named by their ``+test=`` argument
        a cycle ahead of its work.
      - bench ``idle``: six isolated blocks of each chosen type must leave at
        cycle 39
+   * - H1
+     - The clk root buffer sat about 40 um from its pin, so the clk pin
+       loaded its driver with 9.08 fF against 1.36 fF on axi_clk, and the
+       paths between the clocks rested on the chip keeping the pins within
+       10 ps, a margin that nothing measured.
+     - major
+     - A buffer beside each clock pin drives the wire to its tree's root.
+       The skew at which the first path between the clocks fails is found
+       at SS and FF in each direction and given to the chip as its margin.
+       Both pins' loads and insertion delays are in the timing models and
+       the integration notes.
+     - ``make clock-margin`` (the skew is confirmed at the failing offset and
+       just below); the models' read-back compares each pin's load with the
+       parasitics
+   * - H2
+     - The hand-off notes said that the timer which sign-off runs leaves the
+       registers behind the unit gates untimed in shift, and the shift mode
+       was read back in the layout tool at SS alone. Sign-off's own report
+       timed those registers.
+     - minor
+     - The cause is the ICG arc condition (ENA) + (!ENA * SE): with scan_en
+       held at 1, OpenSTA disables the unconditional arc and passes only the
+       falling edge. The OpenROAD read-back uses run-time copies of the kit's
+       sequential Liberty without that condition. Both timers read back the
+       shift mode at SS and FF.
+     - ``make views``: six read-back runs, each failing on a register clock
+       pin without a clock (seen to fail with the kit's Liberty as it is)
+   * - H3
+     - The static drop was computed at one phase of the assumed bump array,
+       with the block in R0 only.
+     - major
+     - The drop is run at both phases, at half-pitch offsets in x and y and
+       in the orientations that the integration notes allow, and the worst
+       is signed off.
+     - ``make ir-phases``; runs/release_1.1.rst
+   * - H4
+     - Row 0's via stacks and cell layers reached 0.04 um past the south
+       edge, so the abstract had pins and obstructions below the die; the
+       obstructions covered the signal pins, and clk was declared as a
+       signal.
+     - major
+     - The south row is kept empty with no rail, and the M9 straps and pins
+       are cut back to the die edge. The abstract's obstructions are cut
+       around each signal pin, and clk and axi_clk are USE CLOCK.
+     - ``make views``: the read-back fails on a shape outside the die, a pin
+       under an obstruction of its layer and a clock pin not USE CLOCK (seen
+       to fail on the 1.0 abstract)
+   * - H5
+     - All seven SRAMs took clk from the root, and their Liberty charges about
+       2.7 pJ a cycle accessed or not, so an idle block drew 20.3 mW, 19.7 mW
+       of it in the SRAMs.
+     - serious
+     - Each macro has its own clock gate in its wrapper, opened by its chip
+       enable in the cycle of the access (RTL commit 6c06dfd).
+     - locked testbench unchanged; sign-off's equivalence on the new
+       netlist; ``make check-idle-power`` judges the whole block with each
+       SRAM counted from its Liberty (seen to fail on release 1.0);
+       ``make gate-enables`` gives the enable paths at SS
+   * - H6
+     - Figures in the README and several chapters disagreed with their run
+       records, and tables did not name their runs.
+     - minor
+     - Every figure is taken from its run's record, and each table names
+       the run.
+     - runs/release_1.0.rst and runs/release_1.1.rst
+   * - H7
+     - The hand-off and integration notes disagreed with the release record,
+       and a routing script called a command of the layout tool that
+       OpenROAD lacks.
+     - minor
+     - The notes were corrected. The layout tool's own commands and options
+       stand behind hooks in the tool layer, and the kit's location is set
+       once there.
+     - a scan of the flow scripts' commands and options against OpenROAD's
+       help, run for this release (runs/release_1.1.rst)
+   * - H8
+     - The plan puts each rate table beside its lane, but placement pulled
+       the IDTX and WHT tables to the register file, 80 to 100 um from their
+       lanes on 1 ns lookup paths.
+     - minor
+     - The IDTX and WHT tables are held in placement regions beside their
+       lanes. The DCT table sits beside the quantizer from its start area.
+     - ``make rate-lookup`` gives each table's distance and the slack of its
+       lookup paths at SS

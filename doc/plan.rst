@@ -276,6 +276,21 @@ the reset synchronizers stay on the ungated clocks. Every unit gate is held
 open while its synchronized reset is active, so the flops behind it are
 reset. A rate table's gate opens only for a write.
 
+Each SRAM macro has a gate of its own inside its wrapper (``u_gate`` of
+``txd_sram_256x64`` and ``txd_sram_256x32``), because each macro is shared by
+two units behind different unit gates. The gate's enable is the macro's chip
+enable, so the macro is clocked exactly in the cycles in which it is read or
+written. A chip enable is not a flop of its own but an OR of a few request
+terms, each a flop output or a flop gated by one or two others (the input
+buffers' read and write requests, a lane's level or reconstruction write, the
+output's level or reconstruction read). It reaches the gate's latch well
+before the rising edge, and the Clock tree chapter gives the slack of each
+enable at SS. With ce low an edge neither reads nor writes, and the block uses
+a macro's read data only in the cycle after a read, so the missing edges
+change nothing at the ports. In shift the gates are held open by scan_en like
+the unit gates. The SRAM gates are leaves of the tree beside their macros, not
+gates near the root (finding H5 of the design review).
+
 The modes are ``func`` (scan_en and scan_mode low) and ``shift`` (both high,
 100 MHz on both clock pins). Scan is full. Eight chains are stitched by
 placement, with lengths within 10% of each other. The gate test enables are
@@ -301,8 +316,10 @@ RTL freeze
 
 The RTL was frozen at commit 9df3b4f, after the first whole sign-off run on
 it passed. From then on a change to the RTL needs a reason from a report, a
-review or a failing test, named in its commit. The one change since is commit
-427c500, for the findings D1 and D5 of the design review. The outline below
+review or a failing test, named in its commit. Two changes were made since:
+commit 427c500, for the findings D1 and D5 of the design review, and commit
+6c06dfd, which puts each SRAM macro behind its own clock gate, for finding
+H5. The outline below
 stays as it was frozen, and the floorplan keeps it for later netlists.
 
 The outline that the synthesis of the frozen RTL and the 52% starting
