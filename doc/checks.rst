@@ -1,7 +1,7 @@
 Own sign-off checks
 ===================
 
-Four scripts cover the targets that the sign-off command does not measure.
+Five scripts cover the targets that the sign-off command does not measure.
 They run on the final netlist and layout after the sign-off command, and
 each can also be run alone on an earlier netlist. A script passes only when
 it ends with ``pass`` and exits with 0. A missing file or tool, a simulation
@@ -15,7 +15,8 @@ make target            script                        reads
 ``check-reset``        ``scripts/reset_xcheck.py``   netlist
 ``check-idle-power``   ``scripts/idle_power.py``     netlist, DEF, SPEF, testbench
 ``check-vt``           ``scripts/vt_mix.py``         netlist
-``own-checks``         all four                      fails if any of them fails
+``check-spares``       ``scripts/spare_check.py``    netlist, DEF, spare list, cell LEFs
+``own-checks``         all five                      fails if any of them fails
 =====================  ============================  =====================================
 
 The targets are defined in ``flow/checks.mk`` and take these variables.
@@ -31,6 +32,9 @@ variable           default                           use
 ``NETLIST_SIM``    set in ``flow/checks.mk``         simulator command for a netlist, four-state,
                                                      without specify blocks, on one thread
 =================  ================================  ================================================
+
+``check-spares`` reads the list of spare cells that placement writes to
+``$(BUILD)/place/spares.txt``.
 
 For a placed layout, ``make own-checks NETLIST=build/txd/place/txd.v
 DEF=build/txd/place/txd.def SPEF=`` runs the same checks with parasitics
@@ -55,7 +59,7 @@ scan_out[k], through the AND with scan_mode, buffers, inverters and lock-up
 latches, to a scan input. The trace gives the chain's flops and its polarity,
 because the SDFH scan flops have only an inverting output. The chain must end
 at scan_in[k], and every scan flop in the netlist must be on exactly one
-chain.
+chain, except the spare flops (``spare_*``), which must be on none.
 
 The harness ``tests/netlist/scan_shift_tb.sv`` then holds scan_mode and
 scan_en high and both resets inactive, and clocks both clock pins with the
@@ -118,27 +122,44 @@ under the harness ``tests/netlist/power_dump_tb.sv``, which dumps every net
 of the block as VCD over exactly that window.
 
 ``scripts/idle_power.tcl`` then reads the DEF in the layout tool with the TT
-libraries of every threshold that the netlist uses, the functional
-constraints and the SPEF (or parasitics estimated from placement), reads
-each dump and reports power. The standard-cell power is the sum of the
-sequential, combinational, clock and pad groups, so the macros are left out.
-At least 95% of the pins must take their activity from the dump.
+libraries of every threshold that the netlist uses and the SRAM Liberty, the
+functional constraints and the SPEF (or parasitics estimated from placement),
+reads each dump and reports power. At least 95% of the pins must take their
+activity from the dump.
 
-The check passes when the idle standard-cell power is at most 15% of the
-sustained figure. It prints both figures, the ratio, and the share of the
-clock, sequential and combinational groups in the idle figure.
+The check takes two ratios of idle to sustained power, and each must be at
+most 15%:
 
-The check was seen to fail on two bad inputs.
+- the standard cells, the sum of the sequential, combinational, clock and pad
+  groups, so the macros are left out (the specification's target)
+- the whole block, the standard cells and the seven SRAMs
+
+Each SRAM is counted by the script from its Liberty: the energy of every
+toggle of its pins in the dump and its leakage, with the layout tool's
+switching power on its output nets. The layout tool charges no internal power
+at the macros' address and data pins, so its own macro figure is not used.
+The whole-block ratio holds the SRAMs, which the specification's ratio leaves
+out, because on the ungated clock of release 1.0 they drew most of the idle
+power (Design review, H5). The check prints both figures and the ratio of
+each, the share of the clock, sequential and combinational groups in the idle
+standard-cell figure, and each SRAM's power in both runs.
+
+The check was seen to fail on three bad inputs.
 
 =============================================  ===============================================
 bad input                                      result
 =============================================  ===============================================
-the workload run and its steady window given   ratio 100.0%
+the workload run and its steady window given   standard cells, ratio 100.0%
 as the idle run (options ``--idle-run`` and
 ``--idle-window``)
-every clock gate's enable tied high in the     idle 7.97 mW against 14.13 mW sustained,
-simulated netlist                              ratio 56.4%
+every clock gate's enable tied high in the     standard cells, idle 7.97 mW against 14.13 mW
+simulated netlist                              sustained, ratio 56.4%
+the final netlist and layout of release 1.0,   whole block, idle 20.314 mW against 36.633 mW
+whose SRAMs run on the ungated clock           sustained, ratio 55.5% (standard cells 3.8%,
+                                               which passes)
 =============================================  ===============================================
+
+The first two were run before the whole-block ratio was added.
 
 Threshold mix
 -------------
@@ -147,66 +168,223 @@ Threshold mix
 threshold in their names (``_R``, ``_L`` and ``_SL``). Tap, fill and decap
 cells and the SRAM macros are not counted. An instance of any other cell
 fails the check. It passes with SLVT at most 25% and RVT at least 35% of the
-counted cells, and prints the count and share of each threshold.
+counted cells, and prints the count and share of each threshold. The spare
+gates and their tie cells are counted, and the script prints how many of each
+the total holds.
 
 The check was seen to fail on a netlist in which every RVT cell was renamed
 to its LVT twin (RVT 0%).
 
+Spare cells
+-----------
+
+``spare_check.py`` reads the list that placement writes, one line for each
+spare cell with its name, cell, unit, kind and the clock gate of its unit, and
+holds the netlist and the DEF to it. The check fails when:
+
+- a listed spare is not in the netlist, or is another cell than listed
+- a listed spare is not placed in the DEF
+- an input of a spare is floating, on a constant, or driven by anything but a
+  spare tie cell
+- the clock pin of a spare flop does not reach the gate of its unit through
+  the tree's buffers and inverters
+- a tie cell drives nothing
+- a cell named ``spare_*`` is not on the list
+
+A missing file, an empty list or a line of it that cannot be read is also a
+failure. The Floorplan chapter (Spare cells) describes the spares.
+
+The check was seen to fail on a final netlist in which input A of
+``spare_dct_nand_0`` was disconnected (the planted fault ``spare_untied``),
+with ``spare_dct_nand_0/A is floating``.
+
+Other checks and reports
+------------------------
+
+These run outside ``make own-checks``. Each fails when it cannot run or
+cannot read a figure that it reports.
+
+Read-back of the views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` reads every view back from its file and fails on any failed
+check (Hand-off views, Read-back checks). The read-back runs six times: the
+functional mode at SS and the shift mode at SS and at FF, each in OpenROAD and
+in the layout tool. Release 1.1 added these checks:
+
+- in OpenROAD, with the functional mode: no shape of the abstract may lie
+  outside its outline, no signal pin shape may lie under an obstruction of its
+  layer, or within that layer's spacing of one, or away from the block edge,
+  and every clock port of the SDC must be USE CLOCK in the abstract
+- in every run: every register clock pin must get a clock in the sense that
+  triggers it
+
+The kit's clock gate has an unconditional CLK to GCLK arc, which carries the
+rising edge, and a falling arc under the condition (ENA) + (!ENA * SE). With
+scan_en held at 1 that condition is always true, and OpenSTA then disables the
+unconditional arc, so every register behind a gate gets no rising clock in
+shift. OpenROAD therefore reads the sequential libraries from copies, written
+at run time into the views' build folder, in which that arc has no condition.
+The run fails if no arc was changed.
+
+The new checks were seen to fail on two bad inputs.
+
+=============================================  ===============================================
+bad input                                      result
+=============================================  ===============================================
+the abstract of release 1.0, in OpenROAD       160 of 563 shapes outside the outline, all
+                                               403 signal pin shapes under an obstruction,
+                                               clock ports axi_clk SIGNAL and clk SIGNAL
+a trial layout of release 1.1, shift mode at   6534 of 6724 register clock pins without a
+FF, in OpenROAD with the kit's own Liberty     clock, every register behind a clock gate
+=============================================  ===============================================
+
+Clock pin margin
+~~~~~~~~~~~~~~~~
+
+``make clock-margin`` times the final netlist and SPEF in OpenSTA at SS and
+FF with the 10 ps of allowance between the clocks taken out of the
+constraints. It finds the first path between clk and axi_clk to fail as
+axi_clk comes later or earlier at its pin, among the paths inside the block
+and among all paths, and confirms each figure by moving the clock by that
+skew and by 0.1 ps less (``scripts/clock_margin.tcl``). The report
+(``margin.rpt``) is written only when every figure was read and confirmed.
+The run fails when a direction has no path between the clocks, a slack
+cannot be read, the confirmation gives another path or slack, taking the
+allowance out does not raise every worst slack by the same amount, or a line
+of the results cannot be read. It measures the margin and judges it against
+no limit. The Integration notes give the figures to the chip.
+
+The run was seen to fail on constraints with ``set_clock_groups -asynchronous``
+between the two clocks added, with ``no setup path from clk to axi_clk
+(inside)``.
+
+Flow commands
+~~~~~~~~~~~~~
+
+``make check-commands``, part of CI, runs ``scripts/check_commands.py`` on
+every Tcl script of the flow (``flow/``), of the checks (``scripts/``) and of
+the model check. It collects each command and its options and asks OpenROAD
+for the command's help. It fails on a command that OpenROAD lacks and on an
+option that the command's usage line does not give. Commands written in Tcl
+have no usage line and are checked by name only. The hooks of the tool layer
+are not read, because the layout tool's own commands and options stand there.
+
+On the flow scripts of release 1.0 (commit 4739e15) the check failed on four
+items: a repair command in the routing script that OpenROAD lacks, an option
+of electrical repair in the placement script, and two options of the tree
+builder in the clock tree script. Each now stands in a hook. On release 1.1
+it read 37 scripts and 2,839 commands and found none that is not OpenROAD's.
+
+Drop at bump alignments
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ir-phases`` runs sign-off's ir check on the final layout once for each
+of 14 placements of the chip's bump array, each from its own feed file
+(``scripts/bump_sources.py``) and into its own output folder. In R0 they are
+both phases of the array (a VDD or a VSS bump at (25, 25) um of the block),
+each with the array as it is and moved 25 um east, 25 um north, and both.
+MX, MY and R180 are run at both phases. ``scripts/ir_phases.py`` then writes
+the table of the drop on each net. It exits with 2 when a run left no report,
+its ir check did not run to an end, it did not read the final DEF, a net was
+not fed at every point of its feed file, an item of the report cannot be read,
+or the worst pin of a voltage file is not the one that the report names. It
+exits with 1 when a drop is over the limit. On the release 1.0 layout it
+exited with 1, because MX was over the limit at both phases, with 3.164% on
+VDD and 3.020% on VSS. The Integration notes (Supply) give the table of the
+present release.
+
+DRC draws
+~~~~~~~~~
+
+Sign-off's drc check runs the deck on a share of the die's windows, drawn
+from a seed, and ``--seed`` draws others. ``scripts/drc_windows.py`` reads the
+report and the window layouts of several such runs, each with its own output
+folder, and prints for each its verdict, the deck's result, the stock markers
+that are not judged, and the centre of every window that it ran on, so that
+the draws can be set side by side. It judges nothing, and stops on a run
+without a drc check, without window layouts or whose notes give no window or
+marker counts.
+
+Rate-table lookups and SRAM gate enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rate-lookup`` and ``make gate-enables`` are reports, not checks. On
+the final DEF and SPEF at SS, the first gives each rate table's distance from
+its lane and the worst setup slack of its lookup paths, and the second the
+setup slack of each SRAM gate's enable, with the worst path in full. They
+fail only when they cannot find what they report on (a table without
+registers, a lookup or enable without a timed path, or other than seven SRAM
+gates), and hold no slack to a limit, which sign-off's timing does. The
+Floorplan chapter (Placement guides) and the Clock tree chapter give their
+figures.
+
 Planted faults
 --------------
 
-The four own checks and the floorplan check (``scripts/check_floorplan.tcl``,
-run by CI) are also entered in ``signoff/txd.toml`` as planted faults. The
-sign-off command copies the project and its build, runs the fault's
-script from ``tests/faults/`` in the copy to damage one built file, and then
-runs the check's make target there. The fault is caught when the target
-fails and prints the phrase in the table below, which the target must not
-print on an undamaged copy. The scripts stop with an error when they cannot
-find what they are meant to damage, so a renamed instance or pin shows up as
-a failed build of the fault and not as a catch.
+The five own checks, the floorplan check (``scripts/check_floorplan.tcl``, run
+by CI), the model check and the read-back of the views are also entered in
+``signoff/txd.toml`` as planted faults. The sign-off command copies the
+project and its build, runs the fault's script in the copy to damage one
+built file, and then runs the check's make target there. The fault is caught
+when the target fails and prints the phrase in the table below, which the
+target must not print on an undamaged copy. The scripts stop with an error
+when they cannot find what they are meant to damage, so a renamed instance or
+pin shows up as a failed build of the fault and not as a catch.
 
-========================  =================================================  =====================  ==============================
-fault                     bad input                                          make target            phrase
-========================  =================================================  =====================  ==============================
-``scan_chain_cut``        SI of the first scan flop that follows another     ``check-scan``         ``scan flops are on no chain``
+========================  =================================================  ==============================  ========================================
+fault                     bad input                                          make target                     phrase
+========================  =================================================  ==============================  ========================================
+``scan_chain_cut``        SI of the first scan flop that follows another     ``check-scan``                  ``scan flops are on no chain``
                           scan flop and has a logic gate on D, moved to
                           its own D net
-``valid_without_reset``   D of ``u_output.rec_valid_q`` tied to its own      ``check-reset``        ``rec_valid unknown in``
+``valid_without_reset``   D of ``u_output.rec_valid_q`` tied to its own      ``check-reset``                 ``rec_valid unknown in``
                           output
-``clock_gate_open``       ENA of ``u_gate_dct.u_icg`` tied to 1              ``check-idle-power``   ``idle_power: FAIL``
-``slvt_over_cap``         RVT cells renamed to their SLVT twins, in          ``check-vt``           ``is over 25%``
+``clock_gate_open``       ENA of ``u_gate_dct.u_icg`` tied to 1              ``check-idle-power``            ``idle_power: FAIL``
+``slvt_over_cap``         RVT cells renamed to their SLVT twins, in          ``check-vt``                    ``is over 25%``
                           netlist order, until SLVT is 30% of the cells
-``pin_off_edge``          ec_valid moved to the west edge of the placed      ``check-floorplan``    ``off: ec_valid (east)``
+``spare_untied``          input A of ``spare_dct_nand_0`` disconnected       ``check-spares``                ``is floating``
+``pin_off_edge``          ec_valid moved to the west edge of the placed      ``check-floorplan``             ``off: ec_valid (east)``
                           DEF, at the same height
-========================  =================================================  =====================  ==============================
+``model_arc_dropped``     setup arc of ``in_desc[66]`` removed from the SS   ``model-check``                 ``differ from flat timing``
+                          functional model
+``spef_net_dropped``      the parasitics of one net removed from the         ``build/txd/views/check.rpt``   ``unannotated driver on a loaded net``
+                          views' SPEF, read back by ``make views``
+========================  =================================================  ==============================  ========================================
 
-The first four damage the final netlist and the last one the placed DEF.
-``check-floorplan`` depends on the placed DEF, and make would place the
-design again in the copy, or synthesize it again, whenever a source of those
-stages differs from the one that was built, which would also overwrite the
-damage. That fault therefore runs ``make -o build/txd/place/txd.def
-check-floorplan``. The clock gate fault is planted only with ``--release``
-because the idle power check simulates and analyses two runs.
+The first five damage the final netlist, ``pin_off_edge`` the placed DEF, and
+the last two a model and the SPEF of the views. ``check-floorplan`` depends on
+the placed DEF, and make would place the design again in the copy, or
+synthesize it again, whenever a source of those stages differs from the one
+that was built, which would also overwrite the damage. That fault therefore
+runs ``make -o build/txd/place/txd.def check-floorplan``, and the read-back
+fault keeps the final and ECO layouts in the same way. The clock gate fault is
+planted only with ``--release``, because the idle power check simulates and
+analyses two runs.
 
-The idle power script prints the same ``FAIL`` line for a failed testbench
-run or an incomplete report as for the ratio, so the phrase alone does not
-show the cause. Its log in the run below gave the ratio.
+The idle power script prints the same ``FAIL`` phrase for a failed testbench
+run or an incomplete report as for a ratio over the limit, and names the
+ratio only in the last case, so the phrase alone does not show the cause.
 
-The table gives what each check printed in the release bars of run
-release-main (runs/release_1.0.rst, Planted faults), which planted all seven
-faults, those of the model check and the read-back included, and caught each
-of them in 104 s.
+The table gives what each check printed in run release-1.1-main
+(runs/release_1.1.rst), whose sign-off run planted the seven faults that a
+run without ``--release`` plants and caught each of them, in 86 s for all
+seven. ``clock_gate_open`` is planted by the release bars, which that run did
+not include.
 
 =========================  ==========================================================
-fault                      what the check printed in run release-main
+fault                      what the check printed in run release-1.1-main
 =========================  ==========================================================
-``scan_chain_cut``         chain 6 passes through an AO32x1 after 497 flops, 330 of
+``scan_chain_cut``         chain 4 passes through a NAND2x1 after 239 flops, 589 of
                            6661 scan flops are on no chain, and no delay repeats the
-                           input of chain 6
+                           input of chain 4
 ``valid_without_reset``    rec_valid unknown in 197 of the 200 cycles after release,
                            from cycle 3
-``clock_gate_open``        idle 3.170 mW against 15.541 mW sustained, ratio
-                           20.4%, against 3.8% on the undamaged layout
-``slvt_over_cap``          SLVT 30.0% is over 25% (11,482 of 38,270 cells swapped)
+``clock_gate_open``        not planted
+``slvt_over_cap``          SLVT 30.0% is over 25% (11,664 of 38,879 cells swapped)
+``spare_untied``           spare_dct_nand_0/A is floating
 ``pin_off_edge``           1 of 46 checks failed, ec_valid (east) off its edge
+``model_arc_dropped``      2 port checks differ from flat timing
+``spef_net_dropped``       446 unannotated drivers, 1 of them on a loaded net (QN of
+                           ``u_output.beat_tag[0][0]``, 3 loads)
 =========================  ==========================================================

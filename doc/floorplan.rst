@@ -35,24 +35,35 @@ on M4 tracks and the rows start on the macro edges. Core width and height are
 rounded up to whole sites and rows, which leaves the utilization a little
 under 52%.
 
-============================  ============  ====================  ======================
-figure                        planned       first-place           release 1.0
-============================  ============  ====================  ======================
-logic cells after synthesis   43,500        34,742                34,006
-cell area with scan flops     5,500 um2     5,333 um2             5,319 um2
-macro area                    4,210 um2     4,213 um2             4,213 um2
-core                          172 x 108 um  170.96 x 107.46 um    170.586 x 107.190 um
-die                                         175.28 x 109.62 um    174.906 x 109.350 um
-starting utilization          52%           51.9%                 52.1%
-============================  ============  ====================  ======================
+============================  ============  ==================  ====================  ====================
+figure                        planned       first-place         release 1.0           release 1.1
+============================  ============  ==================  ====================  ====================
+logic cells after synthesis   43,500        34,742              34,006                34,504
+cell area with scan flops     5,500 um2     5,333 um2           5,319 um2             5,361 um2
+macro area                    4,210 um2     4,213 um2           4,213 um2             4,213 um2
+core                          172 x 108 um  170.96 x 107.46 um  170.586 x 107.190 um  170.586 x 107.190 um
+die                                         175.28 x 109.62 um  174.906 x 109.350 um  174.906 x 109.350 um
+starting utilization          52%           51.9%               52.1%                 52.4%
+============================  ============  ==================  ====================  ====================
 
 The measured columns are the first placement of the complete RTL
-(runs/first_placement.rst) and release 1.0 (runs/release_1.0.rst), whose core
-is the frozen one. The release netlist is a little larger than the one that
-sized the frozen core, so it starts just over 52%. The first synthesis has
-about a fifth fewer logic cells than the 43,500 of the plan. The core is sized
-from the count that synthesis gives, and neither logic nor padding is added to
-reach the planned figure.
+(runs/first_placement.rst), release 1.0 (run release-main,
+runs/release_1.0.rst) and release 1.1 (run release-1.1-main,
+runs/release_1.1.rst). Both releases have the frozen core. Their netlists are a
+little larger than the one that sized it, so they start just over 52%. The
+netlist of release 1.1, with a clock gate in front of each SRAM, has 498 more
+cells than that of release 1.0. The first synthesis has about a fifth fewer
+logic cells than the 43,500 of the plan. The core is sized from the count that
+synthesis gives, and neither logic nor padding is added to reach the planned
+figure.
+
+The row on the south edge is kept empty, with no cells, taps or rail. A
+cell's layout reaches up to 46 nm below its boundary, and the via stacks of a
+rail on the edge reach 40 nm below it, so in release 1.0 the shapes of that row
+hung past the die and the abstract had pins and obstructions below it (Design
+review, H4). The floorplan takes out the row and its taps before the power
+grid is drawn, so that the grid puts no rail there, and then puts the row back
+under a placement blockage, so that the core stays flush with the macros.
 
 Macro row
 ---------
@@ -141,23 +152,36 @@ block M1 to M4. The M9 step of 1.16 um puts a VDD and VSS pair in every macro
 channel and several straps of each net over every SRAM, the narrow 256x32
 ones included. The strip east of the row is covered by the same step.
 
+The empty row on the south edge has no rail and no stacks (Outline). The grid
+generator runs every M9 strap 9 nm below the core, which on the south side is
+the die edge, so ``flow/pdn.tcl`` cuts the straps and their pin shapes back to
+the edge. No supply shape then lies outside the die.
+
 With the chip's bumps on a 50 um grid as the only feed points, each bump pad of
-16 um lands on six or seven M9 straps of its net. The drop of the release 1.0
-layout is 2.32% on VDD and 2.79% on VSS (runs/release_1.0.rst), and the grids
-that led to this one, among them three earlier M8 and M9 grids and the grid
-with M7 straps that the block used before, are recorded in runs/power_grid.rst.
+16 um lands on six or seven M9 straps of its net. With the block in R0 and a
+VDD bump at (25, 25) um of the block, the drop of the release 1.1 layout is
+1.89% on VDD and 2.12% on VSS (run release-1.1-main, runs/release_1.1.rst),
+against 2.32% and 2.79% in release 1.0, whose ungated SRAMs drew more power in
+sign-off's analysis. The Integration notes (Supply) give the drop at the other
+alignments of the bump array and in the orientations that they allow. The
+grids that led to this one, among them three earlier M8 and M9 grids and the
+grid with M7 straps that the block used before, are recorded in
+runs/power_grid.rst.
 
 Clock plan
 ----------
 
-clk and axi_clk enter at the middle of the north edge. Each clock gate is the
-first cell below its root, with its enable flop beside it, so the ungated
-trunk runs from the pin to the gates and each gated tree spreads from its gate
-over its unit. The placer puts each gate near the centroid of the flops that
-it clocks, and the enable flops next to the gates. The capture register,
-in_ready, the AXI handshake flops and the reset synchronizers stay on the
-ungated trees. Both clock trees are built later to one insertion-delay target
-and are routed on M4 to M7.
+clk and axi_clk enter at the middle of the north edge. Each pin drives a
+buffer placed beside it, and that buffer drives the wire to its tree's root,
+so the chip sees the input of one cell on each pin. Each unit and rate-table
+clock gate is the first cell below its root, with its enable flop beside it,
+so the ungated trunk runs from the pin to the gates and each gated tree spreads
+from its gate over its unit. The placer puts each gate near the centroid of the
+flops that it clocks, and the enable flops next to the gates. The capture
+register, in_ready, the AXI handshake flops and the reset synchronizers stay
+on the ungated trees. The clock gate of each SRAM stands in the channel at its
+macro's pin edge and hangs on the ungated clk tree. Both clock trees are built
+later to one insertion-delay target and are routed on M4 to M7.
 
 Placement guides
 ----------------
@@ -165,7 +189,8 @@ Placement guides
 The guides give each unit a start area along the data flow, as shares of the
 core. Registers start in their unit's area and the other cells beside the
 cells that they connect to. Global placement then moves every cell freely,
-so there are no fences.
+except the entries of the IDTX and WHT rate tables, which it keeps in regions
+beside their lanes (below). There are no fences.
 
 =====================  ==================================================
 unit                   start area (x, y as shares of the core)
@@ -178,12 +203,15 @@ u_dct.u_dequant        lower band, 0.56 to 0.76
 u_dct.u_inv_row        lower band, 0.38 to 0.56
 u_dct.u_inv_col        lower band, 0.24 to 0.38
 u_dct.u_recon          lower band, 0.14 to 0.24, above the input buffers
-u_idtx, u_rate_idtx    middle band, 0.14 to 0.40
-u_wht, u_rate_wht      middle band, 0.40 to 0.52
+u_idtx                 middle band, 0.14 to 0.36
+u_rate_idtx            middle band, 0.36 to 0.40
+u_wht                  middle band, 0.40 to 0.48
+u_rate_wht             middle band, 0.48 to 0.52
 u_select               middle band, 0.52 to 0.66
 u_output               east strip and above the level macros, 0.76 to 1
 u_regs                 north-east, 0.78 to 1, under the register pins
-clock gates            north middle, beside the clock pins
+unit and rate-table    north middle, beside the clock pins
+clock gates
 =====================  ==================================================
 
 The bands are the part of the core north of the macro row: the lower band from
@@ -192,7 +220,64 @@ the north edge. In the first placement (run first-place) most units stayed near
 their start areas. The clock gates moved to the centroids of their flops, and
 the IDTX rate table moved east beside the other two tables, towards the
 register file, whose write and read-back buses to each table are wider than the
-lookup.
+lookup. In release 1.0 the placer had put all three tables beside the
+register file, and the IDTX lookups crossed 80 to 100 um on 1 ns paths between
+the clocks (Design review, H8).
+
+The entries of these two tables (``u_rate_idtx.entry*`` and
+``u_rate_wht.entry*``, 256 cells each) are therefore placed in inclusive
+regions beside their lanes, which other cells may also use. The DCT_DCT table
+needs none, because it stays beside the quantizer from its start area. The
+regions are set in ``flow/guides.tcl``:
+
+===========  ==========================  ==================  ================================
+table        region (x, y as shares      distance to the     worst lookup setup slack at SS,
+             of the core)                lane's centre       from the table / the lane's index
+===========  ==========================  ==================  ================================
+u_rate_dct   none                        52.0 um             +442.0 / +245.1 ps
+u_rate_idtx  0.34 to 0.40, 0.60 to 0.78  16.3 um             +505.1 / +125.8 ps
+u_rate_wht   0.48 to 0.54, 0.60 to 0.78  14.3 um             +430.9 / +34.6 ps
+===========  ==========================  ==================  ================================
+
+``make rate-lookup`` gives the distance between the centres of the table's
+and the lane's cells, summed in x and y, and the slack of the lookup paths on
+the final layout, from the table's entries (axi_clk) and from the lane's
+index registers (clk) through the table's select logic. The figures are those
+of run release-1.1-main (runs/release_1.1.rst). The DCT_DCT table's distance
+is to the centre of the whole lane, whose quantizer lies in the upper band
+beside the table.
+
+Spare cells
+-----------
+
+Spare cells for metal-only changes are placed after global placement and the
+scan stitching, in 25 groups near the cells of each unit: one group for
+u_wht, u_regs and each rate table, three for u_input, u_select and u_output,
+four for u_idtx and seven for u_dct. Each group holds 4 NAND2x1, 4 NOR2x1,
+3 INVx2, 2 BUFx2, 1 AO22x1 and 2 SDFHx1, all RVT, with a TIELOx1 and a TIEHIx1
+of its own. A group is placed as one row about 6 um long, and in the final
+layout it lies within about 7 x 3 um. The block has 400 spare gates and 50 tie
+cells, 1.1% of the cells at placement (run release-1.1-main,
+runs/release_1.1.rst).
+
+A gate is named ``spare_<unit>_<kind>_<n>``, with kind nand, nor, inv, buf,
+mux or flop. The library has no 2:1 mux, so the AO22x1 stands in, with a spare
+inverter on the select. The tie cells ``spare_<unit>_tielow_<g>`` and
+``spare_<unit>_tiehigh_<g>`` drive the nets ``spare_<unit>_low_<g>`` and
+``spare_<unit>_high_<g>``. NAND inputs are tied high and every other input
+low, and every spare output is left open. A spare flop is clocked from its
+unit's gated clock through the tree, with D, SI and SE tied low, and is on no
+scan chain.
+
+The combinational spares, the tie cells and the tie nets are dont_touch, so
+repair and the leakage swaps leave them. A metal change must clear dont_touch
+on the instance and on its tie net before it reconnects a pin. The flops are
+not dont_touch, because the tree builder must connect their clock pins. The
+spares are counted in every cell, area and threshold figure from placement
+on, and left out of the synthesis and floorplan figures and the unit sizes.
+The flow checks at routing and at the final stage that every listed spare is
+present, placed and tied, and ``make check-spares`` checks the final netlist
+and DEF. Placement writes the list to ``build/txd/place/spares.txt``.
 
 Scan
 ----
@@ -212,8 +297,9 @@ reaches the scan enables through a buffer tree that electrical repair builds.
 
 In the first placement (run first-place) the axi_clk domain had 870 scan
 flops and clk 5,677, so one chain of 870 took axi_clk and seven of 811 took
-clk, a spread of 7%. In release 1.0 clk has 5,791 scan flops in seven chains
-of 827 or 828, a spread of 4.9% (``views/txd_scan.txt`` of that release).
+clk, a spread of 7%. In release 1.1, as in release 1.0, clk has 5,791 scan
+flops in seven chains of 827 or 828 and axi_clk 870 in one, a spread of 4.9%
+(``views/txd_scan.txt``). The 50 spare flops are on no chain.
 
 Check
 -----
@@ -234,7 +320,7 @@ the placed DEF and on the floorplan DEF. It fails on any of these:
 - a chain breaks, does not end in an AND with scan_mode before its scan_out,
   or there are not eight chains, lengths spread by more than 10%, or more than
   one chain crosses between clock domains
-- a flop other than a synchronizer flop is not a scan flop or is not on a
-  chain, or a synchronizer flop is scanned
-- scan_en does not reach every scan enable through buffers, or one net of its
-  tree has more than 64 loads
+- a flop other than a synchronizer or spare flop is not a scan flop or is not
+  on a chain, a synchronizer flop is scanned, or a spare flop is on a chain
+- scan_en does not reach every scan enable but those of the spare flops
+  through buffers, or one net of its tree has more than 64 loads

@@ -17,9 +17,10 @@ file                      contents                                              
 ``txd.gds``               layout with the kit's cell layouts; the SRAMs are       final DEF, by ``scripts/gds_merge.py``
                           empty cells of their LEF size, because the kit ships
                           no layout for the fakeram macros
-``txd.lef``               abstract: size, signal pins, VDD and VSS on the M9      final database, ``write_abstract_lef``
-                          straps, and every layer that the block uses blocked
-                          over its whole area
+``txd.lef``               abstract: size, signal pins, VDD and VSS on the M9      final database, ``write_abstract_lef``,
+                          straps, and every layer that the block uses blocked     openings cut by ``flow/views_abstract.tcl``
+                          over its whole area, with an opening around each
+                          signal pin
 ``txd_ss.lib``            timing model at SS (0.63 V, 100 C), functional mode     final database and SPEF, ``write_timing_model``
 ``txd_ff.lib``            timing model at FF (0.77 V, 0 C), functional mode       final database and SPEF, ``write_timing_model``
 ``txd_shift_ss.lib``      timing model at SS, scan shift mode                     final database and SPEF, ``write_timing_model``
@@ -37,7 +38,10 @@ file                      contents                                              
 The abstract measures 174.906 x 109.350 um and has 403 signal pins, on M4 and
 M5 at the edges that the plan assigns. Because every metal layer (M1 to M9) is
 blocked over the macro, the top routes no wire across it and joins its supply
-on the M9 straps only.
+on the M9 straps only. The blockage of each pin's layer is cut back by the
+layer's spacing around the pin, so that the top can reach it along its own
+track from the edge. The clock pins are USE CLOCK, and no shape lies outside
+the outline.
 
 Timing models
 -------------
@@ -51,10 +55,23 @@ With the driving cell in place, its delay would be counted into every arc of
 the model and again by the real driver at the top.
 
 The clocks are propagated through the built trees, so the insertion delay of
-``clk`` and ``axi_clk`` is given as their clock tree path delays. The arcs
-carry the block's own 5% derates and the 10% derate on the SRAMs, and arcs
-through an SRAM rest on its typical-only view, so they are estimates. The
-models contain timing and pin capacitance only, no power.
+``clk`` and ``axi_clk`` is given as their clock tree path delays. The setup
+and hold arcs carry the block's own 5% derates and the 10% derate on the
+SRAMs, while the clock-to-output arcs are at nominal delay (Timing models
+against flat timing). Arcs through an SRAM rest on its typical-only view, so
+they are estimates. The models contain timing and pin capacitance only, no
+power.
+
+The clock tree path arcs carry no derate. At zero transition they equal the
+earliest and latest arrival, without derates and from an ideal edge, at the
+registers and SRAMs of each clock, and ``flow/views_timing.tcl`` stops if they
+differ by more than 0.006 ps. The script adds to each clock pin a comment
+with its load, the wire part of it and the arrival range, and the attributes
+``register_insertion_mean`` and, on ``clk``, ``macro_insertion_min``,
+``macro_insertion_mean`` and ``macro_insertion_max`` for the SRAM clock pins,
+which no Liberty arc type can carry. It stops if the pin capacitance of the
+model differs by more than 0.001 fF from the wire and first stage in the
+parasitics. The Integration notes give the figures.
 
 The shift models are written from the shift constraints, with scan_en and
 scan_mode held at 1 and both clocks at 100 MHz. In them every scan input has
@@ -87,8 +104,8 @@ are ignored, since the registers sit at word addresses. No combinational path
 crosses the block, so every output is timed from a clock edge. in_ready has
 arcs from both clocks, because RUN and a held rate-table write in the register
 file act on it in the same cycle (Interface chapter). The figures are those of
-the release 1.0 layout (run release-main, runs/release_1.0.rst, Hand-off
-views).
+the release 1.1 layout (run release-1.1-main, runs/release_1.1.rst, Hand-off
+views), and the same as in release 1.0.
 
 Constraints
 -----------
@@ -124,74 +141,104 @@ A view is added to the committed set through ``COMMITTED_VIEWS`` in
 ``flow/views.mk``. It needs a rule that writes its first line in the same way,
 and a ``[[rebuilt]]`` entry of its own.
 
-The views are reproducible. In run release-clean (runs/release_1.0.rst) a
-clean clone built all eleven views equal to the committed ones, and a GDS,
-netlist and SPEF with the same SHA-256 sums as run release-main. The GDS view
-is a copy of the final GDS, and the merge (``scripts/gds_merge.py``) writes no
-time stamps into its library and structure headers, so one DEF always gives
-the same file.
+The views are reproducible. In run release-clean of release 1.0
+(runs/release_1.0.rst) a clean clone built all eleven views equal to the
+committed ones, and a GDS, netlist and SPEF with the same SHA-256 sums as run
+release-main. The GDS view is a copy of the final GDS, and the merge
+(``scripts/gds_merge.py``) writes no time stamps into its library and
+structure headers, so one DEF always gives the same file.
 
 Read-back checks
 ----------------
 
-``make views`` fails if any of these fails. The figures are those of the
-release 1.0 layout (run release-main, runs/release_1.0.rst, Hand-off views).
+``make views`` fails if any of these fails. Each check on the netlist runs in
+six sessions: the functional mode at SS, and the shift mode at SS and at FF
+with that corner's shift model, each once in OpenROAD (``openroad``) and once
+in the layout tool. OpenROAD alone reads back the abstract and the functional
+models. The figures are those of the release 1.1 layout (run
+release-1.1-main, runs/release_1.1.rst, Hand-off views).
 
 ========================  ===========================================================  ==========================
 view                      check                                                        result
 ========================  ===========================================================  ==========================
-``txd.gds``               KLayout reads it, one top cell ``txd``, its box within       pass, 223 cells, 41 layers
-                          0.05 um of the abstract's size
+``txd.gds``               KLayout reads it, one top cell ``txd``, no shape outside     pass, 234 cells, 43 layers
+                          the abstract's size
 ``txd.lef``               size equals the final DEF's die, signal pins equal the       pass, 403 pins
                           netlist's ports in name and direction, VDD and VSS present
+``txd.lef``               no shape outside the outline, no signal pin under a          pass, 0 of 1,242 shapes
+                          blockage of its layer or away from the edge, clock ports     outside, 0 pins covered,
+                          USE CLOCK                                                    clk and axi_clk CLOCK
 ``txd_ss.lib``,           pins equal the netlist's ports in name and direction,        pass, 782 arcs each
 ``txd_ff.lib``            setup, hold and clock-to-output arcs present
 ``txd_shift_ss.lib``,     the same, and on every scan_in setup and hold arcs, on       pass, 798 arcs each,
 ``txd_shift_ff.lib``      every scan_out clock-to-output arcs, from the clock that     scan_in[0] and scan_out[0]
                           times that port on the netlist at 100 MHz                    on axi_clk, the others on
                                                                                        clk
-``txd.v``                 links against the kit's SS libraries and the SRAM views      pass, 38,277 instances
-``txd.spef``              every driver without parasitics is on a net without a        pass, 20 unannotated, none
+``txd.v``                 links against the kit's libraries of the corner and the      pass, 38,886 instances
+                          SRAM views
+``txd.spef``              every driver without parasitics is on a net without a        pass, 445 unannotated, none
                           load, and none is partly annotated                           loaded
-``txd.spef``,             on ``txd.v`` at SS: setup and hold WNS within 0.5 ps of the  pass, +24.8 ps and
-``txd_func.sdc``          layout's own with the source SDC, the same unconstrained     +36.9 ps against +24.8 ps
-                          endpoints and unannotated drivers, both slacks met           and +36.9 ps
-``txd_shift.sdc``         the same, in shift mode                                      pass, +734.7 ps and
-                                                                                       +36.9 ps
+``txd.spef``,             on ``txd.v`` at SS: every register clock pin reached by a    pass, 6,724 clocked,
+``txd_func.sdc``          clock edge that triggers it, setup and hold WNS within       +32.8 ps and +39.6 ps
+                          0.5 ps of the layout's own with the source SDC, the same     against +32.8 ps and
+                          unconstrained endpoints and unannotated drivers, both        +39.6 ps
+                          slacks met
+``txd_shift.sdc``         the same in shift mode at SS, and at FF without the          pass, SS +738.3 ps and
+                          comparison of slack                                          +39.6 ps, FF +853.7 ps and
+                                                                                       +12.4 ps
 ========================  ===========================================================  ==========================
 
-OpenROAD (``openroad``) reads back the abstract, the functional models, the
-netlist and the SPEF with the functional SDC. The layout tool reads back the
-shift models, and the netlist and the SPEF with the SDC of each mode. Both
-check the parasitics and the functional constraints as the table gives, but
-the worst slacks in OpenROAD (+25.3 ps setup, +36.9 ps hold) must only be met
-and are not compared with the layout's. OpenSTA in ``openroad`` times an
-output delay from the late clock arrival at its reference pin, where the
-layout tool takes the early one. The shift mode is read back by the layout
-tool alone, because OpenSTA in ``openroad`` passes no clock through a clock
-gate whose test enable is held at 1, and so leaves the gated registers of the
-shift mode untimed.
+Both readers check the clocks, the parasitics and the constraints as the table
+gives, but only the layout tool's worst slacks at SS are held to the layout's,
+whose figures are taken at SS. OpenROAD's (+32.9 ps setup and +39.6 ps hold in
+the functional mode at SS) must only be met, because OpenSTA in ``openroad``
+times an output delay from the late clock arrival at its reference pin, where
+the layout tool takes the early one.
+
+The kit's clock gate (ICGx2 in this block) has an unconditional arc from CLK
+to GCLK, which carries the rising edge, and a falling arc under the condition
+(ENA) + (!ENA * SE). In the shift mode scan_en holds that condition at 1, and
+OpenSTA then disables the unconditional arc and passes only the falling edge,
+so every register behind a clock gate would have no rising clock and go
+untimed. The OpenROAD sessions therefore read run-time copies of the kit's
+sequential Liberty files without that condition, which the check writes to
+``build/txd/views/open_libs/``. The sign-off command's own timing reaches
+these registers in shift, and its worst shift hold path at SS in run
+release-1.1-main ends at ``u_dct.u_inv_row.odd_major[0]/SI``, behind the
+DCT_DCT gate. Every session fails on a register clock pin that no clock
+reaches in the sense that triggers it. The shift mode at FF in OpenROAD gave,
+in run release-1.1-main:
+
+.. code-block:: text
+
+   views: OpenSTA reads 2 libraries from copies, 20 clock gate arcs without the condition ENA + SE
+   views: txd_shift.sdc at FF: 6724 register clock pins, 0 without a clock
+   views: txd_shift.sdc and txd.spef on txd.v at FF: setup_wns_ps 853.7, layout at SS 738.3, not compared
+   views: txd_shift.sdc and txd.spef on txd.v at FF: hold_wns_ps 12.4, layout at SS 39.6, not compared
+   views: txd_shift.sdc: setup and hold met at FF
+   views: shift checks at FF by the open reader passed
 
 Note that the sign-off command and the layout tool also read an output budget
 given with ``-reference_pin`` differently. At SS in the functional mode the
-sign-off command of run release-main gives +59.5 ps on its worst output path,
-from the last stage of the AXI reset synchronizer
-(``u_rst_sync_axi.sync_stage3``) to in_ready, and +73.7 ps from the last stage
-of the core one to rec_valid. The layout tool's read-back gives +24.8 ps as the
-worst setup slack of the whole block and names no path, so its slack on these
-two paths cannot be read from the views' logs. Both readings are met.
+sign-off command of run release-1.1-main gives +65.1 ps on its worst output
+path, from the last stage of the core reset synchronizer
+(``u_rst_sync_core.sync_stage3``) to rec_valid. The layout tool's read-back
+gives +32.8 ps as the worst setup slack of the whole block and names no path,
+so its slack on this path cannot be read from the views' logs. Both readings
+are met.
 
-The 20 drivers without parasitics are all the inverted carry output (CON) of a
-full adder (FAx1) whose carry is not used. In the final DEF
-each of their nets connects to that adder pin alone and has no wire, so
-extraction writes no ``*D_NET`` for it. Every one of the 41,316 nets of the
-final DEF that connects two or more pins has a ``*D_NET`` in ``txd.spef``. The
-read-back was seen to fail on a copy of an earlier ``txd.spef`` without the
-``*D_NET`` of one loaded net (``_11478_``, from the sum output of the same
-kind of adder to an AO32 input), also with the layout's unannotated count
-raised to match. The release bars of run release-main plant the same kind of
-fault (``spef_net_dropped``), and the read-back failed on it with
-``unannotated driver on a loaded net``.
+Of the 445 drivers without parasitics, 400 are the outputs of the spare gates
+(Integration notes, Spare cells), which connect to nothing. The other 45 are
+outputs of full adders (FAx1) that nothing reads, 44 inverted carries (CON)
+and one inverted sum (SN). In the final DEF each of these nets connects to
+that adder pin alone and has no wire, so extraction writes no ``*D_NET`` for
+it. Every net of the final DEF that connects two or more pins has a
+``*D_NET`` in ``txd.spef``. The read-back was seen to fail on a copy of an
+earlier ``txd.spef`` without the ``*D_NET`` of one loaded net (``_11478_``,
+from the sum output of the same kind of adder to an AO32 input), also with
+the layout's unannotated count raised to match. The whole sign-off of run
+release-1.1-main plants the same kind of fault (``spef_net_dropped``), and
+the read-back failed on it with ``unannotated driver on a loaded net``.
 
 Not checked by ``make views``: the models against flat timing of a top, the
 GDS against the DRC and LVS decks (sign-off runs both on the final GDS), and
@@ -224,57 +271,73 @@ idle       +test=idle      462.5 to 1462.5    no block, rate tables as above
                            ns, 1,000 cycles
 =========  ==============  =================  ==============================================
 
-The SRAMs are the seven macros. The clock network contains every cell whose
-output is a clock, which are the 294 clock tree buffers and the 10 clock gates.
-Its switching power is that of the clock nets, whose load includes the clock
-pins of registers and SRAMs, while the internal power at a register's clock
-pin counts under registers. The wire from each clock pin of the block to its
-first buffer is driven from outside and is not counted, and neither are
-glitches. The report fails unless the parts add up to the layout tool's own
-power groups.
+The SRAMs are the seven macros. Each is counted from its Liberty: the energy
+of every toggle of its pins in the dump, and its leakage, with the switching
+power of its output nets from the layout tool. The layout tool's own figure
+for each SRAM agrees with this count on the pins that it charges, but it
+charges nothing at the address and data pins, which the Liberty gives
+0.013 pJ a toggle (1.031 mW in the sustained window, included here). The
+clock network contains every cell whose output is a clock, which are the 253
+clock tree buffers and the 17 clock gates. Its switching power is that of the
+clock nets, whose load includes the clock pins of registers and SRAMs, while
+the internal power at a register's clock pin counts under registers. The wire
+from each clock pin of the block to its first buffer is driven from outside
+and is not counted, and neither are glitches. The report fails unless the
+parts add up to the layout tool's own power groups.
 
-The figures below come from ``views/txd_power.rpt`` of release 1.0 (run
-release-main), with every pin annotated from the dump in both windows.
+The figures below come from ``views/txd_power.rpt`` of release 1.1 (run
+release-1.1-main), with every pin annotated from the dump in both windows.
 
 ==========================  ============  ============
 part                        sustained     idle
 ==========================  ============  ============
-SRAMs (7)                   20.067 mW     19.732 mW
-clock network (304 cells)   3.473 mW      0.399 mW
-of which clock nets         2.323 mW      0.236 mW
-registers (6,667)           7.733 mW      0.188 mW
-other logic (31,299)        4.335 mW      0.004 mW
-standard cells              15.541 mW     0.591 mW
-total                       35.608 mW     20.324 mW
+SRAMs (7)                   13.988 mW     0.902 mW
+u_inbuf0.u_macro            1.637 mW      0.129 mW
+u_inbuf1.u_macro            1.639 mW      0.129 mW
+u_lvl_dct.u_macro           2.605 mW      0.129 mW
+u_lvl_idtx.u_macro          1.754 mW      0.129 mW
+u_lvl_wht.u_macro           1.932 mW      0.129 mW
+u_rec_dct.u_macro           2.600 mW      0.129 mW
+u_rec_idtx.u_macro          1.822 mW      0.129 mW
+clock network (270 cells)   3.373 mW      0.305 mW
+of which clock nets         2.307 mW      0.149 mW
+registers (6,717)           7.784 mW      0.189 mW
+other logic (31,892)        4.366 mW      0.004 mW
+standard cells (38,879)     15.523 mW     0.499 mW
+total                       29.511 mW     1.401 mW
 ==========================  ============  ============
 
-Idle standard-cell power is 3.8% of the sustained figure, against the limit
-of 15%. The SRAM figures rest on the typical-only fakeram Liberty and are
-estimates. That Liberty charges energy at every clock edge, and the SRAM clock
-pins hang on the ungated root tree, so the SRAMs draw almost as much power idle
-as loaded.
+Idle standard-cell power is 3.2% of the sustained figure (0.499 against
+15.523 mW), against the limit of 15%. The whole block's idle power is 4.7% of
+its sustained power (1.401 against 29.511 mW), and the report gives both
+ratios. The SRAM figures rest on the typical-only fakeram Liberty and are
+estimates. That Liberty charges 2.69 pJ for each cycle at the clock pin
+whether or not the SRAM is read or written. Each SRAM clock pin sits behind
+its own clock gate, and the report lists its toggles in each window: 1,524 to
+2,631 in the sustained window and none in the idle one, so an idle SRAM draws
+only its leakage.
 
 The report also quotes sign-off's own figure, power_mw, from the sign-off
 report of the same layout, and fails if that report is missing, lacks the
-figure or names another DEF. Sign-off gives 53.558 mW on the run test=workload
+figure or names another DEF. Sign-off gives 43.877 mW on the run test=workload
 in the mode func at TT. The two figures differ in method, not in the layout.
 
 =============  ===============  ==========  ==================================
 part           this report,     sign-off    sign-off figure
                sustained
 =============  ===============  ==========  ==================================
-SRAMs          20.067 mW        41.005 mW   macro_power_mw
-clock network  3.473 mW         2.839 mW    clock_power_mw
-registers      7.733 mW         6.337 mW    sequential_power_mw
-other logic    4.335 mW         3.377 mW    combinational_power_mw
-total          35.608 mW        53.558 mW   power_mw
+SRAMs          13.988 mW        31.348 mW   macro_power_mw
+clock network  3.373 mW         2.749 mW    clock_power_mw
+registers      7.784 mW         6.379 mW    sequential_power_mw
+other logic    4.366 mW         3.402 mW    combinational_power_mw
+total          29.511 mW        43.877 mW   power_mw
 =============  ===============  ==========  ==================================
 
 Sign-off adds the 3.0 mW of ``power.macro_mw`` to each of the seven SRAMs,
-21.0 mW in all, which leaves 20.005 mW from their Liberty against 20.067 mW
+21.0 mW in all, which leaves 10.348 mW from their Liberty against 13.988 mW
 here. It averages over the whole run of 2,446.5 ns, with reset, the rate
 table set-up, the first blocks and the drain, so its standard-cell figure is
-12.553 mW against 15.541 mW in the steady window. Its activity comes from a
+12.530 mW against 15.523 mW in the steady window. Its activity comes from a
 two-state simulation of its own and its parasitics from its own extraction at
 TT, where this report reads a four-state dump and the SPEF of the final stage.
 
@@ -301,8 +364,9 @@ functional  0        0          clk at 1.0 ns, axi_clk at 2.0 ns
 ==========  =======  =========  ==================================================
 
 The script fails unless every SE pin and the test enable of every clock gate
-come from scan_en through buffers, every scan flop is on exactly one chain and
-is a component of the final DEF, and the length and polarity of each chain
+come from scan_en through buffers, every scan flop but the spare flops is on
+exactly one chain, no spare flop is on a chain, every chained flop is a
+component of the final DEF, and the length and polarity of each chain
 equal those that the scan shift simulation measured with walking bits on the
 same netlist. It also reports that scan_mode reaches only the eight AND gates
 in front of scan_out.
@@ -314,25 +378,28 @@ chain  clock    flops  polarity       clock gates
                                       root (8)
 1      clk      827    inverting      input, DCT_DCT, IDTX, root
 2      clk      827    inverting      input, DCT_DCT, IDTX, WHT, root
-3      clk      827    inverting      input, DCT_DCT, IDTX, WHT
-4      clk      828    non-inverting  input, DCT_DCT, IDTX, WHT, select,
+3      clk      827    inverting      input, DCT_DCT, IDTX, root
+4      clk      828    non-inverting  input, DCT_DCT, IDTX, WHT, output,
                                       root
-5      clk      827    inverting      all six clk gates, root
-6      clk      827    inverting      DCT_DCT, WHT, select, output, root
-7      clk      828    non-inverting  select, output
+5      clk      827    inverting      all six unit gates on clk
+6      clk      827    inverting      DCT_DCT, select, output, root
+7      clk      828    non-inverting  DCT_DCT, select, output
 =====  =======  =====  =============  ==================================
 
-The figures are those of ``views/txd_scan.txt`` of release 1.0 (run
-release-main). The chains hold 6,661 flops and their lengths lie within 4.9% of
-each other. No chain crosses between clocks, so there are no lock-up latches.
-Every flop is an SDFH with output QN only. Links on chains 1 to 6 also pass
-through 60 inverters in all, because timing repair rebuffered nets that the
-chains share with the logic, so the polarity of a flop follows from the DEF and
-not from its place. In capture each clock gate follows its enable flop
-(``enable_dct`` and the others, ``gate_enable`` in the rate tables), which is
-itself on a chain and opens the gate when it holds 1. The six reset
+The figures are those of ``views/txd_scan.txt`` of release 1.1 (run
+release-1.1-main). The chains hold 6,661 flops and their lengths lie within
+4.9% of each other. No chain crosses between clocks, so there are no lock-up
+latches. Every flop is an SDFH with output QN only. Links on chains 2 to 7
+also pass through 56 inverters in all, because timing repair rebuffered nets
+that the chains share with the logic, so the polarity of a flop follows from
+the DEF and not from its place. In capture each unit and rate-table gate
+follows its enable flop (``enable_dct`` and the others, ``gate_enable`` in the
+rate tables), which is itself on a chain and opens the gate when it holds 1.
+Each of the seven SRAM gates follows its SRAM's chip enable. The six reset
 synchronizer flops are not scanned. With rst_n and axi_rst_n held high for
-three edges of each clock they release both resets before capture.
+three edges of each clock they release both resets before capture. The 50
+spare flops are on no chain, and ``txd_scan.txt`` lists them with their clock
+gates. Their D, SI and SE are tied low, so they hold 0 in shift as well.
 
 No make rule reads the SCANCHAINS section back into a layout tool, and no run
 record holds such a read-back.
@@ -355,9 +422,9 @@ target                           made from
 ``$(VIEWS)/txd_scan.txt``
 ===============================  =========================================
 
-In run release-clean both reports came out equal to the committed ones of run
-release-main. Each script was seen to fail, with exit status 1 and no report
-written, on these inputs.
+In run release-clean of release 1.0 (runs/release_1.0.rst) both reports came
+out equal to the committed ones of run release-main. Each script was seen to
+fail, with exit status 1 and no report written, on these inputs.
 
 =============================================  ===============================================
 bad input                                      result
@@ -410,9 +477,10 @@ check from the registers that drive rst_n and axi_rst_n. The 10 ps of skew
 that the integration notes allow between the clk and axi_clk pins of a copy is
 added to the uncertainty of every path between the two clocks (40 ps setup,
 18 ps hold), as in the block's own constraints. The top's drivers bring each
-copy's clk pin later than its axi_clk pin by 9.9 ps at SS and 4.3 ps at FF in
-func, and by 3.2 ps and 1.2 ps in shift, so the flat runs time the paths
-inside the copies with that skew and the allowance on top of it.
+copy's clk pin later than its axi_clk pin by 7.6 ps at SS and 3.6 ps at FF in
+func, and by 1.0 ps and 0.6 ps in shift (run release-1.1-main), so the flat
+runs time the paths inside the copies with that skew and the allowance on top
+of it.
 
 Method
 ~~~~~~
@@ -433,8 +501,8 @@ top pin through the block's own port wire (``txd_pair.spef`` in the results),
 and reads them after the copies' parasitics.
 
 The model instance takes the top's 5% cell derate like any other cell. The
-model's clock-to-output arcs are written at nominal delay, while its setup,
-hold and clock tree path arcs already contain the block's 5%. When the check
+model's clock-to-output and clock tree path arcs are written at nominal delay,
+while its setup and hold arcs already contain the block's 5%. When the check
 was set up, the model kept out of the derate gave outputs 17 to 29 ps
 optimistic at SS. Chip timing must therefore derate the model too, with the
 block's 5%.
@@ -458,37 +526,39 @@ Bounds
 
 The bounds were set from the spread measured on an earlier layout and are
 kept. The figures below are the model's slack minus the flat slack on the
-release 1.0 layout, in ps, over both modes (run release-main,
-runs/release_1.0.rst, Model check).
+release 1.1 layout, in ps, over both modes (run release-1.1-main,
+runs/release_1.1.rst, Model check).
 
 =========================  ================  ================
 ports and check            SS                FF
 =========================  ================  ================
-inputs, setup              -0.54 to +1.15    -0.25 to +0.90
-inputs, hold               -1.39 to +0.21    -1.11 to +0.10
-outputs, setup             -1.98 to -0.23    -1.51 to -0.14
-outputs, hold              -0.21 to +0.98    -0.08 to +0.93
-scan links, setup          -0.41 to +0.17    -0.51 to +0.06
-scan links, hold           -0.98 to -0.35    -0.59 to -0.19
+inputs, setup              -0.35 to +0.24    -0.19 to +0.04
+inputs, hold               -1.46 to +0.25    -0.13 to +0.15
+outputs, setup             -0.71 to -0.05    -0.46 to -0.09
+outputs, hold              -0.26 to +0.05    -0.15 to +0.19
+scan links, setup          -0.07 to +0.28    -0.25 to +0.12
+scan links, hold           -0.72 to -0.10    -0.27 to -0.02
 =========================  ================  ================
 
-The largest difference is now on output setup, 1.98 ps pessimistic at SS
-(ec_data[43] in func, ec_data[60] in shift) and 1.51 ps at FF (ec_type[0]).
-The ec_ready hold discrepancy, which was the largest when the bounds were set
-(3.6 ps pessimistic at SS and 2.3 ps at FF), is 1.26 ps at SS and 0.94 ps at
-FF on this layout and no longer stands out from the other clk inputs. The
-ports on axi_clk lie within 0.55 ps.
+The largest difference is on ec_ready hold at SS, 1.46 ps pessimistic in
+both modes. Every other port lies within 0.72 ps at SS, and at FF the largest
+is 0.46 ps pessimistic on output setup (ec_last in func, ec_data[11] in
+shift). The ec_ready hold discrepancy was the largest when the bounds were set
+(3.6 ps pessimistic at SS and 2.3 ps at FF), and at FF it is now 0.02 ps
+optimistic. The ports on axi_clk lie within 0.60 ps.
 
 Three things that the model cannot represent account for the spread.
 
 - The model gives each pin its port wire as one capacitance. The top's driver
-  then sees the whole wire instead of the load behind its resistance, which
-  in the model run brings the clk pin of each copy 1.3 ps later at SS and
-  1.2 ps later at FF, and the axi_clk pin within 0.02 ps of flat timing. The
-  clk registers therefore launch and capture later in the model run, so the
-  clk outputs come out pessimistic for setup and optimistic for hold, and the
-  clk inputs the other way round. The output tables also take the external
-  load at the pin instead of at the far end of the wire.
+  then sees the whole wire instead of the load behind its resistance. With
+  the buffer beside each clock pin this wire is short, and in the model run
+  the clk pin of each copy comes 0.05 ps later at SS and 0.06 ps later at FF
+  than in flat timing, and the axi_clk pin within 0.01 ps (1.3 ps, 1.2 ps and
+  0.02 ps in release 1.0). A later clock pin makes the clk registers launch
+  and capture later in the model run, so the clk outputs come out
+  pessimistic for setup and optimistic for hold, and the clk inputs the other
+  way round. The output tables also take the external load at the pin
+  instead of at the far end of the wire.
 - The operating points fall between table points, in the first cells of
   tables whose delay is not linear in the clock slew. On the earlier layout
   this added little at rec_data[3] and ec_ready, and it was not measured
@@ -498,7 +568,8 @@ Three things that the model cannot represent account for the spread.
   parasitics and constraints, with or without derates. Writing the model
   again from the netlist gave the same table, and its rising arc agreed
   within 0.01 ps. The cause lies in the model writer and was not found. The
-  arc was not examined again on the release 1.0 layout.
+  arc was not examined again on the release 1.0 and 1.1 layouts, where
+  ec_ready hold is still the largest difference at SS.
 
 The derates add nothing here. A model arc takes the top's 5% as a whole,
 and flat timing takes 5% on each cell and wire, but 10% on an SRAM. No
@@ -511,34 +582,35 @@ the bounds were set the optimism was seen to 0.8 ps, and the bound of 2 ps is
 about twice that and a quarter of the hold uncertainty. Pessimism costs
 margin but hides nothing. The bound of 5 ps was the sum of the two
 pessimistic causes at SS then, 3.6 ps on ec_ready and 1.4 ps on the outputs.
-On the release 1.0 layout the model is at most 1.15 ps optimistic and
-1.98 ps pessimistic. A dropped arc or an arc moved by tens of picoseconds lies
+On the release 1.1 layout the model is at most 0.28 ps optimistic and
+1.46 ps pessimistic. A dropped arc or an arc moved by tens of picoseconds lies
 far outside both bounds.
 
 Results
 ~~~~~~~
 
-The figures come from the model check of run release-main on the views of
-release 1.0 (runs/release_1.0.rst, Model check), and the check ended in PASS.
+The figures come from the model check of run release-1.1-main on the views of
+release 1.1 (runs/release_1.1.rst, Model check), and the check ended in PASS.
 Slack is in ps, and each run time is one session on four threads.
 
 =====  ======  ===============  ===============  ============================  ============
 mode   corner  worst setup,     worst hold,      largest model - flat          run time,
                model / flat     model / flat                                   model / flat
 =====  ======  ===============  ===============  ============================  ============
-func   SS      339.1 / 338.0    39.1 / 38.2      -1.98, u_a/ec_data[43] setup  0.3 / 1.2 s
-func   FF      660.7 / 659.8    4.6 / 3.7        -1.51, u_a/ec_type[0] setup   0.2 / 1.4 s
-shift  SS      8946.1 / 8946.3  39.1 / 38.2      -1.98, u_a/ec_data[60] setup  0.3 / 1.6 s
-shift  FF      9462.3 / 9462.4  4.6 / 3.7        -1.51, u_a/ec_type[0] setup   0.3 / 1.6 s
+func   SS      366.4 / 366.5    26.1 / 26.2      -1.46, u_a/ec_ready hold      0.3 / 1.1 s
+func   FF      671.1 / 671.1    0.3 / 0.2        -0.46, u_a/ec_last setup      0.2 / 1.2 s
+shift  SS      8918.0 / 8917.9  26.2 / 26.2      -1.46, u_a/ec_ready hold      0.2 / 1.1 s
+shift  FF      9450.2 / 9450.2  0.3 / 0.2        -0.46, u_a/ec_data[11] setup  0.2 / 1.3 s
 =====  ======  ===============  ===============  ============================  ============
 
 The worst setup port is u_a/in_valid in func and u_a/axi_araddr[5] in shift,
-and the worst hold port is u_a/ec_data[56] in both. The scan links from
-``u_a`` to ``u_b`` have at least 9,459.2 ps of setup slack and 266.5 ps (SS)
-and 116.9 ps (FF) of hold slack, and their models agree with flat timing
-within 1.0 ps. Flat timing of the whole top, paths inside the copies
-included, gives 25.3 ps of setup slack at SS and 3.7 ps of hold slack at FF in
-func, the latter at the same boundary port. Slack on paths through the SRAMs
+and the worst hold port is u_a/ec_data[62] in both. The scan links from
+``u_a`` to ``u_b`` have at least 9,464.5 ps of setup slack and 258.6 ps (SS)
+and 121.0 ps (FF) of hold slack, and their models agree with flat timing
+within 0.72 ps. Flat timing of the whole top, paths inside the copies
+included, gives 32.8 ps of setup slack at SS and 0.2 ps of hold slack at FF in
+func, the latter at the same boundary port, into the top's own capturing
+register. Slack on paths through the SRAMs
 rests on their typical views and is an estimate.
 
 Damaged models
@@ -560,9 +632,9 @@ the model run`` (and the same for ``u_b``). The second moves both
 clock-to-output arcs of one output by 30 ps. The check then printed
 ``pessimistic by 32.69 ps`` for setup and ``optimistic by 28.96 ps`` for hold
 on rec_data[3] of both copies. Both runs ended with ``port checks differ from
-flat timing`` and exit status 2 from make. The release bars of run
-release-main plant the first of these faults (``model_arc_dropped``), and the
-check failed on it in the same way.
+flat timing`` and exit status 2 from make. The whole sign-off of run
+release-1.1-main plants the first of these faults (``model_arc_dropped``), and
+the check failed on it with ``differ from flat timing``.
 
 Not checked: the minimum period and pulse width arcs, the pin limits of the
 models, and power, which the models do not contain.

@@ -5,12 +5,14 @@ The block is placed twice on the chip, once per encoder pipeline. Each copy
 is the same hard macro, ``txd``, with its own clocks, resets, sample stream,
 reconstruction port, entropy-coder port, register interface and scan chains.
 
-The figures in this chapter are those of the release 1.0 layout and of the
-views built from it (runs release-main and release-clean,
-runs/release_1.0.rst), unless another run is named. They are renewed at each
-release. The eleven views committed in ``views/`` are those that the
-sign-off's rebuilt check found equal to the build of release 1.0, and the
-Hand-off views chapter describes how each is made and checked.
+The figures in this chapter are those of the release 1.1 layout and of the
+views built from it (run release-1.1-main, runs/release_1.1.rst), unless
+another run is named. Figures of release 1.0 stand beside some of them, and
+are those of run release-main (runs/release_1.0.rst) where no other run is
+named. They are renewed at each release. The eleven views committed in
+``views/`` are those that the sign-off's rebuilt check of run
+release-1.1-main found equal to the build, and the Hand-off views chapter
+describes how each is made and checked.
 
 ========================================================  ===============================================
 view                                                      used at the chip for
@@ -22,7 +24,8 @@ view                                                      used at the chip for
                                                           budgets resolved
 ``views/txd_scan.def``                                    the eight chains for ATPG (DEF SCANCHAINS)
 ``views/txd_scan.txt``                                    summary of the chains, modes and clock gates
-``views/txd_power.rpt``                                   power at TT, sustained and idle
+``views/txd_power.rpt``                                   power at TT, sustained and idle, by part and
+                                                          by SRAM
 ``views/vt.rpt``                                          cells by threshold, standard-cell leakage
 ``txd.gds``, ``txd.v``, ``txd.spef``                      GDS merge, flat timing and LVS of the top, from
                                                           ``build/txd/views/`` (not committed)
@@ -38,25 +41,27 @@ The abstract measures 174.906 x 109.350 um with its origin at the lower left
 corner. The seven SRAMs stand in a row along the south edge, which has no
 signal pins. The 403 signal pins lie on the other three edges, on M4 along
 the west and east edges and on M5 along the north edge, each 0.024 um wide
-and 0.084 um deep. Positions below are in block coordinates and were read
-from ``views/txd.lef``.
+and 0.084 um deep. Positions below are in block coordinates, from the lower
+edge of the first pin to the upper edge of the last, and were read from
+``views/txd.lef``.
 
 =====  =====  ====  ===============  =================  ======================================
 edge   layer  pins  inputs, outputs  span (um)          ports, span (um)
 =====  =====  ====  ===============  =================  ======================================
-west   M4     201   162, 39          y 44.06 to 90.65   rec_* 44.06 to 47.64, in_* 49.73 to
-                                                        90.65
-east   M4     74    1, 73            y 2.11 to 39.86    ec_*
-north  M5     128   79, 49           x 28.03 to 171.38  scan_* 28.03 to 76.92, clk 80.45,
-                                                        rst_n, axi_rst_n and axi_clk 94.18 to
-                                                        94.39, other axi_* 136.42 to 171.38
+west   M4     201   162, 39          y 44.06 to 93.72   rec_* 44.06 to 47.64, in_* 48.58 to
+                                                        93.72
+east   M4     74    1, 73            y 2.50 to 29.02    ec_*
+north  M5     128   79, 49           x 28.03 to 171.38  scan_* 28.03 to 76.92, clk 80.45 to
+                                                        80.47, rst_n, axi_rst_n and axi_clk
+                                                        94.18 to 94.39, other axi_* 136.42 to
+                                                        171.38
 south         0
 =====  =====  ====  ===============  =================  ======================================
 
 Orientation
 ~~~~~~~~~~~
 
-Both copies are placed in R0 (DEF ``N``). The supply pins are vertical M9
+Both copies are planned in R0 (DEF ``N``). The supply pins are vertical M9
 straps, VSS and VDD in turn every 1.16 um. The first VSS strap is centred
 3.094 um from the west edge and the last 2.452 um from the east edge, so the
 pattern is not symmetric in x. Mirrored east to west (MY or R180) it is the
@@ -68,46 +73,55 @@ horizontal on M4 and vertical on M5.
 ==========================  ===============================  ==============================  ==============================
 orientation (DEF)           M9 straps                        pin edges                       use
 ==========================  ===============================  ==============================  ==============================
-R0 (N)                      the pattern under Supply         as planned                      both copies
+R0 (N)                      the pattern under Supply         as planned                      both copies, origin on the
+                                                                                             25 um grid of Bump alignment
 MX (FS)                     same x positions as R0, so on    clocks, resets, register        only where the chip reaches
                             the same grid                    interface and scan on the       those pins from the south,
-                                                             south edge, macro row north     and a new drop run
-MY (FN)                     VSS centred at 2.452 + 2.32k um  stream and reconstruction on    only with the origin moved as
-                            from the origin, on the grid of  the east edge, entropy coder    above, a bump phase made for
-                            an R0 copy only with the origin  on the west                     that copy and a new drop run
+                                                             south edge, macro row north     with the outline's lower left
+                                                                                             corner on a corner of the
+                                                                                             array's cells
+MY (FN)                     VSS centred at 2.452 + 2.32k um  stream and reconstruction on    only with the outline's lower
+                            from the origin, on the grid of  the east edge, entropy coder    left corner 0.642 um east of
+                            an R0 copy only with the origin  on the west                     a corner of the array's cells
                             moved 0.642 um east
 R180 (S)                    as MY                            as MY, and north pins south     as MY
 R90 (W), R270 (E), FW, FE   horizontal, across M9            M4 pins on the north and        not allowed
                                                              south edges, across M4
 ==========================  ===============================  ==============================  ==============================
 
-The static drop was computed for R0 only. Any other orientation changes
-which straps the bumps feed, and the 0.21 points of margin on VSS (under
-Power) leave little room for that.
+Any orientation other than R0 changes which straps the bumps feed. The drop
+of each allowed orientation is given under Bump alignment, and holds only at
+the alignments named there.
 
 Blockage and keep-out
 ~~~~~~~~~~~~~~~~~~~~~
 
 The abstract blocks M1 to M9 and the threshold implant layers over its whole
-area, from y = -0.040 um to the north edge. The chip therefore routes no
-wire over the block, and its M8 and M9 mesh stops at the block.
+area, from the south edge to the north edge. The chip therefore routes no
+wire over the block, and its M8 and M9 mesh stops at the block. Around each
+signal pin the blockage of the pin's layer is cut back by the layer's
+spacing, 0.024 um on both sides of the pin and past its inner end, so that
+the chip can reach the pin along its own track from the block edge. clk and
+axi_clk are declared USE CLOCK, and the other signal pins USE SIGNAL.
+
+No shape of the abstract or of the GDS lies outside the outline (read-back of
+run release-1.1-main). The row along the south edge holds no cells and has no
+rail, and the M9 straps end at the die edge. In release 1.0 that row's via
+stacks and the abstract's blockage reached 0.040 um past the south edge.
 
 Chip cells and chip supply straps are kept 1.08 um (four rows) from the
 outline on all sides. This is the halo that the block keeps around its own
-SRAMs so that the router can reach their pins, and it also clears the block's
-shapes that cross the south edge, by 0.046 um in the GDS (read-back of run
-release-main, runs/release_1.0.rst) and 0.040 um in the abstract's blockage.
+SRAMs so that the router can reach their pins.
 
 Supply
 ~~~~~~
 
 VDD and VSS are pins on the M9 straps (``views/txd.lef``), which are the only
 supply shapes of the abstract. Inside the block the rails and the SRAM supply
-stripes rise to M9 through via stacks, so M3 to M7 carry no supply straps. The
-VDD straps run from y = -0.009 um, just past the south edge, to y = 107.230 um,
-2.120 um short of the north edge. The VSS straps end at y = 107.199 um, and
-the 27 of them over the three macro channels and the strip east of the macro
-row start at y = -0.040 um, the others at y = -0.009 um.
+stripes rise to M9 through via stacks, so M3 to M7 carry no supply straps.
+Every strap starts at the south edge (y = 0). The VDD straps end at
+y = 107.230 um, 2.120 um short of the north edge, and the VSS straps at
+y = 107.199 um.
 
 =====  =====  ==========  =====  ======  ===================  ===================  ========
 net    layer  direction   width  straps  first strap, x (um)  last strap, x (um)   pitch
@@ -118,8 +132,7 @@ VDD    M9     vertical    0.66   73      3.924 to 4.584       170.964 to 171.624
 
 VSS and VDD alternate every 1.16 um, centre to centre. The supply enters
 through the chip's bumps over the block, whose pads land on these straps, and
-the static drop counts these feed points alone. A chip M9 strap may also meet
-a strap of the same net end-on at the south edge. The chip's M8 does not
+the static drop counts these feed points alone. The chip's M8 does not
 connect to the block.
 
 The drop assumes a bump array of 50 um pitch with VDD and VSS in a
@@ -144,43 +157,93 @@ This gives 20 feed points for each net. They are those of
 ``signoff/txd_bumps.toml``, which ``make signoff`` writes from the final
 layout.
 
+Bump alignment
+~~~~~~~~~~~~~~
+
+``make ir-phases`` runs the sign-off command's drop check with the feed
+points of 14 alignments of the bump array against the block. In R0 the array
+lies with VDD or VSS at (25, 25) and is moved 25 um east, 25 um north or
+both, which puts the block's origin on every point of a 25 um grid laid over
+the array. In MX, MY and R180 the lower left corner of the placed outline
+lies on a corner of the array's cells, with VDD or VSS in the first cell,
+and a copy mirrored east to west is moved 0.642 um east of that corner
+(Orientation). The table gives the worst drop of each rail in run
+release-1.1-main (runs/release_1.1.rst), with the release 1.0 layout run the
+same way beside it. Each pad feeds the straps of its net within 8 um of its
+centre, as under Supply.
+
+================================  ===========  ================  ================  =======  =======
+alignment                         feed points  VDD, 1.1          VSS, 1.1          VDD,     VSS,
+                                  VDD / VSS                                        1.0      1.0
+================================  ===========  ================  ================  =======  =======
+R0, VDD at (25, 25)               20 / 20      1.890% (13.2 mV)  2.116% (14.8 mV)  2.319%   2.793%
+R0, VSS at (25, 25)               20 / 20      2.144% (15.0 mV)  1.887% (13.2 mV)  2.832%   2.316%
+R0, VDD at (25, 25), +25 x        23 / 24      1.570% (11.0 mV)  1.820% (12.7 mV)  1.986%   2.345%
+R0, VSS at (25, 25), +25 x        23 / 24      1.899% (13.3 mV)  1.563% (10.9 mV)  2.451%   1.956%
+R0, VDD at (25, 25), +25 y        26 / 33      1.604% (11.2 mV)  1.687% (11.8 mV)  2.095%   2.133%
+R0, VSS at (25, 25), +25 y        34 / 27      1.721% (12.0 mV)  1.580% (11.1 mV)  2.144%   2.060%
+R0, VDD at (25, 25), +25 x +25 y  32 / 38      1.678% (11.7 mV)  1.549% (10.8 mV)  2.163%   1.915%
+R0, VSS at (25, 25), +25 x +25 y  37 / 34      1.552% (10.9 mV)  1.645% (11.5 mV)  1.916%   2.074%
+MX, VDD at (25, 25)               20 / 20      2.410% (16.9 mV)  1.972% (13.8 mV)  3.164%   2.435%
+MX, VSS at (25, 25)               20 / 20      2.006% (14.0 mV)  2.296% (16.1 mV)  2.475%   3.020%
+MY, VDD at (25, 25)               22 / 23      1.583% (11.1 mV)  1.842% (12.9 mV)  1.996%   2.371%
+MY, VSS at (25, 25)               22 / 23      1.960% (13.7 mV)  1.614% (11.3 mV)  2.527%   2.038%
+R180, VDD at (25, 25)             22 / 23      2.160% (15.1 mV)  1.722% (12.1 mV)  2.781%   2.173%
+R180, VSS at (25, 25)             22 / 23      1.731% (12.1 mV)  1.967% (13.8 mV)  2.182%   2.532%
+================================  ===========  ================  ================  =======  =======
+
+Every alignment is within the limit of 3% per rail. The worst is MX with VDD
+at (25, 25), 2.410% at the supply pins of u_inbuf0, 0.590 points under the
+limit. The worst point of every run lies at the supply pins of an SRAM
+(u_inbuf0, u_rec_idtx, u_rec_dct or u_lvl_wht). In release 1.0 MX missed the
+limit at both phases (3.164% on VDD and 3.020% on VSS, both at u_inbuf0).
+
+Each orientation of the Orientation table is therefore allowed at the
+alignments that it was run at: R0 with its origin on any point of the 25 um
+grid, and MX, MY and R180 with the outline's lower left corner placed as
+above, at either phase. Alignments between these points were not run, and
+neither was any alignment of the mirrored orientations other than the two
+phases.
+
 Two copies
 ~~~~~~~~~~
 
-Each copy must have its origin on a corner of the bump array with a VDD bump
-at (25, 25) in block coordinates. The origins of the two copies therefore
-differ by (50a, 50b) um with a + b even. In one row the smallest such step is 200 um,
-which leaves 25.094 um between the outlines and 22.93 um between the
-keep-outs. Stacked, the step is also 200 um and leaves 90.65 um. A step that
-puts the second copy on the other phase of the checkerboard is not covered
-by the drop run.
+With both copies in R0 and each origin on the 25 um grid of the bump array,
+the origins of the two copies differ by a multiple of 25 um in x and in y,
+and every such step gives each copy one of the alignments run. The drop sets
+no other limit on the step, which is left to the keep-outs and to the
+routing between the facing pin edges.
 
 Clocks
 ------
 
-==========  ==========  ===========================  =================  ==================
-clock       pin         functional                   scan shift         pin load, SS / FF
-==========  ==========  ===========================  =================  ==================
-clk         clk         1.0 ns                       10 ns              9.08 / 9.53 fF
-axi_clk     axi_clk     2.0 ns, clk divided by 2     10 ns, the same    1.363 / 1.592 fF
-                                                     edges as clk
-==========  ==========  ===========================  =================  ==================
+==========  ==========  ===========================  =================  ===============================
+clock       pin         functional                   scan shift         pin load, SS / FF (release 1.0)
+==========  ==========  ===========================  =================  ===============================
+clk         clk         1.0 ns                       10 ns              2.443 / 2.900 fF (9.08 / 9.53)
+axi_clk     axi_clk     2.0 ns, clk divided by 2     10 ns, the same    0.739 / 0.816 fF (1.363 /
+                                                     edges as clk       1.592)
+==========  ==========  ===========================  =================  ===============================
 
 clk and axi_clk must come from one divider, with axi_clk rising on every
 other rising edge of clk at the pins. Paths between the two clocks inside the
 block are timed as synchronous, at 1 ns in each direction. The skew between
 the two clock pins of a copy must stay within 10 ps at every corner and in
 both modes. The block's constraints add these 10 ps to the uncertainty of
-every path between the clocks (40 ps setup, 18 ps hold), so its slack holds
-only while the chip keeps the skew. The models contain no path between the
-clocks inside the block, so chip timing must check the skew itself.
+every path between the clocks (40 ps setup, 18 ps hold), so its signed-off
+slack holds while the chip keeps the skew. The models contain no path between
+the clocks inside the block, so chip timing must check the skew itself. Clock
+pin skew below gives the skew at which the first of those paths fails.
 
-Note that the clk pin loads its driver six to seven times as much as the
-axi_clk pin (pin loads from ``views/txd_ss.lib`` and ``views/txd_ff.lib``), so
-equal drivers do not give equal arrival. In the model check each pin had a
-separate BUFx12f, and clk arrived 9.9 ps after axi_clk at SS (model check of
-run release-main, runs/release_1.0.rst). The chip's clock tree must balance the
-two pins to the limit.
+Each clock pin drives one buffer placed beside it, which drives the wire to
+its tree's root: a BUFx12f on clk, and on axi_clk a BUFx4 delay cell ahead of
+a BUFx8. Of the pin loads (``views/txd_ss.lib``, ``views/txd_ff.lib``),
+0.185 fF on clk and 0.213 fF on axi_clk are wire. The clk pin still loads its
+driver about 3.3 times as much as the axi_clk pin at SS and 3.6 times at FF,
+so equal drivers do not give equal arrival. In the model check of run
+release-1.1-main (runs/release_1.1.rst) each pin had its own BUFx12f, and clk
+arrived 7.6 ps after axi_clk at SS (9.9 ps in release 1.0). The chip's clock
+tree must balance the two pins.
 
 In scan shift both pins carry the 100 MHz test clock with the same edges.
 
@@ -188,20 +251,78 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 Both trees inside the block are built to one insertion-delay target. The
-models give it as minimum and maximum clock tree path arcs, which contain the
-block's 5% derates. The figures below are the rising arcs at 10 ps of
-transition at the pin, from ``views/txd_ss.lib`` and ``views/txd_ff.lib``.
-The shift models give the same rising arcs. Each further 10 ps of transition
-adds about 2 to 3 ps at SS and 1 to 2 ps at FF.
+models give the earliest and latest clock arrival at the block's registers
+and SRAMs as minimum and maximum clock tree path arcs. They give the mean
+arrival at the registers as the pin attribute ``register_insertion_mean``,
+and on clk the earliest, mean and latest arrival at the seven SRAM clock pins
+as ``macro_insertion_min``, ``macro_insertion_mean`` and
+``macro_insertion_max``. All of them are taken from an ideal edge at the pin
+and contain no derate. The clock tree path arcs at zero transition equal the
+underated arrival extremes, which ``make views`` checks to 0.006 ps, so chip
+timing applies its own derates to them. The figures below are the rising
+values at zero transition from ``views/txd_ss.lib`` and ``views/txd_ff.lib``,
+and the shift models give the same. Over the first 20 ps, each 10 ps of
+transition at the pin adds about 3 ps at SS and 2 ps at FF.
 
-======  ==========  ==========  ==========
-corner  clock       min         max
-======  ==========  ==========  ==========
-SS      clk         167.97 ps   196.95 ps
-SS      axi_clk     196.03 ps   211.05 ps
-FF      clk         98.73 ps    118.44 ps
-FF      axi_clk     107.86 ps   118.28 ps
-======  ==========  ==========  ==========
+======  ==========  ==========  ====================  =====================
+corner  clock       registers   registers, min /      SRAMs, min / mean /
+                                mean / max            max
+======  ==========  ==========  ====================  =====================
+SS      clk         5,836       180.31 / 194.36 /     190.10 / 198.21 /
+                                207.60 ps             206.48 ps
+SS      axi_clk     881         192.27 / 202.24 /
+                                210.90 ps
+FF      clk         5,836       101.09 / 112.13 /     109.62 / 114.73 /
+                                124.53 ps             120.93 ps
+FF      axi_clk     881         111.04 / 115.93 /
+                                122.25 ps
+======  ==========  ==========  ====================  =====================
+
+From an ideal edge the mean register arrival on clk is 7.9 ps earlier than on
+axi_clk at SS and 3.8 ps earlier at FF. With the constraints' driver
+(BUFx4_ASAP7_75t_R) on each pin, the sign-off command of run release-1.1-main
+gives mean arrivals of 206.2 ps on clk and 205.8 ps on axi_clk at SS, and
+117.7 ps on both at FF.
+
+Clock pin skew
+~~~~~~~~~~~~~~
+
+``make clock-margin`` removes the 10 ps allowance from the functional
+constraints, delays one clock at its pin and finds, at SS and FF, the pin
+skew at which the first path between the clocks fails. It confirms each
+figure at that offset and just below. Pin skew is the arrival difference at
+the two pins, with the constraints' driver on each.
+
+The paths inside the block, between registers, SRAMs and clock gates, are
+the chip's margin, because the models hide them. The paths from and to
+ports are in the models, and chip timing checks them with its own clocks.
+There are 1,933 register pairs between the clocks, 205 from clk to axi_clk
+and 1,728 from axi_clk to clk. The figures are from run release-1.1-main
+(runs/release_1.1.rst), and those of release 1.0 from ``make clock-margin``
+on the release 1.0 layout, recorded there too.
+
+======  ========  =============  =============  ===================================  ===========
+corner  axi_clk   inside, 1.1    inside, 1.0    first failing path inside, 1.1       with ports,
+                                                                                     1.1
+======  ========  =============  =============  ===================================  ===========
+SS      late      115.3 ps       91.3 ps        hold, u_select.count_none[1] to      83.1 ps
+                                                u_regs.read_data[1]
+SS      early     109.0 ps       136.8 ps       hold, u_rate_wht.entry[20][4] to     109.0 ps
+                                                u_wht.cost[1][4]
+FF      late      43.0 ps        34.1 ps        hold, u_select.count_none[1] to      36.3 ps
+                                                u_regs.read_data[1]
+FF      early     45.0 ps        55.5 ps        hold, u_rate_wht.entry[20][4] to     45.0 ps
+                                                u_wht.cost[1][4]
+======  ========  =============  =============  ===================================  ===========
+
+The chip's margin is therefore 43.0 ps with axi_clk late and 45.0 ps with
+axi_clk early, both at FF and on hold, against 34.1 ps and 55.5 ps in
+release 1.0. Up to the 10 ps of the constraints the block keeps its
+signed-off slack. Beyond them the paths between the clocks lose slack, and
+the first of them fails at the skews above. With the ports counted, the first
+failure at SS with axi_clk late is the setup path from CTRL.RUN
+(``u_regs.ctrl[0]``) to in_ready, and at FF the hold path from scan_in[0] to
+an SI pin (Open items).
 
 Resets and start-up
 -------------------
@@ -222,6 +343,12 @@ relative to the clocks. The two resets may be released in either order,
 because a rate-table write accepted during a core reset completes. rst_n is
 the reset of the encoder pipeline, and the predictor and the entropy coder
 that connect to a copy must take the same rst_n.
+
+Each reset pin drives one BUFx4f LVT buffer placed next to the pin, which
+feeds the first stage of its synchronizer. The buffer is dont_touch, so
+repair and the leakage swaps leave it as placed. The reset's budget counts
+from the mean clock arrival at the registers, which the clock input buffers
+raised, so the path from the pin is kept short and fast.
 
 After power-up the chip brings up each copy in this order:
 
@@ -263,9 +390,10 @@ against clk for the core and scan ports and against axi_clk for the axi_*
 ports (``constraints/txd_shift.sdc``). Every input is taken to be driven by a
 BUFx4_ASAP7_75t_R and every output to carry 10 fF.
 
-rst_n and axi_rst_n are asynchronous and have no budget. Each reaches only
-the first stage of its synchronizer, bounded to one period of its clock
-(1,000 ps and 2,000 ps without clock latency), and has no hold check.
+rst_n and axi_rst_n are asynchronous and have no port budget. Each reaches
+only the first stage of its synchronizer through its port buffer, bounded to
+one period of its clock from the mean clock arrival (1,000 ps and 2,000 ps,
+with clock latency ignored), and has no hold check.
 
 Timing models
 -------------
@@ -280,10 +408,11 @@ act on it in the same cycle (Interface chapter).
 
 Chip timing must derate the model instances with the block's 5% (0.95 early,
 1.05 late), like any other cell. The clock-to-output arcs are written at
-nominal delay, while the setup, hold and clock tree path arcs already
-contain the 5%. When the model check was set up, the model instances kept
-out of the derate gave outputs 17 to 29 ps optimistic at SS against flat
-timing (Hand-off views chapter, Timing models against flat timing).
+nominal delay, and so are the clock tree path arcs (Insertion delay), while
+the setup and hold arcs already contain the 5%. When the model check was set
+up, the model instances kept out of the derate gave outputs 17 to 29 ps
+optimistic at SS against flat timing (Hand-off views chapter, Timing models
+against flat timing).
 
 No port path passes an SRAM, so the arcs do not rest on the SRAM views. The
 block's internal paths into and out of its SRAMs, which the models hide, are
@@ -294,25 +423,30 @@ The model check places two copies on a small top, with a register at every
 pin and the scan outputs of the first copy joined to the scan inputs of the
 second, and times each boundary path with the models and flat. Its bounds
 are 2.0 ps optimistic and 5.0 ps pessimistic at each of the 790 boundary
-ports. The figures are slack in ps from the model check of run release-main
-(runs/release_1.0.rst, Model check), which ended in PASS.
+ports. The figures are slack in ps from the model check of run
+release-1.1-main (runs/release_1.1.rst, Model check), which ended in PASS.
 
 =====  ======  ===============  =============  ===============================  ====================
 mode   corner  worst setup,     worst hold,    largest model - flat             whole top flat,
                model / flat     model / flat                                    setup / hold
 =====  ======  ===============  =============  ===============================  ====================
-func   SS      339.1 / 338.0    39.1 / 38.2    -1.98, u_a/ec_data[43] setup     25.3 / 36.9
-func   FF      660.7 / 659.8    4.6 / 3.7      -1.51, u_a/ec_type[0] setup      396.2 / 3.7
-shift  SS      8946.1 / 8946.3  39.1 / 38.2    -1.98, u_a/ec_data[60] setup     8946.3 / 36.9
-shift  FF      9462.3 / 9462.4  4.6 / 3.7      -1.51, u_a/ec_type[0] setup      9461.5 / 3.7
+func   SS      366.4 / 366.5    26.1 / 26.2    -1.46, u_a/ec_ready hold         32.8 / 26.2
+func   FF      671.1 / 671.1    0.3 / 0.2      -0.46, u_a/ec_last setup         396.2 / 0.2
+shift  SS      8918.0 / 8917.9  26.2 / 26.2    -1.46, u_a/ec_ready hold         8917.9 / 26.2
+shift  FF      9450.2 / 9450.2  0.3 / 0.2      -0.46, u_a/ec_data[11] setup     9450.2 / 0.2
 =====  ======  ===============  =============  ===============================  ====================
+
+The worst hold slack at FF, 0.2 ps flat, is on the path from ec_data[62] of
+``u_a`` into the model check's own capturing register, and depends on that
+top's clock tree.
 
 Scan
 ----
 
 Scan is full, with eight chains from scan_in[k] to scan_out[k]. Each scan_out
 is driven through an AND with scan_mode and is low while scan_mode is low.
-The six reset synchronizer flops are not scanned. The chains are described
+The six reset synchronizer flops and the 50 spare flops (Spare cells) are on
+no chain. The chains are described
 for ATPG in ``views/txd_scan.def`` (DEF SCANCHAINS, flops in shift order
 under the component names of the final DEF, with the polarity of each flop),
 summarized in ``views/txd_scan.txt``.
@@ -328,8 +462,9 @@ capture     1          0          test clock pulses of the pattern, rst_n and
 functional  0          0          clk at 1.0 ns, axi_clk at 2.0 ns
 ==========  =========  =========  ============================================
 
-In shift scan_en opens every clock gate. In capture each gate follows its
-enable flop, which is itself on a chain. The scan shift check shifted all
+In shift scan_en opens all 17 clock gates. In capture each unit and
+rate-table gate follows its enable flop, which is itself on a chain, and each
+SRAM gate follows its SRAM's chip enable. The scan shift check shifted all
 eight chains at their traced lengths and polarities on the final netlist.
 
 =====  ========  =====  =============
@@ -345,8 +480,8 @@ chain  clock     flops  polarity
 7      clk       828    non-inverting
 =====  ========  =====  =============
 
-The chains hold 6,661 flops and their lengths lie within 4.9% of each other
-(``views/txd_scan.txt``). No chain crosses between clocks, and there are no
+The chains hold 6,661 flops, as in release 1.0, and their lengths lie within
+4.9% of each other (``views/txd_scan.txt``). No chain crosses between clocks, and there are no
 lock-up latches. scan_in[0] and scan_out[0] are timed against axi_clk in the
 shift models, the other scan pins against clk.
 
@@ -358,10 +493,10 @@ chains of 1,654 to 1,740 flops, and each of them is non-inverting, since the
 two halves of a chain have the same polarity. Chain 0 then runs from axi_clk
 flops to axi_clk flops, the others from clk to clk. The link is timed by the
 shift models. In the model check, with the pins joined directly and without
-lock-up latches, the links had at least 9,459.2 ps of setup slack at SS and
-266.5 ps (SS) and 116.9 ps (FF) of hold slack, and the models agreed with flat
-timing within 1.0 ps (run release-main, runs/release_1.0.rst, Model check). The
-chip must time the links with the skew of its test clock between the two
+lock-up latches, the links had at least 9,464.5 ps of setup slack at SS and
+258.6 ps (SS) and 121.0 ps (FF) of hold slack, and the models agreed with
+flat timing within 0.72 ps (run release-1.1-main, runs/release_1.1.rst, Model
+check). The chip must time the links with the skew of its test clock between the two
 copies.
 
 Leaving scan
@@ -376,6 +511,57 @@ words and then set RUN, as at start-up. Until then the outputs have no
 defined meaning and the predictor and the entropy coder must ignore them
 (Interface chapter, Leaving scan).
 
+Spare cells
+-----------
+
+Spare cells for metal-only changes are placed after global placement, in 25
+groups near the cells of each unit (one group for u_wht, u_regs and each rate
+table, three for u_input, u_select and u_output, four for u_idtx, seven for
+u_dct). Each group is one row about 6 um long with 4 NAND2x1, 4 NOR2x1,
+3 INVx2, 2 BUFx2, 1 AO22x1 and 2 SDFHx1, all RVT, and its own TIELOx1 and
+TIEHIx1, so 400 gates and 50 tie cells in all, about 1% of the cells. A gate
+is named spare_<unit>_<kind>_<n>, with the unit's name less its ``u_`` (for
+example spare_input_nand_0) and kind nand, nor, inv, buf, mux or flop. The
+mux is an AO22x1, because the library has no 2:1 mux, and a spare inverter on
+the select makes one. The tie cells spare_<unit>_tielow_<g> and
+spare_<unit>_tiehigh_<g> drive the nets spare_<unit>_low_<g> and
+spare_<unit>_high_<g>. NAND inputs are tied high and every other input low,
+and all spare outputs are open. A spare flop is clocked from its unit's gated
+clock through the tree, with D, SI and SE tied low, and is on no scan chain.
+
+The combinational spares, the tie cells and the tie nets are dont_touch, so
+repair and the leakage swaps leave them. A metal change must clear
+dont_touch on the instance and its tie net before it reconnects a pin. The
+flops are not dont_touch, because the tree builder must connect their clock
+pins. The spares are counted in every cell, area and threshold figure from
+placement on, and left out of the synthesis and floorplan figures and the
+unit sizes. The flow checks at route and at the final stage that every
+listed spare is present, placed and tied, and ``make check-spares`` checks
+the final netlist and DEF. The list is written to
+``build/txd/place/spares.txt``.
+
+The groups of run release-1.1-main stand as below, with the centre of each
+group in block coordinates as placement reported it.
+
+===========  ======  =====  =========  ==============================  ============================================
+unit         groups  gates  tie cells  spare flops clocked by          group centres (um)
+===========  ======  =====  =========  ==============================  ============================================
+u_input      3       48     6          ``u_gate_input.u_icg``          (16.9, 53.5), (20.0, 77.8), (59.0, 74.5)
+u_dct        7       112    14         ``u_gate_dct.u_icg``            (26.2, 98.8), (53.4, 49.1), (58.5, 28.9),
+                                                                       (81.7, 99.1), (84.4, 54.0), (115.5, 86.4),
+                                                                       (116.9, 51.3)
+u_idtx       4       64     8          ``u_gate_idtx.u_icg``           (42.3, 92.9), (44.7, 66.7), (63.0, 88.6),
+                                                                       (102.7, 35.6)
+u_wht        1       16     2          ``u_gate_wht.u_icg``            (76.0, 70.5)
+u_select     3       48     6          ``u_gate_select.u_icg``         (120.0, 65.9), (131.1, 87.2), (138.9, 68.0)
+u_output     3       48     6          ``u_gate_output.u_icg``         (99.9, 34.8), (150.5, 39.4), (163.6, 10.3)
+u_regs       1       16     2          ``u_gate_regs.u_icg``           (126.1, 95.8)
+u_rate_dct   1       16     2          ``u_rate_dct.u_gate.u_icg``     (103.2, 92.6)
+u_rate_idtx  1       16     2          ``u_rate_idtx.u_gate.u_icg``    (70.9, 77.8)
+u_rate_wht   1       16     2          ``u_rate_wht.u_gate.u_icg``     (92.9, 77.2)
+all          25      400    50
+===========  ======  =====  =========  ==============================  ============================================
+
 Power
 -----
 
@@ -386,77 +572,100 @@ idle window has no blocks.
 ========================  ==============  ==============
 part                      sustained       idle
 ========================  ==============  ==============
-SRAMs (7)                 20.067 mW       19.732 mW
-clock network (304)       3.473 mW        0.399 mW
-registers (6,667)         7.733 mW        0.188 mW
-other logic (31,299)      4.335 mW        0.004 mW
-standard cells            15.541 mW       0.591 mW
-total                     35.608 mW       20.324 mW
+SRAMs (7)                 13.988 mW       0.902 mW
+u_inbuf0                  1.637 mW        0.129 mW
+u_inbuf1                  1.639 mW        0.129 mW
+u_rec_idtx                1.822 mW        0.129 mW
+u_rec_dct                 2.600 mW        0.129 mW
+u_lvl_wht                 1.932 mW        0.129 mW
+u_lvl_idtx                1.754 mW        0.129 mW
+u_lvl_dct                 2.605 mW        0.129 mW
+clock network (270)       3.373 mW        0.305 mW
+registers (6,717)         7.784 mW        0.189 mW
+other logic (31,892)      4.366 mW        0.004 mW
+standard cells (38,879)   15.523 mW       0.499 mW
+total                     29.511 mW       1.401 mW
 ========================  ==============  ==============
 
-Idle standard-cell power is 3.8% of the sustained figure, against the
-block's limit of 15%. The SRAM figures rest on the kit's typical-only SRAM
-Liberty and are estimates. That Liberty charges energy at every clock edge,
-and the SRAM clock pins hang on the ungated root tree, so by these views the
-SRAMs draw almost as much power idle as loaded, and an idle copy draws about
-20 mW. The chip's standby budget must allow for this until real SRAM views
-are available. The sign-off command's figure, which averages the whole
-workload run and adds 3 mW for each SRAM, is 53.558 mW.
+Idle standard-cell power is 3.2% of the sustained figure, against the
+block's limit of 15%. With the SRAMs, an idle copy draws 4.7% of its
+sustained power, 1.401 mW, of which 0.902 mW is SRAM leakage. In release
+1.0, with the SRAM clock pins on the ungated root tree, an idle copy drew
+20.324 mW. Each SRAM now sits behind its own clock gate, opened by its chip
+enable in the cycle of an access, and its clock pin did not toggle in the
+idle window. The SRAM figures rest on the kit's
+typical-only SRAM Liberty and are estimates. That Liberty charges 2.69 pJ for
+every cycle at the clock pin, whether or not the SRAM is read or written. The
+sign-off command's figure, which averages the whole workload run and adds
+3 mW for each SRAM, is 43.877 mW (53.558 mW in release 1.0).
 
-The sign-off command's static drop on the release 1.0 layout is 2.32% on VDD
-(16.2 mV, at u_rec_dct) and 2.79% on VSS (19.6 mV, at u_inbuf0), within
-0.21 points of the block's limit of 3% per rail, which is its share of the
-chip's budget. It was computed at TT with the workload's activity, each SRAM
-at 5.9 mW (its Liberty clock power and the 3 mW of the limits) and the 20 feed
-points of each net under Supply as the only sources. A sparser bump array over
-the block is therefore not allowed.
+The sign-off command's static drop on the release 1.1 layout is 1.89% on VDD
+(13.2 mV, at u_rec_dct) and 2.12% on VSS (14.8 mV, at u_inbuf0), against the
+block's limit of 3% per rail, which is its share of the chip's budget. It
+was computed at TT with the workload's activity, each SRAM at its Liberty
+power and the 3 mW of the limits, and the 20 feed points of each net under
+Supply as the only sources. Bump alignment gives the drop at other
+alignments and orientations. A sparser bump array over the block is not
+allowed.
 
 Sign-off notes
 --------------
 
-The views in this chapter are of the release 1.0 layout (38,270 placed
-cells). It carries the RTL change of commit 427c500 (CTRL acts at the edge
-where the AXI reset acts, and the output clock gate opens for the decision)
-and the power grid whose rails and SRAM stripes rise straight to M9, with the
-outline unchanged. The whole sign-off and the release bars passed on this
-layout with no check left unrun, in the working checkout and from a clean
-clone of commit 4739e15 (runs release-main and release-clean,
-runs/release_1.0.rst). What the sign-off does not cover is listed under Open
+The views in this chapter are of the release 1.1 layout (38,879 placed
+cells), with the outline of release 1.0. It carries the RTL change of commit
+6c06dfd, which puts a clock gate in front of each SRAM macro, opened by its
+chip enable. The layout adds a buffer beside each clock pin, the port buffers
+on the reset pins, an empty row along the south edge with the M9 straps cut
+to the die edge, the IDTX and WHT rate tables beside their lanes and 25
+groups of spare cells. The whole sign-off passed on this layout with no check
+left unrun (SIGNOFF PASS, 30 checks) in run release-1.1-main
+(runs/release_1.1.rst). What the sign-off does not cover is listed under Open
 items.
 
 Open items
 ----------
 
-- The chip's bump plan must confirm the bump array under Supply. No
-  orientation other than R0, and no copy on the other phase of the
-  checkerboard, has a drop run.
+- The chip's bump plan must confirm the bump array under Supply. The drop
+  was run at the 14 alignments under Bump alignment, which move the array in
+  steps of 25 um, and not between them.
 - No timing of the real chip top with the two copies has been run. The model
   check covers a small top with registers at the pins.
 - The skew between the clk and axi_clk pins is a requirement on the chip's
-  clock tree that the block cannot check (Clocks).
-- The DRC deck ran on 40 of the die's 198 windows, as the sign-off command
-  chooses, and found no marker beyond the rules that stock blocks also
-  break.
-- The RTL comparison is not a full proof. 596 of its 20,615 compare points
-  (the dequantizer's product bits) rest on 20,000 random cycles (run
-  release-main).
+  clock tree that the block cannot check (Clocks, Clock pin skew).
+- The sign-off command's DRC deck runs on 40 of the die's 198 windows. Four
+  further runs at seeds 1 to 4 drew 40 windows each, 98 different windows in
+  all, and all four passed with no marker beyond the rules that stock blocks
+  also break. The other windows were not checked.
+- The RTL comparison is not a full proof. 592 of its 20,622 compare points
+  (the dequantizer's product bits) rest on 20,000 random cycles.
 - LVS and the equivalence proof treat the SRAMs as black boxes. The GDS
   holds each SRAM as an empty cell of its LEF size, because the kit ships no
   layout for these macros, so the chip's GDS merge must supply them.
-- Timing, power and drop on the SRAMs rest on their typical-only views and
-  are estimates. The SRAM clock pins are on the ungated root tree, so idle
-  power depends on the real SRAMs.
+- The SRAM views are typical only, so timing, power and drop on the SRAMs
+  are estimates.
 - The kit defines no antenna rules, and the abstract has no antenna data.
 - The capture cycle is not timed by any mode of the block's constraints, and
   scan_en has no arc in either model, so its switch between shift and
   capture is untimed at the block's pins.
+- The sequence for leaving scan (Scan) has not been simulated. The scan
+  check covers shift only.
+- In the functional mode the paths from scan_in to the flops' SI pins are
+  timed with scan_en at 0, although no flop then takes SI. They are port
+  paths, so the functional models carry setup and hold arcs on scan_in and
+  chip timing checks them.
+- OpenSTA and the layout tool read an output budget given with
+  ``-reference_pin`` differently, from the late and the early clock arrival
+  at that pin. Only the layout tool's read-back is held to the layout's
+  slack (Hand-off views chapter, Read-back checks).
 - The model check does not check the minimum period and pulse width arcs,
   the pin limits of the models or power. On an earlier layout the model
   writer gave ec_ready a falling hold arc 2.9 ps above the timer's worst
-  path, for a cause not found. On the release 1.0 layout ec_ready lies
-  1.3 ps below flat timing at SS, and the arc was not examined again.
+  path, for a cause not found. On the release 1.1 layout ec_ready hold lies
+  1.46 ps below flat timing at SS, the largest difference of the check, and
+  the arc was not examined again.
 - No make rule reads the SCANCHAINS section back into a layout tool, and no
   run record holds such a read-back.
+- No metal-only change has been made with the spare cells.
 - Two mutants survive, both shown to change no output.
 - The synthesized size is about a fifth below the planned 43,500 logic
   cells (Plan, Size), and the outline is the one sized from the synthesis

@@ -61,8 +61,13 @@ Size
 ----
 
 The plan estimated about 43,500 logic cells, and about 50,000 placed cells with
-scan, the clock tree and repair buffers. In release 1.0 synthesis gives 34,006
-cells and the routed block has 38,270 (runs/release_1.0.rst). With P fixed at 2
+scan, the clock tree and repair buffers. In release 1.1 synthesis gives 34,504
+cells and the routed block has 38,879, of which 450 are spare and tie cells
+(run release-1.1-main, runs/release_1.1.rst); release 1.0 had 34,006 and
+38,270. Of the 498 more cells after synthesis, seven are the SRAM gates; the
+other 491 come from synthesis mapping the changed netlist, and were not traced
+further. Without its spare and tie cells the routed block has 159 more cells
+than release 1.0. With P fixed at 2
 the transform lanes carry two samples a cycle, and they multiply only by AV1's
 fixed cosine constants, which map to shifts and adds, and by the quantizer
 factors. They came out at a little over half of their estimate. The input's
@@ -74,23 +79,24 @@ runs/signoff_2.rst) and is kept for later netlists (Floorplan chapter).
 Each unit below was synthesized alone without constraints (``make unit-sizes``
 on the RTL of release 1.0, runs/release_1.0.rst), so the units add up to less
 than the flat synthesis, whose timing repair and top-level cells add about
-2,200 cells.
+2,200 cells. Release 1.1 changed no unit's RTL, only the SRAM wrappers at the
+top level, so the unit sizes were not run again.
 
-==========================  ==============  =============
-unit                        estimate        release 1.0
-==========================  ==============  =============
-input                       2,500           3,333
-DCT_DCT lane                17,000          9,565
-IDTX lane                   10,000          5,418
-lossless lane               3,000           1,248
-selector                    3,000           3,542
-output                      2,000           4,190
-register file and three     6,000           4,481
+==========================  ==============  =============  =============
+unit                        estimate        release 1.0    release 1.1
+==========================  ==============  =============  =============
+input                       2,500           3,333          as 1.0
+DCT_DCT lane                17,000          9,565          as 1.0
+IDTX lane                   10,000          5,418          as 1.0
+lossless lane               3,000           1,248          as 1.0
+selector                    3,000           3,542          as 1.0
+output                      2,000           4,190          as 1.0
+register file and three     6,000           4,481          as 1.0
 rate tables
-total                       43,500          31,777
-flat synthesis                              34,006
-placed and routed           about 50,000    38,270
-==========================  ==============  =============
+total                       43,500          31,777         as 1.0
+flat synthesis                              34,006         34,504
+placed and routed           about 50,000    38,270         38,879
+==========================  ==============  =============  =============
 
 Pipeline and latency
 --------------------
