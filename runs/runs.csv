@@ -26,3 +26,5 @@ grid-m8-widened-own,9df3b4f,gds and sign-off layout checks (grid candidate),25.3
 release-main,427c500,make release (whole sign-off PASS; release bars PASS),30.0,0.0,10.7,0,0,5717,38270,release_1.0.rst
 record-1.0,427c500,whole sign-off with --record (PASS),30.0,0.0,10.7,0,0,5717,38270,release_1.0.rst
 release-clean,427c500,make release from a clean clone of 4739e15 (PASS),30.0,0.0,10.7,0,0,5717,38270,release_1.0.rst
+release-1.1-main,6c06dfd,whole sign-off with --record (PASS); own checks and model check PASS,36.0,0.0,11.9,0,0,5792,38879,release_1.1.rst
+release-1.1-clean,6c06dfd,make release from a clean clone of 947cdac (PASS; release bars PASS),36.0,0.0,11.9,0,0,5792,38879,release_1.1.rst
