@@ -97,8 +97,10 @@ Open and caveats:
 - OpenSTA passes only falling edges through an ICG whose condition
   (ENA) + (!ENA * SE) holds, as with scan_en at 1 in shift. The project's own
   read-back in OpenROAD therefore uses run-time copies of the kit's
-  sequential Liberty without that condition; sign-off times those registers
-  ([doc/handoff.rst](doc/handoff.rst)).
+  sequential Liberty without that condition; sign-off times those registers.
+  Both timers now read the shift mode back at SS and FF, each run reporting,
+  for example, `views: txd_shift.sdc at FF: 6724 register clock pins, 0
+  without a clock` (run release-1.1-main, [doc/handoff.rst](doc/handoff.rst)).
 - The chip must keep the clk and axi_clk pins within 43.0 ps (axi_clk late)
   and 45.0 ps (early) at FF, the first failing paths inside the block; the
   constraints allow 10 ps ([doc/integration.rst](doc/integration.rst)).
