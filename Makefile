@@ -121,7 +121,12 @@ unit:
 check-commands:
 	python3 scripts/check_commands.py $(sort $(wildcard flow/*.tcl scripts/*.tcl tests/model_check/*.tcl))
 
-ci: model-test ci-source check-commands unit ci-flow
+# no committed file names a folder of one machine
+.PHONY: check-paths
+check-paths:
+	python3 scripts/check_paths.py
+
+ci: model-test ci-source check-commands check-paths unit ci-flow
 
 # feed points of the static drop, from the chip's bump array over the final layout
 signoff/txd_bumps.toml: $(BUILD)/final/txd.def scripts/bump_sources.py
