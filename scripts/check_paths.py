@@ -18,7 +18,7 @@ BINARY_EXTENSIONS = {
 }
 
 ABSOLUTE = re.compile(r"(?<![\w.\-/$)}\]@%+~*\\])(/[A-Za-z_][\w.+\-]*(?:/[\w.+\-*]*)*)")
-HOME = re.compile(r"(?<![\w$])(~/|~[a-z_][\w\-]*/|\$HOME\b|\$\{HOME\})")
+HOME = re.compile(r"(?<![\w$])(~[/]|~[a-z_][\w\-]*[/]|[$]HOME\b|[$][{]HOME[}])")
 
 
 def tracked_files(root):
