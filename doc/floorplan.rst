@@ -38,7 +38,7 @@ under 52%.
 ============================  ============  ==================  ====================  ====================
 figure                        planned       first-place         release 1.0           release 1.1
 ============================  ============  ==================  ====================  ====================
-logic cells after synthesis   43,500        34,742              34,006                34,504
+cells after synthesis         43,500        34,742              33,999                34,497
 cell area with scan flops     5,500 um2     5,333 um2           5,319 um2             5,361 um2
 macro area                    4,210 um2     4,213 um2           4,213 um2             4,213 um2
 core                          172 x 108 um  170.96 x 107.46 um  170.586 x 107.190 um  170.586 x 107.190 um
@@ -49,10 +49,13 @@ starting utilization          52%           51.9%               52.1%           
 The measured columns are the first placement of the complete RTL
 (runs/first_placement.rst), release 1.0 (run release-main,
 runs/release_1.0.rst) and release 1.1 (run release-1.1-main,
-runs/release_1.1.rst). Both releases have the frozen core. Their netlists are a
-little larger than the one that sized it, so they start just over 52%. The
-netlist of release 1.1, with a clock gate in front of each SRAM, has 498 more
-cells than that of release 1.0. The first synthesis has about a fifth fewer
+runs/release_1.1.rst). The cells after synthesis of both releases are
+sign-off's count, which leaves out the seven SRAM macros, as the placed counts
+do. The first placement gives the synthesis log's count, which includes them.
+Both releases have the frozen core. Their netlists are a little larger than
+the one that sized it, so they start just over 52%. The netlist of release
+1.1, with a clock gate in front of each SRAM, has 498 more cells than that of
+release 1.0. The first synthesis has about a fifth fewer
 logic cells than the 43,500 of the plan. The core is sized from the count that
 synthesis gives, and neither logic nor padding is added to reach the planned
 figure.

@@ -61,13 +61,14 @@ Size
 ----
 
 The plan estimated about 43,500 logic cells, and about 50,000 placed cells with
-scan, the clock tree and repair buffers. In release 1.1 synthesis gives 34,504
-cells and the routed block has 38,879, of which 450 are spare and tie cells
-(run release-1.1-main, runs/release_1.1.rst); release 1.0 had 34,006 and
-38,270. Of the 498 more cells after synthesis, seven are the SRAM gates; the
-other 491 come from synthesis mapping the changed netlist, and were not traced
-further. Without its spare and tie cells the routed block has 159 more cells
-than release 1.0. With P fixed at 2
+scan, the clock tree and repair buffers. In release 1.1 the synthesized
+netlist has 34,497 cells by sign-off's count, which leaves out the seven SRAM
+macros as the placed count does, and the routed block has 38,879, of which 450
+are spare and tie cells (run release-1.1-main, runs/release_1.1.rst). Release
+1.0 had 33,999 by the same count and 38,270. Of the 498 more cells after
+synthesis, seven are the SRAM gates. The other 491 come from synthesis mapping
+the changed netlist, and were not traced further. Without its spare and tie
+cells the routed block has 159 more cells than release 1.0. With P fixed at 2
 the transform lanes carry two samples a cycle, and they multiply only by AV1's
 fixed cosine constants, which map to shifts and adds, and by the quantizer
 factors. They came out at a little over half of their estimate. The input's
@@ -94,7 +95,8 @@ output                      2,000           4,190          as 1.0
 register file and three     6,000           4,481          as 1.0
 rate tables
 total                       43,500          31,777         as 1.0
-flat synthesis                              34,006         34,504
+flat synthesis, by                          33,999         34,497
+sign-off's count
 placed and routed           about 50,000    38,270         38,879
 ==========================  ==============  =============  =============
 
