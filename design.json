@@ -4,6 +4,7 @@
     "rtl/txd_pkg.sv",
     "rtl/txd_reset_sync.sv",
     "rtl/txd_clock_gate.sv",
+    "rtl/txd_tie.sv",
     "rtl/txd_sram_256x64.sv",
     "rtl/txd_sram_256x32.sv",
     "rtl/txd_rate_table.sv",

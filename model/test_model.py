@@ -559,6 +559,12 @@ def test_rate_edges_flip_both_ways():
                     assert changed, (result["desc"], lane, error)
 
 
+def test_id_versions():
+    assert model.id_value("1.0") == 0x54584401
+    assert model.id_value("1.1") == model.id_value("1.0")
+    assert model.id_value() == 0x54584402
+
+
 def main():
     tests = [(name, value) for name, value in sorted(globals().items())
              if name.startswith("test_") and callable(value)]

@@ -312,6 +312,15 @@ def pack_desc(dc_q, ac_q, dc_fq, ac_fq, rnd, lam, allowed, lossless, tag):
     return desc
 
 
+# ID register: "TXD" in bits 31:8, the release's version byte in bits 7:0
+BLOCK_ID = 0x545844
+VERSIONS = {"1.0": 0x01, "1.1": 0x01, "1.2": 0x02}
+
+
+def id_value(release="1.2"):
+    return (BLOCK_ID << 8) | VERSIONS[release]
+
+
 # rate tables
 
 def tables_from_words(words):

@@ -48,7 +48,9 @@ module txd_regs (
   output logic         busy
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5458_4401;
+  // ID reads BLOCK_ID with the version byte in bits 7:0
+  localparam logic [23:0] BLOCK_ID = 24'h54_5844;
+  localparam logic [7:0] VERSION = 8'h02;
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
 
@@ -85,6 +87,7 @@ module txd_regs (
   logic [31:0] status;
   logic [4:0]  counter_hidden;
   logic [31:0] read_value;
+  logic [7:0]  version;
 
   // registers
   logic [3:0]  ctrl;
@@ -238,13 +241,19 @@ module txd_regs (
     status[14:8] = core_rst ? 7'd0 : core_slots_used;
   end
 
+  // each version bit has a tie cell of its own, so that a later stepping can
+  // change it by metal alone
+  for (genvar index = 0; index < 8; index++) begin : g_version
+    txd_tie #(.VALUE(VERSION[index])) u_tie (.level(version[index]));
+  end
+
   always_comb begin
     read_value = 32'd0;
     if (read_table) begin
       read_value = table_read_data;
     end else begin
       case (read_word)
-        WORD_ID: read_value = BLOCK_ID;
+        WORD_ID: read_value = {BLOCK_ID, version};
         WORD_CTRL: read_value = {28'd0, ctrl};
         WORD_STATUS: read_value = status;
         WORD_COUNT_DCT: read_value = counter_hidden[0] ? 32'd0 : count_dct;

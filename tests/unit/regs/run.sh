@@ -12,9 +12,11 @@ verilator --binary --timing --assert -j 2 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module txd_regs_tb --Mdir "$build" -o txd_regs_tb \
   "$root/rtl/txd_clock_gate.sv" \
+  "$root/rtl/txd_tie.sv" \
   "$root/rtl/txd_rate_table.sv" \
   "$root/rtl/txd_regs.sv" \
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
   "$here/txd_regs_tb.sv" > "$build/build.log" 2>&1 || {
   tail -40 "$build/build.log"
   exit 1
