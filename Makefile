@@ -4,6 +4,9 @@ THREADS := 8
 BUILD ?= build/txd
 SIGNOFF_CONFIG ?= signoff/txd.toml
 
+# the final layout is a metal-only change of release 1.1 (flow/metal.mk), or with flow the flow's own
+LAYOUT_SOURCE ?= metal
+
 RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: synth unit-sizes floorplan place early check-floorplan equivalence ci-flow FORCE
@@ -94,6 +97,9 @@ equivalence: $(EQ_DIR)/pass
 ci-flow: synth floorplan place early check-floorplan equivalence
 
 include flow/backend.mk
+ifeq ($(LAYOUT_SOURCE),metal)
+include flow/metal.mk
+endif
 include flow/checks.mk
 include flow/views.mk
 include flow/clock_margin.mk

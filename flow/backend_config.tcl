@@ -18,6 +18,9 @@ set hold_margin 12
 
 # routing
 set route_adjustments {M2-M7 0.0}
+
+# a metal-only change routes its nets on the lowest layers that reach
+set eco_signal_layers M2-M3
 set route_setup_limit 20
 set route_hold_limit 5
 set routed_setup_margin 5

@@ -35,8 +35,10 @@ IDLE_POWER_CHECK = python3 scripts/idle_power.py --netlist $(NETLIST) --def $(DE
 
 VT_CHECK = python3 scripts/vt_mix.py --netlist $(NETLIST)
 
-SPARE_CHECK = python3 scripts/spare_check.py --netlist $(NETLIST) --def $(DEF) --spares $(BUILD)/place/spares.txt \
-  $(addprefix --lef ,$(CHECK_LEFS))
+# a metal-only change takes its base's list, and its patch names the spares that it connected
+SPARES_LIST ?= $(BUILD)/place/spares.txt
+SPARE_CHECK = python3 scripts/spare_check.py --netlist $(NETLIST) --def $(DEF) --spares $(SPARES_LIST) \
+  $(addprefix --lef ,$(CHECK_LEFS)) $(if $(SPARES_PATCH),--patch $(SPARES_PATCH))
 
 .PHONY: check-scan check-reset check-idle-power check-vt check-spares own-checks
 

@@ -1,6 +1,10 @@
 # spares of the placement's list
 set block [ord::get_db_block]
-set list_path $results/place/spares.txt
+# a metal-only change reads the list of its base and names the spares that its patch used
+set list_path [expr {[info exists spares_list] ? $spares_list : "$results/place/spares.txt"}]
+if {![info exists spares_used]} {
+  set spares_used {}
+}
 if {![file exists $list_path]} {
   error "spares: $list_path is missing"
 }
@@ -58,6 +62,10 @@ foreach entry $entries {
   }
   if {$kind ne "flop" && ![$inst isDoNotTouch]} {
     lappend faults "$name is not dont_touch"
+  }
+  if {$name in $spares_used} {
+    dict incr counts "$kind used"
+    continue
   }
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]

@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--spares", required=True, help="list of spares written by placement")
     parser.add_argument("--lef", action="append", required=True, help="LEF of the cells and macros, for pin directions")
+    parser.add_argument("--patch", help="metal-only patch whose spares are connected as it says, not tied")
     args = parser.parse_args()
 
     try:
@@ -60,6 +61,18 @@ def main():
                 listed.append(fields)
         if not listed:
             raise ValueError(f"{args.spares} lists no spares")
+        patched = collections.defaultdict(dict)
+        if args.patch:
+            with open(args.patch) as handle:
+                for number, line in enumerate(handle, 1):
+                    fields = line.split()
+                    if not fields or fields[0].startswith("#"):
+                        continue
+                    if len(fields) != 4:
+                        raise ValueError(f"{args.patch}:{number}: cannot read {line.strip()!r}")
+                    patched[fields[0]][fields[1]] = fields[3]
+            if not patched:
+                raise ValueError(f"{args.patch} moves no pin")
         netlist = Netlist(args.netlist)
         status = placed_components(args.layout)
         directions = pin_directions(args.lef)
@@ -109,6 +122,10 @@ def main():
             continue
         for pin, direction in directions[master].items():
             net = net_of(pins, pin)
+            if pin in patched.get(name, {}):
+                if net != patched[name][pin]:
+                    failures.append(f"{name}/{pin} is on {net}, the patch puts it on {patched[name][pin]}")
+                continue
             if direction == "OUTPUT" and kind == "tie" and (net is None or not loads[net]):
                 failures.append(f"{name}/{pin} drives nothing")
             if direction != "INPUT":
@@ -124,7 +141,7 @@ def main():
                     and family(cells[source][0]) in ("TIELO", "TIEHI")
                 if not tied:
                     failures.append(f"{name}/{pin} is on {net}, driven by {source}, not by a spare tie cell")
-        kinds[kind] += 1
+        kinds[kind + (" used" if name in patched else "")] += 1
 
     unlisted = sorted(set(name for name in cells if name.startswith(SPARE_PREFIX)) - {entry[0] for entry in listed})
     if unlisted:

@@ -9,11 +9,19 @@ related_clocks = [["axi_clk", "clk"]]
 [vars]
 bumps = "signoff/txd_bumps.toml"
 layout = "build/txd"
+base = "build/base-1.1/build/txd"
 
 [files]
 synth = "$layout/synth/txd.v"
 def = "$layout/final/txd.def"
 gds = "$layout/final/txd.gds"
+
+# release 1.2 is a metal-only change of release 1.1's routed layout, rebuilt from its commit
+[frozen]
+start = "$base/final/txd.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
+reason = "the version byte is set by spare gates and tie cells of release 1.1, in metal and vias alone"
 
 [[mode]]
 name = "func"
@@ -94,7 +102,7 @@ name = "spare_untied"
 build = "python3 tests/faults/untie_spare.py build/txd/final/txd.v spare_dct_nand_0 A"
 command = "make check-spares"
 says = "is floating"
-needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/place/spares.txt"]
+needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/base-1.1/build/txd/place/spares.txt"]
 
 # hand-off views kept in views/ by make views-commit, equal to those of each build
 [[rebuilt]]

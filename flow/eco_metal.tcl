@@ -1,0 +1,181 @@
+source flow/config.tcl
+source flow/backend_config.tcl
+set results $::env(RESULTS)
+set base $::env(ECO_BASE)
+set patch_path $::env(ECO_PATCH)
+set stage final
+set_thread_count $::env(THREADS)
+source flow/hook.tcl
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+
+read_db $base/final/txd.odb
+set ::clock_tree_built 1
+read_sdc constraints/txd_func.sdc
+source flow/rc.tcl
+file mkdir $results/final/reports
+set block [ord::get_db_block]
+
+# every cell with its master, place and orientation, to show afterwards that none changed
+proc cell_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
+  }
+  return $places
+}
+set places_before [cell_places $block]
+
+# the patch: one pin a line, with the net that it must leave and the net that it joins
+set patch_file [open $patch_path]
+set moves {}
+foreach line [split [read $patch_file] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {[llength $line] != 4} {
+    error "eco: cannot read \"$line\" in $patch_path"
+  }
+  lappend moves $line
+}
+close $patch_file
+if {![llength $moves]} {
+  error "eco: $patch_path holds no connection"
+}
+
+# spare gates and their tie nets are dont_touch from placement; the hold is lifted for the patch
+# and put back as it was
+set held {}
+foreach move $moves {
+  lassign $move inst_name pin from to
+  set inst [$block findInst $inst_name]
+  if {$inst ne "NULL" && [$inst isDoNotTouch] && $inst ni $held} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+  foreach name [list $from $to] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net isDoNotTouch] && $net ni $held} {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
+  }
+}
+
+# the global router follows the edits from here, on the lower layers
+set_routing_layers -signal $eco_signal_layers -clock $clock_layers
+global_route -start_incremental
+
+set touched {}
+set created {}
+foreach move $moves {
+  lassign $move inst_name pin from to
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $inst_name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: $inst_name has no pin $pin"
+  }
+  set net [$iterm getNet]
+  set current [expr {$net eq "NULL" ? "-" : [$net getName]}]
+  if {$current ne $from} {
+    error "eco: $inst_name/$pin is on $current, the patch expects $from"
+  }
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] 1
+    $iterm disconnect
+  }
+  set target [$block findNet $to]
+  if {$target eq "NULL"} {
+    set target [odb::dbNet_create $block $to]
+    $target setSigType SIGNAL
+    lappend created $to
+  }
+  $iterm connect $target
+  dict set touched $to 1
+}
+set touched [dict keys $touched]
+puts "eco: [llength $moves] pins moved, [llength $touched] nets touched: [join $touched {, }]"
+
+global_route -end_incremental
+
+# the touched nets keep their wires: the router takes what still serves, cuts the branches to pins
+# that left and routes the new connections
+# every other signal net is dont_touch for the detailed route alone, which keeps the router from
+# taking up the patch nets' sound wires to move a neighbour
+set kept {}
+foreach net [$block getNets] {
+  if {[$net getName] ni $touched && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+}
+run_hook eco_metal_route
+detailed_route -output_drc $results/final/reports/eco_drc.rpt -verbose 1
+
+foreach net $kept {
+  $net setDoNotTouch 0
+}
+foreach object $held {
+  $object setDoNotTouch 1
+}
+
+set places_after [cell_places $block]
+set changed 0
+dict for {name place} $places_before {
+  if {![dict exists $places_after $name]} {
+    puts "eco: $name removed"
+    incr changed
+  } elseif {[dict get $places_after $name] ne $place} {
+    puts "eco: $name changed from $place to [dict get $places_after $name]"
+    incr changed
+  }
+}
+foreach name [dict keys $places_after] {
+  if {![dict exists $places_before $name]} {
+    puts "eco: $name added"
+    incr changed
+  }
+}
+if {$changed} {
+  error "eco: $changed cells added, removed, moved or resized"
+}
+puts "eco: [dict size $places_after] cells, none added, removed, moved or resized"
+
+set report [open $results/final/reports/eco_drc.rpt]
+set markers [llength [lsearch -all -inline [split [read $report] \n] "*srcs:*"]]
+close $report
+puts "eco: $markers router markers after detailed routing"
+if {$markers > 0} {
+  error "eco: router markers are left"
+}
+set antennas [check_antennas -report_file $results/final/reports/eco_antenna.rpt]
+puts "eco: $antennas antenna violations"
+if {$antennas > 0} {
+  error "eco: antenna violations are left"
+}
+
+global_connect
+set spares_list $base/place/spares.txt
+set spares_used [lsort -unique [lmap move $moves { lindex $move 0 }]]
+source flow/spares_check.tcl
+write_db $results/final/txd.odb
+write_def $results/final/txd.def
+write_verilog -remove_cells [concat $filler_masters $tap_master] $results/final/txd.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/final/txd.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/final/txd.spef
+}
+source flow/backend_reports.tcl
