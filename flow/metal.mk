@@ -8,6 +8,7 @@ ECO_PATCH := flow/eco/version_1_2.txt
 ECO_LAYERS := M1,M2,M3,M4,M5,V1,V2,V3,V4
 SPARES_LIST := $(BASE_BUILD)/place/spares.txt
 SPARES_PATCH := $(ECO_PATCH)
+VT_STAGE_DIR := $(BASE_BUILD)/eco
 
 .PHONY: base metal-compare
 

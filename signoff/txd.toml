@@ -16,12 +16,13 @@ synth = "$layout/synth/txd.v"
 def = "$layout/final/txd.def"
 gds = "$layout/final/txd.gds"
 
-# release 1.2 is a metal-only change of release 1.1's routed layout, rebuilt from its commit
+# release 1.2 is a metal-only change of release 1.1's routed layout, rebuilt from its commit; M1 to
+# M5 and V1 to V4 may change, so the layers named here, which must not, are those above
 [frozen]
 start = "$base/final/txd.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
-reason = "the version byte is set by spare gates and tie cells of release 1.1, in metal and vias alone"
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+reason = "the version byte is set by spare gates and tie cells of release 1.1 on M1 to M5 and V1 to V4 alone"
 
 [[mode]]
 name = "func"
