@@ -39,8 +39,13 @@ def window_boxes(drc_dir):
 def main():
     parser = argparse.ArgumentParser(description="windows and markers of sign-off drc runs, one per seed")
     parser.add_argument("runs", nargs="+", help="output folders of signoff run --only drc")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="die size in um, to place each window on the die's grid and list those never drawn")
+    parser.add_argument("--grid", nargs=2, type=int, metavar=("COLUMNS", "ROWS"), default=(18, 11))
     args = parser.parse_args()
 
+    drawn = {}
+    failed = []
     for run in args.runs:
         report = json.load(open(os.path.join(run, "report.json")))
         check = report["checks"].get("drc")
@@ -62,7 +67,33 @@ def main():
               f"{stock.group(1)} stock markers in {stock.group(2)} rules, not judged")
         centres = sorted((round((box[0] + box[2]) / 2), round((box[1] + box[3]) / 2)) for box in boxes.values())
         print(f"drc_windows: {run}: window centres (um) " + " ".join(f"{x},{y}" for x, y in centres))
-    return 0
+        if check["status"] != "pass" or judged[0]["status"] != "pass":
+            failed.append(run)
+        if args.die:
+            # the windows divide the die evenly; each is found by the centre of its smallest layer extent
+            width = args.die[0] / args.grid[0]
+            height = args.die[1] / args.grid[1]
+            cells = set()
+            for box in boxes.values():
+                column = int((box[0] + box[2]) / 2 // width)
+                row = int((box[1] + box[3]) / 2 // height)
+                if not (0 <= column < args.grid[0] and 0 <= row < args.grid[1]):
+                    raise SystemExit(f"drc_windows: {run}: a window centre lies off the die")
+                cells.add((column, row))
+            if len(cells) != len(boxes):
+                raise SystemExit(f"drc_windows: {run}: {len(boxes)} windows fall on {len(cells)} grid places")
+            for cell in cells:
+                drawn.setdefault(cell, []).append(run)
+            print(f"drc_windows: {run}: windows (column,row) " + " ".join(f"{c},{r}" for c, r in sorted(cells)))
+    if args.die:
+        total = args.grid[0] * args.grid[1]
+        never = [(c, r) for r in range(args.grid[1]) for c in range(args.grid[0]) if (c, r) not in drawn]
+        print(f"drc_windows: {len(args.runs)} draws, {len(drawn)} of {total} windows drawn at least once, "
+              f"{len(failed)} draws with judged markers")
+        if never:
+            print("drc_windows: never drawn (column,row; column 0 west, row 0 south): "
+                  + " ".join(f"{c},{r}" for c, r in never))
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
