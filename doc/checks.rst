@@ -242,22 +242,25 @@ FF, in OpenROAD with the kit's own Liberty     clock, every register behind a cl
 Clock pin margin
 ~~~~~~~~~~~~~~~~
 
-``make clock-margin`` times the final netlist and SPEF in OpenSTA at SS and
-FF with the 10 ps of allowance between the clocks taken out of the
-constraints. It finds the first path between clk and axi_clk to fail as
-axi_clk comes later or earlier at its pin, among the paths inside the block
-and among all paths, and confirms each figure by moving the clock by that
-skew and by 0.1 ps less (``scripts/clock_margin.tcl``). The report
-(``margin.rpt``) is written only when every figure was read and confirmed.
-The run fails when a direction has no path between the clocks, a slack
-cannot be read, the confirmation gives another path or slack, taking the
-allowance out does not raise every worst slack by the same amount, or a line
-of the results cannot be read. It measures the margin and judges it against
-no limit. The Integration notes give the figures to the chip.
+``make clock-margin`` times the final netlist and SPEF in OpenSTA, in one
+session for each mode (functional, scan shift) and corner (SS, FF), with the
+10 ps of allowance between the clocks taken out of the constraints. For each
+direction, among the paths inside the block and among all paths, it predicts
+the largest skew at which every path between the clocks passes, and confirms
+it by a run that passes at that skew and one that fails 0.1 ps above it,
+naming the path that fails (``scripts/clock_margin.tcl``). The shift sessions
+read run-time copies of the cell libraries without the clock gate's
+condition, and every session fails on a register clock pin without a clock.
+The report (``margin.rpt``) is written only when every session ended well
+and every figure was read and confirmed. It measures the margin and judges it
+against no limit. The Integration notes give the figures to the chip.
 
-The run was seen to fail on constraints with ``set_clock_groups -asynchronous``
-between the two clocks added, with ``no setup path from clk to axi_clk
-(inside)``.
+The report was seen to fail on a deleted session result, on an unparsed
+figure, on a missing SPEF (every session exits 1 and the old report is
+removed), and in shift mode without the library copies (6,534 of 6,724
+register clock pins without a clock). The earlier form of the run was seen to
+fail on constraints with ``set_clock_groups -asynchronous`` between the two
+clocks.
 
 Flow commands
 ~~~~~~~~~~~~~
@@ -304,7 +307,57 @@ folder, and prints for each its verdict, the deck's result, the stock markers
 that are not judged, and the centre of every window that it ran on, so that
 the draws can be set side by side. It judges nothing, and stops on a run
 without a drc check, without window layouts or whose notes give no window or
-marker counts.
+marker counts. With ``--die``, it also places each window on the die's grid of
+18 by 11 windows (the windows divide the die evenly, and each is found by the
+centre of its smallest layer extent), lists the grid places that no draw
+covered, and exits with 1 when a draw has judged markers. It stops when two
+windows of one draw fall on one grid place or a centre lies off the die.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+``make base`` rebuilds the base of a metal-only change from its commit with
+its own flow, in ``build/base-1.1/``, and stops unless its final DEF and GDS
+have the SHA-256 sums of ``flow/eco/base_1.1.sha256``, taken from the release
+1.1 record. The metal-only stage (``flow/eco_metal.tcl``) stops when a pin of
+the patch is not on the net that the patch expects, when any cell was added,
+removed, moved, resized or changed in orientation or placement status, or
+when the router leaves a marker or an antenna violation. Two further checks
+read its results:
+
+- ``scripts/eco_compare.py`` compares the final DEF with the base's. It fails
+  when a component, pin or supply net differs, when a net outside the patch
+  has other connections, or when a net of the patch was not routed again, and
+  it lists every rerouted net with the layers on which its wiring changed.
+  The nets that the router moved to make way, outside the patch, are listed
+  as moved.
+- ``make metal-compare`` (``scripts/gds_layers.py``) compares the GDS with
+  the base's: the cells below the top shape by shape, the top's cell
+  instances by name and place, the top's vias by the layers that they hold,
+  and the top's own shapes layer by layer, with the area added and removed.
+  It fails when a base layer, a cell or a cell placement differs, or a metal
+  or via layer outside the allowed list changed.
+
+Sign-off's frozen check then judges the change against the rebuilt base on
+its own. It was seen to fail when the metal and via layers that the patch
+changes were named as held: each such layer failed with the nets and vias
+that changed on it. ``scripts/gds_layers.py`` was seen to fail on the same
+layout with M6 and M7 held while a run that routed the ID select net anew
+had removed wire there.
+
+Machine paths
+~~~~~~~~~~~~~
+
+``make check-paths``, part of CI, runs ``scripts/check_paths.py`` on every
+file that git tracks. It fails on an absolute path into a machine's own
+folders (``/var``, ``/tmp/...``, ``/work``, home folders and the like), on an
+absolute path that names a build folder outside the repository, and on an
+install location outside the tool layer, and it prints each as file and
+line. Only the tool layer may name where the kit and tools are installed,
+and the sign-off command's own helper folder may be named where its help
+gives it. Binary files are skipped by their extension, and a file that is
+neither binary nor text fails. It was seen to fail on a file holding
+``/var/cache/x`` and on the release 1.1 record before its rewrite.
 
 Rate-table lookups and SRAM gate enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -287,42 +287,46 @@ gives mean arrivals of 206.2 ps on clk and 205.8 ps on axi_clk at SS, and
 Clock pin skew
 ~~~~~~~~~~~~~~
 
-``make clock-margin`` removes the 10 ps allowance from the functional
-constraints, delays one clock at its pin and finds, at SS and FF, the pin
-skew at which the first path between the clocks fails. It confirms each
-figure at that offset and just below. Pin skew is the arrival difference at
-the two pins, with the constraints' driver on each.
+``make clock-margin`` removes the 10 ps allowance from the constraints of
+each mode, delays one clock at its pin and finds, at SS and FF and in the
+functional and the scan shift mode, the largest pin skew at which every path
+between the clocks still passes. Each figure is confirmed by a run that
+passes at it and one that fails 0.1 ps above it. Pin skew is the arrival
+difference at the two pins, with the constraints' driver on each.
 
 The paths inside the block, between registers, SRAMs and clock gates, are
 the chip's margin, because the models hide them. The paths from and to
 ports are in the models, and chip timing checks them with its own clocks.
 There are 1,933 register pairs between the clocks, 205 from clk to axi_clk
-and 1,728 from axi_clk to clk. The figures are from run release-1.1-main
-(runs/release_1.1.rst), and those of release 1.0 from ``make clock-margin``
-on the release 1.0 layout, recorded there too.
+and 1,728 from axi_clk to clk. The figures are from run release-1.2-main on
+the release 1.2 layout (runs/release_1.2.rst). The same scripts gave the same
+FF figures on the release 1.1 layout. The shift mode gives the functional
+figures inside the block.
 
 ======  ========  =============  =============  ===================================  ===========
-corner  axi_clk   inside, 1.1    inside, 1.0    first failing path inside, 1.1       with ports,
-                                                                                     1.1
+corner  axi_clk   inside,        inside, 1.0    first path to fail inside            with ports,
+                  largest pass   (failing)                                           largest pass
 ======  ========  =============  =============  ===================================  ===========
-SS      late      115.3 ps       91.3 ps        hold, u_select.count_none[1] to      83.1 ps
+SS      late      115.3 ps       91.3 ps        hold, u_select.count_none[1] to      82.0 ps
                                                 u_regs.read_data[1]
-SS      early     109.0 ps       136.8 ps       hold, u_rate_wht.entry[20][4] to     109.0 ps
+SS      early     108.9 ps       136.8 ps       hold, u_rate_wht.entry[20][4] to     108.9 ps
                                                 u_wht.cost[1][4]
-FF      late      43.0 ps        34.1 ps        hold, u_select.count_none[1] to      36.3 ps
+FF      late      43.0 ps        34.1 ps        hold, u_select.count_none[1] to      36.2 ps
                                                 u_regs.read_data[1]
-FF      early     45.0 ps        55.5 ps        hold, u_rate_wht.entry[20][4] to     45.0 ps
+FF      early     44.9 ps        55.5 ps        hold, u_rate_wht.entry[20][4] to     44.9 ps
                                                 u_wht.cost[1][4]
 ======  ========  =============  =============  ===================================  ===========
 
-The chip's margin is therefore 43.0 ps with axi_clk late and 45.0 ps with
-axi_clk early, both at FF and on hold, against 34.1 ps and 55.5 ps in
-release 1.0. Up to the 10 ps of the constraints the block keeps its
-signed-off slack. Beyond them the paths between the clocks lose slack, and
-the first of them fails at the skews above. With the ports counted, the first
-failure at SS with axi_clk late is the setup path from CTRL.RUN
-(``u_regs.ctrl[0]``) to in_ready, and at FF the hold path from scan_in[0] to
-an SI pin (Open items).
+The chip must keep the pins within 43.0 ps with axi_clk late and 44.9 ps
+with axi_clk early, both at FF and on hold, inside the block. With the port
+paths counted the limit with axi_clk late is 36.2 ps at FF, where the hold
+path from scan_in[0] to an SI pin fails first; the kit's scan flop checks SI
+whatever scan_en is, so that figure is pessimistic. At SS with the ports the
+first failure with axi_clk late is the setup path from CTRL.RUN
+(``u_regs.ctrl[0]``) to in_ready in the functional mode (82.0 ps) and the
+scan_in hold path in the shift mode (99.5 ps). Release 1.0's figures are the
+offsets at which the first path failed, as that release's script gave them.
+Up to the 10 ps of the constraints the block keeps its signed-off slack.
 
 Resets and start-up
 -------------------
@@ -561,6 +565,34 @@ u_rate_idtx  1       16     2          ``u_rate_idtx.u_gate.u_icg``    (70.9, 77
 u_rate_wht   1       16     2          ``u_rate_wht.u_gate.u_icg``     (92.9, 77.2)
 all          25      400    50
 ===========  ======  =====  =========  ==============================  ============================================
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is release 1.1's routed layout with three spares of u_regs
+connected in metal (runs/release_1.2.rst gives the patch). Every other group
+is as placed. The u_regs group now has 3 NAND2, 4 NOR2, 2 INV, 2 BUF and 2
+SDFH left, and no AO22.
+
+==========  ========================  ==============================================
+ID bit      in the 1.2 layout         a later metal-only stepping
+==========  ========================  ==============================================
+0           spare_regs_nand_0 pin B   moves that pin from spare_regs_low_0 to
+            on the tie-low net        spare_regs_high_0
+1           spare_regs_mux_0 pin B2   moves that pin from spare_regs_high_0 to
+            on the tie-high net       spare_regs_low_0
+2 to 7      folded into the read      needs an AND of the ID select (net _27367_)
+            multiplexer               with a tie level, ORed into the bit's read
+                                      term: three or four gates a bit
+==========  ========================  ==============================================
+
+The spares left in u_regs make two more such bits (a NAND2 tied high serves
+as an inverter). Further bits take gates from the u_select group at
+(131.1, 87.2) or the u_rate_dct group at (103.2, 92.6). The spare flops are
+clocked only by their units' gated clocks, have no reset and are on no scan
+chain, and there is no spare clock gate, so a change that needs a flop on
+the ungated clock, a reset flop or a new gate enable has no spare for it
+until new base layers add one.
 
 Power
 -----

@@ -155,7 +155,7 @@ write.
 =======  ============  ====  ==========  ===============================================
 address  name          type  reset       contents
 =======  ============  ====  ==========  ===============================================
-0x000    ID            RO    0x54584401  block identifier and version
+0x000    ID            RO    0x54584402  block identifier and version (below)
 0x004    CTRL          RW    0x0000000E  bit 0 RUN, bit 1 DCT_EN, bit 2 IDTX_EN,
                                          bit 3 WHT_EN; other bits read 0
 0x008    STATUS        RO    see below   bit 0 core reset active, bit 1 rate-table write
@@ -171,6 +171,27 @@ address  name          type  reset       contents
 0x120    RATE_IDTX     RW    none        IDTX lane table, 8 words
 0x140    RATE_WHT      RW    none        WHT lane table, 8 words
 =======  ============  ====  ==========  ===============================================
+
+ID holds the block identifier 0x545844 ("TXD" in ASCII) in bits 31:8 and the
+version byte in bits 7:0. The version byte changes with every release that
+software or production test could tell apart, a metal-only stepping
+included. In the RTL each of its bits is driven by a tie cell of its own
+(txd_tie), so that on new base layers any bit can change by metal alone.
+
+=======  =======  ============================================================
+release  version  layout
+=======  =======  ============================================================
+1.0      0x01     first base layers
+1.1      0x01     new base layers with gated SRAM clocks; reads as 1.0 did
+1.2      0x02     metal-only change of 1.1 that sets the version byte
+=======  =======  ============================================================
+
+Releases 1.0 and 1.1 read the same value although they differ in idle power
+and in the chip placements that they allow, and release 1.2 was made to tell
+them apart. Its layout is release 1.1's with spare gates connected in metal,
+so there bits 0 and 1 come from spare tie nets of the register file, and a
+later stepping of release 1.2 can change those two bits by metal alone. Bits
+2 to 7 need spare gates of their own (Integration notes, Metal-only changes).
 
 RUN must be set before the input accepts a block, and clearing it stops the
 input at the next block boundary, by the cycle rule under Sample stream. The
