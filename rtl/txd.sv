@@ -583,6 +583,25 @@ module txd (
     .rdata (rec_idtx_rdata)
   );
 
+  // SRAM data only in the cycle after its read
+  // The lane and the output take the input buffers' rows wherever keep_valid is high, so that is
+  // checked at every edge of the ungated clock. The level and reconstruction data are taken in the
+  // output, whose assertions need an edge of its clock in the cycle after each read.
+  assert property (@(posedge clk) disable iff (rst_core) keep_valid && !keep_set |-> $past(inb0_ce && !inb0_we))
+    else $error("u_inbuf0 data taken without a read in the cycle before");
+  assert property (@(posedge clk) disable iff (rst_core) keep_valid && keep_set |-> $past(inb1_ce && !inb1_we))
+    else $error("u_inbuf1 data taken without a read in the cycle before");
+  assert property (@(posedge clk) disable iff (rst_core) lvl_dct_rd && !dct_lvl_we |=> enable_output)
+    else $error("u_lvl_dct read with the output's clock gate closed in the next cycle");
+  assert property (@(posedge clk) disable iff (rst_core) lvl_idtx_rd && !idtx_lvl_we |=> enable_output)
+    else $error("u_lvl_idtx read with the output's clock gate closed in the next cycle");
+  assert property (@(posedge clk) disable iff (rst_core) lvl_wht_rd && !wht_lvl_we |=> enable_output)
+    else $error("u_lvl_wht read with the output's clock gate closed in the next cycle");
+  assert property (@(posedge clk) disable iff (rst_core) rec_dct_rd |=> enable_output)
+    else $error("u_rec_dct read with the output's clock gate closed in the next cycle");
+  assert property (@(posedge clk) disable iff (rst_core) rec_idtx_rd |=> enable_output)
+    else $error("u_rec_idtx read with the output's clock gate closed in the next cycle");
+
   // selector
   txd_select u_select (
     .clk             (gclk_select),

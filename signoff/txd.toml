@@ -34,9 +34,11 @@ sdc = ["constraints/txd_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tests/netlist/sram_models.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tests/netlist/sram_models.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -104,6 +106,15 @@ build = "python3 tests/faults/untie_spare.py build/txd/final/txd.v spare_dct_nan
 command = "make check-spares"
 says = "is floating"
 needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/base-1.1/build/txd/place/spares.txt"]
+
+# a stale SRAM read: one wrapper's clock gate follows the write enable, so its reads get no edge and the
+# netlist SRAM model leaves the data unknown
+[[fault]]
+name = "sram_read_dropped"
+build = "python3 tests/faults/drop_sram_read.py build/txd/final/txd.v u_rec_dct"
+command = "make check-sram-reads"
+says = "unknown output beats"
+needs = ["build/txd/final/txd.v", "build/txd/checks/models/asap7_cells.v"]
 
 # hand-off views kept in views/ by make views-commit, equal to those of each build
 [[rebuilt]]
