@@ -13,8 +13,8 @@ txd,exceptions,12
 txd,hold_slack_ns,0.011941
 txd,max_delays_ns,3
 txd,period_ns,1
-txd,power_mw,43.8774
+txd,power_mw,44.0502
 txd,setup_slack_ns,0.036032
-txd,synth_cells,34497
+txd,synth_cells,34529
 txd,timed_endpoints,27872
-txd,wire_length_um,252306
+txd,wire_length_um,252345
