@@ -1,7 +1,7 @@
 Own sign-off checks
 ===================
 
-Five scripts cover the targets that the sign-off command does not measure.
+Six scripts cover the targets that the sign-off command does not measure.
 They run on the final netlist and layout after the sign-off command, and
 each can also be run alone on an earlier netlist. A script passes only when
 it ends with ``pass`` and exits with 0. A missing file or tool, a simulation
@@ -16,7 +16,8 @@ make target            script                        reads
 ``check-idle-power``   ``scripts/idle_power.py``     netlist, DEF, SPEF, testbench
 ``check-vt``           ``scripts/vt_mix.py``         netlist
 ``check-spares``       ``scripts/spare_check.py``    netlist, DEF, spare list, cell LEFs
-``own-checks``         all five                      fails if any of them fails
+``check-sram-reads``   ``scripts/sram_reads.py``     netlist, testbench
+``own-checks``         all six                       fails if any of them fails
 =====================  ============================  =====================================
 
 The targets are defined in ``flow/checks.mk`` and take these variables.
@@ -34,7 +35,20 @@ variable           default                           use
 =================  ================================  ================================================
 
 ``check-spares`` reads the list of spare cells that placement writes to
-``$(BUILD)/place/spares.txt``.
+``$(BUILD)/place/spares.txt``, or for a metal-only change the base's list and
+the patch, whose pins it takes as connected where the patch puts them.
+
+The netlist runs use the SRAM models of ``tests/netlist/sram_models.sv``,
+which sign-off's gatesim also takes as the macros' models. Because each macro
+sees only its gated clock, a model cannot see the cycle end after a read. It
+makes the read data unknown 1 ps after the next ungated edge would have come,
+taken as twice the high phase of the read's edge, and at once after a write
+or an edge with ce low. ``check-sram-reads`` runs the testbench's workload and
+idle tests on the netlist in four states and fails on an unknown level or
+reconstruction beat, on a macro that was never read and on a run in which no
+read expired (which would show an older model). The testbench compares with
+``!=``, so on its own it lets an unknown beat pass; that is why the count of
+unknown beats is this check's.
 
 For a placed layout, ``make own-checks NETLIST=build/txd/place/txd.v
 DEF=build/txd/place/txd.def SPEF=`` runs the same checks with parasitics
@@ -358,6 +372,18 @@ and the sign-off command's own helper folder may be named where its help
 gives it. Binary files are skipped by their extension, and a file that is
 neither binary nor text fails. It was seen to fail on a file holding
 ``/var/cache/x`` and on the release 1.1 record before its rewrite.
+
+SRAM hold
+~~~~~~~~~
+
+``make macro-hold`` (``scripts/macro_hold.tcl``) reads the final DEF and SPEF
+with the FF cell libraries and the macros' typical-only views, and reports
+the worst hold slack at each SRAM's input pins and the worst of all. Every
+figure is an estimate, because the macros' hold constraints and
+clock-to-output are typical. The run fails unless it finds seven macros, a
+timed hold path into each and a readable slack, and make fails unless the
+log gives all seven. It was seen to fail on a DEF with one macro's clock pin
+taken off its net and on a missing SPEF.
 
 Rate-table lookups and SRAM gate enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

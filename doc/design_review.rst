@@ -5,7 +5,8 @@ The rows R1 to R16 are faults of the plan that were found before design
 work, each by working a concrete case through the plan. A second reading of
 the plan against the requirements added the cases C1 to C3, a reading of
 the finished RTL against the interface added D1 to D5, and a reading of
-release 1.0 as a hand-off added H1 to H8. Each row gives the
+release 1.0 as a hand-off added H1 to H8, and a reading of release 1.1 as a
+hand-off, planning its first metal-only change, added H9 to H15. Each row gives the
 failing case, its severity, the fix now in the specification, and the test
 or run that covers it. Bench runs are named by their ``+test=`` argument
 (Verification chapter).
@@ -288,3 +289,71 @@ or run that covers it. Bench runs are named by their ``+test=`` argument
        lanes. The DCT table sits beside the quantizer from its start area.
      - ``make rate-lookup`` gives each table's distance and the slack of its
        lookup paths at SS
+   * - H9
+     - The ID register reads 0x54584401 in release 1.0 and in 1.1, so
+       software and test cannot tell the releases apart. The version was a
+       constant folded into the read multiplexer, and the flow had no
+       metal-only stage, frozen-base check or per-layer GDS comparison.
+     - serious
+     - Release 1.2 reads 0x54584402. Its RTL drives each version bit from a
+       tie cell of its own (txd_tie). Its layout is a metal-only change of
+       release 1.1, rebuilt from its commit and held to its checksums: three
+       spare gates of u_regs and their tie nets, seven nets routed again.
+     - sign-off's frozen check from the rebuilt 1.1 database (base layers,
+       pins, pin order, outline, ports, clock tree; M6 to M9 and V5 to V8
+       held); ``make metal-compare`` per layer of the GDS; equivalence and
+       the RTL comparison against the new RTL; bench ID reads
+   * - H10
+     - Each drc draw covers 40 of the 198 windows, and five draws covered
+       about 103, while the README called DRC met.
+     - minor
+     - Draws at further seeds on the 1.2 layout, each window mapped to the
+       die's 18 by 11 grid, with the windows never drawn listed.
+     - runs/release_1.2.rst (DRC coverage) and the README's open items
+   * - H11
+     - The release 1.1 record named machine paths, the planning documents
+       and left a request to check a split.
+     - minor
+     - The lines were rewritten in the project's terms, and the split was
+       counted again on the release build.
+     - ``make check-paths`` in CI (seen to fail on a file with a machine
+       path)
+   * - H12
+     - The spare flops hang on unit-gated clocks without reset or scan, and
+       there is no spare clock gate, so a fix to a gate enable, an SRAM
+       enable or the AXI side has no flop on a free clock.
+     - minor
+     - Each metal-only change records the spares it used and those left in
+       each unit. The missing kinds stay open for the next base layers.
+     - runs/release_1.2.rst (spares used and left); README open items
+   * - H13
+     - The clock pin margin was given at the offset where the first path
+       fails, without the port paths and without the shift mode.
+     - minor
+     - ``make clock-margin`` gives the largest skew that passes in each
+       direction, to 0.1 ps, inside the block and with the port paths, at
+       SS and FF in both modes, each confirmed at that skew and 0.1 ps
+       above it.
+     - ``make clock-margin`` on the 1.2 layout; Integration notes
+   * - H14
+     - With the SRAM gates the macros see no edge while ce is low, and the
+       netlist SRAM model held rdata, so no four-state netlist run could
+       show a stale read.
+     - serious
+     - Assertions at each point where rdata is used: each use must follow a
+       read with ce high at the previous edge, and each level and
+       reconstruction read must be followed by an edge of the output's gated
+       clock. Sign-off refused them in the bench (a bind reaches inside the
+       design), so they stand in the RTL. The netlist SRAM model makes rdata
+       unknown outside the cycle after a read, and sign-off's gatesim uses it.
+     - bench runs (each assertion kind seen to fire on a planted late use);
+       ``make check-sram-reads`` and planted fault ``sram_read_dropped``;
+       ``make macro-hold`` (hold at the macro pins at FF, an estimate)
+   * - H15
+     - The README gave two synthesis counts, quoted the working-checkout run
+       rather than the release's clean run, and named no worst path.
+     - minor
+     - One count everywhere (sign-off's, without the SRAM macros). The
+       README quotes the release's clean run and names the worst setup and
+       hold path of each mode and corner from sign-off's report.
+     - README; runs/release_1.2.rst

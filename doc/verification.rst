@@ -295,6 +295,26 @@ to change no output:
 
 Both stay listed as survivors. The design was not changed for them.
 
+SRAM reads
+----------
+
+Each SRAM macro sees its clock only in the cycles in which ce is high, so its
+read data is valid only in the cycle after a read. Assertions in the RTL
+check every place where read data is used: the input buffers' rows wherever
+the keep register takes them, and the level and reconstruction data where
+the output takes them, each against a read with ce high at the edge before,
+and each level and reconstruction read against an edge of the output's gated
+clock in the next cycle. Sign-off refused the same assertions bound to the
+units from the testbench, because a bind reaches inside the design. Each
+kind was seen to fire on a copy of the RTL in which the use came a cycle
+late. The assertions for ``u_inbuf1``, ``u_lvl_wht`` and the gate checks of
+the IDTX, WHT and reconstruction macros have the same form and were not seen
+to fire. The netlist runs and sign-off's gatesim use an SRAM model whose read
+data turns unknown after that cycle (Own sign-off checks chapter,
+``check-sram-reads``). The testbench compares outputs with ``!=``, so in a
+four-state run an unknown output passes its scoreboard; the netlist check
+counts unknown beats for that reason.
+
 Not checked
 -----------
 
