@@ -364,14 +364,16 @@ Machine paths
 
 ``make check-paths``, part of CI, runs ``scripts/check_paths.py`` on every
 file that git tracks. It fails on an absolute path into a machine's own
-folders (``/var``, ``/tmp/...``, ``/work``, home folders and the like), on an
+folders (the variable, temporary and work folders, home folders and the
+like, as the script lists them), on an
 absolute path that names a build folder outside the repository, and on an
 install location outside the tool layer, and it prints each as file and
 line. Only the tool layer may name where the kit and tools are installed,
 and the sign-off command's own helper folder may be named where its help
 gives it. Binary files are skipped by their extension, and a file that is
-neither binary nor text fails. It was seen to fail on a file holding
-``/var/cache/x`` and on the release 1.1 record before its rewrite.
+neither binary nor text fails. It was seen to fail on a file holding a path
+into the machine's cache folder and on the release 1.1 record before its
+rewrite.
 
 SRAM hold
 ~~~~~~~~~
