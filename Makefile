@@ -139,7 +139,7 @@ signoff/txd_bumps.toml: $(BUILD)/final/txd.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(BUILD)/final/txd.def --out $@
 
 # every level to GDS, then the whole sign-off and the project's own checks
-signoff: gds signoff/txd_bumps.toml
+signoff: synth gds signoff/txd_bumps.toml
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks
 
