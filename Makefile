@@ -138,8 +138,9 @@ ci: model-test ci-source check-commands check-paths unit ci-flow
 signoff/txd_bumps.toml: $(BUILD)/final/txd.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(BUILD)/final/txd.def --out $@
 
-# every level to GDS, then the whole sign-off and the project's own checks
-signoff: synth gds signoff/txd_bumps.toml
+# every level to GDS, then the whole sign-off and the project's own checks; the present RTL's synthesis and
+# placement are built too, for equivalence and for the floorplan check's planted fault
+signoff: synth place gds signoff/txd_bumps.toml
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks
 
