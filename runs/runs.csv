@@ -28,3 +28,5 @@ record-1.0,427c500,whole sign-off with --record (PASS),30.0,0.0,10.7,0,0,5717,38
 release-clean,427c500,make release from a clean clone of 4739e15 (PASS),30.0,0.0,10.7,0,0,5717,38270,release_1.0.rst
 release-1.1-main,6c06dfd,whole sign-off with --record (PASS); own checks and model check PASS,36.0,0.0,11.9,0,0,5792,38879,release_1.1.rst
 release-1.1-clean,6c06dfd,make release from a clean clone of 947cdac (PASS; release bars PASS),36.0,0.0,11.9,0,0,5792,38879,release_1.1.rst
+release-1.2-main,e3d4026,metal-only change of 1.1 and whole sign-off with [frozen] and --record (PASS); own checks and model check PASS,36.0,0.0,11.9,0,0,5792,38879,release_1.2.rst
+release-1.2-clean,e3d4026,make release from a clean clone of 4fe010b (PASS; release bars PASS),36.0,0.0,11.9,0,0,5792,38879,release_1.2.rst

@@ -8,26 +8,31 @@ J = D + lambda x R, sends its levels to the entropy coder and its
 reconstruction back to the predictor. It takes one block every 8 cycles and
 returns each reconstruction at most 46 cycles after the block's last beat.
 
-Release 1.1 puts each SRAM macro behind a clock gate of its own, so that an
-idle block draws 1.4 mW instead of 20.3 mW, and answers the findings H1 to H8
-of the release 1.0 review ([doc/design_review.rst](doc/design_review.rst)).
-Its figures come from run release-1.1-main, the whole flow, sign-off and
-checks in the working checkout ([runs/release_1.1.rst](runs/release_1.1.rst)).
-Release 1.1 is commit `947cdac`. A clean clone of its tree, with an empty build
-folder, ran `make release` in 23 minutes, and the whole sign-off, the own
-checks, the model check and the release bars all passed, with the GDS,
-netlist, SPEF and views byte for byte those of run release-1.1-main (run
-release-1.1-clean). Later commits change only documents and run records.
+Release 1.2 sets the ID register's version byte to 0x02 (releases 1.0 and
+1.1 both read 0x01) by a metal-only change of release 1.1: the routed
+database of release 1.1 is rebuilt from its commit with its own flow and
+held to its checksums, three spare gates of the register file are connected
+in metal (new wire on M2 and M3, wire cut back on M4 and M5, vias V1 to V4),
+and seven nets are routed again. No cell is added,
+removed, moved or resized, and every base layer of the GDS equals release
+1.1's. It also answers the findings H9 to H15 of the release 1.1 review
+([doc/design_review.rst](doc/design_review.rst)). Release 1.2 is commit
+`4fe010b`; its figures come from run release-1.2-clean, `make release`
+in a clean clone of that commit with an empty build folder
+([runs/release_1.2.rst](runs/release_1.2.rst)). Later commits change only
+documents and run records.
 
-Release 1.0 is commit `4739e15` ([runs/release_1.0.rst](runs/release_1.0.rst)).
-To build it, check out that commit into a fresh clone and run `make release`
-there with an empty build folder; the flow of today's main builds release
-1.1 only.
+To build an earlier release, clone the repository afresh, check out its
+commit and run `make release` there with an empty build folder: release 1.1
+is commit `947cdac` ([runs/release_1.1.rst](runs/release_1.1.rst)) and release
+1.0 commit `4739e15` ([runs/release_1.0.rst](runs/release_1.0.rst)). `make
+base` in this checkout rebuilds release 1.1's layout alone, in
+`build/base-1.1/`, as the base of release 1.2.
 
 ![floorplan](doc/floorplan.png)
 
-The picture is the floorplan of the routed layout of release 1.1 (run
-release-1.1-main): the seven SRAM macros along the south edge, standard cells
+The picture is the floorplan of the routed layout of release 1.2, whose
+placement is release 1.1's (run release-1.2-main): the seven SRAM macros along the south edge, standard cells
 shaded by unit (cells that synthesis left without a unit name take the unit of
 the registers they connect to), the IDTX and WHT rate tables in their regions
 beside their lanes, and the pins by interface on the west, east and north
@@ -35,57 +40,92 @@ edges. The routed view is [doc/layout_routed.png](doc/layout_routed.png).
 
 ## Targets and results
 
-Figures of run release-1.1-main ([runs/release_1.1.rst](runs/release_1.1.rst)),
-with release 1.0 beside them where the release bars compare the two. The RTL
-was frozen at commit `9df3b4f` and changed twice after that, at `427c500`
-for the findings D1 and D5 and at `6c06dfd` for H5 (the SRAM gates).
+Figures of run release-1.2-clean ([runs/release_1.2.rst](runs/release_1.2.rst)),
+except the DRC draws at further seeds, the clock pin margin and the SRAM hold,
+which come from run release-1.2-main on the same layout (identical files),
+with release 1.1 (run release-1.1-clean) beside them. The RTL was frozen at
+commit `9df3b4f` and changed after that at `427c500` (findings D1 and D5),
+`6c06dfd` (H5, the SRAM gates) and `e3d4026` (H9, the version byte).
 
-| target | limit | release 1.1 | release 1.0 | status |
+| target | limit | release 1.2 | release 1.1 | status |
 |---|---|---|---|---|
-| clock clk, SS 0.63 V 100 C, 5% OCV, 30 ps | setup slack >= 0, no loss against 1.0 | +36.0 ps | +30.0 ps | met |
-| hold at SS and FF, 8 ps | hold slack >= 0, no loss | +11.9 ps at FF, +39.2 ps at SS | +10.7 ps, +36.4 ps | met |
-| scan shift mode, 100 MHz | setup and hold >= 0, no loss | +737.2 ps setup, +11.9 ps hold | +733.1 ps, +10.7 ps | met |
+| clock clk, SS 0.63 V 100 C, 5% OCV, 30 ps | setup slack >= 0, no loss against 1.1 | +36.0 ps | +36.0 ps | met |
+| hold at SS and FF, 8 ps | hold slack >= 0, no loss | +11.9 ps at FF, +39.2 ps at SS | +11.9 ps, +39.2 ps | met |
+| scan shift mode, 100 MHz | setup and hold >= 0, no loss | +737.7 ps setup, +11.9 ps hold | +737.2 ps, +11.9 ps | met |
+| metal-only change of 1.1 | no cell added, removed, moved or resized; base layers equal | 0 / 0 / 0 / 0 cells, 7 nets rerouted, base layers equal, M2 to M5 and V1 to V4 changed | - | met |
+| ID register | version byte tells the releases apart | 0x54584402 | 0x54584401 | met |
 | block interval (workload run) | <= 8 cycles | 8.0 cycles | 8.0 | met |
 | latency, last beat to last reconstruction beat | <= 46 cycles | 41 cycles, worst of all runs; 39 for an isolated block | 41, 39 | met |
-| Vt mix after leakage recovery | SLVT <= 25%, RVT >= 35% | SLVT 0%, RVT 92.0%, LVT 8.0% | 0%, 91.5%, 8.5% | met |
-| idle power, standard cells at TT | <= 15% of sustained | 0.499 mW against 15.523 mW, 3.2% | 3.8% | met |
-| idle power, whole block with SRAMs at TT | <= 15% of sustained | 1.401 mW against 29.511 mW, 4.7% | 55.5% | met |
-| outline, die area goal | 1.6:1, 52% starting utilization, die <= 19,130 um2 | 174.906 x 109.350 um (19,126 um2), 52.4% at the start, 55.1% routed | same outline | met |
-| static IR drop, per rail, 3 mW per SRAM, R0 | <= 3% | VDD 1.89%, VSS 2.12% (estimate) | 2.32%, 2.79% | met |
-| static IR drop at other bump alignments and orientations | <= 3% | 14 alignments (both phases, half-pitch offsets in x and y, MX, MY, R180), worst MX 2.41% | MX 3.16% (missed) | met |
-| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply rails on M1 and M2, straps on M8 and M9, only via stacks between | same | met |
-| abstract and GDS inside the outline | no shape outside | none outside; pins reachable, clocks USE CLOCK | shapes to -0.046 um | met |
-| DRC (flow's KLayout deck) | no rule beyond a stock block's | 0 markers in each of five draws of 40 of 198 windows | one draw | met |
-| LVS, equivalence, RTL match | pass | pass (metal traced to cell pins, SRAMs as black boxes) | pass | met |
+| Vt mix after leakage recovery | SLVT <= 25%, RVT >= 35% | SLVT 0%, RVT 92.0%, LVT 8.0% | same | met |
+| idle power, standard cells at TT | <= 15% of sustained | 0.499 mW against 15.561 mW, 3.2% | 3.2% | met |
+| idle power, whole block with SRAMs at TT | <= 15% of sustained | 1.401 mW against 29.555 mW, 4.7% | 4.7% | met |
+| outline, die area goal | 1.6:1, 52% starting utilization, die <= 19,130 um2 | 174.906 x 109.350 um (19,126 um2), 55.1% routed | same | met |
+| static IR drop, per rail, 3 mW per SRAM, R0 | <= 3% | VDD 1.90%, VSS 2.12% (estimate) | 1.89%, 2.12% | met |
+| static IR drop at other bump alignments and orientations | <= 3% | not run again: no cell or supply wire changed | worst MX 2.41% of 14 | met in 1.1 |
+| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply rails on M1 and M2, straps on M8 and M9 | same | met |
+| DRC (flow's KLayout deck) | no rule beyond a stock block's | 0 judged markers in each of 49 draws, 166 of 198 windows drawn | 0 in five draws, about 103 windows | met where drawn |
+| LVS, equivalence, RTL match | pass | pass, equivalence against the resynthesized RTL | pass | met |
 | coverage (lines, branches) | >= 90% | 100%, 100% | 100%, 100% | met |
 | mutants (all, control) | >= 85%, >= 70% | 96.7% (29 of 30), 95% (19 of 20) | same | met |
-| hand-off views | rebuilt equal to the committed ones; models within bounds of flat timing | 11 of 11 equal; model check worst -1.46 ps | -1.98 ps | met |
-| size | plan about 43,500 logic and 50,000 placed cells, ceiling 100,000 | 34,504 after synthesis, 38,879 placed with 450 spare and tie cells | 34,006, 38,270 | below plan (Size section of the plan) |
+| hand-off views | rebuilt equal to the committed ones; models within bounds of flat timing | 11 of 11 equal, LEF equal to 1.1's; model check worst -1.46 ps | -1.46 ps | met |
+| size | plan about 43,500 logic and 50,000 placed cells, ceiling 100,000 | 34,529 after synthesis (sign-off's count, SRAMs aside), 38,879 placed with 450 spare and tie cells | 34,497, 38,879 | below plan (Size section of the plan) |
+
+The worst path of each mode and corner, from sign-off's slack check of run
+release-1.2-clean (the shift mode's hold paths are the functional ones):
+
+| mode, corner | setup | hold |
+|---|---|---|
+| func, SS | +36.0 ps, u_dct.u_fwd.column_result[0][1] to u_dct.u_fwd.even_next[14]/D | +39.2 ps, u_dct.u_inv_row.even_product[0] to u_dct.u_inv_row.odd_major[0]/SI |
+| func, TT | +200.3 ps, in_valid to u_input.ready_q/D | +20.9 ps, axi_wdata[18] to u_regs.tbl_wr_data[18]/D |
+| func, FF | +285.3 ps, in_valid to u_input.ready_q/D | +11.9 ps, axi_wdata[21] to u_regs.tbl_wr_data[21]/D |
+| shift, SS | +737.7 ps, rst_n to u_rst_sync_core.sync_stage1/D | +39.2 ps, as func SS |
+| shift, TT | +811.8 ps, rst_n to u_rst_sync_core.sync_stage1/D | +20.9 ps, as func TT |
+| shift, FF | +853.9 ps, rst_n to u_rst_sync_core.sync_stage1/D | +11.9 ps, as func FF |
+
+Output paths are reported apart: the worst output setup is +64.7 ps at SS
+(u_rst_sync_core.sync_stage3 to rec_valid) and the worst output hold +63.5 ps
+at FF (u_output.beat_data[0][62] to ec_data[62]).
 
 ## Status
 
-Closed: the whole sign-off passes on the release 1.1 layout (SIGNOFF PASS,
-30 checks, seven planted faults caught), and so do the project's own checks
-(scan shift through all eight chains, the four-state reset simulation, idle
-power of the whole block and of the standard cells, the Vt mix, the spare
-cells) and the model check of two copies on one top against flat timing.
-The release bars (`signoff run --release`, eight planted faults) pass too
-(run release-1.1-clean). The hand-off views are committed in [views/](views/) and every
-whole run compares them with the build. CI runs the model's self-test, the
-sign-off command on the sources with coverage and mutants, the check of the
-flow scripts against OpenROAD, the unit benches, and the flow through
-placement with the early checks, the floorplan and scan check and the
-equivalence proof.
+Closed: the whole sign-off with [frozen] passes on the release 1.2 layout
+(SIGNOFF PASS, 32 checks, frozen and the record among them, eight planted faults caught), and so do the project's own checks (scan shift
+through all eight chains, the four-state reset simulation, idle power of the
+whole block and of the standard cells, the Vt mix, the spare cells with the
+patch's, the SRAM reads on the netlist), the model check of two copies on one top against flat timing, and
+the release bars (`signoff run --release`, nine planted faults), all in run
+release-1.2-clean. The hand-off views are committed in [views/](views/), and
+every whole run compares them with the build. CI runs the model's
+self-test, the sign-off command on the sources with coverage and mutants,
+the checks of the flow scripts against OpenROAD and of every committed file
+for machine paths, the unit benches, and the flow through placement with
+the early checks, the floorplan and scan check and the equivalence proof.
 
 Open and caveats:
 
+- DRC: the deck runs on 40 of the die's 198 windows a draw. 49 draws (the
+  default and seeds 1 to 48) covered 166 windows, all clean, the windows of
+  the rerouted nets among them. 32 windows were never drawn and stay
+  unchecked: columns and rows (0,0) (3,0) (7,0) (8,0) (15,0) (0,1) (3,1)
+  (4,1) (7,1) (12,1) (15,1) (1,2) (3,2) (4,2) (7,2) (8,2) (11,2) (13,2)
+  (0,3) (3,3) (11,3) (13,3) (17,4) (17,5) (16,6) (17,6) (17,7) (16,8) (15,9)
+  (1,10) (13,10) (17,10), column 0 west and row 0 south, most of them over
+  the SRAM row ([runs/release_1.2.rst](runs/release_1.2.rst)).
 - Every SRAM figure rests on the kit's abstract, typical-only SRAM views:
-  paths into the macros, their power and the static drop are estimates. The
-  drop counts each SRAM at its Liberty power plus the 3 mW of the limits.
-- The DRC deck runs on 40 of the die's 198 windows a draw; five draws (the
-  default and seeds 1 to 4) covered about 103 of them, all clean. The RTL
-  comparison rests on 20,000 random cycles for 592 of 20,622 compare points
-  (the dequantizer's product bits, run release-1.1-main).
+  paths into the macros, their power and the static drop are estimates.
+  Hold at the SRAM input pins at FF is +20.7 ps at worst (u_lvl_idtx), an
+  estimate from those views (`make macro-hold`).
+- The RTL comparison rests on 20,000 random cycles for 595 of 20,622 compare
+  points (the dequantizer's product bits).
+- Spares (H12): the spare flops are clocked only by their units' gated clocks,
+  have no reset and are on no scan chain, and there is no spare clock gate,
+  so a metal-only fix that needs a flop on the ungated clock, a reset flop or
+  a new gate enable cannot be made until new base layers add such spares.
+  Version bits 2 to 7 need three or four spare gates each
+  ([doc/integration.rst](doc/integration.rst)).
+- Sign-off's [frozen] `layers` list names the layers that must not change, so
+  the configuration holds M6 to M9 and V5 to V8 and names the changed M1 to
+  M5 and V1 to V4 in its reason.
 - Two mutants survive; both were shown to change no output
   ([doc/verification.rst](doc/verification.rst)).
 - Leaving scan is specified (both resets, then all 24 table words) but not
@@ -96,17 +136,18 @@ Open and caveats:
   ([doc/handoff.rst](doc/handoff.rst)).
 - OpenSTA passes only falling edges through an ICG whose condition
   (ENA) + (!ENA * SE) holds, as with scan_en at 1 in shift. The project's own
-  read-back in OpenROAD therefore uses run-time copies of the kit's
+  read-back and clock margin runs therefore use run-time copies of the kit's
   sequential Liberty without that condition; sign-off times those registers.
-  Both timers now read the shift mode back at SS and FF, each run reporting,
-  for example, `views: txd_shift.sdc at FF: 6724 register clock pins, 0
-  without a clock` (run release-1.1-main, [doc/handoff.rst](doc/handoff.rst)).
 - The chip must keep the clk and axi_clk pins within 43.0 ps (axi_clk late)
-  and 45.0 ps (early) at FF, the first failing paths inside the block; the
-  constraints allow 10 ps ([doc/integration.rst](doc/integration.rst)).
-- The bump array (50 um, checkerboard) that the drop assumes must be confirmed
-  by the chip's bump plan, and chip timing must derate the timing models by
-  the block's 5% ([doc/integration.rst](doc/integration.rst)).
+  and 44.9 ps (early) at FF, the largest skews at which every path inside
+  the block passes; with the port paths the limit with axi_clk late is
+  36.2 ps (a scan_in hold path that the kit's scan flop checks in every
+  mode). The constraints allow 10 ps ([doc/integration.rst](doc/integration.rst)).
+- The drop at the 14 bump alignments and orientations was not run again on
+  1.2, because no cell or supply wire changed; the bump array (50 um,
+  checkerboard) must be confirmed by the chip's bump plan, and chip timing
+  must derate the timing models by the block's 5%
+  ([doc/integration.rst](doc/integration.rst)).
 
 ## Building and testing
 
@@ -116,28 +157,36 @@ The test command, which CI runs, is
 
 It runs the model's self-test, the sign-off command on the sources (lock,
 design, bench, coverage, mutants), the check of the flow scripts against
-OpenROAD's commands, the unit benches (the counter-wrap run of
-the top-level bench among them), and the flow through placement with
-sign-off's early checks, the floorplan and scan check and the equivalence
-proof of the placed netlist. It takes five to ten minutes.
+OpenROAD's commands, the check of every committed file for machine paths,
+the unit benches (the counter-wrap run of the top-level bench among them),
+and the flow of the present RTL through placement with sign-off's early
+checks, the floorplan and scan check and the equivalence proof of the placed
+netlist. It takes five to ten minutes.
 
     make signoff
 
-builds every stage from synthesis to GDS in `build/txd/` and the hand-off
-views, runs the whole sign-off and then the project's own checks (scan shift,
-four-state reset, idle power, Vt mix, spare cells).
+rebuilds release 1.1's layout from its commit in `build/base-1.1/` (`make
+base`, held to its release checksums), applies the metal-only change of
+`flow/eco/version_1_2.txt` to it as the final stage of `build/txd/`, streams
+the GDS, writes the hand-off views, runs the whole sign-off and then the
+project's own checks (scan shift, four-state reset, idle power, Vt mix,
+spare cells).
 
     make release
 
 adds the model check (`make model-check`) and the sign-off command's release
-bars. On a built layout, `make clock-margin`, `make ir-phases`, `make
-rate-lookup` and `make gate-enables` give the clock pin margin, the drop at
-14 bump alignments, the rate-table lookups and the SRAM gate enables
-([doc/checks.rst](doc/checks.rst)). `make views` writes the hand-off views into `build/txd/views/`: GDS,
-LEF, Liberty at SS and FF of the functional and the scan shift mode, netlist,
+bars. On a built layout, `make metal-compare` compares the GDS with the
+base's layer by layer, and `make clock-margin`, `make ir-phases`, `make
+rate-lookup`, `make gate-enables` and `make macro-hold` give the clock pin
+margin, the drop at 14 bump alignments, the rate-table lookups, the SRAM
+gate enables and the hold at the SRAM pins ([doc/checks.rst](doc/checks.rst)).
+`make views` writes the hand-off views into `build/txd/views/`: GDS, LEF,
+Liberty at SS and FF of the functional and the scan shift mode, netlist,
 SPEF, the SDC of both modes, the Vt and power reports and the scan
 description. `make views-commit` copies the text views into `views/`
-([doc/handoff.rst](doc/handoff.rst)).
+([doc/handoff.rst](doc/handoff.rst)). With `LAYOUT_SOURCE=flow`, the flow of
+this checkout builds the layout from its own synthesis instead, as for new
+base layers.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), Verilator, OpenROAD, KLayout with its Python module,
