@@ -50,3 +50,6 @@ $(BUILD)/final/layers.rpt: $(BUILD)/final/txd.gds $(BASE_DIR)/checked scripts/gd
 	@grep -v "equal, 0.0000" $@
 
 metal-compare: $(BUILD)/final/layers.rpt
+
+# a release of a metal-only change also holds every base layer of its GDS to the base's
+release: metal-compare
