@@ -139,6 +139,10 @@ module txd (
   logic [1:0]   keep_row;
   logic [31:0]  keep_data;
 
+  // SRAM data use at the output
+  logic [2:0]   lvl_used;
+  logic [1:0]   rec_used;
+
   // lane results
   logic         dct_rate_valid;
   logic [12:0]  dct_rate;
@@ -358,7 +362,8 @@ module txd (
     .we    (inb0_we),
     .addr  (inb0_addr),
     .wdata (inb0_wdata),
-    .rdata (inb0_rdata)
+    .rdata (inb0_rdata),
+    .rdata_used (keep_valid && !keep_set)
   );
 
   txd_sram_256x64 u_inbuf1 (
@@ -368,7 +373,8 @@ module txd (
     .we    (inb1_we),
     .addr  (inb1_addr),
     .wdata (inb1_wdata),
-    .rdata (inb1_rdata)
+    .rdata (inb1_rdata),
+    .rdata_used (keep_valid && keep_set)
   );
 
   // DCT_DCT lane
@@ -539,7 +545,8 @@ module txd (
     .we    (dct_lvl_we),
     .addr  (dct_lvl_we ? dct_lvl_addr : lvl_rd_addr),
     .wdata (dct_lvl_wdata),
-    .rdata (lvl_dct_rdata)
+    .rdata (lvl_dct_rdata),
+    .rdata_used (enable_output && lvl_used[0])
   );
 
   txd_sram_256x64 u_lvl_idtx (
@@ -549,7 +556,8 @@ module txd (
     .we    (idtx_lvl_we),
     .addr  (idtx_lvl_we ? idtx_lvl_addr : lvl_rd_addr),
     .wdata (idtx_lvl_wdata),
-    .rdata (lvl_idtx_rdata)
+    .rdata (lvl_idtx_rdata),
+    .rdata_used (enable_output && lvl_used[1])
   );
 
   txd_sram_256x64 u_lvl_wht (
@@ -559,7 +567,8 @@ module txd (
     .we    (wht_lvl_we),
     .addr  (wht_lvl_we ? wht_lvl_addr : lvl_rd_addr),
     .wdata (wht_lvl_wdata),
-    .rdata (lvl_wht_rdata)
+    .rdata (lvl_wht_rdata),
+    .rdata_used (enable_output && lvl_used[2])
   );
 
   // reconstruction macros, the output's read goes first
@@ -570,7 +579,8 @@ module txd (
     .we    (dct_rec_we & ~rec_dct_rd),
     .addr  (rec_dct_rd ? rec_rd_addr : dct_rec_addr),
     .wdata (dct_rec_wdata),
-    .rdata (rec_dct_rdata)
+    .rdata (rec_dct_rdata),
+    .rdata_used (enable_output && rec_used[0])
   );
 
   txd_sram_256x32 u_rec_idtx (
@@ -580,27 +590,9 @@ module txd (
     .we    (idtx_rec_we & ~rec_idtx_rd),
     .addr  (rec_idtx_rd ? rec_rd_addr : idtx_rec_addr),
     .wdata (idtx_rec_wdata),
-    .rdata (rec_idtx_rdata)
+    .rdata (rec_idtx_rdata),
+    .rdata_used (enable_output && rec_used[1])
   );
-
-  // SRAM data only in the cycle after its read
-  // The lane and the output take the input buffers' rows wherever keep_valid is high, so that is
-  // checked at every edge of the ungated clock. The level and reconstruction data are taken in the
-  // output, whose assertions need an edge of its clock in the cycle after each read.
-  assert property (@(posedge clk) disable iff (rst_core) keep_valid && !keep_set |-> $past(inb0_ce && !inb0_we))
-    else $error("u_inbuf0 data taken without a read in the cycle before");
-  assert property (@(posedge clk) disable iff (rst_core) keep_valid && keep_set |-> $past(inb1_ce && !inb1_we))
-    else $error("u_inbuf1 data taken without a read in the cycle before");
-  assert property (@(posedge clk) disable iff (rst_core) lvl_dct_rd && !dct_lvl_we |=> enable_output)
-    else $error("u_lvl_dct read with the output's clock gate closed in the next cycle");
-  assert property (@(posedge clk) disable iff (rst_core) lvl_idtx_rd && !idtx_lvl_we |=> enable_output)
-    else $error("u_lvl_idtx read with the output's clock gate closed in the next cycle");
-  assert property (@(posedge clk) disable iff (rst_core) lvl_wht_rd && !wht_lvl_we |=> enable_output)
-    else $error("u_lvl_wht read with the output's clock gate closed in the next cycle");
-  assert property (@(posedge clk) disable iff (rst_core) rec_dct_rd |=> enable_output)
-    else $error("u_rec_dct read with the output's clock gate closed in the next cycle");
-  assert property (@(posedge clk) disable iff (rst_core) rec_idtx_rd |=> enable_output)
-    else $error("u_rec_idtx read with the output's clock gate closed in the next cycle");
 
   // selector
   txd_select u_select (
@@ -674,7 +666,9 @@ module txd (
     .ec_first       (ec_first),
     .ec_last        (ec_last),
     .slot_release   (slot_release),
-    .busy           (output_busy)
+    .busy           (output_busy),
+    .lvl_used       (lvl_used),
+    .rec_used       (rec_used)
   );
 
   // register file

@@ -43,7 +43,10 @@ module txd_output (
   output logic         ec_last,
 
   output logic         slot_release,
-  output logic         busy
+  output logic         busy,
+
+  output logic [2:0]   lvl_used,
+  output logic [1:0]   rec_used
 );
 
   import txd_pkg::SLOTS;
@@ -420,21 +423,11 @@ module txd_output (
     end
   end
 
-  // SRAM data only at the edge after its read
-  // The clock here is gated, so $past is the last edge that passed the gate. The top checks that
-  // every read is followed by an edge of this clock, which makes that edge the next cycle's.
-  assert property (@(posedge clk) disable iff (rst) fetch_valid && fetch_type == TYPE_DCT
-                   |-> $past(lvl_dct_rd && !lvl_dct_busy))
-    else $error("u_lvl_dct data taken without a read in the cycle before");
-  assert property (@(posedge clk) disable iff (rst) fetch_valid && fetch_type == TYPE_IDTX
-                   |-> $past(lvl_idtx_rd && !lvl_idtx_busy))
-    else $error("u_lvl_idtx data taken without a read in the cycle before");
-  assert property (@(posedge clk) disable iff (rst) fetch_valid && fetch_type != TYPE_DCT && fetch_type != TYPE_IDTX
-                   |-> $past(lvl_wht_rd && !lvl_wht_busy))
-    else $error("u_lvl_wht data taken without a read in the cycle before");
-  assert property (@(posedge clk) disable iff (rst) data_valid && data_type == TYPE_DCT |-> $past(rec_dct_rd))
-    else $error("u_rec_dct data taken without a read in the cycle before");
-  assert property (@(posedge clk) disable iff (rst) data_valid && data_type == TYPE_IDTX |-> $past(rec_idtx_rd))
-    else $error("u_rec_idtx data taken without a read in the cycle before");
+  // SRAM data taken at this edge, for the wrappers' read checks
+  assign lvl_used[0] = fetch_valid && fetch_type == TYPE_DCT;
+  assign lvl_used[1] = fetch_valid && fetch_type == TYPE_IDTX;
+  assign lvl_used[2] = fetch_valid && fetch_type != TYPE_DCT && fetch_type != TYPE_IDTX;
+  assign rec_used[0] = data_valid && data_type == TYPE_DCT;
+  assign rec_used[1] = data_valid && data_type == TYPE_IDTX;
 
 endmodule

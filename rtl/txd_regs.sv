@@ -48,9 +48,10 @@ module txd_regs (
   output logic         busy
 );
 
-  // ID reads BLOCK_ID with the version byte in bits 7:0
+  // ID reads BLOCK_ID with the version byte in bits 7:0, the base-layer stepping in its
+  // upper half and the metal stepping of that base in its lower half
   localparam logic [23:0] BLOCK_ID = 24'h54_5844;
-  localparam logic [7:0] VERSION = 8'h02;
+  localparam logic [7:0] VERSION = 8'h20;
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
 
@@ -241,8 +242,8 @@ module txd_regs (
     status[14:8] = core_rst ? 7'd0 : core_slots_used;
   end
 
-  // each version bit has a tie cell of its own, so that a later stepping can
-  // change it by metal alone
+  // each version bit has a tie structure of its own, so that a later stepping
+  // can change it by metal alone
   for (genvar index = 0; index < 8; index++) begin : g_version
     txd_tie #(.VALUE(VERSION[index])) u_tie (.level(version[index]));
   end

@@ -4,11 +4,14 @@ module txd_tie #(
   output logic level
 );
 
-  // one tie cell for each constant that a metal-only change may have to flip
-  if (VALUE) begin : g_high
-    TIEHIx1_ASAP7_75t_R u_cell (.H(level));
-  end else begin : g_low
-    TIELOx1_ASAP7_75t_R u_cell (.L(level));
-  end
+  (* keep *) logic high;
+  (* keep *) logic low;
+
+  // Both constants are built and the buffer reads one of them, so that a metal-only
+  // stepping flips the level by moving the buffer's input pin to the other tie net.
+  TIEHIx1_ASAP7_75t_R u_high (.H(high));
+  TIELOx1_ASAP7_75t_R u_low (.L(low));
+
+  BUFx2_ASAP7_75t_R u_buffer (.A(VALUE ? high : low), .Y(level));
 
 endmodule

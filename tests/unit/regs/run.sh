@@ -16,6 +16,7 @@ verilator --binary --timing --assert -j 2 \
   "$root/rtl/txd_rate_table.sv" \
   "$root/rtl/txd_regs.sv" \
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
   "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
   "$here/txd_regs_tb.sv" > "$build/build.log" 2>&1 || {
   tail -40 "$build/build.log"

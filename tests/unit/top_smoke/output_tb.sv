@@ -15,6 +15,7 @@ module output_tb;
   logic rec_valid, rec_first; logic [31:0] rec_data; logic [3:0] rec_ctx;
   logic ec_valid, ec_ready = 1, ec_first, ec_last; logic [63:0] ec_data; logic [1:0] ec_type; logic [3:0] ec_ctx;
   logic slot_release, busy;
+  logic [2:0] lvl_used; logic [1:0] rec_used;
   logic gclk, enable_q, select_busy = 0, dct_busy = 0;
 
   always_ff @(posedge clk) enable_q <= rst | select_busy | dct_busy | busy;

@@ -14,6 +14,7 @@ verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -DCOUNTER_DEPOSIT 
   --top-module txd_tb --Mdir "$build" -o txd_tb \
   $sources "$root/tests/netlist/sram_models.sv" \
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
   "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
   "$root/tb/txd_tb.sv" > "$build/build.log" 2>&1 || {
   tail -40 "$build/build.log"
