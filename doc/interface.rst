@@ -155,7 +155,7 @@ write.
 =======  ============  ====  ==========  ===============================================
 address  name          type  reset       contents
 =======  ============  ====  ==========  ===============================================
-0x000    ID            RO    0x54584402  block identifier and version (below)
+0x000    ID            RO    0x54584420  block identifier and version (below)
 0x004    CTRL          RW    0x0000000E  bit 0 RUN, bit 1 DCT_EN, bit 2 IDTX_EN,
                                          bit 3 WHT_EN; other bits read 0
 0x008    STATUS        RO    see below   bit 0 core reset active, bit 1 rate-table write
@@ -174,9 +174,11 @@ address  name          type  reset       contents
 
 ID holds the block identifier 0x545844 ("TXD" in ASCII) in bits 31:8 and the
 version byte in bits 7:0. The version byte changes with every release that
-software or production test could tell apart, a metal-only stepping
-included. In the RTL each of its bits is driven by a tie cell of its own
-(txd_tie), so that on new base layers any bit can change by metal alone.
+software or production test could tell apart. From release 2.0 on, bits 7:4
+count the base-layer steppings and bits 3:0 the metal-only steppings of the
+present base layers, so a new set of base layers sets bits 3:0 to 0 and a
+metal-only stepping adds one to them. A value below 0x10 comes from a release
+made before this rule.
 
 =======  =======  ============================================================
 release  version  layout
@@ -184,14 +186,20 @@ release  version  layout
 1.0      0x01     first base layers
 1.1      0x01     new base layers with gated SRAM clocks; reads as 1.0 did
 1.2      0x02     metal-only change of 1.1 that sets the version byte
+2.0      0x20     second base layers: base stepping 2, metal stepping 0
 =======  =======  ============================================================
 
 Releases 1.0 and 1.1 read the same value although they differ in idle power
 and in the chip placements that they allow, and release 1.2 was made to tell
 them apart. Its layout is release 1.1's with spare gates connected in metal,
-so there bits 0 and 1 come from spare tie nets of the register file, and a
-later stepping of release 1.2 can change those two bits by metal alone. Bits
-2 to 7 need spare gates of their own (Integration notes, Metal-only changes).
+so there bits 0 and 1 come from spare tie nets of the register file. Release
+2.0 is the first whose value follows the rule above.
+
+Each version bit has a tie structure of its own (txd_tie): a TIEHI and a
+TIELO cell, both placed, and a buffer whose input is connected to the one that
+gives the bit's value and whose output drives the read multiplexer. A
+metal-only stepping flips a bit by moving that buffer's input pin to the
+other tie cell's net, without a spare gate.
 
 RUN must be set before the input accepts a block, and clearing it stops the
 input at the next block boundary, by the cycle rule under Sample stream. The
