@@ -28,3 +28,6 @@ EQUIV_RUN = tclsh $(EQUIV_SCRIPT)
 
 # four-state simulation of a netlist with zero cell delays, one thread
 NETLIST_SIM = $(SIM) sim -nospecify --threads 1 --build-threads 1
+
+# four-state simulation of the RTL with the testbench
+RTL_SIM = $(SIM) sim
