@@ -101,6 +101,7 @@ ifeq ($(LAYOUT_SOURCE),metal)
 include flow/metal.mk
 endif
 include flow/checks.mk
+include flow/bench_checks.mk
 include flow/views.mk
 include flow/clock_margin.mk
 include flow/ir_phases.mk

@@ -1,0 +1,9 @@
+# testbench runs on the RTL in the four-state simulator, where an unknown output bit fails the
+# scoreboard; PLANT=rec_data, ec_data or axi_rdata runs the workload alone with bit 0 of that output
+# forced unknown over one beat, and the target must then fail
+BENCH_FOUR_STATE = python3 tb/four_state_runs.py $(addprefix --models ,$(SIM_MODELS)) --sim "$(NETLIST_SIM)" \
+  --work $(BUILD)/bench_four_state$(if $(PLANT),_$(PLANT)) $(if $(PLANT),--plant $(PLANT))
+
+.PHONY: bench-four-state
+bench-four-state: $(CELL_MODELS)
+	$(BENCH_FOUR_STATE)
