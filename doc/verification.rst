@@ -271,6 +271,74 @@ write, so no second write is accepted until its response has been taken.
 STATUS bit 0 and the core fields are judged only for reads whose handshake
 lies between 6 cycles after the rst_n pin falls and 2 cycles after it rises.
 
+Unknown values
+--------------
+
+Every compare of an output against an expected value in the testbench is
+four-state (``!==``), so an unknown or floating bit on a compared beat is a
+mismatch. This covers the reconstruction rows with rec_first and rec_ctx, the
+levels with ec_type, ec_ctx, ec_first and ec_last, the fields held while
+ec_valid waits, the AXI ready timing, read data and responses, the counters
+and STATUS, scan_out, the handshake outputs during each reset and the outputs
+watched while idle. In addition, in_ready, rec_valid, ec_valid and the five
+AXI handshake outputs must be known in every cycle from the eighth on.
+Verilator has two states, so in sign-off's bench and gatesim checks an
+unknown value arrives as 0, 1 or a fill pattern and is caught only where
+that value differs from the expected one. In the four-state simulator the
+unknown value itself fails the run.
+
+``make bench-four-state`` runs every run of ``design.json`` on the RTL in the
+four-state simulator, with the netlist SRAM model, and fails when any run
+fails. With ``PLANT=rec_data``, ``ec_data`` or ``axi_rdata`` it runs only the
+workload run with the plusarg ``+plant_unknown``, which forces bit 0 of that
+output unknown over the first beat after start-up. The target must then fail.
+
+=====================  ======  ================================================
+run                    result  first error
+=====================  ======  ================================================
+all 12 runs            pass
+PLANT=rec_data         fail    record 0 row 0: reconstruction ebebebeX,
+                               expected ebebebeb (type 1)
+PLANT=ec_data          fail    record 0 row 0: levels 000000000000000X,
+                               expected 0000000000000000 (type 1)
+PLANT=axi_rdata        fail    register 010 reads 000000aX, expected 000000a9
+                               under mask ffffffff
+=====================  ======  ================================================
+
+The testbench of release 1.2, which compared with ``!=``, passed all three
+plants. The level plant shows why: an unknown bit against an expected 0
+gives an unknown condition, which ``if`` takes as false.
+
+The stale read of sign-off's planted fault ``sram_read_dropped`` was also run
+against the testbench. The fault moves the enable of ``u_rec_dct``'s clock
+gate onto the macro's write enable, so its reads get no edge. It was applied
+to copies of the routed netlist of release 1.2 and of a synthesis of the
+present RTL. Runs on the release 1.2 netlist used a copy of the testbench
+that expects that release's ID value, 0x54584402.
+
+=================================================  ==============  ===================
+run                                                release 1.2's   this testbench
+                                                   testbench
+=================================================  ==============  ===================
+four-state, routed 1.2 netlist, workload           pass            fail, 10 errors
+four-state, routed 1.2 netlist, idle               pass            fail, 8 errors
+four-state, routed 1.2 netlist undamaged, 12 runs  not run         pass
+gatesim, routed 1.2 netlist in the synth slot      12 of 12 fail   12 of 12 fail
+gatesim, routed 1.2 netlist undamaged              not run         24 of 24 items pass
+gatesim, present synthesis in the synth slot       not run         12 of 12 fail
+gatesim, present synthesis undamaged, synth items  not run         12 of 12 pass
+=================================================  ==============  ===================
+
+In the four-state runs the first error is "record 1 row 0: reconstruction
+xxxxxxxx, expected c7c7c7c7 (type 0)". Sign-off's gatesim writes its final
+netlist from the DEF, so the fault reaches it only through the synthesized
+netlist that the configuration names. There it failed every run from all
+four starts, with "reconstruction a73789dd, expected c7c7c7c7". Verilator
+fills the model's unknown read data with a constant, and that constant
+differs from every expected row, so the catch does not rest on the
+four-state compares. The fault entry in the sign-off configuration runs
+only ``check-sram-reads``, on a netlist that gatesim does not read.
+
 Mutants
 -------
 
@@ -311,9 +379,8 @@ late. The assertions for ``u_inbuf1``, ``u_lvl_wht`` and the gate checks of
 the IDTX, WHT and reconstruction macros have the same form and were not seen
 to fire. The netlist runs and sign-off's gatesim use an SRAM model whose read
 data turns unknown after that cycle (Own sign-off checks chapter,
-``check-sram-reads``). The testbench compares outputs with ``!=``, so in a
-four-state run an unknown output passes its scoreboard; the netlist check
-counts unknown beats for that reason.
+``check-sram-reads``). A stale read then reaches an output as an unknown
+value, which the scoreboard reports (see Unknown values).
 
 Not checked
 -----------
@@ -327,3 +394,11 @@ only start after a RUN-setting write. Leaving scan is not simulated with the
 RTL, which has no scan chains, and scan shift has a simulation of its own on
 the netlist. Random start states and the netlists are run by sign-off
 (gatesim) with these same runs.
+
+``make bench-four-state`` and its plants are not part of ``make ci``. The
+four-state runs on the routed netlist and the stale-read runs of sign-off's
+gatesim were made by hand on copies, and the sign-off configuration has no
+fault entry that plants the stale read where gatesim reads it. Data outputs
+(rec_data, ec_data and axi_rdata) may be unknown while their valid is low,
+except axi_rdata, which must read 0 then, and the scoreboard does not judge
+them in those cycles.
