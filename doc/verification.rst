@@ -366,18 +366,25 @@ Both stay listed as survivors. The design was not changed for them.
 SRAM reads
 ----------
 
-Each SRAM macro sees its clock only in the cycles in which ce is high, so its
-read data is valid only in the cycle after a read. Assertions in the RTL
-check every place where read data is used: the input buffers' rows wherever
-the keep register takes them, and the level and reconstruction data where
-the output takes them, each against a read with ce high at the edge before,
-and each level and reconstruction read against an edge of the output's gated
-clock in the next cycle. Sign-off refused the same assertions bound to the
-units from the testbench, because a bind reaches inside the design. Each
-kind was seen to fire on a copy of the RTL in which the use came a cycle
-late. The assertions for ``u_inbuf1``, ``u_lvl_wht`` and the gate checks of
-the IDTX, WHT and reconstruction macros have the same form and were not seen
-to fire. The netlist runs and sign-off's gatesim use an SRAM model whose read
+Each SRAM macro sees its clock only in the cycles in which its wrapper's
+clock gate is enabled, so its read data is valid only in the cycle after an
+edge that reached the macro with ce high and we low. Each wrapper checks this
+on the ungated clock with two assertions. Its user raises rdata_used at an
+edge where it takes the read data: the input buffers wherever the keep
+register takes a row, and the level and reconstruction macros where the
+output unit takes their data at an edge that its own gate passes. The first
+assertion requires the gate's enable (or scan_en) at the edge before, and so
+fails when the gate missed the read edge; the second requires ce high and we
+low at that edge. ``make check-sram-plants`` (``scripts/sram_plants.py``)
+runs the workload test on copies of the RTL with one fault planted in one
+wrapper at a time: an early gate close, in which the enable is held low at a
+read that directly follows another access, and a late use, in which the
+assertions see rdata_used one cycle late. Each assertion kind fired in each
+of the seven wrappers (14 of 14 runs), and the run without a plant gave no
+message. A first form of the early close, holding back only a read that
+follows another read, never fired in the input buffers, whose reads follow
+writes, and the check failed on it.
+The netlist runs and sign-off's gatesim use an SRAM model whose read
 data turns unknown after that cycle (Own sign-off checks chapter,
 ``check-sram-reads``). A stale read then reaches an output as an unknown
 value, which the scoreboard reports (see Unknown values).
