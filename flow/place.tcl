@@ -13,11 +13,11 @@ run_hook place_pre
 source flow/guides.tcl
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# spare cells near the cells of each unit, before stitching so that the spare flops join the chains
+source flow/spares.tcl
+
 # scan chains by location
 source flow/scan_stitch.tcl
-
-# spare cells, after stitching so that no spare flop joins a chain
-source flow/spares.tcl
 write_db $results/place/global.odb
 write_def $results/place/global.def
 

@@ -9,8 +9,25 @@ if {![file exists $list_path]} {
   error "spares: $list_path is missing"
 }
 set list_file [open $list_path]
-set entries [split [string trim [read $list_file]] \n]
+set lines [split [string trim [read $list_file]] \n]
 close $list_file
+
+# the rule, the units with their cells and groups, and one line for each spare
+set rule {}
+set units {}
+set entries {}
+foreach line $lines {
+  set key [lindex $line 0]
+  if {$key eq "rule"} {
+    set rule [lrange $line 1 end]
+  } elseif {[llength $line] != 5} {
+    error "spares: cannot read \"$line\" in $list_path"
+  } elseif {$key eq "unit"} {
+    lappend units [lrange $line 1 end]
+  } else {
+    lappend entries $line
+  }
+}
 if {![llength $entries]} {
   error "spares: $list_path lists no spares"
 }
@@ -24,34 +41,97 @@ proc net_driver {net} {
   return NULL
 }
 
-# the clock gate in front of a clock net, through the tree's buffers and inverters
-proc clock_gate_of {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+# what drives a net through buffers and inverters: the port or cell, and the inversions on the way
+proc net_source {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list port [$bterm getName] $inversions]
+    }
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
-      return ""
+      break
     }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return [$driver getName]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|HB\d|INV|CKINV)} $master]} {
+      return [list cell $driver $inversions]
     }
-    if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
-      return ""
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr inversions
     }
     set net [[$driver findITerm A] getNet]
   }
-  return ""
+  return [list none "" $inversions]
 }
 
+# a synchronized reset: back through buffers, inverters and the synchronizer flops to an input pin;
+# gives the pin, the inversions and the clocks of the flops passed
+proc reset_origin {net} {
+  set inversions 0
+  set clocks {}
+  for {set depth 0} {$depth < 8} {incr depth} {
+    lassign [net_source $net] kind source passed
+    incr inversions $passed
+    if {$kind ne "cell"} {
+      return [list $source $inversions $clocks]
+    }
+    if {![string match *sync* [$source getName]] || ![string match DFF* [[$source getMaster] getName]]} {
+      return [list "" $inversions $clocks]
+    }
+    lassign [net_source [[$source findITerm CLK] getNet]] clock_kind clock
+    lappend clocks $clock
+    if {[$source findITerm QN] ne "NULL"} {
+      incr inversions
+    }
+    set net [[$source findITerm D] getNet]
+  }
+  return [list "" $inversions $clocks]
+}
+
+# the next element of a chain after a flop's output, through buffers and inverters
+proc chain_continues {net} {
+  set pending [list $net]
+  for {set depth 0} {$depth < 64 && [llength $pending]} {incr depth} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|HB\d|INV)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")
+                || [string match scan_out_gate* [$inst getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc tied {net} {
+  lassign [net_source $net] kind source
+  return [expr {$kind eq "cell" && [string match spare_* [$source getName]] && [string match TIE* [[$source getMaster] getName]]}]
+}
+
+# each listed spare against the rules of its kind; a flop or clock gate listed with a clock gate
+# instance rather than a clock is a spare of the release 1.1 base, behind that gate with its
+# inputs tied and on no chain
 set faults {}
 set counts {}
+set faulty_kinds {}
 foreach entry $entries {
-  if {[llength $entry] != 5} {
-    error "spares: cannot read \"$entry\" in $list_path"
-  }
-  lassign $entry name master unit kind gate
+  lassign $entry name master unit kind clock
   set inst [$block findInst $name]
+  set found [llength $faults]
   if {$inst eq "NULL"} {
     lappend faults "$name is missing"
+    dict set faulty_kinds $kind 1
     continue
   }
   if {[[$inst getMaster] getName] ne $master} {
@@ -60,20 +140,31 @@ foreach entry $entries {
   if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED FIXED}} {
     lappend faults "$name is [$inst getPlacementStatus]"
   }
-  if {$kind ne "flop" && ![$inst isDoNotTouch]} {
+  if {$kind ni {flop clock_gate} && ![$inst isDoNotTouch]} {
     lappend faults "$name is not dont_touch"
   }
   if {$name in $spares_used} {
-    dict incr counts "$kind used"
+    dict incr counts "$unit $kind used"
     continue
   }
+  set legacy [expr {[$block findInst $clock] ne "NULL"}]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $kind eq "tie"} {
-      if {$net eq "NULL" || ![$net isDoNotTouch] || [llength [$net getITerms]] < 2} {
+    if {[$iterm isOutputSignal]} {
+      if {$kind eq "tie" && ($net eq "NULL" || ![$net isDoNotTouch] || [llength [$net getITerms]] < 2)} {
         lappend faults "$name/$pin drives no dont_touch tie net"
       }
+      if {$kind eq "reset" && ($net eq "NULL" || [llength [$net getITerms]] != 2)} {
+        lappend faults "$name/$pin does not drive exactly one flop"
+      }
+      if {$kind eq "clock_gate" && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+        lappend faults "$name/$pin drives [expr {[llength [$net getITerms]] - 1}] pins"
+      }
+      if {$kind eq "flop" && !$legacy && ![chain_continues $net]} {
+        lappend faults "$name/$pin does not continue a scan chain"
+      }
+      continue
     }
     if {![$iterm isInputSignal]} {
       continue
@@ -82,26 +173,97 @@ foreach entry $entries {
       lappend faults "$name/$pin is floating"
       continue
     }
-    set driver [net_driver $net]
+    lassign [net_source $net] source_kind source
+    set source_name [expr {$source_kind eq "cell" ? [$source getName] : $source}]
     if {$pin eq "CLK"} {
-      if {[clock_gate_of $net] ne $gate} {
-        lappend faults "$name/$pin is on [$net getName], not behind $gate"
+      if {$source_name ne $clock} {
+        lappend faults "$name/$pin is on [$net getName] from $source_name, not on $clock"
       }
-      continue
-    }
-    if {$driver eq "NULL" || ![string match spare_* [$driver getName]] || ![string match TIE* [[$driver getMaster] getName]]} {
+    } elseif {$legacy || $kind ni {flop clock_gate reset}} {
+      if {![tied $net]} {
+        lappend faults "$name/$pin is on [$net getName], not on a spare tie net"
+      }
+    } elseif {$pin eq "SE"} {
+      if {$source_name ne "scan_en"} {
+        lappend faults "$name/$pin is on [$net getName] from $source_name, not on scan_en"
+      }
+    } elseif {$kind eq "flop" && $pin eq "SI"} {
+      set chained [expr {$source_kind eq "port" && [string match scan_in* $source]}]
+      if {$source_kind eq "cell" && [regexp {^(SDFH|DLL)} [[$source getMaster] getName]]} {
+        set chained 1
+      }
+      if {!$chained} {
+        lappend faults "$name/$pin is on [$net getName] from $source_name, not on a scan chain"
+      }
+    } elseif {$kind eq "flop" && $pin eq "D"} {
+      if {$source_kind ne "cell" || ![string match spare_*_reset_* $source_name]} {
+        lappend faults "$name/$pin is on [$net getName] from $source_name, not from a spare reset gate"
+      }
+    } elseif {$kind eq "reset" && $pin eq "A"} {
+      lassign [reset_origin $net] origin inversions clocks
+      if {$origin eq "" || [llength $clocks] < 2 || [lsort -unique $clocks] ne [list $clock] || $inversions % 2} {
+        lappend faults "$name/$pin is on [$net getName], not on the active-low synchronized reset of $clock"
+      }
+    } elseif {![tied $net]} {
       lappend faults "$name/$pin is on [$net getName], not on a spare tie net"
     }
   }
-  dict incr counts $kind
+  if {[llength $faults] > $found} {
+    dict set faulty_kinds $kind 1
+  } else {
+    dict incr counts "$unit $kind"
+  }
 }
 
-set summary [join [lmap {kind count} $counts { string cat "$count $kind" }] ", "]
+# sound spares of each unit and kind against the rule: groups in proportion to the unit's cells
+# at placement, a clock gate in each unit and on each clock
+set judged "the list has no rule, so the counts of each unit are not judged"
+if {[llength $rule]} {
+  set mix [lassign $rule share minimum]
+  set per_group [tcl::mathop::+ {*}[dict values $mix]]
+  set expected {}
+  set clocks {}
+  foreach item $units {
+    lassign $item unit cells groups clock
+    set wanted [expr {max($minimum, round($cells * $share / $per_group))}]
+    if {$groups != $wanted} {
+      lappend faults "$unit has $groups groups, the rule gives $wanted for $cells cells"
+    }
+    dict set expected $unit tie [expr {2 * $wanted}]
+    dict for {kind count} $mix {
+      dict set expected $unit $kind [expr {$count * $wanted}]
+    }
+    dict set expected $unit reset [expr {[dict get $mix flop] * $wanted}]
+    dict set expected $unit clock_gate 1
+    dict set clocks $clock 1
+  }
+  dict set expected root clock_gate [dict size $clocks]
+  dict set expected root tie [dict size $clocks]
+  dict for {unit kinds} $expected {
+    dict for {kind count} $kinds {
+      set sound [expr {[dict exists $counts "$unit $kind"] ? [dict get $counts "$unit $kind"] : 0}]
+      if {[dict exists $counts "$unit $kind used"]} {
+        incr sound [dict get $counts "$unit $kind used"]
+      }
+      if {$sound != $count} {
+        lappend faults "$unit has $sound sound $kind spares, the rule gives $count"
+        dict set faulty_kinds $kind 1
+      }
+    }
+  }
+  set judged "the counts of [llength $units] units and [dict size $clocks] clocks as the rule gives"
+}
+
+set totals {}
+dict for {key count} $counts {
+  dict incr totals [lrange $key 1 end] $count
+}
+set summary [join [lmap {kind count} $totals { string cat "$count $kind" }] ", "]
 foreach fault [lrange $faults 0 19] {
   puts "spares: $fault"
 }
 if {[llength $faults]} {
-  error "spares: $stage, [llength $faults] faults among the [llength $entries] listed spare cells"
+  set kinds_named [expr {[dict size $faulty_kinds] ? ", in the kinds [join [lsort [dict keys $faulty_kinds]] {, }]" : ""}]
+  error "spares: $stage, [llength $faults] faults among the [llength $entries] listed spare cells$kinds_named"
 }
-puts "spares: $stage, all [llength $entries] listed spare cells present, placed and tied ($summary),\
-  counted in the cell and threshold figures"
+puts "spares: $stage, all [llength $entries] listed spare cells present, placed and connected ($summary), $judged"
