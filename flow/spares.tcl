@@ -407,7 +407,7 @@ foreach {unit gate} $spare_units {
         dict set numbers $kind [expr {$number + 1}]
         set tie_net [dict get $ties $tie]
         if {$kind eq "flop"} {
-          set d_net [odb::dbNet_create $block spare_${short}_reset_$number]
+          set d_net [odb::dbNet_create $block spare_${short}_data_$number]
           lappend spares [add_spare spare_${short}_reset_$number $spare_reset_master $unit reset $clock \
             [list A $reset_net B $tie_net Y $d_net]]
           lappend spares [add_spare $unit.spare_flop_$number $master $unit flop $clock \
