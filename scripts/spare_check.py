@@ -5,11 +5,11 @@ import os
 import re
 import sys
 
-from scan_shift import family, net_of, pin_directions
+from scan_shift import CHAINS, Structure, family, net_of, pin_directions
 from vt_mix import Netlist, NetlistError
 
-SPARE_PREFIX = "spare_"
-CLOCK_PASSING = ("BUF", "INV", "CKINVDC")
+SPARE_NAME = re.compile(r"(^|\.)spare_")
+PASSING = ("BUF", "HB1", "HB2", "HB3", "HB4", "INV", "CKINVDC")
 
 
 def placed_components(path):
@@ -39,8 +39,51 @@ def placed_components(path):
     return status
 
 
+def read_list(path):
+    # the rule, the units with their cells, groups and clock, and one line for each spare
+    rule, units, listed = None, [], []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "rule" and len(fields) >= 5 and len(fields) % 2 == 1:
+                mix = {fields[k]: int(fields[k + 1]) for k in range(3, len(fields), 2)}
+                rule = (float(fields[1]), int(fields[2]), mix)
+            elif fields[0] == "unit" and len(fields) == 5:
+                units.append((fields[1], int(fields[2]), int(fields[3]), fields[4]))
+            elif len(fields) == 5 and fields[0] not in ("rule", "unit"):
+                listed.append(fields)
+            else:
+                raise ValueError(f"{path}:{number}: cannot read {line.strip()!r}")
+    if not listed:
+        raise ValueError(f"{path} lists no spares")
+    return rule, units, listed
+
+
+def expected_counts(rule, units):
+    # spares of each unit and kind that the rule gives, and the units whose groups differ from it
+    share, minimum, mix = rule
+    per_group = sum(mix.values())
+    expected = collections.defaultdict(dict)
+    wrong = []
+    for unit, cells, groups, clock in units:
+        wanted = max(minimum, round(cells * share / per_group))
+        if groups != wanted:
+            wrong.append(f"{unit} has {groups} groups, the rule gives {wanted} for {cells} cells")
+        for kind, count in mix.items():
+            expected[unit][kind] = count * wanted
+        expected[unit]["reset"] = mix.get("flop", 0) * wanted
+        expected[unit]["tie"] = 2 * wanted
+        expected[unit]["clock_gate"] = 1
+    clocks = {clock for _, _, _, clock in units}
+    expected["root"]["clock_gate"] = len(clocks)
+    expected["root"]["tie"] = len(clocks)
+    return expected, wrong, len(clocks)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="spare cells of a netlist: present, placed, inputs tied")
+    parser = argparse.ArgumentParser(description="spare cells of a netlist against the placement's list and rule")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--spares", required=True, help="list of spares written by placement")
@@ -52,15 +95,7 @@ def main():
         for path in [args.netlist, args.layout, args.spares] + args.lef:
             if not os.path.isfile(path):
                 raise ValueError(f"{path} is missing")
-        listed = []
-        with open(args.spares) as handle:
-            for number, line in enumerate(handle, 1):
-                fields = line.split()
-                if len(fields) != 5:
-                    raise ValueError(f"{args.spares}:{number}: cannot read {line.strip()!r}")
-                listed.append(fields)
-        if not listed:
-            raise ValueError(f"{args.spares} lists no spares")
+        rule, units, listed = read_list(args.spares)
         patched = collections.defaultdict(dict)
         if args.patch:
             with open(args.patch) as handle:
@@ -80,37 +115,72 @@ def main():
         print(f"spare_check: FAIL, {error}")
         return 1
 
+    structure = Structure(netlist, directions)
     cells = {name: (master, pins) for master, name, pins in netlist.instances}
-    driver = {}
     loads = collections.Counter()
     for master, name, pins in netlist.instances:
         for pin, nets in pins.items():
-            direction = directions.get(master, {}).get(pin)
-            for net in nets:
-                if direction == "OUTPUT":
-                    driver[net] = name
-                elif direction == "INPUT":
+            if directions.get(master, {}).get(pin) == "INPUT":
+                for net in nets:
                     loads[net] += 1
 
-    def clock_gate(net):
-        # the clock gate in front of a clock net, through the tree's buffers and inverters
-        for _ in range(32):
-            name = driver.get(net)
-            if name is None:
-                return None
-            master, pins = cells[name]
-            if family(master) == "ICG":
-                return name
-            if family(master) not in CLOCK_PASSING:
-                return None
+    def source(net):
+        # the port or cell that drives a net through buffers and inverters, and the inversions
+        inversions = 0
+        for _ in range(64):
+            driver = structure.driver.get(net)
+            if driver is None:
+                return None, None, inversions
+            kind, name, pins = driver
+            if kind == "port":
+                return "port", name, inversions
+            if kind == "assign":
+                net = name
+                continue
+            if family(kind) not in PASSING:
+                return "cell", name, inversions
+            inversions += family(kind).startswith(("INV", "CKINV"))
             net = net_of(pins, "A")
-        return None
+        return None, None, inversions
 
+    def reset_origin(net):
+        # back through the synchronizer flops to an input pin: the pin, the inversions and the flops' clocks
+        inversions = 0
+        clocks = []
+        for _ in range(8):
+            kind, name, passed = source(net)
+            inversions += passed
+            if kind != "cell":
+                return name, inversions, clocks
+            master, pins = cells[name]
+            if "sync" not in name or not family(master).startswith("DFF"):
+                return None, inversions, clocks
+            clocks.append(source(net_of(pins, "CLK"))[1])
+            inversions += "QN" in pins
+            net = net_of(pins, "D")
+        return None, inversions, clocks
+
+    def tied(net):
+        kind, name, _ = source(net)
+        return kind == "cell" and SPARE_NAME.search(name) and family(cells[name][0]) in ("TIELO", "TIEHI")
+
+    # flops of whole chains only, since a broken chain is traced back from scan_out only to the break
+    on_chains = set()
+    for chain in range(CHAINS):
+        flops, _, fault = structure.trace(chain)
+        if fault is None:
+            on_chains.update(flops)
+
+    # each listed spare against the rules of its kind; a spare listed with a clock gate instance rather
+    # than a clock is one of the release 1.1 base, behind that gate with every input tied
     failures = []
-    kinds = collections.Counter()
-    for name, master, unit, kind, gate in listed:
+    faulty_kinds = set()
+    sound = collections.Counter()
+    for name, master, unit, kind, clock in listed:
+        before = len(failures)
         if name not in cells:
             failures.append(f"{name} is not in the netlist")
+            faulty_kinds.add(kind)
             continue
         found, pins = cells[name]
         if found != master:
@@ -119,42 +189,86 @@ def main():
             failures.append(f"{name} is {status.get(name, 'not a component')} in {args.layout}")
         if master not in directions:
             failures.append(f"{name}: no LEF view of {master}")
+            faulty_kinds.add(kind)
             continue
+        legacy = clock in cells
+        if kind == "flop" and not legacy and name not in on_chains:
+            failures.append(f"{name} is on no scan chain")
         for pin, direction in directions[master].items():
             net = net_of(pins, pin)
             if pin in patched.get(name, {}):
                 if net != patched[name][pin]:
                     failures.append(f"{name}/{pin} is on {net}, the patch puts it on {patched[name][pin]}")
                 continue
-            if direction == "OUTPUT" and kind == "tie" and (net is None or not loads[net]):
-                failures.append(f"{name}/{pin} drives nothing")
+            if direction == "OUTPUT":
+                if kind == "tie" and (net is None or not loads[net]):
+                    failures.append(f"{name}/{pin} drives nothing")
+                if kind == "reset" and (net is None or loads[net] != 1):
+                    failures.append(f"{name}/{pin} does not drive exactly one flop")
+                if kind == "clock_gate" and net is not None and loads[net]:
+                    failures.append(f"{name}/{pin} drives {loads[net]} pins")
+                continue
             if direction != "INPUT":
                 continue
             if net is None or net.startswith("const:"):
                 failures.append(f"{name}/{pin} is {'floating' if net is None else 'on a constant'}")
-            elif pin == "CLK":
-                if clock_gate(net) != gate:
-                    failures.append(f"{name}/{pin} is on {net}, not behind {gate}")
-            else:
-                source = driver.get(net)
-                tied = source is not None and source.startswith(SPARE_PREFIX) \
-                    and family(cells[source][0]) in ("TIELO", "TIEHI")
-                if not tied:
-                    failures.append(f"{name}/{pin} is on {net}, driven by {source}, not by a spare tie cell")
-        kinds[kind + (" used" if name in patched else "")] += 1
+                continue
+            origin_kind, origin, _ = source(net)
+            if pin == "CLK":
+                if origin != clock:
+                    failures.append(f"{name}/{pin} is on {net} from {origin}, not on {clock}")
+            elif legacy or kind not in ("flop", "clock_gate", "reset"):
+                if not tied(net):
+                    failures.append(f"{name}/{pin} is on {net}, driven by {origin}, not by a spare tie cell")
+            elif pin == "SE":
+                if origin != "scan_en":
+                    failures.append(f"{name}/{pin} is on {net} from {origin}, not on scan_en")
+            elif kind == "flop" and pin == "D":
+                if origin_kind != "cell" or not re.search(r"^spare_\w+_reset_\d+$", origin):
+                    failures.append(f"{name}/{pin} is on {net} from {origin}, not from a spare reset gate")
+            elif kind == "reset" and pin == "A":
+                port, inversions, clocks = reset_origin(net)
+                if port is None or len(clocks) < 2 or set(clocks) != {clock} or inversions % 2:
+                    failures.append(f"{name}/{pin} is on {net}, not on the active-low synchronized reset of {clock}")
+            elif kind != "flop" and not tied(net):
+                failures.append(f"{name}/{pin} is on {net}, driven by {origin}, not by a spare tie cell")
+        if len(failures) > before:
+            faulty_kinds.add(kind)
+        else:
+            sound[unit, kind] += 1
 
-    unlisted = sorted(set(name for name in cells if name.startswith(SPARE_PREFIX)) - {entry[0] for entry in listed})
+    unlisted = sorted(set(name for name in cells if SPARE_NAME.search(name)) - {entry[0] for entry in listed})
     if unlisted:
-        failures.append(f"{len(unlisted)} cells named {SPARE_PREFIX}* are not in {args.spares}, the first {unlisted[0]}")
+        failures.append(f"{len(unlisted)} cells named spare_* are not in {args.spares}, the first {unlisted[0]}")
 
+    # sound spares of each unit and kind against the rule
+    if rule:
+        expected, wrong, clocks = expected_counts(rule, units)
+        failures += wrong
+        for unit, kinds in sorted(expected.items()):
+            for kind, count in sorted(kinds.items()):
+                if sound[unit, kind] != count:
+                    failures.append(f"{unit} has {sound[unit, kind]} sound {kind} spares, the rule gives {count}")
+                    faulty_kinds.add(kind)
+        judged = f"the counts of {len(units)} units and {clocks} clocks as the rule gives"
+    else:
+        judged = "the list has no rule, so the counts of each unit are not judged"
+
+    kinds = collections.Counter()
+    for (unit, kind), count in sound.items():
+        kinds[kind] += count
     summary = ", ".join(f"{count} {kind}" for kind, count in kinds.items())
-    print(f"spare_check: {args.netlist}, {len(listed)} spare cells listed ({summary})")
+    print(f"spare_check: {args.netlist}, {len(listed)} spare cells listed, {summary} sound")
     for failure in failures[:20]:
         print(f"spare_check: {failure}")
     if len(failures) > 20:
         print(f"spare_check: {len(failures) - 20} more")
-    print(f"spare_check: {'FAIL' if failures else 'pass'} (every listed spare present, placed and with its inputs tied)")
-    return 1 if failures else 0
+    if failures:
+        kinds_named = f", in the kinds {', '.join(sorted(faulty_kinds))}" if faulty_kinds else ""
+        print(f"spare_check: FAIL, {len(failures)} faults{kinds_named}")
+        return 1
+    print(f"spare_check: pass (every listed spare present, placed and connected as its kind needs; {judged})")
+    return 0
 
 
 if __name__ == "__main__":

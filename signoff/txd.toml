@@ -100,12 +100,14 @@ command = "make -o build/txd/place/txd.def check-floorplan"
 says = "off: ec_valid (east)"
 needs = ["build/txd/floorplan/txd.def", "build/txd/place/txd.def"]
 
+# one spare of each kind in u_dct misconnected: a gate input left open, a flop on the unit's gated clock, a
+# reset gate off the reset and a clock gate off scan_en; the list is that of a layout of the flow
 [[fault]]
-name = "spare_untied"
-build = "python3 tests/faults/untie_spare.py build/txd/final/txd.v spare_dct_nand_0 A"
-command = "make check-spares"
-says = "is floating"
-needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/base-1.1/build/txd/place/spares.txt"]
+name = "spares_misconnected"
+build = "python3 tests/faults/damage_spares.py build/txd/final/txd.v build/txd/place/spares.txt u_dct"
+command = "make LAYOUT_SOURCE=flow check-spares"
+says = "in the kinds clock_gate, flop, nand, reset"
+needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/place/spares.txt"]
 
 # a stale SRAM read: one wrapper's clock gate follows the write enable, so its reads get no edge and the
 # netlist SRAM model leaves the data unknown
