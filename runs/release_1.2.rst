@@ -147,10 +147,6 @@ change, so M1 to M5 and V1 to V4, which may, are named in its reason.
    PASS  frozen       14 of 14 items passed
    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 7
 
-Named as held, M1 to M5 and V1 to V4 each failed, for example
-``layer/M4 2 changes: _27367_ (VIA34 gone from 123.237 87.756), _27450_
-(VIA34 new at 125.721 88.908)``.
-
 Per-layer GDS comparison
 ------------------------
 
@@ -286,8 +282,7 @@ found no unknown beat:
 
 Planted in the synthesized netlist and the final netlist (reads of
 ``u_rec_dct``, ``u_lvl_dct`` or ``u_inbuf0`` without a clock edge), the check
-failed with 676 of 960 reconstruction beats unknown, and sign-off's gatesim
-failed 12 of 24 runs on the synthesized netlist. With the kit's model the
+failed with 676 of 960 reconstruction beats unknown. With the kit's model the
 same fault also showed as wrong values in later blocks. Hold at the macro
 pins at FF (``make macro-hold``, an estimate, because the macros' views are
 typical only):
