@@ -36,7 +36,8 @@ variable           default                           use
 
 ``check-spares`` reads the list of spare cells that placement writes to
 ``$(BUILD)/place/spares.txt``, or for a metal-only change the base's list and
-the patch, whose pins it takes as connected where the patch puts them.
+the patch, whose pins it takes as connected where the patch puts them. With
+``LAYOUT_SOURCE=flow`` it reads the build's own list.
 
 The netlist runs use the SRAM models of ``tests/netlist/sram_models.sv``,
 which sign-off's gatesim also takes as the macros' models. Because each macro
@@ -192,25 +193,72 @@ to its LVT twin (RVT 0%).
 Spare cells
 -----------
 
-``spare_check.py`` reads the list that placement writes, one line for each
-spare cell with its name, cell, unit, kind and the clock gate of its unit, and
-holds the netlist and the DEF to it. The check fails when:
+``spare_check.py`` reads the list that placement writes and holds the netlist
+and the DEF to it. The list gives the rule (the share of cells, the smallest
+number of groups and the mix of a group), each unit's cells at placement, its
+groups and its clock, and one line for each spare with its name, cell, unit,
+kind and clock. Each spare is judged by the rules of its kind.
 
-- a listed spare is not in the netlist, or is another cell than listed
-- a listed spare is not placed in the DEF
-- an input of a spare is floating, on a constant, or driven by anything but a
-  spare tie cell
-- the clock pin of a spare flop does not reach the gate of its unit through
-  the tree's buffers and inverters
-- a tie cell drives nothing
-- a cell named ``spare_*`` is not on the list
+==============  ==============================================================
+kind            rule
+==============  ==============================================================
+every kind      in the netlist as the listed cell, and placed in the DEF
+gate, tie       every input on a net driven by a spare tie cell, through
+                buffers and inverters; a tie cell drives at least one pin
+flop            CLK reaches the listed clock port through the tree's buffers
+                and inverters and through no clock gate, SE reaches scan_en,
+                D is driven by a spare reset gate, and the flop lies on one of
+                the eight chains traced back from scan_out, which must be whole
+reset           A is on the synchronized reset of the listed clock, traced back
+                through buffers, inverters and at least two synchronizer flops
+                on that clock to an input pin with an even number of
+                inversions, so that it is low in reset; B is on a spare tie
+                net, and Y drives exactly one pin
+clock_gate      CLK reaches the listed clock port through no other clock gate,
+                SE reaches scan_en, ENA is on a spare tie net, GCLK drives
+                nothing
+==============  ==============================================================
 
-A missing file, an empty list or a line of it that cannot be read is also a
-failure. The Floorplan chapter (Spare cells) describes the spares.
+An input that is floating or on a constant fails in every kind. The check
+also fails when a cell named ``spare_*`` or ``<unit>.spare_*`` is not on the
+list. With the list's rule it then counts the spares of each unit and kind
+that passed, and fails when a unit's groups differ from
+max(2, round(0.01 N / 16)) for its N cells, or when a count differs from the
+groups times the mix, one reset gate per flop, two tie cells per group, one
+clock gate per unit and one clock gate and tie cell per clock (Floorplan
+chapter, Spare cells). A missing file, an empty list or a line that cannot be
+read is also a failure. The last line names the kinds that failed.
 
-The check was seen to fail on a final netlist in which input A of
-``spare_dct_nand_0`` was disconnected (the planted fault ``spare_untied``),
-with ``spare_dct_nand_0/A is floating``.
+A list of the release 1.1 base, which the metal-only flow of release 1.2
+reads, has no rule and names the unit's clock gate in place of a clock. Its
+flops are then held to that release's rules (the clock pin behind that gate,
+every input tied), its counts are not judged, and the pins that the patch
+moved are checked against the patch. The flow runs the same rules on the
+database at routing and at the final stage (``flow/spares_check.tcl``).
+
+The check passed on the final layout of the release 2.0 set (614 spares in
+30 groups) and on the release 1.2 layout with the 1.1 list and the patch. It
+was seen to fail on these inputs.
+
+===============================================  ==========================================
+bad input                                        result
+===============================================  ==========================================
+in u_dct, input A of ``spare_dct_nand_0`` open,  four faults and the four counts of u_dct,
+``u_dct.spare_flop_0`` on the gated clock of     ending in faults in the kinds
+u_dct, A of ``spare_dct_reset_0`` on the low     clock_gate, flop, nand, reset (the damage
+tie net, SE of ``spare_dct_clock_gate`` on the   of the planted fault ``spares_misconnected``)
+low tie net
+SI of ``u_regs.spare_flop_1`` on a tie net       chain 0 broken, its 16 spare flops on no
+                                                 chain
+u_regs listed with one group for 584 cells       ``u_regs has 1 groups, the rule gives 2``
+``spare_wht_nor_3`` left off the list            not on the list, and u_wht has 7 sound
+                                                 nor spares against 8
+===============================================  ==========================================
+
+The flow's check gave the same faults on the final database damaged alike,
+with the clock gate's SE left open and the SI of ``u_regs.spare_flop_1`` open,
+for which it named that pin and the QN of the flop before it, which no longer
+continued a chain.
 
 Other checks and reports
 ------------------------

@@ -253,34 +253,93 @@ beside the table.
 Spare cells
 -----------
 
-Spare cells for metal-only changes are placed after global placement and the
-scan stitching, in 25 groups near the cells of each unit: one group for
-u_wht, u_regs and each rate table, three for u_input, u_select and u_output,
-four for u_idtx and seven for u_dct. Each group holds 4 NAND2x1, 4 NOR2x1,
-3 INVx2, 2 BUFx2, 1 AO22x1 and 2 SDFHx1, all RVT, with a TIELOx1 and a TIEHIx1
-of its own. A group is placed as one row about 6 um long, and in the final
-layout it lies within about 7 x 3 um. The block has 400 spare gates and 50 tie
-cells, 1.1% of the cells at placement (run release-1.1-main,
-runs/release_1.1.rst).
+Spare cells for metal-only changes are placed after global placement and
+before the scan stitching, in groups near the cells of each unit. A unit with
+N cells at placement gets max(2, round(0.01 N / 16)) groups, so that the 16
+gates of the mix come to about 1% of its cells and even the smallest unit has
+spares in two places. Each group holds 4 NAND2x1, 4 NOR2x1, 3 INVx2, 2 BUFx2,
+1 AO22x1 and 2 SDFHx1, each flop with an AND2x2 on its D, and a TIELOx1 and a
+TIEHIx1 of its own, all RVT. Every unit also has one spare ICGx2, in the group
+nearest the middle of its cells, and each of clk and axi_clk has one beside its
+pin with a tie cell of its own. The groups are centred on k-means clusters of
+the unit's cells, so they spread over the unit's area, and each is placed as
+one row that detailed placement legalizes.
 
-A gate is named ``spare_<unit>_<kind>_<n>``, with kind nand, nor, inv, buf,
-mux or flop. The library has no 2:1 mux, so the AO22x1 stands in, with a spare
-inverter on the select. The tie cells ``spare_<unit>_tielow_<g>`` and
-``spare_<unit>_tiehigh_<g>`` drive the nets ``spare_<unit>_low_<g>`` and
-``spare_<unit>_high_<g>``. NAND inputs are tied high and every other input
-low, and every spare output is left open. A spare flop is clocked from its
-unit's gated clock through the tree, with D, SI and SE tied low, and is on no
-scan chain.
+On the synthesis of release 1.2 the rule gives the set below. The
+area is that of the LEF views, 67.7 um2 in all, 1.2% of the cell area at
+placement.
 
-The combinational spares, the tie cells and the tie nets are dont_touch, so
-repair and the leakage swaps leave them. A metal change must clear dont_touch
-on the instance and on its tie net before it reconnects a pin. The flops are
-not dont_touch, because the tree builder must connect their clock pins. The
-spares are counted in every cell, area and threshold figure from placement
-on, and left out of the synthesis and floorplan figures and the unit sizes.
-The flow checks at routing and at the final stage that every listed spare is
-present, placed and tied, and ``make check-spares`` checks the final netlist
-and DEF. Placement writes the list to ``build/txd/place/spares.txt``.
+============  ======  =================================  ======  ======  ======  ========
+unit          groups  gates (NAND2, NOR2, INV, BUF,      flops   reset   clock   area
+                      AO22)                                      gates   gates   (um2)
+============  ======  =================================  ======  ======  ======  ========
+u_input       3       12, 12, 9, 6, 3                    6       6       1       6.71
+u_dct         7       28, 28, 21, 14, 7                  14      14      1       15.28
+u_idtx        4       16, 16, 12, 8, 4                   8       8       1       8.85
+u_wht         2       8, 8, 6, 4, 2                      4       4       1       4.56
+u_select      3       12, 12, 9, 6, 3                    6       6       1       6.71
+u_output      3       12, 12, 9, 6, 3                    6       6       1       6.71
+u_regs        2       8, 8, 6, 4, 2                      4       4       1       4.56
+u_rate_dct    2       8, 8, 6, 4, 2                      4       4       1       4.56
+u_rate_idtx   2       8, 8, 6, 4, 2                      4       4       1       4.56
+u_rate_wht    2       8, 8, 6, 4, 2                      4       4       1       4.56
+clk, axi_clk  -       -                                  -       -       2       0.64
+total         30      120, 120, 90, 60, 30               60      60      12      67.7
+============  ======  =================================  ======  ======  ======  ========
+
+The area column includes the two tie cells of each group. A gate is named
+``spare_<unit>_<kind>_<n>``, with kind nand, nor, inv, buf or mux. The library
+has no 2:1 mux, so the AO22x1 stands in, with a spare inverter on the select.
+The tie cells ``spare_<unit>_tielow_<g>`` and ``spare_<unit>_tiehigh_<g>``
+drive the nets ``spare_<unit>_low_<g>`` and ``spare_<unit>_high_<g>``. NAND
+inputs are tied high and every other gate input low, and every gate output is
+left open.
+
+A spare flop is named ``<unit>.spare_flop_<n>`` and is a scan flop of its unit
+like any other. Its clock pin is on the free-running clock of the unit's
+domain, clk for the core units and axi_clk for the register file and the rate
+tables, so a change to a gate enable, an SRAM enable or the AXI side has a flop
+that is always clocked. SE is on scan_en, taken from the scan_en net of the
+nearest scan flop, and the stitcher puts the flop on a chain. D is driven by
+``spare_<unit>_reset_<n>``, an AND2 of the domain's synchronized reset, at its
+active-low net with the most loads, and the group's low tie net, over the net
+``spare_<unit>_data_<n>``. A metal change moves the tied input to new logic and
+gets a flop that resets to 0 with its domain. The spare flops add 44 flops to
+the clk chains and 16 to the axi_clk chain, which then hold 833 or 834 and 886
+flops, a spread of 6.0%.
+
+A spare clock gate is named ``spare_<unit>_clock_gate``, or
+``spare_clk_clock_gate`` and ``spare_axi_clk_clock_gate`` at the pins. CLK is
+on the free-running clock, SE on scan_en like the unit gates, ENA tied low and
+GCLK open. The tree builder takes it as a sink. A metal change connects ENA
+and GCLK and gets a new gated clock in that unit or at the root.
+
+The gates, reset gates, tie cells and tie nets are dont_touch, so repair and
+the leakage swaps leave them. A metal change must clear dont_touch on the
+instance and on its tie net before it reconnects a pin. The flops and clock
+gates are not dont_touch, because the tree builder must connect their clock
+pins. The spares are counted in every cell, area and threshold figure from
+placement on, and left out of the synthesis and floorplan figures and the unit
+sizes. Placement writes the list to ``build/txd/place/spares.txt``, with the
+rule, each unit's cells and groups, and one line for each spare. The flow
+checks the list at routing and at the final stage, and ``make check-spares``
+checks the final netlist and DEF (Checks chapter, Spare cells).
+
+With the same synthesis and floorplan, placement gave these figures after
+repair:
+
+===========================  ==========  ===============  ===============
+figure                       no spares   release 1.2 set  release 2.0 set
+===========================  ==========  ===============  ===============
+placed cells                 36,347      36,797           36,965
+cell area                    5,528 um2   5,577 um2        5,596 um2
+utilization                  53.3%       53.5%            53.6%
+worst setup slack at SS      +3.9 ps     +3.2 ps          +2.4 ps
+congested gcell edges        0           0                0
+===========================  ==========  ===============  ===============
+
+The worst path is the same IDTX path in all three, and its slack moves with
+the repair rather than with the spares, which touch no timed path of it.
 
 Scan
 ----

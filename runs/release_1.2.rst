@@ -176,7 +176,7 @@ Views
 The LEF, both SDC files and ``vt.rpt`` equal release 1.1's; the LEF is
 release 1.1's as the change requires. The four Liberty views change only on
 axi_clk pins and AXI ports: the axi_clk minimum period goes from 829.8 ps to
-837.1 ps at SS (not traced to its path), axi_rdata arcs by up to
+837.1 ps at SS (traced under Fan-out of the touched nets), axi_rdata arcs by up to
 2.2 ps and the araddr constraints by up to 0.15 ps. ``txd_power.rpt`` changes
 in its last digits and checksums, the scan description only in its
 checksums.
@@ -210,7 +210,7 @@ metal-compare``, sign-off's drc at seeds 1 to 48 and ``make picture``.
    model-check: PASS, every boundary port within the bounds (worst model - flat -1.46 ps, u_a/ec_ready hold, func SS)
 
 Equivalence proves the changed netlist against the synthesis of the new RTL
-(``files.synth``, 34,536 cells with the macros), and the RTL comparison runs
+(``files.synth``), and the RTL comparison runs
 against the new RTL: 595 of 20,622 compare points (the dequantizer's product
 bits) rest on 64 random runs of 20,000 cycles, as in 1.1. The eight planted
 faults of a whole run include the new ``sram_read_dropped``.
@@ -255,8 +255,8 @@ outside them move by 0.2 to 0.4 ps: output setup at SS
 (u_rst_sync_core.sync_stage3 to rec_valid, -0.4 ps), output hold at SS and
 FF (u_output.beat_data[0][62] to ec_data[62], -0.4 and -0.2 ps) and output
 setup at FF (u_regs.ctrl[0] to in_ready, -0.2 ps), each with the same start
-and end points as in 1.1. Whether they pass a rerouted net, and the cause of
-the shift, were not traced. The power and the drop rise because the
+and end points as in 1.1. None of them passes a touched net, and the shift is
+traced under Fan-out of the touched nets. The power and the drop rise because the
 new netlist SRAM model makes read data unknown outside the cycle after a
 read, and the power run counts those transitions as toggles. The 1.1 clock
 pin margins above are those of the present ``make clock-margin`` on the 1.1
@@ -344,9 +344,8 @@ Run release-1.2-clean
 ---------------------
 
 A clean clone of commit 4fe010b with an empty build folder ran ``make
-release``. It synthesized the new RTL (34,536 cells with the macros),
-rebuilt release 1.1 from 947cdac with that commit's flow (its own synthesis
-gave 34,504 cells with the macros, as in the 1.1 record), checked the base,
+release``. It synthesized the new RTL, rebuilt release 1.1 from 947cdac with
+that commit's flow, checked the base,
 applied the patch, and built the GDS and views:
 
 .. code-block:: text
@@ -368,7 +367,10 @@ byte for byte, and all eleven views it built equal the committed ones.
    7861305c78afd82ae4fba7ccfddcb001f95ec3d1eac90209d5da8dd22ffa2cbb  txd.v
    0455cec7ae1efae14083e3ca2e6350aa97d8eca02d2ee21bd2bc1bed2625922b  txd.spef
 
-It then passed every part, in 25 min 40 s from an empty build folder:
+It then passed every part, in 25 min 40 s from an empty build folder. Its
+``make release`` did not yet run the per-layer GDS comparison, whose figures
+above are those of run release-1.2-main; ``make release`` of a metal-only
+change runs it since commit 401f670.
 
 .. code-block:: text
 
@@ -394,8 +396,140 @@ metal-only layout never builds. ``make signoff`` now also places the present
 RTL (4fe010b), so the floorplan check and its fault run on that placement, as
 in CI; the released layout's own placement is release 1.1's.
 
+Fan-out of the touched nets
+---------------------------
+
+The comparison above holds only the worst path of each check, so a loss on
+the patched read path would not show while a DCT_DCT path sets the worst
+slack (H17). ``make fanout-slack`` (``scripts/fanout_slack.tcl``) follows
+the seven touched nets of ``flow/eco/version_1_2.txt`` through combinational
+arcs to the next register, macro, clock gate or port in the 1.2 netlist,
+which also holds the three new nets, and then times those endpoints in both
+final netlists with their SPEF, in the functional and the shift mode, at SS
+and at FF, one OpenSTA session each. It was run with the release 1.1 base
+rebuilt by ``make base`` and the 1.2 final stage of run release-1.2-clean.
+
+.. code-block:: text
+
+   fanout_slack: net _27367_ reaches 10 endpoints
+   fanout_slack: net spare_regs_low_0 reaches 7 endpoints
+   fanout_slack: 16 endpoints from 7 nets
+   fanout_slack: func_ss  worst setup    270.81 ->    270.73 ps (-0.08) at u_regs.read_data[10]$_DFFE_PP_/D
+   fanout_slack: func_ff  worst hold      29.46 ->     29.46 ps (+0.00) at u_regs.read_data[0]$_DFFE_PP_/D
+   fanout_slack: 16 endpoints, 4 sessions, 19 slack losses, 0 timed in one build only
+
+The ID select ``_27367_`` reaches read_data bits 0, 1, 10, 14, 19, 20, 22,
+26, 28 and 30, the ones of the ID word. The tie net ``spare_regs_low_0`` also
+reaches D, SI and SE of the two spare flops of u_regs, which have no timed
+path because a tie cell drives them. The full table is in
+``runs/release_1.2_fanout_slack.rpt``, written by ``make fanout-slack``. The
+largest changes:
+
+==============================  ========  ===================  ===================  ========
+endpoint                        session   setup, 1.1 / 1.2     hold, 1.1 / 1.2      change
+==============================  ========  ===================  ===================  ========
+u_regs.read_data[1]/D           shift SS  6191.13 / 6130.33    107.57 / 107.61      -60.80
+u_regs.read_data[1]/D           shift FF  6587.68 / 6558.74    34.45 / 34.46        -28.94
+u_regs.read_data[1]/D           func SS   344.58 / 344.53      107.57 / 107.61      -0.05
+u_regs.read_data[0]/D           func SS   342.49 / 342.88      76.77 / 76.77        +0.39
+u_regs.read_data[22]/D          func SS   391.72 / 391.75      119.21 / 119.95      +0.74 hold
+u_regs.read_data[10]/D          func SS   270.81 / 270.73      77.60 / 77.60        -0.08
+==============================  ========  ===================  ===================  ========
+
+The only real loss is on read bit 1, whose axi_clk path now passes the spare
+AO22 (``spare_regs_mux_0``, 59.8 ps at SS) ahead of OR2 ``_55797_``. In the
+functional mode the worst path into that bit comes from the clk domain
+through the 1 ns crossing and did not move, so the loss shows only in shift,
+where every path has 10 ns and the axi_clk path is the worst. Every other
+change is below 0.8 ps. Every endpoint keeps at least +270.7 ps of setup and
++29.5 ps of hold in the functional mode.
+
+axi_clk minimum period
+~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum period of axi_clk in the Liberty view is the clock period less
+the worst setup slack of the paths from axi_clk registers to axi_clk
+registers, ports left out. OpenSTA's ``report_clock_min_period`` on the final
+netlists and SPEF with the model constraints (``txd_func_model.sdc`` of the
+views) at SS gives 828.18 ps for 1.1 and 836.37 ps for 1.2, against 829.83
+and 837.08 ps in the views, which the layout tool writes with its own delay
+calculation. The rise, 8.19 ps against 7.26 ps in the views, is the path
+below:
+
+.. code-block:: text
+
+   1.1  u_rate_idtx.entry[28][0] -> _55760_ (OR4) -> u_regs.read_data[0]/D           slack 1171.82 ps
+   1.2  u_rate_wht.entry[28][1] -> _55789_ (AO222, drives _27450_) -> spare_regs_mux_0 (AO22)
+        -> _55797_ (OR2) -> _55798_ -> u_regs.read_data[1]/D                          slack 1163.63 ps
+   1.2  u_regs.read_data[0]/D                                                         slack 1172.21 ps
+
+In 1.1 bit 0 set the minimum period and bit 1 was not among the ten worst
+endpoints. The AO22 in bit 1 costs about 61 ps, so bit 1 now sets it, 8.2 ps
+worse than bit 0 did. The axi_rdata arcs of the views move by up to 2.2 ps
+for the same reason. Against the 2,000 ps period of axi_clk this leaves
+1,163 ps.
+
+Output paths
+~~~~~~~~~~~~
+
+OpenSTA with ``constraints/txd_func.sdc`` and the final SPEF of both releases
+gives the same launch clock and data arrival on all three output paths,
+within 0.004 ps. Their required time moves instead. Every output budget
+names, as ``-reference_pin``, the register whose clock arrival lies nearest
+the mean over all registers (sign-off's ``at_mean_arrival``), and in 1.2
+another register lies nearest. The extracted load of the u_regs leaf clock
+net ``clkbuf_leaf_3__07061_``, near the rerouted nets, rose from 12.246 to
+12.250 fF at SS, and register arrivals moved by hundredths of a picosecond.
+
+======  ==================================  ==================================  ========
+corner  reference register, 1.1             reference register, 1.2             required
+======  ==================================  ==================================  ========
+SS      u_dct.u_fwd.column_result[1][6]     u_input.active_row[1][25]           +0.57 ps
+FF      u_dct.u_recon.error[1][8]           u_output.keep_rows[1][106]          +0.04 ps
+======  ==================================  ==================================  ========
+
+==========================================  =============  ===================  ===================
+path                                        check          OpenSTA, final SPEF  sign-off
+==========================================  =============  ===================  ===================
+u_rst_sync_core.sync_stage3 to rec_valid    setup SS       66.96 / 67.53 ps     65.1 / 64.7 ps
+u_regs.ctrl[0] to in_ready                  setup FF       266.42 / 266.46 ps   269.2 / 269.0 ps
+u_output.beat_data[0][62] to ec_data[62]    hold SS        142.60 / 143.17 ps   139.1 / 138.7 ps
+u_output.beat_data[0][62] to ec_data[62]    hold FF        65.05 / 65.09 ps     63.7 / 63.5 ps
+==========================================  =============  ===================  ===================
+
+With the final SPEF the same mechanism moves the slacks up, and sign-off,
+which extracts each corner itself, saw them move down. Sign-off's reference
+registers in 1.2 are ``u_select.count_idtx[14]`` at SS and
+``u_dct.u_quant.index[0][1]`` at FF (its effective constraints of run
+release-1.2-clean). Its output folder of release 1.1 was not kept, so its
+1.1 reference registers, and the exact -0.4 and -0.2 ps, were not reproduced.
+None of the three paths passes a touched net.
+
+Failure check
+~~~~~~~~~~~~~
+
+With ``eco_version_9``, a net that does not exist, added to the list,
+``make fanout-slack FANOUT_NETS=...`` stopped with exit status 2 before any
+timing session (the build folder is written BUILD here):
+
+.. code-block:: text
+
+   Error: fanout_slack.tcl, 266 fanout slack: net eco_version_9 is not in BUILD/final/txd.v
+   make: *** [flow/fanout_slack.mk:25: BUILD/fanout_slack/endpoints.txt] Error 1
+
+The comparison also stopped, with exit status 1, on a session result whose
+last line was removed. A later metal-only change runs the same target with
+``FANOUT_BASE``, ``BUILD`` and ``FANOUT_NETS`` (or ``FANOUT_PATCH``) set to
+its own builds and nets. Endpoints that exist only in the base are not
+timed, because the set comes from the changed netlist.
+
 Not run or open
 ---------------
+
+- The fan-out comparison and the traces ran in OpenSTA on the final SPEF of
+  each release, not on sign-off's own extraction, whose release 1.1 output
+  was not kept. Nets that the patch removed from a path are followed only as
+  far as they remain in the 1.2 netlist.
 
 - The drop at the 14 bump alignments (``make ir-phases``) was not run again,
   because no cell or supply wire changed. The R0 drop of the whole run rose
