@@ -86,9 +86,14 @@ foreach move $moves {
   if {$iterm eq "NULL"} {
     error "eco: $inst_name has no pin $pin"
   }
+  # nets are compared as objects, because a name with brackets comes back from the database escaped
   set net [$iterm getNet]
-  set current [expr {$net eq "NULL" ? "-" : [$net getName]}]
-  if {$current ne $from} {
+  set expected [expr {$from eq "-" ? "NULL" : [$block findNet $from]}]
+  if {$from ne "-" && $expected eq "NULL"} {
+    error "eco: no net $from for $inst_name/$pin"
+  }
+  if {$net ne $expected} {
+    set current [expr {$net eq "NULL" ? "-" : [$net getName]}]
     error "eco: $inst_name/$pin is on $current, the patch expects $from"
   }
   if {$net ne "NULL"} {
@@ -102,7 +107,7 @@ foreach move $moves {
     lappend created $to
   }
   $iterm connect $target
-  dict set touched $to 1
+  dict set touched [$target getName] 1
 }
 set touched [dict keys $touched]
 puts "eco: [llength $moves] pins moved, [llength $touched] nets touched: [join $touched {, }]"
