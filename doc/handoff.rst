@@ -104,8 +104,8 @@ are ignored, since the registers sit at word addresses. No combinational path
 crosses the block, so every output is timed from a clock edge. in_ready has
 arcs from both clocks, because RUN and a held rate-table write in the register
 file act on it in the same cycle (Interface chapter). The figures are those of
-the release 1.1 layout (run release-1.1-main, runs/release_1.1.rst, Hand-off
-views), and the same as in release 1.0.
+the release 1.2 layout (run release-1.2-clean, runs/release_1.2.rst), and the
+same as in releases 1.0 and 1.1.
 
 Constraints
 -----------
@@ -155,8 +155,8 @@ Read-back checks
 six sessions: the functional mode at SS, and the shift mode at SS and at FF
 with that corner's shift model, each once in OpenROAD (``openroad``) and once
 in the layout tool. OpenROAD alone reads back the abstract and the functional
-models. The figures are those of the release 1.1 layout (run
-release-1.1-main, runs/release_1.1.rst, Hand-off views).
+models. The figures are those of the release 1.2 layout (run
+release-1.2-clean, runs/release_1.2.rst).
 
 ========================  ===========================================================  ==========================
 view                      check                                                        result
@@ -176,7 +176,7 @@ view                      check                                                 
                                                                                        clk
 ``txd.v``                 links against the kit's libraries of the corner and the      pass, 38,886 instances
                           SRAM views
-``txd.spef``              every driver without parasitics is on a net without a        pass, 445 unannotated, none
+``txd.spef``              every driver without parasitics is on a net without a        pass, 442 unannotated, none
                           load, and none is partly annotated                           loaded
 ``txd.spef``,             on ``txd.v`` at SS: every register clock pin reached by a    pass, 6,724 clocked,
 ``txd_func.sdc``          clock edge that triggers it, setup and hold WNS within       +32.8 ps and +39.6 ps
@@ -204,10 +204,10 @@ untimed. The OpenROAD sessions therefore read run-time copies of the kit's
 sequential Liberty files without that condition, which the check writes to
 ``build/txd/views/open_libs/``. The sign-off command's own timing reaches
 these registers in shift, and its worst shift hold path at SS in run
-release-1.1-main ends at ``u_dct.u_inv_row.odd_major[0]/SI``, behind the
+release-1.2-clean ends at ``u_dct.u_inv_row.odd_major[0]/SI``, behind the
 DCT_DCT gate. Every session fails on a register clock pin that no clock
 reaches in the sense that triggers it. The shift mode at FF in OpenROAD gave,
-in run release-1.1-main:
+in run release-1.2-clean:
 
 .. code-block:: text
 
@@ -220,15 +220,17 @@ in run release-1.1-main:
 
 Note that the sign-off command and the layout tool also read an output budget
 given with ``-reference_pin`` differently. At SS in the functional mode the
-sign-off command of run release-1.1-main gives +65.1 ps on its worst output
+sign-off command of run release-1.2-clean gives +64.7 ps on its worst output
 path, from the last stage of the core reset synchronizer
 (``u_rst_sync_core.sync_stage3``) to rec_valid. The layout tool's read-back
 gives +32.8 ps as the worst setup slack of the whole block and names no path,
 so its slack on this path cannot be read from the views' logs. Both readings
 are met.
 
-Of the 445 drivers without parasitics, 400 are the outputs of the spare gates
-(Integration notes, Spare cells), which connect to nothing. The other 45 are
+Of the 442 drivers without parasitics, 397 are the outputs of the spare gates
+(Integration notes, Spare cells) that connect to nothing. Release 1.1 had
+445, and the three spares that release 1.2 connects now drive nets with
+parasitics. The other 45 are
 outputs of full adders (FAx1) that nothing reads, 44 inverted carries (CON)
 and one inverted sum (SN). In the final DEF each of these nets connects to
 that adder pin alone and has no wire, so extraction writes no ``*D_NET`` for
@@ -285,59 +287,63 @@ from each clock pin of the block to its first buffer is driven from outside
 and is not counted, and neither are glitches. The report fails unless the
 parts add up to the layout tool's own power groups.
 
-The figures below come from ``views/txd_power.rpt`` of release 1.1 (run
-release-1.1-main), with every pin annotated from the dump in both windows.
+The figures below come from ``views/txd_power.rpt`` of release 1.2 (run
+release-1.2-main, rebuilt equal in run release-1.2-clean), with every pin
+annotated from the dump in both windows.
 
 ==========================  ============  ============
 part                        sustained     idle
 ==========================  ============  ============
-SRAMs (7)                   13.988 mW     0.902 mW
-u_inbuf0.u_macro            1.637 mW      0.129 mW
-u_inbuf1.u_macro            1.639 mW      0.129 mW
-u_lvl_dct.u_macro           2.605 mW      0.129 mW
-u_lvl_idtx.u_macro          1.754 mW      0.129 mW
-u_lvl_wht.u_macro           1.932 mW      0.129 mW
-u_rec_dct.u_macro           2.600 mW      0.129 mW
-u_rec_idtx.u_macro          1.822 mW      0.129 mW
+SRAMs (7)                   13.994 mW     0.902 mW
+u_inbuf0.u_macro            1.651 mW      0.129 mW
+u_inbuf1.u_macro            1.652 mW      0.129 mW
+u_lvl_dct.u_macro           2.608 mW      0.129 mW
+u_lvl_idtx.u_macro          1.743 mW      0.129 mW
+u_lvl_wht.u_macro           1.922 mW      0.129 mW
+u_rec_dct.u_macro           2.599 mW      0.129 mW
+u_rec_idtx.u_macro          1.820 mW      0.129 mW
 clock network (270 cells)   3.373 mW      0.305 mW
 of which clock nets         2.307 mW      0.149 mW
 registers (6,717)           7.784 mW      0.189 mW
-other logic (31,892)        4.366 mW      0.004 mW
-standard cells (38,879)     15.523 mW     0.499 mW
-total                       29.511 mW     1.401 mW
+other logic (31,892)        4.404 mW      0.004 mW
+standard cells (38,879)     15.561 mW     0.499 mW
+total                       29.555 mW     1.401 mW
 ==========================  ============  ============
 
-Idle standard-cell power is 3.2% of the sustained figure (0.499 against
-15.523 mW), against the limit of 15%. The whole block's idle power is 4.7% of
-its sustained power (1.401 against 29.511 mW), and the report gives both
-ratios. The SRAM figures rest on the typical-only fakeram Liberty and are
-estimates. That Liberty charges 2.69 pJ for each cycle at the clock pin
-whether or not the SRAM is read or written. Each SRAM clock pin sits behind
-its own clock gate, and the report lists its toggles in each window: 1,524 to
-2,631 in the sustained window and none in the idle one, so an idle SRAM draws
-only its leakage.
+Idle standard-cell power is 3.2% of the sustained figure (0.499 against 15.561
+mW), against the limit of 15%. The whole block's idle power is 4.7% of its
+sustained power (1.401 against 29.555 mW), and the report gives both ratios.
+Release 1.1 gave 29.511 mW sustained. The difference comes from the netlist
+SRAM model of release 1.2, whose read data turns unknown outside the cycle
+after a read, which the power run counts as toggles. The SRAM figures rest on
+the typical-only fakeram Liberty and are estimates. That Liberty charges 2.69
+pJ for each cycle at the clock pin whether or not the SRAM is read or written.
+Each SRAM clock pin sits behind its own clock gate, and the report lists its
+toggles in each window: 1,524 to 2,631 in the sustained window and none in the
+idle one, so an idle SRAM draws only its leakage.
 
 The report also quotes sign-off's own figure, power_mw, from the sign-off
 report of the same layout, and fails if that report is missing, lacks the
-figure or names another DEF. Sign-off gives 43.877 mW on the run test=workload
-in the mode func at TT. The two figures differ in method, not in the layout.
+figure or names another DEF. Sign-off gives 44.050 mW on the run test=workload
+in the mode func at TT (run release-1.2-clean, 43.877 mW in release 1.1). The
+two figures differ in method, not in the layout.
 
 =============  ===============  ==========  ==================================
 part           this report,     sign-off    sign-off figure
                sustained
 =============  ===============  ==========  ==================================
-SRAMs          13.988 mW        31.348 mW   macro_power_mw
+SRAMs          13.994 mW        31.484 mW   macro_power_mw
 clock network  3.373 mW         2.749 mW    clock_power_mw
 registers      7.784 mW         6.379 mW    sequential_power_mw
-other logic    4.366 mW         3.402 mW    combinational_power_mw
-total          29.511 mW        43.877 mW   power_mw
+other logic    4.404 mW         3.439 mW    combinational_power_mw
+total          29.555 mW        44.050 mW   power_mw
 =============  ===============  ==========  ==================================
 
 Sign-off adds the 3.0 mW of ``power.macro_mw`` to each of the seven SRAMs,
-21.0 mW in all, which leaves 10.348 mW from their Liberty against 13.988 mW
+21.0 mW in all, which leaves 10.484 mW from their Liberty against 13.994 mW
 here. It averages over the whole run of 2,446.5 ns, with reset, the rate
 table set-up, the first blocks and the drain, so its standard-cell figure is
-12.530 mW against 15.523 mW in the steady window. Its activity comes from a
+12.566 mW against 15.561 mW in the steady window. Its activity comes from a
 two-state simulation of its own and its parasitics from its own extraction at
 TT, where this report reads a four-state dump and the SPEF of the final stage.
 
@@ -475,12 +481,12 @@ block's: 30 ps of setup and 8 ps of hold uncertainty, 5% derates, scan_en and
 scan_mode held at 0 in func and at 1 in shift by case analysis, and no hold
 check from the registers that drive rst_n and axi_rst_n. The 10 ps of skew
 that the integration notes allow between the clk and axi_clk pins of a copy is
-added to the uncertainty of every path between the two clocks (40 ps setup,
-18 ps hold), as in the block's own constraints. The top's drivers bring each
+added to the uncertainty of every path between the two clocks (40 ps setup, 18
+ps hold), as in the block's own constraints. The top's drivers bring each
 copy's clk pin later than its axi_clk pin by 7.6 ps at SS and 3.6 ps at FF in
-func, and by 1.0 ps and 0.6 ps in shift (run release-1.1-main), so the flat
-runs time the paths inside the copies with that skew and the allowance on top
-of it.
+func, and by 1.0 ps and 0.6 ps in shift (runs release-1.1-main and
+release-1.2-clean), so the flat runs time the paths inside the copies with
+that skew and the allowance on top of it.
 
 Method
 ~~~~~~
@@ -589,8 +595,9 @@ far outside both bounds.
 Results
 ~~~~~~~
 
-The figures come from the model check of run release-1.1-main on the views of
-release 1.1 (runs/release_1.1.rst, Model check), and the check ended in PASS.
+The figures come from the model check of run release-1.2-clean on the views of
+release 1.2, which ended in PASS with the same figures as run release-1.1-main
+on the views of release 1.1 (runs/release_1.1.rst, Model check).
 Slack is in ps, and each run time is one session on four threads.
 
 =====  ======  ===============  ===============  ============================  ============

@@ -5,13 +5,19 @@ The block is placed twice on the chip, once per encoder pipeline. Each copy
 is the same hard macro, ``txd``, with its own clocks, resets, sample stream,
 reconstruction port, entropy-coder port, register interface and scan chains.
 
-The figures in this chapter are those of the release 1.1 layout and of the
-views built from it (run release-1.1-main, runs/release_1.1.rst), unless
-another run is named. Figures of release 1.0 stand beside some of them, and
-are those of run release-main (runs/release_1.0.rst) where no other run is
-named. They are renewed at each release. The eleven views committed in
+Release 1.2 is a metal-only change of release 1.1: three spare gates of the
+register file are connected in metal and seven nets are routed again, and
+every cell, pin and supply wire stays where release 1.1 placed it. The
+figures in this chapter are those of the release 1.2 layout and of the views
+built from it, each with the run that gave it (runs/release_1.2.rst). Run
+release-1.2-main built the layout and ran the whole sign-off in the working
+checkout, and run release-1.2-clean rebuilt it with ``make release`` from a
+clean clone, with the same final DEF, GDS, netlist and SPEF. Figures that
+were not measured again on release 1.2 are release 1.1's and name their run
+(runs/release_1.1.rst), and figures of release 1.0 stand beside some of them
+(run release-main, runs/release_1.0.rst). The eleven views committed in
 ``views/`` are those that the sign-off's rebuilt check of run
-release-1.1-main found equal to the build, and the Hand-off views chapter
+release-1.2-clean found equal to the build. The Hand-off views chapter
 describes how each is made and checked.
 
 ========================================================  ===============================================
@@ -105,9 +111,10 @@ the chip can reach the pin along its own track from the block edge. clk and
 axi_clk are declared USE CLOCK, and the other signal pins USE SIGNAL.
 
 No shape of the abstract or of the GDS lies outside the outline (read-back of
-run release-1.1-main). The row along the south edge holds no cells and has no
-rail, and the M9 straps end at the die edge. In release 1.0 that row's via
-stacks and the abstract's blockage reached 0.040 um past the south edge.
+run release-1.2-clean). The abstract of release 1.2 equals release 1.1's. The
+row along the south edge holds no cells and has no rail, and the M9 straps
+end at the die edge. In release 1.0 that row's via stacks and the abstract's
+blockage reached 0.040 um past the south edge.
 
 Chip cells and chip supply straps are kept 1.08 um (four rows) from the
 outline on all sides. This is the halo that the block keeps around its own
@@ -165,12 +172,13 @@ points of 14 alignments of the bump array against the block. In R0 the array
 lies with VDD or VSS at (25, 25) and is moved 25 um east, 25 um north or
 both, which puts the block's origin on every point of a 25 um grid laid over
 the array. In MX, MY and R180 the lower left corner of the placed outline
-lies on a corner of the array's cells, with VDD or VSS in the first cell,
-and a copy mirrored east to west is moved 0.642 um east of that corner
+lies on a corner of the array's cells, with VDD or VSS in the first cell, and
+a copy mirrored east to west is moved 0.642 um east of that corner
 (Orientation). The table gives the worst drop of each rail in run
 release-1.1-main (runs/release_1.1.rst), with the release 1.0 layout run the
-same way beside it. Each pad feeds the straps of its net within 8 um of its
-centre, as under Supply.
+same way beside it. The alignments were not run again on release 1.2, whose
+cells and supply wires are those of release 1.1. Each pad feeds the straps of
+its net within 8 um of its centre, as under Supply.
 
 ================================  ===========  ================  ================  =======  =======
 alignment                         feed points  VDD, 1.1          VSS, 1.1          VDD,     VSS,
@@ -233,7 +241,8 @@ both modes. The block's constraints add these 10 ps to the uncertainty of
 every path between the clocks (40 ps setup, 18 ps hold), so its signed-off
 slack holds while the chip keeps the skew. The models contain no path between
 the clocks inside the block, so chip timing must check the skew itself. Clock
-pin skew below gives the skew at which the first of those paths fails.
+pin skew below gives the largest skew at which every one of those paths still
+passes.
 
 Each clock pin drives one buffer placed beside it, which drives the wire to
 its tree's root: a BUFx12f on clk, and on axi_clk a BUFx4 delay cell ahead of
@@ -241,8 +250,8 @@ a BUFx8. Of the pin loads (``views/txd_ss.lib``, ``views/txd_ff.lib``),
 0.185 fF on clk and 0.213 fF on axi_clk are wire. The clk pin still loads its
 driver about 3.3 times as much as the axi_clk pin at SS and 3.6 times at FF,
 so equal drivers do not give equal arrival. In the model check of run
-release-1.1-main (runs/release_1.1.rst) each pin had its own BUFx12f, and clk
-arrived 7.6 ps after axi_clk at SS (9.9 ps in release 1.0). The chip's clock
+release-1.2-clean each pin had its own BUFx12f, and clk arrived 7.6 ps after
+axi_clk at SS, as in release 1.1 (9.9 ps in release 1.0). The chip's clock
 tree must balance the two pins.
 
 In scan shift both pins carry the 100 MHz test clock with the same edges.
@@ -280,7 +289,7 @@ FF      axi_clk     881         111.04 / 115.93 /
 
 From an ideal edge the mean register arrival on clk is 7.9 ps earlier than on
 axi_clk at SS and 3.8 ps earlier at FF. With the constraints' driver
-(BUFx4_ASAP7_75t_R) on each pin, the sign-off command of run release-1.1-main
+(BUFx4_ASAP7_75t_R) on each pin, the sign-off command of run release-1.2-clean
 gives mean arrivals of 206.2 ps on clk and 205.8 ps on axi_clk at SS, and
 117.7 ps on both at FF.
 
@@ -304,8 +313,8 @@ FF figures on the release 1.1 layout. The shift mode gives the functional
 figures inside the block.
 
 ======  ========  =============  =============  ===================================  ===========
-corner  axi_clk   inside,        inside, 1.0    first path to fail inside            with ports,
-                  largest pass   (failing)                                           largest pass
+corner  axi_clk   inside,        inside, 1.0    path that fails 0.1 ps above         with ports,
+                  largest pass   (failing)      the largest pass, inside             largest pass
 ======  ========  =============  =============  ===================================  ===========
 SS      late      115.3 ps       91.3 ps        hold, u_select.count_none[1] to      82.0 ps
                                                 u_regs.read_data[1]
@@ -428,7 +437,7 @@ pin and the scan outputs of the first copy joined to the scan inputs of the
 second, and times each boundary path with the models and flat. Its bounds
 are 2.0 ps optimistic and 5.0 ps pessimistic at each of the 790 boundary
 ports. The figures are slack in ps from the model check of run
-release-1.1-main (runs/release_1.1.rst, Model check), which ended in PASS.
+release-1.2-clean, which ended in PASS with the same figures as release 1.1.
 
 =====  ======  ===============  =============  ===============================  ====================
 mode   corner  worst setup,     worst hold,    largest model - flat             whole top flat,
@@ -500,7 +509,7 @@ shift models. In the model check, with the pins joined directly and without
 lock-up latches, the links had at least 9,464.5 ps of setup slack at SS and
 258.6 ps (SS) and 121.0 ps (FF) of hold slack, and the models agreed with
 flat timing within 0.72 ps (run release-1.1-main, runs/release_1.1.rst, Model
-check). The chip must time the links with the skew of its test clock between the two
+check; not read again on release 1.2). The chip must time the links with the skew of its test clock between the two
 copies.
 
 Leaving scan
@@ -544,8 +553,9 @@ listed spare is present, placed and tied, and ``make check-spares`` checks
 the final netlist and DEF. The list is written to
 ``build/txd/place/spares.txt``.
 
-The groups of run release-1.1-main stand as below, with the centre of each
-group in block coordinates as placement reported it.
+The groups stand as release 1.1 placed them (run release-1.1-main), and
+release 1.2 moved none of them. The centre of each group is given in block
+coordinates as placement reported it.
 
 ===========  ======  =====  =========  ==============================  ============================================
 unit         groups  gates  tie cells  spare flops clocked by          group centres (um)
@@ -597,26 +607,27 @@ until new base layers add one.
 Power
 -----
 
-Power at TT (0.70 V, 25 C) of one copy, from ``views/txd_power.rpt``. The
+Power at TT (0.70 V, 25 C) of one copy, from ``views/txd_power.rpt`` of
+release 1.2 (run release-1.2-main, rebuilt equal in run release-1.2-clean). The
 sustained window paces one block every 8 cycles over the 12 contexts, and the
 idle window has no blocks.
 
 ========================  ==============  ==============
 part                      sustained       idle
 ========================  ==============  ==============
-SRAMs (7)                 13.988 mW       0.902 mW
-u_inbuf0                  1.637 mW        0.129 mW
-u_inbuf1                  1.639 mW        0.129 mW
-u_rec_idtx                1.822 mW        0.129 mW
-u_rec_dct                 2.600 mW        0.129 mW
-u_lvl_wht                 1.932 mW        0.129 mW
-u_lvl_idtx                1.754 mW        0.129 mW
-u_lvl_dct                 2.605 mW        0.129 mW
+SRAMs (7)                 13.994 mW       0.902 mW
+u_inbuf0                  1.651 mW        0.129 mW
+u_inbuf1                  1.652 mW        0.129 mW
+u_rec_idtx                1.820 mW        0.129 mW
+u_rec_dct                 2.599 mW        0.129 mW
+u_lvl_wht                 1.922 mW        0.129 mW
+u_lvl_idtx                1.743 mW        0.129 mW
+u_lvl_dct                 2.608 mW        0.129 mW
 clock network (270)       3.373 mW        0.305 mW
 registers (6,717)         7.784 mW        0.189 mW
-other logic (31,892)      4.366 mW        0.004 mW
-standard cells (38,879)   15.523 mW       0.499 mW
-total                     29.511 mW       1.401 mW
+other logic (31,892)      4.404 mW        0.004 mW
+standard cells (38,879)   15.561 mW       0.499 mW
+total                     29.555 mW       1.401 mW
 ========================  ==============  ==============
 
 Idle standard-cell power is 3.2% of the sustained figure, against the
@@ -629,10 +640,15 @@ idle window. The SRAM figures rest on the kit's
 typical-only SRAM Liberty and are estimates. That Liberty charges 2.69 pJ for
 every cycle at the clock pin, whether or not the SRAM is read or written. The
 sign-off command's figure, which averages the whole workload run and adds
-3 mW for each SRAM, is 43.877 mW (53.558 mW in release 1.0).
+3 mW for each SRAM, is 44.050 mW in run release-1.2-clean (43.877 mW in
+release 1.1 and 53.558 mW in release 1.0). The rise from release 1.1 comes
+from the netlist SRAM model of release 1.2, whose read data turns unknown
+outside the cycle after a read, and the power run counts those transitions
+as toggles (runs/release_1.2.rst).
 
-The sign-off command's static drop on the release 1.1 layout is 1.89% on VDD
-(13.2 mV, at u_rec_dct) and 2.12% on VSS (14.8 mV, at u_inbuf0), against the
+The sign-off command's static drop on the release 1.2 layout in run
+release-1.2-clean is 1.90% on VDD (13.3 mV, at u_rec_dct) and 2.12% on VSS
+(14.9 mV, at u_inbuf0), against the
 block's limit of 3% per rail, which is its share of the chip's budget. It
 was computed at TT with the workload's activity, each SRAM at its Liberty
 power and the 3 mW of the limits, and the 20 feed points of each net under
@@ -643,16 +659,19 @@ allowed.
 Sign-off notes
 --------------
 
-The views in this chapter are of the release 1.1 layout (38,879 placed
-cells), with the outline of release 1.0. It carries the RTL change of commit
-6c06dfd, which puts a clock gate in front of each SRAM macro, opened by its
-chip enable. The layout adds a buffer beside each clock pin, the port buffers
-on the reset pins, an empty row along the south edge with the M9 straps cut
-to the die edge, the IDTX and WHT rate tables beside their lanes and 25
-groups of spare cells. The whole sign-off passed on this layout with no check
-left unrun (SIGNOFF PASS, 30 checks) in run release-1.1-main
-(runs/release_1.1.rst). What the sign-off does not cover is listed under Open
-items.
+The views in this chapter are of the release 1.2 layout (38,879 placed
+cells), which is release 1.1's routed layout with the metal-only change of
+the version byte (Spare cells, Metal-only changes). Release 1.1 carries the
+RTL change of commit 6c06dfd, which puts a clock gate in front of each SRAM
+macro, opened by its chip enable, a buffer beside each clock pin, the port
+buffers on the reset pins, an empty row along the south edge with the M9
+straps cut to the die edge, the IDTX and WHT rate tables beside their lanes
+and 25 groups of spare cells. The whole sign-off with its frozen check passed
+on the release 1.2 layout with no check left unrun: SIGNOFF PASS with 31
+checks in run release-1.2-main, whose record check only wrote its figures,
+and with 32 checks, the record compared, in run release-1.2-clean. The
+frozen check found no cell added, removed, moved or resized and seven nets
+routed again. What the sign-off does not cover is listed under Open items.
 
 Open items
 ----------
@@ -664,12 +683,14 @@ Open items
   check covers a small top with registers at the pins.
 - The skew between the clk and axi_clk pins is a requirement on the chip's
   clock tree that the block cannot check (Clocks, Clock pin skew).
-- The sign-off command's DRC deck runs on 40 of the die's 198 windows. Four
-  further runs at seeds 1 to 4 drew 40 windows each, 98 different windows in
-  all, and all four passed with no marker beyond the rules that stock blocks
-  also break. The other windows were not checked.
-- The RTL comparison is not a full proof. 592 of its 20,622 compare points
-  (the dequantizer's product bits) rest on 20,000 random cycles.
+- The sign-off command's DRC deck runs on 40 of the die's 198 windows a
+  draw. On the release 1.2 layout 49 draws (the default and seeds 1 to 48,
+  run release-1.2-main) covered 166 windows, all without a marker beyond the
+  rules that stock blocks also break. The other 32 windows, most of them
+  over the SRAM row, were not checked (runs/release_1.2.rst, DRC coverage).
+- The RTL comparison is not a full proof. 595 of its 20,622 compare points
+  (the dequantizer's product bits) rest on 64 random runs of 20,000 cycles
+  (run release-1.2-clean).
 - LVS and the equivalence proof treat the SRAMs as black boxes. The GDS
   holds each SRAM as an empty cell of its LEF size, because the kit ships no
   layout for these macros, so the chip's GDS merge must supply them.
@@ -694,10 +715,13 @@ Open items
   writer gave ec_ready a falling hold arc 2.9 ps above the timer's worst
   path, for a cause not found. On the release 1.1 layout ec_ready hold lies
   1.46 ps below flat timing at SS, the largest difference of the check, and
-  the arc was not examined again.
+  the arc was not examined again. Release 1.2 gives the same difference.
 - No make rule reads the SCANCHAINS section back into a layout tool, and no
   run record holds such a read-back.
-- No metal-only change has been made with the spare cells.
+- Release 1.2 is the first metal-only change made with the spare cells. Its
+  timing was compared with release 1.1's at every endpoint in the fan-out of
+  the touched nets (runs/release_1.2.rst, Fan-out of the touched nets), but
+  the sign-off command itself compares only the worst path of each check.
 - Two mutants survive, both shown to change no output.
 - The synthesized size is about a fifth below the planned 43,500 logic
   cells (Plan, Size), and the outline is the one sized from the synthesis

@@ -17,10 +17,14 @@ and seven nets are routed again. No cell is added,
 removed, moved or resized, and every base layer of the GDS equals release
 1.1's. It also answers the findings H9 to H15 of the release 1.1 review
 ([doc/design_review.rst](doc/design_review.rst)). Release 1.2 is commit
-`4fe010b`; its figures come from run release-1.2-clean, `make release`
-in a clean clone of that commit with an empty build folder
-([runs/release_1.2.rst](runs/release_1.2.rst)). Later commits change only
-documents and run records.
+`4fe010b`. Its sign-off figures come from run release-1.2-clean, `make
+release` in a clean clone of that commit with an empty build folder, and
+the comparison of its GDS with release 1.1's layer by layer from run
+release-1.2-main, because the clean run's `make release` did not yet include
+that comparison ([runs/release_1.2.rst](runs/release_1.2.rst)). Later commits
+change documents and run records, add that comparison to `make release` and
+add the fan-out timing of metal-only changes, and none of them changes the
+layout.
 
 To build an earlier release, clone the repository afresh, check out its
 commit and run `make release` there with an empty build folder: release 1.1
@@ -40,19 +44,21 @@ edges. The routed view is [doc/layout_routed.png](doc/layout_routed.png).
 
 ## Targets and results
 
-Figures of run release-1.2-clean ([runs/release_1.2.rst](runs/release_1.2.rst)),
-except the DRC draws at further seeds, the clock pin margin and the SRAM hold,
-which come from run release-1.2-main on the same layout (identical files),
-with release 1.1 (run release-1.1-clean) beside them. The RTL was frozen at
-commit `9df3b4f` and changed after that at `427c500` (findings D1 and D5),
-`6c06dfd` (H5, the SRAM gates) and `e3d4026` (H9, the version byte).
+Figures of run release-1.2-clean
+([runs/release_1.2.rst](runs/release_1.2.rst)), whose sign-off report gives
+the slacks below, except the per-layer GDS comparison with the base, the DRC
+draws at further seeds, the clock pin margin and the SRAM hold, which come
+from run release-1.2-main on the same layout (identical files), with release
+1.1 (run release-1.1-clean) beside them. The RTL was frozen at commit
+`9df3b4f` and changed after that at `427c500` (findings D1 and D5), `6c06dfd`
+(H5, the SRAM gates) and `e3d4026` (H9, the version byte).
 
 | target | limit | release 1.2 | release 1.1 | status |
 |---|---|---|---|---|
 | clock clk, SS 0.63 V 100 C, 5% OCV, 30 ps | setup slack >= 0, no loss against 1.1 | +36.0 ps | +36.0 ps | met |
 | hold at SS and FF, 8 ps | hold slack >= 0, no loss | +11.9 ps at FF, +39.2 ps at SS | +11.9 ps, +39.2 ps | met |
 | scan shift mode, 100 MHz | setup and hold >= 0, no loss | +737.7 ps setup, +11.9 ps hold | +737.2 ps, +11.9 ps | met |
-| metal-only change of 1.1 | no cell added, removed, moved or resized; base layers equal | 0 / 0 / 0 / 0 cells, 7 nets rerouted, base layers equal, M2 to M5 and V1 to V4 changed | - | met |
+| metal-only change of 1.1 | no cell added, removed, moved or resized; base layers equal | 0 / 0 / 0 / 0 cells, 7 nets rerouted; base layers equal, M2 to M5 and V1 to V4 changed (run release-1.2-main) | - | met |
 | ID register | version byte tells the releases apart | 0x54584402 | 0x54584401 | met |
 | block interval (workload run) | <= 8 cycles | 8.0 cycles | 8.0 | met |
 | latency, last beat to last reconstruction beat | <= 46 cycles | 41 cycles, worst of all runs; 39 for an isolated block | 41, 39 | met |
@@ -115,8 +121,14 @@ Open and caveats:
   paths into the macros, their power and the static drop are estimates.
   Hold at the SRAM input pins at FF is +20.7 ps at worst (u_lvl_idtx), an
   estimate from those views (`make macro-hold`).
-- The RTL comparison rests on 20,000 random cycles for 595 of 20,622 compare
-  points (the dequantizer's product bits).
+- The RTL comparison rests on 64 random runs of 20,000 cycles for 595 of
+  20,622 compare points (the dequantizer's product bits).
+- The patch costs the read path of ID bit 1 in the register file about 61 ps
+  of setup slack (one AO22 more), seen in the shift mode and in axi_clk's
+  minimum period in the Liberty view (829.8 to 837.1 ps at SS), but hidden in
+  the worst slack of every check. Every endpoint in the fan-out of the seven
+  touched nets keeps at least +29.5 ps of hold and +270.7 ps of setup
+  ([runs/release_1.2.rst](runs/release_1.2.rst), Fan-out of the touched nets).
 - Spares (H12): the spare flops are clocked only by their units' gated clocks,
   have no reset and are on no scan chain, and there is no spare clock gate,
   so a metal-only fix that needs a flop on the ungated clock, a reset flop or
@@ -174,19 +186,22 @@ spare cells).
 
     make release
 
-adds the model check (`make model-check`) and the sign-off command's release
-bars. On a built layout, `make metal-compare` compares the GDS with the
-base's layer by layer, and `make clock-margin`, `make ir-phases`, `make
-rate-lookup`, `make gate-enables` and `make macro-hold` give the clock pin
-margin, the drop at 14 bump alignments, the rate-table lookups, the SRAM
-gate enables and the hold at the SRAM pins ([doc/checks.rst](doc/checks.rst)).
-`make views` writes the hand-off views into `build/txd/views/`: GDS, LEF,
-Liberty at SS and FF of the functional and the scan shift mode, netlist,
-SPEF, the SDC of both modes, the Vt and power reports and the scan
-description. `make views-commit` copies the text views into `views/`
-([doc/handoff.rst](doc/handoff.rst)). With `LAYOUT_SOURCE=flow`, the flow of
-this checkout builds the layout from its own synthesis instead, as for new
-base layers.
+adds, for a metal-only change, the per-layer GDS comparison with the base
+(`make metal-compare`), then the model check (`make model-check`) and the
+sign-off command's release bars. On a built layout, `make metal-compare`
+compares the GDS with the base's layer by layer, and `make clock-margin`,
+`make ir-phases`, `make rate-lookup`, `make gate-enables` and `make macro-
+hold` give the clock pin margin, the drop at 14 bump alignments, the rate-
+table lookups, the SRAM gate enables and the hold at the SRAM pins
+([doc/checks.rst](doc/checks.rst)). `make fanout-slack` times every endpoint
+in the fan-out of the nets that a metal-only change touched, in the base and
+the changed layout. `make views` writes the hand-off views into
+`build/txd/views/`: GDS, LEF, Liberty at SS and FF of the functional and the
+scan shift mode, netlist, SPEF, the SDC of both modes, the Vt and power
+reports and the scan description. `make views-commit` copies the text views
+into `views/` ([doc/handoff.rst](doc/handoff.rst)). With `LAYOUT_SOURCE=flow`,
+the flow of this checkout builds the layout from its own synthesis instead, as
+for new base layers.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), Verilator, OpenROAD, KLayout with its Python module,
