@@ -304,25 +304,56 @@ FF, in OpenROAD with the kit's own Liberty     clock, every register behind a cl
 Clock pin margin
 ~~~~~~~~~~~~~~~~
 
-``make clock-margin`` times the final netlist and SPEF in OpenSTA, in one
-session for each mode (functional, scan shift) and corner (SS, FF), with the
-10 ps of allowance between the clocks taken out of the constraints. For each
-direction, among the paths inside the block and among all paths, it predicts
-the largest skew at which every path between the clocks passes, and confirms
-it by a run that passes at that skew and one that fails 0.1 ps above it,
-naming the path that fails (``scripts/clock_margin.tcl``). The shift sessions
-read run-time copies of the cell libraries without the clock gate's
-condition, and every session fails on a register clock pin without a clock.
-The report (``margin.rpt``) is written only when every session ended well
-and every figure was read and confirmed. It measures the margin and judges it
-against no limit. The Integration notes give the figures to the chip.
+``make clock-margin`` runs ``scripts/clock_margin.tcl`` in OpenSTA, one
+session for each mode (functional, scan shift) and corner (SS, FF), on one
+thread each, so that ``make -j`` runs them side by side. A session reads the
+corner's cell libraries with the macros' views, the final netlist and SPEF and
+the mode's constraints with the clock tree taken as built, and propagates both
+clocks. It then unsets the 40 ps setup and 18 ps hold uncertainty between the
+clocks, so that those paths keep the clocks' own 30 ps and 8 ps, and groups
+the paths from clk to axi_clk and from axi_clk to clk with ``group_path``.
 
-The report was seen to fail on a deleted session result, on an unparsed
-figure, on a missing SPEF (every session exits 1 and the old report is
-removed), and in shift mode without the library copies (6,534 of 6,724
-register clock pins without a clock). The earlier form of the run was seen to
-fail on constraints with ``set_clock_groups -asynchronous`` between the two
-clocks.
+Skew is read at the input of the buffer that each clock pin drives, after the
+constraints' driver. The session reads the early and late arrival there at
+zero source latency. For each late pin, axi_clk and then clk, it sets that
+clock's source latency so that a register path sees a given skew, reads the
+worst setup and hold path of both groups with ``find_timing_paths``, and
+prints one line for the skew with the offset, the worst slack, the skew that
+this path sees, its check and its ends. The skews are 0 and 200 ps, then
+5 ps steps up to the first that fails, then 0.5 ps and 0.1 ps steps inside
+that bracket. The margin is the largest passing skew as the first path to
+fail sees it. A register path sees the late pin late and the other early.
+OpenSTA times an output budget that names a register clock pin from the late
+arrival there, so a setup path to an output port sees both pins late, and its
+skew is smaller by the difference of the other pin's early and late arrival
+(1.6 ps on clk at SS).
+
+The session runs these sweeps twice: first over all paths, then over the
+paths inside the block, between registers, SRAMs and clock gates, with
+``set_false_path`` from every input but the clocks and to every output. The
+shift sessions read run-time copies of the sequential libraries without the
+clock gate's condition (Read-back of the views), and every session stops
+when a register clock pin has no arrival of the edge that triggers it.
+
+``scripts/clock_margin_report.py`` reads the lines that the sessions printed
+and writes ``margin.rpt``: the smallest figure of all modes and corners for
+each late pin and scope, with the path that fails first, and each session's
+figures. It fails on a line that it cannot read, a missing line, a session
+that did not reach its end, and a margin that the printed skews do not
+bracket with a pass and a failure 0.1 ps apart. It judges the margin against
+no limit. The Integration notes give the figures to the chip.
+
+The run was seen to fail on three bad inputs.
+
+=============================================  ===============================================
+bad input                                      result
+=============================================  ===============================================
+the final layout without its SPEF              the session stops on the missing file and make
+                                               fails before the report
+the shift mode at FF with the kit's own        6534 of 6724 register clock pins without a
+sequential libraries                           clock
+a session's result with one line cut short     the report fails on the unreadable line
+=============================================  ===============================================
 
 Flow commands
 ~~~~~~~~~~~~~
@@ -384,28 +415,38 @@ have the SHA-256 sums of ``flow/eco/base_1.1.sha256``, taken from the release
 1.1 record. The metal-only stage (``flow/eco_metal.tcl``) stops when a pin of
 the patch is not on the net that the patch expects, when any cell was added,
 removed, moved, resized or changed in orientation or placement status, or
-when the router leaves a marker or an antenna violation. Two further checks
-read its results:
+when the router leaves a marker or an antenna violation. Two scripts then
+read its results.
 
-- ``scripts/eco_compare.py`` compares the final DEF with the base's. It fails
-  when a component, pin or supply net differs, when a net outside the patch
-  has other connections, or when a net of the patch was not routed again, and
-  it lists every rerouted net with the layers on which its wiring changed.
-  The nets that the router moved to make way, outside the patch, are listed
-  as moved.
-- ``make metal-compare`` (``scripts/gds_layers.py``) compares the GDS with
-  the base's: the cells below the top shape by shape, the top's cell
-  instances by name and place, the top's vias by the layers that they hold,
-  and the top's own shapes layer by layer, with the area added and removed.
-  It fails when a base layer, a cell or a cell placement differs, or a metal
-  or via layer outside the allowed list changed.
+``scripts/eco_compare.py`` writes ``final/compare.rpt``, a report of what
+differs between the base's final DEF and the changed one. It gives the cells
+of each DEF with those added, removed, of another master and placed
+otherwise, the pins and supply nets that differ, and every signal net whose
+connections or routing differ, with the metal layers on which wire segments
+were added or removed and the vias added or removed. Nets that the patch
+names are marked, so that a net the router moved to make way stands out. The
+report judges none of these figures. It fails only when it cannot read its
+inputs: a missing file, a DEF without one of its component, pin, net or supply
+net sections, a section that holds another number of entries than it
+declares, or a patch line that is not four words. It was seen to fail on a
+changed DEF cut short within its components (34,621 entries where 312,376
+are declared).
 
-Sign-off's frozen check then judges the change against the rebuilt base on
-its own. It was seen to fail when the metal and via layers that the patch
-changes were named as held: each such layer failed with the nets and vias
-that changed on it. ``scripts/gds_layers.py`` was seen to fail on the same
-layout with M6 and M7 held while a run that routed the ID select net anew
-had removed wire there.
+``make metal-compare`` (``scripts/gds_layers.py``) compares the GDS with the
+base's: the cells below the top shape by shape, the top's cell instances by
+name and place, the top's vias by the layers that they hold, and the top's
+own shapes layer by layer, with the area added and removed. It fails when a
+base layer, a cell or a cell placement differs, or a metal or via layer
+outside the allowed list changed. It was seen to fail on a trial layout whose
+route of the ID select net had removed wire on M6 and M7, outside the list.
+
+Sign-off's frozen check judges the change against the rebuilt base on its
+own, from the ``[frozen]`` section of ``signoff/txd.toml``. Its ``layers`` key
+is the list of layers held, the metal and via layers that the change must not
+alter. For release 1.2 it holds M6 to M9 and V5 to V8, and the section's
+reason names M1 to M5 and V1 to V4, which the patch changes. A later stepping
+that needs another layer takes that layer off the list and names it in the
+reason.
 
 Machine paths
 ~~~~~~~~~~~~~
