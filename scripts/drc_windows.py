@@ -42,7 +42,10 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="die size in um, to place each window on the die's grid and list those never drawn")
     parser.add_argument("--grid", nargs=2, type=int, metavar=("COLUMNS", "ROWS"), default=(18, 11))
+    parser.add_argument("--undrawn-out", metavar="FILE", help="with --die, the grid places never drawn, one a line")
     args = parser.parse_args()
+    if args.undrawn_out and not args.die:
+        raise SystemExit("drc_windows: --undrawn-out needs --die")
 
     drawn = {}
     failed = []
@@ -93,6 +96,9 @@ def main():
         if never:
             print("drc_windows: never drawn (column,row; column 0 west, row 0 south): "
                   + " ".join(f"{c},{r}" for c, r in never))
+        if args.undrawn_out:
+            with open(args.undrawn_out, "w") as out:
+                out.write("".join(f"{c},{r}\n" for c, r in never))
     return 1 if failed else 0
 
 
