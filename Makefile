@@ -106,6 +106,7 @@ include flow/views.mk
 include flow/clock_margin.mk
 include flow/ir_phases.mk
 include flow/fanout_slack.mk
+include flow/drc.mk
 include tests/model_check/model_check.mk
 
 # continuous integration: the sign-off command on the sources, the model's self-test,
