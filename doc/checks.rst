@@ -405,6 +405,26 @@ marker counts. With ``--die``, it also places each window on the die's grid of
 centre of its smallest layer extent), lists the grid places that no draw
 covered, and exits with 1 when a draw has judged markers. It stops when two
 windows of one draw fall on one grid place or a centre lies off the die.
+``--undrawn-out`` writes those grid places to a file, one a line, and ``make
+drc-undrawn`` writes it from the draws that ``DRC_DRAWS`` names.
+
+``make drc-standin`` (``scripts/drc_standin.py``) runs the platform's own
+KLayout deck on the windows of such a list, as a stand-in for the drc check
+where no draw reached. It cuts each window from the final GDS with a halo of 2
+um, draws the SRAM macros, which have no layout, as their LEF pins, and runs
+the deck flat on the flattened clip, one thread a window. Markers whose centre
+lies in the window are counted by rule for each window and in all, those over
+a macro apart, beside the stock markers by rule of sign-off's draws, taken
+from each draw's marker list and held to its stock marker figure. The stand-in
+judges nothing. It fails when the layout, the deck or the list is missing,
+when a place lies off the grid, when the deck exits with an error or does not
+finish, and when a window gives no report or a report without rules, and it
+was seen to fail on each of these. The halo is too short for the latch-up rule
+ACTIVE.LUP.1, which reaches 30 um, so a window that shows it is run again with
+``--halo 32``. A marker that runs the whole width of the die, such as those of
+M8.S.7, counts once in every window that it crosses. At the edges of the
+macros their own signal pins lie 24 nm from their supply stripes and break
+M4.S.2 and M4.S.3, which the column of markers over macros shows.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
