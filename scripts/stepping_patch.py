@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import re
 import sys
 
@@ -12,33 +13,35 @@ def fail(text):
     sys.exit(1)
 
 
-def tie_nets(path):
-    # connections of every version tie net, as the DEF names them
+def read_def(path):
+    # tie cells with their level, and the connections of every signal net, as the DEF names them
+    ties = {}
     nets = {}
-    inside = False
+    section = None
     entry = []
     with open(path) as handle:
         for line in handle:
             stripped = line.strip()
-            if not inside:
-                inside = re.match(r"^NETS\s+\d+\s*;", stripped) is not None
+            if section is None:
+                match = re.match(r"^(COMPONENTS|NETS)\s+\d+\s*;", stripped)
+                section = match.group(1) if match else None
                 continue
-            if stripped.startswith("END NETS"):
-                break
+            if stripped.startswith("END " + section):
+                section = None
+                continue
             entry.append(stripped)
             if not stripped.endswith(";"):
                 continue
-            text = " ".join(entry)
+            words = " ".join(entry).split()
             entry = []
-            words = text.split()
-            match = TIE_NET.match(words[1]) if len(words) > 1 else None
-            if match:
-                head = text.partition("+")[0]
-                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-                nets[(int(match.group(1)), match.group(2))] = (words[1], pins)
-    if not inside:
-        fail(f"{path} has no NETS section")
-    return nets
+            if section == "COMPONENTS" and len(words) > 2 and words[2].startswith(("TIEHI", "TIELO")):
+                ties[words[1]] = "high" if words[2].startswith("TIEHI") else "low"
+            elif section == "NETS" and len(words) > 1:
+                head = " ".join(words).partition("+")[0]
+                nets[words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+    if not nets or not ties:
+        fail(f"{path} has no nets or no tie cells")
+    return ties, nets
 
 
 def main():
@@ -51,32 +54,55 @@ def main():
     version = int(args.version, 16)
     if not 0 <= version <= 0xFF:
         fail(f"{args.version} is not a byte")
-    nets = tie_nets(args.layout)
+    ties, nets = read_def(args.layout)
+    with open(args.layout, "rb") as handle:
+        digest = hashlib.file_digest(handle, "sha256").hexdigest()
+    version_nets = {}
+    for name in nets:
+        match = TIE_NET.match(name)
+        if match:
+            version_nets[(int(match.group(1)), match.group(2))] = name
+
+    # A tie net whose loads are all pins of one gate is a stand-in tie that the layout tool gave some
+    # of a bit's loads when it removed the bit's buffer; those pins belong to the bit too.
+    stand_ins = {}
+    for name, pins in nets.items():
+        drivers = [instance for instance, _ in pins if instance in ties]
+        loads = [pin for pin in pins if pin[0] not in ties]
+        if len(drivers) == 1 and loads and len({instance for instance, _ in loads}) == 1 \
+                and not TIE_CELL.match(drivers[0]) and not name.startswith("spare_"):
+            stand_ins.setdefault(loads[0][0], []).append((ties[drivers[0]], name, loads))
 
     moves = []
     base = 0
     for bit in range(8):
-        if (bit, "high") not in nets or (bit, "low") not in nets:
+        if (bit, "high") not in version_nets or (bit, "low") not in version_nets:
             fail(f"no tie nets of version bit {bit} in {args.layout}")
         loads = {}
         for level in ("high", "low"):
-            name, pins = nets[(bit, level)]
+            pins = nets[version_nets[(bit, level)]]
             loads[level] = [pin for pin in pins if not TIE_CELL.match(pin[0])]
         if bool(loads["high"]) == bool(loads["low"]):
             fail(f"version bit {bit}: loads on {'both' if loads['high'] else 'neither'} of its tie nets")
         level = "high" if loads["high"] else "low"
-        other = "low" if level == "high" else "high"
+        other = version_nets[(bit, "low" if level == "high" else "high")]
         base |= (level == "high") << bit
-        if ((version >> bit) & 1) != (level == "high"):
-            for instance, pin in loads[level]:
-                moves.append((instance, pin, nets[(bit, level)][0], nets[(bit, other)][0]))
+        if ((version >> bit) & 1) == (level == "high"):
+            continue
+        for instance, pin in loads[level]:
+            moves.append((instance, pin, version_nets[(bit, level)], other))
+        for instance in sorted({instance for instance, _ in loads[level]}):
+            for stand_in_level, name, pins in stand_ins.get(instance, []):
+                if stand_in_level == level:
+                    moves += [(instance, pin, name, other) for _, pin in pins]
 
     if not moves:
         fail(f"the base already reads version 0x{version:02X}")
     width = [max(len(move[column]) for move in moves) for column in range(3)]
     with open(args.out, "w") as handle:
-        handle.write(f"# generated by scripts/stepping_patch.py from {args.layout}: version 0x{base:02X} -> 0x{version:02X}\n")
-        handle.write("# each version bit's load moves from the net of the tie that gives its value to the other tie's net\n")
+        handle.write(f"# generated by scripts/stepping_patch.py from the base's final DEF (sha256 {digest[:12]}): "
+                     f"version 0x{base:02X} -> 0x{version:02X}\n")
+        handle.write("# every load of a changed bit, on its tie net or on a stand-in tie of the same gate, moves to the bit's other tie net\n")
         for move in moves:
             handle.write("  ".join(field.ljust(width[column]) for column, field in enumerate(move[:3])) + "  " + move[3] + "\n")
     print(f"stepping_patch: version 0x{base:02X} -> 0x{version:02X}, {len(moves)} pin moves")
