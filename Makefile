@@ -77,9 +77,12 @@ place: $(BUILD)/place/txd.def
 early: $(BUILD)/place/txd.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/txd.def
 
-# floorplan and scan targets
-check-floorplan: $(BUILD)/place/txd.def
-	START_DEF=$(BUILD)/floorplan/txd.def CHECK_DEF=$(BUILD)/place/txd.def openroad -exit -no_init scripts/check_floorplan.tcl
+# floorplan and scan targets; a metal-only stepping gives its base's floorplan and placement
+START_DEF ?= $(BUILD)/floorplan/txd.def
+CHECK_DEF ?= $(BUILD)/place/txd.def
+
+check-floorplan: $(CHECK_DEF)
+	START_DEF=$(START_DEF) CHECK_DEF=$(CHECK_DEF) openroad -exit -no_init scripts/check_floorplan.tcl
 
 # equivalence of the placed netlist with the RTL
 EQ_DIR := $(BUILD)/equivalence
@@ -100,6 +103,7 @@ include flow/backend.mk
 ifeq ($(LAYOUT_SOURCE),metal)
 include flow/metal.mk
 endif
+include flow/stepping.mk
 include flow/checks.mk
 include flow/bench_checks.mk
 include flow/views.mk

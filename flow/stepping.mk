@@ -1,0 +1,108 @@
+# metal-only stepping of this checkout's own routed layout: the base stays as built, the patch moves
+# pins on its routed database, and the stepping's RTL is a copy with its own version byte
+
+STEP_BASE ?= $(BUILD)
+STEP_BUILD ?= build/trial
+STEP_PATCH ?= flow/eco/trial_2_0.txt
+STEP_VERSION ?= 0xDF
+STEP_CONFIG ?= signoff/txd_trial.toml
+STEP_SIGNOFF ?= build/signoff/trial
+STEP_THREADS ?= 4
+
+# metal and via layers that the patch may change; M1 only as the lower layer of V1
+STEP_LAYERS ?= M1,M2,M3,V1,V2
+
+STEP_RTL := $(addprefix $(STEP_BUILD)/rtl/,$(notdir $(RTL)))
+
+.PHONY: stepping-patch trial trial-final trial-compare trial-layers trial-fanout trial-synth trial-floorplan trial-spares
+
+# the patch, regenerated from a new base on request and committed
+stepping-patch:
+	python3 scripts/stepping_patch.py --def $(STEP_BASE)/final/txd.def --version $(STEP_VERSION) --out $(STEP_PATCH)
+
+# The base's files are hashed rather than named as prerequisites, so that make never rebuilds the
+# base under a stepping.
+STEP_BASE_FILES := $(addprefix $(STEP_BASE)/,final/txd.odb final/txd.def final/txd.gds final/txd.v final/txd.spef \
+  floorplan/txd.def place/txd.def place/spares.txt)
+
+$(STEP_BUILD)/base.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STEP_BASE_FILES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the patch on the base's routed database
+$(STEP_BUILD)/final/inputs.sha: $(STEP_BUILD)/base.sha $(STEP_PATCH) flow/eco_metal.tcl $(BACKEND_SCRIPTS) \
+  $(wildcard $(FLOW_HOOKS)/eco_metal_*.tcl) FORCE
+	$(stamp)
+
+$(STEP_BUILD)/final/txd.def: $(STEP_BUILD)/final/inputs.sha
+	RESULTS=$(STEP_BUILD) ECO_BASE=$(STEP_BASE) ECO_PATCH=$(STEP_PATCH) THREADS=$(STEP_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
+	  $(PNR_RUN) flow/eco_metal.tcl > $(STEP_BUILD)/final/final.log 2>&1 || (tail -20 $(STEP_BUILD)/final/final.log; false)
+	@grep -E "^(eco|spares):" $(STEP_BUILD)/final/final.log
+	@grep -E "^final: [0-9]+ cells" $(STEP_BUILD)/final/final.log
+
+trial-final: $(STEP_BUILD)/final/txd.def
+
+# nets and layers that changed against the base's DEF
+$(STEP_BUILD)/final/compare.rpt: $(STEP_BUILD)/final/txd.def scripts/eco_compare.py
+	python3 scripts/eco_compare.py --base $(STEP_BASE)/final/txd.def --changed $< --patch $(STEP_PATCH) --report $@
+
+trial-compare: $(STEP_BUILD)/final/compare.rpt
+
+# GDS by the same merge as the flow's
+$(STEP_BUILD)/final/txd.gds: $(STEP_BUILD)/final/txd.def scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py $< $@ txd $(KIT_DIR)/KLayout/asap7.lyt $(GDS_LEFS) -- $(GDS_CELLS)
+
+# every base layer of the GDS equal to the base's
+$(STEP_BUILD)/final/layers.rpt: $(STEP_BUILD)/final/txd.gds $(STEP_BUILD)/base.sha scripts/gds_layers.py
+	$(PYTHON_EXE) scripts/gds_layers.py --base $(STEP_BASE)/final/txd.gds --changed $< --top txd \
+	  --allowed $(STEP_LAYERS) --report $@.new > $(STEP_BUILD)/final/layers.log 2>&1 || (cat $(STEP_BUILD)/final/layers.log; false)
+	mv $@.new $@
+	@grep -v "equal, 0.0000" $@
+
+trial-layers: $(STEP_BUILD)/final/layers.rpt
+
+# slack of every endpoint in the fan-out of the patch's nets, before and after, both modes at SS and FF
+trial-fanout: $(STEP_BUILD)/final/txd.def
+	$(MAKE) fanout-slack FANOUT_BASE=$(STEP_BASE)/final FANOUT_CHANGED=$(STEP_BUILD)/final \
+	  FANOUT_WORK=$(STEP_BUILD)/fanout_slack FANOUT_PATCH=$(STEP_PATCH)
+
+# the stepping's RTL and design json, then its synthesis
+$(STEP_BUILD)/rtl/inputs.sha: design.json $(RTL) scripts/stepping_rtl.py FORCE
+	@mkdir -p $(@D)
+	@(sha256sum $(filter-out FORCE,$^); echo $(STEP_VERSION)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STEP_BUILD)/design.json: $(STEP_BUILD)/rtl/inputs.sha
+	python3 scripts/stepping_rtl.py --design design.json --version $(STEP_VERSION) --out $(STEP_BUILD)
+
+$(STEP_BUILD)/synth/inputs.sha: $(STEP_BUILD)/design.json constraints/txd_func.sdc tools/synth.tcl flow/config.tcl FORCE
+	$(stamp)
+
+$(STEP_BUILD)/synth/txd.v: $(STEP_BUILD)/synth/inputs.sha
+	rm -rf $(STEP_BUILD)/synth/stages
+	$(SYNTH_RUN) $(STEP_BUILD)/synth $(STEP_THREADS) $(STEP_RTL) > $(STEP_BUILD)/synth/synth.log 2>&1 \
+	  || (tail -20 $(STEP_BUILD)/synth/synth.log; false)
+	@grep -E "^synth:" $(STEP_BUILD)/synth/synth.log
+
+trial-synth: $(STEP_BUILD)/synth/txd.v
+
+# feed points of the static drop over the base's die
+$(STEP_BUILD)/bumps.toml: $(STEP_BUILD)/base.sha scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $(STEP_BASE)/final/txd.def --out $@
+
+# The floorplan and scan check reads the base's floorplan and placement, which the stepping ships;
+# -o keeps make from placing the base again.
+trial-floorplan:
+	$(MAKE) -o $(STEP_BASE)/place/txd.def check-floorplan START_DEF=$(STEP_BASE)/floorplan/txd.def \
+	  CHECK_DEF=$(STEP_BASE)/place/txd.def
+
+trial-spares: $(STEP_BUILD)/final/txd.def
+	$(MAKE) check-spares NETLIST=$(STEP_BUILD)/final/txd.v DEF=$(STEP_BUILD)/final/txd.def \
+	  SPARES_LIST=$(STEP_BASE)/place/spares.txt SPARES_PATCH=$(STEP_PATCH)
+
+# everything, then the stepping's own sign-off
+trial: trial-compare trial-layers trial-fanout trial-synth trial-floorplan trial-spares $(STEP_BUILD)/bumps.toml
+	$(MAKE) CHECKS_BUILD=$(STEP_BUILD)/checks $(STEP_BUILD)/checks/models/asap7_cells.v
+	signoff run $(STEP_CONFIG) -D base=$(STEP_BASE) -D step=$(STEP_BUILD) -D version=$(shell printf %02x $(STEP_VERSION)) \
+	  --out $(STEP_SIGNOFF)
