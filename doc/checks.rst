@@ -468,6 +468,24 @@ reason names M1 to M5 and V1 to V4, which the patch changes. A later stepping
 that needs another layer takes that layer off the list and names it in the
 reason.
 
+A metal-only stepping of this checkout's own layout (``flow/stepping.mk``)
+takes a routed build as its base (``STEP_BASE``, by default the build
+folder) and works in a folder of its own (``STEP_BUILD``). ``make trial``
+applies the patch with the same stage, writes the DEF report, the GDS and its
+per-layer comparison with the base's, and the slack of every endpoint in the
+fan-out of the patch's nets before and after, in both modes at SS and FF.
+``scripts/stepping_rtl.py`` copies the RTL into the folder with the
+stepping's version byte and writes a design file that names the copy and
+gives every testbench run the expected byte (``+version``), and the copy is
+synthesized for equivalence. The floorplan and scan check reads the base's
+floorplan and placement (``START_DEF`` and ``CHECK_DEF``), and no placement
+is built. The run ends with sign-off on ``signoff/txd_trial.toml``, whose
+frozen start is the base's final DEF and whose planted faults damage the
+stepping's netlist, the base's placement, and the base's spare list read
+with the patch. ``make stepping-patch`` writes the patch for a version byte
+from the base's final DEF with ``scripts/stepping_patch.py``: every load of a
+changed bit moves to the bit's other tie net.
+
 Machine paths
 ~~~~~~~~~~~~~
 
