@@ -9,6 +9,13 @@ source flow/hook.tcl
 file mkdir $results/place/reports
 run_hook place_pre
 
+# The ties and buffer of each version bit are kept as built: timing-driven placement would
+# otherwise remove the buffers and share the tie nets, and a metal-only stepping would then need
+# more than one pin move for some bits.
+set version_cells [get_cells {u_regs.g_version*}]
+set_dont_touch $version_cells
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $version_cells]]
+
 # first placement, from the guides
 source flow/guides.tcl
 global_placement -timing_driven -skip_initial_place -density $place_density
