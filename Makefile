@@ -4,9 +4,6 @@ THREADS := 8
 BUILD ?= build/txd
 SIGNOFF_CONFIG ?= signoff/txd.toml
 
-# the final layout is a metal-only change of release 1.1 (flow/metal.mk), or with flow the flow's own
-LAYOUT_SOURCE ?= metal
-
 RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: synth unit-sizes floorplan place early check-floorplan equivalence ci-flow FORCE
@@ -100,9 +97,6 @@ equivalence: $(EQ_DIR)/pass
 ci-flow: synth floorplan place early check-floorplan equivalence
 
 include flow/backend.mk
-ifeq ($(LAYOUT_SOURCE),metal)
-include flow/metal.mk
-endif
 include flow/stepping.mk
 include flow/checks.mk
 include flow/bench_checks.mk
@@ -145,8 +139,7 @@ ci: model-test ci-source check-commands check-paths unit ci-flow
 signoff/txd_bumps.toml: $(BUILD)/final/txd.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(BUILD)/final/txd.def --out $@
 
-# every level to GDS, then the whole sign-off and the project's own checks; the present RTL's synthesis and
-# placement are built too, for equivalence and for the floorplan check's planted fault
+# every level to GDS, then the whole sign-off and the project's own checks
 signoff: synth place gds signoff/txd_bumps.toml
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks

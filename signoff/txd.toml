@@ -9,20 +9,11 @@ related_clocks = [["axi_clk", "clk"]]
 [vars]
 bumps = "signoff/txd_bumps.toml"
 layout = "build/txd"
-base = "build/base-1.1/build/txd"
 
 [files]
 synth = "$layout/synth/txd.v"
 def = "$layout/final/txd.def"
 gds = "$layout/final/txd.gds"
-
-# release 1.2 is a metal-only change of release 1.1's routed layout, rebuilt from its commit; M1 to
-# M5 and V1 to V4 may change, so the layers named here, which must not, are those above
-[frozen]
-start = "$base/final/txd.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-reason = "the version byte is set by spare gates and tie cells of release 1.1 on M1 to M5 and V1 to V4 alone"
 
 [[mode]]
 name = "func"
@@ -105,7 +96,7 @@ needs = ["build/txd/floorplan/txd.def", "build/txd/place/txd.def"]
 [[fault]]
 name = "spares_misconnected"
 build = "python3 tests/faults/damage_spares.py build/txd/final/txd.v build/txd/place/spares.txt u_dct"
-command = "make LAYOUT_SOURCE=flow check-spares"
+command = "make check-spares"
 says = "in the kinds clock_gate, flop, nand, reset"
 needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/place/spares.txt"]
 
@@ -117,6 +108,12 @@ build = "python3 tests/faults/drop_sram_read.py build/txd/final/txd.v u_rec_dct"
 command = "make check-sram-reads"
 says = "unknown output beats"
 needs = ["build/txd/final/txd.v", "build/txd/checks/models/asap7_cells.v"]
+
+# the same stale read in the synthesized netlist, which sign-off's gate-level runs read
+[[fault]]
+name = "sram_read_gatesim"
+build = "python3 tests/faults/drop_sram_read.py build/txd/synth/txd.v u_rec_dct"
+fails = "gatesim"
 
 # hand-off views kept in views/ by make views-commit, equal to those of each build
 [[rebuilt]]
