@@ -66,6 +66,7 @@ own-checks: $(CELL_MODELS)
 	$(VT_CHECK) || failed="$$failed check-vt"; \
 	$(SPARE_CHECK) || failed="$$failed check-spares"; \
 	$(SRAM_READ_CHECK) || failed="$$failed check-sram-reads"; \
+	$(MAKE) --no-print-directory check-sram-plants || failed="$$failed check-sram-plants"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
