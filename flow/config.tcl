@@ -78,7 +78,7 @@ set place_density 0.62
 
 # spare cells
 # a group holds the mix below (kind, cell, count, level its inputs are tied to). Each unit gets
-# groups in proportion to its cells, at least one, so that the spare gates come to about spare_share
+# groups in proportion to its cells, at least two (flow/spares.tcl), so that the spare gates come to about spare_share
 # of all cells. The library has no 2:1 mux, and AO22 with a spare inverter on the select stands in.
 set spare_share 0.01
 set spare_mix {
