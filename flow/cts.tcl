@@ -114,6 +114,7 @@ puts [format "clock tree: delay cells on %s {%s}, input buffer %s, gap now %.1f 
 
 # port budgets count from the mean arrival of the built tree
 read_sdc constraints/txd_func.sdc
+source flow/hold_margin.tcl
 estimate_parasitics -placement
 report_clock_skew > $results/cts/reports/skew_before_repair.rpt
 

@@ -1,6 +1,7 @@
 set stage route
 set stage_input cts
 source flow/backend_read.tcl
+source flow/hold_margin.tcl
 source flow/hook.tcl
 run_hook route_pre
 estimate_parasitics -placement
