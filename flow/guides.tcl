@@ -1,24 +1,24 @@
-# placement guides along the data flow, as shares of the core (x0 y0 x1 y1); the macro row
-# fills the south 40%, the DCT_DCT forward path runs east along the top, the inverse path
-# back west above the row, IDTX and WHT between them west of centre
+# start areas along the data flow, as shares of the core (x0 y0 x1 y1); the DCT_DCT lane takes the
+# band above the macro row, its forward path east in the upper half and its inverse path back west in
+# the lower half, and the other lanes, the selector and the register file the band along the north edge
 set guides {
   u_input*           {0.00 0.40 0.14 1.00}
-  u_dct.u_fwd*       {0.14 0.78 0.52 1.00}
-  u_dct.u_quant*     {0.52 0.78 0.70 1.00}
+  u_dct.u_fwd*       {0.14 0.56 0.48 0.70}
+  u_dct.u_quant*     {0.48 0.56 0.66 0.70}
   u_rate_*.u_gate*   {0.44 0.92 0.56 1.00}
-  u_rate_dct*        {0.70 0.78 0.78 1.00}
-  u_dct.u_dequant*   {0.56 0.40 0.76 0.60}
-  u_dct.u_inv_row*   {0.38 0.40 0.56 0.60}
-  u_dct.u_inv_col*   {0.24 0.40 0.38 0.60}
-  u_dct.u_recon*     {0.14 0.40 0.24 0.60}
-  u_dct*             {0.30 0.55 0.60 0.80}
-  u_idtx*            {0.14 0.60 0.36 0.78}
-  u_rate_idtx*       {0.36 0.60 0.40 0.78}
-  u_wht*             {0.40 0.60 0.48 0.78}
-  u_rate_wht*        {0.48 0.60 0.52 0.78}
-  u_select*          {0.52 0.60 0.66 0.78}
-  u_output*          {0.76 0.00 1.00 0.70}
-  u_regs*            {0.78 0.70 1.00 1.00}
+  u_rate_dct*        {0.66 0.56 0.76 0.70}
+  u_dct.u_dequant*   {0.60 0.40 0.76 0.56}
+  u_dct.u_inv_row*   {0.46 0.40 0.60 0.56}
+  u_dct.u_inv_col*   {0.24 0.40 0.46 0.56}
+  u_dct.u_recon*     {0.14 0.40 0.24 0.56}
+  u_dct*             {0.30 0.46 0.60 0.66}
+  u_idtx*            {0.14 0.70 0.42 1.00}
+  u_rate_idtx*       {0.42 0.70 0.48 0.88}
+  u_wht*             {0.48 0.70 0.56 1.00}
+  u_rate_wht*        {0.56 0.70 0.62 0.88}
+  u_select*          {0.62 0.70 0.80 1.00}
+  u_output*          {0.78 0.00 1.00 0.70}
+  u_regs*            {0.80 0.70 1.00 1.00}
   u_gate_*           {0.44 0.92 0.56 1.00}
   enable_*           {0.44 0.92 0.56 1.00}
   u_rst_sync*        {0.40 0.94 0.60 1.00}
@@ -139,8 +139,8 @@ foreach inst $movable {
 # the rate tables of IDTX and WHT stay beside their lanes, since the placer would otherwise pull
 # them towards the register file along the write and read-back buses and stretch the lookups
 set rate_regions {
-  idtx {0.34 0.60 0.40 0.78}
-  wht  {0.48 0.60 0.54 0.78}
+  idtx {0.42 0.70 0.48 0.88}
+  wht  {0.56 0.70 0.62 0.88}
 }
 foreach {lane box} $rate_regions {
   lassign $box x0 y0 x1 y1
