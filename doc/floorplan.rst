@@ -199,28 +199,39 @@ beside their lanes (below). There are no fences.
 unit                   start area (x, y as shares of the core)
 =====================  ==================================================
 u_input                west, 0 to 0.14, above the row
-u_dct.u_fwd            upper band, 0.14 to 0.52
-u_dct.u_quant          upper band, 0.52 to 0.70, above the level macros
-u_rate_dct             upper band, 0.70 to 0.78
-u_dct.u_dequant        lower band, 0.56 to 0.76
-u_dct.u_inv_row        lower band, 0.38 to 0.56
-u_dct.u_inv_col        lower band, 0.24 to 0.38
-u_dct.u_recon          lower band, 0.14 to 0.24, above the input buffers
-u_idtx                 middle band, 0.14 to 0.36
-u_rate_idtx            middle band, 0.36 to 0.40
-u_wht                  middle band, 0.40 to 0.48
-u_rate_wht             middle band, 0.48 to 0.52
-u_select               middle band, 0.52 to 0.66
-u_output               east strip and above the level macros, 0.76 to 1
-u_regs                 north-east, 0.78 to 1, under the register pins
+u_dct.u_fwd            DCT_DCT band, upper half, 0.14 to 0.48
+u_dct.u_quant          DCT_DCT band, upper half, 0.48 to 0.66
+u_rate_dct             DCT_DCT band, upper half, 0.66 to 0.76
+u_dct.u_dequant        DCT_DCT band, lower half, 0.60 to 0.76
+u_dct.u_inv_row        DCT_DCT band, lower half, 0.46 to 0.60
+u_dct.u_inv_col        DCT_DCT band, lower half, 0.24 to 0.46
+u_dct.u_recon          DCT_DCT band, lower half, 0.14 to 0.24, above the
+                       input buffers
+u_idtx                 north band, 0.14 to 0.42
+u_rate_idtx            north band, 0.42 to 0.48
+u_wht                  north band, 0.48 to 0.56
+u_rate_wht             north band, 0.56 to 0.62
+u_select               north band, 0.62 to 0.80
+u_output               east strip and above the level macros, 0.78 to 1
+u_regs                 north-east, 0.80 to 1, under the register pins
 unit and rate-table    north middle, beside the clock pins
 clock gates
 =====================  ==================================================
 
-The bands are the part of the core north of the macro row: the lower band from
-0.40 to 0.60 of the core height, the middle band to 0.78 and the upper band to
-the north edge. In the first placement (run first-place) most units stayed near
-their start areas. The clock gates moved to the centroids of their flops, and
+The DCT_DCT band lies directly north of the macro row, from 0.40 to 0.70 of
+the core height, with its upper half from 0.56. The north band runs from 0.70
+to the north edge. The lane is the largest unit, and in release 1.1 its
+forward path lay along the north edge and its inverse path above the row,
+with IDTX, WHT and the selector between them, so the lane was spread over
+three bands (Design review, H22). In release 2.0 it keeps to one band over the
+macros that it reads and writes: the forward path runs east in the upper half
+to the quantizer and the DCT_DCT table beside the level macros, and the
+inverse path returns west in the lower half to the reconstruction stage above
+the input and reconstruction macros. Over three placements each against the
+release 1.1 guides, this held setup and hold after routing, nearly halved the
+gcell edges short of tracks in the first global routes, and cost 0.5% of
+routed wire (runs/floorplan_2.0.rst). In the first placement (run
+first-place) most units stayed near their start areas. The clock gates moved to the centroids of their flops, and
 the IDTX rate table moved east beside the other two tables, towards the
 register file, whose write and read-back buses to each table are wider than the
 lookup. In release 1.0 the placer had put all three tables beside the
@@ -237,18 +248,25 @@ regions are set in ``flow/guides.tcl``:
 table        region (x, y as shares      distance to the     worst lookup setup slack at SS,
              of the core)                lane's centre       from the table / the lane's index
 ===========  ==========================  ==================  ================================
-u_rate_dct   none                        52.0 um             +442.0 / +245.1 ps
-u_rate_idtx  0.34 to 0.40, 0.60 to 0.78  16.3 um             +505.1 / +125.8 ps
-u_rate_wht   0.48 to 0.54, 0.60 to 0.78  14.3 um             +430.9 / +34.6 ps
+u_rate_dct   none                        61.5 um             +443.0 / +262.2 ps
+u_rate_idtx  0.42 to 0.48, 0.70 to 0.88  29.5 um             +510.3 / +56.5 ps
+u_rate_wht   0.56 to 0.62, 0.70 to 0.88  34.0 um             +431.3 / +48.9 ps
 ===========  ==========================  ==================  ================================
 
 ``make rate-lookup`` gives the distance between the centres of the table's
 and the lane's cells, summed in x and y, and the slack of the lookup paths on
 the final layout, from the table's entries (axi_clk) and from the lane's
 index registers (clk) through the table's select logic. The figures are those
-of run release-1.1-main (runs/release_1.1.rst). The DCT_DCT table's distance
-is to the centre of the whole lane, whose quantizer lies in the upper band
-beside the table.
+of the final layout of run floorplan-2.0-band-margin (runs/floorplan_2.0.rst).
+The DCT_DCT table's distance is to the centre of the whole lane, whose
+quantizer lies beside the table. In release 1.1 (run release-1.1-main,
+runs/release_1.1.rst) the regions lay at 0.34 to 0.40 and 0.48 to 0.54 across
+and 0.60 to 0.78 up, 16.3 and 14.3 um from their lanes. The release 2.0 tables
+lie further from the lanes' centres, and the lookups from the lanes' index
+registers end 1.6 and 1.7 ps below those of the release 1.1 guides in the same
+flow (4.5 and 7.1 ps in the run without the scan input hold margin). Holding the tables closer brought the lanes no nearer and gave back the
+gain in congestion, because the tables' select logic then came together
+again.
 
 Spare cells
 -----------
