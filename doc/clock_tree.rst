@@ -190,6 +190,17 @@ detailed routing, setup and hold are repaired on extracted wires with margins
 of 5 ps. That last repair is a step of the layout tool's own, called through
 the tool layer.
 
+The scan inputs get 25 ps more hold margin in the repairs after the tree and
+after global routing (``flow/hold_margin.tcl``), as a tighter minimum input
+delay that only the flow sets. The first flop of the axi_clk scan chain checks
+scan_in against axi_clk in every mode while the input budget counts from clk,
+so with axi_clk late at the chip's pins this port path failed first and set
+the chip's clock pin margin (Design review, H23). With the margin, the port
+paths of run floorplan-2.0-band-margin keep 48.6 to 66.9 ps of hold at FF,
+and the margin with the ports equals that inside the block, 41.4 ps with
+axi_clk late (runs/floorplan_2.0.rst). The tree and routing stages report the
+scan inputs with this margin in place.
+
 Figures
 -------
 

@@ -46,6 +46,8 @@ same placed DEF twice.
 Candidates
 ----------
 
+Each run is named floorplan-2.0- and the name below, as floorplan-2.0-band.
+
 ============  ====================================================================
 run           guides
 ============  ====================================================================
