@@ -5,7 +5,7 @@ PYTHON_EXE ?= python3
 .PHONY: cts route eco final gds picture
 
 BACKEND_SCRIPTS := flow/config.tcl flow/backend_config.tcl flow/backend_read.tcl flow/backend_reports.tcl flow/rc.tcl \
-  flow/hook.tcl flow/spares_check.tcl constraints/txd_func.sdc
+  flow/hook.tcl flow/spares_check.tcl flow/hold_margin.tcl constraints/txd_func.sdc
 
 define backend_run
 	RESULTS=$(BUILD) THREADS=$(BACKEND_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) $(PNR_RUN) flow/$(1).tcl > $(BUILD)/$(2)/$(2).log 2>&1 \
