@@ -304,10 +304,12 @@ def figures(log_path):
     return values
 
 
+# the simulator may print its own summary after the bench's verdict, so the verdict is looked for
+# among all lines rather than in the last one
 def bench_passed(log_path):
     with open(log_path) as log:
         lines = [line.strip() for line in log if line.strip()]
-    return bool(lines) and lines[-1] == "BENCH PASS" and not any(line.startswith("BENCH FAIL") for line in lines)
+    return "BENCH PASS" in lines and not any(line.startswith("BENCH FAIL") for line in lines)
 
 
 class ToolReport:
