@@ -15,8 +15,10 @@ foreach inst [sta::network_leaf_instances] {
     continue
   }
   set drives_clock 0
+  # an output that drives no load, such as a spare clock gate's, does not count, as in the timer's groups
   foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-    if {[sta::is_clock $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[sta::is_clock $pin] && $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       set drives_clock 1
     }
   }
