@@ -6,7 +6,8 @@ work, each by working a concrete case through the plan. A second reading of
 the plan against the requirements added the cases C1 to C3, a reading of
 the finished RTL against the interface added D1 to D5, and a reading of
 release 1.0 as a hand-off added H1 to H8, and a reading of release 1.1 as a
-hand-off, planning its first metal-only change, added H9 to H15. Each row gives the
+hand-off, planning its first metal-only change, added H9 to H15, and a
+reading of release 1.2, planning new base layers, added H16 to H23. Each row gives the
 failing case, its severity, the fix now in the specification, and the test
 or run that covers it. Bench runs are named by their ``+test=`` argument
 (Verification chapter).
@@ -357,3 +358,89 @@ or run that covers it. Bench runs are named by their ``+test=`` argument
        README quotes the release's clean run and names the worst setup and
        hold path of each mode and corner from sign-off's report.
      - README; runs/release_1.2.rst
+   * - H16
+     - The Integration notes and the Hand-off chapter still described
+       release 1.1 (no metal-only change, views of 1.1 with 30 checks, 1.1's
+       power figures), and the README credited the equal base layers to a
+       clean run that never ran the layer comparison.
+     - minor
+     - Both chapters and the README rewritten from the 1.2 record with the
+       run behind each figure. make release of a metal-only change runs the
+       per-layer GDS comparison.
+     - runs/release_1.2.rst; ``make trial`` runs the comparison in the
+       stepping flow of release 2.0
+   * - H17
+     - The metal-only change was judged by the worst slack of each check
+       alone, so a loss on the patched read path could not show, and the
+       rise of axi_clk's minimum period and three moved output paths were
+       not traced.
+     - minor
+     - ``make fanout-slack`` times every endpoint in the fan-out of the
+       touched nets before and after, in both modes at SS and FF. The
+       period rise and the output paths are traced to their paths.
+     - runs/release_1.2.rst (fan-out slack and traces);
+       runs/trial_stepping_2.0.rst
+   * - H18
+     - The scoreboard compared outputs with ``!=``, so an unknown output
+       passed, and the stale-read fault was planted in a netlist that
+       sign-off's gate-level runs never read.
+     - serious
+     - Every scoreboard compare is four-state, and the handshake outputs
+       must be known in every cycle. A second planted fault damages the
+       synthesized netlist, which the gate-level runs read.
+     - ``make bench-four-state`` (each planted unknown output fails);
+       sign-off faults ``sram_read_dropped`` and ``sram_read_gatesim``
+   * - H19
+     - The SRAM read assertions followed from the same terms that opened
+       the gates, so none could fire on a gate that misses the macro's read
+       edge.
+     - serious
+     - Each wrapper asserts on the ungated clock that read data is used
+       only after an edge that the gate's enable passed with ce high and we
+       low.
+     - ``make check-sram-plants``: both kinds fired on a planted early gate
+       close and a planted late use in each of the seven wrappers
+   * - H20
+     - The metal-only flow placed the present RTL anew for the floorplan
+       check, which then judged a placement that did not ship.
+     - minor
+     - Release 2.0 ships its own placement, which the check and its planted
+       fault read. The stepping flow gives the check the base's floorplan
+       and placement and builds none.
+     - sign-off fault ``pin_off_edge`` in both configurations
+   * - H21
+     - The clock margin script parsed timing reports and retried a search,
+       the DEF comparison judged what the frozen check judges, and the
+       records described exercising a sign-off check.
+     - minor
+     - The margin is read with plain timer commands per offset, the DEF
+       comparison is a report of changed nets and layers, and the Checks
+       chapter describes configuration only.
+     - ``make clock-margin`` (equal to the old figures on 1.2);
+       doc/checks.rst
+   * - H22
+     - The DCT_DCT lane was spread over three bands, and the worst setup
+       path lay inside its forward transform.
+     - minor
+     - The lane takes one band above the macro row, forward path east and
+       inverse path back west, with the other lanes, the selector and the
+       register file along the north edge.
+     - runs/floorplan_2.0.rst (three placements per candidate, routed
+       figures and pictures)
+   * - H23
+     - A scan_in hold path held the chip's clock pin margin with the ports
+       to 36.2 ps at FF, against 43.0 ps inside the block.
+     - minor
+     - The flow repairs hold on the scan inputs with 25 ps of margin (the
+       sign-off constraints are unchanged).
+     - ``make clock-margin`` on the 2.0 layout (runs/release_2.0.rst)
+   * - H12 (2.0)
+     - See H12: no spare flop on a free clock, with reset or on a chain,
+       and no spare clock gate.
+     - minor
+     - Release 2.0's base layers carry a production spare set by a written
+       rule: flops on each unit's free-running clock with a reset gate and
+       on the chains, a spare clock gate in each gated unit and on clk and
+       axi_clk, and the gate mix of 1.2, spread over each unit's cells.
+     - ``make check-spares`` and the sign-off fault ``spares_misconnected``
+       (one spare of each kind misconnected)
