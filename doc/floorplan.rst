@@ -378,8 +378,10 @@ reaches the scan enables through a buffer tree that electrical repair builds.
 In the first placement (run first-place) the axi_clk domain had 870 scan
 flops and clk 5,677, so one chain of 870 took axi_clk and seven of 811 took
 clk, a spread of 7%. In release 1.1, as in release 1.0, clk has 5,791 scan
-flops in seven chains of 827 or 828 and axi_clk 870 in one, a spread of 4.9%
-(``views/txd_scan.txt``). The 50 spare flops are on no chain.
+flops in seven chains of 827 or 828 and axi_clk 870 in one, a spread of 4.9%,
+and the spare flops were on no chain. In release 2.0 the spare flops are on
+the chains of their clock: clk has 5,835 scan flops in seven chains of 833 or
+834 and axi_clk 886 in one, a spread of 6.0% (``views/txd_scan.txt``).
 
 Check
 -----
