@@ -5,16 +5,16 @@ txd,bench_idle_start_ns,462.5
 txd,bench_latency_cycles,41
 txd,bench_steady_end_ns,2202.5
 txd,bench_steady_start_ns,674.5
-txd,cell_area_um2,5792.02
+txd,cell_area_um2,5829.65
 txd,core_area_um2,18285.1
 txd,die_area_um2,19126
 txd,excepted_endpoints,8
 txd,exceptions,12
-txd,hold_slack_ns,0.011941
+txd,hold_slack_ns,0.011583
 txd,max_delays_ns,3
 txd,period_ns,1
-txd,power_mw,44.0502
-txd,setup_slack_ns,0.036032
-txd,synth_cells,34529
-txd,timed_endpoints,27872
-txd,wire_length_um,252345
+txd,power_mw,44.2725
+txd,setup_slack_ns,0.048504
+txd,synth_cells,34416
+txd,timed_endpoints,27992
+txd,wire_length_um,254560
