@@ -5,20 +5,17 @@ The block is placed twice on the chip, once per encoder pipeline. Each copy
 is the same hard macro, ``txd``, with its own clocks, resets, sample stream,
 reconstruction port, entropy-coder port, register interface and scan chains.
 
-Release 1.2 is a metal-only change of release 1.1: three spare gates of the
-register file are connected in metal and seven nets are routed again, and
-every cell, pin and supply wire stays where release 1.1 placed it. The
-figures in this chapter are those of the release 1.2 layout and of the views
-built from it, each with the run that gave it (runs/release_1.2.rst). Run
-release-1.2-main built the layout and ran the whole sign-off in the working
-checkout, and run release-1.2-clean rebuilt it with ``make release`` from a
-clean clone, with the same final DEF, GDS, netlist and SPEF. Figures that
-were not measured again on release 1.2 are release 1.1's and name their run
-(runs/release_1.1.rst), and figures of release 1.0 stand beside some of them
-(run release-main, runs/release_1.0.rst). The eleven views committed in
-``views/`` are those that the sign-off's rebuilt check of run
-release-1.2-clean found equal to the build. The Hand-off views chapter
-describes how each is made and checked.
+Release 2.0 is laid out anew by the flow from its own synthesis, with the ID
+register's version byte at 0x20, the spares of the Floorplan chapter (Spare cells), the placement
+guides that keep the DCT_DCT lane in one band above the macro row, and 25 ps
+of hold margin on the scan inputs in repair. The figures in this chapter are
+those of the release 2.0 layout and of the views built from it, each with the
+run that gave it. Run release-2.0-main built the layout and ran the whole
+sign-off with its record in the working checkout (SIGNOFF PASS, 30 checks,
+nine planted faults caught, runs/signoff.csv). The clean release run will be
+named release-2.0-clean. The eleven views committed in ``views/`` are those
+that the sign-off's rebuilt check of run release-2.0-main found equal to the
+build. The Hand-off views chapter describes how each is made and checked.
 
 ========================================================  ===============================================
 view                                                      used at the chip for
@@ -54,9 +51,9 @@ edge of the first pin to the upper edge of the last, and were read from
 =====  =====  ====  ===============  =================  ======================================
 edge   layer  pins  inputs, outputs  span (um)          ports, span (um)
 =====  =====  ====  ===============  =================  ======================================
-west   M4     201   162, 39          y 44.06 to 93.72   rec_* 44.06 to 47.64, in_* 48.58 to
-                                                        93.72
-east   M4     74    1, 73            y 2.50 to 29.02    ec_*
+west   M4     201   162, 39          y 44.06 to 90.46   rec_* 44.06 to 47.64, in_* 48.19 to
+                                                        90.46
+east   M4     74    1, 73            y 2.98 to 39.58    ec_*
 north  M5     128   79, 49           x 28.03 to 171.38  scan_* 28.03 to 76.92, clk 80.45 to
                                                         80.47, rst_n, axi_rst_n and axi_clk
                                                         94.18 to 94.39, other axi_* 136.42 to
@@ -111,10 +108,11 @@ the chip can reach the pin along its own track from the block edge. clk and
 axi_clk are declared USE CLOCK, and the other signal pins USE SIGNAL.
 
 No shape of the abstract or of the GDS lies outside the outline (read-back of
-run release-1.2-clean). The abstract of release 1.2 equals release 1.1's. The
-row along the south edge holds no cells and has no rail, and the M9 straps
-end at the die edge. In release 1.0 that row's via stacks and the abstract's
-blockage reached 0.040 um past the south edge.
+run release-2.0-main). The abstract of release 2.0 has the outline and the
+supply straps of release 1.2, and its signal pins lie on the same edges and
+layers, but the pins of the entropy-coder and stream groups moved along their
+edges with the new placement. The row along the south edge holds no cells and
+has no rail, and the M9 straps end at the die edge.
 
 Chip cells and chip supply straps are kept 1.08 um (four rows) from the
 outline on all sides. This is the halo that the block keeps around its own
@@ -174,51 +172,54 @@ both, which puts the block's origin on every point of a 25 um grid laid over
 the array. In MX, MY and R180 the lower left corner of the placed outline
 lies on a corner of the array's cells, with VDD or VSS in the first cell, and
 a copy mirrored east to west is moved 0.642 um east of that corner
-(Orientation). The table gives the worst drop of each rail in run
-release-1.1-main (runs/release_1.1.rst), with the release 1.0 layout run the
-same way beside it. The alignments were not run again on release 1.2, whose
-cells and supply wires are those of release 1.1. Each pad feeds the straps of
-its net within 8 um of its centre, as under Supply.
+(Orientation). Each pad feeds the straps of its net within 8 um of its
+centre, as under Supply.
 
-================================  ===========  ================  ================  =======  =======
-alignment                         feed points  VDD, 1.1          VSS, 1.1          VDD,     VSS,
-                                  VDD / VSS                                        1.0      1.0
-================================  ===========  ================  ================  =======  =======
-R0, VDD at (25, 25)               20 / 20      1.890% (13.2 mV)  2.116% (14.8 mV)  2.319%   2.793%
-R0, VSS at (25, 25)               20 / 20      2.144% (15.0 mV)  1.887% (13.2 mV)  2.832%   2.316%
-R0, VDD at (25, 25), +25 x        23 / 24      1.570% (11.0 mV)  1.820% (12.7 mV)  1.986%   2.345%
-R0, VSS at (25, 25), +25 x        23 / 24      1.899% (13.3 mV)  1.563% (10.9 mV)  2.451%   1.956%
-R0, VDD at (25, 25), +25 y        26 / 33      1.604% (11.2 mV)  1.687% (11.8 mV)  2.095%   2.133%
-R0, VSS at (25, 25), +25 y        34 / 27      1.721% (12.0 mV)  1.580% (11.1 mV)  2.144%   2.060%
-R0, VDD at (25, 25), +25 x +25 y  32 / 38      1.678% (11.7 mV)  1.549% (10.8 mV)  2.163%   1.915%
-R0, VSS at (25, 25), +25 x +25 y  37 / 34      1.552% (10.9 mV)  1.645% (11.5 mV)  1.916%   2.074%
-MX, VDD at (25, 25)               20 / 20      2.410% (16.9 mV)  1.972% (13.8 mV)  3.164%   2.435%
-MX, VSS at (25, 25)               20 / 20      2.006% (14.0 mV)  2.296% (16.1 mV)  2.475%   3.020%
-MY, VDD at (25, 25)               22 / 23      1.583% (11.1 mV)  1.842% (12.9 mV)  1.996%   2.371%
-MY, VSS at (25, 25)               22 / 23      1.960% (13.7 mV)  1.614% (11.3 mV)  2.527%   2.038%
-R180, VDD at (25, 25)             22 / 23      2.160% (15.1 mV)  1.722% (12.1 mV)  2.781%   2.173%
-R180, VSS at (25, 25)             22 / 23      1.731% (12.1 mV)  1.967% (13.8 mV)  2.182%   2.532%
-================================  ===========  ================  ================  =======  =======
+Release 2.0 keeps the supply straps of release 1.1, but its cells and their
+power lie elsewhere, so the drop at each alignment must be measured again.
+On release 2.0 only the first alignment has been run, as part of sign-off
+(run release-2.0-main). The other 13 have not been run on release 2.0, and
+the table gives the worst drop of each rail on the release 1.1 layout (run
+release-1.1-main, runs/release_1.1.rst) beside them.
 
-Every alignment is within the limit of 3% per rail. The worst is MX with VDD
-at (25, 25), 2.410% at the supply pins of u_inbuf0, 0.590 points under the
-limit. The worst point of every run lies at the supply pins of an SRAM
-(u_inbuf0, u_rec_idtx, u_rec_dct or u_lvl_wht). In release 1.0 MX missed the
-limit at both phases (3.164% on VDD and 3.020% on VSS, both at u_inbuf0).
+================================  ===========  ================  ================  ================
+alignment                         feed points  2.0, VDD and VSS  VDD, 1.1          VSS, 1.1
+                                  VDD / VSS
+================================  ===========  ================  ================  ================
+R0, VDD at (25, 25)               20 / 20      1.897%, 2.109%    1.890% (13.2 mV)  2.116% (14.8 mV)
+R0, VSS at (25, 25)               20 / 20      not run           2.144% (15.0 mV)  1.887% (13.2 mV)
+R0, VDD at (25, 25), +25 x        23 / 24      not run           1.570% (11.0 mV)  1.820% (12.7 mV)
+R0, VSS at (25, 25), +25 x        23 / 24      not run           1.899% (13.3 mV)  1.563% (10.9 mV)
+R0, VDD at (25, 25), +25 y        26 / 33      not run           1.604% (11.2 mV)  1.687% (11.8 mV)
+R0, VSS at (25, 25), +25 y        34 / 27      not run           1.721% (12.0 mV)  1.580% (11.1 mV)
+R0, VDD at (25, 25), +25 x +25 y  32 / 38      not run           1.678% (11.7 mV)  1.549% (10.8 mV)
+R0, VSS at (25, 25), +25 x +25 y  37 / 34      not run           1.552% (10.9 mV)  1.645% (11.5 mV)
+MX, VDD at (25, 25)               20 / 20      not run           2.410% (16.9 mV)  1.972% (13.8 mV)
+MX, VSS at (25, 25)               20 / 20      not run           2.006% (14.0 mV)  2.296% (16.1 mV)
+MY, VDD at (25, 25)               22 / 23      not run           1.583% (11.1 mV)  1.842% (12.9 mV)
+MY, VSS at (25, 25)               22 / 23      not run           1.960% (13.7 mV)  1.614% (11.3 mV)
+R180, VDD at (25, 25)             22 / 23      not run           2.160% (15.1 mV)  1.722% (12.1 mV)
+R180, VSS at (25, 25)             22 / 23      not run           1.731% (12.1 mV)  1.967% (13.8 mV)
+================================  ===========  ================  ================  ================
 
-Each orientation of the Orientation table is therefore allowed at the
-alignments that it was run at: R0 with its origin on any point of the 25 um
-grid, and MX, MY and R180 with the outline's lower left corner placed as
-above, at either phase. Alignments between these points were not run, and
-neither was any alignment of the mirrored orientations other than the two
-phases.
+On release 1.1 every alignment was within the limit of 3% per rail. The worst
+was MX with VDD at (25, 25), 2.410% at the supply pins of u_inbuf0, and the
+worst point of every run lay at the supply pins of an SRAM. On release 2.0
+the first alignment gives 1.897% on VDD (13.3 mV, at u_rec_dct) and 2.109% on
+VSS (14.8 mV, at u_inbuf0), against 1.890% and 2.116% on release 1.1.
+
+R0 with VDD at (25, 25) is therefore the only alignment measured on release
+2.0. The other alignments of R0 and the mirrored orientations are expected
+to stay within the limit, as on release 1.1, but that is not shown until
+``make ir-phases`` has run on this layout (Open items). Alignments between
+the points of the table were not run on any release.
 
 Two copies
 ~~~~~~~~~~
 
 With both copies in R0 and each origin on the 25 um grid of the bump array,
 the origins of the two copies differ by a multiple of 25 um in x and in y,
-and every such step gives each copy one of the alignments run. The drop sets
+and every such step gives each copy one of the alignments of the table. The drop sets
 no other limit on the step, which is left to the keep-outs and to the
 routing between the facing pin edges.
 
@@ -226,11 +227,11 @@ Clocks
 ------
 
 ==========  ==========  ===========================  =================  ===============================
-clock       pin         functional                   scan shift         pin load, SS / FF (release 1.0)
+clock       pin         functional                   scan shift         pin load, SS / FF
 ==========  ==========  ===========================  =================  ===============================
-clk         clk         1.0 ns                       10 ns              2.443 / 2.900 fF (9.08 / 9.53)
-axi_clk     axi_clk     2.0 ns, clk divided by 2     10 ns, the same    0.739 / 0.816 fF (1.363 /
-                                                     edges as clk       1.592)
+clk         clk         1.0 ns                       10 ns              2.449 / 2.906 fF
+axi_clk     axi_clk     2.0 ns, clk divided by 2     10 ns, the same    0.752 / 0.830 fF
+                                                     edges as clk
 ==========  ==========  ===========================  =================  ===============================
 
 clk and axi_clk must come from one divider, with axi_clk rising on every
@@ -246,13 +247,13 @@ passes.
 
 Each clock pin drives one buffer placed beside it, which drives the wire to
 its tree's root: a BUFx12f on clk, and on axi_clk a BUFx4 delay cell ahead of
-a BUFx8. Of the pin loads (``views/txd_ss.lib``, ``views/txd_ff.lib``),
-0.185 fF on clk and 0.213 fF on axi_clk are wire. The clk pin still loads its
-driver about 3.3 times as much as the axi_clk pin at SS and 3.6 times at FF,
+a BUFx10. Of the pin loads (``views/txd_ss.lib``, ``views/txd_ff.lib``),
+0.191 fF on clk and 0.227 fF on axi_clk are wire. The clk pin still loads its
+driver about 3.3 times as much as the axi_clk pin at SS and 3.5 times at FF,
 so equal drivers do not give equal arrival. In the model check of run
-release-1.2-clean each pin had its own BUFx12f, and clk arrived 7.6 ps after
-axi_clk at SS, as in release 1.1 (9.9 ps in release 1.0). The chip's clock
-tree must balance the two pins.
+release-2.0-main each pin had its own BUFx12f, and clk arrived 7.6 ps after
+axi_clk at SS and 3.7 ps after it at FF. The chip's clock tree must balance
+the two pins.
 
 In scan shift both pins carry the 100 MHz test clock with the same edges.
 
@@ -277,21 +278,21 @@ transition at the pin adds about 3 ps at SS and 2 ps at FF.
 corner  clock       registers   registers, min /      SRAMs, min / mean /
                                 mean / max            max
 ======  ==========  ==========  ====================  =====================
-SS      clk         5,836       180.31 / 194.36 /     190.10 / 198.21 /
-                                207.60 ps             206.48 ps
-SS      axi_clk     881         192.27 / 202.24 /
-                                210.90 ps
-FF      clk         5,836       101.09 / 112.13 /     109.62 / 114.73 /
-                                124.53 ps             120.93 ps
-FF      axi_clk     881         111.04 / 115.93 /
-                                122.25 ps
+SS      clk         5,838       191.01 / 202.78 /     196.35 / 206.35 /
+                                216.89 ps             215.62 ps
+SS      axi_clk     889         196.92 / 207.59 /
+                                219.29 ps
+FF      clk         5,838       109.65 / 116.63 /     115.85 / 121.16 /
+                                128.58 ps             126.38 ps
+FF      axi_clk     889         112.91 / 118.77 /
+                                124.28 ps
 ======  ==========  ==========  ====================  =====================
 
-From an ideal edge the mean register arrival on clk is 7.9 ps earlier than on
-axi_clk at SS and 3.8 ps earlier at FF. With the constraints' driver
-(BUFx4_ASAP7_75t_R) on each pin, the sign-off command of run release-1.2-clean
-gives mean arrivals of 206.2 ps on clk and 205.8 ps on axi_clk at SS, and
-117.7 ps on both at FF.
+From an ideal edge the mean register arrival on clk is 4.8 ps earlier than on
+axi_clk at SS and 2.1 ps earlier at FF. With the constraints' driver
+(BUFx4_ASAP7_75t_R) on each pin, the sign-off command of run release-2.0-main
+gives mean arrivals of 213.7 ps on clk and 214.8 ps on axi_clk at SS, and
+121.7 ps and 122.3 ps at FF.
 
 Clock pin skew
 ~~~~~~~~~~~~~~
@@ -299,43 +300,42 @@ Clock pin skew
 ``make clock-margin`` removes the 10 ps allowance from the constraints of
 each mode, delays one clock at its pin and finds, at SS and FF and in the
 functional and the scan shift mode, the largest pin skew at which every path
-between the clocks still passes. Each figure is confirmed by a run that
-passes at it and one that fails 0.1 ps above it. Pin skew is the arrival
-difference at the two pins, with the constraints' driver on each.
+between the clocks still passes. Each figure passes, and the path that the
+table names fails 0.1 ps above it. Pin skew is the arrival difference at the
+two pins, with the constraints' driver on each. The report is
+``build/txd/clock_margin/margin.rpt``.
 
 The paths inside the block, between registers, SRAMs and clock gates, are
 the chip's margin, because the models hide them. The paths from and to
 ports are in the models, and chip timing checks them with its own clocks.
-There are 1,933 register pairs between the clocks, 205 from clk to axi_clk
-and 1,728 from axi_clk to clk. The figures are from run release-1.2-main on
-the release 1.2 layout (runs/release_1.2.rst). The same scripts gave the same
-FF figures on the release 1.1 layout. The shift mode gives the functional
-figures inside the block.
+The figures are from run release-2.0-main on the release 2.0 layout. The
+shift mode gives the functional figures inside the block, and at FF also
+with the ports.
 
-======  ========  =============  =============  ===================================  ===========
-corner  axi_clk   inside,        inside, 1.0    path that fails 0.1 ps above         with ports,
-                  largest pass   (failing)      the largest pass, inside             largest pass
-======  ========  =============  =============  ===================================  ===========
-SS      late      115.3 ps       91.3 ps        hold, u_select.count_none[1] to      82.0 ps
-                                                u_regs.read_data[1]
-SS      early     108.9 ps       136.8 ps       hold, u_rate_wht.entry[20][4] to     108.9 ps
-                                                u_wht.cost[1][4]
-FF      late      43.0 ps        34.1 ps        hold, u_select.count_none[1] to      36.2 ps
-                                                u_regs.read_data[1]
-FF      early     44.9 ps        55.5 ps        hold, u_rate_wht.entry[20][4] to     44.9 ps
-                                                u_wht.cost[1][4]
-======  ========  =============  =============  ===================================  ===========
+======  ==========  =============  ===========================================  ===================
+corner  late clock  inside,        path that fails 0.1 ps above the largest     with ports,
+                    largest pass   pass, inside                                 largest pass
+======  ==========  =============  ===========================================  ===================
+SS      axi_clk     103.9 ps       hold, u_select.count_dct[10] to              90.8 ps func,
+                                   u_regs.read_data[10]                         103.9 ps shift
+SS      clk         123.9 ps       hold, u_rate_wht.entry[28][1] to             123.9 ps
+                                   u_wht.cost[1][1]
+FF      axi_clk     41.8 ps        hold, u_select.count_dct[10] to              41.8 ps
+                                   u_regs.read_data[10]
+FF      clk         53.8 ps        hold, u_rate_dct.entry[27][4] to             53.8 ps
+                                   u_dct.u_quant.cost[1][4]
+======  ==========  =============  ===========================================  ===================
 
-The chip must keep the pins within 43.0 ps with axi_clk late and 44.9 ps
-with axi_clk early, both at FF and on hold, inside the block. With the port
-paths counted the limit with axi_clk late is 36.2 ps at FF, where the hold
-path from scan_in[0] to an SI pin fails first; the kit's scan flop checks SI
-whatever scan_en is, so that figure is pessimistic. At SS with the ports the
-first failure with axi_clk late is the setup path from CTRL.RUN
-(``u_regs.ctrl[0]``) to in_ready in the functional mode (82.0 ps) and the
-scan_in hold path in the shift mode (99.5 ps). Release 1.0's figures are the
-offsets at which the first path failed, as that release's script gave them.
-Up to the 10 ps of the constraints the block keeps its signed-off slack.
+The chip must keep the pins within 41.8 ps with axi_clk late and 53.8 ps with
+clk late, both at FF and on hold. With the port paths counted the limits are
+the same, so the ports no longer set the margin (Design review, H23). In
+release 1.2 the hold path from scan_in[0] to the SI pin of the first axi_clk
+flop failed first, at 36.2 ps with axi_clk late. The 25 ps of hold margin
+that repair now keeps on the scan inputs moved that path past the paths
+inside (Clock tree chapter, Repair margins). At SS with the ports the first
+failure with axi_clk late is the setup path from ``u_regs.table_request`` to
+in_ready in the functional mode (90.8 ps), still well above the FF limit. Up
+to the 10 ps of the constraints the block keeps its signed-off slack.
 
 Resets and start-up
 -------------------
@@ -437,19 +437,19 @@ pin and the scan outputs of the first copy joined to the scan inputs of the
 second, and times each boundary path with the models and flat. Its bounds
 are 2.0 ps optimistic and 5.0 ps pessimistic at each of the 790 boundary
 ports. The figures are slack in ps from the model check of run
-release-1.2-clean, which ended in PASS with the same figures as release 1.1.
+release-2.0-main on the release 2.0 views, which ended in PASS.
 
 =====  ======  ===============  =============  ===============================  ====================
 mode   corner  worst setup,     worst hold,    largest model - flat             whole top flat,
                model / flat     model / flat                                    setup / hold
 =====  ======  ===============  =============  ===============================  ====================
-func   SS      366.4 / 366.5    26.1 / 26.2    -1.46, u_a/ec_ready hold         32.8 / 26.2
-func   FF      671.1 / 671.1    0.3 / 0.2      -0.46, u_a/ec_last setup         396.2 / 0.2
-shift  SS      8918.0 / 8917.9  26.2 / 26.2    -1.46, u_a/ec_ready hold         8917.9 / 26.2
-shift  FF      9450.2 / 9450.2  0.3 / 0.2      -0.46, u_a/ec_data[11] setup     9450.2 / 0.2
+func   SS      384.6 / 384.7    37.7 / 37.7    -0.73, u_a/axi_bready setup      43.4 / 28.6
+func   FF      685.9 / 686.0    9.1 / 9.1      -0.46, u_a/ec_first setup        396.2 / 9.1
+shift  SS      8864.5 / 8865.0  37.7 / 37.7    -0.73, u_a/axi_bready setup      8865.0 / 28.6
+shift  FF      9421.9 / 9422.2  9.2 / 9.1      -0.46, u_a/ec_first setup        9422.2 / 9.1
 =====  ======  ===============  =============  ===============================  ====================
 
-The worst hold slack at FF, 0.2 ps flat, is on the path from ec_data[62] of
+The worst hold slack at FF, 9.1 ps flat, is on the path from ec_data[49] of
 ``u_a`` into the model check's own capturing register, and depends on that
 top's clock tree.
 
@@ -458,11 +458,11 @@ Scan
 
 Scan is full, with eight chains from scan_in[k] to scan_out[k]. Each scan_out
 is driven through an AND with scan_mode and is low while scan_mode is low.
-The six reset synchronizer flops and the 50 spare flops (Spare cells) are on
-no chain. The chains are described
-for ATPG in ``views/txd_scan.def`` (DEF SCANCHAINS, flops in shift order
-under the component names of the final DEF, with the polarity of each flop),
-summarized in ``views/txd_scan.txt``.
+The six reset synchronizer flops are on no chain, and the 60 spare flops
+(Spare cells) are on the chains of their clocks like any other flop. The
+chains are described for ATPG in ``views/txd_scan.def`` (DEF SCANCHAINS,
+flops in shift order under the component names of the final DEF, with the
+polarity of each flop), summarized in ``views/txd_scan.txt``.
 
 ==========  =========  =========  ============================================
 mode        scan_mode  scan_en    clock pins and resets
@@ -475,26 +475,28 @@ capture     1          0          test clock pulses of the pattern, rst_n and
 functional  0          0          clk at 1.0 ns, axi_clk at 2.0 ns
 ==========  =========  =========  ============================================
 
-In shift scan_en opens all 17 clock gates. In capture each unit and
-rate-table gate follows its enable flop, which is itself on a chain, and each
-SRAM gate follows its SRAM's chip enable. The scan shift check shifted all
-eight chains at their traced lengths and polarities on the final netlist.
+In shift scan_en opens all 29 clock gates, the 17 in use and the 12 spare
+ones. In capture each unit and rate-table gate follows its enable flop, which
+is itself on a chain, each SRAM gate follows its SRAM's chip enable, and the
+spare gates stay closed, because their enables are tied low. The scan shift
+check shifted all eight chains at their traced lengths and polarities on the
+final netlist.
 
 =====  ========  =====  =============
 chain  clock     flops  polarity
 =====  ========  =====  =============
-0      axi_clk   870    non-inverting
-1      clk       827    inverting
-2      clk       827    inverting
-3      clk       827    inverting
-4      clk       828    non-inverting
-5      clk       827    inverting
-6      clk       827    inverting
-7      clk       828    non-inverting
+0      axi_clk   886    non-inverting
+1      clk       833    inverting
+2      clk       834    non-inverting
+3      clk       833    inverting
+4      clk       834    non-inverting
+5      clk       833    inverting
+6      clk       834    non-inverting
+7      clk       834    non-inverting
 =====  ========  =====  =============
 
-The chains hold 6,661 flops, as in release 1.0, and their lengths lie within
-4.9% of each other (``views/txd_scan.txt``). No chain crosses between clocks, and there are no
+The chains hold 6,721 flops, and their lengths lie within 6.0% of each other
+(``views/txd_scan.txt``). No chain crosses between clocks, and there are no
 lock-up latches. scan_in[0] and scan_out[0] are timed against axi_clk in the
 shift models, the other scan pins against clk.
 
@@ -502,15 +504,14 @@ Chaining the two copies
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 When scan_out[k] of one copy drives scan_in[k] of the other, the chip has eight
-chains of 1,654 to 1,740 flops, and each of them is non-inverting, since the
+chains of 1,666 to 1,772 flops, and each of them is non-inverting, since the
 two halves of a chain have the same polarity. Chain 0 then runs from axi_clk
 flops to axi_clk flops, the others from clk to clk. The link is timed by the
-shift models. In the model check, with the pins joined directly and without
-lock-up latches, the links had at least 9,464.5 ps of setup slack at SS and
-258.6 ps (SS) and 121.0 ps (FF) of hold slack, and the models agreed with
-flat timing within 0.72 ps (run release-1.1-main, runs/release_1.1.rst, Model
-check; not read again on release 1.2). The chip must time the links with the skew of its test clock between the two
-copies.
+shift models. In the model check of run release-2.0-main, with the pins
+joined directly and without lock-up latches, the links had at least
+9,404.0 ps of setup slack at SS and 306.4 ps (SS) and 143.8 ps (FF) of hold
+slack, and the models agreed with flat timing within 0.53 ps. The chip must
+time the links with the skew of its test clock between the two copies.
 
 Leaving scan
 ~~~~~~~~~~~~
@@ -527,175 +528,176 @@ defined meaning and the predictor and the entropy coder must ignore them
 Spare cells
 -----------
 
-Spare cells for metal-only changes are placed after global placement, in 25
-groups near the cells of each unit (one group for u_wht, u_regs and each rate
-table, three for u_input, u_select and u_output, four for u_idtx, seven for
-u_dct). Each group is one row about 6 um long with 4 NAND2x1, 4 NOR2x1,
-3 INVx2, 2 BUFx2, 1 AO22x1 and 2 SDFHx1, all RVT, and its own TIELOx1 and
-TIEHIx1, so 400 gates and 50 tie cells in all, about 1% of the cells. A gate
-is named spare_<unit>_<kind>_<n>, with the unit's name less its ``u_`` (for
-example spare_input_nand_0) and kind nand, nor, inv, buf, mux or flop. The
-mux is an AO22x1, because the library has no 2:1 mux, and a spare inverter on
-the select makes one. The tie cells spare_<unit>_tielow_<g> and
-spare_<unit>_tiehigh_<g> drive the nets spare_<unit>_low_<g> and
-spare_<unit>_high_<g>. NAND inputs are tied high and every other input low,
-and all spare outputs are open. A spare flop is clocked from its unit's gated
-clock through the tree, with D, SI and SE tied low, and is on no scan chain.
+Spare cells for metal-only changes are placed after global placement, in 30
+groups near the cells of each unit, and the Floorplan chapter (Spare cells)
+gives the rule and the names. Each group holds 4 NAND2x1, 4 NOR2x1, 3 INVx2,
+2 BUFx2, 1 AO22x1 and 2 SDFHx1, each flop with an AND2x2 on its D, and its own
+TIELOx1 and TIEHIx1, all RVT. Every unit also has one spare ICGx2, and each of
+clk and axi_clk has one beside its pin with a tie cell of its own. The set is
+614 cells: 420 gates, 60 flops, 60 reset gates, 12 clock gates and 62 tie
+cells (``build/txd/place/spares.txt``).
 
-The combinational spares, the tie cells and the tie nets are dont_touch, so
-repair and the leakage swaps leave them. A metal change must clear
-dont_touch on the instance and its tie net before it reconnects a pin. The
-flops are not dont_touch, because the tree builder must connect their clock
-pins. The spares are counted in every cell, area and threshold figure from
-placement on, and left out of the synthesis and floorplan figures and the
-unit sizes. The flow checks at route and at the final stage that every
-listed spare is present, placed and tied, and ``make check-spares`` checks
-the final netlist and DEF. The list is written to
-``build/txd/place/spares.txt``.
+A spare flop is clocked by the free-running clock of its unit's domain, clk
+for the core units and axi_clk for the register file and the rate tables. It
+resets to 0 with its domain through its AND2, and it is on a scan chain. A
+spare clock gate has CLK on the free-running clock, SE on scan_en, ENA tied
+low and GCLK open, so a change can add a gated clock in a unit or at the
+root. The gates, reset gates, tie cells and tie nets are dont_touch, and a
+metal change must clear dont_touch on the instance and its tie net before it
+reconnects a pin. The flops and clock gates are not dont_touch, because the
+tree builder connects their clock pins. The flow checks at route and at the
+final stage that every listed spare is present, placed and tied, and ``make
+check-spares`` checks the final netlist and DEF.
 
-The groups stand as release 1.1 placed them (run release-1.1-main), and
-release 1.2 moved none of them. The centre of each group is given in block
-coordinates as placement reported it.
+The centre of each group is given in block coordinates from the final DEF of
+release 2.0, and the spare clock gates stand at their own sites.
 
-===========  ======  =====  =========  ==============================  ============================================
-unit         groups  gates  tie cells  spare flops clocked by          group centres (um)
-===========  ======  =====  =========  ==============================  ============================================
-u_input      3       48     6          ``u_gate_input.u_icg``          (16.9, 53.5), (20.0, 77.8), (59.0, 74.5)
-u_dct        7       112    14         ``u_gate_dct.u_icg``            (26.2, 98.8), (53.4, 49.1), (58.5, 28.9),
-                                                                       (81.7, 99.1), (84.4, 54.0), (115.5, 86.4),
-                                                                       (116.9, 51.3)
-u_idtx       4       64     8          ``u_gate_idtx.u_icg``           (42.3, 92.9), (44.7, 66.7), (63.0, 88.6),
-                                                                       (102.7, 35.6)
-u_wht        1       16     2          ``u_gate_wht.u_icg``            (76.0, 70.5)
-u_select     3       48     6          ``u_gate_select.u_icg``         (120.0, 65.9), (131.1, 87.2), (138.9, 68.0)
-u_output     3       48     6          ``u_gate_output.u_icg``         (99.9, 34.8), (150.5, 39.4), (163.6, 10.3)
-u_regs       1       16     2          ``u_gate_regs.u_icg``           (126.1, 95.8)
-u_rate_dct   1       16     2          ``u_rate_dct.u_gate.u_icg``     (103.2, 92.6)
-u_rate_idtx  1       16     2          ``u_rate_idtx.u_gate.u_icg``    (70.9, 77.8)
-u_rate_wht   1       16     2          ``u_rate_wht.u_gate.u_icg``     (92.9, 77.2)
-all          25      400    50
-===========  ======  =====  =========  ==============================  ============================================
+===========  ======  =====  =========  ==============  ============================================
+unit         groups  gates  tie cells  spare clock     group centres (um)
+                                       gate (um)
+===========  ======  =====  =========  ==============  ============================================
+u_input      3       42     6          (20.1, 75.3)    (16.7, 75.2), (17.7, 56.5), (55.6, 79.2)
+u_dct        7       98     14         (78.6, 57.2)    (44.4, 53.9), (51.6, 70.0), (59.0, 35.7),
+                                                       (74.1, 57.3), (94.6, 62.5), (114.2, 56.7),
+                                                       (130.9, 53.3)
+u_idtx       4       56     8          (46.6, 94.5)    (27.6, 86.6), (43.8, 94.4), (67.4, 92.3),
+                                                       (100.8, 35.9)
+u_wht        2       28     4          (50.3, 68.9)    (46.3, 69.1), (92.3, 80.2)
+u_select     3       42     6          (143.0, 96.4)   (118.9, 94.1), (139.8, 96.6), (141.3, 78.0)
+u_output     3       42     6          (153.4, 43.7)   (96.3, 31.8), (149.8, 44.1), (161.9, 8.8)
+u_regs       2       28     4          (133.7, 81.3)   (129.2, 80.8), (145.4, 96.0)
+u_rate_dct   2       28     4          (130.6, 74.5)   (116.5, 74.3), (126.8, 74.6)
+u_rate_idtx  2       28     4          (88.5, 88.0)    (85.3, 88.0), (88.8, 79.7)
+u_rate_wht   2       28     4          (113.5, 83.7)   (95.4, 81.0), (110.1, 83.8)
+clk          -       -      1          (80.1, 105.3)
+axi_clk      -       -      1          (93.3, 106.1)
+all          30      420    62         12
+===========  ======  =====  =========  ==============  ============================================
+
+Each group's centre is the middle of its cells in x and their mean row in y,
+and a gate count here is the group's 14 gates without its flops and reset
+gates. Release 2.0 has used no spare.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is release 1.1's routed layout with three spares of u_regs
-connected in metal (runs/release_1.2.rst gives the patch). Every other group
-is as placed. The u_regs group now has 3 NAND2, 4 NOR2, 2 INV, 2 BUF and 2
-SDFH left, and no AO22.
+A metal-only stepping of release 2.0 starts from this checkout's routed
+layout, which stays as built, and changes only wires and vias on the lower
+metal layers. ``make trial`` (``flow/stepping.mk``) takes the routed build as
+its base and works in a folder of its own. It applies a patch of pin moves to
+the base's routed database with the metal-only stage of the flow, routes the
+touched nets again, compares the DEF and every base layer of the GDS with the
+base's, times every endpoint in the fan-out of the touched nets before and
+after in both modes at SS and FF, synthesizes a copy of the RTL with the
+stepping's version byte for the equivalence check, and signs the result off
+with its own configuration. The patch may change M2, M3, V1 and V2, and M1
+only as the lower layer of V1.
 
-==========  ========================  ==============================================
-ID bit      in the 1.2 layout         a later metal-only stepping
-==========  ========================  ==============================================
-0           spare_regs_nand_0 pin B   moves that pin from spare_regs_low_0 to
-            on the tie-low net        spare_regs_high_0
-1           spare_regs_mux_0 pin B2   moves that pin from spare_regs_high_0 to
-            on the tie-high net       spare_regs_low_0
-2 to 7      folded into the read      needs an AND of the ID select (net _27367_)
-            multiplexer               with a tie level, ORed into the bit's read
-                                      term: three or four gates a bit
-==========  ========================  ==============================================
+Each bit of the version byte has its own TIEHI and TIELO and a buffer whose
+input sits on the net of the tie that gives the bit's value (Interface
+chapter, Register interface). Placement keeps the ties, the buffer and their nets, so
+a bit flips by one pin move: the buffer's input moves to the other tie net.
+``make stepping-patch`` writes the patch for a version byte from the base's
+final DEF. The committed patch ``flow/eco/trial_2_0.txt`` takes 0x20 to 0xDF
+by eight moves, one on the A pin of each bit's buffer
+(``u_regs.g_version[k].u_tie.u_buffer``), and it names the base by the
+SHA-256 sum of its final DEF, which begins ``4a5730739a1d`` as in run
+release-2.0-main. The Trial stepping of release 2.0 run record gives the
+trial's figures on this layout.
 
-The spares left in u_regs make two more such bits (a NAND2 tied high serves
-as an inverter). Further bits take gates from the u_select group at
-(131.1, 87.2) or the u_rate_dct group at (103.2, 92.6). The spare flops are
-clocked only by their units' gated clocks, have no reset and are on no scan
-chain, and there is no spare clock gate, so a change that needs a flop on
-the ungated clock, a reset flop or a new gate enable has no spare for it
-until new base layers add one.
+A change that needs more than a version bit takes gates from the group of its
+unit. A fix to a gate enable, an SRAM enable or the AXI side can use a spare
+flop on the free-running clock, which resets with its domain and is on a
+chain, and a new gated clock can use the unit's spare clock gate. The set has
+no spare SRAM gate or reset synchronizer stage.
 
 Power
 -----
 
 Power at TT (0.70 V, 25 C) of one copy, from ``views/txd_power.rpt`` of
-release 1.2 (run release-1.2-main, rebuilt equal in run release-1.2-clean). The
-sustained window paces one block every 8 cycles over the 12 contexts, and the
-idle window has no blocks.
+release 2.0 (run release-2.0-main). The sustained window paces one block
+every 8 cycles over the 12 contexts, and the idle window has no blocks.
 
 ========================  ==============  ==============
 part                      sustained       idle
 ========================  ==============  ==============
-SRAMs (7)                 13.994 mW       0.902 mW
-u_inbuf0                  1.651 mW        0.129 mW
-u_inbuf1                  1.652 mW        0.129 mW
+SRAMs (7)                 13.995 mW       0.902 mW
+u_inbuf0                  1.650 mW        0.129 mW
+u_inbuf1                  1.651 mW        0.129 mW
 u_rec_idtx                1.820 mW        0.129 mW
-u_rec_dct                 2.599 mW        0.129 mW
+u_rec_dct                 2.600 mW        0.129 mW
 u_lvl_wht                 1.922 mW        0.129 mW
 u_lvl_idtx                1.743 mW        0.129 mW
-u_lvl_dct                 2.608 mW        0.129 mW
-clock network (270)       3.373 mW        0.305 mW
-registers (6,717)         7.784 mW        0.189 mW
-other logic (31,892)      4.404 mW        0.004 mW
-standard cells (38,879)   15.561 mW       0.499 mW
-total                     29.555 mW       1.401 mW
+u_lvl_dct                 2.609 mW        0.129 mW
+clock network (288)       3.568 mW        0.436 mW
+registers (6,739)         7.792 mW        0.255 mW
+other logic (32,236)      4.424 mW        0.005 mW
+standard cells (39,263)   15.784 mW       0.696 mW
+total                     29.779 mW       1.598 mW
 ========================  ==============  ==============
 
-Idle standard-cell power is 3.2% of the sustained figure, against the
-block's limit of 15%. With the SRAMs, an idle copy draws 4.7% of its
-sustained power, 1.401 mW, of which 0.902 mW is SRAM leakage. In release
-1.0, with the SRAM clock pins on the ungated root tree, an idle copy drew
-20.324 mW. Each SRAM now sits behind its own clock gate, opened by its chip
-enable in the cycle of an access, and its clock pin did not toggle in the
-idle window. The SRAM figures rest on the kit's
+Idle standard-cell power is 4.4% of the sustained figure, against the
+block's limit of 15%. With the SRAMs, an idle copy draws 5.4% of its
+sustained power, 1.598 mW, of which 0.902 mW is SRAM leakage. The registers
+include the 60 spare flops, which run on the free-running clocks, and the 12
+spare clock gates, which drive no load. Each SRAM sits behind its own clock
+gate, opened by its chip enable in the cycle of an access, and its clock pin
+did not toggle in the idle window. The SRAM figures rest on the kit's
 typical-only SRAM Liberty and are estimates. That Liberty charges 2.69 pJ for
 every cycle at the clock pin, whether or not the SRAM is read or written. The
 sign-off command's figure, which averages the whole workload run and adds
-3 mW for each SRAM, is 44.050 mW in run release-1.2-clean (43.877 mW in
-release 1.1 and 53.558 mW in release 1.0). The rise from release 1.1 comes
-from the netlist SRAM model of release 1.2, whose read data turns unknown
-outside the cycle after a read, and the power run counts those transitions
-as toggles (runs/release_1.2.rst).
+3 mW for each SRAM, is 44.272 mW in run release-2.0-main.
 
-The sign-off command's static drop on the release 1.2 layout in run
-release-1.2-clean is 1.90% on VDD (13.3 mV, at u_rec_dct) and 2.12% on VSS
-(14.9 mV, at u_inbuf0), against the
-block's limit of 3% per rail, which is its share of the chip's budget. It
-was computed at TT with the workload's activity, each SRAM at its Liberty
-power and the 3 mW of the limits, and the 20 feed points of each net under
-Supply as the only sources. Bump alignment gives the drop at other
-alignments and orientations. A sparser bump array over the block is not
-allowed.
+The sign-off command's static drop on the release 2.0 layout in run
+release-2.0-main is 1.897% on VDD (13.3 mV, at u_rec_dct) and 2.109% on VSS
+(14.8 mV, at u_inbuf0), against the block's limit of 3% per rail, which is
+its share of the chip's budget. It was computed at TT with the workload's
+activity, each SRAM at its Liberty power and the 3 mW of the limits, and the
+20 feed points of each net under Supply as the only sources. Bump alignment
+gives what is known of the drop at other alignments and orientations. A
+sparser bump array over the block is not allowed.
 
 Sign-off notes
 --------------
 
-The views in this chapter are of the release 1.2 layout (38,879 placed
-cells), which is release 1.1's routed layout with the metal-only change of
-the version byte (Spare cells, Metal-only changes). Release 1.1 carries the
-RTL change of commit 6c06dfd, which puts a clock gate in front of each SRAM
-macro, opened by its chip enable, a buffer beside each clock pin, the port
-buffers on the reset pins, an empty row along the south edge with the M9
-straps cut to the die edge, the IDTX and WHT rate tables beside their lanes
-and 25 groups of spare cells. The whole sign-off with its frozen check passed
-on the release 1.2 layout with no check left unrun: SIGNOFF PASS with 31
-checks in run release-1.2-main, whose record check only wrote its figures,
-and with 32 checks, the record compared, in run release-1.2-clean. The
-frozen check found no cell added, removed, moved or resized and seven nets
-routed again. What the sign-off does not cover is listed under Open items.
+The views in this chapter are of the release 2.0 layout (39,263 placed cells,
+34,416 cells after synthesis), laid out by the flow from the synthesis of
+the RTL with version byte 0x20. The whole sign-off passed on it in run
+release-2.0-main: SIGNOFF PASS with 30 checks passed and frozen, antenna,
+levels and record not applicable. No check was left unrun. The frozen check
+does not apply, because release 2.0 has new base layers, and the record
+check wrote its 19 figures to runs/signoff.csv without comparing them. The
+fault check planted nine faults, and each was caught. A tenth, the clock gate
+fault of the idle power check, is planted only by a release run. The worst
+slacks are +48.5 ps of setup (func SS, inside ``u_dct.u_inv_row``) and
++11.6 ps of hold (func and shift FF, into an SI pin in ``u_input``). What the
+sign-off does not cover is listed under Open items.
 
 Open items
 ----------
 
-- The chip's bump plan must confirm the bump array under Supply. The drop
-  was run at the 14 alignments under Bump alignment, which move the array in
-  steps of 25 um, and not between them.
+- The chip's bump plan must confirm the bump array under Supply. On release
+  2.0 the drop was run at one alignment of the bump array, R0 with VDD at
+  (25, 25), and ``make ir-phases`` has not yet been run on this layout, so
+  the other 13 alignments under Bump alignment and the mirrored orientations
+  rest on release 1.1's figures. No release was run between the alignments.
 - No timing of the real chip top with the two copies has been run. The model
   check covers a small top with registers at the pins.
 - The skew between the clk and axi_clk pins is a requirement on the chip's
   clock tree that the block cannot check (Clocks, Clock pin skew).
 - The sign-off command's DRC deck runs on 40 of the die's 198 windows a
-  draw. On the release 1.2 layout 49 draws (the default and seeds 1 to 48,
-  run release-1.2-main) covered 166 windows, all without a marker beyond the
-  rules that stock blocks also break. The other 32 windows, most of them
-  over the SRAM row, were not checked (runs/release_1.2.rst, DRC coverage).
-- The RTL comparison is not a full proof. 595 of its 20,622 compare points
+  draw. On release 2.0 the default draw of run release-2.0-main found no
+  marker beyond the rules that stock blocks also break, and the 158 windows
+  outside it are not checked by that run.
+- The RTL comparison is not a full proof. 596 of its 20,655 compare points
   (the dequantizer's product bits) rest on 64 random runs of 20,000 cycles
-  (run release-1.2-clean).
+  (run release-2.0-main).
 - LVS and the equivalence proof treat the SRAMs as black boxes. The GDS
   holds each SRAM as an empty cell of its LEF size, because the kit ships no
   layout for these macros, so the chip's GDS merge must supply them.
 - The SRAM views are typical only, so timing, power and drop on the SRAMs
-  are estimates.
+  are estimates. The hold slack at the SRAM inputs at FF, at least +25.0 ps
+  (u_lvl_idtx, ``make macro-hold``), is an estimate for the same reason.
 - The kit defines no antenna rules, and the abstract has no antenna data.
 - The capture cycle is not timed by any mode of the block's constraints, and
   scan_en has no arc in either model, so its switch between shift and
@@ -711,18 +713,16 @@ Open items
   at that pin. Only the layout tool's read-back is held to the layout's
   slack (Hand-off views chapter, Read-back checks).
 - The model check does not check the minimum period and pulse width arcs,
-  the pin limits of the models or power. On an earlier layout the model
-  writer gave ec_ready a falling hold arc 2.9 ps above the timer's worst
-  path, for a cause not found. On the release 1.1 layout ec_ready hold lies
-  1.46 ps below flat timing at SS, the largest difference of the check, and
-  the arc was not examined again. Release 1.2 gives the same difference.
+  the pin limits of the models or power. On release 2.0 its largest
+  difference is 0.73 ps pessimistic, on axi_bready setup at SS.
 - No make rule reads the SCANCHAINS section back into a layout tool, and no
   run record holds such a read-back.
-- Release 1.2 is the first metal-only change made with the spare cells. Its
-  timing was compared with release 1.1's at every endpoint in the fan-out of
-  the touched nets (runs/release_1.2.rst, Fan-out of the touched nets), but
-  the sign-off command itself compares only the worst path of each check.
-- Two mutants survive, both shown to change no output.
+- Release 2.0 has no metal-only stepping. The trial stepping checks that one
+  can be made on this layout (Spare cells, Metal-only changes), and the
+  sign-off command compares only the worst path of each check, so a later
+  stepping needs its own fan-out timing.
+- Two mutants survive in run release-2.0-main, the same two that were shown
+  to change no output (Verification chapter, Mutants).
 - The synthesized size is about a fifth below the planned 43,500 logic
   cells (Plan, Size), and the outline is the one sized from the synthesis
   of the frozen RTL.
