@@ -104,8 +104,8 @@ are ignored, since the registers sit at word addresses. No combinational path
 crosses the block, so every output is timed from a clock edge. in_ready has
 arcs from both clocks, because RUN and a held rate-table write in the register
 file act on it in the same cycle (Interface chapter). The figures are those of
-the release 1.2 layout (run release-1.2-clean, runs/release_1.2.rst), and the
-same as in releases 1.0 and 1.1.
+the release 2.0 layout (run release-2.0-main), and the counts are the same as
+in releases 1.0 to 1.2.
 
 Constraints
 -----------
@@ -144,7 +144,9 @@ and a ``[[rebuilt]]`` entry of its own.
 The views are reproducible. In run release-clean of release 1.0
 (runs/release_1.0.rst) a clean clone built all eleven views equal to the
 committed ones, and a GDS, netlist and SPEF with the same SHA-256 sums as run
-release-main. The GDS view is a copy of the final GDS, and the merge
+release-main. For release 2.0 the sign-off's rebuilt check of run
+release-2.0-main found all eleven equal to the build, and the clean run,
+release-2.0-clean, is expected to give the same files. The GDS view is a copy of the final GDS, and the merge
 (``scripts/gds_merge.py``) writes no time stamps into its library and
 structure headers, so one DEF always gives the same file.
 
@@ -155,13 +157,13 @@ Read-back checks
 six sessions: the functional mode at SS, and the shift mode at SS and at FF
 with that corner's shift model, each once in OpenROAD (``openroad``) and once
 in the layout tool. OpenROAD alone reads back the abstract and the functional
-models. The figures are those of the release 1.2 layout (run
-release-1.2-clean, runs/release_1.2.rst).
+models. The figures are those of the release 2.0 layout (run
+release-2.0-main).
 
 ========================  ===========================================================  ==========================
 view                      check                                                        result
 ========================  ===========================================================  ==========================
-``txd.gds``               KLayout reads it, one top cell ``txd``, no shape outside     pass, 234 cells, 43 layers
+``txd.gds``               KLayout reads it, one top cell ``txd``, no shape outside     pass, 231 cells, 43 layers
                           the abstract's size
 ``txd.lef``               size equals the final DEF's die, signal pins equal the       pass, 403 pins
                           netlist's ports in name and direction, VDD and VSS present
@@ -174,23 +176,23 @@ view                      check                                                 
 ``txd_shift_ff.lib``      every scan_out clock-to-output arcs, from the clock that     scan_in[0] and scan_out[0]
                           times that port on the netlist at 100 MHz                    on axi_clk, the others on
                                                                                        clk
-``txd.v``                 links against the kit's libraries of the corner and the      pass, 38,886 instances
+``txd.v``                 links against the kit's libraries of the corner and the      pass, 39,270 instances
                           SRAM views
-``txd.spef``              every driver without parasitics is on a net without a        pass, 442 unannotated, none
+``txd.spef``              every driver without parasitics is on a net without a        pass, 475 unannotated, none
                           load, and none is partly annotated                           loaded
-``txd.spef``,             on ``txd.v`` at SS: every register clock pin reached by a    pass, 6,724 clocked,
-``txd_func.sdc``          clock edge that triggers it, setup and hold WNS within       +32.8 ps and +39.6 ps
-                          0.5 ps of the layout's own with the source SDC, the same     against +32.8 ps and
-                          unconstrained endpoints and unannotated drivers, both        +39.6 ps
+``txd.spef``,             on ``txd.v`` at SS: every register clock pin reached by a    pass, 6,734 clocked,
+``txd_func.sdc``          clock edge that triggers it, setup and hold WNS within       +42.5 ps and +28.6 ps
+                          0.5 ps of the layout's own with the source SDC, the same     against +42.5 ps and
+                          unconstrained endpoints and unannotated drivers, both        +28.6 ps
                           slacks met
-``txd_shift.sdc``         the same in shift mode at SS, and at FF without the          pass, SS +738.3 ps and
-                          comparison of slack                                          +39.6 ps, FF +853.7 ps and
-                                                                                       +12.4 ps
+``txd_shift.sdc``         the same in shift mode at SS, and at FF without the          pass, SS +735.3 ps and
+                          comparison of slack                                          +28.6 ps, FF +855.5 ps and
+                                                                                       +12.1 ps
 ========================  ===========================================================  ==========================
 
 Both readers check the clocks, the parasitics and the constraints as the table
 gives, but only the layout tool's worst slacks at SS are held to the layout's,
-whose figures are taken at SS. OpenROAD's (+32.9 ps setup and +39.6 ps hold in
+whose figures are taken at SS. OpenROAD's (+43.4 ps setup and +28.7 ps hold in
 the functional mode at SS) must only be met, because OpenSTA in ``openroad``
 times an output delay from the late clock arrival at its reference pin, where
 the layout tool takes the early one.
@@ -204,42 +206,41 @@ untimed. The OpenROAD sessions therefore read run-time copies of the kit's
 sequential Liberty files without that condition, which the check writes to
 ``build/txd/views/open_libs/``. The sign-off command's own timing reaches
 these registers in shift, and its worst shift hold path at SS in run
-release-1.2-clean ends at ``u_dct.u_inv_row.odd_major[0]/SI``, behind the
-DCT_DCT gate. Every session fails on a register clock pin that no clock
+release-2.0-main ends at ``u_select.ring_word[2][6]/SI``, behind the
+selector's gate. Every session fails on a register clock pin that no clock
 reaches in the sense that triggers it. The shift mode at FF in OpenROAD gave,
-in run release-1.2-clean:
+in run release-2.0-main:
 
 .. code-block:: text
 
    views: OpenSTA reads 2 libraries from copies, 20 clock gate arcs without the condition ENA + SE
-   views: txd_shift.sdc at FF: 6724 register clock pins, 0 without a clock
-   views: txd_shift.sdc and txd.spef on txd.v at FF: setup_wns_ps 853.7, layout at SS 738.3, not compared
-   views: txd_shift.sdc and txd.spef on txd.v at FF: hold_wns_ps 12.4, layout at SS 39.6, not compared
+   views: txd_shift.sdc at FF: 6734 register clock pins, 0 without a clock
+   views: txd_shift.sdc and txd.spef on txd.v at FF: setup_wns_ps 855.5, layout at SS 735.3, not compared
+   views: txd_shift.sdc and txd.spef on txd.v at FF: hold_wns_ps 12.1, layout at SS 28.6, not compared
    views: txd_shift.sdc: setup and hold met at FF
    views: shift checks at FF by the open reader passed
 
 Note that the sign-off command and the layout tool also read an output budget
 given with ``-reference_pin`` differently. At SS in the functional mode the
-sign-off command of run release-1.2-clean gives +64.7 ps on its worst output
+sign-off command of run release-2.0-main gives +72.9 ps on its worst output
 path, from the last stage of the core reset synchronizer
 (``u_rst_sync_core.sync_stage3``) to rec_valid. The layout tool's read-back
-gives +32.8 ps as the worst setup slack of the whole block and names no path,
+gives +42.5 ps as the worst setup slack of the whole block and names no path,
 so its slack on this path cannot be read from the views' logs. Both readings
 are met.
 
-Of the 442 drivers without parasitics, 397 are the outputs of the spare gates
-(Integration notes, Spare cells) that connect to nothing. Release 1.1 had
-445, and the three spares that release 1.2 connects now drive nets with
-parasitics. The other 45 are
-outputs of full adders (FAx1) that nothing reads, 44 inverted carries (CON)
-and one inverted sum (SN). In the final DEF each of these nets connects to
-that adder pin alone and has no wire, so extraction writes no ``*D_NET`` for
+Most of the 475 drivers without parasitics are the open outputs of the spare
+gates and spare clock gates (Integration notes, Spare cells), and the others
+are outputs that nothing reads, such as the inverted carries (CON) of full
+adders (FAx1). The split by kind was not counted again on release
+2.0. In the final DEF each of these nets connects to that pin alone and has
+no wire, so extraction writes no ``*D_NET`` for
 it. Every net of the final DEF that connects two or more pins has a
 ``*D_NET`` in ``txd.spef``. The read-back was seen to fail on a copy of an
 earlier ``txd.spef`` without the ``*D_NET`` of one loaded net (``_11478_``,
 from the sum output of the same kind of adder to an AO32 input), also with
 the layout's unannotated count raised to match. The whole sign-off of run
-release-1.1-main plants the same kind of fault (``spef_net_dropped``), and
+release-2.0-main plants the same kind of fault (``spef_net_dropped``), and
 the read-back failed on it with ``unannotated driver on a loaded net``.
 
 Not checked by ``make views``: the models against flat timing of a top, the
@@ -279,44 +280,44 @@ power of its output nets from the layout tool. The layout tool's own figure
 for each SRAM agrees with this count on the pins that it charges, but it
 charges nothing at the address and data pins, which the Liberty gives
 0.013 pJ a toggle (1.031 mW in the sustained window, included here). The
-clock network contains every cell whose output is a clock, which are the 253
-clock tree buffers and the 17 clock gates. Its switching power is that of the
+clock network contains every cell whose output is a clock, which are the 271
+clock tree buffers (with the two input buffers and the delay cell) and the 17
+clock gates in use. The 12 spare clock gates drive no load and count with the
+registers, as in the layout tool's own groups. Its switching power is that of the
 clock nets, whose load includes the clock pins of registers and SRAMs, while
 the internal power at a register's clock pin counts under registers. The wire
 from each clock pin of the block to its first buffer is driven from outside
 and is not counted, and neither are glitches. The report fails unless the
 parts add up to the layout tool's own power groups.
 
-The figures below come from ``views/txd_power.rpt`` of release 1.2 (run
-release-1.2-main, rebuilt equal in run release-1.2-clean), with every pin
-annotated from the dump in both windows.
+The figures below come from ``views/txd_power.rpt`` of release 2.0 (run
+release-2.0-main), with every pin annotated from the dump in both windows.
 
 ==========================  ============  ============
 part                        sustained     idle
 ==========================  ============  ============
-SRAMs (7)                   13.994 mW     0.902 mW
-u_inbuf0.u_macro            1.651 mW      0.129 mW
-u_inbuf1.u_macro            1.652 mW      0.129 mW
-u_lvl_dct.u_macro           2.608 mW      0.129 mW
+SRAMs (7)                   13.995 mW     0.902 mW
+u_inbuf0.u_macro            1.650 mW      0.129 mW
+u_inbuf1.u_macro            1.651 mW      0.129 mW
+u_lvl_dct.u_macro           2.609 mW      0.129 mW
 u_lvl_idtx.u_macro          1.743 mW      0.129 mW
 u_lvl_wht.u_macro           1.922 mW      0.129 mW
-u_rec_dct.u_macro           2.599 mW      0.129 mW
+u_rec_dct.u_macro           2.600 mW      0.129 mW
 u_rec_idtx.u_macro          1.820 mW      0.129 mW
-clock network (270 cells)   3.373 mW      0.305 mW
-of which clock nets         2.307 mW      0.149 mW
-registers (6,717)           7.784 mW      0.189 mW
-other logic (31,892)        4.404 mW      0.004 mW
-standard cells (38,879)     15.561 mW     0.499 mW
-total                       29.555 mW     1.401 mW
+clock network (288 cells)   3.568 mW      0.436 mW
+of which clock nets         2.389 mW      0.226 mW
+registers (6,739)           7.792 mW      0.255 mW
+other logic (32,236)        4.424 mW      0.005 mW
+standard cells (39,263)     15.784 mW     0.696 mW
+total                       29.779 mW     1.598 mW
 ==========================  ============  ============
 
-Idle standard-cell power is 3.2% of the sustained figure (0.499 against 15.561
-mW), against the limit of 15%. The whole block's idle power is 4.7% of its
-sustained power (1.401 against 29.555 mW), and the report gives both ratios.
-Release 1.1 gave 29.511 mW sustained. The difference comes from the netlist
-SRAM model of release 1.2, whose read data turns unknown outside the cycle
-after a read, which the power run counts as toggles. The SRAM figures rest on
-the typical-only fakeram Liberty and are estimates. That Liberty charges 2.69
+Idle standard-cell power is 4.4% of the sustained figure (0.696 against 15.784
+mW), against the limit of 15%. The whole block's idle power is 5.4% of its
+sustained power (1.598 against 29.779 mW), and the report gives both ratios.
+The 60 spare flops of release 2.0 run on the free-running clocks, so their
+clock pins toggle in the idle window too. The SRAM figures rest on the
+typical-only fakeram Liberty and are estimates. That Liberty charges 2.69
 pJ for each cycle at the clock pin whether or not the SRAM is read or written.
 Each SRAM clock pin sits behind its own clock gate, and the report lists its
 toggles in each window: 1,524 to 2,631 in the sustained window and none in the
@@ -324,26 +325,26 @@ idle one, so an idle SRAM draws only its leakage.
 
 The report also quotes sign-off's own figure, power_mw, from the sign-off
 report of the same layout, and fails if that report is missing, lacks the
-figure or names another DEF. Sign-off gives 44.050 mW on the run test=workload
-in the mode func at TT (run release-1.2-clean, 43.877 mW in release 1.1). The
-two figures differ in method, not in the layout.
+figure or names another DEF. Sign-off gives 44.272 mW on the run test=workload
+in the mode func at TT (run release-2.0-main). The two figures differ in
+method, not in the layout.
 
 =============  ===============  ==========  ==================================
 part           this report,     sign-off    sign-off figure
                sustained
 =============  ===============  ==========  ==================================
-SRAMs          13.994 mW        31.484 mW   macro_power_mw
-clock network  3.373 mW         2.749 mW    clock_power_mw
-registers      7.784 mW         6.379 mW    sequential_power_mw
-other logic    4.404 mW         3.439 mW    combinational_power_mw
-total          29.555 mW        44.050 mW   power_mw
+SRAMs          13.995 mW        31.493 mW   macro_power_mw
+clock network  3.568 mW         2.928 mW    clock_power_mw
+registers      7.792 mW         6.394 mW    sequential_power_mw
+other logic    4.424 mW         3.457 mW    combinational_power_mw
+total          29.779 mW        44.272 mW   power_mw
 =============  ===============  ==========  ==================================
 
 Sign-off adds the 3.0 mW of ``power.macro_mw`` to each of the seven SRAMs,
-21.0 mW in all, which leaves 10.484 mW from their Liberty against 13.994 mW
+21.0 mW in all, which leaves 10.493 mW from their Liberty against 13.995 mW
 here. It averages over the whole run of 2,446.5 ns, with reset, the rate
 table set-up, the first blocks and the drain, so its standard-cell figure is
-12.566 mW against 15.561 mW in the steady window. Its activity comes from a
+12.779 mW against 15.784 mW in the steady window. Its activity comes from a
 two-state simulation of its own and its parasitics from its own extraction at
 TT, where this report reads a four-state dump and the SPEF of the final stage.
 
@@ -370,42 +371,46 @@ functional  0        0          clk at 1.0 ns, axi_clk at 2.0 ns
 ==========  =======  =========  ==================================================
 
 The script fails unless every SE pin and the test enable of every clock gate
-come from scan_en through buffers, every scan flop but the spare flops is on
-exactly one chain, no spare flop is on a chain, every chained flop is a
-component of the final DEF, and the length and polarity of each chain
+come from scan_en through buffers, every scan flop is on exactly one chain,
+no flop named ``spare_*`` is on a chain, every chained flop is a component of
+the final DEF, and the length and polarity of each chain
 equal those that the scan shift simulation measured with walking bits on the
 same netlist. It also reports that scan_mode reaches only the eight AND gates
 in front of scan_out.
 
 =====  =======  =====  =============  ==================================
-chain  clock    flops  polarity       clock gates
+chain  clock    flops  polarity       clock gates (flops on the root)
 =====  =======  =====  =============  ==================================
-0      axi_clk  870    non-inverting  register file, three rate tables,
-                                      root (8)
-1      clk      827    inverting      input, DCT_DCT, IDTX, root
-2      clk      827    inverting      input, DCT_DCT, IDTX, WHT, root
-3      clk      827    inverting      input, DCT_DCT, IDTX, root
-4      clk      828    non-inverting  input, DCT_DCT, IDTX, WHT, output,
-                                      root
-5      clk      827    inverting      all six unit gates on clk
-6      clk      827    inverting      DCT_DCT, select, output, root
-7      clk      828    non-inverting  DCT_DCT, select, output
+0      axi_clk  886    non-inverting  register file, three rate tables,
+                                      root (24)
+1      clk      833    inverting      input, IDTX, root (169)
+2      clk      834    non-inverting  input, DCT_DCT, IDTX, WHT, root (7)
+3      clk      833    inverting      input, DCT_DCT, IDTX, WHT, root
+                                      (12)
+4      clk      834    non-inverting  input, DCT_DCT, IDTX, WHT, output,
+                                      root (6)
+5      clk      833    inverting      all six unit gates on clk, root
+                                      (12)
+6      clk      834    non-inverting  DCT_DCT, select, output, root (7)
+7      clk      834    non-inverting  select, output, root (7)
 =====  =======  =====  =============  ==================================
 
-The figures are those of ``views/txd_scan.txt`` of release 1.1 (run
-release-1.1-main). The chains hold 6,661 flops and their lengths lie within
-4.9% of each other. No chain crosses between clocks, so there are no lock-up
+The figures are those of ``views/txd_scan.txt`` of release 2.0 (run
+release-2.0-main). The chains hold 6,721 flops and their lengths lie within
+6.0% of each other. No chain crosses between clocks, so there are no lock-up
 latches. Every flop is an SDFH with output QN only. Links on chains 2 to 7
-also pass through 56 inverters in all, because timing repair rebuffered nets
+also pass through 78 inverters in all, because timing repair rebuffered nets
 that the chains share with the logic, so the polarity of a flop follows from
 the DEF and not from its place. In capture each unit and rate-table gate
 follows its enable flop (``enable_dct`` and the others, ``gate_enable`` in the
 rate tables), which is itself on a chain and opens the gate when it holds 1.
-Each of the seven SRAM gates follows its SRAM's chip enable. The six reset
+Each of the seven SRAM gates follows its SRAM's chip enable, and the 12 spare
+clock gates follow their enables, which are tied low. The six reset
 synchronizer flops are not scanned. With rst_n and axi_rst_n held high for
-three edges of each clock they release both resets before capture. The 50
-spare flops are on no chain, and ``txd_scan.txt`` lists them with their clock
-gates. Their D, SI and SE are tied low, so they hold 0 in shift as well.
+three edges of each clock they release both resets before capture. The 60
+spare flops (``<unit>.spare_flop_<n>``) are scan flops on the free-running
+clock of their domain and lie on the chains like any other flop. The
+root flops of each chain include them.
 
 No make rule reads the SCANCHAINS section back into a layout tool, and no run
 record holds such a read-back.
@@ -483,10 +488,10 @@ check from the registers that drive rst_n and axi_rst_n. The 10 ps of skew
 that the integration notes allow between the clk and axi_clk pins of a copy is
 added to the uncertainty of every path between the two clocks (40 ps setup, 18
 ps hold), as in the block's own constraints. The top's drivers bring each
-copy's clk pin later than its axi_clk pin by 7.6 ps at SS and 3.6 ps at FF in
-func, and by 1.0 ps and 0.6 ps in shift (runs release-1.1-main and
-release-1.2-clean), so the flat runs time the paths inside the copies with
-that skew and the allowance on top of it.
+copy's clk pin later than its axi_clk pin by 7.6 ps at SS and 3.7 ps at FF in
+func, and by 1.0 ps and 0.6 ps in shift (run release-2.0-main), so the flat
+runs time the paths inside the copies with that skew and the allowance on top
+of it.
 
 Method
 ~~~~~~
@@ -532,35 +537,34 @@ Bounds
 
 The bounds were set from the spread measured on an earlier layout and are
 kept. The figures below are the model's slack minus the flat slack on the
-release 1.1 layout, in ps, over both modes (run release-1.1-main,
-runs/release_1.1.rst, Model check).
+release 2.0 layout, in ps, over both modes (run release-2.0-main).
 
 =========================  ================  ================
 ports and check            SS                FF
 =========================  ================  ================
-inputs, setup              -0.35 to +0.24    -0.19 to +0.04
-inputs, hold               -1.46 to +0.25    -0.13 to +0.15
-outputs, setup             -0.71 to -0.05    -0.46 to -0.09
-outputs, hold              -0.26 to +0.05    -0.15 to +0.19
-scan links, setup          -0.07 to +0.28    -0.25 to +0.12
-scan links, hold           -0.72 to -0.10    -0.27 to -0.02
+inputs, setup              -0.73 to +0.25    -0.42 to +0.05
+inputs, hold               -0.27 to +0.30    -0.12 to +0.23
+outputs, setup             -0.71 to -0.06    -0.46 to -0.05
+outputs, hold              -0.25 to +0.05    -0.16 to +0.07
+scan links, setup          -0.12 to +0.25    -0.26 to +0.13
+scan links, hold           -0.53 to -0.25    -0.33 to -0.09
 =========================  ================  ================
 
-The largest difference is on ec_ready hold at SS, 1.46 ps pessimistic in
-both modes. Every other port lies within 0.72 ps at SS, and at FF the largest
-is 0.46 ps pessimistic on output setup (ec_last in func, ec_data[11] in
-shift). The ec_ready hold discrepancy was the largest when the bounds were set
-(3.6 ps pessimistic at SS and 2.3 ps at FF), and at FF it is now 0.02 ps
-optimistic. The ports on axi_clk lie within 0.60 ps.
+The largest difference is 0.73 ps pessimistic, on the setup of AXI inputs at
+SS (axi_bready and the write address bits of ``u_a``), in both modes. At FF
+the largest is 0.46 ps pessimistic on output setup (ec_first). The largest
+optimism is 0.30 ps, on input hold at SS. On the layouts of releases 1.0 to
+1.2 the largest difference was on ec_ready hold at SS (1.46 ps pessimistic
+in release 1.1), and on release 2.0 ec_ready lies inside the ranges above.
 
 Three things that the model cannot represent account for the spread.
 
 - The model gives each pin its port wire as one capacitance. The top's driver
   then sees the whole wire instead of the load behind its resistance. With
-  the buffer beside each clock pin this wire is short, and in the model run
-  the clk pin of each copy comes 0.05 ps later at SS and 0.06 ps later at FF
-  than in flat timing, and the axi_clk pin within 0.01 ps (1.3 ps, 1.2 ps and
-  0.02 ps in release 1.0). A later clock pin makes the clk registers launch
+  the buffer beside each clock pin this wire is short. On the release 1.1
+  layout the clk pin of each copy came 0.05 ps later at SS and 0.06 ps later
+  at FF in the model run than in flat timing, and the axi_clk pin within
+  0.01 ps, and this was not measured again on release 2.0. A later clock pin makes the clk registers launch
   and capture later in the model run, so the clk outputs come out
   pessimistic for setup and optimistic for hold, and the clk inputs the other
   way round. The output tables also take the external load at the pin
@@ -574,8 +578,8 @@ Three things that the model cannot represent account for the spread.
   parasitics and constraints, with or without derates. Writing the model
   again from the netlist gave the same table, and its rising arc agreed
   within 0.01 ps. The cause lies in the model writer and was not found. The
-  arc was not examined again on the release 1.0 and 1.1 layouts, where
-  ec_ready hold is still the largest difference at SS.
+  arc was not examined again on later layouts. On release 2.0 ec_ready hold
+  is no longer the largest difference.
 
 The derates add nothing here. A model arc takes the top's 5% as a whole,
 and flat timing takes 5% on each cell and wire, but 10% on an SRAM. No
@@ -588,37 +592,37 @@ the bounds were set the optimism was seen to 0.8 ps, and the bound of 2 ps is
 about twice that and a quarter of the hold uncertainty. Pessimism costs
 margin but hides nothing. The bound of 5 ps was the sum of the two
 pessimistic causes at SS then, 3.6 ps on ec_ready and 1.4 ps on the outputs.
-On the release 1.1 layout the model is at most 0.28 ps optimistic and
-1.46 ps pessimistic. A dropped arc or an arc moved by tens of picoseconds lies
+On the release 2.0 layout the model is at most 0.30 ps optimistic and
+0.73 ps pessimistic. A dropped arc or an arc moved by tens of picoseconds lies
 far outside both bounds.
 
 Results
 ~~~~~~~
 
-The figures come from the model check of run release-1.2-clean on the views of
-release 1.2, which ended in PASS with the same figures as run release-1.1-main
-on the views of release 1.1 (runs/release_1.1.rst, Model check).
-Slack is in ps, and each run time is one session on four threads.
+The figures come from the model check of run release-2.0-main on the views of
+release 2.0, which ended in PASS (``model-check: PASS, every boundary port
+within the bounds``). Slack is in ps, and each run time is one session on
+four threads.
 
 =====  ======  ===============  ===============  ============================  ============
 mode   corner  worst setup,     worst hold,      largest model - flat          run time,
                model / flat     model / flat                                   model / flat
 =====  ======  ===============  ===============  ============================  ============
-func   SS      366.4 / 366.5    26.1 / 26.2      -1.46, u_a/ec_ready hold      0.3 / 1.1 s
-func   FF      671.1 / 671.1    0.3 / 0.2        -0.46, u_a/ec_last setup      0.2 / 1.2 s
-shift  SS      8918.0 / 8917.9  26.2 / 26.2      -1.46, u_a/ec_ready hold      0.2 / 1.1 s
-shift  FF      9450.2 / 9450.2  0.3 / 0.2        -0.46, u_a/ec_data[11] setup  0.2 / 1.3 s
+func   SS      384.6 / 384.7    37.7 / 37.7      -0.73, u_a/axi_bready setup   0.2 / 2.1 s
+func   FF      685.9 / 686.0    9.1 / 9.1        -0.46, u_a/ec_first setup     0.7 / 4.0 s
+shift  SS      8864.5 / 8865.0  37.7 / 37.7      -0.73, u_a/axi_bready setup   0.5 / 4.0 s
+shift  FF      9421.9 / 9422.2  9.2 / 9.1        -0.46, u_a/ec_first setup     0.7 / 3.3 s
 =====  ======  ===============  ===============  ============================  ============
 
-The worst setup port is u_a/in_valid in func and u_a/axi_araddr[5] in shift,
-and the worst hold port is u_a/ec_data[62] in both. The scan links from
-``u_a`` to ``u_b`` have at least 9,464.5 ps of setup slack and 258.6 ps (SS)
-and 121.0 ps (FF) of hold slack, and their models agree with flat timing
-within 0.72 ps. Flat timing of the whole top, paths inside the copies
-included, gives 32.8 ps of setup slack at SS and 0.2 ps of hold slack at FF in
-func, the latter at the same boundary port, into the top's own capturing
-register. Slack on paths through the SRAMs
-rests on their typical views and is an estimate.
+The worst setup port is u_a/in_valid in func and u_a/axi_araddr[9] in shift,
+and the worst hold port is u_a/ec_data[27] at SS and u_a/ec_data[49] at FF.
+The scan links from ``u_a`` to ``u_b`` have at least 9,404.0 ps of setup
+slack and 306.4 ps (SS) and 143.8 ps (FF) of hold slack, and their models
+agree with flat timing within 0.53 ps. Flat timing of the whole top, paths
+inside the copies included, gives 43.4 ps of setup slack at SS and 9.1 ps of
+hold slack at FF in func, the latter at a boundary port, into the top's own
+capturing register. Slack on paths through the SRAMs rests on their typical
+views and is an estimate.
 
 Damaged models
 ~~~~~~~~~~~~~~
@@ -640,7 +644,7 @@ clock-to-output arcs of one output by 30 ps. The check then printed
 ``pessimistic by 32.69 ps`` for setup and ``optimistic by 28.96 ps`` for hold
 on rec_data[3] of both copies. Both runs ended with ``port checks differ from
 flat timing`` and exit status 2 from make. The whole sign-off of run
-release-1.1-main plants the first of these faults (``model_arc_dropped``), and
+release-2.0-main plants the first of these faults (``model_arc_dropped``), and
 the check failed on it with ``differ from flat timing``.
 
 Not checked: the minimum period and pulse width arcs, the pin limits of the
