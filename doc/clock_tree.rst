@@ -13,13 +13,13 @@ Structure
 ---------
 
 The unit and rate-table clock gates (ICGx2 in ``txd_clock_gate``) are the first
-sinks of each tree. Placement puts every gate beside its enable flop, near the
-middle of the die, and the tree step holds the gates on those sites while the
-tree is built. Each gate then drives a tree of its own over the registers of
+sinks of each tree. Placement puts every gate beside its enable flop, and the
+tree step holds the gates on those sites while the tree is built. Each gate then drives a tree of its own over the registers of
 its unit, so that the wires which run out to a unit switch only while its gate
 is open. The ungated registers (the capture register, in_ready, the AXI
 handshake flops, the gate enables and the reset synchronizers) hang on the
-root tree, and so do the seven SRAM clock gates.
+root tree, and so do the seven SRAM clock gates, the spare flops and the
+spare clock gates.
 
 Each SRAM macro has a gate of its own in its wrapper
 (``u_<macro>.u_gate.u_icg``), enabled by the macro's chip enable (ce). The
@@ -31,93 +31,102 @@ the gate removes change nothing at the ports. Each SRAM gate is a leaf of the
 root tree. It stands in the channel at its macro's pin edge and drives one
 BUFx12f, which drives the macro's clock pin.
 
-The spare flops (``spare_<unit>_flop_<n>``) take their unit's gated clock
-through the tree, so they draw no clock power while their unit is idle.
+The spare flops (``<unit>.spare_flop_<n>``) are clocked by the free-running
+clock of their domain, so that a metal-only change has a flop that is always
+clocked. Each unit's spare clock gate (``spare_<unit>_clock_gate``) and the
+two beside the clock pins (``spare_clk_clock_gate``,
+``spare_axi_clk_clock_gate``) are sinks of the root tree, with ENA tied low
+and GCLK open (Floorplan chapter, Spare cells).
 
 ============================  =========  ===========  ==============  ==============
 gate                          clock      registers    site, um        arrival at SS
 ============================  =========  ===========  ==============  ==============
-u_gate_input.u_icg            clk        831          53.7, 70.5      62.1 ps
-u_gate_dct.u_icg              clk        1,686        83.3, 63.7      58.4 ps
-u_gate_idtx.u_icg             clk        1,138        76.3, 66.7      59.7 ps
-u_gate_wht.u_icg              clk        158          80.4, 64.8      104.1 ps
-u_gate_select.u_icg           clk        796          83.9, 64.0      58.4 ps
-u_gate_output.u_icg           clk        1,048        124.0, 45.1     61.7 ps
-ungated                       clk        179 and 7    root tree
-                                         SRAM gates
-u_gate_regs.u_icg             axi_clk    96           140.1, 105.0    112.4 ps
-u_rate_dct.u_gate.u_icg       axi_clk    258          112.4, 102.9    102.4 ps
-u_rate_idtx.u_gate.u_icg      axi_clk    258          109.6, 102.3    75.7 ps
-u_rate_wht.u_gate.u_icg       axi_clk    258          109.6, 102.9    93.1 ps
-ungated                       axi_clk    11           root tree
+u_gate_input.u_icg            clk        825          68.5, 81.5      54.2 ps
+u_gate_dct.u_icg              clk        1,672        89.2, 74.0      55.6 ps
+u_gate_idtx.u_icg             clk        1,130        92.4, 85.3      54.3 ps
+u_gate_wht.u_icg              clk        156          92.3, 87.2      95.8 ps
+u_gate_select.u_icg           clk        790          92.4, 73.2      56.1 ps
+u_gate_output.u_icg           clk        1,042        139.3, 49.7     84.1 ps
+ungated                       clk        223, 7 SRAM  root tree
+                                         gates and 7
+                                         spare gates
+u_gate_regs.u_icg             axi_clk    94           148.3, 106.1    110.4 ps
+u_rate_dct.u_gate.u_icg       axi_clk    256          132.5, 85.1     106.1 ps
+u_rate_idtx.u_gate.u_icg      axi_clk    256          92.4, 88.6      110.4 ps
+u_rate_wht.u_gate.u_icg       axi_clk    256          133.7, 86.9     98.6 ps
+ungated                       axi_clk    27 and 5     root tree
+                                         spare gates
 ============================  =========  ===========  ==============  ==============
 
-The figures are those of release 1.1 (run release-1.1-main,
-runs/release_1.1.rst). The registers are counted in the final netlist, through
-the tree's buffers from each gate to the clock pins, and include the unit's
-spare flops (fourteen for the DCT_DCT lane, eight for the IDTX lane, six each
-for the input, selector and output, and two for each of the other gates). The
-site is the lower left corner of the gate in the final DEF. Arrivals are the
-mean of the early and late arrival at the gate's clock pin on the routed and
-extracted layout. A gate over few registers gets its clock later in the tree,
-so that its registers are balanced with the rest. Without the hold on their
-sites, the tree step moved the gates up to 29 um towards their registers and
-away from their enable flops (first placement, runs backend-no-cut and
-backend-gates-held in runs/backend_clock_tree.rst).
+The figures are those of release 2.0 (run release-2.0-main). The registers
+are the flops behind each gate in ``views/txd_scan.txt``, with the six reset
+synchronizer flops added to the root trees, and the ungated counts include
+the 44 spare flops on clk and the 16 on axi_clk. The site is the lower left
+corner of the gate in the final DEF. Arrivals are those of the final stage
+at the gate's clock pin on the routed and extracted layout at SS. A gate over
+few registers gets its clock later in the tree, so that its registers are
+balanced with the rest. Without the hold on their sites, the tree step moved
+the gates up to 29 um towards their registers and away from their enable
+flops (first placement, runs backend-no-cut and backend-gates-held in
+runs/backend_clock_tree.rst).
 
 The tree balances each macro's clock pin with the registers through its gate,
-so the SRAM gates get their clock 57 to 63 ps before the mean register
-arrival at SS. The macro pins of release 1.1 lie 1.5 to 6.4 ps after the clk
-mean at SS and 0.0 to 6.0 ps after it at FF. West to east, on the same
+so the SRAM gates get their clock 59 to 65 ps before the mean sink arrival at
+SS. The macro pins of release 2.0 lie from 1.0 ps before to 6.8 ps after the
+clk mean at SS and 1.7 to 6.8 ps after it at FF. West to east, on the same
 layout:
 
 =========================  ==============  ===================  ===================
 SRAM gate                  site, um        gate, SS / FF        macro pin, SS / FF
 =========================  ==============  ===================  ===================
-u_inbuf0.u_gate.u_icg      22.6, 41.9      147.6 / 88.9 ps      210.7 / 122.7 ps
-u_inbuf1.u_gate.u_icg      28.7, 41.6      147.7 / 89.1 ps      210.9 / 122.6 ps
-u_rec_idtx.u_gate.u_icg    57.2, 41.3      141.3 / 84.2 ps      206.0 / 118.2 ps
-u_rec_dct.u_gate.u_icg     65.8, 41.3      141.2 / 84.0 ps      206.4 / 118.2 ps
-u_lvl_wht.u_gate.u_icg     94.3, 41.3      142.3 / 85.1 ps      207.1 / 119.3 ps
-u_lvl_idtx.u_gate.u_icg    102.9, 41.0     143.9 / 82.9 ps      208.2 / 116.7 ps
-u_lvl_dct.u_gate.u_icg     139.8, 41.6     144.8 / 83.7 ps      208.5 / 117.5 ps
+u_inbuf0.u_gate.u_icg      28.1, 41.6      150.5 / 89.5 ps      216.6 / 125.5 ps
+u_inbuf1.u_gate.u_icg      30.0, 43.2      150.6 / 89.5 ps      214.7 / 124.0 ps
+u_rec_idtx.u_gate.u_icg    57.5, 41.6      153.7 / 93.2 ps      219.6 / 128.1 ps
+u_rec_dct.u_gate.u_icg     65.8, 41.3      153.4 / 93.0 ps      219.7 / 127.8 ps
+u_lvl_wht.u_gate.u_icg     92.8, 43.2      152.7 / 92.2 ps      218.8 / 127.1 ps
+u_lvl_idtx.u_gate.u_icg    102.9, 41.6     148.1 / 89.3 ps      211.9 / 123.0 ps
+u_lvl_dct.u_gate.u_icg     139.8, 41.6     150.1 / 91.0 ps      213.5 / 124.9 ps
 =========================  ==============  ===================  ===================
 
 An SRAM's ce comes from registers through a few gates, and the gate's latch
 must take it before the rising edge at the gate. ``make
-gate-enables`` times each enable at SS on the final layout. In release 1.1
-(run release-1.1-main, runs/release_1.1.rst) every enable has at least
-+274.7 ps:
+gate-enables`` times each enable at SS on the final layout. In release 2.0
+(run release-2.0-main) every enable has at least +74.7 ps:
 
 =========================  ==============  ====================================
 SRAM gate                  setup slack     from
 =========================  ==============  ====================================
-u_inbuf0.u_gate.u_icg      +290.8 ps       u_dct.read_slot[0]
-u_inbuf1.u_gate.u_icg      +326.0 ps       u_dct.step[25]
-u_rec_idtx.u_gate.u_icg    +408.7 ps       u_output.rec_idtx_rd
-u_rec_dct.u_gate.u_icg     +372.5 ps       u_output.rec_dct_rd
-u_lvl_wht.u_gate.u_icg     +274.7 ps       u_dct.step[9]
-u_lvl_idtx.u_gate.u_icg    +287.2 ps       u_dct.step[9]
-u_lvl_dct.u_gate.u_icg     +320.9 ps       u_dct.step[9]
+u_inbuf0.u_gate.u_icg      +199.7 ps       u_dct.step[25]
+u_inbuf1.u_gate.u_icg      +271.4 ps       u_dct.step[25]
+u_rec_idtx.u_gate.u_icg    +242.5 ps       u_output.rec_idtx_rd
+u_rec_dct.u_gate.u_icg     +373.3 ps       u_dct.u_recon.count[1]
+u_lvl_wht.u_gate.u_icg     +74.7 ps        u_dct.step[15]
+u_lvl_idtx.u_gate.u_icg    +101.2 ps       u_dct.step[15]
+u_lvl_dct.u_gate.u_icg     +129.7 ps       u_dct.step[15]
 =========================  ==============  ====================================
+
+The level macros' enables come from ``u_dct.step[15]``, which sits behind the
+DCT_DCT gate, through nine cells, and the worst of them, into the
+u_lvl_wht gate, leaves +74.7 ps against +274.7 ps in release 1.1. The report
+gives that path in full.
 
 Clock pins
 ----------
 
 The tree builder puts each root buffer near the middle of its sinks, which in
-release 1.1 is about 48 um south of the clk pin. In release 1.0 the chip drove
+release 2.0 is about 26 um south of the clk pin. In release 1.0 the chip drove
 the wire to the root itself, so the clk pin loaded its driver with 9.08 fF
 against 1.36 fF on axi_clk, and equal drivers on the chip would not give equal
 arrivals (Design review, H1). Once the trees are built, the tree step therefore
 inserts a buffer at each pin (``clk_input*``, ``axi_clk_input*``), which drives
 the wire to the root. The pin then sees only the input of its first cell and a
-short wire. In release 1.1 the clk pin loads 2.44 fF, of which 0.18 fF is wire,
-and the axi_clk pin 0.74 fF, of which 0.21 fF is wire, at SS. On axi_clk the
+short wire. In release 2.0 the clk pin loads 2.45 fF, of which 0.19 fF is wire,
+and the axi_clk pin 0.75 fF, of which 0.23 fF is wire, at SS. On axi_clk the
 first cell is the delay cell of the balancing below, which stands between the
 pin and the input buffer. The loads and the insertion delays of both pins are
-in the timing models. ``make clock-margin`` measures the skew between the pins
-at which the first path between the clocks fails, and the Integration notes
-give it to the chip.
+in the timing models. ``make clock-margin`` measures the largest skew between
+the pins at which every path between the clocks still passes, and the
+Integration notes give it to the chip.
 
 Insertion delay
 ---------------
@@ -125,9 +134,9 @@ Insertion delay
 The chip delivers clk and axi_clk with balanced latency, and the paths between
 them are timed at 1 ns. Both trees are therefore built to one insertion delay.
 With both input buffers in place at BUFx12f, the tree step compares the mean
-register arrivals of the two clocks at SS and FF. In release 1.1 the clk tree,
-with 5,843 sinks, came out 30.4 ps later than the axi_clk tree, with 881
-sinks, at SS and 17.3 ps later at FF.
+register arrivals of the two clocks at SS and FF. In release 2.0 the clk tree,
+with 5,845 sinks, came out 29.1 ps later than the axi_clk tree, with 889
+sinks, at SS and 16.1 ps later at FF.
 
 The later tree sets the insertion delay, which every port budget carries, so
 its input buffer is sized first for the shortest mean arrival at SS, from
@@ -137,25 +146,24 @@ BUFx8 in it, and keeps the size that brings the mean register arrivals of the
 two clocks closest at both corners. It stops when the larger of the two gaps
 is under 3 ps, when no size lowers it, or at eight cells. Last, the earlier
 tree's input buffer is sized from the same list as the later one's to trim
-what the delay cells leave. In release 1.1 clk kept its BUFx12f, and axi_clk
-got one BUFx4 delay cell and a BUFx8 input buffer, which left the gap at
-0.3 ps at SS and under 0.1 ps at FF. A second delay cell did not lower the
-larger gap and was taken out.
+what the delay cells leave. In release 2.0 clk kept its BUFx12f, and axi_clk
+got one BUFx4 delay cell and a BUFx10 input buffer, which left the gap at
+1.9 ps at SS and 0.4 ps at FF.
 
 ==================  =========  ==============  ==============
 corner              clock      after the tree  routed
 ==================  =========  ==============  ==============
-SS                  clk        212.2 ps        204.5 ps
-SS                  axi_clk    212.1 ps        207.7 ps
-FF                  clk        120.1 ps        116.7 ps
-FF                  axi_clk    120.3 ps        118.5 ps
+SS                  clk        217.8 ps        212.9 ps
+SS                  axi_clk    216.1 ps        213.1 ps
+FF                  clk        123.7 ps        121.3 ps
+FF                  axi_clk    123.3 ps        121.3 ps
 ==================  =========  ==============  ==============
 
-The table gives the mean arrival at the registers in release 1.1 (run
-release-1.1-main, runs/release_1.1.rst). The first column is the placement
+The table gives the mean arrival at the registers in release 2.0 (run
+release-2.0-main), from the clock tree and routing stages' logs. The first column is the placement
 estimate after the tree step, with its delay cells and repair, the second the
 router's extraction of the routed layout. Repair and routing after the
-balancing left axi_clk 3.2 ps later than clk at SS and 1.8 ps later at FF.
+balancing left axi_clk 0.2 ps later than clk at SS and equal to it at FF.
 
 Slew and skew
 -------------
@@ -196,45 +204,46 @@ delay that only the flow sets. The first flop of the axi_clk scan chain checks
 scan_in against axi_clk in every mode while the input budget counts from clk,
 so with axi_clk late at the chip's pins this port path failed first and set
 the chip's clock pin margin (Design review, H23). With the margin, the port
-paths of run floorplan-2.0-band-margin keep 48.6 to 66.9 ps of hold at FF,
-and the margin with the ports equals that inside the block, 41.4 ps with
-axi_clk late (runs/floorplan_2.0.rst). The tree and routing stages report the
+paths of run floorplan-2.0-band-margin kept 48.6 to 66.9 ps of hold at FF
+(runs/floorplan_2.0.rst). On the release 2.0 layout (run release-2.0-main)
+the clock pin margin with the ports equals that inside the block, 41.8 ps
+with axi_clk late and 53.8 ps with clk late, both at FF. The tree and routing stages report the
 scan inputs with this margin in place.
 
 Figures
 -------
 
-Routed layout of release 1.1 (run release-1.1-main, runs/release_1.1.rst,
-38,879 placed cells), extracted by the router:
+Routed layout of release 2.0 (run release-2.0-main, 39,263 placed cells),
+extracted by the router, from the final stage's log:
 
 ==============================  =============  =============
 figure                          SS             FF
 ==============================  =============  =============
-clk mean sink arrival           204.5 ps       116.7 ps
-clk sinks, earliest             197.1 ps       108.5 ps
-clk sinks, latest               211.2 ps       126.2 ps
-axi_clk mean register arrival   207.7 ps       118.5 ps
-largest offset from the mean    7.4 ps         9.5 ps
-largest clock pin slew          46.6 ps
+clk mean sink arrival           212.9 ps       121.3 ps
+clk sinks, earliest             208.2 ps       116.8 ps
+clk sinks, latest               220.3 ps       130.6 ps
+axi_clk mean register arrival   213.1 ps       121.3 ps
+largest offset from the mean    7.4 ps         9.3 ps
+largest clock pin slew          46.2 ps
 ==============================  =============  =============
 
-The clk sinks are its registers and the seven SRAM clock pins. The same
-layout in sign-off's timing (slack, clocks):
+The clk sinks are its registers and the seven SRAM clock pins, 5,845 in all,
+and axi_clk has 889. The same layout in sign-off's timing (slack, clocks):
 
 ==============================  ========================
 figure                          value
 ==============================  ========================
-clock latency, SS               206.2 ps
-clock skew                      16.6 ps
-port register skew              9.5 ps (limit 50 ps)
-clock slew, TT                  34.0 ps (limit 60 ps)
-setup slack                     +36.0 ps at SS
-hold slack                      +11.9 ps at FF
+clock latency, SS               214.8 ps
+clock skew                      15.0 ps
+port register skew              9.4 ps (limit 50 ps)
+clock slew, TT                  31.7 ps (limit 60 ps)
+setup slack                     +48.5 ps at SS
+hold slack                      +11.6 ps at FF
 ==============================  ========================
 
 Slack on paths to and from the SRAMs rests on their typical-only timing views
-and is an estimate. The trees took 250 clock buffers (167 BUFx12f, 72 BUFx8
-and 11 BUFx4), besides the two input buffers and the delay cell. Hold repair
-added 1,251 buffers after the tree and 559 after global routing. On the first
+and is an estimate. The trees took 268 clock buffers (191 BUFx12f, 60 BUFx8
+and 17 BUFx4), besides the two input buffers and the delay cell. Hold repair
+added 1,292 buffers after the tree and 617 in the routing stage. On the first
 placement most of them sat on scan paths into SI pins and on the SRAM inputs,
 which need 50 ps of hold (runs/backend_clock_tree.rst, Hold).
