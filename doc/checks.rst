@@ -35,9 +35,9 @@ variable           default                           use
 =================  ================================  ================================================
 
 ``check-spares`` reads the list of spare cells that placement writes to
-``$(BUILD)/place/spares.txt``, or for a metal-only change the base's list and
-the patch, whose pins it takes as connected where the patch puts them. With
-``LAYOUT_SOURCE=flow`` it reads the build's own list.
+``$(BUILD)/place/spares.txt``, or for a metal-only stepping (``make trial``)
+the base's list and the patch, whose pins it takes as connected where the
+patch puts them.
 
 The netlist runs use the SRAM models of ``tests/netlist/sram_models.sv``,
 which sign-off's gatesim also takes as the macros' models. Because each macro
@@ -47,9 +47,9 @@ taken as twice the high phase of the read's edge, and at once after a write
 or an edge with ce low. ``check-sram-reads`` runs the testbench's workload and
 idle tests on the netlist in four states and fails on an unknown level or
 reconstruction beat, on a macro that was never read and on a run in which no
-read expired (which would show an older model). The testbench compares with
-``!=``, so on its own it lets an unknown beat pass; that is why the count of
-unknown beats is this check's.
+read expired (which would show an older model). The testbench's four-state
+compares fail on such a beat too, and the check adds the count of unknown
+beats and of reads.
 
 For a placed layout, ``make own-checks NETLIST=build/txd/place/txd.v
 DEF=build/txd/place/txd.def SPEF=`` runs the same checks with parasitics
