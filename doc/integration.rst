@@ -177,17 +177,18 @@ centre, as under Supply.
 
 Release 2.0 keeps the supply straps of release 1.1, but its cells and their
 power lie elsewhere, so the drop at each alignment must be measured again.
-On release 2.0 only the first alignment has been run, as part of sign-off
-(run release-2.0-main). The other 13 have not been run on release 2.0, and
-the table gives the worst drop of each rail on the release 1.1 layout (run
-release-1.1-main, runs/release_1.1.rst) beside them.
+On release 2.0 the first alignment was run as part of sign-off (run
+release-2.0-main), and ``make ir-phases`` on the same layout ran the first
+two alignments and was stopped in the third. The other 12 have not been run
+on release 2.0, and the table gives the worst drop of each rail on the
+release 1.1 layout (run release-1.1-main, runs/release_1.1.rst) beside them.
 
 ================================  ===========  ================  ================  ================
 alignment                         feed points  2.0, VDD and VSS  VDD, 1.1          VSS, 1.1
                                   VDD / VSS
 ================================  ===========  ================  ================  ================
 R0, VDD at (25, 25)               20 / 20      1.897%, 2.109%    1.890% (13.2 mV)  2.116% (14.8 mV)
-R0, VSS at (25, 25)               20 / 20      not run           2.144% (15.0 mV)  1.887% (13.2 mV)
+R0, VSS at (25, 25)               20 / 20      2.138%, 1.894%    2.144% (15.0 mV)  1.887% (13.2 mV)
 R0, VDD at (25, 25), +25 x        23 / 24      not run           1.570% (11.0 mV)  1.820% (12.7 mV)
 R0, VSS at (25, 25), +25 x        23 / 24      not run           1.899% (13.3 mV)  1.563% (10.9 mV)
 R0, VDD at (25, 25), +25 y        26 / 33      not run           1.604% (11.2 mV)  1.687% (11.8 mV)
@@ -206,12 +207,15 @@ On release 1.1 every alignment was within the limit of 3% per rail. The worst
 was MX with VDD at (25, 25), 2.410% at the supply pins of u_inbuf0, and the
 worst point of every run lay at the supply pins of an SRAM. On release 2.0
 the first alignment gives 1.897% on VDD (13.3 mV, at u_rec_dct) and 2.109% on
-VSS (14.8 mV, at u_inbuf0), against 1.890% and 2.116% on release 1.1.
+VSS (14.8 mV, at u_inbuf0), and the second 2.138% on VDD (15.0 mV, at
+u_inbuf0) and 1.894% on VSS (13.3 mV, at u_rec_dct), each within 0.01 points
+of release 1.1's figure.
 
-R0 with VDD at (25, 25) is therefore the only alignment measured on release
-2.0. The other alignments of R0 and the mirrored orientations are expected
-to stay within the limit, as on release 1.1, but that is not shown until
-``make ir-phases`` has run on this layout (Open items). Alignments between
+R0 at either phase, with the block's origin on a corner of the array's
+cells, is therefore the only placement measured on release 2.0. The other
+alignments of R0 and the mirrored orientations are expected to stay within
+the limit, as on release 1.1, but that is not shown until ``make ir-phases``
+has run through on this layout (Open items). Alignments between
 the points of the table were not run on any release.
 
 Two copies
@@ -602,8 +606,15 @@ final DEF. The committed patch ``flow/eco/trial_2_0.txt`` takes 0x20 to 0xDF
 by eight moves, one on the A pin of each bit's buffer
 (``u_regs.g_version[k].u_tie.u_buffer``), and it names the base by the
 SHA-256 sum of its final DEF, which begins ``4a5730739a1d`` as in run
-release-2.0-main. The Trial stepping of release 2.0 run record gives the
-trial's figures on this layout.
+release-2.0-main.
+
+In run trial-2.0 (runs/trial_stepping_2.0.rst) ``make trial`` applied this
+patch to the release 2.0 layout. It moved 8 pins, left every cell as placed,
+routed 16 nets again with new wire on M2 and M3 and vias on V1 and V2, and
+left every base layer of the GDS equal to the base's. The eight endpoints in
+the fan-out, ``u_regs.read_data[0]`` to ``[7]``, lost at most 3.15 ps of
+setup (shift mode at SS) and 1.02 ps of hold (SS). The trial's sign-off passed
+every check but the record, which has no row for a trial.
 
 A change that needs more than a version bit takes gates from the group of its
 unit. A fix to a gate enable, an SRAM enable or the AXI side can use a spare
@@ -677,10 +688,10 @@ Open items
 ----------
 
 - The chip's bump plan must confirm the bump array under Supply. On release
-  2.0 the drop was run at one alignment of the bump array, R0 with VDD at
-  (25, 25), and ``make ir-phases`` has not yet been run on this layout, so
-  the other 13 alignments under Bump alignment and the mirrored orientations
-  rest on release 1.1's figures. No release was run between the alignments.
+  2.0 the drop was run at two alignments of the bump array, R0 with VDD or
+  VSS at (25, 25), so the other 12 alignments under Bump alignment, the R0
+  origins moved by 25 um and the mirrored orientations among them, rest on
+  release 1.1's figures. No release was run between the alignments.
 - No timing of the real chip top with the two copies has been run. The model
   check covers a small top with registers at the pins.
 - The skew between the clk and axi_clk pins is a requirement on the chip's
