@@ -6,9 +6,9 @@ is the same hard macro, ``txd``, with its own clocks, resets, sample stream,
 reconstruction port, entropy-coder port, register interface and scan chains.
 
 Release 2.0 is laid out anew by the flow from its own synthesis, with the ID
-register's version byte at 0x20, the spares of the Floorplan chapter (Spare cells), the placement
-guides that keep the DCT_DCT lane in one band above the macro row, and 25 ps
-of hold margin on the scan inputs in repair. The figures in this chapter are
+register's version byte at 0x20, the spare set of the Floorplan chapter
+(Spare cells), the placement guides that keep the DCT_DCT lane in one band
+above the macro row, and 25 ps of hold margin on the scan inputs in repair. The figures in this chapter are
 those of the release 2.0 layout and of the views built from it, each with the
 run that gave it. Run release-2.0-main built the layout and ran the whole
 sign-off with its record in the working checkout (SIGNOFF PASS, 30 checks,
