@@ -176,12 +176,11 @@ a copy mirrored east to west is moved 0.642 um east of that corner
 centre, as under Supply.
 
 Release 2.0 keeps the supply straps of release 1.1, but its cells and their
-power lie elsewhere, so the drop at each alignment must be measured again.
-On release 2.0 the first alignment was run as part of sign-off (run
-release-2.0-main), and ``make ir-phases`` on the same layout ran the first
-two alignments and was stopped in the third. The other 12 have not been run
-on release 2.0, and the table gives the worst drop of each rail on the
-release 1.1 layout (run release-1.1-main, runs/release_1.1.rst) beside them.
+power lie elsewhere, so the drop was measured again at every alignment:
+``make ir-phases`` on the layout of run release-2.0-main ran sign-off's ir
+check once for each (``build/signoff/ir_phases.txt``). The table gives the
+worst drop of each rail, with release 1.1's (run release-1.1-main,
+runs/release_1.1.rst) beside it.
 
 ================================  ===========  ================  ================  ================
 alignment                         feed points  2.0, VDD and VSS  VDD, 1.1          VSS, 1.1
@@ -189,34 +188,26 @@ alignment                         feed points  2.0, VDD and VSS  VDD, 1.1       
 ================================  ===========  ================  ================  ================
 R0, VDD at (25, 25)               20 / 20      1.897%, 2.109%    1.890% (13.2 mV)  2.116% (14.8 mV)
 R0, VSS at (25, 25)               20 / 20      2.138%, 1.894%    2.144% (15.0 mV)  1.887% (13.2 mV)
-R0, VDD at (25, 25), +25 x        23 / 24      not run           1.570% (11.0 mV)  1.820% (12.7 mV)
-R0, VSS at (25, 25), +25 x        23 / 24      not run           1.899% (13.3 mV)  1.563% (10.9 mV)
-R0, VDD at (25, 25), +25 y        26 / 33      not run           1.604% (11.2 mV)  1.687% (11.8 mV)
-R0, VSS at (25, 25), +25 y        34 / 27      not run           1.721% (12.0 mV)  1.580% (11.1 mV)
-R0, VDD at (25, 25), +25 x +25 y  32 / 38      not run           1.678% (11.7 mV)  1.549% (10.8 mV)
-R0, VSS at (25, 25), +25 x +25 y  37 / 34      not run           1.552% (10.9 mV)  1.645% (11.5 mV)
-MX, VDD at (25, 25)               20 / 20      not run           2.410% (16.9 mV)  1.972% (13.8 mV)
-MX, VSS at (25, 25)               20 / 20      not run           2.006% (14.0 mV)  2.296% (16.1 mV)
-MY, VDD at (25, 25)               22 / 23      not run           1.583% (11.1 mV)  1.842% (12.9 mV)
-MY, VSS at (25, 25)               22 / 23      not run           1.960% (13.7 mV)  1.614% (11.3 mV)
-R180, VDD at (25, 25)             22 / 23      not run           2.160% (15.1 mV)  1.722% (12.1 mV)
-R180, VSS at (25, 25)             22 / 23      not run           1.731% (12.1 mV)  1.967% (13.8 mV)
+R0, VDD at (25, 25), +25 x        23 / 24      1.585%, 1.819%    1.570% (11.0 mV)  1.820% (12.7 mV)
+R0, VSS at (25, 25), +25 x        23 / 24      1.897%, 1.579%    1.899% (13.3 mV)  1.563% (10.9 mV)
+R0, VDD at (25, 25), +25 y        26 / 33      1.612%, 1.688%    1.604% (11.2 mV)  1.687% (11.8 mV)
+R0, VSS at (25, 25), +25 y        34 / 27      1.722%, 1.588%    1.721% (12.0 mV)  1.580% (11.1 mV)
+R0, VDD at (25, 25), +25 x +25 y  32 / 38      1.681%, 1.554%    1.678% (11.7 mV)  1.549% (10.8 mV)
+R0, VSS at (25, 25), +25 x +25 y  37 / 34      1.557%, 1.649%    1.552% (10.9 mV)  1.645% (11.5 mV)
+MX, VDD at (25, 25)               20 / 20      2.401%, 1.983%    2.410% (16.9 mV)  1.972% (13.8 mV)
+MX, VSS at (25, 25)               20 / 20      2.017%, 2.287%    2.006% (14.0 mV)  2.296% (16.1 mV)
+MY, VDD at (25, 25)               22 / 23      1.599%, 1.841%    1.583% (11.1 mV)  1.842% (12.9 mV)
+MY, VSS at (25, 25)               22 / 23      1.958%, 1.630%    1.960% (13.7 mV)  1.614% (11.3 mV)
+R180, VDD at (25, 25)             22 / 23      2.161%, 1.735%    2.160% (15.1 mV)  1.722% (12.1 mV)
+R180, VSS at (25, 25)             22 / 23      1.745%, 1.968%    1.731% (12.1 mV)  1.967% (13.8 mV)
 ================================  ===========  ================  ================  ================
 
-On release 1.1 every alignment was within the limit of 3% per rail. The worst
-was MX with VDD at (25, 25), 2.410% at the supply pins of u_inbuf0, and the
-worst point of every run lay at the supply pins of an SRAM. On release 2.0
-the first alignment gives 1.897% on VDD (13.3 mV, at u_rec_dct) and 2.109% on
-VSS (14.8 mV, at u_inbuf0), and the second 2.138% on VDD (15.0 mV, at
-u_inbuf0) and 1.894% on VSS (13.3 mV, at u_rec_dct), each within 0.01 points
-of release 1.1's figure.
-
-R0 at either phase, with the block's origin on a corner of the array's
-cells, is therefore the only placement measured on release 2.0. The other
-alignments of R0 and the mirrored orientations are expected to stay within
-the limit, as on release 1.1, but that is not shown until ``make ir-phases``
-has run through on this layout (Open items). Alignments between
-the points of the table were not run on any release.
+Every alignment is within the limit of 3% per rail on both releases. The
+worst on release 2.0 is again MX with VDD at (25, 25), 2.401% (16.8 mV) at the
+supply pins of u_inbuf0, 0.599 points under the limit, and the worst point of
+every run lies at the supply pins of an SRAM. Every figure is within 0.03
+points of release 1.1's. Alignments between the points of the table were not
+run on any release.
 
 Two copies
 ~~~~~~~~~~
@@ -687,19 +678,18 @@ sign-off does not cover is listed under Open items.
 Open items
 ----------
 
-- The chip's bump plan must confirm the bump array under Supply. On release
-  2.0 the drop was run at two alignments of the bump array, R0 with VDD or
-  VSS at (25, 25), so the other 12 alignments under Bump alignment, the R0
-  origins moved by 25 um and the mirrored orientations among them, rest on
-  release 1.1's figures. No release was run between the alignments.
+- The chip's bump plan must confirm the bump array under Supply. The drop
+  was run at the 14 alignments under Bump alignment, and no release was run
+  between them.
 - No timing of the real chip top with the two copies has been run. The model
   check covers a small top with registers at the pins.
 - The skew between the clk and axi_clk pins is a requirement on the chip's
   clock tree that the block cannot check (Clocks, Clock pin skew).
 - The sign-off command's DRC deck runs on 40 of the die's 198 windows a
-  draw. On release 2.0 the default draw of run release-2.0-main found no
-  marker beyond the rules that stock blocks also break, and the 158 windows
-  outside it are not checked by that run.
+  draw. On release 2.0, 30 draws (the default one and seeds 1 to 25, 27, 29,
+  31 and 33) covered 150 windows with no marker beyond the rules that stock
+  blocks also break. The other 48 windows rest on the flow's own deck, run on
+  exactly those windows as a stand-in (runs/release_2.0.rst, DRC coverage).
 - The RTL comparison is not a full proof. 596 of its 20,655 compare points
   (the dequantizer's product bits) rest on 64 random runs of 20,000 cycles
   (run release-2.0-main).
