@@ -31,5 +31,5 @@ release-1.1-clean,6c06dfd,make release from a clean clone of 947cdac (PASS; rele
 release-1.2-main,e3d4026,metal-only change of 1.1 and whole sign-off with [frozen] and --record (PASS); own checks and model check PASS,36.0,0.0,11.9,0,0,5792,38879,release_1.2.rst
 release-1.2-clean,e3d4026,make release from a clean clone of 4fe010b (PASS; release bars PASS),36.0,0.0,11.9,0,0,5792,38879,release_1.2.rst
 release-2.0-main,ced3f6c,flow from synthesis to GDS and whole sign-off with --record (PASS); own checks and model check PASS,48.5,0.0,11.6,0,0,5830,39263,release_2.0.rst
-trial-2.0,ced3f6c,metal-only stepping of the 2.0 layout (version 0x20 to 0xDF) and its sign-off with [frozen] (every check but the unrecorded record passed),48.5,0.0,11.6,0,0,5830,39263,trial_stepping_2.0.rst
+trial-2.0,ced3f6c,metal-only stepping of the 2.0 layout (version 0x20 to 0xDF) and its sign-off with [frozen]; with --record SIGNOFF PASS,48.5,0.0,11.6,0,0,5830,39263,trial_stepping_2.0.rst
 release-2.0-clean,ced3f6c,make release from a clean clone of c4f4108 (PASS; release bars PASS),48.5,0.0,11.6,0,0,5830,39263,release_2.0.rst

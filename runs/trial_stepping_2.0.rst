@@ -132,7 +132,20 @@ synthesis, and the RTL comparison against the stepping's RTL passes.
 Every check passed but the record, which had no row for the trial in the
 table of sign-off figures. The six planted faults of the configuration were
 caught, ``pin_off_edge`` among them on the base's placement, and
-``spares_misconnected`` with the base's 2.0 spare list.
+``spares_misconnected`` with the base's 2.0 spare list. The sign-off then ran
+once more on the same files with ``--record``, which wrote the trial's
+figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 112 s
+   PASS  frozen       18 of 18 items passed, 156 s
+   PASS  gatesim      24 of 24 items passed, 350 s
+   PASS  rtl          7 of 7 items passed, 393 s
+   PASS  faults       6 of 6 items passed, 93 s
+   SIGNOFF PASS txd-trial: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+A later run of ``make trial`` compares its figures with that row.
 
 Not run or open
 ---------------
