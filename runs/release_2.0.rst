@@ -48,6 +48,42 @@ state, idle power, Vt mix, spare cells, SRAM reads on the netlist and the
 SRAM read-check plants), and so did the model check (``model-check: PASS``,
 worst port -0.73 ps against flat timing at func SS, ``u_a/axi_bready``).
 
+Run release-2.0-clean
+---------------------
+
+A clean clone of commit c4f4108 with an empty build folder ran ``make
+release`` in 42 min 47 s (on a machine shared with other runs): the flow from
+synthesis to GDS, the views, the whole sign-off, the own checks, the model
+check and the release bars.
+
+.. code-block:: text
+
+   PASS  faults       9 of 9 items passed, 390 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS txd: 31 passed; not applicable: frozen, antenna, levels
+   own checks passed
+   model-check: PASS, every boundary port within the bounds
+   PASS  faults       10 of 10 items passed, 390 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS txd: 31 passed; not applicable: frozen, antenna, levels
+
+The first verdict is the whole run, the second the release bars
+(``--release``), which also planted the clock gate fault of the idle power
+check. Its files equal those of run release-2.0-main byte for byte, and so
+do the eleven committed views:
+
+======================  ================================================================
+file                    SHA-256
+======================  ================================================================
+final/txd.def           4a5730739a1d0a2c1687debf7b0c8c46fd35fa04fad87a9261cebb0e43a193e3
+final/txd.gds           fdc8040c99136abbfabf834098f677633a2d46a67150b962e9c513dbbd5a08f1
+final/txd.v             c189b797669b0a615487152a87057f80213be3669001ce6f7b018de8396bdc2e
+final/txd.spef          b0480ba9296433b210946bfb0e56384de363e7a014aa8305bf5b380938c7c4d8
+======================  ================================================================
+
+The hand-off netlist and SPEF in the views equal ``final/txd.v`` and
+``final/txd.spef``. Later commits change documents and run records only.
+
 Release 1.2 against 2.0
 -----------------------
 
@@ -142,6 +178,24 @@ and 40.8 um from their lanes' named cells, and the worst lookups pass with
 +46.1 ps (IDTX) and +45.5 ps (WHT) at SS. The gate-enable paths (``make
 gate-enables``) have at least +74.7 ps.
 
+Drop at the bump alignments
+---------------------------
+
+``make ir-phases`` ran sign-off's ir check at the 14 alignments and
+orientations (three lanes side by side on this layout,
+``build/signoff/ir_phases.txt``). All pass; the worst is MX with VDD at
+(25, 25):
+
+.. code-block:: text
+
+   mx              MX, VDD at (25, 25)              20/20          2.401  16.8    u_inbuf0.u_macro (10.52, 21.168)     1.983  13.9    u_rec_dct.u_macro (72.166, 20.784)
+   mx_vss          MX, VSS at (25, 25)              20/20          2.017  14.1    u_rec_dct.u_macro (72.166, 21.168)   2.287  16.0    u_inbuf0.u_macro (10.52, 20.784)
+   worst: mx VDD 2.401 % at u_inbuf0.u_macro (10.52, 21.168), 0.599 points under the limit of 3 %
+   ir_phases: PASS
+
+Every alignment is within 0.03 points of release 1.1's figure (Integration
+notes, Bump alignment).
+
 Spare set
 ---------
 
@@ -170,3 +224,73 @@ TIELOx1 / TIEHIx1              62     -
 None of them was used by this release. ``make check-spares`` and the planted
 fault ``spares_misconnected`` (one NAND, one flop, one reset gate and one
 clock gate of u_dct misconnected) cover every kind.
+
+Trial stepping
+--------------
+
+On the layout of run release-2.0-main, ``make trial`` flipped all eight
+version bits (0x20 to 0xDF) with eight pin moves, one a bit: 0 cells added,
+removed, moved or resized, 16 nets rerouted on M2 and M3 with vias on V1 and
+V2, every base layer of the GDS equal, the largest loss of any endpoint in
+the fan-out 3.15 ps, and equivalence against the RTL built with 0xDF. Its
+sign-off with [frozen] passed (SIGNOFF PASS, 30 checks, six planted faults)
+once its figures were recorded (runs/trial_stepping_2.0.rst).
+
+DRC coverage
+------------
+
+Sign-off's drc draws 40 of the die's 198 windows. The default draw of run
+release-2.0-main and seeds 1 to 25, 27, 29, 31 and 33, each with its own
+output folder, all passed with 0 judged markers (73,279 to 79,441 stock
+markers in 20 or 21 rules that stock blocks break too). ``make drc-undrawn``
+(``scripts/drc_windows.py --undrawn-out``) placed them on the 18 by 11 grid:
+
+.. code-block:: text
+
+   drc_windows: 30 draws, 150 of 198 windows drawn at least once, 0 draws with judged markers
+   drc_windows: never drawn (column,row; column 0 west, row 0 south): 0,0 1,0 3,0 6,0 7,0 8,0 11,0 13,0 15,0 0,1 3,1 4,1 7,1 8,1 12,1 13,1 15,1 3,2 4,2 7,2 8,2 11,2 13,2 17,2 0,3 2,3 3,3 4,3 8,3 11,3 13,3 17,4 17,5 14,6 15,6 16,6 17,6 16,7 17,7 16,8 0,9 16,9 17,9 0,10 1,10 9,10 10,10 17,10
+
+The draws were stopped after seed 33, because each new draw added fewer
+than one window. The 48 windows never drawn, 31 of them along the SRAM row in
+rows 0 to 3 and most of the rest on the east and north edges, rest on the
+stand-in: ``make drc-standin`` ran the flow's own KLayout deck flat on each
+of them, cut with a 2 um halo and with the SRAM macros drawn as their LEF
+pins (48 of 48 ran, 3.3 to 41.2 s a window). Its markers by rule, beside the
+markers that sign-off counted as stock in the 1,200 window runs of the 30
+draws:
+
+=================  ========  =========  ==================
+rule               stand-in  on macros  sign-off stock
+=================  ========  =========  ==================
+ACTIVE.LUP.1       6         0          0
+LIG.LISD.S.7       20        0          4,058
+LIG.S.4-5          17        0          68,028
+M1.S.2             13        0          68,298
+M4.S.2             0         105        0
+M4.S.3             0         194        968
+M4.S.5             6         0          35,337
+M5.S.5             10        0          11,806
+M8.S.3             7,875     3,848      461,106
+M8.S.6             5,825     1,909      356,149
+M8.S.7             306       361        4,333
+M8.S.8             16        107        482
+M8.W.2             4,070     1,896      233,492
+M9.S.8             170       209        3,995
+V0.S.1             6         0          1,346
+V1.S.4             4         0          19
+V2.M3.AUX.2        6,069     0          340,071
+V4.M5.AUX.2        0         2,957      6,200
+V5.M6.AUX.2        3,254     1,873      329,089
+V6.M7.AUX.2        0         2,957      6,200
+V7.M8.AUX.2        6,069     5,957      352,755
+=================  ========  =========  ==================
+
+Every rule of the stand-in outside the macros is one that sign-off counts as
+stock, except ACTIVE.LUP.1, whose latch-up distance of 30 um reaches past the
+2 um halo. Its windows (14,6), (16,9) and (9,10) were run again with a 32 um
+halo (``scripts/drc_standin.py --halo 32``): window (16,9) then had no
+ACTIVE.LUP.1 marker, and the runs of (14,6) and (9,10) timed out after 1,800 s
+each, so those two windows stay unchecked for that rule. M4.S.2 lies only over the macros, from the macro LEF's
+own pins 24 nm from its supply stripes, which sign-off does not count in
+drawn windows over the same macros. The stand-in judges nothing, and these
+48 windows rest on it rather than on sign-off's drc.

@@ -117,8 +117,11 @@ Open and caveats:
   and seeds 1 to 25, 27, 29, 31, 33), all clean. The other 48 windows, most of
   them along the SRAM row and the east and north edges, rest on the flow's own
   KLayout deck run as a stand-in (`make drc-standin`), whose markers outside
-  the macros fall in rules that sign-off counts as stock, ACTIVE.LUP.1 aside
-  (see runs/release_2.0.rst, DRC coverage).
+  the macros fall in rules that sign-off counts as stock, ACTIVE.LUP.1 aside.
+  That latch-up rule reaches past the stand-in's 2 um halo; with a 32 um halo
+  window (16,9) was clean, and windows (14,6) and (9,10) timed out after 30
+  minutes each and stay unchecked for it (runs/release_2.0.rst, DRC
+  coverage).
 - The trial stepping (runs/trial_stepping_2.0.rst) is a record and no
   release: its views, model check, clock margin and DRC draws were not run,
   and the idle power fault, which reads the ID register, is not planted there.
