@@ -2,7 +2,7 @@ include tools/tools.mk
 
 THREADS := 8
 BUILD ?= build/txd
-SIGNOFF_CONFIG ?= signoff/txd.toml
+SIGNOFF_CONFIG ?= signoff/txd_1200.toml
 
 RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 

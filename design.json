@@ -27,8 +27,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "axi_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "axi_clk", "period_ns": 1.666, "target_ns": 1.666}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
@@ -39,9 +39,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=idle", "+test=burst", "+test=backpressure",
-                 "+test=core_reset", "+test=axi_reset", "+test=resets", "+test=regs",
-                 "+test=tables", "+test=types", "+test=errors", "+test=random +seed=7"]
+    "plusargs": ["+test=workload +version=30", "+test=idle +version=30", "+test=burst +version=30", "+test=backpressure +version=30",
+                 "+test=core_reset +version=30", "+test=axi_reset +version=30", "+test=resets +version=30", "+test=regs +version=30",
+                 "+test=tables +version=30", "+test=types +version=30", "+test=errors +version=30", "+test=random +seed=7 +version=30"]
   },
   "spec": "doc/plan.rst",
   "model": "model/txd_model.py",

@@ -1,11 +1,16 @@
 # functional mode, times in ps and loads in fF
 
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+# clk_period is the period of clk: 833 ps for the 1,200 MHz grade, which the layout is built for, unless
+# the caller sets it first (sign-off's configuration of the 1,000 MHz bin sets 1000)
+if {![info exists clk_period]} {
+  set clk_period 833
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # axi_clk comes from the chip's divide-by-two of clk and rises with every other clk edge, so it is
-# defined on its own pin with edges aligned to clk, and paths between the two are timed at 1 ns.
-create_clock -name axi_clk -period 2000 -waveform {0 1000} [get_ports axi_clk]
+# defined on its own pin with edges aligned to clk, and paths between the two are timed at one clk period.
+create_clock -name axi_clk -period [expr {2 * $clk_period}] -waveform [list 0 $clk_period] [get_ports axi_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -82,13 +87,13 @@ set_input_delay {*}$register_clock -min 0 [get_ports axi_rst_n]
 
 # rst_n is asynchronous at the pin and reaches only the first stage of its synchronizer, which takes
 # either edge a cycle late at worst, so the path is bounded to one clk period
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 
 # an asynchronous pin has no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
 
 # axi_rst_n likewise reaches only its own synchronizer, bounded to one axi_clk period
-set_max_delay 2000 -ignore_clock_latency -from [get_ports axi_rst_n]
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports axi_rst_n]
 
 # an asynchronous pin has no hold relation to axi_clk
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -1,8 +1,9 @@
 include = ["signoff/txd.limits.toml", "$bumps"]
-design = "design.json"
+design = "design_1000.json"
 
+# the 1,000 MHz bin of the layout, which is built for the 1,200 MHz grade (signoff/txd_1200.toml)
 # clk and axi_clk come from one divider on the chip, with axi_clk rising on every other
-# clk edge, and the constraints time the paths between them at 1 ns
+# clk edge, and the constraints time the paths between them at one clk period
 related_clocks = [["axi_clk", "clk"]]
 
 # another bump alignment or build is judged with -D bumps=FILE or -D layout=FOLDER
@@ -15,9 +16,11 @@ synth = "$layout/synth/txd.v"
 def = "$layout/final/txd.def"
 gds = "$layout/final/txd.gds"
 
+# the functional constraints at the bin's period
 [[mode]]
 name = "func"
 sdc = ["constraints/txd_func.sdc"]
+vars = { clk_period = "1000" }
 
 [[mode]]
 name = "shift"
@@ -44,7 +47,7 @@ modes = ["func"]
 reason = "both resets are asynchronous pins, synchronized on both edges by three flops in each domain"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,version=30"
 
 [[allow]]
 what = "unread_input"

@@ -1,0 +1,183 @@
+include = ["signoff/txd_1200.limits.toml", "$bumps"]
+design = "design.json"
+
+# the 1,200 MHz grade of the layout: clk at 833 ps, the constraints' own period
+# clk and axi_clk come from one divider on the chip, with axi_clk rising on every other
+# clk edge, and the constraints time the paths between them at one clk period
+related_clocks = [["axi_clk", "clk"]]
+
+# another bump alignment or build is judged with -D bumps=FILE or -D layout=FOLDER
+[vars]
+bumps = "signoff/txd_bumps.toml"
+layout = "build/txd"
+
+[files]
+synth = "$layout/synth/txd.v"
+def = "$layout/final/txd.def"
+gds = "$layout/final/txd.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txd_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tests/netlist/sram_models.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tests/netlist/sram_models.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the eight chains are added after the floorplan and stitched after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous pins, synchronized on both edges by three flops in each domain"
+
+[power]
+workload = "test=workload,version=30"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words at word addresses, and the byte-address bits 1:0 are ignored as the register interface specifies"
+
+# own checks, each fed one bad input
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py build/txd/final/txd.v"
+command = "make check-scan"
+says = "scan flops are on no chain"
+needs = ["build/txd/final/txd.v", "build/txd/checks/models/asap7_cells.v"]
+
+[[fault]]
+name = "valid_without_reset"
+build = "python3 tests/faults/hold_reset.py build/txd/final/txd.v 'u_output.rec_valid_q$_DFF_P_'"
+command = "make check-reset"
+says = "rec_valid unknown in"
+needs = ["build/txd/final/txd.v", "build/txd/checks/models/asap7_cells.v"]
+
+[[fault]]
+name = "clock_gate_open"
+build = "python3 tests/faults/open_clock_gate.py build/txd/final/txd.v u_gate_dct.u_icg"
+command = "make check-idle-power"
+says = "idle_power: FAIL"
+needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/final/txd.spef",
+         "build/txd/checks/models/asap7_cells.v"]
+release = true
+
+[[fault]]
+name = "slvt_over_cap"
+build = "python3 tests/faults/raise_slvt.py build/txd/final/txd.v 30"
+command = "make check-vt"
+says = "is over 25%"
+needs = ["build/txd/final/txd.v"]
+
+# -o keeps make from remaking the damaged placement, which it would do from synthesis on
+# whenever a source of those stages differs from the one that was built
+[[fault]]
+name = "pin_off_edge"
+build = "python3 tests/faults/move_pin.py build/txd/place/txd.def ec_valid west"
+command = "make -o build/txd/place/txd.def check-floorplan"
+says = "off: ec_valid (east)"
+needs = ["build/txd/floorplan/txd.def", "build/txd/place/txd.def"]
+
+# one spare of each kind in u_dct misconnected: a gate input left open, a flop on the unit's gated clock, a
+# reset gate off the reset and a clock gate off scan_en; the list is that of a layout of the flow
+[[fault]]
+name = "spares_misconnected"
+build = "python3 tests/faults/damage_spares.py build/txd/final/txd.v build/txd/place/spares.txt u_dct"
+command = "make check-spares"
+says = "in the kinds clock_gate, flop, nand, reset"
+needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/place/spares.txt"]
+
+# a stale SRAM read: one wrapper's clock gate follows the write enable, so its reads get no edge and the
+# netlist SRAM model leaves the data unknown
+[[fault]]
+name = "sram_read_dropped"
+build = "python3 tests/faults/drop_sram_read.py build/txd/final/txd.v u_rec_dct"
+command = "make check-sram-reads"
+says = "unknown output beats"
+needs = ["build/txd/final/txd.v", "build/txd/checks/models/asap7_cells.v"]
+
+# the same stale read in the synthesized netlist, which sign-off's gate-level runs read
+[[fault]]
+name = "sram_read_gatesim"
+build = "python3 tests/faults/drop_sram_read.py build/txd/synth/txd.v u_rec_dct"
+fails = "gatesim"
+
+# hand-off views kept in views/ by make views-commit, equal to those of each build
+[[rebuilt]]
+committed = "views/txd.lef"
+built = "build/txd/views/txd.lef"
+
+[[rebuilt]]
+committed = "views/txd_ss.lib"
+built = "build/txd/views/txd_ss.lib"
+
+[[rebuilt]]
+committed = "views/txd_ff.lib"
+built = "build/txd/views/txd_ff.lib"
+
+[[rebuilt]]
+committed = "views/txd_shift_ss.lib"
+built = "build/txd/views/txd_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/txd_shift_ff.lib"
+built = "build/txd/views/txd_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/txd_func.sdc"
+built = "build/txd/views/txd_func.sdc"
+
+[[rebuilt]]
+committed = "views/txd_shift.sdc"
+built = "build/txd/views/txd_shift.sdc"
+
+[[rebuilt]]
+committed = "views/vt.rpt"
+built = "build/txd/views/vt.rpt"
+
+[[rebuilt]]
+committed = "views/txd_power.rpt"
+built = "build/txd/views/txd_power.rpt"
+
+[[rebuilt]]
+committed = "views/txd_scan.def"
+built = "build/txd/views/txd_scan.def"
+
+[[rebuilt]]
+committed = "views/txd_scan.txt"
+built = "build/txd/views/txd_scan.txt"
+
+# hand-off views: a model arc dropped, and a loaded net left without parasitics; -o keeps make from
+# remaking the final layout, whose stamps it would otherwise check
+[[fault]]
+name = "model_arc_dropped"
+build = "tclsh tests/model_check/drop_arc.tcl drop 'in_desc[66]' build/txd/views/txd_ss.lib build/txd/views/txd_ss.lib"
+command = "make model-check"
+says = "differ from flat timing"
+needs = ["build/txd/views/txd.v", "build/txd/views/txd.spef", "build/txd/views/txd_ss.lib", "build/txd/views/txd_ff.lib",
+         "build/txd/views/txd_shift_ss.lib", "build/txd/views/txd_shift_ff.lib"]
+
+[[fault]]
+name = "spef_net_dropped"
+build = "python3 tests/faults/drop_spef_net.py build/txd/views/txd.spef"
+command = "make -o build/txd/final/txd.def -o build/txd/final/txd.gds -o build/txd/eco/txd.def build/txd/views/check.rpt"
+says = "unannotated driver on a loaded net"
+needs = ["build/txd/views/txd.gds", "build/txd/views/txd.lef", "build/txd/views/txd.v", "build/txd/views/txd.spef",
+         "build/txd/views/txd_ss.lib", "build/txd/views/txd_ff.lib", "build/txd/views/txd_shift_ss.lib",
+         "build/txd/views/txd_shift_ff.lib", "build/txd/views/txd_func.sdc", "build/txd/views/txd_shift.sdc",
+         "build/txd/views/check.rpt", "build/txd/final/txd.def", "build/txd/final/txd.odb", "build/txd/final/txd.gds"]
+
