@@ -133,7 +133,7 @@ check-commands:
 check-paths:
 	python3 scripts/check_paths.py
 
-ci: model-test ci-source check-commands check-paths unit bench-four-state check-sram-plants ci-flow
+ci: model-test ci-source check-commands check-paths unit bench-four-state check-unknown-plants check-sram-plants ci-flow
 
 # feed points of the static drop, from the chip's bump array over the final layout
 signoff/txd_bumps.toml: $(BUILD)/final/txd.def scripts/bump_sources.py

@@ -7,3 +7,12 @@ BENCH_FOUR_STATE = python3 tb/four_state_runs.py $(addprefix --models ,$(SIM_MOD
 .PHONY: bench-four-state
 bench-four-state: $(CELL_MODELS)
 	$(BENCH_FOUR_STATE)
+
+# all three plants, each of which must fail with the scoreboard's line for its output, and the
+# workload run without a plant, which must pass; BENCH_COPY= runs a copy of the testbench instead
+UNKNOWN_PLANTS_CHECK = python3 tb/four_state_runs.py $(addprefix --models ,$(SIM_MODELS)) --sim "$(NETLIST_SIM)" \
+  --work $(BUILD)/unknown_plants --plants $(if $(BENCH_COPY),--bench $(BENCH_COPY))
+
+.PHONY: check-unknown-plants
+check-unknown-plants: $(CELL_MODELS)
+	$(UNKNOWN_PLANTS_CHECK)

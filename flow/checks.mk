@@ -67,6 +67,7 @@ own-checks: $(CELL_MODELS)
 	$(SPARE_CHECK) || failed="$$failed check-spares"; \
 	$(SRAM_READ_CHECK) || failed="$$failed check-sram-reads"; \
 	$(MAKE) --no-print-directory check-sram-plants || failed="$$failed check-sram-plants"; \
+	$(UNKNOWN_PLANTS_CHECK) || failed="$$failed check-unknown-plants"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
