@@ -289,21 +289,37 @@ unknown value itself fails the run.
 
 ``make bench-four-state`` runs every run of ``design.json`` on the RTL in the
 four-state simulator, with the netlist SRAM model, and fails when any run
-fails. With ``PLANT=rec_data``, ``ec_data`` or ``axi_rdata`` it runs only the
-workload run with the plusarg ``+plant_unknown``, which forces bit 0 of that
-output unknown over the first beat after start-up. The target must then fail.
+fails. The plusarg ``+plant_unknown`` forces bit 0 of one output (rec_data,
+ec_data or axi_rdata) unknown over its first beat after start-up, and
+``PLANT=`` passes it to the workload run alone.
 
-=====================  ======  ================================================
-run                    result  first error
-=====================  ======  ================================================
-all 12 runs            pass
-PLANT=rec_data         fail    record 0 row 0: reconstruction ebebebeX,
-                               expected ebebebeb (type 1)
-PLANT=ec_data          fail    record 0 row 0: levels 000000000000000X,
-                               expected 0000000000000000 (type 1)
-PLANT=axi_rdata        fail    register 010 reads 000000aX, expected 000000a9
-                               under mask ffffffff
-=====================  ======  ================================================
+``make check-unknown-plants`` runs the workload run without a plant and once
+with each of the three plants. It is part of ``make ci`` and of the own
+checks. The run without a plant must pass. Each plant run must exit with an
+error, print its plant line, end in ``BENCH FAIL: 1 errors`` and report
+exactly one scoreboard error, the line given below for its output. The cycle
+number in front of that line is not compared. A time-out, a crash, a missing
+BENCH line or any other error fails the target. These are the lines of run
+unknown-plants-bdfe8bc (1.0 s, two runs at a time), in which the target
+passed, and of ``make bench-four-state`` in the same tree (2.4 s):
+
+==================  ======  =====  ==============================================
+run                 result  cycle  scoreboard error
+==================  ======  =====  ==============================================
+all 12 runs         pass
+workload, no plant  pass           (240 blocks checked in 2,447 cycles)
+rec_data plant      fail    478    record 0 row 0: reconstruction ebebebeX,
+                                   expected ebebebeb (type 1)
+ec_data plant       fail    480    record 0 row 0: levels 000000000000000X,
+                                   expected 0000000000000000 (type 1)
+axi_rdata plant     fail    2407   register 010 reads 000000aX, expected 000000a9
+                                   under mask ffffffff
+==================  ======  =====  ==============================================
+
+The target was seen to fail on two copies of the testbench. With rec_data
+compared by ``!=`` the rec_data plant ended in BENCH PASS. With the plant
+forcing the bit to 0 instead of X the run failed with "reconstruction
+ebebebea, expected ebebebeb", which an exit status alone would have accepted.
 
 The testbench of release 1.2, which compared with ``!=``, passed all three
 plants. The level plant shows why: an unknown bit against an expected 0
@@ -402,10 +418,10 @@ RTL, which has no scan chains, and scan shift has a simulation of its own on
 the netlist. Random start states and the netlists are run by sign-off
 (gatesim) with these same runs.
 
-``make bench-four-state`` and its plants are not part of ``make ci``. The
-four-state runs on the routed netlist and the stale-read runs of sign-off's
-gatesim were made by hand on copies, and the sign-off configuration has no
-fault entry that plants the stale read where gatesim reads it. Data outputs
+The unknown-output plants run on the RTL only. The four-state runs on the
+routed netlist and the stale-read runs of sign-off's gatesim were made by
+hand on copies, and the sign-off configuration has no fault entry that
+plants the stale read where gatesim reads it. Data outputs
 (rec_data, ec_data and axi_rdata) may be unknown while their valid is low,
 except axi_rdata, which must read 0 then, and the scoreboard does not judge
 them in those cycles.

@@ -33,3 +33,4 @@ release-1.2-clean,e3d4026,make release from a clean clone of 4fe010b (PASS; rele
 release-2.0-main,ced3f6c,flow from synthesis to GDS and whole sign-off with --record (PASS); own checks and model check PASS,48.5,0.0,11.6,0,0,5830,39263,release_2.0.rst
 trial-2.0,ced3f6c,metal-only stepping of the 2.0 layout (version 0x20 to 0xDF) and its sign-off with [frozen]; with --record SIGNOFF PASS,48.5,0.0,11.6,0,0,5830,39263,trial_stepping_2.0.rst
 release-2.0-clean,ced3f6c,make release from a clean clone of c4f4108 (PASS; release bars PASS),48.5,0.0,11.6,0,0,5830,39263,release_2.0.rst
+unknown-plants-bdfe8bc,bdfe8bc,four-state RTL runs of make check-unknown-plants (PASS; the workload passed without a plant and 3 of 3 plants failed with their lines),,,,,,,,
