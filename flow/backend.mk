@@ -60,9 +60,9 @@ final: $(BUILD)/final/txd.def
 
 # GDS from the final DEF and the kit's cell layouts, with the LEFs named here and not looked up beside the DEF
 GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,R L,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram7_256x32.lef
-GDS_CELLS := $(foreach vt,R L,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_CELLS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(BUILD)/final/txd.gds: $(BUILD)/final/txd.def scripts/gds_merge.py
 	$(PYTHON_EXE) scripts/gds_merge.py $< $@ txd $(KIT_DIR)/KLayout/asap7.lyt $(GDS_LEFS) -- $(GDS_CELLS)

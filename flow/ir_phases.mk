@@ -1,7 +1,7 @@
 # static drop at other bump alignments and orientations of the block on the chip
 
 BUILD ?= build/txd
-SIGNOFF_CONFIG ?= signoff/txd.toml
+SIGNOFF_CONFIG ?= signoff/txd_1200.toml
 IR_OUT ?= build/signoff
 IR_FEEDS := $(IR_OUT)/ir_phases
 IR_THREADS := 4

@@ -19,14 +19,14 @@ $(SIGNOFF_POWER)/report.json: $(BUILD)/final/txd.def $(BUILD)/final/txd.v $(BUIL
 POWER_REPORT_INPUTS := $(BUILD)/final/txd.v $(BUILD)/final/txd.def $(BUILD)/final/txd.spef $(SIM_MODELS) \
   $(BENCH_FILES) tests/cases/workload.hex tests/cases/tables.hex tests/netlist/power_dump_tb.sv \
   scripts/power_report.py scripts/power_runs.py scripts/power_split.tcl scripts/idle_power.tcl scripts/vt_mix.py \
-  flow/config.tcl flow/rc.tcl constraints/txd_func.sdc design.json signoff/txd.toml signoff/txd.limits.toml \
+  flow/config.tcl flow/rc.tcl constraints/txd_func.sdc design.json $(SIGNOFF_CONFIG) signoff/txd_1200.limits.toml \
   $(SIGNOFF_REPORT)
 
 $(VIEWS)/txd_power.rpt: $(POWER_REPORT_INPUTS)
 	@mkdir -p $(@D)
 	python3 scripts/power_report.py --netlist $(BUILD)/final/txd.v --def $(BUILD)/final/txd.def \
 	  --spef $(BUILD)/final/txd.spef $(addprefix --models ,$(SIM_MODELS)) --sim "$(NETLIST_SIM)" --pnr "$(PNR_RUN)" \
-	  --threads $(REPORT_THREADS) --work $(REPORTS)/power --signoff-report $(SIGNOFF_REPORT) --out $@
+	  --threads $(REPORT_THREADS) --work $(REPORTS)/power --signoff-report $(SIGNOFF_REPORT) --signoff-config $(SIGNOFF_CONFIG) --out $@
 
 # scan chains traced in the final netlist, with their lengths confirmed by the scan shift simulation
 $(REPORTS)/scan/shift.txt: $(BUILD)/final/txd.v $(SIM_MODELS) tests/netlist/scan_shift_tb.sv scripts/scan_shift.py \

@@ -137,7 +137,7 @@ def main():
     parser = argparse.ArgumentParser(description="power report of a routed layout at the typical corner")
     add_arguments(parser)
     parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run on the same layout")
-    parser.add_argument("--signoff-config", default="signoff/txd.toml")
+    parser.add_argument("--signoff-config", default="signoff/txd_1200.toml")
     parser.add_argument("--signoff-var", action="append", default=[], metavar="NAME=VALUE",
                         help="an entry of the configuration's [vars] as given to the sign-off run with -D")
     parser.add_argument("--out", required=True)
