@@ -8,19 +8,22 @@ it ends with ``pass`` and exits with 0. A missing file or tool, a simulation
 or report that ends early, a time-out or a line that cannot be read is a
 failure.
 
-=====================  ============================  =====================================
-make target            script                        reads
-=====================  ============================  =====================================
-``check-scan``         ``scripts/scan_shift.py``     netlist, cell LEFs
-``check-reset``        ``scripts/reset_xcheck.py``   netlist
-``check-idle-power``   ``scripts/idle_power.py``     netlist, DEF, SPEF, testbench
-``check-vt``           ``scripts/vt_mix.py``         netlist
-``check-spares``       ``scripts/spare_check.py``    netlist, DEF, spare list, cell LEFs
-``check-sram-reads``   ``scripts/sram_reads.py``     netlist, testbench
-``own-checks``         all six                       fails if any of them fails
-=====================  ============================  =====================================
+=======================  ============================  =====================================
+make target              script                        reads
+=======================  ============================  =====================================
+``check-scan``           ``scripts/scan_shift.py``     netlist, cell LEFs
+``check-reset``          ``scripts/reset_xcheck.py``   netlist
+``check-idle-power``     ``scripts/idle_power.py``     netlist, DEF, SPEF, testbench
+``check-vt``             ``scripts/vt_mix.py``         netlist
+``check-spares``         ``scripts/spare_check.py``    netlist, DEF, spare list, cell LEFs
+``check-sram-reads``     ``scripts/sram_reads.py``     netlist, testbench
+``own-checks``           all six, and                  fails if any of them fails
+                         ``check-sram-plants``
+=======================  ============================  =====================================
 
-The targets are defined in ``flow/checks.mk`` and take these variables.
+``check-sram-plants`` runs the SRAM wrappers' read assertions against planted
+faults in copies of the RTL (Verification chapter). The targets are defined
+in ``flow/checks.mk`` and take these variables.
 
 =================  ================================  ================================================
 variable           default                           use
@@ -29,31 +32,36 @@ variable           default                           use
 ``DEF``            ``$(BUILD)/final/txd.def``        layout for the power analysis
 ``SPEF``           ``$(BUILD)/final/txd.spef``       extracted parasitics; empty to estimate them
                                                      from placement
+``SPARES_LIST``    ``$(BUILD)/place/spares.txt``     list of spare cells that placement writes
+``SPARES_PATCH``   empty                             metal-only patch whose pins ``check-spares``
+                                                     takes as connected where the patch puts them
 ``CHECKS_BUILD``   ``$(BUILD)/checks``               logs, stimuli, dumps and reports
 ``NETLIST_SIM``    set in ``flow/checks.mk``         simulator command for a netlist, four-state,
                                                      without specify blocks, on one thread
 =================  ================================  ================================================
 
-``check-spares`` reads the list of spare cells that placement writes to
-``$(BUILD)/place/spares.txt``, or for a metal-only stepping (``make trial``)
-the base's list and the patch, whose pins it takes as connected where the
-patch puts them.
-
-The netlist runs use the SRAM models of ``tests/netlist/sram_models.sv``,
-which sign-off's gatesim also takes as the macros' models. Because each macro
-sees only its gated clock, a model cannot see the cycle end after a read. It
-makes the read data unknown 1 ps after the next ungated edge would have come,
-taken as twice the high phase of the read's edge, and at once after a write
-or an edge with ce low. ``check-sram-reads`` runs the testbench's workload and
-idle tests on the netlist in four states and fails on an unknown level or
-reconstruction beat, on a macro that was never read and on a run in which no
-read expired (which would show an older model). The testbench's four-state
-compares fail on such a beat too, and the check adds the count of unknown
-beats and of reads.
-
 For a placed layout, ``make own-checks NETLIST=build/txd/place/txd.v
 DEF=build/txd/place/txd.def SPEF=`` runs the same checks with parasitics
 estimated from placement.
+
+On the final layout of release 2.0 (run release-2.0-clean) every check
+passed with these figures:
+
+======================  ==================================================================
+check                   result
+======================  ==================================================================
+``check-scan``          eight chains of 833 to 886 flops, 6,721 scan flops, each chain
+                        repeating its input at its traced length and polarity
+``check-reset``         37 unknown control output samples while the pins were low, none in
+                        the 200 clk cycles after release
+``check-idle-power``    standard cells 0.696 against 15.783 mW (4.4%), whole block 1.598
+                        against 29.779 mW (5.4%)
+``check-vt``            RVT 35,842 (91.3%), LVT 3,421 (8.7%), SLVT 0 of 39,263 cells
+``check-spares``        614 spares listed and sound, the counts of 10 units and 2 clocks as
+                        the rule gives
+``check-sram-reads``    960 reconstruction and 960 level beats of the workload run, 0
+                        unknown, all seven macros read and reads expired in each
+======================  ==================================================================
 
 Netlist simulation
 ------------------
@@ -66,6 +74,12 @@ macros are simulated with ``tests/netlist/sram_models.sv``, because the kit's
 fakeram models OR a write into the old word instead of overwriting it. Every
 flop and every macro word starts unknown.
 
+Sign-off's gatesim takes the same SRAM models. Because each macro sees only
+its gated clock, a model cannot see the cycle end after a read. It makes the
+read data unknown 1 ps after the next ungated edge would have come, taken as
+twice the high phase of the read's edge, and at once after a write or an edge
+with ce low.
+
 Scan shift
 ----------
 
@@ -73,8 +87,8 @@ Scan shift
 scan_out[k], through the AND with scan_mode, buffers, inverters and lock-up
 latches, to a scan input. The trace gives the chain's flops and its polarity,
 because the SDFH scan flops have only an inverting output. The chain must end
-at scan_in[k], and every scan flop in the netlist must be on exactly one
-chain, except the spare flops (``spare_*``), which must be on none.
+at scan_in[k], and every scan flop in the netlist, the spare flops included,
+must be on exactly one chain.
 
 The harness ``tests/netlist/scan_shift_tb.sv`` then holds scan_mode and
 scan_en high and both resets inactive, and clocks both clock pins with the
@@ -154,10 +168,10 @@ toggle of its pins in the dump and its leakage, with the layout tool's
 switching power on its output nets. The layout tool charges no internal power
 at the macros' address and data pins, so its own macro figure is not used.
 The whole-block ratio holds the SRAMs, which the specification's ratio leaves
-out, because on the ungated clock of release 1.0 they drew most of the idle
-power (Design review, H5). The check prints both figures and the ratio of
-each, the share of the clock, sequential and combinational groups in the idle
-standard-cell figure, and each SRAM's power in both runs.
+out, because an SRAM on an ungated clock draws most of the idle power (Design
+review, H5). The check prints both figures and the ratio of each, the share
+of the clock, sequential and combinational groups in the idle standard-cell
+figure, and each SRAM's power in both runs.
 
 The check was seen to fail on three bad inputs.
 
@@ -184,8 +198,8 @@ threshold in their names (``_R``, ``_L`` and ``_SL``). Tap, fill and decap
 cells and the SRAM macros are not counted. An instance of any other cell
 fails the check. It passes with SLVT at most 25% and RVT at least 35% of the
 counted cells, and prints the count and share of each threshold. The spare
-gates and their tie cells are counted, and the script prints how many of each
-the total holds.
+cells are counted, and the script prints how many of the total are spare
+gates and tie cells (``spare_*``).
 
 The check was seen to fail on a netlist in which every RVT cell was renamed
 to its LVT twin (RVT 0%).
@@ -227,26 +241,21 @@ max(2, round(0.01 N / 16)) for its N cells, or when a count differs from the
 groups times the mix, one reset gate per flop, two tie cells per group, one
 clock gate per unit and one clock gate and tie cell per clock (Floorplan
 chapter, Spare cells). A missing file, an empty list or a line that cannot be
-read is also a failure. The last line names the kinds that failed.
+read is also a failure. The last line names the kinds that failed. The flow
+runs the same rules on the database at routing and at the final stage
+(``flow/spares_check.tcl``). For a metal-only stepping the check reads the
+base's list and takes the pins that the patch moves as connected where the
+patch puts them.
 
-A list of the release 1.1 base, which the metal-only flow of release 1.2
-reads, has no rule and names the unit's clock gate in place of a clock. Its
-flops are then held to that release's rules (the clock pin behind that gate,
-every input tied), its counts are not judged, and the pins that the patch
-moved are checked against the patch. The flow runs the same rules on the
-database at routing and at the final stage (``flow/spares_check.tcl``).
-
-The check passed on the final layout of the release 2.0 set (614 spares in
-30 groups) and on the release 1.2 layout with the 1.1 list and the patch. It
-was seen to fail on these inputs.
+The check was seen to fail on these inputs.
 
 ===============================================  ==========================================
 bad input                                        result
 ===============================================  ==========================================
 in u_dct, input A of ``spare_dct_nand_0`` open,  four faults and the four counts of u_dct,
 ``u_dct.spare_flop_0`` on the gated clock of     ending in faults in the kinds
-u_dct, A of ``spare_dct_reset_0`` on the low     clock_gate, flop, nand, reset (the damage
-tie net, SE of ``spare_dct_clock_gate`` on the   of the planted fault ``spares_misconnected``)
+u_dct, A of ``spare_dct_reset_0`` on the low     clock_gate, flop, nand, reset (the planted
+tie net, SE of ``spare_dct_clock_gate`` on the   fault ``spares_misconnected``)
 low tie net
 SI of ``u_regs.spare_flop_1`` on a tie net       chain 0 broken, its 16 spare flops on no
                                                  chain
@@ -260,6 +269,16 @@ with the clock gate's SE left open and the SI of ``u_regs.spare_flop_1`` open,
 for which it named that pin and the QN of the flop before it, which no longer
 continued a chain.
 
+SRAM reads
+----------
+
+``check-sram-reads`` runs the testbench's workload and idle tests on the
+netlist in four states and fails on an unknown level or reconstruction beat,
+on a macro that was never read and on a run in which no read expired (which
+would show an older SRAM model). The testbench's four-state compares fail on
+such a beat too, and the check adds the count of unknown beats and of reads
+for each macro.
+
 Other checks and reports
 ------------------------
 
@@ -272,7 +291,7 @@ Read-back of the views
 ``make views`` reads every view back from its file and fails on any failed
 check (Hand-off views, Read-back checks). The read-back runs six times: the
 functional mode at SS and the shift mode at SS and at FF, each in OpenROAD and
-in the layout tool. Release 1.1 added these checks:
+in the layout tool. Two of its checks concern the abstract and the clocks:
 
 - in OpenROAD, with the functional mode: no shape of the abstract may lie
   outside its outline, no signal pin shape may lie under an obstruction of its
@@ -289,7 +308,7 @@ shift. OpenROAD therefore reads the sequential libraries from copies, written
 at run time into the views' build folder, in which that arc has no condition.
 The run fails if no arc was changed.
 
-The new checks were seen to fail on two bad inputs.
+These checks were seen to fail on two bad inputs.
 
 =============================================  ===============================================
 bad input                                      result
@@ -341,7 +360,8 @@ each late pin and scope, with the path that fails first, and each session's
 figures. It fails on a line that it cannot read, a missing line, a session
 that did not reach its end, and a margin that the printed skews do not
 bracket with a pass and a failure 0.1 ps apart. It judges the margin against
-no limit. The Integration notes give the figures to the chip.
+no limit. The Integration notes (Clock pin skew) give the figures to the
+chip.
 
 The run was seen to fail on three bad inputs.
 
@@ -365,12 +385,8 @@ for the command's help. It fails on a command that OpenROAD lacks and on an
 option that the command's usage line does not give. Commands written in Tcl
 have no usage line and are checked by name only. The hooks of the tool layer
 are not read, because the layout tool's own commands and options stand there.
-
-On the flow scripts of release 1.0 (commit 4739e15) the check failed on four
-items: a repair command in the routing script that OpenROAD lacks, an option
-of electrical repair in the placement script, and two options of the tree
-builder in the clock tree script. Each now stands in a hook. On release 1.1
-it read 37 scripts and 2,839 commands and found none that is not OpenROAD's.
+It was seen to fail on four items of the flow scripts of release 1.0, each of
+them a command or option of the layout tool's own that now stands in a hook.
 
 Drop at bump alignments
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,10 +401,9 @@ the table of the drop on each net. It exits with 2 when a run left no report,
 its ir check did not run to an end, it did not read the final DEF, a net was
 not fed at every point of its feed file, an item of the report cannot be read,
 or the worst pin of a voltage file is not the one that the report names. It
-exits with 1 when a drop is over the limit. On the release 1.0 layout it
-exited with 1, because MX was over the limit at both phases, with 3.164% on
-VDD and 3.020% on VSS. The Integration notes (Supply) give the table of the
-present release.
+exits with 1 when a drop is over the limit, and it did so on the release 1.0
+layout, whose MX drop was over 3% at both phases. The Integration notes (Bump
+alignment) give the table of the present release.
 
 DRC draws
 ~~~~~~~~~
@@ -419,72 +434,78 @@ from each draw's marker list and held to its stock marker figure. The stand-in
 judges nothing. It fails when the layout, the deck or the list is missing,
 when a place lies off the grid, when the deck exits with an error or does not
 finish, and when a window gives no report or a report without rules, and it
-was seen to fail on each of these. The halo is too short for the latch-up rule
-ACTIVE.LUP.1, which reaches 30 um, so a window that shows it is run again with
-``--halo 32``. A marker that runs the whole width of the die, such as those of
+was seen to fail on each of these.
+
+The halo is too short for the latch-up rule ACTIVE.LUP.1, which reaches 30 um,
+so a window that shows it is run again with ``--halo 32``, and a run that
+times out leaves the window unchecked for that rule (Integration notes,
+Sign-off and open items). A marker that runs the whole width of the die, such as those of
 M8.S.7, counts once in every window that it crosses. At the edges of the
 macros their own signal pins lie 24 nm from their supply stripes and break
 M4.S.2 and M4.S.3, which the column of markers over macros shows.
 
-Metal-only change
-~~~~~~~~~~~~~~~~~
-
-``make base`` rebuilds the base of a metal-only change from its commit with
-its own flow, in ``build/base-1.1/``, and stops unless its final DEF and GDS
-have the SHA-256 sums of ``flow/eco/base_1.1.sha256``, taken from the release
-1.1 record. The metal-only stage (``flow/eco_metal.tcl``) stops when a pin of
-the patch is not on the net that the patch expects, when any cell was added,
-removed, moved, resized or changed in orientation or placement status, or
-when the router leaves a marker or an antenna violation. Two scripts then
-read its results.
-
-``scripts/eco_compare.py`` writes ``final/compare.rpt``, a report of what
-differs between the base's final DEF and the changed one. It gives the cells
-of each DEF with those added, removed, of another master and placed
-otherwise, the pins and supply nets that differ, and every signal net whose
-connections or routing differ, with the metal layers on which wire segments
-were added or removed and the vias added or removed. Nets that the patch
-names are marked, so that a net the router moved to make way stands out. The
-report judges none of these figures. It fails only when it cannot read its
-inputs: a missing file, a DEF without one of its component, pin, net or supply
-net sections, a section that holds another number of entries than it
-declares, or a patch line that is not four words. It was seen to fail on a
-changed DEF cut short within its components (34,621 entries where 312,376
-are declared).
-
-``make metal-compare`` (``scripts/gds_layers.py``) compares the GDS with the
-base's: the cells below the top shape by shape, the top's cell instances by
-name and place, the top's vias by the layers that they hold, and the top's
-own shapes layer by layer, with the area added and removed. It fails when a
-base layer, a cell or a cell placement differs, or a metal or via layer
-outside the allowed list changed. It was seen to fail on a trial layout whose
-route of the ID select net had removed wire on M6 and M7, outside the list.
-
-Sign-off's frozen check judges the change against the rebuilt base on its
-own, from the ``[frozen]`` section of ``signoff/txd.toml``. Its ``layers`` key
-is the list of layers held, the metal and via layers that the change must not
-alter. For release 1.2 it holds M6 to M9 and V5 to V8, and the section's
-reason names M1 to M5 and V1 to V4, which the patch changes. A later stepping
-that needs another layer takes that layer off the list and names it in the
-reason.
+Metal-only stepping
+~~~~~~~~~~~~~~~~~~~
 
 A metal-only stepping of this checkout's own layout (``flow/stepping.mk``)
-takes a routed build as its base (``STEP_BASE``, by default the build
-folder) and works in a folder of its own (``STEP_BUILD``). ``make trial``
-applies the patch with the same stage, writes the DEF report, the GDS and its
-per-layer comparison with the base's, and the slack of every endpoint in the
-fan-out of the patch's nets before and after, in both modes at SS and FF.
-``scripts/stepping_rtl.py`` copies the RTL into the folder with the
-stepping's version byte and writes a design file that names the copy and
-gives every testbench run the expected byte (``+version``), and the copy is
-synthesized for equivalence. The floorplan and scan check reads the base's
-floorplan and placement (``START_DEF`` and ``CHECK_DEF``), and no placement
-is built. The run ends with sign-off on ``signoff/txd_trial.toml``, whose
-frozen start is the base's final DEF and whose planted faults damage the
-stepping's netlist, the base's placement, and the base's spare list read
-with the patch. ``make stepping-patch`` writes the patch for a version byte
-from the base's final DEF with ``scripts/stepping_patch.py``: every load of a
-changed bit moves to the bit's other tie net.
+takes a routed build as its base (``STEP_BASE``, by default the build folder)
+and works in a folder of its own (``STEP_BUILD``). The base is read only and
+is hashed rather than named as a prerequisite, so make never rebuilds it under
+a stepping.
+
+=====================  ======================================================================
+target                 what it does
+=====================  ======================================================================
+``stepping-patch``     writes the patch for a version byte (``STEP_VERSION``) from the base's
+                       final DEF with ``scripts/stepping_patch.py``: every load of a changed
+                       bit moves to the bit's other tie net
+``trial-final``        applies the patch (``STEP_PATCH``) to the base's routed database with
+                       the metal-only stage (``flow/eco_metal.tcl``)
+``trial-compare``      ``scripts/eco_compare.py``: the nets and layers that changed against
+                       the base's DEF
+``trial-layers``       ``scripts/gds_layers.py``: the GDS against the base's, layer by layer
+``trial-fanout``       ``make fanout-slack``: every endpoint in the fan-out of the patch's
+                       nets, before and after, both modes at SS and FF
+``trial-synth``        synthesizes a copy of the RTL with the stepping's version byte, for the
+                       equivalence check
+``trial-floorplan``    the floorplan and scan check on the base's floorplan and placement
+``trial-spares``       ``check-spares`` on the stepping with the base's list and the patch
+``trial``              all of these, then sign-off on ``signoff/txd_trial.toml``
+=====================  ======================================================================
+
+The metal-only stage stops when a pin of the patch is not on the net that the
+patch expects, when any cell was added, removed, moved, resized or changed in
+orientation or placement status, or when the router leaves a marker or an
+antenna violation.
+
+``scripts/eco_compare.py`` gives the cells of each DEF with those added,
+removed, of another master and placed otherwise, the pins and supply nets
+that differ, and every signal net whose connections or routing differ, with
+the metal layers on which wire segments were added or removed and the vias
+added or removed. Nets that the patch names are marked, so that a net the
+router moved to make way stands out. The report judges none of these figures.
+It fails only when it cannot read its inputs: a missing file, a DEF without
+one of its component, pin, net or supply net sections, a section that holds
+another number of entries than it declares, or a patch line that is not four
+words. It was seen to fail on a changed DEF cut short within its components.
+
+``scripts/gds_layers.py`` compares the cells below the top shape by shape, the
+top's cell instances by name and place, the top's vias by the layers that
+they hold, and the top's own shapes layer by layer, with the area added and
+removed. It fails when a base layer, a cell or a cell placement differs, or a
+metal or via layer outside the allowed list (``STEP_LAYERS``: M1, M2, M3, V1
+and V2) changed. It was seen to fail on a trial layout whose route of a
+changed net had removed wire on M6 and M7, outside the list.
+
+``scripts/stepping_rtl.py`` copies the RTL into the stepping's folder with
+its version byte and writes a design file that names the copy and gives
+every testbench run the expected byte (``+version``). The stepping's sign-off
+configuration judges the change against the base with its frozen check, whose
+start is the base's final DEF. The ``layers`` key of its ``[frozen]`` section
+lists the layers held, M4 to M9 and V3 to V8, and the section's reason names
+the layers that the patch may change. Its planted faults damage the
+stepping's netlist, the base's placement, and the base's spare list read with
+the patch.
 
 Machine paths
 ~~~~~~~~~~~~~
@@ -492,15 +513,14 @@ Machine paths
 ``make check-paths``, part of CI, runs ``scripts/check_paths.py`` on every
 file that git tracks. It fails on an absolute path into a machine's own
 folders (the variable, temporary and work folders, home folders and the
-like, as the script lists them), on an
-absolute path that names a build folder outside the repository, and on an
-install location outside the tool layer, and it prints each as file and
-line. Only the tool layer may name where the kit and tools are installed,
-and the sign-off command's own helper folder may be named where its help
-gives it. Binary files are skipped by their extension, and a file that is
-neither binary nor text fails. It was seen to fail on a file holding a path
-into the machine's cache folder and on the release 1.1 record before its
-rewrite.
+like, as the script lists them), on an absolute path that names a build
+folder outside the repository, and on an install location outside the tool
+layer, and it prints each as file and line. Only the tool layer may name
+where the kit and tools are installed, and the sign-off command's own helper
+folder may be named where its help gives it. Binary files are skipped by
+their extension, and a file that is neither binary nor text fails. It was
+seen to fail on a file holding a path into the machine's cache folder and on
+a run record that held such paths.
 
 SRAM hold
 ~~~~~~~~~
@@ -530,37 +550,43 @@ figures.
 Planted faults
 --------------
 
-The five own checks, the floorplan check (``scripts/check_floorplan.tcl``, run
-by CI), the model check and the read-back of the views are also entered in
-``signoff/txd.toml`` as planted faults. The sign-off command copies the
-project and its build, runs the fault's script in the copy to damage one
-built file, and then runs the check's make target there. The fault is caught
-when the target fails and prints the phrase in the table below, which the
-target must not print on an undamaged copy. The scripts stop with an error
-when they cannot find what they are meant to damage, so a renamed instance or
-pin shows up as a failed build of the fault and not as a catch.
+The own checks, the floorplan check (``scripts/check_floorplan.tcl``, run by
+CI), the model check and the read-back of the views are also entered in the
+sign-off configurations as planted faults, and so is a stale SRAM read for
+sign-off's own gatesim. The sign-off command copies the project and its
+build, runs the fault's script in the copy to damage one built file, and then
+runs the check's make target there. The fault is caught when the target fails
+and prints the phrase in the table below, which the target must not print on
+an undamaged copy. The scripts stop with an error when they cannot find what
+they are meant to damage, so a renamed instance or pin shows up as a failed
+build of the fault and not as a catch.
 
-========================  =================================================  ==============================  ========================================
-fault                     bad input                                          make target                     phrase
-========================  =================================================  ==============================  ========================================
-``scan_chain_cut``        SI of the first scan flop that follows another     ``check-scan``                  ``scan flops are on no chain``
-                          scan flop and has a logic gate on D, moved to
-                          its own D net
-``valid_without_reset``   D of ``u_output.rec_valid_q`` tied to its own      ``check-reset``                 ``rec_valid unknown in``
-                          output
-``clock_gate_open``       ENA of ``u_gate_dct.u_icg`` tied to 1              ``check-idle-power``            ``idle_power: FAIL``
-``slvt_over_cap``         RVT cells renamed to their SLVT twins, in          ``check-vt``                    ``is over 25%``
-                          netlist order, until SLVT is 30% of the cells
-``spare_untied``          input A of ``spare_dct_nand_0`` disconnected       ``check-spares``                ``is floating``
-``pin_off_edge``          ec_valid moved to the west edge of the placed      ``check-floorplan``             ``off: ec_valid (east)``
-                          DEF, at the same height
-``model_arc_dropped``     setup arc of ``in_desc[66]`` removed from the SS   ``model-check``                 ``differ from flat timing``
-                          functional model
-``spef_net_dropped``      the parasitics of one net removed from the         ``build/txd/views/check.rpt``   ``unannotated driver on a loaded net``
-                          views' SPEF, read back by ``make views``
-========================  =================================================  ==============================  ========================================
+=========================  ==============================================  ==============================  ========================================
+fault                      bad input                                       make target                     phrase
+=========================  ==============================================  ==============================  ========================================
+``scan_chain_cut``         SI of the first scan flop that follows another  ``check-scan``                  ``scan flops are on no chain``
+                           scan flop and has a logic gate on D, moved to
+                           its own D net
+``valid_without_reset``    D of ``u_output.rec_valid_q`` tied to its own   ``check-reset``                 ``rec_valid unknown in``
+                           output
+``clock_gate_open``        ENA of ``u_gate_dct.u_icg`` tied to 1           ``check-idle-power``            ``idle_power: FAIL``
+``slvt_over_cap``          RVT cells renamed to their SLVT twins, in       ``check-vt``                    ``is over 25%``
+                           netlist order, until SLVT is 30% of the cells
+``pin_off_edge``           ec_valid moved to the west edge of the placed   ``check-floorplan``             ``off: ec_valid (east)``
+                           DEF, at the same height
+``spares_misconnected``    in u_dct, a NAND input left open, a flop on     ``check-spares``                ``in the kinds clock_gate, flop, nand,
+                           the unit's gated clock, a reset gate off the                                    reset``
+                           reset and a clock gate off scan_en
+``sram_read_dropped``      the clock gate of ``u_rec_dct`` enabled by the  ``check-sram-reads``            ``unknown output beats``
+                           macro's write enable, in the final netlist
+``sram_read_gatesim``      the same in the synthesized netlist             sign-off's gatesim              a failing bench run
+``model_arc_dropped``      setup arc of ``in_desc[66]`` removed from the   ``model-check``                 ``differ from flat timing``
+                           SS functional model
+``spef_net_dropped``       the parasitics of one net removed from the      ``build/txd/views/check.rpt``   ``unannotated driver on a loaded net``
+                           views' SPEF, read back by ``make views``
+=========================  ==============================================  ==============================  ========================================
 
-The first five damage the final netlist, ``pin_off_edge`` the placed DEF, and
+``pin_off_edge`` damages the placed DEF, the two before it the netlists, and
 the last two a model and the SPEF of the views. ``check-floorplan`` depends on
 the placed DEF, and make would place the design again in the copy, or
 synthesize it again, whenever a source of those stages differs from the one
@@ -574,25 +600,29 @@ The idle power script prints the same ``FAIL`` phrase for a failed testbench
 run or an incomplete report as for a ratio over the limit, and names the
 ratio only in the last case, so the phrase alone does not show the cause.
 
-The table gives what each check printed in run release-1.1-main
-(runs/release_1.1.rst), whose sign-off run planted the seven faults that a
-run without ``--release`` plants and caught each of them, in 86 s for all
-seven. ``clock_gate_open`` is planted by the release bars, which that run did
-not include.
+The release bars of run release-2.0-clean planted all ten faults and caught
+each of them, in 390 s. The checks printed:
 
 =========================  ==========================================================
-fault                      what the check printed in run release-1.1-main
+fault                      what the check printed in run release-2.0-clean
 =========================  ==========================================================
-``scan_chain_cut``         chain 4 passes through a NAND2x1 after 239 flops, 589 of
-                           6661 scan flops are on no chain, and no delay repeats the
-                           input of chain 4
+``scan_chain_cut``         chain 5 passes through an AO32x1 after 298 flops, 535 of
+                           6721 scan flops are on no chain, and no delay repeats the
+                           input of chain 5
 ``valid_without_reset``    rec_valid unknown in 197 of the 200 cycles after release,
                            from cycle 3
-``clock_gate_open``        not planted
-``slvt_over_cap``          SLVT 30.0% is over 25% (11,664 of 38,879 cells swapped)
-``spare_untied``           spare_dct_nand_0/A is floating
+``clock_gate_open``        standard cells idle 3.229 mW against 15.783 mW sustained,
+                           ratio 20.5%
+``slvt_over_cap``          SLVT 30.0% is over 25% (11,779 of 39,263 cells swapped)
 ``pin_off_edge``           1 of 46 checks failed, ec_valid (east) off its edge
-``model_arc_dropped``      2 port checks differ from flat timing
-``spef_net_dropped``       446 unannotated drivers, 1 of them on a loaded net (QN of
+``spares_misconnected``    8 faults: the four spares and the counts of u_dct's nand,
+                           flop, reset and clock gate spares
+``sram_read_dropped``      unknown reconstruction beats from 486 ns in the workload
+                           run, and u_rec_dct never read
+``sram_read_gatesim``      the gate-level workload run failed from its first seed on
+                           a wrong reconstruction word in cycle 486
+``model_arc_dropped``      2 port checks differ from flat timing (in_desc[66] of both
+                           copies)
+``spef_net_dropped``       476 unannotated drivers, 1 of them on a loaded net (QN of
                            ``u_output.beat_tag[0][0]``, 3 loads)
 =========================  ==========================================================

@@ -24,9 +24,8 @@ spare clock gates.
 Each SRAM macro has a gate of its own in its wrapper
 (``u_<macro>.u_gate.u_icg``), enabled by the macro's chip enable (ce). The
 kit's SRAM Liberty charges about 2.7 pJ at the clock pin in every cycle,
-whether or not the macro is read or written, so a free-running clock made the
-idle SRAMs the largest part of the block's idle power in release 1.0 (Design
-review, H5). With ce low an edge neither reads nor writes, so the edges that
+whether or not the macro is read or written, so on a free-running clock the
+idle SRAMs would draw most of the block's idle power (Design review, H5). With ce low an edge neither reads nor writes, so the edges that
 the gate removes change nothing at the ports. Each SRAM gate is a leaf of the
 root tree. It stands in the channel at its macro's pin edge and drives one
 BUFx12f, which drives the macro's clock pin.
@@ -67,8 +66,7 @@ at the gate's clock pin on the routed and extracted layout at SS. A gate over
 few registers gets its clock later in the tree, so that its registers are
 balanced with the rest. Without the hold on their sites, the tree step moved
 the gates up to 29 um towards their registers and away from their enable
-flops (first placement, runs backend-no-cut and backend-gates-held in
-runs/backend_clock_tree.rst).
+flops (runs backend-no-cut and backend-gates-held on the first placement).
 
 The tree balances each macro's clock pin with the registers through its gate,
 so the SRAM gates get their clock 59 to 65 ps before the mean sink arrival at
@@ -106,37 +104,32 @@ u_lvl_dct.u_gate.u_icg     +129.7 ps       u_dct.step[15]
 =========================  ==============  ====================================
 
 The level macros' enables come from ``u_dct.step[15]``, which sits behind the
-DCT_DCT gate, through nine cells, and the worst of them, into the
-u_lvl_wht gate, leaves +74.7 ps against +274.7 ps in release 1.1. The report
-gives that path in full.
+DCT_DCT gate, through nine cells. The report gives the worst path in full.
 
 Clock pins
 ----------
 
-The tree builder puts each root buffer near the middle of its sinks, which in
-release 2.0 is about 26 um south of the clk pin. In release 1.0 the chip drove
-the wire to the root itself, so the clk pin loaded its driver with 9.08 fF
-against 1.36 fF on axi_clk, and equal drivers on the chip would not give equal
-arrivals (Design review, H1). Once the trees are built, the tree step therefore
-inserts a buffer at each pin (``clk_input*``, ``axi_clk_input*``), which drives
-the wire to the root. The pin then sees only the input of its first cell and a
-short wire. In release 2.0 the clk pin loads 2.45 fF, of which 0.19 fF is wire,
-and the axi_clk pin 0.75 fF, of which 0.23 fF is wire, at SS. On axi_clk the
-first cell is the delay cell of the balancing below, which stands between the
-pin and the input buffer. The loads and the insertion delays of both pins are
-in the timing models. ``make clock-margin`` measures the largest skew between
-the pins at which every path between the clocks still passes, and the
-Integration notes give it to the chip.
+The tree builder puts each root buffer near the middle of its sinks, about
+26 um south of the clk pin on the release 2.0 layout. If the chip drove the
+wire to the root itself, the clk pin would load its driver several times as
+much as the axi_clk pin, and equal drivers on the chip would not give equal
+arrivals (Design review, H1). Once the trees are built, the tree step
+therefore inserts a buffer at each pin (``clk_input*``, ``axi_clk_input*``),
+which drives the wire to the root. The pin then sees only the input of its
+first cell and a short wire. On axi_clk the first cell is the delay cell of
+the balancing below, which stands between the pin and the input buffer. The
+loads and the insertion delays of both pins are in the timing models, and the
+Integration notes (Clocks) give them. ``make clock-margin`` measures the
+largest skew between the pins at which every path between the clocks still
+passes.
 
 Insertion delay
 ---------------
 
 The chip delivers clk and axi_clk with balanced latency, and the paths between
-them are timed at 1 ns. Both trees are therefore built to one insertion delay.
-With both input buffers in place at BUFx12f, the tree step compares the mean
-register arrivals of the two clocks at SS and FF. In release 2.0 the clk tree,
-with 5,845 sinks, came out 29.1 ps later than the axi_clk tree, with 889
-sinks, at SS and 16.1 ps later at FF.
+them are timed at one clk period. Both trees are therefore built to one
+insertion delay. With both input buffers in place at BUFx12f, the tree step
+compares the mean register arrivals of the two clocks at SS and FF.
 
 The later tree sets the insertion delay, which every port budget carries, so
 its input buffer is sized first for the shortest mean arrival at SS, from
@@ -146,9 +139,19 @@ BUFx8 in it, and keeps the size that brings the mean register arrivals of the
 two clocks closest at both corners. It stops when the larger of the two gaps
 is under 3 ps, when no size lowers it, or at eight cells. Last, the earlier
 tree's input buffer is sized from the same list as the later one's to trim
-what the delay cells leave. In release 2.0 clk kept its BUFx12f, and axi_clk
-got one BUFx4 delay cell and a BUFx10 input buffer, which left the gap at
-1.9 ps at SS and 0.4 ps at FF.
+what the delay cells leave.
+
+===============================  ============================================
+balancing                        release 2.0 (run release-2.0-main)
+===============================  ============================================
+sinks                            clk 5,845, axi_clk 889
+clk later than axi_clk before    29.1 ps at SS, 16.1 ps at FF
+balancing
+clk input buffer                 BUFx12f
+axi_clk delay cells, input       one BUFx4, BUFx10
+buffer
+gap left, SS / FF                1.9 / 0.4 ps
+===============================  ============================================
 
 ==================  =========  ==============  ==============
 corner              clock      after the tree  routed
@@ -160,10 +163,11 @@ FF                  axi_clk    123.3 ps        121.3 ps
 ==================  =========  ==============  ==============
 
 The table gives the mean arrival at the registers in release 2.0 (run
-release-2.0-main), from the clock tree and routing stages' logs. The first column is the placement
-estimate after the tree step, with its delay cells and repair, the second the
-router's extraction of the routed layout. Repair and routing after the
-balancing left axi_clk 0.2 ps later than clk at SS and equal to it at FF.
+release-2.0-main), from the clock tree and routing stages' logs. The first
+column is the placement estimate after the tree step, with its delay cells
+and repair, the second the router's extraction of the routed layout. Repair
+and routing after the balancing left axi_clk 0.2 ps later than clk at SS and
+equal to it at FF.
 
 Slew and skew
 -------------
@@ -173,7 +177,7 @@ The tree aims at 45 ps at the leaves at SS, where slews are about 1.4 times
 those at TT, so the limit is met at the slow corner too. Long root wires are
 buffered every 60 um at most (``-distance_between_buffers``). Without that, the
 root net of clk ran about 100 um to one gate and its clock pin saw 72 ps at SS.
-The buffering added 12 ps of insertion delay (runs/backend_clock_tree.rst).
+The buffering added 12 ps of insertion delay (run record Clock tree runs).
 
 The skew limit of the tree is 30 ps. Sign-off holds the registers on port
 paths to the larger of 5% of the period and 30 ps from the mean arrival, which
@@ -202,13 +206,12 @@ The scan inputs get 25 ps more hold margin in the repairs after the tree and
 after global routing (``flow/hold_margin.tcl``), as a tighter minimum input
 delay that only the flow sets. The first flop of the axi_clk scan chain checks
 scan_in against axi_clk in every mode while the input budget counts from clk,
-so with axi_clk late at the chip's pins this port path failed first and set
-the chip's clock pin margin (Design review, H23). With the margin, the port
-paths of run floorplan-2.0-band-margin kept 48.6 to 66.9 ps of hold at FF
-(runs/floorplan_2.0.rst). On the release 2.0 layout (run release-2.0-main)
-the clock pin margin with the ports equals that inside the block, 41.8 ps
-with axi_clk late and 53.8 ps with clk late, both at FF. The tree and routing stages report the
-scan inputs with this margin in place.
+so with axi_clk late at the chip's pins this port path would fail first and
+set the chip's clock pin margin (Design review, H23). With the margin the
+clock pin margin with the ports equals that inside the block (Integration
+notes, Clock pin skew). The tree and routing stages report the scan inputs
+with this margin in place, so their hold figure reads the scan inputs up to
+25 ps low.
 
 Figures
 -------
@@ -245,5 +248,5 @@ Slack on paths to and from the SRAMs rests on their typical-only timing views
 and is an estimate. The trees took 268 clock buffers (191 BUFx12f, 60 BUFx8
 and 17 BUFx4), besides the two input buffers and the delay cell. Hold repair
 added 1,292 buffers after the tree and 617 in the routing stage. On the first
-placement most of them sat on scan paths into SI pins and on the SRAM inputs,
-which need 50 ps of hold (runs/backend_clock_tree.rst, Hold).
+placement most hold buffers sat on scan paths into SI pins and on the SRAM
+inputs, which need 50 ps of hold (run record Clock tree runs, Hold).

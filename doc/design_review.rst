@@ -7,9 +7,11 @@ the plan against the requirements added the cases C1 to C3, a reading of
 the finished RTL against the interface added D1 to D5, and a reading of
 release 1.0 as a hand-off added H1 to H8, and a reading of release 1.1 as a
 hand-off, planning its first metal-only change, added H9 to H15, and a
-reading of release 1.2, planning new base layers, added H16 to H23. Each row gives the
-failing case, its severity, the fix now in the specification, and the test
-or run that covers it. Bench runs are named by their ``+test=`` argument
+reading of release 1.2, planning new base layers, added H16 to H23, and a
+reading of release 2.0, planning the 1,200 MHz grade, added H24 to H31. Each
+row gives the failing case, its severity, the fix now in the specification,
+and the test or run that covers it. A fix or cover that has not yet landed
+reads open. Bench runs are named by their ``+test=`` argument
 (Verification chapter).
 
 .. list-table::
@@ -444,3 +446,90 @@ or run that covers it. Bench runs are named by their ``+test=`` argument
        axi_clk, and the gate mix of 1.2, spread over each unit's cells.
      - ``make check-spares`` and the sign-off fault ``spares_misconnected``
        (one spare of each kind misconnected)
+   * - H24
+     - The latch-up rule ACTIVE.LUP.1 was never checked in two windows
+       along the SRAM row and the east edge, (14,6) and (9,10), whose
+       stand-in runs with a 32 um halo timed out, and random sign-off draws
+       seldom reach those windows, so a tap-distance fault there could
+       reach silicon.
+     - serious
+     - open: the latch-up rule run alone over the whole GDS without a
+       time-out, its markers read at their cause, and the DRC row open
+       until that run is clean.
+     - open
+   * - H25
+     - Only dont_touch holds the version cells, so the tie cell that a bit
+       does not use drifts away from its buffer, and a stepping's pin move
+       then needs a long route, which in a busy region would reach M4, a
+       frozen layer.
+     - minor
+     - open: each TIEHI and TIELO placed beside its buffer, with a distance
+       bound in the spare check and a planted fault, and each bit's route
+       length in the trial record.
+     - open
+   * - H26
+     - The comparison of 2.0 with 1.2 set output paths of one release
+       against register paths of the other at TT and FF, so register setup
+       at TT and FF and output hold at SS were never given and no loss
+       there could show.
+     - minor
+     - open: slack per kind of path (register to register, input, output;
+       setup and hold) in every mode and corner for both releases, each
+       loss traced.
+     - open
+   * - H27
+     - CI runs the four-state bench without its planted unknown outputs,
+       so a compare edited back to two-state, or a fault in the runner's
+       verdict, passes CI.
+     - minor
+     - open: a target that runs the three plants and needs each to fail
+       with its expected line, in CI and the own checks.
+     - open
+   * - H28
+     - The Floorplan chapter said that spare flops stay off the chains and
+       that scan_en skips them, and the scan check's spare branch looks for
+       names that no spare flop has, so a reader is told the opposite of
+       what was built.
+     - minor
+     - The Floorplan chapter (Spare cells) describes the set as built: the
+       group rule, kinds and counts, spare flops on the free-running clocks
+       with a reset gate from the synchronized reset and on the scan
+       chains, scan_en at every scan flop and clock gate, and the spare
+       clock gates. The scan check's branch and the spare script's comment:
+       open.
+     - Floorplan chapter, read against the release 2.0 netlist; the check:
+       open
+   * - H29
+     - The trial stepping changed the reference synthesis by 150 cells,
+       gave two via counts that disagree, took its RTL from a generator and
+       never ran the clock pin margin, so a real stepping would rest on a
+       netlist nobody can explain and could lose the scan-input margin
+       unseen.
+     - minor
+     - open: the cell change explained or removed, the counts reconciled,
+       the RTL change kept as a patch, and the clock pin margin in the
+       stepping flow.
+     - open
+   * - H30
+     - The spare script finds the reset synchronizer by instance-name
+       patterns and takes the active-low net with the most loads as the
+       spare reset, so a renamed synchronizer or a new net with more loads
+       wires every spare reset to the wrong net without a message.
+     - minor
+     - open: the reset, clock and gate nets of the spares named in the
+       flow's settings, and the script reduced to plain placement commands.
+     - open
+   * - H31
+     - The Floorplan, Checks and Hand-off chapters compared releases
+       throughout and the Integration notes ran to 729 lines, still saying
+       at the release commit that the bump alignments had not been run on
+       2.0, so an integrator read stale notes and dug for the present
+       figures.
+     - minor
+     - The Floorplan, Own sign-off checks, Hand-off views, Integration notes
+       and Clock tree chapters describe release 2.0 as built, each figure
+       in a table or sentence that names its run, and the comparisons and
+       history stand in the run records. The release record naming the
+       commit whose documents go with the release: open.
+     - the chapters; run records Release 1.1, Release 2.0 and First
+       placement of the complete RTL

@@ -15,9 +15,7 @@ Outline
 -------
 
 The core is sized from the cell area of a synthesis and the macro area, at
-52% utilization over the whole core. It was last sized from the synthesis of
-the frozen RTL (run signoff-2, runs/signoff_2.rst), and later netlists keep
-that outline, because its die area is a locked limit:
+52% utilization over the whole core:
 
 .. math::
 
@@ -32,38 +30,34 @@ and two fakeram7_256x32 of 8.36 x 42.0 um, 4,213 um2 in all. The die is then
 the macro row stands flush with both die and core. 2.16 um is a whole number
 of rows (0.27 um) and of M4 track pitches (0.048 um), so the macro pins fall
 on M4 tracks and the rows start on the macro edges. Core width and height are
-rounded up to whole sites and rows, which leaves the utilization a little
-under 52%.
+rounded up to whole sites and rows.
 
-============================  ============  ==================  ====================  ====================
-figure                        planned       first-place         release 1.0           release 1.1
-============================  ============  ==================  ====================  ====================
-cells after synthesis         43,500        34,742              33,999                34,497
-cell area with scan flops     5,500 um2     5,333 um2           5,319 um2             5,361 um2
-macro area                    4,210 um2     4,213 um2           4,213 um2             4,213 um2
-core                          172 x 108 um  170.96 x 107.46 um  170.586 x 107.190 um  170.586 x 107.190 um
-die                                         175.28 x 109.62 um  174.906 x 109.350 um  174.906 x 109.350 um
-starting utilization          52%           51.9%               52.1%                 52.4%
-============================  ============  ==================  ====================  ====================
+The outline was sized once, from the synthesis of the frozen RTL (run
+signoff-2), and is frozen, because its die area is a locked limit (at most
+19,130 um2). Each later netlist is placed in that core and starts a little
+above or below 52%.
 
-The measured columns are the first placement of the complete RTL
-(runs/first_placement.rst), release 1.0 (run release-main,
-runs/release_1.0.rst) and release 1.1 (run release-1.1-main,
-runs/release_1.1.rst). The cells after synthesis of both releases are
-sign-off's count, which leaves out the seven SRAM macros, as the placed counts
-do. The first placement gives the synthesis log's count, which includes them.
-Both releases have the frozen core. Their netlists are a little larger than
-the one that sized it, so they start just over 52%. The netlist of release
-1.1, with a clock gate in front of each SRAM, has 498 more cells than that of
-release 1.0. The first synthesis has about a fifth fewer
-logic cells than the 43,500 of the plan. The core is sized from the count that
-synthesis gives, and neither logic nor padding is added to reach the planned
-figure.
+================================  ========================================
+figure                            release 2.0 (run release-2.0-clean)
+================================  ========================================
+cells after synthesis             34,416 (sign-off's count, SRAMs aside)
+cell area with scan flops         5,349 um2
+macro area                        4,213 um2
+core the formula gives            171.126 x 107.730 um
+frozen core                       170.586 x 107.190 um
+die                               174.906 x 109.350 um, 19,126 um2
+starting utilization              52.3%
+after placement                   36,791 cells, 5,571 um2, 53.5%
+routed                            39,263 cells, 5,830 um2, 55.3%
+================================  ========================================
+
+The figures are those of the floorplan and placement logs and of sign-off's
+report. The routed utilization is sign-off's.
 
 The row on the south edge is kept empty, with no cells, taps or rail. A
 cell's layout reaches up to 46 nm below its boundary, and the via stacks of a
-rail on the edge reach 40 nm below it, so in release 1.0 the shapes of that row
-hung past the die and the abstract had pins and obstructions below it (Design
+rail on the edge reach 40 nm below it, so shapes in that row would hang past
+the die and the abstract would have pins and obstructions below it (Design
 review, H4). The floorplan takes out the row and its taps before the power
 grid is drawn, so that the grid puts no rail there, and then puts the row back
 under a placement blockage, so that the core stays flush with the macros.
@@ -89,9 +83,9 @@ u_lvl_dct    fakeram_256x64    MY           the strip east of the row
 
 u_inbuf0 starts at the west edge of the core. The row is 136.3 um long, five
 macros of 16.72 um, two of 8.36 um and three channels of 12 um, and the strip
-east of it takes the rest of the core width (about 34 um in the frozen core). The
-output unit, which reads the level macros and drives the east pins, fills most
-of that strip.
+east of it takes the rest of the core width, about 34 um. The output unit,
+which reads the level macros and drives the east pins, fills most of that
+strip.
 
 Each channel is 12 um wide. A halo of 1.08 um (four rows) keeps cells off the
 macro edges so that the router can reach the pins, which leaves 9.84 um of
@@ -120,7 +114,8 @@ scan_out
 
 Horizontal pins are on M4 and vertical pins on M5. The register interface
 sits above the register file in the north-east, and the clock pins in the
-middle of the north edge, where the clock trees start.
+middle of the north edge, where the clock trees start. The Integration notes
+(Outline and pins) give the spans of the present layout.
 
 Power grid
 ----------
@@ -161,15 +156,10 @@ the die edge, so ``flow/pdn.tcl`` cuts the straps and their pin shapes back to
 the edge. No supply shape then lies outside the die.
 
 With the chip's bumps on a 50 um grid as the only feed points, each bump pad of
-16 um lands on six or seven M9 straps of its net. With the block in R0 and a
-VDD bump at (25, 25) um of the block, the drop of the release 1.1 layout is
-1.89% on VDD and 2.12% on VSS (run release-1.1-main, runs/release_1.1.rst),
-against 2.32% and 2.79% in release 1.0, whose ungated SRAMs drew more power in
-sign-off's analysis. The Integration notes (Supply) give the drop at the other
-alignments of the bump array and in the orientations that they allow. The
-grids that led to this one, among them three earlier M8 and M9 grids and the
-grid with M7 straps that the block used before, are recorded in
-runs/power_grid.rst.
+16 um lands on six or seven M9 straps of its net. The Integration notes
+(Supply, Bump alignment) give the feed points and the static drop at each
+alignment of the bump array. The grids that were tried before this one are
+described in the run record Power grid.
 
 Clock plan
 ----------
@@ -181,10 +171,11 @@ clock gate is the first cell below its root, with its enable flop beside it,
 so the ungated trunk runs from the pin to the gates and each gated tree spreads
 from its gate over its unit. The placer puts each gate near the centroid of the
 flops that it clocks, and the enable flops next to the gates. The capture
-register, in_ready, the AXI handshake flops and the reset synchronizers stay
-on the ungated trees. The clock gate of each SRAM stands in the channel at its
-macro's pin edge and hangs on the ungated clk tree. Both clock trees are built
-later to one insertion-delay target and are routed on M4 to M7.
+register, in_ready, the AXI handshake flops, the reset synchronizers and the
+spare flops and spare clock gates stay on the ungated trees. The clock gate
+of each SRAM stands in the channel at its macro's pin edge and hangs on the
+ungated clk tree. Both clock trees are built later to one insertion-delay
+target and are routed on M4 to M7 (Clock tree chapter).
 
 Placement guides
 ----------------
@@ -193,7 +184,8 @@ The guides give each unit a start area along the data flow, as shares of the
 core. Registers start in their unit's area and the other cells beside the
 cells that they connect to. Global placement then moves every cell freely,
 except the entries of the IDTX and WHT rate tables, which it keeps in regions
-beside their lanes (below). There are no fences.
+beside their lanes (below). There are no fences. The guides are set in
+``flow/guides.tcl``.
 
 =====================  ==================================================
 unit                   start area (x, y as shares of the core)
@@ -220,117 +212,131 @@ clock gates
 
 The DCT_DCT band lies directly north of the macro row, from 0.40 to 0.70 of
 the core height, with its upper half from 0.56. The north band runs from 0.70
-to the north edge. The lane is the largest unit, and in release 1.1 its
-forward path lay along the north edge and its inverse path above the row,
-with IDTX, WHT and the selector between them, so the lane was spread over
-three bands (Design review, H22). In release 2.0 it keeps to one band over the
-macros that it reads and writes: the forward path runs east in the upper half
-to the quantizer and the DCT_DCT table beside the level macros, and the
-inverse path returns west in the lower half to the reconstruction stage above
-the input and reconstruction macros. Over three placements each against the
-release 1.1 guides, this held setup and hold after routing, nearly halved the
-gcell edges short of tracks in the first global routes, and cost 0.5% of
-routed wire (runs/floorplan_2.0.rst). In the first placement (run
-first-place) most units stayed near their start areas. The clock gates moved to the centroids of their flops, and
-the IDTX rate table moved east beside the other two tables, towards the
-register file, whose write and read-back buses to each table are wider than the
-lookup. In release 1.0 the placer had put all three tables beside the
-register file, and the IDTX lookups crossed 80 to 100 um on 1 ns paths between
-the clocks (Design review, H8).
+to the north edge. The DCT_DCT lane is the largest unit and keeps to its band
+over the macros that it reads and writes: the forward path runs east in the
+upper half to the quantizer and the DCT_DCT table beside the level macros,
+and the inverse path returns west in the lower half to the reconstruction
+stage above the input and reconstruction macros (Design review, H22). The
+candidates behind these guides are compared in the run record Floorplan of
+release 2.0.
 
-The entries of these two tables (``u_rate_idtx.entry*`` and
-``u_rate_wht.entry*``, 256 cells each) are therefore placed in inclusive
+Left to themselves, the placer pulls the rate tables towards the register
+file, whose write and read-back buses to each table are wider than the lookup,
+and the lookups then cross the die on 1 ns paths between the clocks (Design
+review, H8). The entries of the IDTX and WHT tables (``u_rate_idtx.entry*``
+and ``u_rate_wht.entry*``, 256 cells each) are therefore placed in inclusive
 regions beside their lanes, which other cells may also use. The DCT_DCT table
-needs none, because it stays beside the quantizer from its start area. The
-regions are set in ``flow/guides.tcl``:
+needs none, because it stays beside the quantizer from its start area.
+Holding the tables closer to their lanes brings the lanes no nearer and gives
+back the band's gain in congestion, because the tables' select logic then
+comes together again.
 
-===========  ==========================  ==================  ================================
-table        region (x, y as shares      distance to the     worst lookup setup slack at SS,
-             of the core)                lane's centre       from the table / the lane's index
-===========  ==========================  ==================  ================================
-u_rate_dct   none                        61.5 um             +443.0 / +262.2 ps
-u_rate_idtx  0.42 to 0.48, 0.70 to 0.88  29.5 um             +510.3 / +56.5 ps
-u_rate_wht   0.56 to 0.62, 0.70 to 0.88  34.0 um             +431.3 / +48.9 ps
-===========  ==========================  ==================  ================================
+``make rate-lookup`` reports the distance between the centres of the table's
+and the whole lane's cells, summed in x and y, and the worst setup slack at SS
+of the lookup paths on the final layout, from the table's entries (axi_clk)
+and from the lane's own registers (clk) through the table's select logic.
 
-``make rate-lookup`` gives the distance between the centres of the table's
-and the lane's cells, summed in x and y, and the slack of the lookup paths on
-the final layout, from the table's entries (axi_clk) and from the lane's
-index registers (clk) through the table's select logic. The figures are those
-of the final layout of run floorplan-2.0-band-margin (runs/floorplan_2.0.rst).
-The DCT_DCT table's distance is to the centre of the whole lane, whose
-quantizer lies beside the table. In release 1.1 (run release-1.1-main,
-runs/release_1.1.rst) the regions lay at 0.34 to 0.40 and 0.48 to 0.54 across
-and 0.60 to 0.78 up, 16.3 and 14.3 um from their lanes. The release 2.0 tables
-lie further from the lanes' centres, and the lookups from the lanes' index
-registers end 1.6 and 1.7 ps below those of the release 1.1 guides in the same
-flow (4.5 and 7.1 ps in the run without the scan input hold margin). Holding the tables closer brought the lanes no nearer and gave back the
-gain in congestion, because the tables' select logic then came together
-again.
+===========  ==========================  ==========  ===========================
+table        region (x, y as shares      distance    worst lookup setup slack,
+             of the core)                to lane     from the table / the lane
+===========  ==========================  ==========  ===========================
+u_rate_dct   none                        61.7 um     +435.9 / +206.4 ps
+u_rate_idtx  0.42 to 0.48, 0.70 to 0.88  30.7 um     +526.9 / +46.1 ps
+u_rate_wht   0.56 to 0.62, 0.70 to 0.88  40.8 um     +432.3 / +45.5 ps
+===========  ==========================  ==========  ===========================
+
+The figures are those of release 2.0 (``make rate-lookup`` on the final
+layout of run release-2.0-clean, equal to that of run release-2.0-main).
 
 Spare cells
 -----------
 
-Spare cells for metal-only changes are placed after global placement and
-before the scan stitching, in groups near the cells of each unit. A unit with
-N cells at placement gets max(2, round(0.01 N / 16)) groups, so that the 16
-gates of the mix come to about 1% of its cells and even the smallest unit has
-spares in two places. Each group holds 4 NAND2x1, 4 NOR2x1, 3 INVx2, 2 BUFx2,
-1 AO22x1 and 2 SDFHx1, each flop with an AND2x2 on its D, and a TIELOx1 and a
-TIEHIx1 of its own, all RVT. Every unit also has one spare ICGx2, in the group
-nearest the middle of its cells, and each of clk and axi_clk has one beside its
-pin with a tie cell of its own. The groups are centred on k-means clusters of
-the unit's cells, so they spread over the unit's area, and each is placed as
-one row that detailed placement legalizes.
+Spare cells for metal-only changes are added after the first global
+placement and before the scan chains are stitched, so that the spare flops
+join the chains. They stand in groups near the cells of each of the ten units
+that the flow's settings list (``spare_units`` in ``flow/config.tcl``), each
+with the clock gate whose clock the unit's spares take. A cell belongs to a
+unit by its instance name, and a cell that synthesis left without a unit name
+takes the unit of most of the cells that it connects to.
 
-On the synthesis of release 1.2 the rule gives the set below. The
-area is that of the LEF views, 67.7 um2 in all, 1.2% of the cell area at
-placement.
+A unit with N cells at placement gets
 
-============  ======  =================================  ======  ======  ======  ========
-unit          groups  gates (NAND2, NOR2, INV, BUF,      flops   reset   clock   area
-                      AO22)                                      gates   gates   (um2)
-============  ======  =================================  ======  ======  ======  ========
-u_input       3       12, 12, 9, 6, 3                    6       6       1       6.71
-u_dct         7       28, 28, 21, 14, 7                  14      14      1       15.28
-u_idtx        4       16, 16, 12, 8, 4                   8       8       1       8.85
-u_wht         2       8, 8, 6, 4, 2                      4       4       1       4.56
-u_select      3       12, 12, 9, 6, 3                    6       6       1       6.71
-u_output      3       12, 12, 9, 6, 3                    6       6       1       6.71
-u_regs        2       8, 8, 6, 4, 2                      4       4       1       4.56
-u_rate_dct    2       8, 8, 6, 4, 2                      4       4       1       4.56
-u_rate_idtx   2       8, 8, 6, 4, 2                      4       4       1       4.56
-u_rate_wht    2       8, 8, 6, 4, 2                      4       4       1       4.56
-clk, axi_clk  -       -                                  -       -       2       0.64
-total         30      120, 120, 90, 60, 30               60      60      12      67.7
-============  ======  =================================  ======  ======  ======  ========
+.. math::
 
-The area column includes the two tie cells of each group. A gate is named
-``spare_<unit>_<kind>_<n>``, with kind nand, nor, inv, buf or mux. The library
-has no 2:1 mux, so the AO22x1 stands in, with a spare inverter on the select.
-The tie cells ``spare_<unit>_tielow_<g>`` and ``spare_<unit>_tiehigh_<g>``
-drive the nets ``spare_<unit>_low_<g>`` and ``spare_<unit>_high_<g>``. NAND
-inputs are tied high and every other gate input low, and every gate output is
-left open.
+   \max\left(2, \mathrm{round}\left(\frac{0.01\,N}{16}\right)\right)
 
-A spare flop is named ``<unit>.spare_flop_<n>`` and is a scan flop of its unit
-like any other. Its clock pin is on the free-running clock of the unit's
-domain, clk for the core units and axi_clk for the register file and the rate
-tables, so a change to a gate enable, an SRAM enable or the AXI side has a flop
-that is always clocked. SE is on scan_en, taken from the scan_en net of the
-nearest scan flop, and the stitcher puts the flop on a chain. D is driven by
-``spare_<unit>_reset_<n>``, an AND2 of the domain's synchronized reset, at its
-active-low net with the most loads, and the group's low tie net, over the net
-``spare_<unit>_data_<n>``. A metal change moves the tied input to new logic and
-gets a flop that resets to 0 with its domain. The spare flops add 44 flops to
-the clk chains and 16 to the axi_clk chain, which then hold 833 or 834 and 886
-flops, a spread of 6.0%.
+groups, so that the 16 cells of a group's mix come to about 1% of the unit's
+cells (``spare_share``) and even the smallest unit has spares in two places.
+The groups are spread over the area of the unit's cells, and each group is
+placed as one row near cells of its unit, which detailed placement then
+legalizes. Every cell is RVT.
 
-A spare clock gate is named ``spare_<unit>_clock_gate``, or
-``spare_clk_clock_gate`` and ``spare_axi_clk_clock_gate`` at the pins. CLK is
-on the free-running clock, SE on scan_en like the unit gates, ENA tied low and
-GCLK open. The tree builder takes it as a sink. A metal change connects ENA
-and GCLK and gets a new gated clock in that unit or at the root.
+=================  ========================  =========  ===========================================
+kind               cell                      a group    connection
+=================  ========================  =========  ===========================================
+nand               NAND2x1                   4          inputs on the group's high tie net
+nor                NOR2x1                    4          inputs on the group's low tie net
+inv                INVx2                     3          input on the low tie net
+buf                BUFx2                     2          input on the low tie net
+mux                AO22x1                    1          inputs on the low tie net
+flop               SDFHx1                    2          below
+reset              AND2x2                    2          one on the D of each flop, below
+tie                TIELOx1, TIEHIx1          1 each     drive the group's low and high tie nets
+clock_gate         ICGx2                     1 a unit   in the group nearest the middle of the
+                                                        unit's cells, below
+clock_gate, tie    ICGx2, TIELOx1            1 a clock  beside the clk and the axi_clk pin
+=================  ========================  =========  ===========================================
+
+Every gate output is left open. The library has no 2:1 mux, so the AO22x1
+stands in, with a spare inverter on the select.
+
+Each spare flop is a scan flop on the free-running clock of its unit's
+domain: clk for u_input, u_dct, u_idtx, u_wht, u_select and u_output, and
+axi_clk for u_regs and the three rate tables. At placement its CLK pin is on
+the clock pin's own net, clk or axi_clk, and the tree builder then makes it a
+sink of the ungated root tree, so it is clocked in every cycle and a change
+to a gate enable, an SRAM enable or the AXI side has a flop that is always
+clocked. Its D is driven by its reset gate over the net
+``spare_<short>_data_<n>``. The reset gate's A input is on the domain's
+synchronized reset, the output of the third stage of ``u_rst_sync_core`` (clk)
+or ``u_rst_sync_axi`` (axi_clk) after its buffers, at the sense that is low
+while the domain is in reset. Its B input is on the group's low tie net, so D
+is 0 now. A metal change moves B to new logic and gets a flop that loads 0
+while its domain is in reset, as the design's own flops do, since every reset
+of the block is synchronous.
+
+The spare flops are on the scan chains like any other flop. SE is on scan_en,
+and the stitcher puts each flop on a chain of its clock by its place, with SI
+from the scan flop before it and QN to the SI of the one after it. scan_en
+reaches the SE pin of every scan flop, the spare flops included, and the test
+enable (SE) of every clock gate, the spare clock gates included, through its
+port buffer and a buffer tree that electrical repair builds after stitching,
+with no inverter. On release 2.0 the 44 spare flops on clk lie on chains 1 to
+7 and the 16 on axi_clk on chain 0 (Integration notes, Scan).
+
+A spare clock gate has CLK on the free-running clock of its domain, SE on
+scan_en, ENA on a low tie net and GCLK open. The tree builder takes it as a
+sink of the root tree. In shift scan_en opens it, and with ENA low it stays
+closed in the functional mode and in capture. A metal change connects ENA and
+GCLK and gets a new gated clock in that unit or at the root.
+
+==========================================  ===============================================
+name                                        spare
+==========================================  ===============================================
+``spare_<short>_<kind>_<n>``                gate (kind nand, nor, inv, buf or mux)
+``spare_<short>_tielow_<g>``,               tie cells of group g, driving the nets
+``spare_<short>_tiehigh_<g>``               ``spare_<short>_low_<g>`` and
+                                            ``spare_<short>_high_<g>``
+``<unit>.spare_flop_<n>``                   flop
+``spare_<short>_reset_<n>``                 reset gate of flop n
+``spare_<short>_clock_gate``                clock gate of the unit
+``spare_clk_clock_gate``,                   clock gates beside the pins, with the tie cells
+``spare_axi_clk_clock_gate``                ``spare_clk_tielow_0`` and
+                                            ``spare_axi_clk_tielow_0``
+==========================================  ===============================================
+
+``<unit>`` is the unit's instance (``u_dct``) and ``<short>`` its name
+without ``u_`` (``spare_dct_nand_0``, ``u_dct.spare_flop_0``).
 
 The gates, reset gates, tie cells and tie nets are dont_touch, so repair and
 the leakage swaps leave them. A metal change must clear dont_touch on the
@@ -338,50 +344,83 @@ instance and on its tie net before it reconnects a pin. The flops and clock
 gates are not dont_touch, because the tree builder must connect their clock
 pins. The spares are counted in every cell, area and threshold figure from
 placement on, and left out of the synthesis and floorplan figures and the unit
-sizes. Placement writes the list to ``build/txd/place/spares.txt``, with the
-rule, each unit's cells and groups, and one line for each spare. The flow
-checks the list at routing and at the final stage, and ``make check-spares``
-checks the final netlist and DEF (Checks chapter, Spare cells).
+sizes. Placement writes the list to ``$(BUILD)/place/spares.txt``: the rule
+(share, smallest number of groups and the mix), each unit's cells, groups and
+clock, and one line for each spare with its name, cell, unit, kind and clock.
+The flow checks the list at routing and at the final stage, and ``make
+check-spares`` checks the final netlist and DEF (Own sign-off checks chapter,
+Spare cells).
 
-With the same synthesis and floorplan, placement gave these figures after
-repair:
+The rule gives release 2.0 the set below, 614 cells and 67.7 um2 of LEF area,
+1.2% of the cell area at placement. N is the unit's cells at placement, the
+gates are NAND2, NOR2, INV, BUF and AO22, and the area includes the group's
+tie cells.
 
-===========================  ==========  ===============  ===============
-figure                       no spares   release 1.2 set  release 2.0 set
-===========================  ==========  ===============  ===============
-placed cells                 36,347      36,797           36,965
-cell area                    5,528 um2   5,577 um2        5,596 um2
-utilization                  53.3%       53.5%            53.6%
-worst setup slack at SS      +3.9 ps     +3.2 ps          +2.4 ps
-congested gcell edges        0           0                0
-===========================  ==========  ===============  ===============
+============  ========  ======  ======  =================  =====  ======  ======  =====  ========
+unit          clock     N       groups  gates              flops  reset   clock   tie    area
+                                                                  gates   gates   cells  (um2)
+============  ========  ======  ======  =================  =====  ======  ======  =====  ========
+u_input       clk       4,107   3       12, 12, 9, 6, 3    6      6       1       6      6.71
+u_dct         clk       11,293  7       28, 28, 21, 14, 7  14     14      1       14     15.28
+u_idtx        clk       6,120   4       16, 16, 12, 8, 4   8      8       1       8      8.85
+u_wht         clk       1,034   2       8, 8, 6, 4, 2      4      4       1       4      4.56
+u_select      clk       4,246   3       12, 12, 9, 6, 3    6      6       1       6      6.71
+u_output      clk       4,589   3       12, 12, 9, 6, 3    6      6       1       6      6.71
+u_regs        axi_clk   585     2       8, 8, 6, 4, 2      4      4       1       4      4.56
+u_rate_dct    axi_clk   1,238   2       8, 8, 6, 4, 2      4      4       1       4      4.56
+u_rate_idtx   axi_clk   1,257   2       8, 8, 6, 4, 2      4      4       1       4      4.56
+u_rate_wht    axi_clk   1,285   2       8, 8, 6, 4, 2      4      4       1       4      4.56
+clk pin       clk                                                         1       1      0.32
+axi_clk pin   axi_clk                                                     1       1      0.32
+total                           30      120, 120, 90,      60     60      12      62     67.7
+                                        60, 30
+============  ========  ======  ======  =================  =====  ======  ======  =====  ========
 
-The worst path is the same IDTX path in all three, and its slack moves with
-the repair rather than with the spares, which touch no timed path of it.
+The places of the groups on the release 2.0 layout, in block coordinates from
+the final DEF. A group's centre is the middle of its cells in x and their mean
+row in y, and a spare clock gate's place is its own.
+
+===========  ============================================  ==============
+unit         group centres (um)                            spare clock
+                                                           gate (um)
+===========  ============================================  ==============
+u_input      (16.7, 75.2), (17.7, 56.5), (55.6, 79.2)      (20.1, 75.3)
+u_dct        (44.4, 53.9), (51.6, 70.0), (59.0, 35.7),     (78.6, 57.2)
+             (74.1, 57.3), (94.6, 62.5), (114.2, 56.7),
+             (130.9, 53.3)
+u_idtx       (27.6, 86.6), (43.8, 94.4), (67.4, 92.3),     (46.6, 94.5)
+             (100.8, 35.9)
+u_wht        (46.3, 69.1), (92.3, 80.2)                    (50.3, 68.9)
+u_select     (118.9, 94.1), (139.8, 96.6), (141.3, 78.0)   (143.0, 96.4)
+u_output     (96.3, 31.8), (149.8, 44.1), (161.9, 8.8)     (153.4, 43.7)
+u_regs       (129.2, 80.8), (145.4, 96.0)                  (133.7, 81.3)
+u_rate_dct   (116.5, 74.3), (126.8, 74.6)                  (130.6, 74.5)
+u_rate_idtx  (85.3, 88.0), (88.8, 79.7)                    (88.5, 88.0)
+u_rate_wht   (95.4, 81.0), (110.1, 83.8)                   (113.5, 83.7)
+clk pin                                                    (80.1, 105.3)
+axi_clk pin                                                (93.3, 106.1)
+===========  ============================================  ==============
+
+The counts are those of the placement list and the places those of the final
+DEF of run release-2.0-main. Release 2.0 has used no spare.
 
 Scan
 ----
 
-Every flip-flop but the reset synchronizers is swapped for its scan twin
-after the floorplan (SDFH of the same drive and threshold, which has QN like
-DFFHQN). After the first global placement the flops are stitched into eight
-chains from scan_in[k] to scan_out[k]. Each clock domain gets a share of the
-chains, and the split is the one of the seven possible that keeps the chain
-lengths closest, provided they lie within 10% of each other. Within a domain
-the flops are ordered in columns from west to east, walked up and down in
-turn, and cut into chains of equal length. If no split of eight keeps the
-lengths within 10%, one chain runs through the axi_clk flops and on into the
-clk flops through a DLLx1 lock-up latch clocked by axi_clk. Each scan_out is
-driven by an AND with scan_mode, so it stays low outside scan, and scan_en
-reaches the scan enables through a buffer tree that electrical repair builds.
-
-In the first placement (run first-place) the axi_clk domain had 870 scan
-flops and clk 5,677, so one chain of 870 took axi_clk and seven of 811 took
-clk, a spread of 7%. In release 1.1, as in release 1.0, clk has 5,791 scan
-flops in seven chains of 827 or 828 and axi_clk 870 in one, a spread of 4.9%,
-and the spare flops were on no chain. In release 2.0 the spare flops are on
-the chains of their clock: clk has 5,835 scan flops in seven chains of 833 or
-834 and axi_clk 886 in one, a spread of 6.0% (``views/txd_scan.txt``).
+Every flip-flop but the six reset synchronizer flops is swapped for its scan
+twin after the floorplan (SDFH of the same drive and threshold, which has QN
+like DFFHQN). After the first global placement and the spare cells, the flops
+are stitched into eight chains from scan_in[k] to scan_out[k]. Each clock
+domain gets a share of the chains, and the split is the one of the seven
+possible that keeps the chain lengths closest, provided they lie within 10% of
+each other. Within a domain the flops are ordered in columns from west to
+east, walked up and down in turn, and cut into chains of equal length. If no
+split of eight keeps the lengths within 10%, one chain runs through the
+axi_clk flops and on into the clk flops through a DLLx1 lock-up latch clocked
+by axi_clk. Each scan_out is driven by an AND with scan_mode, so it stays low
+outside scan. scan_en and scan_mode each get a port buffer, and electrical
+repair builds the scan_en tree. The chains of the present layout are given in
+the Integration notes (Scan).
 
 Check
 -----
@@ -402,7 +441,12 @@ the placed DEF and on the floorplan DEF. It fails on any of these:
 - a chain breaks, does not end in an AND with scan_mode before its scan_out,
   or there are not eight chains, lengths spread by more than 10%, or more than
   one chain crosses between clock domains
-- a flop other than a synchronizer or spare flop is not a scan flop or is not
-  on a chain, a synchronizer flop is scanned, or a spare flop is on a chain
-- scan_en does not reach every scan enable but those of the spare flops
-  through buffers, or one net of its tree has more than 64 loads
+- a flop other than a synchronizer flop is not a scan flop or is not on a
+  chain (the spare flops included), or a synchronizer flop is scanned
+- scan_en does not reach the SE pin of every scan flop through buffers, or
+  one net of its tree has more than 64 loads
+
+On the placement of release 2.0 (run release-2.0-clean) every check passed:
+46 checks, chains of 833 to 886 flops, none crossing between the domains,
+6,721 scan flops chained and scan_en reaching all 6,721 scan enables with at
+most 47 loads a net.

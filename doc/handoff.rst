@@ -104,8 +104,7 @@ are ignored, since the registers sit at word addresses. No combinational path
 crosses the block, so every output is timed from a clock edge. in_ready has
 arcs from both clocks, because RUN and a held rate-table write in the register
 file act on it in the same cycle (Interface chapter). The figures are those of
-the release 2.0 layout (run release-2.0-main), and the counts are the same as
-in releases 1.0 to 1.2.
+the release 2.0 layout (run release-2.0-main).
 
 Constraints
 -----------
@@ -141,14 +140,12 @@ A view is added to the committed set through ``COMMITTED_VIEWS`` in
 ``flow/views.mk``. It needs a rule that writes its first line in the same way,
 and a ``[[rebuilt]]`` entry of its own.
 
-The views are reproducible. In run release-clean of release 1.0
-(runs/release_1.0.rst) a clean clone built all eleven views equal to the
-committed ones, and a GDS, netlist and SPEF with the same SHA-256 sums as run
-release-main. For release 2.0 the sign-off's rebuilt check of run
-release-2.0-main found all eleven equal to the build, and the clean run,
-release-2.0-clean, is expected to give the same files. The GDS view is a copy of the final GDS, and the merge
-(``scripts/gds_merge.py``) writes no time stamps into its library and
-structure headers, so one DEF always gives the same file.
+The views are reproducible. Run release-2.0-clean, ``make release`` in a
+clean clone of the release commit, built all eleven views equal to the
+committed ones, and a GDS, netlist and SPEF with the SHA-256 sums of run
+release-2.0-main (run record Release 2.0). The GDS view is a copy of the
+final GDS, and the merge (``scripts/gds_merge.py``) writes no time stamps into
+its library and structure headers, so one DEF always gives the same file.
 
 Read-back checks
 ----------------
@@ -229,19 +226,17 @@ gives +42.5 ps as the worst setup slack of the whole block and names no path,
 so its slack on this path cannot be read from the views' logs. Both readings
 are met.
 
-Most of the 475 drivers without parasitics are the open outputs of the spare
-gates and spare clock gates (Integration notes, Spare cells), and the others
-are outputs that nothing reads, such as the inverted carries (CON) of full
-adders (FAx1). The split by kind was not counted again on release
-2.0. In the final DEF each of these nets connects to that pin alone and has
-no wire, so extraction writes no ``*D_NET`` for
-it. Every net of the final DEF that connects two or more pins has a
-``*D_NET`` in ``txd.spef``. The read-back was seen to fail on a copy of an
-earlier ``txd.spef`` without the ``*D_NET`` of one loaded net (``_11478_``,
-from the sum output of the same kind of adder to an AO32 input), also with
-the layout's unannotated count raised to match. The whole sign-off of run
-release-2.0-main plants the same kind of fault (``spef_net_dropped``), and
-the read-back failed on it with ``unannotated driver on a loaded net``.
+The 475 drivers without parasitics are 432 open outputs of the spare gates
+and spare clock gates (Floorplan chapter, Spare cells), 35 unused outputs of
+full adders (32 CON and 3 SN of FAx1) and the 8 version tie cells that their
+bits do not use, counted on the final netlist of release 2.0. In the final
+DEF each of these nets connects to that pin alone and has no wire, so
+extraction writes no ``*D_NET`` for it. Every net of the final DEF that
+connects two or more pins has a ``*D_NET`` in ``txd.spef``. The read-back
+was seen to fail on a copy of an earlier ``txd.spef`` without the ``*D_NET``
+of one loaded net (the sum output of a full adder to an AO32 input), also
+with the layout's unannotated count raised to match, and on the planted
+fault ``spef_net_dropped`` (Own sign-off checks chapter, Planted faults).
 
 Not checked by ``make views``: the models against flat timing of a top, the
 GDS against the DRC and LVS decks (sign-off runs both on the final GDS), and
@@ -290,63 +285,26 @@ from each clock pin of the block to its first buffer is driven from outside
 and is not counted, and neither are glitches. The report fails unless the
 parts add up to the layout tool's own power groups.
 
-The figures below come from ``views/txd_power.rpt`` of release 2.0 (run
-release-2.0-main), with every pin annotated from the dump in both windows.
-
-==========================  ============  ============
-part                        sustained     idle
-==========================  ============  ============
-SRAMs (7)                   13.995 mW     0.902 mW
-u_inbuf0.u_macro            1.650 mW      0.129 mW
-u_inbuf1.u_macro            1.651 mW      0.129 mW
-u_lvl_dct.u_macro           2.609 mW      0.129 mW
-u_lvl_idtx.u_macro          1.743 mW      0.129 mW
-u_lvl_wht.u_macro           1.922 mW      0.129 mW
-u_rec_dct.u_macro           2.600 mW      0.129 mW
-u_rec_idtx.u_macro          1.820 mW      0.129 mW
-clock network (288 cells)   3.568 mW      0.436 mW
-of which clock nets         2.389 mW      0.226 mW
-registers (6,739)           7.792 mW      0.255 mW
-other logic (32,236)        4.424 mW      0.005 mW
-standard cells (39,263)     15.784 mW     0.696 mW
-total                       29.779 mW     1.598 mW
-==========================  ============  ============
-
-Idle standard-cell power is 4.4% of the sustained figure (0.696 against 15.784
-mW), against the limit of 15%. The whole block's idle power is 5.4% of its
-sustained power (1.598 against 29.779 mW), and the report gives both ratios.
-The 60 spare flops of release 2.0 run on the free-running clocks, so their
-clock pins toggle in the idle window too. The SRAM figures rest on the
-typical-only fakeram Liberty and are estimates. That Liberty charges 2.69
-pJ for each cycle at the clock pin whether or not the SRAM is read or written.
-Each SRAM clock pin sits behind its own clock gate, and the report lists its
-toggles in each window: 1,524 to 2,631 in the sustained window and none in the
-idle one, so an idle SRAM draws only its leakage.
+The report gives the power of each part in both windows, both ratios of
+idle to sustained power, and the toggles of each SRAM clock pin in each
+window. Its figures for release 2.0 are given in the Integration notes
+(Power). The SRAM figures rest on the typical-only fakeram Liberty and are
+estimates. That Liberty charges 2.69 pJ for each cycle at the clock pin
+whether or not the SRAM is read or written, so an SRAM clock pin that does
+not toggle in the idle window leaves that SRAM its leakage alone.
 
 The report also quotes sign-off's own figure, power_mw, from the sign-off
 report of the same layout, and fails if that report is missing, lacks the
-figure or names another DEF. Sign-off gives 44.272 mW on the run test=workload
-in the mode func at TT (run release-2.0-main). The two figures differ in
-method, not in the layout.
-
-=============  ===============  ==========  ==================================
-part           this report,     sign-off    sign-off figure
-               sustained
-=============  ===============  ==========  ==================================
-SRAMs          13.995 mW        31.493 mW   macro_power_mw
-clock network  3.568 mW         2.928 mW    clock_power_mw
-registers      7.792 mW         6.394 mW    sequential_power_mw
-other logic    4.424 mW         3.457 mW    combinational_power_mw
-total          29.779 mW        44.272 mW   power_mw
-=============  ===============  ==========  ==================================
-
-Sign-off adds the 3.0 mW of ``power.macro_mw`` to each of the seven SRAMs,
-21.0 mW in all, which leaves 10.493 mW from their Liberty against 13.995 mW
-here. It averages over the whole run of 2,446.5 ns, with reset, the rate
-table set-up, the first blocks and the drain, so its standard-cell figure is
-12.779 mW against 15.784 mW in the steady window. Its activity comes from a
-two-state simulation of its own and its parasitics from its own extraction at
-TT, where this report reads a four-state dump and the SPEF of the final stage.
+figure or names another DEF. The two figures differ in method, not in the
+layout. Sign-off adds the 3.0 mW of ``power.macro_mw`` to each of the seven
+SRAMs, 21.0 mW in all, and averages over the whole workload run of
+2,446.5 ns, with reset, the rate table set-up, the first blocks and the
+drain. Its activity comes from a two-state simulation of its own and its
+parasitics from its own extraction at TT, where this report reads a
+four-state dump of the steady window and the SPEF of the final stage. Sign-off
+splits its figure into ``macro_power_mw``, ``clock_power_mw``,
+``sequential_power_mw`` and ``combinational_power_mw``, which match the parts
+of this report.
 
 Scan description
 ----------------
@@ -361,56 +319,19 @@ names its clock, the clock gate in front of it (or root) and the polarity of
 the bit it holds against the bit shifted in. The partition of each chain is its
 clock and edge (clk_rise, axi_clk_rise).
 
-==========  =======  =========  ==================================================
-mode        scan_en  scan_mode  clock pins
-==========  =======  =========  ==================================================
-shift       1        1          clk and axi_clk on one 100 MHz test clock
-capture     0        1          test clock pulses of the pattern, not timed by a
-                                mode of the constraints
-functional  0        0          clk at 1.0 ns, axi_clk at 2.0 ns
-==========  =======  =========  ==================================================
-
-The script fails unless every SE pin and the test enable of every clock gate
-come from scan_en through buffers, every scan flop is on exactly one chain,
-no flop named ``spare_*`` is on a chain, every chained flop is a component of
-the final DEF, and the length and polarity of each chain
-equal those that the scan shift simulation measured with walking bits on the
-same netlist. It also reports that scan_mode reaches only the eight AND gates
-in front of scan_out.
-
-=====  =======  =====  =============  ==================================
-chain  clock    flops  polarity       clock gates (flops on the root)
-=====  =======  =====  =============  ==================================
-0      axi_clk  886    non-inverting  register file, three rate tables,
-                                      root (24)
-1      clk      833    inverting      input, IDTX, root (169)
-2      clk      834    non-inverting  input, DCT_DCT, IDTX, WHT, root (7)
-3      clk      833    inverting      input, DCT_DCT, IDTX, WHT, root
-                                      (12)
-4      clk      834    non-inverting  input, DCT_DCT, IDTX, WHT, output,
-                                      root (6)
-5      clk      833    inverting      all six unit gates on clk, root
-                                      (12)
-6      clk      834    non-inverting  DCT_DCT, select, output, root (7)
-7      clk      834    non-inverting  select, output, root (7)
-=====  =======  =====  =============  ==================================
-
-The figures are those of ``views/txd_scan.txt`` of release 2.0 (run
-release-2.0-main). The chains hold 6,721 flops and their lengths lie within
-6.0% of each other. No chain crosses between clocks, so there are no lock-up
-latches. Every flop is an SDFH with output QN only. Links on chains 2 to 7
-also pass through 78 inverters in all, because timing repair rebuffered nets
-that the chains share with the logic, so the polarity of a flop follows from
-the DEF and not from its place. In capture each unit and rate-table gate
-follows its enable flop (``enable_dct`` and the others, ``gate_enable`` in the
-rate tables), which is itself on a chain and opens the gate when it holds 1.
-Each of the seven SRAM gates follows its SRAM's chip enable, and the 12 spare
-clock gates follow their enables, which are tied low. The six reset
-synchronizer flops are not scanned. With rst_n and axi_rst_n held high for
-three edges of each clock they release both resets before capture. The 60
-spare flops (``<unit>.spare_flop_<n>``) are scan flops on the free-running
-clock of their domain and lie on the chains like any other flop. The
-root flops of each chain include them.
+The summary also gives the scan modes, each clock gate with its clock, what
+opens it in capture and its test enable, and the flops on no chain. The
+script fails unless every SE pin and the test enable of every clock gate
+come from scan_en through buffers, every scan flop, the spare flops included,
+is on exactly one chain, every chained flop is a component of the final DEF,
+and the length and polarity of each chain equal those that the scan shift
+simulation measured with walking bits on the same netlist. It also reports
+that scan_mode reaches only the eight AND gates in front of scan_out. Every
+flop is an SDFH with output QN only, and some links also pass through
+inverters, because timing repair rebuffered nets that the chains share with
+the logic, so the polarity of a flop follows from the DEF and not from its
+place. The modes and the chains of release 2.0 are given in the Integration
+notes (Scan).
 
 No make rule reads the SCANCHAINS section back into a layout tool, and no run
 record holds such a read-back.
@@ -433,9 +354,9 @@ target                           made from
 ``$(VIEWS)/txd_scan.txt``
 ===============================  =========================================
 
-In run release-clean of release 1.0 (runs/release_1.0.rst) both reports came
-out equal to the committed ones of run release-main. Each script was seen to
-fail, with exit status 1 and no report written, on these inputs.
+Both reports are committed views, so sign-off's rebuilt check holds them to
+each build. Each script was seen to fail, with exit status 1 and no report
+written, on these inputs.
 
 =============================================  ===============================================
 bad input                                      result
@@ -504,9 +425,9 @@ only as in the block's flow, and ``txd.spef`` once for each copy
 (``read_spef -path``).
 
 The timer joins no top pin to the port wire of a copy, so every port wire
-loses its resistance. When the check was set up, on an earlier layout, each
-copy's clock then reached its registers 2.5 ps early at SS and the spread of
-model against flat slack widened to -5.9 to +3.8 ps. The check therefore
+loses its resistance. On the layout where the check was set up, each copy's
+clock then reached its registers 2.5 ps early at SS and the spread of model
+against flat slack widened to -5.9 to +3.8 ps. The check therefore
 writes the 794 wires that cross the boundary again as top nets, each from its
 top pin through the block's own port wire (``txd_pair.spef`` in the results),
 and reads them after the copies' parasitics.
@@ -535,8 +456,8 @@ On a failing port it prints a ``MISMATCH`` line and ends with
 Bounds
 ~~~~~~
 
-The bounds were set from the spread measured on an earlier layout and are
-kept. The figures below are the model's slack minus the flat slack on the
+The bounds were set from the spread measured on the layout where the check
+was set up (below). The figures below are the model's slack minus the flat slack on the
 release 2.0 layout, in ps, over both modes (run release-2.0-main).
 
 =========================  ================  ================
@@ -553,33 +474,27 @@ scan links, hold           -0.53 to -0.25    -0.33 to -0.09
 The largest difference is 0.73 ps pessimistic, on the setup of AXI inputs at
 SS (axi_bready and the write address bits of ``u_a``), in both modes. At FF
 the largest is 0.46 ps pessimistic on output setup (ec_first). The largest
-optimism is 0.30 ps, on input hold at SS. On the layouts of releases 1.0 to
-1.2 the largest difference was on ec_ready hold at SS (1.46 ps pessimistic
-in release 1.1), and on release 2.0 ec_ready lies inside the ranges above.
+optimism is 0.30 ps, on input hold at SS.
 
 Three things that the model cannot represent account for the spread.
 
 - The model gives each pin its port wire as one capacitance. The top's driver
   then sees the whole wire instead of the load behind its resistance. With
-  the buffer beside each clock pin this wire is short. On the release 1.1
-  layout the clk pin of each copy came 0.05 ps later at SS and 0.06 ps later
-  at FF in the model run than in flat timing, and the axi_clk pin within
-  0.01 ps, and this was not measured again on release 2.0. A later clock pin makes the clk registers launch
+  the buffer beside each clock pin this wire is short, and the clock pin
+  comes some hundredths of a picosecond later in the model run than in flat
+  timing. A later clock pin makes the clk registers launch
   and capture later in the model run, so the clk outputs come out
   pessimistic for setup and optimistic for hold, and the clk inputs the other
   way round. The output tables also take the external load at the pin
   instead of at the far end of the wire.
 - The operating points fall between table points, in the first cells of
-  tables whose delay is not linear in the clock slew. On the earlier layout
-  this added little at rec_data[3] and ec_ready, and it was not measured
-  again.
-- On the earlier layout the model writer gave ec_ready, for a falling input,
+  tables whose delay is not linear in the clock slew.
+- On the layout where the check was set up, the model writer gave ec_ready,
+  for a falling input,
   a hold arc 2.9 ps above the timer's own worst path on the same netlist,
   parasitics and constraints, with or without derates. Writing the model
   again from the netlist gave the same table, and its rising arc agreed
-  within 0.01 ps. The cause lies in the model writer and was not found. The
-  arc was not examined again on later layouts. On release 2.0 ec_ready hold
-  is no longer the largest difference.
+  within 0.01 ps. The cause lies in the model writer and was not found.
 
 The derates add nothing here. A model arc takes the top's 5% as a whole,
 and flat timing takes 5% on each cell and wire, but 10% on an SRAM. No

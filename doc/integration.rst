@@ -5,17 +5,16 @@ The block is placed twice on the chip, once per encoder pipeline. Each copy
 is the same hard macro, ``txd``, with its own clocks, resets, sample stream,
 reconstruction port, entropy-coder port, register interface and scan chains.
 
-Release 2.0 is laid out anew by the flow from its own synthesis, with the ID
-register's version byte at 0x20, the spare set of the Floorplan chapter
-(Spare cells), the placement guides that keep the DCT_DCT lane in one band
-above the macro row, and 25 ps of hold margin on the scan inputs in repair. The figures in this chapter are
-those of the release 2.0 layout and of the views built from it, each with the
-run that gave it. Run release-2.0-main built the layout and ran the whole
-sign-off with its record in the working checkout (SIGNOFF PASS, 30 checks,
-nine planted faults caught, runs/signoff.csv). The clean release run will be
-named release-2.0-clean. The eleven views committed in ``views/`` are those
-that the sign-off's rebuilt check of run release-2.0-main found equal to the
-build. The Hand-off views chapter describes how each is made and checked.
+The present release is 2.0, commit ``c4f4108``, signed off with clk at 1.0 ns
+(``signoff/txd.toml``). Every figure in this chapter is of its layout and of
+the views built from it, and each names its run. Run release-2.0-main built
+the layout and ran the whole sign-off with ``--record``. Run
+release-2.0-clean, ``make release`` in a clean clone of the release commit,
+built the same final DEF, GDS, netlist and SPEF byte for byte and passed the
+whole sign-off, the project's own checks, the model check and the release
+bars. The checkout also holds the constraints and sign-off configuration of
+a 1,200 MHz grade (``signoff/txd_1200.toml``), on which no layout has been
+signed off.
 
 ========================================================  ===============================================
 view                                                      used at the chip for
@@ -34,6 +33,34 @@ view                                                      used at the chip for
                                                           ``build/txd/views/`` (not committed)
 ========================================================  ===============================================
 
+The Hand-off views chapter describes how each view is made and checked.
+
+The chip must
+-------------
+
+====  ===========================================================================  ======================
+item  requirement                                                                  section
+====  ===========================================================================  ======================
+1     place both copies in R0 with each origin on the 25 um grid of the bump       Orientation, Bump
+      array, or in MX, MY or R180 only as the Orientation table allows             alignment
+2     keep chip cells and supply straps 1.08 um from the outline and route no      Blockage and keep-out
+      wire over the block
+3     confirm the bump array (50 um pitch, VDD and VSS in a checkerboard, 16 um    Supply
+      pads), because the drop rests on it
+4     supply the SRAM layouts in the GDS merge, since the block's GDS holds each   Hand-off views
+      SRAM as an empty cell of its LEF size                                        chapter, Views
+5     derive clk and axi_clk from one divider, axi_clk rising on every other clk   Clocks
+      edge, and keep the skew between the two pins of a copy within 10 ps
+6     time each copy with its models, derated by the block's 5%                    Timing models
+7     run both clocks while either reset is applied, hold rst_n and axi_rst_n      Resets and start-up
+      for their minimum lengths, share rst_n with the predictor and the entropy
+      coder, and write the 24 rate-table words before RUN
+8     hold every port to its budget                                                Port budgets
+9     chain scan_out[k] of one copy to scan_in[k] of the other if it joins the     Scan
+      chains, and time the links with its test clock's skew
+10    after scan, reset both domains and write the rate tables again               Scan
+====  ===========================================================================  ======================
+
 Placement
 ---------
 
@@ -44,9 +71,9 @@ The abstract measures 174.906 x 109.350 um with its origin at the lower left
 corner. The seven SRAMs stand in a row along the south edge, which has no
 signal pins. The 403 signal pins lie on the other three edges, on M4 along
 the west and east edges and on M5 along the north edge, each 0.024 um wide
-and 0.084 um deep. Positions below are in block coordinates, from the lower
-edge of the first pin to the upper edge of the last, and were read from
-``views/txd.lef``.
+and 0.084 um deep. Positions are in block coordinates, from the lower edge of
+the first pin to the upper edge of the last, as read from ``views/txd.lef`` of
+release 2.0.
 
 =====  =====  ====  ===============  =================  ======================================
 edge   layer  pins  inputs, outputs  span (um)          ports, span (um)
@@ -73,46 +100,36 @@ copy only when its origin is moved 0.642 um east, modulo the 2.32 um step of
 each net. The signal pins follow the preferred directions of the kit,
 horizontal on M4 and vertical on M5.
 
-==========================  ===============================  ==============================  ==============================
-orientation (DEF)           M9 straps                        pin edges                       use
-==========================  ===============================  ==============================  ==============================
-R0 (N)                      the pattern under Supply         as planned                      both copies, origin on the
-                                                                                             25 um grid of Bump alignment
-MX (FS)                     same x positions as R0, so on    clocks, resets, register        only where the chip reaches
-                            the same grid                    interface and scan on the       those pins from the south,
-                                                             south edge, macro row north     with the outline's lower left
-                                                                                             corner on a corner of the
-                                                                                             array's cells
-MY (FN)                     VSS centred at 2.452 + 2.32k um  stream and reconstruction on    only with the outline's lower
-                            from the origin, on the grid of  the east edge, entropy coder    left corner 0.642 um east of
-                            an R0 copy only with the origin  on the west                     a corner of the array's cells
-                            moved 0.642 um east
-R180 (S)                    as MY                            as MY, and north pins south     as MY
-R90 (W), R270 (E), FW, FE   horizontal, across M9            M4 pins on the north and        not allowed
-                                                             south edges, across M4
-==========================  ===============================  ==============================  ==============================
+=========================  ==================================  ================================================
+orientation (DEF)          pin edges                           use
+=========================  ==================================  ================================================
+R0 (N)                     as planned                          both copies, origin on the 25 um grid of Bump
+                                                               alignment
+MX (FS)                    north pins on the south edge,       only where the chip reaches those pins from the
+                           macro row north; straps as R0       south, lower left corner on a corner of the
+                                                               array's cells
+MY (FN), R180 (S)          stream and reconstruction east,     only with the lower left corner 0.642 um east of
+                           entropy coder west (R180 also       a corner of the array's cells, which puts the
+                           north pins south)                   straps on the grid of an R0 copy
+R90, R270, FW, FE          M4 pins across M4, straps across    not allowed
+                           M9
+=========================  ==================================  ================================================
 
 Any orientation other than R0 changes which straps the bumps feed. The drop
-of each allowed orientation is given under Bump alignment, and holds only at
-the alignments named there.
+of each allowed orientation holds only at the alignments under Bump
+alignment.
 
 Blockage and keep-out
 ~~~~~~~~~~~~~~~~~~~~~
 
 The abstract blocks M1 to M9 and the threshold implant layers over its whole
-area, from the south edge to the north edge. The chip therefore routes no
-wire over the block, and its M8 and M9 mesh stops at the block. Around each
-signal pin the blockage of the pin's layer is cut back by the layer's
-spacing, 0.024 um on both sides of the pin and past its inner end, so that
-the chip can reach the pin along its own track from the block edge. clk and
-axi_clk are declared USE CLOCK, and the other signal pins USE SIGNAL.
-
-No shape of the abstract or of the GDS lies outside the outline (read-back of
-run release-2.0-main). The abstract of release 2.0 has the outline and the
-supply straps of release 1.2, and its signal pins lie on the same edges and
-layers, but the pins of the entropy-coder and stream groups moved along their
-edges with the new placement. The row along the south edge holds no cells and
-has no rail, and the M9 straps end at the die edge.
+area. The chip therefore routes no wire over the block, and its M8 and M9
+mesh stops at the block. Around each signal pin the blockage of the pin's
+layer is cut back by the layer's spacing, 0.024 um on both sides of the pin
+and past its inner end, so that the chip can reach the pin along its own
+track from the block edge. clk and axi_clk are declared USE CLOCK, and the
+other signal pins USE SIGNAL. No shape of the abstract or of the GDS lies
+outside the outline (read-back of run release-2.0-main).
 
 Chip cells and chip supply straps are kept 1.08 um (four rows) from the
 outline on all sides. This is the halo that the block keeps around its own
@@ -144,8 +161,8 @@ The drop assumes a bump array of 50 um pitch with VDD and VSS in a
 checkerboard and 16 um pads, and the block's origin on a corner of the
 array's cells (``scripts/bump_sources.py``). The bumps then lie at
 (25 + 50i, 25 + 50j) um in block coordinates, VDD where i + j is even, and
-each pad feeds the straps of its net within 8 um of its centre. The chip's
-bump plan must confirm this array, because the drop depends on it.
+each pad feeds the straps of its net within 8 um of its centre. A sparser
+bump array over the block is not allowed.
 
 ==============  =====  ================  ===============================  ===================
 bump (um)       net    M9 straps fed     centre x of those straps (um)    feed height y (um)
@@ -172,51 +189,39 @@ both, which puts the block's origin on every point of a 25 um grid laid over
 the array. In MX, MY and R180 the lower left corner of the placed outline
 lies on a corner of the array's cells, with VDD or VSS in the first cell, and
 a copy mirrored east to west is moved 0.642 um east of that corner
-(Orientation). Each pad feeds the straps of its net within 8 um of its
-centre, as under Supply.
+(Orientation). The drop is computed at TT with the workload's activity and
+3 mW for each SRAM on top of its Liberty power. The limit is 3% on each rail,
+the block's share of the chip's budget.
 
-Release 2.0 keeps the supply straps of release 1.1, but its cells and their
-power lie elsewhere, so the drop was measured again at every alignment:
-``make ir-phases`` on the layout of run release-2.0-main ran sign-off's ir
-check once for each (``build/signoff/ir_phases.txt``). The table gives the
-worst drop of each rail, with release 1.1's (run release-1.1-main,
-runs/release_1.1.rst) beside it.
-
-================================  ===========  ================  ================  ================
-alignment                         feed points  2.0, VDD and VSS  VDD, 1.1          VSS, 1.1
+================================  ===========  ================
+alignment                         feed points  drop, VDD / VSS
                                   VDD / VSS
-================================  ===========  ================  ================  ================
-R0, VDD at (25, 25)               20 / 20      1.897%, 2.109%    1.890% (13.2 mV)  2.116% (14.8 mV)
-R0, VSS at (25, 25)               20 / 20      2.138%, 1.894%    2.144% (15.0 mV)  1.887% (13.2 mV)
-R0, VDD at (25, 25), +25 x        23 / 24      1.585%, 1.819%    1.570% (11.0 mV)  1.820% (12.7 mV)
-R0, VSS at (25, 25), +25 x        23 / 24      1.897%, 1.579%    1.899% (13.3 mV)  1.563% (10.9 mV)
-R0, VDD at (25, 25), +25 y        26 / 33      1.612%, 1.688%    1.604% (11.2 mV)  1.687% (11.8 mV)
-R0, VSS at (25, 25), +25 y        34 / 27      1.722%, 1.588%    1.721% (12.0 mV)  1.580% (11.1 mV)
-R0, VDD at (25, 25), +25 x +25 y  32 / 38      1.681%, 1.554%    1.678% (11.7 mV)  1.549% (10.8 mV)
-R0, VSS at (25, 25), +25 x +25 y  37 / 34      1.557%, 1.649%    1.552% (10.9 mV)  1.645% (11.5 mV)
-MX, VDD at (25, 25)               20 / 20      2.401%, 1.983%    2.410% (16.9 mV)  1.972% (13.8 mV)
-MX, VSS at (25, 25)               20 / 20      2.017%, 2.287%    2.006% (14.0 mV)  2.296% (16.1 mV)
-MY, VDD at (25, 25)               22 / 23      1.599%, 1.841%    1.583% (11.1 mV)  1.842% (12.9 mV)
-MY, VSS at (25, 25)               22 / 23      1.958%, 1.630%    1.960% (13.7 mV)  1.614% (11.3 mV)
-R180, VDD at (25, 25)             22 / 23      2.161%, 1.735%    2.160% (15.1 mV)  1.722% (12.1 mV)
-R180, VSS at (25, 25)             22 / 23      1.745%, 1.968%    1.731% (12.1 mV)  1.967% (13.8 mV)
-================================  ===========  ================  ================  ================
+================================  ===========  ================
+R0, VDD at (25, 25)               20 / 20      1.897 / 2.109%
+R0, VSS at (25, 25)               20 / 20      2.138 / 1.894%
+R0, VDD at (25, 25), +25 x        23 / 24      1.585 / 1.819%
+R0, VSS at (25, 25), +25 x        23 / 24      1.897 / 1.579%
+R0, VDD at (25, 25), +25 y        26 / 33      1.612 / 1.688%
+R0, VSS at (25, 25), +25 y        34 / 27      1.722 / 1.588%
+R0, VDD at (25, 25), +25 x +25 y  32 / 38      1.681 / 1.554%
+R0, VSS at (25, 25), +25 x +25 y  37 / 34      1.557 / 1.649%
+MX, VDD at (25, 25)               20 / 20      2.401 / 1.983%
+MX, VSS at (25, 25)               20 / 20      2.017 / 2.287%
+MY, VDD at (25, 25)               22 / 23      1.599 / 1.841%
+MY, VSS at (25, 25)               22 / 23      1.958 / 1.630%
+R180, VDD at (25, 25)             22 / 23      2.161 / 1.735%
+R180, VSS at (25, 25)             22 / 23      1.745 / 1.968%
+================================  ===========  ================
 
-Every alignment is within the limit of 3% per rail on both releases. The
-worst on release 2.0 is again MX with VDD at (25, 25), 2.401% (16.8 mV) at the
-supply pins of u_inbuf0, 0.599 points under the limit, and the worst point of
-every run lies at the supply pins of an SRAM. Every figure is within 0.03
-points of release 1.1's. Alignments between the points of the table were not
-run on any release.
-
-Two copies
-~~~~~~~~~~
-
-With both copies in R0 and each origin on the 25 um grid of the bump array,
-the origins of the two copies differ by a multiple of 25 um in x and in y,
-and every such step gives each copy one of the alignments of the table. The drop sets
-no other limit on the step, which is left to the keep-outs and to the
-routing between the facing pin edges.
+The figures are those of ``make ir-phases`` on the layout of run
+release-2.0-main. Every alignment is within the limit. The worst is MX with
+VDD at (25, 25), 2.401% (16.8 mV) at the supply pins of u_inbuf0, and the
+worst point of every run lies at the supply pins of an SRAM. The first row is
+sign-off's own drop, 13.3 mV on VDD at u_rec_dct and 14.8 mV on VSS at
+u_inbuf0. Alignments between the points of the table were not run. With
+both copies in R0 and each origin on the 25 um grid, the origins differ by a
+multiple of 25 um in x and in y, and every such step gives each copy one of
+the alignments of the table, so the drop sets no other limit on the step.
 
 Clocks
 ------
@@ -230,44 +235,38 @@ axi_clk     axi_clk     2.0 ns, clk divided by 2     10 ns, the same    0.752 / 
 ==========  ==========  ===========================  =================  ===============================
 
 clk and axi_clk must come from one divider, with axi_clk rising on every
-other rising edge of clk at the pins. Paths between the two clocks inside the
-block are timed as synchronous, at 1 ns in each direction. The skew between
-the two clock pins of a copy must stay within 10 ps at every corner and in
-both modes. The block's constraints add these 10 ps to the uncertainty of
-every path between the clocks (40 ps setup, 18 ps hold), so its signed-off
-slack holds while the chip keeps the skew. The models contain no path between
-the clocks inside the block, so chip timing must check the skew itself. Clock
-pin skew below gives the largest skew at which every one of those paths still
-passes.
+other rising edge of clk at the pins. Paths between the two clocks inside
+the block are timed as synchronous, at one clk period in each direction. The
+skew between the two clock pins of a copy must stay within 10 ps at every
+corner and in both modes. The block's constraints add these 10 ps to the
+uncertainty of every path between the clocks (40 ps setup, 18 ps hold), so
+its signed-off slack holds while the chip keeps the skew. The models contain
+no path between the clocks inside the block, so chip timing must check the
+skew itself. In scan shift both pins carry the 100 MHz test clock with the
+same edges.
 
 Each clock pin drives one buffer placed beside it, which drives the wire to
 its tree's root: a BUFx12f on clk, and on axi_clk a BUFx4 delay cell ahead of
-a BUFx10. Of the pin loads (``views/txd_ss.lib``, ``views/txd_ff.lib``),
-0.191 fF on clk and 0.227 fF on axi_clk are wire. The clk pin still loads its
-driver about 3.3 times as much as the axi_clk pin at SS and 3.5 times at FF,
-so equal drivers do not give equal arrival. In the model check of run
+a BUFx10. The pin loads are those of ``views/txd_ss.lib`` and
+``views/txd_ff.lib``, of which 0.191 fF on clk and 0.227 fF on axi_clk are
+wire. The clk pin loads its driver about 3.3 times as much as the axi_clk pin
+at SS and 3.5 times at FF, so equal drivers do not give equal arrival, and
+the chip's clock tree must balance the two pins. In the model check of run
 release-2.0-main each pin had its own BUFx12f, and clk arrived 7.6 ps after
-axi_clk at SS and 3.7 ps after it at FF. The chip's clock tree must balance
-the two pins.
-
-In scan shift both pins carry the 100 MHz test clock with the same edges.
+axi_clk at SS and 3.7 ps after it at FF.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Both trees inside the block are built to one insertion-delay target. The
-models give the earliest and latest clock arrival at the block's registers
-and SRAMs as minimum and maximum clock tree path arcs. They give the mean
-arrival at the registers as the pin attribute ``register_insertion_mean``,
-and on clk the earliest, mean and latest arrival at the seven SRAM clock pins
-as ``macro_insertion_min``, ``macro_insertion_mean`` and
-``macro_insertion_max``. All of them are taken from an ideal edge at the pin
-and contain no derate. The clock tree path arcs at zero transition equal the
-underated arrival extremes, which ``make views`` checks to 0.006 ps, so chip
-timing applies its own derates to them. The figures below are the rising
-values at zero transition from ``views/txd_ss.lib`` and ``views/txd_ff.lib``,
-and the shift models give the same. Over the first 20 ps, each 10 ps of
-transition at the pin adds about 3 ps at SS and 2 ps at FF.
+The models give the earliest and latest clock arrival at the block's
+registers and SRAMs as minimum and maximum clock tree path arcs, the mean
+register arrival as the pin attribute ``register_insertion_mean``, and on clk
+the arrivals at the seven SRAM clock pins as ``macro_insertion_min``,
+``macro_insertion_mean`` and ``macro_insertion_max``. All are taken from an ideal edge at the pin without
+derate, so chip timing applies its own derates. The figures are the rising
+values at zero transition in ``views/txd_ss.lib`` and ``views/txd_ff.lib`` of
+release 2.0, and the shift models give the same. Each 10 ps of transition at
+the pin adds about 3 ps at SS and 2 ps at FF over the first 20 ps.
 
 ======  ==========  ==========  ====================  =====================
 corner  clock       registers   registers, min /      SRAMs, min / mean /
@@ -283,11 +282,9 @@ FF      axi_clk     889         112.91 / 118.77 /
                                 124.28 ps
 ======  ==========  ==========  ====================  =====================
 
-From an ideal edge the mean register arrival on clk is 4.8 ps earlier than on
-axi_clk at SS and 2.1 ps earlier at FF. With the constraints' driver
-(BUFx4_ASAP7_75t_R) on each pin, the sign-off command of run release-2.0-main
-gives mean arrivals of 213.7 ps on clk and 214.8 ps on axi_clk at SS, and
-121.7 ps and 122.3 ps at FF.
+With the constraints' driver (BUFx4_ASAP7_75t_R) on each pin, the sign-off
+command of run release-2.0-main gives mean arrivals of 213.7 ps on clk and
+214.8 ps on axi_clk at SS, and 121.7 ps and 122.3 ps at FF.
 
 Clock pin skew
 ~~~~~~~~~~~~~~
@@ -295,17 +292,13 @@ Clock pin skew
 ``make clock-margin`` removes the 10 ps allowance from the constraints of
 each mode, delays one clock at its pin and finds, at SS and FF and in the
 functional and the scan shift mode, the largest pin skew at which every path
-between the clocks still passes. Each figure passes, and the path that the
-table names fails 0.1 ps above it. Pin skew is the arrival difference at the
-two pins, with the constraints' driver on each. The report is
-``build/txd/clock_margin/margin.rpt``.
-
-The paths inside the block, between registers, SRAMs and clock gates, are
-the chip's margin, because the models hide them. The paths from and to
-ports are in the models, and chip timing checks them with its own clocks.
-The figures are from run release-2.0-main on the release 2.0 layout. The
-shift mode gives the functional figures inside the block, and at FF also
-with the ports.
+between the clocks still passes (Own sign-off checks chapter, Clock pin
+margin). Pin skew is the arrival difference at the two pins, with the
+constraints' driver on each. The paths inside the block, between registers,
+SRAMs and clock gates, are the chip's margin, because the models hide them.
+The paths from and to ports are in the models, and chip timing checks them
+with its own clocks. The shift mode gives the functional figures inside the
+block, and at FF also with the ports.
 
 ======  ==========  =============  ===========================================  ===================
 corner  late clock  inside,        path that fails 0.1 ps above the largest     with ports,
@@ -321,16 +314,14 @@ FF      clk         53.8 ps        hold, u_rate_dct.entry[27][4] to             
                                    u_dct.u_quant.cost[1][4]
 ======  ==========  =============  ===========================================  ===================
 
-The chip must keep the pins within 41.8 ps with axi_clk late and 53.8 ps with
-clk late, both at FF and on hold. With the port paths counted the limits are
-the same, so the ports no longer set the margin (Design review, H23). In
-release 1.2 the hold path from scan_in[0] to the SI pin of the first axi_clk
-flop failed first, at 36.2 ps with axi_clk late. The 25 ps of hold margin
-that repair now keeps on the scan inputs moved that path past the paths
-inside (Clock tree chapter, Repair margins). At SS with the ports the first
-failure with axi_clk late is the setup path from ``u_regs.table_request`` to
-in_ready in the functional mode (90.8 ps), still well above the FF limit. Up
-to the 10 ps of the constraints the block keeps its signed-off slack.
+The figures are those of run release-2.0-main. Up to the 10 ps of the
+constraints the block keeps its signed-off slack. Beyond them the first path
+between the clocks fails above 41.8 ps with axi_clk late and above 53.8 ps
+with clk late, both hold paths at FF. Counting the port paths gives the same
+limits, because the flow keeps 25 ps of hold margin on the scan inputs (Clock
+tree chapter, Repair margins). At SS with the ports the first failure with
+axi_clk late is the setup path from ``u_regs.table_request`` to in_ready in
+the functional mode.
 
 Resets and start-up
 -------------------
@@ -353,10 +344,7 @@ the reset of the encoder pipeline, and the predictor and the entropy coder
 that connect to a copy must take the same rst_n.
 
 Each reset pin drives one BUFx4f LVT buffer placed next to the pin, which
-feeds the first stage of its synchronizer. The buffer is dont_touch, so
-repair and the leakage swaps leave it as placed. The reset's budget counts
-from the mean clock arrival at the registers, which the clock input buffers
-raised, so the path from the pin is kept short and fast.
+feeds the first stage of its synchronizer.
 
 After power-up the chip brings up each copy in this order:
 
@@ -376,8 +364,8 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the block's registers of the
-clock given, and all minimum delays are 0. The figures are in
-``signoff/txd.limits.toml`` and ``constraints/txd_func.sdc``.
+clock given, and all minimum delays are 0. The figures are in the sign-off
+limits (``signoff/txd.limits.toml``) and ``constraints/txd_func.sdc``.
 
 ============================  ========  ============  ============  ======
 ports                         clock     input delay   output delay  edge
@@ -400,8 +388,8 @@ BUFx4_ASAP7_75t_R and every output to carry 10 fF.
 
 rst_n and axi_rst_n are asynchronous and have no port budget. Each reaches
 only the first stage of its synchronizer through its port buffer, bounded to
-one period of its clock from the mean clock arrival (1,000 ps and 2,000 ps,
-with clock latency ignored), and has no hold check.
+one period of its clock from the mean clock arrival (1,000 ps and 2,000 ps in
+release 2.0, with clock latency ignored), and has no hold check.
 
 Timing models
 -------------
@@ -415,38 +403,19 @@ clk and axi_clk, because RUN and a held rate-table write in the register file
 act on it in the same cycle (Interface chapter).
 
 Chip timing must derate the model instances with the block's 5% (0.95 early,
-1.05 late), like any other cell. The clock-to-output arcs are written at
-nominal delay, and so are the clock tree path arcs (Insertion delay), while
-the setup and hold arcs already contain the 5%. When the model check was set
-up, the model instances kept out of the derate gave outputs 17 to 29 ps
-optimistic at SS against flat timing (Hand-off views chapter, Timing models
-against flat timing).
+1.05 late), like any other cell. The clock-to-output and clock tree path arcs
+are written at nominal delay, while the setup and hold arcs already contain
+the 5%. Without the derate the model's outputs come out optimistic at SS
+(Hand-off views chapter, Timing models against flat timing).
 
 No port path passes an SRAM, so the arcs do not rest on the SRAM views. The
 block's internal paths into and out of its SRAMs, which the models hide, are
 timed on the kit's typical-only SRAM views with a 10% derate, so the block's
 slack on them is an estimate.
 
-The model check places two copies on a small top, with a register at every
-pin and the scan outputs of the first copy joined to the scan inputs of the
-second, and times each boundary path with the models and flat. Its bounds
-are 2.0 ps optimistic and 5.0 ps pessimistic at each of the 790 boundary
-ports. The figures are slack in ps from the model check of run
-release-2.0-main on the release 2.0 views, which ended in PASS.
-
-=====  ======  ===============  =============  ===============================  ====================
-mode   corner  worst setup,     worst hold,    largest model - flat             whole top flat,
-               model / flat     model / flat                                    setup / hold
-=====  ======  ===============  =============  ===============================  ====================
-func   SS      384.6 / 384.7    37.7 / 37.7    -0.73, u_a/axi_bready setup      43.4 / 28.6
-func   FF      685.9 / 686.0    9.1 / 9.1      -0.46, u_a/ec_first setup        396.2 / 9.1
-shift  SS      8864.5 / 8865.0  37.7 / 37.7    -0.73, u_a/axi_bready setup      8865.0 / 28.6
-shift  FF      9421.9 / 9422.2  9.2 / 9.1      -0.46, u_a/ec_first setup        9422.2 / 9.1
-=====  ======  ===============  =============  ===============================  ====================
-
-The worst hold slack at FF, 9.1 ps flat, is on the path from ec_data[49] of
-``u_a`` into the model check's own capturing register, and depends on that
-top's clock tree.
+The model check (Hand-off views chapter) held every one of the 790
+boundary ports within its bounds on release 2.0 (run release-2.0-main), the
+model at most 0.30 ps optimistic and 0.73 ps pessimistic against flat timing.
 
 Scan
 ----
@@ -454,10 +423,10 @@ Scan
 Scan is full, with eight chains from scan_in[k] to scan_out[k]. Each scan_out
 is driven through an AND with scan_mode and is low while scan_mode is low.
 The six reset synchronizer flops are on no chain, and the 60 spare flops
-(Spare cells) are on the chains of their clocks like any other flop. The
-chains are described for ATPG in ``views/txd_scan.def`` (DEF SCANCHAINS,
-flops in shift order under the component names of the final DEF, with the
-polarity of each flop), summarized in ``views/txd_scan.txt``.
+(Floorplan chapter, Spare cells) are on the chains of their clocks like any
+other flop. The chains are described for ATPG in ``views/txd_scan.def`` (DEF
+SCANCHAINS, flops in shift order under the component names of the final DEF,
+with the polarity of each flop) and summarized in ``views/txd_scan.txt``.
 
 ==========  =========  =========  ============================================
 mode        scan_mode  scan_en    clock pins and resets
@@ -467,46 +436,53 @@ shift       1          1          clk and axi_clk on one 100 MHz test clock,
 capture     1          0          test clock pulses of the pattern, rst_n and
                                   axi_rst_n high for at least three edges of
                                   each clock before the pulse
-functional  0          0          clk at 1.0 ns, axi_clk at 2.0 ns
+functional  0          0          clk and axi_clk from the divider
 ==========  =========  =========  ============================================
 
 In shift scan_en opens all 29 clock gates, the 17 in use and the 12 spare
-ones. In capture each unit and rate-table gate follows its enable flop, which
-is itself on a chain, each SRAM gate follows its SRAM's chip enable, and the
-spare gates stay closed, because their enables are tied low. The scan shift
-check shifted all eight chains at their traced lengths and polarities on the
-final netlist.
+ones. In capture each unit and rate-table gate follows its enable flop
+(``enable_dct`` and the others, ``gate_enable`` in the rate tables), which is
+itself on a chain, each SRAM gate follows its SRAM's chip enable, and the
+spare gates stay closed, because their enables are tied low. The capture
+cycle is timed by no mode of the constraints.
 
-=====  ========  =====  =============
-chain  clock     flops  polarity
-=====  ========  =====  =============
-0      axi_clk   886    non-inverting
-1      clk       833    inverting
-2      clk       834    non-inverting
-3      clk       833    inverting
-4      clk       834    non-inverting
-5      clk       833    inverting
-6      clk       834    non-inverting
-7      clk       834    non-inverting
-=====  ========  =====  =============
+=====  ========  =====  =============  =====  ==================================
+chain  clock     flops  polarity       spare  clock gates (flops on the root)
+                                       flops
+=====  ========  =====  =============  =====  ==================================
+0      axi_clk   886    non-inverting  16     register file, three rate tables,
+                                              root (24)
+1      clk       833    inverting      4      input, IDTX, root (169)
+2      clk       834    non-inverting  3      input, DCT_DCT, IDTX, WHT, root (7)
+3      clk       833    inverting      11     input, DCT_DCT, IDTX, WHT, root
+                                              (12)
+4      clk       834    non-inverting  4      input, DCT_DCT, IDTX, WHT, output,
+                                              root (6)
+5      clk       833    inverting      9      all six unit gates on clk, root
+                                              (12)
+6      clk       834    non-inverting  6      DCT_DCT, select, output, root (7)
+7      clk       834    non-inverting  7      select, output, root (7)
+=====  ========  =====  =============  =====  ==================================
 
-The chains hold 6,721 flops, and their lengths lie within 6.0% of each other
-(``views/txd_scan.txt``). No chain crosses between clocks, and there are no
-lock-up latches. scan_in[0] and scan_out[0] are timed against axi_clk in the
-shift models, the other scan pins against clk.
+The figures are those of ``views/txd_scan.txt`` and the final netlist of
+release 2.0 (run release-2.0-main). The chains hold 6,721 flops and their
+lengths lie within 6.0% of each other. No chain crosses between clocks, and
+there are no lock-up latches. The root flops of each chain include its spare
+flops. scan_in[0] and scan_out[0] are timed against axi_clk in the shift
+models, the other scan pins against clk.
 
 Chaining the two copies
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-When scan_out[k] of one copy drives scan_in[k] of the other, the chip has eight
-chains of 1,666 to 1,772 flops, and each of them is non-inverting, since the
-two halves of a chain have the same polarity. Chain 0 then runs from axi_clk
-flops to axi_clk flops, the others from clk to clk. The link is timed by the
-shift models. In the model check of run release-2.0-main, with the pins
-joined directly and without lock-up latches, the links had at least
+When scan_out[k] of one copy drives scan_in[k] of the other, the chip has
+eight chains of 1,666 to 1,772 flops, and each of them is non-inverting,
+since the two halves of a chain have the same polarity. Chain 0 then runs
+from axi_clk flops to axi_clk flops, the others from clk to clk. The link is
+timed by the shift models. In the model check of run release-2.0-main, with
+the pins joined directly and without lock-up latches, the links had at least
 9,404.0 ps of setup slack at SS and 306.4 ps (SS) and 143.8 ps (FF) of hold
-slack, and the models agreed with flat timing within 0.53 ps. The chip must
-time the links with the skew of its test clock between the two copies.
+slack. The chip must time the links with the skew of its test clock between
+the two copies.
 
 Leaving scan
 ~~~~~~~~~~~~
@@ -520,191 +496,91 @@ words and then set RUN, as at start-up. Until then the outputs have no
 defined meaning and the predictor and the entropy coder must ignore them
 (Interface chapter, Leaving scan).
 
-Spare cells
------------
-
-Spare cells for metal-only changes are placed after global placement, in 30
-groups near the cells of each unit, and the Floorplan chapter (Spare cells)
-gives the rule and the names. Each group holds 4 NAND2x1, 4 NOR2x1, 3 INVx2,
-2 BUFx2, 1 AO22x1 and 2 SDFHx1, each flop with an AND2x2 on its D, and its own
-TIELOx1 and TIEHIx1, all RVT. Every unit also has one spare ICGx2, and each of
-clk and axi_clk has one beside its pin with a tie cell of its own. The set is
-614 cells: 420 gates, 60 flops, 60 reset gates, 12 clock gates and 62 tie
-cells (``build/txd/place/spares.txt``).
-
-A spare flop is clocked by the free-running clock of its unit's domain, clk
-for the core units and axi_clk for the register file and the rate tables. It
-resets to 0 with its domain through its AND2, and it is on a scan chain. A
-spare clock gate has CLK on the free-running clock, SE on scan_en, ENA tied
-low and GCLK open, so a change can add a gated clock in a unit or at the
-root. The gates, reset gates, tie cells and tie nets are dont_touch, and a
-metal change must clear dont_touch on the instance and its tie net before it
-reconnects a pin. The flops and clock gates are not dont_touch, because the
-tree builder connects their clock pins. The flow checks at route and at the
-final stage that every listed spare is present, placed and tied, and ``make
-check-spares`` checks the final netlist and DEF.
-
-The centre of each group is given in block coordinates from the final DEF of
-release 2.0, and the spare clock gates stand at their own sites.
-
-===========  ======  =====  =========  ==============  ============================================
-unit         groups  gates  tie cells  spare clock     group centres (um)
-                                       gate (um)
-===========  ======  =====  =========  ==============  ============================================
-u_input      3       42     6          (20.1, 75.3)    (16.7, 75.2), (17.7, 56.5), (55.6, 79.2)
-u_dct        7       98     14         (78.6, 57.2)    (44.4, 53.9), (51.6, 70.0), (59.0, 35.7),
-                                                       (74.1, 57.3), (94.6, 62.5), (114.2, 56.7),
-                                                       (130.9, 53.3)
-u_idtx       4       56     8          (46.6, 94.5)    (27.6, 86.6), (43.8, 94.4), (67.4, 92.3),
-                                                       (100.8, 35.9)
-u_wht        2       28     4          (50.3, 68.9)    (46.3, 69.1), (92.3, 80.2)
-u_select     3       42     6          (143.0, 96.4)   (118.9, 94.1), (139.8, 96.6), (141.3, 78.0)
-u_output     3       42     6          (153.4, 43.7)   (96.3, 31.8), (149.8, 44.1), (161.9, 8.8)
-u_regs       2       28     4          (133.7, 81.3)   (129.2, 80.8), (145.4, 96.0)
-u_rate_dct   2       28     4          (130.6, 74.5)   (116.5, 74.3), (126.8, 74.6)
-u_rate_idtx  2       28     4          (88.5, 88.0)    (85.3, 88.0), (88.8, 79.7)
-u_rate_wht   2       28     4          (113.5, 83.7)   (95.4, 81.0), (110.1, 83.8)
-clk          -       -      1          (80.1, 105.3)
-axi_clk      -       -      1          (93.3, 106.1)
-all          30      420    62         12
-===========  ======  =====  =========  ==============  ============================================
-
-Each group's centre is the middle of its cells in x and their mean row in y,
-and a gate count here is the group's 14 gates without its flops and reset
-gates. Release 2.0 has used no spare.
-
-Metal-only changes
-~~~~~~~~~~~~~~~~~~
-
-A metal-only stepping of release 2.0 starts from this checkout's routed
-layout, which stays as built, and changes only wires and vias on the lower
-metal layers. ``make trial`` (``flow/stepping.mk``) takes the routed build as
-its base and works in a folder of its own. It applies a patch of pin moves to
-the base's routed database with the metal-only stage of the flow, routes the
-touched nets again, compares the DEF and every base layer of the GDS with the
-base's, times every endpoint in the fan-out of the touched nets before and
-after in both modes at SS and FF, synthesizes a copy of the RTL with the
-stepping's version byte for the equivalence check, and signs the result off
-with its own configuration. The patch may change M2, M3, V1 and V2, and M1
-only as the lower layer of V1.
-
-Each bit of the version byte has its own TIEHI and TIELO and a buffer whose
-input sits on the net of the tie that gives the bit's value (Interface
-chapter, Register interface). Placement keeps the ties, the buffer and their nets, so
-a bit flips by one pin move: the buffer's input moves to the other tie net.
-``make stepping-patch`` writes the patch for a version byte from the base's
-final DEF. The committed patch ``flow/eco/trial_2_0.txt`` takes 0x20 to 0xDF
-by eight moves, one on the A pin of each bit's buffer
-(``u_regs.g_version[k].u_tie.u_buffer``), and it names the base by the
-SHA-256 sum of its final DEF, which begins ``4a5730739a1d`` as in run
-release-2.0-main.
-
-In run trial-2.0 (runs/trial_stepping_2.0.rst) ``make trial`` applied this
-patch to the release 2.0 layout. It moved 8 pins, left every cell as placed,
-routed 16 nets again with new wire on M2 and M3 and vias on V1 and V2, and
-left every base layer of the GDS equal to the base's. The eight endpoints in
-the fan-out, ``u_regs.read_data[0]`` to ``[7]``, lost at most 3.15 ps of
-setup (shift mode at SS) and 1.02 ps of hold (SS). The trial's sign-off passed
-every check but the record, which has no row for a trial.
-
-A change that needs more than a version bit takes gates from the group of its
-unit. A fix to a gate enable, an SRAM enable or the AXI side can use a spare
-flop on the free-running clock, which resets with its domain and is on a
-chain, and a new gated clock can use the unit's spare clock gate. The set has
-no spare SRAM gate or reset synchronizer stage.
-
 Power
 -----
 
-Power at TT (0.70 V, 25 C) of one copy, from ``views/txd_power.rpt`` of
+Power of one copy at TT (0.70 V, 25 C), from ``views/txd_power.rpt`` of
 release 2.0 (run release-2.0-main). The sustained window paces one block
-every 8 cycles over the 12 contexts, and the idle window has no blocks.
+every 8 cycles over the 12 contexts, and the idle window has no blocks
+(Hand-off views chapter, Power report). The last column is sign-off's
+average over the whole workload run, which adds 3 mW to each SRAM.
 
-========================  ==============  ==============
-part                      sustained       idle
-========================  ==============  ==============
-SRAMs (7)                 13.995 mW       0.902 mW
-u_inbuf0                  1.650 mW        0.129 mW
-u_inbuf1                  1.651 mW        0.129 mW
-u_rec_idtx                1.820 mW        0.129 mW
-u_rec_dct                 2.600 mW        0.129 mW
-u_lvl_wht                 1.922 mW        0.129 mW
-u_lvl_idtx                1.743 mW        0.129 mW
-u_lvl_dct                 2.609 mW        0.129 mW
-clock network (288)       3.568 mW        0.436 mW
-registers (6,739)         7.792 mW        0.255 mW
-other logic (32,236)      4.424 mW        0.005 mW
-standard cells (39,263)   15.784 mW       0.696 mW
-total                     29.779 mW       1.598 mW
-========================  ==============  ==============
+==========================  ============  ============  ============
+part                        sustained     idle          sign-off
+==========================  ============  ============  ============
+SRAMs (7)                   13.995 mW     0.902 mW      31.493 mW
+clock network (288 cells)   3.568 mW      0.436 mW      2.928 mW
+of which clock nets         2.389 mW      0.226 mW
+registers (6,739)           7.792 mW      0.255 mW      6.394 mW
+other logic (32,236)        4.424 mW      0.005 mW      3.457 mW
+standard cells (39,263)     15.784 mW     0.696 mW      12.779 mW
+total                       29.779 mW     1.598 mW      44.272 mW
+==========================  ============  ============  ============
 
-Idle standard-cell power is 4.4% of the sustained figure, against the
-block's limit of 15%. With the SRAMs, an idle copy draws 5.4% of its
-sustained power, 1.598 mW, of which 0.902 mW is SRAM leakage. The registers
-include the 60 spare flops, which run on the free-running clocks, and the 12
-spare clock gates, which drive no load. Each SRAM sits behind its own clock
-gate, opened by its chip enable in the cycle of an access, and its clock pin
-did not toggle in the idle window. The SRAM figures rest on the kit's
-typical-only SRAM Liberty and are estimates. That Liberty charges 2.69 pJ for
-every cycle at the clock pin, whether or not the SRAM is read or written. The
-sign-off command's figure, which averages the whole workload run and adds
-3 mW for each SRAM, is 44.272 mW in run release-2.0-main.
+Idle standard-cell power is 4.4% of the sustained figure and idle power of
+the whole block 5.4%, against the block's limit of 15% on each. Of the
+1.598 mW of an idle copy, 0.902 mW is SRAM leakage: each SRAM sits behind its
+own clock gate, opened by its chip enable in the cycle of an access, and its
+clock pin does not toggle in the idle window. The power of each SRAM is in
+the view. The registers include the 60
+spare flops, which run on the free-running clocks, and the 12 spare clock
+gates, which drive no load. The SRAM figures rest on the kit's typical-only
+SRAM Liberty and are estimates.
 
-The sign-off command's static drop on the release 2.0 layout in run
-release-2.0-main is 1.897% on VDD (13.3 mV, at u_rec_dct) and 2.109% on VSS
-(14.8 mV, at u_inbuf0), against the block's limit of 3% per rail, which is
-its share of the chip's budget. It was computed at TT with the workload's
-activity, each SRAM at its Liberty power and the 3 mW of the limits, and the
-20 feed points of each net under Supply as the only sources. Bump alignment
-gives what is known of the drop at other alignments and orientations. A
-sparser bump array over the block is not allowed.
+The static drop is given under Bump alignment. It was computed with each
+SRAM at its Liberty power and the 3 mW of the limits, and the 20 feed points
+of each net under Supply as the only sources.
 
-Sign-off notes
---------------
+Spare cells and metal-only changes
+----------------------------------
 
-The views in this chapter are of the release 2.0 layout (39,263 placed cells,
-34,416 cells after synthesis), laid out by the flow from the synthesis of
-the RTL with version byte 0x20. The whole sign-off passed on it in run
-release-2.0-main: SIGNOFF PASS with 30 checks passed and frozen, antenna,
-levels and record not applicable. No check was left unrun. The frozen check
-does not apply, because release 2.0 has new base layers, and the record
-check wrote its 19 figures to runs/signoff.csv without comparing them. The
-fault check planted nine faults, and each was caught. A tenth, the clock gate
-fault of the idle power check, is planted only by a release run. The worst
-slacks are +48.5 ps of setup (func SS, inside ``u_dct.u_inv_row``) and
-+11.6 ps of hold (func and shift FF, into an SI pin in ``u_input``). What the
-sign-off does not cover is listed under Open items.
+The base layers carry 614 spare cells in 30 groups near the cells of each
+unit, with spare flops on the free-running clocks and spare clock gates
+(Floorplan chapter, Spare cells). Release 2.0 has used no spare. Each bit of
+the version byte has its own TIEHI and TIELO and a buffer whose input sits on
+the net of the tie that gives the bit's value (Interface chapter, Register
+interface), so a later stepping flips a bit by one pin move on M2 and M3. In
+run trial-2.0 ``make trial`` flipped all eight bits of release 2.0 (0x20 to
+0xDF) by metal alone, with every cell as placed, every base layer of the GDS
+equal and at most 3.15 ps of setup lost in the fan-out, and its sign-off
+passed with ``[frozen]`` (Own sign-off checks chapter, Metal-only stepping).
+The trial is a record and no release.
 
-Open items
-----------
+Sign-off and open items
+-----------------------
 
-- The chip's bump plan must confirm the bump array under Supply. The drop
-  was run at the 14 alignments under Bump alignment, and no release was run
-  between them.
-- No timing of the real chip top with the two copies has been run. The model
-  check covers a small top with registers at the pins.
-- The skew between the clk and axi_clk pins is a requirement on the chip's
-  clock tree that the block cannot check (Clocks, Clock pin skew).
-- The sign-off command's DRC deck runs on 40 of the die's 198 windows a
-  draw. On release 2.0, 30 draws (the default one and seeds 1 to 25, 27, 29,
-  31 and 33) covered 150 windows with no marker beyond the rules that stock
-  blocks also break. The other 48 windows rest on the flow's own deck, run on
-  exactly those windows as a stand-in (runs/release_2.0.rst, DRC coverage).
+Release 2.0 has 34,416 cells after synthesis and 39,263 placed cells. The
+whole sign-off passed on it in run release-2.0-main (SIGNOFF PASS, 30 checks,
+nine planted faults caught, the record written) and in run release-2.0-clean
+(SIGNOFF PASS, 31 checks with the record, and the release bars with the
+tenth fault). The frozen check does not apply, because release 2.0 has new
+base layers, and neither do antenna and levels. The worst slacks are +48.5 ps of setup (func SS, inside
+``u_dct.u_inv_row``) and +11.6 ps of hold (func and shift FF, into an SI pin
+in ``u_input``).
+
+These are open or unchecked:
+
+- No timing of the real chip top with the two copies has been run, and the
+  skew between the clk and axi_clk pins is a requirement that the block
+  cannot check.
+- The sign-off command's DRC deck runs on 40 of the die's 198 windows a draw.
+  30 draws (the default one and seeds 1 to 25, 27, 29, 31 and 33) covered 150
+  windows with no marker beyond the rules that stock blocks also break. The
+  other 48 windows rest on the flow's own deck, run on exactly those windows
+  as a stand-in, whose markers outside the macros fall in stock rules but for
+  the latch-up rule ACTIVE.LUP.1. With a 32 um halo window (16,9) had no such
+  marker, and windows (14,6) and (9,10) timed out and stay unchecked for that
+  rule (run record Release 2.0, DRC coverage).
 - The RTL comparison is not a full proof. 596 of its 20,655 compare points
-  (the dequantizer's product bits) rest on 64 random runs of 20,000 cycles
-  (run release-2.0-main).
-- LVS and the equivalence proof treat the SRAMs as black boxes. The GDS
-  holds each SRAM as an empty cell of its LEF size, because the kit ships no
-  layout for these macros, so the chip's GDS merge must supply them.
+  (the dequantizer's product bits) rest on 64 random runs of 20,000 cycles.
+- LVS and the equivalence proof treat the SRAMs as black boxes.
 - The SRAM views are typical only, so timing, power and drop on the SRAMs
-  are estimates. The hold slack at the SRAM inputs at FF, at least +25.0 ps
-  (u_lvl_idtx, ``make macro-hold``), is an estimate for the same reason.
+  are estimates, the hold slack at the SRAM inputs at FF among them, at
+  least +25.0 ps (u_lvl_idtx, ``make macro-hold``).
 - The kit defines no antenna rules, and the abstract has no antenna data.
-- The capture cycle is not timed by any mode of the block's constraints, and
-  scan_en has no arc in either model, so its switch between shift and
-  capture is untimed at the block's pins.
-- The sequence for leaving scan (Scan) has not been simulated. The scan
-  check covers shift only.
+- scan_en has no arc in either model, so its switch between shift and
+  capture is untimed at the block's pins, and the sequence for leaving scan
+  has not been simulated.
 - In the functional mode the paths from scan_in to the flops' SI pins are
   timed with scan_en at 0, although no flop then takes SI. They are port
   paths, so the functional models carry setup and hold arcs on scan_in and
@@ -714,16 +590,10 @@ Open items
   at that pin. Only the layout tool's read-back is held to the layout's
   slack (Hand-off views chapter, Read-back checks).
 - The model check does not check the minimum period and pulse width arcs,
-  the pin limits of the models or power. On release 2.0 its largest
-  difference is 0.73 ps pessimistic, on axi_bready setup at SS.
-- No make rule reads the SCANCHAINS section back into a layout tool, and no
-  run record holds such a read-back.
-- Release 2.0 has no metal-only stepping. The trial stepping checks that one
-  can be made on this layout (Spare cells, Metal-only changes), and the
-  sign-off command compares only the worst path of each check, so a later
-  stepping needs its own fan-out timing.
-- Two mutants survive in run release-2.0-main, the same two that were shown
-  to change no output (Verification chapter, Mutants).
+  the pin limits of the models or power, and no make rule reads the
+  SCANCHAINS section back into a layout tool.
+- Two mutants survive, the same two that were shown to change no output
+  (Verification chapter, Mutants).
 - The synthesized size is about a fifth below the planned 43,500 logic
   cells (Plan, Size), and the outline is the one sized from the synthesis
   of the frozen RTL.

@@ -36,6 +36,14 @@ The axi_clk domain had 870 scan flops and clk 5,677. One chain of 870 flops
 took axi_clk and seven chains of 811 took clk, 7% apart, so no lock-up latch
 was needed.
 
+Placement of the units
+----------------------
+
+Most units stayed near the start areas of their guides. The clock gates
+moved to the centroids of their flops, and the IDTX rate table moved east
+beside the other two tables, towards the register file, whose write and
+read-back buses to each table are wider than the lookup.
+
 Timing at placement
 -------------------
 

@@ -146,6 +146,10 @@ Figures that moved against 1.2, with their paths:
 - Wire length rose by 0.9%, of which 0.5% comes from the band placement
   (IDTX reaching its macros across the DCT_DCT band; runs/floorplan_2.0.rst,
   measured before the spare set and version ties); the rest was not traced.
+- The abstract keeps the outline and the supply straps of release 1.2, and
+  its signal pins lie on the same edges and layers, but the pins of the
+  entropy-coder and stream groups moved along their edges with the new
+  placement.
 - The clock pin margin with axi_clk late lost 1.2 ps inside the block, on
   the hold path ``u_select.count_dct[10]`` to ``u_regs.read_data[10]``, and
   the ports no longer set it (H23). With clk late it gained 8.9 ps.
@@ -174,9 +178,25 @@ Other reports
 SRAM hold at FF (``make macro-hold``, an estimate from the typical-only SRAM
 views): worst +25.0 ps at ``u_lvl_idtx.u_macro`` (1.2: +20.7 ps).
 Rate-table lookups (``make rate-lookup``): the IDTX and WHT tables lie 30.7
-and 40.8 um from their lanes' named cells, and the worst lookups pass with
+and 40.8 um from their lanes' cells, and the worst lookups pass with
 +46.1 ps (IDTX) and +45.5 ps (WHT) at SS. The gate-enable paths (``make
-gate-enables``) have at least +74.7 ps.
+gate-enables``) have at least +74.7 ps, into the u_lvl_wht gate from
+``u_dct.step[15]`` through nine cells, against +274.7 ps from
+``u_dct.step[9]`` in release 1.1.
+
+The same rate-table report, run again later with the scripts of the release
+commit on the final DEF and SPEF of run release-2.0-clean (equal to those of
+run release-2.0-main), gave the DCT_DCT table too:
+
+.. code-block:: text
+
+   rate_lookup: u_rate_dct   u_dct      122.0   74.6         80.0   55.0       61.7     16  +435.9 ps; +206.4 ps
+   rate_lookup: u_rate_idtx  u_idtx      80.9   84.5         53.0   87.2       30.7     16  +526.9 ps; +46.1 ps
+   rate_lookup: u_rate_wht   u_wht      103.6   83.4         69.7   76.5       40.8     16  +432.3 ps; +45.5 ps
+
+The columns are the centres of the table and the lane, their distance, the
+lookup paths and the worst setup slack at SS from the table and from the
+lane's own registers.
 
 Drop at the bump alignments
 ---------------------------
@@ -193,8 +213,33 @@ orientations (three lanes side by side on this layout,
    worst: mx VDD 2.401 % at u_inbuf0.u_macro (10.52, 21.168), 0.599 points under the limit of 3 %
    ir_phases: PASS
 
-Every alignment is within 0.03 points of release 1.1's figure (Integration
-notes, Bump alignment).
+Release 2.0 keeps the supply straps of release 1.1, but its cells and their
+power lie elsewhere, so every alignment was run again. Drop in % of the
+supply, release 1.1 from run release-1.1-main, release 2.0 from run
+release-2.0-main:
+
+================================  ===========  ================  ================
+alignment                         feed points  1.1, VDD / VSS    2.0, VDD / VSS
+                                  VDD / VSS
+================================  ===========  ================  ================
+R0, VDD at (25, 25)               20 / 20      1.890 / 2.116%    1.897 / 2.109%
+R0, VSS at (25, 25)               20 / 20      2.144 / 1.887%    2.138 / 1.894%
+R0, VDD at (25, 25), +25 x        23 / 24      1.570 / 1.820%    1.585 / 1.819%
+R0, VSS at (25, 25), +25 x        23 / 24      1.899 / 1.563%    1.897 / 1.579%
+R0, VDD at (25, 25), +25 y        26 / 33      1.604 / 1.687%    1.612 / 1.688%
+R0, VSS at (25, 25), +25 y        34 / 27      1.721 / 1.580%    1.722 / 1.588%
+R0, VDD at (25, 25), +25 x +25 y  32 / 38      1.678 / 1.549%    1.681 / 1.554%
+R0, VSS at (25, 25), +25 x +25 y  37 / 34      1.552 / 1.645%    1.557 / 1.649%
+MX, VDD at (25, 25)               20 / 20      2.410 / 1.972%    2.401 / 1.983%
+MX, VSS at (25, 25)               20 / 20      2.006 / 2.296%    2.017 / 2.287%
+MY, VDD at (25, 25)               22 / 23      1.583 / 1.842%    1.599 / 1.841%
+MY, VSS at (25, 25)               22 / 23      1.960 / 1.614%    1.958 / 1.630%
+R180, VDD at (25, 25)             22 / 23      2.160 / 1.722%    2.161 / 1.735%
+R180, VSS at (25, 25)             22 / 23      1.731 / 1.967%    1.745 / 1.968%
+================================  ===========  ================  ================
+
+Every figure of 2.0 is within 0.03 points of release 1.1's, and the worst
+stays MX with VDD at (25, 25) at the supply pins of u_inbuf0.
 
 Spare set
 ---------
@@ -223,7 +268,25 @@ TIELOx1 / TIEHIx1              62     -
 
 None of them was used by this release. ``make check-spares`` and the planted
 fault ``spares_misconnected`` (one NAND, one flop, one reset gate and one
-clock gate of u_dct misconnected) cover every kind.
+clock gate of u_dct misconnected) cover every kind. The check also passed on
+the release 1.2 layout with the 1.1 list and the 1.2 patch.
+
+Before the release, one synthesis and floorplan were placed without spares,
+with the set of 1.2 and with the set of 2.0, and gave these figures after
+placement repair (the work of commit 93ce0e7, no run name):
+
+===========================  ==========  ===============  ===============
+figure                       no spares   release 1.2 set  release 2.0 set
+===========================  ==========  ===============  ===============
+placed cells                 36,347      36,797           36,965
+cell area                    5,528 um2   5,577 um2        5,596 um2
+utilization                  53.3%       53.5%            53.6%
+worst setup slack at SS      +3.9 ps     +3.2 ps          +2.4 ps
+congested gcell edges        0           0                0
+===========================  ==========  ===============  ===============
+
+The worst path is the same IDTX path in all three, and its slack moves with
+the repair rather than with the spares, which touch no timed path of it.
 
 Trial stepping
 --------------
