@@ -579,7 +579,7 @@ fault                      bad input                                       make 
                            reset and a clock gate off scan_en
 ``sram_read_dropped``      the clock gate of ``u_rec_dct`` enabled by the  ``check-sram-reads``            ``unknown output beats``
                            macro's write enable, in the final netlist
-``sram_read_gatesim``      the same in the synthesized netlist             sign-off's gatesim              a failing bench run
+``sram_read_gatesim``      the same in the synthesized netlist             sign-off's gatesim check        the check fails
 ``model_arc_dropped``      setup arc of ``in_desc[66]`` removed from the   ``model-check``                 ``differ from flat timing``
                            SS functional model
 ``spef_net_dropped``       the parasitics of one net removed from the      ``build/txd/views/check.rpt``   ``unannotated driver on a loaded net``

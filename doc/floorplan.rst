@@ -254,8 +254,8 @@ Spare cells
 Spare cells for metal-only changes are added after the first global
 placement and before the scan chains are stitched, so that the spare flops
 join the chains. They stand in groups near the cells of each of the ten units
-that the flow's settings list (``spare_units`` in ``flow/config.tcl``), each
-with the clock gate whose clock the unit's spares take. A cell belongs to a
+that the flow's settings list (``spare_units`` in ``flow/config.tcl``). The
+list names each unit's clock gate, and the unit's spares take its clock. A cell belongs to a
 unit by its instance name, and a cell that synthesis left without a unit name
 takes the unit of most of the cells that it connects to.
 
@@ -272,7 +272,7 @@ placed as one row near cells of its unit, which detailed placement then
 legalizes. Every cell is RVT.
 
 =================  ========================  =========  ===========================================
-kind               cell                      a group    connection
+kind               cell                      per group  connection
 =================  ========================  =========  ===========================================
 nand               NAND2x1                   4          inputs on the group's high tie net
 nor                NOR2x1                    4          inputs on the group's low tie net

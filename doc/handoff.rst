@@ -230,9 +230,10 @@ The 475 drivers without parasitics are 432 open outputs of the spare gates
 and spare clock gates (Floorplan chapter, Spare cells), 35 unused outputs of
 full adders (32 CON and 3 SN of FAx1) and the 8 version tie cells that their
 bits do not use, counted on the final netlist of release 2.0. In the final
-DEF each of these nets connects to that pin alone and has no wire, so
-extraction writes no ``*D_NET`` for it. Every net of the final DEF that
-connects two or more pins has a ``*D_NET`` in ``txd.spef``. The read-back
+DEF each of these outputs is on no net, or on a net of that pin alone without
+wire, so extraction writes no ``*D_NET`` for it. Every net of the final DEF
+that connects two or more pins (41,769 of them) has a ``*D_NET`` in
+``txd.spef``. The read-back
 was seen to fail on a copy of an earlier ``txd.spef`` without the ``*D_NET``
 of one loaded net (the sum output of a full adder to an AO32 input), also
 with the layout's unannotated count raised to match, and on the planted
