@@ -54,8 +54,7 @@ check                   result
                         repeating its input at its traced length and polarity
 ``check-reset``         37 unknown control output samples while the pins were low, none in
                         the 200 clk cycles after release
-``check-idle-power``    standard cells 0.696 against 15.783 mW (4.4%), whole block 1.598
-                        against 29.779 mW (5.4%)
+``check-idle-power``    both ratios within 15% (figures in the Integration notes, Power)
 ``check-vt``            RVT 35,842 (91.3%), LVT 3,421 (8.7%), SLVT 0 of 39,263 cells
 ``check-spares``        614 spares listed and sound, the counts of 10 units and 2 clocks as
                         the rule gives
@@ -439,10 +438,10 @@ was seen to fail on each of these.
 The halo is too short for the latch-up rule ACTIVE.LUP.1, which reaches 30 um,
 so a window that shows it is run again with ``--halo 32``, and a run that
 times out leaves the window unchecked for that rule (Integration notes,
-Sign-off and open items). A marker that runs the whole width of the die, such as those of
-M8.S.7, counts once in every window that it crosses. At the edges of the
-macros their own signal pins lie 24 nm from their supply stripes and break
-M4.S.2 and M4.S.3, which the column of markers over macros shows.
+Sign-off and open items). A marker that runs the whole width of the die, such
+as those of M8.S.7, counts once in every window that it crosses. At the edges
+of the macros their own signal pins lie 24 nm from their supply stripes and
+break M4.S.2 and M4.S.3, which the column of markers over macros shows.
 
 Metal-only stepping
 ~~~~~~~~~~~~~~~~~~~

@@ -12,27 +12,28 @@ buffers are a small share of the cells and do not move the threshold mix.
 Structure
 ---------
 
-The unit and rate-table clock gates (ICGx2 in ``txd_clock_gate``) are the first
-sinks of each tree. Placement puts every gate beside its enable flop, and the
-tree step holds the gates on those sites while the tree is built. Each gate then drives a tree of its own over the registers of
-its unit, so that the wires which run out to a unit switch only while its gate
-is open. The ungated registers (the capture register, in_ready, the AXI
-handshake flops, the gate enables and the reset synchronizers) hang on the
-root tree, and so do the seven SRAM clock gates, the spare flops and the
-spare clock gates.
+The unit and rate-table clock gates (ICGx2 in ``txd_clock_gate``) are the
+first sinks of each tree. Placement puts every gate beside its enable flop,
+and the tree step holds the gates on those sites while the tree is built. Each
+gate then drives a tree of its own over the registers of its unit, so that the
+wires which run out to a unit switch only while its gate is open. The ungated
+registers (the capture register, in_ready, the AXI handshake flops, the gate
+enables and the reset synchronizers) hang on the root tree, and so do the
+seven SRAM clock gates, the spare flops and the spare clock gates.
 
 Each SRAM macro has a gate of its own in its wrapper
 (``u_<macro>.u_gate.u_icg``), enabled by the macro's chip enable (ce). The
 kit's SRAM Liberty charges about 2.7 pJ at the clock pin in every cycle,
 whether or not the macro is read or written, so on a free-running clock the
-idle SRAMs would draw most of the block's idle power (Design review, H5). With ce low an edge neither reads nor writes, so the edges that
-the gate removes change nothing at the ports. Each SRAM gate is a leaf of the
+idle SRAMs would draw most of the block's idle power (Design review, H5).
+With ce low an edge neither reads nor writes, so the edges that the gate
+removes change nothing at the ports. Each SRAM gate is a leaf of the
 root tree. It stands in the channel at its macro's pin edge and drives one
 BUFx12f, which drives the macro's clock pin.
 
 The spare flops (``<unit>.spare_flop_<n>``) are clocked by the free-running
 clock of their domain, so that a metal-only change has a flop that is always
-clocked. Each unit's spare clock gate (``spare_<unit>_clock_gate``) and the
+clocked. Each unit's spare clock gate (``spare_<short>_clock_gate``) and the
 two beside the clock pins (``spare_clk_clock_gate``,
 ``spare_axi_clk_clock_gate``) are sinks of the root tree, with ENA tied low
 and GCLK open (Floorplan chapter, Spare cells).

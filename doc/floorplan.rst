@@ -251,13 +251,13 @@ layout of run release-2.0-clean, equal to that of run release-2.0-main).
 Spare cells
 -----------
 
-Spare cells for metal-only changes are added after the first global
-placement and before the scan chains are stitched, so that the spare flops
-join the chains. They stand in groups near the cells of each of the ten units
-that the flow's settings list (``spare_units`` in ``flow/config.tcl``). The
-list names each unit's clock gate, and the unit's spares take its clock. A cell belongs to a
-unit by its instance name, and a cell that synthesis left without a unit name
-takes the unit of most of the cells that it connects to.
+Spare cells for metal-only changes are added after the first global placement
+and before the scan chains are stitched, so that the spare flops join the
+chains. They stand in groups near the cells of each of the ten units that the
+flow's settings list (``spare_units`` in ``flow/config.tcl``). The list names
+each unit's clock gate, and the unit's spares take its clock. A cell belongs
+to a unit by its instance name, and a cell that synthesis left without a unit
+name takes the unit of most of the cells that it connects to.
 
 A unit with N cells at placement gets
 
@@ -446,7 +446,5 @@ the placed DEF and on the floorplan DEF. It fails on any of these:
 - scan_en does not reach the SE pin of every scan flop through buffers, or
   one net of its tree has more than 64 loads
 
-On the placement of release 2.0 (run release-2.0-clean) every check passed:
-46 checks, chains of 833 to 886 flops, none crossing between the domains,
-6,721 scan flops chained and scan_en reaching all 6,721 scan enables with at
-most 47 loads a net.
+On the placement of release 2.0 (run release-2.0-clean) all 46 checks
+passed, with at most 47 loads on a net of the scan_en tree.

@@ -457,9 +457,9 @@ On a failing port it prints a ``MISMATCH`` line and ends with
 Bounds
 ~~~~~~
 
-The bounds were set from the spread measured on the layout where the check
-was set up (below). The figures below are the model's slack minus the flat slack on the
-release 2.0 layout, in ps, over both modes (run release-2.0-main).
+The bounds were set from the spread measured on the layout where the check was
+set up (below). The figures below are the model's slack minus the flat slack
+on the release 2.0 layout, in ps, over both modes (run release-2.0-main).
 
 =========================  ================  ================
 ports and check            SS                FF
@@ -481,21 +481,20 @@ Three things that the model cannot represent account for the spread.
 
 - The model gives each pin its port wire as one capacitance. The top's driver
   then sees the whole wire instead of the load behind its resistance. With
-  the buffer beside each clock pin this wire is short, and the clock pin
-  comes some hundredths of a picosecond later in the model run than in flat
-  timing. A later clock pin makes the clk registers launch
-  and capture later in the model run, so the clk outputs come out
-  pessimistic for setup and optimistic for hold, and the clk inputs the other
-  way round. The output tables also take the external load at the pin
+  the buffer beside each clock pin this wire is short, but the clock pin can
+  still come a little later in the model run than in flat timing. A later
+  clock pin makes the clk registers launch and capture later in the model
+  run, so the clk outputs come out pessimistic for setup and optimistic for
+  hold, and the clk inputs the other way round. The output tables also take the external load at the pin
   instead of at the far end of the wire.
 - The operating points fall between table points, in the first cells of
   tables whose delay is not linear in the clock slew.
 - On the layout where the check was set up, the model writer gave ec_ready,
-  for a falling input,
-  a hold arc 2.9 ps above the timer's own worst path on the same netlist,
-  parasitics and constraints, with or without derates. Writing the model
-  again from the netlist gave the same table, and its rising arc agreed
-  within 0.01 ps. The cause lies in the model writer and was not found.
+  for a falling input, a hold arc 2.9 ps above the timer's own worst path on
+  the same netlist, parasitics and constraints, with or without derates.
+  Writing the model again from the netlist gave the same table, and its
+  rising arc agreed within 0.01 ps. The cause lies in the model writer and
+  was not found.
 
 The derates add nothing here. A model arc takes the top's 5% as a whole,
 and flat timing takes 5% on each cell and wire, but 10% on an SRAM. No
@@ -532,9 +531,8 @@ shift  FF      9421.9 / 9422.2  9.2 / 9.1        -0.46, u_a/ec_first setup     0
 
 The worst setup port is u_a/in_valid in func and u_a/axi_araddr[9] in shift,
 and the worst hold port is u_a/ec_data[27] at SS and u_a/ec_data[49] at FF.
-The scan links from ``u_a`` to ``u_b`` have at least 9,404.0 ps of setup
-slack and 306.4 ps (SS) and 143.8 ps (FF) of hold slack, and their models
-agree with flat timing within 0.53 ps. Flat timing of the whole top, paths
+The scan links from ``u_a`` to ``u_b`` are given in the Integration notes
+(Chaining the two copies). Flat timing of the whole top, paths
 inside the copies included, gives 43.4 ps of setup slack at SS and 9.1 ps of
 hold slack at FF in func, the latter at a boundary port, into the top's own
 capturing register. Slack on paths through the SRAMs rests on their typical

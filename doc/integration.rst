@@ -250,10 +250,9 @@ its tree's root: a BUFx12f on clk, and on axi_clk a BUFx4 delay cell ahead of
 a BUFx10. The pin loads are those of ``views/txd_ss.lib`` and
 ``views/txd_ff.lib``, of which 0.191 fF on clk and 0.227 fF on axi_clk are
 wire. The clk pin loads its driver about 3.3 times as much as the axi_clk pin
-at SS and 3.5 times at FF, so equal drivers do not give equal arrival, and
-the chip's clock tree must balance the two pins. In the model check of run
-release-2.0-main each pin had its own BUFx12f, and clk arrived 7.6 ps after
-axi_clk at SS and 3.7 ps after it at FF.
+at SS and 3.5 times at FF, so equal drivers do not give equal arrival (the
+model check's top shows it), and the chip's clock tree must balance the two
+pins.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -413,9 +412,9 @@ block's internal paths into and out of its SRAMs, which the models hide, are
 timed on the kit's typical-only SRAM views with a 10% derate, so the block's
 slack on them is an estimate.
 
-The model check (Hand-off views chapter) held every one of the 790
-boundary ports within its bounds on release 2.0 (run release-2.0-main), the
-model at most 0.30 ps optimistic and 0.73 ps pessimistic against flat timing.
+The model check held every one of the 790 boundary ports within its bounds
+on release 2.0 (run release-2.0-main), and the Hand-off views chapter gives
+its results.
 
 Scan
 ----
@@ -475,14 +474,14 @@ Chaining the two copies
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 When scan_out[k] of one copy drives scan_in[k] of the other, the chip has
-eight chains of 1,666 to 1,772 flops, and each of them is non-inverting,
-since the two halves of a chain have the same polarity. Chain 0 then runs
-from axi_clk flops to axi_clk flops, the others from clk to clk. The link is
-timed by the shift models. In the model check of run release-2.0-main, with
-the pins joined directly and without lock-up latches, the links had at least
-9,404.0 ps of setup slack at SS and 306.4 ps (SS) and 143.8 ps (FF) of hold
-slack. The chip must time the links with the skew of its test clock between
-the two copies.
+eight chains of 1,666 to 1,772 flops, and each of them is non-inverting, since
+the two halves of a chain have the same polarity. Chain 0 then runs from
+axi_clk flops to axi_clk flops, the others from clk to clk. The link is timed
+by the shift models. In the model check of run release-2.0-main, with the pins
+joined directly and without lock-up latches, the links had at least 9,404.0 ps
+of setup slack at SS and 306.4 ps (SS) and 143.8 ps (FF) of hold slack, and
+their models agreed with flat timing within 0.53 ps. The chip must time the
+links with the skew of its test clock between the two copies.
 
 Leaving scan
 ~~~~~~~~~~~~
@@ -552,11 +551,11 @@ Sign-off and open items
 Release 2.0 has 34,416 cells after synthesis and 39,263 placed cells. The
 whole sign-off passed on it in run release-2.0-main (SIGNOFF PASS, 30 checks,
 nine planted faults caught, the record written) and in run release-2.0-clean
-(SIGNOFF PASS, 31 checks with the record, and the release bars with the
-tenth fault). The frozen check does not apply, because release 2.0 has new
-base layers, and neither do antenna and levels. The worst slacks are +48.5 ps of setup (func SS, inside
-``u_dct.u_inv_row``) and +11.6 ps of hold (func and shift FF, into an SI pin
-in ``u_input``).
+(SIGNOFF PASS, 31 checks with the record, and the release bars with the tenth
+fault). The frozen check does not apply, because release 2.0 has new base
+layers, and neither do antenna and levels. The worst slacks are +48.5 ps of
+setup (func SS, inside ``u_dct.u_inv_row``) and +11.6 ps of hold (func and
+shift FF, into an SI pin in ``u_input``).
 
 These are open or unchecked:
 
