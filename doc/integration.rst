@@ -518,13 +518,13 @@ total                       29.779 mW     1.598 mW      44.272 mW
 
 Idle standard-cell power is 4.4% of the sustained figure and idle power of
 the whole block 5.4%, against the block's limit of 15% on each. Of the
-1.598 mW of an idle copy, 0.902 mW is SRAM leakage: each SRAM sits behind its
-own clock gate, opened by its chip enable in the cycle of an access, and its
-clock pin does not toggle in the idle window. The power of each SRAM is in
-the view. The registers include the 60
-spare flops, which run on the free-running clocks, and the 12 spare clock
-gates, which drive no load. The SRAM figures rest on the kit's typical-only
-SRAM Liberty and are estimates.
+1.598 mW of an idle copy, 0.902 mW is SRAM leakage, because each SRAM sits
+behind its own clock gate, opened by its chip enable in the cycle of an
+access, and its clock pin does not toggle in the idle window. The view gives
+the power of each SRAM. The registers include the 60 spare flops, which run
+on the free-running clocks, and the 12 spare clock gates, which drive no
+load. The SRAM figures rest on the kit's typical-only SRAM Liberty and are
+estimates.
 
 The static drop is given under Bump alignment. It was computed with each
 SRAM at its Liberty power and the 3 mW of the limits, and the 20 feed points
