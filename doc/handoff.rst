@@ -532,11 +532,11 @@ shift  FF      9421.9 / 9422.2  9.2 / 9.1        -0.46, u_a/ec_first setup     0
 The worst setup port is u_a/in_valid in func and u_a/axi_araddr[9] in shift,
 and the worst hold port is u_a/ec_data[27] at SS and u_a/ec_data[49] at FF.
 The scan links from ``u_a`` to ``u_b`` are given in the Integration notes
-(Chaining the two copies). Flat timing of the whole top, paths
-inside the copies included, gives 43.4 ps of setup slack at SS and 9.1 ps of
-hold slack at FF in func, the latter at a boundary port, into the top's own
-capturing register. Slack on paths through the SRAMs rests on their typical
-views and is an estimate.
+(Chaining the two copies). Flat timing of the whole top, paths inside the
+copies included, gives 43.4 ps of setup slack at SS and 9.1 ps of hold slack
+at FF in func, the latter at a boundary port, into the top's own capturing
+register. Slack on paths through the SRAMs rests on their typical views and is
+an estimate.
 
 Damaged models
 ~~~~~~~~~~~~~~
