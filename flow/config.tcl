@@ -29,7 +29,9 @@ set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 
 # synthesis
-set synth_vts {R L}
+# all three thresholds: at 833 ps synthesis with RVT and LVT alone left the routed block 6 ps short at SS,
+# and leakage recovery after routing returns to RVT what slack allows
+set synth_vts {R L SL}
 set synth_libs [concat [corner_libs SS $synth_vts] $macro_libs]
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQN* DLL* DHL*}
 
