@@ -13,7 +13,7 @@ set_design_rules -same_polarity
 read_rtl -top $design_top {*}$sources
 read_sdc -read_dir /opt/signoff constraints/txd_func.sdc
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/txd.v
 
 report_cell_usage > $out_dir/cells.rpt
