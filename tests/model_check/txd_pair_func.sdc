@@ -1,8 +1,12 @@
 # functional mode of the two-copy top, times in ps
 
 # clocks
-# both block clocks are divided from one 2 GHz source, and axi_clk rises with every other rise of clk
-create_clock -name clk_source -period 500 [get_ports clk_source]
+# both block clocks are divided from one source at twice clk's rate, and axi_clk rises with every other
+# rise of clk; clk_period is the block's, 833 ps unless set first
+if {![info exists clk_period]} {
+  set clk_period 833
+}
+create_clock -name clk_source -period [expr {$clk_period / 2.0}] [get_ports clk_source]
 create_generated_clock -name clk -source [get_ports clk_source] -divide_by 2 [get_pins u_clock_divide_core/QN]
 create_generated_clock -name axi_clk -source [get_ports clk_source] -divide_by 4 [get_pins u_clock_divide_register/QN]
 set_propagated_clock [all_clocks]
