@@ -104,6 +104,7 @@ include flow/views.mk
 include flow/clock_margin.mk
 include flow/ir_phases.mk
 include flow/fanout_slack.mk
+include flow/path_kinds.mk
 include flow/drc.mk
 include tests/model_check/model_check.mk
 

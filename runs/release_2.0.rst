@@ -150,6 +150,145 @@ Figures that moved against 1.2, with their paths:
   the hold path ``u_select.count_dct[10]`` to ``u_regs.read_data[10]``, and
   the ports no longer set it (H23). With clk late it gained 8.9 ps.
 
+Slack by kind of path, 1.2 against 2.0
+--------------------------------------
+
+``make path-kinds`` (``scripts/path_kinds.tcl``) timed the final netlist and
+SPEF of each release with the functional constraints at ``clk_period`` 1000
+and the shift constraints, at SS, TT and FF, one timer session for each mode
+and corner (runs paths-1.2 and paths-2.0). At 1,000 ps these constraints
+equal those of both release commits. A path is a register path when it
+starts at a register or SRAM macro and ends at a register, macro pin or
+clock gate, an input path when it starts at an input port and an output path
+when it ends at an output port. Every endpoint takes its worst path from the registers
+and its worst from the inputs, so that no kind hides another at a shared
+endpoint. No path runs from an input to an output in either release, no
+endpoint fails in either, and the SPEF of each leaves no loaded net
+unannotated.
+
+Worst setup slack by kind, in ps:
+
+===========  ==========  ==========  =========  =========  ==========  ==========
+mode,        register    register    input      input      output      output
+corner       1.2         2.0         1.2        2.0        1.2         2.0
+===========  ==========  ==========  =========  =========  ==========  ==========
+func, SS     +32.9       +43.4       +36.2      +48.8      +67.5       +70.6
+func, TT     +315.3      +322.9      +196.2     +207.3     +199.8      +204.9
+func, FF     +469.1      +473.9      +282.2     +293.3     +266.5      +273.5
+shift, SS    +9,032.9    +9,043.4    +738.2     +735.3     +6,498.0    +6,470.6
+shift, TT    +9,315.3    +9,322.9    +813.2     +810.5     +6,657.8    +6,636.9
+shift, FF    +9,469.1    +9,473.9    +854.8     +853.0     +6,746.5    +6,730.4
+===========  ==========  ==========  =========  =========  ==========  ==========
+
+Worst hold slack by kind, in ps (the shift mode's figures equal the
+functional ones in both releases):
+
+===========  ==========  ==========  =========  =========  ==========  ==========
+mode,        register    register    input      input      output      output
+corner       1.2         2.0         1.2        2.0        1.2         2.0
+===========  ==========  ==========  =========  =========  ==========  ==========
+func, SS     +39.6       +28.7       +44.2      +45.1      +143.2      +146.9
+func, TT     +25.4       +21.6       +21.9      +23.3      +93.0       +97.4
+func, FF     +12.7       +12.1       +12.5      +14.9      +65.1       +65.9
+===========  ==========  ==========  =========  =========  ==========  ==========
+
+Every kind gained functional setup at every corner. Release 2.0 is worse
+than 1.2 by more than 1 ps in three places, each read from the two paths in
+the session reports (``build/path_kinds/<run>/<mode>_<corner>.rpt``):
+
+- Register hold at SS and TT lost 10.9 and 3.9 ps, in both modes. The worst
+  register hold path of 2.0 at both corners is the scan link from the spare
+  flop ``u_select.spare_flop_1`` to the SI pin of
+  ``u_select.ring_word[2][6]``, which 1.2 did not have. 1.2's were links
+  inside the DCT_DCT lane (``u_dct.u_inv_row.even_product[0]`` to
+  ``odd_major[0]`` at SS, ``u_dct.u_fwd.column_minor[0][0]`` to
+  ``column_major[0][5]`` at TT), whose two clocks share u_dct's gated tree.
+  The spare flop hangs on the free-running clk tree and the ring register on
+  u_select's gated tree, so their clocks part at ``clkbuf_0_clk`` and the
+  reconvergence credit falls from 28.5 to 8.9 ps at SS (24.0 to 6.0 ps at
+  TT). At SS the smaller skew (33.9 against 37.5 ps) and the spare flop's
+  slower QN (74.8 against 67.9 ps) give 10.6 ps of it back, and the SI hold
+  time is 1.7 ps larger. At FF the same kind lost 0.6 ps, within the 1 ps
+  rule, on ``u_input.receive_row[0][13]`` to
+  ``u_input.active_row[1][29]/SI``.
+- Input setup in shift lost 2.9, 2.7 and 1.8 ps at SS, TT and FF, on the
+  same path in both releases, ``rst_n`` to ``u_rst_sync_core.sync_stage1``.
+  The reset pin's input delay is given against the register clock pin with
+  the mean arrival, and that arrival is 8.6, 6.6 and 4.8 ps later on 2.0
+  (231.5 against 223.0 ps at SS). The path's own delay through
+  ``rst_n_port_buffer`` is shorter by 2.9, 1.9 and 1.5 ps and the flop's
+  setup time smaller by 2.8, 2.1 and 1.6 ps, which leaves the loss. The
+  bound of ``set_max_delay -ignore_clock_latency`` thus still moves with the
+  clock tree's mean arrival.
+- Output setup in shift lost 27.5, 20.9 and 16.0 ps at SS, TT and FF. Both
+  releases launch the worst output path from ``u_output.read_ptr[0]``, to
+  ``ec_ctx[2]`` in 1.2 and to ``ec_data[7]`` (``ec_data[9]`` at FF) in 2.0.
+  Port by port at func SS, ``ec_data[7]`` lost 45.5 ps (+116.1 to +70.6 ps)
+  and ``ec_ctx[2]`` gained 18.0 ps (+98.0 to +116.0 ps). On ``ec_data[7]``,
+  1.2's flop (SDFHx1) drove two loads and reached the decode through
+  ``rebuffer1487`` and ``rebuffer2608``, then an AND2x2 and an INVx6 with 32
+  loads. In 2.0 the flop is an SDFHx2 that drives nine loads (10.1 fF)
+  itself, and its clock to QN takes 142.1 ps against 92.1 ps. An INVx3 with
+  23 loads (117 ps slew) and an OR2x4 with 15 follow it. From the clock pin
+  to the port the path takes 42.0 ps longer, and the launch clock arrives
+  12.0 ps later through an added ``clkbuf_leaf_1_clk`` ahead of u_output's
+  clock gate. The later mean clock arrival at the ports' reference pin gives
+  8.6 ps back. TT and FF lose on the same paths in the same way. In the
+  functional mode the same paths lost as much, but the functional output
+  column shows a gain, because 1.2's worst output path there was
+  ``rec_valid`` at SS (+67.5 ps, 500 ps budget) and ``in_ready`` at TT and
+  FF, ahead of its ``ec_*`` paths (400 ps budget).
+
+Against sign-off's report of run release-2.0-main, the figures differ by
+the parasitics. Sign-off extracts a SPEF of its own: it reads the layout
+from the final DEF, gives the cut layers resistances that the technology
+LEF lacks (17.2 ohm on V1 to V3 down to 6.3 ohm on V8 and V9) and extracts
+with the same rules. The same sessions on 2.0's netlist with sign-off's SPEF
+in place of the flow's (run paths-2.0-signoff-spef) come within 0.3 ps of
+every item of sign-off's slack check, each on sign-off's path. For each
+item, in ps (hold in shift equals hold in func in all three columns):
+
+==========================  =========  =========  =============
+sign-off item               sign-off   flow SPEF  sign-off SPEF
+==========================  =========  =========  =============
+``setup/func/SS``           +48.50     +43.43     +48.50
+``output_setup/func/SS``    +72.95     +70.57     +73.22
+``hold/func/SS``            +32.00     +28.67     +32.00
+``output_hold/func/SS``     +144.25    +146.88    +144.51
+``setup/func/TT``           +212.03    +207.34    +211.92
+``output_setup/func/TT``    +201.47    +204.94    +201.58
+``hold/func/TT``            +23.06     +21.55     +23.06
+``output_hold/func/TT``     +95.79     +97.38     +95.79
+``setup/func/FF``           +296.80    +293.33    +296.84
+``output_setup/func/FF``    +268.40    +273.54    +268.36
+``hold/func/FF``            +11.58     +12.10     +11.58
+``output_hold/func/FF``     +65.75     +65.91     +65.75
+``setup/shift/SS``          +734.25    +735.30    +733.98
+``output_setup/shift/SS``   +6,479.00  +6,470.57  +6,479.29
+``setup/shift/TT``          +809.99    +810.53    +809.88
+``output_setup/shift/TT``   +6,641.80  +6,636.89  +6,641.92
+``setup/shift/FF``          +852.54    +853.01    +852.58
+``output_setup/shift/FF``   +6,733.60  +6,730.45  +6,733.52
+==========================  =========  =========  =============
+
+With the flow's SPEF the figures move by -8.4 to +5.1 ps. Setup to
+registers in func reads 3.5 to 5.1 ps less, output setup in shift 3.1 to
+8.4 ps less and at func SS 2.4 ps less. Hold to registers reads 3.3 ps less
+at SS, 1.5 ps less at TT and 0.5 ps more at FF. Output setup at func TT and
+FF reads 3.5 and 5.1 ps more, output hold 0.2 to 2.6 ps more, and setup in
+shift 0.5 to 1.1 ps more. The worst path changes at four items: register setup at SS (``u_dct.read_bank`` to
+``u_dct.u_inv_col.column_even[0][11]`` against sign-off's
+``u_dct.u_inv_row.even_now[0]`` to ``even_product[13]``), output setup at
+SS (``ec_data[7]`` against ``rec_valid``) and FF (``u_regs.table_request``
+against ``u_rst_sync_axi.sync_stage3``, both to ``in_ready``), and hold at
+TT, where the flow's SPEF puts the spare flop's scan link (+21.6 ps) below
+sign-off's ``axi_wdata[7]`` path. How much of each difference comes from
+the via resistances and how much from the extraction itself was not split.
+Neither was the residual of at most 0.3 ps with sign-off's SPEF. Sign-off
+reads the layout database where this report reads the Verilog netlist, and
+its copies of the sequential libraries drop the clock gates' ENA + SE
+condition in both modes where this report drops it in shift only.
+
 Clock pin margin
 ----------------
 

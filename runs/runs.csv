@@ -33,3 +33,6 @@ release-1.2-clean,e3d4026,make release from a clean clone of 4fe010b (PASS; rele
 release-2.0-main,ced3f6c,flow from synthesis to GDS and whole sign-off with --record (PASS); own checks and model check PASS,48.5,0.0,11.6,0,0,5830,39263,release_2.0.rst
 trial-2.0,ced3f6c,metal-only stepping of the 2.0 layout (version 0x20 to 0xDF) and its sign-off with [frozen]; with --record SIGNOFF PASS,48.5,0.0,11.6,0,0,5830,39263,trial_stepping_2.0.rst
 release-2.0-clean,ced3f6c,make release from a clean clone of c4f4108 (PASS; release bars PASS),48.5,0.0,11.6,0,0,5830,39263,release_2.0.rst
+paths-1.2,e3d4026,slack by kind of path at 1000 ps on the final netlist and SPEF; six timer sessions (make path-kinds),32.9,0.0,12.5,,,5792,38879,release_2.0.rst
+paths-2.0,ced3f6c,slack by kind of path at 1000 ps on the final netlist and SPEF; six timer sessions (make path-kinds),43.4,0.0,12.1,,,5830,39263,release_2.0.rst
+paths-2.0-signoff-spef,ced3f6c,as paths-2.0 with the SPEF of sign-off's own extraction in place of the flow's,48.5,0.0,11.6,,,5830,39263,release_2.0.rst
