@@ -36,3 +36,4 @@ release-2.0-clean,ced3f6c,make release from a clean clone of c4f4108 (PASS; rele
 paths-1.2,e3d4026,slack by kind of path at 1000 ps on the final netlist and SPEF; six timer sessions (make path-kinds),32.9,0.0,12.5,,,5792,38879,release_2.0.rst
 paths-2.0,ced3f6c,slack by kind of path at 1000 ps on the final netlist and SPEF; six timer sessions (make path-kinds),43.4,0.0,12.1,,,5830,39263,release_2.0.rst
 paths-2.0-signoff-spef,ced3f6c,as paths-2.0 with the SPEF of sign-off's own extraction in place of the flow's,48.5,0.0,11.6,,,5830,39263,release_2.0.rst
+paths-2.0-833,ced3f6c,slack by kind of path at 833 ps (1200 MHz constraints) on the 2.0 final netlist and SPEF; six timer sessions (make path-kinds),-123.6,-114938.3,12.1,,,5830,39263,timing_plan_3.0.rst
