@@ -34,3 +34,7 @@ release-2.0-main,ced3f6c,flow from synthesis to GDS and whole sign-off with --re
 trial-2.0,ced3f6c,metal-only stepping of the 2.0 layout (version 0x20 to 0xDF) and its sign-off with [frozen]; with --record SIGNOFF PASS,48.5,0.0,11.6,0,0,5830,39263,trial_stepping_2.0.rst
 release-2.0-clean,ced3f6c,make release from a clean clone of c4f4108 (PASS; release bars PASS),48.5,0.0,11.6,0,0,5830,39263,release_2.0.rst
 unknown-plants-bdfe8bc,bdfe8bc,four-state RTL runs of make check-unknown-plants (PASS; the workload passed without a plant and 3 of 3 plants failed with their lines),,,,,,,,
+paths-1.2,e3d4026,slack by kind of path at 1000 ps on the final netlist and SPEF; six timer sessions (make path-kinds),32.9,0.0,12.5,,,5792,38879,release_2.0.rst
+paths-2.0,ced3f6c,slack by kind of path at 1000 ps on the final netlist and SPEF; six timer sessions (make path-kinds),43.4,0.0,12.1,,,5830,39263,release_2.0.rst
+paths-2.0-signoff-spef,ced3f6c,as paths-2.0 with the SPEF of sign-off's own extraction in place of the flow's,48.5,0.0,11.6,,,5830,39263,release_2.0.rst
+paths-2.0-833,ced3f6c,slack by kind of path at 833 ps (1200 MHz constraints) on the 2.0 final netlist and SPEF; six timer sessions (make path-kinds),-123.6,-114938.3,12.1,,,5830,39263,timing_plan_3.0.rst
