@@ -353,6 +353,15 @@ class ToolReport:
         return True
 
 
+def bench_run(design, plusargs):
+    # the bench's own entry for a run, so that it keeps every plusarg that design.json gives it
+    words = shlex.split(plusargs)
+    for entry in design["bench"]["plusargs"]:
+        if shlex.split(entry)[:len(words)] == words:
+            return entry
+    raise ValueError(f"design.json has no bench run that starts with {plusargs}")
+
+
 class PowerRuns:
     # the testbench's idle and sustained runs on a netlist, dumped over their windows and
     # analyzed at the typical corner on a layout
@@ -370,6 +379,10 @@ class PowerRuns:
         paths = [args.netlist, args.layout, HARNESS, self.script] + args.models + ([args.spef] if args.spef else [])
         with open(os.path.join(ROOT, "design.json")) as handle:
             self.design = json.load(handle)
+        try:
+            self.runs = {name: (bench_run(self.design, plusargs), window) for name, (plusargs, window) in self.runs.items()}
+        except ValueError as error:
+            raise PowerRunError([f"FAIL, {error}"])
         paths += self.design["bench"]["files"]
         for path in paths:
             if not os.path.isfile(os.path.join(ROOT, path)):

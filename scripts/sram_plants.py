@@ -86,6 +86,14 @@ def run_bench(name, sources, args):
     return code, open(log_path).read()
 
 
+def bench_run(design, plusargs):
+    # the bench's own entry for a run, so that it keeps every plusarg that design.json gives it
+    words = shlex.split(plusargs)
+    for entry in design["bench"]["plusargs"]:
+        if shlex.split(entry)[:len(words)] == words:
+            return entry
+    raise ValueError(f"design.json has no bench run that starts with {plusargs}")
+
 def main():
     parser = argparse.ArgumentParser(description="SRAM read checks of the wrappers against planted faults")
     parser.add_argument("--sim", required=True, help="simulator command, before -f and --top")
@@ -100,6 +108,11 @@ def main():
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
     args.top = design["bench"]["top"]
+    try:
+        args.run = bench_run(design, args.run)
+    except ValueError as error:
+        print(f"sram_plants: FAIL, {error}")
+        return 1
     bench_files = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
     for path in args.models + bench_files:
         if not os.path.isfile(path):

@@ -39,6 +39,14 @@ def read_log(log_path):
     return result
 
 
+def bench_run(design, plusargs):
+    # the bench's own entry for a run, so that it keeps every plusarg that design.json gives it
+    words = shlex.split(plusargs)
+    for entry in design["bench"]["plusargs"]:
+        if shlex.split(entry)[:len(words)] == words:
+            return entry
+    raise ValueError(f"design.json has no bench run that starts with {plusargs}")
+
 def main():
     parser = argparse.ArgumentParser(description="testbench runs on a netlist whose SRAM read data is unknown "
                                                  "outside the cycle after a read")
@@ -54,6 +62,11 @@ def main():
         design = json.load(handle)
     bench_files = design["bench"]["files"]
     period = design["clocks"][0]["period_ns"]
+    try:
+        runs = [bench_run(design, plusargs) for plusargs in args.run]
+    except ValueError as error:
+        print(f"sram_reads: FAIL, {error}")
+        return 1
     for path in [args.netlist, HARNESS] + args.models + [os.path.join(ROOT, path) for path in bench_files]:
         if not os.path.isfile(path):
             print(f"sram_reads: FAIL, {path} is missing")
@@ -73,7 +86,7 @@ def main():
         return plusargs, simulate(command, log_path, args.timeout), log_path
 
     with ThreadPoolExecutor(max_workers=2) as pool:
-        results = list(pool.map(run, args.run))
+        results = list(pool.map(run, runs))
 
     print(f"sram_reads: {args.netlist}")
     failed = False
