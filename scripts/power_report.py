@@ -191,7 +191,7 @@ def main():
         lines.append("parasitics  estimated from placement")
     lines.append(f"corner      TT (0.70 V, 25 C), the kit's TT Liberty of the thresholds {' '.join(runs.vts)} and the "
                  f"SRAM Liberty, which is typical only")
-    lines.append(f"mode        func (constraints/txd_func.sdc), clk at {period:.1f} ns")
+    lines.append(f"mode        func (constraints/txd_func.sdc), clk at {period:g} ns")
     for name in ("sustained", "idle"):
         start, end = runs.windows[name]
         lines.append(f"activity    {name}: {runs.runs[name][0]}, window {start:.1f} to {end:.1f} ns "
