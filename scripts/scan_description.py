@@ -10,7 +10,6 @@ import textwrap
 from scan_shift import CHAINS, Structure, family, net_of, pin_directions
 from vt_mix import Netlist, NetlistError
 
-SPARE_PREFIX = "spare_"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCAN_FLOPS = ("SDFH", "SDFL")
 PASS_THROUGH = ("BUF", "HB1", "HB2", "HB3", "HB4")
@@ -262,14 +261,7 @@ def main():
                 on_chain[entry["name"]] += 1
             described.append((entries, inverting, lockups, out_gate))
 
-        # spare flops (spare_*) stay off the chains with SI, SE and D tied low
-        scan_flops = [name for master, name, _ in netlist.instances
-                      if family(master) in SCAN_FLOPS and not name.startswith(SPARE_PREFIX)]
-        spare_flops = [name for master, name, _ in netlist.instances
-                       if family(master) in SCAN_FLOPS and name.startswith(SPARE_PREFIX)]
-        chained_spares = [name for name in spare_flops if on_chain[name]]
-        if chained_spares:
-            raise DescriptionError(f"{len(chained_spares)} spare flops are on a chain, the first {chained_spares[0]}")
+        scan_flops = [name for master, name, _ in netlist.instances if family(master) in SCAN_FLOPS]
         lost = [name for name in scan_flops if on_chain[name] != 1]
         if lost:
             raise DescriptionError(f"{len(lost)} scan flops are on no chain or on more than one, "
@@ -283,7 +275,7 @@ def main():
             gate_enables[gate] = (chains.clock(net_of(pins, "CLK"))[0], chains.enable(gate))
         others = []
         for master, name, pins in netlist.instances:
-            if SEQUENTIAL.match(master) and (family(master) not in SCAN_FLOPS + ("ICG",) or name in spare_flops):
+            if SEQUENTIAL.match(master) and family(master) not in SCAN_FLOPS + ("ICG",):
                 port, path_gates, _ = chains.clock(net_of(pins, "CLK"))
                 others.append((name, master, port, path_gates[0] if path_gates else None))
         scan_mode_loads = chains.loads("scan_mode")
@@ -394,10 +386,6 @@ def main():
     text.append("")
     paragraph = ["The reset synchronizers are not scanned. With rst_n and axi_rst_n held high for three edges of "
                  "each clock, their outputs release both resets before capture."]
-    if spare_flops:
-        paragraph.append(f"The {len(spare_flops)} spare flops ({SPARE_PREFIX}*) are kept for metal-only changes. "
-                         f"Their SI, SE and D are tied low, and each is clocked behind the gate of the unit that it "
-                         f"stands beside. They hold 0 from their first clock edge on, in shift as well, and drive nothing.")
     text += textwrap.wrap(" ".join(paragraph), WRAP)
     with open(args.out_text + ".new", "w") as handle:
         handle.write("\n".join(text) + "\n")

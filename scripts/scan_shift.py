@@ -10,7 +10,6 @@ import sys
 from vt_mix import Netlist, NetlistError
 
 CHAINS = 8
-SPARE_PREFIX = "spare_"
 TOP = "scan_shift_tb"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 HARNESS = os.path.join(ROOT, "tests/netlist/scan_shift_tb.sv")
@@ -216,10 +215,8 @@ def main():
     structure = Structure(netlist, pin_directions(args.lef))
     failures = list(structure.problems)
 
-    # chains in the netlist; spare flops (spare_*) stay off them with SI, SE and D tied low
+    # chains in the netlist, which hold every scan flop, the spare flops too
     scan_flops = {name for master, name, _ in netlist.instances if family(master) in ("SDFH", "SDFL")}
-    spare_flops = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
-    scan_flops -= spare_flops
     traced = []
     on_chains = set()
     for chain in range(CHAINS):
@@ -228,10 +225,7 @@ def main():
         if fault:
             failures.append(f"chain {chain}: {fault}, after {len(flops)} flops traced back from scan_out[{chain}]")
         on_chains.update(flops)
-    if on_chains & spare_flops:
-        chained_spares = sorted(on_chains & spare_flops)
-        failures.append(f"{len(chained_spares)} spare flops are on a chain, the first {chained_spares[0]}")
-    if len(on_chains - spare_flops) != len(scan_flops):
+    if len(on_chains & scan_flops) != len(scan_flops):
         failures.append(f"{len(scan_flops) - len(on_chains & scan_flops)} of {len(scan_flops)} scan flops are on no chain")
     sound = all(fault is None for _, _, fault in traced)
     longest = max(len(flops) for flops, _, _ in traced) if sound else len(scan_flops)
@@ -277,8 +271,7 @@ def main():
         return 1
 
     # each chain's output against its input, at the polarity of the netlist
-    print(f"scan_shift: {args.netlist}, {cycles} shift cycles, {len(scan_flops)} scan flops, "
-          f"{len(spare_flops)} spare scan flops ({SPARE_PREFIX}*) left off the chains")
+    print(f"scan_shift: {args.netlist}, {cycles} shift cycles, {len(scan_flops)} scan flops")
     print(f"{'chain':>5} {'flops':>6} {'inverting':>9} {'measured':>8}  result")
     for chain in range(CHAINS):
         flops, inversions, fault = traced[chain]
