@@ -77,10 +77,8 @@ set reset_buffer BUFx4f_ASAP7_75t_L
 set place_density 0.62
 
 # spare cells
-# a group holds the mix below (kind, cell, count, level its inputs are tied to). Each unit gets
-# groups in proportion to its cells, at least two (flow/spares.tcl), so that the spare gates come to about spare_share
-# of all cells. The library has no 2:1 mux, and AO22 with a spare inverter on the select stands in.
-set spare_share 0.01
+# A group holds the mix below (kind, cell, count, level its inputs are tied to) and a TIELO and a
+# TIEHI of its own. The library has no 2:1 mux, and AO22 with a spare inverter on the select stands in.
 set spare_mix {
   nand NAND2x1_ASAP7_75t_R 4 high
   nor  NOR2x1_ASAP7_75t_R  4 low
@@ -91,15 +89,29 @@ set spare_mix {
 }
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
-set spare_units {
-  u_input     u_gate_input.u_icg
-  u_dct       u_gate_dct.u_icg
-  u_idtx      u_gate_idtx.u_icg
-  u_wht       u_gate_wht.u_icg
-  u_select    u_gate_select.u_icg
-  u_output    u_gate_output.u_icg
-  u_regs      u_gate_regs.u_icg
-  u_rate_dct  u_rate_dct.u_gate.u_icg
-  u_rate_idtx u_rate_idtx.u_gate.u_icg
-  u_rate_wht  u_rate_wht.u_gate.u_icg
+set spare_reset_gate AND2x2_ASAP7_75t_R
+set spare_reset_inverter INVx2_ASAP7_75t_R
+set spare_clock_gate ICGx2_ASAP7_75t_R
+
+# nets of the spares in each clock domain: the clock port, the reset synchronizer's last stage,
+# whose QN is high in reset, and the test enable
+set spare_clocks {
+  clk     {reset {u_rst_sync_core.sync_stage3$_DFF_P_ QN} scan_enable scan_en}
+  axi_clk {reset {u_rst_sync_axi.sync_stage3$_DFF_P_ QN} scan_enable scan_en}
 }
+
+# groups and clock domain of each unit; the groups are those of release 2.0, about 1% of the
+# unit's cells in gates of the mix and at least two
+set spare_units {
+  u_input     3 clk
+  u_dct       7 clk
+  u_idtx      4 clk
+  u_wht       2 clk
+  u_select    3 clk
+  u_output    3 clk
+  u_regs      2 axi_clk
+  u_rate_dct  2 axi_clk
+  u_rate_idtx 2 axi_clk
+  u_rate_wht  2 axi_clk
+}
+

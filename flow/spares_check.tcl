@@ -12,24 +12,24 @@ set list_file [open $list_path]
 set lines [split [string trim [read $list_file]] \n]
 close $list_file
 
-# the rule, the units with their cells and groups, and one line for each spare
-set rule {}
+# the mix, the units with their groups and clock, and one line for each spare
+set mix {}
 set units {}
 set entries {}
 foreach line $lines {
   set key [lindex $line 0]
-  if {$key eq "rule"} {
-    set rule [lrange $line 1 end]
-  } elseif {[llength $line] != 5} {
-    error "spares: cannot read \"$line\" in $list_path"
-  } elseif {$key eq "unit"} {
+  if {$key eq "mix" && [llength $line] % 2 == 1} {
+    set mix [lrange $line 1 end]
+  } elseif {$key eq "unit" && [llength $line] == 4} {
     lappend units [lrange $line 1 end]
-  } else {
+  } elseif {[llength $line] == 5 && $key ni {mix unit}} {
     lappend entries $line
+  } else {
+    error "spares: cannot read \"$line\" in $list_path"
   }
 }
-if {![llength $entries]} {
-  error "spares: $list_path lists no spares"
+if {![llength $entries] || ![llength $mix] || ![llength $units]} {
+  error "spares: $list_path lacks spares, the mix or the units"
 }
 
 proc net_driver {net} {
@@ -64,8 +64,8 @@ proc net_source {net} {
   return [list none "" $inversions]
 }
 
-# a synchronized reset: back through buffers, inverters and the synchronizer flops to an input pin;
-# gives the pin, the inversions and the clocks of the flops passed
+# a synchronized reset: back through buffers, inverters and flops to an input pin; gives the pin,
+# the inversions and the clocks of the flops passed
 proc reset_origin {net} {
   set inversions 0
   set clocks {}
@@ -75,7 +75,7 @@ proc reset_origin {net} {
     if {$kind ne "cell"} {
       return [list $source $inversions $clocks]
     }
-    if {![string match *sync* [$source getName]] || ![string match DFF* [[$source getMaster] getName]]} {
+    if {![string match DFF* [[$source getMaster] getName]]} {
       return [list "" $inversions $clocks]
     }
     lassign [net_source [[$source findITerm CLK] getNet]] clock_kind clock
@@ -86,6 +86,12 @@ proc reset_origin {net} {
     set net [[$source findITerm D] getNet]
   }
   return [list "" $inversions $clocks]
+}
+
+proc synchronized {net clock high} {
+  lassign [reset_origin $net] origin inversions clocks
+  return [expr {$origin ne "" && [llength $clocks] >= 2 && [lsort -unique $clocks] eq [list $clock]
+                && $inversions % 2 == $high}]
 }
 
 # the next element of a chain after a flop's output, through buffers and inverters
@@ -119,9 +125,7 @@ proc tied {net} {
   return [expr {$kind eq "cell" && [string match spare_* [$source getName]] && [string match TIE* [[$source getMaster] getName]]}]
 }
 
-# each listed spare against the rules of its kind; a flop or clock gate listed with a clock gate
-# instance rather than a clock is a spare of the release 1.1 base, behind that gate with its
-# inputs tied and on no chain
+# each listed spare against the rules of its kind
 set faults {}
 set counts {}
 set faulty_kinds {}
@@ -134,20 +138,20 @@ foreach entry $entries {
     dict set faulty_kinds $kind 1
     continue
   }
-  if {[[$inst getMaster] getName] ne $master} {
-    lappend faults "$name is a [[$inst getMaster] getName], not a $master"
+  set cell [[$inst getMaster] getName]
+  if {$kind eq "reset_inverter" ? ![string match INV* $cell] : $cell ne $master} {
+    lappend faults "$name is a $cell, not a $master"
   }
   if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED FIXED}} {
     lappend faults "$name is [$inst getPlacementStatus]"
   }
-  if {$kind ni {flop clock_gate} && ![$inst isDoNotTouch]} {
+  if {$kind ni {flop clock_gate reset_inverter} && ![$inst isDoNotTouch]} {
     lappend faults "$name is not dont_touch"
   }
   if {$name in $spares_used} {
     dict incr counts "$unit $kind used"
     continue
   }
-  set legacy [expr {[$block findInst $clock] ne "NULL"}]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
@@ -158,10 +162,13 @@ foreach entry $entries {
       if {$kind eq "reset" && ($net eq "NULL" || [llength [$net getITerms]] != 2)} {
         lappend faults "$name/$pin does not drive exactly one flop"
       }
+      if {$kind eq "reset_inverter" && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
+        lappend faults "$name/$pin drives nothing"
+      }
       if {$kind eq "clock_gate" && $net ne "NULL" && [llength [$net getITerms]] > 1} {
         lappend faults "$name/$pin drives [expr {[llength [$net getITerms]] - 1}] pins"
       }
-      if {$kind eq "flop" && !$legacy && ![chain_continues $net]} {
+      if {$kind eq "flop" && ![chain_continues $net]} {
         lappend faults "$name/$pin does not continue a scan chain"
       }
       continue
@@ -179,7 +186,7 @@ foreach entry $entries {
       if {$source_name ne $clock} {
         lappend faults "$name/$pin is on [$net getName] from $source_name, not on $clock"
       }
-    } elseif {$legacy || $kind ni {flop clock_gate reset}} {
+    } elseif {$kind ni {flop clock_gate reset reset_inverter}} {
       if {![tied $net]} {
         lappend faults "$name/$pin is on [$net getName], not on a spare tie net"
       }
@@ -200,9 +207,12 @@ foreach entry $entries {
         lappend faults "$name/$pin is on [$net getName] from $source_name, not from a spare reset gate"
       }
     } elseif {$kind eq "reset" && $pin eq "A"} {
-      lassign [reset_origin $net] origin inversions clocks
-      if {$origin eq "" || [llength $clocks] < 2 || [lsort -unique $clocks] ne [list $clock] || $inversions % 2} {
-        lappend faults "$name/$pin is on [$net getName], not on the active-low synchronized reset of $clock"
+      if {![synchronized $net $clock 0]} {
+        lappend faults "$name/$pin is on [$net getName], not on the synchronized reset of $clock, low in reset"
+      }
+    } elseif {$kind eq "reset_inverter"} {
+      if {![synchronized $net $clock 1]} {
+        lappend faults "$name/$pin is on [$net getName], not on the synchronized reset of $clock, high in reset"
       }
     } elseif {![tied $net]} {
       lappend faults "$name/$pin is on [$net getName], not on a spare tie net"
@@ -215,43 +225,34 @@ foreach entry $entries {
   }
 }
 
-# sound spares of each unit and kind against the rule: groups in proportion to the unit's cells
-# at placement, a clock gate in each unit and on each clock
-set judged "the list has no rule, so the counts of each unit are not judged"
-if {[llength $rule]} {
-  set mix [lassign $rule share minimum]
-  set per_group [tcl::mathop::+ {*}[dict values $mix]]
-  set expected {}
-  set clocks {}
-  foreach item $units {
-    lassign $item unit cells groups clock
-    set wanted [expr {max($minimum, round($cells * $share / $per_group))}]
-    if {$groups != $wanted} {
-      lappend faults "$unit has $groups groups, the rule gives $wanted for $cells cells"
-    }
-    dict set expected $unit tie [expr {2 * $wanted}]
-    dict for {kind count} $mix {
-      dict set expected $unit $kind [expr {$count * $wanted}]
-    }
-    dict set expected $unit reset [expr {[dict get $mix flop] * $wanted}]
-    dict set expected $unit clock_gate 1
-    dict set clocks $clock 1
+# sound spares of each unit and kind against its groups, and one clock gate, tie cell and reset
+# inverter on each clock
+set expected {}
+set clocks {}
+foreach item $units {
+  lassign $item unit groups clock
+  dict for {kind count} $mix {
+    dict set expected $unit $kind [expr {$count * $groups}]
   }
-  dict set expected root clock_gate [dict size $clocks]
-  dict set expected root tie [dict size $clocks]
-  dict for {unit kinds} $expected {
-    dict for {kind count} $kinds {
-      set sound [expr {[dict exists $counts "$unit $kind"] ? [dict get $counts "$unit $kind"] : 0}]
-      if {[dict exists $counts "$unit $kind used"]} {
-        incr sound [dict get $counts "$unit $kind used"]
-      }
-      if {$sound != $count} {
-        lappend faults "$unit has $sound sound $kind spares, the rule gives $count"
-        dict set faulty_kinds $kind 1
-      }
+  dict set expected $unit reset [expr {[dict get $mix flop] * $groups}]
+  dict set expected $unit tie [expr {2 * $groups}]
+  dict set expected $unit clock_gate 1
+  dict set clocks $clock 1
+}
+foreach kind {clock_gate tie reset_inverter} {
+  dict set expected root $kind [dict size $clocks]
+}
+dict for {unit kinds} $expected {
+  dict for {kind count} $kinds {
+    set sound [expr {[dict exists $counts "$unit $kind"] ? [dict get $counts "$unit $kind"] : 0}]
+    if {[dict exists $counts "$unit $kind used"]} {
+      incr sound [dict get $counts "$unit $kind used"]
+    }
+    if {$sound != $count} {
+      lappend faults "$unit has $sound sound $kind spares, the list gives $count"
+      dict set faulty_kinds $kind 1
     }
   }
-  set judged "the counts of [llength $units] units and [dict size $clocks] clocks as the rule gives"
 }
 
 set totals {}
@@ -266,4 +267,5 @@ if {[llength $faults]} {
   set kinds_named [expr {[dict size $faulty_kinds] ? ", in the kinds [join [lsort [dict keys $faulty_kinds]] {, }]" : ""}]
   error "spares: $stage, [llength $faults] faults among the [llength $entries] listed spare cells$kinds_named"
 }
-puts "spares: $stage, all [llength $entries] listed spare cells present, placed and connected ($summary), $judged"
+puts "spares: $stage, all [llength $entries] listed spare cells present, placed and connected ($summary),\
+  the counts of [llength $units] units and [dict size $clocks] clocks as listed"

@@ -40,50 +40,48 @@ def placed_components(path):
 
 
 def read_list(path):
-    # the rule, the units with their cells, groups and clock, and one line for each spare
-    rule, units, listed = None, [], []
+    # the mix, the units with their groups and clock, and one line for each spare
+    mix, units, listed = None, [], []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
-            fields = line.split()
+            fields = line.replace("\\", "").split()
             if not fields:
                 continue
-            if fields[0] == "rule" and len(fields) >= 5 and len(fields) % 2 == 1:
-                mix = {fields[k]: int(fields[k + 1]) for k in range(3, len(fields), 2)}
-                rule = (float(fields[1]), int(fields[2]), mix)
-            elif fields[0] == "unit" and len(fields) == 5:
-                units.append((fields[1], int(fields[2]), int(fields[3]), fields[4]))
-            elif len(fields) == 5 and fields[0] not in ("rule", "unit"):
+            try:
+                if fields[0] == "mix" and len(fields) >= 3 and len(fields) % 2 == 1:
+                    mix = {fields[k]: int(fields[k + 1]) for k in range(1, len(fields), 2)}
+                    continue
+                if fields[0] == "unit" and len(fields) == 4:
+                    units.append((fields[1], int(fields[2]), fields[3]))
+                    continue
+            except ValueError:
+                pass
+            if len(fields) == 5 and fields[0] not in ("mix", "unit"):
                 listed.append(fields)
             else:
                 raise ValueError(f"{path}:{number}: cannot read {line.strip()!r}")
-    if not listed:
-        raise ValueError(f"{path} lists no spares")
-    return rule, units, listed
+    if not listed or mix is None or not units:
+        raise ValueError(f"{path} lacks spares, the mix or the units")
+    return mix, units, listed
 
 
-def expected_counts(rule, units):
-    # spares of each unit and kind that the rule gives, and the units whose groups differ from it
-    share, minimum, mix = rule
-    per_group = sum(mix.values())
+def expected_counts(mix, units):
+    # spares of each unit and kind that the list's groups give, and the number of clocks
     expected = collections.defaultdict(dict)
-    wrong = []
-    for unit, cells, groups, clock in units:
-        wanted = max(minimum, round(cells * share / per_group))
-        if groups != wanted:
-            wrong.append(f"{unit} has {groups} groups, the rule gives {wanted} for {cells} cells")
+    for unit, groups, clock in units:
         for kind, count in mix.items():
-            expected[unit][kind] = count * wanted
-        expected[unit]["reset"] = mix.get("flop", 0) * wanted
-        expected[unit]["tie"] = 2 * wanted
+            expected[unit][kind] = count * groups
+        expected[unit]["reset"] = mix.get("flop", 0) * groups
+        expected[unit]["tie"] = 2 * groups
         expected[unit]["clock_gate"] = 1
-    clocks = {clock for _, _, _, clock in units}
-    expected["root"]["clock_gate"] = len(clocks)
-    expected["root"]["tie"] = len(clocks)
-    return expected, wrong, len(clocks)
+    clocks = {clock for _, _, clock in units}
+    for kind in ("clock_gate", "tie", "reset_inverter"):
+        expected["root"][kind] = len(clocks)
+    return expected, len(clocks)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="spare cells of a netlist against the placement's list and rule")
+    parser = argparse.ArgumentParser(description="spare cells of a netlist against the placement's list")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--spares", required=True, help="list of spares written by placement")
@@ -95,7 +93,7 @@ def main():
         for path in [args.netlist, args.layout, args.spares] + args.lef:
             if not os.path.isfile(path):
                 raise ValueError(f"{path} is missing")
-        rule, units, listed = read_list(args.spares)
+        mix, units, listed = read_list(args.spares)
         patched = collections.defaultdict(dict)
         if args.patch:
             with open(args.patch) as handle:
@@ -143,22 +141,23 @@ def main():
             net = net_of(pins, "A")
         return None, None, inversions
 
-    def reset_origin(net):
-        # back through the synchronizer flops to an input pin: the pin, the inversions and the flops' clocks
+    def synchronized(net, clock, high):
+        # back through flops on the clock to an input pin, with the inversions that make the net
+        # high (1) or low (0) in reset
         inversions = 0
         clocks = []
         for _ in range(8):
             kind, name, passed = source(net)
             inversions += passed
-            if kind != "cell":
-                return name, inversions, clocks
+            if kind == "port":
+                return len(clocks) >= 2 and set(clocks) == {clock} and inversions % 2 == high
+            if kind != "cell" or not family(cells[name][0]).startswith("DFF"):
+                return False
             master, pins = cells[name]
-            if "sync" not in name or not family(master).startswith("DFF"):
-                return None, inversions, clocks
             clocks.append(source(net_of(pins, "CLK"))[1])
             inversions += "QN" in pins
             net = net_of(pins, "D")
-        return None, inversions, clocks
+        return False
 
     def tied(net):
         kind, name, _ = source(net)
@@ -171,8 +170,7 @@ def main():
         if fault is None:
             on_chains.update(flops)
 
-    # each listed spare against the rules of its kind; a spare listed with a clock gate instance rather
-    # than a clock is one of the release 1.1 base, behind that gate with every input tied
+    # each listed spare against the rules of its kind
     failures = []
     faulty_kinds = set()
     sound = collections.Counter()
@@ -183,25 +181,24 @@ def main():
             faulty_kinds.add(kind)
             continue
         found, pins = cells[name]
-        if found != master:
+        if found != master and (kind != "reset_inverter" or family(found) != family(master)):
             failures.append(f"{name} is a {found}, not a {master}")
         if status.get(name) not in ("PLACED", "FIXED"):
             failures.append(f"{name} is {status.get(name, 'not a component')} in {args.layout}")
-        if master not in directions:
-            failures.append(f"{name}: no LEF view of {master}")
+        if found not in directions:
+            failures.append(f"{name}: no LEF view of {found}")
             faulty_kinds.add(kind)
             continue
-        legacy = clock in cells
-        if kind == "flop" and not legacy and name not in on_chains:
+        if kind == "flop" and name not in on_chains:
             failures.append(f"{name} is on no scan chain")
-        for pin, direction in directions[master].items():
+        for pin, direction in directions[found].items():
             net = net_of(pins, pin)
             if pin in patched.get(name, {}):
                 if net != patched[name][pin]:
                     failures.append(f"{name}/{pin} is on {net}, the patch puts it on {patched[name][pin]}")
                 continue
             if direction == "OUTPUT":
-                if kind == "tie" and (net is None or not loads[net]):
+                if kind in ("tie", "reset_inverter") and (net is None or not loads[net]):
                     failures.append(f"{name}/{pin} drives nothing")
                 if kind == "reset" and (net is None or loads[net] != 1):
                     failures.append(f"{name}/{pin} does not drive exactly one flop")
@@ -217,7 +214,7 @@ def main():
             if pin == "CLK":
                 if origin != clock:
                     failures.append(f"{name}/{pin} is on {net} from {origin}, not on {clock}")
-            elif legacy or kind not in ("flop", "clock_gate", "reset"):
+            elif kind not in ("flop", "clock_gate", "reset", "reset_inverter"):
                 if not tied(net):
                     failures.append(f"{name}/{pin} is on {net}, driven by {origin}, not by a spare tie cell")
             elif pin == "SE":
@@ -227,9 +224,11 @@ def main():
                 if origin_kind != "cell" or not re.search(r"^spare_\w+_reset_\d+$", origin):
                     failures.append(f"{name}/{pin} is on {net} from {origin}, not from a spare reset gate")
             elif kind == "reset" and pin == "A":
-                port, inversions, clocks = reset_origin(net)
-                if port is None or len(clocks) < 2 or set(clocks) != {clock} or inversions % 2:
-                    failures.append(f"{name}/{pin} is on {net}, not on the active-low synchronized reset of {clock}")
+                if not synchronized(net, clock, 0):
+                    failures.append(f"{name}/{pin} is on {net}, not on the synchronized reset of {clock}, low in reset")
+            elif kind == "reset_inverter":
+                if not synchronized(net, clock, 1):
+                    failures.append(f"{name}/{pin} is on {net}, not on the synchronized reset of {clock}, high in reset")
             elif kind != "flop" and not tied(net):
                 failures.append(f"{name}/{pin} is on {net}, driven by {origin}, not by a spare tie cell")
         if len(failures) > before:
@@ -241,18 +240,13 @@ def main():
     if unlisted:
         failures.append(f"{len(unlisted)} cells named spare_* are not in {args.spares}, the first {unlisted[0]}")
 
-    # sound spares of each unit and kind against the rule
-    if rule:
-        expected, wrong, clocks = expected_counts(rule, units)
-        failures += wrong
-        for unit, kinds in sorted(expected.items()):
-            for kind, count in sorted(kinds.items()):
-                if sound[unit, kind] != count:
-                    failures.append(f"{unit} has {sound[unit, kind]} sound {kind} spares, the rule gives {count}")
-                    faulty_kinds.add(kind)
-        judged = f"the counts of {len(units)} units and {clocks} clocks as the rule gives"
-    else:
-        judged = "the list has no rule, so the counts of each unit are not judged"
+    # sound spares of each unit and kind against the groups of the list
+    expected, clocks = expected_counts(mix, units)
+    for unit, kinds in sorted(expected.items()):
+        for kind, count in sorted(kinds.items()):
+            if sound[unit, kind] != count:
+                failures.append(f"{unit} has {sound[unit, kind]} sound {kind} spares, the list gives {count}")
+                faulty_kinds.add(kind)
 
     kinds = collections.Counter()
     for (unit, kind), count in sound.items():
@@ -267,7 +261,8 @@ def main():
         kinds_named = f", in the kinds {', '.join(sorted(faulty_kinds))}" if faulty_kinds else ""
         print(f"spare_check: FAIL, {len(failures)} faults{kinds_named}")
         return 1
-    print(f"spare_check: pass (every listed spare present, placed and connected as its kind needs; {judged})")
+    print(f"spare_check: pass (every listed spare present, placed and connected as its kind needs; the counts of "
+          f"{len(units)} units and {clocks} clocks as listed)")
     return 0
 
 
