@@ -115,3 +115,9 @@ set spare_units {
   u_rate_wht  2 axi_clk
 }
 
+# version byte: a TIEHI, a TIELO and the buffer that reads one of them for each bit, placed side by
+# side. The spare check holds each tie's output within version_tie_reach of the buffer's input, ten
+# track pitches, so that a stepping's pin move is a short M2 route in the buffer's row.
+set version_bits 8
+set version_tie {u_regs.g_version[%d].u_tie}
+set version_tie_reach 0.36

@@ -186,8 +186,88 @@ dict for {clock nets} $domains {
   place_row [list $low_cell $gate] [$pin_box xCenter] [expr {min([$pin_box yCenter], [$core yMax] - $row_dbu)}]
 }
 
+# Each version bit's TIELO and TIEHI go beside its buffer, in that order west of it, where both
+# outputs lie within a few tracks of the buffer's input. The three are held firm, because a tie
+# that the buffer does not read has no pull on placement and would drift away from it.
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+    set box [$inst getBBox]
+    set halo [expr {[[$inst getMaster] isBlock] ? [ord::microns_to_dbu $macro_halo] : 0}]
+    lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set rows [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]
+}]
+
+puts $list_file "reach $version_tie_reach"
+for {set bit 0} {$bit < $version_bits} {incr bit} {
+  set prefix [format $version_tie $bit]
+  set members [list [find_inst $prefix.u_low] [find_inst $prefix.u_high] [find_inst $prefix.u_buffer]]
+  set width [tcl::mathop::+ {*}[lmap inst $members { [$inst getMaster] getWidth }]]
+  lassign [[lindex $members 2] getLocation] buffer_x buffer_y
+  set goal_x [expr {$buffer_x - $width + [[[lindex $members 2] getMaster] getWidth]}]
+
+  # the free stretch of a row nearest the buffer
+  set best ""
+  set best_distance Inf
+  foreach row $rows {
+    lassign $row row_x0 row_y0 row_x1 row_y1 orient
+    set row_distance [expr {abs($row_y0 - $buffer_y)}]
+    if {$row_distance > 4 * $row_dbu || $row_distance >= $best_distance} {
+      continue
+    }
+    set blocked {}
+    foreach box $obstacles {
+      lassign $box x0 y0 x1 y1
+      if {$y0 < $row_y1 && $y1 > $row_y0 && $x1 > $row_x0 && $x0 < $row_x1} {
+        lappend blocked [list $x0 $x1]
+      }
+    }
+    set start [expr {$row_x0 + round(double($goal_x - $row_x0) / $site_dbu) * $site_dbu}]
+    for {set step 0} {$step < 400} {incr step} {
+      set x [expr {$start + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site_dbu}]
+      if {$x < $row_x0 || $x + $width > $row_x1} {
+        continue
+      }
+      set free 1
+      foreach span $blocked {
+        if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        if {$row_distance + abs($x - $goal_x) < $best_distance} {
+          set best [list $x $row_y0 $orient]
+          set best_distance [expr {$row_distance + abs($x - $goal_x)}]
+        }
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "spares: no free row beside $prefix.u_buffer"
+  }
+  lassign $best x y orient
+  foreach inst $members {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr x [[$inst getMaster] getWidth]
+  }
+  lappend obstacles [list [lindex $best 0] $y $x [expr {$y + $row_dbu}]]
+  puts $list_file "version [join [lmap inst $members { $inst getName }]]"
+}
 close $list_file
 
-puts [format "spares: %d spare cells: %s; listed in %s" \
+puts [format "spares: %d spare cells: %s; %d version bits placed beside their buffers; listed in %s" \
   [tcl::mathop::+ {*}[dict values $counts]] [join [lmap {kind count} $counts { string cat "$count $kind" }] ", "] \
-  $results/place/spares.txt]
+  $version_bits $results/place/spares.txt]

@@ -12,24 +12,31 @@ set list_file [open $list_path]
 set lines [split [string trim [read $list_file]] \n]
 close $list_file
 
-# the mix, the units with their groups and clock, and one line for each spare
+# the mix, the units with their groups and clock, the tie reach, one line for each spare and one
+# for each version bit
 set mix {}
 set units {}
 set entries {}
+set versions {}
+set reach ""
 foreach line $lines {
   set key [lindex $line 0]
   if {$key eq "mix" && [llength $line] % 2 == 1} {
     set mix [lrange $line 1 end]
   } elseif {$key eq "unit" && [llength $line] == 4} {
     lappend units [lrange $line 1 end]
-  } elseif {[llength $line] == 5 && $key ni {mix unit}} {
+  } elseif {$key eq "reach" && [llength $line] == 2 && [string is double -strict [lindex $line 1]]} {
+    set reach [lindex $line 1]
+  } elseif {$key eq "version" && [llength $line] == 4} {
+    lappend versions [lrange $line 1 end]
+  } elseif {[llength $line] == 5 && $key ni {mix unit reach version}} {
     lappend entries $line
   } else {
     error "spares: cannot read \"$line\" in $list_path"
   }
 }
-if {![llength $entries] || ![llength $mix] || ![llength $units]} {
-  error "spares: $list_path lacks spares, the mix or the units"
+if {![llength $entries] || ![llength $mix] || ![llength $units] || ![llength $versions] || $reach eq ""} {
+  error "spares: $list_path lacks spares, the mix, the units, the version bits or the tie reach"
 }
 
 proc net_driver {net} {
@@ -255,6 +262,38 @@ dict for {unit kinds} $expected {
   }
 }
 
+# each version bit's ties: the buffer reads one of them, and both outputs lie within the reach of
+# its input
+proc pin_centre {inst pin} {
+  set box [[$inst findITerm $pin] getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+foreach version $versions {
+  lassign $version low_name high_name buffer_name
+  set low [$block findInst $low_name]
+  set high [$block findInst $high_name]
+  set buffer [$block findInst $buffer_name]
+  if {$low eq "NULL" || $high eq "NULL" || $buffer eq "NULL"} {
+    lappend faults "version bit of $buffer_name is missing a cell"
+    dict set faulty_kinds version 1
+    continue
+  }
+  set input [[$buffer findITerm A] getNet]
+  if {$input eq "NULL" || [net_driver $input] ni [list $low $high]} {
+    lappend faults "$buffer_name/A is on neither tie of its bit"
+    dict set faulty_kinds version 1
+  }
+  lassign [pin_centre $buffer A] input_x input_y
+  foreach {tie pin} [list $low L $high H] {
+    lassign [pin_centre $tie $pin] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $input_x) + abs($y - $input_y)}]]
+    if {$distance > $reach} {
+      lappend faults [format "%s/%s is %.2f um from %s/A, over %s um" [$tie getName] $pin $distance $buffer_name $reach]
+      dict set faulty_kinds version 1
+    }
+  }
+}
+
 set totals {}
 dict for {key count} $counts {
   dict incr totals [lrange $key 1 end] $count
@@ -265,7 +304,8 @@ foreach fault [lrange $faults 0 19] {
 }
 if {[llength $faults]} {
   set kinds_named [expr {[dict size $faulty_kinds] ? ", in the kinds [join [lsort [dict keys $faulty_kinds]] {, }]" : ""}]
-  error "spares: $stage, [llength $faults] faults among the [llength $entries] listed spare cells$kinds_named"
+  error "spares: $stage, [llength $faults] faults among the [llength $entries] listed spare cells and [llength $versions] version bits$kinds_named"
 }
 puts "spares: $stage, all [llength $entries] listed spare cells present, placed and connected ($summary),\
-  the counts of [llength $units] units and [dict size $clocks] clocks as listed"
+  the counts of [llength $units] units and [dict size $clocks] clocks as listed, and the ties of\
+  [llength $versions] version bits within $reach um of their buffers"

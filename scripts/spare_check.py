@@ -13,8 +13,10 @@ PASSING = ("BUF", "HB1", "HB2", "HB3", "HB4", "INV", "CKINVDC")
 
 
 def placed_components(path):
-    # placement status of every component of a DEF, by its unescaped name
-    status = {}
+    # placement status, lower left corner in um and orientation of every component of a DEF, by its
+    # unescaped name
+    placed = {}
+    scale = None
     inside = False
     entry = ""
     with open(path) as handle:
@@ -22,7 +24,9 @@ def placed_components(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "COMPONENTS":
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                scale = float(words[3])
+            elif words[0] == "COMPONENTS":
                 inside = True
             elif words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
                 break
@@ -31,17 +35,65 @@ def placed_components(path):
                 if entry.rstrip().endswith(";"):
                     fields = entry.split()
                     name = fields[1].replace("\\", "")
-                    found = re.search(r"\+ (PLACED|FIXED|COVER|UNPLACED)", entry)
-                    status[name] = found.group(1) if found else "UNPLACED"
+                    found = re.search(r"\+ (PLACED|FIXED|COVER|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\w+))?", entry)
+                    if not found:
+                        placed[name] = ("UNPLACED", None, None, None)
+                    elif found.group(2) is None:
+                        placed[name] = (found.group(1), None, None, None)
+                    else:
+                        placed[name] = (found.group(1), int(found.group(2)) / scale, int(found.group(3)) / scale,
+                                        found.group(4))
                     entry = ""
-    if not status:
-        raise ValueError(f"{path} has no COMPONENTS section")
-    return status
+    if not placed or scale is None:
+        raise ValueError(f"{path} has no COMPONENTS section or no units")
+    return placed
+
+
+def pin_boxes(lef_paths):
+    # size of every cell and the box around each pin's shapes, in um
+    views = {}
+    for path in lef_paths:
+        master = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master, pin = words[1], None
+                    views[master] = [None, {}]
+                elif master and words[:1] == ["SIZE"] and len(words) >= 4 and pin is None:
+                    views[master][0] = (float(words[1]), float(words[3]))
+                elif master and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif master and pin and len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                    pin = None
+                elif master and pin and words[:1] == ["RECT"] and len(words) >= 5:
+                    x0, y0, x1, y1 = (float(value) for value in words[1:5])
+                    box = views[master][1].get(pin)
+                    views[master][1][pin] = (x0, y0, x1, y1) if box is None else \
+                        (min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1))
+    return views
+
+
+def pin_centre(component, master, pin, views):
+    # centre of a pin's box on the die, in um
+    _, x, y, orient = component
+    size, pins = views[master]
+    if size is None or pin not in pins or x is None:
+        raise ValueError(f"no place or no view of {master}/{pin}")
+    width, height = size
+    x0, y0, x1, y1 = pins[pin]
+    px, py = (x0 + x1) / 2, (y0 + y1) / 2
+    flips = {"N": (px, py), "S": (width - px, height - py), "FN": (width - px, py), "FS": (px, height - py)}
+    if orient not in flips:
+        raise ValueError(f"orientation {orient} of a {master}")
+    dx, dy = flips[orient]
+    return x + dx, y + dy
 
 
 def read_list(path):
-    # the mix, the units with their groups and clock, and one line for each spare
-    mix, units, listed = None, [], []
+    # the mix, the units with their groups and clock, the tie reach, one line for each spare and one
+    # for each version bit
+    mix, units, listed, versions, reach = None, [], [], [], None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.replace("\\", "").split()
@@ -54,15 +106,20 @@ def read_list(path):
                 if fields[0] == "unit" and len(fields) == 4:
                     units.append((fields[1], int(fields[2]), fields[3]))
                     continue
+                if fields[0] == "reach" and len(fields) == 2:
+                    reach = float(fields[1])
+                    continue
             except ValueError:
                 pass
-            if len(fields) == 5 and fields[0] not in ("mix", "unit"):
+            if fields[0] == "version" and len(fields) == 4:
+                versions.append(tuple(fields[1:]))
+            elif len(fields) == 5 and fields[0] not in ("mix", "unit", "reach", "version"):
                 listed.append(fields)
             else:
                 raise ValueError(f"{path}:{number}: cannot read {line.strip()!r}")
-    if not listed or mix is None or not units:
-        raise ValueError(f"{path} lacks spares, the mix or the units")
-    return mix, units, listed
+    if not listed or mix is None or not units or not versions or reach is None:
+        raise ValueError(f"{path} lacks spares, the mix, the units, the version bits or the tie reach")
+    return mix, units, listed, versions, reach
 
 
 def expected_counts(mix, units):
@@ -81,11 +138,11 @@ def expected_counts(mix, units):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="spare cells of a netlist against the placement's list")
+    parser = argparse.ArgumentParser(description="spare cells and version ties of a netlist against the placement's list")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--spares", required=True, help="list of spares written by placement")
-    parser.add_argument("--lef", action="append", required=True, help="LEF of the cells and macros, for pin directions")
+    parser.add_argument("--lef", action="append", required=True, help="LEF of the cells and macros")
     parser.add_argument("--patch", help="metal-only patch whose spares are connected as it says, not tied")
     args = parser.parse_args()
 
@@ -93,7 +150,7 @@ def main():
         for path in [args.netlist, args.layout, args.spares] + args.lef:
             if not os.path.isfile(path):
                 raise ValueError(f"{path} is missing")
-        mix, units, listed = read_list(args.spares)
+        mix, units, listed, versions, reach = read_list(args.spares)
         patched = collections.defaultdict(dict)
         if args.patch:
             with open(args.patch) as handle:
@@ -107,8 +164,9 @@ def main():
             if not patched:
                 raise ValueError(f"{args.patch} moves no pin")
         netlist = Netlist(args.netlist)
-        status = placed_components(args.layout)
+        placed = placed_components(args.layout)
         directions = pin_directions(args.lef)
+        views = pin_boxes(args.lef)
     except (OSError, ValueError, NetlistError) as error:
         print(f"spare_check: FAIL, {error}")
         return 1
@@ -183,8 +241,8 @@ def main():
         found, pins = cells[name]
         if found != master and (kind != "reset_inverter" or family(found) != family(master)):
             failures.append(f"{name} is a {found}, not a {master}")
-        if status.get(name) not in ("PLACED", "FIXED"):
-            failures.append(f"{name} is {status.get(name, 'not a component')} in {args.layout}")
+        if placed.get(name, ("",))[0] not in ("PLACED", "FIXED"):
+            failures.append(f"{name} is {placed.get(name, ('not a component',))[0]} in {args.layout}")
         if found not in directions:
             failures.append(f"{name}: no LEF view of {found}")
             faulty_kinds.add(kind)
@@ -248,11 +306,49 @@ def main():
                 failures.append(f"{unit} has {sound[unit, kind]} sound {kind} spares, the list gives {count}")
                 faulty_kinds.add(kind)
 
+    # each version bit: the buffer reads one of its two ties, and both tie outputs lie within the
+    # reach of the buffer's input; every buffer read from a tie cell other than a spare is on the list
+    listed_buffers = set()
+    distances = []
+    for low, high, buffer in versions:
+        listed_buffers.add(buffer)
+        bit = [(low, "TIELO", "L"), (high, "TIEHI", "H"), (buffer, "BUF", "A")]
+        wrong = [name for name, cell, _ in bit if name not in cells or family(cells[name][0]) != cell]
+        if wrong:
+            failures.append(f"version bit of {buffer}: {wrong[0]} is missing or of another cell")
+            faulty_kinds.add("version")
+            continue
+        tie_nets = {net_of(cells[name][1], pin): name for name, _, pin in bit[:2]}
+        if net_of(cells[buffer][1], "A") not in tie_nets:
+            failures.append(f"{buffer}/A is on neither tie of its bit")
+            faulty_kinds.add("version")
+        try:
+            input_x, input_y = pin_centre(placed.get(buffer, (None,) * 4), cells[buffer][0], "A", views)
+            for name, _, pin in bit[:2]:
+                x, y = pin_centre(placed.get(name, (None,) * 4), cells[name][0], pin, views)
+                distance = abs(x - input_x) + abs(y - input_y)
+                distances.append(distance)
+                if distance > reach + 1e-6:
+                    failures.append(f"{name}/{pin} is {distance:.2f} um from {buffer}/A, over {reach} um")
+                    faulty_kinds.add("version")
+        except ValueError as error:
+            failures.append(f"version bit of {buffer}: {error}")
+            faulty_kinds.add("version")
+    for master, name, pins in netlist.instances:
+        if family(master) == "BUF" and name not in listed_buffers:
+            kind, origin, _ = structure.driver.get(net_of(pins, "A")) or (None, None, None)
+            if kind and family(kind) in ("TIELO", "TIEHI") and not SPARE_NAME.search(origin):
+                failures.append(f"{name} reads the tie cell {origin} and is not a version bit of the list")
+                faulty_kinds.add("version")
+
     kinds = collections.Counter()
     for (unit, kind), count in sound.items():
         kinds[kind] += count
     summary = ", ".join(f"{count} {kind}" for kind, count in kinds.items())
     print(f"spare_check: {args.netlist}, {len(listed)} spare cells listed, {summary} sound")
+    if distances:
+        print(f"spare_check: {len(versions)} version bits, tie outputs {min(distances):.2f} to {max(distances):.2f} um "
+              f"from their buffer's input")
     for failure in failures[:20]:
         print(f"spare_check: {failure}")
     if len(failures) > 20:
@@ -262,7 +358,7 @@ def main():
         print(f"spare_check: FAIL, {len(failures)} faults{kinds_named}")
         return 1
     print(f"spare_check: pass (every listed spare present, placed and connected as its kind needs; the counts of "
-          f"{len(units)} units and {clocks} clocks as listed)")
+          f"{len(units)} units and {clocks} clocks as listed; each version tie within {reach} um of its buffer)")
     return 0
 
 
