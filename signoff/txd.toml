@@ -103,6 +103,14 @@ command = "make check-spares"
 says = "in the kinds clock_gate, flop, nand, reset"
 needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/place/spares.txt"]
 
+# a version bit's TIELO moved 30 um west of its buffer, where a tie left free in placement could drift
+[[fault]]
+name = "version_tie_far"
+build = "python3 tests/faults/move_cell.py build/txd/final/txd.def 'u_regs.g_version[3].u_tie.u_low' -30"
+command = "make check-spares"
+says = "in the kinds version"
+needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/place/spares.txt"]
+
 # a stale SRAM read: one wrapper's clock gate follows the write enable, so its reads get no edge and the
 # netlist SRAM model leaves the data unknown
 [[fault]]
