@@ -85,7 +85,46 @@ dict for {clock nets} $spare_clocks {
   set inverter [add_spare spare_${clock}_reset_inverter $spare_reset_inverter root reset_inverter $clock \
     [list A $reset_high Y $reset_net]]
   place_row [list $inverter] {*}[$synchronizer getLocation]
-  dict set domains $clock [list [port_net $clock] $reset_net [port_net [dict get $nets scan_enable]]]
+  dict set domains $clock [list [port_net $clock] $reset_net [dict get $nets scan_enable]]
+}
+
+# Timing-driven global placement has already buffered the test enable, and a spare's SE joins the
+# net of the scan flop nearest its group, so that no net of that tree takes more loads than the
+# placer gave it. The net must come from the port that the settings name.
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops [concat [$inst getLocation] [[$inst findITerm SE] getNet]]
+  }
+}
+proc scan_enable_near {x y port} {
+  global scan_flops
+  set best_distance Inf
+  foreach flop $scan_flops {
+    lassign $flop flop_x flop_y net
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  set root $best
+  while {![llength [$root getBTerms]]} {
+    set driver ""
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      error "spares: [$best getName] does not reach $port through buffers"
+    }
+    set root [[$driver findITerm A] getNet]
+  }
+  if {[[lindex [$root getBTerms] 0] getName] ne $port} {
+    error "spares: [$best getName] comes from [[lindex [$root getBTerms] 0] getName], not from $port"
+  }
+  return $best
 }
 
 # Groups sit at the middles of equal slices of the unit's named cells, cut along the longer side
@@ -102,7 +141,7 @@ foreach {unit groups clock} $spare_units {
   if {[llength $locations] < $groups} {
     error "spares: [llength $locations] named cells in $unit"
   }
-  lassign [dict get $domains $clock] clock_net reset_net scan_enable_net
+  lassign [dict get $domains $clock] clock_net reset_net scan_enable
   puts $list_file "unit $unit $groups $clock"
   set short [regsub {^u_} $unit {}]
 
@@ -135,6 +174,7 @@ foreach {unit groups clock} $spare_units {
       }
     }
 
+    set scan_enable_net [scan_enable_near $group_x $group_y $scan_enable]
     lassign [add_tie spare_$short $group low $unit $clock] low_cell low_net
     lassign [add_tie spare_$short $group high $unit $clock] high_cell high_net
     set spares {}
@@ -177,13 +217,15 @@ foreach {unit groups clock} $spare_units {
 
 # a clock gate on each free-running clock, beside its pin where the tree starts
 dict for {clock nets} $domains {
-  lassign $nets clock_net reset_net scan_enable_net
+  lassign $nets clock_net reset_net scan_enable
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set x [$pin_box xCenter]
+  set y [expr {min([$pin_box yCenter], [$core yMax] - $row_dbu)}]
   lassign [add_tie spare_$clock 0 low root $clock] low_cell low_net
   set gate [add_spare spare_${clock}_clock_gate $spare_clock_gate root clock_gate $clock \
-    [list CLK $clock_net SE $scan_enable_net ENA $low_net]]
+    [list CLK $clock_net SE [scan_enable_near $x $y $scan_enable] ENA $low_net]]
   $low_net setDoNotTouch 1
-  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-  place_row [list $low_cell $gate] [$pin_box xCenter] [expr {min([$pin_box yCenter], [$core yMax] - $row_dbu)}]
+  place_row [list $low_cell $gate] $x $y
 }
 
 # Each version bit's TIELO and TIEHI go beside its buffer, in that order west of it, where both
