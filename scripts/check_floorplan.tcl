@@ -384,11 +384,10 @@ check [expr {$longest > 0 && double($longest - $shortest) / $longest <= $scan_ba
   "chain lengths $shortest to $longest, within [expr {round(100 * $scan_balance)}]%"
 check [expr {$crossing_chains <= 1}] "$crossing_chains chains cross between clock domains, at most one"
 
-# spare flops stay off the chains with SI, SE and D tied low, and are known by name alone
+# every scan flop on a chain, the spare flops too
 set unscanned {}
 set unchained {}
 set synchronizers 0
-set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set sequential [expr {[$inst getMaster] ne "NULL" && [regexp {^(DFF|SDF|ASYNC_DFF)} $master]}]
@@ -396,13 +395,6 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[string match spare_* $name]} {
-    incr spare_flops
-    if {[dict exists $chained $name]} {
-      lappend unscanned "spare $name is on a chain"
-    }
-    continue
-  }
   if {[string match *sync* $name]} {
     incr synchronizers
     if {[string match SDF* $master]} {
@@ -417,7 +409,7 @@ foreach inst [$block getInsts] {
   }
 }
 check [expr {[llength $unscanned] == 0}] "every flop but the $synchronizers synchronizer flops is a scan flop; others: [lrange $unscanned 0 4]"
-check [expr {[llength $unchained] == 0}] "every scan flop but the $spare_flops spare flops on a chain, [dict size $chained] chained; off: [llength $unchained] [lrange $unchained 0 4]"
+check [expr {[llength $unchained] == 0}] "every scan flop on a chain, [dict size $chained] chained; off: [llength $unchained] [lrange $unchained 0 4]"
 
 # scan_en reaches every scan enable through a buffer tree
 set se_total 0
@@ -446,12 +438,12 @@ while {[llength $pending]} {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr se_total
   }
 }
 check [expr {$se_reached == $se_total && $widest <= 64}] \
-  "scan_en reaches $se_reached of $se_total scan enables through buffers, at most $widest loads a net, spare flops left out"
+  "scan_en reaches $se_reached of $se_total scan enables through buffers, at most $widest loads a net"
 
 puts "check_floorplan: $failures of $checks checks failed"
 exit [expr {$failures ? 1 : 0}]
