@@ -1,10 +1,11 @@
 # metal-only stepping of this checkout's own routed layout: the base stays as built, the patch moves
-# pins on its routed database, and the stepping's RTL is a copy with its own version byte
+# pins on its routed database, and the stepping's RTL is a copy with the RTL patch applied
 
 STEP_BASE ?= $(BUILD)
 STEP_BUILD ?= build/trial
-STEP_PATCH ?= flow/eco/trial_2_0.txt
-STEP_VERSION ?= 0xDF
+STEP_PATCH ?= flow/eco/trial_3_0.txt
+STEP_RTL_PATCH ?= flow/eco/trial_3_0.patch
+STEP_VERSION ?= 0xCF
 STEP_CONFIG ?= signoff/txd_trial.toml
 STEP_SIGNOFF ?= build/signoff/trial
 STEP_THREADS ?= 4
@@ -12,9 +13,10 @@ STEP_THREADS ?= 4
 # metal and via layers that the patch may change; M1 only as the lower layer of V1
 STEP_LAYERS ?= M1,M2,M3,V1,V2
 
-STEP_RTL := $(addprefix $(STEP_BUILD)/rtl/,$(notdir $(RTL)))
+STEP_HEX := $(shell printf %02x $(STEP_VERSION))
 
-.PHONY: stepping-patch trial trial-final trial-compare trial-layers trial-fanout trial-synth trial-floorplan trial-spares
+.PHONY: stepping-patch trial trial-final trial-compare trial-layers trial-fanout trial-clock-margin trial-rtl \
+  trial-synth trial-floorplan trial-spares
 
 # the patch, regenerated from a new base on request and committed
 stepping-patch:
@@ -22,8 +24,8 @@ stepping-patch:
 
 # The base's files are hashed rather than named as prerequisites, so that make never rebuilds the
 # base under a stepping.
-STEP_BASE_FILES := $(addprefix $(STEP_BASE)/,final/txd.odb final/txd.def final/txd.gds final/txd.v final/txd.spef \
-  floorplan/txd.def place/txd.def place/spares.txt)
+STEP_BASE_FILES := $(addprefix $(STEP_BASE)/,synth/txd.v final/txd.odb final/txd.def final/txd.gds final/txd.v \
+  final/txd.spef floorplan/txd.def place/txd.def place/spares.txt)
 
 $(STEP_BUILD)/base.sha: FORCE
 	@mkdir -p $(@D)
@@ -43,7 +45,7 @@ $(STEP_BUILD)/final/txd.def: $(STEP_BUILD)/final/inputs.sha
 
 trial-final: $(STEP_BUILD)/final/txd.def
 
-# nets and layers that changed against the base's DEF
+# nets, layers and vias that changed against the base's DEF, and the route of each moved pin
 $(STEP_BUILD)/final/compare.rpt: $(STEP_BUILD)/final/txd.def scripts/eco_compare.py
 	python3 scripts/eco_compare.py --base $(STEP_BASE)/final/txd.def --changed $< --patch $(STEP_PATCH) --report $@
 
@@ -67,23 +69,38 @@ trial-fanout: $(STEP_BUILD)/final/txd.def
 	$(MAKE) fanout-slack FANOUT_BASE=$(STEP_BASE)/final FANOUT_CHANGED=$(STEP_BUILD)/final \
 	  FANOUT_WORK=$(STEP_BUILD)/fanout_slack FANOUT_PATCH=$(STEP_PATCH)
 
-# the stepping's RTL and design json, then its synthesis
-$(STEP_BUILD)/rtl/inputs.sha: design.json $(RTL) scripts/stepping_rtl.py FORCE
-	@mkdir -p $(@D)
-	@(sha256sum $(filter-out FORCE,$^); echo $(STEP_VERSION)) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# Clock pin margin of the stepping and of its base. It rests on the hold margin of the scan inputs,
+# which only the flow's repair gives, so a reroute can lose it unseen; -o keeps make from building
+# the base again.
+trial-clock-margin: $(STEP_BUILD)/final/txd.def
+	$(MAKE) -o $(STEP_BASE)/final/txd.def clock-margin CLOCK_MARGIN_LAYOUT=$(STEP_BASE)/final \
+	  CLOCK_MARGIN_WORK=$(STEP_BUILD)/clock_margin_base
+	$(MAKE) clock-margin CLOCK_MARGIN_LAYOUT=$(STEP_BUILD)/final CLOCK_MARGIN_WORK=$(STEP_BUILD)/clock_margin
+	@echo "clock margin of the base:"; sed -n '/^paths /,/^$$/p' $(STEP_BUILD)/clock_margin_base/margin.rpt
+	@echo "clock margin of the stepping:"; sed -n '/^paths /,/^$$/p' $(STEP_BUILD)/clock_margin/margin.rpt
 
-$(STEP_BUILD)/design.json: $(STEP_BUILD)/rtl/inputs.sha
-	python3 scripts/stepping_rtl.py --design design.json --version $(STEP_VERSION) --out $(STEP_BUILD)
-
-$(STEP_BUILD)/synth/inputs.sha: $(STEP_BUILD)/design.json constraints/txd_func.sdc tools/synth.tcl flow/config.tcl FORCE
+# the stepping's RTL and design file: copies with the RTL patch applied, the files of the copy named
+$(STEP_BUILD)/src/inputs.sha: design.json $(RTL) $(STEP_RTL_PATCH) FORCE
 	$(stamp)
 
-$(STEP_BUILD)/synth/txd.v: $(STEP_BUILD)/synth/inputs.sha
-	rm -rf $(STEP_BUILD)/synth/stages
-	$(SYNTH_RUN) $(STEP_BUILD)/synth $(STEP_THREADS) $(STEP_RTL) > $(STEP_BUILD)/synth/synth.log 2>&1 \
-	  || (tail -20 $(STEP_BUILD)/synth/synth.log; false)
-	@grep -E "^synth:" $(STEP_BUILD)/synth/synth.log
+$(STEP_BUILD)/design.json: $(STEP_BUILD)/src/inputs.sha
+	rm -rf $(STEP_BUILD)/src/rtl $(STEP_BUILD)/src/design.json
+	mkdir -p $(STEP_BUILD)/src/rtl
+	cp design.json $(STEP_BUILD)/src/
+	cp $(RTL) $(STEP_BUILD)/src/rtl/
+	patch -p1 --no-backup-if-mismatch -d $(STEP_BUILD)/src < $(STEP_RTL_PATCH)
+	grep -qi "VERSION = 8'h$(STEP_HEX);" $(STEP_BUILD)/src/rtl/txd_regs.sv || \
+	  (echo "$(STEP_RTL_PATCH) does not set VERSION to $(STEP_VERSION)"; false)
+	sed 's|"rtl/|"$(STEP_BUILD)/src/rtl/|' $(STEP_BUILD)/src/design.json > $@
+
+trial-rtl: $(STEP_BUILD)/design.json
+
+# The reference netlist is the base's synthesis with the same pin moves. A new synthesis of the
+# stepping's RTL draws the cells of every unit anew (150 more for 2.0), which a metal-only stepping
+# cannot ship; sign-off proves this netlist against the stepping's RTL.
+$(STEP_BUILD)/synth/txd.v: $(STEP_BUILD)/base.sha $(STEP_PATCH) scripts/stepping_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/stepping_netlist.py --netlist $(STEP_BASE)/synth/txd.v --patch $(STEP_PATCH) --out $@
 
 trial-synth: $(STEP_BUILD)/synth/txd.v
 
@@ -102,7 +119,8 @@ trial-spares: $(STEP_BUILD)/final/txd.def
 	  SPARES_LIST=$(STEP_BASE)/place/spares.txt SPARES_PATCH=$(STEP_PATCH)
 
 # everything, then the stepping's own sign-off
-trial: trial-compare trial-layers trial-fanout trial-synth trial-floorplan trial-spares $(STEP_BUILD)/bumps.toml
+trial: trial-compare trial-layers trial-fanout trial-clock-margin trial-rtl trial-synth trial-floorplan trial-spares \
+  $(STEP_BUILD)/bumps.toml
 	$(MAKE) CHECKS_BUILD=$(STEP_BUILD)/checks $(STEP_BUILD)/checks/models/asap7_cells.v
-	signoff run $(STEP_CONFIG) -D base=$(STEP_BASE) -D step=$(STEP_BUILD) -D version=$(shell printf %02x $(STEP_VERSION)) \
+	signoff run $(STEP_CONFIG) -D base=$(STEP_BASE) -D step=$(STEP_BUILD) -D version=$(STEP_HEX) -D patch=$(STEP_PATCH) \
 	  --out $(STEP_SIGNOFF)

@@ -1,18 +1,22 @@
-include = ["signoff/txd.limits.toml", "$step/bumps.toml"]
+include = ["signoff/txd_1200.limits.toml", "$step/bumps.toml"]
 name = "txd-trial"
 design = "$step/design.json"
 
-# clk and axi_clk come from one divider on the chip, with axi_clk rising on every other
-# clk edge, and the constraints time the paths between them at 1 ns
+# a stepping of the layout of the 1,200 MHz grade
+# clk and axi_clk come from one divider on the chip, with axi_clk rising on every other clk edge, and
+# the constraints time the paths between them at one clk period
 related_clocks = [["axi_clk", "clk"]]
 
 # the base is a routed layout of this checkout and the stepping is built beside it by make trial;
 # another pair is judged with -D base=FOLDER -D step=FOLDER, another version byte with -D version=HH
+# and its pin moves with -D patch=FILE
 [vars]
 base = "build/txd"
 step = "build/trial"
-version = "df"
+version = "cf"
+patch = "flow/eco/trial_3_0.txt"
 
+# the stepping's reference netlist is the base's synthesis with the patch's pin moves
 [files]
 synth = "$step/synth/txd.v"
 def = "$step/final/txd.def"
@@ -110,9 +114,15 @@ needs = ["$base/floorplan/txd.def", "$base/place/txd.def"]
 [[fault]]
 name = "spares_misconnected"
 build = "python3 tests/faults/damage_spares.py $step/final/txd.v $base/place/spares.txt u_dct"
-command = "make check-spares NETLIST=$step/final/txd.v DEF=$step/final/txd.def SPARES_LIST=$base/place/spares.txt SPARES_PATCH=flow/eco/trial_2_0.txt"
+command = "make check-spares NETLIST=$step/final/txd.v DEF=$step/final/txd.def SPARES_LIST=$base/place/spares.txt SPARES_PATCH=$patch"
 says = "in the kinds clock_gate, flop, nand, reset"
 needs = ["$step/final/txd.v", "$step/final/txd.def", "$base/place/spares.txt"]
+
+# the same stale read in the reference netlist, which sign-off's gate-level runs read
+[[fault]]
+name = "sram_read_gatesim"
+build = "python3 tests/faults/drop_sram_read.py $step/synth/txd.v u_rec_dct"
+fails = "gatesim"
 
 # The check gives the testbench no version byte, so it runs tests that never read the ID register
 # and between them still see a read expire in every macro.
