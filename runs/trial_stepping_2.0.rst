@@ -167,3 +167,81 @@ the patch had 12. A first patch of eight moves gave 0x545844C3, and
 sign-off's equivalence, RTL comparison and gate-level runs failed on
 ``u_regs.read_data[2]`` to ``[4]``. That run led to keeping the ties and
 buffers in placement.
+
+Figures explained
+-----------------
+
+The reference synthesis of the trial had 34,573 cells against the release's
+34,423 (sign-off counts 34,566 and 34,416, without the seven macros). Both
+were synthesized again from the sources of commit c4f4108 with only
+VERSION changed, and the 0x20 netlist equals the release's byte for byte.
+In the design as synthesis reads it the two differ only at the eight buffer
+inputs and in the order in which the tie nets are declared. No constant
+reaches the logic, because each bit's buffer is a kept cell. The mapped
+netlists differ throughout, by unit as follows (a gate counted in the unit
+whose registers it feeds):
+
+===================================  ======  ======  ======
+unit                                 0x20    0xDF    change
+===================================  ======  ======  ======
+u_dct                                11,139  11,252  +113
+u_idtx                               6,173   6,237   +64
+u_input                              2,735   2,784   +49
+u_wht                                1,493   1,518   +25
+u_regs                               875     864     -11
+u_output                             4,047   4,038   -9
+u_select and the rate tables         5,680   5,680   0
+shared by units, ports, small units  2,274   2,193   -81
+all                                  34,416  34,566  +150
+===================================  ======  ======  ======
+
+Synthesis takes the gates in an order that follows the text, and any change
+of the text draws the cells anew, by some 2% either way. Two other seeds on
+the unchanged 0x20 sources gave 34,382 and 33,936 cells. The 150 cells are
+such a draw. The lanes that gained them have no path from the ID register,
+and u_regs, the only unit that reads it, lost 11. ``make trial`` therefore
+no longer synthesizes the stepping's RTL. Its reference netlist is the
+base's synthesis with the patch's pin moves, which differs from the base's
+only at the eight buffer inputs, and sign-off's RTL comparison proves the
+stepping's netlist against the stepping's RTL.
+
+In the DEF report, "41798 changed" was the changed DEF's count of nets, of
+which 16 differ. The report counted a via once in each net that gained or
+lost it, while the GDS comparison counts vias by place. At bits 1, 3, 5, 6
+and 7 the router reached the buffer's A pin in the stepping through a VIA12
+at the same place as in the base, so that via left the old tie net and
+joined the new one. It counted as added and removed in the DEF report and
+not at all in the GDS, which leaves 11 of the 16. The report also counted
+the router's patches as wire segments (three of the 87 added on M2, two of
+the 13 removed, one of the 80 on M3). ``scripts/eco_compare.py`` now gives
+both via counts, the patches apart and the wire length. Run again on the
+same two DEFs:
+
+.. code-block:: text
+
+   eco_compare: nets: 41798 in the base, 41798 in the stepping, 16 differ, 16 of them in their connections, 16 of them named by the patch
+   eco_compare: layer M2: 16 nets, 84 wire segments added, 11 removed, 224.244 um added, 0.612 um removed, 3 patches added, 2 removed
+   eco_compare: layer M3: 13 nets, 79 wire segments added, 5 removed, 150.228 um added, 0.180 um removed, 1 patches added, 0 removed
+   eco_compare: via VIA12: 16 nets, 16 added and 16 removed in the nets, 11 added and 11 removed by place
+   eco_compare: via VIA23: 13 nets, 158 added and 10 removed in the nets, 158 added and 10 removed by place
+
+Each moved pin's new tie net gained this route, and the old net lost at
+most 0.16 um, because the used tie lay beside its buffer and the other did
+not:
+
+=====  ========  ========  ========  ========
+bit    new net   M2 (um)   M3 (um)   total
+=====  ========  ========  ========  ========
+0      high      26.8      15.2      42.0
+1      high      29.9      21.7      51.6
+2      high      25.2      23.9      49.1
+3      high      34.7      16.2      50.9
+4      high      23.4      21.6      45.1
+5      low       18.5      5.4       23.9
+6      high      26.5      23.0      49.5
+7      high      39.2      23.3      62.5
+all              224.2     150.2     374.5
+=====  ========  ========  ========  ========
+
+At a width of 18 nm the 224.2 um of M2 are 4.04 um2, against 4.063 um2
+added in the GDS, the rest being the vias' metal.
