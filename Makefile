@@ -3,6 +3,7 @@ include tools/tools.mk
 THREADS := 8
 BUILD ?= build/txd
 SIGNOFF_CONFIG ?= signoff/txd_1200.toml
+BIN_CONFIG ?= signoff/txd.toml
 
 RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -114,6 +115,7 @@ include tests/model_check/model_check.mk
 
 ci-source:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
+	signoff run $(BIN_CONFIG) --only lock,design,bench --out $(BUILD)/ci/signoff_bin
 
 model-test:
 	python3 model/test_model.py
@@ -140,9 +142,11 @@ ci: model-test ci-source check-commands check-paths unit bench-four-state check-
 signoff/txd_bumps.toml: $(BUILD)/final/txd.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(BUILD)/final/txd.def --out $@
 
-# every level to GDS, then the whole sign-off and the project's own checks
+# every level to GDS, then the whole sign-off of the 1,200 MHz grade, the whole sign-off of the
+# 1,000 MHz bin on the same layout, and the project's own checks
 signoff: synth place gds signoff/txd_bumps.toml
 	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(BIN_CONFIG)
 	$(MAKE) own-checks
 
 # a release: the whole sign-off with the own checks, the model check, and the sign-off command's
