@@ -30,6 +30,26 @@ set hold_floor [worst_slack -min]
 set tns_floor [total_negative_slack -max]
 puts [format "eco: setup floor %.1f ps, hold floor %.1f ps" $setup_floor $hold_floor]
 
+# buffers and inverters of the scan_en and scan_mode trees keep their threshold, because the timer,
+# which holds both ports constant, gives their nets no slew
+set scan_tree {}
+set frontier [get_nets -of_objects [get_ports {scan_en scan_mode}]]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[regexp {^(BUF|INV)x} [get_property $cell ref_name]] && ![dict exists $scan_tree $name]} {
+        dict set scan_tree $name 1
+        lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  set frontier $next
+}
+puts "eco: [dict size $scan_tree] buffers and inverters on the scan_en and scan_mode trees keep their threshold"
+
 # candidates below RVT, with the most setup slack first
 # cells that drive a clock keep their threshold, because the tree was balanced with them, and so do
 # cells set dont_touch
@@ -43,7 +63,7 @@ foreach cell [get_cells *] {
   if {$outputs eq "" || 1 in [lmap pin $outputs { sta::is_clock $pin }]} {
     continue
   }
-  if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+  if {[[sta::sta_to_db_inst $cell] isDoNotTouch] || [dict exists $scan_tree [get_full_name $cell]]} {
     continue
   }
   set slack 1e9

@@ -14,7 +14,11 @@ global_route -congestion_report_file $results/route/reports/congestion.rpt -verb
 
 # repair on global-route parasitics, then route the changed nets again
 estimate_parasitics -global_routing
+# the scan_en and scan_mode trees are constant in both modes, so the timer gives their nets no
+# slew; the repair sees them with the case analysis lifted
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
