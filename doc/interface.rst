@@ -11,8 +11,8 @@ Ports
 =================  =====  =======  ==================================================
 port               dir    width    function
 =================  =====  =======  ==================================================
-clk                in     1        core clock, 1.0 GHz
-axi_clk            in     1        register clock, 500 MHz, clk divided by 2
+clk                in     1        core clock, 1,200 MHz grade (1,000 MHz bin)
+axi_clk            in     1        register clock, clk divided by 2
 rst_n              in     1        core reset, active low
 axi_rst_n          in     1        register reset, active low
 in_valid           in     1        sample beat valid
@@ -155,7 +155,7 @@ write.
 =======  ============  ====  ==========  ===============================================
 address  name          type  reset       contents
 =======  ============  ====  ==========  ===============================================
-0x000    ID            RO    0x54584420  block identifier and version (below)
+0x000    ID            RO    0x54584430  block identifier and version (below)
 0x004    CTRL          RW    0x0000000E  bit 0 RUN, bit 1 DCT_EN, bit 2 IDTX_EN,
                                          bit 3 WHT_EN; other bits read 0
 0x008    STATUS        RO    see below   bit 0 core reset active, bit 1 rate-table write
@@ -187,6 +187,7 @@ release  version  layout
 1.1      0x01     new base layers with gated SRAM clocks; reads as 1.0 did
 1.2      0x02     metal-only change of 1.1 that sets the version byte
 2.0      0x20     second base layers: base stepping 2, metal stepping 0
+3.0      0x30     third base layers, for 1,200 MHz: base stepping 3, metal stepping 0
 =======  =======  ============================================================
 
 Releases 1.0 and 1.1 read the same value although they differ in idle power
@@ -196,8 +197,9 @@ so there bits 0 and 1 come from spare tie nets of the register file. Release
 2.0 is the first whose value follows the rule above.
 
 Each version bit has a tie structure of its own (txd_tie): a TIEHI and a
-TIELO cell, both placed, and a buffer whose input is connected to the one that
-gives the bit's value and whose output drives the read multiplexer. A
+TIELO cell placed side by side with a buffer in one row, the buffer's input
+connected to the one that gives the bit's value and its output driving the
+read multiplexer. A
 metal-only stepping flips a bit by moving that buffer's input pin to the
 other tie cell's net, without a spare gate.
 

@@ -6,8 +6,9 @@ screen-content transform decision and reconstruction path of an AV1 encoder.
 For each 4x4 block it computes three candidates, DCT_DCT, IDTX and the
 lossless Walsh-Hadamard transform (WHT), picks the one with the lowest
 J = D + lambda x R, sends its levels and type to the entropy coder and its
-reconstruction back to the predictor. It is hardened once on ASAP7 at
-1.0 GHz and placed twice on the chip, once per encoder pipeline.
+reconstruction back to the predictor. It is hardened once on ASAP7 for
+1,200 MHz, with a lower bin of the same layout at 1,000 MHz, and placed twice
+on the chip, once per encoder pipeline.
 
 The specification is this plan together with the chapters Interface (ports,
 registers, resets), Arithmetic (every result to the bit), Floorplan (outline,
@@ -20,10 +21,11 @@ Rate and lane width
 -------------------
 
 Each lane takes P = 2 samples a cycle, so a pass over a block lasts 16/P = 8
-cycles and the block takes one 4x4 block every 8 cycles. Each instance
-carries half of 4K120 4:4:4 screen content, which is
-3840 x 2160 x 3 x 120 / 2 = 1.49 Gsamples/s against the 2 Gsamples/s of
-P = 2 at 1.0 GHz, a load of 75%. P is a parameter of the lanes, fixed at 2
+cycles and the block takes one 4x4 block every 8 cycles. In the 1,200 MHz
+grade each instance carries half of 4K144 4:4:4 screen content, which is
+3840 x 2160 x 3 x 144 / 2 = 1.79 Gsamples/s against the 2.4 Gsamples/s of
+P = 2 at 1,200 MHz, a load of 75%. The 1,000 MHz bin carries half of 4K120,
+1.49 Gsamples/s against 2 Gsamples/s, the same load. P is a parameter of the lanes, fixed at 2
 by the macros: at P = 4 each level macro would be written in every cycle and
 could never be read, and P = 3 has no whole-cycle schedule.
 
@@ -252,15 +254,21 @@ edges.
 Clocks, resets and modes
 ------------------------
 
-==========  =========  ==========  ======================================
-clock       port       functional  scan shift
-==========  =========  ==========  ======================================
-clk         clk        1.0 ns      10 ns
-axi_clk     axi_clk    2.0 ns      10 ns, the same edges as clk
-==========  =========  ==========  ======================================
+==========  =========  ================  ===============  ================================
+clock       port       1,200 MHz grade   1,000 MHz bin    scan shift
+==========  =========  ================  ===============  ================================
+clk         clk        833 ps            1,000 ps         10 ns
+axi_clk     axi_clk    1,666 ps          2,000 ps         10 ns, the same edges as clk
+==========  =========  ================  ===============  ================================
+
+The layout is built and its views are written for the grade. The functional
+constraints take clk's period from ``clk_period`` (833 ps unless set), and
+the sign-off configuration of the bin sets 1,000 ps. The uncertainty, the
+derates and the port budgets are the same in ps in both.
 
 The chip delivers both clocks from one divider with balanced latency, so
-paths between them are synchronous and timed, 1 ns in each direction. Both
+paths between them are synchronous and timed, one clk period in each
+direction. Both
 trees are built to one insertion-delay target. The skew between the two
 clock pins at the block boundary must stay within 10 ps at every corner. This
 is an integration requirement, and the constraints add it to the uncertainty
@@ -278,7 +286,7 @@ to open, and the deepest control pipeline.
 
 Clock gates sit near the root, one for each unit and one for each rate table.
 A gate's enable comes from a flop beside it, set a cycle ahead from the
-block's valid pipeline, so it times at 1 GHz against the gate's early clock.
+block's valid pipeline, so it times at 833 ps against the gate's early clock.
 The capture register, in_ready, the AXI handshake flops, the gate enables and
 the reset synchronizers stay on the ungated clocks. Every unit gate is held
 open while its synchronized reset is active, so the flops behind it are
@@ -303,6 +311,85 @@ The modes are ``func`` (scan_en and scan_mode low) and ``shift`` (both high,
 100 MHz on both clock pins). Scan is full. Eight chains are stitched by
 placement, with lengths within 10% of each other. The gate test enables are
 driven by scan_en, and scan_out is held low while scan_mode is low.
+
+Timing at 833 ps
+----------------
+
+A register path at SS, the slow corner (0.63 V, 100 C), spends the 833 ps of
+the grade as below. The example is the worst register path of the release 3.0
+layout, from the DCT_DCT forward pass to the quantizer's product (run
+release-3.0-main, ``make path-kinds``). Every cell and wire is timed 5% late
+on the launch side and 5% early on the capture side.
+
+====================================================  ========
+part                                                  ps
+====================================================  ========
+clock at the launch flop, from the clk pin            231.2
+launch flop, clock to QN (SDFHx1, LVT)                85.5
+logic and wire, 16 cells                              646.9
+clock at the capture flop, from the clk pin           -193.6
+reconvergence credit of the shared clock path         -22.8
+uncertainty                                           30.0
+library setup                                         19.1
+slack                                                 36.8
+period                                                833.0
+====================================================  ========
+
+The clock's insertion delay, about 230 ps late and 194 ps early, cancels
+between the two ends but for the skew between their leaves and the derates
+on the branches that they do not share. The datapath's deepest chains, in the
+DCT_DCT lane's quantize, dequantize and inverse passes, the IDTX lane's
+quantize and dequantize, the WHT rows and the selector's rate products, are
+13 to 23 cells of full adders, majority gates and AND/OR trees. The DCT_DCT
+chain cannot take another stage without a new schedule for the 12-context
+interleave, and none of these paths needed one.
+
+At 833 ps release 2.0's layout failed by up to 123.6 ps on 1,647 endpoints
+at SS, almost all of them on these chains (Release 2.0 timed at 833 ps). The
+speed comes from these steps, each judged over three placements (Closing
+833 ps):
+
+- Thresholds. Synthesis and repair map with RVT, LVT and SLVT, where release
+  2.0 had RVT and LVT only. With RVT and LVT alone the routed block stayed 6.4
+  ps short.
+- Synthesis effort. Synthesis runs at high effort, which gave 20 ps more slack
+  on average than medium effort and 736 fewer cells.
+- Leakage recovery. After routing, every cell below RVT whose swap to a higher
+  threshold lowers neither the worst setup or hold slack nor adds negative
+  slack is swapped back. Cells of the clock tree and of the scan_en and
+  scan_mode trees keep their threshold.
+- Placement and floorplan. The floorplan, the guides and the repair margins of
+  release 2.0 stay. A plainer seeding of the guides gave the same slack for 2%
+  more wire.
+
+No RTL changed for timing, so the latency stays 41 cycles of the 46 allowed.
+The thresholds after leakage recovery, by unit (run release-3.0-main,
+``views/vt.rpt``), are below. A cell counts to the unit of its instance name,
+or, where synthesis left it without one, to the unit that most of the cells it
+drives belong to. Other cells are the root clock gates with their enables, the
+reset synchronizers and the buffers at the clock pins. The SLVT cells sit
+where the chains are.
+
+================  ======  ======  ======  ======
+unit              cells   RVT %   LVT %   SLVT %
+================  ======  ======  ======  ======
+u_dct             11,908  73.2    13.9    12.9
+u_idtx            6,686   79.6    12.9    7.5
+u_wht             1,756   75.5    16.6    7.9
+u_select          4,255   82.9    8.9     8.2
+u_input           4,023   98.0    1.0     1.0
+u_output          4,332   97.5    1.9     0.6
+u_regs            995     99.6    0.2     0.2
+rate tables       2,695   99.9    0.0     0.0
+SRAM wrappers     1,377   99.9    0.1     0.0
+clock tree        228     0       100     0
+ports             418     88.8    6.5     4.8
+spares            562     100     0       0
+other             144     56.9    42.4    0.7
+whole block       39,379  84.1    9.2     6.6
+================  ======  ======  ======  ======
+
+The limits are SLVT at most 25% and RVT at least 35% of the cells.
 
 Power and bumps
 ---------------
