@@ -15,6 +15,7 @@ foreach lib [concat [corner_libs TT $vts] $macro_libs] {
 }
 
 read_def $::env(POWER_DEF)
+set clk_period $::env(POWER_CLK_PERIOD)
 read_sdc constraints/txd_func.sdc
 source flow/rc.tcl
 

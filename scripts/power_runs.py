@@ -281,6 +281,7 @@ def add_arguments(parser):
     parser.add_argument("--load-run", default="+test=workload")
     parser.add_argument("--load-window", default="steady_start_ns,steady_end_ns")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--design", default="design.json", help="design file whose bench runs and clock period are used")
 
 
 def run(command, log_path, timeout, env=None):
@@ -359,7 +360,7 @@ def bench_run(design, plusargs):
     for entry in design["bench"]["plusargs"]:
         if shlex.split(entry)[:len(words)] == words:
             return entry
-    raise ValueError(f"design.json has no bench run that starts with {plusargs}")
+    raise ValueError(f"the design file has no bench run that starts with {plusargs}")
 
 
 class PowerRuns:
@@ -377,7 +378,7 @@ class PowerRuns:
     def prepare(self):
         args = self.args
         paths = [args.netlist, args.layout, HARNESS, self.script] + args.models + ([args.spef] if args.spef else [])
-        with open(os.path.join(ROOT, "design.json")) as handle:
+        with open(os.path.join(ROOT, args.design)) as handle:
             self.design = json.load(handle)
         try:
             self.runs = {name: (bench_run(self.design, plusargs), window) for name, (plusargs, window) in self.runs.items()}
@@ -468,7 +469,8 @@ class PowerRuns:
         def power(name):
             env = dict(os.environ, POWER_DEF=args.layout, POWER_SPEF=args.spef, POWER_VTS=" ".join(self.vts),
                        POWER_VCD=os.path.join(self.work, f"{name}.vcd"), POWER_SCOPE=SCOPE,
-                       POWER_THREADS=str(max(1, args.threads // 2)))
+                       POWER_THREADS=str(max(1, args.threads // 2)),
+                       POWER_CLK_PERIOD=str(round(self.period * 1000)))
             log_path = os.path.join(self.work, f"{name}_power.log")
             status = run(shlex.split(args.pnr) + [self.script], log_path, args.timeout, env)
             return status, log_path
