@@ -1,4 +1,4 @@
-# enable paths of the SRAM clock gates at SS, from the final layout
+# enable paths of the root and SRAM clock gates at SS, from the final layout
 source flow/config.tcl
 set_thread_count $::env(THREADS)
 foreach lib $slow_libs {
@@ -14,22 +14,40 @@ read_sdc constraints/txd_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(FINAL_SPEF)
 
-set gates [get_cells -quiet {u_inbuf*.u_gate.u_icg u_lvl_*.u_gate.u_icg u_rec_*.u_gate.u_icg}]
-if {[llength $gates] != 7} {
-  error "gate_enables: [llength $gates] SRAM clock gates found, 7 expected"
+# the root gates of the units and the rate tables, then the SRAM gates in their wrappers
+set groups {
+  root {u_gate_*.u_icg u_rate_*.u_gate.u_icg} 10
+  SRAM {u_inbuf*.u_gate.u_icg u_lvl_*.u_gate.u_icg u_rec_*.u_gate.u_icg} 7
 }
 set worst {}
-puts "gate_enables: gate                     setup slack at SS, from"
-foreach gate [lsort [lmap cell $gates { get_full_name $cell }]] {
-  set paths [find_timing_paths -to [get_pins $gate/ENA] -path_delay max -group_path_count 1]
-  if {![llength $paths]} {
-    error "gate_enables: no timed path to $gate/ENA"
+puts "gate_enables: gate                     kind  setup slack at SS, from                                   enable flop D"
+foreach {kind patterns expected} $groups {
+  set gates [get_cells -quiet $patterns]
+  if {[llength $gates] != $expected} {
+    error "gate_enables: [llength $gates] $kind clock gates found, $expected expected"
   }
-  set path [lindex $paths 0]
-  set slack [expr {[get_property $path slack] * 1.0}]
-  set start [get_full_name [get_property $path startpoint]]
-  puts [format "gate_enables: %-24s %+8.1f ps   %s" $gate $slack $start]
-  lappend worst [list $slack $gate]
+  foreach gate [lsort [lmap cell $gates { get_full_name $cell }]] {
+    set paths [find_timing_paths -to [get_pins $gate/ENA] -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+      error "gate_enables: no timed path to $gate/ENA"
+    }
+    set path [lindex $paths 0]
+    set slack [expr {[get_property $path slack] * 1.0}]
+    set start [get_full_name [get_property $path startpoint]]
+
+    # a root gate's enable is a flop of its own, set a cycle ahead, whose D input is timed too
+    set ahead -
+    if {$kind eq "root"} {
+      set flop [get_cells -of_objects [get_pins $start]]
+      set flop_paths [find_timing_paths -to [get_pins -of_objects $flop -filter "name == D"] -path_delay max -group_path_count 1]
+      if {![llength $flop_paths]} {
+        error "gate_enables: no timed path to the D input of [get_full_name $flop]"
+      }
+      set ahead [format %+.1f [expr {[get_property [lindex $flop_paths 0] slack] * 1.0}]]
+    }
+    puts [format "gate_enables: %-24s %-4s  %+8.1f ps   %-36s %8s ps" $gate $kind $slack $start $ahead]
+    lappend worst [list $slack $gate]
+  }
 }
 
 # the worst of them in full
