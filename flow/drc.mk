@@ -33,3 +33,20 @@ $(DRC_STANDIN_WORK)/report.txt: $(DRC_STANDIN_WINDOWS) $(DRC_STANDIN_GDS) script
 	@grep -E "^drc_standin:" $@
 
 drc-standin: $(DRC_STANDIN_WORK)/report.txt
+
+# ACTIVE.LUP.1 alone over the whole layout, without a time-out
+LATCHUP_GDS ?= $(BUILD)/final/txd.gds
+LATCHUP_DEF ?= $(patsubst %.gds,%.def,$(LATCHUP_GDS))
+LATCHUP_REPORTS ?= $(BUILD)/reports
+LATCHUP_TAP := $(shell sed -n 's/^set tap_master //p' flow/config.tcl)
+
+# The rule's lines run flat, one process each, about half an hour and 2 GB on the whole die. In
+# the deck's own deep mode the first line had passed 10 GB after 18 minutes and still grew.
+LATCHUP_MODE ?= flat
+
+.PHONY: drc-latchup
+drc-latchup:
+	@mkdir -p $(LATCHUP_REPORTS)
+	$(PYTHON_EXE) scripts/drc_latchup.py --gds $(LATCHUP_GDS) --def $(LATCHUP_DEF) --deck $(DRC_DECK) --lef $(GDS_LEFS) \
+	  --tap-cell $(LATCHUP_TAP) --die $(DRC_DIE) --mode $(LATCHUP_MODE) --threads $(THREADS) --work $(BUILD)/drc_latchup \
+	  --report $(LATCHUP_REPORTS)/latchup.lyrdb --summary $(LATCHUP_REPORTS)/latchup.txt
