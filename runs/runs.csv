@@ -33,3 +33,5 @@ release-1.2-clean,e3d4026,make release from a clean clone of 4fe010b (PASS; rele
 release-2.0-main,ced3f6c,flow from synthesis to GDS and whole sign-off with --record (PASS); own checks and model check PASS,48.5,0.0,11.6,0,0,5830,39263,release_2.0.rst
 trial-2.0,ced3f6c,metal-only stepping of the 2.0 layout (version 0x20 to 0xDF) and its sign-off with [frozen]; with --record SIGNOFF PASS,48.5,0.0,11.6,0,0,5830,39263,trial_stepping_2.0.rst
 release-2.0-clean,ced3f6c,make release from a clean clone of c4f4108 (PASS; release bars PASS),48.5,0.0,11.6,0,0,5830,39263,release_2.0.rst
+latchup-2.0,ced3f6c,ACTIVE.LUP.1 alone over the whole release 2.0 GDS (flat; 0 markers in 32 min) and the tie distance of every device (farthest 12.40 um of 30),,,,,0,5830,39263,latchup_2.0.rst
+latchup-flow-833,26a9af1,ACTIVE.LUP.1 alone over the whole GDS of the flow's 833 ps layout (flat; 0 markers in 42 min) and the tie distance of every device (farthest 12.40 um of 30),-6.4,-21.2,13.0,,0,6048,41634,latchup_2.0.rst
