@@ -40,7 +40,7 @@ LATCHUP_DEF ?= $(patsubst %.gds,%.def,$(LATCHUP_GDS))
 LATCHUP_REPORTS ?= $(BUILD)/reports
 LATCHUP_TAP := $(shell sed -n 's/^set tap_master //p' flow/config.tcl)
 
-# The rule's lines run flat, one process each, about half an hour and 2 GB on the whole die. In
+# The rule's lines run flat, one process each, 30 to 40 minutes and 2 GB on the whole die. In
 # the deck's own deep mode the first line had passed 10 GB after 18 minutes and still grew.
 LATCHUP_MODE ?= flat
 
