@@ -38,3 +38,5 @@ paths-1.2,e3d4026,slack by kind of path at 1000 ps on the final netlist and SPEF
 paths-2.0,ced3f6c,slack by kind of path at 1000 ps on the final netlist and SPEF; six timer sessions (make path-kinds),43.4,0.0,12.1,,,5830,39263,release_2.0.rst
 paths-2.0-signoff-spef,ced3f6c,as paths-2.0 with the SPEF of sign-off's own extraction in place of the flow's,48.5,0.0,11.6,,,5830,39263,release_2.0.rst
 paths-2.0-833,ced3f6c,slack by kind of path at 833 ps (1200 MHz constraints) on the 2.0 final netlist and SPEF; six timer sessions (make path-kinds),-123.6,-114938.3,12.1,,,5830,39263,timing_plan_3.0.rst
+latchup-2.0,ced3f6c,ACTIVE.LUP.1 alone over the whole release 2.0 GDS (flat; 0 markers in 32 min) and the tie distance of every device (farthest 12.40 um of 30),,,,,0,5830,39263,latchup_2.0.rst
+latchup-flow-833,26a9af1,ACTIVE.LUP.1 alone over the whole GDS of the flow's 833 ps layout (flat; 0 markers in 42 min) and the tie distance of every device (farthest 12.40 um of 30),-6.4,-21.2,13.0,,0,6048,41634,latchup_2.0.rst
