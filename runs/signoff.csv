@@ -5,19 +5,19 @@ txd,bench_idle_start_ns,462.5
 txd,bench_latency_cycles,41
 txd,bench_steady_end_ns,2202.5
 txd,bench_steady_start_ns,674.5
-txd,cell_area_um2,5829.65
+txd,cell_area_um2,5822.07
 txd,core_area_um2,18285.1
 txd,die_area_um2,19126
 txd,excepted_endpoints,8
 txd,exceptions,12
-txd,hold_slack_ns,0.011583
+txd,hold_slack_ns,0.010507
 txd,max_delays_ns,3
 txd,period_ns,1
-txd,power_mw,44.2725
-txd,setup_slack_ns,0.048504
-txd,synth_cells,34416
+txd,power_mw,44.624
+txd,setup_slack_ns,0.205733
+txd,synth_cells,34287
 txd,timed_endpoints,27992
-txd,wire_length_um,254560
+txd,wire_length_um,262175
 txd-trial,bench_block_interval_cycles,8
 txd-trial,bench_idle_end_ns,1462.5
 txd-trial,bench_idle_start_ns,462.5
@@ -37,3 +37,22 @@ txd-trial,setup_slack_ns,0.048504
 txd-trial,synth_cells,34566
 txd-trial,timed_endpoints,27992
 txd-trial,wire_length_um,254934
+txd_1200,bench_block_interval_cycles,8
+txd_1200,bench_idle_end_ns,1219.7
+txd_1200,bench_idle_start_ns,385.7
+txd_1200,bench_latency_cycles,41
+txd_1200,bench_steady_end_ns,1836.9
+txd_1200,bench_steady_start_ns,562.5
+txd_1200,cell_area_um2,5822.07
+txd_1200,core_area_um2,18285.1
+txd_1200,die_area_um2,19126
+txd_1200,excepted_endpoints,8
+txd_1200,exceptions,12
+txd_1200,hold_slack_ns,0.010507
+txd_1200,max_delays_ns,5.499
+txd_1200,period_ns,0.833
+txd_1200,power_mw,53.339
+txd_1200,setup_slack_ns,0.038733
+txd_1200,synth_cells,34287
+txd_1200,timed_endpoints,27992
+txd_1200,wire_length_um,262175
