@@ -1,7 +1,7 @@
 # the flow's DRC deck on the windows that no drc draw of sign-off covered
 
 DRC_DIE ?= 174.906 109.35
-DRC_DRAWS ?= $(sort $(wildcard build/signoff/drc20_seed*))
+DRC_DRAWS ?= $(sort $(wildcard build/signoff/txd_1200 build/signoff/drc30_seed*))
 DRC_STANDIN_GDS ?= $(BUILD)/final/txd.gds
 DRC_STANDIN_WORK ?= $(BUILD)/drc_standin
 DRC_STANDIN_WINDOWS ?= $(DRC_STANDIN_WORK)/undrawn.txt
