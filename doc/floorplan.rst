@@ -38,21 +38,21 @@ signoff-2), and is frozen, because its die area is a locked limit (at most
 above or below 52%.
 
 ================================  ========================================
-figure                            release 2.0 (run release-2.0-clean)
+figure                            release 3.0 (run release-3.0-main)
 ================================  ========================================
-cells after synthesis             34,416 (sign-off's count, SRAMs aside)
-cell area with scan flops         5,349 um2
+cells after synthesis             34,294
+cell area with scan flops         5,331 um2
 macro area                        4,213 um2
-core the formula gives            171.126 x 107.730 um
+core the formula gives            170.964 x 107.460 um
 frozen core                       170.586 x 107.190 um
 die                               174.906 x 109.350 um, 19,126 um2
-starting utilization              52.3%
-after placement                   36,791 cells, 5,571 um2, 53.5%
-routed                            39,263 cells, 5,830 um2, 55.3%
+starting utilization              52.2%
+after placement                   37,150 cells, 5,572 um2, 53.5%
+routed                            39,379 cells, 5,822 um2, 54.9%
 ================================  ========================================
 
-The figures are those of the floorplan and placement logs and of sign-off's
-report. The routed utilization is sign-off's.
+The figures are those of the synthesis, floorplan, placement and final
+stage logs.
 
 The row on the south edge is kept empty, with no cells, taps or rail. A
 cell's layout reaches up to 46 nm below its boundary, and the via stacks of a
@@ -240,52 +240,78 @@ and from the lane's own registers (clk) through the table's select logic.
 table        region (x, y as shares      distance    worst lookup setup slack,
              of the core)                to lane     from the table / the lane
 ===========  ==========================  ==========  ===========================
-u_rate_dct   none                        61.7 um     +435.9 / +206.4 ps
-u_rate_idtx  0.42 to 0.48, 0.70 to 0.88  30.7 um     +526.9 / +46.1 ps
-u_rate_wht   0.56 to 0.62, 0.70 to 0.88  40.8 um     +432.3 / +45.5 ps
+u_rate_dct   none                        63.2 um     +361.8 / +81.1 ps
+u_rate_idtx  0.42 to 0.48, 0.70 to 0.88  32.1 um     +297.3 / +38.4 ps
+u_rate_wht   0.56 to 0.62, 0.70 to 0.88  36.7 um     +312.7 / +37.2 ps
 ===========  ==========================  ==========  ===========================
 
-The figures are those of release 2.0 (``make rate-lookup`` on the final
-layout of run release-2.0-clean, equal to that of run release-2.0-main).
+The figures are those of ``make rate-lookup`` on the final layout of run
+release-3.0-main, at 833 ps.
 
 Spare cells
 -----------
 
-Spare cells for metal-only changes are added after the first global placement
-and before the scan chains are stitched, so that the spare flops join the
-chains. They stand in groups near the cells of each of the ten units that the
-flow's settings list (``spare_units`` in ``flow/config.tcl``). The list names
-each unit's clock gate, and the unit's spares take its clock. A cell belongs
-to a unit by its instance name, and a cell that synthesis left without a unit
-name takes the unit of most of the cells that it connects to.
+Spare cells for metal-only changes are added after the first global
+placement and before the scan chains are stitched, so that the spare flops
+join the chains. ``flow/spares.tcl`` places them with plain placement
+commands, and everything that it connects is named in the spare section of
+``flow/config.tcl``:
 
-A unit with N cells at placement gets
+==========================================  ==========================================
+setting                                     names
+==========================================  ==========================================
+``spare_mix``                               the kinds of a group, each with its cell,
+                                            count and the tie level of its inputs
+``spare_tie_low``, ``spare_tie_high``       the tie cells of a group
+``spare_reset_gate``                        the flops' reset gate
+``spare_reset_inverter``                    the inverter of each domain's reset
+``spare_clock_gate``                        the spare clock gate
+``spare_clocks``                            for each clock port (clk, axi_clk), the
+                                            last stage of its reset synchronizer with
+                                            the pin that is high in reset (QN), and
+                                            the test enable port (scan_en)
+``spare_units``                             the ten units, each with its number of
+                                            groups and its clock
+``version_bits``, ``version_tie``           the version byte's tie structures
+``version_tie_reach``                       the distance bound of their tie cells
+==========================================  ==========================================
+
+The script stops when a named cell, pin or net is missing. The number of
+groups of each unit is fixed in the settings. The counts are those of release
+2.0, which were sized once as
 
 .. math::
 
    \max\left(2, \mathrm{round}\left(\frac{0.01\,N}{16}\right)\right)
 
-groups, so that the 16 cells of a group's mix come to about 1% of the unit's
-cells (``spare_share``) and even the smallest unit has spares in two places.
-The groups are spread over the area of the unit's cells, and each group is
-placed as one row near cells of its unit, which detailed placement then
-legalizes. Every cell is RVT.
+for a unit of N cells at placement, so that the 16 gates of a group come to
+about 1% of the unit's cells and even the smallest unit has spares in two
+places.
 
-=================  ========================  =========  ===========================================
-kind               cell                      per group  connection
-=================  ========================  =========  ===========================================
-nand               NAND2x1                   4          inputs on the group's high tie net
-nor                NOR2x1                    4          inputs on the group's low tie net
-inv                INVx2                     3          input on the low tie net
-buf                BUFx2                     2          input on the low tie net
-mux                AO22x1                    1          inputs on the low tie net
-flop               SDFHx1                    2          below
-reset              AND2x2                    2          one on the D of each flop, below
-tie                TIELOx1, TIEHIx1          1 each     drive the group's low and high tie nets
-clock_gate         ICGx2                     1 a unit   in the group nearest the middle of the
-                                                        unit's cells, below
-clock_gate, tie    ICGx2, TIELOx1            1 a clock  beside the clk and the axi_clk pin
-=================  ========================  =========  ===========================================
+A cell belongs to a unit by its instance name (``u_dct.``). The unit's named
+cells are sorted along the longer side of their spread and cut into as many
+equal slices as the unit has groups. Each group is placed as one row centred
+on the cell of its slice nearest the slice's mean, so that no group starts on
+a macro, and detailed placement then legalizes it. The unit's spare clock
+gate stands in its middle group. Every spare cell is RVT.
+
+=================  ========================  ==========  ==========================================
+kind               cell                      count       connection
+=================  ========================  ==========  ==========================================
+nand               NAND2x1                   4 a group   inputs on the group's high tie net
+nor                NOR2x1                    4 a group   inputs on the group's low tie net
+inv                INVx2                     3 a group   input on the low tie net
+buf                BUFx2                     2 a group   input on the low tie net
+mux                AO22x1                    1 a group   inputs on the low tie net
+flop               SDFHx1                    2 a group   below
+reset              AND2x2                    2 a group   one on the D of each flop, below
+tie                TIELOx1, TIEHIx1          1 each a    drive the group's low and high tie nets
+                                             group
+clock_gate         ICGx2                     1 a unit    in the unit's middle group, below
+clock_gate, tie    ICGx2, TIELOx1            1 a clock   beside the clk and the axi_clk pin
+reset_inverter     INVx2                     1 a clock   beside the synchronizer's last stage,
+                                                         below
+=================  ========================  ==========  ==========================================
 
 Every gate output is left open. The library has no 2:1 mux, so the AO22x1
 stands in, with a spare inverter on the select.
@@ -293,26 +319,31 @@ stands in, with a spare inverter on the select.
 Each spare flop is a scan flop on the free-running clock of its unit's
 domain: clk for u_input, u_dct, u_idtx, u_wht, u_select and u_output, and
 axi_clk for u_regs and the three rate tables. At placement its CLK pin is on
-the clock pin's own net, clk or axi_clk, and the tree builder then makes it a
-sink of the ungated root tree, so it is clocked in every cycle and a change
-to a gate enable, an SRAM enable or the AXI side has a flop that is always
-clocked. Its D is driven by its reset gate over the net
-``spare_<short>_data_<n>``. The reset gate's A input is on the domain's
-synchronized reset, the output of the third stage of ``u_rst_sync_core`` (clk)
-or ``u_rst_sync_axi`` (axi_clk) after its buffers, at the sense that is low
-while the domain is in reset. Its B input is on the group's low tie net, so D
-is 0 now. A metal change moves B to new logic and gets a flop that loads 0
-while its domain is in reset, as the design's own flops do, since every reset
-of the block is synchronous.
+the clock port's own net, and the tree builder then makes it a sink of the
+ungated root tree, so a change to a gate enable, an SRAM enable or the AXI
+side has a flop that is clocked in every cycle. Its D is driven by its reset
+gate over the net ``spare_<short>_data_<n>``. The reset gate's A input is on
+``spare_<clock>_reset_n``, which the domain's reset inverter
+(``spare_<clock>_reset_inverter``) drives from the QN of
+``u_rst_sync_core.sync_stage3`` (clk) or ``u_rst_sync_axi.sync_stage3``
+(axi_clk). That QN is high in reset, so the net is low in reset. B is on the
+group's low tie net, so D is 0 now. A metal change moves B to new logic and
+gets a flop that loads 0 while its domain is in reset, as the design's own
+flops do, since every reset of the block is synchronous. The inverter is not
+dont_touch, so repair may size it. In the final DEF of the present layout the
+clk inverter is an INVx11 and the axi_clk one an INVx6.
 
-The spare flops are on the scan chains like any other flop. SE is on scan_en,
-and the stitcher puts each flop on a chain of its clock by its place, with SI
-from the scan flop before it and QN to the SI of the one after it. scan_en
-reaches the SE pin of every scan flop, the spare flops included, and the test
-enable (SE) of every clock gate, the spare clock gates included, through its
-port buffer and a buffer tree that electrical repair builds after stitching,
-with no inverter. On release 2.0 the 44 spare flops on clk lie on chains 1 to
-7 and the 16 on axi_clk on chain 0 (Integration notes, Scan).
+The spare flops are on the scan chains like any other flop, and no rule
+exempts them. The stitcher puts each on a chain of its clock by its place,
+with SI from the scan flop before it and QN to the SI of the one after it.
+Timing-driven global placement has already built the scan_en tree when the
+spares are added, so the SE pins of a group's flops and clock gate join the
+scan_en net of the scan flop nearest the group, and the pin clock gates the
+net nearest their pin. The script stops unless that net comes from the scan_en
+port through buffers. No net of the tree then takes more than 45 loads at
+placement, against the floorplan check's 64. On the present layout the 44
+spare flops on clk lie on chains 1 to 7 and the 16 on axi_clk on chain 0
+(Integration notes, Scan).
 
 A spare clock gate has CLK on the free-running clock of its domain, SE on
 scan_en, ENA on a low tie net and GCLK open. The tree builder takes it as a
@@ -333,6 +364,8 @@ name                                        spare
 ``spare_clk_clock_gate``,                   clock gates beside the pins, with the tie cells
 ``spare_axi_clk_clock_gate``                ``spare_clk_tielow_0`` and
                                             ``spare_axi_clk_tielow_0``
+``spare_clk_reset_inverter``,               reset inverters, driving ``spare_clk_reset_n``
+``spare_axi_clk_reset_inverter``            and ``spare_axi_clk_reset_n``
 ==========================================  ===============================================
 
 ``<unit>`` is the unit's instance (``u_dct``) and ``<short>`` its name
@@ -340,69 +373,87 @@ without ``u_`` (``spare_dct_nand_0``, ``u_dct.spare_flop_0``).
 
 The gates, reset gates, tie cells and tie nets are dont_touch, so repair and
 the leakage swaps leave them. A metal change must clear dont_touch on the
-instance and on its tie net before it reconnects a pin. The flops and clock
-gates are not dont_touch, because the tree builder must connect their clock
-pins. The spares are counted in every cell, area and threshold figure from
-placement on, and left out of the synthesis and floorplan figures and the unit
-sizes. Placement writes the list to ``$(BUILD)/place/spares.txt``: the rule
-(share, smallest number of groups and the mix), each unit's cells, groups and
-clock, and one line for each spare with its name, cell, unit, kind and clock.
-The flow checks the list at routing and at the final stage, and ``make
-check-spares`` checks the final netlist and DEF (Own sign-off checks chapter,
-Spare cells).
+instance and on its tie net before it reconnects a pin. The flops, clock gates
+and reset inverters are not dont_touch, because the tree builder must connect
+the clock pins and repair drives the reset nets. The spares are counted in
+every cell, area and threshold figure from placement on, and left out of the
+synthesis and floorplan figures. Placement writes the list to
+``$(BUILD)/place/spares.txt``: the mix, each unit's groups and clock, one line
+for each spare with its name, cell, unit, kind and clock, the version ties'
+distance bound and one line for each version bit. The flow checks the list at
+routing and at the final stage, and ``make check-spares`` checks the final
+netlist and DEF (Own sign-off checks chapter, Spare cells).
 
-The rule gives release 2.0 the set below, 614 cells and 67.7 um2 of LEF area,
-1.2% of the cell area at placement. N is the unit's cells at placement, the
-gates are NAND2, NOR2, INV, BUF and AO22, and the area includes the group's
-tie cells.
+The present set has 616 cells, the 614 of the groups and pin clock gates and
+the two reset inverters, with 68.0 um2 of LEF area in the final DEF, 1.2% of
+the cell area. The gates are NAND2, NOR2, INV, BUF and AO22, and the area
+includes the group's tie cells.
 
-============  ========  ======  ======  =================  =====  ======  ======  =====  ========
-unit          clock     N       groups  gates              flops  reset   clock   tie    area
-                                                                  gates   gates   cells  (um2)
-============  ========  ======  ======  =================  =====  ======  ======  =====  ========
-u_input       clk       4,107   3       12, 12, 9, 6, 3    6      6       1       6      6.71
-u_dct         clk       11,293  7       28, 28, 21, 14, 7  14     14      1       14     15.28
-u_idtx        clk       6,120   4       16, 16, 12, 8, 4   8      8       1       8      8.85
-u_wht         clk       1,034   2       8, 8, 6, 4, 2      4      4       1       4      4.56
-u_select      clk       4,246   3       12, 12, 9, 6, 3    6      6       1       6      6.71
-u_output      clk       4,589   3       12, 12, 9, 6, 3    6      6       1       6      6.71
-u_regs        axi_clk   585     2       8, 8, 6, 4, 2      4      4       1       4      4.56
-u_rate_dct    axi_clk   1,238   2       8, 8, 6, 4, 2      4      4       1       4      4.56
-u_rate_idtx   axi_clk   1,257   2       8, 8, 6, 4, 2      4      4       1       4      4.56
-u_rate_wht    axi_clk   1,285   2       8, 8, 6, 4, 2      4      4       1       4      4.56
-clk pin       clk                                                         1       1      0.32
-axi_clk pin   axi_clk                                                     1       1      0.32
-total                           30      120, 120, 90,      60     60      12      62     67.7
-                                        60, 30
-============  ========  ======  ======  =================  =====  ======  ======  =====  ========
+============  ========  ======  =================  =====  ======  ======  =====  =========  ========
+unit          clock     groups  gates              flops  reset   clock   tie    reset      area
+                                                          gates   gates   cells  inverters  (um2)
+============  ========  ======  =================  =====  ======  ======  =====  =========  ========
+u_input       clk       3       12, 12, 9, 6, 3    6      6       1       6                 6.71
+u_dct         clk       7       28, 28, 21, 14, 7  14     14      1       14                15.28
+u_idtx        clk       4       16, 16, 12, 8, 4   8      8       1       8                 8.85
+u_wht         clk       2       8, 8, 6, 4, 2      4      4       1       4                 4.56
+u_select      clk       3       12, 12, 9, 6, 3    6      6       1       6                 6.71
+u_output      clk       3       12, 12, 9, 6, 3    6      6       1       6                 6.71
+u_regs        axi_clk   2       8, 8, 6, 4, 2      4      4       1       4                 4.56
+u_rate_dct    axi_clk   2       8, 8, 6, 4, 2      4      4       1       4                 4.56
+u_rate_idtx   axi_clk   2       8, 8, 6, 4, 2      4      4       1       4                 4.56
+u_rate_wht    axi_clk   2       8, 8, 6, 4, 2      4      4       1       4                 4.56
+clk pin       clk                                                 1       1      1          0.51
+axi_clk pin   axi_clk                                             1       1      1          0.44
+total                   30      120, 120, 90,      60     60      12      62     2          68.0
+                                60, 30
+============  ========  ======  =================  =====  ======  ======  =====  =========  ========
 
-The places of the groups on the release 2.0 layout, in block coordinates from
-the final DEF. A group's centre is the middle of its cells in x and their mean
-row in y, and a spare clock gate's place is its own.
+The places of the groups, in block coordinates from the final DEF. A group's
+centre is the middle of its cells in x and their mean row in y, and a spare
+clock gate's place is its lower left corner.
 
 ===========  ============================================  ==============
 unit         group centres (um)                            spare clock
                                                            gate (um)
 ===========  ============================================  ==============
-u_input      (16.7, 75.2), (17.7, 56.5), (55.6, 79.2)      (20.1, 75.3)
-u_dct        (44.4, 53.9), (51.6, 70.0), (59.0, 35.7),     (78.6, 57.2)
-             (74.1, 57.3), (94.6, 62.5), (114.2, 56.7),
-             (130.9, 53.3)
-u_idtx       (27.6, 86.6), (43.8, 94.4), (67.4, 92.3),     (46.6, 94.5)
-             (100.8, 35.9)
-u_wht        (46.3, 69.1), (92.3, 80.2)                    (50.3, 68.9)
-u_select     (118.9, 94.1), (139.8, 96.6), (141.3, 78.0)   (143.0, 96.4)
-u_output     (96.3, 31.8), (149.8, 44.1), (161.9, 8.8)     (153.4, 43.7)
-u_regs       (129.2, 80.8), (145.4, 96.0)                  (133.7, 81.3)
-u_rate_dct   (116.5, 74.3), (126.8, 74.6)                  (130.6, 74.5)
-u_rate_idtx  (85.3, 88.0), (88.8, 79.7)                    (88.5, 88.0)
-u_rate_wht   (95.4, 81.0), (110.1, 83.8)                   (113.5, 83.7)
-clk pin                                                    (80.1, 105.3)
-axi_clk pin                                                (93.3, 106.1)
+u_input      (7.0, 68.2), (15.2, 63.3), (28.5, 70.6)       (15.5, 63.2)
+u_dct        (38.7, 49.0), (53.7, 54.3), (60.8, 49.5),     (77.1, 55.6)
+             (75.8, 55.5), (90.9, 54.6), (107.8, 52.2),
+             (127.8, 51.0)
+u_idtx       (23.1, 88.0), (40.6, 88.9), (54.7, 90.6),     (58.3, 91.0)
+             (69.4, 79.0)
+u_wht        (60.8, 74.1), (90.9, 79.4)                    (94.1, 79.1)
+u_select     (111.0, 91.1), (125.4, 94.0), (140.6, 86.1)   (128.8, 94.0)
+u_output     (140.0, 40.2), (146.2, 38.8), (162.8, 16.7)   (148.3, 39.1)
+u_regs       (131.3, 82.9), (146.5, 103.7)                 (149.2, 103.7)
+u_rate_dct   (113.8, 74.4), (125.1, 77.7)                  (128.5, 77.8)
+u_rate_idtx  (78.4, 82.8), (79.2, 84.5)                    (85.3, 84.2)
+u_rate_wht   (96.2, 82.5), (104.1, 84.1)                   (108.9, 84.0)
+clk pin                                                    (80.0, 106.9)
+axi_clk pin                                                (93.7, 106.1)
 ===========  ============================================  ==============
 
 The counts are those of the placement list and the places those of the final
-DEF of run release-2.0-main. Release 2.0 has used no spare.
+DEF of run release-3.0-main. The reset inverters stand at (130.1, 80.7) um
+(clk) and (130.4, 82.4) um (axi_clk). Release 3.0 has used no spare.
+
+Version ties
+~~~~~~~~~~~~
+
+Each bit of the version byte has a TIELO, a TIEHI and a buffer
+(``u_regs.g_version[k].u_tie.u_low``, ``u_high`` and ``u_buffer``), whose
+input is on the tie that gives the bit's value (Interface chapter, Register
+interface). After the spare groups, the script puts each bit's three cells
+side by side in one row, TIELO and TIEHI west of the buffer, on the free
+stretch of a row within four rows of the buffer's placed position that lies
+nearest to it, and holds them FIRM. A tie that the buffer does not read has
+no pull on placement, and left free it would drift away from its buffer. The
+spare check bounds each tie's output pin to 0.36 um from the buffer's input
+pin, summed in x and y, which is ten M2 track pitches, so a stepping's pin
+move is a short M2 route in the buffer's row. On the present layout the eight
+bits stand in six rows around (133, 80) um, with every tie output 0.12 to
+0.29 um from its buffer's input (run release-3.0-main).
 
 Scan
 ----
@@ -446,5 +497,5 @@ the placed DEF and on the floorplan DEF. It fails on any of these:
 - scan_en does not reach the SE pin of every scan flop through buffers, or
   one net of its tree has more than 64 loads
 
-On the placement of release 2.0 (run release-2.0-clean) all 46 checks
-passed, with at most 47 loads on a net of the scan_en tree.
+On the placement of run release-3.0-main all 46 checks passed, with at most
+45 loads on a net of the scan_en tree.
