@@ -3,27 +3,30 @@ Own sign-off checks
 
 Six scripts cover the targets that the sign-off command does not measure.
 They run on the final netlist and layout after the sign-off command, and
-each can also be run alone on an earlier netlist. A script passes only when
-it ends with ``pass`` and exits with 0. A missing file or tool, a simulation
-or report that ends early, a time-out or a line that cannot be read is a
-failure.
+each can also be run alone on an earlier netlist. Two checks of the RTL
+simulations run with them. A script passes only when it ends with ``pass``
+and exits with 0. A missing file or tool, a simulation or report that ends
+early, a time-out or a line that cannot be read is a failure.
 
-=======================  ============================  =====================================
-make target              script                        reads
-=======================  ============================  =====================================
-``check-scan``           ``scripts/scan_shift.py``     netlist, cell LEFs
-``check-reset``          ``scripts/reset_xcheck.py``   netlist
-``check-idle-power``     ``scripts/idle_power.py``     netlist, DEF, SPEF, testbench
-``check-vt``             ``scripts/vt_mix.py``         netlist
-``check-spares``         ``scripts/spare_check.py``    netlist, DEF, spare list, cell LEFs
-``check-sram-reads``     ``scripts/sram_reads.py``     netlist, testbench
-``own-checks``           all six, and                  fails if any of them fails
-                         ``check-sram-plants``
-=======================  ============================  =====================================
+==========================  ============================  =====================================
+make target                 script                        reads
+==========================  ============================  =====================================
+``check-scan``              ``scripts/scan_shift.py``     netlist, cell LEFs
+``check-reset``             ``scripts/reset_xcheck.py``   netlist
+``check-idle-power``        ``scripts/idle_power.py``     netlist, DEF, SPEF, testbench
+``check-vt``                ``scripts/vt_mix.py``         netlist
+``check-spares``            ``scripts/spare_check.py``    netlist, DEF, spare list, cell LEFs
+``check-sram-reads``        ``scripts/sram_reads.py``     netlist, testbench
+``check-sram-plants``       ``scripts/sram_plants.py``    RTL, testbench
+``check-unknown-plants``    ``tb/four_state_runs.py``     RTL, testbench
+``own-checks``              all eight                     fails if any of them fails
+==========================  ============================  =====================================
 
 ``check-sram-plants`` runs the SRAM wrappers' read assertions against planted
-faults in copies of the RTL (Verification chapter). The targets are defined
-in ``flow/checks.mk`` and take these variables.
+faults in copies of the RTL, and ``check-unknown-plants`` the testbench's
+four-state compares against planted unknown outputs (Verification chapter).
+Both also run in ``make ci``. The targets are defined in ``flow/checks.mk``
+and ``flow/bench_checks.mk`` and take these variables.
 
 =================  ================================  ================================================
 variable           default                           use
@@ -87,7 +90,7 @@ scan_out[k], through the AND with scan_mode, buffers, inverters and lock-up
 latches, to a scan input. The trace gives the chain's flops and its polarity,
 because the SDFH scan flops have only an inverting output. The chain must end
 at scan_in[k], and every scan flop in the netlist, the spare flops included,
-must be on exactly one chain.
+must be on exactly one chain. No flop is exempt by its name.
 
 The harness ``tests/netlist/scan_shift_tb.sv`` then holds scan_mode and
 scan_en high and both resets inactive, and clocks both clock pins with the
@@ -207,15 +210,16 @@ Spare cells
 -----------
 
 ``spare_check.py`` reads the list that placement writes and holds the netlist
-and the DEF to it. The list gives the rule (the share of cells, the smallest
-number of groups and the mix of a group), each unit's cells at placement, its
-groups and its clock, and one line for each spare with its name, cell, unit,
-kind and clock. Each spare is judged by the rules of its kind.
+and the DEF to it. The list gives the mix of a group, each unit's groups and
+clock, one line for each spare with its name, cell, unit, kind and clock, the
+distance bound of the version ties, and the three cells of each version bit.
+Each spare is judged by the rules of its kind.
 
 ==============  ==============================================================
 kind            rule
 ==============  ==============================================================
-every kind      in the netlist as the listed cell, and placed in the DEF
+every kind      in the netlist as the listed cell (a reset inverter may be of
+                another drive), and placed in the DEF
 gate, tie       every input on a net driven by a spare tie cell, through
                 buffers and inverters; a tie cell drives at least one pin
 flop            CLK reaches the listed clock port through the tree's buffers
@@ -224,49 +228,54 @@ flop            CLK reaches the listed clock port through the tree's buffers
                 the eight chains traced back from scan_out, which must be whole
 reset           A is on the synchronized reset of the listed clock, traced back
                 through buffers, inverters and at least two synchronizer flops
-                on that clock to an input pin with an even number of
-                inversions, so that it is low in reset; B is on a spare tie
-                net, and Y drives exactly one pin
+                on that clock to an input pin, low in reset; B is on a spare
+                tie net, and Y drives exactly one pin
+reset_inverter  A is on the synchronized reset of the listed clock, high in
+                reset, and Y drives at least one pin
 clock_gate      CLK reaches the listed clock port through no other clock gate,
                 SE reaches scan_en, ENA is on a spare tie net, GCLK drives
                 nothing
+version         the buffer's input is on the net of one of its bit's two tie
+                cells, and each tie cell's output pin lies within the list's
+                bound (0.36 um) of the buffer's input pin, summed in x and y
 ==============  ==============================================================
 
 An input that is floating or on a constant fails in every kind. The check
 also fails when a cell named ``spare_*`` or ``<unit>.spare_*`` is not on the
-list. With the list's rule it then counts the spares of each unit and kind
-that passed, and fails when a unit's groups differ from
-max(2, round(0.01 N / 16)) for its N cells, or when a count differs from the
-groups times the mix, one reset gate per flop, two tie cells per group, one
-clock gate per unit and one clock gate and tie cell per clock (Floorplan
-chapter, Spare cells). A missing file, an empty list or a line that cannot be
-read is also a failure. The last line names the kinds that failed. The flow
-runs the same rules on the database at routing and at the final stage
+list, and when a buffer that reads a tie cell other than a spare is not a
+version bit of the list. It then counts the spares of each unit and kind that
+passed, and fails when a count differs from the list's groups times the mix,
+one reset gate per flop, two tie cells per group, one clock gate per unit, and
+one clock gate, tie cell and reset inverter per clock (Floorplan chapter,
+Spare cells). A missing file, an empty list or a line that cannot be read is
+also a failure. The last line names the kinds that failed. The flow runs the
+same rules on the database at routing and at the final stage
 (``flow/spares_check.tcl``). For a metal-only stepping the check reads the
 base's list and takes the pins that the patch moves as connected where the
 patch puts them.
 
-The check was seen to fail on these inputs.
+On the final layout of run release-3.0-main the check was seen to fail on
+these inputs, each made in a copy.
 
 ===============================================  ==========================================
 bad input                                        result
 ===============================================  ==========================================
-in u_dct, input A of ``spare_dct_nand_0`` open,  four faults and the four counts of u_dct,
-``u_dct.spare_flop_0`` on the gated clock of     ending in faults in the kinds
-u_dct, A of ``spare_dct_reset_0`` on the low     clock_gate, flop, nand, reset (the planted
-tie net, SE of ``spare_dct_clock_gate`` on the   fault ``spares_misconnected``)
-low tie net
 SI of ``u_regs.spare_flop_1`` on a tie net       chain 0 broken, its 16 spare flops on no
-                                                 chain
-u_regs listed with one group for 584 cells       ``u_regs has 1 groups, the rule gives 2``
+                                                 chain, 20 faults in the kind flop
+u_regs listed with one group                     8 faults, each count of u_regs twice the
+                                                 list's, in the kinds buf, flop, inv, mux,
+                                                 nand, nor, reset, tie
 ``spare_wht_nor_3`` left off the list            not on the list, and u_wht has 7 sound
                                                  nor spares against 8
+TIELO of version bit 3 moved 30 um west          ``u_regs.g_version[3].u_tie.u_low/L is
+                                                 30.29 um from
+                                                 u_regs.g_version[3].u_tie.u_buffer/A, over
+                                                 0.36 um``, 1 fault in the kind version
+                                                 (the planted fault ``version_tie_far``)
 ===============================================  ==========================================
 
-The flow's check gave the same faults on the final database damaged alike,
-with the clock gate's SE left open and the SI of ``u_regs.spare_flop_1`` open,
-for which it named that pin and the QN of the flop before it, which no longer
-continued a chain.
+The planted fault ``spares_misconnected`` (Planted faults) covers one spare
+of each connection rule in u_dct.
 
 SRAM reads
 ----------
@@ -343,8 +352,8 @@ that bracket. The margin is the largest passing skew as the first path to
 fail sees it. A register path sees the late pin late and the other early.
 OpenSTA times an output budget that names a register clock pin from the late
 arrival there, so a setup path to an output port sees both pins late, and its
-skew is smaller by the difference of the other pin's early and late arrival
-(1.6 ps on clk at SS).
+skew is smaller by the difference of the other pin's early and late
+arrival.
 
 The session runs these sweeps twice: first over all paths, then over the
 paths inside the block, between registers, SRAMs and clock gates, with
@@ -373,6 +382,26 @@ the shift mode at FF with the kit's own        6534 of 6724 register clock pins 
 sequential libraries                           clock
 a session's result with one line cut short     the report fails on the unreadable line
 =============================================  ===============================================
+
+Slack by kind of path
+~~~~~~~~~~~~~~~~~~~~~
+
+``make path-kinds`` (``flow/path_kinds.mk``, ``scripts/path_kinds.tcl``)
+times a layout's final netlist and SPEF in OpenSTA with timer commands only,
+one session for each mode (functional, scan shift) and corner (SS, TT, FF) on
+one thread each. A path is a register path when it starts and ends at a
+register, SRAM or clock gate, an input path when it starts at a port, and an
+output path when it ends at one. For each kind the report gives the worst
+setup and hold slack with its ends, the number of endpoints, the failing
+endpoints with their total negative slack and their count by how far they
+fail (up to 25, 50 and 100 ps, and more), and the same by unit, in ``path_kinds.rpt`` under ``$(BUILD)/path_kinds``.
+``PATH_KINDS_LAYOUT`` names another layout folder and ``PATH_KINDS_PERIOD``
+another clk period (833 ps unless set, 1000 for the bin). A session fails on
+a missing or empty file, on a loaded net without parasitics, on a register
+clock pin that no clock reaches and on a kind without a path, and judges no
+slack. The shift sessions read the libraries without the clock gate's
+condition (Read-back of the views). The Integration notes (Sign-off and open
+items) give the figures of the present layout.
 
 Flow commands
 ~~~~~~~~~~~~~
@@ -450,43 +479,69 @@ A metal-only stepping of this checkout's own layout (``flow/stepping.mk``)
 takes a routed build as its base (``STEP_BASE``, by default the build folder)
 and works in a folder of its own (``STEP_BUILD``). The base is read only and
 is hashed rather than named as a prerequisite, so make never rebuilds it under
-a stepping.
+a stepping. The stepping is given by two patches that are kept in
+``flow/eco/``: the pin moves on the routed database (``STEP_PATCH``,
+``trial_3_0.txt``) and the change of the RTL (``STEP_RTL_PATCH``,
+``trial_3_0.patch``). The present trial sets the version byte to 0xCF
+(``STEP_VERSION``), which flips all eight bits of 0x30.
 
-=====================  ======================================================================
-target                 what it does
-=====================  ======================================================================
-``stepping-patch``     writes the patch for a version byte (``STEP_VERSION``) from the base's
-                       final DEF with ``scripts/stepping_patch.py``: every load of a changed
-                       bit moves to the bit's other tie net
-``trial-final``        applies the patch (``STEP_PATCH``) to the base's routed database with
-                       the metal-only stage (``flow/eco_metal.tcl``)
-``trial-compare``      ``scripts/eco_compare.py``: the nets and layers that changed against
-                       the base's DEF
-``trial-layers``       ``scripts/gds_layers.py``: the GDS against the base's, layer by layer
-``trial-fanout``       ``make fanout-slack``: every endpoint in the fan-out of the patch's
-                       nets, before and after, both modes at SS and FF
-``trial-synth``        synthesizes a copy of the RTL with the stepping's version byte, for the
-                       equivalence check
-``trial-floorplan``    the floorplan and scan check on the base's floorplan and placement
-``trial-spares``       ``check-spares`` on the stepping with the base's list and the patch
-``trial``              all of these, then sign-off on ``signoff/txd_trial.toml``
-=====================  ======================================================================
+=======================  ======================================================================
+target                   what it does
+=======================  ======================================================================
+``stepping-patch``       writes the pin moves for ``STEP_VERSION`` from the base's final DEF
+                         with ``scripts/stepping_patch.py``: every load of a changed bit moves
+                         to the bit's other tie net
+``trial-final``          applies the pin moves to the base's routed database with the
+                         metal-only stage (``flow/eco_metal.tcl``)
+``trial-compare``        ``scripts/eco_compare.py``: the nets, layers and vias that changed
+                         against the base's DEF, and the route of each moved pin
+``trial-layers``         ``scripts/gds_layers.py``: the GDS against the base's, layer by layer
+``trial-fanout``         ``make fanout-slack``: every endpoint in the fan-out of the patch's
+                         nets, before and after, both modes at SS and FF
+``trial-clock-margin``   ``make clock-margin`` on the base and on the stepping, and both
+                         margins printed
+``trial-rtl``            copies the RTL and the design file into the stepping's folder and
+                         applies the RTL patch
+``trial-synth``          the reference netlist: the base's synthesized netlist with the
+                         patch's pin moves, by ``scripts/stepping_netlist.py``
+``trial-floorplan``      the floorplan and scan check on the base's floorplan and placement
+``trial-spares``         ``check-spares`` on the stepping with the base's list and the patch
+``trial``                all of these, then sign-off on ``signoff/txd_trial.toml``
+=======================  ======================================================================
 
 The metal-only stage stops when a pin of the patch is not on the net that the
 patch expects, when any cell was added, removed, moved, resized or changed in
 orientation or placement status, or when the router leaves a marker or an
 antenna violation.
 
+The RTL patch changes VERSION in ``rtl/txd_regs.sv`` and the ``+version`` of
+every testbench run in ``design.json``, so sign-off's bench and gate-level
+runs expect the stepping's ID. ``trial-rtl`` stops when the patch does not
+apply or the copy's VERSION is not ``STEP_VERSION``. The reference netlist is
+not synthesized from the stepping's RTL, because a new synthesis draws the
+cells of every unit anew (run record Trial stepping of release 2.0, Figures
+explained), which a metal-only stepping cannot ship. It differs from the
+base's synthesis only at the inputs of the moved buffers, and sign-off's RTL
+comparison proves it against the stepping's RTL.
+
+The clock pin margin of the stepping is measured because it rests on the hold
+margin that only the flow's repair gives the scan inputs (Clock tree chapter,
+Repair margins), so a reroute could lose it unseen.
+``trial-clock-margin`` prints the figures of base and stepping side by side
+and judges neither.
+
 ``scripts/eco_compare.py`` gives the cells of each DEF with those added,
 removed, of another master and placed otherwise, the pins and supply nets
 that differ, and every signal net whose connections or routing differ, with
-the metal layers on which wire segments were added or removed and the vias
-added or removed. Nets that the patch names are marked, so that a net the
-router moved to make way stands out. The report judges none of these figures.
-It fails only when it cannot read its inputs: a missing file, a DEF without
-one of its component, pin, net or supply net sections, a section that holds
-another number of entries than it declares, or a patch line that is not four
-words. It was seen to fail on a changed DEF cut short within its components.
+the metal layers on which wire segments and patches were added or removed,
+their length, and the vias added or removed, counted once in each net and
+once by place. Nets that the patch names are marked, so that a net the router
+moved to make way stands out, and each moved pin's new route is given on M2
+and M3. The report judges none of these figures. It fails only when it cannot
+read its inputs: a missing file, a DEF without one of its component, pin, net
+or supply net sections, a section that holds another number of entries than
+it declares, or a patch line that is not four words. It was seen to fail on a
+changed DEF cut short within its components.
 
 ``scripts/gds_layers.py`` compares the cells below the top shape by shape, the
 top's cell instances by name and place, the top's vias by the layers that
@@ -496,15 +551,12 @@ metal or via layer outside the allowed list (``STEP_LAYERS``: M1, M2, M3, V1
 and V2) changed. It was seen to fail on a trial layout whose route of a
 changed net had removed wire on M6 and M7, outside the list.
 
-``scripts/stepping_rtl.py`` copies the RTL into the stepping's folder with
-its version byte and writes a design file that names the copy and gives
-every testbench run the expected byte (``+version``). The stepping's sign-off
-configuration judges the change against the base with its frozen check, whose
-start is the base's final DEF. The ``layers`` key of its ``[frozen]`` section
-lists the layers held, M4 to M9 and V3 to V8, and the section's reason names
-the layers that the patch may change. Its planted faults damage the
-stepping's netlist, the base's placement, and the base's spare list read with
-the patch.
+The stepping's sign-off configuration takes the limits of the 1,200 MHz grade
+and judges the change against the base with its frozen check, whose start is
+the base's final DEF. The ``layers`` key of its ``[frozen]`` section lists the
+layers held, M4 to M9 and V3 to V8, and the section's reason names the layers
+that the patch may change. Its planted faults damage the stepping's netlist,
+the base's placement, and the base's spare list read with the patch.
 
 Machine paths
 ~~~~~~~~~~~~~
@@ -551,7 +603,9 @@ Planted faults
 
 The own checks, the floorplan check (``scripts/check_floorplan.tcl``, run by
 CI), the model check and the read-back of the views are also entered in the
-sign-off configurations as planted faults, and so is a stale SRAM read for
+sign-off configurations as planted faults (``[[fault]]`` in
+``signoff/txd_1200.toml`` and ``signoff/txd.toml``, which plant the same
+eleven), and so is a stale SRAM read for
 sign-off's own gatesim. The sign-off command copies the project and its
 build, runs the fault's script in the copy to damage one built file, and then
 runs the check's make target there. The fault is caught when the target fails
@@ -576,6 +630,8 @@ fault                      bad input                                       make 
 ``spares_misconnected``    in u_dct, a NAND input left open, a flop on     ``check-spares``                ``in the kinds clock_gate, flop, nand,
                            the unit's gated clock, a reset gate off the                                    reset``
                            reset and a clock gate off scan_en
+``version_tie_far``        TIELO of version bit 3 moved 30 um west in the  ``check-spares``                ``in the kinds version``
+                           final DEF
 ``sram_read_dropped``      the clock gate of ``u_rec_dct`` enabled by the  ``check-sram-reads``            ``unknown output beats``
                            macro's write enable, in the final netlist
 ``sram_read_gatesim``      the same in the synthesized netlist             sign-off's gatesim check        the check fails
