@@ -463,42 +463,48 @@ reads open. Bench runs are named by their ``+test=`` argument
        then needs a long route, which in a busy region would reach M4, a
        frozen layer.
      - minor
-     - open: each TIEHI and TIELO placed beside its buffer, with a distance
-       bound in the spare check and a planted fault, and each bit's route
-       length in the trial record.
-     - open
+     - After global placement each bit's TIELO, TIEHI and buffer are placed
+       side by side in one row and held firm, and the spare check bounds
+       each tie's output pin to 0.36 um from the buffer's input pin.
+     - ``make check-spares`` (0.12 to 0.29 um on the 3.0 layout); sign-off
+       fault ``version_tie_far`` (a TIELO moved 30 um, failed at 30.29 um);
+       each bit's route of the 2.0 trial in the run record Trial stepping
+       of release 2.0
    * - H26
      - The comparison of 2.0 with 1.2 set output paths of one release
        against register paths of the other at TT and FF, so register setup
        at TT and FF and output hold at SS were never given and no loss
        there could show.
      - minor
-     - open: slack per kind of path (register to register, input, output;
-       setup and hold) in every mode and corner for both releases, each
-       loss traced.
-     - open
+     - Slack per kind of path (register, input, output; setup and hold) in
+       both modes at SS, TT and FF for both releases, and each loss over
+       1 ps traced to its paths.
+     - ``make path-kinds``; run record Release 2.0, section Slack by kind of
+       path, 1.2 against 2.0
    * - H27
      - CI runs the four-state bench without its planted unknown outputs,
        so a compare edited back to two-state, or a fault in the runner's
        verdict, passes CI.
      - minor
-     - open: a target that runs the three plants and needs each to fail
-       with its expected line, in CI and the own checks.
-     - open
+     - A target runs the workload clean and with each of the three plants,
+       and needs each plant to fail with exactly its scoreboard line.
+     - ``make check-unknown-plants`` in ``make ci`` and ``make own-checks``
+       (run unknown-plants-bdfe8bc, Verification chapter, Unknown values);
+       seen to fail on a bench copy with a two-state compare
    * - H28
      - The Floorplan chapter said that spare flops stay off the chains and
        that scan_en skips them, and the scan check's spare branch looks for
        names that no spare flop has, so a reader is told the opposite of
        what was built.
      - minor
-     - The Floorplan chapter (Spare cells) describes the set as built: the
-       group rule, kinds and counts, spare flops on the free-running clocks
-       with a reset gate from the synchronized reset and on the scan
-       chains, scan_en at every scan flop and clock gate, and the spare
-       clock gates. The scan check's branch and the spare script's comment:
-       open.
-     - Floorplan chapter, read against the release 2.0 netlist; the check:
-       open
+     - The Floorplan chapter (Spare cells) gives the rule as built. The scan
+       check, the scan description and the floorplan check hold every scan
+       flop, the spare flops included, to exactly one chain, with the
+       exemption by name removed. The spare script's comment says that the
+       spares join the scan_en tree that global placement has built.
+     - ``make check-scan`` and ``make check-floorplan`` (6,721 of 6,721 scan
+       flops chained and reached by scan_en on the 3.0 placement);
+       ``make check-spares`` failed on a spare flop's SI moved to a tie net
    * - H29
      - The trial stepping changed the reference synthesis by 150 cells,
        gave two via counts that disagree, took its RTL from a generator and
@@ -506,19 +512,26 @@ reads open. Bench runs are named by their ``+test=`` argument
        netlist nobody can explain and could lose the scan-input margin
        unseen.
      - minor
-     - open: the cell change explained or removed, the counts reconciled,
-       the RTL change kept as a patch, and the clock pin margin in the
-       stepping flow.
-     - open
+     - The 150 cells were traced to a new draw of the cells by synthesis,
+       and the reference netlist is now the base's synthesis with the
+       patch's pin moves. The via counts were reconciled (by net and by
+       place), the RTL change is a patch applied to a copy, and ``make
+       trial`` measures the clock pin margin of base and stepping.
+     - Run record Trial stepping of release 2.0, section Figures explained;
+       ``make trial`` (Own sign-off checks chapter, Metal-only stepping)
    * - H30
      - The spare script finds the reset synchronizer by instance-name
        patterns and takes the active-low net with the most loads as the
        spare reset, so a renamed synchronizer or a new net with more loads
        wires every spare reset to the wrong net without a message.
      - minor
-     - open: the reset, clock and gate nets of the spares named in the
-       flow's settings, and the script reduced to plain placement commands.
-     - open
+     - The flow's settings name each domain's clock port, reset synchronizer
+       stage and test enable, and each unit's groups and clock. One inverter
+       per domain on the named stage drives the spares' reset. The script is
+       plain placement commands, with procedures only for repeated work.
+     - ``make check-spares`` and the flow's spare check at routing and at
+       the final stage (reset and reset inverter rules); the script stops on
+       a named cell or pin that is missing
    * - H31
      - The Floorplan, Checks and Hand-off chapters compared releases
        throughout and the Integration notes ran to 729 lines, still saying
@@ -527,9 +540,10 @@ reads open. Bench runs are named by their ``+test=`` argument
        figures.
      - minor
      - The Floorplan, Own sign-off checks, Hand-off views, Integration notes
-       and Clock tree chapters describe release 2.0 as built, each figure
-       in a table or sentence that names its run, and the comparisons and
-       history stand in the run records. The release record naming the
-       commit whose documents go with the release: open.
-     - the chapters; run records Release 1.1, Release 2.0 and First
-       placement of the complete RTL
+       and Clock tree chapters describe the present release as built, each
+       figure in a table or sentence that names its run, and the
+       comparisons and history stand in the run records. The release record
+       naming the commit whose documents go with the release: open.
+     - the chapters, read against the 3.0 layout; run records Release 1.1,
+       Release 2.0, First placement of the complete RTL and Trial stepping
+       of release 2.0
