@@ -386,22 +386,22 @@ a session's result with one line cut short     the report fails on the unreadabl
 Slack by kind of path
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make path-kinds`` (``flow/path_kinds.mk``, ``scripts/path_kinds.tcl``)
-times a layout's final netlist and SPEF in OpenSTA with timer commands only,
-one session for each mode (functional, scan shift) and corner (SS, TT, FF) on
-one thread each. A path is a register path when it starts and ends at a
-register, SRAM or clock gate, an input path when it starts at a port, and an
-output path when it ends at one. For each kind the report gives the worst
-setup and hold slack with its ends, the number of endpoints, the failing
-endpoints with their total negative slack and their count by how far they
-fail (up to 25, 50 and 100 ps, and more), and the same by unit, in ``path_kinds.rpt`` under ``$(BUILD)/path_kinds``.
-``PATH_KINDS_LAYOUT`` names another layout folder and ``PATH_KINDS_PERIOD``
-another clk period (833 ps unless set, 1000 for the bin). A session fails on
-a missing or empty file, on a loaded net without parasitics, on a register
-clock pin that no clock reaches and on a kind without a path, and judges no
-slack. The shift sessions read the libraries without the clock gate's
-condition (Read-back of the views). The Integration notes (Sign-off and open
-items) give the figures of the present layout.
+``make path-kinds`` (``flow/path_kinds.mk``, ``scripts/path_kinds.tcl``) times
+a layout's final netlist and SPEF in OpenSTA with timer commands only, one
+session for each mode (functional, scan shift) and corner (SS, TT, FF) on one
+thread each. A path is a register path when it starts and ends at a register,
+SRAM or clock gate, an input path when it starts at a port, and an output path
+when it ends at one. For each kind the report gives the worst setup and hold
+slack with its ends, the number of endpoints, the failing endpoints with their
+total negative slack and their count by how far they fail (up to 25, 50 and
+100 ps, and more), and the same by unit, in ``path_kinds.rpt`` under
+``$(BUILD)/path_kinds``. ``PATH_KINDS_LAYOUT`` names another layout folder and
+``PATH_KINDS_PERIOD`` another clk period (833 ps unless set, 1000 for the
+bin). A session fails on a missing or empty file, on a loaded net without
+parasitics, on a register clock pin that no clock reaches and on a kind
+without a path, and judges no slack. The shift sessions read the libraries
+without the clock gate's condition (Read-back of the views). The Integration
+notes (Sign-off and open items) give the figures of the present layout.
 
 Flow commands
 ~~~~~~~~~~~~~
@@ -585,18 +585,21 @@ timed hold path into each and a readable slack, and make fails unless the
 log gives all seven. It was seen to fail on a DEF with one macro's clock pin
 taken off its net and on a missing SPEF.
 
-Rate-table lookups and SRAM gate enables
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Rate-table lookups and clock gate enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make rate-lookup`` and ``make gate-enables`` are reports, not checks. On
 the final DEF and SPEF at SS, the first gives each rate table's distance from
-its lane and the worst setup slack of its lookup paths, and the second the
-setup slack of each SRAM gate's enable, with the worst path in full. They
-fail only when they cannot find what they report on (a table without
-registers, a lookup or enable without a timed path, or other than seven SRAM
-gates), and hold no slack to a limit, which sign-off's timing does. The
-Floorplan chapter (Placement guides) and the Clock tree chapter give their
-figures.
+its lane and the worst setup slack of its lookup paths. The second gives the
+setup slack of the enable of each of the ten root clock gates of the units
+and rate tables, with that of the D input of the gate's own enable flop, and
+of each of the seven SRAM gates, with the worst path in full. They fail only
+when they cannot find what they report on (a table without registers, a
+lookup, enable or enable flop without a timed path, or other than ten root
+and seven SRAM gates), and hold no slack to a limit, which sign-off's timing
+does. ``make gate-enables`` was seen to fail on a layout with a root gate
+renamed (9 of 10 found). The Floorplan chapter (Placement guides) and the
+Clock tree chapter give their figures.
 
 Planted faults
 --------------
@@ -655,29 +658,34 @@ The idle power script prints the same ``FAIL`` phrase for a failed testbench
 run or an incomplete report as for a ratio over the limit, and names the
 ratio only in the last case, so the phrase alone does not show the cause.
 
-The release bars of run release-2.0-clean planted all ten faults and caught
-each of them, in 390 s. The checks printed:
+The whole sign-off of the 1,200 MHz grade in run release-3.0-main planted
+the ten faults that are not held back for ``--release`` and caught each of
+them, in 938 s. The checks printed:
 
 =========================  ==========================================================
-fault                      what the check printed in run release-2.0-clean
+fault                      what the check printed in run release-3.0-main
 =========================  ==========================================================
-``scan_chain_cut``         chain 5 passes through an AO32x1 after 298 flops, 535 of
+``scan_chain_cut``         chain 4 passes through a NAND2x1 after 316 flops, 518 of
                            6721 scan flops are on no chain, and no delay repeats the
-                           input of chain 5
+                           input of chain 4
 ``valid_without_reset``    rec_valid unknown in 197 of the 200 cycles after release,
                            from cycle 3
-``clock_gate_open``        standard cells idle 3.229 mW against 15.783 mW sustained,
-                           ratio 20.5%
-``slvt_over_cap``          SLVT 30.0% is over 25% (11,779 of 39,263 cells swapped)
+``slvt_over_cap``          SLVT 30.0% is over 25% (9,207 RVT cells swapped, 11,814
+                           of 39,379 SLVT)
 ``pin_off_edge``           1 of 46 checks failed, ec_valid (east) off its edge
 ``spares_misconnected``    8 faults: the four spares and the counts of u_dct's nand,
                            flop, reset and clock gate spares
-``sram_read_dropped``      unknown reconstruction beats from 486 ns in the workload
-                           run, and u_rec_dct never read
+``version_tie_far``        the TIELO of bit 3 30.29 um from its buffer's input, over
+                           0.36 um, 1 fault in the kind version
+``sram_read_dropped``      unknown reconstruction beats from 405.3 ns (cycle 486) in
+                           the workload run, and u_rec_dct never read
 ``sram_read_gatesim``      the gate-level workload run failed from its first seed on
                            a wrong reconstruction word in cycle 486
 ``model_arc_dropped``      2 port checks differ from flat timing (in_desc[66] of both
                            copies)
-``spef_net_dropped``       476 unannotated drivers, 1 of them on a loaded net (QN of
+``spef_net_dropped``       480 unannotated drivers, 1 of them on a loaded net (QN of
                            ``u_output.beat_tag[0][0]``, 3 loads)
 =========================  ==========================================================
+
+``clock_gate_open`` is planted by the release bars alone (``make release``),
+which this run did not include.

@@ -41,24 +41,24 @@ and GCLK open (Floorplan chapter, Spare cells).
 ============================  =========  ===========  ==============  ==============
 gate                          clock      registers    site, um        arrival at SS
 ============================  =========  ===========  ==============  ==============
-u_gate_input.u_icg            clk        825          68.5, 81.5      54.2 ps
-u_gate_dct.u_icg              clk        1,672        89.2, 74.0      55.6 ps
-u_gate_idtx.u_icg             clk        1,130        92.4, 85.3      54.3 ps
-u_gate_wht.u_icg              clk        156          92.3, 87.2      95.8 ps
-u_gate_select.u_icg           clk        790          92.4, 73.2      56.1 ps
-u_gate_output.u_icg           clk        1,042        139.3, 49.7     84.1 ps
+u_gate_input.u_icg            clk        825          80.8, 72.9      61.6 ps
+u_gate_dct.u_icg              clk        1,672        60.0, 72.9      62.5 ps
+u_gate_idtx.u_icg             clk        1,130        79.0, 73.4      61.8 ps
+u_gate_wht.u_icg              clk        156          87.5, 73.7      112.3 ps
+u_gate_select.u_icg           clk        790          89.3, 71.8      60.0 ps
+u_gate_output.u_icg           clk        1,042        136.8, 56.4     62.3 ps
 ungated                       clk        223, 7 SRAM  root tree
                                          gates and 7
                                          spare gates
-u_gate_regs.u_icg             axi_clk    94           148.3, 106.1    110.4 ps
-u_rate_dct.u_gate.u_icg       axi_clk    256          132.5, 85.1     106.1 ps
-u_rate_idtx.u_gate.u_icg      axi_clk    256          92.4, 88.6      110.4 ps
-u_rate_wht.u_gate.u_icg       axi_clk    256          133.7, 86.9     98.6 ps
+u_gate_regs.u_icg             axi_clk    94           145.7, 106.1    110.2 ps
+u_rate_dct.u_gate.u_icg       axi_clk    256          128.3, 86.1     108.2 ps
+u_rate_idtx.u_gate.u_icg      axi_clk    256          90.0, 91.5      107.2 ps
+u_rate_wht.u_gate.u_icg       axi_clk    256          123.5, 88.3     106.9 ps
 ungated                       axi_clk    27 and 5     root tree
                                          spare gates
 ============================  =========  ===========  ==============  ==============
 
-The figures are those of release 2.0 (run release-2.0-main). The registers
+The figures are those of run release-3.0-main. The registers
 are the flops behind each gate in ``views/txd_scan.txt``, with the six reset
 synchronizer flops added to the root trees, and the ungated counts include
 the 44 spare flops on clk and the 16 on axi_clk. The site is the lower left
@@ -69,49 +69,70 @@ balanced with the rest. Without the hold on their sites, the tree step moved
 the gates up to 29 um towards their registers and away from their enable
 flops (runs backend-no-cut and backend-gates-held on the first placement).
 
+Each unit and rate-table gate takes its enable from a flop of its own, set a
+cycle ahead (``enable_dct`` and the others, ``gate_enable`` in the rate
+tables), so the enable path is one flop to the gate's latch. ``make
+gate-enables`` times that path and the D input of the enable flop at SS on
+the final layout, at 833 ps. In run release-3.0-main:
+
+============================  ==============  ====================
+gate                          enable, setup   enable flop's D,
+                              slack           setup slack
+============================  ==============  ====================
+u_gate_input.u_icg            +443.6 ps       +58.3 ps
+u_gate_dct.u_icg              +448.6 ps       +166.4 ps
+u_gate_idtx.u_icg             +467.6 ps       +125.8 ps
+u_gate_wht.u_icg              +496.5 ps       +153.1 ps
+u_gate_select.u_icg           +458.4 ps       +93.8 ps
+u_gate_output.u_icg           +470.8 ps       +88.9 ps
+u_gate_regs.u_icg             +1,340.0 ps     +736.3 ps
+u_rate_dct.u_gate.u_icg       +1,338.9 ps     +1,315.5 ps
+u_rate_idtx.u_gate.u_icg      +1,232.1 ps     +1,291.8 ps
+u_rate_wht.u_gate.u_icg       +1,345.7 ps     +1,316.4 ps
+============================  ==============  ====================
+
 The tree balances each macro's clock pin with the registers through its gate,
-so the SRAM gates get their clock 59 to 65 ps before the mean sink arrival at
-SS. The macro pins of release 2.0 lie from 1.0 ps before to 6.8 ps after the
-clk mean at SS and 1.7 to 6.8 ps after it at FF. West to east, on the same
-layout:
+so the SRAM gates get their clock 61 to 63 ps before the mean sink arrival at
+SS. The macro pins lie 0.9 to 4.5 ps after the clk mean at SS and 0.6 to
+2.8 ps after it at FF. West to east, on the same layout:
 
 =========================  ==============  ===================  ===================
 SRAM gate                  site, um        gate, SS / FF        macro pin, SS / FF
 =========================  ==============  ===================  ===================
-u_inbuf0.u_gate.u_icg      28.1, 41.6      150.5 / 89.5 ps      216.6 / 125.5 ps
-u_inbuf1.u_gate.u_icg      30.0, 43.2      150.6 / 89.5 ps      214.7 / 124.0 ps
-u_rec_idtx.u_gate.u_icg    57.5, 41.6      153.7 / 93.2 ps      219.6 / 128.1 ps
-u_rec_dct.u_gate.u_icg     65.8, 41.3      153.4 / 93.0 ps      219.7 / 127.8 ps
-u_lvl_wht.u_gate.u_icg     92.8, 43.2      152.7 / 92.2 ps      218.8 / 127.1 ps
-u_lvl_idtx.u_gate.u_icg    102.9, 41.6     148.1 / 89.3 ps      211.9 / 123.0 ps
-u_lvl_dct.u_gate.u_icg     139.8, 41.6     150.1 / 91.0 ps      213.5 / 124.9 ps
+u_inbuf0.u_gate.u_icg      27.6, 41.6      150.9 / 90.1 ps      215.9 / 125.2 ps
+u_inbuf1.u_gate.u_icg      28.7, 41.6      150.9 / 90.1 ps      214.4 / 123.7 ps
+u_rec_idtx.u_gate.u_icg    57.2, 40.8      152.6 / 90.7 ps      217.4 / 124.9 ps
+u_rec_dct.u_gate.u_icg     63.0, 41.0      152.4 / 90.5 ps      218.0 / 125.2 ps
+u_lvl_wht.u_gate.u_icg     94.6, 41.0      152.5 / 90.5 ps      217.1 / 124.7 ps
+u_lvl_idtx.u_gate.u_icg    107.7, 43.2     150.9 / 89.7 ps      215.5 / 124.1 ps
+u_lvl_dct.u_gate.u_icg     138.6, 43.5     152.8 / 91.7 ps      216.9 / 125.9 ps
 =========================  ==============  ===================  ===================
 
 An SRAM's ce comes from registers through a few gates, and the gate's latch
-must take it before the rising edge at the gate. ``make
-gate-enables`` times each enable at SS on the final layout. In release 2.0
-(run release-2.0-main) every enable has at least +74.7 ps:
+must take it before the rising edge at the gate. ``make gate-enables`` times
+these enables in the same run, and every one has at least +44.6 ps:
 
 =========================  ==============  ====================================
 SRAM gate                  setup slack     from
 =========================  ==============  ====================================
-u_inbuf0.u_gate.u_icg      +199.7 ps       u_dct.step[25]
-u_inbuf1.u_gate.u_icg      +271.4 ps       u_dct.step[25]
-u_rec_idtx.u_gate.u_icg    +242.5 ps       u_output.rec_idtx_rd
-u_rec_dct.u_gate.u_icg     +373.3 ps       u_dct.u_recon.count[1]
-u_lvl_wht.u_gate.u_icg     +74.7 ps        u_dct.step[15]
-u_lvl_idtx.u_gate.u_icg    +101.2 ps       u_dct.step[15]
-u_lvl_dct.u_gate.u_icg     +129.7 ps       u_dct.step[15]
+u_inbuf0.u_gate.u_icg      +96.3 ps        u_dct.step[21]
+u_inbuf1.u_gate.u_icg      +44.6 ps        u_dct.read_slot[0]
+u_rec_idtx.u_gate.u_icg    +188.6 ps       u_output.rec_idtx_rd
+u_rec_dct.u_gate.u_icg     +251.3 ps       u_dct.u_recon.count[1]
+u_lvl_wht.u_gate.u_icg     +300.3 ps       u_output.beat_count[0]
+u_lvl_idtx.u_gate.u_icg    +306.2 ps       u_output.beat_count[0]
+u_lvl_dct.u_gate.u_icg     +307.5 ps       u_dct.step[9]
 =========================  ==============  ====================================
 
-The level macros' enables come from ``u_dct.step[15]``, which sits behind the
-DCT_DCT gate, through nine cells. The report gives the worst path in full.
+The input buffers' enables come from registers of the DCT_DCT lane, behind
+its gate. The worst, into u_inbuf1's gate, passes six cells, three of them
+buffers and inverters that repair added, and the report gives it in full.
 
 Clock pins
 ----------
 
 The tree builder puts each root buffer near the middle of its sinks, about
-26 um south of the clk pin on the release 2.0 layout. If the chip drove the
+38 um south of the clk pin on the present layout. If the chip drove the
 wire to the root itself, the clk pin would load its driver several times as
 much as the axi_clk pin, and equal drivers on the chip would not give equal
 arrivals (Design review, H1). Once the trees are built, the tree step
@@ -143,32 +164,32 @@ tree's input buffer is sized from the same list as the later one's to trim
 what the delay cells leave.
 
 ===============================  ============================================
-balancing                        release 2.0 (run release-2.0-main)
+balancing                        run release-3.0-main
 ===============================  ============================================
 sinks                            clk 5,845, axi_clk 889
-clk later than axi_clk before    29.1 ps at SS, 16.1 ps at FF
+clk later than axi_clk before    50.5 ps at SS, 31.1 ps at FF
 balancing
 clk input buffer                 BUFx12f
-axi_clk delay cells, input       one BUFx4, BUFx10
+axi_clk delay cells, input       two BUFx4, BUFx10
 buffer
-gap left, SS / FF                1.9 / 0.4 ps
+gap left, SS / FF                0.8 ps (axi_clk later) / 1.4 ps
 ===============================  ============================================
 
 ==================  =========  ==============  ==============
 corner              clock      after the tree  routed
 ==================  =========  ==============  ==============
-SS                  clk        217.8 ps        212.9 ps
-SS                  axi_clk    216.1 ps        213.1 ps
-FF                  clk        123.7 ps        121.3 ps
-FF                  axi_clk    123.3 ps        121.3 ps
+SS                  clk        220.2 ps        213.5 ps
+SS                  axi_clk    221.7 ps        217.8 ps
+FF                  clk        126.6 ps        123.1 ps
+FF                  axi_clk    125.6 ps        123.7 ps
 ==================  =========  ==============  ==============
 
-The table gives the mean arrival at the registers in release 2.0 (run
-release-2.0-main), from the clock tree and routing stages' logs. The first
-column is the placement estimate after the tree step, with its delay cells
-and repair, the second the router's extraction of the routed layout. Repair
-and routing after the balancing left axi_clk 0.2 ps later than clk at SS and
-equal to it at FF.
+The table gives the mean arrival at the registers in run release-3.0-main,
+from the clock tree and routing stages' logs. The first column is the
+placement estimate after the tree step, with its delay cells and repair, the
+second the router's extraction of the routed layout. Repair and routing after
+the balancing left axi_clk 4.3 ps later than clk at SS and 0.6 ps later at
+FF.
 
 Slew and skew
 -------------
@@ -182,8 +203,9 @@ The buffering added 12 ps of insertion delay (run record Clock tree runs).
 
 The skew limit of the tree is 30 ps. Sign-off holds the registers on port
 paths to the larger of 5% of the period and 30 ps from the mean arrival, which
-is 50 ps for clk and 100 ps for axi_clk in the functional mode. The tree keeps
-every register, not only those on port paths, within 30 ps of the mean.
+is 41.7 ps for clk and 83.3 ps for axi_clk in the functional mode at 833 ps.
+The tree keeps every register, not only those on port paths, within 30 ps of
+the mean.
 
 While the tree is built, clock wires are estimated with the resistance and
 capacitance of M5, on which the trunks are routed (19.3 ohm/um against the
@@ -217,37 +239,38 @@ with this margin in place, so their hold figure reads the scan inputs up to
 Figures
 -------
 
-Routed layout of release 2.0 (run release-2.0-main, 39,263 placed cells),
-extracted by the router, from the final stage's log:
+Routed layout of run release-3.0-main (39,379 placed cells), extracted by
+the router, from the final stage's log:
 
 ==============================  =============  =============
 figure                          SS             FF
 ==============================  =============  =============
-clk mean sink arrival           212.9 ps       121.3 ps
-clk sinks, earliest             208.2 ps       116.8 ps
-clk sinks, latest               220.3 ps       130.6 ps
-axi_clk mean register arrival   213.1 ps       121.3 ps
-largest offset from the mean    7.4 ps         9.3 ps
-largest clock pin slew          46.2 ps
+clk mean sink arrival           213.5 ps       123.1 ps
+clk sinks, earliest             208.4 ps       117.5 ps
+clk sinks, latest               218.0 ps       129.7 ps
+axi_clk mean register arrival   217.8 ps       123.7 ps
+largest offset from the mean    5.3 ps         8.0 ps
+largest clock pin slew          44.6 ps
 ==============================  =============  =============
 
 The clk sinks are its registers and the seven SRAM clock pins, 5,845 in all,
-and axi_clk has 889. The same layout in sign-off's timing (slack, clocks):
+and axi_clk has 889. The same layout in sign-off's timing (slack, clocks), at
+the 1,200 MHz grade and at the 1,000 MHz bin:
 
-==============================  ========================
-figure                          value
-==============================  ========================
-clock latency, SS               214.8 ps
-clock skew                      15.0 ps
-port register skew              9.4 ps (limit 50 ps)
-clock slew, TT                  31.7 ps (limit 60 ps)
-setup slack                     +48.5 ps at SS
-hold slack                      +11.6 ps at FF
-==============================  ========================
+==============================  ========================  ========================
+figure                          1,200 MHz (txd_1200)      1,000 MHz (txd)
+==============================  ========================  ========================
+clock latency, SS               216.7 ps                  216.7 ps
+clock skew                      13.2 ps                   13.2 ps
+port register skew              6.9 ps (limit 41.7 ps)    6.9 ps (limit 50 ps)
+clock slew, TT                  31.5 ps (limit 60 ps)     31.5 ps (limit 60 ps)
+setup slack                     +38.7 ps at SS            +205.7 ps at SS
+hold slack                      +10.5 ps at FF            +10.5 ps at FF
+==============================  ========================  ========================
 
 Slack on paths to and from the SRAMs rests on their typical-only timing views
-and is an estimate. The trees took 268 clock buffers (191 BUFx12f, 60 BUFx8
-and 17 BUFx4), besides the two input buffers and the delay cell. Hold repair
-added 1,292 buffers after the tree and 617 in the routing stage. On the first
-placement most hold buffers sat on scan paths into SI pins and on the SRAM
-inputs, which need 50 ps of hold (run record Clock tree runs, Hold).
+and is an estimate. The trees took 282 clock buffers (185 BUFx12f, 89 BUFx8
+and 8 BUFx4), besides the two input buffers and the two delay cells. Hold
+repair added 1,364 buffers after the tree and 464 in the routing stage. On
+the first placement most hold buffers sat on scan paths into SI pins and on
+the SRAM inputs, which need 50 ps of hold (run record Clock tree runs, Hold).

@@ -22,7 +22,9 @@ file                      contents                                              
                           over its whole area, with an opening around each
                           signal pin
 ``txd_ss.lib``            timing model at SS (0.63 V, 100 C), functional mode     final database and SPEF, ``write_timing_model``
+                          at clk 833 ps
 ``txd_ff.lib``            timing model at FF (0.77 V, 0 C), functional mode       final database and SPEF, ``write_timing_model``
+                          at clk 833 ps
 ``txd_shift_ss.lib``      timing model at SS, scan shift mode                     final database and SPEF, ``write_timing_model``
 ``txd_shift_ff.lib``      timing model at FF, scan shift mode                     final database and SPEF, ``write_timing_model``
 ``txd.v``                 netlist without filler and tap cells                    final stage
@@ -30,8 +32,9 @@ file                      contents                                              
 ``txd_func.sdc``          functional constraints, port budgets resolved           ``constraints/txd_func.sdc`` on the final
                                                                                   layout, ``write_sdc``
 ``txd_shift.sdc``         scan shift constraints, port budgets resolved           ``constraints/txd_shift.sdc`` likewise
-``vt.rpt``                cells by threshold and standard-cell leakage at TT,     leakage recovery stage
-                          before and after leakage recovery
+``vt.rpt``                cells by threshold, in all and by unit, and             leakage recovery stage
+                          standard-cell leakage at TT, before and after
+                          leakage recovery
 ``check.rpt``             the read-back checks below                              ``flow/views_check.tcl``, ``flow/views_gds.py``
 ========================  ======================================================  ==========================================
 
@@ -104,7 +107,7 @@ are ignored, since the registers sit at word addresses. No combinational path
 crosses the block, so every output is timed from a clock edge. in_ready has
 arcs from both clocks, because RUN and a held rate-table write in the register
 file act on it in the same cycle (Interface chapter). The figures are those of
-the release 2.0 layout (run release-2.0-main).
+run release-3.0-main.
 
 Constraints
 -----------
@@ -127,25 +130,24 @@ models (``txd_ss.lib``, ``txd_ff.lib``, ``txd_shift_ss.lib``,
 (``txd_power.rpt``) and the scan description (``txd_scan.def``,
 ``txd_scan.txt``). ``make views-commit`` runs ``make views`` and, once every
 read-back check has passed, copies these files from ``build/txd/views/``. Each
-of them begins with a comment in its own syntax that names the make target
-and the script that generated it. In the files of the layout tool this line
+of them begins with a comment in its own syntax that names the make target and
+the script that generated it. In the files of the layout tool this line
 replaces the tool's own first line, which names the tool and its version, so a
 view holds no date, host, path or tool version. ``make views-commit`` stops if
 a view does not begin with such a line. The sign-off command's rebuilt check
-compares every committed view with the one just built (``[[rebuilt]]`` in
-``signoff/txd.toml``), and ``make signoff`` builds the views before it runs
-the command. The GDS, the netlist and the SPEF are not committed.
+compares every committed view with the one just built (``[[rebuilt]]`` in both
+sign-off configurations), and ``make signoff`` builds the views before it runs
+the command. The views are those of the 1,200 MHz grade, and the 1,000 MHz bin
+on the same layout has none of its own. The GDS, the netlist and the SPEF are
+not committed.
 
 A view is added to the committed set through ``COMMITTED_VIEWS`` in
 ``flow/views.mk``. It needs a rule that writes its first line in the same way,
 and a ``[[rebuilt]]`` entry of its own.
 
-The views are reproducible. Run release-2.0-clean, ``make release`` in a
-clean clone of the release commit, built all eleven views equal to the
-committed ones, and a GDS, netlist and SPEF with the SHA-256 sums of run
-release-2.0-main (run record Release 2.0). The GDS view is a copy of the
-final GDS, and the merge (``scripts/gds_merge.py``) writes no time stamps into
-its library and structure headers, so one DEF always gives the same file.
+The GDS view is a copy of the final GDS, and the merge
+(``scripts/gds_merge.py``) writes no time stamps into its library and
+structure headers, so one DEF always gives the same file.
 
 Read-back checks
 ----------------
@@ -154,17 +156,16 @@ Read-back checks
 six sessions: the functional mode at SS, and the shift mode at SS and at FF
 with that corner's shift model, each once in OpenROAD (``openroad``) and once
 in the layout tool. OpenROAD alone reads back the abstract and the functional
-models. The figures are those of the release 2.0 layout (run
-release-2.0-main).
+models. The figures are those of run release-3.0-main.
 
 ========================  ===========================================================  ==========================
 view                      check                                                        result
 ========================  ===========================================================  ==========================
-``txd.gds``               KLayout reads it, one top cell ``txd``, no shape outside     pass, 231 cells, 43 layers
+``txd.gds``               KLayout reads it, one top cell ``txd``, no shape outside     pass, 303 cells, 44 layers
                           the abstract's size
 ``txd.lef``               size equals the final DEF's die, signal pins equal the       pass, 403 pins
                           netlist's ports in name and direction, VDD and VSS present
-``txd.lef``               no shape outside the outline, no signal pin under a          pass, 0 of 1,242 shapes
+``txd.lef``               no shape outside the outline, no signal pin under a          pass, 0 of 1,244 shapes
                           blockage of its layer or away from the edge, clock ports     outside, 0 pins covered,
                           USE CLOCK                                                    clk and axi_clk CLOCK
 ``txd_ss.lib``,           pins equal the netlist's ports in name and direction,        pass, 782 arcs each
@@ -173,23 +174,23 @@ view                      check                                                 
 ``txd_shift_ff.lib``      every scan_out clock-to-output arcs, from the clock that     scan_in[0] and scan_out[0]
                           times that port on the netlist at 100 MHz                    on axi_clk, the others on
                                                                                        clk
-``txd.v``                 links against the kit's libraries of the corner and the      pass, 39,270 instances
+``txd.v``                 links against the kit's libraries of the corner and the      pass, 39,386 instances
                           SRAM views
-``txd.spef``              every driver without parasitics is on a net without a        pass, 475 unannotated, none
+``txd.spef``              every driver without parasitics is on a net without a        pass, 479 unannotated, none
                           load, and none is partly annotated                           loaded
 ``txd.spef``,             on ``txd.v`` at SS: every register clock pin reached by a    pass, 6,734 clocked,
-``txd_func.sdc``          clock edge that triggers it, setup and hold WNS within       +42.5 ps and +28.6 ps
-                          0.5 ps of the layout's own with the source SDC, the same     against +42.5 ps and
-                          unconstrained endpoints and unannotated drivers, both        +28.6 ps
+``txd_func.sdc``          clock edge that triggers it, setup and hold WNS within       +23.9 ps and +27.9 ps
+                          0.5 ps of the layout's own with the source SDC, the same     against +23.9 ps and
+                          unconstrained endpoints and unannotated drivers, both        +27.9 ps
                           slacks met
-``txd_shift.sdc``         the same in shift mode at SS, and at FF without the          pass, SS +735.3 ps and
-                          comparison of slack                                          +28.6 ps, FF +855.5 ps and
-                                                                                       +12.1 ps
+``txd_shift.sdc``         the same in shift mode at SS, and at FF without the          pass, SS +732.8 ps and
+                          comparison of slack                                          +27.9 ps, FF +849.9 ps and
+                                                                                       +11.3 ps
 ========================  ===========================================================  ==========================
 
 Both readers check the clocks, the parasitics and the constraints as the table
 gives, but only the layout tool's worst slacks at SS are held to the layout's,
-whose figures are taken at SS. OpenROAD's (+43.4 ps setup and +28.7 ps hold in
+whose figures are taken at SS. OpenROAD's (+36.8 ps setup and +27.9 ps hold in
 the functional mode at SS) must only be met, because OpenSTA in ``openroad``
 times an output delay from the late clock arrival at its reference pin, where
 the layout tool takes the early one.
@@ -202,42 +203,38 @@ so every register behind a clock gate would have no rising clock and go
 untimed. The OpenROAD sessions therefore read run-time copies of the kit's
 sequential Liberty files without that condition, which the check writes to
 ``build/txd/views/open_libs/``. The sign-off command's own timing reaches
-these registers in shift, and its worst shift hold path at SS in run
-release-2.0-main ends at ``u_select.ring_word[2][6]/SI``, behind the
-selector's gate. Every session fails on a register clock pin that no clock
-reaches in the sense that triggers it. The shift mode at FF in OpenROAD gave,
-in run release-2.0-main:
+these registers in shift. Every session fails on a register clock pin that
+no clock reaches in the sense that triggers it. The shift mode at FF in
+OpenROAD gave, in run release-3.0-main:
 
 .. code-block:: text
 
-   views: OpenSTA reads 2 libraries from copies, 20 clock gate arcs without the condition ENA + SE
+   views: OpenSTA reads 3 libraries from copies, 30 clock gate arcs without the condition ENA + SE
    views: txd_shift.sdc at FF: 6734 register clock pins, 0 without a clock
-   views: txd_shift.sdc and txd.spef on txd.v at FF: setup_wns_ps 855.5, layout at SS 735.3, not compared
-   views: txd_shift.sdc and txd.spef on txd.v at FF: hold_wns_ps 12.1, layout at SS 28.6, not compared
+   views: txd_shift.sdc and txd.spef on txd.v at FF: setup_wns_ps 850.0, layout at SS 732.8, not compared
+   views: txd_shift.sdc and txd.spef on txd.v at FF: hold_wns_ps 11.3, layout at SS 27.9, not compared
    views: txd_shift.sdc: setup and hold met at FF
    views: shift checks at FF by the open reader passed
 
 Note that the sign-off command and the layout tool also read an output budget
 given with ``-reference_pin`` differently. At SS in the functional mode the
-sign-off command of run release-2.0-main gives +72.9 ps on its worst output
-path, from the last stage of the core reset synchronizer
-(``u_rst_sync_core.sync_stage3``) to rec_valid. The layout tool's read-back
-gives +42.5 ps as the worst setup slack of the whole block and names no path,
+sign-off command of run release-3.0-main gives +50.8 ps on its worst output
+path, from ``u_input.beat_row[1]`` to in_ready. The layout tool's read-back
+gives +23.9 ps as the worst setup slack of the whole block and names no path,
 so its slack on this path cannot be read from the views' logs. Both readings
 are met.
 
-The 475 drivers without parasitics are 432 open outputs of the spare gates
-and spare clock gates (Floorplan chapter, Spare cells), 35 unused outputs of
-full adders (32 CON and 3 SN of FAx1) and the 8 version tie cells that their
-bits do not use, counted on the final netlist of release 2.0. In the final
+The 479 drivers without parasitics are 432 open outputs of the spare gates and
+spare clock gates (Floorplan chapter, Spare cells), 39 unused outputs of full
+adders (33 CON and 6 SN of FAx1) and the 8 version tie cells that their bits
+do not use, counted on the final netlist of run release-3.0-main. In the final
 DEF each of these outputs is on no net, or on a net of that pin alone without
 wire, so extraction writes no ``*D_NET`` for it. Every net of the final DEF
-that connects two or more pins (41,769 of them) has a ``*D_NET`` in
-``txd.spef``. The read-back
+that connects two or more pins has a ``*D_NET`` in ``txd.spef``. The read-back
 was seen to fail on a copy of an earlier ``txd.spef`` without the ``*D_NET``
-of one loaded net (the sum output of a full adder to an AO32 input), also
-with the layout's unannotated count raised to match, and on the planted
-fault ``spef_net_dropped`` (Own sign-off checks chapter, Planted faults).
+of one loaded net (the sum output of a full adder to an AO32 input), also with
+the layout's unannotated count raised to match, and on the planted fault
+``spef_net_dropped`` (Own sign-off checks chapter, Planted faults).
 
 Not checked by ``make views``: the models against flat timing of a top, the
 GDS against the DRC and LVS decks (sign-off runs both on the final GDS), and
@@ -263,49 +260,51 @@ activity of every pin from the dump and reports the power of each cell.
 =========  ==============  =================  ==============================================
 window     plusarg         time, clk cycles   stimulus
 =========  ==============  =================  ==============================================
-sustained  +test=workload  674.5 to 2202.5    blocks from ``tests/cases/workload.hex``, one
-                           ns, 1,528 cycles   every 8 cycles over the 12 contexts, rate
+sustained  +test=workload  562.5 to 1836.9    blocks from ``tests/cases/workload.hex``, one
+                           ns, 1,530 cycles   every 8 cycles over the 12 contexts, rate
                                               tables from ``tests/cases/tables.hex``
-idle       +test=idle      462.5 to 1462.5    no block, rate tables as above
-                           ns, 1,000 cycles
+idle       +test=idle      385.7 to 1219.7    no block, rate tables as above
+                           ns, 1,001 cycles
 =========  ==============  =================  ==============================================
 
-The SRAMs are the seven macros. Each is counted from its Liberty: the energy
-of every toggle of its pins in the dump, and its leakage, with the switching
-power of its output nets from the layout tool. The layout tool's own figure
-for each SRAM agrees with this count on the pins that it charges, but it
-charges nothing at the address and data pins, which the Liberty gives
-0.013 pJ a toggle (1.031 mW in the sustained window, included here). The
-clock network contains every cell whose output is a clock, which are the 271
-clock tree buffers (with the two input buffers and the delay cell) and the 17
-clock gates in use. The 12 spare clock gates drive no load and count with the
-registers, as in the layout tool's own groups. Its switching power is that of the
-clock nets, whose load includes the clock pins of registers and SRAMs, while
-the internal power at a register's clock pin counts under registers. The wire
-from each clock pin of the block to its first buffer is driven from outside
-and is not counted, and neither are glitches. The report fails unless the
-parts add up to the layout tool's own power groups.
+Every run takes the version byte and the clock period of the design file
+(``+version=30``, clk at 0.833 ns), and the windows are those of run
+release-3.0-main. The SRAMs are the seven macros. Each is counted from its
+Liberty: the energy of every toggle of its pins in the dump, and its leakage,
+with the switching power of its output nets from the layout tool. The layout
+tool's own figure for each SRAM agrees with this count on the pins that it
+charges, but it charges nothing at the address and data pins, which the
+Liberty gives 0.013 pJ a toggle (1.238 mW in the sustained window, included
+here). The clock network contains every cell whose output is a clock, which
+are the 286 clock tree buffers (with the two input buffers and the two delay
+cells) and the 17 clock gates in use. The 12 spare clock gates drive no load
+and count with the registers, as in the layout tool's own groups. Its
+switching power is that of the clock nets, whose load includes the clock pins
+of registers and SRAMs, while the internal power at a register's clock pin
+counts under registers. The wire from each clock pin of the block to its first
+buffer is driven from outside and is not counted, and neither are glitches.
+The report fails unless the parts add up to the layout tool's own power
+groups.
 
-The report gives the power of each part in both windows, both ratios of
-idle to sustained power, and the toggles of each SRAM clock pin in each
-window. Its figures for release 2.0 are given in the Integration notes
-(Power). The SRAM figures rest on the typical-only fakeram Liberty and are
-estimates. That Liberty charges 2.69 pJ for each cycle at the clock pin
-whether or not the SRAM is read or written, so an SRAM clock pin that does
-not toggle in the idle window leaves that SRAM its leakage alone.
+The report gives the power of each part in both windows, both ratios of idle
+to sustained power, and the toggles of each SRAM clock pin in each window. Its
+figures for the present release are given in the Integration notes (Power).
+The SRAM figures rest on the typical-only fakeram Liberty and are estimates.
+That Liberty charges 2.69 pJ for each cycle at the clock pin whether or not
+the SRAM is read or written, so an SRAM clock pin that does not toggle in the
+idle window leaves that SRAM its leakage alone.
 
 The report also quotes sign-off's own figure, power_mw, from the sign-off
 report of the same layout, and fails if that report is missing, lacks the
-figure or names another DEF. The two figures differ in method, not in the
-layout. Sign-off adds the 3.0 mW of ``power.macro_mw`` to each of the seven
-SRAMs, 21.0 mW in all, and averages over the whole workload run of
-2,446.5 ns, with reset, the rate table set-up, the first blocks and the
-drain. Its activity comes from a two-state simulation of its own and its
-parasitics from its own extraction at TT, where this report reads a
-four-state dump of the steady window and the SPEF of the final stage. Sign-off
-splits its figure into ``macro_power_mw``, ``clock_power_mw``,
-``sequential_power_mw`` and ``combinational_power_mw``, which match the parts
-of this report.
+figure or names another DEF (Make targets). The two figures differ in method,
+not in the layout. Sign-off adds the 3.6 mW of ``power.macro_mw`` to each of
+the seven SRAMs, 25.2 mW in all, and averages over the whole workload run of
+2,040.4 ns, with reset, the rate table set-up, the first blocks and the drain.
+Its activity comes from a two-state simulation of its own and its parasitics
+from its own extraction at TT, where this report reads a four-state dump of
+the steady window and the SPEF of the final stage. Sign-off splits its figure
+into ``macro_power_mw``, ``clock_power_mw``, ``sequential_power_mw`` and
+``combinational_power_mw``, which match the parts of this report.
 
 Scan description
 ----------------
@@ -331,8 +330,8 @@ that scan_mode reaches only the eight AND gates in front of scan_out. Every
 flop is an SDFH with output QN only, and some links also pass through
 inverters, because timing repair rebuffered nets that the chains share with
 the logic, so the polarity of a flop follows from the DEF and not from its
-place. The modes and the chains of release 2.0 are given in the Integration
-notes (Scan).
+place. The modes and the chains of the present release are given in the
+Integration notes (Scan).
 
 No make rule reads the SCANCHAINS section back into a layout tool, and no run
 record holds such a read-back.
@@ -341,9 +340,10 @@ Make targets
 ------------
 
 The rules are in ``flow/views_reports.mk`` and are collected in
-``VIEW_REPORTS``. ``SIGNOFF_REPORT`` names the sign-off report
-(``build/signoff/txd/report.json`` by default), so the power report needs a
-sign-off run on the same layout.
+``VIEW_REPORTS``. ``SIGNOFF_REPORT`` names the sign-off report that the power
+report quotes. By default it is ``build/signoff/power/report.json``, which
+the rule writes by running sign-off's power check of the 1,200 MHz grade
+alone on the final layout.
 
 ===============================  =========================================
 target                           made from
@@ -396,7 +396,8 @@ register. scan_en and scan_mode come from top ports.
 Clocks
 ~~~~~~
 
-One divider makes both clocks from a 2 GHz source: clk is the source halved,
+One divider makes both clocks from a source at half the clk period (2.4 GHz at
+833 ps): clk is the source halved,
 and axi_clk rises with every other rise of clk, as the integration notes
 require. While scan_mode is high, a gate passes the 100 MHz test clock to both
 instead. Each clock pin of each copy has a BUFx12f driver of its own. The top
@@ -410,8 +411,8 @@ check from the registers that drive rst_n and axi_rst_n. The 10 ps of skew
 that the integration notes allow between the clk and axi_clk pins of a copy is
 added to the uncertainty of every path between the two clocks (40 ps setup, 18
 ps hold), as in the block's own constraints. The top's drivers bring each
-copy's clk pin later than its axi_clk pin by 7.6 ps at SS and 3.7 ps at FF in
-func, and by 1.0 ps and 0.6 ps in shift (run release-2.0-main), so the flat
+copy's clk pin later than its axi_clk pin by 7.6 ps at SS and 3.6 ps at FF in
+func, and by 0.9 ps and 0.5 ps in shift (Results), so the flat
 runs time the paths inside the copies with that skew and the allowance on top
 of it.
 
@@ -459,23 +460,24 @@ Bounds
 
 The bounds were set from the spread measured on the layout where the check was
 set up (below). The figures below are the model's slack minus the flat slack
-on the release 2.0 layout, in ps, over both modes (run release-2.0-main).
+on the views of the present layout, in ps, over both modes (Results).
 
 =========================  ================  ================
 ports and check            SS                FF
 =========================  ================  ================
-inputs, setup              -0.73 to +0.25    -0.42 to +0.05
-inputs, hold               -0.27 to +0.30    -0.12 to +0.23
-outputs, setup             -0.71 to -0.06    -0.46 to -0.05
-outputs, hold              -0.25 to +0.05    -0.16 to +0.07
-scan links, setup          -0.12 to +0.25    -0.26 to +0.13
-scan links, hold           -0.53 to -0.25    -0.33 to -0.09
+inputs, setup              -0.41 to +0.36    -0.39 to +0.06
+inputs, hold               -0.37 to +0.26    -0.10 to +0.24
+outputs, setup             -0.71 to -0.02    -0.39 to -0.04
+outputs, hold              -0.19 to +0.02    -0.07 to +0.08
+scan links, setup          -0.24 to +0.44    -0.09 to +0.21
+scan links, hold           -0.49 to -0.12    -0.35 to -0.16
 =========================  ================  ================
 
-The largest difference is 0.73 ps pessimistic, on the setup of AXI inputs at
-SS (axi_bready and the write address bits of ``u_a``), in both modes. At FF
-the largest is 0.46 ps pessimistic on output setup (ec_first). The largest
-optimism is 0.30 ps, on input hold at SS.
+The largest difference is 0.71 ps pessimistic, on output setup at SS
+(ec_data[52] of ``u_a`` in func, ec_data[62] in shift). At FF the largest is
+0.39 ps pessimistic, on output setup (ec_first) and input setup
+(scan_in[2]). The largest optimism is 0.44 ps, on the setup of the scan link
+into scan_in[0] of ``u_b`` at SS.
 
 Three things that the model cannot represent account for the spread.
 
@@ -507,15 +509,15 @@ the bounds were set the optimism was seen to 0.8 ps, and the bound of 2 ps is
 about twice that and a quarter of the hold uncertainty. Pessimism costs
 margin but hides nothing. The bound of 5 ps was the sum of the two
 pessimistic causes at SS then, 3.6 ps on ec_ready and 1.4 ps on the outputs.
-On the release 2.0 layout the model is at most 0.30 ps optimistic and
-0.73 ps pessimistic. A dropped arc or an arc moved by tens of picoseconds lies
+On the present layout the model is at most 0.44 ps optimistic and
+0.71 ps pessimistic. A dropped arc or an arc moved by tens of picoseconds lies
 far outside both bounds.
 
 Results
 ~~~~~~~
 
-The figures come from the model check of run release-2.0-main on the views of
-release 2.0, which ended in PASS (``model-check: PASS, every boundary port
+The figures come from the model check of run release-3.0-main on the views of
+release 3.0, which ended in PASS (``model-check: PASS, every boundary port
 within the bounds``). Slack is in ps, and each run time is one session on
 four threads.
 
@@ -523,17 +525,17 @@ four threads.
 mode   corner  worst setup,     worst hold,      largest model - flat          run time,
                model / flat     model / flat                                   model / flat
 =====  ======  ===============  ===============  ============================  ============
-func   SS      384.6 / 384.7    37.7 / 37.7      -0.73, u_a/axi_bready setup   0.2 / 2.1 s
-func   FF      685.9 / 686.0    9.1 / 9.1        -0.46, u_a/ec_first setup     0.7 / 4.0 s
-shift  SS      8864.5 / 8865.0  37.7 / 37.7      -0.73, u_a/axi_bready setup   0.5 / 4.0 s
-shift  FF      9421.9 / 9422.2  9.2 / 9.1        -0.46, u_a/ec_first setup     0.7 / 3.3 s
+func   SS      354.1 / 354.4    26.9 / 26.9      -0.71, u_a/ec_data[52] setup  0.4 / 1.5 s
+func   FF      582.6 / 582.8    3.1 / 3.0        -0.39, u_a/ec_first setup     0.3 / 1.4 s
+shift  SS      8954.0 / 8953.9  26.9 / 26.9      -0.71, u_a/ec_data[62] setup  0.3 / 1.3 s
+shift  FF      9476.4 / 9476.4  3.1 / 3.0        -0.39, u_a/ec_first setup     0.3 / 1.3 s
 =====  ======  ===============  ===============  ============================  ============
 
-The worst setup port is u_a/in_valid in func and u_a/axi_araddr[9] in shift,
-and the worst hold port is u_a/ec_data[27] at SS and u_a/ec_data[49] at FF.
+The worst setup port is u_a/scan_in[2] in func at SS (u_a/scan_in[0] at FF)
+and u_a/axi_araddr[2] in shift, and the worst hold port is u_a/ec_data[16].
 The scan links from ``u_a`` to ``u_b`` are given in the Integration notes
 (Chaining the two copies). Flat timing of the whole top, paths inside the
-copies included, gives 43.4 ps of setup slack at SS and 9.1 ps of hold slack
+copies included, gives 34.7 ps of setup slack at SS and 3.0 ps of hold slack
 at FF in func, the latter at a boundary port, into the top's own capturing
 register. Slack on paths through the SRAMs rests on their typical views and is
 an estimate.
@@ -557,9 +559,10 @@ the model run`` (and the same for ``u_b``). The second moves both
 clock-to-output arcs of one output by 30 ps. The check then printed
 ``pessimistic by 32.69 ps`` for setup and ``optimistic by 28.96 ps`` for hold
 on rec_data[3] of both copies. Both runs ended with ``port checks differ from
-flat timing`` and exit status 2 from make. The whole sign-off of run
-release-2.0-main plants the first of these faults (``model_arc_dropped``), and
-the check failed on it with ``differ from flat timing``.
+flat timing`` and exit status 2 from make. The whole sign-off of the 1,200 MHz
+grade in run release-3.0-main plants the first of these faults
+(``model_arc_dropped``), and the check failed on it with ``differ from flat
+timing``.
 
 Not checked: the minimum period and pulse width arcs, the pin limits of the
 models, and power, which the models do not contain.

@@ -5,16 +5,14 @@ The block is placed twice on the chip, once per encoder pipeline. Each copy
 is the same hard macro, ``txd``, with its own clocks, resets, sample stream,
 reconstruction port, entropy-coder port, register interface and scan chains.
 
-The present release is 2.0, commit ``c4f4108``, signed off with clk at 1.0 ns
-(``signoff/txd.toml``). Every figure in this chapter is of its layout and of
-the views built from it, and each names its run. Run release-2.0-main built
-the layout and ran the whole sign-off with ``--record``. Run
-release-2.0-clean, ``make release`` in a clean clone of the release commit,
-built the same final DEF, GDS, netlist and SPEF byte for byte and passed the
-whole sign-off, the project's own checks, the model check and the release
-bars. The checkout also holds the constraints and sign-off configuration of
-a 1,200 MHz grade (``signoff/txd_1200.toml``), on which no layout has been
-signed off.
+The present release is 3.0, with version byte 0x30. Its layout is built for
+the 1,200 MHz grade, clk at 833 ps and axi_clk at 1,666 ps
+(``signoff/txd_1200.toml``). The 1,000 MHz bin is the same layout with clk at
+1,000 ps and axi_clk at 2,000 ps (``signoff/txd.toml``), so a copy of either
+speed is the same hard macro. Every figure in this chapter is of that layout
+and of the views built from it, and each names its run. Run release-3.0-main
+built the layout, its views and reports, and ran the whole sign-off of the
+grade and of the bin on it.
 
 ========================================================  ===============================================
 view                                                      used at the chip for
@@ -28,12 +26,19 @@ view                                                      used at the chip for
 ``views/txd_scan.txt``                                    summary of the chains, modes and clock gates
 ``views/txd_power.rpt``                                   power at TT, sustained and idle, by part and
                                                           by SRAM
-``views/vt.rpt``                                          cells by threshold, standard-cell leakage
+``views/vt.rpt``                                          cells by threshold in all and by unit,
+                                                          standard-cell leakage
 ``txd.gds``, ``txd.v``, ``txd.spef``                      GDS merge, flat timing and LVS of the top, from
                                                           ``build/txd/views/`` (not committed)
 ========================================================  ===============================================
 
-The Hand-off views chapter describes how each view is made and checked.
+The Hand-off views chapter describes how each view is made and checked. The
+views are those of the 1,200 MHz grade, and the bin has no views of its own.
+Only the clock period differs between the two, and the port budgets are the
+same in picoseconds, so the 1,200 MHz models, whose arcs do not depend on the
+period, and the written constraints at 833 ps are conservative for a copy run
+at 1,000 MHz. Chip timing of the bin uses the same models with its own
+clocks.
 
 The chip must
 -------------
@@ -49,8 +54,9 @@ item  requirement                                                               
       pads), because the drop rests on it
 4     supply the SRAM layouts in the GDS merge, since the block's GDS holds each   Hand-off views
       SRAM as an empty cell of its LEF size                                        chapter, Views
-5     derive clk and axi_clk from one divider, axi_clk rising on every other clk   Clocks
-      edge, and keep the skew between the two pins of a copy within 10 ps
+5     derive clk (833 ps, or 1,000 ps for the bin) and axi_clk from one divider,   Clocks
+      axi_clk rising on every other clk edge, and keep the skew between the two
+      pins of a copy within 10 ps
 6     time each copy with its models, derated by the block's 5%                    Timing models
 7     run both clocks while either reset is applied, hold rst_n and axi_rst_n      Resets and start-up
       for their minimum lengths, share rst_n with the predictor and the entropy
@@ -73,14 +79,14 @@ signal pins. The 403 signal pins lie on the other three edges, on M4 along
 the west and east edges and on M5 along the north edge, each 0.024 um wide
 and 0.084 um deep. Positions are in block coordinates, from the lower edge of
 the first pin to the upper edge of the last, as read from ``views/txd.lef`` of
-release 2.0.
+run release-3.0-main.
 
 =====  =====  ====  ===============  =================  ======================================
 edge   layer  pins  inputs, outputs  span (um)          ports, span (um)
 =====  =====  ====  ===============  =================  ======================================
-west   M4     201   162, 39          y 44.06 to 90.46   rec_* 44.06 to 47.64, in_* 48.19 to
-                                                        90.46
-east   M4     74    1, 73            y 2.98 to 39.58    ec_*
+west   M4     201   162, 39          y 44.06 to 97.27   rec_* 44.06 to 48.79, in_* 48.86 to
+                                                        97.27
+east   M4     74    1, 73            y 2.78 to 48.22    ec_*
 north  M5     128   79, 49           x 28.03 to 171.38  scan_* 28.03 to 76.92, clk 80.45 to
                                                         80.47, rst_n, axi_rst_n and axi_clk
                                                         94.18 to 94.39, other axi_* 136.42 to
@@ -129,7 +135,7 @@ layer is cut back by the layer's spacing, 0.024 um on both sides of the pin
 and past its inner end, so that the chip can reach the pin along its own
 track from the block edge. clk and axi_clk are declared USE CLOCK, and the
 other signal pins USE SIGNAL. No shape of the abstract or of the GDS lies
-outside the outline (read-back of run release-2.0-main).
+outside the outline (read-back of run release-3.0-main).
 
 Chip cells and chip supply straps are kept 1.08 um (four rows) from the
 outline on all sides. This is the halo that the block keeps around its own
@@ -189,39 +195,42 @@ both, which puts the block's origin on every point of a 25 um grid laid over
 the array. In MX, MY and R180 the lower left corner of the placed outline
 lies on a corner of the array's cells, with VDD or VSS in the first cell, and
 a copy mirrored east to west is moved 0.642 um east of that corner
-(Orientation). The drop is computed at TT with the workload's activity and
-3 mW for each SRAM on top of its Liberty power. The limit is 3% on each rail,
+(Orientation). The drop is computed at TT with the workload's activity at
+833 ps and 3.6 mW for each SRAM on top of its Liberty power, the 3 mW of an
+active SRAM at 1,000 MHz scaled with the clock. The limit is 3% on each rail,
 the block's share of the chip's budget.
 
 ================================  ===========  ================
 alignment                         feed points  drop, VDD / VSS
                                   VDD / VSS
 ================================  ===========  ================
-R0, VDD at (25, 25)               20 / 20      1.897 / 2.109%
-R0, VSS at (25, 25)               20 / 20      2.138 / 1.894%
-R0, VDD at (25, 25), +25 x        23 / 24      1.585 / 1.819%
-R0, VSS at (25, 25), +25 x        23 / 24      1.897 / 1.579%
-R0, VDD at (25, 25), +25 y        26 / 33      1.612 / 1.688%
-R0, VSS at (25, 25), +25 y        34 / 27      1.722 / 1.588%
-R0, VDD at (25, 25), +25 x +25 y  32 / 38      1.681 / 1.554%
-R0, VSS at (25, 25), +25 x +25 y  37 / 34      1.557 / 1.649%
-MX, VDD at (25, 25)               20 / 20      2.401 / 1.983%
-MX, VSS at (25, 25)               20 / 20      2.017 / 2.287%
-MY, VDD at (25, 25)               22 / 23      1.599 / 1.841%
-MY, VSS at (25, 25)               22 / 23      1.958 / 1.630%
-R180, VDD at (25, 25)             22 / 23      2.161 / 1.735%
-R180, VSS at (25, 25)             22 / 23      1.745 / 1.968%
+R0, VDD at (25, 25)               20 / 20      2.271 / 2.542%
+R0, VSS at (25, 25)               20 / 20      2.576 / 2.268%
+R0, VDD at (25, 25), +25 x        23 / 24      1.891 / 2.190%
+R0, VSS at (25, 25), +25 x        23 / 24      2.285 / 1.883%
+R0, VDD at (25, 25), +25 y        26 / 33      1.936 / 2.023%
+R0, VSS at (25, 25), +25 y        34 / 27      2.063 / 1.907%
+R0, VDD at (25, 25), +25 x +25 y  32 / 38      2.014 / 1.858%
+R0, VSS at (25, 25), +25 x +25 y  37 / 34      1.861 / 1.974%
+MX, VDD at (25, 25)               20 / 20      2.895 / 2.375%
+MX, VSS at (25, 25)               20 / 20      2.415 / 2.758%
+MY, VDD at (25, 25)               22 / 23      1.908 / 2.218%
+MY, VSS at (25, 25)               22 / 23      2.358 / 1.945%
+R180, VDD at (25, 25)             22 / 23      2.601 / 2.076%
+R180, VSS at (25, 25)             22 / 23      2.088 / 2.369%
 ================================  ===========  ================
 
 The figures are those of ``make ir-phases`` on the layout of run
-release-2.0-main. Every alignment is within the limit. The worst is MX with
-VDD at (25, 25), 2.401% (16.8 mV) at the supply pins of u_inbuf0, and the
-worst point of every run lies at the supply pins of an SRAM. The first row is
-sign-off's own drop, 13.3 mV on VDD at u_rec_dct and 14.8 mV on VSS at
-u_inbuf0. Alignments between the points of the table were not run. With
-both copies in R0 and each origin on the 25 um grid, the origins differ by a
-multiple of 25 um in x and in y, and every such step gives each copy one of
-the alignments of the table, so the drop sets no other limit on the step.
+release-3.0-main. Every alignment is within the limit. The worst is MX with
+VDD at (25, 25), 2.895% (20.3 mV) at the supply pins of u_inbuf0, 0.105
+points under the limit, and the worst point of every run lies at the supply
+pins of an SRAM. The first row is sign-off's own drop, 15.9 mV on VDD at
+u_rec_dct and 17.8 mV on VSS at u_inbuf0. The bin's sign-off on the same
+layout, with 3 mW for each SRAM, gives 1.901% on VDD and 2.128% on VSS in
+that alignment. Alignments between the points of the table were not run.
+With both copies in R0 and each origin on the 25 um grid, the origins differ
+by a multiple of 25 um in x and in y, and every such step gives each copy one
+of the alignments of the table, so the drop sets no other limit on the step.
 
 Clocks
 ------
@@ -229,9 +238,9 @@ Clocks
 ==========  ==========  ===========================  =================  ===============================
 clock       pin         functional                   scan shift         pin load, SS / FF
 ==========  ==========  ===========================  =================  ===============================
-clk         clk         1.0 ns                       10 ns              2.449 / 2.906 fF
-axi_clk     axi_clk     2.0 ns, clk divided by 2     10 ns, the same    0.752 / 0.830 fF
-                                                     edges as clk
+clk         clk         833 ps (bin 1,000 ps)        10 ns              2.479 / 2.936 fF
+axi_clk     axi_clk     1,666 ps (bin 2,000 ps),     10 ns, the same    0.863 / 0.941 fF
+                        clk divided by 2             edges as clk
 ==========  ==========  ===========================  =================  ===============================
 
 clk and axi_clk must come from one divider, with axi_clk rising on every
@@ -246,44 +255,45 @@ skew itself. In scan shift both pins carry the 100 MHz test clock with the
 same edges.
 
 Each clock pin drives one buffer placed beside it, which drives the wire to
-its tree's root: a BUFx12f on clk, and on axi_clk a BUFx4 delay cell ahead of
-a BUFx10. The pin loads are those of ``views/txd_ss.lib`` and
-``views/txd_ff.lib``, of which 0.191 fF on clk and 0.227 fF on axi_clk are
-wire. The clk pin loads its driver about 3.3 times as much as the axi_clk pin
-at SS and 3.5 times at FF, so equal drivers do not give equal arrival (the
+its tree's root: a BUFx12f on clk, and on axi_clk two BUFx4 delay cells ahead
+of a BUFx10. The pin loads are those of ``views/txd_ss.lib`` and
+``views/txd_ff.lib``, of which 0.221 fF on clk and 0.338 fF on axi_clk are
+wire. The clk pin loads its driver about 2.9 times as much as the axi_clk pin
+at SS and 3.1 times at FF, so equal drivers do not give equal arrival (the
 model check's top shows it), and the chip's clock tree must balance the two
 pins.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The models give the earliest and latest clock arrival at the block's
-registers and SRAMs as minimum and maximum clock tree path arcs, the mean
-register arrival as the pin attribute ``register_insertion_mean``, and on clk
-the arrivals at the seven SRAM clock pins as ``macro_insertion_min``,
-``macro_insertion_mean`` and ``macro_insertion_max``. All are taken from an ideal edge at the pin without
-derate, so chip timing applies its own derates. The figures are the rising
-values at zero transition in ``views/txd_ss.lib`` and ``views/txd_ff.lib`` of
-release 2.0, and the shift models give the same. Each 10 ps of transition at
-the pin adds about 3 ps at SS and 2 ps at FF over the first 20 ps.
+The models give the earliest and latest clock arrival at the block's registers
+and SRAMs as minimum and maximum clock tree path arcs, the mean register
+arrival as the pin attribute ``register_insertion_mean``, and on clk the
+arrivals at the seven SRAM clock pins as ``macro_insertion_min``,
+``macro_insertion_mean`` and ``macro_insertion_max``. All are taken from an
+ideal edge at the pin without derate, so chip timing applies its own derates.
+The figures are the rising values at zero transition in ``views/txd_ss.lib``
+and ``views/txd_ff.lib`` of run release-3.0-main, and the shift models give
+the same. Each 10 ps of transition at the pin adds about 3 ps at SS and 2 ps
+at FF over the first 20 ps.
 
 ======  ==========  ==========  ====================  =====================
 corner  clock       registers   registers, min /      SRAMs, min / mean /
                                 mean / max            max
 ======  ==========  ==========  ====================  =====================
-SS      clk         5,838       191.01 / 202.78 /     196.35 / 206.35 /
-                                216.89 ps             215.62 ps
-SS      axi_clk     889         196.92 / 207.59 /
-                                219.29 ps
-FF      clk         5,838       109.65 / 116.63 /     115.85 / 121.16 /
-                                128.58 ps             126.38 ps
-FF      axi_clk     889         112.91 / 118.77 /
-                                124.28 ps
+SS      clk         5,838       191.08 / 203.25 /     198.25 / 206.29 /
+                                214.70 ps             214.01 ps
+SS      axi_clk     889         201.12 / 211.94 /
+                                220.60 ps
+FF      clk         5,838       109.88 / 118.40 /     116.15 / 120.18 /
+                                128.27 ps             124.17 ps
+FF      axi_clk     889         116.29 / 121.04 /
+                                131.16 ps
 ======  ==========  ==========  ====================  =====================
 
 With the constraints' driver (BUFx4_ASAP7_75t_R) on each pin, the sign-off
-command of run release-2.0-main gives mean arrivals of 213.7 ps on clk and
-214.8 ps on axi_clk at SS, and 121.7 ps and 122.3 ps at FF.
+command of run release-3.0-main gives mean arrivals of 214.2 ps on clk and
+216.7 ps on axi_clk at SS, and 123.6 ps and 123.3 ps at FF.
 
 Clock pin skew
 ~~~~~~~~~~~~~~
@@ -303,24 +313,28 @@ block, and at FF also with the ports.
 corner  late clock  inside,        path that fails 0.1 ps above the largest     with ports,
                     largest pass   pass, inside                                 largest pass
 ======  ==========  =============  ===========================================  ===================
-SS      axi_clk     103.9 ps       hold, u_select.count_dct[10] to              90.8 ps func,
-                                   u_regs.read_data[10]                         103.9 ps shift
-SS      clk         123.9 ps       hold, u_rate_wht.entry[28][1] to             123.9 ps
-                                   u_wht.cost[1][1]
-FF      axi_clk     41.8 ps        hold, u_select.count_dct[10] to              41.8 ps
-                                   u_regs.read_data[10]
-FF      clk         53.8 ps        hold, u_rate_dct.entry[27][4] to             53.8 ps
-                                   u_dct.u_quant.cost[1][4]
+SS      axi_clk     97.8 ps        hold, u_select.count_idtx[5] to              76.8 ps func,
+                                   u_regs.read_data[5]                          97.8 ps shift
+SS      clk         121.2 ps       setup (func), u_rst_sync_core.sync_stage3    121.2 ps func,
+                                   to u_regs.read_data[12]                      144.5 ps shift
+FF      axi_clk     40.2 ps        hold, u_select.count_idtx[5] to              40.2 ps
+                                   u_regs.read_data[5]
+FF      clk         61.1 ps        hold, u_regs.count_clear[1] to               61.1 ps
+                                   u_select.count_idtx[13]
 ======  ==========  =============  ===========================================  ===================
 
-The figures are those of run release-2.0-main. Up to the 10 ps of the
+The figures are those of ``make clock-margin`` in run release-3.0-main, the
+smaller of the two modes where they differ. Up to the 10 ps of the
 constraints the block keeps its signed-off slack. Beyond them the first path
-between the clocks fails above 41.8 ps with axi_clk late and above 53.8 ps
-with clk late, both hold paths at FF. Counting the port paths gives the same
-limits, because the flow keeps 25 ps of hold margin on the scan inputs (Clock
-tree chapter, Repair margins). At SS with the ports the first failure with
-axi_clk late is the setup path from ``u_regs.table_request`` to in_ready in
-the functional mode.
+between the clocks fails above 40.2 ps with axi_clk late and above 61.1 ps
+with clk late, both hold paths at FF in both modes. Counting the port paths
+gives the same limits, because the flow keeps 25 ps of hold margin on the
+scan inputs (Clock tree chapter, Repair margins). At SS with the ports the
+first failure with axi_clk late is the setup path from
+``u_rst_sync_axi.sync_stage3`` to in_ready in the functional mode. With clk
+late at SS the functional mode fails first on the setup path from the core
+reset synchronizer to the register file, and the shift mode on the hold path
+of the FF row at 144.5 ps.
 
 Resets and start-up
 -------------------
@@ -363,8 +377,10 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the block's registers of the
-clock given, and all minimum delays are 0. The figures are in the sign-off
-limits (``signoff/txd.limits.toml``) and ``constraints/txd_func.sdc``.
+clock given, and all minimum delays are 0. They are the same in picoseconds
+at the grade and at the bin. The figures are in the sign-off limits
+(``signoff/txd_1200.limits.toml`` and ``signoff/txd.limits.toml``) and
+``constraints/txd_func.sdc``.
 
 ============================  ========  ============  ============  ======
 ports                         clock     input delay   output delay  edge
@@ -387,8 +403,9 @@ BUFx4_ASAP7_75t_R and every output to carry 10 fF.
 
 rst_n and axi_rst_n are asynchronous and have no port budget. Each reaches
 only the first stage of its synchronizer through its port buffer, bounded to
-one period of its clock from the mean clock arrival (1,000 ps and 2,000 ps in
-release 2.0, with clock latency ignored), and has no hold check.
+one period of its clock from the mean clock arrival (833 ps and 1,666 ps at
+the grade, 1,000 ps and 2,000 ps at the bin, with clock latency ignored), and
+has no hold check.
 
 Timing models
 -------------
@@ -412,8 +429,8 @@ block's internal paths into and out of its SRAMs, which the models hide, are
 timed on the kit's typical-only SRAM views with a 10% derate, so the block's
 slack on them is an estimate.
 
-The model check held every one of the 790 boundary ports within its bounds
-on release 2.0 (run release-2.0-main), and the Hand-off views chapter gives
+The model check of run release-3.0-main held every one of the 790 boundary
+ports within its bounds, and the Hand-off views chapter gives
 its results.
 
 Scan
@@ -451,20 +468,21 @@ chain  clock     flops  polarity       spare  clock gates (flops on the root)
 =====  ========  =====  =============  =====  ==================================
 0      axi_clk   886    non-inverting  16     register file, three rate tables,
                                               root (24)
-1      clk       833    inverting      4      input, IDTX, root (169)
-2      clk       834    non-inverting  3      input, DCT_DCT, IDTX, WHT, root (7)
-3      clk       833    inverting      11     input, DCT_DCT, IDTX, WHT, root
+1      clk       833    inverting      4      input, IDTX, root (165)
+2      clk       834    non-inverting  8      input, DCT_DCT, IDTX, WHT, root
+                                              (11)
+3      clk       833    inverting      6      input, DCT_DCT, IDTX, WHT, root
+                                              (13)
+4      clk       834    non-inverting  8      all six unit gates on clk, root
                                               (12)
-4      clk       834    non-inverting  4      input, DCT_DCT, IDTX, WHT, output,
-                                              root (6)
-5      clk       833    inverting      9      all six unit gates on clk, root
-                                              (12)
-6      clk       834    non-inverting  6      DCT_DCT, select, output, root (7)
-7      clk       834    non-inverting  7      select, output, root (7)
+5      clk       833    inverting      6      all six unit gates on clk, root
+                                              (6)
+6      clk       834    non-inverting  8      DCT_DCT, select, output, root (9)
+7      clk       834    non-inverting  4      select, output, root (4)
 =====  ========  =====  =============  =====  ==================================
 
-The figures are those of ``views/txd_scan.txt`` and the final netlist of
-release 2.0 (run release-2.0-main). The chains hold 6,721 flops and their
+The figures are those of ``views/txd_scan.txt`` and the final netlist of run
+release-3.0-main. The chains hold 6,721 flops and their
 lengths lie within 6.0% of each other. No chain crosses between clocks, and
 there are no lock-up latches. The root flops of each chain include its spare
 flops. scan_in[0] and scan_out[0] are timed against axi_clk in the shift
@@ -477,11 +495,10 @@ When scan_out[k] of one copy drives scan_in[k] of the other, the chip has
 eight chains of 1,666 to 1,772 flops, and each of them is non-inverting, since
 the two halves of a chain have the same polarity. Chain 0 then runs from
 axi_clk flops to axi_clk flops, the others from clk to clk. The link is timed
-by the shift models. In the model check of run release-2.0-main, with the pins
-joined directly and without lock-up latches, the links had at least 9,404.0 ps
-of setup slack at SS and 306.4 ps (SS) and 143.8 ps (FF) of hold slack, and
-their models agreed with flat timing within 0.53 ps. The chip must time the
-links with the skew of its test clock between the two copies.
+by the shift models. In the model check of run release-3.0-main, with the pins joined directly and without lock-up latches, the links had at
+least 9,412.2 ps of setup slack at SS and 316.9 ps (SS) and 150.2 ps (FF) of
+hold slack, and their models agreed with flat timing within 0.49 ps. The chip
+must time the links with the skew of its test clock between the two copies.
 
 Leaving scan
 ~~~~~~~~~~~~
@@ -498,27 +515,27 @@ defined meaning and the predictor and the entropy coder must ignore them
 Power
 -----
 
-Power of one copy at TT (0.70 V, 25 C), from ``views/txd_power.rpt`` of
-release 2.0 (run release-2.0-main). The sustained window paces one block
-every 8 cycles over the 12 contexts, and the idle window has no blocks
-(Hand-off views chapter, Power report). The last column is sign-off's
-average over the whole workload run, which adds 3 mW to each SRAM.
+Power of one copy at TT (0.70 V, 25 C) with clk at 833 ps, from
+``views/txd_power.rpt`` of run release-3.0-main. The sustained window paces
+one block every 8 cycles over the 12 contexts, and the idle window has no
+blocks (Hand-off views chapter, Power report). The last column is sign-off's
+average over the whole workload run, which adds 3.6 mW to each SRAM.
 
 ==========================  ============  ============  ============
 part                        sustained     idle          sign-off
 ==========================  ============  ============  ============
-SRAMs (7)                   13.995 mW     0.902 mW      31.493 mW
-clock network (288 cells)   3.568 mW      0.436 mW      2.928 mW
-of which clock nets         2.389 mW      0.226 mW
-registers (6,739)           7.792 mW      0.255 mW      6.394 mW
-other logic (32,236)        4.424 mW      0.005 mW      3.457 mW
-standard cells (39,263)     15.784 mW     0.696 mW      12.779 mW
-total                       29.779 mW     1.598 mW      44.272 mW
+SRAMs (7)                   16.731 mW     0.902 mW      37.655 mW
+clock network (303 cells)   4.356 mW      0.471 mW      3.561 mW
+of which clock nets         2.892 mW      0.258 mW
+registers (6,739)           9.473 mW      0.313 mW      7.768 mW
+other logic (32,337)        5.573 mW      0.022 mW      4.355 mW
+standard cells (39,379)     19.402 mW     0.806 mW      15.684 mW
+total                       36.133 mW     1.708 mW      53.339 mW
 ==========================  ============  ============  ============
 
-Idle standard-cell power is 4.4% of the sustained figure and idle power of
-the whole block 5.4%, against the block's limit of 15% on each. Of the
-1.598 mW of an idle copy, 0.902 mW is SRAM leakage, because each SRAM sits
+Idle standard-cell power is 4.2% of the sustained figure and idle power of
+the whole block 4.7%, against the block's limit of 15% on each. Of the
+1.708 mW of an idle copy, 0.902 mW is SRAM leakage, because each SRAM sits
 behind its own clock gate, opened by its chip enable in the cycle of an
 access, and its clock pin does not toggle in the idle window. The view gives
 the power of each SRAM. The registers include the 60 spare flops, which run
@@ -526,56 +543,106 @@ on the free-running clocks, and the 12 spare clock gates, which drive no
 load. The SRAM figures rest on the kit's typical-only SRAM Liberty and are
 estimates.
 
+The bin has no power view of its own. The same report made with the bin's
+design file, clk at 1 ns, on the same layout (run release-3.0-main) gives:
+
+==========================  ============  ============  ============
+1,000 MHz bin               sustained     idle          sign-off
+==========================  ============  ============  ============
+SRAMs (7)                   14.098 mW     0.902 mW      31.538 mW
+standard cells (39,379)     16.172 mW     0.677 mW      13.086 mW
+total                       30.269 mW     1.579 mW      44.624 mW
+==========================  ============  ============  ============
+
+The idle ratios are 4.2% for the standard cells and 5.2% for the whole
+block. Sign-off's figure of the bin adds 3 mW to each SRAM.
+
 The static drop is given under Bump alignment. It was computed with each
-SRAM at its Liberty power and the 3 mW of the limits, and the 20 feed points
-of each net under Supply as the only sources.
+SRAM at its Liberty power and the 3.6 mW of the grade's limits, and the feed
+points of each net under Supply as the only sources.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-The base layers carry 614 spare cells in 30 groups near the cells of each
-unit, with spare flops on the free-running clocks and spare clock gates
-(Floorplan chapter, Spare cells). Release 2.0 has used no spare. Each bit of
-the version byte has its own TIEHI and TIELO and a buffer whose input sits on
-the net of the tie that gives the bit's value (Interface chapter, Register
-interface), so a later stepping flips a bit by one pin move on M2 and M3. In
-run trial-2.0 ``make trial`` flipped all eight bits of release 2.0 (0x20 to
-0xDF) by metal alone, with every cell as placed, every base layer of the GDS
-equal and at most 3.15 ps of setup lost in the fan-out, and its sign-off
-passed with ``[frozen]`` (Own sign-off checks chapter, Metal-only stepping).
-The trial is a record and no release.
+The base layers carry 616 spare cells: 30 groups near the cells of each
+unit, with spare flops on the free-running clocks, spare clock gates and one
+reset inverter for each clock domain (Floorplan chapter, Spare cells).
+Release 3.0 has used no spare. Each bit of the version byte has its own TIEHI
+and TIELO beside a buffer whose input sits on the net of the tie that gives
+the bit's value (Interface chapter, Register interface), so a later stepping
+flips a bit by one short pin move on M2 and M3. ``make trial`` flips all
+eight bits (0x30 to 0xCF) on the routed layout by metal alone and signs the
+result off against the base (Own sign-off checks chapter, Metal-only
+stepping). Such a trial is a record and no release.
 
 Sign-off and open items
 -----------------------
 
-Release 2.0 has 34,416 cells after synthesis and 39,263 placed cells. The
-whole sign-off passed on it in run release-2.0-main (SIGNOFF PASS, 30 checks,
-nine planted faults caught, the record written) and in run release-2.0-clean
-(SIGNOFF PASS, 31 checks with the record, and the release bars with the tenth
-fault). The frozen check does not apply, because release 2.0 has new base
-layers, and neither do antenna and levels. The worst slacks are +48.5 ps of
-setup (func SS, inside ``u_dct.u_inv_row``) and +11.6 ps of hold (func and
-shift FF, into an SI pin in ``u_input``).
+Release 3.0 has 34,294 cells after synthesis (sign-off counts 34,287 without
+the seven SRAMs) and 39,379 placed cells. In run release-3.0-main the whole
+sign-off passed on the layout at the grade (SIGNOFF PASS txd_1200, 30 checks)
+and at the bin (SIGNOFF PASS txd, 30 checks), and each caught the ten planted
+faults of a run without ``--release``. The frozen check does not apply,
+because release 3.0 has new base layers, and neither do antenna and levels.
+The release bars, which plant the eleventh fault, were not part of these
+runs.
+
+============================  ======================  ======================
+sign-off figure               1,200 MHz (txd_1200)    1,000 MHz (txd)
+============================  ======================  ======================
+worst setup, func SS          +38.7 ps                +205.7 ps
+worst output setup, func SS   +50.8 ps                +217.8 ps
+worst setup, shift SS         +733.0 ps               +733.0 ps
+worst hold, FF                +10.5 ps                +10.5 ps
+power, workload run           53.339 mW               44.624 mW
+drop at R0, VDD / VSS         2.271 / 2.542%          1.901 / 2.128%
+============================  ======================  ======================
+
+At both speeds the worst setup path runs from ``u_input.active_row[1][64]``
+to ``u_dct.u_fwd.column_major[0][8]``, the worst output path ends at in_ready,
+and the worst hold path runs from in_desc[0] to ``u_input.cap_desc[0]`` in
+both modes. Hold does not depend on the period, so the two speeds give the
+same hold figures.
+
+Slack by kind of path at 833 ps, from ``make path-kinds`` on the final
+netlist and SPEF of run release-3.0-main (Own sign-off checks chapter, Slack
+by kind of path), in ps:
+
+===========  ========  ========  ========  ========  ========  ========
+mode,        setup                         hold
+corner       register  input     output    register  input     output
+===========  ========  ========  ========  ========  ========  ========
+func, SS     +36.8     +41.3     +52.8     +28.0     +49.6     +134.0
+func, TT     +249.4    +141.2    +125.6    +18.8     +25.9     +88.0
+func, FF     +346.3    +188.6    +161.3    +11.3     +11.9     +61.8
+shift, SS    +9,125.4  +733.0    +6,549.6  +28.0     +49.6     +134.0
+shift, TT    +9,412.7  +807.9    +6,683.6  +18.8     +25.9     +88.0
+shift, FF    +9,513.3  +850.0    +6,758.8  +11.3     +11.9     +61.8
+===========  ========  ========  ========  ========  ========  ========
+
+No endpoint fails and no path runs from an input to an output. The worst
+register setup path at SS runs inside the DCT_DCT lane's forward transform
+(``u_dct.u_fwd.coef_even[8]`` to ``u_dct.u_quant.product_high[0][16]``), the
+worst output path to in_ready, and the worst hold paths at FF are a scan link
+in the selector and the input port in_desc[0]. Release 2.0's figures stand in
+the run record Release 2.0 (Slack by kind of path, 1.2 against 2.0).
 
 These are open or unchecked:
 
 - No timing of the real chip top with the two copies has been run, and the
   skew between the clk and axi_clk pins is a requirement that the block
   cannot check.
-- The sign-off command's DRC deck runs on 40 of the die's 198 windows a draw.
-  30 draws (the default one and seeds 1 to 25, 27, 29, 31 and 33) covered 150
-  windows with no marker beyond the rules that stock blocks also break. The
-  other 48 windows rest on the flow's own deck, run on exactly those windows
-  as a stand-in, whose markers outside the macros fall in stock rules but for
-  the latch-up rule ACTIVE.LUP.1. With a 32 um halo window (16,9) had no such
-  marker, and windows (14,6) and (9,10) timed out and stay unchecked for that
-  rule (run record Release 2.0, DRC coverage).
-- The RTL comparison is not a full proof. 596 of its 20,655 compare points
-  (the dequantizer's product bits) rest on 64 random runs of 20,000 cycles.
+- Sign-off's drc check ran the deck on 40 of the die's 198 windows, its
+  default draw, with no marker beyond the 22 rules that stock blocks also
+  break (74,360 markers). Other draws, the stand-in on the windows that no
+  draw reaches, and the latch-up rule ACTIVE.LUP.1 run alone over the whole
+  GDS are open (Design review, H24).
+- The RTL comparison is not a full proof. 631 of its 20,657 compare points
+  (the dequantizer's product bits) rest on 20,000 random cycles.
 - LVS and the equivalence proof treat the SRAMs as black boxes.
 - The SRAM views are typical only, so timing, power and drop on the SRAMs
   are estimates, the hold slack at the SRAM inputs at FF among them, at
-  least +25.0 ps (u_lvl_idtx, ``make macro-hold``).
+  least +25.1 ps (u_rec_dct, ``make macro-hold`` of run release-3.0-main).
 - The kit defines no antenna rules, and the abstract has no antenna data.
 - scan_en has no arc in either model, so its switch between shift and
   capture is untimed at the block's pins, and the sequence for leaving scan
