@@ -47,8 +47,8 @@ For a placed layout, ``make own-checks NETLIST=build/txd/place/txd.v
 DEF=build/txd/place/txd.def SPEF=`` runs the same checks with parasitics
 estimated from placement.
 
-On the final layout of release 2.0 (run release-2.0-clean) every check
-passed with these figures:
+On the final netlist, DEF and SPEF of run release-3.0-main the six checks of
+the layout passed with these figures:
 
 ======================  ==================================================================
 check                   result
@@ -58,12 +58,16 @@ check                   result
 ``check-reset``         37 unknown control output samples while the pins were low, none in
                         the 200 clk cycles after release
 ``check-idle-power``    both ratios within 15% (figures in the Integration notes, Power)
-``check-vt``            RVT 35,842 (91.3%), LVT 3,421 (8.7%), SLVT 0 of 39,263 cells
-``check-spares``        614 spares listed and sound, the counts of 10 units and 2 clocks as
-                        the rule gives
+``check-vt``            RVT 33,137 (84.1%), LVT 3,635 (9.2%), SLVT 2,607 (6.6%) of 39,379
+                        cells
+``check-spares``        616 spares listed and sound, the counts of 10 units and 2 clocks as
+                        listed, each version tie 0.12 to 0.29 um from its buffer's input
 ``check-sram-reads``    960 reconstruction and 960 level beats of the workload run, 0
                         unknown, all seven macros read and reads expired in each
 ======================  ==================================================================
+
+The two checks of the RTL do not depend on the layout, and the Verification
+chapter gives their runs.
 
 Netlist simulation
 ------------------
@@ -465,12 +469,33 @@ finish, and when a window gives no report or a report without rules, and it
 was seen to fail on each of these.
 
 The halo is too short for the latch-up rule ACTIVE.LUP.1, which reaches 30 um,
-so a window that shows it is run again with ``--halo 32``, and a run that
-times out leaves the window unchecked for that rule (Integration notes,
-Sign-off and open items). A marker that runs the whole width of the die, such
+so a clip without a tap cell can show markers that the whole layout does not
+have. That rule is checked over the whole GDS instead (Latch-up rule). A marker that runs the whole width of the die, such
 as those of M8.S.7, counts once in every window that it crosses. At the edges
 of the macros their own signal pins lie 24 nm from their supply stripes and
 break M4.S.2 and M4.S.3, which the column of markers over macros shows.
+
+Latch-up rule
+~~~~~~~~~~~~~
+
+``make drc-latchup`` (``scripts/drc_latchup.py``) copies the two lines of
+ACTIVE.LUP.1 and their input layers from the platform's deck at run time and
+runs each flat over the whole final GDS, in a process of its own and without
+a time-out. The lines mark only a cluster of devices that holds no tie, so
+the script also measures, for every device, the distance to the nearest tie
+in its own well (the N-well of a PMOS device, the substrate for NMOS), and
+reads each marker and each device beyond 30 um at its window, cell and
+nearest tap cell. It fails on any marker, on any device beyond 30 um, on a
+missing layout, DEF or deck, and when a deck run cannot start, exits with an
+error or does not finish. It was seen to fail on a GDS with four tap cells
+taken out (``scripts/drc_latchup_plant.py``), whose devices the deck's lines
+did not mark but the survey found up to 62.25 um from a tie, and on a clip
+without a tap cell (run record Latch-up rule on the release 2.0 layout).
+
+On the GDS of run release-3.0-main it was clean, with the two lines running
+1,612 and 2,161 s side by side: 0 markers, 68,878 NMOS and 75,593 PMOS
+devices, the farthest 12.40 um (NMOS) and 16.18 um (PMOS) from a tie in its
+well, and 2,542 tap cells.
 
 Metal-only stepping
 ~~~~~~~~~~~~~~~~~~~

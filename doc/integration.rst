@@ -634,9 +634,11 @@ These are open or unchecked:
   cannot check.
 - Sign-off's drc check ran the deck on 40 of the die's 198 windows, its
   default draw, with no marker beyond the 22 rules that stock blocks also
-  break (74,360 markers). Other draws, the stand-in on the windows that no
-  draw reaches, and the latch-up rule ACTIVE.LUP.1 run alone over the whole
-  GDS are open (Design review, H24).
+  break (74,360 markers). The other windows are left to draws at other seeds
+  and to the flow's deck as a stand-in (Own sign-off checks chapter, DRC
+  draws), whose coverage of this layout is not given here. The latch-up rule
+  ACTIVE.LUP.1, run alone over the whole GDS, was clean (Own sign-off checks
+  chapter, Latch-up rule).
 - The RTL comparison is not a full proof. 631 of its 20,657 compare points
   (the dequantizer's product bits) rest on 20,000 random cycles.
 - LVS and the equivalence proof treat the SRAMs as black boxes.
