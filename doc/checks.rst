@@ -470,10 +470,11 @@ was seen to fail on each of these.
 
 The halo is too short for the latch-up rule ACTIVE.LUP.1, which reaches 30 um,
 so a clip without a tap cell can show markers that the whole layout does not
-have. That rule is checked over the whole GDS instead (Latch-up rule). A marker that runs the whole width of the die, such
-as those of M8.S.7, counts once in every window that it crosses. At the edges
-of the macros their own signal pins lie 24 nm from their supply stripes and
-break M4.S.2 and M4.S.3, which the column of markers over macros shows.
+have. That rule is checked over the whole GDS instead (Latch-up rule). A
+marker that runs the whole width of the die, such as those of M8.S.7, counts
+once in every window that it crosses. At the edges of the macros their own
+signal pins lie 24 nm from their supply stripes and break M4.S.2 and M4.S.3,
+which the column of markers over macros shows.
 
 Latch-up rule
 ~~~~~~~~~~~~~

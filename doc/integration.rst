@@ -324,17 +324,16 @@ FF      clk         61.1 ps        hold, u_regs.count_clear[1] to               
 ======  ==========  =============  ===========================================  ===================
 
 The figures are those of ``make clock-margin`` in run release-3.0-main, the
-smaller of the two modes where they differ. Up to the 10 ps of the
-constraints the block keeps its signed-off slack. Beyond them the first path
-between the clocks fails above 40.2 ps with axi_clk late and above 61.1 ps
-with clk late, both hold paths at FF in both modes. Counting the port paths
-gives the same limits, because the flow keeps 25 ps of hold margin on the
-scan inputs (Clock tree chapter, Repair margins). At SS with the ports the
-first failure with axi_clk late is the setup path from
-``u_rst_sync_axi.sync_stage3`` to in_ready in the functional mode. With clk
-late at SS the functional mode fails first on the setup path from the core
-reset synchronizer to the register file, and the shift mode on the hold path
-of the FF row at 144.5 ps.
+smaller of the two modes where they differ. Up to the 10 ps of the constraints
+the block keeps its signed-off slack. Beyond them the first path between the
+clocks fails above 40.2 ps with axi_clk late and above 61.1 ps with clk late,
+both hold paths at FF in both modes. Counting the port paths gives the same
+limits, because the flow keeps 25 ps of hold margin on the scan inputs (Clock
+tree chapter, Repair margins). At SS with the ports the first failure with
+axi_clk late is the setup path from ``u_rst_sync_axi.sync_stage3`` to in_ready
+in the functional mode. With clk late at SS the functional mode fails first on
+the setup path from the core reset synchronizer to the register file, and the
+shift mode on the hold path of the FF row at 144.5 ps.
 
 Resets and start-up
 -------------------
@@ -430,8 +429,7 @@ timed on the kit's typical-only SRAM views with a 10% derate, so the block's
 slack on them is an estimate.
 
 The model check of run release-3.0-main held every one of the 790 boundary
-ports within its bounds, and the Hand-off views chapter gives
-its results.
+ports within its bounds, and the Hand-off views chapter gives its results.
 
 Scan
 ----
@@ -482,11 +480,11 @@ chain  clock     flops  polarity       spare  clock gates (flops on the root)
 =====  ========  =====  =============  =====  ==================================
 
 The figures are those of ``views/txd_scan.txt`` and the final netlist of run
-release-3.0-main. The chains hold 6,721 flops and their
-lengths lie within 6.0% of each other. No chain crosses between clocks, and
-there are no lock-up latches. The root flops of each chain include its spare
-flops. scan_in[0] and scan_out[0] are timed against axi_clk in the shift
-models, the other scan pins against clk.
+release-3.0-main. The chains hold 6,721 flops and their lengths lie within
+6.0% of each other. No chain crosses between clocks, and there are no lock-up
+latches. The root flops of each chain include its spare flops. scan_in[0] and
+scan_out[0] are timed against axi_clk in the shift models, the other scan pins
+against clk.
 
 Chaining the two copies
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -495,10 +493,11 @@ When scan_out[k] of one copy drives scan_in[k] of the other, the chip has
 eight chains of 1,666 to 1,772 flops, and each of them is non-inverting, since
 the two halves of a chain have the same polarity. Chain 0 then runs from
 axi_clk flops to axi_clk flops, the others from clk to clk. The link is timed
-by the shift models. In the model check of run release-3.0-main, with the pins joined directly and without lock-up latches, the links had at
-least 9,412.2 ps of setup slack at SS and 316.9 ps (SS) and 150.2 ps (FF) of
-hold slack, and their models agreed with flat timing within 0.49 ps. The chip
-must time the links with the skew of its test clock between the two copies.
+by the shift models. In the model check of run release-3.0-main, with the pins
+joined directly and without lock-up latches, the links had at least 9,412.2 ps
+of setup slack at SS and 316.9 ps (SS) and 150.2 ps (FF) of hold slack, and
+their models agreed with flat timing within 0.49 ps. The chip must time the
+links with the skew of its test clock between the two copies.
 
 Leaving scan
 ~~~~~~~~~~~~
