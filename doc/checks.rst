@@ -128,7 +128,8 @@ Reset from unknown state
 
 ``reset_xcheck.py`` runs the harness ``tests/netlist/reset_xcheck_tb.sv``.
 clk runs at 1.0 ns and axi_clk at 2.0 ns, rising with every other clk edge,
-with scan_en and scan_mode low. Both reset pins are low from the start for
+with scan_en and scan_mode low. The netlist is simulated without delays, so
+the harness's period does not need to follow the grade's. Both reset pins are low from the start for
 their minimum lengths (16 clk cycles, which are 8 axi_clk cycles) and are
 released together. in_first and every valid and ready input are held low,
 and every data input and scan_in are unknown throughout.
