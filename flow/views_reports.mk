@@ -37,7 +37,7 @@ $(REPORTS)/scan/shift.txt: $(BUILD)/final/txd.v $(SIM_MODELS) tests/netlist/scan
 	mv $@.new $@
 
 $(VIEWS)/txd_scan.def $(VIEWS)/txd_scan.txt &: $(REPORTS)/scan/shift.txt $(BUILD)/final/txd.v $(BUILD)/final/txd.def \
-  scripts/scan_description.py scripts/scan_shift.py scripts/vt_mix.py
+  scripts/scan_description.py scripts/scan_shift.py scripts/vt_mix.py design.json
 	@mkdir -p $(@D)
 	python3 scripts/scan_description.py --netlist $(BUILD)/final/txd.v --def $(BUILD)/final/txd.def \
 	  $(addprefix --lef ,$(CHECK_LEFS)) --shift-report $(REPORTS)/scan/shift.txt \

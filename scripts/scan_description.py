@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import json
 import hashlib
 import os
 import re
@@ -326,7 +327,9 @@ def main():
     text.append("mode        scan_en  scan_mode  clock pins")
     text.append("shift             1          1  clk and axi_clk on one 100 MHz test clock, the same edges")
     text.append("capture           0          1  test clock pulses of the pattern, timed by no mode of the constraints")
-    text.append("functional        0          0  clk at 1.0 ns, axi_clk at 2.0 ns")
+    with open(os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "design.json")) as handle:
+        clocks = json.load(handle)["clocks"]
+    text.append("functional        0          0  " + ", ".join(f"{clock['port']} at {clock['period_ns']:g} ns" for clock in clocks))
     text.append("")
     text.append(f"{'chain':>5}  {'scan_in':<11} {'scan_out':<11} {'flops':>5} {'shift sim':>9}  {'clock':<8} "
                 f"{'polarity':<13} {'lock-up':>7}  flops by clock gate")
