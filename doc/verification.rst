@@ -352,14 +352,16 @@ netlist that the configuration names. There it failed every run from all
 four starts, with "reconstruction a73789dd, expected c7c7c7c7". Verilator
 fills the model's unknown read data with a constant, and that constant
 differs from every expected row, so the catch does not rest on the
-four-state compares. The fault entry in the sign-off configuration runs
-only ``check-sram-reads``, on a netlist that gatesim does not read.
+four-state compares. Two fault entries in the sign-off configuration plant
+it: ``sram_read_dropped`` in the final netlist, which ``check-sram-reads``
+runs, and ``sram_read_gatesim`` in the synthesized netlist, which sign-off's
+gatesim reads and fails on (runs release-3.0-main, both configurations).
 
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. In
-the sign-off of release 1.0 (run release-main, runs/release_1.0.rst) the bench
+the sign-off of release 1.0 (run release-main, run record Release 1.0) the bench
 caught 29 of the first and 19 of the second. Two survive, and both were shown
 to change no output:
 
@@ -419,9 +421,7 @@ the netlist. Random start states and the netlists are run by sign-off
 (gatesim) with these same runs.
 
 The unknown-output plants run on the RTL only. The four-state runs on the
-routed netlist and the stale-read runs of sign-off's gatesim were made by
-hand on copies, and the sign-off configuration has no fault entry that
-plants the stale read where gatesim reads it. Data outputs
+routed netlist were made by hand on copies. Data outputs
 (rec_data, ec_data and axi_rdata) may be unknown while their valid is low,
 except axi_rdata, which must read 0 then, and the scoreboard does not judge
 them in those cycles.
