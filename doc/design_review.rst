@@ -453,10 +453,16 @@ reads open. Bench runs are named by their ``+test=`` argument
        seldom reach those windows, so a tap-distance fault there could
        reach silicon.
      - serious
-     - open: the latch-up rule run alone over the whole GDS without a
-       time-out, its markers read at their cause, and the DRC row open
-       until that run is clean.
-     - open
+     - ``make drc-latchup`` runs the rule's lines, copied from the deck at
+       run time, flat over the whole GDS without a time-out, and measures
+       every transistor's distance to a tie in its own well, because over a
+       whole die the deck's lines only flag a cluster with no tie at all.
+       The six stand-in markers were cuts of windows without a tap cell.
+     - ``make drc-latchup``: release 2.0 clean (run latchup-2.0, farthest
+       device 12.40 um from a tie against 30 um), release 3.0 clean (run
+       release-3.0-main, 0 markers, farthest 16.18 um); seen to fail on four
+       tap cells removed from one well (247 transistors beyond 30 um), which
+       the deck's own lines missed
    * - H25
      - Only dont_touch holds the version cells, so the tie cell that a bit
        does not use drifts away from its buffer, and a stepping's pin move
