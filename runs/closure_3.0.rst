@@ -18,6 +18,8 @@ together.
 Runs
 ----
 
+Each run is named closure- and the name below, as closure-high-p.
+
 ==========  ======================================  =========  ========  ======  ======  =======  ========  =========
 run         setting                                 synthesis  placed    global  routed  hold FF  cells     wire (um)
                                                     cells      setup     route   setup
@@ -64,6 +66,14 @@ release 2.0 stays.
 No RTL change was needed. The DCT_DCT lane's quantize, dequantize and inverse
 chain did not take more stages, which the 12-context interleave would not
 allow without a new schedule, and the latency stays 41 cycles.
+
+The release layout
+------------------
+
+The release 3.0 layout is the high setting with the present spare script and
+the scan_en repair of the release record. It ended at +36.7 ps at SS and
++11.3 ps at FF on the flow's timer, and sign-off gave +38.7 ps and +10.5 ps
+(run release-3.0-main).
 
 Not run
 -------

@@ -40,3 +40,14 @@ paths-2.0-signoff-spef,ced3f6c,as paths-2.0 with the SPEF of sign-off's own extr
 paths-2.0-833,ced3f6c,slack by kind of path at 833 ps (1200 MHz constraints) on the 2.0 final netlist and SPEF; six timer sessions (make path-kinds),-123.6,-114938.3,12.1,,,5830,39263,timing_plan_3.0.rst
 latchup-2.0,ced3f6c,ACTIVE.LUP.1 alone over the whole release 2.0 GDS (flat; 0 markers in 32 min) and the tie distance of every device (farthest 12.40 um of 30),,,,,0,5830,39263,latchup_2.0.rst
 latchup-flow-833,26a9af1,ACTIVE.LUP.1 alone over the whole GDS of the flow's 833 ps layout (flat; 0 markers in 42 min) and the tie distance of every device (farthest 12.40 um of 30),-6.4,-21.2,13.0,,0,6048,41634,latchup_2.0.rst
+closure-rl,26a9af1,flow to routing at 833 ps with RVT and LVT at medium synthesis effort,-6.4,-21.3,12.3,0,,6047,41634,closure_3.0.rst
+closure-slvt,26a9af1,flow to leakage recovery at 833 ps with RVT LVT and SLVT at medium effort; sign-off slack clocks electrical PASS,14.3,0.0,10.7,0,,5867,39857,closure_3.0.rst
+closure-slvt-p,26a9af1,as closure-slvt with the reset synchronizers' start box 0.01 of the core east,16.3,0.0,10.7,0,,5882,39895,closure_3.0.rst
+closure-slvt-q,26a9af1,as closure-slvt with the start box 0.01 of the core west,28.0,0.0,11.4,0,,5916,40245,closure_3.0.rst
+closure-high,26a9af1,as closure-slvt at high synthesis effort; sign-off slack clocks electrical PASS,47.1,0.0,9.9,0,,5852,39631,closure_3.0.rst
+closure-high-p,26a9af1,as closure-high with the start box east,30.9,0.0,10.0,0,,5816,39460,closure_3.0.rst
+closure-high-q,26a9af1,as closure-high with the start box west,39.7,0.0,10.1,0,,5826,39449,closure_3.0.rst
+closure-grid,26a9af1,as closure-high with guide seeds on an even grid,40.2,0.0,10.6,0,,5862,39897,closure_3.0.rst
+closure-grid-p,26a9af1,as closure-grid with the start box east,31.6,0.0,10.9,0,,5844,39736,closure_3.0.rst
+closure-grid-q,26a9af1,as closure-grid with the start box west,41.7,0.0,11.1,0,,5822,39370,closure_3.0.rst
+release-3.0-main,26a9af1,flow from synthesis to GDS at 833 ps and whole sign-off of txd_1200 and txd with --record (both PASS); own checks and model check PASS; drop at 14 alignments; latch-up clean,38.7,0.0,10.5,0,0,5822,39379,release_3.0.rst
