@@ -51,3 +51,5 @@ closure-grid,26a9af1,as closure-high with guide seeds on an even grid,40.2,0.0,1
 closure-grid-p,26a9af1,as closure-grid with the start box east,31.6,0.0,10.9,0,,5844,39736,closure_3.0.rst
 closure-grid-q,26a9af1,as closure-grid with the start box west,41.7,0.0,11.1,0,,5822,39370,closure_3.0.rst
 release-3.0-main,26a9af1,flow from synthesis to GDS at 833 ps and whole sign-off of txd_1200 and txd with --record (both PASS); own checks and model check PASS; drop at 14 alignments; latch-up clean,38.7,0.0,10.5,0,0,5822,39379,release_3.0.rst
+release-3.0-clean,26a9af1,make release from a clean clone of ae27601 (txd_1200 and txd PASS with the record; release bars PASS),38.7,0.0,10.5,0,0,5822,39379,release_3.0.rst
+trial-3.0,26a9af1,metal-only stepping of the 3.0 layout (version 0x30 to 0xCF) and its sign-off with [frozen] and --record (SIGNOFF PASS),38.7,0.0,10.5,0,0,5822,39379,release_3.0.rst
