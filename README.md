@@ -1,41 +1,39 @@
 # Uttoxeter-TXD
 
 Uttoxeter-TXD (`txd`) is the 4x4 screen-content transform decision and
-reconstruction path of an AV1 encoder, hardened as one ASAP7 macro at 1.0 GHz
-and placed twice on the chip. For every 4x4 block it computes the DCT_DCT,
-IDTX and lossless Walsh-Hadamard candidates, picks the one with the lowest
-J = D + lambda x R, sends its levels to the entropy coder and its
-reconstruction back to the predictor. It takes one block every 8 cycles and
-returns each reconstruction at most 46 cycles after the block's last beat.
+reconstruction path of an AV1 encoder, hardened as one ASAP7 macro for
+1,200 MHz, with a 1,000 MHz bin of the same layout, and placed twice on the
+chip. For every 4x4 block it computes the DCT_DCT, IDTX and lossless
+Walsh-Hadamard candidates, picks the one with the lowest J = D + lambda x R,
+sends its levels to the entropy coder and its reconstruction back to the
+predictor. It takes one block every 8 cycles and returns each reconstruction
+at most 46 cycles after the block's last beat.
 
-Release 2.0 is the block on the chip's second base layers, laid out anew by
-its own flow from its own synthesis with the function, interface, outline,
-pin edges and targets of release 1.2. The ID register reads 0x54584420: the
-version byte now carries the base-layer stepping in bits 7:4 and the
-metal stepping in bits 3:0, and each of its bits has a tie structure that a
-later metal-only stepping flips by moving one pin. The base layers carry a
-production spare set (flops on each unit's free-running clock with reset and
-on the scan chains, spare clock gates, and the gate mix of 1.2), the DCT_DCT
-lane is placed in one band above the macro row, the scan inputs get hold
-margin in the flow, the testbench compares every output four-state, and each
-SRAM wrapper asserts that read data follows a read edge that its clock gate
-passed. A trial stepping flipped all eight version bits on the 2.0 layout by
-metal alone. These answer the findings H16 to H23 of the release 1.2 review
-and H12 of the release 1.1 review
-([doc/design_review.rst](doc/design_review.rst)). Release 2.0 is commit
-`c4f4108` ([runs/release_2.0.rst](runs/release_2.0.rst)).
+Release 3.0 is the block on its third base layers, laid out anew by its own
+flow from its own synthesis at 833 ps. Its function, interface, outline, pin
+edges and other targets are those of release 2.0. The ID register reads
+0x54584430 (base-layer stepping 3). Synthesis and repair now map with RVT,
+LVT and SLVT, synthesis runs at high effort, and leakage recovery returns to
+RVT what slack allows; no RTL changed for timing. The version ties stand
+beside their buffers, the spare set is placed by plain commands from nets
+named in the settings, and the latch-up rule runs alone over the whole GDS.
+These answer the findings H24 to H31 of the release 2.0 review
+([doc/design_review.rst](doc/design_review.rst)). Release 3.0 is commit
+`ae27601` ([runs/release_3.0.rst](runs/release_3.0.rst)); its documents are
+those of commit @DOCS_COMMIT@.
 
 To build an earlier release, clone the repository afresh, check out its
-commit and run `make release` there with an empty build folder: release 1.2
-is commit `4fe010b` ([runs/release_1.2.rst](runs/release_1.2.rst)), which
+commit and run `make release` there with an empty build folder: release 2.0
+is commit `c4f4108` ([runs/release_2.0.rst](runs/release_2.0.rst)), release
+1.2 commit `4fe010b` ([runs/release_1.2.rst](runs/release_1.2.rst)), which
 rebuilds release 1.1 from its own commit as its base, release 1.1 commit
 `947cdac` ([runs/release_1.1.rst](runs/release_1.1.rst)) and release 1.0
 commit `4739e15` ([runs/release_1.0.rst](runs/release_1.0.rst)).
 
 ![floorplan](doc/floorplan.png)
 
-The picture is the floorplan of the routed release 2.0 layout (run
-release-2.0-main): the seven SRAM macros along the south edge, standard cells
+The picture is the floorplan of the routed release 3.0 layout (run
+release-3.0-main): the seven SRAM macros along the south edge, standard cells
 shaded by unit (cells that synthesis left without a unit name take the unit of
 the registers they connect to), the DCT_DCT lane in the band above the macro
 row, the other lanes, the rate tables, the selector and the register file
@@ -45,92 +43,102 @@ on the west, east and north edges. The routed view is
 
 ## Targets and results
 
-Figures of run release-2.0-main, the whole sign-off and the project's
-reports on the layout built in the working checkout at commit 4112af0
-([runs/release_2.0.rst](runs/release_2.0.rst)), with release 1.2 (run
-release-1.2-clean) beside them. Run release-2.0-clean, `make release` in a clean clone of commit `c4f4108`
+Figures of run release-3.0-main, the whole sign-off of both configurations
+and the project's reports on the layout built in the working checkout at
+commit b98b1c0 ([runs/release_3.0.rst](runs/release_3.0.rst)), with release
+2.0 (run release-2.0-main) beside them. Run release-3.0-clean, `make release` in a clean clone of commit `ae27601`
 with an empty build folder, built the same final DEF, GDS, netlist and SPEF
-byte for byte and passed the whole sign-off with the record (SIGNOFF PASS, 31
-checks).
+byte for byte and passed both whole sign-offs with the record and the release
+bars (SIGNOFF PASS, 31 checks each).
 
-| target | limit | release 2.0 | release 1.2 | status |
+| target | limit | 3.0 at 1,200 MHz | 3.0 at 1,000 MHz | 2.0 at 1,000 MHz | status |
+|---|---|---|---|---|---|
+| clock clk, SS 0.63 V 100 C, 5% OCV, 30 ps | setup slack >= 0 | +38.7 ps at 833 ps | +205.7 ps at 1,000 ps | +48.5 ps | met |
+| hold at SS and FF, 8 ps | hold slack >= 0 | +10.5 ps at FF, +27.8 ps at SS | same | +11.6 ps, +32.0 ps | met; 1.1 and 4.2 ps less (record) |
+| scan shift mode, 100 MHz | setup and hold >= 0 | +733.0 ps setup, +10.5 ps hold | same | +734.3 ps, +11.6 ps | met |
+| ID register | version byte tells the releases apart | 0x54584430 | same | 0x54584420 | met |
+| block interval (workload run) | <= 8 cycles | 8.0 cycles | 8.0 | 8.0 | met |
+| latency, last beat to last reconstruction beat | <= 46 cycles | 41 cycles, worst of all runs; 39 for an isolated block | 41, 39 | 41, 39 | met |
+| Vt mix after leakage recovery | SLVT <= 25%, RVT >= 35% | SLVT 6.6%, RVT 84.1%, LVT 9.2% (by unit in the record) | same | 0%, 91.3%, 8.7% | met |
+| idle power, standard cells at TT | <= 15% of sustained | 0.806 mW against 19.402 mW, 4.2% | 0.677 mW against 16.172 mW, 4.2% | 4.4% | met |
+| idle power, whole block with SRAMs at TT | <= 15% of sustained | 1.708 mW against 36.133 mW, 4.7% | 1.579 mW against 30.269 mW, 5.2% | 5.4% | met |
+| power at sign-off's corner (workload run) | none | 53.339 mW | 44.624 mW | 44.273 mW | - |
+| outline, die area goal | 1.6:1, 52% starting utilization, die <= 19,130 um2 | 174.906 x 109.350 um (19,126 um2), 55.3% routed | same | 55.3% | met |
+| static IR drop per rail at R0 | <= 3%, 3.6 mW per SRAM (3 mW at 1,000 MHz) | VDD 2.27%, VSS 2.54% | VDD 1.90%, VSS 2.13% | 1.90%, 2.11% | met |
+| static IR drop at other bump alignments and orientations | <= 3% | all 14 within the limit, worst MX 2.895% on VDD (`make ir-phases`) | not run (lower SRAM power) | worst MX 2.401% | met; 0.105 points of margin |
+| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; rails on M1 and M2, straps on M8 and M9 | same | same | met |
+| DRC (flow's KLayout deck) | no rule beyond a stock block's | 0 judged markers in each of 16 draws, 144 of 198 windows; the other 54 on the flow's deck as a stand-in; latch-up rule alone over the whole GDS clean (`make drc-latchup`) | same layout | 150 of 198 windows drawn | met where drawn; 54 windows on the stand-in |
+| LVS, equivalence, RTL match | pass | pass | pass | pass | met |
+| coverage (lines, branches) | >= 90% | 100%, 100% | same | same | met |
+| mutants (all, control) | >= 85%, >= 70% | 96.7% (29 of 30), 95% (19 of 20) | same | same | met |
+| hand-off views | rebuilt equal to the committed ones; models within bounds of flat timing | 11 of 11 equal; model check worst -0.71 ps | the grade's views serve | 11 of 11, -0.73 ps | met |
+| clock pin margin at FF (largest passing skew) | at least the 10 ps that the constraints allow | axi_clk late 40.2 ps, clk late 61.1 ps, equal with the port paths | same (hold binds) | 41.8 / 53.8 ps | met |
+| clock gate enables at SS | setup slack >= 0 | root gates +443.6 ps and their enable flops +58.3 ps, SRAM gates +44.6 ps | more | SRAM gates +74.7 ps | met |
+| size | plan about 43,500 logic and 50,000 placed cells, ceiling 100,000 | 34,287 after synthesis (sign-off's count, SRAMs aside), 39,379 placed with 616 spare and tie cells and 24 version cells | same | 34,416, 39,263 | below plan |
+
+The worst path of each mode and corner at 1,200 MHz, from sign-off's slack
+check of run release-3.0-main, by kind (register and input paths under
+setup, output paths apart; the shift mode's hold paths are the functional
+ones):
+
+| mode, corner | setup, register or input | setup, output | hold, register or input | hold, output |
 |---|---|---|---|---|
-| clock clk, SS 0.63 V 100 C, 5% OCV, 30 ps | setup slack >= 0, no loss against 1.2 | +48.5 ps | +36.0 ps | met |
-| hold at SS and FF, 8 ps | hold slack >= 0 | +11.6 ps at FF, +32.0 ps at SS | +11.9 ps, +39.2 ps | met; 0.3 ps and 7.2 ps less on new scan links (record) |
-| scan shift mode, 100 MHz | setup and hold >= 0 | +734.3 ps setup, +11.6 ps hold | +737.7 ps, +11.9 ps | met; 3.4 ps less on the reset pin path (record) |
-| ID register | version byte tells the releases apart | 0x54584420 | 0x54584402 | met |
-| metal-only stepping of 2.0 (trial) | 0 cells added, removed, moved or resized; base layers equal | 0 / 0 / 0 / 0 cells, 16 nets rerouted, base layers equal, M2, M3, V1, V2 changed; its sign-off SIGNOFF PASS with [frozen] (run trial-2.0) | - | met |
-| block interval (workload run) | <= 8 cycles | 8.0 cycles | 8.0 | met |
-| latency, last beat to last reconstruction beat | <= 46 cycles | 41 cycles, worst of all runs; 39 for an isolated block | 41, 39 | met |
-| Vt mix after leakage recovery | SLVT <= 25%, RVT >= 35% | SLVT 0%, RVT 91.3%, LVT 8.7% | 0%, 92.0%, 8.0% | met |
-| idle power, standard cells at TT | <= 15% of sustained | 0.696 mW against 15.784 mW, 4.4% | 3.2% | met; the free-running spare flops and clock gates cost 0.197 mW |
-| idle power, whole block with SRAMs at TT | <= 15% of sustained | 1.598 mW against 29.779 mW, 5.4% | 4.7% | met |
-| outline, die area goal | 1.6:1, 52% starting utilization, die <= 19,130 um2 | 174.906 x 109.350 um (19,126 um2), 55.3% routed | 55.1% | met |
-| static IR drop, per rail, 3 mW per SRAM, R0 | <= 3% | VDD 1.90%, VSS 2.11% (estimate) | 1.90%, 2.12% | met |
-| static IR drop at other bump alignments and orientations | <= 3% | all 14 within the limit, worst MX 2.401% on VDD (`make ir-phases`) | worst MX 2.41% of 14 (1.1) | met |
-| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply rails on M1 and M2, straps on M8 and M9 | same | met |
-| DRC (flow's KLayout deck) | no rule beyond a stock block's | 0 judged markers in each of 30 draws, 150 of 198 windows drawn; the other 48 on the flow's deck as a stand-in (runs/release_2.0.rst) | 0 judged in 49 draws, 166 of 198 windows | met where drawn; 48 windows on the stand-in |
-| LVS, equivalence, RTL match | pass | pass | pass | met |
-| coverage (lines, branches) | >= 90% | 100%, 100% | 100%, 100% | met |
-| mutants (all, control) | >= 85%, >= 70% | 96.7% (29 of 30), 95% (19 of 20) | same | met |
-| hand-off views | rebuilt equal to the committed ones; models within bounds of flat timing | 11 of 11 equal; model check worst -0.73 ps | 11 of 11, -1.46 ps | met |
-| clock pin margin at FF (largest passing skew) | at least the 10 ps that the constraints allow | axi_clk late 41.8 ps, clk late 53.8 ps, equal with the port paths | 43.0 / 44.9 ps inside, 36.2 ps with the ports | met; ports no longer set it |
-| size | plan about 43,500 logic and 50,000 placed cells, ceiling 100,000 | 34,416 after synthesis (sign-off's count, SRAMs aside), 39,263 placed with 614 spare and tie cells and 24 version cells | 34,529, 38,879 | below plan (Size section of the plan) |
+| func, SS | +38.7 ps, u_input.active_row[1][64] to u_dct.u_fwd.column_major[0][8]/D | +50.8 ps, u_input.beat_row[1] to in_ready | +27.8 ps, u_select.product[1] to u_select.idtx_product[5]/SI | +130.4 ps, u_output.beat_data[0][16] to ec_data[16] |
+| func, TT | +143.1 ps, in_valid to u_input.beat_row[1]/D | +123.5 ps, u_input.beat_row[1] to in_ready | +18.4 ps, u_dct.u_fwd.column_major[1][4] to column_major[1][2]/SI | +85.4 ps, as SS |
+| func, FF | +190.3 ps, in_valid to u_input.ready_q/D | +159.8 ps, u_rst_sync_axi.sync_stage3 to in_ready | +10.5 ps, in_desc[0] to u_input.cap_desc[0]/D | +60.2 ps, as SS |
+| shift, SS | +733.0 ps, rst_n to u_rst_sync_core.sync_stage1/D | +6,552.3 ps, to axi_rdata[4] | as func SS | as func SS |
 
-The worst path of each mode and corner, from sign-off's slack check of run
-release-2.0-main (the shift mode's hold paths are the functional ones):
-
-| mode, corner | setup | hold |
-|---|---|---|
-| func, SS | +48.5 ps, u_dct.u_inv_row.even_now[0] to u_dct.u_inv_row.even_product[13]/D | +32.0 ps, u_select.spare_flop_1 to u_select.ring_word[2][6]/SI |
-| func, TT | +201.5 ps, u_regs.table_request to in_ready (output) | +23.1 ps, axi_wdata[7] to u_regs.tbl_wr_data[7]/D |
-| func, FF | +268.4 ps, u_rst_sync_axi.sync_stage3 to in_ready (output) | +11.6 ps, u_input.receive_row[0][13] to u_input.active_row[1][29]/SI |
-| shift, SS | +734.3 ps, rst_n to u_rst_sync_core.sync_stage1/D | +32.0 ps, as func SS |
-| shift, TT | +810.0 ps, rst_n to u_rst_sync_core.sync_stage1/D | +23.1 ps, as func TT |
-| shift, FF | +852.5 ps, rst_n to u_rst_sync_core.sync_stage1/D | +11.6 ps, as func FF |
-
-Output paths are reported apart: the worst output setup is +72.9 ps at SS
-(u_rst_sync_core.sync_stage3 to rec_valid) and the worst output hold +65.8 ps
-at FF (u_regs.read_resp[1] to axi_rresp[1]).
+Slack by kind of path (register, input, output) at every mode and corner,
+for 2.0 at 1,000 MHz and 3.0 at both clocks, is tabled in the release record
+(Release 2.0 against 3.0).
 
 ## Status
 
-Closed: the whole sign-off passes on the release 2.0 layout (SIGNOFF PASS, 31
-checks with the record, nine planted faults caught, run release-2.0-clean;
-30 checks in run release-2.0-main, which wrote the record), and so do the
-project's own checks (scan shift through all eight chains, the four-state
-reset simulation, idle power of the whole block and of the standard cells,
-the Vt mix, the spare cells, the SRAM reads on the netlist and the SRAM
-read-check plants), the model check of two copies on one top against flat
-timing, and the release bars (`signoff run --release`, ten planted faults), all also in run release-2.0-clean. The hand-off views are committed in
-[views/](views/), and every whole run compares them with the build. CI runs
-the model's self-test, the sign-off command on the sources with coverage and
+Closed: the whole sign-off passes on the release 3.0 layout for the 1,200 MHz
+grade (`signoff/txd_1200.toml`) and for the 1,000 MHz bin (`signoff/txd.toml`),
+each SIGNOFF PASS with 30 checks and ten planted faults caught (run
+release-3.0-main, which wrote the record). Run release-3.0-clean, `make release` in a clean clone of the release
+commit, passed both whole sign-offs with the record (31 checks each), the own
+checks, the model check and the release bars (`signoff run --release`,
+eleven planted faults). The project's own
+checks pass (scan shift through all eight chains, the four-state reset
+simulation, idle power of the whole block and of the standard cells, the Vt
+mix, the spare cells with the version-tie bound, the SRAM reads on the
+netlist, the SRAM read-check plants and the planted unknown outputs), and so
+does the model check of two copies on one top against flat timing. The
+hand-off views at 1,200 MHz are committed in [views/](views/), and every
+whole run compares them with the build. CI runs the model's self-test, the
+sign-off command on the sources of both configurations with coverage and
 mutants, the checks of the flow scripts against OpenROAD and of every
 committed file for machine paths, the unit benches, the testbench's runs in
-the four-state simulator with its planted unknown outputs, the SRAM
-read-check plants, and the flow through placement with the early checks, the
-floorplan and scan check and the equivalence proof.
+the four-state simulator, the planted unknown outputs, the SRAM read-check
+plants, and the flow through placement with the early checks, the floorplan
+and scan check and the equivalence proof.
 
 Open and caveats:
 
-- DRC: sign-off's drc ran on 150 of the 198 windows in 30 draws (the default
-  and seeds 1 to 25, 27, 29, 31, 33), all clean. The other 48 windows, most of
-  them along the SRAM row and the east and north edges, rest on the flow's own
-  KLayout deck run as a stand-in (`make drc-standin`), whose markers outside
-  the macros fall in rules that sign-off counts as stock, ACTIVE.LUP.1 aside.
-  That latch-up rule reaches past the stand-in's 2 um halo; with a 32 um halo
-  window (16,9) was clean, and windows (14,6) and (9,10) timed out after 30
-  minutes each and stay unchecked for it (runs/release_2.0.rst, DRC
-  coverage).
-- The trial stepping (runs/trial_stepping_2.0.rst) is a record and no
-  release: its views, model check, clock margin and DRC draws were not run,
-  and the idle power fault, which reads the ID register, is not planted there.
+- DRC: sign-off's drc covered 144 of the 198 windows in 16 draws of
+  the 3.0 GDS (the default draw and seeds 1 to 15), all with 0 judged
+  markers. The other 54 windows rest on the flow's own KLayout deck run
+  as a stand-in (`make drc-standin`), whose markers outside the macros fall in rules that sign-off counts as
+  stock, ACTIVE.LUP.1 aside, whose ten stand-in markers lie in windows cut
+  without a tap cell (the whole-GDS run below finds none). The latch-up rule ran alone
+  over the whole GDS (`make drc-latchup`) and is clean.
 - Every SRAM figure rests on the kit's abstract, typical-only SRAM views:
-  paths into the macros, their power and the static drop are estimates.
-  Hold at the SRAM input pins at FF is +25.0 ps at worst (u_lvl_idtx), an
+  paths into the macros, their power and the static drop are estimates, and
+  the fakeram GDS has no layout inside, so latch-up is not checked there.
+  Hold at the SRAM input pins at FF is +25.1 ps at worst (u_rec_dct), an
   estimate from those views (`make macro-hold`).
-- The RTL comparison rests on 64 random runs of 20,000 cycles for 596 of
-  20,655 compare points (the dequantizer's product bits).
+- The drop at MX has 0.105 points of margin at 3.6 mW per SRAM; the grid was
+  not strengthened because every alignment passes.
+- The bin (1,000 MHz) has no views of its own, and its clock pin margin at SS
+  and its drop at alignments other than R0 were not run.
+- The trial stepping is a record and no release: its views, model check and
+  DRC draws were not run, and the idle power fault, which reads the ID
+  register, is not planted there.
+- The RTL comparison rests on 64 random runs of 20,000 cycles for the next
+  states of 631 of 6,709 registers (the dequantizer's products among them),
+  which the proof left open.
 - Two mutants survive; both were shown to change no output
   ([doc/verification.rst](doc/verification.rst)).
 - Leaving scan is specified (both resets, then all 24 table words) but not
@@ -143,12 +151,16 @@ Open and caveats:
   (ENA) + (!ENA * SE) holds, as with scan_en at 1 in shift. The project's own
   read-back and clock margin runs therefore use run-time copies of the kit's
   sequential Liberty without that condition; sign-off times those registers.
+- The flow's timer holds scan_en and scan_mode constant and gives their trees
+  no slew. The global-route repair lifts that case analysis for them, but the
+  flow's own electrical counts after routing do not see those nets; sign-off's
+  electrical check does.
 - Placement is sensitive: moving the reset synchronizers' start box by 1.7 um
-  moved routed setup by about 12 ps on the same guides, so the floorplan
-  candidates were judged on three placements each
-  ([runs/floorplan_2.0.rst](runs/floorplan_2.0.rst)). The band placement
-  costs 0.5% of wire and puts the IDTX and WHT tables 30.7 and 40.8 um from
-  their lanes (lookups +46.1 and +45.5 ps at SS).
+  moved routed setup by up to 16 ps at 833 ps on the same settings, so every
+  setting was judged on three placements
+  ([runs/closure_3.0.rst](runs/closure_3.0.rst)).
+- The hand-off views are written at 1,200 MHz only; the bin uses them, which
+  is conservative for setup, since only the period changes.
 - The bump array (50 um, checkerboard) must be confirmed by the chip's bump
   plan, and chip timing must derate the timing models by the block's 5%
   ([doc/integration.rst](doc/integration.rst)).
@@ -160,41 +172,46 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's self-test, the sign-off command on the sources (lock,
-design, bench, coverage, mutants), the check of the flow scripts against
+design, bench, coverage and mutants for the 1,200 MHz grade; lock, design and
+bench for the 1,000 MHz bin), the check of the flow scripts against
 OpenROAD's commands, the check of every committed file for machine paths,
 the unit benches (the counter-wrap run of the top-level bench among them),
-the testbench on the RTL in the four-state simulator with its planted
-unknown outputs (`make bench-four-state`), the SRAM read-check plants (`make
-check-sram-plants`), and the flow of the present RTL through placement with
-sign-off's early checks, the floorplan and scan check and the equivalence
-proof of the placed netlist. It takes five to ten minutes.
+the testbench on the RTL in the four-state simulator (`make
+bench-four-state`), the three planted unknown outputs, each of which must
+fail with its own scoreboard line (`make check-unknown-plants`), the SRAM
+read-check plants (`make check-sram-plants`), and the flow of the present RTL
+through placement with sign-off's early checks, the floorplan and scan check
+and the equivalence proof of the placed netlist. It takes about ten minutes.
 
     make signoff
 
 builds the layout from synthesis through floorplan, placement, clock tree,
 routing, leakage recovery and the final stage to GDS in `build/txd/`, writes
-the hand-off views, runs the whole sign-off and then the project's own
-checks.
+the hand-off views, runs the whole sign-off of the grade and then of the bin,
+and then the project's own checks.
 
     make release
 
 adds the model check (`make model-check`) and the sign-off command's release
-bars. On a built layout, `make clock-margin`, `make ir-phases`, `make
-rate-lookup`, `make gate-enables` and `make macro-hold` give the clock pin
-margin, the drop at 14 bump alignments, the rate-table lookups, the SRAM gate
-enables and the hold at the SRAM pins ([doc/checks.rst](doc/checks.rst)).
-`make trial` applies the metal-only patch `flow/eco/trial_2_0.txt` (written by
-`make stepping-patch`) to the routed layout in `build/trial/`, compares its
-DEF and GDS with the base's, times every endpoint in the fan-out of the
-touched nets in both layouts (`make fanout-slack`), synthesizes the RTL with
-the stepping's version byte and runs the stepping's sign-off with [frozen]
-(`signoff/txd_trial.toml`). `make drc-undrawn` and `make drc-standin` list the
-windows that no sign-off drc draw covered and run the flow's own deck on
-them. `make views` writes the hand-off views into `build/txd/views/`: GDS,
-LEF, Liberty at SS and FF of the functional and the scan shift mode,
-netlist, SPEF, the SDC of both modes, the Vt and power reports and the scan
-description. `make views-commit` copies the text views into `views/`
-([doc/handoff.rst](doc/handoff.rst)).
+bars for the grade. On a built layout, `make clock-margin`, `make ir-phases`,
+`make rate-lookup`, `make gate-enables`, `make macro-hold` and `make
+path-kinds` give the clock pin margin, the drop at 14 bump alignments, the
+rate-table lookups, the root and SRAM clock gate enables, the hold at the SRAM
+pins and the slack by kind of path and unit (`PATH_KINDS_PERIOD=1000` for the
+bin) ([doc/checks.rst](doc/checks.rst)). `make drc-latchup` runs the
+latch-up rule alone over the whole GDS and measures every transistor's
+distance to a tie in its well. `make trial` applies the metal-only patch
+`flow/eco/trial_3_0.txt` (written by `make stepping-patch`) and the RTL patch
+`flow/eco/trial_3_0.patch` to the routed layout in `build/trial/`, compares its
+DEF and GDS with the base's, times the fan-out of the touched nets and the
+clock pin margin in both layouts, and runs the stepping's sign-off with
+[frozen] (`signoff/txd_trial.toml`). `make drc-undrawn` and `make
+drc-standin` list the windows that no sign-off drc draw covered and run the
+flow's own deck on them. `make views` writes the hand-off views into
+`build/txd/views/`: GDS, LEF, Liberty at SS and FF of the functional and the
+scan shift mode at 1,200 MHz, netlist, SPEF, the SDC of both modes, the
+threshold and power reports and the scan description. `make views-commit`
+copies the text views into `views/` ([doc/handoff.rst](doc/handoff.rst)).
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), Verilator, OpenROAD, KLayout with its Python module,
