@@ -631,11 +631,11 @@ These are open or unchecked:
 - No timing of the real chip top with the two copies has been run, and the
   skew between the clk and axi_clk pins is a requirement that the block
   cannot check.
-- Sign-off's drc check ran the deck on 40 of the die's 198 windows, its
-  default draw, with no marker beyond the 22 rules that stock blocks also
-  break (74,360 markers). The other windows are left to draws at other seeds
-  and to the flow's deck as a stand-in (Own sign-off checks chapter, DRC
-  draws), whose coverage of this layout is not given here. The latch-up rule
+- Sign-off's drc check ran the deck on 144 of the die's 198 windows in 16
+  draws (the default and seeds 1 to 15), each with no marker beyond the rules
+  that stock blocks also break. The other 54 windows rest on the flow's deck
+  as a stand-in (Own sign-off checks chapter, DRC draws; run record Release
+  3.0, DRC and latch-up). The latch-up rule
   ACTIVE.LUP.1, run alone over the whole GDS, was clean (Own sign-off checks
   chapter, Latch-up rule).
 - The RTL comparison is not a full proof. 631 of its 20,657 compare points
