@@ -8,7 +8,7 @@ interface, outline, pin edges and the other targets are those of release 2.0.
 The ID register reads 0x54584430 (base-layer stepping 3, metal stepping 0).
 The release is commit ae27601. Later commits change documents and run records
 only; the documents that go with the release are those of commit
-753ae3f.
+577177f.
 
 What changed against release 2.0:
 

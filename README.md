@@ -20,7 +20,7 @@ named in the settings, and the latch-up rule runs alone over the whole GDS.
 These answer the findings H24 to H31 of the release 2.0 review
 ([doc/design_review.rst](doc/design_review.rst)). Release 3.0 is commit
 `ae27601` ([runs/release_3.0.rst](runs/release_3.0.rst)); its documents are
-those of commit 753ae3f.
+those of commit 577177f.
 
 To build an earlier release, clone the repository afresh, check out its
 commit and run `make release` there with an empty build folder: release 2.0
