@@ -39,9 +39,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +version=30", "+test=idle +version=30", "+test=burst +version=30", "+test=backpressure +version=30",
-                 "+test=core_reset +version=30", "+test=axi_reset +version=30", "+test=resets +version=30", "+test=regs +version=30",
-                 "+test=tables +version=30", "+test=types +version=30", "+test=errors +version=30", "+test=random +seed=7 +version=30"]
+    "plusargs": ["+test=workload +version=31", "+test=idle +version=31", "+test=burst +version=31", "+test=backpressure +version=31",
+                 "+test=core_reset +version=31", "+test=axi_reset +version=31", "+test=resets +version=31", "+test=regs +version=31",
+                 "+test=tables +version=31", "+test=types +version=31", "+test=errors +version=31", "+test=random +seed=7 +version=31"]
   },
   "spec": "doc/plan.rst",
   "model": "model/txd_model.py",

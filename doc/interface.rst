@@ -155,12 +155,12 @@ write.
 =======  ============  ====  ==========  ===============================================
 address  name          type  reset       contents
 =======  ============  ====  ==========  ===============================================
-0x000    ID            RO    0x54584430  block identifier and version (below)
+0x000    ID            RO    0x54584431  block identifier and version (below)
 0x004    CTRL          RW    0x0000000E  bit 0 RUN, bit 1 DCT_EN, bit 2 IDTX_EN,
                                          bit 3 WHT_EN; other bits read 0
 0x008    STATUS        RO    see below   bit 0 core reset active, bit 1 rate-table write
-                                         waiting, bit 2 input stopped, bits 14:8 slots
-                                         in use (0 to 64)
+                                         waiting, bit 2 input stopped, bit 3 PROTO_SEEN
+                                         (below), bits 14:8 slots in use (0 to 64)
 0x00C    COUNT_CLEAR   WO    0           write 1 to bit k to clear counter k below
 0x010    COUNT_DCT     RO    0           blocks that chose DCT_DCT (counter 0)
 0x014    COUNT_IDTX    RO    0           blocks that chose IDTX (counter 1)
@@ -188,6 +188,8 @@ release  version  layout
 1.2      0x02     metal-only change of 1.1 that sets the version byte
 2.0      0x20     second base layers: base stepping 2, metal stepping 0
 3.0      0x30     third base layers, for 1,200 MHz: base stepping 3, metal stepping 0
+3.1      0x31     metal-only stepping of 3.0 that adds STATUS bit 3 (PROTO_SEEN):
+                  base stepping 3, metal stepping 1
 =======  =======  ============================================================
 
 Releases 1.0 and 1.1 read the same value although they differ in idle power
@@ -211,8 +213,24 @@ eligible candidate counts in both COUNT_DCT and COUNT_NONE. COUNT_CLEAR takes
 byte strobes like a RW register, and reads 0. A counter cleared in the same
 axi_clk cycle as an event of its own loses that event, and a read of a counter
 in the axi_clk cycle in which its clear is applied returns 0.
-STATUS bits 2 and 14:8 and the counters are held in the core domain, and read
-0 while the core is in reset.
+STATUS bits 2, 3 and 14:8 and the counters are held in the core domain, and
+read 0 while the core is in reset.
+
+STATUS bit 3, PROTO_SEEN, tells software that a protocol error was counted
+since counter 4 was last cleared, so that one read of STATUS a frame replaces
+a compare of two COUNT_PROTO reads. It is 0 after a core reset. It is set at
+the clk edge at which COUNT_PROTO counts an error of any kind under Protocol
+errors, and it stays set until a write of 1 to COUNT_CLEAR bit 4 or a core
+reset clears it together with counter 4. An AXI reset keeps it, as it keeps
+the counters. The clear acts at both clk edges of the axi_clk cycle that
+follows the handshake of the clearing write. An error at either of those
+edges is lost by both, as is one counted at the handshake edge itself, so
+after the clear COUNT_PROTO reads 0 and PROTO_SEEN reads 0 until the next
+error. The first error at a later clk edge counts 1 and sets PROTO_SEEN. A read
+of STATUS accepted at the handshake edge of the clearing write returns
+PROTO_SEEN from before the write, like any read that meets a write. A read
+accepted at the next axi_clk edge or later returns 0 unless an error was
+counted after the clear.
 
 While bvalid is low, bresp is 0, and while rvalid is low, rdata and rresp are
 0. Each protocol error under Protocol errors adds 1 to COUNT_PROTO within

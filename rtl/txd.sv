@@ -98,6 +98,7 @@ module txd (
   logic [31:0]  count_wht;
   logic [31:0]  count_none;
   logic [31:0]  count_proto;
+  logic         proto_seen;
 
   // unit status for the clock gates
   logic         input_capture_valid;
@@ -676,6 +677,17 @@ module txd (
   logic regs_wready;
   logic regs_arready;
 
+  // STATUS.PROTO_SEEN follows counter 4: set where it counts, cleared where it clears.
+  // It is clocked by the free-running clock because a metal stepping builds it from a
+  // spare flop, which has no gated clock.
+  always_ff @(posedge clk) begin
+    if (rst_core || count_clear[4]) begin
+      proto_seen <= 1'b0;
+    end else if (proto_error) begin
+      proto_seen <= 1'b1;
+    end
+  end
+
   txd_regs u_regs (
     .clk              (axi_clk),
     .gclk             (gclk_regs),
@@ -719,6 +731,7 @@ module txd (
     .count_none       (count_none),
     .count_proto      (count_proto),
     .count_clear      (count_clear),
+    .proto_seen       (proto_seen),
     .busy             (regs_busy)
   );
 

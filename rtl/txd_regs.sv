@@ -45,13 +45,14 @@ module txd_regs (
   input  logic [31:0]  count_none,
   input  logic [31:0]  count_proto,
   output logic [4:0]   count_clear,
+  input  logic         proto_seen,
   output logic         busy
 );
 
   // ID reads BLOCK_ID with the version byte in bits 7:0, the base-layer stepping in its
   // upper half and the metal stepping of that base in its lower half
   localparam logic [23:0] BLOCK_ID = 24'h54_5844;
-  localparam logic [7:0] VERSION = 8'h30;
+  localparam logic [7:0] VERSION = 8'h31;
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
 
@@ -239,6 +240,7 @@ module txd_regs (
     status[0] = core_rst;
     status[1] = table_request;
     status[2] = core_stopped && !core_rst;
+    status[3] = proto_seen && !core_rst;
     status[14:8] = core_rst ? 7'd0 : core_slots_used;
   end
 

@@ -45,7 +45,7 @@ modes = ["func"]
 reason = "both resets are asynchronous pins, synchronized on both edges by three flops in each domain"
 
 [power]
-workload = "test=workload,version=30"
+workload = "test=workload,version=31"
 
 [[allow]]
 what = "unread_input"
