@@ -1,6 +1,6 @@
 # the placed netlist against the RTL: gatesyn writes the reference, eqcheck proves it;
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
-# folder with its inputs in in/
+# folder with its inputs in in/. A metal stepping gives its own netlist and its base's stages.
 lassign $argv eq_dir build threads
 set sources [lrange $argv 3 end]
 source flow/config.tcl
@@ -15,8 +15,10 @@ if {[catch {exec {*}$ref_command {*}$sources > $eq_dir/ref.log 2>@1}]} {
   puts [exec tail -20 $eq_dir/ref.log]
   exit 1
 }
-file copy $build/place/txd_eq.v $eq_dir/in/net.v
-file copy $build/synth/stages $eq_dir/in/stages
+set netlist [expr {[info exists ::env(EQ_NETLIST)] ? $::env(EQ_NETLIST) : "$build/place/txd_eq.v"}]
+set stages [expr {[info exists ::env(EQ_STAGES)] ? $::env(EQ_STAGES) : "$build/synth/stages"}]
+file copy $netlist $eq_dir/in/net.v
+file copy $stages $eq_dir/in/stages
 
 proc quoted {items} {
   return "\[[join [lmap item $items { string cat ' $item '}] {, }]\]"
