@@ -7,6 +7,10 @@ BIN_CONFIG ?= signoff/txd.toml
 
 RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
+# the release's final layout: the metal-only stepping of flow/metal.mk, or this checkout's own flow
+# (LAYOUT_SOURCE=flow) for the next base layers
+LAYOUT_SOURCE ?= stepping
+
 .PHONY: synth unit-sizes floorplan place early check-floorplan equivalence ci-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -98,6 +102,9 @@ equivalence: $(EQ_DIR)/pass
 ci-flow: synth floorplan place early check-floorplan equivalence
 
 include flow/backend.mk
+ifeq ($(LAYOUT_SOURCE),stepping)
+include flow/metal.mk
+endif
 include flow/stepping.mk
 include flow/checks.mk
 include flow/bench_checks.mk
@@ -142,9 +149,10 @@ ci: model-test ci-source check-commands check-paths unit bench-four-state check-
 signoff/txd_bumps.toml: $(BUILD)/final/txd.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(BUILD)/final/txd.def --out $@
 
-# every level to GDS, then the whole sign-off of the 1,200 MHz grade, the whole sign-off of the
-# 1,000 MHz bin on the same layout, and the project's own checks
-signoff: synth place gds signoff/txd_bumps.toml
+# the stepping to GDS with its layer comparison, RTL patch and proof, then the whole sign-off of the
+# 1,200 MHz grade, the whole sign-off of the 1,000 MHz bin on the same layout, and the project's own
+# checks
+signoff: synth reference gds metal-compare eco-rtl eco-equivalence signoff/txd_bumps.toml
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(BIN_CONFIG)
 	$(MAKE) own-checks

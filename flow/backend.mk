@@ -49,7 +49,9 @@ $(BUILD)/eco/txd.def: $(BUILD)/eco/inputs.sha
 
 eco: $(BUILD)/eco/txd.def
 
-# filler, final database, netlist and parasitics
+# filler, final database, netlist and parasitics, when the layout comes from this flow rather than
+# from a metal-only stepping of a base
+ifeq ($(LAYOUT_SOURCE),flow)
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/txd.def flow/finish.tcl $(BACKEND_SCRIPTS) $(wildcard $(FLOW_HOOKS)/final_*.tcl) FORCE
 	$(stamp)
 
@@ -57,6 +59,7 @@ $(BUILD)/final/txd.def: $(BUILD)/final/inputs.sha
 	$(call backend_run,finish,final)
 
 final: $(BUILD)/final/txd.def
+endif
 
 # GDS from the final DEF and the kit's cell layouts, with the LEFs named here and not looked up beside the DEF
 GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \

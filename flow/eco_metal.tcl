@@ -33,6 +33,21 @@ proc cell_places {block} {
 }
 set places_before [cell_places $block]
 
+# every pin with its net, to show afterwards that only the patch's pins changed
+proc pin_nets {block} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets "[$inst getName]/[[$iterm getMTerm] getName]" [$net getName]
+      }
+    }
+  }
+  return $nets
+}
+set pins_before [pin_nets $block]
+
 # the patch: one pin a line, with the net that it must leave and the net that it joins
 set patch_file [open $patch_path]
 set moves {}
@@ -157,6 +172,31 @@ if {$changed} {
 }
 puts "eco: [dict size $places_after] cells, none added, removed, moved or resized"
 
+# each moved pin on the net that the patch gives it, and every other pin where it was
+set expected $pins_before
+foreach move $moves {
+  lassign $move inst_name pin from to
+  dict set expected "[[$block findInst $inst_name] getName]/$pin" [[$block findNet $to] getName]
+}
+set pins_after [pin_nets $block]
+set wrong 0
+dict for {pin net} $expected {
+  if {![dict exists $pins_after $pin] || [dict get $pins_after $pin] ne $net} {
+    puts "eco: $pin is on [expr {[dict exists $pins_after $pin] ? [dict get $pins_after $pin] : {no net}}], expected $net"
+    incr wrong
+  }
+}
+dict for {pin net} $pins_after {
+  if {![dict exists $expected $pin]} {
+    puts "eco: $pin is on $net, expected on no net"
+    incr wrong
+  }
+}
+if {$wrong} {
+  error "eco: $wrong pins off their expected nets"
+}
+puts "eco: [dict size $pins_after] pins on their expected nets, [llength $moves] of them moved by the patch"
+
 set report [open $results/final/reports/eco_drc.rpt]
 set markers [llength [lsearch -all -inline [split [read $report] \n] "*srcs:*"]]
 close $report
@@ -184,3 +224,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $results/final/txd.spef
 }
 source flow/backend_reports.tcl
+
+# netlist for the equivalence check, without the scan outputs that the RTL ties low
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out*} [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog -remove_cells [concat $filler_masters $tap_master] $results/final/txd_eq.v

@@ -6,6 +6,8 @@ FANOUT_CHANGED ?= $(BUILD)/final
 FANOUT_WORK ?= $(BUILD)/fanout_slack
 FANOUT_NETS ?= $(FANOUT_WORK)/nets.txt
 FANOUT_PATCH ?= $(ECO_PATCH)
+# clk's period in ps for the functional mode, the constraints' own when empty
+FANOUT_PERIOD ?=
 FANOUT_SESSIONS := func_ss func_ff shift_ss shift_ff
 FANOUT_RUN = sta -no_splash -no_init -threads 1 -exit scripts/fanout_slack.tcl
 
@@ -30,14 +32,14 @@ $(FANOUT_WORK)/endpoints.txt: $(FANOUT_NETS) $(FANOUT_CHANGED)/txd.v scripts/fan
 $(FANOUT_WORK)/base_%.txt: $(FANOUT_WORK)/endpoints.txt $(FANOUT_BASE)/txd.v $(FANOUT_BASE)/txd.spef constraints/txd_func.sdc constraints/txd_shift.sdc
 	rm -f $@
 	FANOUT_STEP=slack FANOUT_MODE=$(firstword $(subst _, ,$*)) FANOUT_CORNER=$(lastword $(subst _, ,$*)) \
-	  FANOUT_LAYOUT=$(FANOUT_BASE) FANOUT_ENDPOINTS=$< FANOUT_LIBS=$(FANOUT_WORK)/shift_libs FANOUT_OUT=$@ \
+	  $(if $(FANOUT_PERIOD),FANOUT_PERIOD=$(FANOUT_PERIOD)) FANOUT_LAYOUT=$(FANOUT_BASE) FANOUT_ENDPOINTS=$< FANOUT_LIBS=$(FANOUT_WORK)/shift_libs FANOUT_OUT=$@ \
 	  $(FANOUT_RUN) > $(@:.txt=.log) 2>&1; status=$$?; \
 	  grep -E "^fanout_slack:|Error" $(@:.txt=.log); test $$status -eq 0 -a -s $@
 
 $(FANOUT_WORK)/changed_%.txt: $(FANOUT_WORK)/endpoints.txt $(FANOUT_CHANGED)/txd.v $(FANOUT_CHANGED)/txd.spef constraints/txd_func.sdc constraints/txd_shift.sdc
 	rm -f $@
 	FANOUT_STEP=slack FANOUT_MODE=$(firstword $(subst _, ,$*)) FANOUT_CORNER=$(lastword $(subst _, ,$*)) \
-	  FANOUT_LAYOUT=$(FANOUT_CHANGED) FANOUT_ENDPOINTS=$< FANOUT_LIBS=$(FANOUT_WORK)/shift_libs FANOUT_OUT=$@ \
+	  $(if $(FANOUT_PERIOD),FANOUT_PERIOD=$(FANOUT_PERIOD)) FANOUT_LAYOUT=$(FANOUT_CHANGED) FANOUT_ENDPOINTS=$< FANOUT_LIBS=$(FANOUT_WORK)/shift_libs FANOUT_OUT=$@ \
 	  $(FANOUT_RUN) > $(@:.txt=.log) 2>&1; status=$$?; \
 	  grep -E "^fanout_slack:|Error" $(@:.txt=.log); test $$status -eq 0 -a -s $@
 

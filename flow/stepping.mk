@@ -1,7 +1,7 @@
 # metal-only stepping of this checkout's own routed layout: the base stays as built, the patch moves
 # pins on its routed database, and the stepping's RTL is a copy with the RTL patch applied
 
-STEP_BASE ?= $(BUILD)
+STEP_BASE ?= $(or $(BASE_BUILD),$(BUILD))
 STEP_BUILD ?= build/trial
 STEP_PATCH ?= flow/eco/trial_3_0.txt
 STEP_RTL_PATCH ?= flow/eco/trial_3_0.patch

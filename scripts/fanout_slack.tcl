@@ -214,6 +214,9 @@ if {$step eq "endpoints"} {
   # timing of the mode
   read_spef $layout/txd.spef
   set ::clock_tree_built 1
+  if {[info exists ::env(FANOUT_PERIOD)]} {
+    set ::clk_period $::env(FANOUT_PERIOD)
+  }
   read_sdc constraints/txd_$mode.sdc
   set_propagated_clock [all_clocks]
 

@@ -1,0 +1,109 @@
+# release 3.1, a metal-only stepping: release 3.0's routed database, rebuilt from its commit by that
+# commit's own flow, takes the patch on its spare cells, and the final stage of this build is the
+# changed layout
+
+BASE_COMMIT := ae27601
+BASE_DIR := build/base-3.0
+BASE_BUILD := $(BASE_DIR)/build/txd
+ECO_PATCH := flow/eco/release_3_1.txt
+ECO_RTL_PATCH := flow/eco/release_3_1.patch
+ECO_REGISTERS := flow/eco/release_3_1.registers
+ECO_THREADS := 4
+
+# metal and via layers that the patch may change; M1 only as the lower layer of V1
+ECO_LAYERS := M1,M2,M3,V1,V2
+
+SPARES_LIST := $(BASE_BUILD)/place/spares.txt
+SPARES_PATCH := $(ECO_PATCH)
+VT_STAGE_DIR := $(BASE_BUILD)/eco
+
+.PHONY: base metal-compare eco-rtl eco-equivalence eco-fanout reference
+
+# the base, built by its own flow in a folder of its own from a clean export of its commit, and held
+# to the checksums of its release record before anything is changed
+$(BASE_DIR)/checked: flow/eco/base_3.0.sha256 FORCE
+	@tree=$$(git rev-parse $(BASE_COMMIT)^{tree}) || exit 1; \
+	if [ "$$(cat $(BASE_DIR)/tree 2>/dev/null)" != "$$tree" ]; then \
+	  rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR) && git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR) \
+	    && echo $$tree > $(BASE_DIR)/tree || exit 1; \
+	fi
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_DIR) BUILD=build/txd gds
+	cd $(BASE_BUILD) && sha256sum -c $(CURDIR)/flow/eco/base_3.0.sha256
+	@if ! cmp -s flow/eco/base_3.0.sha256 $@; then cp flow/eco/base_3.0.sha256 $@; fi
+
+base: $(BASE_DIR)/checked
+
+# The patch on the base's routed database: spare cells connected and only the nets that it touches
+# routed again. The stage stops on a cell added, removed, moved or resized, a pin off the net that
+# the patch gives it, router markers or antennas.
+$(BUILD)/final/inputs.sha: $(BASE_DIR)/checked $(ECO_PATCH) flow/eco_metal.tcl scripts/eco_compare.py $(BACKEND_SCRIPTS) \
+  $(wildcard $(FLOW_HOOKS)/eco_metal_*.tcl) FORCE
+	$(stamp)
+
+$(BUILD)/final/txd.def: $(BUILD)/final/inputs.sha
+	@mkdir -p $(@D)
+	RESULTS=$(BUILD) ECO_BASE=$(BASE_BUILD) ECO_PATCH=$(ECO_PATCH) THREADS=$(ECO_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
+	  $(PNR_RUN) flow/eco_metal.tcl > $(BUILD)/final/final.log 2>&1 || (tail -20 $(BUILD)/final/final.log; false)
+	@grep -E "^(eco|spares):" $(BUILD)/final/final.log
+	@grep -E "^final: [0-9]+ cells" $(BUILD)/final/final.log
+	python3 scripts/eco_compare.py --base $(BASE_BUILD)/final/txd.def --changed $@ --patch $(ECO_PATCH) \
+	  --report $(BUILD)/final/compare.rpt
+
+final: $(BUILD)/final/txd.def
+
+# every base layer of the GDS equal to the base's, and the changed metal and via layers with their area
+$(BUILD)/final/layers.rpt: $(BUILD)/final/txd.gds $(BASE_DIR)/checked scripts/gds_layers.py
+	$(PYTHON_EXE) scripts/gds_layers.py --base $(BASE_BUILD)/final/txd.gds --changed $< --top txd \
+	  --allowed $(ECO_LAYERS) --report $@.new > $(BUILD)/final/layers.log 2>&1 || (cat $(BUILD)/final/layers.log; false)
+	mv $@.new $@
+	@grep -v "equal, 0.0000" $@
+
+metal-compare: $(BUILD)/final/layers.rpt
+
+# The reference netlist is the base's synthesis with the patch: the spare cells that it connects,
+# traced back through the layout's buffers to the nets that synthesis named. A new synthesis of
+# the stepping's RTL would draw every unit's cells anew, which a metal-only stepping cannot ship.
+$(BUILD)/reference/txd.v: $(BASE_DIR)/checked $(BUILD)/final/txd.def $(ECO_PATCH) scripts/stepping_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/stepping_netlist.py --netlist $(BASE_BUILD)/synth/txd.v --final $(BUILD)/final/txd.v \
+	  --patch $(ECO_PATCH) --out $@
+
+reference: $(BUILD)/reference/txd.v
+
+# the RTL of this checkout is release 3.0's with the patch of flow/eco, applied here to a copy
+$(BUILD)/eco_rtl/check: $(BASE_DIR)/checked $(ECO_RTL_PATCH) $(RTL)
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	cp $(BASE_DIR)/rtl/*.sv $(@D)/rtl/
+	patch -p1 --no-backup-if-mismatch -d $(@D) < $(ECO_RTL_PATCH)
+	@for file in $(RTL); do cmp $(@D)/$$file $$file || { echo "eco-rtl: $$file differs from release 3.0's with $(ECO_RTL_PATCH)"; exit 1; }; done
+	@test "$$(ls $(@D)/rtl | wc -l)" = "$$(ls rtl/*.sv | wc -l)" || { echo "eco-rtl: the file sets differ"; exit 1; }
+	echo "eco-rtl: rtl/ equals release 3.0's RTL with $(ECO_RTL_PATCH)" > $@
+	@cat $@
+
+eco-rtl: $(BUILD)/eco_rtl/check
+
+# The changed netlist proved against this checkout's RTL. The search follows the stages of a new
+# synthesis of that RTL, which names the spare flops that the stepping connected after their RTL
+# registers; the proof copy alone takes those names.
+ECO_EQ_DIR := $(BUILD)/eco_equivalence
+
+$(ECO_EQ_DIR)/inputs.sha: $(BUILD)/final/txd.def $(BUILD)/synth/txd.v $(ECO_REGISTERS) scripts/equivalence_names.py \
+  design.json $(RTL) flow/config.tcl $(EQUIV_SCRIPT) FORCE
+	$(stamp)
+
+$(ECO_EQ_DIR)/pass: $(ECO_EQ_DIR)/inputs.sha
+	rm -f $@
+	python3 scripts/equivalence_names.py --netlist $(BUILD)/final/txd_eq.v --synth $(BUILD)/synth/txd.v \
+	  --registers $(ECO_REGISTERS) --out $(ECO_EQ_DIR)/txd_eq.v
+	EQ_NETLIST=$(ECO_EQ_DIR)/txd_eq.v EQ_STAGES=$(BUILD)/synth/stages $(EQUIV_RUN) $(ECO_EQ_DIR)/proof $(BUILD) $(THREADS) $(RTL)
+	touch $@
+
+eco-equivalence: $(ECO_EQ_DIR)/pass
+
+# slack of every endpoint in the fan-out of the patch's nets, before and after, both modes at SS and
+# FF, with clk at 833 and 1,000 ps
+eco-fanout: $(BUILD)/final/txd.def $(BASE_DIR)/checked
+	$(MAKE) fanout-slack FANOUT_BASE=$(BASE_BUILD)/final FANOUT_CHANGED=$(BUILD)/final \
+	  FANOUT_WORK=$(BUILD)/fanout_slack FANOUT_PATCH=$(ECO_PATCH)
+	$(MAKE) fanout-slack FANOUT_BASE=$(BASE_BUILD)/final FANOUT_CHANGED=$(BUILD)/final \
+	  FANOUT_WORK=$(BUILD)/fanout_slack_1000 FANOUT_PATCH=$(ECO_PATCH) FANOUT_PERIOD=1000
