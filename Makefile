@@ -152,7 +152,7 @@ signoff/txd_bumps.toml: $(BUILD)/final/txd.def scripts/bump_sources.py
 # the stepping to GDS with its layer comparison, RTL patch and proof, then the whole sign-off of the
 # 1,200 MHz grade, the whole sign-off of the 1,000 MHz bin on the same layout, and the project's own
 # checks
-signoff: synth reference gds metal-compare eco-rtl eco-equivalence signoff/txd_bumps.toml
+signoff: synth reference gds metal-compare spares-used eco-rtl eco-equivalence signoff/txd_bumps.toml
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(BIN_CONFIG)
 	$(MAKE) own-checks
@@ -162,4 +162,5 @@ signoff: synth reference gds metal-compare eco-rtl eco-equivalence signoff/txd_b
 .PHONY: release
 release: signoff
 	$(MAKE) model-check
+	$(MAKE) check-eco-plants eco-fanout
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release

@@ -17,7 +17,7 @@ SPARES_LIST := $(BASE_BUILD)/place/spares.txt
 SPARES_PATCH := $(ECO_PATCH)
 VT_STAGE_DIR := $(BASE_BUILD)/eco
 
-.PHONY: base metal-compare eco-rtl eco-equivalence eco-fanout reference
+.PHONY: base metal-compare eco-rtl eco-equivalence eco-fanout reference spares-used check-eco-plants
 
 # the base, built by its own flow in a folder of its own from a clean export of its commit, and held
 # to the checksums of its release record before anything is changed
@@ -59,6 +59,13 @@ $(BUILD)/final/layers.rpt: $(BUILD)/final/txd.gds $(BASE_DIR)/checked scripts/gd
 	@grep -v "equal, 0.0000" $@
 
 metal-compare: $(BUILD)/final/layers.rpt
+
+# spare cells that the patch uses and those left, by unit and kind
+$(BUILD)/final/spares_used.rpt: $(BASE_DIR)/checked $(ECO_PATCH) scripts/spares_used.py
+	@mkdir -p $(@D)
+	python3 scripts/spares_used.py --spares $(SPARES_LIST) --patch $(ECO_PATCH) --report $@
+
+spares-used: $(BUILD)/final/spares_used.rpt
 
 # The reference netlist is the base's synthesis with the patch: the spare cells that it connects,
 # traced back through the layout's buffers to the nets that synthesis named. A new synthesis of
@@ -107,3 +114,10 @@ eco-fanout: $(BUILD)/final/txd.def $(BASE_DIR)/checked
 	  FANOUT_WORK=$(BUILD)/fanout_slack FANOUT_PATCH=$(ECO_PATCH)
 	$(MAKE) fanout-slack FANOUT_BASE=$(BASE_BUILD)/final FANOUT_CHANGED=$(BUILD)/final \
 	  FANOUT_WORK=$(BUILD)/fanout_slack_1000 FANOUT_PATCH=$(ECO_PATCH) FANOUT_PERIOD=1000
+
+# the stepping's own checks, each fed one bad input: a stray pin move, a patch net behind a lone
+# repair inverter, the count clear's complement and the RTL patch with the old version byte
+check-eco-plants: $(BASE_DIR)/checked $(BUILD)/synth/txd.v
+	python3 tests/faults/eco_plants.py --base $(BASE_BUILD) --base-tree $(BASE_DIR) --patch $(ECO_PATCH) \
+	  --rtl-patch $(ECO_RTL_PATCH) --registers $(ECO_REGISTERS) --synth $(BUILD)/synth --pnr "$(PNR_RUN)" \
+	  --equivalence "$(EQUIV_RUN)" --hooks $(FLOW_HOOKS) --rtl $(RTL) --work $(BUILD)/eco_plants

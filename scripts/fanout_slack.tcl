@@ -12,10 +12,10 @@ if {$step eq "compare"} {
     set slacks {}
     foreach line [lrange $lines 0 end-1] {
       set fields [split $line \t]
-      if {[llength $fields] != 3} {
+      if {[llength $fields] != 5} {
         error "fanout slack: unreadable line in $file: $line"
       }
-      dict set slacks [lindex $fields 0] [lrange $fields 1 2]
+      dict set slacks [lindex $fields 0] [lrange $fields 1 4]
     }
     return $slacks
   }
@@ -43,6 +43,7 @@ if {$step eq "compare"} {
   puts $out "# nets: [join $names {, }]"
   puts $out "# slack in ps; '-' where the session found no path to the endpoint"
   set summary {}
+  set moved {}
   set losses 0
   set changed_timing 0
   foreach session $::env(FANOUT_SESSIONS) {
@@ -55,10 +56,17 @@ if {$step eq "compare"} {
       if {![dict exists $base $endpoint] || ![dict exists $after $endpoint]} {
         error "fanout slack: $endpoint missing from the $session results"
       }
-      lassign [dict get $base $endpoint] setup_base hold_base
-      lassign [dict get $after $endpoint] setup_after hold_after
+      lassign [dict get $base $endpoint] setup_base hold_base setup_start_base hold_start_base
+      lassign [dict get $after $endpoint] setup_after hold_after setup_start_after hold_start_after
       set setup_change [change $setup_base $setup_after]
       set hold_change [change $hold_base $hold_after]
+      foreach {kind delta before now from to} [list setup $setup_change $setup_base $setup_after $setup_start_base \
+        $setup_start_after hold $hold_change $hold_base $hold_after $hold_start_base $hold_start_after] {
+        if {($delta eq "-" && $before ne $now) || ($delta ne "-" && abs($delta) > 1.0)} {
+          set path [expr {$from eq $to ? "same start point $to" : "start point $from -> $to"}]
+          lappend moved [format "%-8s %-48s %-5s %7s  %s" $session $endpoint $kind $delta $path]
+        }
+      }
       foreach {before now} [list $setup_base $setup_after $hold_base $hold_after] {
         if {([string is double -strict $before]) != ([string is double -strict $now])} {
           incr changed_timing
@@ -84,6 +92,11 @@ if {$step eq "compare"} {
         lappend summary [format "fanout_slack: %-8s worst %-5s none timed" $session $kind]
       }
     }
+  }
+  puts $out ""
+  puts $out "# worst paths of the endpoints that moved by more than 1 ps or were timed in one build only"
+  foreach line $moved {
+    puts $out $line
   }
   puts $out ""
   foreach line $summary {
@@ -231,16 +244,17 @@ if {$step eq "endpoints"} {
     return $object
   }
 
+  # slack and start point of the worst path
   proc worst_slack {object delay} {
     set paths [find_timing_paths -to $object -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
-      return -
+      return [list - -]
     }
     set slack [get_property [lindex $paths 0] slack]
     if {![string is double -strict $slack]} {
       error "fanout slack: slack at [get_full_name $object] cannot be read ($slack)"
     }
-    format %.2f $slack
+    list [format %.2f $slack] [get_full_name [get_property [lindex $paths 0] startpoint]]
   }
 
   set input [open $::env(FANOUT_ENDPOINTS)]
@@ -253,12 +267,12 @@ if {$step eq "endpoints"} {
   set untimed 0
   foreach name $endpoints {
     set object [endpoint_object $name]
-    set setup [worst_slack $object max]
-    set hold [worst_slack $object min]
+    lassign [worst_slack $object max] setup setup_start
+    lassign [worst_slack $object min] hold hold_start
     if {$setup eq "-" || $hold eq "-"} {
       incr untimed
     }
-    puts $out "$name\t$setup\t$hold"
+    puts $out "$name\t$setup\t$hold\t$setup_start\t$hold_start"
   }
   puts $out complete
   close $out
