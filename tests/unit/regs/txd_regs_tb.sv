@@ -3,7 +3,7 @@ module txd_regs_tb;
   localparam int RANDOM_WRITES = 3000;
   localparam int RANDOM_READS = 3000;
   localparam int RESET_CYCLES = 8;
-  localparam logic [31:0] BLOCK_ID = 32'h5458_4430;
+  localparam logic [31:0] BLOCK_ID = 32'h5458_4431;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
@@ -45,6 +45,7 @@ module txd_regs_tb;
   logic [6:0]  core_slots_used = '0;
   logic [31:0] count_in [5] = '{0, 0, 0, 0, 0};
   logic [4:0]  count_clear;
+  logic        proto_seen = 1'b0;
   logic        busy;
 
   logic        lookup_chroma [3];
@@ -110,6 +111,7 @@ module txd_regs_tb;
     .count_none(count_in[3]),
     .count_proto(count_in[4]),
     .count_clear(count_clear),
+    .proto_seen(proto_seen),
     .busy(busy)
   );
 
@@ -171,6 +173,8 @@ module txd_regs_tb;
   int          late_grants = 0;
   int          abandoned = 0;
   int          clear_reads = 0;
+  int          flag_reads = 0;
+  int          hidden_flag_reads = 0;
   int          queued = 0;
   bit          last_read_cleared = 1'b0;
   int          grant_delay = 0;
@@ -219,6 +223,7 @@ module txd_regs_tb;
     status[0] = core_rst;
     status[1] = table_pending;
     status[2] = core_stopped && !core_rst;
+    status[3] = proto_seen && !core_rst;
     status[14:8] = core_rst ? 7'd0 : core_slots_used;
     case (addr[11:2])
       10'd0: value = BLOCK_ID;
@@ -382,6 +387,10 @@ module txd_regs_tb;
         if (table_pending && table_address(axi_araddr, lane)) begin
           held_reads++;
         end
+        if (axi_araddr[11:2] == 10'd2 && proto_seen) begin
+          flag_reads += int'(!core_rst);
+          hidden_flag_reads += int'(core_rst);
+        end
         if (write_fire && axi_awaddr[11:2] == axi_araddr[11:2]) begin
           same_edge++;
         end
@@ -455,13 +464,18 @@ module txd_regs_tb;
   end
 
   // core fields and lookups change on their own
+  bit          fields_random = 1'b1;
+
   always @(negedge clk) begin
-    if ($urandom % 5 == 0) begin
+    if (fields_random && $urandom % 5 == 0) begin
       count_in[$urandom % 5] = $urandom;
     end
-    if ($urandom % 7 == 0) begin
+    if (fields_random && $urandom % 7 == 0) begin
       core_stopped = 1'($urandom);
       core_slots_used = 7'($urandom % 65);
+    end
+    if (fields_random && $urandom % 11 == 0) begin
+      proto_seen = 1'($urandom);
     end
     for (int l = 0; l < 3; l++) begin
       lookup_chroma[l] = 1'($urandom);
@@ -729,6 +743,16 @@ module txd_regs_tb;
       end
     join
 
+    // PROTO_SEEN clear and set, outside and inside a core reset
+    fields_random = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      proto_seen = k[0];
+      core_rst = k[1];
+      axi_read(12'h008, 0, 0);
+    end
+    core_rst = 1'b0;
+    fields_random = 1'b1;
+
     for (int k = 0; k < 10; k++) begin
       reset_at_handshake();
       reset_with_responses();
@@ -748,12 +772,14 @@ module txd_regs_tb;
     if (busy !== 1'b0 || gate_enable !== 1'b0) begin
       fail("register file still busy when idle");
     end
-    if (same_edge == 0 || held_reads == 0 || late_grants == 0 || abandoned != 15 || clear_reads != 50 || queued == 0) begin
-      fail($sformatf("cases not reached: same edge %0d, held reads %0d, late grants %0d, abandoned %0d, reads in a clear %0d, queued %0d",
-                     same_edge, held_reads, late_grants, abandoned, clear_reads, queued));
+    if (same_edge == 0 || held_reads == 0 || late_grants == 0 || abandoned != 15 || clear_reads != 50 || queued == 0 ||
+        flag_reads == 0 || hidden_flag_reads == 0) begin
+      fail($sformatf("cases not reached: same edge %0d, held reads %0d, late grants %0d, abandoned %0d, reads in a clear %0d, queued %0d, STATUS with PROTO_SEEN %0d, and in a core reset %0d",
+                     same_edge, held_reads, late_grants, abandoned, clear_reads, queued, flag_reads, hidden_flag_reads));
     end
-    $display("regs: %0d writes, %0d reads, %0d table writes, %0d same-edge, %0d reads of held writes, %0d late grants, %0d abandoned, %0d reads in a clear, %0d queued, %0d errors",
-             writes_done, reads_done, table_writes, same_edge, held_reads, late_grants, abandoned, clear_reads, queued, errors);
+    $display("regs: %0d writes, %0d reads, %0d table writes, %0d same-edge, %0d reads of held writes, %0d late grants, %0d abandoned, %0d reads in a clear, %0d queued, %0d STATUS reads with PROTO_SEEN and %0d in a core reset, %0d errors",
+             writes_done, reads_done, table_writes, same_edge, held_reads, late_grants, abandoned, clear_reads, queued, flag_reads,
+             hidden_flag_reads, errors);
     if (errors != 0) begin
       $fatal(1, "regs: FAIL");
     end
