@@ -82,6 +82,10 @@ register interface  awready with wready in the second cycle of a request,
                     their valid is low
 counters            read at the end of every run and compared with the
                     bench's counts
+STATUS bit 3        PROTO_SEEN in every STATUS read, against the bench's
+                    flag where no error beat and no clear of counter 4 lies
+                    within four cycles of the read, and 0 in every read
+                    whose handshake falls in a core reset
 scan_out            low in every cycle
 ==================  =======================================================
 
@@ -148,7 +152,8 @@ regs               the register map with random byte          reset values, RW b
                    that raise each counter, a write and a     the same edge returns the old value, a
                    read at the same edge, every handshake     second write waits for a held one, STATUS
                    delay, a write held behind a half-sent     bits 0, 1 and 14:8, no block before RUN,
-                   block, and the count-clear sweep below     and the count-clear sweep
+                   block, and the count-clear sweep below     PROTO_SEEN after each per-bit clear, and
+                                                              the count-clear sweep
 tables             rate-table writes whose handshake lands    the decision of every block under the       R5, C3
                    at each offset 0 to 15 from a marked       table that applies by the bvalid rule,
                    block's first beat, around blocks whose    bready held low for 12 cycles on every
@@ -164,15 +169,16 @@ types              every allowed and lossless pattern under   COUNT_NONE, tie or
                    and with the WHT table zeroed), 24
                    blocks with lossless forced on
                    consecutive blocks
-errors             each protocol error alone (a lone beat     COUNT_PROTO up by exactly 1 after each
-                   with in_first low, in_first on row 1, 2    error alone, COUNT_PROTO at the end,
-                   or 3, tag 12, 14 or 15), then the          every good block correct, each lane's
-                   extremes set (tags 12 to 15, largest       levels and reconstruction at the clamps
-                   lambda, steps, factors and levels, the
-                   AV1 clamps), then each of its blocks with
-                   one type forced, lone beats with
-                   in_first low, in_first on rows 1 to 3,
-                   tags above 11 on workload blocks
+errors             each protocol error alone after a clear    COUNT_PROTO 1 and PROTO_SEEN set after
+                   of counter 4 (a lone beat with in_first    each error alone, after the good block
+                   low, in_first on row 1, 2 or 3, tag 12,    that follows it and after a clear of bits
+                   13, 14 or 15), the PROTO_SEEN sweeps       3:0 and one of bit 4 without its strobe,
+                   below, then the extremes set (tags 12 to   the PROTO_SEEN sweeps, COUNT_PROTO at the
+                   15, largest lambda, steps, factors and     end, every good block correct, each lane's
+                   levels, the AV1 clamps), then each of its  levels and reconstruction at the clamps
+                   blocks with one type forced, lone beats
+                   with in_first low, in_first on rows 1 to
+                   3, tags above 11 on workload blocks
 random             the random set twice, the second time      everything above under random timing
                    with one type forced on each block, with
                    random gaps, random ec_ready and stalls,
@@ -229,6 +235,28 @@ falls within it, and be cleared when it comes before it. A read accepted at
 the end of that axi_clk cycle must return 0, and a clear of bits 3:0 in the
 same place must leave the count.
 
+PROTO_SEEN sweeps. The errors run first finds, as above, the delay after a
+lone beat from which a read of COUNT_PROTO shows it, and then the same delay
+for STATUS bit 3, each from a cleared counter 4. The two must be equal and at
+most 3, because the flag is set at the edge at which the counter counts. A
+bit-4 clear is then written with its handshake from 6 cycles before to 2
+cycles after the count's cycle, with the flag clear and with it set by an
+earlier error, and STATUS is read at the clear's handshake edge or at the next
+axi_clk edge. A read at the handshake edge must return the flag from before
+the write, so it is 1 when the flag was set or the count came before that
+edge. A read at the next axi_clk edge must return 0. Eight cycles later the
+flag and COUNT_PROTO must both be 1 when the count came after the axi_clk
+cycle in which the clear is applied, and both 0 otherwise.
+
+Across the resets, a set flag must survive an AXI reset with COUNT_PROTO.
+For a core reset, STATUS is read with its handshake from 1 cycle before to 2
+cycles after the first cycle of the synchronized reset. The read before it
+must show the flag set and bit 0 clear, and every later one bit 0 set and the
+flag clear, including the read at the end of that first cycle, when the
+flag's register has not yet been cleared. A read just after the reset and the
+reads that follow must show the flag and COUNT_PROTO at 0, as after both
+resets together.
+
 The run ``wrap`` deposits 0xFFFFFFFE into the five counters inside the
 block, sends one event of each counter twice, and checks that every counter
 reads 0xFFFFFFFF and then 0. It reaches inside the block, so it exists only
@@ -270,6 +298,12 @@ while idle with RUN set. A held rate-table write counts as an outstanding
 write, so no second write is accepted until its response has been taken.
 STATUS bit 0 and the core fields are judged only for reads whose handshake
 lies between 6 cycles after the rst_n pin falls and 2 cycles after it rises.
+The Interface chapter lets a protocol error reach COUNT_PROTO and PROTO_SEEN
+up to three clk cycles after its beat, so outside the sweeps the bench
+judges bit 3 of a STATUS read only when the last error beat came more than
+four cycles before the read's handshake, and not while an error beat and a
+clear of counter 4 lie within four cycles of each other. Each trial of a
+sweep then leaves the bench's flag and count at the values that it checked.
 
 Unknown values
 --------------
@@ -380,6 +414,12 @@ to change no output:
   with the buffer's own three assertions taken as assumptions.
 
 Both stay listed as survivors. The design was not changed for them.
+
+Release 3.1 adds a third, in the version tie of ID bit 0: the tie's TIEHI net
+stuck at 1 at the buffer's input. The version byte 0x31 has bit 0 set, so the
+buffer reads that net already and the mutant changes nothing. The proof
+cannot show this because it cuts out the TIEHI instance and leaves its net
+free. No test can catch it, and it stays listed with the other two.
 
 SRAM reads
 ----------
