@@ -44,9 +44,17 @@ foreach lib $libs {
 read_verilog $layout/txd.v
 link_design txd
 read_spef $layout/txd.spef
+
+# constraints, with clk's period from the caller in the functional mode
+set clk_period $::env(CLOCK_MARGIN_PERIOD)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_MARGIN_SDC)
 set_propagated_clock [all_clocks]
+set period [get_property [get_clocks clk] period]
+if {$mode eq "func" && abs($period - $clk_period) > 0.01} {
+  error "clock margin: clk has a period of $period ps in the constraints, $clk_period ps expected"
+}
+puts $out [format "period clk %.1f" $period]
 
 # without the 10 ps of pin skew that the constraints allow between the clocks
 foreach check {setup hold} {

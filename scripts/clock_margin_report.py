@@ -5,7 +5,7 @@ import sys
 
 SCOPES = ("inside", "all")
 MOVED = ("axi_clk", "clk")
-WORDS = {"session": 3, "registers": 4, "pin": 5, "at": 10, "margin": 6, "end": 1}
+WORDS = {"session": 3, "registers": 4, "period": 3, "pin": 5, "at": 10, "margin": 6, "end": 1}
 
 
 class ReadError(Exception):
@@ -30,6 +30,8 @@ def read_session(path):
                 found["session"] = (words[1], words[2])
             elif kind == "registers":
                 found["registers"] = (int(words[1]), int(words[3]))
+            elif kind == "period":
+                found["period"] = float(words[2])
             elif kind == "pin":
                 found["pin"][words[1]] = (words[2], float(words[3]), float(words[4]))
             elif kind == "at":
@@ -44,7 +46,7 @@ def read_session(path):
                 found["end"] = True
         except ValueError:
             raise ReadError(f"{where}: unreadable line: {' '.join(words)}")
-    for kind in ("session", "registers", "end"):
+    for kind in ("session", "registers", "period", "end"):
         if kind not in found:
             raise ReadError(f"{path}: no {kind} line")
     if os.path.basename(path) != "_".join(found["session"]) + ".txt":
@@ -83,6 +85,8 @@ def table(rows):
 def main():
     parser = argparse.ArgumentParser(description="clock pin margin from the timer sessions' results")
     parser.add_argument("--layout", required=True)
+    parser.add_argument("--period", type=float, required=True, help="clk period of the functional sessions, ps")
+    parser.add_argument("--min-ps", type=float, required=True, help="smallest margin that passes")
     parser.add_argument("--report", required=True)
     parser.add_argument("results", nargs="+")
     args = parser.parse_args()
@@ -92,15 +96,27 @@ def main():
     except ReadError as error:
         print(f"clock-margin: FAIL, {error}")
         return 1
+    covered = sorted(" ".join(found["session"]) for found in sessions)
+    if covered != sorted(f"{mode} {corner}" for mode in ("func", "shift") for corner in ("ff", "ss")):
+        print(f"clock-margin: FAIL, sessions {', '.join(covered)} in place of both modes at SS and FF")
+        return 1
+    for found in sessions:
+        if found["session"][0] == "func" and abs(found["period"] - args.period) > 0.05:
+            print(f"clock-margin: FAIL, {' '.join(found['session'])} timed clk at {found['period']:.1f} ps, "
+                  f"not {args.period:.1f} ps")
+            return 1
 
     limits = [["paths", "late pin", "largest passing skew", "mode and corner", "first path to fail", "startpoint",
                "endpoint"]]
+    under = []
     for scope in SCOPES:
         for moved in MOVED:
             smallest = min(round(found["margin"][scope, moved][2], 1) for found in sessions)
             where = [found for found in sessions if round(found["margin"][scope, moved][2], 1) == smallest]
             failing = where[0]["margin"][scope, moved][1]
             check, startpoint, endpoint = where[0]["at"][scope, moved, failing][3:]
+            if smallest < args.min_ps:
+                under.append(f"{scope} {moved} late {smallest:.1f} ps")
             limits.append([scope, moved, f"{smallest:.1f} ps", ", ".join(" ".join(found["session"]) for found in where),
                            check, startpoint, endpoint])
 
@@ -129,12 +145,17 @@ def main():
              "offset as source latency. Every path between the clocks passes at the first skew, and the named",
              "path fails at the second. Inside counts the paths between registers, SRAMs and clock gates, with",
              "the port paths false. The first table gives the smallest figure of all modes and corners, to 0.1 ps.",
+             f"clk is timed at {args.period:g} ps in the functional sessions.",
              ""]
-    lines += table(limits) + [""] + table(margins) + [""] + table(pins)
+    lines += table(limits) + [""] + table(margins) + [""] + table(pins) + [""]
+    if under:
+        lines.append(f"clock-margin: FAIL, under {args.min_ps:g} ps: {', '.join(under)}")
+    else:
+        lines.append(f"clock-margin: pass, every margin at least {args.min_ps:g} ps")
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return 0
+    return 1 if under else 0
 
 
 if __name__ == "__main__":
