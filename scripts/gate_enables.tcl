@@ -10,7 +10,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(FINAL_DEF)
 set ::clock_tree_built 1
-read_sdc constraints/txd_func.sdc
+read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(FINAL_SPEF)
 
@@ -20,6 +20,7 @@ set groups {
   SRAM {u_inbuf*.u_gate.u_icg u_lvl_*.u_gate.u_icg u_rec_*.u_gate.u_icg} 7
 }
 set worst {}
+set checked {}
 puts "gate_enables: gate                     kind  setup slack at SS, from                                   enable flop D"
 foreach {kind patterns expected} $groups {
   set gates [get_cells -quiet $patterns]
@@ -43,8 +44,11 @@ foreach {kind patterns expected} $groups {
       if {![llength $flop_paths]} {
         error "gate_enables: no timed path to the D input of [get_full_name $flop]"
       }
-      set ahead [format %+.1f [expr {[get_property [lindex $flop_paths 0] slack] * 1.0}]]
+      set ahead_slack [expr {[get_property [lindex $flop_paths 0] slack] * 1.0}]
+      set ahead [format %+.1f $ahead_slack]
+      lappend checked [list $ahead_slack [get_full_name $flop]/D]
     }
+    lappend checked [list $slack $gate/ENA]
     puts [format "gate_enables: %-24s %-4s  %+8.1f ps   %-36s %8s ps" $gate $kind $slack $start $ahead]
     lappend worst [list $slack $gate]
   }
@@ -60,3 +64,21 @@ close $file
 foreach line [split $text \n] {
   puts "gate_enables: $line"
 }
+
+# every gate's enable and every root gate's enable flop must meet setup
+set under {}
+foreach item $checked {
+  if {[lindex $item 0] < 0} {
+    lappend under [lindex $item 1]
+  }
+}
+lassign [lindex [lsort -real -index 0 $checked] 0] worst_slack worst_pin
+if {[llength $checked] != 27} {
+  puts "gate_enables: FAIL, [llength $checked] enable slacks read, 27 expected"
+  exit 1
+}
+if {[llength $under]} {
+  puts "gate_enables: FAIL, [llength $under] of 27 under 0 ps, the worst [format %+.1f $worst_slack] ps at $worst_pin: [join $under {, }]"
+  exit 1
+}
+puts [format "gate_enables: pass, all 27 at least 0 ps, the worst %+.1f ps at %s" $worst_slack $worst_pin]

@@ -10,7 +10,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(FINAL_DEF)
 set ::clock_tree_built 1
-read_sdc constraints/txd_func.sdc
+read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(FINAL_SPEF)
 
@@ -23,7 +23,7 @@ if {[llength $macros] != 7} {
 # constraints and clock-to-output are typical and every figure is an estimate.
 puts "macro_hold: estimate, FF cells with the macros' typical-only Liberty, final DEF and SPEF"
 puts "macro_hold: macro                master            inputs  hold slack  pin                  from"
-set worst {}
+set slacks {}
 foreach macro [lsort [lmap cell $macros { get_full_name $cell }]] {
   set inputs [get_pins -quiet -filter "direction == input" $macro/*]
   set inputs [lsearch -all -inline -not -glob [lmap pin $inputs { get_full_name $pin }] */clk]
@@ -44,7 +44,20 @@ foreach macro [lsort [lmap cell $macros { get_full_name $cell }]] {
   set start [get_full_name [get_property $path startpoint]]
   puts [format "macro_hold: %-20s %-17s %6d  %+7.1f ps  %-20s %s" $macro $master [llength $inputs] $slack \
     [string range $pin [string length $macro/] end] $start]
-  lappend worst [list $slack $macro]
+  lappend slacks [list $slack $macro]
 }
-set worst [lindex [lsort -real -index 0 $worst] 0]
-puts [format "macro_hold: worst hold slack at the SRAM inputs at FF %+.1f ps (%s), estimate" {*}$worst]
+set slacks [lsort -real -index 0 $slacks]
+puts [format "macro_hold: worst hold slack at the SRAM inputs at FF %+.1f ps (%s), estimate" {*}[lindex $slacks 0]]
+
+# hold at every macro's inputs must be at least 0
+set under {}
+foreach item $slacks {
+  if {[lindex $item 0] < 0} {
+    lappend under [lindex $item 1]
+  }
+}
+if {[llength $under]} {
+  puts "macro_hold: FAIL, hold under 0 ps at the inputs of [join $under {, }]"
+  exit 1
+}
+puts "macro_hold: pass, hold at least 0 ps at the inputs of all seven macros"
