@@ -143,11 +143,12 @@ signoff/txd_bumps.toml: $(BUILD)/final/txd.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(BUILD)/final/txd.def --out $@
 
 # every level to GDS, then the whole sign-off of the 1,200 MHz grade, the whole sign-off of the
-# 1,000 MHz bin on the same layout, and the project's own checks
+# 1,000 MHz bin on the same layout, and the project's own checks of each with its design file
 signoff: synth place gds signoff/txd_bumps.toml
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) CHECKS_BUILD=$(BUILD)/checks_1000 $(BUILD)/checks_1000/models/asap7_cells.v
 	signoff run $(BIN_CONFIG)
-	$(MAKE) own-checks
+	$(MAKE) own-checks; grade=$$?; $(MAKE) own-checks-bin && exit $$grade
 
 # a release: the whole sign-off with the own checks, the model check, and the sign-off command's
 # release bars in a run of their own

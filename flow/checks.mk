@@ -7,6 +7,10 @@ SPEF ?= $(BUILD)/final/txd.spef
 CHECKS_BUILD ?= $(BUILD)/checks
 CHECK_THREADS := 3
 
+# the configuration's design file gives the bench runs and the clk period of the simulations and the
+# power analysis; make own-checks-bin takes the 1,000 MHz bin's
+DESIGN_FILE ?= design.json
+
 # the kit models RVT cells only, so the other thresholds get renamed copies of them
 KIT_CELL_MODELS := $(addprefix $(KIT_DIR)/verilog/stdcell/, \
   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
@@ -31,7 +35,7 @@ RESET_CHECK = python3 scripts/reset_xcheck.py --netlist $(NETLIST) $(addprefix -
 # SPEF= estimates the parasitics from placement, for a layout before routing
 IDLE_POWER_CHECK = python3 scripts/idle_power.py --netlist $(NETLIST) --def $(DEF) --spef "$(SPEF)" \
   $(addprefix --models ,$(SIM_MODELS)) --sim "$(NETLIST_SIM)" --pnr "$(PNR_RUN)" \
-  --threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/power
+  --threads $(CHECK_THREADS) --design $(DESIGN_FILE) --work $(CHECKS_BUILD)/power
 
 VT_CHECK = python3 scripts/vt_mix.py --netlist $(NETLIST)
 
@@ -40,7 +44,7 @@ SPARES_LIST ?= $(BUILD)/place/spares.txt
 SPARE_CHECK = python3 scripts/spare_check.py --netlist $(NETLIST) --def $(DEF) --spares $(SPARES_LIST) \
   $(addprefix --lef ,$(CHECK_LEFS)) $(if $(SPARES_PATCH),--patch $(SPARES_PATCH))
 
-.PHONY: check-scan check-reset check-idle-power check-vt check-spares own-checks
+.PHONY: check-scan check-reset check-idle-power check-vt check-spares own-checks own-checks-bin
 
 check-scan: $(CELL_MODELS)
 	$(SCAN_CHECK)
@@ -68,8 +72,12 @@ own-checks: $(CELL_MODELS)
 	$(SRAM_READ_CHECK) || failed="$$failed check-sram-reads"; \
 	$(MAKE) --no-print-directory check-sram-plants || failed="$$failed check-sram-plants"; \
 	$(UNKNOWN_PLANTS_CHECK) || failed="$$failed check-unknown-plants"; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed"
+	if [ -n "$$failed" ]; then echo "own checks of $(DESIGN_FILE) failed:$$failed"; exit 1; fi; \
+	echo "own checks of $(DESIGN_FILE) passed"
+
+# the same checks for the 1,000 MHz bin, in a folder of its own
+own-checks-bin:
+	$(MAKE) --no-print-directory own-checks DESIGN_FILE=design_1000.json CHECKS_BUILD=$(BUILD)/checks_1000
 
 # lookup paths between the rate tables and their lanes at SS, with the tables' places
 .PHONY: rate-lookup
@@ -104,7 +112,7 @@ $(GATE_ENABLES_REPORT): $(DEF) $(SPEF) scripts/gate_enables.tcl $(GATE_ENABLES_S
 SRAM_READ_RUNS := +test=workload +test=idle
 
 SRAM_READ_CHECK = python3 scripts/sram_reads.py --netlist $(NETLIST) $(addprefix --models ,$(SIM_MODELS)) \
-  --sim "$(NETLIST_SIM)" $(addprefix --run ,$(SRAM_READ_RUNS)) --work $(CHECKS_BUILD)/sram_reads
+  --sim "$(NETLIST_SIM)" $(addprefix --run ,$(SRAM_READ_RUNS)) --design $(DESIGN_FILE) --work $(CHECKS_BUILD)/sram_reads
 
 .PHONY: check-sram-reads
 check-sram-reads: $(CELL_MODELS)
@@ -132,5 +140,5 @@ $(MACRO_HOLD_REPORT): $(DEF) $(SPEF) scripts/macro_hold.tcl $(MACRO_HOLD_SDC)
 .PHONY: check-sram-plants
 check-sram-plants: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_BUILD)/sram_plants
-	python3 scripts/sram_plants.py --sim "$(RTL_SIM)" $(addprefix --models ,$(SIM_MODELS)) \
+	python3 scripts/sram_plants.py --sim "$(RTL_SIM)" $(addprefix --models ,$(SIM_MODELS)) --design $(DESIGN_FILE) \
 	  --work $(CHECKS_BUILD)/sram_plants --report $(CHECKS_BUILD)/sram_plants/report.txt

@@ -40,12 +40,12 @@ def read_log(log_path):
 
 
 def bench_run(design, plusargs):
-    # the bench's own entry for a run, so that it keeps every plusarg that design.json gives it
+    # the bench's own entry for a run, so that it keeps every plusarg that the design file gives it
     words = shlex.split(plusargs)
     for entry in design["bench"]["plusargs"]:
         if shlex.split(entry)[:len(words)] == words:
             return entry
-    raise ValueError(f"design.json has no bench run that starts with {plusargs}")
+    raise ValueError(f"the design file has no bench run that starts with {plusargs}")
 
 def main():
     parser = argparse.ArgumentParser(description="testbench runs on a netlist whose SRAM read data is unknown "
@@ -56,9 +56,10 @@ def main():
     parser.add_argument("--run", action="append", required=True, help="plusargs of one testbench run")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--design", default="design.json", help="design file whose bench runs and clock period are used")
     args = parser.parse_args()
 
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, args.design)) as handle:
         design = json.load(handle)
     bench_files = design["bench"]["files"]
     period = design["clocks"][0]["period_ns"]
@@ -88,7 +89,7 @@ def main():
     with ThreadPoolExecutor(max_workers=2) as pool:
         results = list(pool.map(run, runs))
 
-    print(f"sram_reads: {args.netlist}")
+    print(f"sram_reads: {args.netlist}, {args.design}, clk {period} ns")
     failed = False
     read_data = [0] * len(MACROS)
     expired = [0] * len(MACROS)

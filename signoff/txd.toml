@@ -54,34 +54,35 @@ what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are 32-bit words at word addresses, and the byte-address bits 1:0 are ignored as the register interface specifies"
 
-# own checks, each fed one bad input
+# own checks of the bin, each fed one bad input: the checks take the bin's design file, whose bench
+# runs and clk period the simulations and the power analysis use, and a folder of their own
 [[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/faults/cut_scan_chain.py build/txd/final/txd.v"
-command = "make check-scan"
+command = "make check-scan DESIGN_FILE=design_1000.json CHECKS_BUILD=build/txd/checks_1000"
 says = "scan flops are on no chain"
-needs = ["build/txd/final/txd.v", "build/txd/checks/models/asap7_cells.v"]
+needs = ["build/txd/final/txd.v", "build/txd/checks_1000/models/asap7_cells.v"]
 
 [[fault]]
 name = "valid_without_reset"
 build = "python3 tests/faults/hold_reset.py build/txd/final/txd.v 'u_output.rec_valid_q$_DFF_P_'"
-command = "make check-reset"
+command = "make check-reset DESIGN_FILE=design_1000.json CHECKS_BUILD=build/txd/checks_1000"
 says = "rec_valid unknown in"
-needs = ["build/txd/final/txd.v", "build/txd/checks/models/asap7_cells.v"]
+needs = ["build/txd/final/txd.v", "build/txd/checks_1000/models/asap7_cells.v"]
 
 [[fault]]
 name = "clock_gate_open"
 build = "python3 tests/faults/open_clock_gate.py build/txd/final/txd.v u_gate_dct.u_icg"
-command = "make check-idle-power"
+command = "make check-idle-power DESIGN_FILE=design_1000.json CHECKS_BUILD=build/txd/checks_1000"
 says = "idle_power: FAIL"
 needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/final/txd.spef",
-         "build/txd/checks/models/asap7_cells.v"]
+         "build/txd/checks_1000/models/asap7_cells.v"]
 release = true
 
 [[fault]]
 name = "slvt_over_cap"
 build = "python3 tests/faults/raise_slvt.py build/txd/final/txd.v 30"
-command = "make check-vt"
+command = "make check-vt DESIGN_FILE=design_1000.json CHECKS_BUILD=build/txd/checks_1000"
 says = "is over 25%"
 needs = ["build/txd/final/txd.v"]
 
@@ -99,7 +100,7 @@ needs = ["build/txd/floorplan/txd.def", "build/txd/place/txd.def"]
 [[fault]]
 name = "spares_misconnected"
 build = "python3 tests/faults/damage_spares.py build/txd/final/txd.v build/txd/place/spares.txt u_dct"
-command = "make check-spares"
+command = "make check-spares DESIGN_FILE=design_1000.json CHECKS_BUILD=build/txd/checks_1000"
 says = "in the kinds clock_gate, flop, nand, reset"
 needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/place/spares.txt"]
 
@@ -107,7 +108,7 @@ needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/place/sp
 [[fault]]
 name = "version_tie_far"
 build = "python3 tests/faults/move_cell.py build/txd/final/txd.def 'u_regs.g_version[3].u_tie.u_low' -30"
-command = "make check-spares"
+command = "make check-spares DESIGN_FILE=design_1000.json CHECKS_BUILD=build/txd/checks_1000"
 says = "in the kinds version"
 needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/place/spares.txt"]
 
@@ -116,9 +117,9 @@ needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/place/sp
 [[fault]]
 name = "sram_read_dropped"
 build = "python3 tests/faults/drop_sram_read.py build/txd/final/txd.v u_rec_dct"
-command = "make check-sram-reads"
+command = "make check-sram-reads DESIGN_FILE=design_1000.json CHECKS_BUILD=build/txd/checks_1000"
 says = "unknown output beats"
-needs = ["build/txd/final/txd.v", "build/txd/checks/models/asap7_cells.v"]
+needs = ["build/txd/final/txd.v", "build/txd/checks_1000/models/asap7_cells.v"]
 
 # the same stale read in the synthesized netlist, which sign-off's gate-level runs read
 [[fault]]
