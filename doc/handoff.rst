@@ -31,6 +31,8 @@ file                      contents                                              
 ``txd.spef``              extracted parasitics, one set for all corners           final stage, the kit's extraction rules
 ``txd_func.sdc``          functional constraints, port budgets resolved           ``constraints/txd_func.sdc`` on the final
                                                                                   layout, ``write_sdc``
+``txd_func_1000.sdc``     functional constraints of the 1,000 MHz bin, port       ``constraints/txd_func.sdc`` with clk at
+                          budgets resolved                                        1000 ps, likewise
 ``txd_shift.sdc``         scan shift constraints, port budgets resolved           ``constraints/txd_shift.sdc`` likewise
 ``vt.rpt``                cells by threshold, in all and by unit, and             leakage recovery stage
                           standard-cell leakage at TT, before and after
@@ -120,14 +122,51 @@ are meant for timing the block itself, not for a top that uses the models.
 They contain no absolute path. Their second line lists the Liberty files of the
 session by file name.
 
+The 1,000 MHz bin
+-----------------
+
+The bin is the same layout with clk at 1000 ps and axi_clk at 2000 ps, as its
+sign-off configuration (``signoff/txd.toml``, ``design_1000.json``) times it.
+It has functional constraints of its own and shares the other views with the
+grade.
+
+==============================  =========================  ==============================================
+view                            bin                        reason
+==============================  =========================  ==============================================
+``txd.gds``, ``txd.lef``,       shared                     one layout, and the bin changes no cell or
+``txd.v``, ``txd.spef``                                    wire
+``txd_ss.lib``, ``txd_ff.lib``  shared                     every arc is a delay or constraint of the
+                                                           layout at the corner, timed from the clock
+                                                           pins, and none depends on the period; the
+                                                           minimum periods of the models (clk 796.3 ps,
+                                                           axi_clk 875.7 ps at SS) are the block's own
+                                                           and lie under both grades
+``txd_shift_ss.lib``,           shared                     shift runs both clocks at 100 MHz in either
+``txd_shift_ff.lib``,                                      part
+``txd_shift.sdc``
+``txd_func.sdc``                ``txd_func_1000.sdc``      the clocks and the bounds on the two reset
+                                                           paths follow the period, while the port
+                                                           budgets are the same picoseconds in both
+``vt.rpt``, ``txd_scan.def``,   shared                     cells and chains of the layout
+``txd_scan.txt``
+``txd_power.rpt``               the grade's only           the report is taken at 833 ps, and the bin's
+                                                           idle and sustained power are the figures of
+                                                           its own idle power check (``make
+                                                           own-checks-bin``)
+==============================  =========================  ==============================================
+
+``make views`` writes ``txd_func_1000.sdc`` with ``flow/views_sdc.tcl`` from
+the same source constraints, which take the period from ``VIEW_CLK_PERIOD``,
+and stops unless clk has a period of 1000 ps in the written file.
+
 Committed views
 ---------------
 
-``views/`` holds eleven views: the abstract (``txd.lef``), the four timing
+``views/`` holds twelve views: the abstract (``txd.lef``), the four timing
 models (``txd_ss.lib``, ``txd_ff.lib``, ``txd_shift_ss.lib``,
-``txd_shift_ff.lib``), both written SDCs (``txd_func.sdc``,
-``txd_shift.sdc``), the Vt report (``vt.rpt``), the power report
-(``txd_power.rpt``) and the scan description (``txd_scan.def``,
+``txd_shift_ff.lib``), the three written SDCs (``txd_func.sdc``,
+``txd_func_1000.sdc``, ``txd_shift.sdc``), the Vt report (``vt.rpt``), the
+power report (``txd_power.rpt``) and the scan description (``txd_scan.def``,
 ``txd_scan.txt``). ``make views-commit`` runs ``make views`` and, once every
 read-back check has passed, copies these files from ``build/txd/views/``. Each
 of them begins with a comment in its own syntax that names the make target and
@@ -137,9 +176,7 @@ view holds no date, host, path or tool version. ``make views-commit`` stops if
 a view does not begin with such a line. The sign-off command's rebuilt check
 compares every committed view with the one just built (``[[rebuilt]]`` in both
 sign-off configurations), and ``make signoff`` builds the views before it runs
-the command. The views are those of the 1,200 MHz grade, and the 1,000 MHz bin
-on the same layout has none of its own. The GDS, the netlist and the SPEF are
-not committed.
+the command. The GDS, the netlist and the SPEF are not committed.
 
 A view is added to the committed set through ``COMMITTED_VIEWS`` in
 ``flow/views.mk``. It needs a rule that writes its first line in the same way,
