@@ -107,6 +107,7 @@ include flow/ir_phases.mk
 include flow/fanout_slack.mk
 include flow/path_kinds.mk
 include flow/drc.mk
+include flow/release_faults.mk
 include tests/model_check/model_check.mk
 
 # continuous integration: the sign-off command on the sources, the model's self-test,
@@ -150,9 +151,22 @@ signoff: synth place gds signoff/txd_bumps.toml
 	signoff run $(BIN_CONFIG)
 	$(MAKE) own-checks; grade=$$?; $(MAKE) own-checks-bin && exit $$grade
 
-# a release: the whole sign-off with the own checks, the model check, and the sign-off command's
-# release bars in a run of their own
+# checks of the layout that the release rests on, each failing on its own bar: the drop at every
+# allowed placement, the DRC stand-in and latch-up, the clock pin margin of the grade and the bin,
+# the clock gate enables and the hold at the SRAM pins
+RELEASE_CHECKS := ir-phases drc-standin drc-latchup clock-margin clock-margin-bin gate-enables macro-hold
+
+.PHONY: release-checks
+release-checks:
+	@failed=""; \
+	for check in $(RELEASE_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "release checks failed:$$failed"; exit 1; fi; \
+	echo "release checks passed: $(RELEASE_CHECKS)"
+
+# a release: the whole sign-off with the own checks, the model check, the release checks on the
+# layout just built, and the sign-off command's release bars in a run of their own
 .PHONY: release
 release: signoff
 	$(MAKE) model-check
+	$(MAKE) release-checks
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release
