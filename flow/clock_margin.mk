@@ -12,17 +12,22 @@ CLOCK_MARGIN_SESSIONS := func_ss func_ff shift_ss shift_ff
 .PHONY: clock-margin clock-margin-bin
 
 # one timer session a mode and corner, on one thread; make -j runs them side by side
-$(CLOCK_MARGIN_WORK)/%.txt: $(CLOCK_MARGIN_LAYOUT)/txd.def $(CLOCK_MARGIN_SDC_func) $(CLOCK_MARGIN_SDC_shift) \
-  scripts/clock_margin.tcl flow/config.tcl
+define clock_margin_session
 	@mkdir -p $(@D)
 	rm -f $@ $(@D)/margin.rpt
-	mode=$(firstword $(subst _, ,$*)); \
-	CLOCK_MARGIN_MODE=$$mode CLOCK_MARGIN_CORNER=$(lastword $(subst _, ,$*)) CLOCK_MARGIN_LAYOUT=$(CLOCK_MARGIN_LAYOUT) \
-	  CLOCK_MARGIN_PERIOD=$(CLOCK_MARGIN_PERIOD) CLOCK_MARGIN_SDC=$(CLOCK_MARGIN_SDC_$(firstword $(subst _, ,$*))) \
+	CLOCK_MARGIN_MODE=$(1) CLOCK_MARGIN_CORNER=$(2) CLOCK_MARGIN_LAYOUT=$(CLOCK_MARGIN_LAYOUT) \
+	  CLOCK_MARGIN_PERIOD=$(CLOCK_MARGIN_PERIOD) CLOCK_MARGIN_SDC=$(CLOCK_MARGIN_SDC_$(1)) \
 	  CLOCK_MARGIN_LIBS=$(@D)/shift_libs CLOCK_MARGIN_OUT=$@.new \
-	  sta -no_splash -no_init -threads 1 -exit scripts/clock_margin.tcl > $(@D)/$*.log 2>&1 \
-	  || (grep -v "^Warning" $(@D)/$*.log | tail -5; false)
+	  sta -no_splash -no_init -threads 1 -exit scripts/clock_margin.tcl > $(@D)/$(1)_$(2).log 2>&1 \
+	  || (grep -v "^Warning" $(@D)/$(1)_$(2).log | tail -5; false)
 	mv $@.new $@
+endef
+
+$(CLOCK_MARGIN_WORK)/func_%.txt: $(CLOCK_MARGIN_LAYOUT)/txd.def $(CLOCK_MARGIN_SDC_func) scripts/clock_margin.tcl flow/config.tcl
+	$(call clock_margin_session,func,$*)
+
+$(CLOCK_MARGIN_WORK)/shift_%.txt: $(CLOCK_MARGIN_LAYOUT)/txd.def $(CLOCK_MARGIN_SDC_shift) scripts/clock_margin.tcl flow/config.tcl
+	$(call clock_margin_session,shift,$*)
 
 # a margin under the bar fails make and leaves the report as margin.rpt.new
 $(CLOCK_MARGIN_WORK)/margin.rpt: $(CLOCK_MARGIN_SESSIONS:%=$(CLOCK_MARGIN_WORK)/%.txt) scripts/clock_margin_report.py

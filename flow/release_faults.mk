@@ -12,16 +12,14 @@ endef
 
 .PHONY: fault-clock-margin fault-gate-enables fault-macro-hold fault-latchup release-faults
 
-# the clock branch into one axi_clk register of the worst hold path between the clocks 35 ps late,
-# as a skew inside the block that the pins' margin must absorb
+# in the functional constraints, the clock branch into one axi_clk register of the worst hold path
+# between the clocks 35 ps late, as a skew inside the block that the pins' margin must absorb
 CLOCK_FAULT_PIN := u_regs.read_data[5]$$_DFFE_PP_/CLK
 
 fault-clock-margin:
 	python3 tests/faults/delay_pin.py constraints/txd_func.sdc $(FAULTS_WORK)/clock_margin/txd_func.sdc '$(CLOCK_FAULT_PIN)' 35
-	python3 tests/faults/delay_pin.py constraints/txd_shift.sdc $(FAULTS_WORK)/clock_margin/txd_shift.sdc '$(CLOCK_FAULT_PIN)' 35
 	$(call caught,$(MAKE) --no-print-directory clock-margin CLOCK_MARGIN_WORK=$(FAULTS_WORK)/clock_margin \
-	  CLOCK_MARGIN_SDC_func=$(FAULTS_WORK)/clock_margin/txd_func.sdc \
-	  CLOCK_MARGIN_SDC_shift=$(FAULTS_WORK)/clock_margin/txd_shift.sdc,$(FAULTS_WORK)/clock_margin.log,^clock-margin: FAIL)
+	  CLOCK_MARGIN_SDC_func=$(FAULTS_WORK)/clock_margin/txd_func.sdc,$(FAULTS_WORK)/clock_margin.log,^clock-margin: FAIL)
 
 # the enable of the DCT_DCT lane's root gate 600 ps late
 fault-gate-enables:
