@@ -156,10 +156,14 @@ signoff: synth place gds signoff/txd_bumps.toml
 # the clock gate enables and the hold at the SRAM pins
 RELEASE_CHECKS := ir-phases drc-standin drc-latchup clock-margin clock-margin-bin gate-enables macro-hold
 
+# A sub-make does not take the caller's -o, so each check is told here not to remake the layout: it
+# judges the layout that is there, or fails on a missing file.
+RELEASE_LAYOUT := $(addprefix -o $(BUILD)/final/txd.,def spef gds v odb)
+
 .PHONY: release-checks
 release-checks:
 	@failed=""; \
-	for check in $(RELEASE_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in $(RELEASE_CHECKS); do $(MAKE) --no-print-directory $(RELEASE_LAYOUT) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "release checks failed:$$failed"; exit 1; fi; \
 	echo "release checks passed: $(RELEASE_CHECKS)"
 

@@ -39,4 +39,5 @@ clock-margin: $(CLOCK_MARGIN_WORK)/margin.rpt
 
 # the 1,000 MHz bin on the same layout, in a folder of its own
 clock-margin-bin:
-	$(MAKE) --no-print-directory clock-margin CLOCK_MARGIN_PERIOD=1000 CLOCK_MARGIN_WORK=$(CLOCK_MARGIN_WORK)_1000
+	$(MAKE) --no-print-directory -o $(CLOCK_MARGIN_LAYOUT)/txd.def clock-margin CLOCK_MARGIN_PERIOD=1000 \
+	  CLOCK_MARGIN_WORK=$(CLOCK_MARGIN_WORK)_1000

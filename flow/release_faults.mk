@@ -2,7 +2,8 @@
 
 FAULTS_WORK ?= $(BUILD)/faults
 
-# a planted fault is caught when the check exits non-zero and prints the phrase
+# A planted fault is caught when the check exits non-zero and prints the phrase. Each sub-make is told
+# not to remake the layout, which it would otherwise do whenever a source differs from the one built.
 define caught
 	$(1) > $(2) 2>&1; status=$$?; \
 	  line=$$(grep -m1 -e "$(3)" $(2)); \
@@ -18,21 +19,21 @@ CLOCK_FAULT_PIN := u_regs.read_data[5]$$_DFFE_PP_/CLK
 
 fault-clock-margin:
 	python3 tests/faults/delay_pin.py constraints/txd_func.sdc $(FAULTS_WORK)/clock_margin/txd_func.sdc '$(CLOCK_FAULT_PIN)' 35
-	$(call caught,$(MAKE) --no-print-directory clock-margin CLOCK_MARGIN_WORK=$(FAULTS_WORK)/clock_margin \
+	$(call caught,$(MAKE) --no-print-directory -o $(CLOCK_MARGIN_LAYOUT)/txd.def clock-margin CLOCK_MARGIN_WORK=$(FAULTS_WORK)/clock_margin \
 	  CLOCK_MARGIN_SDC_func=$(FAULTS_WORK)/clock_margin/txd_func.sdc,$(FAULTS_WORK)/clock_margin.log,^clock-margin: FAIL)
 
 # the enable of the DCT_DCT lane's root gate 600 ps late
 fault-gate-enables:
 	rm -rf $(FAULTS_WORK)/gate_enables
 	python3 tests/faults/delay_pin.py constraints/txd_func.sdc $(FAULTS_WORK)/gate_enables/txd_func.sdc u_gate_dct.u_icg/ENA 600
-	$(call caught,$(MAKE) --no-print-directory gate-enables GATE_ENABLES_SDC=$(FAULTS_WORK)/gate_enables/txd_func.sdc \
+	$(call caught,$(MAKE) --no-print-directory -o $(DEF) -o $(SPEF) gate-enables GATE_ENABLES_SDC=$(FAULTS_WORK)/gate_enables/txd_func.sdc \
 	  GATE_ENABLES_REPORT=$(FAULTS_WORK)/gate_enables/gate_enables.rpt,$(FAULTS_WORK)/gate_enables.log,^gate_enables: FAIL)
 
 # the clock of the first input buffer's macro 60 ps late behind its gate
 fault-macro-hold:
 	rm -rf $(FAULTS_WORK)/macro_hold
 	python3 tests/faults/delay_pin.py constraints/txd_func.sdc $(FAULTS_WORK)/macro_hold/txd_func.sdc u_inbuf0.u_macro/clk 60
-	$(call caught,$(MAKE) --no-print-directory macro-hold MACRO_HOLD_SDC=$(FAULTS_WORK)/macro_hold/txd_func.sdc \
+	$(call caught,$(MAKE) --no-print-directory -o $(DEF) -o $(SPEF) macro-hold MACRO_HOLD_SDC=$(FAULTS_WORK)/macro_hold/txd_func.sdc \
 	  MACRO_HOLD_REPORT=$(FAULTS_WORK)/macro_hold/macro_hold.rpt,$(FAULTS_WORK)/macro_hold.log,^macro_hold: FAIL)
 
 # Four tap cells of one N-well taken out of the GDS. The deck's two lines do not mark such a gap, because
