@@ -39,6 +39,9 @@ variable           default                           use
 ``SPARES_PATCH``   empty                             metal-only patch whose pins ``check-spares``
                                                      takes as connected where the patch puts them
 ``CHECKS_BUILD``   ``$(BUILD)/checks``               logs, stimuli, dumps and reports
+``DESIGN_FILE``    ``design.json``                   design file of the configuration, whose bench
+                                                     runs and clk period the simulations and the
+                                                     power analysis take
 ``NETLIST_SIM``    set in ``flow/checks.mk``         simulator command for a netlist, four-state,
                                                      without specify blocks, on one thread
 =================  ================================  ================================================
@@ -46,6 +49,18 @@ variable           default                           use
 For a placed layout, ``make own-checks NETLIST=build/txd/place/txd.v
 DEF=build/txd/place/txd.def SPEF=`` runs the same checks with parasitics
 estimated from placement.
+
+Each configuration runs the checks with its own design file. ``make signoff``
+runs ``make own-checks`` for the 1,200 MHz grade (``design.json``) and ``make
+own-checks-bin`` for the 1,000 MHz bin, which is ``make own-checks
+DESIGN_FILE=design_1000.json CHECKS_BUILD=build/txd/checks_1000``. The idle
+power and SRAM read checks simulate the netlist at the design file's clk
+period and take its bench runs, and the idle power check analyses power at
+that period. The SRAM plants take the design file's sources and bench runs.
+The scan, reset, threshold and spare checks read the netlist and layout alone,
+so they give the same result in both runs. ``check-unknown-plants`` runs
+``tb/four_state_runs.py``, which reads ``design.json`` whatever
+``DESIGN_FILE`` names, so the bin's run of it repeats the grade's.
 
 On the final netlist, DEF and SPEF of run release-3.0-main the six checks of
 the layout passed with these figures:
@@ -298,6 +313,68 @@ Other checks and reports
 These run outside ``make own-checks``. Each fails when it cannot run or
 cannot read a figure that it reports.
 
+Release checks
+~~~~~~~~~~~~~~
+
+``make release`` runs ``make release-checks`` on the layout that its own
+``make signoff`` built, after the model check and before the sign-off
+command's release bars. The target runs each check below, goes on after one
+fails, and fails at the end when any did. Each bar stands in the script or
+rule that writes the figure, so a run that ends without the figure also
+fails.
+
+=======================  ==========================================================  ===========================================
+make target              bar                                                         held by
+=======================  ==========================================================  ===========================================
+``ir-phases``            static drop at most 3% on each net at every placement of    ``scripts/ir_phases.py``
+                         the bump array that the Integration notes allow
+``drc-standin``          no marker of a rule outside the stand-in's list in the      ``scripts/drc_standin.py``
+                         windows that no draw of sign-off covered
+``drc-latchup``          no marker of ACTIVE.LUP.1 and no device beyond 30 um of a   ``scripts/drc_latchup.py``
+                         tie in its own well, over the whole GDS
+``clock-margin``         clock pin margin at least 10 ps, both modes at SS and FF,   ``scripts/clock_margin_report.py``
+                         inside the block and with the ports, each pin late
+``clock-margin-bin``     the same with clk at 1000 ps                                ``scripts/clock_margin_report.py``
+``gate-enables``         setup slack at least 0 ps at the enable of the ten root     ``scripts/gate_enables.tcl`` and its rule
+                         and seven SRAM clock gates and at D of the ten root
+                         gates' enable flops, at SS
+``macro-hold``           hold slack at least 0 ps at the inputs of the seven SRAMs   ``scripts/macro_hold.tcl`` and its rule
+                         at FF, an estimate
+=======================  ==========================================================  ===========================================
+
+On the layout of release 3.0 (run checks31-3.0, run record Release checks
+for 3.1) the clock pin margin was 40.2 ps (axi_clk late) and 61.1 ps (clk
+late) at FF for the grade and the bin, the worst enable slack +44.6 ps, the
+worst SRAM pin hold +25.1 ps and the latch-up run clean.
+
+The drop and the stand-in are described below. ``make release-faults`` plants
+one bad input for each of the other four bars (``flow/release_faults.mk``)
+and fails unless each check then fails and prints its line. The clock and
+enable faults are constraints files written by ``tests/faults/delay_pin.py``,
+a copy of the functional constraints in which the net into one pin has a
+fixed delay (the timer's ``set_assigned_delay``). The latch-up fault is a copy of the
+GDS without four tap cells (``scripts/drc_latchup_plant.py``). The deck's
+two lines do not mark such a gap, because the devices of the well still join
+a cluster that holds ties (run record Latch-up rule on the release 2.0
+layout), so the fault reads the deck reports of the last clean run of ``make
+drc-latchup`` and only the distance survey runs on the planted GDS.
+
+In run checks31-faults on the layout of release 3.0 each fault was caught.
+
+========================  ==============================================  ==================================================
+make target               bad input                                       the check printed
+========================  ==============================================  ==================================================
+``fault-clock-margin``    functional constraints with the net into the    ``clock-margin: FAIL, under 10 ps: inside axi_clk
+                          clock pin of ``u_regs.read_data[5]`` 35 ps      late 4.4 ps, all axi_clk late 4.4 ps`` (40.2 ps
+                          slow                                            without the fault)
+``fault-gate-enables``    the net into ENA of ``u_gate_dct.u_icg`` 600    ``gate_enables: FAIL, 1 of 27 under 0 ps, the worst
+                          ps slow                                         -181.4 ps at u_gate_dct.u_icg/ENA`` (+448.6 ps)
+``fault-macro-hold``      the net into the clock pin of                   ``macro_hold: FAIL, hold under 0 ps at the inputs
+                          ``u_inbuf0.u_macro`` 60 ps slow                 of u_inbuf0.u_macro``, -27.3 ps (+29.7 ps)
+``fault-latchup``         four tap cells taken out of the rows at 60.6    ``drc_latchup: FAULTS``, 260 PMOS devices beyond
+                          and 60.9 um between x 40 and 140 um             30 um of a tie in two places, the farthest 62.19 um
+========================  ==============================================  ==================================================
+
 Read-back of the views
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -372,11 +449,19 @@ and writes ``margin.rpt``: the smallest figure of all modes and corners for
 each late pin and scope, with the path that fails first, and each session's
 figures. It fails on a line that it cannot read, a missing line, a session
 that did not reach its end, and a margin that the printed skews do not
-bracket with a pass and a failure 0.1 ps apart. It judges the margin against
-no limit. The Integration notes (Clock pin skew) give the figures to the
-chip.
+bracket with a pass and a failure 0.1 ps apart. It also fails unless the
+sessions are the four of both modes at SS and FF and the functional ones
+timed clk at ``CLOCK_MARGIN_PERIOD`` (833 ps unless set), which each session
+prints and stops on otherwise. Each of the four figures of the first table
+must be at least 10 ps, the skew between the pins that the constraints allow.
+On a smaller one the script prints ``clock-margin: FAIL`` with the figures
+under the bar and exits with 1, and make leaves the report as
+``margin.rpt.new``. ``make clock-margin-bin`` runs the same with clk at
+1000 ps into ``$(BUILD)/clock_margin_1000``. ``CLOCK_MARGIN_SDC_func`` and
+``CLOCK_MARGIN_SDC_shift`` name other constraints. The Integration notes
+(Clock pin skew) give the figures to the chip.
 
-The run was seen to fail on three bad inputs.
+The run was seen to fail on four bad inputs.
 
 =============================================  ===============================================
 bad input                                      result
@@ -386,6 +471,9 @@ the final layout without its SPEF              the session stops on the missing 
 the shift mode at FF with the kit's own        6534 of 6724 register clock pins without a
 sequential libraries                           clock
 a session's result with one line cut short     the report fails on the unreadable line
+the clock of ``u_regs.read_data[5]`` 35 ps     axi_clk late 4.4 ps at FF, under the bar
+late in the functional constraints             (``make fault-clock-margin``, run
+                                               checks31-faults)
 =============================================  ===============================================
 
 Slack by kind of path
@@ -607,26 +695,33 @@ SRAM hold
 with the FF cell libraries and the macros' typical-only views, and reports
 the worst hold slack at each SRAM's input pins and the worst of all. Every
 figure is an estimate, because the macros' hold constraints and
-clock-to-output are typical. The run fails unless it finds seven macros, a
-timed hold path into each and a readable slack, and make fails unless the
-log gives all seven. It was seen to fail on a DEF with one macro's clock pin
-taken off its net and on a missing SPEF.
+clock-to-output are typical. The run fails when the worst hold slack at any
+macro's inputs is under 0 ps, and unless it finds seven macros, a timed hold
+path into each and a readable slack. Make fails unless the log gives all seven
+and the script's ``pass`` line. It was seen to fail on a DEF with one macro's
+clock pin taken off its net and on a missing SPEF, and on its bar with
+``make fault-macro-hold`` (Release checks). ``MACRO_HOLD_SDC`` names other
+constraints, ``MACRO_HOLD_REPORT`` another report.
 
 Rate-table lookups and clock gate enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make rate-lookup`` and ``make gate-enables`` are reports, not checks. On
-the final DEF and SPEF at SS, the first gives each rate table's distance from
-its lane and the worst setup slack of its lookup paths. The second gives the
-setup slack of the enable of each of the ten root clock gates of the units
-and rate tables, with that of the D input of the gate's own enable flop, and
-of each of the seven SRAM gates, with the worst path in full. They fail only
-when they cannot find what they report on (a table without registers, a
-lookup, enable or enable flop without a timed path, or other than ten root
-and seven SRAM gates), and hold no slack to a limit, which sign-off's timing
-does. ``make gate-enables`` was seen to fail on a layout with a root gate
-renamed (9 of 10 found). The Floorplan chapter (Placement guides) and the
-Clock tree chapter give their figures.
+``make rate-lookup`` is a report, and ``make gate-enables`` a check. On the
+final DEF and SPEF at SS, the first gives each rate table's distance from its
+lane and the worst setup slack of its lookup paths, and fails only when it
+cannot find what it reports on (a table without registers or a lookup
+without a timed path). The second gives the setup slack of the enable of each
+of the ten root clock gates of the units and rate tables, with that of the D
+input of the gate's own enable flop, and of each of the seven SRAM gates,
+with the worst path in full. It fails when any of these 27 slacks is under
+0 ps, when an enable or enable flop has no timed path, and when it finds other
+than ten root and seven SRAM gates, and make fails unless the log gives the 17
+gate lines and the script's ``pass`` line. It was seen to fail on a layout
+with a root gate renamed (9 of 10 found), and on its bar with ``make
+fault-gate-enables`` (Release checks). ``GATE_ENABLES_SDC`` names other
+constraints, ``GATE_ENABLES_REPORT`` another report. The setup of an enable
+is tightest at the grade's period, so the bin is not run apart. The Floorplan
+chapter (Placement guides) and the Clock tree chapter give the figures.
 
 Planted faults
 --------------
@@ -636,7 +731,12 @@ CI), the model check and the read-back of the views are also entered in the
 sign-off configurations as planted faults (``[[fault]]`` in
 ``signoff/txd_1200.toml`` and ``signoff/txd.toml``, which plant the same
 eleven), and so is a stale SRAM read for
-sign-off's own gatesim. The sign-off command copies the project and its
+sign-off's own gatesim. The bin's faults call the own checks as
+``make own-checks-bin`` runs them, with ``DESIGN_FILE=design_1000.json`` and
+``CHECKS_BUILD=build/txd/checks_1000``, and ``make signoff`` writes the cell
+models of that folder before the bin's sign-off. Its floorplan, model and
+read-back faults are the grade's, because those checks read the layout and
+the grade's views. The sign-off command copies the project and its
 build, runs the fault's script in the copy to damage one built file, and then
 runs the check's make target there. The fault is caught when the target fails
 and prints the phrase in the table below, which the target must not print on

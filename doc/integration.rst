@@ -22,6 +22,8 @@ view                                                      used at the chip for
 ``views/txd_shift_ss.lib``, ``views/txd_shift_ff.lib``    scan shift timing at SS and FF
 ``views/txd_func.sdc``, ``views/txd_shift.sdc``           timing the block itself in each mode, port
                                                           budgets resolved
+``views/txd_func_1000.sdc``                               the same in the functional mode of the 1,000
+                                                          MHz bin
 ``views/txd_scan.def``                                    the eight chains for ATPG (DEF SCANCHAINS)
 ``views/txd_scan.txt``                                    summary of the chains, modes and clock gates
 ``views/txd_power.rpt``                                   power at TT, sustained and idle, by part and
@@ -33,12 +35,11 @@ view                                                      used at the chip for
 ========================================================  ===============================================
 
 The Hand-off views chapter describes how each view is made and checked. The
-views are those of the 1,200 MHz grade, and the bin has no views of its own.
-Only the clock period differs between the two, and the port budgets are the
-same in picoseconds, so the 1,200 MHz models, whose arcs do not depend on the
-period, and the written constraints at 833 ps are conservative for a copy run
-at 1,000 MHz. Chip timing of the bin uses the same models with its own
-clocks.
+bin shares every view with the grade but the functional constraints, which it
+has at 1,000 ps in ``views/txd_func_1000.sdc``. Only the clock period differs
+between the two, and the port budgets are the same in picoseconds, so the
+models, whose arcs do not depend on the period, serve both. Chip timing of the
+bin uses the same models with its own clocks.
 
 The chip must
 -------------
@@ -334,6 +335,11 @@ axi_clk late is the setup path from ``u_rst_sync_axi.sync_stage3`` to in_ready
 in the functional mode. With clk late at SS the functional mode fails first on
 the setup path from the core reset synchronizer to the register file, and the
 shift mode on the hold path of the FF row at 144.5 ps.
+
+The bin (``make clock-margin-bin``, clk at 1000 ps, run checks31-bin on the
+layout of release 3.0) has the same figures at FF. At SS its setup paths gain
+167 ps and hold binds there too, at 97.8 ps with axi_clk late and 144.5 ps
+with clk late, inside the block and with the ports.
 
 Resets and start-up
 -------------------

@@ -53,3 +53,6 @@ closure-grid-q,26a9af1,as closure-grid with the start box west,41.7,0.0,11.1,0,,
 release-3.0-main,26a9af1,flow from synthesis to GDS at 833 ps and whole sign-off of txd_1200 and txd with --record (both PASS); own checks and model check PASS; drop at 14 alignments; latch-up clean,38.7,0.0,10.5,0,0,5822,39379,release_3.0.rst
 release-3.0-clean,26a9af1,make release from a clean clone of ae27601 (txd_1200 and txd PASS with the record; release bars PASS),38.7,0.0,10.5,0,0,5822,39379,release_3.0.rst
 trial-3.0,26a9af1,metal-only stepping of the 3.0 layout (version 0x30 to 0xCF) and its sign-off with [frozen] and --record (SIGNOFF PASS),38.7,0.0,10.5,0,0,5822,39379,release_3.0.rst
+checks31-3.0,26a9af1,release checks with their bars on the 3.0 layout: clock pin margin 40.2 ps (FF; bar 10); enable slack +44.6 ps; SRAM pin hold +25.1 ps (estimate); latch-up clean,,,,,,5822,39379,checks_3.1.rst
+checks31-faults,26a9af1,one planted fault for each of the four bars above on the 3.0 layout (make release-faults targets); each check failed on its bar,,,,,,5822,39379,checks_3.1.rst
+checks31-bin,26a9af1,the 1000 MHz bin on the 3.0 layout: clock pin margin 40.2 ps (FF) and 97.8 ps (SS); its functional constraint view; idle power 4.2% and SRAM reads with the bin's clock,,,,,,5822,39379,checks_3.1.rst
