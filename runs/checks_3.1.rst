@@ -182,6 +182,20 @@ The idle power figures equal those that release 3.0 gave for the bin from the
 power report script run by hand with ``design_1000.json``, so that hand run
 is now a check of ``make signoff``.
 
+The two faults of the bin's configuration whose checks depend on the clock
+were planted by hand in copies of the final netlist and run with the bin's
+design file (the same ``+version=30`` copy), as its ``[[fault]]`` entries call
+them. The sign-off command's own fault runs of the bin were not made.
+
+=====================  ==========================================  ================================================
+fault                  bad input                                   result at clk 1.0 ns
+=====================  ==========================================  ================================================
+``clock_gate_open``    ENA of ``u_gate_dct.u_icg`` tied to 1       ``idle_power: FAIL (standard cells)``, idle
+                                                                   3.212 against 16.172 mW, 19.9%
+``sram_read_dropped``  the gate of ``u_rec_dct`` enabled by the    ``unknown output beats`` in both runs, the first
+                       macro's write enable                        at 486 ns, and u_rec_dct never read
+=====================  ==========================================  ================================================
+
 Not run and open
 ----------------
 
