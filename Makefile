@@ -114,6 +114,7 @@ include flow/ir_phases.mk
 include flow/fanout_slack.mk
 include flow/path_kinds.mk
 include flow/drc.mk
+include flow/release_faults.mk
 include tests/model_check/model_check.mk
 
 # continuous integration: the sign-off command on the sources, the model's self-test,
@@ -151,16 +152,34 @@ signoff/txd_bumps.toml: $(BUILD)/final/txd.def scripts/bump_sources.py
 
 # the stepping to GDS with its layer comparison, RTL patch and proof, then the whole sign-off of the
 # 1,200 MHz grade, the whole sign-off of the 1,000 MHz bin on the same layout, and the project's own
-# checks
+# checks of each with its design file
 signoff: synth reference gds metal-compare spares-used eco-rtl eco-equivalence signoff/txd_bumps.toml
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) CHECKS_BUILD=$(BUILD)/checks_1000 $(BUILD)/checks_1000/models/asap7_cells.v
 	signoff run $(BIN_CONFIG)
-	$(MAKE) own-checks
+	$(MAKE) own-checks; grade=$$?; $(MAKE) own-checks-bin && exit $$grade
 
-# a release: the whole sign-off with the own checks, the model check, and the sign-off command's
-# release bars in a run of their own
+# checks of the layout that the release rests on, each failing on its own bar: the drop at every
+# allowed placement, the DRC stand-in and latch-up, the clock pin margin of the grade and the bin,
+# the clock gate enables and the hold at the SRAM pins
+RELEASE_CHECKS := ir-phases drc-standin drc-latchup clock-margin clock-margin-bin gate-enables macro-hold
+
+# A sub-make does not take the caller's -o, so each check is told here not to remake the layout: it
+# judges the layout that is there, or fails on a missing file.
+RELEASE_LAYOUT := $(addprefix -o $(BUILD)/final/txd.,def spef gds v odb)
+
+.PHONY: release-checks
+release-checks:
+	@failed=""; \
+	for check in $(RELEASE_CHECKS); do $(MAKE) --no-print-directory $(RELEASE_LAYOUT) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "release checks failed:$$failed"; exit 1; fi; \
+	echo "release checks passed: $(RELEASE_CHECKS)"
+
+# a release: the whole sign-off with the own checks, the model check, the release checks on the
+# layout just built, and the sign-off command's release bars in a run of their own
 .PHONY: release
 release: signoff
 	$(MAKE) model-check
 	$(MAKE) check-eco-plants eco-fanout
+	$(MAKE) release-checks
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release
