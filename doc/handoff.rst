@@ -174,10 +174,10 @@ the script that generated it. In the files of the layout tool this line
 replaces the tool's own first line, which names the tool and its version, so a
 view holds no date, host, path or tool version. ``make views-commit`` stops if
 a view does not begin with such a line. The sign-off command's rebuilt check
-compares the committed views with the ones just built (``[[rebuilt]]`` in both
-sign-off configurations), and ``make signoff`` builds the views before it runs
-the command. ``txd_func_1000.sdc`` has no ``[[rebuilt]]`` entry yet, so it is
-compared with no build. The GDS, the netlist and the SPEF are not committed.
+compares every committed view with the one just built (``[[rebuilt]]`` in both
+sign-off configurations, ``txd_func_1000.sdc`` in the bin's), and ``make
+signoff`` builds the views before it runs the command. The GDS, the netlist and
+the SPEF are not committed.
 
 A view is added to the committed set through ``COMMITTED_VIEWS`` in
 ``flow/views.mk``. It needs a rule that writes its first line in the same way,
