@@ -1,38 +1,80 @@
 # the flow's DRC deck on the windows that no drc draw of sign-off covered
 
 DRC_DIE ?= 174.906 109.35
-DRC_DRAWS ?= $(sort $(wildcard build/signoff/txd_1200 build/signoff/drc30_seed*))
+DRC_DRAWS ?= $(sort $(wildcard build/signoff/txd_1200 build/signoff/drc30_seed* build/signoff/drc31_seed*))
+DRC_EARLIER_GDS ?= $(wildcard build/base-3.0/build/txd/final/txd.gds)
 DRC_STANDIN_GDS ?= $(BUILD)/final/txd.gds
+DRC_STANDIN_RULES ?= flow/drc_standin_rules.toml
 DRC_STANDIN_WORK ?= $(BUILD)/drc_standin
 DRC_STANDIN_WINDOWS ?= $(DRC_STANDIN_WORK)/undrawn.txt
 DRC_DECK := $(KIT_DIR)/drc/asap7.lydrc
 DRC_TECH := $(KIT_DIR)/KLayout/asap7.lyt
 DRC_MACRO_LEFS := $(filter $(KIT_DIR)/lef/fakeram%,$(GDS_LEFS))
 
-.PHONY: drc-undrawn drc-standin
+.PHONY: drc-undrawn drc-standin drc-standin-drawn drc-standin-fault
 
-# windows never drawn, from the window layouts of the draws
-$(DRC_STANDIN_WORK)/undrawn.txt: scripts/drc_windows.py FORCE
+# Windows not drawn on this GDS, from the window layouts of the draws. A draw of an earlier
+# GDS counts only where that GDS equals this one within a window and its halo.
+$(DRC_STANDIN_WORK)/undrawn.txt: scripts/drc_windows.py $(DRC_STANDIN_GDS) FORCE
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DRAWS) --die $(DRC_DIE) --undrawn-out $@.new > $(@D)/windows.log \
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DRAWS) --die $(DRC_DIE) --layout $(DRC_STANDIN_GDS) \
+	  --earlier $(DRC_EARLIER_GDS) --undrawn-out $@.new --drawn-out $(@D)/drawn.txt > $(@D)/windows.log \
 	  || (cat $(@D)/windows.log; false)
 	mv $@.new $@
-	@grep -E "drawn" $(@D)/windows.log
+	@grep -E "drawn|differs" $(@D)/windows.log
 
 drc-undrawn: $(DRC_STANDIN_WORK)/undrawn.txt
 
-# One deck run a window on one thread, as many windows at once as make has threads. The
-# report gives the markers by rule beside sign-off's stock markers in the draws and judges none.
-$(DRC_STANDIN_WORK)/report.txt: $(DRC_STANDIN_WINDOWS) $(DRC_STANDIN_GDS) scripts/drc_standin.py
+DRC_STANDIN_RUN = $(PYTHON_EXE) scripts/drc_standin.py --die $(DRC_DIE) --rules $(DRC_STANDIN_RULES) --deck $(DRC_DECK) \
+  --tech $(DRC_TECH) --macro-lef $(DRC_MACRO_LEFS) --jobs $(THREADS) --threads 1
+
+# One deck run a window on one thread, as many windows at once as make has threads. Every
+# marker must be of a rule in the list, at a place that the list allows for it.
+$(DRC_STANDIN_WORK)/report.txt: $(DRC_STANDIN_WORK)/undrawn.txt $(DRC_STANDIN_WINDOWS) $(DRC_STANDIN_GDS) \
+  $(DRC_STANDIN_RULES) scripts/drc_standin.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/drc_standin.py --gds $(DRC_STANDIN_GDS) --die $(DRC_DIE) --windows $(DRC_STANDIN_WINDOWS) \
-	  --deck $(DRC_DECK) --tech $(DRC_TECH) --macro-lef $(DRC_MACRO_LEFS) --work $(@D)/windows --jobs $(THREADS) \
-	  --threads 1 --draws $(DRC_DRAWS) --report $@.new \
-	  > $(@D)/standin.log 2>&1 || (tail -20 $(@D)/standin.log; false)
+	rm -f $@
+	$(DRC_STANDIN_RUN) --gds $(DRC_STANDIN_GDS) --windows $(DRC_STANDIN_WINDOWS) --work $(@D)/windows \
+	  --draws $(DRC_DRAWS) --drawn $(@D)/drawn.txt --report $@.new > $(@D)/standin.log 2>&1 \
+	  || (grep -E "^drc_standin: (refused|rule|window|FAIL)" $@.new | head -40 || tail -20 $(@D)/standin.log; false)
 	mv $@.new $@
 	@grep -E "^drc_standin:" $@
 
 drc-standin: $(DRC_STANDIN_WORK)/report.txt
+
+# the stand-in beside sign-off in windows that draws of this GDS judged clean
+DRC_DRAWN_WINDOWS ?= 12,8 8,7 9,5 1,4 5,1 12,0 14,1 17,0 13,8 9,8 14,8
+
+drc-standin-drawn: $(DRC_STANDIN_WORK)/undrawn.txt $(DRC_STANDIN_GDS) $(DRC_STANDIN_RULES) scripts/drc_standin.py
+	@mkdir -p $(DRC_STANDIN_WORK)/drawn
+	echo $(DRC_DRAWN_WINDOWS) > $(DRC_STANDIN_WORK)/drawn/windows.txt
+	$(DRC_STANDIN_RUN) --gds $(DRC_STANDIN_GDS) --windows $(DRC_STANDIN_WORK)/drawn/windows.txt \
+	  --work $(DRC_STANDIN_WORK)/drawn/windows --draws $(DRC_DRAWS) --drawn $(DRC_STANDIN_WORK)/drawn.txt \
+	  --report $(DRC_STANDIN_WORK)/drawn/report.txt > $(DRC_STANDIN_WORK)/drawn/standin.log 2>&1 \
+	  || (grep -E "^drc_standin: (refused|rule|window|FAIL)" $(DRC_STANDIN_WORK)/drawn/report.txt | head -40 \
+	      || tail -20 $(DRC_STANDIN_WORK)/drawn/standin.log; false)
+	@grep -E "^drc_standin:" $(DRC_STANDIN_WORK)/drawn/report.txt
+
+# M2 bars planted closer than M2 spacing allows in undrawn windows, one in the channel between
+# u_rec_idtx and u_rec_dct and one at the east edge; the stand-in must refuse each by rule and window
+DRC_FAULT_WINDOWS ?= 6,1 17,5
+DRC_FAULT_WORK ?= $(DRC_STANDIN_WORK)/fault
+
+drc-standin-fault: $(DRC_STANDIN_GDS) tests/faults/drc_spacing.py scripts/drc_standin.py $(DRC_STANDIN_RULES)
+	@mkdir -p $(DRC_FAULT_WORK)
+	$(PYTHON_EXE) tests/faults/drc_spacing.py $(DRC_STANDIN_GDS) $(DRC_FAULT_WORK)/txd.gds --die $(DRC_DIE) \
+	  $(addprefix --window ,$(DRC_FAULT_WINDOWS))
+	echo $(DRC_FAULT_WINDOWS) > $(DRC_FAULT_WORK)/windows.txt
+	if $(DRC_STANDIN_RUN) --gds $(DRC_FAULT_WORK)/txd.gds --windows $(DRC_FAULT_WORK)/windows.txt \
+	  --work $(DRC_FAULT_WORK)/windows --report $(DRC_FAULT_WORK)/report.txt > $(DRC_FAULT_WORK)/standin.log 2>&1; \
+	  then echo "drc-standin-fault: the stand-in passed the planted faults"; false; fi
+	@grep -q "^drc_standin: FAIL, [0-9]* markers outside" $(DRC_FAULT_WORK)/report.txt \
+	  || (tail -20 $(DRC_FAULT_WORK)/standin.log; echo "drc-standin-fault: the stand-in failed, but not on a marker"; false)
+	@for window in $(DRC_FAULT_WINDOWS); do \
+	  grep -q "^drc_standin: refused: window $$window M2\." $(DRC_FAULT_WORK)/report.txt \
+	  || { echo "drc-standin-fault: no M2 marker refused in window $$window"; exit 1; }; done
+	@grep -E "^drc_standin: (refused|FAIL)" $(DRC_FAULT_WORK)/report.txt
+	@echo "drc-standin-fault: caught in $(DRC_FAULT_WINDOWS)"
 
 # ACTIVE.LUP.1 alone over the whole layout, without a time-out
 LATCHUP_GDS ?= $(BUILD)/final/txd.gds

@@ -7,12 +7,20 @@ import re
 import subprocess
 import sys
 import time
+import tomllib
 from concurrent.futures import ThreadPoolExecutor
 
 import klayout.db as db
 import klayout.rdb as rdb
 
 FINISHED = "drc_standin: deck finished"
+
+# where a listed rule may have markers: anywhere, in the kit's cells or the placed vias alone,
+# over a macro, or within the rule's reach of a cut edge of the clip
+PLACES = ("anywhere", "cells", "vias", "macros", "cuts")
+PLACE_TEXT = {"anywhere": "anywhere", "macros": "over a macro", "cuts": "on a cut edge", "cells": "in the kit's cells",
+              "vias": "in placed vias"}
+TOLERANCE = 0.005
 
 
 def fail(message):
@@ -22,15 +30,9 @@ def fail(message):
 def read_places(path, grid):
     places = []
     for number, line in enumerate(open(path), 1):
-        for token in line.split():
-            match = re.fullmatch(r"(\d+),(\d+)", token)
-            if not match:
-                fail(f"{path}:{number}: not a grid place (column,row): {token}")
-            place = (int(match.group(1)), int(match.group(2)))
-            if not (place[0] < grid[0] and place[1] < grid[1]):
-                fail(f"{path}:{number}: {token} lies off the {grid[0]} x {grid[1]} grid")
+        for place in read_places_text(line.split(), path, number, grid):
             if place in places:
-                fail(f"{path}:{number}: {token} listed twice")
+                fail(f"{path}:{number}: {place[0]},{place[1]} listed twice")
             places.append(place)
     return places
 
@@ -124,7 +126,7 @@ def cut_windows(gds, die, grid, halo, places, work, technology_file, lefs):
         layout.write(path, options)
         layout.prune_cell(clip, -1)
         paths[place] = path
-    return paths, filled, empty, macros
+    return paths, filled, empty, macros, layout, top
 
 
 def marker_box(value):
@@ -167,13 +169,14 @@ def read_markers(report, box, macros):
         raise ValueError(f"{report} has no rules")
 
     # markers in the halo belong to the neighbouring windows
-    counts = collections.Counter()
-    on_macros = collections.Counter()
+    markers = []
     halo = 0
+    names = set()
     for category in rules:
         rule = rule_name(category)
         if not rule:
             raise ValueError(f"{report}: a rule of the deck without a name")
+        names.add(rule)
         for item in database.each_item_per_category(category.rdb_id()):
             boxes = [marker_box(value) for value in item.each_value()]
             if not boxes or any(extent is None for extent in boxes):
@@ -186,11 +189,47 @@ def read_markers(report, box, macros):
             centre = extent.center()
             if not (box[0] <= centre.x < box[2] and box[1] <= centre.y < box[3]):
                 halo += 1
-            elif any(macro.contains(centre) for macro in macros):
-                on_macros[rule] += 1
+                continue
+            places = set()
+            if any(macro.contains(centre) for macro in macros):
+                places.add("macros")
+            markers.append((rule, (extent.left, extent.bottom, extent.right, extent.top), places))
+    return names, markers, halo
+
+
+def clip_box(place, die, grid, halo):
+    box = window_box(place, die, grid)
+    clip = (max(box[0] - halo, 0.0), max(box[1] - halo, 0.0), min(box[2] + halo, die[0]), min(box[3] + halo, die[1]))
+    # an edge of the clip is a cut where it lies inside the die, not on the die's own edge
+    cuts = (clip[0] > 0.0, clip[1] > 0.0, clip[2] < die[0], clip[3] < die[1])
+    return clip, cuts
+
+
+def on_cut(box, clip, cuts, reach):
+    distances = (box[0] - clip[0], box[1] - clip[1], clip[2] - box[2], clip[3] - box[3])
+    return any(cut and distance <= reach for cut, distance in zip(cuts, distances))
+
+
+def sources(layout, top, box, layers, macro_cells):
+    # what the shapes of the rule's layers at a marker belong to: the top's own wires, the
+    # placed vias, the macros or the kit's cells
+    probe = db.DBox(*box).enlarged(0.002, 0.002)
+    kinds = set()
+    for number, datatype in layers:
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        shapes = top.begin_shapes_rec_touching(index, probe)
+        while not shapes.at_end():
+            path = shapes.path()
+            if not path:
+                kinds.add("wires")
             else:
-                counts[rule] += 1
-    return len(rules), counts, on_macros, halo
+                name = path[0].inst().cell.name
+                kinds.add("vias" if name.startswith("VIA") or name.startswith("via") else
+                          "macros" if name in macro_cells else "cells")
+            shapes.next()
+    return kinds
 
 
 def run_window(place, gds, deck, box, macros, timeout):
@@ -216,15 +255,68 @@ def run_window(place, gds, deck, box, macros, timeout):
         return place, None, "the deck wrote no report"
 
     try:
-        rules, counts, on_macros, halo = read_markers(report, box, macros)
+        names, markers, halo = read_markers(report, box, macros)
     except (ValueError, RuntimeError) as error:
         return place, None, str(error)
-    return place, {"seconds": seconds, "rules": rules, "counts": counts, "macros": on_macros, "halo": halo}, None
+    return place, {"seconds": seconds, "names": names, "markers": markers, "halo": halo}, None
+
+
+def read_rules(path):
+    try:
+        with open(path, "rb") as handle:
+            table = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"{path}: {error}")
+    if set(table) != {"rule"} or not isinstance(table["rule"], list):
+        fail(f"{path}: expected only [[rule]] tables")
+    rules = {}
+    for number, entry in enumerate(table["rule"], 1):
+        needed = {"name", "where", "reason", "evidence"}
+        if not needed <= set(entry) or not set(entry) <= needed | {"layers", "reach"}:
+            fail(f"{path}: rule {number} needs the keys {', '.join(sorted(needed))}, and may have layers and reach")
+        name = entry["name"]
+        where = entry["where"]
+        if not isinstance(where, list) or not where or not set(where) <= set(PLACES):
+            fail(f"{path}: {name}: where must list some of {', '.join(PLACES)}")
+        if not all(isinstance(entry[key], str) and entry[key].strip() for key in ("name", "reason", "evidence")):
+            fail(f"{path}: {name}: name, reason and evidence must be given")
+        if name in rules:
+            fail(f"{path}: {name} listed twice")
+        layers = []
+        for layer in entry.get("layers", []):
+            match = re.fullmatch(r"(\d+)/(\d+)", str(layer))
+            if not match:
+                fail(f"{path}: {name}: layer {layer} is not NUMBER/DATATYPE")
+            layers.append((int(match.group(1)), int(match.group(2))))
+        if bool(layers) != bool({"cells", "vias"} & set(where)):
+            fail(f"{path}: {name}: layers are given exactly when where holds cells or vias")
+        reach = entry.get("reach", TOLERANCE)
+        if not isinstance(reach, (int, float)) or reach < TOLERANCE or "cuts" not in where and "reach" in entry:
+            fail(f"{path}: {name}: reach is a distance in um, of at least {TOLERANCE}, for a rule allowed on cuts")
+        rules[name] = {"where": set(where), "layers": layers, "reach": float(reach)}
+    return rules
+
+
+def judge(rule, box, where, rules, clip, cuts, layout, top, macro_cells):
+    # the places of one marker, and whether its rule is allowed there
+    entry = rules.get(rule)
+    places = set(where)
+    if on_cut(box, clip, cuts, entry["reach"] if entry else TOLERANCE):
+        places.add("cuts")
+    if entry is None:
+        return places, False
+    if "anywhere" in entry["where"]:
+        return places, True
+    if entry["layers"] and "macros" not in places:
+        kinds = sources(layout, top, box, entry["layers"], macro_cells)
+        if kinds in ({"cells"}, {"vias"}):
+            places |= kinds
+    return places, bool(entry["where"] & places)
 
 
 def signoff_stock(draws):
     # markers of one place counted once however many draws ran on it
-    distinct = collections.defaultdict(set)
+    distinct = collections.defaultdict(dict)
     summed = collections.Counter()
     window_runs = 0
     for run in draws:
@@ -252,11 +344,35 @@ def signoff_stock(draws):
             if fields[0] in judged:
                 continue
             counts[fields[0]] += 1
-            distinct[fields[0]].add(place)
+            distinct[fields[0]].setdefault(place, set()).add(os.path.normpath(run))
         if sum(counts.values()) != figure:
             fail(f"{run}: {sum(counts.values())} stock markers in {violations}, {figure} in the report")
         summed.update(counts)
-    return summed, {rule: len(places) for rule, places in distinct.items()}, window_runs
+    return summed, distinct, window_runs
+
+
+def read_drawn(path, grid):
+    drawn = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        places = read_places_text(fields[:1], path, number, grid)
+        if len(fields) < 2 or not places:
+            fail(f"{path}:{number}: expected a grid place and the draws that drew it")
+        drawn[places[0]] = [os.path.normpath(run) for run in fields[1:]]
+    return drawn
+
+
+def read_places_text(tokens, path, number, grid):
+    places = []
+    for token in tokens:
+        match = re.fullmatch(r"(\d+),(\d+)", token)
+        if not match:
+            fail(f"{path}:{number}: not a grid place (column,row): {token}")
+        place = (int(match.group(1)), int(match.group(2)))
+        if not (place[0] < grid[0] and place[1] < grid[1]):
+            fail(f"{path}:{number}: {token} lies off the {grid[0]} x {grid[1]} grid")
+        places.append(place)
+    return places
 
 
 def main():
@@ -265,6 +381,7 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--grid", nargs=2, type=int, default=(18, 11), metavar=("COLUMNS", "ROWS"))
     parser.add_argument("--windows", required=True, help="grid places column,row, as drc_windows.py --undrawn-out writes them")
+    parser.add_argument("--rules", required=True, help="the rules whose markers are allowed, and where")
     parser.add_argument("--deck", required=True, help="the flow's KLayout deck")
     parser.add_argument("--work", required=True, help="folder for the window layouts, logs and reports")
     parser.add_argument("--halo", type=float, default=2.0, help="um cut beyond each window edge")
@@ -274,22 +391,27 @@ def main():
     parser.add_argument("--macro-lef", nargs="*", default=[], help="LEF of the macros that the layout holds as empty cells")
     parser.add_argument("--tech", help="the platform's KLayout technology, whose LEF layer map reads the macro LEFs")
     parser.add_argument("--draws", nargs="*", default=[], help="output folders of signoff run --only drc")
+    parser.add_argument("--drawn", help="grid places that draws of this layout drew, as drc_windows.py --drawn-out "
+                                        "writes them, to set the stand-in beside sign-off in those windows")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    for path, what in ((args.gds, "layout"), (args.deck, "deck"), (args.windows, "window list")):
+    for path, what in ((args.gds, "layout"), (args.deck, "deck"), (args.windows, "window list"),
+                       (args.rules, "rule list")):
         if not os.path.isfile(path):
             fail(f"no {what} {path}")
     if args.macro_lef and not args.tech:
         fail("--macro-lef needs --tech")
-    for path in args.macro_lef + ([args.tech] if args.tech else []):
+    for path in args.macro_lef + ([args.tech] if args.tech else []) + ([args.drawn] if args.drawn else []):
         if not os.path.isfile(path):
             fail(f"no {path}")
     for run in args.draws:
         for name in ("report.json", os.path.join("drc", "violations.txt")):
             if not os.path.isfile(os.path.join(run, name)):
                 fail(f"draw {run} has no {name}")
+    rules = read_rules(args.rules)
     places = read_places(args.windows, args.grid)
+    drawn = read_drawn(args.drawn, args.grid) if args.drawn else {}
     args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
     deck = prepare_deck(args.deck, args.work, args.threads)
@@ -299,11 +421,11 @@ def main():
     errors = []
     filled, empty = {}, []
     if places:
-        paths, filled, empty, macros = cut_windows(args.gds, args.die, args.grid, args.halo, places, args.work, args.tech,
-                                           args.macro_lef)
+        paths, filled, empty, macros, layout, top = cut_windows(args.gds, args.die, args.grid, args.halo, places, args.work, args.tech,
+                                                   args.macro_lef)
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             jobs = [pool.submit(run_window, place, paths[place], deck, window_box(place, args.die, args.grid), macros,
-                                 args.timeout)
+                                args.timeout)
                     for place in places]
             for job in jobs:
                 place, result, error = job.result()
@@ -312,58 +434,123 @@ def main():
                 else:
                     results[place] = result
 
+    # every listed rule must be one of the deck's, so that a misspelt name cannot allow nothing unseen
+    names = set().union(*(result["names"] for result in results.values())) if results else set()
+    if results:
+        errors.extend(f"rule {rule} of {args.rules} is not a rule of the deck" for rule in sorted(set(rules) - names))
+
+    # judge every marker in its window
+    total = collections.Counter()
+    on_macros = collections.Counter()
+    on_cuts = collections.Counter()
+    refused = collections.Counter()
+    refused_markers = []
+    for place in places:
+        if place not in results:
+            continue
+        clip, cuts = clip_box(place, args.die, args.grid, args.halo)
+        judged = []
+        for rule, box, where in results[place]["markers"]:
+            where, passed = judge(rule, box, where, rules, clip, cuts, layout, top, set(filled))
+            judged.append((rule, box, where, passed))
+            total[rule] += 1
+            on_macros[rule] += "macros" in where
+            on_cuts[rule] += "cuts" in where
+            if not passed:
+                refused[rule] += 1
+                refused_markers.append((place, rule, box, where))
+        results[place]["judged"] = judged
+
     # report
     lines = [f"drc_standin: {args.gds}, die {args.die[0]} x {args.die[1]} um, grid {args.grid[0]} x {args.grid[1]}, "
              f"halo {args.halo} um, deck {args.deck} flat on {args.threads} thread(s) a window",
              f"drc_standin: macros drawn as their LEF pins: {', '.join(sorted(filled)) or 'none'}; "
              f"cells left without layout: {', '.join(empty) or 'none'}",
-             f"drc_standin: {len(places)} windows listed, {len(results)} ran, {len(errors)} failed"]
+             f"drc_standin: {len(places)} windows listed, {len(results)} ran, {len(errors)} errors; "
+             f"allowed rules from {args.rules}: {len(rules)}"]
     if places:
-        lines += ["", f"{'window':8} {'box (um)':32} {'seconds':>8} {'markers':>8}  by rule, then on macros"]
-    total = collections.Counter()
-    on_macros = collections.Counter()
+        lines += ["", f"{'window':8} {'box (um)':32} {'seconds':>8} {'markers':>8} {'refused':>8}  by rule"]
     for place in places:
         if place not in results:
             continue
         result = results[place]
-        total.update(result["counts"])
-        on_macros.update(result["macros"])
+        counts = collections.Counter(rule for rule, _, _, _ in result["judged"])
+        refusals = sum(1 for _, _, _, passed in result["judged"] if not passed)
         box = window_box(place, args.die, args.grid)
-        rules = " ".join(f"{rule} {count}" for rule, count in sorted(result["counts"].items()))
-        if result["macros"]:
-            rules += "; on macros " + " ".join(f"{rule} {count}" for rule, count in sorted(result["macros"].items()))
-        markers = sum(result["counts"].values()) + sum(result["macros"].values())
+        text = " ".join(f"{rule} {count}" for rule, count in sorted(counts.items()))
         lines.append(f"{place[0]},{place[1]:<6} {'%.3f %.3f %.3f %.3f' % box:32} {result['seconds']:8.1f} "
-                     f"{markers:8}  {rules}")
+                     f"{sum(counts.values()):8} {refusals:8}  {text}")
     if results:
         seconds = [result["seconds"] for result in results.values()]
         lines.append(f"drc_standin: {min(seconds):.1f} to {max(seconds):.1f} s a window, {sum(seconds):.0f} s in all; "
                      f"{sum(result['halo'] for result in results.values())} markers in the halos left to their windows")
 
     summed, distinct, window_runs = signoff_stock(args.draws) if args.draws else ({}, {}, 0)
-    windows = max(len(results), 1)
-    header = f"{'rule':22} {'stand-in':>9} {'a window':>9} {'on macros':>10}"
+    header = f"{'rule':22} {'stand-in':>9} {'on macros':>10} {'on cuts':>8} {'allowed':>22}"
     if args.draws:
-        header += f" {'stock, sign-off':>16} {'a window run':>13} {'distinct':>9}"
+        header += f" {'stock, sign-off':>16} {'distinct':>9}"
     lines += ["", header]
-    for rule in sorted(set(total) | set(on_macros) | set(summed)) + ["all"]:
-        mine = sum(total.values()) if rule == "all" else total[rule]
-        macro = sum(on_macros.values()) if rule == "all" else on_macros[rule]
-        line = f"{rule:22} {mine:9} {mine / windows:9.1f} {macro:10}"
+    for rule in sorted(set(total) | set(summed) | set(rules)) + ["all"]:
+        if rule == "all":
+            figures = [sum(total.values()), sum(on_macros.values()), sum(on_cuts.values())]
+            verdict = f"{sum(refused.values())} refused"
+        else:
+            figures = [total[rule], on_macros[rule], on_cuts[rule]]
+            verdict = ", ".join(where for where in PLACES if where in rules[rule]["where"]) if rule in rules else "no"
+            if refused[rule]:
+                verdict = f"{refused[rule]} refused"
+        line = f"{rule:22} {figures[0]:9} {figures[1]:10} {figures[2]:8} {verdict:>22}"
         if args.draws:
             stock = sum(summed.values()) if rule == "all" else summed[rule]
-            seen = sum(distinct.values()) if rule == "all" else distinct.get(rule, 0)
-            line += f" {stock:16} {stock / window_runs:13.1f} {seen:9}"
+            seen = sum(len(found) for found in distinct.values()) if rule == "all" else len(distinct.get(rule, ()))
+            line += f" {stock:16} {seen:9}"
         lines.append(line)
     lines.append(f"drc_standin: stand-in over {len(results)} windows; "
                  + (f"sign-off's stock markers over {len(args.draws)} draws, {window_runs} window runs"
                     if args.draws else "no sign-off draws given"))
+
+    # the stand-in beside sign-off in windows that draws of this layout judged clean
+    compared = [place for place in places if place in results and place in drawn]
+    if compared and args.draws:
+        theirs = collections.Counter()
+        for place in compared:
+            box = window_box(place, args.die, args.grid)
+            runs = {os.path.normpath(run) for run in drawn[place]}
+            for rule, found in distinct.items():
+                inside = {where for where, seen in found.items() if seen & runs
+                          and box[0] <= (where[0] + where[2]) / 2 < box[2] and box[1] <= (where[1] + where[3]) / 2 < box[3]}
+                theirs[rule] += len(inside)
+        mine = collections.Counter(rule for place in compared for rule, _, _ in results[place]["markers"])
+        lines += ["", f"drc_standin: {len(compared)} of the windows were drawn by sign-off and judged clean: "
+                      + " ".join(f"{c},{r}" for c, r in compared),
+                  f"{'rule':22} {'stand-in':>9} {'sign-off':>9}"]
+        for rule in sorted(set(mine) | set(theirs)):
+            lines.append(f"{rule:22} {mine[rule]:9} {theirs[rule]:9}")
+
+    # refused markers, each with its window and place
+    for place, rule, box, where in refused_markers[:200]:
+        lines.append(f"drc_standin: refused: window {place[0]},{place[1]} {rule} at "
+                     f"({box[0]:.3f}, {box[1]:.3f}; {box[2]:.3f}, {box[3]:.3f}) um"
+                     + (", a rule outside the list" if rule not in rules else
+                        f", allowed only {' or '.join(PLACE_TEXT[where] for where in sorted(rules[rule]['where']))}"))
+    if len(refused_markers) > 200:
+        lines.append(f"drc_standin: refused: {len(refused_markers) - 200} more not printed")
     lines.extend(f"drc_standin: {error}" for error in errors)
+    if errors:
+        verdict = f"FAIL, {len(errors)} errors"
+    elif refused:
+        verdict = (f"FAIL, {sum(refused.values())} markers outside the allowed rules and places: "
+                   + ", ".join(f"{rule} {count}" for rule, count in sorted(refused.items())))
+    elif len(results) != len(places):
+        verdict = "FAIL, not every window ran"
+    else:
+        verdict = f"pass, {sum(total.values())} markers in {len(results)} windows, all of allowed rules and places"
+    lines.append(f"drc_standin: {verdict}")
 
     with open(args.report, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return 1 if errors else 0
+    return 0 if verdict.startswith("pass") else 1
 
 
 if __name__ == "__main__":

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import glob
+import hashlib
 import json
 import os
 import re
@@ -36,16 +38,111 @@ def window_boxes(drc_dir):
     return boxes
 
 
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def drawn_gds(run, report):
+    named = [(path, value) for path, value in report.get("inputs", {}).items() if path.endswith(".gds")]
+    if len(named) != 1:
+        raise SystemExit(f"drc_windows: {run}: the report names {len(named)} GDS inputs")
+    return named[0][1]
+
+
+def changed_boxes(base_path, layout_path):
+    # what differs between two streams of one block: placements in the top (cells and vias),
+    # cells of one name whose shapes differ, and the top's own shapes layer by layer
+    layouts = []
+    for path in (base_path, layout_path):
+        layout = db.Layout()
+        layout.read(path)
+        if len(layout.top_cells()) != 1:
+            raise SystemExit(f"drc_windows: {path} has {len(layout.top_cells())} top cells")
+        layouts.append(layout)
+    boxes = []
+
+    def placements(layout):
+        found = collections.defaultdict(list)
+        for instance in layout.top_cells()[0].each_inst():
+            key = (instance.cell.name, str(instance.dcplx_trans), instance.na, instance.nb, str(instance.da), str(instance.db))
+            found[key].append(instance.dbbox())
+        return found
+
+    placed = [placements(layout) for layout in layouts]
+    for key in set(placed[0]) | set(placed[1]):
+        old, new = placed[0].get(key, []), placed[1].get(key, [])
+        if len(old) != len(new):
+            boxes.extend(old + new)
+
+    names = [{cell.name for cell in layout.each_cell()} for layout in layouts]
+    tops = [layout.top_cells()[0].name for layout in layouts]
+    for name in (names[0] & names[1]) - set(tops):
+        contents = []
+        for layout in layouts:
+            cell = layout.cell(name)
+            contents.append(sorted((str(layout.get_info(index)), str(shape))
+                                   for index in layout.layer_indexes() for shape in cell.shapes(index).each()))
+        if contents[0] != contents[1]:
+            for layout, found in zip(layouts, placed):
+                boxes.extend(box for key, extents in found.items() if key[0] == name for box in extents)
+
+    keys = [{(layout.get_info(index).layer, layout.get_info(index).datatype): index for index in layout.layer_indexes()}
+            for layout in layouts]
+    for key in set(keys[0]) | set(keys[1]):
+        regions = []
+        for layout, layers in zip(layouts, keys):
+            top = layout.top_cells()[0]
+            regions.append(db.Region(top.shapes(layers[key])) if key in layers else db.Region())
+        for polygon in (regions[0] ^ regions[1]).each():
+            boxes.append(polygon.bbox().to_dtype(layouts[0].dbu))
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser(description="windows and markers of sign-off drc runs, one per seed")
     parser.add_argument("runs", nargs="+", help="output folders of signoff run --only drc")
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="die size in um, to place each window on the die's grid and list those never drawn")
     parser.add_argument("--grid", nargs=2, type=int, metavar=("COLUMNS", "ROWS"), default=(18, 11))
+    parser.add_argument("--layout", help="the GDS to be judged; a draw of another GDS counts only in the windows "
+                                         "where that GDS equals this one")
+    parser.add_argument("--earlier", nargs="*", default=[], help="the GDS files that draws of other layouts drew")
+    parser.add_argument("--halo", type=float, default=2.0, help="um beyond a window within which a change counts")
     parser.add_argument("--undrawn-out", metavar="FILE", help="with --die, the grid places never drawn, one a line")
+    parser.add_argument("--drawn-out", metavar="FILE", help="with --die, each drawn grid place and the draws of it")
     args = parser.parse_args()
-    if args.undrawn_out and not args.die:
-        raise SystemExit("drc_windows: --undrawn-out needs --die")
+    if (args.undrawn_out or args.drawn_out or args.layout) and not args.die:
+        raise SystemExit("drc_windows: --undrawn-out, --drawn-out and --layout need --die")
+    if args.earlier and not args.layout:
+        raise SystemExit("drc_windows: --earlier needs --layout")
+    for path in ([args.layout] if args.layout else []) + args.earlier:
+        if not os.path.isfile(path):
+            raise SystemExit(f"drc_windows: no GDS {path}")
+    width = args.die[0] / args.grid[0] if args.die else None
+    height = args.die[1] / args.grid[1] if args.die else None
+
+    # the windows of each earlier layout in which it differs from the layout judged
+    target = digest(args.layout) if args.layout else None
+    changed = {}
+    for path in args.earlier:
+        key = digest(path)
+        if key == target:
+            changed[key] = (path, set())
+            continue
+        places = set()
+        for box in changed_boxes(path, args.layout):
+            for column in range(args.grid[0]):
+                for row in range(args.grid[1]):
+                    if (column * width - args.halo < box.right and box.left < (column + 1) * width + args.halo
+                            and row * height - args.halo < box.top and box.bottom < (row + 1) * height + args.halo):
+                        places.add((column, row))
+        changed[key] = (path, places)
+        print(f"drc_windows: {path} differs from {args.layout} in {len(places)} windows (column,row): "
+              + " ".join(f"{c},{r}" for c, r in sorted(places)))
 
     drawn = {}
     failed = []
@@ -74,8 +171,6 @@ def main():
             failed.append(run)
         if args.die:
             # the windows divide the die evenly; each is found by the centre of its smallest layer extent
-            width = args.die[0] / args.grid[0]
-            height = args.die[1] / args.grid[1]
             cells = set()
             for box in boxes.values():
                 column = int((box[0] + box[2]) / 2 // width)
@@ -85,9 +180,21 @@ def main():
                 cells.add((column, row))
             if len(cells) != len(boxes):
                 raise SystemExit(f"drc_windows: {run}: {len(boxes)} windows fall on {len(cells)} grid places")
+            print(f"drc_windows: {run}: windows (column,row) " + " ".join(f"{c},{r}" for c, r in sorted(cells)))
+            if args.layout:
+                key = drawn_gds(run, report)
+                if key == target:
+                    stale = set()
+                elif key in changed:
+                    stale = changed[key][1] & cells
+                    print(f"drc_windows: {run} drew {changed[key][0]}; its windows "
+                          + (" ".join(f"{c},{r}" for c, r in sorted(stale)) or "none")
+                          + " changed since and do not count")
+                else:
+                    raise SystemExit(f"drc_windows: {run} drew a GDS that is neither {args.layout} nor one of --earlier")
+                cells -= stale
             for cell in cells:
                 drawn.setdefault(cell, []).append(run)
-            print(f"drc_windows: {run}: windows (column,row) " + " ".join(f"{c},{r}" for c, r in sorted(cells)))
     if args.die:
         total = args.grid[0] * args.grid[1]
         never = [(c, r) for r in range(args.grid[1]) for c in range(args.grid[0]) if (c, r) not in drawn]
@@ -99,6 +206,9 @@ def main():
         if args.undrawn_out:
             with open(args.undrawn_out, "w") as out:
                 out.write("".join(f"{c},{r}\n" for c, r in never))
+        if args.drawn_out:
+            with open(args.drawn_out, "w") as out:
+                out.write("".join(f"{c},{r} {' '.join(drawn[(c, r)])}\n" for c, r in sorted(drawn)))
     return 1 if failed else 0
 
 
