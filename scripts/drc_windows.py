@@ -198,11 +198,11 @@ def main():
     if args.die:
         total = args.grid[0] * args.grid[1]
         never = [(c, r) for r in range(args.grid[1]) for c in range(args.grid[0]) if (c, r) not in drawn]
-        print(f"drc_windows: {len(args.runs)} draws, {len(drawn)} of {total} windows drawn at least once, "
-              f"{len(failed)} draws with judged markers")
+        print(f"drc_windows: {len(args.runs)} draws, {len(drawn)} of {total} windows drawn at least once"
+              + (f" on {args.layout}, " if args.layout else ", ") + f"{len(failed)} draws with judged markers")
         if never:
-            print("drc_windows: never drawn (column,row; column 0 west, row 0 south): "
-                  + " ".join(f"{c},{r}" for c, r in never))
+            print(f"drc_windows: {'never drawn' if not args.layout else 'not drawn on ' + args.layout} "
+                  "(column,row; column 0 west, row 0 south): " + " ".join(f"{c},{r}" for c, r in never))
         if args.undrawn_out:
             with open(args.undrawn_out, "w") as out:
                 out.write("".join(f"{c},{r}\n" for c, r in never))
