@@ -453,29 +453,114 @@ marker counts. With ``--die``, it also places each window on the die's grid of
 centre of its smallest layer extent), lists the grid places that no draw
 covered, and exits with 1 when a draw has judged markers. It stops when two
 windows of one draw fall on one grid place or a centre lies off the die.
-``--undrawn-out`` writes those grid places to a file, one a line, and ``make
-drc-undrawn`` writes it from the draws that ``DRC_DRAWS`` names.
+``--undrawn-out`` writes those grid places to a file, one a line, and
+``--drawn-out`` each drawn place with the draws that covered it.
+
+A draw counts only for the GDS that it read. With ``--layout``, the script
+takes each draw's GDS from the checksum in its report, and a draw of another
+GDS must be of one of the files given with ``--earlier``. That file is
+compared with the layout window by window: placements of the top cell (cells
+and vias), cells whose shapes differ, and the top cell's own shapes layer by
+layer. A window whose box, grown by the 2 um halo, meets a difference has
+changed, and the earlier draws of it do not count. ``make drc-undrawn``
+writes the list for ``DRC_STANDIN_GDS`` from the draws that ``DRC_DRAWS``
+names, with ``DRC_EARLIER_GDS`` (the release 3.0 GDS) as the earlier file,
+and stops on a draw of any other GDS. On the trial stepping of 3.0 it found 4
+changed windows (13,7, 13,8, 14,7 and 14,8), around the version ties that the
+trial moves.
+
+Stand-in
+~~~~~~~~
 
 ``make drc-standin`` (``scripts/drc_standin.py``) runs the platform's own
-KLayout deck on the windows of such a list, as a stand-in for the drc check
-where no draw reached. It cuts each window from the final GDS with a halo of 2
-um, draws the SRAM macros, which have no layout, as their LEF pins, and runs
-the deck flat on the flattened clip, one thread a window. Markers whose centre
-lies in the window are counted by rule for each window and in all, those over
-a macro apart, beside the stock markers by rule of sign-off's draws, taken
-from each draw's marker list and held to its stock marker figure. The stand-in
-judges nothing. It fails when the layout, the deck or the list is missing,
-when a place lies off the grid, when the deck exits with an error or does not
-finish, and when a window gives no report or a report without rules, and it
-was seen to fail on each of these.
+KLayout deck on the windows of that list, as a stand-in for the drc check
+where no draw of the layout reached. It cuts each window from the GDS with a
+halo of 2 um, draws the SRAM macros, which have no layout, as their LEF pins,
+and runs the deck flat on the flattened clip, one thread a window. Markers
+whose centre lies in the window are the window's own, and each of them is
+judged. The others belong to the neighbouring window.
 
-The halo is too short for the latch-up rule ACTIVE.LUP.1, which reaches 30 um,
-so a clip without a tap cell can show markers that the whole layout does not
-have. That rule is checked over the whole GDS instead (Latch-up rule). A
+A marker passes only when its rule stands in ``flow/drc_standin_rules.toml``
+and the marker lies at a place that the list allows for that rule. Each entry
+of the list gives its reason and its evidence. The places are:
+
+============  ================================================================
+place         the marker
+============  ================================================================
+anywhere      any marker of the rule
+cells         every shape of the rule's layers (given in the entry) that
+              touches the marker lies in one of the kit's standard cells, read
+              in the GDS before it is cut
+vias          every such shape lies in a placed via
+macros        the marker's centre lies over an SRAM macro
+cuts          the marker lies within the rule's reach (0.005 um unless the
+              entry gives another) of an edge of the clip that lies inside the
+              die, so that the deck saw shapes that the clip had cut
+============  ================================================================
+
+The list holds the rules that the draws of sign-off count as stock (such
+markers do not fail its check), each limited to the places where the
+stand-in found it, and two that only the stand-in finds:
+
+=======================================  ============  ===========================================
+rules                                    places        origin
+=======================================  ============  ===========================================
+GATE.S.1, GATE.ACTIVE.S.4, LIG.S.4-5,    cells         the kit's cell layouts
+LIG.LISD.S.7, M1.S.2, V0.S.1, V1.S.4
+V2.M3.AUX.2                              vias          the platform's M2 to M3 via
+M4.S.3, M4.S.4                           vias, macros  M4 pads of via stacks and macro pins
+M4.S.2                                   macros        macro signal pins 24 nm from their supply
+                                                       stripes on M4
+V4.M5.AUX.2, V6.M7.AUX.2                 macros        via stacks onto the macros' supply pins
+M9.S.8                                   cuts          M9 straps that the clip cuts
+ACTIVE.LUP.1                             cuts, 30 um   devices whose taps lie outside the clip
+M4.S.5, M5.S.5, M8.S.3, M8.S.6, M8.S.7,  anywhere      the router's M4 and M5 run lengths, the
+M8.S.8, M8.W.2, V5.M6.AUX.2,                           power grid on M8 and M9 and its vias
+V7.M8.AUX.2
+=======================================  ============  ===========================================
+
+ACTIVE.LUP.1 reaches 30 um, beyond any clip, so the stand-in cannot judge it,
+and ``make drc-latchup`` checks it over the whole GDS (Latch-up rule). A
 marker that runs the whole width of the die, such as those of M8.S.7, counts
-once in every window that it crosses. At the edges of the macros their own
-signal pins lie 24 nm from their supply stripes and break M4.S.2 and M4.S.3,
-which the column of markers over macros shows.
+once in every window that it crosses.
+
+The report lists each window's markers by rule, and for every rule the
+stand-in's markers, those over macros and on cuts, the places allowed, the
+markers refused, and the stock markers of sign-off's draws, taken from each
+draw's marker list and held to its stock marker figure. For windows of the
+list that draws of the same GDS covered, it sets the stand-in's markers by
+rule beside sign-off's (``make drc-standin-drawn`` runs such a list). Each
+refused marker is printed with its window, rule and box, and the run fails.
+It also fails when a rule of the list is not one of the deck's, when the
+list, the layout, the deck or the window list is missing or cannot be read,
+when a place lies off the grid, when the deck exits with an error or does not
+finish, and when a window gives no report or a report without rules.
+
+``make drc-standin-fault`` (``tests/faults/drc_spacing.py``) copies the GDS
+with an M2 bar 54 nm wide and 200 nm long planted 10 nm from an M2 wire in
+two windows that no draw of 3.0 covered, 6,1 in the channel between
+``u_rec_idtx`` and ``u_rec_dct`` and 17,5 at the east edge, and runs the
+stand-in on those windows. It fails unless the stand-in fails on refused
+markers and names an M2 rule in each window. On the 3.0 GDS it printed:
+
+.. code-block:: text
+
+   drc_standin: refused: window 6,1 M2.S.1 at (62.129, 15.750; 62.359, 15.760) um, a rule outside the list
+   drc_standin: refused: window 17,5 M2.S.1 at (168.871, 54.549; 169.102, 54.559) um, a rule outside the list
+   drc_standin: FAIL, 2 markers outside the allowed rules and places: M2.S.1 2
+
+A bar of one track's width (18 nm) at the same gap gave no marker at all,
+because the deck's M2.S.1 leaves out every marker that touches an edge of 36
+nm or less, and M2.S.2 every marker that touches a longer one. The deck
+therefore does not mark a narrow wire too close along a wire, in sign-off's
+draws or in the stand-in, and the plant is wide.
+
+The stand-in was also seen to fail on a list with a misspelt rule and on a
+list that held M8.S.7 and M8.S.8 to macros and cuts, whose markers at the
+die's north and south edges it refused. On the 54 windows that no draw of the
+3.0 GDS covered it passed with 65,434 markers (run drc-standin-3.0), and on
+the 58 of the 3.1 GDS with 73,027 (run drc-standin-3.1, run record DRC of
+release 3.1).
 
 Latch-up rule
 ~~~~~~~~~~~~~

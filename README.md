@@ -67,7 +67,7 @@ bars (SIGNOFF PASS, 31 checks each).
 | static IR drop per rail at R0 | <= 3%, 3.6 mW per SRAM (3 mW at 1,000 MHz) | VDD 2.27%, VSS 2.54% | VDD 1.90%, VSS 2.13% | 1.90%, 2.11% | met |
 | static IR drop at other bump alignments and orientations | <= 3% | all 14 within the limit, worst MX 2.895% on VDD (`make ir-phases`) | not run (lower SRAM power) | worst MX 2.401% | met; 0.105 points of margin |
 | routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; rails on M1 and M2, straps on M8 and M9 | same | same | met |
-| DRC (flow's KLayout deck) | no rule beyond a stock block's | 0 judged markers in each of 16 draws, 144 of 198 windows; the other 54 on the flow's deck as a stand-in; latch-up rule alone over the whole GDS clean (`make drc-latchup`) | same layout | 150 of 198 windows drawn | met where drawn; 54 windows on the stand-in |
+| DRC (flow's KLayout deck) | no rule beyond a stock block's | 0 judged markers in each of 16 draws, 144 of 198 windows; the other 54 on the flow's deck as a stand-in; latch-up rule alone over the whole GDS clean (`make drc-latchup`) | same layout | 150 of 198 windows drawn | open: 54 windows never drawn by sign-off, judged by the stand-in against its list of stock rules (pass) |
 | LVS, equivalence, RTL match | pass | pass | pass | pass | met |
 | coverage (lines, branches) | >= 90% | 100%, 100% | same | same | met |
 | mutants (all, control) | >= 85%, >= 70% | 96.7% (29 of 30), 95% (19 of 20) | same | same | met |
@@ -119,11 +119,14 @@ Open and caveats:
 
 - DRC: sign-off's drc covered 144 of the 198 windows in 16 draws of
   the 3.0 GDS (the default draw and seeds 1 to 15), all with 0 judged
-  markers. The other 54 windows rest on the flow's own KLayout deck run
-  as a stand-in (`make drc-standin`), whose markers outside the macros fall in rules that sign-off counts as
-  stock, ACTIVE.LUP.1 aside, whose ten stand-in markers lie in windows cut
-  without a tap cell (the whole-GDS run below finds none). The latch-up rule ran alone
-  over the whole GDS (`make drc-latchup`) and is clean.
+  markers. The other 54 windows were never drawn and rest on the flow's own
+  KLayout deck run as a stand-in (`make drc-standin`), which fails on any
+  marker outside its list of the rules that the kit's cells, the power grid
+  and the macros' views break, each at its places (`flow/drc_standin_rules.toml`),
+  and passed (run drc-standin-3.0, [runs/drc_3.1.rst](runs/drc_3.1.rst)).
+  The latch-up rule ran alone over the whole GDS (`make drc-latchup`) and is
+  clean. Narrow M2 or M3 wires too close along their length break no rule of
+  the deck.
 - Every SRAM figure rests on the kit's abstract, typical-only SRAM views:
   paths into the macros, their power and the static drop are estimates, and
   the fakeram GDS has no layout inside, so latch-up is not checked there.
@@ -206,8 +209,9 @@ distance to a tie in its well. `make trial` applies the metal-only patch
 DEF and GDS with the base's, times the fan-out of the touched nets and the
 clock pin margin in both layouts, and runs the stepping's sign-off with
 [frozen] (`signoff/txd_trial.toml`). `make drc-undrawn` and `make
-drc-standin` list the windows that no sign-off drc draw covered and run the
-flow's own deck on them. `make views` writes the hand-off views into
+drc-standin` list the windows that no sign-off drc draw of the GDS covered
+and judge the flow's own deck's markers there against the stand-in's list,
+and `make drc-standin-fault` plants a spacing fault that it must refuse. `make views` writes the hand-off views into
 `build/txd/views/`: GDS, LEF, Liberty at SS and FF of the functional and the
 scan shift mode at 1,200 MHz, netlist, SPEF, the SDC of both modes, the
 threshold and power reports and the scan description. `make views-commit`
