@@ -553,3 +553,19 @@ reads open. Bench runs are named by their ``+test=`` argument
      - the chapters, read against the 3.0 layout; run records Release 1.1,
        Release 2.0, First placement of the complete RTL and Trial stepping
        of release 2.0
+   * - H34
+     - The DRC stand-in judged no marker and failed only when its run
+       failed, so a spacing or via fault in one of the 54 windows that the
+       16 sign-off draws of 3.0 never reached, such as the channels between
+       the macros or the east edge, would reach the GDS with every check
+       green.
+     - serious
+     - The stand-in fails on any marker of a rule outside its list, or of a
+       listed rule away from the places that the list allows for it (the
+       kit's cells, placed vias, macros, cut edges), and each rule has its
+       reason and evidence. A draw of an earlier GDS counts only in windows
+       where the two GDS files are equal. Narrow M2 or M3 wires too close
+       along their length break no rule of the deck: open.
+     - ``make drc-standin-fault`` (M2.S.1 refused in windows 6,1 and 17,5);
+       runs drc-standin-3.0 and drc-standin-3.1 (pass); run record DRC of
+       release 3.1

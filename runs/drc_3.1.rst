@@ -167,9 +167,10 @@ The first plant was a bar of one track's width (18 nm) at the same gap, and
 the deck gave no M2 marker at all, so the stand-in passed it. The deck's
 M2.S.1 leaves out every marker that touches an edge of 36 nm or less, and
 M2.S.2 every marker that touches a longer one, so two narrow M2 wires 10 nm
-apart along their length break no rule of the deck. The same holds for M3,
-whose rules are written the same way, and for sign-off's draws, which run
-the same deck. No check of this project covers that case.
+apart along their length break no rule of the deck. M3.S.1 and M3.S.2 are
+written the same way, so by the deck's lines the same holds for M3, which
+was not planted. Sign-off's draws run the same deck, and no check of this
+project covers that case.
 
 The stand-in was also seen to fail on a list with M1.S.2 misspelt (``rule
 M1.S.22 ... is not a rule of the deck``) and, as above, on M8.S.7 and M8.S.8
