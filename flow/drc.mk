@@ -36,7 +36,7 @@ $(DRC_STANDIN_WORK)/report.txt: $(DRC_STANDIN_WORK)/undrawn.txt $(DRC_STANDIN_WI
 	rm -f $@
 	$(DRC_STANDIN_RUN) --gds $(DRC_STANDIN_GDS) --windows $(DRC_STANDIN_WINDOWS) --work $(@D)/windows \
 	  --draws $(DRC_DRAWS) --drawn $(@D)/drawn.txt --report $@.new > $(@D)/standin.log 2>&1 \
-	  || (grep -E "^drc_standin: (refused|rule|window|FAIL)" $@.new | head -40 || tail -20 $(@D)/standin.log; false)
+	  || ((grep -E "^drc_standin: (refused|rule|window|FAIL)" $@.new || tail -20 $(@D)/standin.log) | head -40; false)
 	mv $@.new $@
 	@grep -E "^drc_standin:" $@
 
@@ -51,8 +51,8 @@ drc-standin-drawn: $(DRC_STANDIN_WORK)/undrawn.txt $(DRC_STANDIN_GDS) $(DRC_STAN
 	$(DRC_STANDIN_RUN) --gds $(DRC_STANDIN_GDS) --windows $(DRC_STANDIN_WORK)/drawn/windows.txt \
 	  --work $(DRC_STANDIN_WORK)/drawn/windows --draws $(DRC_DRAWS) --drawn $(DRC_STANDIN_WORK)/drawn.txt \
 	  --report $(DRC_STANDIN_WORK)/drawn/report.txt > $(DRC_STANDIN_WORK)/drawn/standin.log 2>&1 \
-	  || (grep -E "^drc_standin: (refused|rule|window|FAIL)" $(DRC_STANDIN_WORK)/drawn/report.txt | head -40 \
-	      || tail -20 $(DRC_STANDIN_WORK)/drawn/standin.log; false)
+	  || ((grep -E "^drc_standin: (refused|rule|window|FAIL)" $(DRC_STANDIN_WORK)/drawn/report.txt \
+	      || tail -20 $(DRC_STANDIN_WORK)/drawn/standin.log) | head -40; false)
 	@grep -E "^drc_standin:" $(DRC_STANDIN_WORK)/drawn/report.txt
 
 # M2 bars planted closer than M2 spacing allows in undrawn windows, one in the channel between
