@@ -1,15 +1,22 @@
-# static drop at other bump alignments and orientations of the block on the chip
+# static drop at every placement of the block on the chip that the integration notes allow
 
 BUILD ?= build/txd
 SIGNOFF_CONFIG ?= signoff/txd_1200.toml
-IR_OUT ?= build/signoff
-IR_FEEDS := $(IR_OUT)/ir_phases
-IR_THREADS := 4
+BIN_CONFIG ?= signoff/txd.toml
+IR_OUT ?= build/signoff/ir_phases
+
+# Each run is mostly one thread (workload, power, then one net at a time), so five runs of
+# one thread go side by side within a budget of six threads.
+IR_JOBS := 5
+IR_THREADS := 1
+
+# both configurations by default; SIGNOFF_CONFIG=signoff/txd.toml alone gives the bin
+IR_CONFIGS ?= $(SIGNOFF_CONFIG) $(filter-out $(SIGNOFF_CONFIG),$(BIN_CONFIG))
 
 # a variant is an orientation, then vss for VSS at (25, 25) of the array, and xN or yN
 # for the array moved N um east or north
-IR_VARIANTS ?= r0 r0_vss r0_x25 r0_vss_x25 r0_y25 r0_vss_y25 r0_x25_y25 r0_vss_x25_y25 \
-  mx mx_vss my my_vss r180 r180_vss
+IR_ORIENTS := r0 mx my r180
+IR_VARIANTS ?= $(foreach base,$(foreach orient,$(IR_ORIENTS),$(orient) $(orient)_vss),$(base) $(base)_x25 $(base)_y25 $(base)_x25_y25)
 
 IR_ORIENT_r0 := R0
 IR_ORIENT_mx := MX
@@ -23,21 +30,41 @@ ir_feed_options = --orient $(or $(IR_ORIENT_$(firstword $(call ir_words,$1))),$(
   $(patsubst x%,--offset-x %,$(filter x%,$(call ir_words,$1))) \
   $(patsubst y%,--offset-y %,$(filter y%,$(call ir_words,$1)))
 
-# a run whose drop is over the limit exits 1, so its status is left to the table, which
-# also fails on a run that left no figures
-define ir_run
-	python3 scripts/bump_sources.py --def $(BUILD)/final/txd.def $(strip $(call ir_feed_options,$1)) --out $(IR_FEEDS)/$1.toml
-	rm -rf $(IR_OUT)/ir_$1
-	-signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD) -D bumps=$(IR_FEEDS)/$1.toml --only ir -j $(IR_THREADS) --out $(IR_OUT)/ir_$1
+ir_name = $(basename $(notdir $1))
+
+# IR_PLANT names a command that is given each feed file before its run, for a planted fault
+
+# A run whose drop is over the limit exits 1, so its status is left to the table, which
+# also fails on a run that left no figures.
+define ir_variant_rule
+.PHONY: ir-phase-$(call ir_name,$1)-$2
+ir-phase-$(call ir_name,$1)-$2:
+	@mkdir -p $(IR_OUT)/$(call ir_name,$1)
+	python3 scripts/bump_sources.py --def $(BUILD)/final/txd.def $(strip $(call ir_feed_options,$2)) --out $(IR_OUT)/$(call ir_name,$1)/$2.toml
+	$(if $(IR_PLANT),$(IR_PLANT) $(IR_OUT)/$(call ir_name,$1)/$2.toml)
+	rm -rf $(IR_OUT)/$(call ir_name,$1)/$2
+	-signoff run $1 -D layout=$(BUILD) -D bumps=$(IR_OUT)/$(call ir_name,$1)/$2.toml --only ir -j $(IR_THREADS) \
+	  --out $(IR_OUT)/$(call ir_name,$1)/$2
 
 endef
 
+$(foreach config,$(IR_CONFIGS),$(foreach variant,$(IR_VARIANTS),$(eval $(call ir_variant_rule,$(config),$(variant)))))
+
+IR_RUNS := $(foreach config,$(IR_CONFIGS),$(foreach variant,$(IR_VARIANTS),ir-phase-$(call ir_name,$(config))-$(variant)))
+
 .PHONY: ir-phases
 
-# judges the layout that is there and builds none
+# judges the layout that is there and builds none; the runs go side by side in a make of
+# their own, so that the job count stays pinned when release calls this without -j
 ir-phases:
 	@test -f $(BUILD)/final/txd.def || { echo "ir-phases: no $(BUILD)/final/txd.def"; exit 1; }
-	@mkdir -p $(IR_FEEDS)
-	rm -f $(IR_OUT)/ir_phases.txt
-	$(foreach variant,$(IR_VARIANTS),$(call ir_run,$(variant)))
-	python3 scripts/ir_phases.py --runs $(IR_OUT) --feeds $(IR_FEEDS) --layout $(BUILD) --out $(IR_OUT)/ir_phases.txt $(IR_VARIANTS)
+	rm -f $(foreach config,$(IR_CONFIGS),$(IR_OUT)/$(call ir_name,$(config)).txt)
+	-$(MAKE) --no-print-directory -k -O -j $(IR_JOBS) $(IR_RUNS)
+	@failed=""; \
+	for config in $(IR_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  python3 scripts/ir_phases.py --config $$config --runs $(IR_OUT)/$$name --layout $(BUILD) \
+	    --out $(IR_OUT)/$$name.txt $(IR_VARIANTS) || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ir-phases: FAIL in$$failed"; exit 1; fi; \
+	echo "ir-phases: PASS, $(words $(IR_RUNS)) runs"

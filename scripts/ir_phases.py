@@ -64,12 +64,15 @@ def worst_pin(path, net):
     return worst[1], worst[2]
 
 
-def read_run(folder, layout, counts):
+def read_run(folder, config, layout, counts):
     path = os.path.join(folder, "report.json")
     if not os.path.isfile(path):
         raise Missing("no %s" % path)
     with open(path) as handle:
         report = json.load(handle)
+    name = os.path.splitext(os.path.basename(config))[0]
+    if report.get("name") != name:
+        raise Missing("%s: a run of %s, not of %s" % (path, report.get("name"), name))
     ir = report.get("checks", {}).get("ir")
     if not isinstance(ir, dict) or ir.get("status") not in ("pass", "fail"):
         raise Missing("%s: the ir check did not run to an end (%s)" % (path, ir.get("status") if isinstance(ir, dict) else "absent"))
@@ -104,9 +107,10 @@ def read_run(folder, layout, counts):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--runs", required=True, help="folder holding ir_VARIANT of each run")
-    parser.add_argument("--feeds", required=True, help="folder holding VARIANT.toml of each run")
+    parser.add_argument("--config", required=True, help="sign-off configuration of the runs")
+    parser.add_argument("--runs", required=True, help="folder holding VARIANT.toml and the run folder VARIANT of each run")
     parser.add_argument("--layout", required=True, help="build folder of the layout the runs judged")
+    parser.add_argument("--limit", type=float, default=3.0, help="drop in % of the supply on each rail")
     parser.add_argument("--out", required=True)
     parser.add_argument("variants", nargs="+")
     args = parser.parse_args()
@@ -114,14 +118,15 @@ def main():
     if os.path.exists(args.out):
         os.remove(args.out)
     rows = []
-    try:
-        for variant in args.variants:
-            counts = feed_counts(os.path.join(args.feeds, variant + ".toml"))
-            drops = read_run(os.path.join(args.runs, "ir_" + variant), args.layout, counts)
-            rows.append((variant, describe(variant), counts, drops))
-    except (Missing, OSError, ValueError) as error:
-        print("ir_phases: FAIL, %s" % error)
-        return 2
+    missing = []
+    for variant in args.variants:
+        try:
+            text = describe(variant)
+            counts = feed_counts(os.path.join(args.runs, variant + ".toml"))
+            drops = read_run(os.path.join(args.runs, variant), args.config, args.layout, counts)
+            rows.append((variant, text, counts, drops))
+        except (Missing, OSError, ValueError) as error:
+            missing.append("%s: %s" % (variant, error))
 
     header = ("variant", "placement", "feeds VDD/VSS", "VDD %", "VDD mV", "VDD worst pin", "VSS %", "VSS mV", "VSS worst pin")
     table = [header]
@@ -131,25 +136,37 @@ def main():
                       "%.3f" % drops["VSS"]["percent"], "%.1f" % drops["VSS"]["millivolts"], drops["VSS"]["place"]))
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
 
-    worst = max(((drops[net]["percent"], variant, net, drops[net]) for variant, text, counts, drops in rows for net in NETS),
-                key=lambda entry: entry[0])
-    percent, variant, net, drop = worst
-    over = [(variant_name, net_name) for variant_name, text, counts, drops in rows for net_name in NETS
-            if drops[net_name]["percent"] > drops[net_name]["limit"]]
+    over = []
+    for variant, text, counts, drops in rows:
+        for net in NETS:
+            limit = min(args.limit, drops[net]["limit"])
+            if drops[net]["percent"] > limit:
+                over.append("%s %s %.3f %%" % (variant, net, drops[net]["percent"]))
 
     with open(args.out, "w") as out:
-        out.write("static drop of %s/final/txd.def at each bump alignment, sign-off's ir check\n\n" % args.layout)
+        out.write("static drop of %s/final/txd.def at each placement, sign-off's ir check of %s\n\n"
+                  % (args.layout, args.config))
         for row in table:
             out.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
-        out.write("\nworst: %s %s %.3f %% at %s, %.3f points %s the limit of %g %%\n"
-                  % (variant, net, percent, drop["place"], abs(drop["limit"] - percent),
-                     "over" if percent > drop["limit"] else "under", drop["limit"]))
+        if rows:
+            percent, variant, net, drop = max(((drops[net]["percent"], variant, net, drops[net])
+                                               for variant, text, counts, drops in rows for net in NETS),
+                                              key=lambda entry: entry[0])
+            limit = min(args.limit, drop["limit"])
+            out.write("\nworst: %s %s %.3f %% at %s, %.3f points %s the limit of %g %%\n"
+                      % (variant, net, percent, drop["place"], abs(limit - percent),
+                         "over" if percent > limit else "under", limit))
+        for line in missing:
+            out.write("no figures: %s\n" % line)
+        for line in over:
+            out.write("over the limit: %s\n" % line)
     with open(args.out) as written:
         sys.stdout.write(written.read())
-    if over:
-        print("ir_phases: FAIL, over the limit: %s" % ", ".join("%s %s" % entry for entry in over))
+    if missing or over:
+        print("ir_phases: FAIL, %d of %d runs without figures, %d drops over the limit"
+              % (len(missing), len(args.variants), len(over)))
         return 1
-    print("ir_phases: PASS")
+    print("ir_phases: PASS, %d runs" % len(rows))
     return 0
 
 
