@@ -46,8 +46,12 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, synchronized on both edges by three flops in each domain"
 
+# The drop is judged at TT, the corner of the SRAM views, which are typical only, and of
+# the 3 mW that the specification gives an active SRAM. A static drop is an average, so it
+# takes the workload's mean activity at a typical supply and temperature.
 [power]
 workload = "test=workload,version=31"
+corner = "TT"
 
 [[allow]]
 what = "unread_input"
