@@ -165,7 +165,7 @@ def main():
     if missing or over:
         print("ir_phases: FAIL, %d of %d runs without figures, %d drops over the limit"
               % (len(missing), len(args.variants), len(over)))
-        return 1
+        return 2 if missing else 1
     print("ir_phases: PASS, %d runs" % len(rows))
     return 0
 
