@@ -14,8 +14,8 @@ def fail(text):
 
 def main():
     if len(sys.argv) != 4:
-        fail("usage: thin_feeds.py FEEDS.toml NET KEEP")
-    path, net, keep = sys.argv[1:]
+        fail("usage: thin_feeds.py NET KEEP FEEDS.toml")
+    net, keep, path = sys.argv[1:]
     if not keep.isdigit() or int(keep) < 1:
         fail(f"{keep} is not a count of feed points")
     if not os.path.isfile(path):
