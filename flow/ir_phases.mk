@@ -34,6 +34,12 @@ ir_name = $(basename $(notdir $1))
 
 # IR_PLANT names a command that is given each feed file before its run, for a planted fault
 
+# A run leaves about 560 MB, which filled the disk once at 64 runs, so its copies of the
+# layout, netlist and parasitics and its compiled workload are taken out; the report, logs
+# and the voltage and current files stay.
+ir_trim = find $1 \( -name '*.odb' -o -name '*.def' -o -name '*.spef' -o -name '*.v' -o -name flat.sv \
+  -o -name activity.tcl -o -name obj \) -prune -exec rm -rf {} +
+
 # A run whose drop is over the limit exits 1, so its status is left to the table, which
 # also fails on a run that left no figures.
 define ir_variant_rule
@@ -45,6 +51,7 @@ ir-phase-$(call ir_name,$1)-$2:
 	rm -rf $(IR_OUT)/$(call ir_name,$1)/$2
 	-signoff run $1 -D layout=$(BUILD) -D bumps=$(IR_OUT)/$(call ir_name,$1)/$2.toml --only ir -j $(IR_THREADS) \
 	  --out $(IR_OUT)/$(call ir_name,$1)/$2
+	$(call ir_trim,$(IR_OUT)/$(call ir_name,$1)/$2)
 
 endef
 

@@ -44,24 +44,19 @@ def feed_counts(path):
     return counts
 
 
-def worst_pin(path, net):
+def pin_voltages(path):
     if not os.path.isfile(path):
         raise Missing("no %s" % path)
-    worst = None
+    pins = []
     with open(path, newline="") as handle:
         for row in csv.DictReader(handle):
             try:
-                volts = float(row["Voltage"])
-                place = (row["Instance"], float(row["X location"]), float(row["Y location"]))
+                pins.append((float(row["Voltage"]), row["Instance"], float(row["X location"]), float(row["Y location"])))
             except (KeyError, TypeError, ValueError):
                 raise Missing("%s: unreadable row %s" % (path, row))
-            # the worst VDD pin has the lowest voltage, the worst VSS pin the highest
-            key = -volts if net == "VDD" else volts
-            if worst is None or key > worst[0]:
-                worst = (key, volts, place)
-    if worst is None:
+    if not pins:
         raise Missing("%s holds no pins" % path)
-    return worst[1], worst[2]
+    return pins
 
 
 def read_run(folder, config, layout, counts):
@@ -96,10 +91,17 @@ def read_run(folder, config, layout, counts):
         if not match:
             raise Missing("%s: unread drop/%s text: %s" % (path, net, item.get("text")))
         percent, limit, millivolts, instance, x, y = match.groups()
-        volts, place = worst_pin(os.path.join(folder, "ir", "%s.voltage.csv" % net), net)
-        if place[0] != instance or abs(place[1] - float(x)) > 0.001 or abs(place[2] - float(y)) > 0.001:
-            raise Missing("%s: worst %s pin of the voltage file %s is not the report's %s (%s, %s)"
-                          % (path, net, place, instance, x, y))
+        pins = pin_voltages(os.path.join(folder, "ir", "%s.voltage.csv" % net))
+        # the worst VDD pin has the lowest voltage, the worst VSS pin the highest; pins on one
+        # node tie, so the report's pin need only be one of the worst
+        worst = min(pin[0] for pin in pins) if net == "VDD" else max(pin[0] for pin in pins)
+        named = [pin for pin in pins if pin[1] == instance and abs(pin[2] - float(x)) <= 0.001
+                 and abs(pin[3] - float(y)) <= 0.001]
+        if not named:
+            raise Missing("%s: the report's worst %s pin %s (%s, %s) is not in the voltage file" % (path, net, instance, x, y))
+        if abs(named[0][0] - worst) > 1e-6:
+            raise Missing("%s: the report's worst %s pin %s is at %.6f V, the voltage file's worst at %.6f V"
+                          % (path, net, instance, named[0][0], worst))
         result[net] = {"percent": float(percent), "limit": float(limit), "millivolts": float(millivolts),
                        "place": "%s (%s, %s)" % (instance, x, y), "status": item.get("status")}
     return result
