@@ -35,8 +35,8 @@ ir_name = $(basename $(notdir $1))
 # IR_PLANT names a command that is given each feed file before its run, for a planted fault
 
 # A run leaves about 560 MB, which filled the disk once at 64 runs, so its copies of the
-# layout, netlist and parasitics and its compiled workload are taken out; the report, logs
-# and the voltage and current files stay.
+# layout, netlist and parasitics and its compiled workload are taken out. The report, logs
+# and the voltage and current files stay, about 140 MB.
 ir_trim = find $1 \( -name '*.odb' -o -name '*.def' -o -name '*.spef' -o -name '*.v' -o -name flat.sv \
   -o -name activity.tcl -o -name obj \) -prune -exec rm -rf {} +
 
