@@ -425,18 +425,32 @@ Drop at bump alignments
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make ir-phases`` runs sign-off's ir check on the final layout once for each
-of 14 placements of the chip's bump array, each from its own feed file
-(``scripts/bump_sources.py``) and into its own output folder. In R0 they are
-both phases of the array (a VDD or a VSS bump at (25, 25) um of the block),
-each with the array as it is and moved 25 um east, 25 um north, and both.
-MX, MY and R180 are run at both phases. ``scripts/ir_phases.py`` then writes
-the table of the drop on each net. It exits with 2 when a run left no report,
-its ir check did not run to an end, it did not read the final DEF, a net was
-not fed at every point of its feed file, an item of the report cannot be read,
-or the worst pin of a voltage file is not the one that the report names. It
-exits with 1 when a drop is over the limit, and it did so on the release 1.0
-layout, whose MX drop was over 3% at both phases. The Integration notes (Bump
-alignment) give the table of the present release.
+placement of the block on the chip's bump array, each from its own feed file
+(``scripts/bump_sources.py``) and into its own output folder. A placement is
+one of the orientations R0, MX, MY and R180, one of the two phases of the
+array (a VDD or a VSS bump at (25, 25) um of the placed outline) and the array
+as it is, moved 25 um east, 25 um north, or both, which gives 32 placements.
+They run for the grade (``signoff/txd_1200.toml``, 3.6 mW for each SRAM) and
+for the bin (``signoff/txd.toml``, 3 mW), each configuration into its own
+folder under ``build/signoff/ir_phases``. Every run is a make target of its
+own, and the target starts five of them side by side, each sign-off run with
+one thread, so that the job count holds when ``make ir-phases`` is called from
+another make. Each run deletes its copies of the layout, netlist and
+parasitics and its compiled workload once it ends, and keeps its report, logs
+and the voltage and current files, about 140 MB. ``IR_CONFIGS`` and ``IR_VARIANTS`` select fewer runs, and
+``SIGNOFF_CONFIG=signoff/txd.toml`` gives the bin alone.
+
+``scripts/ir_phases.py`` then writes the table of the drop on each net for
+each configuration. It exits with 2 when a run left no report, its report is
+of another configuration, its ir check did not run to an end, it did not read
+the final DEF, a net was not fed at every point of its feed file, an item of
+the report cannot be read, or the worst pin of a voltage file is not the one
+that the report names. It exits with 1 when a drop is over 3% on either net.
+``make ir-phases`` fails when either table fails. It exited with 1 on the
+release 1.0 layout, whose MX drop was over 3% at both phases, and on the
+release 3.0 layout with most VDD bumps taken out of a feed file
+(``IR_PLANT``, run record Drop at every placement). The Integration notes
+(Bump alignment) give the table of the present release.
 
 DRC draws
 ~~~~~~~~~

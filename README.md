@@ -195,8 +195,8 @@ and then the project's own checks.
 adds the model check (`make model-check`) and the sign-off command's release
 bars for the grade. On a built layout, `make clock-margin`, `make ir-phases`,
 `make rate-lookup`, `make gate-enables`, `make macro-hold` and `make
-path-kinds` give the clock pin margin, the drop at 14 bump alignments, the
-rate-table lookups, the root and SRAM clock gate enables, the hold at the SRAM
+path-kinds` give the clock pin margin, the drop at 32 bump placements for the
+grade and the bin, the rate-table lookups, the root and SRAM clock gate enables, the hold at the SRAM
 pins and the slack by kind of path and unit (`PATH_KINDS_PERIOD=1000` for the
 bin) ([doc/checks.rst](doc/checks.rst)). `make drc-latchup` runs the
 latch-up rule alone over the whole GDS and measures every transistor's
