@@ -44,32 +44,30 @@ def feed_counts(path):
     return counts
 
 
-def worst_pin(path, net):
+def pin_voltages(path):
     if not os.path.isfile(path):
         raise Missing("no %s" % path)
-    worst = None
+    pins = []
     with open(path, newline="") as handle:
         for row in csv.DictReader(handle):
             try:
-                volts = float(row["Voltage"])
-                place = (row["Instance"], float(row["X location"]), float(row["Y location"]))
+                pins.append((float(row["Voltage"]), row["Instance"], float(row["X location"]), float(row["Y location"])))
             except (KeyError, TypeError, ValueError):
                 raise Missing("%s: unreadable row %s" % (path, row))
-            # the worst VDD pin has the lowest voltage, the worst VSS pin the highest
-            key = -volts if net == "VDD" else volts
-            if worst is None or key > worst[0]:
-                worst = (key, volts, place)
-    if worst is None:
+    if not pins:
         raise Missing("%s holds no pins" % path)
-    return worst[1], worst[2]
+    return pins
 
 
-def read_run(folder, layout, counts):
+def read_run(folder, config, layout, counts):
     path = os.path.join(folder, "report.json")
     if not os.path.isfile(path):
         raise Missing("no %s" % path)
     with open(path) as handle:
         report = json.load(handle)
+    name = os.path.splitext(os.path.basename(config))[0]
+    if report.get("name") != name:
+        raise Missing("%s: a run of %s, not of %s" % (path, report.get("name"), name))
     ir = report.get("checks", {}).get("ir")
     if not isinstance(ir, dict) or ir.get("status") not in ("pass", "fail"):
         raise Missing("%s: the ir check did not run to an end (%s)" % (path, ir.get("status") if isinstance(ir, dict) else "absent"))
@@ -93,10 +91,17 @@ def read_run(folder, layout, counts):
         if not match:
             raise Missing("%s: unread drop/%s text: %s" % (path, net, item.get("text")))
         percent, limit, millivolts, instance, x, y = match.groups()
-        volts, place = worst_pin(os.path.join(folder, "ir", "%s.voltage.csv" % net), net)
-        if place[0] != instance or abs(place[1] - float(x)) > 0.001 or abs(place[2] - float(y)) > 0.001:
-            raise Missing("%s: worst %s pin of the voltage file %s is not the report's %s (%s, %s)"
-                          % (path, net, place, instance, x, y))
+        pins = pin_voltages(os.path.join(folder, "ir", "%s.voltage.csv" % net))
+        # the worst VDD pin has the lowest voltage, the worst VSS pin the highest; pins on one
+        # node tie, so the report's pin need only be one of the worst
+        worst = min(pin[0] for pin in pins) if net == "VDD" else max(pin[0] for pin in pins)
+        named = [pin for pin in pins if pin[1] == instance and abs(pin[2] - float(x)) <= 0.001
+                 and abs(pin[3] - float(y)) <= 0.001]
+        if not named:
+            raise Missing("%s: the report's worst %s pin %s (%s, %s) is not in the voltage file" % (path, net, instance, x, y))
+        if abs(named[0][0] - worst) > 1e-6:
+            raise Missing("%s: the report's worst %s pin %s is at %.6f V, the voltage file's worst at %.6f V"
+                          % (path, net, instance, named[0][0], worst))
         result[net] = {"percent": float(percent), "limit": float(limit), "millivolts": float(millivolts),
                        "place": "%s (%s, %s)" % (instance, x, y), "status": item.get("status")}
     return result
@@ -104,9 +109,10 @@ def read_run(folder, layout, counts):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--runs", required=True, help="folder holding ir_VARIANT of each run")
-    parser.add_argument("--feeds", required=True, help="folder holding VARIANT.toml of each run")
+    parser.add_argument("--config", required=True, help="sign-off configuration of the runs")
+    parser.add_argument("--runs", required=True, help="folder holding VARIANT.toml and the run folder VARIANT of each run")
     parser.add_argument("--layout", required=True, help="build folder of the layout the runs judged")
+    parser.add_argument("--limit", type=float, default=3.0, help="drop in % of the supply on each rail")
     parser.add_argument("--out", required=True)
     parser.add_argument("variants", nargs="+")
     args = parser.parse_args()
@@ -114,14 +120,15 @@ def main():
     if os.path.exists(args.out):
         os.remove(args.out)
     rows = []
-    try:
-        for variant in args.variants:
-            counts = feed_counts(os.path.join(args.feeds, variant + ".toml"))
-            drops = read_run(os.path.join(args.runs, "ir_" + variant), args.layout, counts)
-            rows.append((variant, describe(variant), counts, drops))
-    except (Missing, OSError, ValueError) as error:
-        print("ir_phases: FAIL, %s" % error)
-        return 2
+    missing = []
+    for variant in args.variants:
+        try:
+            text = describe(variant)
+            counts = feed_counts(os.path.join(args.runs, variant + ".toml"))
+            drops = read_run(os.path.join(args.runs, variant), args.config, args.layout, counts)
+            rows.append((variant, text, counts, drops))
+        except (Missing, OSError, ValueError) as error:
+            missing.append("%s: %s" % (variant, error))
 
     header = ("variant", "placement", "feeds VDD/VSS", "VDD %", "VDD mV", "VDD worst pin", "VSS %", "VSS mV", "VSS worst pin")
     table = [header]
@@ -131,25 +138,37 @@ def main():
                       "%.3f" % drops["VSS"]["percent"], "%.1f" % drops["VSS"]["millivolts"], drops["VSS"]["place"]))
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
 
-    worst = max(((drops[net]["percent"], variant, net, drops[net]) for variant, text, counts, drops in rows for net in NETS),
-                key=lambda entry: entry[0])
-    percent, variant, net, drop = worst
-    over = [(variant_name, net_name) for variant_name, text, counts, drops in rows for net_name in NETS
-            if drops[net_name]["percent"] > drops[net_name]["limit"]]
+    over = []
+    for variant, text, counts, drops in rows:
+        for net in NETS:
+            limit = min(args.limit, drops[net]["limit"])
+            if drops[net]["percent"] > limit:
+                over.append("%s %s %.3f %%" % (variant, net, drops[net]["percent"]))
 
     with open(args.out, "w") as out:
-        out.write("static drop of %s/final/txd.def at each bump alignment, sign-off's ir check\n\n" % args.layout)
+        out.write("static drop of %s/final/txd.def at each placement, sign-off's ir check of %s\n\n"
+                  % (args.layout, args.config))
         for row in table:
             out.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
-        out.write("\nworst: %s %s %.3f %% at %s, %.3f points %s the limit of %g %%\n"
-                  % (variant, net, percent, drop["place"], abs(drop["limit"] - percent),
-                     "over" if percent > drop["limit"] else "under", drop["limit"]))
+        if rows:
+            percent, variant, net, drop = max(((drops[net]["percent"], variant, net, drops[net])
+                                               for variant, text, counts, drops in rows for net in NETS),
+                                              key=lambda entry: entry[0])
+            limit = min(args.limit, drop["limit"])
+            out.write("\nworst: %s %s %.3f %% at %s, %.3f points %s the limit of %g %%\n"
+                      % (variant, net, percent, drop["place"], abs(limit - percent),
+                         "over" if percent > limit else "under", limit))
+        for line in missing:
+            out.write("no figures: %s\n" % line)
+        for line in over:
+            out.write("over the limit: %s\n" % line)
     with open(args.out) as written:
         sys.stdout.write(written.read())
-    if over:
-        print("ir_phases: FAIL, over the limit: %s" % ", ".join("%s %s" % entry for entry in over))
-        return 1
-    print("ir_phases: PASS")
+    if missing or over:
+        print("ir_phases: FAIL, %d of %d runs without figures, %d drops over the limit"
+              % (len(missing), len(args.variants), len(over)))
+        return 2 if missing else 1
+    print("ir_phases: PASS, %d runs" % len(rows))
     return 0
 
 
