@@ -53,3 +53,6 @@ closure-grid-q,26a9af1,as closure-grid with the start box west,41.7,0.0,11.1,0,,
 release-3.0-main,26a9af1,flow from synthesis to GDS at 833 ps and whole sign-off of txd_1200 and txd with --record (both PASS); own checks and model check PASS; drop at 14 alignments; latch-up clean,38.7,0.0,10.5,0,0,5822,39379,release_3.0.rst
 release-3.0-clean,26a9af1,make release from a clean clone of ae27601 (txd_1200 and txd PASS with the record; release bars PASS),38.7,0.0,10.5,0,0,5822,39379,release_3.0.rst
 trial-3.0,26a9af1,metal-only stepping of the 3.0 layout (version 0x30 to 0xCF) and its sign-off with [frozen] and --record (SIGNOFF PASS),38.7,0.0,10.5,0,0,5822,39379,release_3.0.rst
+drop-3.0,26a9af1,make ir-phases on the release 3.0 layout at 32 placements for txd_1200 and txd (failed: disk full for ten runs of the bin and a tied worst pin in the table),,,,,,,,drop_3.1.rst
+drop-3.0-rerun,26a9af1,the ten runs of the bin without figures in drop-3.0 and the tables of all 64 runs,,,,,,,,drop_3.1.rst
+drop-3.0-plant,26a9af1,make ir-phases at R0 with 7 of 20 VDD feed points (planted fault of the drop bar),,,,,,,,drop_3.1.rst
