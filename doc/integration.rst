@@ -109,21 +109,25 @@ horizontal on M4 and vertical on M5.
 =========================  ==================================  ================================================
 orientation (DEF)          pin edges                           use
 =========================  ==================================  ================================================
-R0 (N)                     as planned                          both copies, origin on the 25 um grid of Bump
-                                                               alignment
+R0 (N)                     as planned                          both copies, lower left corner on any point of
+                                                               the 25 um grid of Bump alignment
 MX (FS)                    north pins on the south edge,       only where the chip reaches those pins from the
-                           macro row north; straps as R0       south, lower left corner on a corner of the
-                                                               array's cells
-MY (FN), R180 (S)          stream and reconstruction east,     only with the lower left corner 0.642 um east of
-                           entropy coder west (R180 also       a corner of the array's cells, which puts the
-                           north pins south)                   straps on the grid of an R0 copy
+                           macro row north; straps as R0       south, lower left corner on a point of the 25 um
+                                                               grid that is not a corner of the array's cells
+MY (FN)                    stream and reconstruction east,     only with the lower left corner 0.642 um east of
+                           entropy coder west                  any point of the 25 um grid, which puts the
+                                                               straps on the grid of an R0 copy
+R180 (S)                   as MY, and north pins on the south  as MY, but not 0.642 um east of a point that lies
+                           edge, macro row north               25 um straight south of a bump
 R90, R270, FW, FE          M4 pins across M4, straps across    not allowed
                            M9
 =========================  ==================================  ================================================
 
-Any orientation other than R0 changes which straps the bumps feed. The drop
-of each allowed orientation holds only at the alignments under Bump
-alignment.
+Any orientation other than R0 changes which straps the bumps feed, so each
+orientation is allowed only at the placements that Bump alignment allows.
+MX with its lower left corner on a corner of the array's cells, and R180 with
+the array moved 25 um east, leave too little margin on the drop and are not
+allowed, at either phase of the array.
 
 Blockage and keep-out
 ~~~~~~~~~~~~~~~~~~~~~
@@ -189,48 +193,93 @@ Bump alignment
 ~~~~~~~~~~~~~~
 
 ``make ir-phases`` runs the sign-off command's drop check with the feed
-points of 14 alignments of the bump array against the block. In R0 the array
-lies with VDD or VSS at (25, 25) and is moved 25 um east, 25 um north or
-both, which puts the block's origin on every point of a 25 um grid laid over
-the array. In MX, MY and R180 the lower left corner of the placed outline
-lies on a corner of the array's cells, with VDD or VSS in the first cell, and
-a copy mirrored east to west is moved 0.642 um east of that corner
-(Orientation). The drop is computed at TT with the workload's activity at
-833 ps and 3.6 mW for each SRAM on top of its Liberty power, the 3 mW of an
-active SRAM at 1,000 MHz scaled with the clock. The limit is 3% on each rail,
-the block's share of the chip's budget.
+points of 32 placements of the block on the bump array. In each of R0, MX,
+MY and R180 the array lies with VDD or VSS at (25, 25) um of the placed
+outline, as it is, moved 25 um east, 25 um north, or both. A move of 50 um
+in x or y gives the other phase, so these eight put the lower left corner of
+the placed outline on every point of a 25 um grid laid over the array. A copy
+mirrored east to west is moved a further 0.642 um east (Orientation).
 
-================================  ===========  ================
-alignment                         feed points  drop, VDD / VSS
-                                  VDD / VSS
-================================  ===========  ================
-R0, VDD at (25, 25)               20 / 20      2.271 / 2.542%
-R0, VSS at (25, 25)               20 / 20      2.576 / 2.268%
-R0, VDD at (25, 25), +25 x        23 / 24      1.891 / 2.190%
-R0, VSS at (25, 25), +25 x        23 / 24      2.285 / 1.883%
-R0, VDD at (25, 25), +25 y        26 / 33      1.936 / 2.023%
-R0, VSS at (25, 25), +25 y        34 / 27      2.063 / 1.907%
-R0, VDD at (25, 25), +25 x +25 y  32 / 38      2.014 / 1.858%
-R0, VSS at (25, 25), +25 x +25 y  37 / 34      1.861 / 1.974%
-MX, VDD at (25, 25)               20 / 20      2.895 / 2.375%
-MX, VSS at (25, 25)               20 / 20      2.415 / 2.758%
-MY, VDD at (25, 25)               22 / 23      1.908 / 2.218%
-MY, VSS at (25, 25)               22 / 23      2.358 / 1.945%
-R180, VDD at (25, 25)             22 / 23      2.601 / 2.076%
-R180, VSS at (25, 25)             22 / 23      2.088 / 2.369%
-================================  ===========  ================
+The drop is taken at TT (0.70 V, 25 C), the power corner that both sign-off
+configurations name, with the workload's activity and each SRAM at its
+Liberty power plus 3.6 mW at the grade (the 3 mW of an active SRAM at
+1,000 MHz, scaled with the clock) or plus 3 mW at the bin. TT is the corner
+of the kit's SRAM views, which are typical only, and of the 3 mW, and a static
+drop is an average over the workload. The limit is 3% on each rail, the
+block's share of the chip's budget. A placement is allowed when the grade's
+drop is at most 2.7% on both rails, so that it stays within 3% with a tenth
+more current than the estimate, whose SRAM part rests on typical-only views.
 
-The figures are those of ``make ir-phases`` on the layout of run
-release-3.0-main. Every alignment is within the limit. The worst is MX with
-VDD at (25, 25), 2.895% (20.3 mV) at the supply pins of u_inbuf0, 0.105
-points under the limit, and the worst point of every run lies at the supply
-pins of an SRAM. The first row is sign-off's own drop, 15.9 mV on VDD at
-u_rec_dct and 17.8 mV on VSS at u_inbuf0. The bin's sign-off on the same
-layout, with 3 mW for each SRAM, gives 1.901% on VDD and 2.128% on VSS in
-that alignment. Alignments between the points of the table were not run.
-With both copies in R0 and each origin on the 25 um grid, the origins differ
-by a multiple of 25 um in x and in y, and every such step gives each copy one
-of the alignments of the table, so the drop sets no other limit on the step.
+==================================  ===========  ==============  ==============  =======
+placement                           feed points  1,200 MHz       1,000 MHz       allowed
+                                    VDD / VSS    VDD / VSS       VDD / VSS
+==================================  ===========  ==============  ==============  =======
+R0, VDD at (25, 25)                 20 / 20      2.271 / 2.542%  1.901 / 2.128%  yes
+R0, VDD at (25, 25), +25 x          23 / 24      1.891 / 2.190%  1.583 / 1.834%  yes
+R0, VDD at (25, 25), +25 y          26 / 33      1.936 / 2.023%  1.621 / 1.694%  yes
+R0, VDD at (25, 25), +25 x +25 y    32 / 38      2.014 / 1.858%  1.686 / 1.555%  yes
+R0, VSS at (25, 25)                 20 / 20      2.576 / 2.268%  2.157 / 1.898%  yes
+R0, VSS at (25, 25), +25 x          23 / 24      2.285 / 1.883%  1.913 / 1.576%  yes
+R0, VSS at (25, 25), +25 y          34 / 27      2.063 / 1.907%  1.727 / 1.597%  yes
+R0, VSS at (25, 25), +25 x +25 y    37 / 34      1.861 / 1.974%  1.558 / 1.652%  yes
+MX, VDD at (25, 25)                 20 / 20      2.895 / 2.375%  2.424 / 1.988%  no
+MX, VDD at (25, 25), +25 x          23 / 24      2.511 / 2.009%  2.102 / 1.682%  yes
+MX, VDD at (25, 25), +25 y          26 / 33      2.077 / 1.973%  1.739 / 1.652%  yes
+MX, VDD at (25, 25), +25 x +25 y    32 / 38      1.996 / 1.664%  1.671 / 1.393%  yes
+MX, VSS at (25, 25)                 20 / 20      2.415 / 2.758%  2.022 / 2.309%  no
+MX, VSS at (25, 25), +25 x          23 / 24      2.076 / 2.349%  1.737 / 1.966%  yes
+MX, VSS at (25, 25), +25 y          34 / 27      2.011 / 2.024%  1.684 / 1.695%  yes
+MX, VSS at (25, 25), +25 x +25 y    37 / 34      1.678 / 1.909%  1.405 / 1.598%  yes
+MY, VDD at (25, 25)                 22 / 23      1.908 / 2.218%  1.597 / 1.856%  yes
+MY, VDD at (25, 25), +25 x          21 / 21      2.251 / 2.534%  1.884 / 2.122%  yes
+MY, VDD at (25, 25), +25 y          30 / 36      2.087 / 1.906%  1.747 / 1.596%  yes
+MY, VDD at (25, 25), +25 x +25 y    28 / 35      1.894 / 1.981%  1.586 / 1.658%  yes
+MY, VSS at (25, 25)                 22 / 23      2.358 / 1.945%  1.974 / 1.628%  yes
+MY, VSS at (25, 25), +25 x          21 / 21      2.530 / 2.195%  2.119 / 1.837%  yes
+MY, VSS at (25, 25), +25 y          36 / 33      1.898 / 2.016%  1.588 / 1.687%  yes
+MY, VSS at (25, 25), +25 x +25 y    35 / 28      2.026 / 1.877%  1.696 / 1.572%  yes
+R180, VDD at (25, 25)               22 / 23      2.601 / 2.076%  2.178 / 1.738%  yes
+R180, VDD at (25, 25), +25 x        21 / 21      2.829 / 2.297%  2.369 / 1.923%  no
+R180, VDD at (25, 25), +25 y        30 / 36      2.049 / 1.710%  1.716 / 1.431%  yes
+R180, VDD at (25, 25), +25 x +25 y  28 / 35      2.051 / 1.921%  1.717 / 1.608%  yes
+R180, VSS at (25, 25)               22 / 23      2.088 / 2.369%  1.747 / 1.983%  yes
+R180, VSS at (25, 25), +25 x        21 / 21      2.401 / 2.749%  2.010 / 2.301%  no
+R180, VSS at (25, 25), +25 y        36 / 33      1.701 / 1.940%  1.424 / 1.624%  yes
+R180, VSS at (25, 25), +25 x +25 y  35 / 28      1.990 / 2.030%  1.666 / 1.700%  yes
+==================================  ===========  ==============  ==============  =======
+
+The figures are those of ``make ir-phases`` on the release 3.0 layout, run
+drop-3.0, with the bin's R180 placements and two of its MY placements from run
+drop-3.0-rerun (run record Drop at every placement). Every placement is within
+3% at both speeds. The worst is MX with VDD at (25, 25), 2.895% (20.3 mV) at
+the supply pins of u_inbuf0, and next come R180 with VDD at (25, 25) and the
+array moved 25 um east, 2.829% there, and the same two placements at the other
+phase, 2.758% and 2.749% on VSS. These four are the placements that are not
+allowed, and every other is at most 2.601% (R180 with VDD at (25, 25)) at the
+grade. The worst point of every run lies at the supply pins of an SRAM, except
+on VSS in MY with VSS at (25, 25), +25 y, where it is a clock buffer at
+(57.672, 11.88) um (14.1 mV at the grade). The first row is sign-off's own
+drop, 15.9 mV on VDD at u_rec_dct and 17.8 mV on VSS at u_inbuf0.
+
+In MX and R180 the macro row lies along the north edge of the placed copy,
+so the bump rows fall at y 34.35 and 84.35 um of the block instead of 25 and
+75 um. In the four placements a bump column lies near x 25 um of the block,
+and the bump of u_inbuf0's column is the one at y 84.35 um, 63 um north of
+its supply pins, and of the net whose drop is worst. Current runs north to
+south on the M9 straps alone, because M8 runs east to west and M3 to M7 carry
+no supply, and in MX 15 to 18 mV of the 20.3 mV lie on M9 between that bump
+and the SRAM. At the other offsets a bump row lies at y 9.35 um, over the
+SRAMs, or a bump of that net lands on the west edge at y 34.35 um, 13 um
+north of u_inbuf0's supply pins. No strap can be widened or added on M8 or
+M9 over the input buffers without a new M9 pattern, because the 0.66 um M9
+straps stand at the 0.5 um spacing of wide metal and M8 is widened between
+its stacks to within 40 nm of its neighbours. The 3.1 stepping keeps the
+grid of release 3.0, so the allowed placements were narrowed instead.
+
+Placements between the points of the grid were not run. With both copies on
+the grid the origins differ by a multiple of 25 um in x and in y, and every
+such step gives each copy one of the placements of the table, so the drop
+sets no other limit on the step.
 
 Clocks
 ------
@@ -556,9 +605,9 @@ total                       30.269 mW     1.579 mW      44.624 mW
 The idle ratios are 4.2% for the standard cells and 5.2% for the whole
 block. Sign-off's figure of the bin adds 3 mW to each SRAM.
 
-The static drop is given under Bump alignment. It was computed with each
-SRAM at its Liberty power and the 3.6 mW of the grade's limits, and the feed
-points of each net under Supply as the only sources.
+The static drop is given under Bump alignment. It was computed at TT with
+each SRAM at its Liberty power and the 3.6 mW of the grade's limits (3 mW at
+the bin), and the feed points of each net under Supply as the only sources.
 
 Spare cells and metal-only changes
 ----------------------------------
