@@ -57,3 +57,6 @@ bench-3.1,331292b,testbench on the 3.1 RTL: lock design and bench of both config
 checks31-3.0,26a9af1,release checks with their bars on the 3.0 layout: clock pin margin 40.2 ps (FF; bar 10); enable slack +44.6 ps; SRAM pin hold +25.1 ps (estimate); latch-up clean,,,,,,5822,39379,checks_3.1.rst
 checks31-faults,26a9af1,one planted fault for each of the four bars above on the 3.0 layout (make release-faults targets); each check failed on its bar,,,,,,5822,39379,checks_3.1.rst
 checks31-bin,26a9af1,the 1000 MHz bin on the 3.0 layout: clock pin margin 40.2 ps (FF) and 97.8 ps (SS); its functional constraint view; idle power 4.2% and SRAM reads with the bin's clock,,,,,,5822,39379,checks_3.1.rst
+drop-3.0,26a9af1,make ir-phases on the release 3.0 layout at 32 placements for txd_1200 and txd (failed: disk full for ten runs of the bin and a tied worst pin in the table),,,,,,,,drop_3.1.rst
+drop-3.0-rerun,26a9af1,the ten runs of the bin without figures in drop-3.0 and the tables of all 64 runs,,,,,,,,drop_3.1.rst
+drop-3.0-plant,26a9af1,make ir-phases at R0 with 7 of 20 VDD feed points (planted fault of the drop bar),,,,,,,,drop_3.1.rst
