@@ -153,33 +153,50 @@ signoff/txd_bumps.toml: $(BUILD)/final/txd.def scripts/bump_sources.py
 # the stepping to GDS with its layer comparison, RTL patch and proof, then the whole sign-off of the
 # 1,200 MHz grade, the whole sign-off of the 1,000 MHz bin on the same layout, and the project's own
 # checks of each with its design file
-signoff: synth reference gds metal-compare spares-used eco-rtl eco-equivalence signoff/txd_bumps.toml
-	signoff run $(SIGNOFF_CONFIG)
+SIGNOFF_INPUTS := synth reference gds metal-compare spares-used eco-rtl eco-equivalence signoff/txd_bumps.toml
+
+signoff: $(SIGNOFF_INPUTS)
+	$(MAKE) --no-print-directory $(RELEASE_LAYOUT) signoff-runs
+
+# the runs alone, on the layout and views that are there
+SIGNOFF_JOBS := 8
+
+.PHONY: signoff-runs
+signoff-runs:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) CHECKS_BUILD=$(BUILD)/checks_1000 $(BUILD)/checks_1000/models/asap7_cells.v
-	signoff run $(BIN_CONFIG)
-	$(MAKE) own-checks; grade=$$?; $(MAKE) own-checks-bin && exit $$grade
+	signoff run $(BIN_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) $(RELEASE_LAYOUT) own-checks; grade=$$?; $(MAKE) $(RELEASE_LAYOUT) own-checks-bin && exit $$grade
 
 # checks of the layout that the release rests on, each failing on its own bar: the drop at every
-# allowed placement, the DRC stand-in and latch-up, the clock pin margin of the grade and the bin,
-# the clock gate enables and the hold at the SRAM pins
-RELEASE_CHECKS := ir-phases drc-standin drc-latchup clock-margin clock-margin-bin gate-enables macro-hold
+# allowed placement, latch-up, the clock pin margin of the grade and the bin, the clock gate enables
+# and the hold at the SRAM pins; the DRC stand-in follows the sign-off runs, whose drc draw it reads
+RELEASE_CHECKS := ir-phases drc-latchup clock-margin clock-margin-bin gate-enables macro-hold
 
 # A sub-make does not take the caller's -o, so each check is told here not to remake the layout: it
 # judges the layout that is there, or fails on a missing file.
-RELEASE_LAYOUT := $(addprefix -o $(BUILD)/final/txd.,def spef gds v odb)
+RELEASE_LAYOUT := $(addprefix -o $(BUILD)/final/txd.,def spef gds v odb) -o $(BUILD)/synth/txd.v \
+  $(if $(BASE_DIR),-o $(BASE_DIR)/checked)
 
-.PHONY: release-checks
+# The checks go side by side, each with its own pinned threads; every check runs, and the target
+# fails at the end if any failed.
+.PHONY: release-checks release-reports
 release-checks:
-	@failed=""; \
-	for check in $(RELEASE_CHECKS); do $(MAKE) --no-print-directory $(RELEASE_LAYOUT) $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "release checks failed:$$failed"; exit 1; fi; \
-	echo "release checks passed: $(RELEASE_CHECKS)"
+	@$(MAKE) --no-print-directory -k -j $(words $(RELEASE_CHECKS)) -Otarget $(RELEASE_LAYOUT) $(RELEASE_CHECKS) \
+	  && echo "release checks passed: $(RELEASE_CHECKS)" || { echo "release checks failed"; exit 1; }
 
-# a release: the whole sign-off with the own checks, the model check, the release checks on the
-# layout just built, and the sign-off command's release bars in a run of their own
+# the model check, the stepping's plants and fan-out timing, and the slack by kind of path at both periods
+release-reports:
+	$(MAKE) $(RELEASE_LAYOUT) model-check
+	$(MAKE) $(RELEASE_LAYOUT) check-eco-plants eco-fanout
+	$(MAKE) $(RELEASE_LAYOUT) -j3 path-kinds PATH_KINDS_OUT=$(BUILD)/path_kinds
+	$(MAKE) $(RELEASE_LAYOUT) -j3 path-kinds PATH_KINDS_OUT=$(BUILD)/path_kinds_1000 PATH_KINDS_PERIOD=1000
+
+# a release: the layout and its views, then side by side the whole sign-offs with the own checks,
+# the release checks and the reports, then the DRC stand-in on the windows that sign-off's draw
+# left, and the sign-off command's release bars in a run of their own
 .PHONY: release
-release: signoff
-	$(MAKE) model-check
-	$(MAKE) check-eco-plants eco-fanout
-	$(MAKE) release-checks
+release: $(SIGNOFF_INPUTS) views
+	$(MAKE) --no-print-directory -k -j3 $(RELEASE_LAYOUT) signoff-runs release-checks release-reports
+	$(MAKE) --no-print-directory $(RELEASE_LAYOUT) drc-standin
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release

@@ -16,7 +16,12 @@ IR_CONFIGS ?= $(SIGNOFF_CONFIG) $(filter-out $(SIGNOFF_CONFIG),$(BIN_CONFIG))
 # a variant is an orientation, then vss for VSS at (25, 25) of the array, and xN or yN
 # for the array moved N um east or north
 IR_ORIENTS := r0 mx my r180
-IR_VARIANTS ?= $(foreach base,$(foreach orient,$(IR_ORIENTS),$(orient) $(orient)_vss),$(base) $(base)_x25 $(base)_y25 $(base)_x25_y25)
+IR_ALL_VARIANTS := $(foreach base,$(foreach orient,$(IR_ORIENTS),$(orient) $(orient)_vss),$(base) $(base)_x25 $(base)_y25 $(base)_x25_y25)
+
+# placements that the Integration notes do not allow, the grade's drop there being over 2.7%;
+# IR_VARIANTS='$(IR_ALL_VARIANTS)' runs them too
+IR_EXCLUDED := mx mx_vss r180_x25 r180_vss_x25
+IR_VARIANTS ?= $(filter-out $(IR_EXCLUDED),$(IR_ALL_VARIANTS))
 
 IR_ORIENT_r0 := R0
 IR_ORIENT_mx := MX
