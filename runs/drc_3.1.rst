@@ -34,9 +34,11 @@ drc-standin-fault-3.0    ``make drc-standin-fault``, the same GDS         caught
                                                                           windows
 drc-standin-3.1          ``make drc-standin THREADS=2``, with             pass: 58 windows, 73,027 markers, 0
                          ``DRC_STANDIN_GDS`` the 3.1 GDS                  refused, 1,544 s of deck time
-drc31-seed16 and on      ``signoff run signoff/txd_1200.toml --only drc   see Draws of 3.1
-                         --seed N -j 2 -D layout=...`` on the 3.1 GDS,
-                         one at a time
+drc31-seed16 and on      sign-off's drc at seeds 16, 19, 20, 23, 24, 25,  8 PASS, 0 judged markers; 1 ERROR (seed
+                         29 and 31 on the 3.1 GDS, one at a time (Draws   20, run again)
+                         of 3.1)
+drc-undrawn-3.1          ``make drc-undrawn`` on the 3.1 GDS with the 24  153 of 198 windows drawn on 3.1
+                         draws
 =======================  ===============================================  ===========================================
 
 Windows that sign-off did not draw
@@ -185,13 +187,60 @@ The seeds were chosen from the draws of release 2.0 at seeds 16 to 33, since a
 seed draws mostly the same windows on a layout of the same floorplan (35 or 36
 of 40 for seeds 1 to 3 on 2.0 and 3.0). Seeds 16, 19, 23 and 20 each drew 3 or
 4 windows on 2.0 that no draw of 3.0 covered, and seeds 16, 23 and 20 also
-drew changed windows there.
+drew changed windows there. On 3.1 they drew fewer of them than on 2.0. Each
+draw ran ``signoff run signoff/txd_1200.toml --only drc --seed N -j 2`` with
+``-D layout=`` a folder holding the 3.1 GDS and DEF, one at a time.
+
+=====  ===========================  ======  =============  ===============================================
+seed   result                       time    stock markers  windows that no earlier draw had drawn on 3.1
+=====  ===========================  ======  =============  ===============================================
+16     PASS, 0 judged markers       711 s   74,591         13,7, 14,7 and 14,8 (changed), 15,9, 16,10,
+                                                           17,3
+19     PASS, 0 judged markers       664 s   76,804         0,4
+23     PASS, 0 judged markers       662 s   74,518         none (13,7 and 14,8 again)
+20     ERROR                        267 s                  the deck's run of window 14,5 ended with an
+                                                           empty log and no report
+24     PASS, 0 judged markers       686 s   76,484         14,6, 17,2, 6,1 (and 13,7 again)
+20     PASS, 0 judged markers       724 s   74,970         none (0,4 again)
+31     PASS, 0 judged markers       686 s   73,111         9,3 (and 14,7 again)
+25     PASS, 0 judged markers       712 s   76,941         none (13,7 and 14,8 again)
+29     PASS, 0 judged markers       688 s   74,029         13,8 (changed), 16,9
+=====  ===========================  ======  =============  ===============================================
+
+The first draw at seed 20 failed as a check that cannot run: one of its 40
+deck runs stopped without a line of output, which the draw does not explain,
+and the same draw run again passed. Its folder was set aside so that it does
+not stand among the draws.
+
+With the 8 passing draws of 3.1, 153 of the 198 windows are drawn on 3.1
+(run drc-undrawn-3.1, ``make drc-undrawn`` on the 3.1 GDS), every one of
+the 4 changed windows among them. Every rule that these draws counted as
+stock is on the stand-in's list. The 45 windows that no draw of sign-off
+covered on 3.1 were judged by the stand-in in run drc-standin-3.1:
+
+=====  =====================================  =====
+row    columns not drawn on 3.1               count
+=====  =====================================  =====
+10     0, 1, 8, 9, 17                         5
+9      0, 17                                  2
+8      16                                     1
+7      15, 16, 17                             3
+6      15, 16, 17                             3
+5      17                                     1
+4      17                                     1
+3      0, 2, 3, 4, 5, 8, 11, 12, 13, 15       10
+2      3, 4, 7, 8, 11, 13, 16                 7
+1      0, 3, 4, 7, 8, 12                      6
+0      0, 1, 3, 7, 8, 9                       6
+=====  =====================================  =====
 
 Not run and open
 ----------------
 
-- Windows that no draw of sign-off covered on 3.1 rest on the stand-in, which
-  judges them against its list but is not sign-off's check.
+- The 45 windows that no draw of sign-off covered on 3.1 rest on the
+  stand-in, which judges them against its list but is not sign-off's check.
+  Most lie in the SRAM row (rows 0 to 3) and at the east and north edges,
+  which a seed seldom draws: the 8 draws of 3.1 added 9 such windows.
 - The stand-in cannot judge ACTIVE.LUP.1, which ``make drc-latchup`` checks
   over the whole GDS, and it allows the rules of its list wherever the list
   says, so a fault that breaks only such a rule there would pass.
