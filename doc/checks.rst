@@ -772,6 +772,45 @@ layers held, M4 to M9 and V3 to V8, and the section's reason names the layers
 that the patch may change. Its planted faults damage the stepping's netlist,
 the base's placement, and the base's spare list read with the patch.
 
+Release 3.1 stepping
+~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 is built by ``flow/metal.mk`` in the main build folder, with
+release 3.0 as its base in ``build/base-3.0`` (``make base``). Its final
+stage is the same metal-only stage, which also stops when any of the layout's
+signal pins outside the patch left its net, and writes a copy of the netlist
+without the scan outputs for the proof.
+
+======================  ======================================================================
+target                  what it does
+======================  ======================================================================
+``base``                exports commit ae27601, runs its flow to GDS and checks its final DEF,
+                        GDS, netlist, SPEF and synthesis against ``flow/eco/base_3.0.sha256``
+``final``               applies ``flow/eco/release_3_1.txt`` and compares the DEF with the
+                        base's (``compare.rpt``, with each changed net's route)
+``metal-compare``       the GDS against the base's, layer by layer (M1 to M3, V1 and V2 may
+                        change)
+``spares-used``         the spare cells used and left by unit and kind
+``reference``           the base's synthesis with the spare cells that the patch reaches, their
+                        inputs traced back through the layout's buffers to the nets that
+                        synthesis named; it fails on a net that a lone repair inverter drives
+``eco-rtl``             release 3.0's RTL with ``flow/eco/release_3_1.patch`` must equal
+                        ``rtl/``
+``eco-equivalence``     proves the final netlist against ``rtl/``, guided by a new synthesis of
+                        the RTL whose flag register's name the proof copy gives the spare flop
+                        (``flow/eco/release_3_1.registers``)
+``eco-fanout``          the fan-out endpoints of the patch's nets at 833 and 1,000 ps, with the
+                        start point of every endpoint that moved by more than 1 ps
+``check-eco-plants``    four plants, each of which must fail its check with its own line
+======================  ======================================================================
+
+The plants of ``check-eco-plants`` are a pin that the patch does not name,
+moved in the route's hook (the pin check), the patch with ``net914``, a lone
+repair inverter's output, for ``net915`` (the reference netlist), the flag
+cleared by the complement of count_clear[4] (equivalence: not equivalent),
+and the RTL patch with the version byte of release 3.0 (``eco-rtl``). All four
+were caught in run release-3.1-main and in ``make release``.
+
 Machine paths
 ~~~~~~~~~~~~~
 

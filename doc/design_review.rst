@@ -8,7 +8,9 @@ the finished RTL against the interface added D1 to D5, and a reading of
 release 1.0 as a hand-off added H1 to H8, and a reading of release 1.1 as a
 hand-off, planning its first metal-only change, added H9 to H15, and a
 reading of release 1.2, planning new base layers, added H16 to H23, and a
-reading of release 2.0, planning the 1,200 MHz grade, added H24 to H31. Each
+reading of release 2.0, planning the 1,200 MHz grade, added H24 to H31, and a
+reading of release 3.0, planning its first functional metal-only stepping,
+added H32 to H37. Each
 row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A fix or cover that has not yet landed
 reads open. Bench runs are named by their ``+test=`` argument
@@ -553,6 +555,34 @@ reads open. Bench runs are named by their ``+test=`` argument
      - the chapters, read against the 3.0 layout; run records Release 1.1,
        Release 2.0, First placement of the complete RTL and Trial stepping
        of release 2.0
+   * - H32
+     - make release ran the two whole sign-offs, the own checks, the model
+       check and the release bars, while the drop at other placements,
+       latch-up, the DRC stand-in, the clock pin margin, the gate enables
+       and the SRAM pin hold ran by hand with no bar, so a placement change
+       that took the drop past 3% or opened a tap gap still ended in
+       SIGNOFF PASS.
+     - serious
+     - make release runs ir-phases (every allowed placement, both
+       configurations, at most 3%), drc-latchup (clean), drc-standin (no
+       marker outside its list), clock-margin and clock-margin-bin (at
+       least 10 ps), gate-enables (at least 0) and macro-hold (at least 0,
+       an estimate) on the layout that it built, each failing make on its
+       bar or on a missing figure.
+     - make release-faults (clock margin 4.4 ps, enable -181.4 ps, SRAM
+       hold -27.3 ps, latch-up 62.19 um), the drop plant (9.365%), make
+       drc-standin-fault; run release-3.1-clean
+   * - H33
+     - The release 3.0 record said that only records and documents changed
+       between its quoted run and the release commit, while scripts, a make
+       target and the DRC draws had changed, so the latch-up and DRC figures
+       could not be rebuilt from the release commit as quoted.
+     - minor
+     - Every figure of release 3.1 comes from run release-3.1-clean, make
+       release in a clean clone of the release commit, and the record lists
+       every file that changed between that commit and the commit of its
+       documents.
+     - run record Release 3.1 (Files after the release commit)
    * - H34
      - The DRC stand-in judged no marker and failed only when its run
        failed, so a spacing or via fault in one of the 54 windows that the
@@ -569,3 +599,42 @@ reads open. Bench runs are named by their ``+test=`` argument
      - ``make drc-standin-fault`` (M2.S.1 refused in windows 6,1 and 17,5);
        runs drc-standin-3.0 and drc-standin-3.1 (pass); run record DRC of
        release 3.1
+   * - H35
+     - The drop at MX with VDD at (25, 25) was 2.895%, 0.105 points under
+       the limit, at a power corner that the configuration did not name, and
+       mirrored placements had run at one array offset only, so another
+       offset or more SRAM current could pass 3% unseen.
+     - serious
+     - The drop runs at every orientation, phase and offset (32 placements,
+       both configurations) at TT, named in both configurations with its
+       reason. MX on a corner of the array's cells and R180 moved 25 um east
+       (2.895% and 2.829% at u_inbuf0, whose current runs 63 um on M9 from
+       its nearest bump) are no longer allowed; every allowed placement is
+       at most 2.7% on the grade, so under 3% with a tenth more current. M8
+       and M9 have no room for more supply metal within the stepping.
+     - make ir-phases (28 allowed placements of each configuration); runs
+       drop-3.0, drop-3.0-plant and release-3.1-clean; Integration notes,
+       Bump alignment
+   * - H36
+     - The own checks ran once, at 833 ps, the bin's faults called the
+       grade's checks, the constraint views fixed clk at 833 ps and the
+       bin's clock pin margin at SS and its drop away from R0 were not run,
+       so a regression that only the 1,000 MHz figures show could pass.
+     - minor
+     - make signoff runs own-checks with design.json and own-checks-bin
+       with design_1000.json, and the bin's faults call the bin's checks.
+       views/txd_func_1000.sdc is the bin's constraint view (compared by the
+       bin's rebuilt check), the Hand-off chapter gives the reason for each
+       view that the bin shares, and the bin's clock pin margin and its drop
+       at every placement run in make release.
+     - runs checks31-bin and release-3.1-clean; Hand-off views chapter
+   * - H37
+     - Layout that a metal-only stepping cannot change: u_wht in about five
+       islands around the rate tables, the empty area east of u_lvl_dct,
+       the worst setup path from u_input.active_row to all three lanes, a
+       tree insertion of about 217 ps at SS and leakage recovery down to the
+       worst-slack floor.
+     - minor
+     - Listed in the README for the next base layers, each with the figure
+       that shows it. Not changed in release 3.1, a metal-only stepping.
+     - open (next base layers)

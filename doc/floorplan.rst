@@ -345,6 +345,12 @@ placement, against the floorplan check's 64. On the present layout the 44
 spare flops on clk lie on chains 1 to 7 and the 16 on axi_clk on chain 0
 (Integration notes, Scan).
 
+Release 3.1 uses eight of the spares for STATUS.PROTO_SEEN: in u_select's
+group 2 the flop ``u_select.spare_flop_4`` with its reset gate, an inverter
+and two NOR2, and in u_regs's group 0 a NOR2, the AO22 and the tie-high net
+(``make spares-used``, run record Release 3.1). Every other spare is as
+placed.
+
 A spare clock gate has CLK on the free-running clock of its domain, SE on
 scan_en, ENA on a low tie net and GCLK open. The tree builder takes it as a
 sink of the root tree. In shift scan_en opens it, and with ENA low it stays

@@ -249,10 +249,11 @@ R180, VSS at (25, 25), +25 y        36 / 33      1.701 / 1.940%  1.424 / 1.624% 
 R180, VSS at (25, 25), +25 x +25 y  35 / 28      1.990 / 2.030%  1.666 / 1.700%  yes
 ==================================  ===========  ==============  ==============  =======
 
-The figures are those of ``make ir-phases`` on the release 3.0 layout, run
-drop-3.0, with the bin's R180 placements and two of its MY placements from run
-drop-3.0-rerun (run record Drop at every placement). Every placement is within
-3% at both speeds. The worst is MX with VDD at (25, 25), 2.895% (20.3 mV) at
+The figures of the 28 allowed placements are those of ``make ir-phases`` on
+the release 3.1 layout in run release-3.1-clean, and they equal those of the
+release 3.0 layout to the last digit. The four placements that are not
+allowed were run on the release 3.0 layout only, in run drop-3.0 (run record
+Drop at every placement). Every placement is within 3% at both speeds. The worst is MX with VDD at (25, 25), 2.895% (20.3 mV) at
 the supply pins of u_inbuf0, and next come R180 with VDD at (25, 25) and the
 array moved 25 um east, 2.829% there, and the same two placements at the other
 phase, 2.758% and 2.749% on VSS. These four are the placements that are not

@@ -60,3 +60,11 @@ checks31-bin,26a9af1,the 1000 MHz bin on the 3.0 layout: clock pin margin 40.2 p
 drop-3.0,26a9af1,make ir-phases on the release 3.0 layout at 32 placements for txd_1200 and txd (failed: disk full for ten runs of the bin and a tied worst pin in the table),,,,,,,,drop_3.1.rst
 drop-3.0-rerun,26a9af1,the ten runs of the bin without figures in drop-3.0 and the tables of all 64 runs,,,,,,,,drop_3.1.rst
 drop-3.0-plant,26a9af1,make ir-phases at R0 with 7 of 20 VDD feed points (planted fault of the drop bar),,,,,,,,drop_3.1.rst
+eco-3.1-first,7bcbc09,metal-only stage of release 3.1 with the AO22 on the STATUS select _28938_ (0 markers; rejected: the router moved net963's via stack on M4 to M6),36.7,0.0,11.3,0,0,5822,39379,release_3.1.rst
+eco-3.1,7bcbc09,metal-only stage of release 3.1 with the select's inverse through a NOR2 (15 nets on M2 and M3 only; 0 markers; 0 antennas),36.7,0.0,11.3,0,0,5822,39379,release_3.1.rst
+release-3.1-main,7bcbc09,working checkout: the stepping with its reference netlist and proof; whole sign-off of txd_1200 (all but rebuilt passed before the views were committed) and of txd (SIGNOFF PASS); eco plants; fan-out timing; path kinds,38.7,0.0,10.5,0,0,5822,39379,release_3.1.rst
+release-3.1-clean,7bcbc09,make release from a clean clone of 77e1ef1: base rebuilt with its checksums; txd_1200 and txd SIGNOFF PASS with [frozen] and the record; own checks of both; model check; release checks; stand-in; release bars PASS (2 h 12 min 46 s),38.7,0.0,10.5,0,0,5822,39379,release_3.1.rst
+drc-standin-3.0,26a9af1,DRC stand-in with its bar on the 54 windows of the 3.0 GDS that no sign-off draw reached (pass; 65434 markers; 0 refused),,,,,0,5822,39379,drc_3.1.rst
+drc-standin-fault-3.0,26a9af1,stand-in on the 3.0 GDS with M2 bars planted 10 nm from wires in windows 6;1 and 17;5 (caught: M2.S.1 refused in both),,,,,,5822,39379,drc_3.1.rst
+drc-standin-3.1,7bcbc09,DRC stand-in on the 54 undrawn and 4 changed windows of the 3.1 GDS (pass; 73027 markers; 0 refused),,,,,0,5822,39379,drc_3.1.rst
+drc31-seeds,7bcbc09,sign-off drc draws of the 3.1 GDS at seeds 16 19 20 23 24 25 29 31 (all PASS; 0 judged markers; 153 of 198 windows drawn with the 3.0 draws),,,,,0,5822,39379,drc_3.1.rst
