@@ -7,9 +7,9 @@ BIN_CONFIG ?= signoff/txd.toml
 
 RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-# the release's final layout: the metal-only stepping of flow/metal.mk, or this checkout's own flow
-# (LAYOUT_SOURCE=flow) for the next base layers
-LAYOUT_SOURCE ?= stepping
+# the release's final layout: this checkout's own flow, or a metal-only stepping of a base built
+# from an earlier commit (LAYOUT_SOURCE=stepping, flow/metal.mk)
+LAYOUT_SOURCE ?= flow
 
 .PHONY: synth unit-sizes floorplan place early check-floorplan equivalence ci-flow FORCE
 .DELETE_ON_ERROR:
@@ -150,10 +150,13 @@ ci: model-test ci-source check-commands check-paths unit bench-four-state check-
 signoff/txd_bumps.toml: $(BUILD)/final/txd.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(BUILD)/final/txd.def --out $@
 
-# the stepping to GDS with its layer comparison, RTL patch and proof, then the whole sign-off of the
-# 1,200 MHz grade, the whole sign-off of the 1,000 MHz bin on the same layout, and the project's own
-# checks of each with its design file
-SIGNOFF_INPUTS := synth reference gds metal-compare spares-used eco-rtl eco-equivalence signoff/txd_bumps.toml
+# the layout to GDS (for a stepping with its layer comparison, RTL patch and proof), then the whole
+# sign-off of the 1,200 MHz grade, the whole sign-off of the 1,000 MHz bin on the same layout, and the
+# project's own checks of each with its design file
+SIGNOFF_INPUTS := synth gds signoff/txd_bumps.toml
+ifeq ($(LAYOUT_SOURCE),stepping)
+SIGNOFF_INPUTS += reference metal-compare spares-used eco-rtl eco-equivalence
+endif
 
 signoff: $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory $(RELEASE_LAYOUT) signoff-runs
@@ -185,10 +188,10 @@ release-checks:
 	@$(MAKE) --no-print-directory -k -j $(words $(RELEASE_CHECKS)) -Otarget $(RELEASE_LAYOUT) $(RELEASE_CHECKS) \
 	  && echo "release checks passed: $(RELEASE_CHECKS)" || { echo "release checks failed"; exit 1; }
 
-# the model check, the stepping's plants and fan-out timing, and the slack by kind of path at both periods
+# the model check, a stepping's plants and fan-out timing, and the slack by kind of path at both periods
 release-reports:
 	$(MAKE) $(RELEASE_LAYOUT) model-check
-	$(MAKE) $(RELEASE_LAYOUT) check-eco-plants eco-fanout
+	$(if $(filter stepping,$(LAYOUT_SOURCE)),$(MAKE) $(RELEASE_LAYOUT) check-eco-plants eco-fanout)
 	$(MAKE) $(RELEASE_LAYOUT) -j3 path-kinds PATH_KINDS_OUT=$(BUILD)/path_kinds
 	$(MAKE) $(RELEASE_LAYOUT) -j3 path-kinds PATH_KINDS_OUT=$(BUILD)/path_kinds_1000 PATH_KINDS_PERIOD=1000
 

@@ -6,26 +6,15 @@ design = "design.json"
 # clk edge, and the constraints time the paths between them at one clk period
 related_clocks = [["axi_clk", "clk"]]
 
-# another bump alignment or build is judged with -D bumps=FILE or -D layout=FOLDER; the layout is
-# the metal-only stepping of release 3.0, whose routed database make rebuilds in base
+# another bump alignment or build is judged with -D bumps=FILE or -D layout=FOLDER
 [vars]
 bumps = "signoff/txd_bumps.toml"
 layout = "build/txd"
-base = "build/base-3.0/build/txd"
 
-# the reference netlist is the base's synthesis with the spare cells that the stepping connects
 [files]
-synth = "$layout/reference/txd.v"
+synth = "$layout/synth/txd.v"
 def = "$layout/final/txd.def"
 gds = "$layout/final/txd.gds"
-
-# Release 3.1 connects spare cells of release 3.0 with wire on M2 and M3 and vias V1 and V2 alone,
-# M1 changing only under V1, so the layers named here, which must not change, are those above.
-[frozen]
-start = "$base/final/txd.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "a metal-only stepping: the flag and its read term are built from spare cells placed in release 3.0, with wire on M2 and M3 and vias V1 and V2 alone, so that the base layers and the masks of M4 to M9 and V3 to V8 are kept"
 
 [[mode]]
 name = "func"
@@ -59,7 +48,7 @@ reason = "both resets are asynchronous pins, synchronized on both edges by three
 # the 3 mW that the specification gives an active SRAM. A static drop is an average, so it
 # takes the workload's mean activity at a typical supply and temperature.
 [power]
-workload = "test=workload,version=31"
+workload = "test=workload,version=40"
 corner = "TT"
 
 [[allow]]
@@ -98,24 +87,23 @@ command = "make check-vt"
 says = "is over 25%"
 needs = ["build/txd/final/txd.v"]
 
-# the floorplan and scan check reads the base's floorplan and placement, which the stepping ships;
-# -o keeps make from placing anything
+# -o keeps make from remaking the damaged placement, which it would do from synthesis on
+# whenever a source of those stages differs from the one that was built
 [[fault]]
 name = "pin_off_edge"
-build = "python3 tests/faults/move_pin.py $base/place/txd.def ec_valid west"
-command = "make -o $base/place/txd.def check-floorplan START_DEF=$base/floorplan/txd.def CHECK_DEF=$base/place/txd.def"
+build = "python3 tests/faults/move_pin.py build/txd/place/txd.def ec_valid west"
+command = "make -o build/txd/place/txd.def check-floorplan"
 says = "off: ec_valid (east)"
-needs = ["$base/floorplan/txd.def", "$base/place/txd.def"]
+needs = ["build/txd/floorplan/txd.def", "build/txd/place/txd.def"]
 
 # one spare of each kind in u_dct misconnected: a gate input left open, a flop on the unit's gated clock, a
-# reset gate off the reset and a clock gate off scan_en; the list is the base's, with the stepping's
-# pins moved
+# reset gate off the reset and a clock gate off scan_en
 [[fault]]
 name = "spares_misconnected"
-build = "python3 tests/faults/damage_spares.py build/txd/final/txd.v $base/place/spares.txt u_dct"
+build = "python3 tests/faults/damage_spares.py build/txd/final/txd.v build/txd/place/spares.txt u_dct"
 command = "make check-spares"
 says = "in the kinds clock_gate, flop, nand, reset"
-needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "$base/place/spares.txt"]
+needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/place/spares.txt"]
 
 # a version bit's TIELO moved 30 um west of its buffer, where a tie left free in placement could drift
 [[fault]]
@@ -123,7 +111,7 @@ name = "version_tie_far"
 build = "python3 tests/faults/move_cell.py build/txd/final/txd.def 'u_regs.g_version[3].u_tie.u_low' -30"
 command = "make check-spares"
 says = "in the kinds version"
-needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "$base/place/spares.txt"]
+needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/place/spares.txt"]
 
 # a stale SRAM read: one wrapper's clock gate follows the write enable, so its reads get no edge and the
 # netlist SRAM model leaves the data unknown
@@ -134,10 +122,10 @@ command = "make check-sram-reads"
 says = "unknown output beats"
 needs = ["build/txd/final/txd.v", "build/txd/checks/models/asap7_cells.v"]
 
-# the same stale read in the reference netlist, which sign-off's gate-level runs read
+# the same stale read in the synthesized netlist, which sign-off's gate-level runs read
 [[fault]]
 name = "sram_read_gatesim"
-build = "python3 tests/faults/drop_sram_read.py $layout/reference/txd.v u_rec_dct"
+build = "python3 tests/faults/drop_sram_read.py $layout/synth/txd.v u_rec_dct"
 fails = "gatesim"
 
 # hand-off views kept in views/ by make views-commit, equal to those of each build
