@@ -23,15 +23,19 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
   }
 }
 
-# M9 straps alternate VDD and VSS at a 32nd of the channel step, with one pair centred in
-# every channel, so that even the narrow 256x32 macros have three straps of each net
+# M9 straps alternate VDD and VSS at a 32nd of the channel step. The pattern is symmetric about
+# the middle of the die, so that a copy mirrored east to west finds the straps of each net where
+# an unmirrored copy has them, and the bump array needs no shift between the two. The generator
+# draws a strap whose centre lies in the core, so the outer straps may reach into the margin.
 set m9_pitch [expr {([lindex $channel_centres end] - [lindex $channel_centres 0]) / (4.0 * ([llength $channel_centres] - 1))}]
 set m9_step [expr {round($m9_pitch / 0.08) * 0.08 / 8.0}]
-set m9_offset [expr {[lindex $channel_centres 0] - $core_left - ($m9_step + $m9_strap_width) / 2.0}]
-while {$m9_offset - 2.0 * $m9_step > 0.0} {
-  set m9_offset [expr {$m9_offset - 2.0 * $m9_step}]
+set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+set m9_first [expr {fmod($die_width / 2.0, $m9_step)}]
+while {$m9_first < $core_left} {
+  set m9_first [expr {$m9_first + $m9_step}]
 }
-puts [format "power grid: M9 step %.3f um, offset %.3f um, channels at %s" $m9_step $m9_offset $channel_centres]
+set m9_offset [expr {$m9_first - $core_left}]
+puts [format "power grid: M9 step %.3f um, first strap at %.3f um, channels at %s" $m9_step $m9_first $channel_centres]
 
 # rails stacked straight to M9, and the M4 supply stripes of the SRAMs likewise
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -46,6 +50,26 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -h
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_rows 1 -max_columns 4
 
 pdngen
+
+# the M9 straps of each net mirror onto themselves about the middle of the die
+set m9 [[ord::get_db_tech] findLayer M9]
+foreach net {VDD VSS} {
+  set centres {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $m9} {
+        lappend centres [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      }
+    }
+  }
+  set centres [lsort -integer -unique $centres]
+  set mirrored [lsort -integer [lmap centre $centres { expr {[[$block getDieArea] xMax] + [[$block getDieArea] xMin] - $centre} }]]
+  if {$centres ne $mirrored} {
+    error "power grid: the M9 straps of $net are not symmetric about the middle of the die, first and last at\
+      [ord::dbu_to_microns [lindex $centres 0]] and [ord::dbu_to_microns [lindex $centres end]] um"
+  }
+  puts "power grid: [llength $centres] M9 straps of $net, symmetric about the middle of the die"
+}
 
 # M8 straps lie on every third rail line, each over a rail of its own net, so that the
 # stacks of the two rails between them pass beside it. They are drawn here, after the grid

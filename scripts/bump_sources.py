@@ -51,10 +51,11 @@ def mirror_shift(straps, units, width, origin_x):
     # a copy flipped east to west keeps the strap grid of an R0 copy only if its
     # outline is moved east by this much, the same for both nets
     shifts = []
+    # in database units, so that a grid that mirrors onto itself gives exactly no shift
     for net, found in straps.items():
-        centres = sorted((x / units - origin_x for x, low, high in found))
+        centres = sorted(set(x - round(origin_x * units) for x, low, high in found))
         step = centres[1] - centres[0]
-        shifts.append(round((centres[0] - (width - centres[-1])) % step, 3))
+        shifts.append(((centres[0] - (round(width * units) - centres[-1])) % step) / units)
     if len(set(shifts)) != 1:
         raise SystemExit("bump_sources: VDD and VSS need different east shifts when mirrored: %s" % shifts)
     return shifts[0]
