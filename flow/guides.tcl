@@ -137,23 +137,26 @@ foreach inst $movable {
 }
 
 # the rate tables of IDTX and WHT stay beside their lanes, since the placer would otherwise pull
-# them towards the register file along the write and read-back buses and stretch the lookups
-set rate_regions {
-  idtx {0.42 0.70 0.48 0.88}
-  wht  {0.56 0.70 0.62 0.88}
+# them towards the register file along the write and read-back buses and stretch the lookups; the
+# small WHT lane's registers are held beside its table, where the placer would split them into islands
+# between the input unit and the other lanes
+set regions {
+  rate_idtx u_rate_idtx.entry* {0.42 0.70 0.48 0.88}
+  rate_wht  u_rate_wht.entry*  {0.56 0.70 0.62 0.88}
+  wht       u_wht.*            {0.50 0.70 0.56 0.92}
 }
-foreach {lane box} $rate_regions {
+foreach {name pattern box} $regions {
   lassign $box x0 y0 x1 y1
-  set region [odb::dbRegion_create $block rate_$lane]
+  set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [expr {$core_x + round($x0 * $core_dx)}] [expr {$core_y + round($y0 * $core_dy)}] \
     [expr {$core_x + round($x1 * $core_dx)}] [expr {$core_y + round($y1 * $core_dy)}]
   $region setRegionType INCLUSIVE
   set members 0
   foreach inst $movable {
-    if {[string match u_rate_$lane.entry* [$inst getName]]} {
+    if {[string match $pattern [$inst getName]]} {
       $region addInst $inst
       incr members
     }
   }
-  puts "guides: $members cells of u_rate_$lane held in [join $box { }] of the core"
+  puts "guides: $members cells of $pattern held in [join $box { }] of the core"
 }

@@ -55,7 +55,7 @@ proc add_spare {name master unit kind clock connections} {
   dict for {pin net} $connections {
     [$inst findITerm $pin] connect $net
   }
-  if {$kind ni {flop clock_gate reset_inverter}} {
+  if {$kind ni {flop clock_gate}} {
     $inst setDoNotTouch 1
   }
   puts $list_file "$name $master $unit $kind $clock"

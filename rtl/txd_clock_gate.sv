@@ -5,7 +5,7 @@ module txd_clock_gate (
   output logic gated_clk
 );
 
-  ICGx2_ASAP7_75t_R u_icg (
+  ICGx4_ASAP7_75t_L u_icg (
     .GCLK (gated_clk),
     .ENA  (enable),
     .SE   (test_enable),
