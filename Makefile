@@ -115,6 +115,7 @@ include flow/fanout_slack.mk
 include flow/path_kinds.mk
 include flow/drc.mk
 include flow/release_faults.mk
+include flow/layout_map.mk
 include tests/model_check/model_check.mk
 
 # continuous integration: the sign-off command on the sources, the model's self-test,
