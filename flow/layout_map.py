@@ -279,6 +279,13 @@ def congestion(layers, gcells, macros):
     for step, (limit, color, label) in enumerate(CONGESTION_STEPS):
         print(f"map: congestion {label:>14}  {histogram[step]:6d} gcells  {100 * histogram[step] / len(measured):5.1f}%")
     print(f"map: {len(ratios) - len(measured)} gcells without a free track")
+    hot_places = Counter()
+    for (box, values), value in zip(gcells, ratios):
+        if value is not None and value[0] >= HOT:
+            hot_places["over the macros" if place((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) != "in the logic"
+                       else "in the logic", value[1]] += 1
+    print(f"map: gcells at {100 * HOT:.0f}% or more: "
+          + ", ".join(f"{count} {where} ({direction})" for (where, direction), count in sorted(hot_places.items())))
 
     # the worst first, and among equals the one with the most tracks in use
     def used(k):
