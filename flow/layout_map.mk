@@ -9,7 +9,7 @@ MAP_THREADS := 2
 layout-map:
 	@test -f $(MAP_LAYOUT) || { echo "layout-map: FAIL no layout $(MAP_LAYOUT)"; exit 1; }
 	@mkdir -p $(MAP_DIR)
-	rm -f $(MAP_DIR)/layout.txt $(MAP_DIR)/gcells.txt $(MAP_DIR)/map_full.png
+	rm -f $(MAP_DIR)/layout.txt $(MAP_DIR)/gcells.txt $(MAP_DIR)/route.guide $(MAP_DIR)/map_full.png
 	MAP_LAYOUT=$(MAP_LAYOUT) MAP_DIR=$(MAP_DIR) THREADS=$(MAP_THREADS) $(PNR_RUN) flow/layout_map.tcl \
 	  > $(MAP_DIR)/map.log 2>&1 || (tail -20 $(MAP_DIR)/map.log; false)
 	@grep "^map:" $(MAP_DIR)/map.log

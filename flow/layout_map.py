@@ -30,28 +30,31 @@ def fail(message):
 
 
 def read_layout(path):
-    layout = {"die": None, "core": None, "halo": None, "rows": [], "blockages": [], "macros": [], "cells": {},
-              "nets": []}
+    layout = {"die": None, "core": None, "halo": None, "units": None, "rows": [], "blockages": [], "macros": [], "cells": {},
+              "macro instances": {}, "nets": [], "net names": []}
     with open(path) as file:
         for number, line in enumerate(file, 1):
             words = line.split()
             kind = words[0] if words else ""
             if kind in ("die", "core") and len(words) == 5:
                 layout[kind] = tuple(map(float, words[1:]))
-            elif kind == "halo" and len(words) == 2:
-                layout["halo"] = float(words[1])
+            elif kind in ("halo", "units") and len(words) == 2:
+                layout[kind] = float(words[1])
             elif kind in ("row", "blockage") and len(words) == 5:
                 layout[kind + "s"].append(tuple(map(float, words[1:])))
             elif kind == "macro" and len(words) == 7:
                 layout["macros"].append((words[1].split(".")[0], tuple(map(float, words[3:]))))
+                layout["macro instances"][words[1]] = words[1].split(".")[0]
             elif kind == "cell" and len(words) == 8:
                 layout["cells"][words[1]] = (words[3], tuple(map(float, words[4:])))
-            elif kind == "net" and len(words) % 2 == 1:
-                layout["nets"].append(list(zip(words[1::2], words[2::2])))
+            elif kind == "net" and len(words) % 2 == 0:
+                layout["net names"].append(words[1])
+                layout["nets"].append(list(zip(words[2::2], words[3::2])))
             else:
                 fail(f"{path} line {number} is not understood")
-    if None in (layout["die"], layout["core"], layout["halo"]) or not layout["rows"] or not layout["cells"]:
-        fail(f"{path} lacks the die, core, halo, rows or cells")
+    if None in (layout["die"], layout["core"], layout["halo"], layout["units"]) or not layout["rows"] \
+            or not layout["cells"]:
+        fail(f"{path} lacks the die, core, halo, units, rows or cells")
     return layout
 
 
@@ -71,6 +74,27 @@ def read_gcells(path):
     if not gcells:
         fail(f"{path} holds no gcell")
     return layers, gcells
+
+
+def read_guides(path, units, regions):
+    """Nets whose guides touch one of the regions, by region, with the guide's layer."""
+    found = [set() for region in regions]
+    net = None
+    try:
+        file = open(path)
+    except OSError:
+        fail(f"no route guides in {path}")
+    with file:
+        for line in file:
+            words = line.split()
+            if len(words) == 1 and words[0] not in "()":
+                net = words[0]
+            elif len(words) == 5:
+                box = tuple(int(word) / units for word in words[:4])
+                for index, region in enumerate(regions):
+                    if overlap(box, region[0]) and words[4] in region[1]:
+                        found[index].add(net)
+    return found
 
 
 def overlap(first, second):
@@ -249,9 +273,12 @@ def units(layout):
     by_name = sum(1 for group in named.values() if group is not None)
     print(f"map: units of {len(placed)} logic cells, {by_name} by name, "
           f"{sum(1 for name, group in named.items() if group is None and name in connected)} by connection")
+    return groups
 
 
-def congestion(layers, gcells, macros):
+def congestion(layers, gcells, layout, groups, guide_path):
+    macros = layout["macros"]
+
     def place(x, y):
         over = [name for name, box in macros if box[0] <= x < box[2] and box[1] <= y < box[3]]
         return f"over {over[0]}" if over else "in the logic"
@@ -306,13 +333,29 @@ def congestion(layers, gcells, macros):
     column = {x: i for i, x in enumerate(xs)}
     row = {y: j for j, y in enumerate(ys)}
     hot = {(column[gcells[k][0][0]], row[gcells[k][0][1]]) for k in order if ratios[k][0] >= HOT}
+    hot_regions = []
     for group in sorted(regions(hot), key=len, reverse=True)[:8]:
         boxes = [gcells[index[xs[i], ys[j]]][0] for i, j in group]
         peak = max(ratios[index[xs[i], ys[j]]][0] for i, j in group)
         where = Counter(place((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for b in boxes).most_common(1)[0][0]
-        print(f"map: hot region x {min(b[0] for b in boxes):.1f} to {max(b[2] for b in boxes):.1f} um, "
-              f"y {min(b[1] for b in boxes):.1f} to {max(b[3] for b in boxes):.1f} um, mostly {where}, "
-              f"{len(group)} gcells at {100 * HOT:.0f}% or more, peak {100 * peak:.0f}%")
+        direction = Counter(ratios[index[xs[i], ys[j]]][1] for i, j in group).most_common(1)[0][0]
+        extent = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+        print(f"map: hot region x {extent[0]:.1f} to {extent[2]:.1f} um, y {extent[1]:.1f} to {extent[3]:.1f} um, "
+              f"mostly {where}, {len(group)} gcells at {100 * HOT:.0f}% or more, peak {100 * peak:.0f}%, {direction}")
+        hot_regions.append((extent, {name for name, way in layers if way == direction}))
+
+    # nets routed through the hot regions in their direction, by the units and macros that they join
+    members = dict(zip(layout["net names"], layout["nets"]))
+    macro_of = layout["macro instances"]
+    for (extent, names), nets in zip(hot_regions, read_guides(guide_path, layout["units"], hot_regions)):
+        joined = Counter()
+        for net in nets:
+            ends = {macro_of[inst] if inst in macro_of else UNITS[groups[inst]][0] if inst in groups else "other"
+                    for inst, pin in members.get(net, [])}
+            joined[" and ".join(sorted(ends))] += 1
+        print(f"map: through x {extent[0]:.1f} to {extent[2]:.1f}, y {extent[1]:.1f} to {extent[3]:.1f} um on "
+              f"{'/'.join(sorted(names))}: {len(nets)} nets, " + ", ".join(f"{count} {ends}" for ends, count in
+                                                                          joined.most_common(6)))
     return ratios
 
 
@@ -421,8 +464,8 @@ def main(folder, image_path, image_width, bin_size):
     bins, density_ratio = density(layout, float(bin_size))
     channels(layout)
     profile(layout, [box for kind, box in layout["cells"].values()], layout["rows"])
-    units(layout)
-    congestion_ratio = congestion(layers, gcells, layout["macros"])
+    groups = units(layout)
+    congestion_ratio = congestion(layers, gcells, layout, groups, f"{folder}/route.guide")
     draw(layout, bins, density_ratio, gcells, congestion_ratio, image_path, image_width)
 
 

@@ -28,6 +28,7 @@ set file [open $output/layout.txt w]
 puts $file "die [box [$block getDieArea]]"
 puts $file "core [box [$block getCoreArea]]"
 puts $file "halo $macro_halo"
+puts $file "units [$block getDbUnitsPerMicron]"
 foreach row [$block getRows] {
   puts $file "row [box [$row getBBox]]"
 }
@@ -52,7 +53,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set line net
+  set line [list net [$net getName]]
   foreach iterm [$net getITerms] {
     lappend line [[$iterm getInst] getName] [[$iterm getMTerm] getName]
   }
@@ -103,7 +104,7 @@ proc gcell_values {} {
 
 # The grid's usage counts the tracks that obstructions and supply shapes take as well as the
 # routes. A second route that skips every net with a load gives those blocked tracks alone.
-global_route -allow_congestion -critical_nets_percentage 0 -verbose
+global_route -allow_congestion -critical_nets_percentage 0 -guide_file $output/route.guide -verbose
 set routed [gcell_values]
 global_route -allow_congestion -critical_nets_percentage 0 -skip_large_fanout_nets 0
 set blocked [gcell_values]
