@@ -347,15 +347,23 @@ def congestion(layers, gcells, layout, groups, guide_path):
     # nets routed through the hot regions in their direction, by the units and macros that they join
     members = dict(zip(layout["net names"], layout["nets"]))
     macro_of = layout["macro instances"]
+
+    def ends(net):
+        return {macro_of[inst] if inst in macro_of else UNITS[groups[inst]][0] if inst in groups else "other"
+                for inst, pin in members.get(net, [])}
+
+    over_macros = set()
     for (extent, names), nets in zip(hot_regions, read_guides(guide_path, layout["units"], hot_regions)):
-        joined = Counter()
-        for net in nets:
-            ends = {macro_of[inst] if inst in macro_of else UNITS[groups[inst]][0] if inst in groups else "other"
-                    for inst, pin in members.get(net, [])}
-            joined[" and ".join(sorted(ends))] += 1
+        joined = Counter(" and ".join(sorted(ends(net))) for net in nets)
         print(f"map: through x {extent[0]:.1f} to {extent[2]:.1f}, y {extent[1]:.1f} to {extent[3]:.1f} um on "
               f"{'/'.join(sorted(names))}: {len(nets)} nets, " + ", ".join(f"{count} {ends}" for ends, count in
                                                                           joined.most_common(6)))
+        if place((extent[0] + extent[2]) / 2, (extent[1] + extent[3]) / 2) != "in the logic":
+            over_macros |= nets
+    on_nets = Counter(end for net in over_macros for end in ends(net))
+    to_macro = sum(1 for net in over_macros if ends(net) & set(macro_of.values()))
+    print(f"map: through the hot regions over the macros: {len(over_macros)} nets, {to_macro} of them to a macro pin, "
+          + ", ".join(f"{count} with {end}" for end, count in on_nets.most_common(4)))
     return ratios
 
 
