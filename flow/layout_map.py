@@ -354,13 +354,13 @@ def congestion(layers, gcells, layout, groups, guide_path):
 
     over_macros = set()
     for (extent, names), nets in zip(hot_regions, read_guides(guide_path, layout["units"], hot_regions)):
-        joined = Counter(" and ".join(sorted(ends(net))) for net in nets)
+        joined = Counter(" and ".join(sorted(ends(net))) for net in sorted(nets))
         print(f"map: through x {extent[0]:.1f} to {extent[2]:.1f}, y {extent[1]:.1f} to {extent[3]:.1f} um on "
               f"{'/'.join(sorted(names))}: {len(nets)} nets, " + ", ".join(f"{count} {ends}" for ends, count in
                                                                           joined.most_common(6)))
         if place((extent[0] + extent[2]) / 2, (extent[1] + extent[3]) / 2) != "in the logic":
             over_macros |= nets
-    on_nets = Counter(end for net in over_macros for end in ends(net))
+    on_nets = Counter(end for net in sorted(over_macros) for end in sorted(ends(net)))
     to_macro = sum(1 for net in over_macros if ends(net) & set(macro_of.values()))
     print(f"map: through the hot regions over the macros: {len(over_macros)} nets, {to_macro} of them to a macro pin, "
           + ", ".join(f"{count} with {end}" for end, count in on_nets.most_common(4)))
