@@ -68,3 +68,4 @@ drc-standin-3.0,26a9af1,DRC stand-in with its bar on the 54 windows of the 3.0 G
 drc-standin-fault-3.0,26a9af1,stand-in on the 3.0 GDS with M2 bars planted 10 nm from wires in windows 6;1 and 17;5 (caught: M2.S.1 refused in both),,,,,,5822,39379,drc_3.1.rst
 drc-standin-3.1,7bcbc09,DRC stand-in on the 54 undrawn and 4 changed windows of the 3.1 GDS (pass; 73027 markers; 0 refused),,,,,0,5822,39379,drc_3.1.rst
 drc31-seeds,7bcbc09,sign-off drc draws of the 3.1 GDS at seeds 16 19 20 23 24 25 29 31 (all PASS; 0 judged markers; 153 of 198 windows drawn with the 3.0 draws),,,,,0,5822,39379,drc_3.1.rst
+map-3.1,77e1ef1,density and congestion map of the 3.1 final database (global route again: 805 full gcells and none over; 28.3% of the rows under 20% density),,,,0,,5822,39379,floorplan_4.0.rst
