@@ -250,8 +250,8 @@ What was not done
 
 Release 3.1 is a metal-only stepping and has no placed database of its own,
 so the map is of the final layout, after the clock tree, repair and the
-leakage swaps. The placed database of the 3.0 base, whose placement 3.1
-keeps, was mapped once to see that the target reads a placed layout. It gave
+leakage swaps. The placed database of the 3.0 base, before its clock tree,
+was mapped once to see that the target reads a placed layout. It gave
 165 bins and 3,893.1 um2 of rows under 20% density (28.6%) and 688 full
 gcells, and its picture was not kept. The map's
 global route has no timing weights, where the flow's own is timing-driven, so
