@@ -39,9 +39,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +version=31", "+test=idle +version=31", "+test=burst +version=31", "+test=backpressure +version=31",
-                 "+test=core_reset +version=31", "+test=axi_reset +version=31", "+test=resets +version=31", "+test=regs +version=31",
-                 "+test=tables +version=31", "+test=types +version=31", "+test=errors +version=31", "+test=random +seed=7 +version=31"]
+    "plusargs": ["+test=workload +version=40", "+test=idle +version=40", "+test=burst +version=40", "+test=backpressure +version=40",
+                 "+test=core_reset +version=40", "+test=axi_reset +version=40", "+test=resets +version=40", "+test=regs +version=40",
+                 "+test=tables +version=40", "+test=types +version=40", "+test=errors +version=40", "+test=random +seed=7 +version=40"]
   },
   "spec": "doc/plan.rst",
   "model": "model/txd_model.py",

@@ -678,8 +678,8 @@ module txd (
   logic regs_arready;
 
   // STATUS.PROTO_SEEN follows counter 4: set where it counts, cleared where it clears.
-  // It is clocked by the free-running clock because a metal stepping builds it from a
-  // spare flop, which has no gated clock.
+  // It stays on the free-running clock, where release 3.1 built it from a spare flop,
+  // so that its set and clear edges are unchanged.
   always_ff @(posedge clk) begin
     if (rst_core || count_clear[4]) begin
       proto_seen <= 1'b0;

@@ -59,7 +59,7 @@ reason = "both resets are asynchronous pins, synchronized on both edges by three
 # the 3 mW that the specification gives an active SRAM. A static drop is an average, so it
 # takes the workload's mean activity at a typical supply and temperature.
 [power]
-workload = "test=workload,version=31"
+workload = "test=workload,version=40"
 corner = "TT"
 
 [[allow]]
