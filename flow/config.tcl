@@ -43,12 +43,13 @@ set cell_lefs [lmap vt $layout_vts { string cat $lef_dir/asap7sc7p5t_28_${vt}_1x
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*}
 
 # floorplan
-set core_utilization 0.52
+set core_utilization 0.63
 set die_aspect 1.6
 set core_margin 2.16
 
-# outline frozen with the RTL, from 52% of that synthesis at 1.6:1; the die
-# area is a locked limit, so later netlists keep it
+# Outline of the fourth base layers, the largest 1.6:1 die of whole rows and sites within the
+# 16,000 um2 limit; at the 63% that placement and routing were seen to support it holds the cells
+# and macros of the synthesis with a little to spare (Floorplan chapter, Outline).
 set core_frozen {155.520 97.740}
 set site_width 0.054
 set row_height 0.27
@@ -76,7 +77,7 @@ set scan_buffer BUFx4_ASAP7_75t_R
 set reset_buffer BUFx4f_ASAP7_75t_L
 
 # placement
-set place_density 0.62
+set place_density 0.58
 
 # spare cells
 # A group holds the mix below (kind, cell, count, level its inputs are tied to) and a TIELO and a

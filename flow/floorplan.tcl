@@ -35,8 +35,8 @@ set c [expr {2.0 * $m * $m - $core_target}]
 set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set derived_width [expr {ceil(($die_width - 2.0 * $m) / $site_width) * $site_width}]
 set derived_height [expr {ceil(($die_width / $die_aspect - $m) / $row_height) * $row_height}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, 52%% at 1.6:1 gives a core of %.3f x %.3f um" \
-  $cell_area $macro_area $derived_width $derived_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, %.0f%% at 1.6:1 gives a core of %.3f x %.3f um" \
+  $cell_area $macro_area [expr {100.0 * $core_utilization}] $derived_width $derived_height]
 
 lassign $core_frozen core_width core_height
 set die_width [expr {$core_width + 2.0 * $m}]

@@ -13,9 +13,9 @@ set guides {
   u_dct.u_recon*     {0.14 0.40 0.24 0.56}
   u_dct*             {0.30 0.46 0.60 0.66}
   u_idtx*            {0.14 0.70 0.42 1.00}
-  u_rate_idtx*       {0.42 0.70 0.48 0.88}
-  u_wht*             {0.48 0.70 0.56 1.00}
-  u_rate_wht*        {0.56 0.70 0.62 0.88}
+  u_rate_idtx*       {0.42 0.70 0.48 0.86}
+  u_wht*             {0.50 0.70 0.56 0.80}
+  u_rate_wht*        {0.56 0.70 0.62 0.86}
   u_select*          {0.62 0.70 0.80 1.00}
   u_output*          {0.78 0.00 1.00 0.70}
   u_regs*            {0.80 0.70 1.00 1.00}
@@ -141,9 +141,9 @@ foreach inst $movable {
 # small WHT lane's registers are held beside its table, where the placer would split them into islands
 # between the input unit and the other lanes
 set regions {
-  rate_idtx u_rate_idtx.entry* {0.42 0.70 0.48 0.88}
-  rate_wht  u_rate_wht.entry*  {0.56 0.70 0.62 0.88}
-  wht       u_wht.*            {0.50 0.70 0.56 0.92}
+  rate_idtx u_rate_idtx.entry* {0.42 0.70 0.48 0.86}
+  rate_wht  u_rate_wht.entry*  {0.56 0.70 0.62 0.86}
+  wht       u_wht.*            {0.50 0.70 0.56 0.80}
 }
 foreach {name pattern box} $regions {
   lassign $box x0 y0 x1 y1
