@@ -10,8 +10,9 @@ ECO_RTL_PATCH := flow/eco/release_3_1.patch
 ECO_REGISTERS := flow/eco/release_3_1.registers
 ECO_THREADS := 4
 
-# metal and via layers that the patch may change; M1 only as the lower layer of V1
-ECO_LAYERS := M1,M2,M3,V1,V2
+# metal and via layers that the patch may change, and M1 only inside cell pins under a new V1
+ECO_LAYERS := M2,M3,V1,V2
+ECO_PIN_LAYERS := M1
 
 SPARES_LIST := $(BASE_BUILD)/place/spares.txt
 SPARES_PATCH := $(ECO_PATCH)
@@ -54,7 +55,8 @@ final: $(BUILD)/final/txd.def
 # every base layer of the GDS equal to the base's, and the changed metal and via layers with their area
 $(BUILD)/final/layers.rpt: $(BUILD)/final/txd.gds $(BASE_DIR)/checked scripts/gds_layers.py
 	$(PYTHON_EXE) scripts/gds_layers.py --base $(BASE_BUILD)/final/txd.gds --changed $< --top txd \
-	  --allowed $(ECO_LAYERS) --report $@.new > $(BUILD)/final/layers.log 2>&1 || (cat $(BUILD)/final/layers.log; false)
+	  --allowed $(ECO_LAYERS) --pin-layers $(ECO_PIN_LAYERS) --lef $(GDS_LEFS) \
+	  --report $@.new > $(BUILD)/final/layers.log 2>&1 || (cat $(BUILD)/final/layers.log; false)
 	mv $@.new $@
 	@grep -v "equal, 0.0000" $@
 

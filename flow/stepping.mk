@@ -10,8 +10,9 @@ STEP_CONFIG ?= signoff/txd_trial.toml
 STEP_SIGNOFF ?= build/signoff/trial
 STEP_THREADS ?= 4
 
-# metal and via layers that the patch may change; M1 only as the lower layer of V1
-STEP_LAYERS ?= M1,M2,M3,V1,V2
+# metal and via layers that the patch may change, and M1 only inside cell pins under a new V1
+STEP_LAYERS ?= M2,M3,V1,V2
+STEP_PIN_LAYERS ?= M1
 
 STEP_HEX := $(shell printf %02x $(STEP_VERSION))
 
@@ -58,7 +59,8 @@ $(STEP_BUILD)/final/txd.gds: $(STEP_BUILD)/final/txd.def scripts/gds_merge.py
 # every base layer of the GDS equal to the base's
 $(STEP_BUILD)/final/layers.rpt: $(STEP_BUILD)/final/txd.gds $(STEP_BUILD)/base.sha scripts/gds_layers.py
 	$(PYTHON_EXE) scripts/gds_layers.py --base $(STEP_BASE)/final/txd.gds --changed $< --top txd \
-	  --allowed $(STEP_LAYERS) --report $@.new > $(STEP_BUILD)/final/layers.log 2>&1 || (cat $(STEP_BUILD)/final/layers.log; false)
+	  --allowed $(STEP_LAYERS) --pin-layers $(STEP_PIN_LAYERS) --lef $(GDS_LEFS) \
+	  --report $@.new > $(STEP_BUILD)/final/layers.log 2>&1 || (cat $(STEP_BUILD)/final/layers.log; false)
 	mv $@.new $@
 	@grep -v "equal, 0.0000" $@
 

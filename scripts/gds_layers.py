@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
 import klayout.db as db
@@ -8,6 +9,49 @@ import klayout.db as db
 # every other layer is a base layer
 METAL = {19: "M1", 20: "M2", 30: "M3", 40: "M4", 50: "M5", 60: "M6", 70: "M7", 80: "M8", 90: "M9",
          21: "V1", 25: "V2", 35: "V3", 45: "V4", 55: "V5", 65: "V6", 75: "V7", 85: "V8", 95: "V9"}
+NUMBERS = {name: number for number, name in METAL.items()}
+
+
+def read_pins(paths, layers):
+    # signal pin rectangles of each cell on the given metal layers, in microns; supply pins are left
+    # out, because a signal via that lands on a rail is no connection
+    pins = {}
+    for path in paths:
+        try:
+            handle = open(path)
+        except OSError as error:
+            raise SystemExit(f"gds_layers: {error}")
+        macro = pin = layer = None
+        use = "SIGNAL"
+        shapes = []
+        with handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "PIN" and macro:
+                    pin, use, layer, shapes = words[1], "SIGNAL", None, []
+                elif words[0] == "USE" and pin:
+                    use = words[1]
+                elif words[0] == "LAYER" and pin:
+                    layer = words[1]
+                elif words[0] == "RECT" and pin and layer in layers:
+                    try:
+                        shapes.append((layer, [float(word) for word in words[1:5]]))
+                    except ValueError:
+                        raise SystemExit(f"gds_layers: {path}:{number}: cannot read '{line.strip()}'")
+                elif words[0] == "POLYGON" and pin and layer in layers:
+                    raise SystemExit(f"gds_layers: {path}:{number}: pin polygons are not read")
+                elif words[0] == "END" and pin and words[1:] == [pin]:
+                    if use not in ("POWER", "GROUND"):
+                        for layer_name, box in shapes:
+                            pins.setdefault(macro, []).append((pin, layer_name, box))
+                    pin = layer = None
+                elif words[0] == "END" and macro and words[1:] == [macro]:
+                    macro = None
+    return pins
 
 
 def layers_of(layout):
@@ -21,12 +65,24 @@ def main():
     parser.add_argument("--changed", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--allowed", required=True, help="layers that may change, such as M1,M2,V1")
+    parser.add_argument("--pin-layers", default="",
+                        help="metal layers that may change only inside cell pins, under vias of the cut above, such as M1")
+    parser.add_argument("--lef", nargs="*", default=[], help="cell LEFs whose pins --pin-layers reads")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     allowed = set(args.allowed.split(","))
-    unknown = allowed - set(METAL.values())
+    pin_layers = set(filter(None, args.pin_layers.split(",")))
+    unknown = (allowed | pin_layers) - set(METAL.values())
     if unknown:
         raise SystemExit(f"gds_layers: {', '.join(sorted(unknown))} are no metal or via layer")
+    if pin_layers & allowed:
+        raise SystemExit(f"gds_layers: {', '.join(sorted(pin_layers & allowed))} both allowed and held to pins")
+    if any(not re.fullmatch(r"M[1-8]", layer) for layer in pin_layers):
+        raise SystemExit("gds_layers: only M1 to M8 can be held to pins")
+    if pin_layers and not args.lef:
+        raise SystemExit("gds_layers: --pin-layers needs the cell LEFs")
+    cuts = {layer: f"V{layer[1:]}" for layer in pin_layers}
+    pins = read_pins(args.lef, pin_layers)
 
     layouts = []
     for path in (args.base, args.changed):
@@ -56,6 +112,7 @@ def main():
         top = layout.cell(args.top)
         cells = {}
         vias = {}
+        instances = {}
         for inst in top.each_inst():
             cell = layout.cell(inst.cell_index)
             layers = via_layers(layout, cell)
@@ -65,10 +122,12 @@ def main():
             else:
                 vias.setdefault(" ".join(layers), {})
                 vias[" ".join(layers)][place] = vias[" ".join(layers)].get(place, 0) + 1
-        return cells, vias
+                instances[place] = inst
+        return cells, vias, instances
 
-    base_cells_placed, base_vias = placements(base)
-    changed_cells_placed, changed_vias = placements(changed)
+    base_cells_placed, base_vias, base_instances = placements(base)
+    changed_cells_placed, changed_vias, changed_instances = placements(changed)
+    moved_vias = []
     cells_equal = base_cells_placed == changed_cells_placed
     lines.append(f"gds_layers: {sum(base_cells_placed.values())} cell instances in the top, "
                  f"{'all in the same places' if cells_equal else 'different'}")
@@ -81,8 +140,67 @@ def main():
         removed = sum(max(0, count - new.get(place, 0)) for place, count in old.items())
         state = "changed" if added or removed else "equal"
         lines.append(f"gds_layers: vias on {layers}: {state}, {sum(new.values())} in all, {added} added, {removed} removed")
-        if state == "changed" and not set(layers.split()) <= allowed:
+        if state != "changed" or set(layers.split()) <= allowed:
+            continue
+        held = set(layers.split()) & pin_layers
+        if set(layers.split()) <= allowed | pin_layers and all(cuts[layer] in layers.split() for layer in held):
+            moved_vias += [(changed, changed_instances[place], held) for place, count in new.items() if count > old.get(place, 0)]
+            moved_vias += [(base, base_instances[place], held) for place, count in old.items() if count > new.get(place, 0)]
+        else:
             faults.append(f"vias on {layers} changed and may not")
+
+    # A via that is added or removed may change a pin layer only inside one signal pin of a cell that
+    # it overlaps. The layer's mask, drawn flat with every cell and via, must then be the base's.
+    def pin_regions(layout, box, layer):
+        top = layout.cell(args.top)
+        regions = []
+        for inst in top.each_overlapping_inst(box):
+            name = layout.cell(inst.cell_index).name
+            for _, pin_layer, (left, bottom, right, top_edge) in pins.get(name, []):
+                if pin_layer == layer:
+                    rectangle = db.DBox(left, bottom, right, top_edge).to_itype(layout.dbu)
+                    regions.append(db.Region(rectangle).transformed(inst.cplx_trans))
+        return regions
+
+    outside = []
+    for layer in sorted(pin_layers):
+        inside = 0
+        checked = 0
+        for layout, inst, held in moved_vias:
+            if layer not in held:
+                continue
+            checked += 1
+            if inst.is_regular_array():
+                raise SystemExit(f"gds_layers: an array of vias on {layer} is not read")
+            index = layout.find_layer(NUMBERS[layer], 0)
+            cell = layout.cell(inst.cell_index)
+            shape = db.Region(cell.begin_shapes_rec(index)).transformed(inst.cplx_trans)
+            candidates = pin_regions(layout, shape.bbox(), layer)
+            if any((shape - region).is_empty() for region in candidates):
+                inside += 1
+            else:
+                centre = shape.bbox().center().to_dtype(layout.dbu)
+                state = "added" if layout is changed else "removed"
+                outside.append(f"{layer} of a via {state} at ({centre.x:.3f}, {centre.y:.3f}) lies outside every cell pin")
+        lines.append(f"gds_layers: {layer} under {cuts[layer]}: {checked} vias added or removed, {inside} of them "
+                     f"with their {layer} inside a cell pin")
+
+        masks = []
+        number = NUMBERS[layer]
+        for layout in (base, changed):
+            index = layout.find_layer(number, 0)
+            region = db.Region(layout.cell(args.top).begin_shapes_rec(index)) if index is not None else db.Region()
+            masks.append(region.merged())
+        difference = masks[0] ^ masks[1]
+        area = difference.area() * base.dbu * base.dbu
+        lines.append(f"gds_layers: {number}/0 {layer} mask, drawn flat with cells and vias: {area:.4f} um2 differ")
+        if area > 0:
+            first = next(difference.each()).bbox().center().to_dtype(base.dbu)
+            faults.append(f"{layer} changed outside the cell pins under new {cuts[layer]}, {area:.4f} um2 in "
+                          f"{difference.count()} shapes, one at ({first.x:.3f}, {first.y:.3f})")
+    faults += outside[:10]
+    if len(outside) > 10:
+        faults.append(f"{len(outside) - 10} more vias outside the cell pins")
 
     # the cells below the top, compared shape by shape on every layer
     base_layers = layers_of(base)
@@ -129,7 +247,8 @@ def main():
     for fault in faults:
         lines.append(f"gds_layers: {fault}")
     verdict = "FAIL" if faults else "pass"
-    lines.append(f"gds_layers: {verdict} (every base layer equal; changes only on {','.join(sorted(allowed))})")
+    held = f"; {','.join(sorted(pin_layers))} only inside cell pins" if pin_layers else ""
+    lines.append(f"gds_layers: {verdict} (every base layer equal; changes only on {','.join(sorted(allowed))}{held})")
     with open(args.report, "w") as handle:
         handle.write(f"# generated by scripts/gds_layers.py from {args.base} and {args.changed}\n")
         handle.write("\n".join(lines) + "\n")

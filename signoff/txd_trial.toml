@@ -29,7 +29,7 @@ gds = "$step/final/txd.gds"
 start = "$base/final/txd.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "the version byte is set by the tie cells of each bit with wire on M2 and M3 and vias V1 and V2 alone, M1 changing only under V1"
+reason = "the version byte is set by the tie cells of each bit with wire on M2 and M3 and vias V1 and V2 alone; M1 may change only inside cell pins under new V1 vias, which the layer comparison of make trial-layers holds"
 
 [[mode]]
 name = "func"
