@@ -150,10 +150,10 @@ ci: model-test ci-source check-commands check-paths unit bench-four-state check-
 signoff/txd_bumps.toml: $(BUILD)/final/txd.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(BUILD)/final/txd.def --out $@
 
-# the stepping to GDS with its layer comparison, RTL patch and proof, then the whole sign-off of the
-# 1,200 MHz grade, the whole sign-off of the 1,000 MHz bin on the same layout, and the project's own
-# checks of each with its design file
-SIGNOFF_INPUTS := synth reference gds metal-compare spares-used eco-rtl eco-equivalence signoff/txd_bumps.toml
+# the stepping to GDS with its layer comparison, the router's rule check, RTL patch and proof, then the
+# whole sign-off of the 1,200 MHz grade, the whole sign-off of the 1,000 MHz bin on the same layout, and
+# the project's own checks of each with its design file
+SIGNOFF_INPUTS := synth reference gds metal-compare route-drc spares-used eco-rtl eco-equivalence signoff/txd_bumps.toml
 
 signoff: $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory $(RELEASE_LAYOUT) signoff-runs

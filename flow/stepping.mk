@@ -17,7 +17,7 @@ STEP_PIN_LAYERS ?= M1
 STEP_HEX := $(shell printf %02x $(STEP_VERSION))
 
 .PHONY: stepping-patch trial trial-final trial-compare trial-layers trial-fanout trial-clock-margin trial-rtl \
-  trial-synth trial-floorplan trial-spares
+  trial-synth trial-floorplan trial-spares route-drc trial-route-drc
 
 # the patch, regenerated from a new base on request and committed
 stepping-patch:
@@ -65,6 +65,20 @@ $(STEP_BUILD)/final/layers.rpt: $(STEP_BUILD)/final/txd.gds $(STEP_BUILD)/base.s
 	@grep -v "equal, 0.0000" $@
 
 trial-layers: $(STEP_BUILD)/final/layers.rpt
+
+# The router's rule check, run again over the whole final DEF of a layout. It stands in for the kit's
+# deck, which marks no narrow M2 or M3 wire that runs too close along another.
+ROUTE_DRC_THREADS := 2
+
+%/final/route_drc.rpt: %/final/txd.def flow/route_drc.tcl flow/config.tcl
+	DRC_DEF=$< DRC_REPORT=$@.new THREADS=$(ROUTE_DRC_THREADS) $(PNR_RUN) flow/route_drc.tcl > $*/final/route_drc.log 2>&1 \
+	  || (grep "^route_drc:" $*/final/route_drc.log | head -40; tail -3 $*/final/route_drc.log; false)
+	mv $@.new $@
+	@grep "^route_drc:" $*/final/route_drc.log
+
+route-drc: $(BUILD)/final/route_drc.rpt
+
+trial-route-drc: $(STEP_BUILD)/final/route_drc.rpt
 
 # slack of every endpoint in the fan-out of the patch's nets, before and after, both modes at SS and FF
 trial-fanout: $(STEP_BUILD)/final/txd.def
@@ -121,8 +135,8 @@ trial-spares: $(STEP_BUILD)/final/txd.def
 	  SPARES_LIST=$(STEP_BASE)/place/spares.txt SPARES_PATCH=$(STEP_PATCH)
 
 # everything, then the stepping's own sign-off
-trial: trial-compare trial-layers trial-fanout trial-clock-margin trial-rtl trial-synth trial-floorplan trial-spares \
-  $(STEP_BUILD)/bumps.toml
+trial: trial-compare trial-layers trial-route-drc trial-fanout trial-clock-margin trial-rtl trial-synth trial-floorplan \
+  trial-spares $(STEP_BUILD)/bumps.toml
 	$(MAKE) CHECKS_BUILD=$(STEP_BUILD)/checks $(STEP_BUILD)/checks/models/asap7_cells.v
 	signoff run $(STEP_CONFIG) -D base=$(STEP_BASE) -D step=$(STEP_BUILD) -D version=$(STEP_HEX) -D patch=$(STEP_PATCH) \
 	  --out $(STEP_SIGNOFF)
