@@ -188,7 +188,7 @@ release-checks:
 # the model check, the stepping's plants and fan-out timing, and the slack by kind of path at both periods
 release-reports:
 	$(MAKE) $(RELEASE_LAYOUT) model-check
-	$(MAKE) $(RELEASE_LAYOUT) check-eco-plants eco-fanout
+	$(MAKE) $(RELEASE_LAYOUT) check-eco-plants check-layout-plants eco-fanout
 	$(MAKE) $(RELEASE_LAYOUT) -j3 path-kinds PATH_KINDS_OUT=$(BUILD)/path_kinds
 	$(MAKE) $(RELEASE_LAYOUT) -j3 path-kinds PATH_KINDS_OUT=$(BUILD)/path_kinds_1000 PATH_KINDS_PERIOD=1000
 

@@ -18,7 +18,7 @@ SPARES_LIST := $(BASE_BUILD)/place/spares.txt
 SPARES_PATCH := $(ECO_PATCH)
 VT_STAGE_DIR := $(BASE_BUILD)/eco
 
-.PHONY: base metal-compare eco-rtl eco-equivalence eco-fanout reference spares-used check-eco-plants
+.PHONY: base metal-compare eco-rtl eco-equivalence eco-fanout reference spares-used check-eco-plants check-layout-plants
 
 # the base, built by its own flow in a folder of its own from a clean export of its commit, and held
 # to the checksums of its release record before anything is changed
@@ -123,3 +123,13 @@ check-eco-plants: $(BASE_DIR)/checked $(BUILD)/synth/txd.v
 	python3 tests/faults/eco_plants.py --base $(BASE_BUILD) --base-tree $(BASE_DIR) --patch $(ECO_PATCH) \
 	  --rtl-patch $(ECO_RTL_PATCH) --registers $(ECO_REGISTERS) --synth $(BUILD)/synth --pnr "$(PNR_RUN)" \
 	  --equivalence "$(EQUIV_RUN)" --hooks $(FLOW_HOOKS) --rtl $(RTL) --work $(BUILD)/eco_plants
+
+# an M1 jog and a close M2 pair on the patch's nets, for the layer comparison and the router's rule check
+check-layout-plants: PLANT_FINAL = $(BUILD)/final
+check-layout-plants: PLANT_BASE = $(BASE_BUILD)/final
+check-layout-plants: PLANT_PATCH = $(ECO_PATCH)
+check-layout-plants: PLANT_LAYERS = $(ECO_LAYERS)
+check-layout-plants: PLANT_PIN_LAYERS = $(ECO_PIN_LAYERS)
+check-layout-plants: PLANT_WORK = $(BUILD)/layout_plants
+check-layout-plants: $(BUILD)/final/txd.def $(BASE_DIR)/checked tests/faults/stepping_wires.py
+	$(layout_plants)

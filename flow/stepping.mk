@@ -17,7 +17,7 @@ STEP_PIN_LAYERS ?= M1
 STEP_HEX := $(shell printf %02x $(STEP_VERSION))
 
 .PHONY: stepping-patch trial trial-final trial-compare trial-layers trial-fanout trial-clock-margin trial-rtl \
-  trial-synth trial-floorplan trial-spares route-drc trial-route-drc
+  trial-synth trial-floorplan trial-spares route-drc trial-route-drc trial-layout-plants
 
 # the patch, regenerated from a new base on request and committed
 stepping-patch:
@@ -80,6 +80,36 @@ route-drc: $(BUILD)/final/route_drc.rpt
 
 trial-route-drc: $(STEP_BUILD)/final/route_drc.rpt
 
+# Two wire faults planted in copies of a stepping's final DEF, each on nets of its patch, and each
+# of which must fail its check with its own line: an M1 jog from the V1 at a pin to a V1 of its own
+# (the layer comparison), and an M2 wire 10 nm beside an M2 wire (the router's rule check).
+define layout_plants
+	rm -rf $(PLANT_WORK)
+	mkdir -p $(PLANT_WORK)/jog/final $(PLANT_WORK)/close_pair/final
+	python3 tests/faults/stepping_wires.py jog --def $(PLANT_FINAL)/txd.def --patch $(PLANT_PATCH) \
+	  --out $(PLANT_WORK)/jog/final/txd.def
+	$(PYTHON_EXE) scripts/gds_merge.py $(PLANT_WORK)/jog/final/txd.def $(PLANT_WORK)/jog/final/txd.gds txd \
+	  $(KIT_DIR)/KLayout/asap7.lyt $(GDS_LEFS) -- $(GDS_CELLS) > $(PLANT_WORK)/jog/merge.log 2>&1 \
+	  || (tail -5 $(PLANT_WORK)/jog/merge.log; false)
+	$(call caught,$(PYTHON_EXE) scripts/gds_layers.py --base $(PLANT_BASE)/txd.gds --changed $(PLANT_WORK)/jog/final/txd.gds \
+	  --top txd --allowed $(PLANT_LAYERS) --pin-layers $(PLANT_PIN_LAYERS) --lef $(GDS_LEFS) \
+	  --report $(PLANT_WORK)/jog/layers.rpt,$(PLANT_WORK)/jog/layers.log,changed outside the cell pins)
+	@grep -m1 "outside every cell pin" $(PLANT_WORK)/jog/layers.log || { echo "$@: the via at the jog's end was not found"; exit 1; }
+	python3 tests/faults/stepping_wires.py close-pair --def $(PLANT_FINAL)/txd.def --patch $(PLANT_PATCH) \
+	  --out $(PLANT_WORK)/close_pair/final/txd.def
+	$(call caught,DRC_DEF=$(PLANT_WORK)/close_pair/final/txd.def DRC_REPORT=$(PLANT_WORK)/close_pair/final/route_drc.rpt \
+	  THREADS=$(ROUTE_DRC_THREADS) $(PNR_RUN) flow/route_drc.tcl,$(PLANT_WORK)/close_pair/route_drc.log,^route_drc: Metal Spacing on M2)
+endef
+
+trial-layout-plants: PLANT_FINAL = $(STEP_BUILD)/final
+trial-layout-plants: PLANT_BASE = $(STEP_BASE)/final
+trial-layout-plants: PLANT_PATCH = $(STEP_PATCH)
+trial-layout-plants: PLANT_LAYERS = $(STEP_LAYERS)
+trial-layout-plants: PLANT_PIN_LAYERS = $(STEP_PIN_LAYERS)
+trial-layout-plants: PLANT_WORK = $(STEP_BUILD)/layout_plants
+trial-layout-plants: $(STEP_BUILD)/final/txd.def $(STEP_BUILD)/base.sha tests/faults/stepping_wires.py
+	$(layout_plants)
+
 # slack of every endpoint in the fan-out of the patch's nets, before and after, both modes at SS and FF
 trial-fanout: $(STEP_BUILD)/final/txd.def
 	$(MAKE) fanout-slack FANOUT_BASE=$(STEP_BASE)/final FANOUT_CHANGED=$(STEP_BUILD)/final \
@@ -135,8 +165,8 @@ trial-spares: $(STEP_BUILD)/final/txd.def
 	  SPARES_LIST=$(STEP_BASE)/place/spares.txt SPARES_PATCH=$(STEP_PATCH)
 
 # everything, then the stepping's own sign-off
-trial: trial-compare trial-layers trial-route-drc trial-fanout trial-clock-margin trial-rtl trial-synth trial-floorplan \
-  trial-spares $(STEP_BUILD)/bumps.toml
+trial: trial-compare trial-layers trial-route-drc trial-layout-plants trial-fanout trial-clock-margin trial-rtl trial-synth \
+  trial-floorplan trial-spares $(STEP_BUILD)/bumps.toml
 	$(MAKE) CHECKS_BUILD=$(STEP_BUILD)/checks $(STEP_BUILD)/checks/models/asap7_cells.v
 	signoff run $(STEP_CONFIG) -D base=$(STEP_BASE) -D step=$(STEP_BUILD) -D version=$(STEP_HEX) -D patch=$(STEP_PATCH) \
 	  --out $(STEP_SIGNOFF)
