@@ -70,11 +70,20 @@ trial-layers: $(STEP_BUILD)/final/layers.rpt
 # deck, which marks no narrow M2 or M3 wire that runs too close along another.
 ROUTE_DRC_THREADS := 2
 
-%/final/route_drc.rpt: %/final/txd.def flow/route_drc.tcl flow/config.tcl
-	DRC_DEF=$< DRC_REPORT=$@.new THREADS=$(ROUTE_DRC_THREADS) $(PNR_RUN) flow/route_drc.tcl > $*/final/route_drc.log 2>&1 \
-	  || (grep "^route_drc:" $*/final/route_drc.log | head -40; tail -3 $*/final/route_drc.log; false)
+# Each layout has a rule of its own: a pattern rule would take a base's DEF for an intermediate
+# file, which make then deletes when it is named with -o.
+define route_drc
+	DRC_DEF=$< DRC_REPORT=$@.new THREADS=$(ROUTE_DRC_THREADS) $(PNR_RUN) flow/route_drc.tcl > $(@D)/route_drc.log 2>&1 \
+	  || (grep "^route_drc:" $(@D)/route_drc.log | head -40; tail -3 $(@D)/route_drc.log; false)
 	mv $@.new $@
-	@grep "^route_drc:" $*/final/route_drc.log
+	@grep "^route_drc:" $(@D)/route_drc.log
+endef
+
+$(BUILD)/final/route_drc.rpt: $(BUILD)/final/txd.def flow/route_drc.tcl flow/config.tcl
+	$(route_drc)
+
+$(STEP_BUILD)/final/route_drc.rpt: $(STEP_BUILD)/final/txd.def flow/route_drc.tcl flow/config.tcl
+	$(route_drc)
 
 route-drc: $(BUILD)/final/route_drc.rpt
 
