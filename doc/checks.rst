@@ -655,7 +655,8 @@ A bar of one track's width (18 nm) at the same gap gave no marker at all,
 because the deck's M2.S.1 leaves out every marker that touches an edge of 36
 nm or less, and M2.S.2 every marker that touches a longer one. The deck
 therefore does not mark a narrow wire too close along a wire, in sign-off's
-draws or in the stand-in, and the plant is wide.
+draws or in the stand-in, and the plant is wide. The router's rule check
+covers such wires on the final DEF (Router's rule check).
 
 The stand-in was also seen to fail on a list with a misspelt rule and on a
 list that held M8.S.7 and M8.S.8 to macros and cuts, whose markers at the
@@ -686,6 +687,29 @@ On the GDS of run release-3.0-main it was clean, with the two lines running
 devices, the farthest 12.40 um (NMOS) and 16.18 um (PMOS) from a tie in its
 well, and 2,542 tap cells.
 
+Router's rule check
+~~~~~~~~~~~~~~~~~~~
+
+``make route-drc`` (``flow/route_drc.tcl``) reads the final DEF with the
+kit's technology, cell and macro LEFs into the layout tool and runs the
+router's rule check (``drt::check_drc``) over the whole layout, not only
+where the router last worked. Every violation is printed with its type,
+layer, box and the nets or cells that it involves. Any violation fails the
+target, including one that the base already had, because a stepping ships
+the base's masks. The target also fails when the check writes no report,
+when a line of the report cannot be read and when the tool stops with an
+error. ``make trial-route-drc`` runs the same check on the stepping in
+``STEP_BUILD``. ``make signoff`` and ``make release`` run ``route-drc`` with
+the other inputs of sign-off, and ``make trial`` runs ``trial-route-drc``.
+
+The check stands in where the kit's deck is blind (Stand-in). A narrow M2 or
+M3 wire closer than 18 nm along another breaks no rule of the deck, but it
+breaks the minimum spacing of M2 and M3 in the technology LEF (0.018 um),
+which the router checks. The check was seen to fail on the close pair of
+``check-layout-plants`` (Metal-only stepping), and it found 0 violations on
+the final DEF of release 3.1 and of a trial stepping of the 3.0 base, in
+under 2 s of checking each (run record Stepping checks for 4.0).
+
 Metal-only stepping
 ~~~~~~~~~~~~~~~~~~~
 
@@ -710,6 +734,9 @@ target                   what it does
 ``trial-compare``        ``scripts/eco_compare.py``: the nets, layers and vias that changed
                          against the base's DEF, and the route of each moved pin
 ``trial-layers``         ``scripts/gds_layers.py``: the GDS against the base's, layer by layer
+``trial-route-drc``      the router's rule check over the stepping's whole final DEF
+``trial-layout-plants``  an M1 jog and a close M2 pair planted on the patch's nets, each of
+                         which must fail its check
 ``trial-fanout``         ``make fanout-slack``: every endpoint in the fan-out of the patch's
                          nets, before and after, both modes at SS and FF
 ``trial-clock-margin``   ``make clock-margin`` on the base and on the stepping, and both
@@ -761,16 +788,58 @@ changed DEF cut short within its components.
 top's cell instances by name and place, the top's vias by the layers that
 they hold, and the top's own shapes layer by layer, with the area added and
 removed. It fails when a base layer, a cell or a cell placement differs, or a
-metal or via layer outside the allowed list (``STEP_LAYERS``: M1, M2, M3, V1
-and V2) changed. It was seen to fail on a trial layout whose route of a
-changed net had removed wire on M6 and M7, outside the list.
+metal or via layer outside the allowed list (``STEP_LAYERS``: M2, M3, V1 and
+V2) changed. It was seen to fail on a trial layout whose route of a changed
+net had removed wire on M6 and M7, outside the list.
+
+M1 is held apart (``STEP_PIN_LAYERS``). A V1 via that lands on a cell pin
+carries an M1 pad of 18 by 22 nm, so a stepping that connects a pin adds M1
+shapes even where the M1 mask stays the same. The comparison therefore allows
+M1 to change only inside a cell pin under a new V1, and checks this in two
+ways:
+
+- the M1 pad of every V1 via added or removed lies wholly inside one signal
+  pin of a cell that it overlaps, with the pins read from the cell LEFs
+  (supply pins do not count);
+- M1 drawn flat, with every cell and via, equals the base's, so that M1 of
+  the mask does not change at all.
+
+An M1 wire of the top fails as any other layer outside the list does. On
+release 3.1 the 29 V1 vias added and 24 removed each had their pad inside a
+cell pin, and M1 drawn flat was equal to release 3.0's (run record Stepping
+checks for 4.0).
+
+``trial-route-drc`` and ``route-drc`` run the router's own rule check again
+over the whole final DEF (Router's rule check).
 
 The stepping's sign-off configuration takes the limits of the 1,200 MHz grade
 and judges the change against the base with its frozen check, whose start is
 the base's final DEF. The ``layers`` key of its ``[frozen]`` section lists the
 layers held, M4 to M9 and V3 to V8, and the section's reason names the layers
-that the patch may change. Its planted faults damage the stepping's netlist,
-the base's placement, and the base's spare list read with the patch.
+that the patch may change. M1 is not in the list. The frozen check holds the
+wires, vias and fill on a listed layer, and every new V1 via has its pad on
+M1, so the layer comparison holds M1 instead. The configuration's planted
+faults damage the stepping's netlist, the base's placement, and the base's
+spare list read with the patch.
+
+``trial-layout-plants`` (``check-layout-plants`` for release 3.1) copies the
+stepping's final DEF twice with a wire fault on nets of the patch
+(``tests/faults/stepping_wires.py``), and each copy must fail its check with
+its own line:
+
+==============  ==================================================  ==========================================
+plant           fault                                               check and line
+==============  ==================================================  ==========================================
+``jog``         an M1 wire 0.144 um east from the first V1 of a     ``gds_layers.py`` on the copy's GDS:
+                patch net that lands on M1, with a V1 of the same   ``M1 changed outside the cell pins`` and
+                kind at its end                                     ``outside every cell pin``
+``close-pair``  an M2 wire 18 nm wide on a second patch net, 10 nm  the router's rule check: ``Metal Spacing
+                beside the longest M2 wire of the patch, on a side  on M2``
+                where no other net's M2 lies within 18 nm
+==============  ==================================================  ==========================================
+
+The M2 plant lies off the tracks, so the rule check also marks it as off the
+grid. Both plants were caught on release 3.1 and on the trial stepping.
 
 Release 3.1 stepping
 ~~~~~~~~~~~~~~~~~~~~
@@ -781,28 +850,30 @@ stage is the same metal-only stage, which also stops when any of the layout's
 signal pins outside the patch left its net, and writes a copy of the netlist
 without the scan outputs for the proof.
 
-======================  ======================================================================
-target                  what it does
-======================  ======================================================================
-``base``                exports commit ae27601, runs its flow to GDS and checks its final DEF,
-                        GDS, netlist, SPEF and synthesis against ``flow/eco/base_3.0.sha256``
-``final``               applies ``flow/eco/release_3_1.txt`` and compares the DEF with the
-                        base's (``compare.rpt``, with each changed net's route)
-``metal-compare``       the GDS against the base's, layer by layer (M1 to M3, V1 and V2 may
-                        change)
-``spares-used``         the spare cells used and left by unit and kind
-``reference``           the base's synthesis with the spare cells that the patch reaches, their
-                        inputs traced back through the layout's buffers to the nets that
-                        synthesis named; it fails on a net that a lone repair inverter drives
-``eco-rtl``             release 3.0's RTL with ``flow/eco/release_3_1.patch`` must equal
-                        ``rtl/``
-``eco-equivalence``     proves the final netlist against ``rtl/``, guided by a new synthesis of
-                        the RTL whose flag register's name the proof copy gives the spare flop
-                        (``flow/eco/release_3_1.registers``)
-``eco-fanout``          the fan-out endpoints of the patch's nets at 833 and 1,000 ps, with the
-                        start point of every endpoint that moved by more than 1 ps
-``check-eco-plants``    four plants, each of which must fail its check with its own line
-======================  ======================================================================
+========================  ======================================================================
+target                    what it does
+========================  ======================================================================
+``base``                  exports commit ae27601, runs its flow to GDS and checks its final DEF,
+                          GDS, netlist, SPEF and synthesis against ``flow/eco/base_3.0.sha256``
+``final``                 applies ``flow/eco/release_3_1.txt`` and compares the DEF with the
+                          base's (``compare.rpt``, with each changed net's route)
+``metal-compare``         the GDS against the base's, layer by layer (M2, M3, V1 and V2 may
+                          change, and M1 only inside cell pins under new V1 vias)
+``route-drc``             the router's rule check over the whole final DEF
+``spares-used``           the spare cells used and left by unit and kind
+``reference``             the base's synthesis with the spare cells that the patch reaches, their
+                          inputs traced back through the layout's buffers to the nets that
+                          synthesis named; it fails on a net that a lone repair inverter drives
+``eco-rtl``               release 3.0's RTL with ``flow/eco/release_3_1.patch`` must equal
+                          ``rtl/``
+``eco-equivalence``       proves the final netlist against ``rtl/``, guided by a new synthesis of
+                          the RTL whose flag register's name the proof copy gives the spare flop
+                          (``flow/eco/release_3_1.registers``)
+``eco-fanout``            the fan-out endpoints of the patch's nets at 833 and 1,000 ps, with the
+                          start point of every endpoint that moved by more than 1 ps
+``check-eco-plants``      four plants, each of which must fail its check with its own line
+``check-layout-plants``   the M1 jog and the close M2 pair of the stepping's layout checks
+========================  ======================================================================
 
 The plants of ``check-eco-plants`` are a pin that the patch does not name,
 moved in the route's hook (the pin check), the patch with ``net914``, a lone

@@ -11,8 +11,9 @@ and fails on any drop over 3% or any run without figures.
 
 The 3.1 layout was not yet built, so these runs judged the release 3.0 layout,
 rebuilt from commit ae27601 (``final/txd.def`` byte-equal to the release).
-The stepping changes a few nets of M1 to M5 near the register file, away from
-the SRAMs where the worst drop lies, so its figures are expected to move
+The stepping changes M2 and M3 wire and V1 and V2 vias of 15 nets near the
+register file (M1 stays as in 3.0, run record Stepping checks for 4.0), away
+from the SRAMs where the worst drop lies, so its figures are expected to move
 little. They must be run again on the 3.1 layout.
 
 Runs

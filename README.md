@@ -73,8 +73,8 @@ layout ([runs/release_3.1.rst](runs/release_3.1.rst)), with release 3.0 at
 | static IR drop per rail at R0 | <= 3%, 3.6 mW per SRAM (3 mW at 1,000 MHz) | VDD 2.27%, VSS 2.54% | VDD 1.90%, VSS 2.13% | 2.27%, 2.54% | met |
 | static IR drop at every allowed placement | <= 3% | all 28 within 3%, worst R180 with VDD at (25, 25) 2.601% on VDD (u_rec_idtx) | all 28 within 3%, worst R180 with VDD at (25, 25) 2.178% on VDD | 14 alignments, worst MX 2.895% | met |
 | routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; rails on M1 and M2, straps on M8 and M9 | same | same | met |
-| metal-only stepping | no cell added, removed or moved; base layers kept | 0 cells added, removed, resized or moved; 15 nets rerouted on M2 and M3; base layers, M4 to M9 and V3 to V8 equal to 3.0's ([frozen]) | same | - | met |
-| DRC (flow's KLayout deck) | no rule beyond a stock block's | 0 judged markers in every draw; 153 of 198 windows drawn by sign-off on the 3.1 GDS; the stand-in passed on the rest; latch-up over the whole GDS clean | same layout | 144 of 198 | open: 45 windows never drawn by sign-off, judged by the stand-in (pass) |
+| metal-only stepping | no cell added, removed or moved; base layers kept | 0 cells added, removed, resized or moved; 15 nets rerouted on M2 and M3; base layers, M4 to M9 and V3 to V8 equal to 3.0's ([frozen]); M1 mask equal, the pads of 53 V1 vias added or removed all inside cell pins (`make metal-compare`) | same | - | met |
+| DRC (flow's KLayout deck) | no rule beyond a stock block's | 0 judged markers in every draw; 153 of 198 windows drawn by sign-off on the 3.1 GDS; the stand-in passed on the rest; latch-up over the whole GDS clean | same layout | 144 of 198 | open: 45 windows never drawn by sign-off, judged by the stand-in (pass); the deck marks no narrow M2 or M3 wire too close along another, and the router's rule check over the final DEF stands in (`make route-drc`, 0 violations) |
 | LVS, equivalence, RTL match | pass | pass; the stepping's netlist also proved against the RTL (`make eco-equivalence`) | pass | pass | met |
 | coverage (lines, branches) | >= 90% | 100%, 100% | same | same | met |
 | mutants (all, control) | >= 85%, >= 70% | 93.3% (28 of 30), 95% (19 of 20) | same | 96.7%, 95% | met |
@@ -221,6 +221,7 @@ rebuilds release 3.0 from commit ae27601 as the base (`make base`, held to
 `flow/eco/base_3.0.sha256`), applies the metal-only patch
 `flow/eco/release_3_1.txt` to its routed database (`make final`), writes the
 GDS, the per-layer comparison with the base (`make metal-compare`), the
+router's rule check over the whole final DEF (`make route-drc`), the
 spares used (`make spares-used`), the reference netlist (`make reference`),
 the check that `rtl/` is release 3.0's RTL with `flow/eco/release_3_1.patch`
 (`make eco-rtl`) and the equivalence proof of the stepping's netlist against
@@ -237,7 +238,8 @@ adds, side by side with the sign-offs, the release checks with their bars
 (`make release-checks`: the drop at every allowed placement of both
 configurations, latch-up over the whole GDS, the clock pin margin of the grade
 and the bin, the clock gate enables and the SRAM pin hold) and the reports
-(the model check, the stepping's planted faults `make check-eco-plants`, the
+(the model check, the stepping's planted faults `make check-eco-plants` and
+`make check-layout-plants`, the
 fan-out timing of the touched nets at 833 and 1,000 ps `make eco-fanout`, and
 the slack by kind of path at both periods), then the DRC stand-in on the
 windows that sign-off's draw left and the sign-off command's release bars for
