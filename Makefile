@@ -151,10 +151,10 @@ ci: model-test ci-source check-commands check-paths unit bench-four-state check-
 signoff/txd_bumps.toml: $(BUILD)/final/txd.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(BUILD)/final/txd.def --out $@
 
-# the layout to GDS (for a stepping with its layer comparison, RTL patch and proof), then the whole
-# sign-off of the 1,200 MHz grade, the whole sign-off of the 1,000 MHz bin on the same layout, and the
-# project's own checks of each with its design file
-SIGNOFF_INPUTS := synth gds signoff/txd_bumps.toml
+# the layout to GDS with the router's rule check (for a stepping also its layer comparison, RTL patch
+# and proof), then the whole sign-off of the 1,200 MHz grade, the whole sign-off of the 1,000 MHz bin
+# on the same layout, and the project's own checks of each with its design file
+SIGNOFF_INPUTS := synth gds route-drc signoff/txd_bumps.toml
 ifeq ($(LAYOUT_SOURCE),stepping)
 SIGNOFF_INPUTS += reference metal-compare spares-used eco-rtl eco-equivalence
 endif
@@ -192,7 +192,7 @@ release-checks:
 # the model check, a stepping's plants and fan-out timing, and the slack by kind of path at both periods
 release-reports:
 	$(MAKE) $(RELEASE_LAYOUT) model-check
-	$(if $(filter stepping,$(LAYOUT_SOURCE)),$(MAKE) $(RELEASE_LAYOUT) check-eco-plants eco-fanout)
+	$(if $(filter stepping,$(LAYOUT_SOURCE)),$(MAKE) $(RELEASE_LAYOUT) check-eco-plants check-layout-plants eco-fanout)
 	$(MAKE) $(RELEASE_LAYOUT) -j3 path-kinds PATH_KINDS_OUT=$(BUILD)/path_kinds
 	$(MAKE) $(RELEASE_LAYOUT) -j3 path-kinds PATH_KINDS_OUT=$(BUILD)/path_kinds_1000 PATH_KINDS_PERIOD=1000
 

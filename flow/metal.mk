@@ -10,14 +10,15 @@ ECO_RTL_PATCH := flow/eco/release_3_1.patch
 ECO_REGISTERS := flow/eco/release_3_1.registers
 ECO_THREADS := 4
 
-# metal and via layers that the patch may change; M1 only as the lower layer of V1
-ECO_LAYERS := M1,M2,M3,V1,V2
+# metal and via layers that the patch may change, and M1 only inside cell pins under a new V1
+ECO_LAYERS := M2,M3,V1,V2
+ECO_PIN_LAYERS := M1
 
 SPARES_LIST := $(BASE_BUILD)/place/spares.txt
 SPARES_PATCH := $(ECO_PATCH)
 VT_STAGE_DIR := $(BASE_BUILD)/eco
 
-.PHONY: base metal-compare eco-rtl eco-equivalence eco-fanout reference spares-used check-eco-plants
+.PHONY: base metal-compare eco-rtl eco-equivalence eco-fanout reference spares-used check-eco-plants check-layout-plants
 
 # the base, built by its own flow in a folder of its own from a clean export of its commit, and held
 # to the checksums of its release record before anything is changed
@@ -54,7 +55,8 @@ final: $(BUILD)/final/txd.def
 # every base layer of the GDS equal to the base's, and the changed metal and via layers with their area
 $(BUILD)/final/layers.rpt: $(BUILD)/final/txd.gds $(BASE_DIR)/checked scripts/gds_layers.py
 	$(PYTHON_EXE) scripts/gds_layers.py --base $(BASE_BUILD)/final/txd.gds --changed $< --top txd \
-	  --allowed $(ECO_LAYERS) --report $@.new > $(BUILD)/final/layers.log 2>&1 || (cat $(BUILD)/final/layers.log; false)
+	  --allowed $(ECO_LAYERS) --pin-layers $(ECO_PIN_LAYERS) --lef $(GDS_LEFS) \
+	  --report $@.new > $(BUILD)/final/layers.log 2>&1 || (cat $(BUILD)/final/layers.log; false)
 	mv $@.new $@
 	@grep -v "equal, 0.0000" $@
 
@@ -121,3 +123,13 @@ check-eco-plants: $(BASE_DIR)/checked $(BUILD)/synth/txd.v
 	python3 tests/faults/eco_plants.py --base $(BASE_BUILD) --base-tree $(BASE_DIR) --patch $(ECO_PATCH) \
 	  --rtl-patch $(ECO_RTL_PATCH) --registers $(ECO_REGISTERS) --synth $(BUILD)/synth --pnr "$(PNR_RUN)" \
 	  --equivalence "$(EQUIV_RUN)" --hooks $(FLOW_HOOKS) --rtl $(RTL) --work $(BUILD)/eco_plants
+
+# an M1 jog and a close M2 pair on the patch's nets, for the layer comparison and the router's rule check
+check-layout-plants: PLANT_FINAL = $(BUILD)/final
+check-layout-plants: PLANT_BASE = $(BASE_BUILD)/final
+check-layout-plants: PLANT_PATCH = $(ECO_PATCH)
+check-layout-plants: PLANT_LAYERS = $(ECO_LAYERS)
+check-layout-plants: PLANT_PIN_LAYERS = $(ECO_PIN_LAYERS)
+check-layout-plants: PLANT_WORK = $(BUILD)/layout_plants
+check-layout-plants: $(BUILD)/final/txd.def $(BASE_DIR)/checked tests/faults/stepping_wires.py
+	$(layout_plants)
