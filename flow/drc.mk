@@ -4,6 +4,7 @@ DRC_DIE ?= 174.906 109.35
 DRC_DRAWS ?= $(sort $(wildcard build/signoff/txd_1200 build/signoff/drc30_seed* build/signoff/drc31_seed*))
 DRC_EARLIER_GDS ?= $(wildcard build/base-3.0/build/txd/final/txd.gds)
 DRC_STANDIN_GDS ?= $(BUILD)/final/txd.gds
+DRC_STANDIN_DEF ?= $(patsubst %.gds,%.def,$(DRC_STANDIN_GDS))
 DRC_STANDIN_RULES ?= flow/drc_standin_rules.toml
 DRC_STANDIN_WORK ?= $(BUILD)/drc_standin
 DRC_STANDIN_WINDOWS ?= $(DRC_STANDIN_WORK)/undrawn.txt
@@ -26,15 +27,16 @@ $(DRC_STANDIN_WORK)/undrawn.txt: scripts/drc_windows.py $(DRC_STANDIN_GDS) FORCE
 drc-undrawn: $(DRC_STANDIN_WORK)/undrawn.txt
 
 DRC_STANDIN_RUN = $(PYTHON_EXE) scripts/drc_standin.py --die $(DRC_DIE) --rules $(DRC_STANDIN_RULES) --deck $(DRC_DECK) \
-  --tech $(DRC_TECH) --macro-lef $(DRC_MACRO_LEFS) --jobs $(THREADS) --threads 1
+  --tech $(DRC_TECH) --macro-lef $(DRC_MACRO_LEFS) --lef $(GDS_LEFS) --jobs $(THREADS) --threads 1
 
 # One deck run a window on one thread, as many windows at once as make has threads. Every
-# marker must be of a rule in the list, at a place that the list allows for it.
+# marker must be of a rule in the list, at a place that the list allows for it. The DEF tells
+# the power grid's shapes from the routed nets'.
 $(DRC_STANDIN_WORK)/report.txt: $(DRC_STANDIN_WORK)/undrawn.txt $(DRC_STANDIN_WINDOWS) $(DRC_STANDIN_GDS) \
-  $(DRC_STANDIN_RULES) scripts/drc_standin.py
+  $(DRC_STANDIN_DEF) $(DRC_STANDIN_RULES) scripts/drc_standin.py
 	@mkdir -p $(@D)
 	rm -f $@
-	$(DRC_STANDIN_RUN) --gds $(DRC_STANDIN_GDS) --windows $(DRC_STANDIN_WINDOWS) --work $(@D)/windows \
+	$(DRC_STANDIN_RUN) --gds $(DRC_STANDIN_GDS) --def $(DRC_STANDIN_DEF) --windows $(DRC_STANDIN_WINDOWS) --work $(@D)/windows \
 	  --draws $(DRC_DRAWS) --drawn $(@D)/drawn.txt --report $@.new > $(@D)/standin.log 2>&1 \
 	  || ((grep -E "^drc_standin: (refused|rule|window|FAIL)" $@.new || tail -20 $(@D)/standin.log) | head -40; false)
 	mv $@.new $@
@@ -45,10 +47,11 @@ drc-standin: $(DRC_STANDIN_WORK)/report.txt
 # the stand-in beside sign-off in windows that draws of this GDS judged clean
 DRC_DRAWN_WINDOWS ?= 12,8 8,7 9,5 1,4 5,1 12,0 14,1 17,0 13,8 9,8 14,8
 
-drc-standin-drawn: $(DRC_STANDIN_WORK)/undrawn.txt $(DRC_STANDIN_GDS) $(DRC_STANDIN_RULES) scripts/drc_standin.py
+drc-standin-drawn: $(DRC_STANDIN_WORK)/undrawn.txt $(DRC_STANDIN_GDS) $(DRC_STANDIN_DEF) $(DRC_STANDIN_RULES) \
+  scripts/drc_standin.py
 	@mkdir -p $(DRC_STANDIN_WORK)/drawn
 	echo $(DRC_DRAWN_WINDOWS) > $(DRC_STANDIN_WORK)/drawn/windows.txt
-	$(DRC_STANDIN_RUN) --gds $(DRC_STANDIN_GDS) --windows $(DRC_STANDIN_WORK)/drawn/windows.txt \
+	$(DRC_STANDIN_RUN) --gds $(DRC_STANDIN_GDS) --def $(DRC_STANDIN_DEF) --windows $(DRC_STANDIN_WORK)/drawn/windows.txt \
 	  --work $(DRC_STANDIN_WORK)/drawn/windows --draws $(DRC_DRAWS) --drawn $(DRC_STANDIN_WORK)/drawn.txt \
 	  --report $(DRC_STANDIN_WORK)/drawn/report.txt > $(DRC_STANDIN_WORK)/drawn/standin.log 2>&1 \
 	  || ((grep -E "^drc_standin: (refused|rule|window|FAIL)" $(DRC_STANDIN_WORK)/drawn/report.txt \
@@ -60,12 +63,12 @@ drc-standin-drawn: $(DRC_STANDIN_WORK)/undrawn.txt $(DRC_STANDIN_GDS) $(DRC_STAN
 DRC_FAULT_WINDOWS ?= 6,1 17,5
 DRC_FAULT_WORK ?= $(DRC_STANDIN_WORK)/fault
 
-drc-standin-fault: $(DRC_STANDIN_GDS) tests/faults/drc_spacing.py scripts/drc_standin.py $(DRC_STANDIN_RULES)
+drc-standin-fault: $(DRC_STANDIN_GDS) $(DRC_STANDIN_DEF) tests/faults/drc_spacing.py scripts/drc_standin.py $(DRC_STANDIN_RULES)
 	@mkdir -p $(DRC_FAULT_WORK)
 	$(PYTHON_EXE) tests/faults/drc_spacing.py $(DRC_STANDIN_GDS) $(DRC_FAULT_WORK)/txd.gds --die $(DRC_DIE) \
 	  $(addprefix --window ,$(DRC_FAULT_WINDOWS))
 	echo $(DRC_FAULT_WINDOWS) > $(DRC_FAULT_WORK)/windows.txt
-	if $(DRC_STANDIN_RUN) --gds $(DRC_FAULT_WORK)/txd.gds --windows $(DRC_FAULT_WORK)/windows.txt \
+	if $(DRC_STANDIN_RUN) --gds $(DRC_FAULT_WORK)/txd.gds --def $(DRC_STANDIN_DEF) --windows $(DRC_FAULT_WORK)/windows.txt \
 	  --work $(DRC_FAULT_WORK)/windows --report $(DRC_FAULT_WORK)/report.txt > $(DRC_FAULT_WORK)/standin.log 2>&1; \
 	  then echo "drc-standin-fault: the stand-in passed the planted faults"; false; fi
 	@grep -q "^drc_standin: FAIL, [0-9]* markers outside" $(DRC_FAULT_WORK)/report.txt \

@@ -15,12 +15,16 @@ import klayout.rdb as rdb
 
 FINISHED = "drc_standin: deck finished"
 
-# where a listed rule may have markers: anywhere, in the kit's cells or the placed vias alone,
-# over a macro, or within the rule's reach of a cut edge of the clip
-PLACES = ("anywhere", "cells", "vias", "macros", "cuts")
-PLACE_TEXT = {"anywhere": "anywhere", "macros": "over a macro", "cuts": "on a cut edge", "cells": "in the kit's cells",
-              "vias": "in placed vias"}
+# where a listed rule may have markers: anywhere, on the shapes of the kit's cells, of placed vias,
+# of a macro's LEF or of the power grid alone, or within the rule's reach of a cut edge of the clip
+PLACES = ("anywhere", "cells", "vias", "macros", "grid", "cuts")
+SHAPE_PLACES = ("cells", "vias", "macros", "grid")
+PLACE_TEXT = {"anywhere": "anywhere", "macros": "on a macro's own shapes", "grid": "on the power grid's shapes",
+              "cuts": "on a cut edge", "cells": "in the kit's cells", "vias": "in placed vias"}
+KIND_TEXT = {"cells": "kit cell", "vias": "routed via", "wires": "routed wire", "grid vias": "grid via",
+             "grid wires": "grid wire", "macros": "macro LEF"}
 TOLERANCE = 0.005
+PROBE = 0.002
 
 
 def fail(message):
@@ -69,30 +73,130 @@ def window_box(place, die, grid):
 
 def fill_black_boxes(layout, technology_file, lefs):
     # The macros ship no layout. Their LEF pins are drawn into them, on the drawing layer of the
-    # pin's metal, so that the wires and supply vias that land on a pin meet its metal.
+    # pin's metal, so that the wires and supply vias that land on a pin meet its metal. An
+    # obstruction that covers the whole macro is a routing blockage, not metal, and is not drawn.
     technology = db.Technology()
     technology.load(technology_file)
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.produce_obstructions = True
+    options.lefdef_config = config
     filled = {}
+    blockages = set()
     for lef in lefs:
         macros = db.Layout()
-        macros.read(lef, technology.load_layout_options)
+        macros.read(lef, options)
         for macro in macros.each_cell():
             cell = layout.cell(macro.name)
             if cell is None or not cell.is_empty():
                 continue
+            outline = macro.dbbox()
             shapes = 0
             for index in macros.layer_indexes():
                 info = macros.get_info(index)
-                if not info.name.endswith(".PIN"):
+                if not info.name.endswith((".PIN", ".OBS")):
                     continue
                 target = layout.layer(info.layer, 0)
                 for shape in macro.shapes(index).each():
+                    if info.name.endswith(".OBS") and shape.dbbox() == outline:
+                        blockages.add(info.name[:-4])
+                        continue
                     cell.shapes(target).insert(shape.dpolygon)
-                    shapes += 1
+                    shapes += info.name.endswith(".PIN")
             if shapes == 0:
                 fail(f"{lef}: macro {macro.name} has no pin shapes")
-            filled[macro.name] = macro.dbbox()
-    return filled
+            filled[macro.name] = outline
+    return filled, sorted(blockages)
+
+
+def layer_numbers(technology_file):
+    # LEF layer name to GDS layer and datatype, from the platform's LEF/DEF layer map
+    technology = db.Technology()
+    technology.load(technology_file)
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    text = config.layer_map.to_string()
+    numbers = {}
+    for line in text.splitlines():
+        match = re.fullmatch(r"\s*'?([A-Za-z0-9_]+)\s*:\s*(\d+)/(\d+)'?\s*", line)
+        if match:
+            numbers[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    if not numbers:
+        fail(f"{technology_file}: no LEF/DEF layer map")
+    return numbers
+
+
+def read_def(path, lefs, numbers, die, macro_names):
+    # the DEF that the GDS was streamed from: the power grid's wires by GDS layer, the vias that only
+    # the special nets place, and the macros' placements
+    config = db.LEFDEFReaderConfiguration()
+    config.lef_files = lefs
+    config.read_lef_with_def = False
+    config.produce_routing = False
+    config.produce_special_routing = True
+    config.special_routing_suffix = ".SPNET"
+    config.special_routing_datatype = 10
+    for switch in ("produce_labels", "produce_pins", "produce_cell_outlines", "produce_placement_blockages",
+                   "produce_regions", "produce_blockages", "produce_obstructions", "produce_via_geometry"):
+        setattr(config, switch, False)
+    options = db.LoadLayoutOptions()
+    options.lefdef_config = config
+    layout = db.Layout()
+    try:
+        layout.read(path, options)
+    except RuntimeError as error:
+        fail(f"{path}: {error}")
+    top = layout.top_cells()
+    if len(top) != 1:
+        fail(f"{path}: {len(top)} top cells")
+    top = top[0]
+    grid = {}
+    for index in layout.layer_indexes():
+        name = layout.get_info(index).name or ""
+        if not name.endswith(".SPNET"):
+            continue
+        metal = name[:-len(".SPNET")]
+        if metal not in numbers:
+            fail(f"{path}: special wiring on {metal}, which the layer map does not name")
+        grid[numbers[metal]] = index
+
+    placements = sorted((instance.cell.name, str(instance.dcplx_trans)) for instance in top.each_inst()
+                        if instance.cell.name in macro_names)
+
+    # vias by the section that places them, and the die
+    vias = {name for lef in lefs for name in re.findall(r"^VIA\s+(\S+)", open(lef).read(), re.M)}
+    placed = {"SPECIALNETS": set(), "NETS": set()}
+    section = None
+    area = None
+    units = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section is None and words[0] in ("VIAS", "SPECIALNETS", "NETS"):
+                section = words[0]
+            elif words[0] == "END" and words[1:2] == [section]:
+                section = None
+            elif section == "VIAS" and words[0] == "-":
+                vias.add(words[1])
+            elif section in placed:
+                placed[section].update(vias.intersection(words))
+            elif words[0] == "UNITS":
+                units = float(words[-2])
+            elif words[0] == "DIEAREA":
+                area = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
+    if units is None or area is None or len(area) != 4:
+        fail(f"{path}: no UNITS or DIEAREA rectangle")
+    size = ((area[2] - area[0]) / units, (area[3] - area[1]) / units)
+    if abs(size[0] - die[0]) > 0.001 or abs(size[1] - die[1]) > 0.001:
+        fail(f"{path}: die {size[0]} x {size[1]} um, not {die[0]} x {die[1]} um")
+    special, routed = placed["SPECIALNETS"], placed["NETS"]
+    if not special:
+        fail(f"{path}: the special nets place no via")
+    if special & routed:
+        fail(f"{path}: vias placed by both the special and the routed nets: {', '.join(sorted(special & routed))}")
+    return {"layout": layout, "top": top, "grid": grid, "vias": special, "placements": placements}
 
 
 def cut_windows(gds, die, grid, halo, places, work, technology_file, lefs):
@@ -105,10 +209,12 @@ def cut_windows(gds, die, grid, halo, places, work, technology_file, lefs):
     extent = top.dbbox()
     if extent.left < -0.001 or extent.bottom < -0.001 or extent.right > die[0] + 0.001 or extent.top > die[1] + 0.001:
         fail(f"{gds}: the layout's extent {extent} exceeds the die of {die[0]} x {die[1]} um")
-    filled = fill_black_boxes(layout, technology_file, lefs) if lefs else {}
+    filled, blockages = fill_black_boxes(layout, technology_file, lefs) if lefs else ({}, [])
     empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.parent_cells())
     macros = [instance.dcplx_trans * filled[instance.cell.name]
               for instance in top.each_inst() if instance.cell.name in filled]
+    placements = sorted((instance.cell.name, str(instance.dcplx_trans)) for instance in top.each_inst()
+                        if instance.cell.name in filled)
 
     paths = {}
     for place in places:
@@ -126,7 +232,7 @@ def cut_windows(gds, die, grid, halo, places, work, technology_file, lefs):
         layout.write(path, options)
         layout.prune_cell(clip, -1)
         paths[place] = path
-    return paths, filled, empty, macros, layout, top
+    return paths, filled, blockages, empty, macros, placements, layout, top
 
 
 def marker_box(value):
@@ -190,10 +296,8 @@ def read_markers(report, box, macros):
             if not (box[0] <= centre.x < box[2] and box[1] <= centre.y < box[3]):
                 halo += 1
                 continue
-            places = set()
-            if any(macro.contains(centre) for macro in macros):
-                places.add("macros")
-            markers.append((rule, (extent.left, extent.bottom, extent.right, extent.top), places))
+            over = any(macro.contains(centre) for macro in macros)
+            markers.append((rule, (extent.left, extent.bottom, extent.right, extent.top), over))
     return names, markers, halo
 
 
@@ -210,26 +314,60 @@ def on_cut(box, clip, cuts, reach):
     return any(cut and distance <= reach for cut, distance in zip(cuts, distances))
 
 
-def sources(layout, top, box, layers, macro_cells):
-    # what the shapes of the rule's layers at a marker belong to: the top's own wires, the
-    # placed vias, the macros or the kit's cells
-    probe = db.DBox(*box).enlarged(0.002, 0.002)
+def sources(layout, top, box, layers, macro_cells, grid):
+    # what the shapes of the rule's layers at a marker belong to: the kit's cells, a macro's LEF,
+    # the router's wires and vias, or the power grid's. A shape that lies inside a macro's own
+    # shapes there (a routed wire that ends on a pin) adds no edge of its own and is not counted,
+    # but a routed one is returned apart.
+    probe = db.DBox(*box).enlarged(PROBE, PROBE)
+    window = db.Region(probe.to_itype(layout.dbu))
     kinds = set()
+    inside = set()
     for number, datatype in layers:
         index = layout.find_layer(number, datatype)
         if index is None:
             continue
+        parts = collections.defaultdict(db.Region)
         shapes = top.begin_shapes_rec_touching(index, probe)
         while not shapes.at_end():
+            shape = shapes.shape()
+            if shape.is_text():
+                shapes.next()
+                continue
             path = shapes.path()
             if not path:
-                kinds.add("wires")
+                kind = "wires"
             else:
                 name = path[0].inst().cell.name
-                kinds.add("vias" if name.startswith("VIA") or name.startswith("via") else
-                          "macros" if name in macro_cells else "cells")
+                if name in macro_cells:
+                    kind = "macros"
+                elif name.startswith("VIA_") and name[4:] in grid["vias"]:
+                    kind = "grid vias"
+                elif name.startswith("VIA") or name.startswith("via"):
+                    kind = "vias"
+                else:
+                    kind = "cells"
+            parts[kind].insert(shape.polygon.transformed(shapes.trans()))
             shapes.next()
-    return kinds
+
+        drawn = parts.pop("macros", db.Region()) & window
+        if not drawn.is_empty():
+            kinds.add("macros")
+        if "wires" in parts:
+            special = db.Region()
+            if (number, datatype) in grid["grid"]:
+                scale = db.ICplxTrans(grid["layout"].dbu / layout.dbu)
+                found = grid["top"].begin_shapes_rec_touching(grid["grid"][(number, datatype)], probe)
+                special = db.Region(found, scale) & window
+            parts["grid wires"] = parts["wires"] & special
+            parts["wires"] = parts["wires"] - special
+        for kind, region in parts.items():
+            region &= window
+            if not (region - drawn).is_empty():
+                kinds.add(kind)
+            elif not region.is_empty() and kind in ("wires", "vias"):
+                inside.add(kind)
+    return kinds, inside - kinds
 
 
 def run_window(place, gds, deck, box, macros, timeout):
@@ -288,8 +426,8 @@ def read_rules(path):
             if not match:
                 fail(f"{path}: {name}: layer {layer} is not NUMBER/DATATYPE")
             layers.append((int(match.group(1)), int(match.group(2))))
-        if bool(layers) != bool({"cells", "vias"} & set(where)):
-            fail(f"{path}: {name}: layers are given exactly when where holds cells or vias")
+        if bool(layers) != bool(set(SHAPE_PLACES) & set(where)):
+            fail(f"{path}: {name}: layers are given exactly when where holds {', '.join(SHAPE_PLACES)}")
         reach = entry.get("reach", TOLERANCE)
         if not isinstance(reach, (int, float)) or reach < TOLERANCE or "cuts" not in where and "reach" in entry:
             fail(f"{path}: {name}: reach is a distance in um, of at least {TOLERANCE}, for a rule allowed on cuts")
@@ -297,21 +435,27 @@ def read_rules(path):
     return rules
 
 
-def judge(rule, box, where, rules, clip, cuts, layout, top, macro_cells):
-    # the places of one marker, and whether its rule is allowed there
+def judge(rule, box, rules, clip, cuts, layout, top, macro_cells, grid):
+    # the places of one marker, the owners of its shapes, routed shapes inside a macro's shapes
+    # there, and whether its rule is allowed there
     entry = rules.get(rule)
-    places = set(where)
+    places = set()
     if on_cut(box, clip, cuts, entry["reach"] if entry else TOLERANCE):
         places.add("cuts")
     if entry is None:
-        return places, False
-    if "anywhere" in entry["where"]:
-        return places, True
-    if entry["layers"] and "macros" not in places:
-        kinds = sources(layout, top, box, entry["layers"], macro_cells)
-        if kinds in ({"cells"}, {"vias"}):
-            places |= kinds
-    return places, bool(entry["where"] & places)
+        return places, set(), set(), False
+    kinds, inside = set(), set()
+    if entry["layers"]:
+        kinds, inside = sources(layout, top, box, entry["layers"], macro_cells, grid)
+        if kinds == {"cells"}:
+            places.add("cells")
+        if kinds and kinds <= {"vias", "grid vias"}:
+            places.add("vias")
+        if kinds == {"macros"}:
+            places.add("macros")
+        if kinds and kinds <= {"grid wires", "grid vias"}:
+            places.add("grid")
+    return places, kinds, inside, "anywhere" in entry["where"] or bool(entry["where"] & places)
 
 
 def signoff_stock(draws):
@@ -389,7 +533,10 @@ def main():
     parser.add_argument("--threads", type=int, default=1, help="threads of each deck run")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for one window")
     parser.add_argument("--macro-lef", nargs="*", default=[], help="LEF of the macros that the layout holds as empty cells")
-    parser.add_argument("--tech", help="the platform's KLayout technology, whose LEF layer map reads the macro LEFs")
+    parser.add_argument("--tech", required=True, help="the platform's KLayout technology, whose LEF/DEF layer map "
+                                                     "reads the macro LEFs and the DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="the DEF that the GDS was streamed from")
+    parser.add_argument("--lef", nargs="+", required=True, help="the LEFs that the DEF is read with")
     parser.add_argument("--draws", nargs="*", default=[], help="output folders of signoff run --only drc")
     parser.add_argument("--drawn", help="grid places that draws of this layout drew, as drc_windows.py --drawn-out "
                                         "writes them, to set the stand-in beside sign-off in those windows")
@@ -400,9 +547,7 @@ def main():
                        (args.rules, "rule list")):
         if not os.path.isfile(path):
             fail(f"no {what} {path}")
-    if args.macro_lef and not args.tech:
-        fail("--macro-lef needs --tech")
-    for path in args.macro_lef + ([args.tech] if args.tech else []) + ([args.drawn] if args.drawn else []):
+    for path in args.macro_lef + args.lef + [args.tech, args.def_file] + ([args.drawn] if args.drawn else []):
         if not os.path.isfile(path):
             fail(f"no {path}")
     for run in args.draws:
@@ -419,10 +564,13 @@ def main():
     # windows
     results = {}
     errors = []
-    filled, empty = {}, []
+    filled, blockages, empty, grid = {}, [], [], None
     if places:
-        paths, filled, empty, macros, layout, top = cut_windows(args.gds, args.die, args.grid, args.halo, places, args.work, args.tech,
-                                                   args.macro_lef)
+        paths, filled, blockages, empty, macros, placements, layout, top = cut_windows(
+            args.gds, args.die, args.grid, args.halo, places, args.work, args.tech, args.macro_lef)
+        grid = read_def(args.def_file, args.lef, layer_numbers(args.tech), args.die, set(filled))
+        if grid["placements"] != placements:
+            fail(f"the macros of {args.gds} are not placed as in {args.def_file}")
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             jobs = [pool.submit(run_window, place, paths[place], deck, window_box(place, args.die, args.grid), macros,
                                 args.timeout)
@@ -443,6 +591,9 @@ def main():
     total = collections.Counter()
     on_macros = collections.Counter()
     on_cuts = collections.Counter()
+    macro_shapes = collections.Counter()
+    grid_shapes = collections.Counter()
+    pinned = collections.Counter()
     refused = collections.Counter()
     refused_markers = []
     for place in places:
@@ -450,22 +601,29 @@ def main():
             continue
         clip, cuts = clip_box(place, args.die, args.grid, args.halo)
         judged = []
-        for rule, box, where in results[place]["markers"]:
-            where, passed = judge(rule, box, where, rules, clip, cuts, layout, top, set(filled))
+        for rule, box, over in results[place]["markers"]:
+            where, kinds, inside, passed = judge(rule, box, rules, clip, cuts, layout, top, set(filled), grid)
             judged.append((rule, box, where, passed))
             total[rule] += 1
-            on_macros[rule] += "macros" in where
+            on_macros[rule] += over
             on_cuts[rule] += "cuts" in where
+            macro_shapes[rule] += "macros" in where
+            grid_shapes[rule] += "grid" in where
+            pinned[rule] += "macros" in where and bool(inside)
             if not passed:
                 refused[rule] += 1
-                refused_markers.append((place, rule, box, where))
+                refused_markers.append((place, rule, box, kinds))
         results[place]["judged"] = judged
 
     # report
     lines = [f"drc_standin: {args.gds}, die {args.die[0]} x {args.die[1]} um, grid {args.grid[0]} x {args.grid[1]}, "
              f"halo {args.halo} um, deck {args.deck} flat on {args.threads} thread(s) a window",
              f"drc_standin: macros drawn as their LEF pins: {', '.join(sorted(filled)) or 'none'}; "
+             f"obstructions of a whole macro, not drawn: {', '.join(blockages) or 'none'}; "
              f"cells left without layout: {', '.join(empty) or 'none'}",
+             f"drc_standin: {args.def_file}: grid wires on {len(grid['grid']) if grid else 0} layers, "
+             f"{len(grid['vias']) if grid else 0} vias that only the special nets place, "
+             f"{len(grid['placements']) if grid else 0} macros placed as in the GDS",
              f"drc_standin: {len(places)} windows listed, {len(results)} ran, {len(errors)} errors; "
              f"allowed rules from {args.rules}: {len(rules)}"]
     if places:
@@ -486,25 +644,29 @@ def main():
                      f"{sum(result['halo'] for result in results.values())} markers in the halos left to their windows")
 
     summed, distinct, window_runs = signoff_stock(args.draws) if args.draws else ({}, {}, 0)
-    header = f"{'rule':22} {'stand-in':>9} {'on macros':>10} {'on cuts':>8} {'allowed':>22}"
+    header = (f"{'rule':22} {'stand-in':>9} {'on macros':>10} {'on cuts':>8} {'macro shapes':>13} {'grid shapes':>12} "
+              f"{'allowed':>22}")
     if args.draws:
         header += f" {'stock, sign-off':>16} {'distinct':>9}"
     lines += ["", header]
     for rule in sorted(set(total) | set(summed) | set(rules)) + ["all"]:
         if rule == "all":
-            figures = [sum(total.values()), sum(on_macros.values()), sum(on_cuts.values())]
+            figures = [sum(counter.values()) for counter in (total, on_macros, on_cuts, macro_shapes, grid_shapes)]
             verdict = f"{sum(refused.values())} refused"
         else:
-            figures = [total[rule], on_macros[rule], on_cuts[rule]]
+            figures = [counter[rule] for counter in (total, on_macros, on_cuts, macro_shapes, grid_shapes)]
             verdict = ", ".join(where for where in PLACES if where in rules[rule]["where"]) if rule in rules else "no"
             if refused[rule]:
                 verdict = f"{refused[rule]} refused"
-        line = f"{rule:22} {figures[0]:9} {figures[1]:10} {figures[2]:8} {verdict:>22}"
+        line = f"{rule:22} {figures[0]:9} {figures[1]:10} {figures[2]:8} {figures[3]:13} {figures[4]:12} {verdict:>22}"
         if args.draws:
             stock = sum(summed.values()) if rule == "all" else summed[rule]
             seen = sum(len(found) for found in distinct.values()) if rule == "all" else len(distinct.get(rule, ()))
             line += f" {stock:16} {seen:9}"
         lines.append(line)
+    if any(pinned.values()):
+        lines.append(f"drc_standin: markers on macro shapes alone with a routed wire or via inside a macro's shape at "
+                     "them, not counted: " + ", ".join(f"{rule} {count}" for rule, count in sorted(pinned.items()) if count))
     lines.append(f"drc_standin: stand-in over {len(results)} windows; "
                  + (f"sign-off's stock markers over {len(args.draws)} draws, {window_runs} window runs"
                     if args.draws else "no sign-off draws given"))
@@ -527,12 +689,13 @@ def main():
         for rule in sorted(set(mine) | set(theirs)):
             lines.append(f"{rule:22} {mine[rule]:9} {theirs[rule]:9}")
 
-    # refused markers, each with its window and place
-    for place, rule, box, where in refused_markers[:200]:
+    # refused markers, each with its window, place and the owners of its shapes
+    for place, rule, box, kinds in refused_markers[:200]:
         lines.append(f"drc_standin: refused: window {place[0]},{place[1]} {rule} at "
                      f"({box[0]:.3f}, {box[1]:.3f}; {box[2]:.3f}, {box[3]:.3f}) um"
                      + (", a rule outside the list" if rule not in rules else
-                        f", allowed only {' or '.join(PLACE_TEXT[where] for where in sorted(rules[rule]['where']))}"))
+                        f", allowed only {' or '.join(PLACE_TEXT[where] for where in sorted(rules[rule]['where']))}")
+                     + (f"; shapes of {', '.join(KIND_TEXT[kind] for kind in sorted(kinds))}" if kinds else ""))
     if len(refused_markers) > 200:
         lines.append(f"drc_standin: refused: {len(refused_markers) - 200} more not printed")
     lines.extend(f"drc_standin: {error}" for error in errors)
