@@ -58,17 +58,27 @@ drc-standin-drawn: $(DRC_STANDIN_WORK)/undrawn.txt $(DRC_STANDIN_GDS) $(DRC_STAN
 	      || tail -20 $(DRC_STANDIN_WORK)/drawn/standin.log) | head -40; false)
 	@grep -E "^drc_standin:" $(DRC_STANDIN_WORK)/drawn/report.txt
 
-# M2 bars planted closer than M2 spacing allows in undrawn windows, one in the channel between
-# u_rec_idtx and u_rec_dct and one at the east edge; the stand-in must refuse each by rule and window
+# Two kinds of plant in undrawn windows. M2 bars closer than M2 spacing allows, one in the channel
+# between u_rec_idtx and u_rec_dct and one at the east edge, are added to the GDS. An M4 wire of a
+# routed net is drawn past an SRAM pin in the DEF, to 12 nm from the macro's supply stripe with its
+# marker over the macro, and the DEF is streamed again. The stand-in must refuse an M2 marker in
+# each M2 window and, for the routed wire at it, an M4 marker in the pin's window.
 DRC_FAULT_WINDOWS ?= 6,1 17,5
+DRC_FAULT_PIN_WINDOWS ?=
 DRC_FAULT_WORK ?= $(DRC_STANDIN_WORK)/fault
 
-drc-standin-fault: $(DRC_STANDIN_GDS) $(DRC_STANDIN_DEF) tests/faults/drc_spacing.py scripts/drc_standin.py $(DRC_STANDIN_RULES)
+drc-standin-fault: $(DRC_STANDIN_GDS) $(DRC_STANDIN_DEF) tests/faults/drc_spacing.py tests/faults/drc_macro_pin.py \
+  scripts/gds_merge.py scripts/drc_standin.py $(DRC_STANDIN_RULES)
 	@mkdir -p $(DRC_FAULT_WORK)
-	$(PYTHON_EXE) tests/faults/drc_spacing.py $(DRC_STANDIN_GDS) $(DRC_FAULT_WORK)/txd.gds --die $(DRC_DIE) \
+	$(PYTHON_EXE) tests/faults/drc_macro_pin.py $(DRC_STANDIN_DEF) $(DRC_FAULT_WORK)/txd.def --lef $(GDS_LEFS) \
+	  --die $(DRC_DIE) $(addprefix --window ,$(DRC_FAULT_PIN_WINDOWS)) --window-out $(DRC_FAULT_WORK)/pin_window.txt \
+	  2> $(DRC_FAULT_WORK)/plant.log || (tail -5 $(DRC_FAULT_WORK)/plant.log; false)
+	$(PYTHON_EXE) scripts/gds_merge.py $(DRC_FAULT_WORK)/txd.def $(DRC_FAULT_WORK)/pin.gds txd $(DRC_TECH) $(GDS_LEFS) \
+	  -- $(GDS_CELLS) > $(DRC_FAULT_WORK)/merge.log 2>&1 || (tail -5 $(DRC_FAULT_WORK)/merge.log; false)
+	$(PYTHON_EXE) tests/faults/drc_spacing.py $(DRC_FAULT_WORK)/pin.gds $(DRC_FAULT_WORK)/txd.gds --die $(DRC_DIE) \
 	  $(addprefix --window ,$(DRC_FAULT_WINDOWS))
-	echo $(DRC_FAULT_WINDOWS) > $(DRC_FAULT_WORK)/windows.txt
-	if $(DRC_STANDIN_RUN) --gds $(DRC_FAULT_WORK)/txd.gds --def $(DRC_STANDIN_DEF) --windows $(DRC_FAULT_WORK)/windows.txt \
+	echo $(DRC_FAULT_WINDOWS) $$(cat $(DRC_FAULT_WORK)/pin_window.txt) > $(DRC_FAULT_WORK)/windows.txt
+	if $(DRC_STANDIN_RUN) --gds $(DRC_FAULT_WORK)/txd.gds --def $(DRC_FAULT_WORK)/txd.def --windows $(DRC_FAULT_WORK)/windows.txt \
 	  --work $(DRC_FAULT_WORK)/windows --report $(DRC_FAULT_WORK)/report.txt > $(DRC_FAULT_WORK)/standin.log 2>&1; \
 	  then echo "drc-standin-fault: the stand-in passed the planted faults"; false; fi
 	@grep -q "^drc_standin: FAIL, [0-9]* markers outside" $(DRC_FAULT_WORK)/report.txt \
@@ -76,8 +86,11 @@ drc-standin-fault: $(DRC_STANDIN_GDS) $(DRC_STANDIN_DEF) tests/faults/drc_spacin
 	@for window in $(DRC_FAULT_WINDOWS); do \
 	  grep -q "^drc_standin: refused: window $$window M2\." $(DRC_FAULT_WORK)/report.txt \
 	  || { echo "drc-standin-fault: no M2 marker refused in window $$window"; exit 1; }; done
+	@window=$$(cat $(DRC_FAULT_WORK)/pin_window.txt); \
+	  grep -q "^drc_standin: refused: window $$window M4\..*routed wire" $(DRC_FAULT_WORK)/report.txt \
+	  || { echo "drc-standin-fault: no M4 marker with a routed wire refused in window $$window"; exit 1; }
 	@grep -E "^drc_standin: (refused|FAIL)" $(DRC_FAULT_WORK)/report.txt
-	@echo "drc-standin-fault: caught in $(DRC_FAULT_WINDOWS)"
+	@echo "drc-standin-fault: caught in $(DRC_FAULT_WINDOWS) $$(cat $(DRC_FAULT_WORK)/pin_window.txt)"
 
 # ACTIVE.LUP.1 alone over the whole layout, without a time-out
 LATCHUP_GDS ?= $(BUILD)/final/txd.gds
