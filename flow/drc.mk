@@ -72,7 +72,8 @@ drc-standin-fault: $(DRC_STANDIN_GDS) $(DRC_STANDIN_DEF) tests/faults/drc_spacin
 	@mkdir -p $(DRC_FAULT_WORK)
 	$(PYTHON_EXE) tests/faults/drc_macro_pin.py $(DRC_STANDIN_DEF) $(DRC_FAULT_WORK)/txd.def --lef $(GDS_LEFS) \
 	  --die $(DRC_DIE) $(addprefix --window ,$(DRC_FAULT_PIN_WINDOWS)) --window-out $(DRC_FAULT_WORK)/pin_window.txt \
-	  2> $(DRC_FAULT_WORK)/plant.log || (tail -5 $(DRC_FAULT_WORK)/plant.log; false)
+	  > $(DRC_FAULT_WORK)/plant.log 2>&1 || (tail -5 $(DRC_FAULT_WORK)/plant.log; false)
+	@grep "^drc_macro_pin:" $(DRC_FAULT_WORK)/plant.log
 	$(PYTHON_EXE) scripts/gds_merge.py $(DRC_FAULT_WORK)/txd.def $(DRC_FAULT_WORK)/pin.gds txd $(DRC_TECH) $(GDS_LEFS) \
 	  -- $(GDS_CELLS) > $(DRC_FAULT_WORK)/merge.log 2>&1 || (tail -5 $(DRC_FAULT_WORK)/merge.log; false)
 	$(PYTHON_EXE) tests/faults/drc_spacing.py $(DRC_FAULT_WORK)/pin.gds $(DRC_FAULT_WORK)/txd.gds --die $(DRC_DIE) \

@@ -5,7 +5,8 @@ import sys
 
 import klayout.db as db
 
-WIDTH = 0.024
+# the platform's M4 wire width, whose half is a DEF wire's default end extension
+M4_WIDTH = 0.024
 
 
 def fail(text):
@@ -125,18 +126,19 @@ def main():
             place = (int(centre.x // width), int(centre.y // height))
             if allowed and place not in allowed or not outline.contains(centre):
                 continue
-            plant = (name, pin_name, net, pin, stripe, tip, centre, place)
+            plant = (name, pin_name, net, pin, stripe, west, gap, tip, centre, place)
             break
         if plant:
             break
     if plant is None:
-        fail("no SRAM pin within a stripe's height with a routed M4 wire on it" + (f" in {' '.join(args.window)}" if allowed else ""))
-    name, pin_name, net, pin, stripe, tip, centre, place = plant
+        fail("no SRAM pin within a stripe's height with a routed M4 wire on it"
+             + (f" in {' '.join(args.window)}" if allowed else ""))
+    name, pin_name, net, pin, stripe, west, gap, tip, centre, place = plant
 
     # a segment of the pin's net from the pin's centre toward the stripe, whose end extension of
     # half a width stops the given gap short of the stripe
     begin = round(pin.center().x * units)
-    finish = round((tip + WIDTH / 2 if pin.left > tip else tip - WIDTH / 2) * units)
+    finish = round((tip + M4_WIDTH / 2 if west else tip - M4_WIDTH / 2) * units)
     level = round(pin.center().y * units)
     header = re.search(rf"^\s*- {re.escape(net)}\s[^;]*?\+ ROUTED[^\n]*\n", text[start:end], re.M)
     if header is None:
@@ -149,7 +151,7 @@ def main():
         out.write(f"{place[0]},{place[1]}\n")
     print(f"drc_macro_pin: window {place[0]},{place[1]}: {name} pin {pin_name} (net {net}) at "
           f"({pin.left:.3f}, {pin.bottom:.3f}; {pin.right:.3f}, {pin.top:.3f}) um, stripe from x {stripe.left:.3f} to "
-          f"{stripe.right:.3f} um, {(pin.left - stripe.right if stripe.right <= pin.left else stripe.left - pin.right) * 1000:.0f} nm away; "
+          f"{stripe.right:.3f} um, {gap * 1000:.0f} nm away; "
           f"M4 wire of the net drawn from x {begin / units:.3f} to {finish / units:.3f} um, its end "
           f"{args.gap * 1000:.0f} nm from the stripe, marker centre ({centre.x:.3f}, {centre.y:.3f}) um over the macro")
 
