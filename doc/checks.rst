@@ -328,7 +328,8 @@ make target              bar                                                    
 =======================  ==========================================================  ===========================================
 ``ir-phases``            static drop at most 3% on each net at every placement of    ``scripts/ir_phases.py``
                          the bump array that the Integration notes allow
-``drc-standin``          no marker of a rule outside the stand-in's list in the      ``scripts/drc_standin.py``
+``drc-standin``          no marker of a rule outside the stand-in's list, or away    ``scripts/drc_standin.py``
+                         from the places that the list allows for its rule, in the
                          windows that no draw of sign-off covered
 ``drc-latchup``          no marker of ACTIVE.LUP.1 and no device beyond 30 um of a   ``scripts/drc_latchup.py``
                          tie in its own well, over the whole GDS
@@ -578,9 +579,19 @@ Stand-in
 KLayout deck on the windows of that list, as a stand-in for the drc check
 where no draw of the layout reached. It cuts each window from the GDS with a
 halo of 2 um, draws the SRAM macros, which have no layout, as their LEF pins,
-and runs the deck flat on the flattened clip, one thread a window. Markers
-whose centre lies in the window are the window's own, and each of them is
-judged. The others belong to the neighbouring window.
+and runs the deck flat on the flattened clip, one thread a window. An LEF
+obstruction that covers a whole macro (each fakeram LEF has one on M1 to M4)
+is a routing blockage, not metal, and is not drawn. Markers whose centre lies
+in the window are the window's own, and each of them is judged. The others
+belong to the neighbouring window.
+
+The stand-in also reads the DEF that the GDS was streamed from
+(``DRC_STANDIN_DEF``, by default the GDS's name with ``.def``). From it, it
+takes the special nets' wires layer by layer and the names of the vias that
+only the special nets place, which together make up the power grid. It stops
+when the DEF's die differs from ``DRC_DIE``, when the GDS places the macros
+otherwise than the DEF, and when one via is placed by both the special and
+the routed nets.
 
 A marker passes only when its rule stands in ``flow/drc_standin_rules.toml``
 and the marker lies at a place that the list allows for that rule. Each entry
@@ -590,36 +601,61 @@ of the list gives its reason and its evidence. The places are:
 place         the marker
 ============  ================================================================
 anywhere      any marker of the rule
-cells         every shape of the rule's layers (given in the entry) that
-              touches the marker lies in one of the kit's standard cells, read
-              in the GDS before it is cut
+cells         every shape of the rule's layers (given in the entry) at the
+              marker lies in one of the kit's standard cells, read in the GDS
+              before it is cut
 vias          every such shape lies in a placed via
-macros        the marker's centre lies over an SRAM macro
+macros        every such shape is a pin or supply stripe of a macro's LEF
+grid          every such shape is a wire of the DEF's special nets or a via
+              that only they place
 cuts          the marker lies within the rule's reach (0.005 um unless the
               entry gives another) of an edge of the clip that lies inside the
               die, so that the deck saw shapes that the clip had cut
 ============  ================================================================
 
+The shapes at a marker are those of the rule's layers within 2 nm of the
+marker's box, each cut to that area. A wire of the top cell that the special
+nets do not draw counts as a routed wire, whether a routed net of the DEF
+draws it or not, so no wire of a signal is taken for the grid. A shape whose
+part at the marker lies inside a macro's LEF shapes is not counted, because
+it adds no edge there. The router ends an M4 wire on an SRAM pin in that way,
+because the wire's end point is the pin's centre and its extension is half
+its width, so the wire's end lies on the pin's inner edge, 24 nm from the
+stripe. A routed wire that reaches past the pin is counted, and a marker at
+it is refused for every place but anywhere.
+
 The list holds the rules that the draws of sign-off count as stock (such
-markers do not fail its check), each limited to the places where the
-stand-in found it, and two that only the stand-in finds:
+markers do not fail its check) and two that only the stand-in finds. Each
+rule is limited to the places where the stand-in found it, and the entries
+at macros, grid and anywhere give evidence from the geometry of the fakeram
+LEFs, the tech LEF or the grid in the DEF:
 
 =======================================  ============  ===========================================
 rules                                    places        origin
 =======================================  ============  ===========================================
 GATE.S.1, GATE.ACTIVE.S.4, LIG.S.4-5,    cells         the kit's cell layouts
 LIG.LISD.S.7, M1.S.2, V0.S.1, V1.S.4
-V2.M3.AUX.2                              vias          the platform's M2 to M3 via
-M4.S.3, M4.S.4                           vias, macros  M4 pads of via stacks and macro pins
-M4.S.2                                   macros        macro signal pins 24 nm from their supply
-                                                       stripes on M4
-V4.M5.AUX.2, V6.M7.AUX.2                 macros        via stacks onto the macros' supply pins
+M4.S.2                                   macros        SRAM signal pins 24 nm from the ends of
+                                                       the SRAM's own M4 supply stripes
+M4.S.3                                   vias, macros  the same pins tip to tip with the stripes,
+                                                       and M4 pads of placed vias
+M4.S.4                                   vias          M4 pads of placed vias
+V2.M3.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2,   grid          the grid's via stacks, M8 straps, their
+V7.M8.AUX.2, M8.S.3, M8.S.6, M8.S.7,                   widened segments and fill shapes
+M8.S.8, M8.W.2
 M9.S.8                                   cuts          M9 straps that the clip cuts
 ACTIVE.LUP.1                             cuts, 30 um   devices whose taps lie outside the clip
-M4.S.5, M5.S.5, M8.S.3, M8.S.6, M8.S.7,  anywhere      the router's M4 and M5 run lengths, the
-M8.S.8, M8.W.2, V5.M6.AUX.2,                           power grid on M8 and M9 and its vias
-V7.M8.AUX.2
+M4.S.5, M5.S.5                           anywhere      runs of 44 nm or less at one spacing,
+                                                       which the tech LEF allows
+V5.M6.AUX.2                              anywhere      every V5, since the deck's line compares
+                                                       the cut across the horizontal M6
 =======================================  ============  ===========================================
+
+Both fakeram LEFs draw each signal pin as an M4 square of 24 nm at the
+macro's edge and the VDD and VSS stripes on M4 from 48 nm inside it, so a pin
+within a stripe's height ends 24 nm from the stripe where the deck asks 40
+nm. M4.S.5 and M5.S.5 are allowed anywhere because any gap under 24 nm also
+marks M4.S.1 or M5.S.1, which are not listed.
 
 ACTIVE.LUP.1 reaches 30 um, beyond any clip, so the stand-in cannot judge it,
 and ``make drc-latchup`` checks it over the whole GDS (Latch-up rule). A
@@ -627,42 +663,60 @@ marker that runs the whole width of the die, such as those of M8.S.7, counts
 once in every window that it crosses.
 
 The report lists each window's markers by rule, and for every rule the
-stand-in's markers, those over macros and on cuts, the places allowed, the
+stand-in's markers, those whose centre lies over a macro, those on cuts,
+those on macro shapes alone and on grid shapes alone, the places allowed, the
 markers refused, and the stock markers of sign-off's draws, taken from each
-draw's marker list and held to its stock marker figure. For windows of the
-list that draws of the same GDS covered, it sets the stand-in's markers by
-rule beside sign-off's (``make drc-standin-drawn`` runs such a list). Each
-refused marker is printed with its window, rule and box, and the run fails.
-It also fails when a rule of the list is not one of the deck's, when the
-list, the layout, the deck or the window list is missing or cannot be read,
-when a place lies off the grid, when the deck exits with an error or does not
-finish, and when a window gives no report or a report without rules.
+draw's marker list and held to its stock marker figure. It counts the markers
+on macro shapes that had a routed wire or via inside a pin. For windows of
+the list that draws of the same GDS covered, it sets the stand-in's markers
+by rule beside sign-off's (``make drc-standin-drawn`` runs such a list). Each
+refused marker is printed with its window, rule, box and the owners of the
+shapes at it, and the run fails. It also fails when a rule of the list is not
+one of the deck's, when the list, the layout, the DEF, the deck or the window
+list is missing or cannot be read, when a place lies off the grid, when the
+deck exits with an error or does not finish, and when a window gives no
+report or a report without rules.
 
-``make drc-standin-fault`` (``tests/faults/drc_spacing.py``) copies the GDS
-with an M2 bar 54 nm wide and 200 nm long planted 10 nm from an M2 wire in
-two windows that no draw of 3.0 covered, 6,1 in the channel between
-``u_rec_idtx`` and ``u_rec_dct`` and 17,5 at the east edge, and runs the
-stand-in on those windows. It fails unless the stand-in fails on refused
-markers and names an M2 rule in each window. On the 3.0 GDS it printed:
+``make drc-standin-fault`` plants two kinds of fault in windows that no draw
+covered and runs the stand-in on those windows. ``tests/faults/drc_spacing.py``
+adds to the GDS an M2 bar 54 nm wide and 200 nm long 10 nm from an M2 wire in
+6,1, in the channel between ``u_rec_idtx`` and ``u_rec_dct``, and in 17,5 at
+the east edge. ``tests/faults/drc_macro_pin.py`` takes the first SRAM pin
+that lies within a stripe's height and has a routed M4 wire on it, adds to
+the DEF a segment of that net's M4 that ends 12 nm from the stripe, and names
+the window of the marker, which lies over the macro. The planted DEF is
+streamed again with ``scripts/gds_merge.py``. The target fails unless the
+stand-in fails on refused markers, names an M2 rule in each M2 window and
+refuses an M4 marker with a routed wire in the pin's window. On the 3.1
+layout it printed (run standin40-fault-3.1, run record DRC stand-in for
+release 4.0):
 
 .. code-block:: text
 
+   drc_macro_pin: window 1,0: u_inbuf0.u_macro pin rd_out[0] (net _06796_) at (18.856, 0.048; 18.880, 0.072) um, ...
    drc_standin: refused: window 6,1 M2.S.1 at (62.129, 15.750; 62.359, 15.760) um, a rule outside the list
    drc_standin: refused: window 17,5 M2.S.1 at (168.871, 54.549; 169.102, 54.559) um, a rule outside the list
-   drc_standin: FAIL, 2 markers outside the allowed rules and places: M2.S.1 2
+   drc_standin: refused: window 1,0 M4.S.2 at (18.844, 0.048; 18.844, 0.072) um, allowed only on a macro's own shapes; shapes of routed wire
+   drc_standin: FAIL, 3 markers outside the allowed rules and places: M2.S.1 2, M4.S.2 1
 
-A bar of one track's width (18 nm) at the same gap gave no marker at all,
-because the deck's M2.S.1 leaves out every marker that touches an edge of 36
-nm or less, and M2.S.2 every marker that touches a longer one. The deck
-therefore does not mark a narrow wire too close along a wire, in sign-off's
-draws or in the stand-in, and the plant is wide.
+The stand-in as it was before it judged macros by shape passed the same
+planted GDS in window 1,0. A bar of one track's width (18 nm) at the M2 gap
+gave no marker at all, because the deck's M2.S.1 leaves out every marker
+that touches an edge of 36 nm or less, and M2.S.2 every marker that touches a
+longer one. The deck therefore does not mark a narrow wire too close along a
+wire, in sign-off's draws or in the stand-in, and the M2 plant is wide.
 
 The stand-in was also seen to fail on a list with a misspelt rule and on a
 list that held M8.S.7 and M8.S.8 to macros and cuts, whose markers at the
-die's north and south edges it refused. On the 54 windows that no draw of the
+die's north and south edges it refused. With the shapes judged, it refused
+all 18 M4.S.2 markers of window 1,0 on the 3.1 GDS when the list held M4.S.2
+to the grid, and all 128 V4.M5.AUX.2 markers there when the list held that
+rule to macros, as the old list did. On the 54 windows that no draw of the
 3.0 GDS covered it passed with 65,434 markers (run drc-standin-3.0), and on
 the 58 of the 3.1 GDS with 73,027 (run drc-standin-3.1, run record DRC of
-release 3.1).
+release 3.1). Judged by shape, the same 58 windows passed with the same
+73,027 markers, 419 of them on macro shapes alone and 63,985 on grid shapes
+alone (run standin40-3.1, run record DRC stand-in for release 4.0).
 
 Latch-up rule
 ~~~~~~~~~~~~~

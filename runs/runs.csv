@@ -68,3 +68,8 @@ drc-standin-3.0,26a9af1,DRC stand-in with its bar on the 54 windows of the 3.0 G
 drc-standin-fault-3.0,26a9af1,stand-in on the 3.0 GDS with M2 bars planted 10 nm from wires in windows 6;1 and 17;5 (caught: M2.S.1 refused in both),,,,,,5822,39379,drc_3.1.rst
 drc-standin-3.1,7bcbc09,DRC stand-in on the 54 undrawn and 4 changed windows of the 3.1 GDS (pass; 73027 markers; 0 refused),,,,,0,5822,39379,drc_3.1.rst
 drc31-seeds,7bcbc09,sign-off drc draws of the 3.1 GDS at seeds 16 19 20 23 24 25 29 31 (all PASS; 0 judged markers; 153 of 198 windows drawn with the 3.0 draws),,,,,0,5822,39379,drc_3.1.rst
+standin31-repeat,2dbf95a,DRC stand-in before the shape judgement on the 58 windows of run drc-standin-3.1 (pass; 73027 markers; 0 refused),,,,,0,5822,39379,drc_standin_4.0.rst
+standin40-3.1,25ed729,DRC stand-in judged by shape with the DEF on the 58 windows of run drc-standin-3.1 (pass; 73027 markers; 0 refused; 419 on LEF shapes and 63985 on grid shapes alone),,,,,0,5822,39379,drc_standin_4.0.rst
+standin40-drawn-3.1,25ed729,DRC stand-in judged by shape on the 11 windows of DRC_DRAWN_WINDOWS of the 3.1 GDS (pass; 19960 markers; 0 refused),,,,,0,5822,39379,drc_standin_4.0.rst
+standin40-fault-3.1,ff8f85c,make drc-standin-fault on the 3.1 GDS with an M4 wire of a routed net past pin rd_out[0] of u_inbuf0 to 12 nm from the stripe in window 1;0 and the M2 bars (caught: M4.S.2 refused in 1;0 for the routed wire; M2.S.1 in 6;1 and 17;5),,,,,,5822,39379,drc_standin_4.0.rst
+standin31-fault-pin,2dbf95a,DRC stand-in before the shape judgement on window 1;0 of the GDS with the planted pin wire (pass; 1005 markers; the fault not caught),,,,,,5822,39379,drc_standin_4.0.rst
