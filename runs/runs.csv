@@ -74,3 +74,5 @@ standin40-3.1,25ed729,DRC stand-in judged by shape with the DEF on the 58 window
 standin40-drawn-3.1,25ed729,DRC stand-in judged by shape on the 11 windows of DRC_DRAWN_WINDOWS of the 3.1 GDS (pass; 19960 markers; 0 refused),,,,,0,5822,39379,drc_standin_4.0.rst
 standin40-fault-3.1,ff8f85c,make drc-standin-fault on the 3.1 GDS with an M4 wire of a routed net past pin rd_out[0] of u_inbuf0 to 12 nm from the stripe in window 1;0 and the M2 bars (caught: M4.S.2 refused in 1;0 for the routed wire; M2.S.1 in 6;1 and 17;5),,,,,,5822,39379,drc_standin_4.0.rst
 standin31-fault-pin,2dbf95a,DRC stand-in before the shape judgement on window 1;0 of the GDS with the planted pin wire (pass; 1005 markers; the fault not caught),,,,,,5822,39379,drc_standin_4.0.rst
+rtl40-version,f52c57b,synthesis and placement of the version 0x40 RTL in release 3.1's outline (without residual copies),-6.9,-6.9,21.4,0,,5555,36791,active_row_4.0.rst
+rtl40-copies,3d27429,synthesis and placement with the residual copies in release 3.1's outline; equivalence proved; floorplan check failed on starting utilization 53.1%,-8.8,-11.0,21.7,0,,5725,37989,active_row_4.0.rst
