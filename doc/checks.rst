@@ -58,9 +58,10 @@ power and SRAM read checks simulate the netlist at the design file's clk
 period and take its bench runs, and the idle power check analyses power at
 that period. The SRAM plants take the design file's sources and bench runs.
 The scan, reset, threshold and spare checks read the netlist and layout alone,
-so they give the same result in both runs. ``check-unknown-plants`` runs
-``tb/four_state_runs.py``, which reads ``design.json`` whatever
-``DESIGN_FILE`` names, so the bin's run of it repeats the grade's.
+so they give the same result in both runs. ``check-unknown-plants`` and
+``bench-four-state`` take the bench runs and clk period of ``DESIGN_FILE``
+(``tb/four_state_runs.py --design``), so the bin's plants run at 1,000 ps,
+with their logs in its own ``CHECKS_BUILD``.
 
 On the final netlist, DEF and SPEF of run release-3.0-main the six checks of
 the layout passed with these figures:

@@ -67,13 +67,20 @@ def main():
     plants.add_argument("--plant", choices=PLANT_LINES, help="output whose bit 0 is forced unknown in the workload run")
     plants.add_argument("--plants", action="store_true",
                         help="the workload run clean and with each plant, each plant failing with its line")
-    parser.add_argument("--bench", action="append", help="testbench files in place of those of design.json")
+    parser.add_argument("--bench", action="append", help="testbench files in place of those of the design file")
+    parser.add_argument("--design", default="design.json",
+                        help="design file of the configuration, whose bench runs and clk period are taken")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    design_path = os.path.join(ROOT, args.design)
+    if not os.path.isfile(design_path):
+        print(f"four_state: FAIL, {design_path} is missing")
+        return 1
+    with open(design_path) as handle:
         design = json.load(handle)
+    print(f"four_state: {args.design}, clk period {design['clocks'][0]['period_ns']} ns")
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
     bench_files = args.bench or [os.path.join(ROOT, path) for path in bench["files"]]
