@@ -327,8 +327,10 @@ fails.
 =======================  ==========================================================  ===========================================
 make target              bar                                                         held by
 =======================  ==========================================================  ===========================================
-``ir-phases``            static drop at most 3% on each net at every placement of    ``scripts/ir_phases.py``
-                         the bump array that the Integration notes allow
+``ir-phases``            static drop at most 2.7% (``IR_BAR``) on each net at every  ``scripts/ir_phases.py``
+                         placement that the Integration notes allow, and the
+                         excluded placements (``IR_EXCLUDED``) exactly those over
+                         2.7% at the grade
 ``drc-standin``          no marker of a rule outside the stand-in's list in the      ``scripts/drc_standin.py``
                          windows that no draw of sign-off covered
 ``drc-latchup``          no marker of ACTIVE.LUP.1 and no device beyond 30 um of a   ``scripts/drc_latchup.py``
@@ -519,9 +521,10 @@ placement of the block on the chip's bump array, each from its own feed file
 one of the orientations R0, MX, MY and R180, one of the two phases of the
 array (a VDD or a VSS bump at (25, 25) um of the placed outline) and the array
 as it is, moved 25 um east, 25 um north, or both, which gives 32 placements.
-They run for the grade (``signoff/txd_1200.toml``, 3.6 mW for each SRAM) and
-for the bin (``signoff/txd.toml``, 3 mW), each configuration into its own
-folder under ``build/signoff/ir_phases``. Every run is a make target of its
+All 32 run, those that the Integration notes exclude among them, for the
+grade (``signoff/txd_1200.toml``, 3.6 mW for each SRAM) and for the bin
+(``signoff/txd.toml``, 3 mW), each configuration into its own folder under
+``build/signoff/ir_phases``, 64 runs in all. Every run is a make target of its
 own, and the target starts five of them side by side, each sign-off run with
 one thread, so that the job count holds when ``make ir-phases`` is called from
 another make. Each run deletes its copies of the layout, netlist and
@@ -530,16 +533,37 @@ and the voltage and current files, about 140 MB. ``IR_CONFIGS`` and ``IR_VARIANT
 ``SIGNOFF_CONFIG=signoff/txd.toml`` gives the bin alone.
 
 ``scripts/ir_phases.py`` then writes the table of the drop on each net for
-each configuration. It exits with 2 when a run left no report, its report is
-of another configuration, its ir check did not run to an end, it did not read
-the final DEF, a net was not fed at every point of its feed file, an item of
-the report cannot be read, or the worst pin of a voltage file is not the one
-that the report names. It exits with 1 when a drop is over 3% on either net.
-``make ir-phases`` fails when either table fails. It exited with 1 on the
+each configuration, and ``make ir-table`` writes the tables alone from the
+runs that are there. These settings of ``flow/ir_phases.mk`` hold the table:
+
+===================  ====================================  ==================================================
+variable             value                                 use
+===================  ====================================  ==================================================
+``IR_BAR``           2.7                                   drop in % that no allowed placement may exceed on
+                                                           either net, in both configurations
+``IR_LIMIT``         3                                     limit of record, given with the worst placement
+``IR_EXCLUDED``      ``mx mx_vss r180_x25 r180_vss_x25``   placements that the Integration notes do not allow
+``IR_RULE_CONFIG``   ``signoff/txd_1200.toml``             configuration whose drop decides the placements
+===================  ====================================  ==================================================
+
+The script exits with 2 when a run left no report, its report is of another
+configuration, its ir check did not run to an end, it did not read the final
+DEF, a net was not fed at every point of its feed file, an item of the report
+cannot be read, the worst pin of a voltage file is not the one that the
+report names, or an excluded placement was not run. It exits with 1 when an
+allowed placement is over the bar on either net, and for the grade when the
+excluded list is not exactly the placements over the bar on either net. An
+excluded placement is judged by neither bar. ``make ir-phases`` fails when
+either table fails, so a selection by ``IR_VARIANTS`` that leaves out an
+excluded placement fails for the grade. The script exited with 1 on the
 release 1.0 layout, whose MX drop was over 3% at both phases, and on the
 release 3.0 layout with most VDD bumps taken out of a feed file
-(``IR_PLANT``, run record Drop at every placement). The Integration notes
-(Bump alignment) give the table of the present release.
+(``IR_PLANT``, run record Drop at every placement). With its bar and list it
+passed on the 64 runs of the release 3.1 layout, and failed there with MX
+left off the list (``allowed but over the bar: mx VDD 2.895 %``) and with
+R180 added to it (``excluded but within the bar: r180``), run record Release
+checks for 4.0. The Integration notes (Bump alignment) give the table of the
+present release.
 
 DRC draws
 ~~~~~~~~~

@@ -127,8 +127,8 @@ R90, R270, FW, FE          M4 pins across M4, straps across    not allowed
 Any orientation other than R0 changes which straps the bumps feed, so each
 orientation is allowed only at the placements that Bump alignment allows.
 MX with its lower left corner on a corner of the array's cells, and R180 with
-the array moved 25 um east, leave too little margin on the drop and are not
-allowed, at either phase of the array.
+the array moved 25 um east, leave too little margin on the drop (over 2.7% at
+TT, Bump alignment) and are not allowed, at either phase of the array.
 
 Blockage and keep-out
 ~~~~~~~~~~~~~~~~~~~~~
@@ -206,10 +206,29 @@ configurations name, with the workload's activity and each SRAM at its
 Liberty power plus 3.6 mW at the grade (the 3 mW of an active SRAM at
 1,000 MHz, scaled with the clock) or plus 3 mW at the bin. TT is the corner
 of the kit's SRAM views, which are typical only, and of the 3 mW, and a static
-drop is an average over the workload. The limit is 3% on each rail, the
-block's share of the chip's budget. A placement is allowed when the grade's
-drop is at most 2.7% on both rails, so that it stays within 3% with a tenth
-more current than the estimate, whose SRAM part rests on typical-only views.
+drop is an average over the workload, so no other corner is run. The limit of
+record is 3% on each rail, the block's share of the chip's budget. A
+placement is allowed when the grade's drop at TT is at most 2.7% on both
+rails, so that it stays within 3% with a tenth more current than the
+estimate, whose SRAM part rests on typical-only views.
+
+The bar and the placements that are not allowed are set once, in
+``flow/ir_phases.mk``:
+
+===============  ===================================  ==========================================
+variable         value                                meaning
+===============  ===================================  ==========================================
+``IR_BAR``       2.7                                  drop in % that no allowed placement may
+                                                      exceed, at either speed
+``IR_EXCLUDED``  ``mx mx_vss r180_x25 r180_vss_x25``  placements not allowed: MX with the array
+                                                      as it is, and R180 with the array moved
+                                                      25 um east, at both phases
+===============  ===================================  ==========================================
+
+``make ir-phases`` runs all 32 placements at both speeds and fails unless
+every allowed placement is within the bar and the excluded list equals the
+placements whose grade drop is over it (Own sign-off checks chapter, Drop at
+bump alignments).
 
 ==================================  ===========  ==============  ==============  =======
 placement                           feed points  1,200 MHz       1,000 MHz       allowed
@@ -252,8 +271,9 @@ R180, VSS at (25, 25), +25 x +25 y  35 / 28      1.990 / 2.030%  1.666 / 1.700% 
 The figures of the 28 allowed placements are those of ``make ir-phases`` on
 the release 3.1 layout in run release-3.1-clean, and they equal those of the
 release 3.0 layout to the last digit. The four placements that are not
-allowed were run on the release 3.0 layout only, in run drop-3.0 (run record
-Drop at every placement). Every placement is within 3% at both speeds. The worst is MX with VDD at (25, 25), 2.895% (20.3 mV) at
+allowed were run on the release 3.0 layout in run drop-3.0 (run record Drop
+at every placement) and on the release 3.1 layout in run drop31-excluded (run
+record Release checks for 4.0), with the same figures. Every placement is within 3% at both speeds. The worst is MX with VDD at (25, 25), 2.895% (20.3 mV) at
 the supply pins of u_inbuf0, and next come R180 with VDD at (25, 25) and the
 array moved 25 um east, 2.829% there, and the same two placements at the other
 phase, 2.758% and 2.749% on VSS. These four are the placements that are not

@@ -18,10 +18,16 @@ IR_CONFIGS ?= $(SIGNOFF_CONFIG) $(filter-out $(SIGNOFF_CONFIG),$(BIN_CONFIG))
 IR_ORIENTS := r0 mx my r180
 IR_ALL_VARIANTS := $(foreach base,$(foreach orient,$(IR_ORIENTS),$(orient) $(orient)_vss),$(base) $(base)_x25 $(base)_y25 $(base)_x25_y25)
 
-# placements that the Integration notes do not allow, the grade's drop there being over 2.7%;
-# IR_VARIANTS='$(IR_ALL_VARIANTS)' runs them too
+# The Integration notes quote both settings. A placement is allowed when the grade's drop is at
+# most IR_BAR on both nets, a tenth under the 3% limit of record to leave room for more current,
+# and the excluded placements must be exactly those over it.
+IR_BAR := 2.7
+IR_LIMIT := 3
 IR_EXCLUDED := mx mx_vss r180_x25 r180_vss_x25
-IR_VARIANTS ?= $(filter-out $(IR_EXCLUDED),$(IR_ALL_VARIANTS))
+IR_RULE_CONFIG := signoff/txd_1200.toml
+
+# every placement runs, the excluded ones too, so that the table can hold the list to the bar
+IR_VARIANTS ?= $(IR_ALL_VARIANTS)
 
 IR_ORIENT_r0 := R0
 IR_ORIENT_mx := MX
@@ -64,7 +70,7 @@ $(foreach config,$(IR_CONFIGS),$(foreach variant,$(IR_VARIANTS),$(eval $(call ir
 
 IR_RUNS := $(foreach config,$(IR_CONFIGS),$(foreach variant,$(IR_VARIANTS),ir-phase-$(call ir_name,$(config))-$(variant)))
 
-.PHONY: ir-phases
+.PHONY: ir-phases ir-table
 
 # judges the layout that is there and builds none; the runs go side by side in a make of
 # their own, so that the job count stays pinned when release calls this without -j
@@ -72,11 +78,16 @@ ir-phases:
 	@test -f $(BUILD)/final/txd.def || { echo "ir-phases: no $(BUILD)/final/txd.def"; exit 1; }
 	rm -f $(foreach config,$(IR_CONFIGS),$(IR_OUT)/$(call ir_name,$(config)).txt)
 	-$(MAKE) --no-print-directory -k -O -j $(IR_JOBS) $(IR_RUNS)
+	@$(MAKE) --no-print-directory ir-table
+
+# the tables of the runs that are there
+ir-table:
 	@failed=""; \
 	for config in $(IR_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  python3 scripts/ir_phases.py --config $$config --runs $(IR_OUT)/$$name --layout $(BUILD) \
+	    --limit $(IR_LIMIT) --bar $(IR_BAR) --excluded "$(IR_EXCLUDED)" $$([ $$config = $(IR_RULE_CONFIG) ] && echo --rule) \
 	    --out $(IR_OUT)/$$name.txt $(IR_VARIANTS) || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ir-phases: FAIL in$$failed"; exit 1; fi; \
-	echo "ir-phases: PASS, $(words $(IR_RUNS)) runs"
+	echo "ir-phases: PASS, $(words $(IR_RUNS)) runs, allowed placements within $(IR_BAR)%, excluded: $(IR_EXCLUDED)"

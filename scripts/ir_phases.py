@@ -112,15 +112,26 @@ def main():
     parser.add_argument("--config", required=True, help="sign-off configuration of the runs")
     parser.add_argument("--runs", required=True, help="folder holding VARIANT.toml and the run folder VARIANT of each run")
     parser.add_argument("--layout", required=True, help="build folder of the layout the runs judged")
-    parser.add_argument("--limit", type=float, default=3.0, help="drop in % of the supply on each rail")
+    parser.add_argument("--limit", type=float, default=3.0, help="limit of record, drop in %% of the supply on each rail")
+    parser.add_argument("--bar", type=float, required=True, help="drop in %% that no allowed placement may exceed")
+    parser.add_argument("--excluded", default="", help="placements that are not allowed, separated by spaces")
+    parser.add_argument("--rule", action="store_true",
+                        help="this configuration's drop decides the placements: the excluded ones must be exactly those over the bar")
     parser.add_argument("--out", required=True)
     parser.add_argument("variants", nargs="+")
     args = parser.parse_args()
+    excluded = args.excluded.split()
 
     if os.path.exists(args.out):
         os.remove(args.out)
+    if args.bar > args.limit:
+        print("ir_phases: FAIL, the bar of %g %% is over the limit of record of %g %%" % (args.bar, args.limit))
+        return 2
     rows = []
     missing = []
+    for variant in excluded:
+        if variant not in args.variants:
+            missing.append("%s: excluded but not run, so the excluded list cannot be compared" % variant)
     for variant in args.variants:
         try:
             text = describe(variant)
@@ -130,45 +141,73 @@ def main():
         except (Missing, OSError, ValueError) as error:
             missing.append("%s: %s" % (variant, error))
 
-    header = ("variant", "placement", "feeds VDD/VSS", "VDD %", "VDD mV", "VDD worst pin", "VSS %", "VSS mV", "VSS worst pin")
+    header = ("variant", "placement", "feeds VDD/VSS", "VDD %", "VDD mV", "VDD worst pin", "VSS %", "VSS mV", "VSS worst pin",
+              "allowed")
     table = [header]
     for variant, text, counts, drops in rows:
         table.append((variant, text, "%d/%d" % (counts["VDD"], counts["VSS"]),
                       "%.3f" % drops["VDD"]["percent"], "%.1f" % drops["VDD"]["millivolts"], drops["VDD"]["place"],
-                      "%.3f" % drops["VSS"]["percent"], "%.1f" % drops["VSS"]["millivolts"], drops["VSS"]["place"]))
+                      "%.3f" % drops["VSS"]["percent"], "%.1f" % drops["VSS"]["millivolts"], drops["VSS"]["place"],
+                      "no" if variant in excluded else "yes"))
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
 
-    over = []
+    # an allowed placement fails over the bar; the limit of record binds as well where the
+    # report's own limit is tighter than the bar
+    failures = []
+    over_bar = []
     for variant, text, counts, drops in rows:
+        worst = max(drops[net]["percent"] for net in NETS)
+        if worst > args.bar:
+            over_bar.append(variant)
+        if variant in excluded:
+            continue
         for net in NETS:
-            limit = min(args.limit, drops[net]["limit"])
-            if drops[net]["percent"] > limit:
-                over.append("%s %s %.3f %%" % (variant, net, drops[net]["percent"]))
+            bar = min(args.bar, args.limit, drops[net]["limit"])
+            if drops[net]["percent"] > bar:
+                failures.append("allowed but over the bar: %s %s %.3f %% (bar %g %%)" % (variant, net, drops[net]["percent"], bar))
+    if args.rule:
+        for variant in over_bar:
+            if variant not in excluded:
+                failures.append("over the bar but not excluded: %s" % variant)
+        for variant in excluded:
+            if variant in [row[0] for row in rows] and variant not in over_bar:
+                failures.append("excluded but within the bar: %s" % variant)
 
+    allowed = [row for row in rows if row[0] not in excluded]
     with open(args.out, "w") as out:
-        out.write("static drop of %s/final/txd.def at each placement, sign-off's ir check of %s\n\n"
+        out.write("static drop of %s/final/txd.def at each placement, sign-off's ir check of %s\n"
                   % (args.layout, args.config))
+        out.write("bar %g %% at the allowed placements, limit of record %g %%, excluded: %s\n\n"
+                  % (args.bar, args.limit, " ".join(excluded) or "none"))
         for row in table:
             out.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
-        if rows:
+        out.write("\n")
+        for label, subset, bound in (("worst allowed", allowed, args.bar), ("worst", rows, args.limit)):
+            if not subset:
+                continue
             percent, variant, net, drop = max(((drops[net]["percent"], variant, net, drops[net])
-                                               for variant, text, counts, drops in rows for net in NETS),
+                                               for variant, text, counts, drops in subset for net in NETS),
                                               key=lambda entry: entry[0])
-            limit = min(args.limit, drop["limit"])
-            out.write("\nworst: %s %s %.3f %% at %s, %.3f points %s the limit of %g %%\n"
-                      % (variant, net, percent, drop["place"], abs(limit - percent),
-                         "over" if percent > limit else "under", limit))
+            bound = min(bound, drop["limit"])
+            out.write("%s: %s %s %.3f %% at %s, %.3f points %s %g %%\n"
+                      % (label, variant, net, percent, drop["place"], abs(bound - percent),
+                         "over" if percent > bound else "under", bound))
+        out.write("over the bar of %g %%: %s\n" % (args.bar, " ".join(over_bar) or "none"))
+        if args.rule:
+            out.write("excluded %s the placements over the bar\n"
+                      % ("equals" if sorted(over_bar) == sorted(excluded) and not missing else "does not equal"))
         for line in missing:
             out.write("no figures: %s\n" % line)
-        for line in over:
-            out.write("over the limit: %s\n" % line)
+        for line in failures:
+            out.write("%s\n" % line)
     with open(args.out) as written:
         sys.stdout.write(written.read())
-    if missing or over:
-        print("ir_phases: FAIL, %d of %d runs without figures, %d drops over the limit"
-              % (len(missing), len(args.variants), len(over)))
+    if missing or failures:
+        print("ir_phases: FAIL, %d placements without figures, %d failures against the bar and the excluded list"
+              % (len(missing), len(failures)))
         return 2 if missing else 1
-    print("ir_phases: PASS, %d runs" % len(rows))
+    print("ir_phases: PASS, %d runs, %d allowed within %g %%%s"
+          % (len(rows), len(allowed), args.bar, ", excluded equals the placements over the bar" if args.rule else ""))
     return 0
 
 
