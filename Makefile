@@ -169,9 +169,10 @@ signoff-runs:
 	$(MAKE) $(RELEASE_LAYOUT) own-checks; grade=$$?; $(MAKE) $(RELEASE_LAYOUT) own-checks-bin && exit $$grade
 
 # checks of the layout that the release rests on, each failing on its own bar: the drop at every
-# allowed placement, latch-up, the clock pin margin of the grade and the bin, the clock gate enables
-# and the hold at the SRAM pins; the DRC stand-in follows the sign-off runs, whose drc draw it reads
-RELEASE_CHECKS := ir-phases drc-latchup clock-margin clock-margin-bin gate-enables macro-hold
+# placement, latch-up, the clock pin margin of the grade and the bin, the clock gate enables, the
+# hold at the SRAM pins, and the release and version byte that the Integration notes name; the DRC
+# stand-in follows the sign-off runs, whose drc draw it reads
+RELEASE_CHECKS := ir-phases drc-latchup clock-margin clock-margin-bin gate-enables macro-hold release-version
 
 # A sub-make does not take the caller's -o, so each check is told here not to remake the layout: it
 # judges the layout that is there, or fails on a missing file.
@@ -184,6 +185,13 @@ RELEASE_LAYOUT := $(addprefix -o $(BUILD)/final/txd.,def spef gds v odb) -o $(BU
 release-checks:
 	@$(MAKE) --no-print-directory -k -j $(words $(RELEASE_CHECKS)) -Otarget $(RELEASE_LAYOUT) $(RELEASE_CHECKS) \
 	  && echo "release checks passed: $(RELEASE_CHECKS)" || { echo "release checks failed"; exit 1; }
+
+# the release and version byte of the Integration notes against the RTL, the bench runs of both
+# design files and the power workload of both configurations
+.PHONY: release-version
+release-version:
+	python3 scripts/release_version.py --chapter doc/integration.rst --rtl rtl/txd_regs.sv \
+	  --design design.json --design design_1000.json --config $(SIGNOFF_CONFIG) --config $(BIN_CONFIG)
 
 # the model check, the stepping's plants and fan-out timing, and the slack by kind of path at both periods
 release-reports:

@@ -343,6 +343,9 @@ make target              bar                                                    
                          gates' enable flops, at SS
 ``macro-hold``           hold slack at least 0 ps at the inputs of the seven SRAMs   ``scripts/macro_hold.tcl`` and its rule
                          at FF, an estimate
+``release-version``      the release and version byte of the Integration notes       ``scripts/release_version.py``
+                         equal to the RTL's ``VERSION``, and every bench run and
+                         power workload of both configurations at that version
 =======================  ==========================================================  ===========================================
 
 On the layout of release 3.0 (run checks31-3.0, run record Release checks
@@ -377,6 +380,22 @@ make target               bad input                                       the ch
 ``fault-latchup``         four tap cells taken out of the rows at 60.6    ``drc_latchup: FAULTS``, 260 PMOS devices beyond
                           and 60.9 um between x 40 and 140 um             30 um of a tie in two places, the farthest 62.19 um
 ========================  ==============================================  ==================================================
+
+``release-version`` reads the Integration notes, which must hold exactly one
+sentence that begins ``The present release is``, in this form (line breaks
+may fall between any two words)::
+
+   The present release is 4.0, with version byte 0x40.
+
+The release is the two hex digits of ``VERSION`` in ``rtl/txd_regs.sv``
+(0x40 is release 4.0), and the byte must equal ``VERSION``. So must the
+``+version`` of every bench run in ``design.json`` and ``design_1000.json``
+and the ``version`` of the power workload in both sign-off configurations.
+The check fails on a mismatch, with exit 1, and on a missing file or a
+sentence, parameter or version that it cannot read, with exit 2. It failed on
+the chapter of release 3.1, which names release 3.0 and byte 0x30 against
+``VERSION`` 0x31, and passed on a copy of that chapter with release 3.1 and
+byte 0x31.
 
 Read-back of the views
 ~~~~~~~~~~~~~~~~~~~~~~
