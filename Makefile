@@ -161,11 +161,16 @@ signoff: $(SIGNOFF_INPUTS)
 # the runs alone, on the layout and views that are there
 SIGNOFF_JOBS := 8
 
+# The sign-off command plants a release-only fault under --release alone, which it does not
+# combine with --only, so make release runs the bin's whole sign-off under the release bars. That
+# plants the bin's clock gate fault with the bin's own idle check at no extra run.
+BIN_RELEASE ?=
+
 .PHONY: signoff-runs
 signoff-runs:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) CHECKS_BUILD=$(BUILD)/checks_1000 $(BUILD)/checks_1000/models/asap7_cells.v
-	signoff run $(BIN_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(BIN_CONFIG) $(BIN_RELEASE) -j $(SIGNOFF_JOBS)
 	$(MAKE) $(RELEASE_LAYOUT) own-checks; grade=$$?; $(MAKE) $(RELEASE_LAYOUT) own-checks-bin && exit $$grade
 
 # checks of the layout that the release rests on, each failing on its own bar: the drop at every
@@ -200,11 +205,11 @@ release-reports:
 	$(MAKE) $(RELEASE_LAYOUT) -j3 path-kinds PATH_KINDS_OUT=$(BUILD)/path_kinds
 	$(MAKE) $(RELEASE_LAYOUT) -j3 path-kinds PATH_KINDS_OUT=$(BUILD)/path_kinds_1000 PATH_KINDS_PERIOD=1000
 
-# a release: the layout and its views, then side by side the whole sign-offs with the own checks,
-# the release checks and the reports, then the DRC stand-in on the windows that sign-off's draw
-# left, and the sign-off command's release bars in a run of their own
+# a release: the layout and its views, then side by side the whole sign-offs with the own checks
+# (the bin's under the release bars), the release checks and the reports, then the DRC stand-in on
+# the windows that sign-off's draw left, and the grade's release bars in a run of their own
 .PHONY: release
 release: $(SIGNOFF_INPUTS) views
-	$(MAKE) --no-print-directory -k -j3 $(RELEASE_LAYOUT) signoff-runs release-checks release-reports
+	$(MAKE) --no-print-directory -k -j3 $(RELEASE_LAYOUT) signoff-runs release-checks release-reports BIN_RELEASE=--release
 	$(MAKE) --no-print-directory $(RELEASE_LAYOUT) drc-standin
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release

@@ -397,6 +397,16 @@ the chapter of release 3.1, which names release 3.0 and byte 0x30 against
 ``VERSION`` 0x31, and passed on a copy of that chapter with release 3.1 and
 byte 0x31.
 
+``make release`` also runs the bin's whole sign-off under the release bars
+(``BIN_RELEASE=--release`` to ``make signoff-runs``), because the sign-off
+command plants a fault marked ``release = true`` only under ``--release`` and
+does not take ``--release`` with ``--only``. That run plants the bin's
+``clock_gate_open`` fault with the bin's own idle check, and the release record
+quotes its verdict from ``build/signoff/txd``. ``make signoff`` alone runs the
+bin without the release bars. Planted by hand in a copy of the release 3.1
+netlist and run as the fault's entry calls it, the bin's idle check failed
+with ``idle_power: FAIL (standard cells)``, 3.212 against 16.172 mW (19.9%).
+
 Read-back of the views
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -996,5 +1006,6 @@ fault                      what the check printed in run release-3.0-main
                            ``u_output.beat_tag[0][0]``, 3 loads)
 =========================  ==========================================================
 
-``clock_gate_open`` is planted by the release bars alone (``make release``),
-which this run did not include.
+``clock_gate_open`` is planted by the release bars alone (``make release``,
+for the grade in its run of the release bars and for the bin in its whole
+sign-off), which this run did not include.
