@@ -68,3 +68,8 @@ drc-standin-3.0,26a9af1,DRC stand-in with its bar on the 54 windows of the 3.0 G
 drc-standin-fault-3.0,26a9af1,stand-in on the 3.0 GDS with M2 bars planted 10 nm from wires in windows 6;1 and 17;5 (caught: M2.S.1 refused in both),,,,,,5822,39379,drc_3.1.rst
 drc-standin-3.1,7bcbc09,DRC stand-in on the 54 undrawn and 4 changed windows of the 3.1 GDS (pass; 73027 markers; 0 refused),,,,,0,5822,39379,drc_3.1.rst
 drc31-seeds,7bcbc09,sign-off drc draws of the 3.1 GDS at seeds 16 19 20 23 24 25 29 31 (all PASS; 0 judged markers; 153 of 198 windows drawn with the 3.0 draws),,,,,0,5822,39379,drc_3.1.rst
+drop31-excluded,7bcbc09,ir check at the four excluded placements of each configuration on the 3.1 layout (8 runs; figures equal to drop-3.0),,,,,,5822,39379,checks_4.0.rst
+drop31-table,7bcbc09,make ir-table on the 64 runs of the 3.1 layout with IR_BAR 2.7 and IR_EXCLUDED (both tables pass; worst allowed R180 VDD 2.601%),,,,,,5822,39379,checks_4.0.rst
+drop31-table-faults,7bcbc09,the same tables with MX off the list / R180 on it / IR_BAR 2.6 / IR_VARIANTS r0 (grade's table fails on each),,,,,,5822,39379,checks_4.0.rst
+version-check,7bcbc09,make release-version (fails: chapter 3.0 and 0x30 against VERSION 0x31); copies at 3.1 pass,,,,,,,,checks_4.0.rst
+bin-plants,7bcbc09,check-unknown-plants with design_1000.json (pass at 1.0 ns); bin's clock gate fault by hand (idle_power FAIL 19.9%),,,,,,5822,39379,checks_4.0.rst
