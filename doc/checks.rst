@@ -58,9 +58,10 @@ power and SRAM read checks simulate the netlist at the design file's clk
 period and take its bench runs, and the idle power check analyses power at
 that period. The SRAM plants take the design file's sources and bench runs.
 The scan, reset, threshold and spare checks read the netlist and layout alone,
-so they give the same result in both runs. ``check-unknown-plants`` runs
-``tb/four_state_runs.py``, which reads ``design.json`` whatever
-``DESIGN_FILE`` names, so the bin's run of it repeats the grade's.
+so they give the same result in both runs. ``check-unknown-plants`` and
+``bench-four-state`` take the bench runs and clk period of ``DESIGN_FILE``
+(``tb/four_state_runs.py --design``), so the bin's plants run at 1,000 ps,
+with their logs in its own ``CHECKS_BUILD``.
 
 On the final netlist, DEF and SPEF of run release-3.0-main the six checks of
 the layout passed with these figures:
@@ -326,8 +327,10 @@ fails.
 =======================  ==========================================================  ===========================================
 make target              bar                                                         held by
 =======================  ==========================================================  ===========================================
-``ir-phases``            static drop at most 3% on each net at every placement of    ``scripts/ir_phases.py``
-                         the bump array that the Integration notes allow
+``ir-phases``            static drop at most 2.7% (``IR_BAR``) on each net at every  ``scripts/ir_phases.py``
+                         placement that the Integration notes allow, and the
+                         excluded placements (``IR_EXCLUDED``) exactly those over
+                         2.7% at the grade
 ``drc-standin``          no marker of a rule outside the stand-in's list, or away    ``scripts/drc_standin.py``
                          from the places that the list allows for its rule, in the
                          windows that no draw of sign-off covered
@@ -341,6 +344,9 @@ make target              bar                                                    
                          gates' enable flops, at SS
 ``macro-hold``           hold slack at least 0 ps at the inputs of the seven SRAMs   ``scripts/macro_hold.tcl`` and its rule
                          at FF, an estimate
+``release-version``      the release and version byte of the Integration notes       ``scripts/release_version.py``
+                         equal to the RTL's ``VERSION``, and every bench run and
+                         power workload of both configurations at that version
 =======================  ==========================================================  ===========================================
 
 On the layout of release 3.0 (run checks31-3.0, run record Release checks
@@ -375,6 +381,32 @@ make target               bad input                                       the ch
 ``fault-latchup``         four tap cells taken out of the rows at 60.6    ``drc_latchup: FAULTS``, 260 PMOS devices beyond
                           and 60.9 um between x 40 and 140 um             30 um of a tie in two places, the farthest 62.19 um
 ========================  ==============================================  ==================================================
+
+``release-version`` reads the Integration notes, which must hold exactly one
+sentence that begins ``The present release is``, in this form (line breaks
+may fall between any two words)::
+
+   The present release is 4.0, with version byte 0x40.
+
+The release is the two hex digits of ``VERSION`` in ``rtl/txd_regs.sv``
+(0x40 is release 4.0), and the byte must equal ``VERSION``. So must the
+``+version`` of every bench run in ``design.json`` and ``design_1000.json``
+and the ``version`` of the power workload in both sign-off configurations.
+The check fails on a mismatch, with exit 1, and on a missing file or a
+sentence, parameter or version that it cannot read, with exit 2. It failed on
+the chapter of release 3.1, which names release 3.0 and byte 0x30 against
+``VERSION`` 0x31, and passed on a copy of that chapter with release 3.1 and
+byte 0x31.
+
+``make release`` also runs the bin's whole sign-off under the release bars
+(``BIN_RELEASE=--release`` to ``make signoff-runs``), because the sign-off
+command plants a fault marked ``release = true`` only under ``--release`` and
+does not take ``--release`` with ``--only``. That run plants the bin's
+``clock_gate_open`` fault with the bin's own idle check, and the release record
+quotes its verdict from ``build/signoff/txd``. ``make signoff`` alone runs the
+bin without the release bars. Planted by hand in a copy of the release 3.1
+netlist and run as the fault's entry calls it, the bin's idle check failed
+with ``idle_power: FAIL (standard cells)``, 3.212 against 16.172 mW (19.9%).
 
 Read-back of the views
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -519,9 +551,10 @@ placement of the block on the chip's bump array, each from its own feed file
 one of the orientations R0, MX, MY and R180, one of the two phases of the
 array (a VDD or a VSS bump at (25, 25) um of the placed outline) and the array
 as it is, moved 25 um east, 25 um north, or both, which gives 32 placements.
-They run for the grade (``signoff/txd_1200.toml``, 3.6 mW for each SRAM) and
-for the bin (``signoff/txd.toml``, 3 mW), each configuration into its own
-folder under ``build/signoff/ir_phases``. Every run is a make target of its
+All 32 run, those that the Integration notes exclude among them, for the
+grade (``signoff/txd_1200.toml``, 3.6 mW for each SRAM) and for the bin
+(``signoff/txd.toml``, 3 mW), each configuration into its own folder under
+``build/signoff/ir_phases``, 64 runs in all. Every run is a make target of its
 own, and the target starts five of them side by side, each sign-off run with
 one thread, so that the job count holds when ``make ir-phases`` is called from
 another make. Each run deletes its copies of the layout, netlist and
@@ -530,16 +563,37 @@ and the voltage and current files, about 140 MB. ``IR_CONFIGS`` and ``IR_VARIANT
 ``SIGNOFF_CONFIG=signoff/txd.toml`` gives the bin alone.
 
 ``scripts/ir_phases.py`` then writes the table of the drop on each net for
-each configuration. It exits with 2 when a run left no report, its report is
-of another configuration, its ir check did not run to an end, it did not read
-the final DEF, a net was not fed at every point of its feed file, an item of
-the report cannot be read, or the worst pin of a voltage file is not the one
-that the report names. It exits with 1 when a drop is over 3% on either net.
-``make ir-phases`` fails when either table fails. It exited with 1 on the
+each configuration, and ``make ir-table`` writes the tables alone from the
+runs that are there. These settings of ``flow/ir_phases.mk`` hold the table:
+
+===================  ====================================  ==================================================
+variable             value                                 use
+===================  ====================================  ==================================================
+``IR_BAR``           2.7                                   drop in % that no allowed placement may exceed on
+                                                           either net, in both configurations
+``IR_LIMIT``         3                                     limit of record, given with the worst placement
+``IR_EXCLUDED``      ``mx mx_vss r180_x25 r180_vss_x25``   placements that the Integration notes do not allow
+``IR_RULE_CONFIG``   ``signoff/txd_1200.toml``             configuration whose drop decides the placements
+===================  ====================================  ==================================================
+
+The script exits with 2 when a run left no report, its report is of another
+configuration, its ir check did not run to an end, it did not read the final
+DEF, a net was not fed at every point of its feed file, an item of the report
+cannot be read, the worst pin of a voltage file is not the one that the
+report names, or an excluded placement was not run. It exits with 1 when an
+allowed placement is over the bar on either net, and for the grade when the
+excluded list is not exactly the placements over the bar on either net. An
+excluded placement is judged by neither bar. ``make ir-phases`` fails when
+either table fails, so a selection by ``IR_VARIANTS`` that leaves out an
+excluded placement fails for the grade. The script exited with 1 on the
 release 1.0 layout, whose MX drop was over 3% at both phases, and on the
 release 3.0 layout with most VDD bumps taken out of a feed file
-(``IR_PLANT``, run record Drop at every placement). The Integration notes
-(Bump alignment) give the table of the present release.
+(``IR_PLANT``, run record Drop at every placement). With its bar and list it
+passed on the 64 runs of the release 3.1 layout, and failed there with MX
+left off the list (``allowed but over the bar: mx VDD 2.895 %``) and with
+R180 added to it (``excluded but within the bar: r180``), run record Release
+checks for 4.0. The Integration notes (Bump alignment) give the table of the
+present release.
 
 DRC draws
 ~~~~~~~~~
@@ -1077,5 +1131,6 @@ fault                      what the check printed in run release-3.0-main
                            ``u_output.beat_tag[0][0]``, 3 loads)
 =========================  ==========================================================
 
-``clock_gate_open`` is planted by the release bars alone (``make release``),
-which this run did not include.
+``clock_gate_open`` is planted by the release bars alone (``make release``,
+for the grade in its run of the release bars and for the bin in its whole
+sign-off), which this run did not include.

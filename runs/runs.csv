@@ -76,3 +76,8 @@ standin40-fault-3.1,ff8f85c,make drc-standin-fault on the 3.1 GDS with an M4 wir
 standin31-fault-pin,2dbf95a,DRC stand-in before the shape judgement on window 1;0 of the GDS with the planted pin wire (pass; 1005 markers; the fault not caught),,,,,,5822,39379,drc_standin_4.0.rst
 rtl40-version,f52c57b,synthesis and placement of the version 0x40 RTL in release 3.1's outline (without residual copies),-6.9,-6.9,21.4,0,,5555,36791,active_row_4.0.rst
 rtl40-copies,3d27429,synthesis and placement with the residual copies in release 3.1's outline; equivalence proved; floorplan check failed on starting utilization 53.1%,-8.8,-11.0,21.7,0,,5725,37989,active_row_4.0.rst
+drop31-excluded,7bcbc09,ir check at the four excluded placements of each configuration on the 3.1 layout (8 runs; figures equal to drop-3.0),,,,,,5822,39379,checks_4.0.rst
+drop31-table,7bcbc09,make ir-table on the 64 runs of the 3.1 layout with IR_BAR 2.7 and IR_EXCLUDED (both tables pass; worst allowed R180 VDD 2.601%),,,,,,5822,39379,checks_4.0.rst
+drop31-table-faults,7bcbc09,the same tables with MX off the list / R180 on it / IR_BAR 2.6 / IR_VARIANTS r0 (grade's table fails on each),,,,,,5822,39379,checks_4.0.rst
+version-check,7bcbc09,make release-version (fails: chapter 3.0 and 0x30 against VERSION 0x31); copies at 3.1 pass,,,,,,,,checks_4.0.rst
+bin-plants,7bcbc09,check-unknown-plants with design_1000.json (pass at 1.0 ns); bin's clock gate fault by hand (idle_power FAIL 19.9%),,,,,,5822,39379,checks_4.0.rst
