@@ -43,9 +43,9 @@ txd_1200,bench_idle_start_ns,385.7
 txd_1200,bench_latency_cycles,41
 txd_1200,bench_steady_end_ns,1836.9
 txd_1200,bench_steady_start_ns,562.5
-txd_1200,cell_area_um2,5822.07
-txd_1200,core_area_um2,18285.1
-txd_1200,die_area_um2,19126
+txd_1200,cell_area_um2,5804.15
+txd_1200,core_area_um2,15200.5
+txd_1200,die_area_um2,15968
 txd_1200,excepted_endpoints,8
 txd_1200,exceptions,12
 txd_1200,hold_slack_ns,0.010507
@@ -55,4 +55,4 @@ txd_1200,power_mw,53.339
 txd_1200,setup_slack_ns,0.038733
 txd_1200,synth_cells,34287
 txd_1200,timed_endpoints,27992
-txd_1200,wire_length_um,262175
+txd_1200,wire_length_um,276929
