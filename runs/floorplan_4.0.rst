@@ -2,9 +2,11 @@ Floorplan of release 4.0
 ========================
 
 Release 4.0 gets new base layers, laid out by this checkout's own flow in a
-1.6:1 outline of at most 16,000 um2 (about 159.84 x 99.9 um), 3,126 um2 less
-than the 19,126 um2 of release 3.1. The map below shows where the 3.1 layout
-leaves rows unused and where its global route is tight.
+1.6:1 outline of 159.84 x 99.9 um (15,968 um2), 3,158 um2 less than the 19,126
+um2 of release 3.1 and within the limit of 16,000 um2. The map of the 3.1
+layout shows where it leaves rows unused and where its global route is tight.
+Seven placements were tried on the new outline, and the map of the 4.0 layout
+shows how the smaller core is filled.
 
 Release 3.1 map
 ---------------
@@ -258,4 +260,213 @@ global route has no timing weights, where the flow's own is timing-driven, so
 its congestion is not that of the release's route. Read from the final DEF in
 place of the database, the same target gave the same density figures and a
 slightly different global route (818 full gcells against 805, the same hot
-regions with other extents). No 4.0 layout has been mapped yet.
+regions with other extents).
+
+Outline of release 4.0
+----------------------
+
+The Floorplan chapter (Outline) derives the outline. Synthesis of the 4.0 RTL
+gives 5,320.9 um2 of cells with every flop counted at the size of its scan
+twin, the spare cells add 67.8 um2 and the macros 4,213.4 um2. At 63% these
+need a core of 15,241 um2, and at 1.6:1 with whole sites and rows that core
+would make a die of 16,033 um2, over the limit. The outline is therefore the
+largest 1.6:1 die of whole sites and rows within 16,000 um2, 159.84 x 99.9 um
+with a core of 155.52 x 97.74 um (15,200.5 um2). It holds the cells, spares
+and macros at 63.2%, or at 62.7% without the spares, which is the figure that
+the floorplan log gives.
+
+The 63% rests on the 3.1 map and on the placements below. Without its 162
+bins under 20% density the 3.1 layout filled its rows to 59.0% (5,752.8 um2
+of cells on 9,750.7 um2), so the logic already ran at about that density
+where it was placed. Every placement on the 4.0 outline routed with positive
+setup slack, no overflow in placement's global route estimate and no router
+marker.
+
+Placements tried
+----------------
+
+Each run took the flow from synthesis through routing in a build folder of
+its own, and all but 4.0-a and 4.0-e went on through leakage recovery to the
+final stage. The setup slack is the worst at SS and the insertion the mean
+clk arrival at the registers at SS, both from the routing stage's log. Rows
+under 20% is the share of the placement rows in bins under 20% density by
+``make layout-map`` on the final database.
+
+================  ======================================  =======  ======  ======  =========  ===========  ================================
+run               change                                  routed   cells   cell    insertion  rows under   outcome
+                                                          setup            area    at SS      20%
+                                                          (ps)             (um2)   (ps)
+================  ======================================  =======  ======  ======  =========  ===========  ================================
+4.0-a             the outline alone, with the settings    +29.5    39,753  5,840   228.9      not mapped   kept as the start
+                  of 3.1
+4.0-b             ICGx4 LVT clock gates, the WHT lane's   +34.7    39,561  5,827   197.2      not mapped   kept, but a mirrored copy still
+                  registers in a region beside its rate                                                    needed a 1.66 um shift of the
+                  table, a first symmetric M9 pattern                                                      bumps
+4.0-c             M9 straps symmetric about the middle    +37.0    39,546  5,834   200.4      not mapped   kept
+                  of the die and checked, spare reset
+                  inverters dont_touch
+4.0-d             RTL with version byte 0x40              +30.9    39,229  5,817   210.4      9.1%         kept as the base of 4.0-e and
+                                                                                                           4.0-f
+4.0-e             clock tree slew aim of 55 ps against    +31.8    39,052  5,797   204.5      not mapped   dropped, no tree level saved
+                  45 ps
+4.0-f             placement density 0.58 against 0.62,    +32.3    38,891  5,789   194.7      6.0%         kept
+                  rate-table and WHT regions sized to
+                  their cells
+4.0-g             select and register-file guides 0.04    +33.1    39,076  5,798   195.0      6.2%         dropped, the north-east corner
+                  of the core width further east                                                           stayed empty
+release-4.0-main  guide boxes of the WHT lane and the     +35.0    39,092  5,804   196.5      6.9%         the release layout
+                  rate tables matched to their regions
+================  ======================================  =======  ======  ======  =========  ===========  ================================
+
+Each run adds its change to the run above it, except 4.0-f, which starts from
+4.0-d, and the release layout, which starts from 4.0-f.
+
+Run 4.0-a placed the 3.1 settings in the smaller core. It routed with +29.5
+ps, but the clk tree's insertion rose to 228.9 ps at SS against 213.5 ps in
+3.1, with eight levels. Each unit clock gate (ICGx2 RVT) drove a single
+BUFx12f, and below u_gate_input that buffer drove one more BUFx12f. The 156
+registers of the WHT lane lay in islands 20 to 105 um apart, in a box of
+3,314 um2 for 58.6 um2 of registers (Design review, H37). Run 4.0-b took
+ICGx4 LVT for every clock gate and held the WHT lane's registers in a region
+beside the WHT rate table. The insertion came down to 197.2 ps and the tree
+to seven levels, and sign-off's slack, clocks, electrical, placement, macros,
+grid and routing checks passed with +36.0 ps setup and +10.9 ps hold. Its M9
+pattern was not yet symmetric, so a copy mirrored east to west needed a 1.66
+um shift of the bump array.
+
+Run 4.0-c draws the M9 straps symmetric about the middle of the die and fails
+the power grid step when they are not, so a mirrored copy needs no shift. On
+its placement repair removed a spare reset inverter, and the spare check
+failed at routing, so the spare reset inverters have been dont_touch since.
+Run 4.0-d took the RTL with version byte 0x40. Sign-off's slack and power
+checks gave +26.8 ps setup (in_valid to ``u_input.cap_data[15]``), +11.2 ps
+hold and 53.255 mW. Its map found 9.1% of the rows in bins under 20% density,
+most of them in an empty north-east corner (x 142.6 to 157.7 um, y 63.5 to
+97.7 um, 318.7 um2 of rows at 3.1%), in channel 1 and in the unused top of
+the WHT region. The static drop at R0 of the grade was 2.53%, and the four
+placements that 3.1 excluded came to 2.14 to 2.59%.
+
+Run 4.0-e aimed the tree at 55 ps of slew at the leaves instead of 45 ps. The
+tree kept its seven levels and the insertion fell by 5.9 ps to 204.5 ps,
+while the register clock pins saw 50 to 54 ps. With no level saved, the run
+was dropped and the sharper edges of 4.0-d kept.
+
+Run 4.0-f lowered the placement density from 0.62 to 0.58, so that the cells
+spread over the whole of the smaller core, and cut the three regions to the
+size of their cells, because the unused part of a region had stayed empty.
+The rows under 20% fell to 6.0%, the clk tree lost a level and the insertion
+fell to 194.7 ps. Sign-off's slack and power checks gave +30.7 ps setup and
+53.255 mW. Run 4.0-g moved the select and register-file guides 0.04 of the
+core width east to fill the north-east corner. The corner stayed empty (171.6
+um2 of rows at 5.4%) and the rows under 20% rose to 6.2%, so it was dropped.
+The release layout is 4.0-f with the start boxes of the WHT lane and the rate
+tables set equal to their regions.
+
+Release 4.0 map
+---------------
+
+.. image:: floorplan_4.0_map.png
+
+The picture is generated. ``make layout-map MAP_IMAGE=runs/floorplan_4.0_map.png``
+drew it with ``flow/layout_map.tcl`` and ``flow/layout_map.py`` from a copy of
+the final database of run release-4.0-main (layout scripts of commit 990261a)
+in the map's own folder, in 11 s on two threads. A second run gave the same
+picture and summary byte for byte. The panels are those of the 3.1 map. The
+core of 155.52 x 97.74 um is tiled by 31 x 20 bins of 5.017 x 4.887 um.
+
+===============================  ======================  ======================
+figure                           3.1 (run map-3.1)       4.0 (run map-4.0)
+===============================  ======================  ======================
+rows                             13,602.6 um2            10,522.1 um2
+cells on the rows                5,896.2 um2, 43.3%      5,870.9 um2, 55.8%
+bins under 20% density           162                     33
+rows in them                     3,851.9 um2, 28.3%      724.8 um2, 6.9%
+cells in them                    143.4 um2               63.8 um2
+channel 1 (u_inbuf0, u_inbuf1)   9.6%                    48.6%
+channel 2 (u_rec_idtx,           27.4%                   52.7%
+u_rec_dct)
+channel 3 (u_lvl_wht,            28.7%                   57.9%
+u_lvl_idtx)
+strip east of u_lvl_dct, below   30.7% of 1,381.3 um2    55.9% of 752.6 um2
+the macro tops
+u_wht, 90% box                   1,859 um2               1,005 um2
+nets, wire of the global route   41,902, 339,738 um      41,653, 356,190 um
+gcell edges short of tracks in   3,073                   2,973
+the first routes
+full gcells                      805 (1.4%)              603 (1.2%)
+gcells at 90% or more            889 (776 over macros)   711 (593 over macros)
+gcells over capacity             0                       0
+tightest area by the router      over u_lvl_dct, 116%    beside the WHT rate
+                                                         table, 114%
+===============================  ======================  ======================
+
+Density
+~~~~~~~
+
+The rows under 20% fell from 28.3% to 6.9%. The 33 bins form six regions and
+a few single bins:
+
+===================================  ==============  ============  ====  ==========  =======
+region                               x (um)          y (um)        bins  rows (um2)  density
+===================================  ==============  ============  ====  ==========  =======
+north-east corner                    147.6 to 157.7  68.4 to 97.7  9     220.7       6.8%
+foot of channel 1                    17.2 to 27.2    0 to 24.4     7     102.0       8.0%
+above u_lvl_dct, below the north     127.6 to 137.6  58.6 to 68.4  4     98.1        15.7%
+band
+east strip, below the macro tops     147.6 to 157.7  29.3 to 39.1  3     73.6        5.1%
+foot of channel 3                    92.5 to 102.5   0 to 9.8      3     63.8        6.7%
+north-west corner                    2.2 to 7.2      88.0 to 97.7  2     49.0        6.9%
+===================================  ==============  ============  ====  ==========  =======
+
+The six regions hold 607.2 um2 of rows, and the other 117.6 um2 lie in single
+bins. The north-east corner is what is left of the 2,100 um2 that the east
+edge and the strip east of u_lvl_dct left empty in 3.1. It lies in the start
+area of the register file, whose 71.0 um2 of cells gather at the west side of
+it (90% box x 109.1 to 144.5 um), and neither the lower density of 4.0-f nor
+the guides of 4.0-g filled it. The bands over the macro
+row that were thin in 3.1 are filled: over u_lvl_dct the first ten steps of
+four rows from y 43.08 um are 51 to 62% full, against 13 to 60% in 3.1, and
+over channel 1 49 to 67% against 16 to 54%. The one thin band left is over
+channel 3, where the third step (y 45.2 to 46.3 um) is 17% full. In the top
+bin row 4 of the 31 bins are under 20%, against 18 of 34 in 3.1.
+
+Congestion
+~~~~~~~~~~
+
+The global route of the map ended with no overflow, and every gcell has a free
+track in at least one direction. Track use rose on every layer with the
+smaller core:
+
+=====  =========  ===========  ===========  =====  ==========
+layer  direction  free tracks  used tracks  used   3.1 used
+=====  =========  ===========  ===========  =====  ==========
+M2     H          365,304      62,757       17.2%  12.0%
+M3     V          483,059      99,524       20.6%  15.5%
+M4     H          381,799      126,142      33.0%  25.9%
+M5     V          446,937      60,661       13.6%  10.5%
+M6     H          330,542      104,744      31.7%  24.7%
+M7     V          326,937      29,519       9.0%   6.7%
+=====  =========  ===========  ===========  =====  ==========
+
+Of the 711 gcells at 90% or more, 593 lie over the macros (546 horizontal, 47
+vertical) and 118 in the logic (96 horizontal, 22 vertical). Over the macros
+the tight regions are again over u_lvl_idtx and u_lvl_dct, on the one free
+horizontal layer. The largest, from x 122.0 to 130.0 um and y 14.8 to 18.2
+um over u_lvl_dct, has 47 gcells at 90% or more. Of the 92 nets that the
+guides of the map's route take through the hot regions over the macros, 91
+have a cell of the output unit on them and 55 end at a macro pin. The output
+unit's 90% box now reaches from x 103.8 to 155.5 um, over both level macros,
+which it reads. In the logic the hot gcells lie in and beside the rate tables,
+and the router names the area from (96.9, 67.3) to (99.2, 69.5) um, at the
+south-east corner of the WHT table's region, as its tightest, at 114%. Of the
+165 nets through the column at x 97 um (y 78.7 to 83.8 um), 104 join only
+rate-table cells.
+
+What was not done
+~~~~~~~~~~~~~~~~~
+
+Runs 4.0-a, 4.0-b, 4.0-c and 4.0-e were not mapped, so their share of rows
+under 20% is not known. The map's global route has no timing weights, so its
+congestion is not that of the release's own route, which the routing stage's
+log gives. The clock gate enables and the clock pin margin of the 4.0 layout
+were not run for this record.

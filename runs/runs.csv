@@ -74,3 +74,11 @@ standin40-3.1,25ed729,DRC stand-in judged by shape with the DEF on the 58 window
 standin40-drawn-3.1,25ed729,DRC stand-in judged by shape on the 11 windows of DRC_DRAWN_WINDOWS of the 3.1 GDS (pass; 19960 markers; 0 refused),,,,,0,5822,39379,drc_standin_4.0.rst
 standin40-fault-3.1,ff8f85c,make drc-standin-fault on the 3.1 GDS with an M4 wire of a routed net past pin rd_out[0] of u_inbuf0 to 12 nm from the stripe in window 1;0 and the M2 bars (caught: M4.S.2 refused in 1;0 for the routed wire; M2.S.1 in 6;1 and 17;5),,,,,,5822,39379,drc_standin_4.0.rst
 standin31-fault-pin,2dbf95a,DRC stand-in before the shape judgement on window 1;0 of the GDS with the planted pin wire (pass; 1005 markers; the fault not caught),,,,,,5822,39379,drc_standin_4.0.rst
+4.0-a,4e23506,flow from synthesis to routing on the 4.0 outline with the settings of 3.1 (clk insertion 228.9 ps at SS after routing; kept as the start),29.5,0.0,11.2,0,0,5840,39753,floorplan_4.0.rst
+4.0-b,fe3e12b,flow to the final stage with ICGx4 LVT clock gates and the WHT registers in a region (insertion 197.2 ps); sign-off slack clocks electrical placement macros grid routing PASS,34.7,0.0,11.3,0,0,5827,39561,floorplan_4.0.rst
+4.0-c,517708f,flow to the final stage with M9 straps symmetric about the middle of the die and spare reset inverters dont_touch (insertion 200.4 ps),37.0,0.0,11.1,0,0,5834,39546,floorplan_4.0.rst
+4.0-d,f52c57b,flow to the final stage with the version 0x40 RTL (insertion 210.4 ps; 9.1% of the rows under 20% density); sign-off slack and power PASS,30.9,0.0,12.0,0,0,5817,39229,floorplan_4.0.rst
+4.0-e,7a6e171,as 4.0-d to routing with a clock tree slew aim of 55 ps (insertion 204.5 ps; same seven levels; dropped),31.8,0.0,10.0,0,0,5797,39052,floorplan_4.0.rst
+4.0-f,990261a,as 4.0-d to the final stage with placement density 0.58 and regions sized to their cells (insertion 194.7 ps; 6.0% of the rows under 20%); sign-off slack and power PASS,32.3,0.0,11.6,0,0,5789,38891,floorplan_4.0.rst
+4.0-g,7a6e171,as 4.0-f with the select and register-file guides 0.04 of the core east (insertion 195.0 ps; 6.2% of the rows under 20%; dropped),33.1,0.0,11.3,0,0,5798,39076,floorplan_4.0.rst
+map-4.0,990261a,density and congestion map of the 4.0 final database of run release-4.0-main (global route again: 603 full gcells and none over; 6.9% of the rows under 20% density),,,,0,,5804,39092,floorplan_4.0.rst
