@@ -14,45 +14,59 @@ query, by master and parent name for the macros and by port name for the pins.
 Outline
 -------
 
-The core is sized from the cell area of a synthesis and the macro area, at
-52% utilization over the whole core:
+The core is sized from the cell area of a synthesis, the spare cells and the
+macro area, at 63% utilization over the whole core:
 
 .. math::
 
-   A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.52}
+   A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{spares} + A_\mathrm{macros}}{0.63}
 
 The cell area counts every flip-flop at the size of its scan twin, because the
 swap to scan flops follows the floorplan (SDFHx1 is 0.3645 um2 against 0.2916
-um2 for DFFHQNx1). The macro area is five fakeram_256x64 of 16.72 x 42.0 um
-and two fakeram7_256x32 of 8.36 x 42.0 um, 4,213 um2 in all. The die is then
-1.6 times as wide as it is high, and the core lies inside it with a margin of
-2.16 um on the west, east and north sides and none on the south side, where
-the macro row stands flush with both die and core. 2.16 um is a whole number
-of rows (0.27 um) and of M4 track pitches (0.048 um), so the macro pins fall
-on M4 tracks and the rows start on the macro edges. Core width and height are
-rounded up to whole sites and rows.
+um2 for DFFHQNx1). The spare cells are added at placement (Spare cells). The
+macro area is five fakeram_256x64 of 16.72 x 42.0 um and two fakeram7_256x32
+of 8.36 x 42.0 um, 4,213 um2 in all. The die is 1.6 times as wide as it is
+high, and the core lies inside it with a margin of 2.16 um on the west, east
+and north sides and none on the south side, where the macro row stands flush
+with both die and core. 2.16 um is a whole number of rows (0.27 um) and of M4
+track pitches (0.048 um), so the macro pins fall on M4 tracks and the rows
+start on the macro edges. Core width and height are whole sites and rows.
 
-The outline was sized once, from the synthesis of the frozen RTL (run
-signoff-2), and is frozen, because its die area is a locked limit (at most
-19,130 um2). Each later netlist is placed in that core and starts a little
-above or below 52%.
+63% is the utilization that placement and routing support on this design.
+Without the bins that it left nearly empty, the layout of release 3.1 filled
+its rows to 59%, and every placement tried on the present outline routed with
+positive setup slack, no overflow in the global route estimate and no router
+marker (run record Floorplan of release 4.0).
+
+At 63% the figures below need a core of 15,241 um2, which at 1.6:1 with whole
+sites and rows gives a die of 16,033 um2, over the locked limit of 16,000 um2
+on the die area. The outline is therefore the largest 1.6:1 die of whole sites
+and rows within that limit, and its core holds the cells, spares and macros
+at 63.2%. The next larger 1.6:1 die, one row higher and eight sites wider,
+would have 16,054 um2. The floorplan step prints the derivation without the spares,
+which gives 155.196 x 97.740 um, and places every netlist in the fixed core
+(``core_frozen`` in ``flow/config.tcl``), so each starts a little above or
+below 63%.
 
 ================================  ========================================
-figure                            release 3.0 (run release-3.0-main)
+figure                            release 4.0 (run release-4.0-main)
 ================================  ========================================
-cells after synthesis             34,294
-cell area with scan flops         5,331 um2
-macro area                        4,213 um2
-core the formula gives            170.964 x 107.460 um
-frozen core                       170.586 x 107.190 um
-die                               174.906 x 109.350 um, 19,126 um2
-starting utilization              52.2%
-after placement                   37,150 cells, 5,572 um2, 53.5%
-routed                            39,379 cells, 5,822 um2, 54.9%
+cells after synthesis             33,987
+cell area with scan flops         5,320.9 um2
+spare cells                       616 cells, 67.8 um2
+macro area                        4,213.4 um2
+core at 63%                       15,241 um2
+core                              155.520 x 97.740 um, 15,200.5 um2
+die                               159.840 x 99.900 um, 15,968 um2
+starting utilization              62.7% without the spares, 63.2% with
+                                  them
+after placement                   36,671 cells, 5,556 um2, 64.3%
+routed                            39,092 cells, 5,804 um2, 65.9%
 ================================  ========================================
 
-The figures are those of the synthesis, floorplan, placement and final
-stage logs.
+The figures are those of the synthesis, floorplan, placement and final stage
+logs. The spares' area is that of the placement's spare list with the LEF
+sizes of its cells.
 
 The row on the south edge is kept empty, with no cells, taps or rail. A
 cell's layout reaches up to 46 nm below its boundary, and the via stacks of a
@@ -81,11 +95,12 @@ u_lvl_idtx   fakeram_256x64    R0           channel 3
 u_lvl_dct    fakeram_256x64    MY           the strip east of the row
 ===========  ================  ===========  ===============================
 
-u_inbuf0 starts at the west edge of the core. The row is 136.3 um long, five
-macros of 16.72 um, two of 8.36 um and three channels of 12 um, and the strip
-east of it takes the rest of the core width, about 34 um. The output unit,
-which reads the level macros and drives the east pins, fills most of that
-strip.
+u_inbuf0 starts at the west edge of the core (x 2.16 um). The row is 136.36
+um long, five macros of 16.72 um, two of 8.36 um and three channels of 12 um
+rounded up to whole sites, so u_lvl_dct ends at x 138.52 um. The strip east of
+the row takes the rest of the core width, 19.16 um to x 157.68 um. The output
+unit, which reads the level macros and drives the east pins, fills that strip
+and the rows above the level macros.
 
 Each channel is 12 um wide. A halo of 1.08 um (four rows) keeps cells off the
 macro edges so that the router can reach the pins, which leaves 9.84 um of
@@ -96,7 +111,9 @@ BUFx2), so hold buffers take some 54 um2, or 13% of the channel, and the rest
 holds the address and data logic at the block's density. The pins escape
 north on M3 and M5, which give about 480 vertical tracks across the channel.
 At 6 um the tracks would fall short of the pin count and the hold buffers
-would take a third of the rows.
+would take a third of the rows. On the present layout each channel has 410.1
+um2 of rows below the macro tops, 49 to 58% full, and the strip east of the
+row 752.6 um2 at 56% (run map-4.0).
 
 Pins
 ----
@@ -127,8 +144,8 @@ M1, M2     rails      0.018 um  0.54 um   standard-cell rails
 M8         straps     0.40 um   1.62 um   over every third rail line, each over a
            (along                         rail of its own net; 0.77 um between the
            rails)                         stacks, in pieces under 1.8 um
-M9         straps     0.66 um   2.32 um   VDD and VSS alternating every 1.16 um, a
-           (across                        pair centred in every macro channel;
+M9         straps     0.66 um   2.32 um   VDD and VSS alternating every 1.16 um,
+           (across                        symmetric about the middle of the die;
            rails)                         supply pins
 =========  =========  ========  ========  =========================================
 
@@ -146,9 +163,21 @@ wide-metal spacing never applies. All arrays use a cut pitch of 0.114 um.
 
 Every rail point lies within 1.16 um of a stack of its own net, because the
 rails are the weakest part of the path (about 70 ohm/um on M1). The macros
-block M1 to M4. The M9 step of 1.16 um puts a VDD and VSS pair in every macro
-channel and several straps of each net over every SRAM, the narrow 256x32
-ones included. The strip east of the row is covered by the same step.
+block M1 to M4.
+
+The M9 step is a 32nd of the mean distance between the channel centres
+(24.88, 61.98 and 99.08 um), rounded to 1.16 um. The pattern is symmetric
+about the middle of the die (x 79.92 um), where a VDD strap lies, so the first
+strap is centred 2.2 um from the west edge and the last 2.2 um from the east
+edge, 67 VDD and 68 VSS straps in all. The grid generator draws every strap
+whose centre lies in the core, so the two outer straps reach 0.29 um into the
+margins. Each channel has a VDD and VSS pair within 0.07 um of its centre, and
+every SRAM has several straps of each net, the narrow 256x32 ones included.
+After the generator, ``flow/pdn.tcl`` compares the strap centres of each net
+with their mirror image about the middle of the die and stops the flow if
+they differ. A copy mirrored east to west (MY or R180) then finds the straps
+of each net where an R0 copy has them, so the bump array needs no shift
+between the two.
 
 The empty row on the south edge has no rail and no stacks (Outline). The grid
 generator runs every M9 strap 9 nm below the core, which on the south side is
@@ -173,52 +202,62 @@ from its gate over its unit. The placer puts each gate near the centroid of the
 flops that it clocks, and the enable flops next to the gates. The capture
 register, in_ready, the AXI handshake flops, the reset synchronizers and the
 spare flops and spare clock gates stay on the ungated trees. The clock gate
-of each SRAM stands in the channel at its macro's pin edge and hangs on the
-ungated clk tree. Both clock trees are built later to one insertion-delay
+of each SRAM stands at its macro's pin edge, in the channel or in the first
+rows above the macro row, and hangs on the ungated clk tree. Both clock trees are built later to one insertion-delay
 target and are routed on M4 to M7 (Clock tree chapter).
 
 Placement guides
 ----------------
 
 The guides give each unit a start area along the data flow, as shares of the
-core. Registers start in their unit's area and the other cells beside the
-cells that they connect to. Global placement then moves every cell freely,
-except the entries of the IDTX and WHT rate tables, which it keeps in regions
-beside their lanes (below). There are no fences. The guides are set in
-``flow/guides.tcl``.
+core. Registers and the other named cells start in their unit's area, and the
+rest beside the cells that they connect to. Global placement then moves every
+cell freely, except the entries of the IDTX and WHT rate tables and the
+registers of the WHT lane, which it keeps in regions (below). There are no
+fences. The guides are set in ``flow/guides.tcl``, where the first pattern
+that matches a cell's name gives its area.
 
-=====================  ==================================================
-unit                   start area (x, y as shares of the core)
-=====================  ==================================================
-u_input                west, 0 to 0.14, above the row
-u_dct.u_fwd            DCT_DCT band, upper half, 0.14 to 0.48
-u_dct.u_quant          DCT_DCT band, upper half, 0.48 to 0.66
-u_rate_dct             DCT_DCT band, upper half, 0.66 to 0.76
-u_dct.u_dequant        DCT_DCT band, lower half, 0.60 to 0.76
-u_dct.u_inv_row        DCT_DCT band, lower half, 0.46 to 0.60
-u_dct.u_inv_col        DCT_DCT band, lower half, 0.24 to 0.46
-u_dct.u_recon          DCT_DCT band, lower half, 0.14 to 0.24, above the
-                       input buffers
-u_idtx                 north band, 0.14 to 0.42
-u_rate_idtx            north band, 0.42 to 0.48
-u_wht                  north band, 0.48 to 0.56
-u_rate_wht             north band, 0.56 to 0.62
-u_select               north band, 0.62 to 0.80
-u_output               east strip and above the level macros, 0.78 to 1
-u_regs                 north-east, 0.80 to 1, under the register pins
-unit and rate-table    north middle, beside the clock pins
-clock gates
-=====================  ==================================================
+===============================  ============  ============  ==========================================
+cells                            x (share of   y (share of   start area
+                                 the core)     the core)
+===============================  ============  ============  ==========================================
+u_input                          0 to 0.14     0.40 to 1     west, above the row
+u_dct.u_fwd                      0.14 to 0.48  0.56 to 0.70  DCT_DCT band, upper half
+u_dct.u_quant                    0.48 to 0.66  0.56 to 0.70  DCT_DCT band, upper half
+rate-table clock gates           0.44 to 0.56  0.92 to 1     north middle, beside the clock pins
+(``u_rate_*.u_gate``)
+u_rate_dct                       0.66 to 0.76  0.56 to 0.70  DCT_DCT band, upper half
+u_dct.u_dequant                  0.60 to 0.76  0.40 to 0.56  DCT_DCT band, lower half
+u_dct.u_inv_row                  0.46 to 0.60  0.40 to 0.56  DCT_DCT band, lower half
+u_dct.u_inv_col                  0.24 to 0.46  0.40 to 0.56  DCT_DCT band, lower half
+u_dct.u_recon                    0.14 to 0.24  0.40 to 0.56  DCT_DCT band, lower half, above the input
+                                                             buffers
+other u_dct cells                0.30 to 0.60  0.46 to 0.66  middle of the DCT_DCT band
+u_idtx                           0.14 to 0.42  0.70 to 1     north band
+u_rate_idtx                      0.42 to 0.48  0.70 to 0.86  north band, its region
+u_wht                            0.50 to 0.56  0.70 to 0.80  north band, its region
+u_rate_wht                       0.56 to 0.62  0.70 to 0.86  north band, its region
+u_select                         0.62 to 0.80  0.70 to 1     north band
+u_output                         0.78 to 1     0 to 0.70     east strip and above the level macros
+u_regs                           0.80 to 1     0.70 to 1     north-east, under the register pins
+unit clock gates and enable      0.44 to 0.56  0.92 to 1     north middle, beside the clock pins
+flops (``u_gate_*``,
+``enable_*``)
+reset synchronizers              0.40 to 0.60  0.94 to 1     north middle
+===============================  ============  ============  ==========================================
 
-The DCT_DCT band lies directly north of the macro row, from 0.40 to 0.70 of
-the core height, with its upper half from 0.56. The north band runs from 0.70
-to the north edge. The DCT_DCT lane is the largest unit and keeps to its band
-over the macros that it reads and writes: the forward path runs east in the
-upper half to the quantizer and the DCT_DCT table beside the level macros,
-and the inverse path returns west in the lower half to the reconstruction
-stage above the input and reconstruction macros (Design review, H22). The
-candidates behind these guides are compared in the run record Floorplan of
-release 2.0.
+The DCT_DCT band runs from 0.40 to 0.70 of the core height (39.1 to 68.4 um),
+over the macro row, with its upper half from 0.56. The north band runs from
+0.70 to the north edge. The DCT_DCT lane is the largest unit and keeps to its
+band over the macros that it reads and writes: the forward path runs east in
+the upper half to the quantizer and the DCT_DCT table beside the level
+macros, and the inverse path returns west in the lower half to the
+reconstruction stage above the input and reconstruction macros (Design
+review, H22). The candidates behind these guides are compared in the run
+record Floorplan of release 2.0.
+
+Regions
+~~~~~~~
 
 Left to themselves, the placer pulls the rate tables towards the register
 file, whose write and read-back buses to each table are wider than the lookup,
@@ -231,22 +270,52 @@ Holding the tables closer to their lanes brings the lanes no nearer and gives
 back the band's gain in congestion, because the tables' select logic then
 comes together again.
 
+The WHT lane has only 156 registers, and without a region the placer splits
+them into islands between the input unit and the other lanes, 20 to 105 um
+apart (Design review, H37). They are therefore held in a region of their own
+between the two table regions, beside the WHT table. Each region is sized so
+that its own cells fill about two thirds of it, because the part that they do
+not fill stays empty.
+
+===========  ============  ============  ===============================  ================  ======
+region       x (share of   y (share of   block coordinates (um)           cells             filled
+             the core)     the core)
+===========  ============  ============  ===============================  ================  ======
+rate_idtx    0.42 to 0.48  0.70 to 0.86  x 67.5 to 76.8, y 68.4 to 84.1   256, 93.3 um2     64%
+wht          0.50 to 0.56  0.70 to 0.80  x 79.9 to 89.3, y 68.4 to 78.2   156, 56.9 um2     62%
+rate_wht     0.56 to 0.62  0.70 to 0.86  x 89.3 to 98.6, y 68.4 to 84.1   256, 93.3 um2     64%
+===========  ============  ============  ===============================  ================  ======
+
+The filled share counts the region's own cells in the final DEF of run
+release-4.0-main. There the WHT lane's registers lie within about 8 x 11 um.
+
 ``make rate-lookup`` reports the distance between the centres of the table's
 and the whole lane's cells, summed in x and y, and the worst setup slack at SS
 of the lookup paths on the final layout, from the table's entries (axi_clk)
 and from the lane's own registers (clk) through the table's select logic.
 
-===========  ==========================  ==========  ===========================
-table        region (x, y as shares      distance    worst lookup setup slack,
-             of the core)                to lane     from the table / the lane
-===========  ==========================  ==========  ===========================
-u_rate_dct   none                        63.2 um     +361.8 / +81.1 ps
-u_rate_idtx  0.42 to 0.48, 0.70 to 0.88  32.1 um     +297.3 / +38.4 ps
-u_rate_wht   0.56 to 0.62, 0.70 to 0.88  36.7 um     +312.7 / +37.2 ps
-===========  ==========================  ==========  ===========================
+===========  ==========  ===========================
+table        distance    worst lookup setup slack,
+             to lane     from the table / the lane
+===========  ==========  ===========================
+u_rate_dct   68.1 um     +329.4 / +73.0 ps
+u_rate_idtx  27.2 um     +318.8 / +35.4 ps
+u_rate_wht   12.9 um     +306.7 / +36.0 ps
+===========  ==========  ===========================
 
 The figures are those of ``make rate-lookup`` on the final layout of run
-release-3.0-main, at 833 ps.
+release-4.0-main, at 833 ps.
+
+Density
+~~~~~~~
+
+Global placement spreads the cells to a target density of 0.58. The cells of
+the present netlist fill the placement rows to 56% on average, so at this
+target the placer has little room to crowd a unit and leave rows empty. At
+0.62 and with larger regions, 9.1% of the rows lay in bins under 20% density,
+most of them in the north-east corner (run 4.0-d). At 0.58 and with the
+regions sized to their cells the share is 6.9% on the present layout (run
+map-4.0, run record Floorplan of release 4.0).
 
 Spare cells
 -----------
@@ -329,9 +398,9 @@ gate over the net ``spare_<short>_data_<n>``. The reset gate's A input is on
 (axi_clk). That QN is high in reset, so the net is low in reset. B is on the
 group's low tie net, so D is 0 now. A metal change moves B to new logic and
 gets a flop that loads 0 while its domain is in reset, as the design's own
-flops do, since every reset of the block is synchronous. The inverter is not
-dont_touch, so repair may size it. In the final DEF of the present layout the
-clk inverter is an INVx11 and the axi_clk one an INVx6.
+flops do, since every reset of the block is synchronous. The inverter is
+dont_touch and stays an INVx2, because repair once removed one and the spare
+check then failed. Repair buffers the reset nets instead.
 
 The spare flops are on the scan chains like any other flop, and no rule
 exempts them. The stitcher puts each on a chain of its clock by its place,
@@ -340,16 +409,14 @@ Timing-driven global placement has already built the scan_en tree when the
 spares are added, so the SE pins of a group's flops and clock gate join the
 scan_en net of the scan flop nearest the group, and the pin clock gates the
 net nearest their pin. The script stops unless that net comes from the scan_en
-port through buffers. No net of the tree then takes more than 45 loads at
+port through buffers. No net of the tree then takes more than 47 loads at
 placement, against the floorplan check's 64. On the present layout the 44
 spare flops on clk lie on chains 1 to 7 and the 16 on axi_clk on chain 0
 (Integration notes, Scan).
 
-Release 3.1 uses eight of the spares for STATUS.PROTO_SEEN: in u_select's
-group 2 the flop ``u_select.spare_flop_4`` with its reset gate, an inverter
-and two NOR2, and in u_regs's group 0 a NOR2, the AO22 and the tie-high net
-(``make spares-used``, run record Release 3.1). Every other spare is as
-placed.
+Release 4.0 uses no spare. STATUS.PROTO_SEEN, which release 3.1 built from
+spares of the 3.0 base, is part of the RTL, and the final stage's spare check
+finds all 616 spares present, placed and connected as listed.
 
 A spare clock gate has CLK on the free-running clock of its domain, SE on
 scan_en, ENA on a low tie net and GCLK open. The tree builder takes it as a
@@ -379,9 +446,9 @@ without ``u_`` (``spare_dct_nand_0``, ``u_dct.spare_flop_0``).
 
 The gates, reset gates, tie cells and tie nets are dont_touch, so repair and
 the leakage swaps leave them. A metal change must clear dont_touch on the
-instance and on its tie net before it reconnects a pin. The flops, clock gates
-and reset inverters are not dont_touch, because the tree builder must connect
-the clock pins and repair drives the reset nets. The spares are counted in
+instance and on its tie net before it reconnects a pin. The reset inverters
+are dont_touch as well (above). The flops and clock gates are not, because the
+tree builder must connect their clock pins. The spares are counted in
 every cell, area and threshold figure from placement on, and left out of the
 synthesis and floorplan figures. Placement writes the list to
 ``$(BUILD)/place/spares.txt``: the mix, each unit's groups and clock, one line
@@ -391,7 +458,7 @@ routing and at the final stage, and ``make check-spares`` checks the final
 netlist and DEF (Own sign-off checks chapter, Spare cells).
 
 The present set has 616 cells, the 614 of the groups and pin clock gates and
-the two reset inverters, with 68.0 um2 of LEF area in the final DEF, 1.2% of
+the two reset inverters, with 67.8 um2 of LEF area in the final DEF, 1.2% of
 the cell area. The gates are NAND2, NOR2, INV, BUF and AO22, and the area
 includes the group's tie cells.
 
@@ -409,40 +476,40 @@ u_regs        axi_clk   2       8, 8, 6, 4, 2      4      4       1       4     
 u_rate_dct    axi_clk   2       8, 8, 6, 4, 2      4      4       1       4                 4.56
 u_rate_idtx   axi_clk   2       8, 8, 6, 4, 2      4      4       1       4                 4.56
 u_rate_wht    axi_clk   2       8, 8, 6, 4, 2      4      4       1       4                 4.56
-clk pin       clk                                                 1       1      1          0.51
-axi_clk pin   axi_clk                                             1       1      1          0.44
-total                   30      120, 120, 90,      60     60      12      62     2          68.0
+clk pin       clk                                                 1       1      1          0.38
+axi_clk pin   axi_clk                                             1       1      1          0.38
+total                   30      120, 120, 90,      60     60      12      62     2          67.8
                                 60, 30
 ============  ========  ======  =================  =====  ======  ======  =====  =========  ========
 
-The places of the groups, in block coordinates from the final DEF. A group's
-centre is the middle of its cells in x and their mean row in y, and a spare
-clock gate's place is its lower left corner.
+The table gives the places of the groups in block coordinates. A group's
+centre is the middle of its cells in x and the mean of their row centres in
+y, and a spare clock gate's place is its lower left corner.
 
 ===========  ============================================  ==============
 unit         group centres (um)                            spare clock
                                                            gate (um)
 ===========  ============================================  ==============
-u_input      (7.0, 68.2), (15.2, 63.3), (28.5, 70.6)       (15.5, 63.2)
-u_dct        (38.7, 49.0), (53.7, 54.3), (60.8, 49.5),     (77.1, 55.6)
-             (75.8, 55.5), (90.9, 54.6), (107.8, 52.2),
-             (127.8, 51.0)
-u_idtx       (23.1, 88.0), (40.6, 88.9), (54.7, 90.6),     (58.3, 91.0)
-             (69.4, 79.0)
-u_wht        (60.8, 74.1), (90.9, 79.4)                    (94.1, 79.1)
-u_select     (111.0, 91.1), (125.4, 94.0), (140.6, 86.1)   (128.8, 94.0)
-u_output     (140.0, 40.2), (146.2, 38.8), (162.8, 16.7)   (148.3, 39.1)
-u_regs       (131.3, 82.9), (146.5, 103.7)                 (149.2, 103.7)
-u_rate_dct   (113.8, 74.4), (125.1, 77.7)                  (128.5, 77.8)
-u_rate_idtx  (78.4, 82.8), (79.2, 84.5)                    (85.3, 84.2)
-u_rate_wht   (96.2, 82.5), (104.1, 84.1)                   (108.9, 84.0)
-clk pin                                                    (80.0, 106.9)
-axi_clk pin                                                (93.7, 106.1)
+u_input      (6.3, 66.1), (13.6, 59.7), (28.8, 60.0)       (17.1, 59.4)
+u_dct        (23.8, 24.8), (42.2, 53.5), (57.2, 46.8),     (69.8, 47.2)
+             (64.9, 47.5), (83.3, 47.7), (100.4, 41.6),
+             (127.0, 46.3)
+u_idtx       (16.9, 83.2), (37.0, 84.4), (55.3, 81.7),     (57.1, 81.5)
+             (76.9, 65.2)
+u_wht        (83.5, 68.8), (81.8, 76.5)                    (85.0, 78.6)
+u_select     (106.5, 89.2), (123.2, 85.4), (143.7, 79.5)   (126.9, 85.0)
+u_output     (133.7, 43.5), (145.6, 33.5), (152.2, 28.6)   (148.9, 33.2)
+u_regs       (129.0, 74.6), (141.5, 85.2)                  (144.2, 85.3)
+u_rate_dct   (109.9, 67.3), (120.6, 70.2)                  (124.8, 69.7)
+u_rate_idtx  (70.9, 76.4), (72.4, 75.8)                    (77.5, 76.7)
+u_rate_wht   (92.9, 78.7), (94.8, 77.3)                    (99.9, 75.6)
+clk pin                                                    (73.5, 95.9)
+axi_clk pin                                                (87.3, 97.2)
 ===========  ============================================  ==============
 
 The counts are those of the placement list and the places those of the final
-DEF of run release-3.0-main. The reset inverters stand at (130.1, 80.7) um
-(clk) and (130.4, 82.4) um (axi_clk). Release 3.0 has used no spare.
+DEF of run release-4.0-main. The reset inverters stand at (122.3, 63.2) um
+(clk) and (130.3, 90.5) um (axi_clk).
 
 Version ties
 ~~~~~~~~~~~~
@@ -458,8 +525,8 @@ no pull on placement, and left free it would drift away from its buffer. The
 spare check bounds each tie's output pin to 0.36 um from the buffer's input
 pin, summed in x and y, which is ten M2 track pitches, so a stepping's pin
 move is a short M2 route in the buffer's row. On the present layout the eight
-bits stand in six rows around (133, 80) um, with every tie output 0.12 to
-0.29 um from its buffer's input (run release-3.0-main).
+bits stand in six rows around (130, 74) um, with every tie output 0.12 to
+0.29 um from its buffer's input (run release-4.0-main).
 
 Scan
 ----
@@ -487,7 +554,7 @@ the placed DEF and on the floorplan DEF. It fails on any of these:
 
 - the outline is more than 1% from 1.6:1
 - the starting utilization, cells and macros of the floorplan over the core,
-  is more than one point from 52%
+  is more than one point from 63%
 - a macro is out of order, not flush with the south edge, in the wrong
   orientation, or a channel is more than 1 um from 12 um or has no rows
 - a standard cell lies within a macro halo
@@ -503,5 +570,5 @@ the placed DEF and on the floorplan DEF. It fails on any of these:
 - scan_en does not reach the SE pin of every scan flop through buffers, or
   one net of its tree has more than 64 loads
 
-On the placement of run release-3.0-main all 46 checks passed, with at most
-45 loads on a net of the scan_en tree.
+On the placement of run release-4.0-main all 46 checks passed, with at most
+47 loads on a net of the scan_en tree.
