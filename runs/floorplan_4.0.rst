@@ -462,6 +462,15 @@ south-east corner of the WHT table's region, as its tightest, at 114%. Of the
 165 nets through the column at x 97 um (y 78.7 to 83.8 um), 104 join only
 rate-table cells.
 
+Checks
+~~~~~~
+
+On the same copy of the release layout, ``make check-floorplan`` passed all
+46 checks (starting utilization 62.7% against 63%, at most 47 loads on a net
+of the scan_en tree), and ``make rate-lookup`` gave the lookup figures that
+the Floorplan chapter quotes (u_rate_wht 12.9 um from its lane, worst lookup
+slack +36.0 ps from the lane's registers).
+
 What was not done
 ~~~~~~~~~~~~~~~~~
 
