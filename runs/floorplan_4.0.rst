@@ -423,12 +423,12 @@ bins. The north-east corner is what is left of the 2,100 um2 that the east
 edge and the strip east of u_lvl_dct left empty in 3.1. It lies in the start
 area of the register file, whose 71.0 um2 of cells gather at the west side of
 it (90% box x 109.1 to 144.5 um), and neither the lower density of 4.0-f nor
-the guides of 4.0-g filled it. The bands over the macro
-row that were thin in 3.1 are filled: over u_lvl_dct the first ten steps of
-four rows from y 43.08 um are 51 to 62% full, against 13 to 60% in 3.1, and
-over channel 1 49 to 67% against 16 to 54%. The one thin band left is over
-channel 3, where the third step (y 45.2 to 46.3 um) is 17% full. In the top
-bin row 4 of the 31 bins are under 20%, against 18 of 34 in 3.1.
+the guides of 4.0-g filled it. The bands over the macro row that were thin in
+3.1 are filled: over u_lvl_dct the first ten steps of four rows from y 43.08
+um are 51 to 62% full, against 13 to 60% in 3.1, and over channel 1 49 to 67%
+against 16 to 54%. The one thin band left is over channel 3, where the third
+step (y 45.2 to 46.3 um) is 17% full. In the top bin row 4 of the 31 bins are
+under 20%, against 18 of 34 in 3.1.
 
 Congestion
 ~~~~~~~~~~
@@ -450,17 +450,17 @@ M7     V          326,937      29,519       9.0%   6.7%
 
 Of the 711 gcells at 90% or more, 593 lie over the macros (546 horizontal, 47
 vertical) and 118 in the logic (96 horizontal, 22 vertical). Over the macros
-the tight regions are again over u_lvl_idtx and u_lvl_dct, on the one free
-horizontal layer. The largest, from x 122.0 to 130.0 um and y 14.8 to 18.2
-um over u_lvl_dct, has 47 gcells at 90% or more. Of the 92 nets that the
-guides of the map's route take through the hot regions over the macros, 91
-have a cell of the output unit on them and 55 end at a macro pin. The output
-unit's 90% box now reaches from x 103.8 to 155.5 um, over both level macros,
-which it reads. In the logic the hot gcells lie in and beside the rate tables,
-and the router names the area from (96.9, 67.3) to (99.2, 69.5) um, at the
-south-east corner of the WHT table's region, as its tightest, at 114%. Of the
-165 nets through the column at x 97 um (y 78.7 to 83.8 um), 104 join only
-rate-table cells.
+the tight regions are again over u_lvl_idtx and u_lvl_dct, on M6, the one
+horizontal layer free over them. The largest, from x 122.0 to 130.0 um and y
+14.8 to 18.2 um over u_lvl_dct, has 47 gcells at 90% or more. Of the 92 nets
+that the guides of the map's route take through the hot regions over the
+macros, 91 have a cell of the output unit on them and 55 end at a macro pin.
+The output unit's 90% box now reaches from x 103.8 to 155.5 um, over both
+level macros, which it reads. In the logic the hot gcells lie in and beside
+the rate tables, and the router names the area from (96.9, 67.3) to (99.2,
+69.5) um, at the south-east corner of the WHT table's region, as its tightest,
+at 114%. Of the 165 nets through the column at x 97 um (y 78.7 to 83.8 um),
+104 join only rate-table cells.
 
 Checks
 ~~~~~~
