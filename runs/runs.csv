@@ -81,3 +81,11 @@ drop31-table,7bcbc09,make ir-table on the 64 runs of the 3.1 layout with IR_BAR 
 drop31-table-faults,7bcbc09,the same tables with MX off the list / R180 on it / IR_BAR 2.6 / IR_VARIANTS r0 (grade's table fails on each),,,,,,5822,39379,checks_4.0.rst
 version-check,7bcbc09,make release-version (fails: chapter 3.0 and 0x30 against VERSION 0x31); copies at 3.1 pass,,,,,,,,checks_4.0.rst
 bin-plants,7bcbc09,check-unknown-plants with design_1000.json (pass at 1.0 ns); bin's clock gate fault by hand (idle_power FAIL 19.9%),,,,,,5822,39379,checks_4.0.rst
+4.0-a,4e23506,flow from synthesis to routing on the 4.0 outline with the settings of 3.1 (clk insertion 228.9 ps at SS after routing; kept as the start),29.5,0.0,11.2,0,0,5840,39753,floorplan_4.0.rst
+4.0-b,fe3e12b,flow to the final stage with ICGx4 LVT clock gates and the WHT registers in a region (insertion 197.2 ps); sign-off slack clocks electrical placement macros grid routing PASS,34.7,0.0,11.3,0,0,5827,39561,floorplan_4.0.rst
+4.0-c,517708f,flow to the final stage with M9 straps symmetric about the middle of the die and spare reset inverters dont_touch (insertion 200.4 ps),37.0,0.0,11.1,0,0,5834,39546,floorplan_4.0.rst
+4.0-d,f52c57b,flow to the final stage with the version 0x40 RTL (insertion 210.4 ps; 9.1% of the rows under 20% density); sign-off slack and power PASS,30.9,0.0,12.0,0,0,5817,39229,floorplan_4.0.rst
+4.0-e,7a6e171,as 4.0-d to routing with a clock tree slew aim of 55 ps (insertion 204.5 ps; same seven levels; dropped),31.8,0.0,10.0,0,0,5797,39052,floorplan_4.0.rst
+4.0-f,990261a,as 4.0-d to the final stage with placement density 0.58 and regions sized to their cells (insertion 194.7 ps; 6.0% of the rows under 20%); sign-off slack and power PASS,32.3,0.0,11.6,0,0,5789,38891,floorplan_4.0.rst
+4.0-g,7a6e171,as 4.0-f with the select and register-file guides 0.04 of the core east (insertion 195.0 ps; 6.2% of the rows under 20%; dropped),33.1,0.0,11.3,0,0,5798,39076,floorplan_4.0.rst
+map-4.0,990261a,density and congestion map of the 4.0 final database of run release-4.0-main (global route again: 603 full gcells and none over; 6.9% of the rows under 20% density),,,,0,,5804,39092,floorplan_4.0.rst
