@@ -87,23 +87,22 @@ had ``u_input.active_row[0][64]`` to ``u_dct.u_fwd.column_major[0][8]`` in
 eighth place at +34.7 ps. The WHT lane's worst path from the same bank is
 +41.4 ps (``u_input.active_row[3][65]`` to ``u_wht.row[0][8]``).
 
-Fix
----
+Copies tried
+------------
 
-The input keeps the residuals of the active bank three times. The DCT_DCT
-and WHT lanes get copies of their own (``u_input.dct_residual`` and
-``u_input.wht_residual``, 144 flops each), loaded at the same edge as the
-bank, and the bank's own residuals go to the IDTX lane alone. The source and
-prediction rows stay single, because they lead only to the IDTX lane, with
-+607 ps in release 3.1, and to the buffer write data, whose pins had at least
-+157 ps. The copies hold the same values in the same cycles, so no port,
-cycle or result changes. The input unit bench compares every copy with the
-expected block, and was seen to fail with ``residual of the WHT lane`` when
-the WHT copy of row 3 was loaded from row 2.
-
-The synthesis script keeps every register under its RTL name and merges
-none, and the synthesized netlist holds all 144 flops of each copy. The
-equivalence proof of the placed netlist against the RTL passed.
+The one cause in the RTL was tried first. The input kept the residuals of
+the active bank three times: the DCT_DCT and WHT lanes got copies of their
+own (``u_input.dct_residual`` and ``u_input.wht_residual``, 144 flops each),
+loaded at the same edge as the bank, and the bank's own residuals went to the
+IDTX lane alone. The source and prediction rows stayed single, because they
+lead only to the IDTX lane, with +607 ps in release 3.1, and to the buffer
+write data, whose pins had at least +157 ps. The copies held the same values
+in the same cycles, so no port, cycle or result changed. The input unit bench
+compared every copy with the expected block, and was seen to fail with
+``residual of the WHT lane`` when the WHT copy of row 3 was loaded from row
+2. The synthesis script kept every register under its RTL name, and the
+equivalence proof of the placed netlist against the RTL passed. The change
+is commit 3d27429 on a side branch and is not in release 4.0 (Decision).
 
 Synthesis now
 -------------
@@ -182,6 +181,58 @@ buffered the shared flops' nets, and the WHT copy's path runs through eight
 full adders against seven. These are one run each, and the repair stops at
 its own target, so slacks within a few tens of picoseconds of it tell little.
 
+Release 4.0
+-----------
+
+Sign-off's slack check of the 4.0 layout (run release-4.0-main, functional
+mode, SS) gives these paths from the active bank:
+
+=======================================  ==============  ==================
+figure                                   release 3.1     release 4.0
+=======================================  ==============  ==================
+worst setup slack                        +38.7 ps        +35.4 ps
+worst path                               active_row to   active_row to
+                                         DCT_DCT column  WHT first stage
+endpoints within 3 / 5 / 10 ps of worst  9 / 76 / 324    3 / 25 / 239
+of them from the active bank             4 / 14 / 22     2 / 5 / 19
+start flop's QN, pins and delay          7 pins,         1 pin, 92.7 ps
+                                         112.5 ps
+launch and capture clock at the flops    234.1 / 195.5   210.0 / 180.4 ps
+                                         ps
+=======================================  ==============  ==================
+
+.. code-block:: text
+
+   Startpoint: u_input.active_row[3][65]$_DFFE_PP_
+   Endpoint: u_wht.row[0][7]$_DFFE_PP_
+        1    1.1988    0.0368    0.0927    0.3027 v u_input.active_row[3][65]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+        5    4.8023    0.0340    0.0221    0.3248 ^ _52219_/Y (INVx2_ASAP7_75t_SL)
+        ...  ten full adders, XOR2, OR2 ...
+        1    7.8944    0.0620    0.0576    0.9136 ^ _52329_/Y (AO331x2_ASAP7_75t_L)
+                                           0.0354   slack (MET)
+
+In release 4.0 the start flop's QN drives one inverter, and the fan-out to
+three lanes no longer sets the path: its clock to QN is 92.7 ps, against
+112.5 ps in 3.1. What is left is the WHT lane's first stage, a chain of ten
+full adders of about 600 ps, and the 30 ps between the launch branch below
+u_gate_input and the capture branch below u_gate_wht, whose gate serves 156
+registers and whose tree is one level shallower. The WHT lane's registers
+now stand beside its rate table (Floorplan chapter, Placement guides), about
+60 um east of the input unit, and that wire is part of the path.
+
+Decision
+--------
+
+Release 4.0 keeps one residual bank. The copies add 288 flops, and a flop
+costs about 1.15 uW at the sign-off workload (7.77 mW of registers over
+6,740 flops in run release-4.0-main), so about 0.33 mW with their clock
+tree share left out. Sign-off power of the 4.0 layout is 53.240 mW against
+the goal of 53.339 mW, so the copies would break the power goal. They also
+take 3.2% more standard-cell area in the smaller outline, and at placement
+they showed no gain (below). The fan-out part of the cause is gone in the
+4.0 layout without them, and the other two parts lie in the lane's
+arithmetic and the clock tree.
+
 What was run
 ------------
 
@@ -193,17 +244,18 @@ netlist and the scan chain checks (7,010 flops on eight chains of 874 to 886).
 The floorplan check failed on its starting utilization of 53.1% against
 52% with a tolerance of 1%, in release 3.1's outline.
 
-Not run: sign-off's coverage, mutants and gate-level simulations, the clock
-tree, routing, leakage recovery and sign-off timing. The layout of the fourth
-base layers will give the figures after routing.
+Not run with the copies: sign-off's coverage, mutants and gate-level
+simulations, the clock tree, routing, leakage recovery and sign-off timing,
+and no layout of the fourth base layers.
 
 Open
 ----
 
-- The 3.2% of standard-cell area counts against the smaller outline. In a
-  core of about 155.5 x 97.6 um (the 16,000 um2 die less the present margins)
-  it raises the starting utilization from 62.8% to 64.0%.
-- The 29 ps lost between the unit gates' branches and the leakage floor lie
-  in the layout and are not changed by the copies.
-- The guides start every cell named ``u_input*`` in the input's box, the
-  copies among them, although they feed the DCT_DCT and WHT lanes.
+- The worst setup path of release 4.0, +35.4 ps at SS, still starts at the
+  active bank, now into the WHT lane's first stage. A further gain needs the
+  lane's first stage split over two cycles or the WHT lane's clock branch
+  balanced against the input's, which the tree builder's useful skew (20 ps
+  offered, run 4.0-i) did not change: that run gave a layout equal to the
+  release layout byte for byte.
+- 3.2% of standard-cell area and about 0.33 mW is the price of the copies,
+  against 0.099 mW of room under the power goal.

@@ -89,3 +89,4 @@ bin-plants,7bcbc09,check-unknown-plants with design_1000.json (pass at 1.0 ns); 
 4.0-f,990261a,as 4.0-d to the final stage with placement density 0.58 and regions sized to their cells (insertion 194.7 ps; 6.0% of the rows under 20%); sign-off slack and power PASS,32.3,0.0,11.6,0,0,5789,38891,floorplan_4.0.rst
 4.0-g,7a6e171,as 4.0-f with the select and register-file guides 0.04 of the core east (insertion 195.0 ps; 6.2% of the rows under 20%; dropped),33.1,0.0,11.3,0,0,5798,39076,floorplan_4.0.rst
 map-4.0,990261a,density and congestion map of the 4.0 final database of run release-4.0-main (global route again: 603 full gcells and none over; 6.9% of the rows under 20% density),,,,0,,5804,39092,floorplan_4.0.rst
+4.0-i,ae4b0ca,as the release layout from the clock tree on with the tree builder offered 20 ps of useful skew (layout equal to the release layout byte for byte; dropped),35.0,0.0,11.6,0,0,5804,39092,active_row_4.0.rst
