@@ -10,7 +10,9 @@ hand-off, planning its first metal-only change, added H9 to H15, and a
 reading of release 1.2, planning new base layers, added H16 to H23, and a
 reading of release 2.0, planning the 1,200 MHz grade, added H24 to H31, and a
 reading of release 3.0, planning its first functional metal-only stepping,
-added H32 to H37. Each
+added H32 to H37, and a reading of release 3.1, planning new base layers,
+added H38 to H43. The five layout items of H37 have rows of their own
+(H37.1 to H37.5). Each
 row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A fix or cover that has not yet landed
 reads open. Bench runs are named by their ``+test=`` argument
@@ -629,12 +631,117 @@ reads open. Bench runs are named by their ``+test=`` argument
        at every placement run in make release.
      - runs checks31-bin and release-3.1-clean; Hand-off views chapter
    * - H37
-     - Layout that a metal-only stepping cannot change: u_wht in about five
-       islands around the rate tables, the empty area east of u_lvl_dct,
-       the worst setup path from u_input.active_row to all three lanes, a
-       tree insertion of about 217 ps at SS and leakage recovery down to the
-       worst-slack floor.
+     - Layout that a metal-only stepping cannot change, listed for the next
+       base layers in five items (H37.1 to H37.5).
      - minor
-     - Listed in the README for the next base layers, each with the figure
-       that shows it. Not changed in release 3.1, a metal-only stepping.
-     - open (next base layers)
+     - Release 4.0, new base layers, takes each item in the rows below.
+     - H37.1 to H37.5
+   * - H37.1
+     - u_wht lay in about five islands around the rate tables, its
+       registers spread over 20 to 105 um.
+     - minor
+     - The WHT lane's registers are held in a region beside the WHT rate
+       table, as the rate tables are beside their lanes (Floorplan chapter,
+       Placement guides).
+     - runs 4.0-b and release-4.0-main; run record Floorplan of release 4.0
+   * - H37.2
+     - The area east of u_lvl_dct and the white bands above the macro row
+       were empty: 28.3% of the rows of release 3.1 lay in bins under 20%
+       density.
+     - minor
+     - The 4.0 outline is 16.5% smaller, placement spreads at a density of
+       0.58, and the regions are sized to their cells: 6.9% of the rows lie
+       in bins under 20%, the largest being the north-east corner (220.7
+       um2 of rows); the strip east of u_lvl_dct holds the output unit.
+     - make layout-map; runs map-3.1, map-4.0; run record Floorplan of
+       release 4.0
+   * - H37.3
+     - The worst setup path (+38.7 ps at SS) started at u_input.active_row,
+       whose flops drive all three lanes.
+     - minor
+     - In release 4.0 the start flop's QN drives one inverter (92.7 ps
+       against 112.5 ps); the worst path, +35.4 ps, still starts at the
+       active bank, now into the WHT lane's first stage, bounded by its
+       carry chain and the clock branches. Copies of the residuals for each
+       lane were built and proved equal, but cost about 0.33 mW against
+       0.099 mW of room under the power goal, and are not taken.
+     - run record Worst setup path of release 3.1 and the residual copies;
+       open in part (README)
+   * - H37.4
+     - The clock tree's insertion was about 214 ps at SS (26% of the
+       period).
+     - minor
+     - Unit and SRAM clock gates are ICGx4 LVT, which drive the first level
+       of their trees themselves: sign-off's mean arrival at SS is 197.6 ps
+       on clk and 201.8 ps on axi_clk (23.7% of the period), against 228.9 ps
+       after routing with the old gates on the 4.0 outline.
+     - runs 4.0-a, 4.0-b, release-4.0-main; Clock tree chapter
+   * - H37.5
+     - Leakage recovery swapped down to the worst-slack floor, so that 324
+       endpoints lay within 10 ps of the worst at SS.
+     - minor
+     - Recovery keeps its floors (setup at the routed worst slack, hold at
+       the routed hold) and the caps (SLVT at most 25%, RVT at least 35%):
+       RVT 83.6%, LVT 9.7%, SLVT 6.7% in release 4.0, with 239 endpoints
+       within 10 ps of the worst. A floor above the worst slack would keep
+       more cells below RVT and cost leakage against the power goal.
+     - views/vt.rpt; runs release-4.0-main; open in part (README)
+   * - H38
+     - The Integration notes still described release 3.0 (version 0x30, no
+       spare used, 30 checks), so a chip team could set its ID check or
+       plan a stepping on stale figures.
+     - major
+     - The chapter is written for release 4.0 at its release commit, with
+       the spares used and left from the layout's own list, and ``make
+       release-version`` (in make release) fails unless the release and
+       version byte that it names equal the RTL's VERSION, every bench run's
+       version and the power workload's.
+     - make release-version, seen to fail on the stale chapter and on four
+       bad copies (run record Release checks for 4.0)
+   * - H39
+     - The notes promised at most 2.7% drop at every allowed placement, but
+       ir-phases held them to 3% and excluded four fixed names.
+     - major
+     - ir-phases runs all 32 placements of both configurations, holds the
+       allowed ones to IR_BAR (2.7%) with 3% kept as the limit of record,
+       and fails unless IR_EXCLUDED equals the placements over the bar at
+       the grade. The 4.0 grid is symmetric about the middle of the die, so
+       a mirrored copy needs no shift.
+     - make ir-phases, seen to fail on four bad lists (run record Release
+       checks for 4.0); run release-4.0-main
+   * - H40
+     - The metal-only check allowed M1 to change anywhere, while the
+       documents said M2, M3, V1 and V2 alone.
+     - major
+     - The layer comparison allows M1 only as the pad of an added or removed
+       V1 lying wholly inside a signal pin, and the flattened M1 mask must
+       equal the base's; its M1 line is quoted in the stepping records.
+     - make metal-compare and trial-layers; planted M1 jog caught (run
+       record Stepping checks for 4.0); run record of the trial stepping on 4.0
+   * - H41
+     - Narrow M2 and M3 wires too close along their length break no rule of
+       the DRC deck, and a stepping's wire is exactly such wire.
+     - major
+     - ``make route-drc`` runs the router's own rule check over the whole
+       final DEF and fails on any violation; make signoff, make release and
+       make trial run it. The deck's blind spot stays open (README).
+     - planted close pair of M2 wires caught (make check-layout-plants,
+       trial-layout-plants); open for the deck
+   * - H42
+     - The DRC stand-in allowed M4 rules at "macros" by the marker's centre
+       alone, with places fitted to this layout's markers.
+     - major
+     - A "macros" marker is allowed only when every shape at it is drawn by
+       the macro's LEF, a marker that involves a routed wire is refused,
+       and every "macros", "grid" or "anywhere" entry gives evidence from
+       the LEF or the grid's own geometry.
+     - make drc-standin-fault (planted M4 wire past an SRAM pin refused);
+       run record DRC stand-in for release 4.0
+   * - H43
+     - The bin's release-only fault never ran, and the unknown-output plants
+       read design.json for both configurations.
+     - minor
+     - make release runs the bin's whole sign-off under the release bars,
+       which plants its clock gate fault with the bin's own idle check, and
+       the plants take each configuration's design file.
+     - run release-4.0-main; run record Release checks for 4.0
