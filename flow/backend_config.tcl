@@ -23,8 +23,11 @@ set route_adjustments {M2-M7 0.0}
 set eco_signal_layers M2-M3
 set route_setup_limit 20
 set route_hold_limit 5
-set routed_setup_margin 5
-set routed_hold_margin 5
+
+# Repair on extracted wires aims at 40 ps of setup and 10 ps of hold. With 5 ps of each the 4.0
+# layout signed off at +32.7 and +7.9 ps, under release 3.1's +38.7 and +10.5 ps, for 0.04 mW less.
+set routed_setup_margin 40
+set routed_hold_margin 10
 
 # filler, one pair per threshold because a filler must match the implant of its neighbours
 set filler_masters {}

@@ -51,6 +51,12 @@ set core_margin 2.16
 # 16,000 um2 limit; at the 63% that placement and routing were seen to support it holds the cells
 # and macros of the synthesis with a little to spare (Floorplan chapter, Outline).
 set core_frozen {155.520 97.740}
+
+# The die is 100 um high, the north margin 2.26 um. The chip's bump array has a 50 um pitch, and
+# a copy flipped north to south with the array moved 25 um north has its bump rows on the
+# block's north edge and middle; at 99.9 um the row that would lie on the south edge, over the
+# SRAMs, falls 0.1 um outside the block, and the drop there was 3.9% (Integration notes, Supply).
+set die_height_least 100.0
 set site_width 0.054
 set row_height 0.27
 set macro_order {u_inbuf0 u_inbuf1 u_rec_idtx u_rec_dct u_lvl_wht u_lvl_idtx u_lvl_dct}

@@ -40,7 +40,7 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, %.0f%% at 1.6:1 gives 
 
 lassign $core_frozen core_width core_height
 set die_width [expr {$core_width + 2.0 * $m}]
-set die_height [expr {$core_height + $m}]
+set die_height [expr {max($core_height + $m, $die_height_least)}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m 0 [expr {$m + $core_width}] $core_height]

@@ -1,0 +1,37 @@
+Releases
+========
+
+Each release is built from its own commit. To build one, clone the
+repository afresh, check out the commit and run ``make release`` there with
+an empty build folder. A metal-only stepping rebuilds its base from the base's
+own commit inside its build folder (``make base``) and applies its patch to
+the base's routed database.
+
+=======  =========  ==========================================  ===========================
+release  commit     what it is                                  record
+=======  =========  ==========================================  ===========================
+1.0      4739e15    first layout, 1,000 MHz, version byte 0x01  runs/release_1.0.rst
+1.1      947cdac    a clock gate for each SRAM macro, version   runs/release_1.1.rst
+                    byte still 0x01
+1.2      4fe010b    metal-only stepping of 1.1, version 0x02    runs/release_1.2.rst
+2.0      c4f4108    second base layers, version 0x20            runs/release_2.0.rst
+3.0      ae27601    third base layers, 1,200 MHz grade          runs/release_3.0.rst
+                    with the 1,000 MHz bin, version 0x30
+3.1      77e1ef1    functional metal-only stepping of 3.0:      runs/release_3.1.rst
+                    STATUS bit 3 PROTO_SEEN, version 0x31
+4.0      see the    fourth base layers in a 1.6:1 outline of    runs/release_4.0.rst
+         README     15,968 um2 (19,126 um2 before), same
+                    function as 3.1, version 0x40
+=======  =========  ==========================================  ===========================
+
+Release 3.1 added STATUS bit 3, PROTO_SEEN, which tells the chip's firmware
+with one read a frame whether a protocol error was counted since counter 4
+was last cleared. It was built from spare cells that release 3.0 placed, with
+wire on M2 and M3 and vias V1 and V2 alone, so no cell was added, removed or
+moved. Release 4.0 keeps that function as ordinary RTL and lays the block out
+anew from its own synthesis.
+
+The findings of each reading of a release as a hand-off, and what answered
+them, are in the Design review chapter (rows H1 to H43). The run table
+(``runs/runs.csv``) names every run that a document quotes, with the commit
+it ran on and its record.
