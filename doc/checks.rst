@@ -773,9 +773,10 @@ and works in a folder of its own (``STEP_BUILD``). The base is read only and
 is hashed rather than named as a prerequisite, so make never rebuilds it under
 a stepping. The stepping is given by two patches that are kept in
 ``flow/eco/``: the pin moves on the routed database (``STEP_PATCH``,
-``trial_3_0.txt``) and the change of the RTL (``STEP_RTL_PATCH``,
-``trial_3_0.patch``). The present trial sets the version byte to 0xCF
-(``STEP_VERSION``), which flips all eight bits of 0x30.
+``trial_4_0.txt``) and the change of the RTL (``STEP_RTL_PATCH``,
+``trial_4_0.patch``). The present trial sets the version byte of release
+4.0 from 0x40 to 0xCF (``STEP_VERSION``), which flips bits 0 to 3 and 7 by
+five pin moves.
 
 =======================  ======================================================================
 target                   what it does

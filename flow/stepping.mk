@@ -3,8 +3,8 @@
 
 STEP_BASE ?= $(or $(BASE_BUILD),$(BUILD))
 STEP_BUILD ?= build/trial
-STEP_PATCH ?= flow/eco/trial_3_0.txt
-STEP_RTL_PATCH ?= flow/eco/trial_3_0.patch
+STEP_PATCH ?= flow/eco/trial_4_0.txt
+STEP_RTL_PATCH ?= flow/eco/trial_4_0.patch
 STEP_VERSION ?= 0xCF
 STEP_CONFIG ?= signoff/txd_trial.toml
 STEP_SIGNOFF ?= build/signoff/trial

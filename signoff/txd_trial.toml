@@ -14,7 +14,7 @@ related_clocks = [["axi_clk", "clk"]]
 base = "build/txd"
 step = "build/trial"
 version = "cf"
-patch = "flow/eco/trial_3_0.txt"
+patch = "flow/eco/trial_4_0.txt"
 
 # the stepping's reference netlist is the base's synthesis with the patch's pin moves
 [files]
