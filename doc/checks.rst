@@ -802,7 +802,9 @@ target                   what it does
                          patch's pin moves, by ``scripts/stepping_netlist.py``
 ``trial-floorplan``      the floorplan and scan check on the base's floorplan and placement
 ``trial-spares``         ``check-spares`` on the stepping with the base's list and the patch
-``trial``                all of these, then sign-off on ``signoff/txd_trial.toml``
+``trial-checks``         every target above but ``stepping-patch``
+``trial``                ``trial-checks``, then sign-off on ``signoff/txd_trial.toml`` with
+                         the options in ``STEP_SIGNOFF_FLAGS`` (``--record``, ``-j``)
 =======================  ======================================================================
 
 The metal-only stage stops when a pin of the patch is not on the net that the

@@ -16,7 +16,7 @@ STEP_PIN_LAYERS ?= M1
 
 STEP_HEX := $(shell printf %02x $(STEP_VERSION))
 
-.PHONY: stepping-patch trial trial-final trial-compare trial-layers trial-fanout trial-clock-margin trial-rtl \
+.PHONY: stepping-patch trial trial-checks trial-final trial-compare trial-layers trial-fanout trial-clock-margin trial-rtl \
   trial-synth trial-floorplan trial-spares route-drc trial-route-drc trial-layout-plants
 
 # the patch, regenerated from a new base on request and committed
@@ -173,9 +173,15 @@ trial-spares: $(STEP_BUILD)/final/txd.def
 	$(MAKE) check-spares NETLIST=$(STEP_BUILD)/final/txd.v DEF=$(STEP_BUILD)/final/txd.def \
 	  SPARES_LIST=$(STEP_BASE)/place/spares.txt SPARES_PATCH=$(STEP_PATCH)
 
-# everything, then the stepping's own sign-off
-trial: trial-compare trial-layers trial-route-drc trial-layout-plants trial-fanout trial-clock-margin trial-rtl trial-synth \
-  trial-floorplan trial-spares $(STEP_BUILD)/bumps.toml
+# every part of the trial but its sign-off
+trial-checks: trial-compare trial-layers trial-route-drc trial-layout-plants trial-fanout trial-clock-margin trial-rtl \
+  trial-synth trial-floorplan trial-spares $(STEP_BUILD)/bumps.toml
 	$(MAKE) CHECKS_BUILD=$(STEP_BUILD)/checks $(STEP_BUILD)/checks/models/asap7_cells.v
+
+# The sign-off takes its options from STEP_SIGNOFF_FLAGS (--record, -j), so that a recorded run is
+# the target's own run and not one started again by hand.
+STEP_SIGNOFF_FLAGS ?=
+
+trial: trial-checks
 	signoff run $(STEP_CONFIG) -D base=$(STEP_BASE) -D step=$(STEP_BUILD) -D version=$(STEP_HEX) -D patch=$(STEP_PATCH) \
-	  --out $(STEP_SIGNOFF)
+	  $(STEP_SIGNOFF_FLAGS) --out $(STEP_SIGNOFF)
