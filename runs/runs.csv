@@ -74,3 +74,5 @@ standin40-3.1,25ed729,DRC stand-in judged by shape with the DEF on the 58 window
 standin40-drawn-3.1,25ed729,DRC stand-in judged by shape on the 11 windows of DRC_DRAWN_WINDOWS of the 3.1 GDS (pass; 19960 markers; 0 refused),,,,,0,5822,39379,drc_standin_4.0.rst
 standin40-fault-3.1,ff8f85c,make drc-standin-fault on the 3.1 GDS with an M4 wire of a routed net past pin rd_out[0] of u_inbuf0 to 12 nm from the stripe in window 1;0 and the M2 bars (caught: M4.S.2 refused in 1;0 for the routed wire; M2.S.1 in 6;1 and 17;5),,,,,,5822,39379,drc_standin_4.0.rst
 standin31-fault-pin,2dbf95a,DRC stand-in before the shape judgement on window 1;0 of the GDS with the planted pin wire (pass; 1005 markers; the fault not caught),,,,,,5822,39379,drc_standin_4.0.rst
+trial-4.0-checks,f332274,make trial-checks on the 4.0 layout (version 0x40 to 0xCF by 5 pin moves; 10 nets on M2 and V1 only; layer comparison pass with M1 only inside cell pins; router's rule check 0 violations; both layout plants caught; clock margin 57.2 and 67.8 ps as the base),35.0,0.0,11.6,0,0,5804,39092,trial_stepping_4.0.rst
+trial-4.0,f332274,make trial on the 4.0 layout with its sign-off with [frozen] and --record (plants caught again; SIGNOFF PASS with 29 checks and 7 planted faults),35.4,0.0,11.3,0,0,5804,39092,trial_stepping_4.0.rst

@@ -246,7 +246,7 @@ windows that sign-off's draw left and the sign-off command's release bars for
 the grade. `make release-faults`, `make drc-standin-fault` and the drop plant
 (`IR_PLANT`) show each bar failing on a bad input
 ([doc/checks.rst](doc/checks.rst)). `make rate-lookup` gives the rate-table
-lookups. `make trial` and `signoff/txd_trial.toml` are release 3.0's trial stepping, kept as they were and not run on 3.1. `make
+lookups. `make trial` and `signoff/txd_trial.toml` are the trial stepping of release 4.0 (0x40 to 0xCF), signed off with `[frozen]` ([runs/trial_stepping_4.0.rst](runs/trial_stepping_4.0.rst)). `make
 views` writes the hand-off views into `build/txd/views/`: GDS, LEF, Liberty at
 SS and FF of the functional and the scan shift mode at 1,200 MHz, netlist,
 SPEF, the SDC of both modes, the bin's functional SDC, the threshold and
