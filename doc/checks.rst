@@ -761,8 +761,9 @@ M3 wire closer than 18 nm along another breaks no rule of the deck, but it
 breaks the minimum spacing of M2 and M3 in the technology LEF (0.018 um),
 which the router checks. The check was seen to fail on the close pair of
 ``check-layout-plants`` (Metal-only stepping), and it found 0 violations on
-the final DEF of release 3.1 and of a trial stepping of the 3.0 base, in
-under 2 s of checking each (run record Stepping checks for 4.0).
+the final DEF of release 3.1 and of the trial steppings of the 3.0 and 4.0
+bases (run records Stepping checks for 4.0 and Trial stepping of release
+4.0).
 
 Metal-only stepping
 ~~~~~~~~~~~~~~~~~~~
@@ -896,7 +897,9 @@ plant           fault                                               check and li
 ==============  ==================================================  ==========================================
 
 The M2 plant lies off the tracks, so the rule check also marks it as off the
-grid. Both plants were caught on release 3.1 and on the trial stepping.
+grid. Both plants were caught on release 3.1 and on the trial steppings of
+the 3.0 and 4.0 bases. On the 4.0 trial every M2 wire of the patch is 54 nm
+long, so its close pair runs 10 nm beside a wire for 54 nm.
 
 Release 3.1 stepping
 ~~~~~~~~~~~~~~~~~~~~
