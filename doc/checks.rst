@@ -815,8 +815,9 @@ M3 wire closer than 18 nm along another breaks no rule of the deck, but it
 breaks the minimum spacing of M2 and M3 in the technology LEF (0.018 um),
 which the router checks. The check was seen to fail on the close pair of
 ``check-layout-plants`` (Metal-only stepping), and it found 0 violations on
-the final DEF of release 3.1 and of a trial stepping of the 3.0 base, in
-under 2 s of checking each (run record Stepping checks for 4.0).
+the final DEF of release 3.1 and of the trial steppings of the 3.0 and 4.0
+bases (run records Stepping checks for 4.0 and Trial stepping of release
+4.0).
 
 Metal-only stepping
 ~~~~~~~~~~~~~~~~~~~
@@ -827,9 +828,10 @@ and works in a folder of its own (``STEP_BUILD``). The base is read only and
 is hashed rather than named as a prerequisite, so make never rebuilds it under
 a stepping. The stepping is given by two patches that are kept in
 ``flow/eco/``: the pin moves on the routed database (``STEP_PATCH``,
-``trial_3_0.txt``) and the change of the RTL (``STEP_RTL_PATCH``,
-``trial_3_0.patch``). The present trial sets the version byte to 0xCF
-(``STEP_VERSION``), which flips all eight bits of 0x30.
+``trial_4_0.txt``) and the change of the RTL (``STEP_RTL_PATCH``,
+``trial_4_0.patch``). The present trial sets the version byte of release
+4.0 from 0x40 to 0xCF (``STEP_VERSION``), which flips bits 0 to 3 and 7 by
+five pin moves.
 
 =======================  ======================================================================
 target                   what it does
@@ -855,7 +857,9 @@ target                   what it does
                          patch's pin moves, by ``scripts/stepping_netlist.py``
 ``trial-floorplan``      the floorplan and scan check on the base's floorplan and placement
 ``trial-spares``         ``check-spares`` on the stepping with the base's list and the patch
-``trial``                all of these, then sign-off on ``signoff/txd_trial.toml``
+``trial-checks``         every target above but ``stepping-patch``
+``trial``                ``trial-checks``, then sign-off on ``signoff/txd_trial.toml`` with
+                         the options in ``STEP_SIGNOFF_FLAGS`` (``--record``, ``-j``)
 =======================  ======================================================================
 
 The metal-only stage stops when a pin of the patch is not on the net that the
@@ -947,7 +951,9 @@ plant           fault                                               check and li
 ==============  ==================================================  ==========================================
 
 The M2 plant lies off the tracks, so the rule check also marks it as off the
-grid. Both plants were caught on release 3.1 and on the trial stepping.
+grid. Both plants were caught on release 3.1 and on the trial steppings of
+the 3.0 and 4.0 bases. On the 4.0 trial every M2 wire of the patch is 54 nm
+long, so its close pair runs 10 nm beside a wire for 54 nm.
 
 Release 3.1 stepping
 ~~~~~~~~~~~~~~~~~~~~
