@@ -649,7 +649,7 @@ reads open. Bench runs are named by their ``+test=`` argument
        were empty: 28.3% of the rows of release 3.1 lay in bins under 20%
        density.
      - minor
-     - The 4.0 outline is 16.5% smaller, placement spreads at a density of
+     - The 4.0 outline is 16.4% smaller, placement spreads at a density of
        0.58, and the regions are sized to their cells: 6.9% of the rows lie
        in bins under 20%, the largest being the north-east corner (220.7
        um2 of rows); the strip east of u_lvl_dct holds the output unit.
@@ -659,12 +659,12 @@ reads open. Bench runs are named by their ``+test=`` argument
      - The worst setup path (+38.7 ps at SS) started at u_input.active_row,
        whose flops drive all three lanes.
      - minor
-     - In release 4.0 the start flop's QN drives one inverter (92.7 ps
-       against 112.5 ps); the worst path, +35.4 ps, still starts at the
-       active bank, now into the WHT lane's first stage, bounded by its
+     - In release 4.0 the start flop's QN takes 68.7 ps into 6 pins
+       (112.5 ps into 7 in 3.1); the worst path, +39.2 ps, still starts at
+       the active bank, now into the WHT lane's first stage, bounded by its
        carry chain and the clock branches. Copies of the residuals for each
        lane were built and proved equal, but cost about 0.33 mW against
-       0.099 mW of room under the power goal, and are not taken.
+       0.061 mW of room under the power goal, and are not taken.
      - run record Worst setup path of release 3.1 and the residual copies;
        open in part (README)
    * - H37.4
@@ -672,8 +672,8 @@ reads open. Bench runs are named by their ``+test=`` argument
        period).
      - minor
      - Unit and SRAM clock gates are ICGx4 LVT, which drive the first level
-       of their trees themselves: sign-off's mean arrival at SS is 197.6 ps
-       on clk and 201.8 ps on axi_clk (23.7% of the period), against 228.9 ps
+       of their trees themselves: sign-off's mean arrival at SS is 204.1 ps
+       on clk and 205.0 ps on axi_clk (24.5% of the period), against 228.9 ps
        after routing with the old gates on the 4.0 outline.
      - runs 4.0-a, 4.0-b, release-4.0-main; Clock tree chapter
    * - H37.5
@@ -682,7 +682,7 @@ reads open. Bench runs are named by their ``+test=`` argument
      - minor
      - Recovery keeps its floors (setup at the routed worst slack, hold at
        the routed hold) and the caps (SLVT at most 25%, RVT at least 35%):
-       RVT 83.6%, LVT 9.7%, SLVT 6.7% in release 4.0, with 239 endpoints
+       RVT 83.4%, LVT 9.6%, SLVT 7.0% in release 4.0, with 199 endpoints
        within 10 ps of the worst. A floor above the worst slack would keep
        more cells below RVT and cost leakage against the power goal.
      - views/vt.rpt; runs release-4.0-main; open in part (README)

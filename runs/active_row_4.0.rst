@@ -190,35 +190,38 @@ mode, SS) gives these paths from the active bank:
 =======================================  ==============  ==================
 figure                                   release 3.1     release 4.0
 =======================================  ==============  ==================
-worst setup slack                        +38.7 ps        +35.4 ps
+worst setup slack                        +38.7 ps        +39.2 ps
 worst path                               active_row to   active_row to
                                          DCT_DCT column  WHT first stage
-endpoints within 3 / 5 / 10 ps of worst  9 / 76 / 324    3 / 25 / 239
-of them from the active bank             4 / 14 / 22     2 / 5 / 19
-start flop's QN, pins and delay          7 pins,         1 pin, 92.7 ps
-                                         112.5 ps
-launch and capture clock at the flops    234.1 / 195.5   210.0 / 180.4 ps
+endpoints within 3 / 5 / 10 ps of worst  9 / 76 / 324    4 / 20 / 199
+of them from the active bank             4 / 14 / 22     2 / 8 / 17
+start flop's QN, pins and delay          7 pins,         6 pins, 68.7 ps
+                                         112.5 ps        (SLVT flop)
+launch and capture clock at the flops    234.1 / 195.5   216.9 / 193.3 ps
                                          ps
 =======================================  ==============  ==================
 
 .. code-block:: text
 
-   Startpoint: u_input.active_row[3][65]$_DFFE_PP_
-   Endpoint: u_wht.row[0][7]$_DFFE_PP_
-        1    1.1988    0.0368    0.0927    0.3027 v u_input.active_row[3][65]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
-        5    4.8023    0.0340    0.0221    0.3248 ^ _52219_/Y (INVx2_ASAP7_75t_SL)
-        ...  ten full adders, XOR2, OR2 ...
-        1    7.8944    0.0620    0.0576    0.9136 ^ _52329_/Y (AO331x2_ASAP7_75t_L)
-                                           0.0354   slack (MET)
+   Startpoint: u_input.active_row[2][82]$_DFFE_PP_
+   Endpoint: u_wht.row[2][6]$_DFFE_PP_
+        6    3.7000    0.0499    0.0687    0.2855 ^ u_input.active_row[2][82]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_SL)
+        5    2.5274    0.0318    0.0203    0.3059 v rebuffer1731/Y (INVx1_ASAP7_75t_SL)
+        1    1.8515    0.0175    0.0339    0.3397 v _52489_/Y (OR2x2_ASAP7_75t_L)
+        ...  nine full adders, XNOR2, OA331 ...
+        1    7.1912    0.0790    0.0393    0.9174 ^ _52600_/Y (INVx1_ASAP7_75t_SL)
+                                           0.0392   slack (MET)
 
-In release 4.0 the start flop's QN drives one inverter, and the fan-out to
-three lanes no longer sets the path: its clock to QN is 92.7 ps, against
-112.5 ps in 3.1. What is left is the WHT lane's first stage, a chain of ten
-full adders of about 600 ps, and the 30 ps between the launch branch below
-u_gate_input and the capture branch below u_gate_wht, whose gate serves 156
-registers and whose tree is one level shallower. The WHT lane's registers
-now stand beside its rate table (Floorplan chapter, Placement guides), about
-60 um east of the input unit, and that wire is part of the path.
+In release 4.0 the repair after routing, which aims at 40 ps of setup
+(Floorplan chapter, run record Floorplan of release 4.0), gave the start flop
+an SLVT cell, whose QN takes 68.7 ps into 6 pins against 112.5 ps into 7 in
+3.1, so the fan-out to three lanes costs little on this path. What sets it is
+the WHT lane's first stage, a chain of nine full adders of about 580 ps, and
+the 24 ps between the launch branch below u_gate_input and the capture branch
+below u_gate_wht, whose gate serves 156 registers and whose tree is one level
+shallower. The WHT lane's registers now stand beside its rate table
+(Floorplan chapter, Placement guides), about 60 um east of the input unit,
+and that wire is part of the path.
 
 Decision
 --------
@@ -226,7 +229,7 @@ Decision
 Release 4.0 keeps one residual bank. The copies add 288 flops, and a flop
 costs about 1.15 uW at the sign-off workload (7.77 mW of registers over
 6,740 flops in run release-4.0-main), so about 0.33 mW with their clock
-tree share left out. Sign-off power of the 4.0 layout is 53.240 mW against
+tree share left out. Sign-off power of the 4.0 layout is 53.278 mW against
 the goal of 53.339 mW, so the copies would break the power goal. They also
 take 3.2% more standard-cell area in the smaller outline, and at placement
 they showed no gain (below). The fan-out part of the cause is gone in the
@@ -251,11 +254,11 @@ and no layout of the fourth base layers.
 Open
 ----
 
-- The worst setup path of release 4.0, +35.4 ps at SS, still starts at the
+- The worst setup path of release 4.0, +39.2 ps at SS, still starts at the
   active bank, now into the WHT lane's first stage. A further gain needs the
   lane's first stage split over two cycles or the WHT lane's clock branch
   balanced against the input's, which the tree builder's useful skew (20 ps
-  offered, run 4.0-i) did not change: that run gave a layout equal to the
-  release layout byte for byte.
+  offered, run 4.0-i on the layout of run 4.0-h) did not change: that run gave
+  a layout equal to its start byte for byte.
 - 3.2% of standard-cell area and about 0.33 mW is the price of the copies,
-  against 0.099 mW of room under the power goal.
+  against 0.061 mW of room under the power goal.

@@ -89,6 +89,11 @@ bin-plants,7bcbc09,check-unknown-plants with design_1000.json (pass at 1.0 ns); 
 4.0-f,990261a,as 4.0-d to the final stage with placement density 0.58 and regions sized to their cells (insertion 194.7 ps; 6.0% of the rows under 20%); sign-off slack and power PASS,32.3,0.0,11.6,0,0,5789,38891,floorplan_4.0.rst
 4.0-g,7a6e171,as 4.0-f with the select and register-file guides 0.04 of the core east (insertion 195.0 ps; 6.2% of the rows under 20%; dropped),33.1,0.0,11.3,0,0,5798,39076,floorplan_4.0.rst
 map-4.0,990261a,density and congestion map of the 4.0 final database of run release-4.0-main (global route again: 603 full gcells and none over; 6.9% of the rows under 20% density),,,,0,,5804,39092,floorplan_4.0.rst
-4.0-i,ae4b0ca,as the release layout from the clock tree on with the tree builder offered 20 ps of useful skew (layout equal to the release layout byte for byte; dropped),35.0,0.0,11.6,0,0,5804,39092,active_row_4.0.rst
+4.0-i,ae4b0ca,as run 4.0-h from the clock tree on with the tree builder offered 20 ps of useful skew (layout equal to that of 4.0-h byte for byte; dropped),35.0,0.0,11.6,0,0,5804,39092,active_row_4.0.rst
 trial-4.0-checks,f332274,make trial-checks on the 4.0 layout (version 0x40 to 0xCF by 5 pin moves; 10 nets on M2 and V1 only; layer comparison pass with M1 only inside cell pins; router's rule check 0 violations; both layout plants caught; clock margin 57.2 and 67.8 ps as the base),35.0,0.0,11.6,0,0,5804,39092,trial_stepping_4.0.rst
 trial-4.0,f332274,make trial on the 4.0 layout with its sign-off with [frozen] and --record (plants caught again; SIGNOFF PASS with 29 checks and 7 planted faults),35.4,0.0,11.3,0,0,5804,39092,trial_stepping_4.0.rst
+4.0-h,990261a,layout of the 159.84 x 99.9 um die with the release's guides (the first release-4.0-main); grade sign-off 30 checks passed and record failed on the moved outline; bin SIGNOFF PASS with --record; sign-off setup +35.4 ps hold +11.3 ps power 53.240 mW,35.0,0.0,11.6,0,0,5804,39092,floorplan_4.0.rst
+drop-4.0-h,990261a,drop at 16 placements of the grade on the layout of 4.0-h (MX with the array 25 um north 3.87% and with VSS at (25; 25) 4.08%; with 25 um east too 3.33% and 3.46%; the bump row at the south edge falls 0.1 um outside the 99.9 um die; stopped),,,,,,5804,39092,floorplan_4.0.rst
+4.0-j,c73fe50,as 4.0-h on a die 100 um high (north margin 2.26 um); sign-off setup +32.7 ps hold +7.9 ps power 53.239 mW; drop MX VSS 25 um north 2.01% and R180 25 um north 2.20%,34.1,0.0,7.4,0,0,5823,39318,floorplan_4.0.rst
+4.0-k,c73fe50,as 4.0-j with repair on extracted wires at 10 ps of hold; sign-off setup +32.6 ps hold +12.2 ps power 53.265 mW (dropped),34.2,0.0,12.5,0,0,5857,39722,floorplan_4.0.rst
+4.0-l,c73fe50,as 4.0-k with repair on extracted wires at 40 ps of setup as well; sign-off setup +39.2 ps hold +12.2 ps power 53.278 mW (kept: the release layout),40.6,0.0,12.5,0,0,5857,39723,floorplan_4.0.rst
