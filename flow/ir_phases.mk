@@ -23,7 +23,9 @@ IR_ALL_VARIANTS := $(foreach base,$(foreach orient,$(IR_ORIENTS),$(orient) $(ori
 # and the excluded placements must be exactly those over it.
 IR_BAR := 2.7
 IR_LIMIT := 3
-IR_EXCLUDED := mx mx_vss r180_x25 r180_vss_x25
+# MY and R180 with the array on the block's corner leave u_inbuf0, at the west end of the row, 8 to
+# 25 um from the nearest bump column (2.92 to 2.95% on its supply pins)
+IR_EXCLUDED := my my_vss r180 r180_vss
 IR_RULE_CONFIG := signoff/txd_1200.toml
 
 # every placement runs, the excluded ones too, so that the table can hold the list to the bar
