@@ -1,8 +1,15 @@
 # the flow's DRC deck on the windows that no drc draw of sign-off covered
 
-DRC_DIE ?= 174.906 109.35
-DRC_DRAWS ?= $(sort $(wildcard build/signoff/txd_1200 build/signoff/drc30_seed* build/signoff/drc31_seed*))
-DRC_EARLIER_GDS ?= $(wildcard build/base-3.0/build/txd/final/txd.gds)
+DRC_DIE ?= 159.84 99.9
+
+# sign-off cuts the die into windows of about 10 um
+DRC_GRID ?= 16 10
+
+DRC_DRAWS ?= $(sort $(wildcard build/signoff/txd_1200 build/signoff/drc40_seed*))
+
+# A metal-only stepping keeps its base's draws where the two GDS files are equal. The flow's
+# own layout has no earlier GDS.
+DRC_EARLIER_GDS ?= $(if $(BASE_BUILD),$(wildcard $(BASE_BUILD)/final/txd.gds))
 DRC_STANDIN_GDS ?= $(BUILD)/final/txd.gds
 DRC_STANDIN_DEF ?= $(patsubst %.gds,%.def,$(DRC_STANDIN_GDS))
 DRC_STANDIN_RULES ?= flow/drc_standin_rules.toml
@@ -18,7 +25,7 @@ DRC_MACRO_LEFS := $(filter $(KIT_DIR)/lef/fakeram%,$(GDS_LEFS))
 # GDS counts only where that GDS equals this one within a window and its halo.
 $(DRC_STANDIN_WORK)/undrawn.txt: scripts/drc_windows.py $(DRC_STANDIN_GDS) FORCE
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DRAWS) --die $(DRC_DIE) --layout $(DRC_STANDIN_GDS) \
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DRAWS) --die $(DRC_DIE) --grid $(DRC_GRID) --layout $(DRC_STANDIN_GDS) \
 	  --earlier $(DRC_EARLIER_GDS) --undrawn-out $@.new --drawn-out $(@D)/drawn.txt > $(@D)/windows.log \
 	  || (cat $(@D)/windows.log; false)
 	mv $@.new $@
@@ -26,7 +33,7 @@ $(DRC_STANDIN_WORK)/undrawn.txt: scripts/drc_windows.py $(DRC_STANDIN_GDS) FORCE
 
 drc-undrawn: $(DRC_STANDIN_WORK)/undrawn.txt
 
-DRC_STANDIN_RUN = $(PYTHON_EXE) scripts/drc_standin.py --die $(DRC_DIE) --rules $(DRC_STANDIN_RULES) --deck $(DRC_DECK) \
+DRC_STANDIN_RUN = $(PYTHON_EXE) scripts/drc_standin.py --die $(DRC_DIE) --grid $(DRC_GRID) --rules $(DRC_STANDIN_RULES) --deck $(DRC_DECK) \
   --tech $(DRC_TECH) --macro-lef $(DRC_MACRO_LEFS) --lef $(GDS_LEFS) --jobs $(THREADS) --threads 1
 
 # One deck run a window on one thread, as many windows at once as make has threads. Every
@@ -71,12 +78,12 @@ drc-standin-fault: $(DRC_STANDIN_GDS) $(DRC_STANDIN_DEF) tests/faults/drc_spacin
   scripts/gds_merge.py scripts/drc_standin.py $(DRC_STANDIN_RULES)
 	@mkdir -p $(DRC_FAULT_WORK)
 	$(PYTHON_EXE) tests/faults/drc_macro_pin.py $(DRC_STANDIN_DEF) $(DRC_FAULT_WORK)/txd.def --lef $(GDS_LEFS) \
-	  --die $(DRC_DIE) $(addprefix --window ,$(DRC_FAULT_PIN_WINDOWS)) --window-out $(DRC_FAULT_WORK)/pin_window.txt \
+	  --die $(DRC_DIE) --grid $(DRC_GRID) $(addprefix --window ,$(DRC_FAULT_PIN_WINDOWS)) --window-out $(DRC_FAULT_WORK)/pin_window.txt \
 	  > $(DRC_FAULT_WORK)/plant.log 2>&1 || (tail -5 $(DRC_FAULT_WORK)/plant.log; false)
 	@grep "^drc_macro_pin:" $(DRC_FAULT_WORK)/plant.log
 	$(PYTHON_EXE) scripts/gds_merge.py $(DRC_FAULT_WORK)/txd.def $(DRC_FAULT_WORK)/pin.gds txd $(DRC_TECH) $(GDS_LEFS) \
 	  -- $(GDS_CELLS) > $(DRC_FAULT_WORK)/merge.log 2>&1 || (tail -5 $(DRC_FAULT_WORK)/merge.log; false)
-	$(PYTHON_EXE) tests/faults/drc_spacing.py $(DRC_FAULT_WORK)/pin.gds $(DRC_FAULT_WORK)/txd.gds --die $(DRC_DIE) \
+	$(PYTHON_EXE) tests/faults/drc_spacing.py $(DRC_FAULT_WORK)/pin.gds $(DRC_FAULT_WORK)/txd.gds --die $(DRC_DIE) --grid $(DRC_GRID) \
 	  $(addprefix --window ,$(DRC_FAULT_WINDOWS))
 	echo $(DRC_FAULT_WINDOWS) $$(cat $(DRC_FAULT_WORK)/pin_window.txt) > $(DRC_FAULT_WORK)/windows.txt
 	if $(DRC_STANDIN_RUN) --gds $(DRC_FAULT_WORK)/txd.gds --def $(DRC_FAULT_WORK)/txd.def --windows $(DRC_FAULT_WORK)/windows.txt \
@@ -107,5 +114,5 @@ LATCHUP_MODE ?= flat
 drc-latchup:
 	@mkdir -p $(LATCHUP_REPORTS)
 	$(PYTHON_EXE) scripts/drc_latchup.py --gds $(LATCHUP_GDS) --def $(LATCHUP_DEF) --deck $(DRC_DECK) --lef $(GDS_LEFS) \
-	  --tap-cell $(LATCHUP_TAP) --die $(DRC_DIE) --mode $(LATCHUP_MODE) --threads $(THREADS) --work $(BUILD)/drc_latchup \
+	  --tap-cell $(LATCHUP_TAP) --die $(DRC_DIE) --grid $(DRC_GRID) --mode $(LATCHUP_MODE) --threads $(THREADS) --work $(BUILD)/drc_latchup \
 	  --report $(LATCHUP_REPORTS)/latchup.lyrdb --summary $(LATCHUP_REPORTS)/latchup.txt

@@ -48,7 +48,7 @@ fault-latchup:
 	  --box $(LATCHUP_FAULT_BOX)
 	cp $(BUILD)/drc_latchup/latchup_nmos.lyrdb $(BUILD)/drc_latchup/latchup_pmos.lyrdb $(FAULTS_WORK)/latchup/
 	$(call caught,$(PYTHON_EXE) scripts/drc_latchup.py --gds $(FAULTS_WORK)/latchup/txd.gds --def $(LATCHUP_DEF) \
-	  --deck $(DRC_DECK) --lef $(GDS_LEFS) --tap-cell $(LATCHUP_TAP) --die $(DRC_DIE) --work $(FAULTS_WORK)/latchup \
+	  --deck $(DRC_DECK) --lef $(GDS_LEFS) --tap-cell $(LATCHUP_TAP) --die $(DRC_DIE) --grid $(DRC_GRID) --work $(FAULTS_WORK)/latchup \
 	  --report $(FAULTS_WORK)/latchup/latchup.lyrdb --summary $(FAULTS_WORK)/latchup/latchup.txt --skip-deck,$(FAULTS_WORK)/latchup.log,^drc_latchup: FAULTS)
 
 release-faults: fault-clock-margin fault-gate-enables fault-macro-hold fault-latchup

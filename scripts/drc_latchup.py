@@ -338,7 +338,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs of every cell and macro of the DEF, for their sizes")
     parser.add_argument("--tap-cell", required=True)
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
-    parser.add_argument("--grid", nargs=2, type=int, default=(18, 11), metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"),
+                        help="windows of sign-off's drc across and up the die")
     parser.add_argument("--mode", choices=("flat", "deep", "tiled"), default="flat")
     parser.add_argument("--tile", type=int, default=60, help="um, tiled mode")
     parser.add_argument("--threads", type=int, default=2, help="deck runs at once, one a rule line, and threads of each")

@@ -523,7 +523,8 @@ def main():
     parser = argparse.ArgumentParser(description="the flow's DRC deck on chosen windows of the die's grid")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
-    parser.add_argument("--grid", nargs=2, type=int, default=(18, 11), metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"),
+                        help="windows of sign-off's drc across and up the die")
     parser.add_argument("--windows", required=True, help="grid places column,row, as drc_windows.py --undrawn-out writes them")
     parser.add_argument("--rules", required=True, help="the rules whose markers are allowed, and where")
     parser.add_argument("--deck", required=True, help="the flow's KLayout deck")

@@ -107,7 +107,8 @@ def main():
     parser.add_argument("runs", nargs="+", help="output folders of signoff run --only drc")
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="die size in um, to place each window on the die's grid and list those never drawn")
-    parser.add_argument("--grid", nargs=2, type=int, metavar=("COLUMNS", "ROWS"), default=(18, 11))
+    parser.add_argument("--grid", nargs=2, type=int, metavar=("COLUMNS", "ROWS"),
+                        help="with --die, the windows across and up the die")
     parser.add_argument("--layout", help="the GDS to be judged; a draw of another GDS counts only in the windows "
                                          "where that GDS equals this one")
     parser.add_argument("--earlier", nargs="*", default=[], help="the GDS files that draws of other layouts drew")
@@ -117,6 +118,8 @@ def main():
     args = parser.parse_args()
     if (args.undrawn_out or args.drawn_out or args.layout) and not args.die:
         raise SystemExit("drc_windows: --undrawn-out, --drawn-out and --layout need --die")
+    if bool(args.die) != bool(args.grid):
+        raise SystemExit("drc_windows: --die and --grid go together")
     if args.earlier and not args.layout:
         raise SystemExit("drc_windows: --earlier needs --layout")
     for path in ([args.layout] if args.layout else []) + args.earlier:
@@ -147,6 +150,8 @@ def main():
     drawn = {}
     failed = []
     for run in args.runs:
+        if not os.path.isfile(os.path.join(run, "report.json")):
+            raise SystemExit(f"drc_windows: {run} has no report.json; a draw that has not finished cannot count")
         report = json.load(open(os.path.join(run, "report.json")))
         check = report["checks"].get("drc")
         if check is None:

@@ -62,7 +62,8 @@ def main():
     parser.add_argument("def_out")
     parser.add_argument("--lef", nargs="+", required=True, help="the tech LEF and the LEFs of the cells and macros")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
-    parser.add_argument("--grid", nargs=2, type=int, default=(18, 11), metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"),
+                        help="windows of sign-off's drc across and up the die")
     parser.add_argument("--window", action="append", default=[], help="grid places column,row allowed for the plant")
     parser.add_argument("--gap", type=float, default=0.012, help="um left between the wire's end and the stripe")
     parser.add_argument("--window-out", required=True, help="file for the grid place of the plant")

@@ -67,7 +67,8 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("out")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
-    parser.add_argument("--grid", nargs=2, type=int, default=(18, 11), metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"),
+                        help="windows of sign-off's drc across and up the die")
     parser.add_argument("--window", action="append", required=True, help="grid place column,row of a plant")
     parser.add_argument("--gap", type=float, default=0.010, help="um between the wire and the planted bar")
     parser.add_argument("--length", type=float, default=0.200, help="um of the planted bar")
