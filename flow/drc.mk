@@ -1,6 +1,6 @@
 # the flow's DRC deck on the windows that no drc draw of sign-off covered
 
-DRC_DIE ?= 159.84 99.9
+DRC_DIE ?= 159.84 100.0
 
 # sign-off cuts the die into windows of about 10 um
 DRC_GRID ?= 16 10
