@@ -5,14 +5,15 @@ The block is placed twice on the chip, once per encoder pipeline. Each copy
 is the same hard macro, ``txd``, with its own clocks, resets, sample stream,
 reconstruction port, entropy-coder port, register interface and scan chains.
 
-The present release is 3.0, with version byte 0x30. Its layout is built for
-the 1,200 MHz grade, clk at 833 ps and axi_clk at 1,666 ps
-(``signoff/txd_1200.toml``). The 1,000 MHz bin is the same layout with clk at
-1,000 ps and axi_clk at 2,000 ps (``signoff/txd.toml``), so a copy of either
-speed is the same hard macro. Every figure in this chapter is of that layout
-and of the views built from it, and each names its run. Run release-3.0-main
-built the layout, its views and reports, and ran the whole sign-off of the
-grade and of the bin on it.
+The present release is 4.0, with version byte 0x40. It has new base layers
+in an outline of 159.84 x 99.9 um, laid out for the 1,200 MHz grade with clk
+at 833 ps and axi_clk at 1,666 ps (``signoff/txd_1200.toml``). The 1,000 MHz
+bin is the same layout with clk at 1,000 ps and axi_clk at 2,000 ps
+(``signoff/txd.toml``), so a copy of either speed is the same hard macro.
+Every figure in this chapter is of that layout and of the views built from
+it, and each names its run. Run release-4.0-main built the layout, its views
+and reports from the release candidate, and ran the whole sign-off of the
+grade on it. Earlier releases are described in their run records.
 
 ========================================================  ===============================================
 view                                                      used at the chip for
@@ -47,8 +48,8 @@ The chip must
 ====  ===========================================================================  ======================
 item  requirement                                                                  section
 ====  ===========================================================================  ======================
-1     place both copies in R0 with each origin on the 25 um grid of the bump       Orientation, Bump
-      array, or in MX, MY or R180 only as the Orientation table allows             alignment
+1     place both copies with each origin on the 25 um grid of the bump array, in   Orientation, Bump
+      R0, or in MX, MY or R180 at the placements that Bump alignment allows        alignment
 2     keep chip cells and supply straps 1.08 um from the outline and route no      Blockage and keep-out
       wire over the block
 3     confirm the bump array (50 um pitch, VDD and VSS in a checkerboard, 16 um    Supply
@@ -74,24 +75,24 @@ Placement
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The abstract measures 174.906 x 109.350 um with its origin at the lower left
+The abstract measures 159.84 x 99.9 um with its origin at the lower left
 corner. The seven SRAMs stand in a row along the south edge, which has no
 signal pins. The 403 signal pins lie on the other three edges, on M4 along
 the west and east edges and on M5 along the north edge, each 0.024 um wide
 and 0.084 um deep. Positions are in block coordinates, from the lower edge of
-the first pin to the upper edge of the last, as read from ``views/txd.lef`` of
-run release-3.0-main.
+the first pin to the upper edge of the last, as read from the final DEF of run
+release-4.0-main. ``views/txd.lef`` has the same pin shapes.
 
 =====  =====  ====  ===============  =================  ======================================
 edge   layer  pins  inputs, outputs  span (um)          ports, span (um)
 =====  =====  ====  ===============  =================  ======================================
-west   M4     201   162, 39          y 44.06 to 97.27   rec_* 44.06 to 48.79, in_* 48.86 to
-                                                        97.27
-east   M4     74    1, 73            y 2.78 to 48.22    ec_*
-north  M5     128   79, 49           x 28.03 to 171.38  scan_* 28.03 to 76.92, clk 80.45 to
-                                                        80.47, rst_n, axi_rst_n and axi_clk
-                                                        94.18 to 94.39, other axi_* 136.42 to
-                                                        171.38
+west   M4     201   162, 39          y 44.06 to 86.33   rec_* 44.06 to 47.64, in_* 47.71 to
+                                                        86.33
+east   M4     74    1, 73            y 2.50 to 42.46    ec_*
+north  M5     128   79, 49           x 25.63 to 156.50  scan_* 25.63 to 70.20, clk 73.54 to
+                                                        73.56, rst_n, axi_rst_n and axi_clk
+                                                        86.02 to 86.23, other axi_* 124.70 to
+                                                        156.50
 south         0
 =====  =====  ====  ===============  =================  ======================================
 
@@ -99,36 +100,34 @@ Orientation
 ~~~~~~~~~~~
 
 Both copies are planned in R0 (DEF ``N``). The supply pins are vertical M9
-straps, VSS and VDD in turn every 1.16 um. The first VSS strap is centred
-3.094 um from the west edge and the last 2.452 um from the east edge, so the
-pattern is not symmetric in x. Mirrored east to west (MY or R180) it is the
-same pattern 0.642 um further west, so such a copy lands on the grid of an R0
-copy only when its origin is moved 0.642 um east, modulo the 2.32 um step of
-each net. The signal pins follow the preferred directions of the kit,
+straps, VSS and VDD in turn every 1.16 um. The first and the last VSS strap
+are centred 2.2 um from the west and the east edge, and the first and the
+last VDD strap 3.36 um from them, so the pattern is symmetric about the
+middle of the die. The power grid script stops when it is not
+(``flow/pdn.tcl``). A copy mirrored east to west (MY or R180) therefore has
+each net's straps where an R0 copy has them, and its placement needs no shift
+against the bump array (``scripts/bump_sources.py`` finds a shift of 0 um on
+the final DEF). The signal pins follow the preferred directions of the kit,
 horizontal on M4 and vertical on M5.
 
 =========================  ==================================  ================================================
 orientation (DEF)          pin edges                           use
 =========================  ==================================  ================================================
-R0 (N)                     as planned                          both copies, lower left corner on any point of
-                                                               the 25 um grid of Bump alignment
+R0 (N)                     as planned                          both copies, at the placements that Bump
+                                                               alignment allows
 MX (FS)                    north pins on the south edge,       only where the chip reaches those pins from the
-                           macro row north; straps as R0       south, lower left corner on a point of the 25 um
-                                                               grid that is not a corner of the array's cells
-MY (FN)                    stream and reconstruction east,     only with the lower left corner 0.642 um east of
-                           entropy coder west                  any point of the 25 um grid, which puts the
-                                                               straps on the grid of an R0 copy
-R180 (S)                   as MY, and north pins on the south  as MY, but not 0.642 um east of a point that lies
-                           edge, macro row north               25 um straight south of a bump
+                           macro row north, straps as R0       south, at the placements that Bump alignment
+                                                               allows
+MY (FN)                    stream and reconstruction east,     at the placements that Bump alignment allows
+                           entropy coder west
+R180 (S)                   as MY, and north pins on the south  at the placements that Bump alignment allows
+                           edge, macro row north
 R90, R270, FW, FE          M4 pins across M4, straps across    not allowed
                            M9
 =========================  ==================================  ================================================
 
 Any orientation other than R0 changes which straps the bumps feed, so each
 orientation is allowed only at the placements that Bump alignment allows.
-MX with its lower left corner on a corner of the array's cells, and R180 with
-the array moved 25 um east, leave too little margin on the drop (over 2.7% at
-TT, Bump alignment) and are not allowed, at either phase of the array.
 
 Blockage and keep-out
 ~~~~~~~~~~~~~~~~~~~~~
@@ -140,7 +139,8 @@ layer is cut back by the layer's spacing, 0.024 um on both sides of the pin
 and past its inner end, so that the chip can reach the pin along its own
 track from the block edge. clk and axi_clk are declared USE CLOCK, and the
 other signal pins USE SIGNAL. No shape of the abstract or of the GDS lies
-outside the outline (read-back of run release-3.0-main).
+outside the outline (read-back of run release-4.0-main, 0 of the abstract's
+1,232 shapes).
 
 Chip cells and chip supply straps are kept 1.08 um (four rows) from the
 outline on all sides. This is the halo that the block keeps around its own
@@ -153,14 +153,14 @@ VDD and VSS are pins on the M9 straps (``views/txd.lef``), which are the only
 supply shapes of the abstract. Inside the block the rails and the SRAM supply
 stripes rise to M9 through via stacks, so M3 to M7 carry no supply straps.
 Every strap starts at the south edge (y = 0). The VDD straps end at
-y = 107.230 um, 2.120 um short of the north edge, and the VSS straps at
-y = 107.199 um.
+y = 97.749 um, 2.151 um short of the north edge, and the VSS straps at
+y = 97.780 um, 2.120 um short of it.
 
 =====  =====  ==========  =====  ======  ===================  ===================  ========
 net    layer  direction   width  straps  first strap, x (um)  last strap, x (um)   pitch
 =====  =====  ==========  =====  ======  ===================  ===================  ========
-VSS    M9     vertical    0.66   74      2.764 to 3.424       172.124 to 172.784   2.32 um
-VDD    M9     vertical    0.66   73      3.924 to 4.584       170.964 to 171.624   2.32 um
+VSS    M9     vertical    0.66   68      1.870 to 2.530       157.310 to 157.970   2.32 um
+VDD    M9     vertical    0.66   67      3.030 to 3.690       156.150 to 156.810   2.32 um
 =====  =====  ==========  =====  ======  ===================  ===================  ========
 
 VSS and VDD alternate every 1.16 um, centre to centre. The supply enters
@@ -172,21 +172,21 @@ The drop assumes a bump array of 50 um pitch with VDD and VSS in a
 checkerboard and 16 um pads, and the block's origin on a corner of the
 array's cells (``scripts/bump_sources.py``). The bumps then lie at
 (25 + 50i, 25 + 50j) um in block coordinates, VDD where i + j is even, and
-each pad feeds the straps of its net within 8 um of its centre. A sparser
-bump array over the block is not allowed.
+each pad feeds the straps of its net within 8 um of its centre. Six bumps lie
+over the outline. A sparser bump array over the block is not allowed.
 
 ==============  =====  ================  ===============================  ===================
 bump (um)       net    M9 straps fed     centre x of those straps (um)    feed height y (um)
 ==============  =====  ================  ===============================  ===================
-(25, 25)        VDD    7                 18.174 to 32.094                 25
-(75, 25)        VSS    7                 68.054 to 81.974                 25
-(125, 25)       VDD    7                 117.934 to 131.854               25
-(25, 75)        VSS    7                 17.014 to 30.934                 75
-(75, 75)        VDD    6                 69.214 to 80.814                 75
-(125, 75)       VSS    6                 119.094 to 130.694               75
+(25, 25)        VDD    7                 17.280 to 31.200                 25
+(75, 25)        VSS    7                 67.160 to 81.080                 25
+(125, 25)       VDD    7                 117.040 to 130.960               25
+(25, 75)        VSS    7                 18.440 to 32.360                 75
+(75, 75)        VDD    7                 68.320 to 82.240                 75
+(125, 75)       VSS    7                 118.200 to 132.120               75
 ==============  =====  ================  ===============================  ===================
 
-This gives 20 feed points for each net. They are those of
+This gives 21 feed points for each net. They are those of
 ``signoff/txd_bumps.toml``, which ``make signoff`` writes from the final
 layout.
 
@@ -198,8 +198,7 @@ points of 32 placements of the block on the bump array. In each of R0, MX,
 MY and R180 the array lies with VDD or VSS at (25, 25) um of the placed
 outline, as it is, moved 25 um east, 25 um north, or both. A move of 50 um
 in x or y gives the other phase, so these eight put the lower left corner of
-the placed outline on every point of a 25 um grid laid over the array. A copy
-mirrored east to west is moved a further 0.642 um east (Orientation).
+the placed outline on every point of a 25 um grid laid over the array.
 
 The drop is taken at TT (0.70 V, 25 C), the power corner that both sign-off
 configurations name, with the workload's activity and each SRAM at its
@@ -230,78 +229,15 @@ every allowed placement is within the bar and the excluded list equals the
 placements whose grade drop is over it (Own sign-off checks chapter, Drop at
 bump alignments).
 
-==================================  ===========  ==============  ==============  =======
-placement                           feed points  1,200 MHz       1,000 MHz       allowed
-                                    VDD / VSS    VDD / VSS       VDD / VSS
-==================================  ===========  ==============  ==============  =======
-R0, VDD at (25, 25)                 20 / 20      2.271 / 2.542%  1.901 / 2.128%  yes
-R0, VDD at (25, 25), +25 x          23 / 24      1.891 / 2.190%  1.583 / 1.834%  yes
-R0, VDD at (25, 25), +25 y          26 / 33      1.936 / 2.023%  1.621 / 1.694%  yes
-R0, VDD at (25, 25), +25 x +25 y    32 / 38      2.014 / 1.858%  1.686 / 1.555%  yes
-R0, VSS at (25, 25)                 20 / 20      2.576 / 2.268%  2.157 / 1.898%  yes
-R0, VSS at (25, 25), +25 x          23 / 24      2.285 / 1.883%  1.913 / 1.576%  yes
-R0, VSS at (25, 25), +25 y          34 / 27      2.063 / 1.907%  1.727 / 1.597%  yes
-R0, VSS at (25, 25), +25 x +25 y    37 / 34      1.861 / 1.974%  1.558 / 1.652%  yes
-MX, VDD at (25, 25)                 20 / 20      2.895 / 2.375%  2.424 / 1.988%  no
-MX, VDD at (25, 25), +25 x          23 / 24      2.511 / 2.009%  2.102 / 1.682%  yes
-MX, VDD at (25, 25), +25 y          26 / 33      2.077 / 1.973%  1.739 / 1.652%  yes
-MX, VDD at (25, 25), +25 x +25 y    32 / 38      1.996 / 1.664%  1.671 / 1.393%  yes
-MX, VSS at (25, 25)                 20 / 20      2.415 / 2.758%  2.022 / 2.309%  no
-MX, VSS at (25, 25), +25 x          23 / 24      2.076 / 2.349%  1.737 / 1.966%  yes
-MX, VSS at (25, 25), +25 y          34 / 27      2.011 / 2.024%  1.684 / 1.695%  yes
-MX, VSS at (25, 25), +25 x +25 y    37 / 34      1.678 / 1.909%  1.405 / 1.598%  yes
-MY, VDD at (25, 25)                 22 / 23      1.908 / 2.218%  1.597 / 1.856%  yes
-MY, VDD at (25, 25), +25 x          21 / 21      2.251 / 2.534%  1.884 / 2.122%  yes
-MY, VDD at (25, 25), +25 y          30 / 36      2.087 / 1.906%  1.747 / 1.596%  yes
-MY, VDD at (25, 25), +25 x +25 y    28 / 35      1.894 / 1.981%  1.586 / 1.658%  yes
-MY, VSS at (25, 25)                 22 / 23      2.358 / 1.945%  1.974 / 1.628%  yes
-MY, VSS at (25, 25), +25 x          21 / 21      2.530 / 2.195%  2.119 / 1.837%  yes
-MY, VSS at (25, 25), +25 y          36 / 33      1.898 / 2.016%  1.588 / 1.687%  yes
-MY, VSS at (25, 25), +25 x +25 y    35 / 28      2.026 / 1.877%  1.696 / 1.572%  yes
-R180, VDD at (25, 25)               22 / 23      2.601 / 2.076%  2.178 / 1.738%  yes
-R180, VDD at (25, 25), +25 x        21 / 21      2.829 / 2.297%  2.369 / 1.923%  no
-R180, VDD at (25, 25), +25 y        30 / 36      2.049 / 1.710%  1.716 / 1.431%  yes
-R180, VDD at (25, 25), +25 x +25 y  28 / 35      2.051 / 1.921%  1.717 / 1.608%  yes
-R180, VSS at (25, 25)               22 / 23      2.088 / 2.369%  1.747 / 1.983%  yes
-R180, VSS at (25, 25), +25 x        21 / 21      2.401 / 2.749%  2.010 / 2.301%  no
-R180, VSS at (25, 25), +25 y        36 / 33      1.701 / 1.940%  1.424 / 1.624%  yes
-R180, VSS at (25, 25), +25 x +25 y  35 / 28      1.990 / 2.030%  1.666 / 1.700%  yes
-==================================  ===========  ==============  ==============  =======
-
-The figures of the 28 allowed placements are those of ``make ir-phases`` on
-the release 3.1 layout in run release-3.1-clean, and they equal those of the
-release 3.0 layout to the last digit. The four placements that are not
-allowed were run on the release 3.0 layout in run drop-3.0 (run record Drop
-at every placement) and on the release 3.1 layout in run drop31-excluded (run
-record Release checks for 4.0), with the same figures. Every placement is within 3% at both speeds. The worst is MX with VDD at (25, 25), 2.895% (20.3 mV) at
-the supply pins of u_inbuf0, and next come R180 with VDD at (25, 25) and the
-array moved 25 um east, 2.829% there, and the same two placements at the other
-phase, 2.758% and 2.749% on VSS. These four are the placements that are not
-allowed, and every other is at most 2.601% (R180 with VDD at (25, 25)) at the
-grade. The worst point of every run lies at the supply pins of an SRAM, except
-on VSS in MY with VSS at (25, 25), +25 y, where it is a clock buffer at
-(57.672, 11.88) um (14.1 mV at the grade). The first row is sign-off's own
-drop, 15.9 mV on VDD at u_rec_dct and 17.8 mV on VSS at u_inbuf0.
-
-In MX and R180 the macro row lies along the north edge of the placed copy,
-so the bump rows fall at y 34.35 and 84.35 um of the block instead of 25 and
-75 um. In the four placements a bump column lies near x 25 um of the block,
-and the bump of u_inbuf0's column is the one at y 84.35 um, 63 um north of
-its supply pins, and of the net whose drop is worst. Current runs north to
-south on the M9 straps alone, because M8 runs east to west and M3 to M7 carry
-no supply, and in MX 15 to 18 mV of the 20.3 mV lie on M9 between that bump
-and the SRAM. At the other offsets a bump row lies at y 9.35 um, over the
-SRAMs, or a bump of that net lands on the west edge at y 34.35 um, 13 um
-north of u_inbuf0's supply pins. No strap can be widened or added on M8 or
-M9 over the input buffers without a new M9 pattern, because the 0.66 um M9
-straps stand at the 0.5 um spacing of wide metal and M8 is widened between
-its stacks to within 40 nm of its neighbours. The 3.1 stepping keeps the
-grid of release 3.0, so the allowed placements were narrowed instead.
+At R0 with VDD at (25, 25), the placement of ``signoff/txd_bumps.toml``,
+sign-off's own drop at the grade in run release-4.0-main is 2.222% (15.6 mV
+at the supply pins of u_rec_dct) on VDD and 2.532% (17.7 mV at u_inbuf0) on
+VSS.
 
 Placements between the points of the grid were not run. With both copies on
 the grid the origins differ by a multiple of 25 um in x and in y, and every
-such step gives each copy one of the placements of the table, so the drop
-sets no other limit on the step.
+such step gives each copy one of the placements of ``make ir-phases``, so the
+drop sets no other limit on the step.
 
 Clocks
 ------
@@ -309,8 +245,8 @@ Clocks
 ==========  ==========  ===========================  =================  ===============================
 clock       pin         functional                   scan shift         pin load, SS / FF
 ==========  ==========  ===========================  =================  ===============================
-clk         clk         833 ps (bin 1,000 ps)        10 ns              2.479 / 2.936 fF
-axi_clk     axi_clk     1,666 ps (bin 2,000 ps),     10 ns, the same    0.863 / 0.941 fF
+clk         clk         833 ps (bin 1,000 ps)        10 ns              2.444 / 2.901 fF
+axi_clk     axi_clk     1,666 ps (bin 2,000 ps),     10 ns, the same    0.736 / 0.814 fF
                         clk divided by 2             edges as clk
 ==========  ==========  ===========================  =================  ===============================
 
@@ -326,13 +262,12 @@ skew itself. In scan shift both pins carry the 100 MHz test clock with the
 same edges.
 
 Each clock pin drives one buffer placed beside it, which drives the wire to
-its tree's root: a BUFx12f on clk, and on axi_clk two BUFx4 delay cells ahead
-of a BUFx10. The pin loads are those of ``views/txd_ss.lib`` and
-``views/txd_ff.lib``, of which 0.221 fF on clk and 0.338 fF on axi_clk are
-wire. The clk pin loads its driver about 2.9 times as much as the axi_clk pin
-at SS and 3.1 times at FF, so equal drivers do not give equal arrival (the
-model check's top shows it), and the chip's clock tree must balance the two
-pins.
+its tree's root: a BUFx12f on clk, and on axi_clk a BUFx4 delay cell ahead of
+a BUFx8. The pin loads are those of ``views/txd_ss.lib`` and
+``views/txd_ff.lib``, of which 0.186 fF on clk and 0.211 fF on axi_clk are
+wire. The clk pin loads its driver about 3.3 times as much as the axi_clk pin
+at SS and 3.6 times at FF, so equal drivers do not give equal arrival, and
+the chip's clock tree must balance the two pins.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -343,28 +278,30 @@ arrival as the pin attribute ``register_insertion_mean``, and on clk the
 arrivals at the seven SRAM clock pins as ``macro_insertion_min``,
 ``macro_insertion_mean`` and ``macro_insertion_max``. All are taken from an
 ideal edge at the pin without derate, so chip timing applies its own derates.
-The figures are the rising values at zero transition in ``views/txd_ss.lib``
-and ``views/txd_ff.lib`` of run release-3.0-main, and the shift models give
-the same. Each 10 ps of transition at the pin adds about 3 ps at SS and 2 ps
-at FF over the first 20 ps.
+The figures are the values at zero transition in ``views/txd_ss.lib`` and
+``views/txd_ff.lib`` of run release-4.0-main, and the shift models give the
+same.
 
 ======  ==========  ==========  ====================  =====================
 corner  clock       registers   registers, min /      SRAMs, min / mean /
                                 mean / max            max
 ======  ==========  ==========  ====================  =====================
-SS      clk         5,838       191.08 / 203.25 /     198.25 / 206.29 /
-                                214.70 ps             214.01 ps
-SS      axi_clk     889         201.12 / 211.94 /
-                                220.60 ps
-FF      clk         5,838       109.88 / 118.40 /     116.15 / 120.18 /
-                                128.27 ps             124.17 ps
-FF      axi_clk     889         116.29 / 121.04 /
-                                131.16 ps
+SS      clk         5,839       175.25 / 186.37 /     186.45 / 192.18 /
+                                202.15 ps             199.02 ps
+SS      axi_clk     889         184.52 / 195.95 /
+                                207.32 ps
+FF      clk         5,839       102.70 / 110.53 /     110.04 / 113.58 /
+                                120.48 ps             117.37 ps
+FF      axi_clk     889         109.02 / 115.98 /
+                                122.96 ps
 ======  ==========  ==========  ====================  =====================
 
 With the constraints' driver (BUFx4_ASAP7_75t_R) on each pin, the sign-off
-command of run release-3.0-main gives mean arrivals of 214.2 ps on clk and
-216.7 ps on axi_clk at SS, and 123.6 ps and 123.3 ps at FF.
+command of run release-4.0-main gives mean arrivals of 197.6 ps on clk and
+201.8 ps on axi_clk at SS, and 115.9 ps and 118.9 ps at FF, the same in both
+modes. Its figures ``clock_skew_ns`` and ``port_skew_ns`` are 17.8 ps and
+7.5 ps. The port skew is the largest offset of a port register's clock from
+the mean arrival, and its bar is 41.65 ps, 5% of the period.
 
 Clock pin skew
 ~~~~~~~~~~~~~~
@@ -377,39 +314,9 @@ margin). Pin skew is the arrival difference at the two pins, with the
 constraints' driver on each. The paths inside the block, between registers,
 SRAMs and clock gates, are the chip's margin, because the models hide them.
 The paths from and to ports are in the models, and chip timing checks them
-with its own clocks. The shift mode gives the functional figures inside the
-block, and at FF also with the ports.
-
-======  ==========  =============  ===========================================  ===================
-corner  late clock  inside,        path that fails 0.1 ps above the largest     with ports,
-                    largest pass   pass, inside                                 largest pass
-======  ==========  =============  ===========================================  ===================
-SS      axi_clk     97.8 ps        hold, u_select.count_idtx[5] to              76.8 ps func,
-                                   u_regs.read_data[5]                          97.8 ps shift
-SS      clk         121.2 ps       setup (func), u_rst_sync_core.sync_stage3    121.2 ps func,
-                                   to u_regs.read_data[12]                      144.5 ps shift
-FF      axi_clk     40.2 ps        hold, u_select.count_idtx[5] to              40.2 ps
-                                   u_regs.read_data[5]
-FF      clk         61.1 ps        hold, u_regs.count_clear[1] to               61.1 ps
-                                   u_select.count_idtx[13]
-======  ==========  =============  ===========================================  ===================
-
-The figures are those of ``make clock-margin`` in run release-3.0-main, the
-smaller of the two modes where they differ. Up to the 10 ps of the constraints
-the block keeps its signed-off slack. Beyond them the first path between the
-clocks fails above 40.2 ps with axi_clk late and above 61.1 ps with clk late,
-both hold paths at FF in both modes. Counting the port paths gives the same
-limits, because the flow keeps 25 ps of hold margin on the scan inputs (Clock
-tree chapter, Repair margins). At SS with the ports the first failure with
-axi_clk late is the setup path from ``u_rst_sync_axi.sync_stage3`` to in_ready
-in the functional mode. With clk late at SS the functional mode fails first on
-the setup path from the core reset synchronizer to the register file, and the
-shift mode on the hold path of the FF row at 144.5 ps.
-
-The bin (``make clock-margin-bin``, clk at 1000 ps, run checks31-bin on the
-layout of release 3.0) has the same figures at FF. At SS its setup paths gain
-167 ps and hold binds there too, at 97.8 ps with axi_clk late and 144.5 ps
-with clk late, inside the block and with the ports.
+with its own clocks. ``make release`` holds the margin to at least 10 ps at
+the grade (``clock-margin``) and at the bin (``clock-margin-bin``), inside
+the block and with the ports, with either pin late.
 
 Resets and start-up
 -------------------
@@ -504,9 +411,6 @@ block's internal paths into and out of its SRAMs, which the models hide, are
 timed on the kit's typical-only SRAM views with a 10% derate, so the block's
 slack on them is an estimate.
 
-The model check of run release-3.0-main held every one of the 790 boundary
-ports within its bounds, and the Hand-off views chapter gives its results.
-
 Scan
 ----
 
@@ -542,38 +446,34 @@ chain  clock     flops  polarity       spare  clock gates (flops on the root)
 =====  ========  =====  =============  =====  ==================================
 0      axi_clk   886    non-inverting  16     register file, three rate tables,
                                               root (24)
-1      clk       833    inverting      4      input, IDTX, root (165)
-2      clk       834    non-inverting  8      input, DCT_DCT, IDTX, WHT, root
-                                              (11)
-3      clk       833    inverting      6      input, DCT_DCT, IDTX, WHT, root
-                                              (13)
-4      clk       834    non-inverting  8      all six unit gates on clk, root
-                                              (12)
-5      clk       833    inverting      6      all six unit gates on clk, root
-                                              (6)
-6      clk       834    non-inverting  8      DCT_DCT, select, output, root (9)
-7      clk       834    non-inverting  4      select, output, root (4)
+1      clk       833    inverting      6      input, DCT_DCT, IDTX, root (176)
+2      clk       834    non-inverting  4      input, DCT_DCT, IDTX, root (4)
+3      clk       834    non-inverting  8      input, DCT_DCT, IDTX, root (8)
+4      clk       833    inverting      10     input, DCT_DCT, IDTX, WHT, output,
+                                              root (15)
+5      clk       834    non-inverting  4      all six unit gates on clk, root
+                                              (4)
+6      clk       834    non-inverting  6      input, DCT_DCT, select, output,
+                                              root (8)
+7      clk       834    non-inverting  6      select, output, root (6)
 =====  ========  =====  =============  =====  ==================================
 
-The figures are those of ``views/txd_scan.txt`` and the final netlist of run
-release-3.0-main. The chains hold 6,721 flops and their lengths lie within
-6.0% of each other. No chain crosses between clocks, and there are no lock-up
-latches. The root flops of each chain include its spare flops. scan_in[0] and
-scan_out[0] are timed against axi_clk in the shift models, the other scan pins
-against clk.
+The figures are those of ``views/txd_scan.txt`` and ``views/txd_scan.def``
+of run release-4.0-main. The chains hold 6,722 flops and their lengths lie
+within 6.0% of each other. No chain crosses between clocks, and there are no
+lock-up latches. The root flops of each chain include its spare flops.
+scan_in[0] and scan_out[0] are timed against axi_clk in the shift models, the
+other scan pins against clk.
 
 Chaining the two copies
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 When scan_out[k] of one copy drives scan_in[k] of the other, the chip has
-eight chains of 1,666 to 1,772 flops, and each of them is non-inverting, since
-the two halves of a chain have the same polarity. Chain 0 then runs from
+eight chains of 1,666 to 1,772 flops. Each joined chain is non-inverting,
+because its two halves have the same polarity. Chain 0 then runs from
 axi_clk flops to axi_clk flops, the others from clk to clk. The link is timed
-by the shift models. In the model check of run release-3.0-main, with the pins
-joined directly and without lock-up latches, the links had at least 9,412.2 ps
-of setup slack at SS and 316.9 ps (SS) and 150.2 ps (FF) of hold slack, and
-their models agreed with flat timing within 0.49 ps. The chip must time the
-links with the skew of its test clock between the two copies.
+by the shift models. The chip must time the links with the skew of its test
+clock between the two copies.
 
 Leaving scan
 ~~~~~~~~~~~~
@@ -591,7 +491,7 @@ Power
 -----
 
 Power of one copy at TT (0.70 V, 25 C) with clk at 833 ps, from
-``views/txd_power.rpt`` of run release-3.0-main. The sustained window paces
+``views/txd_power.rpt`` of run release-4.0-main. The sustained window paces
 one block every 8 cycles over the 12 contexts, and the idle window has no
 blocks (Hand-off views chapter, Power report). The last column is sign-off's
 average over the whole workload run, which adds 3.6 mW to each SRAM.
@@ -599,38 +499,24 @@ average over the whole workload run, which adds 3.6 mW to each SRAM.
 ==========================  ============  ============  ============
 part                        sustained     idle          sign-off
 ==========================  ============  ============  ============
-SRAMs (7)                   16.731 mW     0.902 mW      37.655 mW
-clock network (303 cells)   4.356 mW      0.471 mW      3.561 mW
-of which clock nets         2.892 mW      0.258 mW
-registers (6,739)           9.473 mW      0.313 mW      7.768 mW
-other logic (32,337)        5.573 mW      0.022 mW      4.355 mW
-standard cells (39,379)     19.402 mW     0.806 mW      15.684 mW
-total                       36.133 mW     1.708 mW      53.339 mW
+SRAMs (7)                   16.731 mW     0.902 mW      37.635 mW
+clock network (295 cells)   4.210 mW      0.513 mW      3.451 mW
+of which clock nets         2.837 mW      0.270 mW
+registers (6,740)           9.477 mW      0.314 mW      7.770 mW
+other logic (32,057)        5.614 mW      0.023 mW      4.384 mW
+standard cells (39,092)     19.301 mW     0.850 mW      15.605 mW
+total                       36.032 mW     1.752 mW      53.240 mW
 ==========================  ============  ============  ============
 
-Idle standard-cell power is 4.2% of the sustained figure and idle power of
-the whole block 4.7%, against the block's limit of 15% on each. Of the
-1.708 mW of an idle copy, 0.902 mW is SRAM leakage, because each SRAM sits
+Idle standard-cell power is 4.4% of the sustained figure and idle power of
+the whole block 4.9%, against the block's limit of 15% on each. Of the
+1.752 mW of an idle copy, 0.902 mW is SRAM leakage, because each SRAM sits
 behind its own clock gate, opened by its chip enable in the cycle of an
 access, and its clock pin does not toggle in the idle window. The view gives
 the power of each SRAM. The registers include the 60 spare flops, which run
 on the free-running clocks, and the 12 spare clock gates, which drive no
 load. The SRAM figures rest on the kit's typical-only SRAM Liberty and are
 estimates.
-
-The bin has no power view of its own. The same report made with the bin's
-design file, clk at 1 ns, on the same layout (run release-3.0-main) gives:
-
-==========================  ============  ============  ============
-1,000 MHz bin               sustained     idle          sign-off
-==========================  ============  ============  ============
-SRAMs (7)                   14.098 mW     0.902 mW      31.538 mW
-standard cells (39,379)     16.172 mW     0.677 mW      13.086 mW
-total                       30.269 mW     1.579 mW      44.624 mW
-==========================  ============  ============  ============
-
-The idle ratios are 4.2% for the standard cells and 5.2% for the whole
-block. Sign-off's figure of the bin adds 3 mW to each SRAM.
 
 The static drop is given under Bump alignment. It was computed at TT with
 each SRAM at its Liberty power and the 3.6 mW of the grade's limits (3 mW at
@@ -640,86 +526,101 @@ Spare cells and metal-only changes
 ----------------------------------
 
 The base layers carry 616 spare cells: 30 groups near the cells of each
-unit, with spare flops on the free-running clocks, spare clock gates and one
-reset inverter for each clock domain (Floorplan chapter, Spare cells).
-Release 3.0 has used no spare. Each bit of the version byte has its own TIEHI
-and TIELO beside a buffer whose input sits on the net of the tie that gives
-the bit's value (Interface chapter, Register interface), so a later stepping
-flips a bit by one short pin move on M2 and M3. ``make trial`` flips all
-eight bits (0x30 to 0xCF) on the routed layout by metal alone and signs the
-result off against the base (Own sign-off checks chapter, Metal-only
-stepping). Such a trial is a record and no release.
+unit, with spare flops on the free-running clocks, a spare clock gate for
+each unit and each clock pin, and one reset inverter for each clock domain
+(Floorplan chapter, Spare cells). Release 4.0 has used no spare, so every
+cell below is left for a later stepping. The counts are those of the
+placement's list, ``build/txd/place/spares.txt``, of run release-4.0-main.
+
+============  ========  ======  ====  ====  ====  ====  ====  =====  =====  =====  ====
+unit          clock     groups  NAND  NOR   INV   BUF   AO22  flops  reset  clock  tie
+                                                                     gates  gates
+============  ========  ======  ====  ====  ====  ====  ====  =====  =====  =====  ====
+u_input       clk       3       12    12    9     6     3     6      6      1      6
+u_dct         clk       7       28    28    21    14    7     14     14     1      14
+u_idtx        clk       4       16    16    12    8     4     8      8      1      8
+u_wht         clk       2       8     8     6     4     2     4      4      1      4
+u_select      clk       3       12    12    9     6     3     6      6      1      6
+u_output      clk       3       12    12    9     6     3     6      6      1      6
+u_regs        axi_clk   2       8     8     6     4     2     4      4      1      4
+u_rate_dct    axi_clk   2       8     8     6     4     2     4      4      1      4
+u_rate_idtx   axi_clk   2       8     8     6     4     2     4      4      1      4
+u_rate_wht    axi_clk   2       8     8     6     4     2     4      4      1      4
+clk pin       clk                                                           1      1
+axi_clk pin   axi_clk                                                       1      1
+total                   30      120   120   90    60    30    60     60     12     62
+============  ========  ======  ====  ====  ====  ====  ====  =====  =====  =====  ====
+
+The two reset inverters, one on each clock, complete the 616.
+
+Each bit of the version byte has its own TIELO and TIEHI beside a buffer
+whose input sits on the net of the tie that gives the bit's value (Interface
+chapter, Register interface). In the final DEF each bit's TIELO, TIEHI and
+buffer abut in one row, in that order from the west, and the eight bits
+stand in six rows between x 123.8 and 136.0 um and y 72.9 and 75.9 um. For
+0x40 the buffer of bit 6 is on its TIEHI and the other seven on their TIELO,
+so a later stepping flips a bit by one short pin move on M2 and M3. A trial
+stepping of the 4.0 layout is a record and no release (run record Trial
+stepping of release 4.0).
 
 Sign-off and open items
 -----------------------
 
-Release 3.0 has 34,294 cells after synthesis (sign-off counts 34,287 without
-the seven SRAMs) and 39,379 placed cells. In run release-3.0-main the whole
-sign-off passed on the layout at the grade (SIGNOFF PASS txd_1200, 30 checks)
-and at the bin (SIGNOFF PASS txd, 30 checks), and each caught the ten planted
-faults of a run without ``--release``. The frozen check does not apply,
-because release 3.0 has new base layers, and neither do antenna and levels.
-The release bars, which plant the eleventh fault, were not part of these
-runs.
+Release 4.0 has 33,987 cells after synthesis (sign-off counts 33,980
+without the seven SRAMs) and 39,092 placed cells. The grade's sign-off in run
+release-4.0-main ran its 34 checks on the 4.0 layout without ``--release``.
+30 passed, frozen, antenna and levels did not apply, and record failed, so
+the verdict was FAIL. The record check compares the recorded figures of
+``runs/signoff.csv`` with the run. It failed on three of its 21 items,
+because the file still held release 3.1's die area (19,126 um2), core area
+(18,285 um2) and wire length (262,175 um) against the 4.0 figures of
+15,968 um2, 15,201 um2 and 276,929 um. Every other recorded figure was
+within its margin. The faults check caught the ten faults planted in a run
+without ``--release``, and the eleventh fault is planted only under the
+release bars, which were not part of this run. The frozen check does not
+apply, because release 4.0 has new base layers.
 
-============================  ======================  ======================
-sign-off figure               1,200 MHz (txd_1200)    1,000 MHz (txd)
-============================  ======================  ======================
-worst setup, func SS          +38.7 ps                +205.7 ps
-worst output setup, func SS   +50.8 ps                +217.8 ps
-worst setup, shift SS         +733.0 ps               +733.0 ps
-worst hold, FF                +10.5 ps                +10.5 ps
-power, workload run           53.339 mW               44.624 mW
-drop at R0, VDD / VSS         2.271 / 2.542%          1.901 / 2.128%
-============================  ======================  ======================
+============================  ==========================================
+sign-off figure               1,200 MHz (txd_1200)
+============================  ==========================================
+worst setup, func SS          +35.4 ps
+worst output setup, func SS   +54.8 ps
+worst setup, shift SS         +749.0 ps
+worst hold, FF                +11.3 ps
+power, workload run           53.240 mW
+drop at R0, VDD / VSS         2.222 / 2.532%
+============================  ==========================================
 
-At both speeds the worst setup path runs from ``u_input.active_row[1][64]``
-to ``u_dct.u_fwd.column_major[0][8]``, the worst output path ends at in_ready,
-and the worst hold path runs from in_desc[0] to ``u_input.cap_desc[0]`` in
-both modes. Hold does not depend on the period, so the two speeds give the
-same hold figures.
-
-Slack by kind of path at 833 ps, from ``make path-kinds`` on the final
-netlist and SPEF of run release-3.0-main (Own sign-off checks chapter, Slack
-by kind of path), in ps:
-
-===========  ========  ========  ========  ========  ========  ========
-mode,        setup                         hold
-corner       register  input     output    register  input     output
-===========  ========  ========  ========  ========  ========  ========
-func, SS     +36.8     +41.3     +52.8     +28.0     +49.6     +134.0
-func, TT     +249.4    +141.2    +125.6    +18.8     +25.9     +88.0
-func, FF     +346.3    +188.6    +161.3    +11.3     +11.9     +61.8
-shift, SS    +9,125.4  +733.0    +6,549.6  +28.0     +49.6     +134.0
-shift, TT    +9,412.7  +807.9    +6,683.6  +18.8     +25.9     +88.0
-shift, FF    +9,513.3  +850.0    +6,758.8  +11.3     +11.9     +61.8
-===========  ========  ========  ========  ========  ========  ========
-
-No endpoint fails and no path runs from an input to an output. The worst
-register setup path at SS runs inside the DCT_DCT lane's forward transform
-(``u_dct.u_fwd.coef_even[8]`` to ``u_dct.u_quant.product_high[0][16]``), the
-worst output path to in_ready, and the worst hold paths at FF are a scan link
-in the selector and the input port in_desc[0]. Release 2.0's figures stand in
-the run record Release 2.0 (Slack by kind of path, 1.2 against 2.0).
+The worst setup path at SS runs from ``u_input.active_row[3][65]`` to
+``u_wht.row[0][7]``, the worst output path from ``u_output.rec_data[7]`` to
+rec_data[7], the worst setup path in shift from rst_n to the first stage of
+the core reset synchronizer, and the worst hold path at FF from
+``u_dct.u_dequant.deq[0][1]`` to the scan input of
+``u_dct.u_inv_row.even_now[6]``.
 
 These are open or unchecked:
 
+- The grade's sign-off verdict was FAIL on the record check alone, whose
+  recorded figures were those of release 3.1. No run after the record was
+  brought to 4.0 is described here.
 - No timing of the real chip top with the two copies has been run, and the
   skew between the clk and axi_clk pins is a requirement that the block
   cannot check.
-- Sign-off's drc check ran the deck on 144 of the die's 198 windows in 16
-  draws (the default and seeds 1 to 15), each with no marker beyond the rules
-  that stock blocks also break. The other 54 windows rest on the flow's deck
-  as a stand-in (Own sign-off checks chapter, DRC draws; run record Release
-  3.0, DRC and latch-up). The latch-up rule
-  ACTIVE.LUP.1, run alone over the whole GDS, was clean (Own sign-off checks
-  chapter, Latch-up rule).
-- The RTL comparison is not a full proof. 631 of its 20,657 compare points
+- Sign-off's drc check ran the deck on 36 of the die's 160 windows (the
+  default draw), with no marker beyond the 21 rules that stock blocks also
+  break (67,888 markers). The other 124 windows are left to the stand-in of
+  the flow's deck (Own sign-off checks chapter, DRC draws and Stand-in), which
+  run release-4.0-main did not run. The router's rule check of the final DEF
+  found 0 violations.
+- Run release-4.0-main holds no result of the release checks (the drop at
+  every placement, the latch-up rule, the clock pin margin at both speeds,
+  the gate enables and the SRAM pin hold), of the model check or of the
+  slack by kind of path, and no sign-off under the release bars.
+- The RTL comparison is not a full proof. 633 of its 20,655 compare points
   (the dequantizer's product bits) rest on 20,000 random cycles.
 - LVS and the equivalence proof treat the SRAMs as black boxes.
 - The SRAM views are typical only, so timing, power and drop on the SRAMs
-  are estimates, the hold slack at the SRAM inputs at FF among them, at
-  least +25.1 ps (u_rec_dct, ``make macro-hold`` of run release-3.0-main).
+  are estimates.
 - The kit defines no antenna rules, and the abstract has no antenna data.
 - scan_en has no arc in either model, so its switch between shift and
   capture is untimed at the block's pins, and the sequence for leaving scan
@@ -738,5 +639,4 @@ These are open or unchecked:
 - Two mutants survive, the same two that were shown to change no output
   (Verification chapter, Mutants).
 - The synthesized size is about a fifth below the planned 43,500 logic
-  cells (Plan, Size), and the outline is the one sized from the synthesis
-  of the frozen RTL.
+  cells (Plan, Size).
