@@ -40,7 +40,7 @@ file                      contents                                              
 ``check.rpt``             the read-back checks below                              ``flow/views_check.tcl``, ``flow/views_gds.py``
 ========================  ======================================================  ==========================================
 
-The abstract measures 174.906 x 109.350 um and has 403 signal pins, on M4 and
+The abstract measures 159.84 x 99.9 um and has 403 signal pins, on M4 and
 M5 at the edges that the plan assigns. Because every metal layer (M1 to M9) is
 blocked over the macro, the top routes no wire across it and joins its supply
 on the M9 straps only. The blockage of each pin's layer is cut back by the
@@ -109,7 +109,7 @@ are ignored, since the registers sit at word addresses. No combinational path
 crosses the block, so every output is timed from a clock edge. in_ready has
 arcs from both clocks, because RUN and a held rate-table write in the register
 file act on it in the same cycle (Interface chapter). The figures are those of
-run release-3.0-main.
+run release-4.0-main.
 
 Constraints
 -----------
@@ -138,8 +138,8 @@ view                            bin                        reason
 ``txd_ss.lib``, ``txd_ff.lib``  shared                     every arc is a delay or constraint of the
                                                            layout at the corner, timed from the clock
                                                            pins, and none depends on the period; the
-                                                           minimum periods of the models (clk 796.3 ps,
-                                                           axi_clk 875.7 ps at SS) are the block's own
+                                                           minimum periods of the models (clk 798.0 ps,
+                                                           axi_clk 885.5 ps at SS) are the block's own
                                                            and lie under both grades
 ``txd_shift_ss.lib``,           shared                     shift runs both clocks at 100 MHz in either
 ``txd_shift_ff.lib``,                                      part
@@ -194,16 +194,16 @@ Read-back checks
 six sessions: the functional mode at SS, and the shift mode at SS and at FF
 with that corner's shift model, each once in OpenROAD (``openroad``) and once
 in the layout tool. OpenROAD alone reads back the abstract and the functional
-models. The figures are those of run release-3.0-main.
+models. The figures are those of run release-4.0-main.
 
 ========================  ===========================================================  ==========================
 view                      check                                                        result
 ========================  ===========================================================  ==========================
-``txd.gds``               KLayout reads it, one top cell ``txd``, no shape outside     pass, 303 cells, 44 layers
+``txd.gds``               KLayout reads it, one top cell ``txd``, no shape outside     pass, 320 cells, 44 layers
                           the abstract's size
 ``txd.lef``               size equals the final DEF's die, signal pins equal the       pass, 403 pins
                           netlist's ports in name and direction, VDD and VSS present
-``txd.lef``               no shape outside the outline, no signal pin under a          pass, 0 of 1,244 shapes
+``txd.lef``               no shape outside the outline, no signal pin under a          pass, 0 of 1,232 shapes
                           blockage of its layer or away from the edge, clock ports     outside, 0 pins covered,
                           USE CLOCK                                                    clk and axi_clk CLOCK
 ``txd_ss.lib``,           pins equal the netlist's ports in name and direction,        pass, 782 arcs each
@@ -212,26 +212,27 @@ view                      check                                                 
 ``txd_shift_ff.lib``      every scan_out clock-to-output arcs, from the clock that     scan_in[0] and scan_out[0]
                           times that port on the netlist at 100 MHz                    on axi_clk, the others on
                                                                                        clk
-``txd.v``                 links against the kit's libraries of the corner and the      pass, 39,386 instances
+``txd.v``                 links against the kit's libraries of the corner and the      pass, 39,099 instances
                           SRAM views
-``txd.spef``              every driver without parasitics is on a net without a        pass, 479 unannotated, none
+``txd.spef``              every driver without parasitics is on a net without a        pass, 476 unannotated, none
                           load, and none is partly annotated                           loaded
-``txd.spef``,             on ``txd.v`` at SS: every register clock pin reached by a    pass, 6,734 clocked,
-``txd_func.sdc``          clock edge that triggers it, setup and hold WNS within       +23.9 ps and +27.9 ps
-                          0.5 ps of the layout's own with the source SDC, the same     against +23.9 ps and
-                          unconstrained endpoints and unannotated drivers, both        +27.9 ps
+``txd.spef``,             on ``txd.v`` at SS: every register clock pin reached by a    pass, 6,735 clocked,
+``txd_func.sdc``          clock edge that triggers it, setup and hold WNS within       +35.0 ps and +24.6 ps
+                          0.5 ps of the layout's own with the source SDC, the same     against +35.0 ps and
+                          unconstrained endpoints and unannotated drivers, both        +24.6 ps
                           slacks met
-``txd_shift.sdc``         the same in shift mode at SS, and at FF without the          pass, SS +732.8 ps and
-                          comparison of slack                                          +27.9 ps, FF +849.9 ps and
-                                                                                       +11.3 ps
+``txd_shift.sdc``         the same in shift mode at SS, and at FF without the          pass, SS +751.1 ps and
+                          comparison of slack                                          +24.6 ps, FF +859.1 ps and
+                                                                                       +11.6 ps
 ========================  ===========================================================  ==========================
 
 Both readers check the clocks, the parasitics and the constraints as the table
 gives, but only the layout tool's worst slacks at SS are held to the layout's,
-whose figures are taken at SS. OpenROAD's (+36.8 ps setup and +27.9 ps hold in
-the functional mode at SS) must only be met, because OpenSTA in ``openroad``
-times an output delay from the late clock arrival at its reference pin, where
-the layout tool takes the early one.
+whose figures are taken at SS. OpenROAD's must only be met, because OpenSTA
+in ``openroad`` times an output delay from the late clock arrival at its
+reference pin, where the layout tool takes the early one. In the functional
+mode at SS both readers gave +35.0 ps of setup and +24.6 ps of hold slack on
+the 4.0 layout.
 
 The kit's clock gate (ICGx2 in this block) has an unconditional arc from CLK
 to GCLK, which carries the rising edge, and a falling arc under the condition
@@ -243,29 +244,29 @@ sequential Liberty files without that condition, which the check writes to
 ``build/txd/views/open_libs/``. The sign-off command's own timing reaches
 these registers in shift. Every session fails on a register clock pin that
 no clock reaches in the sense that triggers it. The shift mode at FF in
-OpenROAD gave, in run release-3.0-main:
+OpenROAD gave, in run release-4.0-main:
 
 .. code-block:: text
 
    views: OpenSTA reads 3 libraries from copies, 30 clock gate arcs without the condition ENA + SE
-   views: txd_shift.sdc at FF: 6734 register clock pins, 0 without a clock
-   views: txd_shift.sdc and txd.spef on txd.v at FF: setup_wns_ps 850.0, layout at SS 732.8, not compared
-   views: txd_shift.sdc and txd.spef on txd.v at FF: hold_wns_ps 11.3, layout at SS 27.9, not compared
+   views: txd_shift.sdc at FF: 6735 register clock pins, 0 without a clock
+   views: txd_shift.sdc and txd.spef on txd.v at FF: setup_wns_ps 859.1, layout at SS 751.1, not compared
+   views: txd_shift.sdc and txd.spef on txd.v at FF: hold_wns_ps 11.6, layout at SS 24.6, not compared
    views: txd_shift.sdc: setup and hold met at FF
    views: shift checks at FF by the open reader passed
 
 Note that the sign-off command and the layout tool also read an output budget
 given with ``-reference_pin`` differently. At SS in the functional mode the
-sign-off command of run release-3.0-main gives +50.8 ps on its worst output
-path, from ``u_input.beat_row[1]`` to in_ready. The layout tool's read-back
-gives +23.9 ps as the worst setup slack of the whole block and names no path,
-so its slack on this path cannot be read from the views' logs. Both readings
-are met.
+sign-off command of run release-4.0-main gives +54.8 ps on its worst output
+path, from ``u_output.rec_data[7]`` to rec_data[7]. The layout tool's
+read-back gives +35.0 ps as the worst setup slack of the whole block and names
+no path, so its slack on this path cannot be read from the views' logs. Both
+readings are met.
 
-The 479 drivers without parasitics are 432 open outputs of the spare gates and
-spare clock gates (Floorplan chapter, Spare cells), 39 unused outputs of full
-adders (33 CON and 6 SN of FAx1) and the 8 version tie cells that their bits
-do not use, counted on the final netlist of run release-3.0-main. In the final
+The 476 drivers without parasitics are 432 open outputs of the spare gates and
+spare clock gates (Floorplan chapter, Spare cells), 36 unused outputs of full
+adders (31 CON and 5 SN of FAx1) and the 8 version tie cells that their bits
+do not use, counted on the final netlist of run release-4.0-main. In the final
 DEF each of these outputs is on no net, or on a net of that pin alone without
 wire, so extraction writes no ``*D_NET`` for it. Every net of the final DEF
 that connects two or more pins has a ``*D_NET`` in ``txd.spef``. The read-back
@@ -306,16 +307,16 @@ idle       +test=idle      385.7 to 1219.7    no block, rate tables as above
 =========  ==============  =================  ==============================================
 
 Every run takes the version byte and the clock period of the design file
-(``+version=30``, clk at 0.833 ns), and the windows are those of run
-release-3.0-main. The SRAMs are the seven macros. Each is counted from its
+(``+version=40``, clk at 0.833 ns), and the windows are those of run
+release-4.0-main. The SRAMs are the seven macros. Each is counted from its
 Liberty: the energy of every toggle of its pins in the dump, and its leakage,
 with the switching power of its output nets from the layout tool. The layout
 tool's own figure for each SRAM agrees with this count on the pins that it
 charges, but it charges nothing at the address and data pins, which the
 Liberty gives 0.013 pJ a toggle (1.238 mW in the sustained window, included
 here). The clock network contains every cell whose output is a clock, which
-are the 286 clock tree buffers (with the two input buffers and the two delay
-cells) and the 17 clock gates in use. The 12 spare clock gates drive no load
+are the 278 clock tree buffers (with the two input buffers and the delay cell
+on axi_clk) and the 17 clock gates in use. The 12 spare clock gates drive no load
 and count with the registers, as in the layout tool's own groups. Its
 switching power is that of the clock nets, whose load includes the clock pins
 of registers and SRAMs, while the internal power at a register's clock pin
@@ -448,11 +449,10 @@ scan_mode held at 0 in func and at 1 in shift by case analysis, and no hold
 check from the registers that drive rst_n and axi_rst_n. The 10 ps of skew
 that the integration notes allow between the clk and axi_clk pins of a copy is
 added to the uncertainty of every path between the two clocks (40 ps setup, 18
-ps hold), as in the block's own constraints. The top's drivers bring each
-copy's clk pin later than its axi_clk pin by 7.6 ps at SS and 3.6 ps at FF in
-func, and by 0.9 ps and 0.5 ps in shift (Results), so the flat
-runs time the paths inside the copies with that skew and the allowance on top
-of it.
+ps hold), as in the block's own constraints. The clk pin loads its driver
+more than the axi_clk pin, so the top's drivers bring each copy's clk pin a
+few picoseconds later than its axi_clk pin, and the flat runs time the paths
+inside the copies with that skew and the allowance on top of it.
 
 Method
 ~~~~~~
@@ -496,26 +496,8 @@ On a failing port it prints a ``MISMATCH`` line and ends with
 Bounds
 ~~~~~~
 
-The bounds were set from the spread measured on the layout where the check was
-set up (below). The figures below are the model's slack minus the flat slack
-on the views of the present layout, in ps, over both modes (Results).
-
-=========================  ================  ================
-ports and check            SS                FF
-=========================  ================  ================
-inputs, setup              -0.41 to +0.36    -0.39 to +0.06
-inputs, hold               -0.37 to +0.26    -0.10 to +0.24
-outputs, setup             -0.71 to -0.02    -0.39 to -0.04
-outputs, hold              -0.19 to +0.02    -0.07 to +0.08
-scan links, setup          -0.24 to +0.44    -0.09 to +0.21
-scan links, hold           -0.49 to -0.12    -0.35 to -0.16
-=========================  ================  ================
-
-The largest difference is 0.71 ps pessimistic, on output setup at SS
-(ec_data[52] of ``u_a`` in func, ec_data[62] in shift). At FF the largest is
-0.39 ps pessimistic, on output setup (ec_first) and input setup
-(scan_in[2]). The largest optimism is 0.44 ps, on the setup of the scan link
-into scan_in[0] of ``u_b`` at SS.
+The bounds were set from the spread of model against flat slack measured on
+the layout where the check was set up.
 
 Three things that the model cannot represent account for the spread.
 
@@ -538,8 +520,8 @@ Three things that the model cannot represent account for the spread.
 
 The derates add nothing here. A model arc takes the top's 5% as a whole,
 and flat timing takes 5% on each cell and wire, but 10% on an SRAM. No
-boundary path passes an SRAM, which the output figures confirm. A port fed
-from an SRAM without a register would lie 5% of the SRAM's delay off.
+boundary path passes an SRAM. A port fed from an SRAM without a register
+would lie 5% of the SRAM's delay off.
 
 The bounds follow from these causes. Optimism hides a miss at the top, and
 only the lumped wire and the interpolation can make a model optimistic. When
@@ -547,36 +529,8 @@ the bounds were set the optimism was seen to 0.8 ps, and the bound of 2 ps is
 about twice that and a quarter of the hold uncertainty. Pessimism costs
 margin but hides nothing. The bound of 5 ps was the sum of the two
 pessimistic causes at SS then, 3.6 ps on ec_ready and 1.4 ps on the outputs.
-On the present layout the model is at most 0.44 ps optimistic and
-0.71 ps pessimistic. A dropped arc or an arc moved by tens of picoseconds lies
-far outside both bounds.
-
-Results
-~~~~~~~
-
-The figures come from the model check of run release-3.0-main on the views of
-release 3.0, which ended in PASS (``model-check: PASS, every boundary port
-within the bounds``). Slack is in ps, and each run time is one session on
-four threads.
-
-=====  ======  ===============  ===============  ============================  ============
-mode   corner  worst setup,     worst hold,      largest model - flat          run time,
-               model / flat     model / flat                                   model / flat
-=====  ======  ===============  ===============  ============================  ============
-func   SS      354.1 / 354.4    26.9 / 26.9      -0.71, u_a/ec_data[52] setup  0.4 / 1.5 s
-func   FF      582.6 / 582.8    3.1 / 3.0        -0.39, u_a/ec_first setup     0.3 / 1.4 s
-shift  SS      8954.0 / 8953.9  26.9 / 26.9      -0.71, u_a/ec_data[62] setup  0.3 / 1.3 s
-shift  FF      9476.4 / 9476.4  3.1 / 3.0        -0.39, u_a/ec_first setup     0.3 / 1.3 s
-=====  ======  ===============  ===============  ============================  ============
-
-The worst setup port is u_a/scan_in[2] in func at SS (u_a/scan_in[0] at FF)
-and u_a/axi_araddr[2] in shift, and the worst hold port is u_a/ec_data[16].
-The scan links from ``u_a`` to ``u_b`` are given in the Integration notes
-(Chaining the two copies). Flat timing of the whole top, paths inside the
-copies included, gives 34.7 ps of setup slack at SS and 3.0 ps of hold slack
-at FF in func, the latter at a boundary port, into the top's own capturing
-register. Slack on paths through the SRAMs rests on their typical views and is
-an estimate.
+A dropped arc or an arc moved by tens of picoseconds lies far outside both
+bounds.
 
 Damaged models
 ~~~~~~~~~~~~~~
@@ -598,9 +552,8 @@ clock-to-output arcs of one output by 30 ps. The check then printed
 ``pessimistic by 32.69 ps`` for setup and ``optimistic by 28.96 ps`` for hold
 on rec_data[3] of both copies. Both runs ended with ``port checks differ from
 flat timing`` and exit status 2 from make. The whole sign-off of the 1,200 MHz
-grade in run release-3.0-main plants the first of these faults
-(``model_arc_dropped``), and the check failed on it with ``differ from flat
-timing``.
+grade plants the first of these faults (``model_arc_dropped``). In run
+release-4.0-main the check failed on it with ``differ from flat timing``.
 
 Not checked: the minimum period and pulse width arcs, the pin limits of the
 models, and power, which the models do not contain.
