@@ -600,9 +600,8 @@ the core reset synchronizer, and the worst hold path at FF from
 
 These are open or unchecked:
 
-- The grade's sign-off verdict was FAIL on the record check alone, whose
-  recorded figures were those of release 3.1. No run after the record was
-  brought to 4.0 is described here.
+- The grade's sign-off verdict was FAIL on the record check alone, because
+  ``runs/signoff.csv`` still held release 3.1's area and wire length.
 - No timing of the real chip top with the two copies has been run, and the
   skew between the clk and axi_clk pins is a requirement that the block
   cannot check.
