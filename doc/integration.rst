@@ -598,6 +598,19 @@ the core reset synchronizer, and the worst hold path at FF from
 ``u_dct.u_dequant.deq[0][1]`` to the scan input of
 ``u_dct.u_inv_row.even_now[6]``.
 
+The release checks of ``make release`` that have run on the 4.0 layout in
+run release-4.0-main passed (Own sign-off checks chapter, Release checks):
+
+===================  ====================================================================
+make target          result
+===================  ====================================================================
+``gate-enables``     all 27 at least 0 ps at SS, the worst +41.5 ps at D of
+                     ``enable_select``, and at an enable pin +76.6 ps at the gate of
+                     u_lvl_wht
+``macro-hold``       hold at least 0 ps at the inputs of all seven SRAMs at FF, the worst
+                     +28.1 ps at wd_in[25] of u_rec_idtx, an estimate
+===================  ====================================================================
+
 These are open or unchecked:
 
 - The grade's sign-off verdict was FAIL on the record check alone, because
@@ -611,15 +624,15 @@ These are open or unchecked:
   the flow's deck (Own sign-off checks chapter, DRC draws and Stand-in), which
   run release-4.0-main did not run. The router's rule check of the final DEF
   found 0 violations.
-- Run release-4.0-main holds no result of the release checks (the drop at
-  every placement, the latch-up rule, the clock pin margin at both speeds,
-  the gate enables and the SRAM pin hold), of the model check or of the
-  slack by kind of path, and no sign-off under the release bars.
+- Run release-4.0-main holds no result of the other release checks (the
+  drop at every placement, the latch-up rule and the clock pin margin at
+  both speeds), of the model check or of the slack by kind of path, and no
+  sign-off under the release bars.
 - The RTL comparison is not a full proof. 633 of its 20,655 compare points
   (the dequantizer's product bits) rest on 20,000 random cycles.
 - LVS and the equivalence proof treat the SRAMs as black boxes.
 - The SRAM views are typical only, so timing, power and drop on the SRAMs
-  are estimates.
+  are estimates, the hold slack at the SRAM inputs at FF among them.
 - The kit defines no antenna rules, and the abstract has no antenna data.
 - scan_en has no arc in either model, so its switch between shift and
   capture is untimed at the block's pins, and the sequence for leaving scan
