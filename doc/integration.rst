@@ -13,7 +13,7 @@ bin is the same layout with clk at 1,000 ps and axi_clk at 2,000 ps
 Every figure in this chapter is of that layout and of the views built from
 it, and each names its run. Run release-4.0-main built the layout, its views
 and reports from the release candidate, and ran the whole sign-off of the
-grade on it. Earlier releases are described in their run records.
+grade and of the bin on it. Earlier releases are described in their run records.
 
 ========================================================  ===============================================
 view                                                      used at the chip for
@@ -232,7 +232,7 @@ bump alignments).
 At R0 with VDD at (25, 25), the placement of ``signoff/txd_bumps.toml``,
 sign-off's own drop at the grade in run release-4.0-main is 2.222% (15.6 mV
 at the supply pins of u_rec_dct) on VDD and 2.532% (17.7 mV at u_inbuf0) on
-VSS.
+VSS, and at the bin 1.859% and 2.120% at the same pins.
 
 Placements between the points of the grid were not run. With both copies on
 the grid the origins differ by a multiple of 25 um in x and in y, and every
@@ -518,6 +518,10 @@ on the free-running clocks, and the 12 spare clock gates, which drive no
 load. The SRAM figures rest on the kit's typical-only SRAM Liberty and are
 estimates.
 
+The bin has no power view of its own. Sign-off's figure for the bin, with
+clk at 1,000 ps and 3 mW added to each SRAM, is 44.541 mW in run
+release-4.0-main.
+
 The static drop is given under Bump alignment. It was computed at TT with
 each SRAM at its Liberty power and the 3.6 mW of the grade's limits (3 mW at
 the bin), and the feed points of each net under Supply as the only sources.
@@ -567,36 +571,48 @@ Sign-off and open items
 -----------------------
 
 Release 4.0 has 33,987 cells after synthesis (sign-off counts 33,980
-without the seven SRAMs) and 39,092 placed cells. The grade's sign-off in run
-release-4.0-main ran its 34 checks on the 4.0 layout without ``--release``.
-30 passed, frozen, antenna and levels did not apply, and record failed, so
-the verdict was FAIL. The record check compares the recorded figures of
-``runs/signoff.csv`` with the run. It failed on three of its 21 items,
-because the file still held release 3.1's die area (19,126 um2), core area
-(18,285 um2) and wire length (262,175 um) against the 4.0 figures of
-15,968 um2, 15,201 um2 and 276,929 um. Every other recorded figure was
-within its margin. The faults check caught the ten faults planted in a run
-without ``--release``, and the eleventh fault is planted only under the
-release bars, which were not part of this run. The frozen check does not
-apply, because release 4.0 has new base layers.
+without the seven SRAMs) and 39,092 placed cells. Run release-4.0-main ran
+the whole sign-off of both configurations on the 4.0 layout, each with its 34
+checks and without ``--release``. Frozen, antenna and levels did not apply in
+either. The frozen check does not apply because release 4.0 has new base
+layers.
 
-============================  ==========================================
-sign-off figure               1,200 MHz (txd_1200)
-============================  ==========================================
-worst setup, func SS          +35.4 ps
-worst output setup, func SS   +54.8 ps
-worst setup, shift SS         +749.0 ps
-worst hold, FF                +11.3 ps
-power, workload run           53.240 mW
-drop at R0, VDD / VSS         2.222 / 2.532%
-============================  ==========================================
+=================  ===========  ==========  ========  ===============================
+configuration      verdict      passed      n/a       failed
+=================  ===========  ==========  ========  ===============================
+txd_1200 (grade)   FAIL         30          3         record
+txd (bin)          PASS         30          4         none
+=================  ===========  ==========  ========  ===============================
 
-The worst setup path at SS runs from ``u_input.active_row[3][65]`` to
-``u_wht.row[0][7]``, the worst output path from ``u_output.rec_data[7]`` to
-rec_data[7], the worst setup path in shift from rst_n to the first stage of
-the core reset synchronizer, and the worst hold path at FF from
-``u_dct.u_dequant.deq[0][1]`` to the scan input of
-``u_dct.u_inv_row.even_now[6]``.
+The record check compares the figures recorded in ``runs/signoff.csv`` with
+the run. In the grade's run it failed on three of its 21 items, because the
+file still held release 3.1's die area (19,126 um2), core area (18,285 um2)
+and wire length (262,175 um) against the 4.0 figures of 15,968 um2,
+15,201 um2 and 276,929 um. Every other recorded figure was within its
+margin. The bin's run wrote its 19 figures to the record instead of comparing
+them, so its record check did not apply. In each run the faults check caught
+the ten faults planted without ``--release``. The eleventh fault of each
+configuration is planted only under the release bars, which neither run
+used.
+
+============================  ======================  ======================
+sign-off figure               1,200 MHz (txd_1200)    1,000 MHz (txd)
+============================  ======================  ======================
+worst setup, func SS          +35.4 ps                +202.4 ps
+worst output setup, func SS   +54.8 ps                +221.8 ps
+worst setup, shift SS         +749.0 ps               +749.0 ps
+worst hold, FF                +11.3 ps                +11.3 ps
+power, workload run           53.240 mW               44.541 mW
+drop at R0, VDD / VSS         2.222 / 2.532%          1.859 / 2.120%
+============================  ======================  ======================
+
+At both speeds the worst setup path at SS runs from
+``u_input.active_row[3][65]`` to ``u_wht.row[0][7]``, the worst output path
+from ``u_output.rec_data[7]`` to rec_data[7], the worst setup path in shift
+from rst_n to the first stage of the core reset synchronizer, and the worst
+hold path at FF from ``u_dct.u_dequant.deq[0][1]`` to the scan input of
+``u_dct.u_inv_row.even_now[6]``. Hold does not depend on the period, so the
+two speeds give the same hold figures.
 
 The release checks of ``make release`` that have run on the 4.0 layout in
 run release-4.0-main passed (Own sign-off checks chapter, Release checks):
