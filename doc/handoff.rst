@@ -449,10 +449,10 @@ scan_mode held at 0 in func and at 1 in shift by case analysis, and no hold
 check from the registers that drive rst_n and axi_rst_n. The 10 ps of skew
 that the integration notes allow between the clk and axi_clk pins of a copy is
 added to the uncertainty of every path between the two clocks (40 ps setup, 18
-ps hold), as in the block's own constraints. The clk pin loads its driver
-more than the axi_clk pin, so the top's drivers bring each copy's clk pin a
-few picoseconds later than its axi_clk pin, and the flat runs time the paths
-inside the copies with that skew and the allowance on top of it.
+ps hold), as in the block's own constraints. The top's drivers bring each
+copy's clk pin later than its axi_clk pin by 7.6 ps at SS and 3.7 ps at FF in
+func, and by 1.0 ps and 0.6 ps in shift (Results), so the flat runs time the
+paths inside the copies with that skew and the allowance on top of it.
 
 Method
 ~~~~~~
@@ -497,7 +497,27 @@ Bounds
 ~~~~~~
 
 The bounds were set from the spread of model against flat slack measured on
-the layout where the check was set up.
+the layout where the check was set up. The figures below are the model's
+slack minus the flat slack on the views of the present layout, in ps, over
+both modes (Results).
+
+=========================  ================  ================
+ports and check            SS                FF
+=========================  ================  ================
+inputs, setup              -2.57 to +0.20    -1.17 to +0.05
+inputs, hold               -4.89 to +0.26    -2.36 to +0.22
+outputs, setup             -0.63 to -0.06    -0.55 to -0.12
+outputs, hold              -0.21 to +0.04    -0.10 to +0.22
+scan links, setup          +0.02 to +0.43    -0.30 to +0.26
+scan links, hold           -0.60 to -0.04    -0.49 to +0.05
+=========================  ================  ================
+
+The largest difference is 4.89 ps pessimistic, on the hold of ec_ready of
+``u_a`` at SS in both modes, 0.11 ps inside the bound. ec_ready also gives
+the largest input setup differences (2.57 ps at SS, 1.17 ps at FF) and the
+largest at FF (2.36 ps on hold). Without ec_ready the inputs lie within
+1 ps. The largest optimism is 0.43 ps, on the setup of the scan link into
+scan_in[1] of ``u_b`` at SS.
 
 Three things that the model cannot represent account for the spread.
 
@@ -529,8 +549,35 @@ the bounds were set the optimism was seen to 0.8 ps, and the bound of 2 ps is
 about twice that and a quarter of the hold uncertainty. Pessimism costs
 margin but hides nothing. The bound of 5 ps was the sum of the two
 pessimistic causes at SS then, 3.6 ps on ec_ready and 1.4 ps on the outputs.
-A dropped arc or an arc moved by tens of picoseconds lies far outside both
-bounds.
+On the present layout ec_ready alone comes to 4.89 ps, so a further rise of
+its pessimism would fail the check although it hides no miss. A dropped arc
+or an arc moved by tens of picoseconds lies far outside both bounds.
+
+Results
+~~~~~~~
+
+The figures come from the model check of run release-4.0-main on the views of
+release 4.0, which ended in PASS (``model-check: PASS, every boundary port
+within the bounds``) for all 790 boundary ports. Slack is in ps, and each run
+time is one session on four threads.
+
+=====  ======  ===============  ===============  ============================  ============
+mode   corner  worst setup,     worst hold,      largest model - flat          run time,
+               model / flat     model / flat                                   model / flat
+=====  ======  ===============  ===============  ============================  ============
+func   SS      309.6 / 309.5    24.8 / 24.8      -4.89, u_a/ec_ready hold      0.4 / 1.5 s
+func   FF      569.9 / 570.0    2.3 / 2.4        -2.36, u_a/ec_ready hold      0.4 / 1.5 s
+shift  SS      8946.4 / 8946.3  24.8 / 24.8      -4.89, u_a/ec_ready hold      0.3 / 1.3 s
+shift  FF      9467.0 / 9467.2  2.3 / 2.4        -2.36, u_a/ec_ready hold      0.3 / 1.5 s
+=====  ======  ===============  ===============  ============================  ============
+
+The worst setup port is u_a/scan_in[6] in func and u_a/axi_araddr[2] (SS)
+and u_a/axi_araddr[3] (FF) in shift. The worst hold port is u_a/ec_data[58]
+at SS and u_a/axi_bresp[0] at FF. The scan links from ``u_a`` to ``u_b`` are
+given in the Integration notes (Chaining the two copies). Flat timing of the
+whole top, paths inside the copies included, gives 28.2 ps of setup slack at
+SS and 2.4 ps of hold slack at FF in func. Slack on paths through the SRAMs
+rests on their typical views and is an estimate.
 
 Damaged models
 ~~~~~~~~~~~~~~
