@@ -411,6 +411,9 @@ block's internal paths into and out of its SRAMs, which the models hide, are
 timed on the kit's typical-only SRAM views with a 10% derate, so the block's
 slack on them is an estimate.
 
+The model check of run release-4.0-main held every one of the 790 boundary
+ports within its bounds, and the Hand-off views chapter gives its results.
+
 Scan
 ----
 
@@ -472,8 +475,11 @@ When scan_out[k] of one copy drives scan_in[k] of the other, the chip has
 eight chains of 1,666 to 1,772 flops. Each joined chain is non-inverting,
 because its two halves have the same polarity. Chain 0 then runs from
 axi_clk flops to axi_clk flops, the others from clk to clk. The link is timed
-by the shift models. The chip must time the links with the skew of its test
-clock between the two copies.
+by the shift models. In the model check of run release-4.0-main, with the
+pins joined directly and without lock-up latches, the links had at least
+9,390.1 ps of setup slack at SS and 352.8 ps (SS) and 163.5 ps (FF) of hold
+slack, and their models agreed with flat timing within 0.60 ps. The chip must
+time the links with the skew of its test clock between the two copies.
 
 Leaving scan
 ~~~~~~~~~~~~
@@ -614,6 +620,31 @@ hold path at FF from ``u_dct.u_dequant.deq[0][1]`` to the scan input of
 ``u_dct.u_inv_row.even_now[6]``. Hold does not depend on the period, so the
 two speeds give the same hold figures.
 
+Slack by kind of path at 833 ps, from ``make path-kinds`` on the final
+netlist and SPEF of run release-4.0-main (Own sign-off checks chapter, Slack
+by kind of path), in ps:
+
+===========  ========  ========  ========  ========  ========  ========
+mode,        setup                         hold
+corner       register  input     output    register  input     output
+===========  ========  ========  ========  ========  ========  ========
+func, SS     +35.1     +36.9     +59.5     +24.6     +42.7     +140.2
+func, TT     +248.0    +137.1    +127.8    +16.4     +23.3     +90.4
+func, FF     +354.6    +188.3    +160.6    +11.6     +14.0     +61.5
+shift, SS    +9,115.0  +750.2    +6,562.8  +24.6     +42.7     +140.2
+shift, TT    +9,403.4  +818.8    +6,699.2  +16.4     +23.3     +90.4
+shift, FF    +9,521.6  +856.4    +6,775.0  +11.6     +14.0     +61.5
+===========  ========  ========  ========  ========  ========  ========
+
+No endpoint fails and no path runs from an input to an output. The worst
+register setup path at SS runs inside the IDTX lane
+(``u_idtx.recon_sum[1][9]`` to ``u_idtx.error_magnitude[1][7]``), the worst
+output path at SS to rec_valid and at TT and FF to in_ready, and the worst
+hold paths at FF are a scan link in the DCT_DCT lane's inverse row pass and
+the input axi_wstrb[1]. At 1,000 ps (``PATH_KINDS_PERIOD=1000``) the
+functional setup slack at SS is +202.1 ps on register paths, +203.9 ps on
+input paths and +226.5 ps on output paths, and hold does not change.
+
 The release checks of ``make release`` that have run on the 4.0 layout in
 run release-4.0-main passed (Own sign-off checks chapter, Release checks):
 
@@ -642,8 +673,7 @@ These are open or unchecked:
   found 0 violations.
 - Run release-4.0-main holds no result of the other release checks (the
   drop at every placement, the latch-up rule and the clock pin margin at
-  both speeds), of the model check or of the slack by kind of path, and no
-  sign-off under the release bars.
+  both speeds), and no sign-off under the release bars.
 - The RTL comparison is not a full proof. 633 of its 20,655 compare points
   (the dequantizer's product bits) rest on 20,000 random cycles.
 - LVS and the equivalence proof treat the SRAMs as black boxes.
