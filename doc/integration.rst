@@ -49,7 +49,7 @@ The chip must
 item  requirement                                                                  section
 ====  ===========================================================================  ======================
 1     place both copies with each origin on the 25 um grid of the bump array, in   Orientation, Bump
-      R0, or in MX, MY or R180 at the placements that Bump alignment allows        alignment
+      R0, MX, MY or R180, at a placement that Bump alignment allows                alignment
 2     keep chip cells and supply straps 1.08 um from the outline and route no      Blockage and keep-out
       wire over the block
 3     confirm the bump array (50 um pitch, VDD and VSS in a checkerboard, 16 um    Supply
