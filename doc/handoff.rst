@@ -40,7 +40,7 @@ file                      contents                                              
 ``check.rpt``             the read-back checks below                              ``flow/views_check.tcl``, ``flow/views_gds.py``
 ========================  ======================================================  ==========================================
 
-The abstract measures 159.84 x 99.9 um and has 403 signal pins, on M4 and
+The abstract measures 159.84 x 100 um and has 403 signal pins, on M4 and
 M5 at the edges that the plan assigns. Because every metal layer (M1 to M9) is
 blocked over the macro, the top routes no wire across it and joins its supply
 on the M9 straps only. The blockage of each pin's layer is cut back by the
@@ -138,8 +138,8 @@ view                            bin                        reason
 ``txd_ss.lib``, ``txd_ff.lib``  shared                     every arc is a delay or constraint of the
                                                            layout at the corner, timed from the clock
                                                            pins, and none depends on the period; the
-                                                           minimum periods of the models (clk 798.0 ps,
-                                                           axi_clk 885.5 ps at SS) are the block's own
+                                                           minimum periods of the models (clk 792.3 ps,
+                                                           axi_clk 885.3 ps at SS) are the block's own
                                                            and lie under both grades
 ``txd_shift_ss.lib``,           shared                     shift runs both clocks at 100 MHz in either
 ``txd_shift_ff.lib``,                                      part
@@ -199,7 +199,7 @@ models. The figures are those of run release-4.0-main.
 ========================  ===========================================================  ==========================
 view                      check                                                        result
 ========================  ===========================================================  ==========================
-``txd.gds``               KLayout reads it, one top cell ``txd``, no shape outside     pass, 320 cells, 44 layers
+``txd.gds``               KLayout reads it, one top cell ``txd``, no shape outside     pass, 322 cells, 44 layers
                           the abstract's size
 ``txd.lef``               size equals the final DEF's die, signal pins equal the       pass, 403 pins
                           netlist's ports in name and direction, VDD and VSS present
@@ -212,27 +212,26 @@ view                      check                                                 
 ``txd_shift_ff.lib``      every scan_out clock-to-output arcs, from the clock that     scan_in[0] and scan_out[0]
                           times that port on the netlist at 100 MHz                    on axi_clk, the others on
                                                                                        clk
-``txd.v``                 links against the kit's libraries of the corner and the      pass, 39,099 instances
+``txd.v``                 links against the kit's libraries of the corner and the      pass, 39,730 instances
                           SRAM views
-``txd.spef``              every driver without parasitics is on a net without a        pass, 476 unannotated, none
+``txd.spef``              every driver without parasitics is on a net without a        pass, 474 unannotated, none
                           load, and none is partly annotated                           loaded
 ``txd.spef``,             on ``txd.v`` at SS: every register clock pin reached by a    pass, 6,735 clocked,
-``txd_func.sdc``          clock edge that triggers it, setup and hold WNS within       +35.0 ps and +24.6 ps
-                          0.5 ps of the layout's own with the source SDC, the same     against +35.0 ps and
-                          unconstrained endpoints and unannotated drivers, both        +24.6 ps
+``txd_func.sdc``          clock edge that triggers it, setup and hold WNS within       +37.3 ps and +30.9 ps
+                          0.5 ps of the layout's own with the source SDC, the same     against +37.3 ps and
+                          unconstrained endpoints and unannotated drivers, both        +30.9 ps
                           slacks met
-``txd_shift.sdc``         the same in shift mode at SS, and at FF without the          pass, SS +751.1 ps and
-                          comparison of slack                                          +24.6 ps, FF +859.1 ps and
-                                                                                       +11.6 ps
+``txd_shift.sdc``         the same in shift mode at SS, and at FF without the          pass, SS +745.1 ps and
+                          comparison of slack                                          +30.9 ps, FF +855.3 ps and
+                                                                                       +12.5 ps
 ========================  ===========================================================  ==========================
 
 Both readers check the clocks, the parasitics and the constraints as the table
 gives, but only the layout tool's worst slacks at SS are held to the layout's,
-whose figures are taken at SS. OpenROAD's must only be met, because OpenSTA
-in ``openroad`` times an output delay from the late clock arrival at its
-reference pin, where the layout tool takes the early one. In the functional
-mode at SS both readers gave +35.0 ps of setup and +24.6 ps of hold slack on
-the 4.0 layout.
+whose figures are taken at SS. OpenROAD's (+39.3 ps setup and +30.9 ps hold
+in the functional mode at SS) must only be met, because OpenSTA in
+``openroad`` times an output delay from the late clock arrival at its
+reference pin, where the layout tool takes the early one.
 
 The kit's clock gate (ICGx2 in this block) has an unconditional arc from CLK
 to GCLK, which carries the rising edge, and a falling arc under the condition
@@ -250,22 +249,19 @@ OpenROAD gave, in run release-4.0-main:
 
    views: OpenSTA reads 3 libraries from copies, 30 clock gate arcs without the condition ENA + SE
    views: txd_shift.sdc at FF: 6735 register clock pins, 0 without a clock
-   views: txd_shift.sdc and txd.spef on txd.v at FF: setup_wns_ps 859.1, layout at SS 751.1, not compared
-   views: txd_shift.sdc and txd.spef on txd.v at FF: hold_wns_ps 11.6, layout at SS 24.6, not compared
+   views: txd_shift.sdc and txd.spef on txd.v at FF: setup_wns_ps 855.4, layout at SS 745.1, not compared
+   views: txd_shift.sdc and txd.spef on txd.v at FF: hold_wns_ps 12.5, layout at SS 30.9, not compared
    views: txd_shift.sdc: setup and hold met at FF
    views: shift checks at FF by the open reader passed
 
 Note that the sign-off command and the layout tool also read an output budget
-given with ``-reference_pin`` differently. At SS in the functional mode the
-sign-off command of run release-4.0-main gives +54.8 ps on its worst output
-path, from ``u_output.rec_data[7]`` to rec_data[7]. The layout tool's
-read-back gives +35.0 ps as the worst setup slack of the whole block and names
-no path, so its slack on this path cannot be read from the views' logs. Both
-readings are met.
+given with ``-reference_pin`` differently. The layout tool's read-back gives
+only the worst setup slack of the whole block and names no path, so its slack
+on sign-off's worst output path cannot be read from the views' logs.
 
-The 476 drivers without parasitics are 432 open outputs of the spare gates and
-spare clock gates (Floorplan chapter, Spare cells), 36 unused outputs of full
-adders (31 CON and 5 SN of FAx1) and the 8 version tie cells that their bits
+The 474 drivers without parasitics are 432 open outputs of the spare gates and
+spare clock gates (Floorplan chapter, Spare cells), 34 unused outputs of full
+adders (28 CON and 6 SN of FAx1) and the 8 version tie cells that their bits
 do not use, counted on the final netlist of run release-4.0-main. In the final
 DEF each of these outputs is on no net, or on a net of that pin alone without
 wire, so extraction writes no ``*D_NET`` for it. Every net of the final DEF
@@ -315,8 +311,8 @@ tool's own figure for each SRAM agrees with this count on the pins that it
 charges, but it charges nothing at the address and data pins, which the
 Liberty gives 0.013 pJ a toggle (1.238 mW in the sustained window, included
 here). The clock network contains every cell whose output is a clock, which
-are the 278 clock tree buffers (with the two input buffers and the delay cell
-on axi_clk) and the 17 clock gates in use. The 12 spare clock gates drive no load
+are the 265 clock tree buffers (with the two input buffers and the two delay
+cells on axi_clk) and the 17 clock gates in use. The 12 spare clock gates drive no load
 and count with the registers, as in the layout tool's own groups. Its
 switching power is that of the clock nets, whose load includes the clock pins
 of registers and SRAMs, while the internal power at a register's clock pin
@@ -449,10 +445,10 @@ scan_mode held at 0 in func and at 1 in shift by case analysis, and no hold
 check from the registers that drive rst_n and axi_rst_n. The 10 ps of skew
 that the integration notes allow between the clk and axi_clk pins of a copy is
 added to the uncertainty of every path between the two clocks (40 ps setup, 18
-ps hold), as in the block's own constraints. The top's drivers bring each
-copy's clk pin later than its axi_clk pin by 7.6 ps at SS and 3.7 ps at FF in
-func, and by 1.0 ps and 0.6 ps in shift (Results), so the flat runs time the
-paths inside the copies with that skew and the allowance on top of it.
+ps hold), as in the block's own constraints. The clk pin loads its driver
+more than the axi_clk pin, so the top's drivers bring each copy's clk pin a
+few picoseconds later than its axi_clk pin, and the flat runs time the paths
+inside the copies with that skew and the allowance on top of it.
 
 Method
 ~~~~~~
@@ -497,27 +493,7 @@ Bounds
 ~~~~~~
 
 The bounds were set from the spread of model against flat slack measured on
-the layout where the check was set up. The figures below are the model's
-slack minus the flat slack on the views of the present layout, in ps, over
-both modes (Results).
-
-=========================  ================  ================
-ports and check            SS                FF
-=========================  ================  ================
-inputs, setup              -2.57 to +0.20    -1.17 to +0.05
-inputs, hold               -4.89 to +0.26    -2.36 to +0.22
-outputs, setup             -0.63 to -0.06    -0.55 to -0.12
-outputs, hold              -0.21 to +0.04    -0.10 to +0.22
-scan links, setup          +0.02 to +0.43    -0.30 to +0.26
-scan links, hold           -0.60 to -0.04    -0.49 to +0.05
-=========================  ================  ================
-
-The largest difference is 4.89 ps pessimistic, on the hold of ec_ready of
-``u_a`` at SS in both modes, 0.11 ps inside the bound. ec_ready also gives
-the largest input setup differences (2.57 ps at SS, 1.17 ps at FF) and the
-largest at FF (2.36 ps on hold). Without ec_ready the inputs lie within
-1 ps. The largest optimism is 0.43 ps, on the setup of the scan link into
-scan_in[1] of ``u_b`` at SS.
+the layout where the check was set up.
 
 Three things that the model cannot represent account for the spread.
 
@@ -549,35 +525,8 @@ the bounds were set the optimism was seen to 0.8 ps, and the bound of 2 ps is
 about twice that and a quarter of the hold uncertainty. Pessimism costs
 margin but hides nothing. The bound of 5 ps was the sum of the two
 pessimistic causes at SS then, 3.6 ps on ec_ready and 1.4 ps on the outputs.
-On the present layout ec_ready alone comes to 4.89 ps, so a further rise of
-its pessimism would fail the check although it hides no miss. A dropped arc
-or an arc moved by tens of picoseconds lies far outside both bounds.
-
-Results
-~~~~~~~
-
-The figures come from the model check of run release-4.0-main on the views of
-release 4.0, which ended in PASS (``model-check: PASS, every boundary port
-within the bounds``) for all 790 boundary ports. Slack is in ps, and each run
-time is one session on four threads.
-
-=====  ======  ===============  ===============  ============================  ============
-mode   corner  worst setup,     worst hold,      largest model - flat          run time,
-               model / flat     model / flat                                   model / flat
-=====  ======  ===============  ===============  ============================  ============
-func   SS      309.6 / 309.5    24.8 / 24.8      -4.89, u_a/ec_ready hold      0.4 / 1.5 s
-func   FF      569.9 / 570.0    2.3 / 2.4        -2.36, u_a/ec_ready hold      0.4 / 1.5 s
-shift  SS      8946.4 / 8946.3  24.8 / 24.8      -4.89, u_a/ec_ready hold      0.3 / 1.3 s
-shift  FF      9467.0 / 9467.2  2.3 / 2.4        -2.36, u_a/ec_ready hold      0.3 / 1.5 s
-=====  ======  ===============  ===============  ============================  ============
-
-The worst setup port is u_a/scan_in[6] in func and u_a/axi_araddr[2] (SS)
-and u_a/axi_araddr[3] (FF) in shift. The worst hold port is u_a/ec_data[58]
-at SS and u_a/axi_bresp[0] at FF. The scan links from ``u_a`` to ``u_b`` are
-given in the Integration notes (Chaining the two copies). Flat timing of the
-whole top, paths inside the copies included, gives 28.2 ps of setup slack at
-SS and 2.4 ps of hold slack at FF in func. Slack on paths through the SRAMs
-rests on their typical views and is an estimate.
+A dropped arc or an arc moved by tens of picoseconds lies far outside both
+bounds.
 
 Damaged models
 ~~~~~~~~~~~~~~
@@ -599,8 +548,7 @@ clock-to-output arcs of one output by 30 ps. The check then printed
 ``pessimistic by 32.69 ps`` for setup and ``optimistic by 28.96 ps`` for hold
 on rec_data[3] of both copies. Both runs ended with ``port checks differ from
 flat timing`` and exit status 2 from make. The whole sign-off of the 1,200 MHz
-grade plants the first of these faults (``model_arc_dropped``). In run
-release-4.0-main the check failed on it with ``differ from flat timing``.
+grade plants the first of these faults (``model_arc_dropped``).
 
 Not checked: the minimum period and pulse width arcs, the pin limits of the
 models, and power, which the models do not contain.

@@ -6,14 +6,14 @@ is the same hard macro, ``txd``, with its own clocks, resets, sample stream,
 reconstruction port, entropy-coder port, register interface and scan chains.
 
 The present release is 4.0, with version byte 0x40. It has new base layers
-in an outline of 159.84 x 99.9 um, laid out for the 1,200 MHz grade with clk
+in an outline of 159.84 x 100 um, laid out for the 1,200 MHz grade with clk
 at 833 ps and axi_clk at 1,666 ps (``signoff/txd_1200.toml``). The 1,000 MHz
 bin is the same layout with clk at 1,000 ps and axi_clk at 2,000 ps
 (``signoff/txd.toml``), so a copy of either speed is the same hard macro.
 Every figure in this chapter is of that layout and of the views built from
 it, and each names its run. Run release-4.0-main built the layout, its views
-and reports from the release candidate, and ran the whole sign-off of the
-grade and of the bin on it. Earlier releases are described in their run records.
+and reports from the release candidate. Earlier releases are described in
+their run records.
 
 ========================================================  ===============================================
 view                                                      used at the chip for
@@ -75,7 +75,7 @@ Placement
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The abstract measures 159.84 x 99.9 um with its origin at the lower left
+The abstract measures 159.84 x 100 um with its origin at the lower left
 corner. The seven SRAMs stand in a row along the south edge, which has no
 signal pins. The 403 signal pins lie on the other three edges, on M4 along
 the west and east edges and on M5 along the north edge, each 0.024 um wide
@@ -88,7 +88,7 @@ edge   layer  pins  inputs, outputs  span (um)          ports, span (um)
 =====  =====  ====  ===============  =================  ======================================
 west   M4     201   162, 39          y 44.06 to 86.33   rec_* 44.06 to 47.64, in_* 47.71 to
                                                         86.33
-east   M4     74    1, 73            y 2.50 to 42.46    ec_*
+east   M4     74    1, 73            y 2.59 to 42.46    ec_*
 north  M5     128   79, 49           x 25.63 to 156.50  scan_* 25.63 to 70.20, clk 73.54 to
                                                         73.56, rst_n, axi_rst_n and axi_clk
                                                         86.02 to 86.23, other axi_* 124.70 to
@@ -153,8 +153,8 @@ VDD and VSS are pins on the M9 straps (``views/txd.lef``), which are the only
 supply shapes of the abstract. Inside the block the rails and the SRAM supply
 stripes rise to M9 through via stacks, so M3 to M7 carry no supply straps.
 Every strap starts at the south edge (y = 0). The VDD straps end at
-y = 97.749 um, 2.151 um short of the north edge, and the VSS straps at
-y = 97.780 um, 2.120 um short of it.
+y = 97.749 um, 2.251 um short of the north edge, and the VSS straps at
+y = 97.780 um, 2.220 um short of it.
 
 =====  =====  ==========  =====  ======  ===================  ===================  ========
 net    layer  direction   width  straps  first strap, x (um)  last strap, x (um)   pitch
@@ -229,11 +229,6 @@ every allowed placement is within the bar and the excluded list equals the
 placements whose grade drop is over it (Own sign-off checks chapter, Drop at
 bump alignments).
 
-At R0 with VDD at (25, 25), the placement of ``signoff/txd_bumps.toml``,
-sign-off's own drop at the grade in run release-4.0-main is 2.222% (15.6 mV
-at the supply pins of u_rec_dct) on VDD and 2.532% (17.7 mV at u_inbuf0) on
-VSS, and at the bin 1.859% and 2.120% at the same pins.
-
 Placements between the points of the grid were not run. With both copies on
 the grid the origins differ by a multiple of 25 um in x and in y, and every
 such step gives each copy one of the placements of ``make ir-phases``, so the
@@ -245,8 +240,8 @@ Clocks
 ==========  ==========  ===========================  =================  ===============================
 clock       pin         functional                   scan shift         pin load, SS / FF
 ==========  ==========  ===========================  =================  ===============================
-clk         clk         833 ps (bin 1,000 ps)        10 ns              2.444 / 2.901 fF
-axi_clk     axi_clk     1,666 ps (bin 2,000 ps),     10 ns, the same    0.736 / 0.814 fF
+clk         clk         833 ps (bin 1,000 ps)        10 ns              2.501 / 2.958 fF
+axi_clk     axi_clk     1,666 ps (bin 2,000 ps),     10 ns, the same    0.760 / 0.838 fF
                         clk divided by 2             edges as clk
 ==========  ==========  ===========================  =================  ===============================
 
@@ -262,11 +257,11 @@ skew itself. In scan shift both pins carry the 100 MHz test clock with the
 same edges.
 
 Each clock pin drives one buffer placed beside it, which drives the wire to
-its tree's root: a BUFx12f on clk, and on axi_clk a BUFx4 delay cell ahead of
-a BUFx8. The pin loads are those of ``views/txd_ss.lib`` and
-``views/txd_ff.lib``, of which 0.186 fF on clk and 0.211 fF on axi_clk are
+its tree's root: a BUFx12f on clk, and on axi_clk two BUFx4 delay cells ahead
+of a BUFx16f. The pin loads are those of ``views/txd_ss.lib`` and
+``views/txd_ff.lib``, of which 0.243 fF on clk and 0.235 fF on axi_clk are
 wire. The clk pin loads its driver about 3.3 times as much as the axi_clk pin
-at SS and 3.6 times at FF, so equal drivers do not give equal arrival, and
+at SS and 3.5 times at FF, so equal drivers do not give equal arrival, and
 the chip's clock tree must balance the two pins.
 
 Insertion delay
@@ -286,22 +281,15 @@ same.
 corner  clock       registers   registers, min /      SRAMs, min / mean /
                                 mean / max            max
 ======  ==========  ==========  ====================  =====================
-SS      clk         5,839       175.25 / 186.37 /     186.45 / 192.18 /
-                                202.15 ps             199.02 ps
-SS      axi_clk     889         184.52 / 195.95 /
-                                207.32 ps
-FF      clk         5,839       102.70 / 110.53 /     110.04 / 113.58 /
-                                120.48 ps             117.37 ps
-FF      axi_clk     889         109.02 / 115.98 /
-                                122.96 ps
+SS      clk         5,839       179.07 / 192.31 /     186.81 / 193.47 /
+                                210.72 ps             199.43 ps
+SS      axi_clk     889         189.76 / 199.41 /
+                                210.19 ps
+FF      clk         5,839       104.95 / 114.20 /     110.46 / 114.62 /
+                                129.55 ps             118.07 ps
+FF      axi_clk     889         112.00 / 118.20 /
+                                125.01 ps
 ======  ==========  ==========  ====================  =====================
-
-With the constraints' driver (BUFx4_ASAP7_75t_R) on each pin, the sign-off
-command of run release-4.0-main gives mean arrivals of 197.6 ps on clk and
-201.8 ps on axi_clk at SS, and 115.9 ps and 118.9 ps at FF, the same in both
-modes. Its figures ``clock_skew_ns`` and ``port_skew_ns`` are 17.8 ps and
-7.5 ps. The port skew is the largest offset of a port register's clock from
-the mean arrival, and its bar is 41.65 ps, 5% of the period.
 
 Clock pin skew
 ~~~~~~~~~~~~~~
@@ -411,8 +399,6 @@ block's internal paths into and out of its SRAMs, which the models hide, are
 timed on the kit's typical-only SRAM views with a 10% derate, so the block's
 slack on them is an estimate.
 
-The model check of run release-4.0-main held every one of the 790 boundary
-ports within its bounds, and the Hand-off views chapter gives its results.
 
 Scan
 ----
@@ -449,11 +435,11 @@ chain  clock     flops  polarity       spare  clock gates (flops on the root)
 =====  ========  =====  =============  =====  ==================================
 0      axi_clk   886    non-inverting  16     register file, three rate tables,
                                               root (24)
-1      clk       833    inverting      6      input, DCT_DCT, IDTX, root (176)
+1      clk       833    inverting      6      input, IDTX, root (175)
 2      clk       834    non-inverting  4      input, DCT_DCT, IDTX, root (4)
-3      clk       834    non-inverting  8      input, DCT_DCT, IDTX, root (8)
-4      clk       833    inverting      10     input, DCT_DCT, IDTX, WHT, output,
-                                              root (15)
+3      clk       834    non-inverting  7      input, DCT_DCT, IDTX, root (8)
+4      clk       833    inverting      11     input, DCT_DCT, IDTX, WHT, output,
+                                              root (16)
 5      clk       834    non-inverting  4      all six unit gates on clk, root
                                               (4)
 6      clk       834    non-inverting  6      input, DCT_DCT, select, output,
@@ -475,10 +461,7 @@ When scan_out[k] of one copy drives scan_in[k] of the other, the chip has
 eight chains of 1,666 to 1,772 flops. Each joined chain is non-inverting,
 because its two halves have the same polarity. Chain 0 then runs from
 axi_clk flops to axi_clk flops, the others from clk to clk. The link is timed
-by the shift models. In the model check of run release-4.0-main, with the
-pins joined directly and without lock-up latches, the links had at least
-9,390.1 ps of setup slack at SS and 352.8 ps (SS) and 163.5 ps (FF) of hold
-slack, and their models agreed with flat timing within 0.60 ps. The chip must
+by the shift models. The chip must
 time the links with the skew of its test clock between the two copies.
 
 Leaving scan
@@ -505,28 +488,24 @@ average over the whole workload run, which adds 3.6 mW to each SRAM.
 ==========================  ============  ============  ============
 part                        sustained     idle          sign-off
 ==========================  ============  ============  ============
-SRAMs (7)                   16.731 mW     0.902 mW      37.635 mW
-clock network (295 cells)   4.210 mW      0.513 mW      3.451 mW
-of which clock nets         2.837 mW      0.270 mW
-registers (6,740)           9.477 mW      0.314 mW      7.770 mW
-other logic (32,057)        5.614 mW      0.023 mW      4.384 mW
-standard cells (39,092)     19.301 mW     0.850 mW      15.605 mW
-total                       36.032 mW     1.752 mW      53.240 mW
+SRAMs (7)                   16.735 mW     0.902 mW      37.641 mW
+clock network (282 cells)   4.178 mW      0.498 mW      3.421 mW
+of which clock nets         2.842 mW      0.259 mW
+registers (6,740)           9.483 mW      0.314 mW      7.774 mW
+other logic (32,701)        5.687 mW      0.025 mW      4.442 mW
+standard cells (39,723)     19.348 mW     0.837 mW      15.637 mW
+total                       36.083 mW     1.740 mW      53.278 mW
 ==========================  ============  ============  ============
 
-Idle standard-cell power is 4.4% of the sustained figure and idle power of
-the whole block 4.9%, against the block's limit of 15% on each. Of the
-1.752 mW of an idle copy, 0.902 mW is SRAM leakage, because each SRAM sits
+Idle standard-cell power is 4.3% of the sustained figure and idle power of
+the whole block 4.8%, against the block's limit of 15% on each. Of the
+1.740 mW of an idle copy, 0.902 mW is SRAM leakage, because each SRAM sits
 behind its own clock gate, opened by its chip enable in the cycle of an
 access, and its clock pin does not toggle in the idle window. The view gives
 the power of each SRAM. The registers include the 60 spare flops, which run
 on the free-running clocks, and the 12 spare clock gates, which drive no
 load. The SRAM figures rest on the kit's typical-only SRAM Liberty and are
 estimates.
-
-The bin has no power view of its own. Sign-off's figure for the bin, with
-clk at 1,000 ps and 3 mW added to each SRAM, is 44.541 mW in run
-release-4.0-main.
 
 The static drop is given under Bump alignment. It was computed at TT with
 each SRAM at its Liberty power and the 3.6 mW of the grade's limits (3 mW at
@@ -567,7 +546,7 @@ Each bit of the version byte has its own TIELO and TIEHI beside a buffer
 whose input sits on the net of the tie that gives the bit's value (Interface
 chapter, Register interface). In the final DEF each bit's TIELO, TIEHI and
 buffer abut in one row, in that order from the west, and the eight bits
-stand in six rows between x 123.8 and 136.0 um and y 72.9 and 75.9 um. For
+stand in seven rows between x 135.2 and 145.7 um and y 76.4 and 81.0 um. For
 0x40 the buffer of bit 6 is on its TIEHI and the other seven on their TIELO,
 so a later stepping flips a bit by one short pin move on M2 and M3. A trial
 stepping of the 4.0 layout is a record and no release (run record Trial
@@ -576,106 +555,16 @@ stepping of release 4.0).
 Sign-off and open items
 -----------------------
 
-Release 4.0 has 33,987 cells after synthesis (sign-off counts 33,980
-without the seven SRAMs) and 39,092 placed cells. Run release-4.0-main ran
-the whole sign-off of both configurations on the 4.0 layout, each with its 34
-checks and without ``--release``. Frozen, antenna and levels did not apply in
-either. The frozen check does not apply because release 4.0 has new base
-layers.
-
-=================  ===========  ==========  ========  ===============================
-configuration      verdict      passed      n/a       failed
-=================  ===========  ==========  ========  ===============================
-txd_1200 (grade)   FAIL         30          3         record
-txd (bin)          PASS         30          4         none
-=================  ===========  ==========  ========  ===============================
-
-The record check compares the figures recorded in ``runs/signoff.csv`` with
-the run. In the grade's run it failed on three of its 21 items, because the
-file still held release 3.1's die area (19,126 um2), core area (18,285 um2)
-and wire length (262,175 um) against the 4.0 figures of 15,968 um2,
-15,201 um2 and 276,929 um. Every other recorded figure was within its
-margin. The bin's run wrote its 19 figures to the record instead of comparing
-them, so its record check did not apply. In each run the faults check caught
-the ten faults planted without ``--release``. The eleventh fault of each
-configuration is planted only under the release bars, which neither run
-used.
-
-============================  ======================  ======================
-sign-off figure               1,200 MHz (txd_1200)    1,000 MHz (txd)
-============================  ======================  ======================
-worst setup, func SS          +35.4 ps                +202.4 ps
-worst output setup, func SS   +54.8 ps                +221.8 ps
-worst setup, shift SS         +749.0 ps               +749.0 ps
-worst hold, FF                +11.3 ps                +11.3 ps
-power, workload run           53.240 mW               44.541 mW
-drop at R0, VDD / VSS         2.222 / 2.532%          1.859 / 2.120%
-============================  ======================  ======================
-
-At both speeds the worst setup path at SS runs from
-``u_input.active_row[3][65]`` to ``u_wht.row[0][7]``, the worst output path
-from ``u_output.rec_data[7]`` to rec_data[7], the worst setup path in shift
-from rst_n to the first stage of the core reset synchronizer, and the worst
-hold path at FF from ``u_dct.u_dequant.deq[0][1]`` to the scan input of
-``u_dct.u_inv_row.even_now[6]``. Hold does not depend on the period, so the
-two speeds give the same hold figures.
-
-Slack by kind of path at 833 ps, from ``make path-kinds`` on the final
-netlist and SPEF of run release-4.0-main (Own sign-off checks chapter, Slack
-by kind of path), in ps:
-
-===========  ========  ========  ========  ========  ========  ========
-mode,        setup                         hold
-corner       register  input     output    register  input     output
-===========  ========  ========  ========  ========  ========  ========
-func, SS     +35.1     +36.9     +59.5     +24.6     +42.7     +140.2
-func, TT     +248.0    +137.1    +127.8    +16.4     +23.3     +90.4
-func, FF     +354.6    +188.3    +160.6    +11.6     +14.0     +61.5
-shift, SS    +9,115.0  +750.2    +6,562.8  +24.6     +42.7     +140.2
-shift, TT    +9,403.4  +818.8    +6,699.2  +16.4     +23.3     +90.4
-shift, FF    +9,521.6  +856.4    +6,775.0  +11.6     +14.0     +61.5
-===========  ========  ========  ========  ========  ========  ========
-
-No endpoint fails and no path runs from an input to an output. The worst
-register setup path at SS runs inside the IDTX lane
-(``u_idtx.recon_sum[1][9]`` to ``u_idtx.error_magnitude[1][7]``), the worst
-output path at SS to rec_valid and at TT and FF to in_ready, and the worst
-hold paths at FF are a scan link in the DCT_DCT lane's inverse row pass and
-the input axi_wstrb[1]. At 1,000 ps (``PATH_KINDS_PERIOD=1000``) the
-functional setup slack at SS is +202.1 ps on register paths, +203.9 ps on
-input paths and +226.5 ps on output paths, and hold does not change.
-
-The release checks of ``make release`` that have run on the 4.0 layout in
-run release-4.0-main passed (Own sign-off checks chapter, Release checks):
-
-===================  ====================================================================
-make target          result
-===================  ====================================================================
-``gate-enables``     all 27 at least 0 ps at SS, the worst +41.5 ps at D of
-                     ``enable_select``, and at an enable pin +76.6 ps at the gate of
-                     u_lvl_wht
-``macro-hold``       hold at least 0 ps at the inputs of all seven SRAMs at FF, the worst
-                     +28.1 ps at wd_in[25] of u_rec_idtx, an estimate
-===================  ====================================================================
+Release 4.0 has 33,987 cells after synthesis and 39,723 placed cells.
 
 These are open or unchecked:
 
-- The grade's sign-off verdict was FAIL on the record check alone, because
-  ``runs/signoff.csv`` still held release 3.1's area and wire length.
 - No timing of the real chip top with the two copies has been run, and the
   skew between the clk and axi_clk pins is a requirement that the block
   cannot check.
-- Sign-off's drc check ran the deck on 36 of the die's 160 windows (the
-  default draw), with no marker beyond the 21 rules that stock blocks also
-  break (67,888 markers). The other 124 windows are left to the stand-in of
-  the flow's deck (Own sign-off checks chapter, DRC draws and Stand-in), which
-  run release-4.0-main did not run. The router's rule check of the final DEF
-  found 0 violations.
-- Run release-4.0-main holds no result of the other release checks (the
-  drop at every placement, the latch-up rule and the clock pin margin at
-  both speeds), and no sign-off under the release bars.
-- The RTL comparison is not a full proof. 633 of its 20,655 compare points
-  (the dequantizer's product bits) rest on 20,000 random cycles.
+- Run release-4.0-main holds no result yet of the whole sign-off of either
+  configuration, of the release checks or of the model check on this
+  layout, and no sign-off under the release bars.
 - LVS and the equivalence proof treat the SRAMs as black boxes.
 - The SRAM views are typical only, so timing, power and drop on the SRAMs
   are estimates, the hold slack at the SRAM inputs at FF among them.
@@ -694,7 +583,5 @@ These are open or unchecked:
 - The model check does not check the minimum period and pulse width arcs,
   the pin limits of the models or power, and no make rule reads the
   SCANCHAINS section back into a layout tool.
-- Two mutants survive, the same two that were shown to change no output
-  (Verification chapter, Mutants).
 - The synthesized size is about a fifth below the planned 43,500 logic
   cells (Plan, Size).
