@@ -12,8 +12,8 @@ bin is the same layout with clk at 1,000 ps and axi_clk at 2,000 ps
 (``signoff/txd.toml``), so a copy of either speed is the same hard macro.
 Every figure in this chapter is of that layout and of the views built from
 it, and each names its run. Run release-4.0-main built the layout, its views
-and reports from the release candidate. Earlier releases are described in
-their run records.
+and reports from the release candidate, and ran the whole sign-off of the
+grade on it. Earlier releases are described in their run records.
 
 ========================================================  ===============================================
 view                                                      used at the chip for
@@ -229,6 +229,11 @@ every allowed placement is within the bar and the excluded list equals the
 placements whose grade drop is over it (Own sign-off checks chapter, Drop at
 bump alignments).
 
+At R0 with VDD at (25, 25), the placement of ``signoff/txd_bumps.toml``,
+sign-off's own drop at the grade in run release-4.0-main is 2.223% (15.6 mV
+at the supply pins of u_rec_dct) on VDD and 2.535% (17.7 mV at u_inbuf0) on
+VSS.
+
 Placements between the points of the grid were not run. With both copies on
 the grid the origins differ by a multiple of 25 um in x and in y, and every
 such step gives each copy one of the placements of ``make ir-phases``, so the
@@ -290,6 +295,14 @@ FF      clk         5,839       104.95 / 114.20 /     110.46 / 114.62 /
 FF      axi_clk     889         112.00 / 118.20 /
                                 125.01 ps
 ======  ==========  ==========  ====================  =====================
+
+With the constraints' driver (BUFx4_ASAP7_75t_R) on each pin, the sign-off
+command of run release-4.0-main gives mean arrivals of 204.1 ps on clk and
+205.0 ps on axi_clk at SS, and 119.8 ps and 120.9 ps at FF, the same in both
+modes. Its figures ``clock_skew_ns`` and ``port_skew_ns`` are 16.9 ps and
+10.1 ps. The port skew is the largest offset of a port register's clock from
+the mean arrival. In the functional mode it is at most 9.2 ps, against a bar
+of 41.65 ps (5% of the period), and the 10.1 ps are in scan shift at FF.
 
 Clock pin skew
 ~~~~~~~~~~~~~~
@@ -555,16 +568,49 @@ stepping of release 4.0).
 Sign-off and open items
 -----------------------
 
-Release 4.0 has 33,987 cells after synthesis and 39,723 placed cells.
+Release 4.0 has 33,987 cells after synthesis (sign-off counts 33,980
+without the seven SRAMs) and 39,723 placed cells. Run release-4.0-main ran
+the whole sign-off of the grade on the 4.0 layout with its 34 checks,
+without ``--release`` and with ``--record``, and it ended in SIGNOFF PASS.
+30 checks passed. Frozen, antenna and levels did not apply, and the record
+check wrote its 19 figures to ``runs/signoff.csv`` instead of comparing
+them. The frozen check does not apply because release 4.0 has new base
+layers. The faults check caught the ten faults planted without
+``--release``. The eleventh is planted only under the release bars, which
+the run did not use.
+
+============================  ======================
+sign-off figure               1,200 MHz (txd_1200)
+============================  ======================
+worst setup, func SS          +39.2 ps
+worst output setup, func SS   +59.5 ps
+worst setup, shift SS         +744.6 ps
+worst hold, FF                +12.2 ps
+power, workload run           53.278 mW
+drop at R0, VDD / VSS         2.223 / 2.535%
+============================  ======================
+
+The worst setup path at SS runs from ``u_input.active_row[2][82]`` to
+``u_wht.row[2][6]``, the worst output path from ``u_output.rec_data[20]`` to
+rec_data[20], the worst setup path in shift from rst_n to the first stage of
+the core reset synchronizer, and the worst hold path at FF from
+``u_dct.u_inv_col.column_even[1][0]`` to the scan input of
+``u_dct.u_inv_col.column_even[1][1]``.
 
 These are open or unchecked:
 
 - No timing of the real chip top with the two copies has been run, and the
   skew between the clk and axi_clk pins is a requirement that the block
   cannot check.
-- Run release-4.0-main holds no result yet of the whole sign-off of either
-  configuration, of the release checks or of the model check on this
-  layout, and no sign-off under the release bars.
+- Run release-4.0-main holds no result yet of the bin's whole sign-off, of
+  the release checks or of the model check on this layout, and no sign-off
+  under the release bars.
+- Sign-off's drc check ran the deck on 36 of the die's 160 windows (the
+  default draw), with no marker beyond the 21 rules that stock blocks also
+  break (67,165 markers). The other 124 windows are left to the stand-in of
+  the flow's deck (Own sign-off checks chapter, DRC draws and Stand-in).
+- The RTL comparison is not a full proof. 635 of its 20,655 compare points
+  (the dequantizer's product bits) rest on 20,000 random cycles.
 - LVS and the equivalence proof treat the SRAMs as black boxes.
 - The SRAM views are typical only, so timing, power and drop on the SRAMs
   are estimates, the hold slack at the SRAM inputs at FF among them.
@@ -583,5 +629,7 @@ These are open or unchecked:
 - The model check does not check the minimum period and pulse width arcs,
   the pin limits of the models or power, and no make rule reads the
   SCANCHAINS section back into a layout tool.
+- Two mutants survive, the same two that were shown to change no output
+  (Verification chapter, Mutants).
 - The synthesized size is about a fifth below the planned 43,500 logic
   cells (Plan, Size).
