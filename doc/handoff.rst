@@ -255,9 +255,12 @@ OpenROAD gave, in run release-4.0-main:
    views: shift checks at FF by the open reader passed
 
 Note that the sign-off command and the layout tool also read an output budget
-given with ``-reference_pin`` differently. The layout tool's read-back gives
-only the worst setup slack of the whole block and names no path, so its slack
-on sign-off's worst output path cannot be read from the views' logs.
+given with ``-reference_pin`` differently. At SS in the functional mode the
+sign-off command of run release-4.0-main gives +59.5 ps on its worst output
+path, from ``u_output.rec_data[20]`` to rec_data[20]. The layout tool's
+read-back gives +37.3 ps as the worst setup slack of the whole block and names
+no path, so its slack on this path cannot be read from the views' logs. Both
+readings are met.
 
 The 474 drivers without parasitics are 432 open outputs of the spare gates and
 spare clock gates (Floorplan chapter, Spare cells), 34 unused outputs of full
@@ -548,7 +551,8 @@ clock-to-output arcs of one output by 30 ps. The check then printed
 ``pessimistic by 32.69 ps`` for setup and ``optimistic by 28.96 ps`` for hold
 on rec_data[3] of both copies. Both runs ended with ``port checks differ from
 flat timing`` and exit status 2 from make. The whole sign-off of the 1,200 MHz
-grade plants the first of these faults (``model_arc_dropped``).
+grade plants the first of these faults (``model_arc_dropped``). In run
+release-4.0-main the check failed on it with ``differ from flat timing``.
 
 Not checked: the minimum period and pulse width arcs, the pin limits of the
 models, and power, which the models do not contain.
