@@ -597,14 +597,27 @@ the core reset synchronizer, and the worst hold path at FF from
 ``u_dct.u_inv_col.column_even[1][0]`` to the scan input of
 ``u_dct.u_inv_col.column_even[1][1]``.
 
+The release checks of ``make release`` that have run on the 4.0 layout in
+run release-4.0-main passed (Own sign-off checks chapter, Release checks):
+
+===================  ====================================================================
+make target          result
+===================  ====================================================================
+``gate-enables``     all 27 at least 0 ps at SS, the worst +47.9 ps at the enable of the
+                     gate of u_lvl_wht, and at D of an enable flop +48.8 ps
+                     (``enable_output``)
+``macro-hold``       hold at least 0 ps at the inputs of all seven SRAMs at FF, the worst
+                     +26.2 ps at wd_in[51] of u_inbuf1, an estimate
+===================  ====================================================================
+
 These are open or unchecked:
 
 - No timing of the real chip top with the two copies has been run, and the
   skew between the clk and axi_clk pins is a requirement that the block
   cannot check.
 - Run release-4.0-main holds no result yet of the bin's whole sign-off, of
-  the release checks or of the model check on this layout, and no sign-off
-  under the release bars.
+  the latch-up rule, the clock pin margin or the model check on this layout,
+  and no sign-off under the release bars.
 - Sign-off's drc check ran the deck on 36 of the die's 160 windows (the
   default draw), with no marker beyond the 21 rules that stock blocks also
   break (67,165 markers). The other 124 windows are left to the stand-in of
