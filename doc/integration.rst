@@ -13,7 +13,7 @@ bin is the same layout with clk at 1,000 ps and axi_clk at 2,000 ps
 Every figure in this chapter is of that layout and of the views built from
 it, and each names its run. Run release-4.0-main built the layout, its views
 and reports from the release candidate, and ran the whole sign-off of the
-grade on it. Earlier releases are described in their run records.
+grade and of the bin on it. Earlier releases are described in their run records.
 
 ========================================================  ===============================================
 view                                                      used at the chip for
@@ -232,7 +232,7 @@ bump alignments).
 At R0 with VDD at (25, 25), the placement of ``signoff/txd_bumps.toml``,
 sign-off's own drop at the grade in run release-4.0-main is 2.223% (15.6 mV
 at the supply pins of u_rec_dct) on VDD and 2.535% (17.7 mV at u_inbuf0) on
-VSS.
+VSS, and at the bin 1.861% and 2.122% at the same pins.
 
 Placements between the points of the grid were not run. With both copies on
 the grid the origins differ by a multiple of 25 um in x and in y, and every
@@ -520,6 +520,10 @@ on the free-running clocks, and the 12 spare clock gates, which drive no
 load. The SRAM figures rest on the kit's typical-only SRAM Liberty and are
 estimates.
 
+The bin has no power view of its own. Sign-off's figure for the bin, with
+clk at 1,000 ps and 3 mW added to each SRAM, is 44.574 mW in run
+release-4.0-main.
+
 The static drop is given under Bump alignment. It was computed at TT with
 each SRAM at its Liberty power and the 3.6 mW of the grade's limits (3 mW at
 the bin), and the feed points of each net under Supply as the only sources.
@@ -570,32 +574,34 @@ Sign-off and open items
 
 Release 4.0 has 33,987 cells after synthesis (sign-off counts 33,980
 without the seven SRAMs) and 39,723 placed cells. Run release-4.0-main ran
-the whole sign-off of the grade on the 4.0 layout with its 34 checks,
-without ``--release`` and with ``--record``, and it ended in SIGNOFF PASS.
-30 checks passed. Frozen, antenna and levels did not apply, and the record
-check wrote its 19 figures to ``runs/signoff.csv`` instead of comparing
-them. The frozen check does not apply because release 4.0 has new base
-layers. The faults check caught the ten faults planted without
-``--release``. The eleventh is planted only under the release bars, which
-the run did not use.
+the whole sign-off of both configurations on the 4.0 layout, each with its
+34 checks, without ``--release`` and with ``--record``. Both ended in
+SIGNOFF PASS (txd_1200 and txd). In each, 30 checks passed, frozen, antenna
+and levels did not apply, and the record check wrote its 19 figures to
+``runs/signoff.csv`` instead of comparing them. The frozen check does not
+apply because release 4.0 has new base layers. In each run the faults check
+caught the ten faults planted without ``--release``. The eleventh fault of
+each configuration is planted only under the release bars, which neither run
+used.
 
-============================  ======================
-sign-off figure               1,200 MHz (txd_1200)
-============================  ======================
-worst setup, func SS          +39.2 ps
-worst output setup, func SS   +59.5 ps
-worst setup, shift SS         +744.6 ps
-worst hold, FF                +12.2 ps
-power, workload run           53.278 mW
-drop at R0, VDD / VSS         2.223 / 2.535%
-============================  ======================
+============================  ======================  ======================
+sign-off figure               1,200 MHz (txd_1200)    1,000 MHz (txd)
+============================  ======================  ======================
+worst setup, func SS          +39.2 ps                +206.2 ps
+worst output setup, func SS   +59.5 ps                +226.5 ps
+worst setup, shift SS         +744.6 ps               +744.6 ps
+worst hold, FF                +12.2 ps                +12.2 ps
+power, workload run           53.278 mW               44.574 mW
+drop at R0, VDD / VSS         2.223 / 2.535%          1.861 / 2.122%
+============================  ======================  ======================
 
-The worst setup path at SS runs from ``u_input.active_row[2][82]`` to
+At both speeds the worst setup path at SS runs from ``u_input.active_row[2][82]`` to
 ``u_wht.row[2][6]``, the worst output path from ``u_output.rec_data[20]`` to
 rec_data[20], the worst setup path in shift from rst_n to the first stage of
 the core reset synchronizer, and the worst hold path at FF from
 ``u_dct.u_inv_col.column_even[1][0]`` to the scan input of
-``u_dct.u_inv_col.column_even[1][1]``.
+``u_dct.u_inv_col.column_even[1][1]``. Hold does not depend on the period,
+so the two speeds give the same hold figures.
 
 The release checks of ``make release`` that have run on the 4.0 layout in
 run release-4.0-main passed (Own sign-off checks chapter, Release checks):
@@ -615,9 +621,9 @@ These are open or unchecked:
 - No timing of the real chip top with the two copies has been run, and the
   skew between the clk and axi_clk pins is a requirement that the block
   cannot check.
-- Run release-4.0-main holds no result yet of the bin's whole sign-off, of
-  the latch-up rule, the clock pin margin or the model check on this layout,
-  and no sign-off under the release bars.
+- Run release-4.0-main holds no result yet of the latch-up rule, the clock
+  pin margin or the model check on this layout, and no sign-off under the
+  release bars.
 - Sign-off's drc check ran the deck on 36 of the die's 160 windows (the
   default draw), with no marker beyond the 21 rules that stock blocks also
   break (67,165 markers). The other 124 windows are left to the stand-in of
