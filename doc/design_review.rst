@@ -706,9 +706,13 @@ reads open. Bench runs are named by their ``+test=`` argument
        allowed ones to IR_BAR (2.7%) with 3% kept as the limit of record,
        and fails unless IR_EXCLUDED equals the placements over the bar at
        the grade. The 4.0 grid is symmetric about the middle of the die, so
-       a mirrored copy needs no shift.
+       a mirrored copy needs no shift. On release 4.0 MY and R180 with the
+       array on the block's corner are over the bar (2.92 to 2.95% at
+       u_inbuf0) and are excluded, while MX and R180 moved 25 um east, which
+       3.1 excluded, are within it.
      - make ir-phases, seen to fail on four bad lists (run record Release
-       checks for 4.0); run release-4.0-main
+       checks for 4.0); run release-4.0-main; open in part (README): four of
+       3.1's 28 allowed placements are not allowed on 4.0
    * - H40
      - The metal-only check allowed M1 to change anywhere, while the
        documents said M2, M3, V1 and V2 alone.

@@ -214,15 +214,22 @@ estimate, whose SRAM part rests on typical-only views.
 The bar and the placements that are not allowed are set once, in
 ``flow/ir_phases.mk``:
 
-===============  ===================================  ==========================================
-variable         value                                meaning
-===============  ===================================  ==========================================
-``IR_BAR``       2.7                                  drop in % that no allowed placement may
-                                                      exceed, at either speed
-``IR_EXCLUDED``  ``mx mx_vss r180_x25 r180_vss_x25``  placements not allowed: MX with the array
-                                                      as it is, and R180 with the array moved
-                                                      25 um east, at both phases
-===============  ===================================  ==========================================
+===============  ================================  ==============================================
+variable         value                             meaning
+===============  ================================  ==============================================
+``IR_BAR``       2.7                               drop in % that no allowed placement may
+                                                   exceed, at either speed
+``IR_EXCLUDED``  ``my my_vss r180 r180_vss``       placements not allowed: MY and R180 with the
+                                                   array as it is, at both phases
+===============  ================================  ==============================================
+
+In MY and R180 with the array as it is, the nearest bump column lies 8 to
+25 um east of u_inbuf0 at the west end of the macro row, and the drop at its
+supply pins is 2.92 to 2.95% at the grade (run release-4.0-main), over the
+bar. Release 3.1 allowed these four and excluded MX with the array as it is
+and R180 with the array moved 25 um east, which release 4.0 allows. Four of
+the 28 placements that release 3.1 allowed are therefore not allowed on
+release 4.0, which is open (README).
 
 ``make ir-phases`` runs all 32 placements at both speeds and fails unless
 every allowed placement is within the bar and the excluded list equals the
