@@ -415,11 +415,11 @@ to change no output:
 
 Both stay listed as survivors. The design was not changed for them.
 
-Release 3.1 adds a third, in the version tie of ID bit 0: the tie's TIEHI net
-stuck at 1 at the buffer's input. The version byte 0x31 has bit 0 set, so the
-buffer reads that net already and the mutant changes nothing. The proof
-cannot show this because it cuts out the TIEHI instance and leaves its net
-free. No test can catch it, and it stays listed with the other two.
+Release 3.1 had a third, in the version tie of ID bit 0: the tie's TIEHI
+net stuck at 1 at the buffer's input, which changed nothing while the version
+byte 0x31 had bit 0 set. Release 4.0's byte 0x40 has bit 0 clear, and in the
+sign-off of the 4.0 layout (run release-4.0-main) the bench caught 29 of 30
+and 19 of 20 again, the two survivors being the two above.
 
 SRAM reads
 ----------
