@@ -25,12 +25,12 @@ The cell area counts every flip-flop at the size of its scan twin, because the
 swap to scan flops follows the floorplan (SDFHx1 is 0.3645 um2 against 0.2916
 um2 for DFFHQNx1). The spare cells are added at placement (Spare cells). The
 macro area is five fakeram_256x64 of 16.72 x 42.0 um and two fakeram7_256x32
-of 8.36 x 42.0 um, 4,213 um2 in all. The die is 1.6 times as wide as it is
-high, and the core lies inside it with a margin of 2.16 um on the west, east
-and north sides and none on the south side, where the macro row stands flush
-with both die and core. 2.16 um is a whole number of rows (0.27 um) and of M4
-track pitches (0.048 um), so the macro pins fall on M4 tracks and the rows
-start on the macro edges. Core width and height are whole sites and rows.
+of 8.36 x 42.0 um, 4,213 um2 in all. The core lies inside the die with a
+margin of 2.16 um on the west and east sides, 2.26 um on the north side and
+none on the south side, where the macro row stands flush with both die and
+core. 2.16 um is a whole number of rows (0.27 um) and of M4 track pitches
+(0.048 um), so the macro pins fall on M4 tracks and the rows start on the
+macro edges. Core width and height are whole sites and rows.
 
 63% is the utilization that placement and routing support on this design.
 Without the bins that it left nearly empty, the layout of release 3.1 filled
@@ -40,13 +40,24 @@ marker (run record Floorplan of release 4.0).
 
 At 63% the figures below need a core of 15,241 um2, which at 1.6:1 with whole
 sites and rows gives a die of 16,033 um2, over the locked limit of 16,000 um2
-on the die area. The outline is therefore the largest 1.6:1 die of whole sites
-and rows within that limit, and its core holds the cells, spares and macros
-at 63.2%. The next larger 1.6:1 die, one row higher and eight sites wider,
-would have 16,054 um2. The floorplan step prints the derivation without the spares,
-which gives 155.196 x 97.740 um, and places every netlist in the fixed core
-(``core_frozen`` in ``flow/config.tcl``), so each starts a little above or
-below 63%.
+on the die area. The core is therefore that of the largest 1.6:1 die of whole
+sites and rows within that limit (159.84 x 99.9 um), and it holds the cells,
+spares and macros at 63.2%. The next larger 1.6:1 die, one row higher and
+eight sites wider, would have 16,054 um2. The floorplan step prints the
+derivation without the spares, which gives 155.196 x 97.740 um, and places
+every netlist in the fixed core (``core_frozen`` in ``flow/config.tcl``), so
+each starts a little above or below 63%.
+
+The die is then raised to 100.0 um (``die_height_least`` in
+``flow/config.tcl``), which leaves 2.26 um north of the core and gives 15,984
+um2 at 1.598:1. The margin is set by the chip's bumps, which have a pitch of
+50 um. With the bump array moved 25 um north of the block's corner, the bump
+rows lie 0, 50 and 100 um above the lower edge of the placed outline. A copy
+flipped north to south (MX or R180) has its macro row along the upper edge,
+and on a die 99.9 um high the bump row there falls 0.1 um outside the
+outline, so the SRAMs are fed from the middle row alone. At MX with the VSS
+phase of the array the static drop was then 4.08% (run drop-4.0-h), against
+2.01% on the 100 um die (run 4.0-j).
 
 ================================  ========================================
 figure                            release 4.0 (run release-4.0-main)
@@ -57,16 +68,17 @@ spare cells                       616 cells, 67.8 um2
 macro area                        4,213.4 um2
 core at 63%                       15,241 um2
 core                              155.520 x 97.740 um, 15,200.5 um2
-die                               159.840 x 99.900 um, 15,968 um2
+die                               159.840 x 100.000 um, 15,984 um2,
+                                  1.598:1
 starting utilization              62.7% without the spares, 63.2% with
                                   them
-after placement                   36,671 cells, 5,556 um2, 64.3%
-routed                            39,092 cells, 5,804 um2, 65.9%
+after placement                   36,798 cells, 5,567 um2, 64.3%
+routed                            39,723 cells, 5,857 um2, 66.3%
 ================================  ========================================
 
 The figures are those of the synthesis, floorplan, placement and final stage
-logs. The spares' area is that of the placement's spare list with the LEF
-sizes of its cells.
+logs of run release-4.0-main (4.0-l in the run table). The spares' area is
+that of the placement's spare list with the LEF sizes of its cells.
 
 The row on the south edge is kept empty, with no cells, taps or rail. A
 cell's layout reaches up to 46 nm below its boundary, and the via stacks of a
@@ -112,8 +124,8 @@ holds the address and data logic at the block's density. The pins escape
 north on M3 and M5, which give about 480 vertical tracks across the channel.
 At 6 um the tracks would fall short of the pin count and the hold buffers
 would take a third of the rows. On the present layout each channel has 410.1
-um2 of rows below the macro tops, 49 to 58% full, and the strip east of the
-row 752.6 um2 at 56% (run map-4.0).
+um2 of rows below the macro tops, 49 to 57% full, and the strip east of the
+row 752.6 um2 at 57% (run map-4.0).
 
 Pins
 ----
@@ -187,8 +199,13 @@ the edge. No supply shape then lies outside the die.
 With the chip's bumps on a 50 um grid as the only feed points, each bump pad of
 16 um lands on six or seven M9 straps of its net. The Integration notes
 (Supply, Bump alignment) give the feed points and the static drop at each
-alignment of the bump array. The grids that were tried before this one are
-described in the run record Power grid.
+alignment of the bump array. On the present layout the drop stays within the
+2.7% bar at every placement but MY and R180 with the array on the block's
+corner, where u_inbuf0, at the west end of the macro row, lies 8 to 25 um
+from the nearest bump column and its supply pins reach 2.92 to 2.95%. Those
+four placements are not allowed (``IR_EXCLUDED`` in ``flow/ir_phases.mk``).
+The grids that were tried before this one are described in the run record
+Power grid.
 
 Clock plan
 ----------
@@ -287,7 +304,7 @@ rate_wht     0.56 to 0.62  0.70 to 0.86  x 89.3 to 98.6, y 68.4 to 84.1   256, 9
 ===========  ============  ============  ===============================  ================  ======
 
 The filled share counts the region's own cells in the final DEF of run
-release-4.0-main. There the WHT lane's registers lie within about 8 x 11 um.
+release-4.0-main. There the WHT lane's registers lie within 9.3 x 9.5 um.
 
 ``make rate-lookup`` reports the distance between the centres of the table's
 and the whole lane's cells, summed in x and y, and the worst setup slack at SS
@@ -298,9 +315,9 @@ and from the lane's own registers (clk) through the table's select logic.
 table        distance    worst lookup setup slack,
              to lane     from the table / the lane
 ===========  ==========  ===========================
-u_rate_dct   68.1 um     +329.4 / +73.0 ps
-u_rate_idtx  27.2 um     +318.8 / +35.4 ps
-u_rate_wht   12.9 um     +306.7 / +36.0 ps
+u_rate_dct   68.6 um     +345.1 / +157.2 ps
+u_rate_idtx  27.4 um     +323.5 / +43.1 ps
+u_rate_wht   13.0 um     +301.2 / +41.4 ps
 ===========  ==========  ===========================
 
 The figures are those of ``make rate-lookup`` on the final layout of run
@@ -314,7 +331,7 @@ the present netlist fill the placement rows to 56% on average, so at this
 target the placer has little room to crowd a unit and leave rows empty. At
 0.62 and with larger regions, 9.1% of the rows lay in bins under 20% density,
 most of them in the north-east corner (run 4.0-d). At 0.58 and with the
-regions sized to their cells the share is 6.9% on the present layout (run
+regions sized to their cells the share is 5.4% on the present layout (run
 map-4.0, run record Floorplan of release 4.0).
 
 Spare cells
@@ -490,26 +507,26 @@ y, and a spare clock gate's place is its lower left corner.
 unit         group centres (um)                            spare clock
                                                            gate (um)
 ===========  ============================================  ==============
-u_input      (6.3, 66.1), (13.6, 59.7), (28.8, 60.0)       (17.1, 59.4)
-u_dct        (23.8, 24.8), (42.2, 53.5), (57.2, 46.8),     (69.8, 47.2)
-             (64.9, 47.5), (83.3, 47.7), (100.4, 41.6),
-             (127.0, 46.3)
-u_idtx       (16.9, 83.2), (37.0, 84.4), (55.3, 81.7),     (57.1, 81.5)
-             (76.9, 65.2)
-u_wht        (83.5, 68.8), (81.8, 76.5)                    (85.0, 78.6)
-u_select     (106.5, 89.2), (123.2, 85.4), (143.7, 79.5)   (126.9, 85.0)
-u_output     (133.7, 43.5), (145.6, 33.5), (152.2, 28.6)   (148.9, 33.2)
-u_regs       (129.0, 74.6), (141.5, 85.2)                  (144.2, 85.3)
-u_rate_dct   (109.9, 67.3), (120.6, 70.2)                  (124.8, 69.7)
-u_rate_idtx  (70.9, 76.4), (72.4, 75.8)                    (77.5, 76.7)
-u_rate_wht   (92.9, 78.7), (94.8, 77.3)                    (99.9, 75.6)
-clk pin                                                    (73.5, 95.9)
-axi_clk pin                                                (87.3, 97.2)
+u_input      (6.3, 66.1), (14.0, 60.1), (28.5, 61.2)       (16.0, 60.5)
+u_dct        (25.0, 23.9), (41.6, 53.6), (60.0, 46.5),     (69.0, 43.7)
+             (65.1, 44.1), (83.3, 48.9), (101.0, 42.4),
+             (126.9, 46.2)
+u_idtx       (16.4, 83.9), (36.5, 84.3), (55.7, 80.9),     (58.4, 81.3)
+             (76.7, 64.5)
+u_wht        (83.5, 69.6), (82.3, 77.7)                    (86.0, 78.8)
+u_select     (107.5, 88.2), (123.0, 85.6), (144.2, 78.7)   (124.4, 85.3)
+u_output     (132.8, 43.6), (145.7, 32.7), (149.2, 31.9)   (148.3, 32.9)
+u_regs       (137.9, 82.1), (144.5, 83.9)                  (145.9, 84.5)
+u_rate_dct   (107.7, 67.6), (122.4, 69.6)                  (125.7, 69.1)
+u_rate_idtx  (71.1, 76.5), (72.9, 75.4)                    (77.9, 74.8)
+u_rate_wht   (92.7, 78.9), (94.7, 77.9)                    (99.7, 76.7)
+clk pin                                                    (73.3, 97.5)
+axi_clk pin                                                (85.2, 97.2)
 ===========  ============================================  ==============
 
 The counts are those of the placement list and the places those of the final
-DEF of run release-4.0-main. The reset inverters stand at (122.3, 63.2) um
-(clk) and (130.3, 90.5) um (axi_clk).
+DEF of run release-4.0-main. The reset inverters stand at (130.6, 69.9) um
+(clk) and (130.2, 72.1) um (axi_clk).
 
 Version ties
 ~~~~~~~~~~~~
@@ -525,8 +542,9 @@ no pull on placement, and left free it would drift away from its buffer. The
 spare check bounds each tie's output pin to 0.36 um from the buffer's input
 pin, summed in x and y, which is ten M2 track pitches, so a stepping's pin
 move is a short M2 route in the buffer's row. On the present layout the eight
-bits stand in six rows around (130, 74) um, with every tie output 0.12 to
-0.29 um from its buffer's input (run release-4.0-main).
+bits stand in seven rows within x 135.2 to 145.7 um and y 76.4 to 81.0 um,
+with every tie output 0.12 to 0.29 um from its buffer's input (run
+release-4.0-main).
 
 Scan
 ----
