@@ -27,9 +27,11 @@ no more than one buffer, so the tree builder hung a single BUFx12f on each
 unit gate, and below u_gate_input that buffer drove one more BUFx12f alone.
 With those gates the 4.0 outline routed with a clk insertion of 228.9 ps at SS
 in eight levels (run 4.0-a), against 213.5 ps in release 3.1. With ICGx4 LVT
-the unit gates drive one to three buffers each, and the present tree has six
-levels (Insertion delay). The gates are 17 cells, so the LVT does not move the
-threshold mix.
+the gates of u_input, u_idtx, u_select, u_output and the rate tables each
+drive one BUFx12f with four to ten buffers below it, u_gate_dct drives
+three buffers, and the gates of u_wht and u_regs drive their four and six
+leaf buffers themselves. The present clk tree has seven levels (Insertion
+delay). The gates are 17 cells, so the LVT does not move the threshold mix.
 
 Each SRAM macro has a gate of its own in its wrapper
 (``u_<macro>.u_gate.u_icg``), enabled by the macro's chip enable (ce). The
@@ -53,19 +55,19 @@ gates are ICGx2 RVT, weaker than the design's own gates.
 ============================  =========  ===========  ==============  ==============
 gate                          clock      registers    site, um        arrival at SS
 ============================  =========  ===========  ==============  ==============
-u_gate_input.u_icg            clk        825          62.3, 74.0      57.1 ps
-u_gate_dct.u_icg              clk        1,672        85.7, 62.1      59.2 ps
-u_gate_idtx.u_icg             clk        1,130        86.7, 83.7      57.5 ps
-u_gate_wht.u_icg              clk        156          86.9, 83.4      122.9 ps
-u_gate_select.u_icg           clk        790          86.6, 84.2      89.8 ps
-u_gate_output.u_icg           clk        1,042        127.7, 59.4     61.7 ps
+u_gate_input.u_icg            clk        825          62.6, 74.8      59.0 ps
+u_gate_dct.u_icg              clk        1,672        84.9, 61.8      57.8 ps
+u_gate_idtx.u_icg             clk        1,130        86.0, 84.2      57.1 ps
+u_gate_wht.u_icg              clk        156          86.0, 83.4      138.8 ps
+u_gate_select.u_icg           clk        790          86.6, 84.5      89.4 ps
+u_gate_output.u_icg           clk        1,042        124.6, 58.6     62.3 ps
 ungated                       clk        224, 7 SRAM  root tree
                                          gates and 7
                                          spare gates
-u_gate_regs.u_icg             axi_clk    94           144.5, 96.1     114.0 ps
-u_rate_dct.u_gate.u_icg       axi_clk    256          126.6, 77.0     105.0 ps
-u_rate_idtx.u_gate.u_icg      axi_clk    256          107.0, 79.4     104.0 ps
-u_rate_wht.u_gate.u_icg       axi_clk    256          122.6, 78.3     105.1 ps
+u_gate_regs.u_icg             axi_clk    94           144.1, 95.8     128.6 ps
+u_rate_dct.u_gate.u_icg       axi_clk    256          130.2, 71.3     105.7 ps
+u_rate_idtx.u_gate.u_icg      axi_clk    256          107.7, 77.0     104.3 ps
+u_rate_wht.u_gate.u_icg       axi_clk    256          122.5, 77.0     105.3 ps
 ungated                       axi_clk    27 and 5     root tree
                                          spare gates
 ============================  =========  ===========  ==============  ==============
@@ -78,57 +80,95 @@ gate in the final DEF. Arrivals are those of the final stage at the gate's
 clock pin on the routed and extracted layout at SS. A gate over few registers
 gets its clock later in the tree, so that its registers are balanced with the
 rest. Every gate stands within about 3 um of its enable flop, except the gate
-of u_rate_idtx, which stands 16.9 um west of ``u_rate_idtx.gate_enable``. Without
-the hold on their sites, the tree step moved the gates up to 29 um towards
-their registers and away from their enable flops (runs backend-no-cut and
-backend-gates-held on the first placement).
+of u_rate_idtx, which stands 16.1 um west of ``u_rate_idtx.gate_enable``.
+Without the hold on their sites, the tree step moved the gates up to 29 um
+towards their registers and away from their enable flops (runs backend-no-cut
+and backend-gates-held on the first placement).
 
 Each unit and rate-table gate takes its enable from a flop of its own, set a
 cycle ahead (``enable_dct`` and the others, ``gate_enable`` in the rate
 tables), so the enable path is one flop to the gate's latch. ``make
 gate-enables`` times that path and the D input of the enable flop at SS on
-the final layout, at 833 ps. Its figures for the 4.0 layout are in the release
-record.
+the final layout, at 833 ps, and fails on a negative slack. On the release
+layout (``reports/gate_enables.rpt`` of its build) every slack is positive:
+
+==========================  ===============  ===============
+gate                        enable at the    D input of the
+                            gate, SS         enable flop, SS
+==========================  ===============  ===============
+u_gate_input.u_icg          +486.8 ps        +114.2 ps
+u_gate_dct.u_icg            +479.8 ps        +84.4 ps
+u_gate_idtx.u_icg           +463.3 ps        +178.2 ps
+u_gate_wht.u_icg            +564.6 ps        +194.2 ps
+u_gate_select.u_icg         +511.6 ps        +55.8 ps
+u_gate_output.u_icg         +482.1 ps        +48.8 ps
+u_gate_regs.u_icg           +1,399.7 ps      +728.0 ps
+u_rate_dct.u_gate.u_icg     +1,344.7 ps      +1,287.2 ps
+u_rate_idtx.u_gate.u_icg    +1,333.9 ps      +1,285.5 ps
+u_rate_wht.u_gate.u_icg     +1,371.9 ps      +1,287.6 ps
+==========================  ===============  ===============
+
+The axi_clk gates and their enable flops are timed on axi_clk, at 1,666 ps,
+which gives their larger slack.
 
 The tree balances each macro's clock pin with the registers through its gate,
-so the SRAM gates get their clock 44.5 to 49.3 ps before the mean register
-arrival at SS. The macro pins lie 4.0 to 8.2 ps after the clk mean at SS and
-1.3 to 4.6 ps after it at FF. West to east, on the same layout:
+so the SRAM gates get their clock 51.3 to 56.1 ps before the mean register
+arrival at SS. The macro pins lie from 1.2 ps before to 2.7 ps after the clk
+mean at SS and within 1.5 ps of it at FF. West to east, on the same layout:
 
-=========================  ==============  ===================  ===================
-SRAM gate                  site, um        gate, SS / FF        macro pin, SS / FF
-=========================  ==============  ===================  ===================
-u_inbuf0.u_gate.u_icg      20.1, 41.3      150.3 / 88.5 ps      201.8 / 118.0 ps
-u_inbuf1.u_gate.u_icg      30.0, 43.2      150.2 / 88.5 ps      202.4 / 118.4 ps
-u_rec_idtx.u_gate.u_icg    57.2, 41.0      147.1 / 86.1 ps      200.4 / 116.5 ps
-u_rec_dct.u_gate.u_icg     65.7, 40.0      148.9 / 88.0 ps      202.1 / 118.3 ps
-u_lvl_wht.u_gate.u_icg     93.5, 44.3      148.1 / 87.2 ps      201.7 / 117.8 ps
-u_lvl_idtx.u_gate.u_icg    104.3, 43.2     148.7 / 87.9 ps      201.9 / 118.2 ps
-u_lvl_dct.u_gate.u_icg     137.6, 43.2     151.9 / 89.7 ps      204.6 / 119.8 ps
-=========================  ==============  ===================  ===================
+=========================  ============  ===============  ================  ============
+SRAM gate                  site, um      gate, SS / FF    macro pin,        enable
+                                                          SS / FF           slack, SS
+=========================  ============  ===============  ================  ============
+u_inbuf0.u_gate.u_icg      20.1, 41.3    149.2 / 88.7 ps  201.9 / 118.8 ps  +57.7 ps
+u_inbuf1.u_gate.u_icg      30.0, 43.2    148.4 / 87.8 ps  204.3 / 120.3 ps  +71.5 ps
+u_rec_idtx.u_gate.u_icg    54.1, 43.2    147.5 / 86.9 ps  202.8 / 118.9 ps  +259.8 ps
+u_rec_dct.u_gate.u_icg     68.2, 43.2    146.4 / 85.7 ps  201.3 / 117.4 ps  +176.6 ps
+u_lvl_wht.u_gate.u_icg     92.9, 45.1    149.9 / 88.2 ps  205.2 / 120.0 ps  +47.9 ps
+u_lvl_idtx.u_gate.u_icg    105.7, 43.2   150.3 / 88.7 ps  205.1 / 120.1 ps  +86.1 ps
+u_lvl_dct.u_gate.u_icg     137.2, 43.2   151.2 / 89.0 ps  204.9 / 119.5 ps  +66.1 ps
+=========================  ============  ===============  ================  ============
 
 An SRAM's ce comes from registers through a few gates, and the gate's latch
 must take it before the rising edge at the gate. ``make gate-enables`` times
-these enables in the same run. The input buffers' enables come from registers
-of the DCT_DCT lane, behind its gate. The slack of each SRAM gate's enable on
-the 4.0 layout is in the release record.
+these enables in the same run (last column). The enables of the input
+buffers and of the level macros come from the step registers of the DCT_DCT
+lane, behind its gate, and the worst, +47.9 ps at u_lvl_wht, runs from
+``u_dct.step[9]`` through five gates.
 
 Clock pins
 ----------
 
 The tree builder puts each root buffer near the middle of its sinks, about
-25 um south of the clk pin on the present layout. If the chip drove the wire
-to the root itself, the clk pin would load its driver several times as much
-as the axi_clk pin, and equal drivers on the chip would not give equal
-arrivals (Design review, H1). Once the trees are built, the tree step
+20 um south and 12 um east of the clk pin on the present layout. If the chip
+drove the wire to the root itself, the clk pin would load its driver several
+times as much as the axi_clk pin, and equal drivers on the chip would not
+give equal arrivals (Design review, H1). Once the trees are built, the tree step
 therefore inserts a buffer at each pin (``clk_input*``, ``axi_clk_input*``),
 which drives the wire to the root. The pin then sees only the input of its
-first cell and a short wire. On axi_clk the first cell is the delay cell of
-the balancing below, which stands between the pin and the input buffer. The
-loads and the insertion delays of both pins are in the timing models, and the
-Integration notes (Clocks) give them. ``make clock-margin`` measures the
-largest skew between the pins at which every path between the clocks still
-passes. Its figures for the 4.0 layout are in the release record.
+first cell and a short wire. On axi_clk the first cells are the two delay
+cells of the balancing below, which stand between the pin and the input
+buffer. The loads and the insertion delays of both pins are in the timing
+models, and the Integration notes (Clocks) give them.
+
+``make clock-margin`` measures the largest skew between the pins at which
+every path between the clocks still passes, in both modes at SS and FF, and
+fails under 10 ps. On the release layout (``clock_margin/margin.rpt`` of its
+build) the margin is set at FF in both modes by hold paths inside the block,
+and the port paths give the same figures:
+
+=========  ===============  ================================================
+late pin   largest passing  first path to fail
+           skew
+=========  ===============  ================================================
+axi_clk    39.6 ps          hold, ``u_select.count_wht[13]`` to
+                            ``u_regs.read_data[13]``
+clk        65.8 ps          hold, ``u_rate_dct.entry[18][5]`` to
+                            ``u_dct.u_quant.cost[1][5]``
+=========  ===============  ================================================
+
+At SS the smallest margin is 80.4 ps, with axi_clk late, on the port path
+from ``u_regs.table_request`` to in_ready.
 
 Insertion delay
 ---------------
@@ -152,33 +192,33 @@ what the delay cells leave.
 balancing                        run release-4.0-main
 ===============================  ============================================
 sinks                            clk 5,846, axi_clk 889
-clk later than axi_clk before    30.9 ps at SS, 17.2 ps at FF
+clk later than axi_clk before    48.8 ps at SS, 28.4 ps at FF
 balancing
 clk input buffer                 BUFx12f
-axi_clk delay cells, input       one BUFx4, BUFx8
+axi_clk delay cells, input       two BUFx4, BUFx16f
 buffer
-gap left, SS / FF                0.2 ps (clk later) / 0.4 ps (axi_clk later)
+gap left, SS / FF                0.2 ps / 0.8 ps, axi_clk later
 ===============================  ============================================
 
 ==================  =========  ==============  ==============
 corner              clock      after the tree  routed
 ==================  =========  ==============  ==============
-SS                  clk        201.1 ps        196.5 ps
-SS                  axi_clk    201.1 ps        201.4 ps
-FF                  clk        117.7 ps        115.2 ps
-FF                  axi_clk    118.2 ps        118.5 ps
+SS                  clk        206.3 ps        202.6 ps
+SS                  axi_clk    206.8 ps        204.9 ps
+FF                  clk        120.6 ps        118.9 ps
+FF                  axi_clk    121.6 ps        120.8 ps
 ==================  =========  ==============  ==============
 
 The tables give the balancing from the clock tree stage's log and the mean
 arrival at the registers in run release-4.0-main, from the clock tree and
 routing stages' logs. The first column is the placement estimate after the
-tree step, with its delay cell and repair, the second the router's extraction
-of the routed layout. Repair and routing after the balancing left axi_clk 4.9
-ps later than clk at SS and 3.3 ps later at FF.
+tree step, with its delay cells and repair, the second the router's
+extraction of the routed layout. Repair and routing after the balancing left
+axi_clk 2.3 ps later than clk at SS and 1.9 ps later at FF.
 
 The insertion delay is carried by every port budget and is the part of each
 path that the derates act on, so it is kept short. At SS after routing it is
-196.5 ps, 23.6% of the 833 ps period. The gates and the placement brought it
+202.6 ps, 24.3% of the 833 ps period. The gates and the placement brought it
 there from the 228.9 ps that the 3.1 settings gave on the 4.0 outline:
 
 ================  ==========================================  ======  =========
@@ -195,7 +235,9 @@ release-3.0-main  ICGx2 RVT gates, 174.906 x 109.350 um die           213.5 ps
 4.0-e             slew aim of 55 ps at the leaves             7       204.5 ps
 4.0-f             placement density 0.58, regions sized to    6       194.7 ps
                   their cells
-release-4.0-main  guides matched to the regions               6       196.5 ps
+4.0-h             guides matched to the regions               6       196.5 ps
+release-4.0-main  die 100 um high, repair on extracted wires  7       202.6 ps
+                  at 40 ps setup and 10 ps hold
 ================  ==========================================  ======  =========
 
 Release 3.1 has the tree of release 3.0. Each 4.0 run takes the change of the
@@ -205,7 +247,23 @@ registers at SS in the routing stage's log, and the levels are those of the
 tree builder's report after the tree step. The 55 ps slew aim of run 4.0-e
 saved 5.9 ps of insertion against 4.0-d but no level of the tree, and gave 50
 to 54 ps at the register clock pins. The tree therefore keeps its aim of 45
-ps and the sharper edges.
+ps and the sharper edges. The 100 um die moves the north pins by 0.1 um and
+gives a placement of its own, on which the clk tree took seven levels and
+6.1 ps more insertion than on the 99.9 um die of run 4.0-h. Run 4.0-i gave
+the layout of 4.0-h again. Runs 4.0-j and 4.0-k, on the 100 um die with
+other repair margins after routing, are left out because their insertion was
+not recorded.
+
+Sign-off's mean register arrival at SS, with the constraints' driver on each
+clock pin, compares with release 3.1 as follows:
+
+====================  ==========================  ==========================
+clock                 release 3.1                 release 4.0
+                      (run release-3.1-clean)     (run release-4.0-main)
+====================  ==========================  ==========================
+clk                   214.2 ps, 25.7% of 833 ps   204.1 ps, 24.5% of 833 ps
+axi_clk               216.7 ps                    205.0 ps
+====================  ==========================  ==========================
 
 Slew and skew
 -------------
@@ -237,9 +295,13 @@ from the mean arrival of the built tree. Setup is then repaired at SS with a
 margin of 30 ps, and hold at SS and FF with a margin of 12 ps. On the
 parasitics of global routing the same repair runs again with the same
 margins, after an electrical repair that keeps 10% of slew margin. After
-detailed routing, setup and hold are repaired on extracted wires with margins
-of 5 ps. That last repair is a step of the layout tool's own, called through
-the tool layer.
+detailed routing, setup is repaired on extracted wires with a margin of 40 ps
+and hold with a margin of 10 ps. That last repair is a step of the layout
+tool's own, called through the tool layer. With 5 ps of each, the layout on
+the 100 um die signed off at +32.7 ps setup and +7.9 ps hold (run 4.0-j),
+below the +38.7 and +10.5 ps of release 3.1. The present margins give +39.2
+and +12.2 ps for 0.04 mW more power (run release-4.0-main, 53.278 against
+53.239 mW).
 
 The scan inputs get 25 ps more hold margin in the repairs after the tree and
 after global routing (``flow/hold_margin.tcl``), as a tighter minimum input
@@ -255,29 +317,32 @@ with this margin in place, so their hold figure reads the scan inputs up to
 Figures
 -------
 
-Routed layout of run release-4.0-main (39,092 placed cells), extracted by
+Routed layout of run release-4.0-main (39,723 placed cells), extracted by
 the router, from the final stage's log:
 
 ==============================  =============  =============
 figure                          SS             FF
 ==============================  =============  =============
-clk mean sink arrival           196.4 ps       115.2 ps
-clk sinks, earliest             190.7 ps       109.4 ps
-clk sinks, latest               207.8 ps       121.7 ps
-axi_clk mean register arrival   201.4 ps       118.5 ps
-largest offset from the mean    11.4 ps        6.6 ps
-largest clock pin slew          47.5 ps
+clk mean sink arrival           202.5 ps       118.9 ps
+clk sinks, earliest             194.1 ps       112.3 ps
+clk sinks, latest               214.3 ps       130.8 ps
+axi_clk mean register arrival   204.9 ps       120.8 ps
+largest offset from the mean    11.8 ps        11.9 ps
+largest clock pin slew          46.1 ps
 ==============================  =============  =============
 
 The clk sinks are its registers and the seven SRAM clock pins, 5,846 in all,
-and axi_clk has 889. The largest slew, at the clock pin of ``enable_wht``, is
-2.5 ps over the aim of the tree and within the limit of 60 ps. Sign-off's clock figures
-of the 4.0 layout at the 1,200 MHz grade and the 1,000 MHz bin (latency,
-skew, port register skew, slew at TT and slack) are in the release record.
+and axi_clk has 889. The largest slew, at the clock pin of
+``u_gate_output.u_icg``, is 1.1 ps over the aim of the tree and within the
+limit of 60 ps. Sign-off gives the same clock figures at the 1,200 MHz grade
+and the 1,000 MHz bin, a skew of 16.9 ps and a largest clock slew of 32.7 ps
+(at TT). Its mean arrivals and port register skew are in the Integration
+notes (Insertion delay).
 
 Slack on paths to and from the SRAMs rests on their typical-only timing views
-and is an estimate. The trees took 275 clock buffers (178 BUFx12f, 70 BUFx8
-and 27 BUFx4), besides the two input buffers and the delay cell. Hold repair
-added 1,327 buffers after the tree and 596 in the routing stage. On the first
+and is an estimate. The trees took 261 clock buffers (141 BUFx12f, 109 BUFx8
+and 11 BUFx4), besides the two input buffers and the two delay cells. Hold
+repair added 1,215 buffers after the tree and 1,238 in the routing stage, 833
+of them on the global routes and 405 on extracted wires. On the first
 placement most hold buffers sat on scan paths into SI pins and on the SRAM
 inputs, which need 50 ps of hold (run record Clock tree runs, Hold).
