@@ -1,12 +1,12 @@
 Floorplan of release 4.0
 ========================
 
-Release 4.0 gets new base layers, laid out by this checkout's own flow in a
-1.6:1 outline of 159.84 x 99.9 um (15,968 um2), 3,158 um2 less than the 19,126
-um2 of release 3.1 and within the limit of 16,000 um2. The map of the 3.1
-layout shows where it leaves rows unused and where its global route is tight.
-Seven placements were tried on the new outline, and the map of the 4.0 layout
-shows how the smaller core is filled.
+Release 4.0 gets new base layers, laid out by this checkout's own flow in an
+outline of 159.84 x 100 um (15,984 um2), 3,142 um2 less than the 19,126 um2
+of release 3.1 and within the limit of 16,000 um2. The map of the 3.1 layout
+shows where it leaves rows unused and where its global route is tight. Twelve
+layouts, runs 4.0-a to 4.0-l, were made on the new outline, and the map of
+the release layout shows how the smaller core is filled.
 
 Release 3.1 map
 ---------------
@@ -269,11 +269,14 @@ The Floorplan chapter (Outline) derives the outline. Synthesis of the 4.0 RTL
 gives 5,320.9 um2 of cells with every flop counted at the size of its scan
 twin, the spare cells add 67.8 um2 and the macros 4,213.4 um2. At 63% these
 need a core of 15,241 um2, and at 1.6:1 with whole sites and rows that core
-would make a die of 16,033 um2, over the limit. The outline is therefore the
-largest 1.6:1 die of whole sites and rows within 16,000 um2, 159.84 x 99.9 um
-with a core of 155.52 x 97.74 um (15,200.5 um2). It holds the cells, spares
-and macros at 63.2%, or at 62.7% without the spares, which is the figure that
-the floorplan log gives.
+would make a die of 16,033 um2, over the limit. The core is therefore that of
+the largest 1.6:1 die of whole sites and rows within 16,000 um2, 159.84 x
+99.9 um, with a core of 155.52 x 97.74 um (15,200.5 um2). It holds the cells,
+spares and macros at 63.2%, or at 62.7% without the spares, which is the
+figure that the floorplan log gives. Runs 4.0-a to 4.0-i used that die. From
+run 4.0-j on the die is 100 um high, with 2.26 um north of the same core
+(15,984 um2, 1.598:1), so that a copy flipped north to south keeps the bump
+row over its SRAMs (run drop-4.0-h below).
 
 The 63% rests on the 3.1 map and on the placements below. Without its 162
 bins under 20% density the 3.1 layout filled its rows to 59.0% (5,752.8 um2
@@ -314,12 +317,22 @@ run               change                                  routed   cells   cell 
                   their cells
 4.0-g             select and register-file guides 0.04    +33.1    39,076  5,798   195.0      6.2%         dropped, the north-east corner
                   of the core width further east                                                           stayed empty
-release-4.0-main  guide boxes of the WHT lane and the     +35.0    39,092  5,804   196.5      6.9%         the release layout
-                  rate tables matched to their regions
+4.0-h             guide boxes of the WHT lane and the     +35.0    39,092  5,804   196.5      6.9%         dropped, a copy flipped north to
+                  rate tables matched to their regions                                                     south lost the bump row over its
+                                                                                                           SRAMs (drop 4.08%)
+4.0-i             tree builder offered 20 ps of useful    +35.0    39,092  5,804   196.5      as 4.0-h     dropped, the layout of 4.0-h
+                  skew                                                                                     byte for byte
+4.0-j             die 100 um high, north margin 2.26 um   +34.1    39,318  5,823   not        not mapped   kept, sign-off hold only +7.9 ps
+                                                                                   recorded
+4.0-k             hold margin of 10 ps in the repair on   +34.2    39,722  5,857   not        not mapped   dropped, sign-off setup +32.6 ps
+                  extracted wires                                                  recorded
+4.0-l             setup margin of 40 ps in that repair    +40.6    39,723  5,857   202.6      5.4%         the release layout (run
+                  as well                                                                                  release-4.0-main)
 ================  ======================================  =======  ======  ======  =========  ===========  ================================
 
 Each run adds its change to the run above it, except 4.0-f, which starts from
-4.0-d, and the release layout, which starts from 4.0-f.
+4.0-d, 4.0-h, which starts from 4.0-f, and 4.0-j, which starts from 4.0-h.
+Run 4.0-i repeats 4.0-h from the clock tree on.
 
 Run 4.0-a placed the 3.1 settings in the smaller core. It routed with +29.5
 ps, but the clk tree's insertion rose to 228.9 ps at SS against 213.5 ps in
@@ -359,8 +372,35 @@ fell to 194.7 ps. Sign-off's slack and power checks gave +30.7 ps setup and
 53.255 mW. Run 4.0-g moved the select and register-file guides 0.04 of the
 core width east to fill the north-east corner. The corner stayed empty (171.6
 um2 of rows at 5.4%) and the rows under 20% rose to 6.2%, so it was dropped.
-The release layout is 4.0-f with the start boxes of the WHT lane and the rate
-tables set equal to their regions.
+
+Run 4.0-h is 4.0-f with the start boxes of the WHT lane and the rate tables
+set equal to their regions, and it was the first layout to be called
+release-4.0-main. Sign-off gave +35.4 ps setup, +11.3 ps hold and 53.240 mW,
+and its map (run map-4.0-h) found 6.9% of the rows under 20% density. The
+drop at the grade's placements (run drop-4.0-h, stopped after 16 of them)
+found MX with the bump array moved 25 um north at 3.87% with VDD and 4.08%
+with VSS on the array's corner, and at 3.33% and 3.46% with the array moved
+25 um east as well. With that move the bump rows lie 0,
+50 and 100 um above the lower edge of the placed outline. A copy flipped
+north to south has its SRAMs along the upper edge, and on the 99.9 um die
+the row there falls 0.1 um outside the outline, so the SRAMs are fed from
+the middle row alone. Run 4.0-i offered the tree builder 20 ps of useful
+skew to shorten the worst path, and gave the layout of 4.0-h byte for byte
+(run record Worst setup path of release 3.1 and the residual copies).
+
+Run 4.0-j keeps the core and raises the die to 100 um, so that the bump row
+lies on the outline's edge. MX with VSS on the corner and the array 25 um
+north fell to 2.01%, and R180 with the same move came to 2.20%. The 0.1 um
+move of the north pins gave a placement of its own, and sign-off gave +32.7
+ps setup, +7.9 ps hold and 53.239 mW, both slacks below release 3.1's +38.7
+and +10.5 ps. Run 4.0-k raised the hold margin of the repair on extracted
+wires from 5 to 10 ps. Hold came to +12.2 ps, but setup stayed at +32.6 ps
+(53.265 mW), so it was dropped. Run 4.0-l raised the setup margin of that
+repair from 5 to 40 ps as well, which gave +39.2 ps setup and +12.2 ps hold
+at 53.278 mW. It is the release layout, run release-4.0-main. On it every
+placement of the grade stays within the 2.7% bar but MY and R180 with the
+array on the block's corner, which reach 2.92 to 2.95% at the supply pins of
+u_inbuf0 and are not allowed (Integration notes, Bump alignment).
 
 Release 4.0 map
 ---------------
@@ -369,66 +409,69 @@ Release 4.0 map
 
 The picture is generated. ``make layout-map MAP_IMAGE=runs/floorplan_4.0_map.png``
 drew it with ``flow/layout_map.tcl`` and ``flow/layout_map.py`` from a copy of
-the final database of run release-4.0-main (layout scripts of commit 990261a)
-in the map's own folder, in 11 s on two threads. A second run gave the same
+the final database of run release-4.0-main (layout of commit c73fe50) in a
+build folder of its own, in 14 s on two threads. A second run gave the same
 picture and summary byte for byte. The panels are those of the 3.1 map. The
-core of 155.52 x 97.74 um is tiled by 31 x 20 bins of 5.017 x 4.887 um.
+core of 155.52 x 97.74 um is tiled by 31 x 20 bins of 5.017 x 4.887 um, as
+on the 99.9 um die, whose core is the same.
 
 ===============================  ======================  ======================
 figure                           3.1 (run map-3.1)       4.0 (run map-4.0)
 ===============================  ======================  ======================
 rows                             13,602.6 um2            10,522.1 um2
-cells on the rows                5,896.2 um2, 43.3%      5,870.9 um2, 55.8%
-bins under 20% density           162                     33
-rows in them                     3,851.9 um2, 28.3%      724.8 um2, 6.9%
-cells in them                    143.4 um2               63.8 um2
-channel 1 (u_inbuf0, u_inbuf1)   9.6%                    48.6%
-channel 2 (u_rec_idtx,           27.4%                   52.7%
+cells on the rows                5,896.2 um2, 43.3%      5,923.9 um2, 56.3%
+bins under 20% density           162                     26
+rows in them                     3,851.9 um2, 28.3%      571.6 um2, 5.4%
+cells in them                    143.4 um2               37.8 um2
+channel 1 (u_inbuf0, u_inbuf1)   9.6%                    48.5%
+channel 2 (u_rec_idtx,           27.4%                   54.1%
 u_rec_dct)
-channel 3 (u_lvl_wht,            28.7%                   57.9%
+channel 3 (u_lvl_wht,            28.7%                   56.6%
 u_lvl_idtx)
-strip east of u_lvl_dct, below   30.7% of 1,381.3 um2    55.9% of 752.6 um2
+strip east of u_lvl_dct, below   30.7% of 1,381.3 um2    57.3% of 752.6 um2
 the macro tops
-u_wht, 90% box                   1,859 um2               1,005 um2
-nets, wire of the global route   41,902, 339,738 um      41,653, 356,190 um
-gcell edges short of tracks in   3,073                   2,973
+u_wht, 90% box                   1,859 um2               1,023 um2
+nets, wire of the global route   41,902, 339,738 um      42,287, 352,014 um
+gcell edges short of tracks in   3,073                   2,581
 the first routes
-full gcells                      805 (1.4%)              603 (1.2%)
-gcells at 90% or more            889 (776 over macros)   711 (593 over macros)
+full gcells                      805 (1.4%)              549 (1.1%)
+gcells at 90% or more            889 (776 over macros)   630 (544 over macros)
 gcells over capacity             0                       0
 tightest area by the router      over u_lvl_dct, 116%    beside the WHT rate
-                                                         table, 114%
+                                                         table, 112%
 ===============================  ======================  ======================
+
+The map of the 99.9 um layout of run 4.0-h (run map-4.0-h) had 6.9% of its
+rows in 33 bins under 20% density, 603 full gcells and 711 gcells at 90% or
+more.
 
 Density
 ~~~~~~~
 
-The rows under 20% fell from 28.3% to 6.9%. The 33 bins form six regions and
-a few single bins:
+The rows under 20% fell from 28.3% in 3.1 to 5.4%. Of the 26 bins, 19 form
+four regions:
 
 ===================================  ==============  ============  ====  ==========  =======
 region                               x (um)          y (um)        bins  rows (um2)  density
 ===================================  ==============  ============  ====  ==========  =======
-north-east corner                    147.6 to 157.7  68.4 to 97.7  9     220.7       6.8%
-foot of channel 1                    17.2 to 27.2    0 to 24.4     7     102.0       8.0%
-above u_lvl_dct, below the north     127.6 to 137.6  58.6 to 68.4  4     98.1        15.7%
+north-east corner                    147.6 to 157.7  78.2 to 97.7  7     171.6       4.2%
+above u_lvl_dct, below the north     127.6 to 137.6  58.6 to 68.4  4     98.1        11.9%
 band
-east strip, below the macro tops     147.6 to 157.7  29.3 to 39.1  3     73.6        5.1%
-foot of channel 3                    92.5 to 102.5   0 to 9.8      3     63.8        6.7%
-north-west corner                    2.2 to 7.2      88.0 to 97.7  2     49.0        6.9%
+foot of channel 1                    17.2 to 27.2    0 to 19.5     6     91.0        6.2%
+north-west corner                    2.2 to 7.2      88.0 to 97.7  2     49.0        9.0%
 ===================================  ==============  ============  ====  ==========  =======
 
-The six regions hold 607.2 um2 of rows, and the other 117.6 um2 lie in single
-bins. The north-east corner is what is left of the 2,100 um2 that the east
-edge and the strip east of u_lvl_dct left empty in 3.1. It lies in the start
-area of the register file, whose 71.0 um2 of cells gather at the west side of
-it (90% box x 109.1 to 144.5 um), and neither the lower density of 4.0-f nor
-the guides of 4.0-g filled it. The bands over the macro row that were thin in
-3.1 are filled: over u_lvl_dct the first ten steps of four rows from y 43.08
-um are 51 to 62% full, against 13 to 60% in 3.1, and over channel 1 49 to 67%
-against 16 to 54%. The one thin band left is over channel 3, where the third
-step (y 45.2 to 46.3 um) is 17% full. In the top bin row 4 of the 31 bins are
-under 20%, against 18 of 34 in 3.1.
+The four regions hold 409.7 um2 of rows, and the other 161.9 um2 lie in seven
+single bins. The north-east corner is what is left of the 2,100 um2 that the
+east edge and the strip east of u_lvl_dct left empty in 3.1. It lies in the
+start area of the register file, whose 70.1 um2 of cells gather west of it
+(90% box x 106.1 to 146.5 um), and neither the lower density of 4.0-f nor
+the guides of 4.0-g filled it. The bands over the macro row that were thin
+in 3.1 are filled: over u_lvl_dct the first ten steps of four rows from y
+43.08 um are 54 to 64% full, against 13 to 60% in 3.1, and over channel 1 49
+to 68% against 16 to 54%. The thinnest steps left are over channel 3 (31%
+at y 45.2 to 46.3 um), over u_lvl_idtx (36%) and over u_inbuf1 (39%). In the
+top bin row 4 of the 31 bins are under 20%, against 18 of 34 in 3.1.
 
 Congestion
 ~~~~~~~~~~
@@ -440,42 +483,51 @@ smaller core:
 =====  =========  ===========  ===========  =====  ==========
 layer  direction  free tracks  used tracks  used   3.1 used
 =====  =========  ===========  ===========  =====  ==========
-M2     H          365,304      62,757       17.2%  12.0%
-M3     V          483,059      99,524       20.6%  15.5%
-M4     H          381,799      126,142      33.0%  25.9%
-M5     V          446,937      60,661       13.6%  10.5%
-M6     H          330,542      104,744      31.7%  24.7%
-M7     V          326,937      29,519       9.0%   6.7%
+M2     H          366,240      60,909       16.6%  12.0%
+M3     V          483,059      99,421       20.6%  15.5%
+M4     H          382,359      124,593      32.6%  25.9%
+M5     V          446,937      59,913       13.4%  10.5%
+M6     H          331,102      103,089      31.1%  24.7%
+M7     V          326,937      28,440       8.7%   6.7%
 =====  =========  ===========  ===========  =====  ==========
 
-Of the 711 gcells at 90% or more, 593 lie over the macros (546 horizontal, 47
-vertical) and 118 in the logic (96 horizontal, 22 vertical). Over the macros
+Of the 630 gcells at 90% or more, 544 lie over the macros (504 horizontal, 40
+vertical) and 86 in the logic (84 horizontal, 2 vertical). Over the macros
 the tight regions are again over u_lvl_idtx and u_lvl_dct, on M6, the one
-horizontal layer free over them. The largest, from x 122.0 to 130.0 um and y
-14.8 to 18.2 um over u_lvl_dct, has 47 gcells at 90% or more. Of the 92 nets
-that the guides of the map's route take through the hot regions over the
-macros, 91 have a cell of the output unit on them and 55 end at a macro pin.
-The output unit's 90% box now reaches from x 103.8 to 155.5 um, over both
-level macros, which it reads. In the logic the hot gcells lie in and beside
-the rate tables, and the router names the area from (96.9, 67.3) to (99.2,
-69.5) um, at the south-east corner of the WHT table's region, as its tightest,
-at 114%. Of the 165 nets through the column at x 97 um (y 78.7 to 83.8 um),
-104 join only rate-table cells.
+horizontal layer free over them. The largest, from x 112.9 to 118.6 um and y
+14.2 to 16.0 um over u_lvl_idtx, has 18 gcells at 90% or more. Of the 65
+nets that the guides of the map's route take through the hot regions over
+the macros, 62 have a cell of the output unit on them and 39 end at a macro
+pin. The output unit's 90% box reaches from x 103.6 to 155.5 um, over both
+level macros, which it reads. In the logic the hot gcells lie in columns near
+the east edges of the two rate-table regions, at x 76 um (y 68.4 to 75.8 and
+78.7 to 83.8 um) and at x 97 um (y 76.4 to 84.4 um). Of the 255 nets through
+the column at x 97 um, 132 join only rate-table cells. The router names the
+area from (98.0, 73.0) to (100.3, 75.2) um, across the east edge of the WHT
+table's region, as its tightest, at 112%.
 
 Checks
 ~~~~~~
 
-On the same copy of the release layout, ``make check-floorplan`` passed all
-46 checks (starting utilization 62.7% against 63%, at most 47 loads on a net
-of the scan_en tree), and ``make rate-lookup`` gave the lookup figures that
-the Floorplan chapter quotes (u_rate_wht 12.9 um from its lane, worst lookup
-slack +36.0 ps from the lane's registers).
+``make check-floorplan`` passed all 46 checks on the floorplan and placement
+of the release layout (starting utilization 62.7% against 63%, at most 47
+loads on a net of the scan_en tree), and ``make rate-lookup`` gave the lookup
+figures that the Floorplan chapter quotes (u_rate_wht 13.0 um from its lane,
+worst lookup slack +41.4 ps from the lane's registers). The map's build
+folder held only the copied databases, so these two targets first ran the
+flow there from synthesis, held to two processor cores (run rebuild-4.0-l).
+That build's floorplan, placed, clock tree, routed and final databases,
+netlist and parasitics are byte for byte those of run release-4.0-main, and
+its stage logs give the same figures.
 
 What was not done
 ~~~~~~~~~~~~~~~~~
 
-Runs 4.0-a, 4.0-b, 4.0-c and 4.0-e were not mapped, so their share of rows
-under 20% is not known. The map's global route has no timing weights, so its
-congestion is not that of the release's own route, which the routing stage's
-log gives. The clock gate enables and the clock pin margin of the 4.0 layout
-were not run for this record.
+Runs 4.0-a, 4.0-b, 4.0-c, 4.0-e, 4.0-j and 4.0-k were not mapped, so their
+share of rows under 20% is not known, and the insertion of runs 4.0-j and
+4.0-k was not recorded. The drop of run 4.0-h was stopped after 16 of the 32
+placements of the grade. The map's global route has no timing weights, so
+its congestion is not that of the release's own route, which the routing
+stage's log gives. The clock gate enables and the clock pin margin of the
+release layout were run in its own build, not for this record, and the Clock
+tree chapter quotes them.

@@ -88,7 +88,7 @@ bin-plants,7bcbc09,check-unknown-plants with design_1000.json (pass at 1.0 ns); 
 4.0-e,7a6e171,as 4.0-d to routing with a clock tree slew aim of 55 ps (insertion 204.5 ps; same seven levels; dropped),31.8,0.0,10.0,0,0,5797,39052,floorplan_4.0.rst
 4.0-f,990261a,as 4.0-d to the final stage with placement density 0.58 and regions sized to their cells (insertion 194.7 ps; 6.0% of the rows under 20%); sign-off slack and power PASS,32.3,0.0,11.6,0,0,5789,38891,floorplan_4.0.rst
 4.0-g,7a6e171,as 4.0-f with the select and register-file guides 0.04 of the core east (insertion 195.0 ps; 6.2% of the rows under 20%; dropped),33.1,0.0,11.3,0,0,5798,39076,floorplan_4.0.rst
-map-4.0,990261a,density and congestion map of the 4.0 final database of run release-4.0-main (global route again: 603 full gcells and none over; 6.9% of the rows under 20% density),,,,0,,5804,39092,floorplan_4.0.rst
+map-4.0-h,990261a,density and congestion map of the final database of run 4.0-h on the 99.9 um die (global route again: 603 full gcells and none over; 6.9% of the rows under 20% density),,,,0,,5804,39092,floorplan_4.0.rst
 4.0-i,ae4b0ca,as run 4.0-h from the clock tree on with the tree builder offered 20 ps of useful skew (layout equal to that of 4.0-h byte for byte; dropped),35.0,0.0,11.6,0,0,5804,39092,active_row_4.0.rst
 trial-4.0-checks,f332274,make trial-checks on the 4.0 layout (version 0x40 to 0xCF by 5 pin moves; 10 nets on M2 and V1 only; layer comparison pass with M1 only inside cell pins; router's rule check 0 violations; both layout plants caught; clock margin 57.2 and 67.8 ps as the base),35.0,0.0,11.6,0,0,5804,39092,trial_stepping_4.0.rst
 trial-4.0,f332274,make trial on the 4.0 layout with its sign-off with [frozen] and --record (plants caught again; SIGNOFF PASS with 29 checks and 7 planted faults),35.4,0.0,11.3,0,0,5804,39092,trial_stepping_4.0.rst
@@ -97,3 +97,5 @@ drop-4.0-h,990261a,drop at 16 placements of the grade on the layout of 4.0-h (MX
 4.0-j,c73fe50,as 4.0-h on a die 100 um high (north margin 2.26 um); sign-off setup +32.7 ps hold +7.9 ps power 53.239 mW; drop MX VSS 25 um north 2.01% and R180 25 um north 2.20%,34.1,0.0,7.4,0,0,5823,39318,floorplan_4.0.rst
 4.0-k,c73fe50,as 4.0-j with repair on extracted wires at 10 ps of hold; sign-off setup +32.6 ps hold +12.2 ps power 53.265 mW (dropped),34.2,0.0,12.5,0,0,5857,39722,floorplan_4.0.rst
 4.0-l,c73fe50,as 4.0-k with repair on extracted wires at 40 ps of setup as well; sign-off setup +39.2 ps hold +12.2 ps power 53.278 mW (kept: the release layout),40.6,0.0,12.5,0,0,5857,39723,floorplan_4.0.rst
+map-4.0,c73fe50,density and congestion map of the final database of run release-4.0-main (4.0-l) on the 100 um die (global route again: 549 full gcells and none over; 5.4% of the rows under 20% density),,,,0,,5857,39723,floorplan_4.0.rst
+rebuild-4.0-l,9afd974,flow from synthesis to the final stage in the map's build folder for make check-floorplan and make rate-lookup (floorplan to final databases byte for byte those of run 4.0-l; floorplan check 46 of 46 passed),40.6,0.0,12.5,0,0,5857,39723,floorplan_4.0.rst
