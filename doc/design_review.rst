@@ -650,8 +650,8 @@ reads open. Bench runs are named by their ``+test=`` argument
        density.
      - minor
      - The 4.0 outline is 16.4% smaller, placement spreads at a density of
-       0.58, and the regions are sized to their cells: 6.9% of the rows lie
-       in bins under 20%, the largest being the north-east corner (220.7
+       0.58, and the regions are sized to their cells: 5.4% of the rows lie
+       in bins under 20%, the largest being the north-east corner (171.6
        um2 of rows); the strip east of u_lvl_dct holds the output unit.
      - make layout-map; runs map-3.1, map-4.0; run record Floorplan of
        release 4.0

@@ -20,7 +20,7 @@ release  commit     what it is                                  record
 3.1      77e1ef1    functional metal-only stepping of 3.0:      runs/release_3.1.rst
                     STATUS bit 3 PROTO_SEEN, version 0x31
 4.0      see the    fourth base layers in a 1.6:1 outline of    runs/release_4.0.rst
-         README     15,968 um2 (19,126 um2 before), same
+         README     15,984 um2 (19,126 um2 before), same
                     function as 3.1, version 0x40
 =======  =========  ==========================================  ===========================
 
