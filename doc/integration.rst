@@ -326,6 +326,29 @@ with its own clocks. ``make release`` holds the margin to at least 10 ps at
 the grade (``clock-margin``) and at the bin (``clock-margin-bin``), inside
 the block and with the ports, with either pin late.
 
+======  ==========  =============  ============================================  ===================
+corner  late clock  inside,        path that fails 0.1 ps above the largest      with ports,
+                    largest pass   pass, inside                                  largest pass
+======  ==========  =============  ============================================  ===================
+SS      axi_clk     87.9 ps        setup (func), u_regs.count_clear[2] to        80.4 ps func,
+                                   u_select.count_wht[4]                         89.2 ps shift
+SS      clk         98.0 ps        setup (func), u_rst_sync_core.sync_stage3     98.0 ps func,
+                                   to u_regs.read_data[19]                       151.3 ps shift
+FF      axi_clk     39.6 ps        hold, u_select.count_wht[13] to               39.6 ps
+                                   u_regs.read_data[13]
+FF      clk         65.8 ps        hold, u_rate_dct.entry[18][5] to              65.8 ps
+                                   u_dct.u_quant.cost[1][5]
+======  ==========  =============  ============================================  ===================
+
+The figures are those of ``make clock-margin`` in run release-4.0-main, the
+smaller of the two modes where they differ, and the check passed. Up to the
+10 ps of the constraints the block keeps its signed-off slack. Beyond them
+the first path between the clocks fails above 39.6 ps with axi_clk late and
+above 65.8 ps with clk late, both hold paths at FF in both modes. Counting
+the port paths gives the same limits at FF. At SS with the ports the first
+failure with axi_clk late is the setup path from ``u_regs.table_request`` to
+in_ready in the functional mode.
+
 Resets and start-up
 -------------------
 
@@ -628,9 +651,9 @@ These are open or unchecked:
 - No timing of the real chip top with the two copies has been run, and the
   skew between the clk and axi_clk pins is a requirement that the block
   cannot check.
-- Run release-4.0-main holds no result yet of the latch-up rule, the clock
-  pin margin or the model check on this layout, and no sign-off under the
-  release bars.
+- Run release-4.0-main holds no result yet of the latch-up rule, the bin's
+  clock pin margin or the model check on this layout, and no sign-off under
+  the release bars.
 - Sign-off's drc check ran the deck on 36 of the die's 160 windows (the
   default draw), with no marker beyond the 21 rules that stock blocks also
   break (67,165 markers). The other 124 windows are left to the stand-in of
