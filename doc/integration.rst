@@ -625,10 +625,11 @@ power, workload run           53.278 mW               44.574 mW
 drop at R0, VDD / VSS         2.223 / 2.535%          1.861 / 2.122%
 ============================  ======================  ======================
 
-At both speeds the worst setup path at SS runs from ``u_input.active_row[2][82]`` to
-``u_wht.row[2][6]``, the worst output path from ``u_output.rec_data[20]`` to
-rec_data[20], the worst setup path in shift from rst_n to the first stage of
-the core reset synchronizer, and the worst hold path at FF from
+At both speeds the worst setup path at SS runs from
+``u_input.active_row[2][82]`` to ``u_wht.row[2][6]``, the worst output path
+from ``u_output.rec_data[20]`` to rec_data[20], the worst setup path in shift
+from rst_n to the first stage of the core reset synchronizer, and the worst
+hold path at FF from
 ``u_dct.u_inv_col.column_even[1][0]`` to the scan input of
 ``u_dct.u_inv_col.column_even[1][1]``. Hold does not depend on the period,
 so the two speeds give the same hold figures.
@@ -644,6 +645,8 @@ make target          result
                      (``enable_output``)
 ``macro-hold``       hold at least 0 ps at the inputs of all seven SRAMs at FF, the worst
                      +26.2 ps at wd_in[51] of u_inbuf1, an estimate
+``clock-margin``     at least 10 ps in both modes at SS and FF, the smallest 39.6 ps with
+                     axi_clk late (Clock pin skew)
 ===================  ====================================================================
 
 These are open or unchecked:
@@ -651,9 +654,10 @@ These are open or unchecked:
 - No timing of the real chip top with the two copies has been run, and the
   skew between the clk and axi_clk pins is a requirement that the block
   cannot check.
-- Run release-4.0-main holds no result yet of the latch-up rule, the bin's
-  clock pin margin or the model check on this layout, and no sign-off under
-  the release bars.
+- Run release-4.0-main holds no result on this layout of the latch-up rule,
+  the DRC stand-in, the bin's clock pin margin, the bin's drop at the 32
+  placements, the model check or the slack by kind of path, and no sign-off
+  under the release bars.
 - Sign-off's drc check ran the deck on 36 of the die's 160 windows (the
   default draw), with no marker beyond the 21 rules that stock blocks also
   break (67,165 markers). The other 124 windows are left to the stand-in of
