@@ -7,6 +7,8 @@ root=$(cd "$here/../../.." && pwd)
 build=${OUT:-$root/build/unit/select}
 cells=${KIT_DIR:?run through make, whose tool layer sets KIT_DIR}/verilog/stdcell
 mkdir -p "$build"
+# the clock gates are LVT cells, and the kit has sequential models of RVT cells only
+sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$build/seq_lvt.v"
 
 verilator --binary --timing --assert -j 2 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
@@ -15,6 +17,7 @@ verilator --binary --timing --assert -j 2 \
   "$root/rtl/txd_clock_gate.sv" \
   "$root/rtl/txd_select.sv" \
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  "$build/seq_lvt.v" \
   "$here/txd_select_tb.sv" > "$build/build.log" 2>&1 || {
   tail -40 "$build/build.log"
   exit 1

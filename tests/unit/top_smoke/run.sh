@@ -29,12 +29,15 @@ esac
 
 build=$root/build/ctrl/$top
 mkdir -p "$build"
+# the clock gates are LVT cells, and the kit has sequential models of RVT cells only
+sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$build/seq_lvt.v"
 
 verilator --binary --timing --assert -j 2 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-INITIALDLY \
   --top-module $top --Mdir "$build" -o $top -y "$root/rtl" \
   $sources \
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  "$build/seq_lvt.v" \
   "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
   "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
   "$here/$top.sv" > "$build/build.log" 2>&1 || {
