@@ -11,6 +11,10 @@ import sys
 import klayout.db as db
 
 
+# ASAP7 via layers V1 to V8, which the cells' layouts do not use
+CUT_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)
+
+
 def window_boxes(drc_dir):
     boxes = {}
     for path in glob.glob(os.path.join(drc_dir, "window*.gds")):
@@ -20,20 +24,21 @@ def window_boxes(drc_dir):
         top = layout.top_cell()
         if top is None:
             raise SystemExit(f"drc_windows: {path} has no top cell")
-        # each layer is cut to the window and a halo of its own, so the smallest layer extent of a
-        # window's size marks it
+        # A window layout holds every shape and cell that touches the window and its halo, so
+        # wires, straps and cells reach beyond it, and over a macro the cells fill only part of
+        # it. The routed and grid vias are small and lie everywhere, over the macros too in the
+        # grid's stacks, so their joint extent marks the window.
         window = None
         for layer in layout.layer_indexes():
+            if layout.get_info(layer).layer not in CUT_LAYERS:
+                continue
             region = db.Region(top.begin_shapes_rec(layer))
             if region.is_empty():
                 continue
             box = region.bbox().to_dtype(layout.dbu)
-            if box.width() < 5 or box.height() < 5:
-                continue
-            if window is None or box.area() < window.area():
-                window = box
+            window = box if window is None else window + box
         if window is None:
-            raise SystemExit(f"drc_windows: {path} has no layer of a window's size")
+            raise SystemExit(f"drc_windows: {path} has no via")
         boxes[index] = (window.left, window.bottom, window.right, window.top)
     return boxes
 
@@ -182,6 +187,10 @@ def main():
                 row = int((box[1] + box[3]) / 2 // height)
                 if not (0 <= column < args.grid[0] and 0 <= row < args.grid[1]):
                     raise SystemExit(f"drc_windows: {run}: a window centre lies off the die")
+                if (box[0] < column * width - args.halo or box[2] > (column + 1) * width + args.halo
+                        or box[1] < row * height - args.halo or box[3] > (row + 1) * height + args.halo):
+                    raise SystemExit(f"drc_windows: {run}: the window at {box} does not fit grid place {column},{row} "
+                                     f"and its halo")
                 cells.add((column, row))
             if len(cells) != len(boxes):
                 raise SystemExit(f"drc_windows: {run}: {len(boxes)} windows fall on {len(cells)} grid places")
