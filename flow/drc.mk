@@ -51,8 +51,11 @@ $(DRC_STANDIN_WORK)/report.txt: $(DRC_STANDIN_WORK)/undrawn.txt $(DRC_STANDIN_WI
 
 drc-standin: $(DRC_STANDIN_WORK)/report.txt
 
-# the stand-in beside sign-off in windows that draws of this GDS judged clean
-DRC_DRAWN_WINDOWS ?= 12,8 8,7 9,5 1,4 5,1 12,0 14,1 17,0 13,8 9,8 14,8
+# The stand-in beside sign-off in windows that draws of this GDS judged clean: the three pairs of
+# SRAMs placed back to back (4,0, 7,3 and 12,0), SRAM pins facing each channel, the east and north
+# edges and the middle. Sign-off's draws see a macro as an empty cell, and only the stand-in draws
+# its pins and stripes.
+DRC_DRAWN_WINDOWS ?= 4,0 7,3 12,0 3,2 5,1 6,2 9,1 10,0 13,1 15,5 9,9 9,6
 
 drc-standin-drawn: $(DRC_STANDIN_WORK)/undrawn.txt $(DRC_STANDIN_GDS) $(DRC_STANDIN_DEF) $(DRC_STANDIN_RULES) \
   scripts/drc_standin.py
@@ -66,11 +69,11 @@ drc-standin-drawn: $(DRC_STANDIN_WORK)/undrawn.txt $(DRC_STANDIN_GDS) $(DRC_STAN
 	@grep -E "^drc_standin:" $(DRC_STANDIN_WORK)/drawn/report.txt
 
 # Two kinds of plant in undrawn windows. M2 bars closer than M2 spacing allows, one in the channel
-# between u_rec_idtx and u_rec_dct and one at the east edge, are added to the GDS. An M4 wire of a
+# between u_lvl_wht and u_lvl_idtx and one at the east edge, are added to the GDS. An M4 wire of a
 # routed net is drawn past an SRAM pin in the DEF, to 12 nm from the macro's supply stripe with its
 # marker over the macro, and the DEF is streamed again. The stand-in must refuse an M2 marker in
 # each M2 window and, for the routed wire at it, an M4 marker in the pin's window.
-DRC_FAULT_WINDOWS ?= 6,1 17,5
+DRC_FAULT_WINDOWS ?= 9,0 15,3
 DRC_FAULT_PIN_WINDOWS ?=
 DRC_FAULT_WORK ?= $(DRC_STANDIN_WORK)/fault
 
