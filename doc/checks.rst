@@ -551,13 +551,17 @@ folder, and prints for each its verdict, the deck's result, the stock markers
 that are not judged, and the centre of every window that it ran on, so that
 the draws can be set side by side. It judges nothing, and stops on a run
 without a drc check, without window layouts or whose notes give no window or
-marker counts. With ``--die``, it also places each window on the die's grid of
-18 by 11 windows (the windows divide the die evenly, and each is found by the
-centre of its smallest layer extent), lists the grid places that no draw
-covered, and exits with 1 when a draw has judged markers. It stops when two
-windows of one draw fall on one grid place or a centre lies off the die.
-``--undrawn-out`` writes those grid places to a file, one a line, and
-``--drawn-out`` each drawn place with the draws that covered it.
+marker counts. With ``--die`` and ``--grid``, it also places each window on
+the die's grid (``DRC_GRID``, 16 by 10 windows of 9.99 um on the 4.0 die, since
+sign-off cuts the die into windows of about 10 um), lists the grid places that
+no draw covered, and exits with 1 when a draw has judged markers. A window
+layout holds every shape and cell that touches the window, so each window is
+found by the joint extent of its V1 to V8 vias, which lie everywhere, over the
+macros too, in the grid's stacks. The script stops when a window does not fit
+its grid place and the halo, when two windows of one draw fall on one grid
+place and when a centre lies off the die. ``--undrawn-out`` writes the grid
+places that no draw covered to a file, one a line, and ``--drawn-out`` each
+drawn place with the draws that covered it.
 
 A draw counts only for the GDS that it read. With ``--layout``, the script
 takes each draw's GDS from the checksum in its report, and a draw of another
@@ -567,10 +571,11 @@ and vias), cells whose shapes differ, and the top cell's own shapes layer by
 layer. A window whose box, grown by the 2 um halo, meets a difference has
 changed, and the earlier draws of it do not count. ``make drc-undrawn``
 writes the list for ``DRC_STANDIN_GDS`` from the draws that ``DRC_DRAWS``
-names, with ``DRC_EARLIER_GDS`` (the release 3.0 GDS) as the earlier file,
-and stops on a draw of any other GDS. On the trial stepping of 3.0 it found 4
-changed windows (13,7, 13,8, 14,7 and 14,8), around the version ties that the
-trial moves.
+names, with ``DRC_EARLIER_GDS`` as the earlier file, and stops on a draw of
+any other GDS and on a draw that has not finished. In a metal-only stepping the
+earlier file is the base's GDS. The flow's own layout has none, so only draws
+of its own GDS count. On the trial stepping of 3.0 it found 4 changed windows,
+around the version ties that the trial moves.
 
 Stand-in
 ~~~~~~~~
@@ -641,9 +646,8 @@ M4.S.3                                   vias, macros  the same pins tip to tip 
                                                        and M4 pads of placed vias
 M4.S.4                                   vias          M4 pads of placed vias
 V2.M3.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2,   grid          the grid's via stacks, M8 straps, their
-V7.M8.AUX.2, M8.S.3, M8.S.6, M8.S.7,                   widened segments and fill shapes
-M8.S.8, M8.W.2
-M9.S.8                                   cuts          M9 straps that the clip cuts
+V7.M8.AUX.2, M8.S.3, M8.S.6, M8.S.7,                   widened segments and fill shapes, and
+M8.S.8, M8.W.2, M9.S.8                                 the M9 straps 500 nm apart
 ACTIVE.LUP.1                             cuts, 30 um   devices whose taps lie outside the clip
 M4.S.5, M5.S.5                           anywhere      runs of 44 nm or less at one spacing,
                                                        which the tech LEF allows
@@ -656,6 +660,11 @@ macro's edge and the VDD and VSS stripes on M4 from 48 nm inside it, so a pin
 within a stripe's height ends 24 nm from the stripe where the deck asks 40
 nm. M4.S.5 and M5.S.5 are allowed anywhere because any gap under 24 nm also
 marks M4.S.1 or M5.S.1, which are not listed.
+
+The place cuts suits only a marker that the clip itself makes. A marker that
+runs the length of a strap reaches the cut edges of every clip that it
+crosses, so the M9.S.8 markers, which are the 500 nm gaps between
+neighbouring M9 straps of the grid, are judged on the grid's shapes.
 
 ACTIVE.LUP.1 reaches 30 um, beyond any clip, so the stand-in cannot judge it,
 and ``make drc-latchup`` checks it over the whole GDS (Latch-up rule). A
@@ -680,44 +689,47 @@ report or a report without rules.
 ``make drc-standin-fault`` plants two kinds of fault in windows that no draw
 covered and runs the stand-in on those windows. ``tests/faults/drc_spacing.py``
 adds to the GDS an M2 bar 54 nm wide and 200 nm long 10 nm from an M2 wire in
-6,1, in the channel between ``u_rec_idtx`` and ``u_rec_dct``, and in 17,5 at
+9,0, in the channel between ``u_lvl_wht`` and ``u_lvl_idtx``, and in 15,3 at
 the east edge. ``tests/faults/drc_macro_pin.py`` takes the first SRAM pin
 that lies within a stripe's height and has a routed M4 wire on it, adds to
 the DEF a segment of that net's M4 that ends 12 nm from the stripe, and names
 the window of the marker, which lies over the macro. The planted DEF is
 streamed again with ``scripts/gds_merge.py``. The target fails unless the
 stand-in fails on refused markers, names an M2 rule in each M2 window and
-refuses an M4 marker with a routed wire in the pin's window. On the 3.1
-layout it printed (run standin40-fault-3.1, run record DRC stand-in for
-release 4.0):
+refuses an M4 marker with a routed wire in the pin's window. On the 4.0
+layout it printed (run drc-standin-fault-4.0, run record DRC of release 4.0):
 
 .. code-block:: text
 
-   drc_macro_pin: window 1,0: u_inbuf0.u_macro pin rd_out[0] (net _06796_) at (18.856, 0.048; 18.880, 0.072) um, ...
-   drc_standin: refused: window 6,1 M2.S.1 at (62.129, 15.750; 62.359, 15.760) um, a rule outside the list
-   drc_standin: refused: window 17,5 M2.S.1 at (168.871, 54.549; 169.102, 54.559) um, a rule outside the list
+   drc_macro_pin: window 1,0: u_inbuf0.u_macro pin rd_out[0] (net _06797_) at (18.856, 0.048; 18.880, 0.072) um, ...
+   drc_standin: refused: window 9,0 M2.S.1 at (96.626, 4.760; 96.856, 4.770) um, a rule outside the list
+   drc_standin: refused: window 15,3 M2.S.1 at (152.345, 32.256; 152.575, 32.266) um, a rule outside the list
    drc_standin: refused: window 1,0 M4.S.2 at (18.844, 0.048; 18.844, 0.072) um, allowed only on a macro's own shapes; shapes of routed wire
    drc_standin: FAIL, 3 markers outside the allowed rules and places: M2.S.1 2, M4.S.2 1
 
-The stand-in as it was before it judged macros by shape passed the same
-planted GDS in window 1,0. A bar of one track's width (18 nm) at the M2 gap
+The stand-in as it was before it judged macros by shape passed the same kind
+of plant on the 3.1 layout. A bar of one track's width (18 nm) at the M2 gap
 gave no marker at all, because the deck's M2.S.1 leaves out every marker
 that touches an edge of 36 nm or less, and M2.S.2 every marker that touches a
 longer one. The deck therefore does not mark a narrow wire too close along a
 wire, in sign-off's draws or in the stand-in, and the M2 plant is wide. The
 router's rule check covers such wires on the final DEF (Router's rule check).
 
+The shapes at a marker are those that its own box touches. Where the deck
+marks an edge on one side of a gap only, the shape across the gap is not
+judged. Such a case is one M4.S.3 and M4.S.4 marker on the end of a grid
+stack's M4 pad in window 9,6 of the 4.0 layout, with the router's M4 via pads
+33 nm away.
+
 The stand-in was also seen to fail on a list with a misspelt rule and on a
 list that held M8.S.7 and M8.S.8 to macros and cuts, whose markers at the
 die's north and south edges it refused. With the shapes judged, it refused
 all 18 M4.S.2 markers of window 1,0 on the 3.1 GDS when the list held M4.S.2
 to the grid, and all 128 V4.M5.AUX.2 markers there when the list held that
-rule to macros, as the old list did. On the 54 windows that no draw of the
-3.0 GDS covered it passed with 65,434 markers (run drc-standin-3.0), and on
-the 58 of the 3.1 GDS with 73,027 (run drc-standin-3.1, run record DRC of
-release 3.1). Judged by shape, the same 58 windows passed with the same
-73,027 markers, 419 of them on macro shapes alone and 63,985 on grid shapes
-alone (run standin40-3.1, run record DRC stand-in for release 4.0).
+rule to macros. On the 4.0 GDS it passed on the 24 windows that none of 35
+draws covered, with 23,486 markers, 333 of them on macro shapes alone and
+20,912 on grid shapes alone (run drc-standin-4.0), and on 12 windows that the
+draws judged clean, with 16,285 (run drc-standin-drawn-4.0).
 
 Latch-up rule
 ~~~~~~~~~~~~~
@@ -736,10 +748,10 @@ taken out (``scripts/drc_latchup_plant.py``), whose devices the deck's lines
 did not mark but the survey found up to 62.25 um from a tie, and on a clip
 without a tap cell (run record Latch-up rule on the release 2.0 layout).
 
-On the GDS of run release-3.0-main it was clean, with the two lines running
-1,612 and 2,161 s side by side: 0 markers, 68,878 NMOS and 75,593 PMOS
-devices, the farthest 12.40 um (NMOS) and 16.18 um (PMOS) from a tie in its
-well, and 2,542 tap cells.
+On the 4.0 GDS it was clean, with the two lines running 2,023 and 2,468 s
+side by side, each under 1 GB: 0 markers, 68,531 NMOS and 75,247 PMOS
+devices, the farthest 12.40 um from a tie in its well, and 2,288 tap cells
+(run drc-latchup-4.0, run record DRC of release 4.0).
 
 Router's rule check
 ~~~~~~~~~~~~~~~~~~~
