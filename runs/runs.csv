@@ -74,3 +74,10 @@ standin40-3.1,25ed729,DRC stand-in judged by shape with the DEF on the 58 window
 standin40-drawn-3.1,25ed729,DRC stand-in judged by shape on the 11 windows of DRC_DRAWN_WINDOWS of the 3.1 GDS (pass; 19960 markers; 0 refused),,,,,0,5822,39379,drc_standin_4.0.rst
 standin40-fault-3.1,ff8f85c,make drc-standin-fault on the 3.1 GDS with an M4 wire of a routed net past pin rd_out[0] of u_inbuf0 to 12 nm from the stripe in window 1;0 and the M2 bars (caught: M4.S.2 refused in 1;0 for the routed wire; M2.S.1 in 6;1 and 17;5),,,,,,5822,39379,drc_standin_4.0.rst
 standin31-fault-pin,2dbf95a,DRC stand-in before the shape judgement on window 1;0 of the GDS with the planted pin wire (pass; 1005 markers; the fault not caught),,,,,,5822,39379,drc_standin_4.0.rst
+drc40-seeds,606d616,sign-off drc draws of the 4.0 GDS at seeds 1 to 35 (all PASS; 0 judged markers; 136 of 160 windows drawn),,,,,0,5804,39092,drc_4.0.rst
+standin-trial-4.0,ed69aa8,DRC stand-in on 9 windows of the 4.0 GDS with the list before M9.S.8 was judged on the grid (pass; 10343 markers; all 72 M9.S.8 markers passed as cuts),,,,,0,5804,39092,drc_4.0.rst
+drc-latchup-4.0,ed69aa8,ACTIVE.LUP.1 alone over the whole 4.0 GDS (clean; 0 markers; farthest device 12.40 um from a tie in its well),,,,,0,5804,39092,drc_4.0.rst
+drc-standin-4.0,1bfbe10,DRC stand-in on the 24 windows that no draw of 4.0 reached (pass; 23486 markers; 0 refused; 333 on LEF shapes and 20912 on grid shapes alone),,,,,0,5804,39092,drc_4.0.rst
+drc-standin-drawn-4.0,1bfbe10,DRC stand-in on the 12 windows of DRC_DRAWN_WINDOWS of the 4.0 GDS (pass; 16285 markers; 0 refused),,,,,0,5804,39092,drc_4.0.rst
+drc-standin-abutments-4.0,1bfbe10,DRC stand-in on the 7 other drawn windows at the three back-to-back SRAM pairs (pass; 8674 markers; 0 refused; only grid markers within 0.5 um of the abutments),,,,,0,5804,39092,drc_4.0.rst
+drc-standin-fault-4.0,1bfbe10,make drc-standin-fault on the 4.0 GDS with the M4 pin wire in 1;0 and the M2 bars in 9;0 and 15;3 (caught: M4.S.2 refused for the routed wire; M2.S.1 in both),,,,,,5804,39092,drc_4.0.rst
