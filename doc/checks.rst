@@ -751,7 +751,7 @@ the window of the marker, which lies over the macro. The planted DEF is
 streamed again with ``scripts/gds_merge.py``. The target fails unless the
 stand-in fails on refused markers, names an M2 rule in each M2 window and
 refuses an M4 marker with a routed wire in the pin's window. On the 4.0
-layout it printed (run drc-standin-fault-4.0, run record DRC of release 4.0):
+layout it printed (run drc-standin-fault-4.0-h, run record DRC of release 4.0):
 
 .. code-block:: text
 
@@ -782,8 +782,8 @@ all 18 M4.S.2 markers of window 1,0 on the 3.1 GDS when the list held M4.S.2
 to the grid, and all 128 V4.M5.AUX.2 markers there when the list held that
 rule to macros. On the 4.0 GDS it passed on the 24 windows that none of 35
 draws covered, with 23,486 markers, 333 of them on macro shapes alone and
-20,912 on grid shapes alone (run drc-standin-4.0), and on 12 windows that the
-draws judged clean, with 16,285 (run drc-standin-drawn-4.0).
+20,912 on grid shapes alone (run drc-standin-4.0-h), and on 12 windows that the
+draws judged clean, with 16,285 (run drc-standin-drawn-4.0-h).
 
 Latch-up rule
 ~~~~~~~~~~~~~
@@ -805,7 +805,7 @@ without a tap cell (run record Latch-up rule on the release 2.0 layout).
 On the 4.0 GDS it was clean, with the two lines running 2,023 and 2,468 s
 side by side, each under 1 GB: 0 markers, 68,531 NMOS and 75,247 PMOS
 devices, the farthest 12.40 um from a tie in its well, and 2,288 tap cells
-(run drc-latchup-4.0, run record DRC of release 4.0).
+(run drc-latchup-4.0-h, run record DRC of release 4.0).
 
 Router's rule check
 ~~~~~~~~~~~~~~~~~~~

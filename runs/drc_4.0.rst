@@ -2,42 +2,44 @@ DRC of release 4.0
 ==================
 
 Release 4.0 is a new layout, so no draw of an earlier GDS counts on it. The
-die of 159.84 by 99.9 um is cut by sign-off's drc into 160 windows of 9.99
-um (16 columns by 10 rows), and each draw runs the flow's deck on 36 of them.
-The GDS is the 4.0 final layout of this checkout's flow (SHA-256 beginning
-``7072f40583c4``, DEF ``91d047e37848``), 39,092 cells. Every run was pinned to
-the same 4 cores.
+runs below were made on layout 4.0-h, the first release candidate on a die of
+159.84 by 99.9 um (GDS SHA-256 beginning ``7072f40583c4``, DEF
+``91d047e37848``, 39,092 cells), which sign-off's drc cuts into 160 windows of
+9.99 um (16 columns by 10 rows); each draw runs the flow's deck on 36 of them.
+Every run was pinned to the same 4 cores. The release layout (run 4.0-l,
+100 um high) differs from 4.0-h in every window, so these draws do not count
+on it; its own draws and stand-in are in Release layout, below.
 
-Sign-off's draws at seeds 1 to 35 each passed with 0 judged markers and
-together covered 136 of the 160 windows. The other 24 windows passed the DRC
-stand-in, the planted faults were caught, and latch-up over the whole GDS is
-clean.
+On 4.0-h sign-off's draws at seeds 1 to 35 each passed with 0 judged markers
+and together covered 136 of the 160 windows. The other 24 windows passed the
+DRC stand-in, the planted faults were caught, and latch-up over the whole GDS
+was clean.
 
 Runs
 ----
 
-=========================  ===============================================  ===========================================
-run                        command                                          result
-=========================  ===============================================  ===========================================
-drc40-seeds                ``signoff run signoff/txd_1200.toml --only drc   35 PASS, 0 judged markers, 67,724 to 74,983
-                           --seed N -j 4 --out build/signoff/drc40_seedN``  stock markers in 19 to 22 rules a draw, 310
-                           for N from 1 to 35, one at a time                to 561 s each; 136 of 160 windows drawn
-standin-trial-4.0          ``make drc-standin`` on 9 windows with the list  pass: 10,343 markers, every one of the 72
-                           before this change, draws 1 and 2                M9.S.8 markers on a cut
-drc-latchup-4.0            ``make drc-latchup THREADS=4``                   clean: 0 markers, no device more than 12.40
-                                                                            um from a tie in its well; 2,513 s
-drc-undrawn-4.0            ``make drc-undrawn`` with the 35 draws           24 windows not drawn
-drc-standin-4.0            ``make drc-standin THREADS=4``                   pass: 24 windows, 23,486 markers, 0
-                                                                            refused, 238 s of deck time, 152 s in all
-drc-standin-drawn-4.0      ``make drc-standin-drawn THREADS=4``, 12         pass: 16,285 markers, 0 refused
-                           windows that the draws judged clean
-drc-standin-abutments-4.0  ``make drc-standin-drawn`` with                  pass: 8,674 markers, 0 refused
-                           ``DRC_DRAWN_WINDOWS`` the other 7 drawn windows
-                           at the SRAM abutments
-drc-standin-fault-4.0      ``make drc-standin-fault THREADS=4``             caught: M2.S.1 refused in 9,0 and 15,3,
-                                                                            M4.S.2 refused in 1,0 for the routed wire;
-                                                                            61 s
-=========================  ===============================================  ===========================================
+=============================  ===============================================  ===========================================
+run                            command                                          result
+=============================  ===============================================  ===========================================
+drc40h-seeds                   ``signoff run signoff/txd_1200.toml --only drc   35 PASS, 0 judged markers, 67,724 to 74,983
+                               --seed N -j 4 --out build/signoff/drc40_seedN``  stock markers in 19 to 22 rules a draw, 310
+                               for N from 1 to 35, one at a time                to 561 s each; 136 of 160 windows drawn
+standin-trial-4.0-h            ``make drc-standin`` on 9 windows with the list  pass: 10,343 markers, every one of the 72
+                               before this change, draws 1 and 2                M9.S.8 markers on a cut
+drc-latchup-4.0-h              ``make drc-latchup THREADS=4``                   clean: 0 markers, no device more than 12.40
+                                                                                um from a tie in its well; 2,513 s
+drc-undrawn-4.0-h              ``make drc-undrawn`` with the 35 draws           24 windows not drawn
+drc-standin-4.0-h              ``make drc-standin THREADS=4``                   pass: 24 windows, 23,486 markers, 0
+                                                                                refused, 238 s of deck time, 152 s in all
+drc-standin-drawn-4.0-h        ``make drc-standin-drawn THREADS=4``, 12         pass: 16,285 markers, 0 refused
+                               windows that the draws judged clean
+drc-standin-abutments-4.0-h    ``make drc-standin-drawn`` with                  pass: 8,674 markers, 0 refused
+                               ``DRC_DRAWN_WINDOWS`` the other 7 drawn windows
+                               at the SRAM abutments
+drc-standin-fault-4.0-h        ``make drc-standin-fault THREADS=4``             caught: M2.S.1 refused in 9,0 and 15,3,
+                                                                                M4.S.2 refused in 1,0 for the routed wire;
+                                                                                61 s
+=============================  ===============================================  ===========================================
 
 The make targets ran with ``-o`` on the final GDS and DEF, which were copied
 from the 4.0 build, so that make did not rebuild the layout. Latch-up and
@@ -88,7 +90,7 @@ row    columns not drawn            count
 The stand-in's markers by rule
 ------------------------------
 
-Counts are of run drc-standin-4.0 on the 24 windows. "Over macros" counts the
+Counts are of run drc-standin-4.0-h on the 24 windows. "Over macros" counts the
 markers whose centre lies over an SRAM, and "LEF" and "grid" those whose
 shapes are the macros' LEF shapes alone or the grid's alone. "Sign-off" is
 the distinct stock markers of the 35 draws over the whole die. No marker was
@@ -179,8 +181,8 @@ and ``u_lvl_dct`` at 121.804 um. A warning of the layout tool that their pins
 or obstructions lie too near was reported for these pairs. It is not in the
 logs of the 4.0 build that were read here. The stand-in, which draws each macro's LEF pins
 and supply stripes, ran on all 15 windows along these lines (columns 4, 7
-and 12, rows 0 to 4): 5 in drc-standin-4.0, 3 in drc-standin-drawn-4.0 and 7
-in drc-standin-abutments-4.0. Within 0.5 um of the three lines and below the
+and 12, rows 0 to 4): 5 in drc-standin-4.0-h, 3 in drc-standin-drawn-4.0-h and 7
+in drc-standin-abutments-4.0-h. Within 0.5 um of the three lines and below the
 macros' top it found only grid markers (M8.S.6 159, M8.S.7 154, M8.S.8 51,
 M9.S.8 30 and V5.M6.AUX.2 44), and sign-off's 35 draws found there only the
 same rules. No marker of M1 to M4 or V1 to V3 lies at an abutment. In both
@@ -222,7 +224,7 @@ times) placed toward the channel beside it.
 M9 straps
 ---------
 
-In run standin-trial-4.0, the stand-in with the list as it was, every
+In run standin-trial-4.0-h, the stand-in with the list as it was, every
 M9.S.8 marker passed as a cut (72 of 72) and none was judged by shape. The
 grid's M9 straps are 660 nm wide at a 1.16 um pitch, so neighbouring straps
 run 500 nm apart over their whole length, where the deck's M9.S.8 asks 1,000
@@ -264,7 +266,7 @@ four-cut and 33 three-cut stacks (5,429 each), every V5 (19,636) and every V7
 Planted faults
 --------------
 
-Run drc-standin-fault-4.0 printed:
+Run drc-standin-fault-4.0-h printed:
 
 .. code-block:: text
 
@@ -285,7 +287,7 @@ The M2 windows were first 6,0 and 15,3, both undrawn after 30 draws, and seed
 Latch-up
 --------
 
-Run drc-latchup-4.0 reported:
+Run drc-latchup-4.0-h reported:
 
 .. code-block:: text
 
@@ -316,3 +318,8 @@ Not run and open
   the deck. The router's rule check of the final DEF stands in for them and
   was not run here.
 - The grid-alone measurement is not a make target.
+
+Release layout
+--------------
+
+@@RELDRC@@

@@ -99,10 +99,10 @@ drop-4.0-h,990261a,drop at 16 placements of the grade on the layout of 4.0-h (MX
 4.0-l,c73fe50,as 4.0-k with repair on extracted wires at 40 ps of setup as well; sign-off setup +39.2 ps hold +12.2 ps power 53.278 mW (kept: the release layout),40.6,0.0,12.5,0,0,5857,39723,floorplan_4.0.rst
 map-4.0,c73fe50,density and congestion map of the final database of run release-4.0-main (4.0-l) on the 100 um die (global route again: 549 full gcells and none over; 5.4% of the rows under 20% density),,,,0,,5857,39723,floorplan_4.0.rst
 rebuild-4.0-l,9afd974,flow from synthesis to the final stage in the map's build folder for make check-floorplan and make rate-lookup (floorplan to final databases byte for byte those of run 4.0-l; floorplan check 46 of 46 passed),40.6,0.0,12.5,0,0,5857,39723,floorplan_4.0.rst
-drc40-seeds,606d616,sign-off drc draws of the 4.0 GDS at seeds 1 to 35 (all PASS; 0 judged markers; 136 of 160 windows drawn),,,,,0,5804,39092,drc_4.0.rst
-standin-trial-4.0,ed69aa8,DRC stand-in on 9 windows of the 4.0 GDS with the list before M9.S.8 was judged on the grid (pass; 10343 markers; all 72 M9.S.8 markers passed as cuts),,,,,0,5804,39092,drc_4.0.rst
-drc-latchup-4.0,ed69aa8,ACTIVE.LUP.1 alone over the whole 4.0 GDS (clean; 0 markers; farthest device 12.40 um from a tie in its well),,,,,0,5804,39092,drc_4.0.rst
-drc-standin-4.0,1bfbe10,DRC stand-in on the 24 windows that no draw of 4.0 reached (pass; 23486 markers; 0 refused; 333 on LEF shapes and 20912 on grid shapes alone),,,,,0,5804,39092,drc_4.0.rst
-drc-standin-drawn-4.0,1bfbe10,DRC stand-in on the 12 windows of DRC_DRAWN_WINDOWS of the 4.0 GDS (pass; 16285 markers; 0 refused),,,,,0,5804,39092,drc_4.0.rst
-drc-standin-abutments-4.0,1bfbe10,DRC stand-in on the 7 other drawn windows at the three back-to-back SRAM pairs (pass; 8674 markers; 0 refused; only grid markers within 0.5 um of the abutments),,,,,0,5804,39092,drc_4.0.rst
-drc-standin-fault-4.0,1bfbe10,make drc-standin-fault on the 4.0 GDS with the M4 pin wire in 1;0 and the M2 bars in 9;0 and 15;3 (caught: M4.S.2 refused for the routed wire; M2.S.1 in both),,,,,,5804,39092,drc_4.0.rst
+drc40h-seeds,606d616,sign-off drc draws of the 4.0-h GDS (99.9 um die) at seeds 1 to 35 (all PASS; 0 judged markers; 136 of 160 windows drawn),,,,,0,5804,39092,drc_4.0.rst
+standin-trial-4.0-h,ed69aa8,DRC stand-in on 9 windows of the 4.0-h GDS with the list before M9.S.8 was judged on the grid (pass; 10343 markers; all 72 M9.S.8 markers passed as cuts),,,,,0,5804,39092,drc_4.0.rst
+drc-latchup-4.0-h,ed69aa8,ACTIVE.LUP.1 alone over the whole 4.0-h GDS (clean; 0 markers; farthest device 12.40 um from a tie in its well),,,,,0,5804,39092,drc_4.0.rst
+drc-standin-4.0-h,1bfbe10,DRC stand-in on the 24 windows that no draw of 4.0-h reached (pass; 23486 markers; 0 refused; 333 on LEF shapes and 20912 on grid shapes alone),,,,,0,5804,39092,drc_4.0.rst
+drc-standin-drawn-4.0-h,1bfbe10,DRC stand-in on the 12 windows of DRC_DRAWN_WINDOWS of the 4.0-h GDS (pass; 16285 markers; 0 refused),,,,,0,5804,39092,drc_4.0.rst
+drc-standin-abutments-4.0-h,1bfbe10,DRC stand-in on the 7 other drawn windows at the three back-to-back SRAM pairs of the 4.0-h GDS (pass; 8674 markers; 0 refused; only grid markers within 0.5 um of the abutments),,,,,0,5804,39092,drc_4.0.rst
+drc-standin-fault-4.0-h,1bfbe10,make drc-standin-fault on the 4.0-h GDS with the M4 pin wire in 1;0 and the M2 bars in 9;0 and 15;3 (caught: M4.S.2 refused for the routed wire; M2.S.1 in both),,,,,,5804,39092,drc_4.0.rst
