@@ -236,6 +236,53 @@ every allowed placement is within the bar and the excluded list equals the
 placements whose grade drop is over it (Own sign-off checks chapter, Drop at
 bump alignments).
 
+The drop at every placement, sign-off's ir check at TT in run
+release-4.0-clean (``make ir-phases``; the tables are
+``build/signoff/ir_phases/txd_1200.txt`` and ``txd.txt``), in % of the
+supply on VDD and VSS, at the grade (3.6 mW an SRAM) and at the bin (3 mW).
+"+25 x" and "+25 y" move the array 25 um east and north of the outline's
+corner. The worst allowed placement is R0 with VSS at (25, 25) and MX, 2.581%
+on VDD at u_inbuf0 (0.119 points under the bar), and the worst of all is MY
+with VDD at (25, 25), 2.945% on VSS at u_inbuf0, 0.055 points under 3%. At the
+bin every placement is within the bar, the worst 2.465%.
+
+==================================  ==================  ================  =======
+placement                           grade VDD / VSS %   bin VDD / VSS %   allowed
+==================================  ==================  ================  =======
+R0, VDD at (25, 25)                 2.22 / 2.54         1.86 / 2.12       yes
+R0, VDD at (25, 25) +25 x           1.96 / 2.23         1.64 / 1.86       yes
+R0, VDD at (25, 25) +25 y           1.90 / 2.06         1.59 / 1.73       yes
+R0, VDD at (25, 25) +25 x +25 y     2.01 / 1.94         1.68 / 1.62       yes
+R0, VSS at (25, 25)                 2.58 / 2.25         2.16 / 1.88       yes
+R0, VSS at (25, 25) +25 x           2.24 / 1.93         1.87 / 1.61       yes
+R0, VSS at (25, 25) +25 y           2.01 / 1.94         1.69 / 1.62       yes
+R0, VSS at (25, 25) +25 x +25 y     1.88 / 2.05         1.57 / 1.71       yes
+MX, VDD at (25, 25)                 2.58 / 2.25         2.16 / 1.88       yes
+MX, VDD at (25, 25) +25 x           2.24 / 1.93         1.87 / 1.61       yes
+MX, VDD at (25, 25) +25 y           1.90 / 2.06         1.59 / 1.73       yes
+MX, VDD at (25, 25) +25 x +25 y     2.01 / 1.94         1.68 / 1.62       yes
+MX, VSS at (25, 25)                 2.22 / 2.54         1.86 / 2.12       yes
+MX, VSS at (25, 25) +25 x           1.96 / 2.23         1.64 / 1.86       yes
+MX, VSS at (25, 25) +25 y           2.01 / 1.94         1.69 / 1.62       yes
+MX, VSS at (25, 25) +25 x +25 y     1.88 / 2.05         1.57 / 1.71       yes
+MY, VDD at (25, 25)                 2.14 / 2.94         1.79 / 2.46       no
+MY, VDD at (25, 25) +25 x           2.13 / 2.11         1.78 / 1.77       yes
+MY, VDD at (25, 25) +25 y           2.20 / 2.10         1.84 / 1.76       yes
+MY, VDD at (25, 25) +25 x +25 y     1.87 / 1.99         1.57 / 1.66       yes
+MY, VSS at (25, 25)                 2.92 / 2.17         2.44 / 1.81       no
+MY, VSS at (25, 25) +25 x           2.07 / 2.14         1.73 / 1.79       yes
+MY, VSS at (25, 25) +25 y           2.00 / 2.17         1.68 / 1.81       yes
+MY, VSS at (25, 25) +25 x +25 y     1.94 / 1.85         1.63 / 1.55       yes
+R180, VDD at (25, 25)               2.92 / 2.17         2.44 / 1.81       no
+R180, VDD at (25, 25) +25 x         2.07 / 2.14         1.73 / 1.79       yes
+R180, VDD at (25, 25) +25 y         2.20 / 2.10         1.84 / 1.76       yes
+R180, VDD at (25, 25) +25 x +25 y   1.87 / 1.99         1.57 / 1.66       yes
+R180, VSS at (25, 25)               2.14 / 2.94         1.79 / 2.46       no
+R180, VSS at (25, 25) +25 x         2.13 / 2.11         1.78 / 1.77       yes
+R180, VSS at (25, 25) +25 y         2.00 / 2.17         1.68 / 1.81       yes
+R180, VSS at (25, 25) +25 x +25 y   1.94 / 1.85         1.63 / 1.55       yes
+==================================  ==================  ================  =======
+
 At R0 with VDD at (25, 25), the placement of ``signoff/txd_bumps.toml``,
 sign-off's own drop at the grade in run release-4.0-main is 2.223% (15.6 mV
 at the supply pins of u_rec_dct) on VDD and 2.535% (17.7 mV at u_inbuf0) on
@@ -634,34 +681,44 @@ hold path at FF from
 ``u_dct.u_inv_col.column_even[1][1]``. Hold does not depend on the period,
 so the two speeds give the same hold figures.
 
-The release checks of ``make release`` that have run on the 4.0 layout in
-run release-4.0-main passed (Own sign-off checks chapter, Release checks):
+Run release-4.0-clean, ``make release`` in a clean clone of the release
+commit, rebuilt the same layout files and ran every release check with its
+bar on them (Own sign-off checks chapter, Release checks):
 
 ===================  ====================================================================
 make target          result
 ===================  ====================================================================
+``ir-phases``        pass: 64 runs, 28 placements allowed within 2.7% at both speeds, the
+                     excluded list equal to the placements over the bar (Bump alignment)
+``drc-latchup``      clean: 0 markers, no device more than 12.40 um from a tie
+``clock-margin``     at least 10 ps in both modes at SS and FF at both periods, the
+                     smallest 39.6 ps with axi_clk late (Clock pin skew)
 ``gate-enables``     all 27 at least 0 ps at SS, the worst +47.9 ps at the enable of the
                      gate of u_lvl_wht, and at D of an enable flop +48.8 ps
                      (``enable_output``)
 ``macro-hold``       hold at least 0 ps at the inputs of all seven SRAMs at FF, the worst
                      +26.2 ps at wd_in[51] of u_inbuf1, an estimate
-``clock-margin``     at least 10 ps in both modes at SS and FF, the smallest 39.6 ps with
-                     axi_clk late (Clock pin skew)
+``release-version``  pass: release 4.0 with version byte 0x40
 ===================  ====================================================================
+
+The model check passed on every boundary port (worst model against flat
+-4.24 ps, ec_ready hold at SS, against a bound of -5 ps), the bin's whole
+sign-off under the release bars passed with its eleven planted faults, and the
+grade's release bars passed in the same clone. The DRC stand-in failed on two
+markers, so ``make release`` ended at that step (below).
 
 These are open or unchecked:
 
 - No timing of the real chip top with the two copies has been run, and the
   skew between the clk and axi_clk pins is a requirement that the block
   cannot check.
-- Run release-4.0-main holds no result on this layout of the latch-up rule,
-  the DRC stand-in, the bin's clock pin margin, the bin's drop at the 32
-  placements, the model check or the slack by kind of path, and no sign-off
-  under the release bars.
-- Sign-off's drc check ran the deck on 36 of the die's 160 windows (the
-  default draw), with no marker beyond the 21 rules that stock blocks also
-  break (67,165 markers). The other 124 windows are left to the stand-in of
-  the flow's deck (Own sign-off checks chapter, DRC draws and Stand-in).
+- The DRC stand-in of run release-4.0-clean refused two markers of M4.S.3
+  and M4.S.4 (tip to tip spacing of M4 ends on adjacent tracks) at (63.577,
+  34.770) um in window 6,3, at a routed wire in channel 2. Sign-off's draw of
+  that window judged it clean, since sign-off counts those rules as stock, and
+  the router's rule check passed; the pair was not traced (run record DRC of
+  release 4.0). Sign-off's drc and ten further draws covered 122 of the 160
+  windows of the release GDS, and the other 38 rest on the stand-in.
 - The RTL comparison is not a full proof. 635 of its 20,655 compare points
   (the dequantizer's product bits) rest on 20,000 random cycles.
 - LVS and the equivalence proof treat the SRAMs as black boxes.

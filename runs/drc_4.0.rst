@@ -322,4 +322,52 @@ Not run and open
 Release layout
 --------------
 
-@@RELDRC@@
+The release layout (run 4.0-l; GDS e508784f37d5, DEF aa9228fe38da, both the
+same in runs release-4.0-main and release-4.0-clean) is 100 um high; sign-off
+cuts it into the same 16 by 10 windows (10 um high). Its own draws:
+
+======================  ===========================================================  ==========================================
+run                     command                                                      result
+======================  ===========================================================  ==========================================
+release-4.0-main        sign-off's default draw in the whole sign-off of the grade   PASS, 0 judged markers, 67,165 stock markers
+drc40-seeds-l           ``signoff run signoff/txd_1200.toml --only drc --seed N -j   10 PASS, 0 judged markers, 459 to 607 s each;
+                        3 --out build/signoff/drc40_seedN`` for N from 1 to 10, one  with the default draw 122 of 160 windows
+                        at a time, in the working checkout                           drawn (``make drc-undrawn``)
+release-4.0-clean       ``make drc-latchup`` in make release                         clean: 0 markers, farthest device 12.40 um
+                                                                                     from a tie, 2,288 taps
+release-4.0-clean       ``make drc-standin`` in make release, on the 124 windows     FAIL: 195,057 markers, 2 refused
+                        that the clean run's default draw left
+======================  ===========================================================  ==========================================
+
+Windows of the release GDS that no draw reached (column, row; column 0 west,
+row 0 south): 0,0 1,0 2,0 6,0 7,0 8,0 9,0 13,0 0,1 3,1 4,1 7,1 8,1 12,1 0,2
+1,2 4,2 7,2 8,2 11,2 13,2 0,3 1,3 3,3 4,3 8,3 9,3 11,3 12,3 13,3 15,3 1,6
+15,6 0,9 3,9 7,9 9,9 15,9. Most lie in the SRAM rows 0 to 3, as on 4.0-h.
+The clean run's stand-in judged all of them, with the rest of its 124
+windows, and the markers that it found by rule over those 124 windows are:
+
+.. code-block:: text
+
+   M4.S.2     374   macros          M8.S.3   38,012   grid
+   M4.S.3     736   1 refused       M8.S.6   26,499   grid
+   M4.S.4      52   1 refused       M8.S.7    1,692   grid
+   M4.S.5   2,019   anywhere        M8.S.8      180   grid
+   M5.S.5     662   anywhere        M8.W.2   19,419   grid
+   V4.M5.AUX.2  5,060  grid         M9.S.8    1,036   grid
+   V5.M6.AUX.2 26,179  anywhere     V6.M7.AUX.2 5,060 grid
+   V7.M8.AUX.2 34,122  grid         V2.M3.AUX.2 23,969 grid
+   cell rules (GATE, LIG, M1.S.2, V0, V1.S.4) 9,914 cells; ACTIVE.LUP.1 72 cuts
+
+   drc_standin: refused: window 6,3 M4.S.4 at (63.577, 34.770; 63.577, 34.776) um, allowed only in placed vias; shapes of routed wire
+   drc_standin: refused: window 6,3 M4.S.3 at (63.577, 34.770; 63.577, 34.776) um, allowed only on a macro's own shapes or in placed vias; shapes of routed wire
+   drc_standin: FAIL, 2 markers outside the allowed rules and places: M4.S.3 1, M4.S.4 1
+
+Window 6,3 was drawn by sign-off at seed 2 and judged clean, because sign-off
+counts M4.S.3 and M4.S.4 among the rules that stock blocks break, and the
+router's rule check over the final DEF (``make route-drc``) found 0
+violations. The deck's rule asks 40 nm between the tips of M4 wires on
+adjacent tracks (after it sizes M4 by 48 nm along the track), which the
+technology LEF that the router follows does not ask. The pair of shapes at
+the marker was not traced, and the layout was not changed for it: make
+release fails at the stand-in until it is, and the item is open (README).
+

@@ -106,3 +106,8 @@ drc-standin-4.0-h,1bfbe10,DRC stand-in on the 24 windows that no draw of 4.0-h r
 drc-standin-drawn-4.0-h,1bfbe10,DRC stand-in on the 12 windows of DRC_DRAWN_WINDOWS of the 4.0-h GDS (pass; 16285 markers; 0 refused),,,,,0,5804,39092,drc_4.0.rst
 drc-standin-abutments-4.0-h,1bfbe10,DRC stand-in on the 7 other drawn windows at the three back-to-back SRAM pairs of the 4.0-h GDS (pass; 8674 markers; 0 refused; only grid markers within 0.5 um of the abutments),,,,,0,5804,39092,drc_4.0.rst
 drc-standin-fault-4.0-h,1bfbe10,make drc-standin-fault on the 4.0-h GDS with the M4 pin wire in 1;0 and the M2 bars in 9;0 and 15;3 (caught: M4.S.2 refused for the routed wire; M2.S.1 in both),,,,,,5804,39092,drc_4.0.rst
+drc40-seeds-l,9afd974,sign-off drc draws of the release GDS (4.0-l) at seeds 1 to 10 in the working checkout (all PASS; 0 judged markers; with the default draw 122 of 160 windows drawn),,,,,0,5857,39723,drc_4.0.rst
+release-4.0-main,c73fe50,working checkout on the release layout 4.0-l: grade and bin whole sign-offs with --record SIGNOFF PASS (30 checks each); own checks of both; gate-enables macro-hold clock-margin pass; 30 of 32 drop runs of the grade,39.2,0.0,12.2,0,0,5857,39723,release_4.0.rst
+release-4.0-clean,9afd974,make release in a clean clone of 9afd974 (2 h 27 min): grade SIGNOFF PASS; bin SIGNOFF PASS under the release bars; own checks; release checks all pass (ir-phases 64 runs; latch-up clean); model check PASS; stand-in FAIL (2 markers of M4.S.3/M4.S.4 at a routed wire in window 6;3); grade release bars run after it in the same clone SIGNOFF PASS,39.2,0.0,12.2,0,0,5857,39723,release_4.0.rst
+trial-4.0-l-checks,9afd974,make trial-checks on the release layout 4.0-l (five pin moves; M2 +0.270/-1.080 um; M3 +0.036 um on bit 3; M1 only inside pins; route-drc 0 violations; both plants caught; clock pin margin 39.6/65.8 ps),,,,,0,5857,39723,trial_stepping_4.0.rst
+trial-4.0-l,9afd974,sign-off of the trial on the release layout with [frozen] and --record (the command line of make trial by hand after trial-checks; SIGNOFF PASS; 30 checks; seven planted faults),39.2,0.0,12.2,0,0,5857,39723,trial_stepping_4.0.rst

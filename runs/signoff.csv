@@ -24,19 +24,19 @@ txd-trial,bench_idle_start_ns,385.7
 txd-trial,bench_latency_cycles,41
 txd-trial,bench_steady_end_ns,1836.9
 txd-trial,bench_steady_start_ns,562.5
-txd-trial,cell_area_um2,5804.15
+txd-trial,cell_area_um2,5857.17
 txd-trial,core_area_um2,15200.5
-txd-trial,die_area_um2,15968
+txd-trial,die_area_um2,15984
 txd-trial,excepted_endpoints,8
 txd-trial,exceptions,12
-txd-trial,hold_slack_ns,0.011323
+txd-trial,hold_slack_ns,0.012185
 txd-trial,max_delays_ns,5.499
 txd-trial,period_ns,0.833
-txd-trial,power_mw,53.2397
-txd-trial,setup_slack_ns,0.035443
+txd-trial,power_mw,53.2781
+txd-trial,setup_slack_ns,0.039198
 txd-trial,synth_cells,33980
 txd-trial,timed_endpoints,27996
-txd-trial,wire_length_um,276929
+txd-trial,wire_length_um,273661
 txd_1200,bench_block_interval_cycles,8
 txd_1200,bench_idle_end_ns,1219.7
 txd_1200,bench_idle_start_ns,385.7

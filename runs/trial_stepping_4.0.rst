@@ -6,9 +6,11 @@ version byte of release 4.0 was set from 0x40 to 0xCF by pin moves on its
 routed database alone, and the result was signed off against the base with
 ``[frozen]``. The trial is a record and no release.
 
-The base is the release 4.0 layout built by the flow from the sources of
-commit 606d616 (final DEF SHA-256 beginning ``91d047e37848``, GDS
-``7072f40583c4``). Its build folder was a copy whose stage stamps equal the
+The runs below, to the section Release layout, were made on layout 4.0-h,
+the first release candidate built by the flow from the sources of commit
+606d616 on a die 99.9 um high (final DEF SHA-256 beginning
+``91d047e37848``, GDS ``7072f40583c4``). The trial was then run again on the
+release layout (Release layout). Its build folder was a copy whose stage stamps equal the
 hashes of those sources, so make took every stage of the base as up to date.
 A listing of the base's 150 files by size and time was the same before and
 after both runs.
@@ -185,3 +187,49 @@ netlist and the 1,000 MHz bin were not run for the trial. The clock gate
 fault of the idle power check is planted only with ``--release`` and was not
 planted. No M3 pair was planted, and ``[frozen]`` with M1 in its layers was
 not tried.
+
+Release layout
+--------------
+
+The release layout (run 4.0-l, final DEF ``aa9228fe38da``) took the same
+trial. ``make stepping-patch`` on its final DEF wrote the same five pin moves
+(``flow/eco/trial_4_0.txt`` differs only in the checksum of its header line).
+Run trial-4.0-l-checks was ``make trial-checks STEP_THREADS=2`` in the
+working checkout at commit 9afd974, and run trial-4.0-l the sign-off command
+line of ``make trial`` with ``-j 6 --record``, started by hand because the
+checks had already run as their own target (29 min 10 s):
+
+.. code-block:: text
+
+   eco_compare: nets: 42327 in the base, 42327 in the stepping, 10 differ, 10 of them in their connections, 10 of them named by the patch
+   eco_compare: layer M2: 10 nets, 6 wire segments added, 5 removed, 0.270 um added, 1.080 um removed, 0 patches added, 0 removed
+   eco_compare: layer M3: 1 nets, 1 wire segments added, 0 removed, 0.036 um added, 0.000 um removed, 0 patches added, 0 removed
+   eco_compare: via VIA12: 10 nets, 10 added and 10 removed in the nets, 10 added and 10 removed by place
+   eco_compare: via VIA23: 1 nets, 2 added and 0 removed in the nets, 2 added and 0 removed by place
+   gds_layers: M1 under V1: 20 vias added or removed, 20 of them with their M1 inside a cell pin
+   gds_layers: 19/0 M1 mask, drawn flat with cells and vias: 0.0000 um2 differ
+   gds_layers: pass (every base layer equal; changes only on M2,M3,V1,V2; M1 only inside cell pins)
+   route_drc: pass, 0 violations in txd.def
+
+=====  ==============  ========  ========  ====================
+bit    new net         M2 (um)   M3 (um)   old net, M2 removed
+=====  ==============  ========  ========  ====================
+0      high            0.054     0         0.216 um
+1      high            0.054     0         0.216 um
+2      high            0.054     0         0.216 um
+3      high            0.054     0.036     0.216 um
+7      high            0.054     0         0.216 um
+=====  ==============  ========  ========  ====================
+
+On the release layout bit 3's new route also takes 36 nm of M3 and two V2
+vias. Both layout plants were caught again (the M1 jog by the layer
+comparison, the 10 nm M2 pair by the router's rule check), all 616 spares
+passed, the floorplan and scan check passed 46 of 46, and the clock pin
+margin of the stepping is that of the base (39.6 ps with axi_clk late, 65.8
+ps with clk late). The sign-off with ``[frozen]`` ended in SIGNOFF PASS
+txd-trial: 30 checks passed, frozen 18 of 18 with 0 changes on the base
+layers, pins, outline, ports, clock tree and M4 to M9 with V3 to V8, seven
+planted faults caught, setup +39.2 ps, hold +12.2 ps, drop 2.53%, power
+53.278 mW; its figures replace those of the 4.0-h trial in
+``runs/signoff.csv``. The views, the model check, DRC draws and the bin were
+not run for the trial.
