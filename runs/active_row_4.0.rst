@@ -102,7 +102,8 @@ compared every copy with the expected block, and was seen to fail with
 ``residual of the WHT lane`` when the WHT copy of row 3 was loaded from row
 2. The synthesis script kept every register under its RTL name, and the
 equivalence proof of the placed netlist against the RTL passed. The change
-is commit 3d27429 on a side branch and is not in release 4.0 (Decision).
+was made on a side branch (commit 3d27429), which was not merged, and is
+not in release 4.0 (Decision).
 
 Synthesis now
 -------------
