@@ -81,8 +81,8 @@ faults). The committed views equal the built ones (rebuilt, 11 of 11 and 12
 of 12). The trial metal-only stepping of the release layout (version 0x40 to
 0xCF by five pin moves on M2) passed its checks and its sign-off with
 [frozen] ([runs/trial_stepping_4.0.rst](runs/trial_stepping_4.0.rst)). CI
-(`.ci/run` on a clean clone of main at 9dddabd, empty HOME) passed in 9 min
-30 s; the later commits change documents only.
+(`.ci/run` on a clean clone of main at 9dddabd, empty HOME) passed in 6 min
+53 s; the later commits change documents only.
 
 Open and caveats:
 
