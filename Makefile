@@ -9,7 +9,7 @@ RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 
 # the release's final layout: this checkout's own flow, or a metal-only stepping of a base built
 # from an earlier commit (LAYOUT_SOURCE=stepping, flow/metal.mk)
-LAYOUT_SOURCE ?= flow
+LAYOUT_SOURCE ?= stepping
 
 .PHONY: synth unit-sizes floorplan place early check-floorplan equivalence ci-flow FORCE
 .DELETE_ON_ERROR:

@@ -39,9 +39,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +version=40", "+test=idle +version=40", "+test=burst +version=40", "+test=backpressure +version=40",
-                 "+test=core_reset +version=40", "+test=axi_reset +version=40", "+test=resets +version=40", "+test=regs +version=40",
-                 "+test=tables +version=40", "+test=types +version=40", "+test=errors +version=40", "+test=random +seed=7 +version=40"]
+    "plusargs": ["+test=workload +version=41", "+test=idle +version=41", "+test=burst +version=41", "+test=backpressure +version=41",
+                 "+test=core_reset +version=41", "+test=axi_reset +version=41", "+test=resets +version=41", "+test=regs +version=41",
+                 "+test=tables +version=41", "+test=types +version=41", "+test=errors +version=41", "+test=random +seed=7 +version=41"]
   },
   "spec": "doc/plan.rst",
   "model": "model/txd_model.py",

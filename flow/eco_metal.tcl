@@ -85,9 +85,49 @@ foreach move $moves {
   }
 }
 
-# the global router follows the edits from here, on the lower layers
-set_routing_layers -signal $eco_signal_layers -clock $clock_layers
+# nets routed again with keep-out boxes beside shapes that their old wire came too close to
+# (one line a box: net, layer and the box in um); the boxes stand only for the detailed route
+set rerouted {}
+set keep_outs {}
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
+  set reroute_file [open $::env(ECO_REROUTE)]
+  foreach line [split [read $reroute_file] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      error "eco: cannot read \"$line\" in $::env(ECO_REROUTE)"
+    }
+    lassign $line name layer_name x0 y0 x1 y1
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      error "eco: no signal net $name to route again"
+    }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "eco: no layer $layer_name"
+    }
+    if {$net ni $rerouted} {
+      lappend rerouted $net
+    }
+    lappend keep_outs [list $layer [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  }
+  close $reroute_file
+}
+set rerouted_names [lmap net $rerouted { $net getName }]
+
+# the global router follows the edits from here, on the lower layers; nets routed again keep
+# the signal layers of the first route
+set_routing_layers -signal [expr {[llength $rerouted] ? $signal_layers : $eco_signal_layers}] -clock $clock_layers
 global_route -start_incremental
+
+# a net routed again keeps its wire, so that the detailed router takes up only the parts that
+# break a keep-out box's spacing
+if {[llength $rerouted]} {
+  puts "eco: [llength $rerouted] nets routed again with [llength $keep_outs] keep-out boxes: [join $rerouted_names {, }]"
+}
 
 set touched {}
 set created {}
@@ -126,6 +166,11 @@ foreach move $moves {
 }
 set touched [dict keys $touched]
 puts "eco: [llength $moves] pins moved, [llength $touched] nets touched: [join $touched {, }]"
+foreach name $rerouted_names {
+  if {$name ni $touched} {
+    lappend touched $name
+  }
+}
 
 global_route -end_incremental
 
@@ -140,8 +185,12 @@ foreach net [$block getNets] {
     lappend kept $net
   }
 }
+set obstructions [lmap box $keep_outs { odb::dbObstruction_create $block {*}$box }]
 run_hook eco_metal_route
 detailed_route -output_drc $results/final/reports/eco_drc.rpt -verbose 1
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 foreach net $kept {
   $net setDoNotTouch 0
@@ -208,6 +257,11 @@ set antennas [check_antennas -report_file $results/final/reports/eco_antenna.rpt
 puts "eco: $antennas antenna violations"
 if {$antennas > 0} {
   error "eco: antenna violations are left"
+}
+
+# supply metal added over the routed database, which must leave every signal wire as it is
+if {[info exists ::env(ECO_SUPPLY)] && $::env(ECO_SUPPLY) ne ""} {
+  source $::env(ECO_SUPPLY)
 }
 
 global_connect

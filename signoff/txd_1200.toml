@@ -6,15 +6,28 @@ design = "design.json"
 # clk edge, and the constraints time the paths between them at one clk period
 related_clocks = [["axi_clk", "clk"]]
 
-# another bump alignment or build is judged with -D bumps=FILE or -D layout=FOLDER
+# another bump alignment or build is judged with -D bumps=FILE or -D layout=FOLDER; the layout is
+# the metal-only stepping of release 4.0, whose routed database make rebuilds in base
 [vars]
 bumps = "signoff/txd_bumps.toml"
 layout = "build/txd"
+base = "build/base-4.0/build/txd"
 
+# the reference netlist is the base's synthesis with the stepping's pin moves
 [files]
-synth = "$layout/synth/txd.v"
+synth = "$layout/reference/txd.v"
 def = "$layout/final/txd.def"
 gds = "$layout/final/txd.gds"
+
+# Release 4.1 moves version bit 0 to its tie-high net with wire on M2 and a V1 via, routes the two
+# nets of an M4 tip-to-tip pair again on M3 to M5 with vias V3 and V4, and adds supply metal on M8
+# with V8 vias over the west end of the macro row, M1 changing only under new V1 vias inside cell
+# pins; the layers named here, which must not change, are the rest.
+[frozen]
+start = "$base/final/txd.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["M6", "M7", "M9", "V5", "V6", "V7"]
+reason = "a metal-only stepping of release 4.0: the version byte by one pin move on M2 and V1, the M4 tip-to-tip pair of window 6,3 removed by routing its two nets again on M3 to M5 with V2 to V4 beside a keep-out box, and supply metal on M8 and V8 over u_inbuf0 and the west end of the macro row, so that the base layers and the masks of M6, M7, M9 and V5 to V7 are kept"
 
 [[mode]]
 name = "func"
@@ -48,7 +61,7 @@ reason = "both resets are asynchronous pins, synchronized on both edges by three
 # the 3 mW that the specification gives an active SRAM. A static drop is an average, so it
 # takes the workload's mean activity at a typical supply and temperature.
 [power]
-workload = "test=workload,version=40"
+workload = "test=workload,version=41"
 corner = "TT"
 
 [[allow]]

@@ -7,9 +7,8 @@ import subprocess
 import sys
 
 # Each plant damages one input of the stepping's checks and must make that check fail with its
-# own message: a pin moved that the patch does not name, a patch net that only a lone repair
-# inverter drives, the count clear taken with the wrong polarity, and an RTL patch that leaves the
-# version byte at release 3.0's.
+# own message: a pin moved that the patch does not name, a version bit moved that the RTL does not
+# change, and an RTL patch that leaves the version byte at the base release's.
 
 
 def fail(text):
@@ -47,7 +46,9 @@ def main():
     parser.add_argument("--base-tree", required=True, help="the export of the base's commit")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--rtl-patch", required=True)
-    parser.add_argument("--registers", required=True)
+    parser.add_argument("--reroute", default="", help="the stepping's nets routed again")
+    parser.add_argument("--version", required=True, help="version byte of the stepping, such as 41")
+    parser.add_argument("--base-version", required=True, help="version byte of the base, such as 40")
     parser.add_argument("--synth", required=True, help="a synthesis of this checkout's RTL, with its stages")
     parser.add_argument("--pnr", required=True)
     parser.add_argument("--equivalence", required=True)
@@ -65,7 +66,7 @@ def main():
         os.makedirs(os.path.join(folder, "final"))
         status, log = run(f"{args.pnr} flow/eco_metal.tcl", os.path.join(folder, "eco.log"),
                           {"RESULTS": folder, "ECO_BASE": args.base, "ECO_PATCH": patch, "THREADS": "4",
-                           "FLOW_HOOKS": hooks})
+                           "FLOW_HOOKS": hooks, "ECO_REROUTE": args.reroute, "ECO_SUPPLY": ""})
         return folder, status, log
 
     # a pin that the patch does not name moves in the route's hook
@@ -77,46 +78,37 @@ def main():
                      "$stray_cell setDoNotTouch 0\n"
                      "set stray [$stray_cell findITerm A]\n"
                      "$stray disconnect\n"
-                     "$stray connect [[ord::get_db_block] findNet eco_proto_seen]\n")
+                     "$stray connect [[ord::get_db_block] findNet {u_regs.g_version[0].u_tie.high}]\n")
     _, status, log = eco("stray_pin", args.patch, hooks)
-    results.append(("stray_pin", status != 0 and "spare_select_nor_10/A is on eco_proto_seen" in log
+    results.append(("stray_pin", status != 0 and "spare_select_nor_10/A is on u_regs.g_version" in log
                     and "pins off their expected nets" in log))
 
-    # net914 is proto_error's complement behind one repair inverter, which synthesis never placed
-    lone = os.path.join(args.work, "lone_inverter.txt")
-    patch_variant(args.patch, lone, "net915", "net914")
-    folder, status, log = eco("lone_inverter", lone, args.hooks)
+    # version bit 1 moved to its tie-high net as well, which the RTL does not set
+    wrong_bit = os.path.join(args.work, "wrong_bit.txt")
+    with open(args.patch) as handle:
+        text = handle.read()
+    line = "u_regs.g_version\\[0\\].u_tie.u_buffer  A  u_regs.g_version\\[0\\].u_tie.low  u_regs.g_version\\[0\\].u_tie.high"
+    if text.count(line) != 1:
+        fail(f"{args.patch} does not move version bit 0 once")
+    with open(wrong_bit, "w") as handle:
+        handle.write(text + line.replace("[0", "[1") + "\n")
+    folder, status, log = eco("wrong_bit", wrong_bit, args.hooks)
     if status:
-        fail(f"the stepping with {lone} did not route:\n{log[-2000:]}")
-    status, log = run(f"python3 scripts/stepping_netlist.py --netlist {args.base}/synth/txd.v "
-                      f"--final {folder}/final/txd.v --patch {lone} --out {folder}/reference.v",
-                      os.path.join(folder, "reference.log"))
-    results.append(("lone_inverter", status != 0 and "lone inverter rebuffer914" in log))
-
-    # the flag cleared by the complement of count_clear[4]
-    polarity = os.path.join(args.work, "clear_polarity.txt")
-    patch_variant(args.patch, polarity, "_11322_", "_04066_")
-    folder, status, log = eco("clear_polarity", polarity, args.hooks)
-    if status:
-        fail(f"the stepping with {polarity} did not route:\n{log[-2000:]}")
-    status, log = run(f"python3 scripts/equivalence_names.py --netlist {folder}/final/txd_eq.v --synth {args.synth}/txd.v "
-                      f"--registers {args.registers} --out {folder}/txd_eq.v", os.path.join(folder, "names.log"))
-    if status:
-        fail(f"no proof copy of {folder}/final/txd_eq.v:\n{log}")
+        fail(f"the stepping with {wrong_bit} did not route:\n{log[-2000:]}")
     status, log = run(f"{args.equivalence} {folder}/proof {folder} 4 {' '.join(args.rtl)}",
                       os.path.join(folder, "equivalence.log"),
-                      {"EQ_NETLIST": f"{folder}/txd_eq.v", "EQ_STAGES": f"{args.synth}/stages"})
-    results.append(("clear_polarity", status != 0 and "equivalence: proved" not in log))
+                      {"EQ_NETLIST": f"{folder}/final/txd_eq.v", "EQ_STAGES": f"{args.synth}/stages"})
+    results.append(("wrong_bit", status != 0 and "equivalence: proved" not in log))
 
-    # the RTL patch with the version byte left at release 3.0's
+    # the RTL patch with the version byte left at the base release's
     with open(args.rtl_patch) as handle:
         text = handle.read()
-    version = "+  localparam logic [7:0] VERSION = 8'h31;"
+    version = f"+  localparam logic [7:0] VERSION = 8'h{args.version};"
     if text.count(version) != 1:
         fail(f"{args.rtl_patch} does not set the version byte once")
     short = os.path.join(args.work, "no_version.patch")
     with open(short, "w") as handle:
-        handle.write(text.replace(version, version.replace("8'h31", "8'h30")))
+        handle.write(text.replace(version, version.replace(f"8'h{args.version}", f"8'h{args.base_version}")))
     copy = os.path.join(args.work, "rtl_copy")
     shutil.copytree(os.path.join(args.base_tree, "rtl"), os.path.join(copy, "rtl"))
     status, log = run(f"patch -p1 --no-backup-if-mismatch -d {copy} < {short}", os.path.join(args.work, "rtl_patch.log"))
