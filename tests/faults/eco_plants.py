@@ -77,6 +77,7 @@ def main():
                      "set stray_cell [[ord::get_db_block] findInst spare_select_nor_10]\n"
                      "$stray_cell setDoNotTouch 0\n"
                      "set stray [$stray_cell findITerm A]\n"
+                     "[$stray getNet] setDoNotTouch 0\n"
                      "$stray disconnect\n"
                      "$stray connect [[ord::get_db_block] findNet {u_regs.g_version[0].u_tie.high}]\n")
     _, status, log = eco("stray_pin", args.patch, hooks)
