@@ -178,10 +178,10 @@ signoff-runs:
 	$(MAKE) $(RELEASE_LAYOUT) own-checks; grade=$$?; $(MAKE) $(RELEASE_LAYOUT) own-checks-bin && exit $$grade
 
 # checks of the layout that the release rests on, each failing on its own bar: the drop at every
-# placement, latch-up, the clock pin margin of the grade and the bin, the clock gate enables, the
-# hold at the SRAM pins, and the release and version byte that the Integration notes name; the DRC
-# stand-in follows the sign-off runs, whose drc draw it reads
-RELEASE_CHECKS := ir-phases drc-latchup clock-margin clock-margin-bin gate-enables macro-hold release-version
+# placement, latch-up, the clock pin margin of the grade and the bin, the clock gate enables and the
+# hold at the SRAM pins; release-version and the DRC stand-in follow the sign-off runs, whose report
+# and drc draw they read
+RELEASE_CHECKS := ir-phases drc-latchup clock-margin clock-margin-bin gate-enables macro-hold
 
 # A sub-make does not take the caller's -o, so each check is told here not to remake the layout: it
 # judges the layout that is there, or fails on a missing file.
@@ -196,11 +196,20 @@ release-checks:
 	  && echo "release checks passed: $(RELEASE_CHECKS)" || { echo "release checks failed"; exit 1; }
 
 # the release and version byte of the Integration notes against the RTL, the bench runs of both
-# design files and the power workload of both configurations
+# design files and the power workload of both configurations; the die of the Floorplan chapter
+# against the abstract and the final DEF, and the insertion of the Clock tree chapter against the
+# grade's sign-off report and the routing log (a stepping's tree is its base's)
+RELEASE_FLOORPLAN ?= doc/floorplan.rst
+RELEASE_CLOCK_TREE ?= doc/clock_tree.rst
+RELEASE_SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+RELEASE_ROUTE_LOG ?= $(or $(BASE_BUILD),$(BUILD))/route/route.log
+
 .PHONY: release-version
 release-version:
 	python3 scripts/release_version.py --chapter doc/integration.rst --rtl rtl/txd_regs.sv \
-	  --design design.json --design design_1000.json --config $(SIGNOFF_CONFIG) --config $(BIN_CONFIG)
+	  --design design.json --design design_1000.json --config $(SIGNOFF_CONFIG) --config $(BIN_CONFIG) \
+	  --floorplan $(RELEASE_FLOORPLAN) --lef $(VIEWS)/txd.lef --def $(BUILD)/final/txd.def --gds $(BUILD)/final/txd.gds \
+	  --clock-tree $(RELEASE_CLOCK_TREE) --signoff-report $(RELEASE_SIGNOFF_OUT)/report.json --route-log $(RELEASE_ROUTE_LOG)
 
 # the model check, a stepping's plants and fan-out timing, and the slack by kind of path at both periods
 release-reports:
@@ -210,10 +219,12 @@ release-reports:
 	$(MAKE) $(RELEASE_LAYOUT) -j3 path-kinds PATH_KINDS_OUT=$(BUILD)/path_kinds_1000 PATH_KINDS_PERIOD=1000
 
 # a release: the layout and its views, then side by side the whole sign-offs with the own checks
-# (the bin's under the release bars), the release checks and the reports, then the DRC stand-in on
-# the windows that sign-off's draw left, and the grade's release bars in a run of their own
+# (the bin's under the release bars), the release checks and the reports, then the chapters' figures
+# against the grade's report, the DRC stand-in on the windows that sign-off's draw left, and the
+# grade's release bars in a run of their own
 .PHONY: release
 release: $(SIGNOFF_INPUTS) views
 	$(MAKE) --no-print-directory -k -j3 $(RELEASE_LAYOUT) signoff-runs release-checks release-reports BIN_RELEASE=--release
+	$(MAKE) --no-print-directory $(RELEASE_LAYOUT) release-version
 	$(MAKE) --no-print-directory $(RELEASE_LAYOUT) drc-standin
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release

@@ -255,15 +255,12 @@ other repair margins after routing, are left out because their insertion was
 not recorded.
 
 Sign-off's mean register arrival at SS, with the constraints' driver on each
-clock pin, compares with release 3.1 as follows:
-
-====================  ==========================  ==========================
-clock                 release 3.1                 release 4.0
-                      (run release-3.1-clean)     (run release-4.0-main)
-====================  ==========================  ==========================
-clk                   214.2 ps, 25.7% of 833 ps   204.1 ps, 24.5% of 833 ps
-axi_clk               216.7 ps                    205.0 ps
-====================  ==========================  ==========================
+clock pin, is 204.1 ps on clk and 205.0 ps on axi_clk (run
+release-4.0-main). On clk that is 24.5% of the 833 ps period, against 214.2
+ps (25.7%) in release 3.1, whose axi_clk figure was 216.7 ps (run
+release-3.1-clean). ``make release-version`` compares this sentence and the
+insertion after routing above with the build (Own sign-off checks chapter,
+Release checks).
 
 Slew and skew
 -------------

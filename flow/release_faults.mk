@@ -11,7 +11,8 @@ define caught
 	  echo "$@: caught, $$line"
 endef
 
-.PHONY: fault-clock-margin fault-gate-enables fault-macro-hold fault-latchup release-faults
+.PHONY: fault-clock-margin fault-gate-enables fault-macro-hold fault-latchup fault-release-die fault-release-insertion \
+  fault-release-routed release-faults
 
 # in the functional constraints, the clock branch into one axi_clk register of the worst hold path
 # between the clocks 35 ps late, as a skew inside the block that the pins' margin must absorb
@@ -51,4 +52,27 @@ fault-latchup:
 	  --deck $(DRC_DECK) --lef $(GDS_LEFS) --tap-cell $(LATCHUP_TAP) --die $(DRC_DIE) --grid $(DRC_GRID) --work $(FAULTS_WORK)/latchup \
 	  --report $(FAULTS_WORK)/latchup/latchup.lyrdb --summary $(FAULTS_WORK)/latchup/latchup.txt --skip-deck,$(FAULTS_WORK)/latchup.log,^drc_latchup: FAULTS)
 
-release-faults: fault-clock-margin fault-gate-enables fault-macro-hold fault-latchup
+# release-version on copies of the chapters that give the figures of layout 4.0-h, the 99.9 um die
+# and its insertion of 196.5 ps, as the chapters stood at the release commit of 4.0
+STALE_WORK := $(FAULTS_WORK)/release_version
+
+fault-release-die:
+	@mkdir -p $(STALE_WORK)
+	python3 tests/faults/stale_figure.py $(RELEASE_FLOORPLAN) $(STALE_WORK)/floorplan.rst \
+	  '^(die +)\d+\.\d+ x \d+\.\d+ um, [\d,]+ um2' '\g<1>159.840 x 99.900 um, 15,968 um2'
+	$(call caught,$(MAKE) --no-print-directory release-version RELEASE_FLOORPLAN=$(STALE_WORK)/floorplan.rst,$(STALE_WORK)/die.log,^release_version: mismatch.* gives a die of 159.840 x 99.900 um)
+
+fault-release-insertion:
+	@mkdir -p $(STALE_WORK)
+	python3 tests/faults/stale_figure.py $(RELEASE_CLOCK_TREE) $(STALE_WORK)/clock_tree_signoff.rst \
+	  '(clock pin, is\s+)\d+\.\d ps on clk' '\g<1>196.5 ps on clk'
+	$(call caught,$(MAKE) --no-print-directory release-version RELEASE_CLOCK_TREE=$(STALE_WORK)/clock_tree_signoff.rst,$(STALE_WORK)/insertion.log,^release_version: mismatch.* gives an insertion of 196.5 ps on clk)
+
+fault-release-routed:
+	@mkdir -p $(STALE_WORK)
+	python3 tests/faults/stale_figure.py $(RELEASE_CLOCK_TREE) $(STALE_WORK)/clock_tree_routed.rst \
+	  '(after routing it is\s+)\d+\.\d ps, [\d.]+%' '\g<1>196.5 ps, 23.6%'
+	$(call caught,$(MAKE) --no-print-directory release-version RELEASE_CLOCK_TREE=$(STALE_WORK)/clock_tree_routed.rst,$(STALE_WORK)/routed.log,^release_version: mismatch.* gives an insertion of 196.5 ps after routing)
+
+release-faults: fault-clock-margin fault-gate-enables fault-macro-hold fault-latchup fault-release-die fault-release-insertion \
+  fault-release-routed
