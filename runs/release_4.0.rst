@@ -7,8 +7,16 @@ um (15,984 um2), against 174.906 x 109.350 um (19,126 um2) for release 3.1.
 The function is release 3.1's, with STATUS bit 3 PROTO_SEEN as ordinary RTL,
 and the version byte is 0x40 (base stepping 4, metal stepping 0). It is
 signed off at 1,200 MHz (``signoff/txd_1200.toml``) with the 1,000 MHz bin
-on the same layout (``signoff/txd.toml``). The release is commit 9afd974;
-the documents are those of the commit that adds this record.
+on the same layout (``signoff/txd.toml``). The release is commit 9afd974.
+
+``make release`` in a clean clone of 9afd974 did not finish. It exited with
+status 2 at the DRC stand-in, and its last step, the grade's release bars,
+was run by hand in the same clone (run release-4.0-clean, below). The
+Floorplan and Clock tree chapters of that commit give the figures of layout
+4.0-h, the first 4.0 candidate on a die 99.9 um high, and some other
+documents and the stand-in's window lists are those of release 3.1 or of the
+3.x window grid (Documents at the release commit, below). The documents that
+describe the release layout are those of the commit that adds this record.
 
 What the release contains against release 3.1:
 
@@ -58,7 +66,8 @@ own checks, grade and bin                     passed (scan, reset, idle power, V
 ``clock-margin``, ``clock-margin-bin``        pass, every margin at least 10 ps (39.6 ps smallest)
 ``gate-enables``                              pass, worst +47.9 ps (u_lvl_wht's SRAM gate enable)
 ``macro-hold``                                pass, worst +26.2 ps (u_inbuf1, wd_in[51]), an estimate
-``release-version``                           pass, release 4.0 with version byte 0x40
+``release-version``                           pass, release 4.0 with version byte 0x40 (the check then held
+                                              the release and version byte alone)
 model check                                   PASS, every boundary port within its bounds (worst -4.24 ps,
                                               ec_ready hold at SS, against -5 ps)
 ``drc-standin``                               FAIL: 124 windows, 195,057 markers, 2 refused (M4.S.3 and
@@ -83,13 +92,95 @@ that stock blocks break, and the router's own rule check over the final DEF
 at a routed wire (design review H42). The pair of shapes behind the markers
 was not traced and the layout was not changed for them; the item is open.
 
-Files changed between the release commit and the commit of this record,
-besides documents and run records: the unit benches' scripts
-(``tests/unit/*/run.sh``, an LVT copy of the sequential cell models, for CI),
-and the DRC stand-in's settings (``flow/drc.mk``: the drawn and fault windows
-chosen on the 4.0 window grid; ``flow/drc_standin_rules.toml``: the evidence
-of each entry measured on the 4.0 grid). The clean run's stand-in used the
-release commit's versions.
+Documents at the release commit
+-------------------------------
+
+The flow of 9afd974 builds the release layout, as the clean run shows, but
+several of its documents and lists do not describe that layout. Each was
+found by comparing the file at 9afd974 (``git show 9afd974:FILE``) with the
+later commits.
+
+============================  ======================  ============================  ==============================
+file at 9afd974               figure                  at 9afd974 (layout 4.0-h)     release layout (run
+                                                                                    release-4.0-main)
+============================  ======================  ============================  ==============================
+Floorplan chapter             die                     159.840 x 99.900 um, 15,968   159.840 x 100.000 um, 15,984
+                                                      um2, without the raise to     um2
+                                                      100 um and its reason
+Floorplan chapter             after placement         36,671 cells, 5,556 um2       36,798 cells, 5,567 um2
+Floorplan chapter             routed                  39,092 cells, 5,804 um2,      39,723 cells, 5,857 um2, 66.3%
+                                                      65.9%
+Floorplan chapter             rows under 20% density  6.9%                          5.4%
+Clock tree chapter            clk insertion after     196.5 ps (23.6%), six levels  202.6 ps (24.3%), seven levels
+                              routing at SS
+Clock tree chapter            repair on extracted     5 ps of setup and of hold     40 ps of setup and 10 ps of
+                              wires                                                 hold, as
+                                                                                    flow/backend_config.tcl of
+                                                                                    9afd974 sets them
+Clock tree chapter            clock buffers, axi_clk  275, one BUFx4 and a BUFx8    261, two BUFx4 and a BUFx16f
+                              balancing
+run record Floorplan of       run named               4.0-h (39,092 cells, 196.5    4.0-l (39,723 cells, 202.6 ps)
+release 4.0                   release-4.0-main        ps)
+releases table                4.0 outline             15,968 um2                    15,984 um2
+Design review, H37.2          rows under 20%          6.9%, 220.7 um2               5.4%, 171.6 um2
+                              density, north-east
+                              corner
+============================  ======================  ============================  ==============================
+
+Those figures belong to layout 4.0-h, on which the chapters were written
+before the die was raised to 100 um. Others at the release commit had not
+been brought to release 4.0 at all:
+
+============================  ======================  ============================  ==============================
+file at 9afd974               figure                  at 9afd974 (release 3.1 or    release layout
+                                                      the 3.x grid)
+============================  ======================  ============================  ==============================
+README                        present release         3.1, commit 77e1ef1, with     4.0
+                                                      3.1's targets table
+Integration notes             IR_EXCLUDED             mx mx_vss r180_x25            my my_vss r180 r180_vss, as
+                                                      r180_vss_x25 (release 3.1)    flow/ir_phases.mk of 9afd974
+                                                                                    holds it
+Checks chapter, DRC sections  window grid, stand-in   18 by 11 windows, plants in   16 by 10 windows, plants in
+                              plants, latch-up        6,1 and 17,5 with the lines   9,0 and 15,3, the 4.0 GDS
+                                                      of the 3.1 layout, latch-up
+                                                      on the 3.0 GDS
+Verification chapter          surviving mutants       three, the third at the       two (29 of 30, 19 of 20)
+                                                      version tie of byte 0x31
+flow/drc.mk                   DRC_DRAWN_WINDOWS       12,8 8,7 9,5 1,4 5,1 12,0     4,0 7,3 12,0 3,2 5,1 6,2 9,1
+                                                      14,1 17,0 13,8 9,8 14,8       10,0 13,1 15,5 9,9 9,6
+flow/drc.mk                   DRC_FAULT_WINDOWS       6,1 17,5                      9,0 15,3
+flow/drc_standin_rules.toml   evidence of each entry  counts of the 3.0 runs        counts of the 4.0 runs
+============================  ======================  ============================  ==============================
+
+The window lists were chosen on the 18 by 11 grid of the 3.x die, and 17,0
+and 17,5 lie off the 16 by 10 grid of the 4.0 die. ``make release`` runs
+neither ``drc-standin-drawn`` nor ``drc-standin-fault``, so the clean run did
+not use the two lists, and the rules file differs in its evidence text only.
+The unit benches' scripts (``tests/unit/*/run.sh``) also changed after the
+release commit, to read an LVT copy of the sequential cell models, because
+``make unit`` had failed in CI on the missing model of the ICGx4 LVT gate.
+
+``make release-version`` now compares the die of the Floorplan chapter with
+the build's abstract and final DEF, and the insertion of the Clock tree
+chapter with the grade's sign-off report and the routing log, and it runs
+after the sign-off runs. On copies of the present chapters with the figures
+of 4.0-h it failed with:
+
+.. code-block:: text
+
+   release_version: mismatch, build/txd/faults/release_version/floorplan.rst gives a die of 159.840 x 99.900 um, build/txd/views/txd.lef 159.840 x 100.000 um
+   release_version: mismatch, build/txd/faults/release_version/floorplan.rst gives a die of 159.840 x 99.900 um, build/txd/final/txd.def 159.840 x 100.000 um
+   release_version: mismatch, build/txd/faults/release_version/floorplan.rst gives 15,968 um2, build/txd/views/txd.lef 15984.0 um2
+   release_version: mismatch, build/txd/faults/release_version/clock_tree_signoff.rst gives an insertion of 196.5 ps on clk, sign-off's report 204.14 ps
+   release_version: mismatch, build/txd/faults/release_version/clock_tree_routed.rst gives an insertion of 196.5 ps after routing, the routing log 202.6 ps
+
+Those are ``make fault-release-die``, ``fault-release-insertion`` and
+``fault-release-routed`` on the build of run release-4.0-main. The Clock tree
+chapter of 9afd974 itself has no sentence on sign-off's arrival, and the
+check stops on it with exit 2. With the RTL, design files and sign-off
+configurations of release 4.0 the check passed on the same build (die
+159.840 x 100.000 um, 204.1 ps at SS). It has not run inside ``make
+release``.
 
 Run release-4.0-main
 --------------------
@@ -238,3 +329,8 @@ Not run and open
   points; two mutants survive, both shown before to change no output.
 - The 35 draws of the first 4.0 candidate (layout 4.0-h, the 99.9 um die)
   do not count on the release GDS.
+- The Floorplan and Clock tree chapters of the release commit give the die
+  and insertion of layout 4.0-h, and the README of that commit is release
+  3.1's (Documents at the release commit). The comparison of the die and
+  the insertion with the build has run by hand and on its plants, not yet
+  inside ``make release``.
