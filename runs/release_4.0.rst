@@ -260,6 +260,16 @@ the stronger clock gates and a shorter tree, which pays for the 0.087 mW
 more in the other logic; sign-off power is 0.061 mW under 3.1's at 1,200 MHz
 and 0.050 mW at 1,000 MHz.
 
+The ICGx4 LVT gates lowered the insertion with no target per level or gate,
+and skew and port register skew rose by 3.7 and 3.2 ps. On the worst setup
+path, from ``u_input.active_row[2][82]`` to ``u_wht.row[2][6]`` (sign-off's
+setup report of the grade in run release-4.0-main, functional mode, SS), the
+launch clock below u_gate_input reaches the start flop at 216.9 ps and the
+capture clock below u_gate_wht reaches the end flop at 193.3 ps. Of those
+23.6 ps, reconvergence pessimism returns 9.1 ps, so 14.5 ps of the period
+are lost between the two branches, against 29.0 ps between u_gate_input and
+u_gate_dct on release 3.1's worst path.
+
 Of the clock pin margins, the FF margin with axi_clk late fell by 0.6 ps and
 the SS margin inside the block with axi_clk late by 9.9 ps; both first paths
 to fail are hold and setup paths between the counters and the register file

@@ -107,11 +107,45 @@ Open and caveats:
   marks no narrow M2 or M3 wire too close along another, in the stand-in or
   in sign-off's draws; the router's own rule check over the final DEF stands
   in for it (`make route-drc`).
-- The worst setup path, +39.2 ps at SS, still starts at the input's active
-  bank, now into the WHT lane's first stage. Copies of the residuals for
-  each lane were built and proved equal but would cost about 0.33 mW against
-  0.061 mW of room under the power goal
-  ([runs/active_row_4.0.rst](runs/active_row_4.0.rst)).
+- The worst setup path, +39.2 ps at SS (run release-4.0-main), is met by
+  sizing. It still starts at the input's active bank, whose start flop
+  drives 6 pins, and now ends in the WHT lane's first stage, about 60 um east
+  of the input unit beside its rate table. The repair gave the start flop an
+  SLVT cell, whose output takes 68.7 ps against 112.5 ps for the RVT flop of
+  release 3.1 into 7 pins (run release-3.1-clean), so a change that loses
+  that cell brings the path back with no room. The residual copies for each
+  lane were rejected on a power estimate per flop (about 0.33 mW) and never
+  laid out on the 4.0 outline. For the next base layers the copies are to be laid out
+  and measured on the outline, or the WHT lane's first stage placed beside
+  the input unit ([runs/active_row_4.0.rst](runs/active_row_4.0.rst)).
+- Power is 53.278 mW against the goal of 53.339 mW, release 3.1's (runs
+  release-4.0-main and release-3.1-clean), 0.061 mW of room. Rebuilds of
+  the 4.0 outline spread over 0.039 mW: runs 4.0-h to 4.0-l signed off at
+  53.239 to 53.278 mW, and the repair margins on extracted wires alone moved
+  power by that much between runs 4.0-j and 4.0-l (0.026 mW for 10 ps of
+  hold in 4.0-k, 0.013 mW more for 40 ps of setup). A rebuild with another
+  repair setting can land close to the goal. For the next base layers the
+  room is to be kept larger than that spread, and a change that adds flops,
+  such as the copies, measured by sign-off on its layout
+  ([runs/floorplan_4.0.rst](runs/floorplan_4.0.rst)).
+- The clock insertion at SS, sign-off's mean clk arrival, fell from 214.2
+  to 204.1 ps (runs release-3.1-clean and release-4.0-main) by a cell swap,
+  ICGx4 LVT gates for ICGx2 RVT, with no target per level or gate. Skew rose
+  from 13.2 to 16.9 ps and port register skew from 6.9 to 10.1 ps. The unit
+  gates stay beside their enable flops, and on the worst path the launch
+  clock below u_gate_input reaches the start flop 23.6 ps after the capture
+  clock below u_gate_wht reaches the end flop (216.9 against 193.3 ps), of
+  which reconvergence pessimism returns 9.1 ps. For the next base layers
+  each gate is to be placed at the centroid of its registers with its enable
+  retimed, u_gate_dct split by region, a target set for each level, and the
+  input and WHT branches balanced
+  ([runs/release_4.0.rst](runs/release_4.0.rst), 3.1 against 4.0).
+- At the release commit the Floorplan and Clock tree chapters give the
+  99.9 um die and the 196.5 ps of layout 4.0-h, and the README is release
+  3.1's. `make release-version` now holds both figures to the build, and has
+  not yet run inside `make release`
+  ([runs/release_4.0.rst](runs/release_4.0.rst), Documents at the release
+  commit).
 - Leakage recovery swaps down to its setup floor, the routed worst slack;
   199 endpoints lie within 10 ps of the worst at SS.
 - Every SRAM figure rests on the kit's abstract, typical-only SRAM views:
