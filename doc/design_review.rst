@@ -11,9 +11,9 @@ reading of release 1.2, planning new base layers, added H16 to H23, and a
 reading of release 2.0, planning the 1,200 MHz grade, added H24 to H31, and a
 reading of release 3.0, planning its first functional metal-only stepping,
 added H32 to H37, and a reading of release 3.1, planning new base layers,
-added H38 to H43. The five layout items of H37 have rows of their own
-(H37.1 to H37.5). Each
-row gives the failing case, its severity, the fix now in the specification,
+added H38 to H43, and a reading of release 4.0, planning its metal-only
+stepping 4.1 and the next base layers, added H44 to H49. The five layout
+items of H37 have rows of their own (H37.1 to H37.5). Each row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A fix or cover that has not yet landed
 reads open. Bench runs are named by their ``+test=`` argument
 (Verification chapter).
@@ -749,3 +749,77 @@ reads open. Bench runs are named by their ``+test=`` argument
        which plants its clock gate fault with the bin's own idle check, and
        the plants take each configuration's design file.
      - run release-4.0-main; run record Release checks for 4.0
+   * - H44
+     - make release in a clean clone of the release commit exited 2 at the
+       DRC stand-in on an M4.S.3 and M4.S.4 pair at a routed wire in window
+       6,3, so an M4 tip to tip short could reach the chip's GDS and the
+       release cannot be repeated by its own command.
+     - major
+     - Open in release 4.1. The pair is the end of the router's patch on
+       net3480's M4 pad at its V3 and V4 stack, 23 nm from the M4 pad of a
+       grid stack, and the stepping routes net3480 again beside a keep-out
+       box (``flow/eco/release_4_1_reroute.txt``). make release must exit 0
+       in a clean clone of the 4.1 commit.
+     - open (release 4.1); run release-4.0-clean
+   * - H45
+     - Tip to tip and end-of-line markers were judged by shape in 12 drawn
+       windows only, the shape across a one-sided marker was not judged,
+       three rules were allowed anywhere, the plants ran on layout 4.0-h,
+       and at the release commit the stand-in's window lists were those of
+       the 3.x grid, so a routed pair like that of 6,3 in a drawn window
+       ships unseen.
+     - major
+     - Open in release 4.1. After the release commit the drawn and fault
+       window lists were moved to the 16 by 10 grid. The judgement of every
+       tip to tip and end-of-line rule over all 160 windows, both sides of
+       a one-sided marker, evidence for each entry allowed anywhere, plants
+       on the release GDS and a check of the lists against the grid are not
+       in yet.
+     - open (release 4.1)
+   * - H46
+     - MY and R180 with the bump array on the block's corner, which 3.1
+       allowed, are at 2.92 to 2.95% at u_inbuf0 and are excluded, and the
+       excluded list follows what was measured, so a chip floorplan built on
+       3.1's list overruns the drop budget.
+     - major
+     - Open in release 4.1, whose sign-off configurations allow supply metal
+       on M8 and V8 over the west end of the macro row. A list of required
+       placements that ir-phases fails on, and the Integration notes'
+       Orientation section corrected, are not in yet.
+     - open (release 4.1); run release-4.0-clean (ir-phases)
+   * - H47
+     - At the release commit the Floorplan chapter gave the die of layout
+       4.0-h (159.840 x 99.900 um, 15,968 um2) and the Clock tree chapter
+       its insertion (196.5 ps), while release-version compared one
+       sentence of the Integration notes.
+     - major
+     - make release-version also holds the die row of the Floorplan chapter
+       to the build's abstract and final DEF, and sign-off's mean arrival
+       and the insertion after routing of the Clock tree chapter to the
+       grade's sign-off report and the routing log, and runs after the
+       sign-off runs. The release record lists each file of the release
+       commit that describes another layout. The release commit of 4.1 must
+       hold its final chapters.
+     - make fault-release-die, fault-release-insertion and
+       fault-release-routed (each caught); run record Release 4.0
+   * - H48
+     - The worst path is met by the start flop's SLVT cell (68.7 against
+       112.5 ps) while the flop still drives 6 pins and the path runs about
+       60 um to the WHT lane's first stage, and the 0.061 mW of room under the power goal
+       is near the 0.039 mW over which rebuilds signed off.
+     - minor
+     - Listed in the README for the next base layers: the residual copies
+       laid out and measured on the outline, or the WHT lane's first stage
+       placed beside the input unit, and power room kept above the spread
+       of rebuilds.
+     - README; runs release-4.0-main, 4.0-h to 4.0-l; open
+   * - H49
+     - The insertion fell from 214.2 to 204.1 ps by a gate swap alone,
+       while skew rose from 13.2 to 16.9 ps and port skew from 6.9 to 10.1
+       ps, and the worst path's launch and capture branches below
+       u_gate_input and u_gate_wht differ by 23.6 ps.
+     - minor
+     - Listed in the README for the next base layers: gates at their
+       registers' centroid with the enables retimed, u_gate_dct split by
+       region, a target per level, and the input and WHT branches balanced.
+     - README; runs release-3.1-clean and release-4.0-main; open
