@@ -19,15 +19,15 @@ synth = "$layout/reference/txd.v"
 def = "$layout/final/txd.def"
 gds = "$layout/final/txd.gds"
 
-# Release 4.1 moves version bit 0 to its tie-high net with wire on M2 and a V1 via, routes the two
-# nets of an M4 tip-to-tip pair again on M3 to M5 with vias V3 and V4, and adds supply metal on M8
-# with V8 vias over the west end of the macro row, M1 changing only under new V1 vias inside cell
-# pins; the layers named here, which must not change, are the rest.
+# Release 4.1 moves version bit 0 to its tie-high net with wire on M2 and a V1 via, routes the nets
+# of two M4 tip-to-tip pairs again on M2 to M5 with vias V2 to V4, and adds supply metal on M8 with
+# V8 vias over the west end of the macro row, M1 changing only under new V1 vias inside cell pins;
+# the layers named here, which must not change, are the rest.
 [frozen]
 start = "$base/final/txd.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["M6", "M7", "M9", "V5", "V6", "V7"]
-reason = "a metal-only stepping of release 4.0: the version byte by one pin move on M2 and V1, the M4 tip-to-tip pair of window 6,3 removed by routing its two nets again on M3 to M5 with V2 to V4 beside a keep-out box, and supply metal on M8 and V8 over u_inbuf0 and the west end of the macro row, so that the base layers and the masks of M6, M7, M9 and V5 to V7 are kept"
+reason = "a metal-only stepping of release 4.0: the version byte by one pin move on M2 and V1, the M4 tip-to-tip pairs of windows 6,3 and 4,5 removed by routing their signal nets again on M2 to M5 with V2 to V4 beside keep-out boxes, and supply metal on M8 and V8 over u_inbuf0 and the west end of the macro row, so that the base layers and the masks of M6, M7, M9 and V5 to V7 are kept"
 
 [[mode]]
 name = "func"
