@@ -19,14 +19,21 @@ IR_ORIENTS := r0 mx my r180
 IR_ALL_VARIANTS := $(foreach base,$(foreach orient,$(IR_ORIENTS),$(orient) $(orient)_vss),$(base) $(base)_x25 $(base)_y25 $(base)_x25_y25)
 
 # The Integration notes quote both settings. A placement is allowed when the grade's drop is at
-# most IR_BAR on both nets, a tenth under the 3% limit of record to leave room for more current,
-# and the excluded placements must be exactly those over it.
+# most IR_BAR on both nets, a tenth under the 3% limit of record to leave room for more current.
 IR_BAR := 2.7
 IR_LIMIT := 3
-# MY and R180 with the array on the block's corner leave u_inbuf0, at the west end of the row, 8 to
-# 25 um from the nearest bump column (2.92 to 2.95% on its supply pins)
-IR_EXCLUDED := my my_vss r180 r180_vss
 IR_RULE_CONFIG := signoff/txd_1200.toml
+
+# Placements that a chip floorplan may already rest on: the 28 that release 3.1 allowed and the four
+# that release 4.0 added. On the grade each must be within the bar, or the run fails.
+IR_ALLOWED_31 := $(filter-out mx mx_vss r180_x25 r180_vss_x25,$(IR_ALL_VARIANTS))
+IR_ALLOWED_40 := mx mx_vss r180_x25 r180_vss_x25
+
+# A placement leaves the required list only by being named here, with the reason and its best
+# figure, and the run then fails unless the grade's drop there is over the bar. None is excluded.
+IR_EXCLUDED :=
+
+IR_REQUIRED := $(filter-out $(IR_EXCLUDED),$(sort $(IR_ALLOWED_31) $(IR_ALLOWED_40)))
 
 # every placement runs, the excluded ones too, so that the table can hold the list to the bar
 IR_VARIANTS ?= $(IR_ALL_VARIANTS)
@@ -88,8 +95,9 @@ ir-table:
 	for config in $(IR_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  python3 scripts/ir_phases.py --config $$config --runs $(IR_OUT)/$$name --layout $(BUILD) \
-	    --limit $(IR_LIMIT) --bar $(IR_BAR) --excluded "$(IR_EXCLUDED)" $$([ $$config = $(IR_RULE_CONFIG) ] && echo --rule) \
+	    --limit $(IR_LIMIT) --bar $(IR_BAR) --required "$(IR_REQUIRED)" --excluded "$(IR_EXCLUDED)" \
+	    $$([ $$config = $(IR_RULE_CONFIG) ] && echo --rule) \
 	    --out $(IR_OUT)/$$name.txt $(IR_VARIANTS) || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ir-phases: FAIL in$$failed"; exit 1; fi; \
-	echo "ir-phases: PASS, $(words $(IR_RUNS)) runs, allowed placements within $(IR_BAR)%, excluded: $(IR_EXCLUDED)"
+	echo "ir-phases: PASS, $(words $(IR_RUNS)) runs, $(words $(IR_REQUIRED)) required placements within $(IR_BAR)%, excluded: $(or $(IR_EXCLUDED),none)"

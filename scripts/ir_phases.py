@@ -114,12 +114,15 @@ def main():
     parser.add_argument("--layout", required=True, help="build folder of the layout the runs judged")
     parser.add_argument("--limit", type=float, default=3.0, help="limit of record, drop in %% of the supply on each rail")
     parser.add_argument("--bar", type=float, required=True, help="drop in %% that no allowed placement may exceed")
+    parser.add_argument("--required", default="", help="placements that must be within the bar, separated by spaces")
     parser.add_argument("--excluded", default="", help="placements that are not allowed, separated by spaces")
     parser.add_argument("--rule", action="store_true",
-                        help="this configuration's drop decides the placements: the excluded ones must be exactly those over the bar")
+                        help="this configuration's drop decides the placements: every placement run is required or "
+                             "excluded, each required one within the bar and each excluded one over it")
     parser.add_argument("--out", required=True)
     parser.add_argument("variants", nargs="+")
     args = parser.parse_args()
+    required = args.required.split()
     excluded = args.excluded.split()
 
     if os.path.exists(args.out):
@@ -132,6 +135,9 @@ def main():
     for variant in excluded:
         if variant not in args.variants:
             missing.append("%s: excluded but not run, so the excluded list cannot be compared" % variant)
+    for variant in required if args.rule else []:
+        if variant not in args.variants:
+            missing.append("%s: required but not run" % variant)
     for variant in args.variants:
         try:
             text = describe(variant)
@@ -142,18 +148,18 @@ def main():
             missing.append("%s: %s" % (variant, error))
 
     header = ("variant", "placement", "feeds VDD/VSS", "VDD %", "VDD mV", "VDD worst pin", "VSS %", "VSS mV", "VSS worst pin",
-              "allowed")
+              "list")
     table = [header]
     for variant, text, counts, drops in rows:
         table.append((variant, text, "%d/%d" % (counts["VDD"], counts["VSS"]),
                       "%.3f" % drops["VDD"]["percent"], "%.1f" % drops["VDD"]["millivolts"], drops["VDD"]["place"],
                       "%.3f" % drops["VSS"]["percent"], "%.1f" % drops["VSS"]["millivolts"], drops["VSS"]["place"],
-                      "no" if variant in excluded else "yes"))
+                      "excluded" if variant in excluded else "required" if variant in required else "allowed"))
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
 
     # an allowed placement fails over the bar; the limit of record binds as well where the
     # report's own limit is tighter than the bar
-    failures = []
+    failures = ["both required and excluded: %s" % variant for variant in required if variant in excluded]
     over_bar = []
     for variant, text, counts, drops in rows:
         worst = max(drops[net]["percent"] for net in NETS)
@@ -164,21 +170,21 @@ def main():
         for net in NETS:
             bar = min(args.bar, args.limit, drops[net]["limit"])
             if drops[net]["percent"] > bar:
-                failures.append("allowed but over the bar: %s %s %.3f %% (bar %g %%)" % (variant, net, drops[net]["percent"], bar))
+                failures.append("%s but over the bar: %s %s %.3f %% (bar %g %%)"
+                                % ("required" if variant in required else "allowed", variant, net, drops[net]["percent"], bar))
     if args.rule:
-        for variant in over_bar:
-            if variant not in excluded:
-                failures.append("over the bar but not excluded: %s" % variant)
-        for variant in excluded:
-            if variant in [row[0] for row in rows] and variant not in over_bar:
+        for variant, text, counts, drops in rows:
+            if variant not in required and variant not in excluded:
+                failures.append("neither required nor excluded: %s" % variant)
+            if variant in excluded and variant not in over_bar:
                 failures.append("excluded but within the bar: %s" % variant)
 
     allowed = [row for row in rows if row[0] not in excluded]
     with open(args.out, "w") as out:
         out.write("static drop of %s/final/txd.def at each placement, sign-off's ir check of %s\n"
                   % (args.layout, args.config))
-        out.write("bar %g %% at the allowed placements, limit of record %g %%, excluded: %s\n\n"
-                  % (args.bar, args.limit, " ".join(excluded) or "none"))
+        out.write("bar %g %% at the allowed placements, limit of record %g %%, %d required, excluded: %s\n\n"
+                  % (args.bar, args.limit, len(required), " ".join(excluded) or "none"))
         for row in table:
             out.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
         out.write("\n")
@@ -194,8 +200,8 @@ def main():
                          "over" if percent > bound else "under", bound))
         out.write("over the bar of %g %%: %s\n" % (args.bar, " ".join(over_bar) or "none"))
         if args.rule:
-            out.write("excluded %s the placements over the bar\n"
-                      % ("equals" if sorted(over_bar) == sorted(excluded) and not missing else "does not equal"))
+            late = [variant for variant in over_bar if variant in required]
+            out.write("required over the bar: %s\n" % (" ".join(late) or "none"))
         for line in missing:
             out.write("no figures: %s\n" % line)
         for line in failures:
@@ -203,11 +209,12 @@ def main():
     with open(args.out) as written:
         sys.stdout.write(written.read())
     if missing or failures:
-        print("ir_phases: FAIL, %d placements without figures, %d failures against the bar and the excluded list"
+        print("ir_phases: FAIL, %d placements without figures, %d failures against the bar and the lists"
               % (len(missing), len(failures)))
         return 2 if missing else 1
     print("ir_phases: PASS, %d runs, %d allowed within %g %%%s"
-          % (len(rows), len(allowed), args.bar, ", excluded equals the placements over the bar" if args.rule else ""))
+          % (len(rows), len(allowed), args.bar,
+             ", the %d required among them, each excluded one over the bar" % len(required) if args.rule else ""))
     return 0
 
 
