@@ -92,8 +92,8 @@ set keep_outs {}
 if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
   set reroute_file [open $::env(ECO_REROUTE)]
   foreach line [split [read $reroute_file] \n] {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line eq ""} {
       continue
     }
     if {[llength $line] != 6} {
