@@ -109,7 +109,7 @@ def changed_boxes(base_path, layout_path):
 
 def main():
     parser = argparse.ArgumentParser(description="windows and markers of sign-off drc runs, one per seed")
-    parser.add_argument("runs", nargs="+", help="output folders of signoff run --only drc")
+    parser.add_argument("runs", nargs="*", help="output folders of signoff run --only drc")
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="die size in um, to place each window on the die's grid and list those never drawn")
     parser.add_argument("--grid", nargs=2, type=int, metavar=("COLUMNS", "ROWS"),
@@ -120,7 +120,28 @@ def main():
     parser.add_argument("--halo", type=float, default=2.0, help="um beyond a window within which a change counts")
     parser.add_argument("--undrawn-out", metavar="FILE", help="with --die, the grid places never drawn, one a line")
     parser.add_argument("--drawn-out", metavar="FILE", help="with --die, each drawn grid place and the draws of it")
+    parser.add_argument("--all-out", metavar="FILE", help="with --grid, every grid place, one a line")
+    parser.add_argument("--check", action="append", default=[], metavar="NAME=PLACES",
+                        help="with --grid, a named list of grid places column,row that must all lie on the grid")
     args = parser.parse_args()
+    if (args.all_out or args.check) and not args.grid:
+        raise SystemExit("drc_windows: --all-out and --check need --grid")
+
+    # window lists of the flow against the grid
+    for text in args.check:
+        name, _, places = text.partition("=")
+        for token in places.split():
+            match = re.fullmatch(r"(\d+),(\d+)", token)
+            if not match:
+                raise SystemExit(f"drc_windows: {name}: {token} is not a grid place (column,row)")
+            if not (int(match.group(1)) < args.grid[0] and int(match.group(2)) < args.grid[1]):
+                raise SystemExit(f"drc_windows: {name}: {token} lies off the {args.grid[0]} x {args.grid[1]} grid")
+        print(f"drc_windows: {name}: {len(places.split())} places, all on the {args.grid[0]} x {args.grid[1]} grid")
+    if args.all_out:
+        with open(args.all_out, "w") as out:
+            out.write("".join(f"{c},{r}\n" for r in range(args.grid[1]) for c in range(args.grid[0])))
+    if not args.runs and not args.undrawn_out and not args.drawn_out:
+        return 0
     if (args.undrawn_out or args.drawn_out or args.layout) and not args.die:
         raise SystemExit("drc_windows: --undrawn-out, --drawn-out and --layout need --die")
     if bool(args.die) != bool(args.grid):

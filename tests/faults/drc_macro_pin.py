@@ -66,7 +66,7 @@ def main():
                         help="windows of sign-off's drc across and up the die")
     parser.add_argument("--window", action="append", default=[], help="grid places column,row allowed for the plant")
     parser.add_argument("--gap", type=float, default=0.012, help="um left between the wire's end and the stripe")
-    parser.add_argument("--window-out", required=True, help="file for the grid place of the plant")
+    parser.add_argument("--window-out", required=True, help="file for the grid place and the net of the plant")
     args = parser.parse_args()
 
     macros = {}
@@ -149,7 +149,7 @@ def main():
     with open(args.def_out, "w") as out:
         out.write(text[:cut] + segment + text[cut:])
     with open(args.window_out, "w") as out:
-        out.write(f"{place[0]},{place[1]}\n")
+        out.write(f"{place[0]},{place[1]} {net}\n")
     print(f"drc_macro_pin: window {place[0]},{place[1]}: {name} pin {pin_name} (net {net}) at "
           f"({pin.left:.3f}, {pin.bottom:.3f}; {pin.right:.3f}, {pin.top:.3f}) um, stripe from x {stripe.left:.3f} to "
           f"{stripe.right:.3f} um, {gap * 1000:.0f} nm away; "
