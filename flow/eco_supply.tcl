@@ -22,9 +22,10 @@ set strap_gap 500
 set clearance 40
 set piece_width [expr {$strap_gap - 2 * $clearance}]
 set rail_pitch 1620
-set end_gap 120
+set overhang 87
+set step 50
 set cut 40
-set cut_pitch 114
+set cut_pitch 98
 set cut_space 57
 set enclosure 20
 
@@ -68,6 +69,7 @@ set straps {}
 set m8_shapes [dict create VDD {} VSS {}]
 set rail_centres [dict create VDD {} VSS {}]
 set m9_other {}
+set rail_heights {}
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   if {$net eq "NULL" || ![$net isSpecial]} {
@@ -90,12 +92,17 @@ foreach name {VDD VSS} {
         dict lappend m8_shapes $name $box
         if {[$sbox getDX] > [$die dx] / 2} {
           dict lappend rail_centres $name [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+          lappend rail_heights [$sbox getDY]
         }
       }
     }
   }
 }
 set straps [lsort -integer -index 0 $straps]
+set m8_strap_height [lindex $rail_heights 0]
+if {[llength [lsort -unique $rail_heights]] != 1} {
+  error "supply: the M8 straps across the die are of heights [lsort -unique $rail_heights] nm"
+}
 foreach name {VDD VSS} {
   dict set rail_centres $name [lsort -integer -unique [dict get $rail_centres $name]]
   set centres [dict get $rail_centres $name]
@@ -168,32 +175,57 @@ foreach name {VDD VSS} {
   }
 }
 
-# largest array of cuts within a window of the piece that one M8 shape of the net holds with the
-# enclosure above and below it
-proc landing {net centre x0 y0 x1 y1} {
+# The cuts of a landing stand in rows 114 nm apart, from the end of the piece into the strap. A row
+# lies within one M8 shape of the net at the strap with 20 nm above and below, and within the piece
+# with 20 nm on every side, where the piece is narrower towards its end.
+proc landing {net centre x0 x1 rows} {
   global m8_by_rail cut cut_pitch enclosure
-  set best {}
-  set most 0
+  set placed {}
   if {![dict exists $m8_by_rail "$net $centre"]} {
-    return $best
+    return $placed
   }
-  foreach box [dict get $m8_by_rail "$net $centre"] {
-    lassign $box bx0 by0 bx1 by1
-    set wx0 [expr {max($x0, $bx0)}]
-    set wx1 [expr {min($x1, $bx1)}]
-    set wy0 [expr {max($y0, $by0 + $enclosure)}]
-    set wy1 [expr {min($y1, $by1 - $enclosure)}]
-    if {$wx1 - $wx0 < $cut || $wy1 - $wy0 < $cut} {
-      continue
+  foreach row $rows {
+    lassign $row bottom inset
+    set best {}
+    set most 0
+    foreach box [dict get $m8_by_rail "$net $centre"] {
+      lassign $box bx0 by0 bx1 by1
+      if {$bottom < $by0 + $enclosure || $bottom + $cut > $by1 - $enclosure} {
+        continue
+      }
+      set wx0 [expr {max($x0 + $inset + $enclosure, $bx0)}]
+      set wx1 [expr {min($x1 - $inset - $enclosure, $bx1)}]
+      if {$wx1 - $wx0 < $cut} {
+        continue
+      }
+      set columns [expr {($wx1 - $wx0 - $cut) / $cut_pitch + 1}]
+      if {$columns > $most} {
+        set most $columns
+        set best [list [expr {($wx0 + $wx1) / 2}] [expr {$bottom + $cut / 2}] 1 $columns]
+      }
     }
-    set columns [expr {($wx1 - $wx0 - $cut) / $cut_pitch + 1}]
-    set rows [expr {($wy1 - $wy0 - $cut) / $cut_pitch + 1}]
-    if {$rows * $columns > $most} {
-      set most [expr {$rows * $columns}]
-      set best [list [expr {($wx0 + $wx1) / 2}] [expr {($wy0 + $wy1) / 2}] $rows $columns]
+    if {[llength $best]} {
+      lappend placed $best
     }
   }
-  return $best
+
+  # rows of the same columns over each other make one array
+  set arrays {}
+  foreach row [lsort -integer -index 1 $placed] {
+    lassign $row x y rows columns
+    if {[llength $arrays]} {
+      lassign [lindex $arrays end] last_x last_y last_rows last_columns
+      if {$last_x == $x && $last_columns == $columns && $y - $last_y == $last_rows * $cut_pitch} {
+        lset arrays end 2 [expr {$last_rows + 1}]
+        continue
+      }
+    }
+    lappend arrays $row
+  }
+  return [lmap array $arrays {
+    lassign $array x y rows columns
+    list $x [expr {$y + ($rows - 1) * $cut_pitch / 2}] $rows $columns
+  }]
 }
 
 # one via per array size, cut arrays without enclosure of their own, since the strap below and
@@ -242,13 +274,28 @@ foreach kind {M9 V8} shapes [list $m9_other $v8_cuts] reach [list 0 [expr {$cut_
   }
 }
 # A piece of M9 stands in each gap between two straps and belongs to the net of the strap west of
-# it. It joins two M8 straps of its net, 1.62 um apart, through cut arrays in their halves that face
-# each other, so that the pieces of a gap form a column of that net. A piece under 0.5 um wide and
-# under 1.8 um long needs only 40 nm to the straps (tech LEF spacing table), and the ends of two
-# pieces stay 120 nm apart, as the deck asks next to an edge of 120 to 500 nm. The pieces carry no
-# shape type, so that the bump feed points, which are taken from the M9 stripes, stay on the straps.
+# it. It joins two M8 straps of its net, 1.62 um apart, with a cut array at each end that takes the
+# strap's whole height, and the gaps of a net take the pairs of M8 straps in turn, so that each M8
+# strap of the net is joined up and down through neighbouring gaps. A piece under 0.5 um wide and
+# under 1.8 um long needs only 40 nm to the straps (tech LEF spacing table).
+#
+# The deck asks 120 nm next to an M9 edge of 120 to 500 nm, and counts the end of a piece as next to
+# the 40 nm gap along its side. Each end therefore narrows in two steps of 50 nm, and the pieces of a
+# gap lie 1.45 um apart, so that every edge of a piece near other M9 is under 60 nm or over 1 um long.
+#
+# The pieces carry no shape type, so that the bump feed points, which are taken from the M9
+# stripes, stay on the straps.
 set piece_shape NONE
+set outline [list [list [expr {2 * $step}] 0] [list $step $step] [list 0 [expr {2 * $step}]]]
+set low_rows {}
+set high_rows {}
+for {set bottom [expr {$enclosure - $overhang}]} {$bottom < $rail_pitch / 2} {incr bottom $cut_pitch} {
+  set inset [expr {$bottom < $step - $overhang ? 2 * $step : $bottom < 2 * $step - $overhang ? $step : 0}]
+  lappend low_rows [list $bottom $inset]
+  lappend high_rows [list [expr {-$bottom - $cut}] $inset]
+}
 set added [dict create]
+set columns [dict create VDD 0 VSS 0]
 foreach west [lrange $straps 0 end-1] east [lrange $straps 1 end] {
   lassign $west - - west_edge - name
   lassign $east east_edge
@@ -262,32 +309,141 @@ foreach west [lrange $straps 0 end-1] east [lrange $straps 1 end] {
   }
   set x0 [expr {$west_edge + $clearance}]
   set x1 [expr {$x0 + $piece_width}]
+  set column [dict get $columns $name]
+  dict incr columns $name
   set net [$block findNet $name]
   set swire [odb::dbSWire_create $net ROUTED]
   set centres [dict get $rail_centres $name]
-  foreach low [lrange $centres 0 end-1] high [lrange $centres 1 end] {
-    set y0 [expr {$low + $end_gap / 2}]
-    set y1 [expr {$high - $end_gap / 2}]
-    set south [landing $name $low [expr {$x0 + $enclosure}] [expr {$y0 + $enclosure}] [expr {$x1 - $enclosure}] $high]
-    set north [landing $name $high [expr {$x0 + $enclosure}] $low [expr {$x1 - $enclosure}] [expr {$y1 - $enclosure}]]
+  for {set index [expr {$column % 2}]} {$index + 1 < [llength $centres]} {incr index 2} {
+    set low [lindex $centres $index]
+    set high [lindex $centres [expr {$index + 1}]]
+    set y0 [expr {$low - $overhang}]
+    set y1 [expr {$high + $overhang}]
+    set south [landing $name $low $x0 $x1 [lmap row $low_rows { list [expr {$low + [lindex $row 0]}] [lindex $row 1] }]]
+    set north [landing $name $high $x0 $x1 [lmap row $high_rows { list [expr {$high + [lindex $row 0]}] [lindex $row 1] }]]
     if {![llength $south] || ![llength $north]} {
       dict incr added "$name skipped"
       continue
     }
-    odb::dbSBox_create $swire $m9 $x0 $y0 $x1 $y1 $piece_shape
+    foreach part $outline {
+      lassign $part inset reach
+      odb::dbSBox_create $swire $m9 [expr {$x0 + $inset}] [expr {$y0 + $reach}] [expr {$x1 - $inset}] [expr {$y1 - $reach}] \
+        $piece_shape
+    }
     dict incr added "$name pieces"
-    foreach array [list $south $north] {
-      lassign $array x y rows columns
-      odb::dbSBox_create $swire [cut_array $rows $columns] $x $y $piece_shape
+    foreach array [concat $south $north] {
+      lassign $array x y rows columns_here
+      odb::dbSBox_create $swire [cut_array $rows $columns_here] $x $y $piece_shape
       dict incr added "$name arrays"
-      dict incr added "$name cuts" [expr {$rows * $columns}]
-      dict incr added "$name array ${rows}x$columns"
+      dict incr added "$name cuts" [expr {$rows * $columns_here}]
+      dict incr added "$name array ${rows}x$columns_here"
     }
   }
 }
 
+# Beyond the outer straps the die has 1.87 um of M9 and, beyond the core, 2.16 um of M8 that the
+# grid leaves empty. The outer strap widens into it to just under the deck's largest width of 2 um,
+# a strap of the other net under 0.5 um wide runs beside it at the die edge, and each M8 strap
+# carries on to the die edge, with a cut array wherever it crosses new M9 of its own net. The two
+# straps lie 120 nm apart, because a window of the deck cuts the narrow strap across, and the cut
+# end, 0.49 um long, would otherwise count as next to the gap.
+set core [$block getCoreArea]
+set widest 1990
+set margin_gap 120
+set narrow 500
+set shapes_m9 [dict create]
+set shapes_m8 [dict create]
+foreach side {west east} {
+  if {$side eq "west"} {
+    lassign [lindex $straps 0] strap_x0 strap_y0 strap_x1 strap_y1 strap_net
+    set thin_x0 [$die xMin]
+    set thin_x1 [expr {$thin_x0 + $narrow - 10}]
+    set wide_x0 [expr {max($thin_x1 + $margin_gap, $strap_x1 - $widest)}]
+    set wide_x1 $strap_x0
+    set rail_x0 [$die xMin]
+    set rail_x1 [$core xMin]
+    set free_x0 [$die xMin]
+    set free_x1 $strap_x0
+  } else {
+    lassign [lindex $straps end] strap_x0 strap_y0 strap_x1 strap_y1 strap_net
+    set thin_x1 [$die xMax]
+    set thin_x0 [expr {$thin_x1 - $narrow + 10}]
+    set wide_x0 $strap_x1
+    set wide_x1 [expr {min($thin_x0 - $margin_gap, $strap_x0 + $widest)}]
+    set rail_x0 [$core xMax]
+    set rail_x1 [$die xMax]
+    set free_x0 $strap_x1
+    set free_x1 [$die xMax]
+  }
+  set other_net [expr {$strap_net eq "VDD" ? "VSS" : "VDD"}]
+  if {$wide_x1 - $wide_x0 < $strap_width} {
+    error "supply: the $side margin leaves [um [expr {$wide_x1 - $wide_x0}]] um to widen the strap of $strap_net"
+  }
+  foreach shape $m9_other {
+    lassign $shape sx0 sy0 sx1 sy1
+    if {$sx1 > $free_x0 && $sx0 < $free_x1} {
+      error "supply: M9 at x [um $sx0], y [um $sy0] lies in the $side margin"
+    }
+  }
+  foreach name {VDD VSS} {
+    foreach box [dict get $m8_shapes $name] {
+      lassign $box sx0 sy0 sx1 sy1
+      if {$sx1 > $rail_x0 && $sx0 < $rail_x1} {
+        error "supply: M8 of $name at x [um $sx0], y [um $sy0] lies in the $side margin"
+      }
+    }
+  }
+  dict lappend shapes_m9 $strap_net [list $wide_x0 $strap_y0 $wide_x1 $strap_y1]
+  dict incr added "$strap_net margin m9" [expr {($wide_x1 - $wide_x0) * ($strap_y1 - $strap_y0)}]
+  dict incr added "$other_net margin m9" [expr {($thin_x1 - $thin_x0) * ($strap_y1 - $strap_y0)}]
+  dict incr added "$strap_net margin m9 shapes"
+  dict incr added "$other_net margin m9 shapes"
+  dict lappend shapes_m9 $other_net [list $thin_x0 $strap_y0 $thin_x1 $strap_y1]
+
+  # the cut arrays keep clear of the strap's own arrays, which lie over the core
+  foreach name [list $strap_net $other_net] x0 [list $wide_x0 $thin_x0] x1 [list $wide_x1 $thin_x1] {
+    if {$name eq $strap_net && $side eq "west"} {
+      set x1 [expr {min($x1 + $strap_width, $rail_x1 - $cut_space)}]
+    } elseif {$name eq $strap_net} {
+      set x0 [expr {max($x0 - $strap_width, $rail_x0 + $cut_space)}]
+    }
+    set columns_here [expr {($x1 - $x0 - 2 * $enclosure - $cut) / $cut_pitch + 1}]
+    set rows [expr {($m8_strap_height - 2 * $enclosure - $cut) / $cut_pitch + 1}]
+    set via [cut_array $rows $columns_here]
+    set swire [odb::dbSWire_create [$block findNet $name] ROUTED]
+    foreach centre [dict get $rail_centres $name] {
+      odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] $centre $piece_shape
+      dict incr added "$name arrays"
+      dict incr added "$name cuts" [expr {$rows * $columns_here}]
+      dict incr added "$name array ${rows}x$columns_here"
+    }
+  }
+  foreach name {VDD VSS} {
+    foreach centre [dict get $rail_centres $name] {
+      dict lappend shapes_m8 $name [list $rail_x0 [expr {$centre - $m8_strap_height / 2}] $rail_x1 \
+        [expr {$centre + $m8_strap_height / 2}]]
+    }
+  }
+}
+dict for {name boxes} $shapes_m9 {
+  set swire [odb::dbSWire_create [$block findNet $name] ROUTED]
+  foreach box $boxes {
+    odb::dbSBox_create $swire $m9 {*}$box $piece_shape
+  }
+}
+dict for {name boxes} $shapes_m8 {
+  set swire [odb::dbSWire_create [$block findNet $name] ROUTED]
+  foreach box $boxes {
+    odb::dbSBox_create $swire $m8 {*}$box $piece_shape
+    lassign $box x0 y0 x1 y1
+    dict incr added "$name margin m8" [expr {($x1 - $x0) * ($y1 - $y0)}]
+    dict incr added "$name margin m8 shapes"
+  }
+}
+
 # what was added, by layer and net
-set piece_area [expr {$piece_width * ($rail_pitch - $end_gap) / 1.0e6}]
+set piece_length [expr {$rail_pitch + 2 * $overhang}]
+set piece_area [expr {($piece_width * $piece_length - 4 * $step * $step * 3) / 1.0e6}]
 foreach name {VDD VSS} {
   set pieces [expr {[dict exists $added "$name pieces"] ? [dict get $added "$name pieces"] : 0}]
   if {!$pieces} {
@@ -297,8 +453,12 @@ foreach name {VDD VSS} {
   set cuts [dict get $added "$name cuts"]
   set sizes [lmap key [lsort [dict keys $added "$name array *"]] { string cat [lindex $key 2] " " [dict get $added $key] }]
   puts [format "supply: M9 %s %d pieces of %s x %s um, %.2f um2, %d places without room for both arrays" $name $pieces \
-    [um $piece_width] [um [expr {$rail_pitch - $end_gap}]] [expr {$pieces * $piece_area}] $skipped]
+    [um $piece_width] [um $piece_length] [expr {$pieces * $piece_area}] $skipped]
+  puts [format "supply: M9 %s %d straps in the margins, %.2f um2" $name [dict get $added "$name margin m9 shapes"] \
+    [expr {[dict get $added "$name margin m9"] / 1.0e6}]]
+  puts [format "supply: M8 %s %d straps carried to the die edges, %.2f um2" $name [dict get $added "$name margin m8 shapes"] \
+    [expr {[dict get $added "$name margin m8"] / 1.0e6}]]
   puts [format "supply: V8 %s %d arrays, %d cuts, %.3f um2 (%s)" $name [dict get $added "$name arrays"] $cuts \
     [expr {$cuts * $cut * $cut / 1.0e6}] [join $sizes ", "]]
 }
-puts "supply: M8 none added, every cut array lies within an M8 strap of its net; nothing on M7 or below"
+puts "supply: nothing added on M7 or below"
