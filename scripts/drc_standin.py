@@ -3,6 +3,7 @@ import argparse
 import collections
 import hashlib
 import json
+import math
 import os
 import re
 import subprocess
@@ -21,7 +22,12 @@ FINISHED = "drc_standin: deck finished"
 # routed wire, a router patch or a shape that the DEF does not hold is never allowed. A marker within
 # a rule's reach of a cut edge of the clip is at the place "cuts".
 KINDS = ("cells", "macros", "grid", "vias")
-PLACES = KINDS + ("cuts",)
+PLACES = KINDS + ("cuts", "lef_spacing")
+
+# A rule allowed at "lef_spacing" passes where the deck's edge pair is found again on the clip, every
+# shape on both sides is a routed wire, patch or via pad or the grid's, and the gap is at least the
+# entry's spacing, which the technology LEF gives the router for any parallel run length.
+ROUTED_KINDS = {"wires", "vias", "grid"}
 KIND_TEXT = {"cells": "kit cell", "macros": "macro LEF", "grid": "grid", "vias": "placed via", "wires": "routed wire"}
 TOLERANCE = 0.005
 PROBE = 0.002
@@ -674,15 +680,20 @@ def marker_sides(rule, box, edge, entry, checks, owners):
         dbu = found["dbu"]
         layer = found["layer"]
         if not overlapping(found["output"], edge, dbu):
-            return [], "not found again"
+            return [], "not found again", None
         probe = edge_box(edge, EDGE_PROBE)
         near = owners.pieces(probe, [layer])
         across = []
         how = "across"
         seen = set()
         far = None
+        gap = None
         for number in overlapping(found["sides"], edge, dbu):
             partner = found["pairs"][number // 2][1 - number % 2].to_dtype(dbu)
+            here, there = edge_box(edge, 0), edge_box(partner, 0)
+            apart = math.hypot(max(0.0, max(here.left, there.left) - min(here.right, there.right)),
+                               max(0.0, max(here.bottom, there.bottom) - min(here.top, there.top)))
+            gap = apart if gap is None else min(gap, apart)
             reach = edge_box(partner, EDGE_PROBE)
             far = reach if far is None else far + reach
             pieces = owners.pieces(reach, [layer])
@@ -699,19 +710,19 @@ def marker_sides(rule, box, edge, entry, checks, owners):
                     seen.add(key)
                     across.append(piece)
         if not across:
-            return [(probe, near)], "nothing across"
-        return [(probe, near), (far, across)], how
+            return [(probe, near)], "nothing across", gap
+        return [(probe, near), (far, across)], how, gap
     if rule in CUT_RULES:
         spec = CUT_RULES[rule][1]
         probe = marker.enlarged(PROBE, PROBE)
         own = owners.own_via(owners.pieces(probe, [spec["cut"]]), spec)
         if own:
-            return [(probe, own)], "own via"
-        return [(probe, owners.pieces(probe, [spec["cut"], spec["metal"]]))], "shapes"
+            return [(probe, own)], "own via", None
+        return [(probe, owners.pieces(probe, [spec["cut"], spec["metal"]]))], "shapes", None
     layers = entry["layers"] if entry and entry["layers"] else rule_layers(rule)
     reach = entry["across"] if entry else PROBE
     probe = marker.enlarged(reach, reach)
-    return [(probe, owners.pieces(probe, layers))], "shapes"
+    return [(probe, owners.pieces(probe, layers))], "shapes", None
 
 
 def inside_macros(sides, layout):
@@ -740,7 +751,7 @@ def inside_macros(sides, layout):
 def judge(rule, box, edge, rules, clip, cuts, checks, owners):
     entry = rules.get(rule)
     on_cuts = on_cut(box, clip, cuts, entry["reach"] if entry else TOLERANCE)
-    sides, how = marker_sides(rule, box, edge, entry, checks, owners)
+    sides, how, gap = marker_sides(rule, box, edge, entry, checks, owners)
     sides, inside = inside_macros(sides, owners.layout)
     kinds = {piece["kind"] for _, pieces in sides for piece in pieces}
     if entry is None:
@@ -751,6 +762,11 @@ def judge(rule, box, edge, rules, clip, cuts, checks, owners):
         passed, reason = False, "the deck's marker was not found again on the clip, so its sides are unknown"
     elif how == "nothing across":
         passed, reason = False, "no shape found across the gap"
+    elif "lef_spacing" in entry["where"]:
+        passed = (how in ("across", "grown") and len(sides) == 2 and all(pieces for _, pieces in sides)
+                  and kinds <= ROUTED_KINDS and gap is not None and gap >= entry["spacing"] - 0.0005)
+        reason = "" if passed else (f"allowed only between routed or grid shapes at least {entry['spacing'] * 1000:.0f} nm "
+                                    f"apart (gap {'unknown' if gap is None else '%.0f nm' % (gap * 1000)})")
     else:
         allowed = entry["where"] - {"cuts"}
         passed = bool(kinds) and kinds <= allowed
@@ -785,9 +801,9 @@ def read_rules(path):
     rules = {}
     for number, entry in enumerate(table["rule"], 1):
         needed = {"name", "where", "reason", "evidence"}
-        if not needed <= set(entry) or not set(entry) <= needed | {"layers", "reach", "across"}:
-            fail(f"{path}: rule {number} needs the keys {', '.join(sorted(needed))}, and may have layers, reach and "
-                 "across")
+        if not needed <= set(entry) or not set(entry) <= needed | {"layers", "reach", "across", "spacing"}:
+            fail(f"{path}: rule {number} needs the keys {', '.join(sorted(needed))}, and may have layers, reach, "
+                 "across and spacing")
         name = entry["name"]
         where = entry["where"]
         if not isinstance(where, list) or not where or not set(where) <= set(PLACES):
@@ -816,7 +832,12 @@ def read_rules(path):
         if not isinstance(across, (int, float)) or across < PROBE or name in EDGE_RULES and "across" in entry:
             fail(f"{path}: {name}: across is a distance in um of at least {PROBE}, for a rule whose markers the deck's "
                  "line does not give by edge pairs")
-        rules[name] = {"where": set(where), "layers": layers, "reach": float(reach), "across": float(across)}
+        spacing = entry.get("spacing")
+        if ("lef_spacing" in where) != (spacing is not None) or "lef_spacing" in where and (
+                len(where) != 1 or name not in EDGE_RULES or not isinstance(spacing, (int, float)) or spacing <= 0):
+            fail(f"{path}: {name}: lef_spacing stands alone, for a rule of the deck's edge lines, with a spacing in um")
+        rules[name] = {"where": set(where), "layers": layers, "reach": float(reach), "across": float(across),
+                       "spacing": float(spacing or 0)}
     return rules
 
 
