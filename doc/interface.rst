@@ -155,7 +155,7 @@ write.
 =======  ============  ====  ==========  ===============================================
 address  name          type  reset       contents
 =======  ============  ====  ==========  ===============================================
-0x000    ID            RO    0x54584440  block identifier and version (below)
+0x000    ID            RO    0x54584441  block identifier and version (below)
 0x004    CTRL          RW    0x0000000E  bit 0 RUN, bit 1 DCT_EN, bit 2 IDTX_EN,
                                          bit 3 WHT_EN; other bits read 0
 0x008    STATUS        RO    see below   bit 0 core reset active, bit 1 rate-table write
@@ -192,6 +192,8 @@ release  version  layout
                   base stepping 3, metal stepping 1
 4.0      0x40     fourth base layers with the function of 3.1:
                   base stepping 4, metal stepping 0
+4.1      0x41     metal-only stepping of 4.0 (DRC and supply metal, same function):
+                  base stepping 4, metal stepping 1
 =======  =======  ============================================================
 
 Releases 1.0 and 1.1 read the same value although they differ in idle power

@@ -567,10 +567,12 @@ def test_id_versions():
     assert model.id_value("3.0") == 0x54584430
     assert model.id_value("3.1") == 0x54584431
     assert model.id_value("4.0") == 0x54584440
-    assert model.id_value() == model.id_value("4.0")
+    assert model.id_value("4.1") == 0x54584441
+    assert model.id_value() == model.id_value("4.1")
     assert model.VERSIONS["3.0"] >> 4 == 3 and model.VERSIONS["3.0"] & 0xF == 0
     assert model.VERSIONS["3.1"] >> 4 == 3 and model.VERSIONS["3.1"] & 0xF == 1
     assert model.VERSIONS["4.0"] >> 4 == 4 and model.VERSIONS["4.0"] & 0xF == 0
+    assert model.VERSIONS["4.1"] >> 4 == 4 and model.VERSIONS["4.1"] & 0xF == 1
 
 
 def main():

@@ -316,10 +316,10 @@ def pack_desc(dc_q, ac_q, dc_fq, ac_fq, rnd, lam, allowed, lossless, tag):
 BLOCK_ID = 0x545844
 
 # from 2.0 on, the base-layer stepping in bits 7:4 and the metal stepping in bits 3:0
-VERSIONS = {"1.0": 0x01, "1.1": 0x01, "1.2": 0x02, "2.0": 0x20, "3.0": 0x30, "3.1": 0x31, "4.0": 0x40}
+VERSIONS = {"1.0": 0x01, "1.1": 0x01, "1.2": 0x02, "2.0": 0x20, "3.0": 0x30, "3.1": 0x31, "4.0": 0x40, "4.1": 0x41}
 
 
-def id_value(release="4.0"):
+def id_value(release="4.1"):
     return (BLOCK_ID << 8) | VERSIONS[release]
 
 
