@@ -19,7 +19,7 @@ ECO_THREADS := 4
 ECO_REGISTERS :=
 
 # metal and via layers that the stepping may change, and M1 only inside cell pins under a new V1
-ECO_LAYERS := M2,M3,M4,M5,V1,V2,V3,V4,M8,V8
+ECO_LAYERS := M2,M3,M4,M5,M6,M7,M8,M9,V1,V2,V3,V4,V5,V6,V8
 ECO_PIN_LAYERS := M1
 
 SPARES_LIST := $(BASE_BUILD)/place/spares.txt

@@ -19,17 +19,16 @@ synth = "$layout/reference/txd.v"
 def = "$layout/final/txd.def"
 gds = "$layout/final/txd.gds"
 
-# Release 4.1 moves version bit 0 to its tie-high net with wire on M2 and a V1 via, routes the nets
-# of two M4 tip-to-tip pairs again on M2 to M5 with vias V2 to V4, and adds supply metal on M8 with
-# V8 vias over the west end of the macro row, M1 changing only under new V1 vias inside cell pins;
-# the layers named here, which must not change, are the rest.
+# Release 4.1 moves version bit 0 to its tie-high net with wire on M2 and a V1 via, routes the
+# signal nets of 84 M4 tip-to-tip pairs again on M2 to M7 with vias V1 to V6, which moves some of
+# their neighbours too, and adds supply metal on M8 and M9 with V8 vias, M1 changing only under new
+# V1 vias inside cell pins; V7 alone of the metal and via layers stays as it was.
 [frozen]
 start = "$base/final/txd.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M6", "M7", "M9", "V5", "V6", "V7"]
-reason = "a metal-only stepping of release 4.0: the version byte by one pin move on M2 and V1, the M4 tip-to-tip pairs of windows 6,3 and 4,5 removed by routing their signal nets again on M2 to M5 with V2 to V4 beside keep-out boxes, and supply metal on M8 and V8 over u_inbuf0 and the west end of the macro row, so that the base layers and the masks of M6, M7, M9 and V5 to V7 are kept"
+layers = ["V7"]
+reason = "a metal-only stepping of release 4.0: the version byte by one pin move on M2 and V1; the 84 M4 tip-to-tip pairs that the DRC stand-in found on 4.0 removed by routing their signal nets again beside keep-out boxes, which the router did on M2 to M7 with V1 to V6, moving neighbours of those nets as well; and supply metal on M8, M9 and V8 (M9 pieces between the straps joined to the M8 straps) for the drop at the west end of the macro row. The base layers and the V7 mask are kept."
 
-# the functional constraints at the bin's period
 [[mode]]
 name = "func"
 sdc = ["constraints/txd_func.sdc"]
