@@ -342,15 +342,14 @@ foreach west [lrange $straps 0 end-1] east [lrange $straps 1 end] {
 }
 
 # Beyond the outer straps the die has 1.87 um of M9 and, beyond the core, 2.16 um of M8 that the
-# grid leaves empty. The outer strap widens into it to just under the deck's largest width of 2 um,
-# a strap of the other net under 0.5 um wide runs beside it at the die edge, and each M8 strap
-# carries on to the die edge, with a cut array wherever it crosses new M9 of its own net. The two
-# straps lie 120 nm apart, because a window of the deck cuts the narrow strap across, and the cut
-# end, 0.49 um long, would otherwise count as next to the gap.
+# grid leaves empty. The technology LEF asks 1 um beside M9 of 1 um and wider over a run of 1.8 um,
+# and 0.5 um below that width, so the outer strap widens into the margin to just under 1 um and a
+# second strap of its net, also just under 1 um wide, runs at the die edge 0.5 um beyond it. Each M8
+# strap carries on to the die edge, with a cut array wherever it crosses new M9 of its own net.
 set core [$block getCoreArea]
-set widest 1990
-set margin_gap 120
-set narrow 500
+set widest 990
+set margin_gap 500
+set narrow 1000
 set shapes_m9 [dict create]
 set shapes_m8 [dict create]
 foreach side {west east} {
@@ -375,8 +374,8 @@ foreach side {west east} {
     set free_x0 $strap_x1
     set free_x1 [$die xMax]
   }
-  set other_net [expr {$strap_net eq "VDD" ? "VSS" : "VDD"}]
-  if {$wide_x1 - $wide_x0 < $strap_width} {
+  set other_net $strap_net
+  if {$wide_x1 - $wide_x0 <= 0} {
     error "supply: the $side margin leaves [um [expr {$wide_x1 - $wide_x0}]] um to widen the strap of $strap_net"
   }
   foreach shape $m9_other {
@@ -401,10 +400,11 @@ foreach side {west east} {
   dict lappend shapes_m9 $other_net [list $thin_x0 $strap_y0 $thin_x1 $strap_y1]
 
   # the cut arrays keep clear of the strap's own arrays, which lie over the core
-  foreach name [list $strap_net $other_net] x0 [list $wide_x0 $thin_x0] x1 [list $wide_x1 $thin_x1] {
-    if {$name eq $strap_net && $side eq "west"} {
+  foreach name [list $strap_net $other_net] x0 [list $wide_x0 $thin_x0] x1 [list $wide_x1 $thin_x1] \
+    widened {1 0} {
+    if {$widened && $side eq "west"} {
       set x1 [expr {min($x1 + $strap_width, $rail_x1 - $cut_space)}]
-    } elseif {$name eq $strap_net} {
+    } elseif {$widened} {
       set x0 [expr {max($x0 - $strap_width, $rail_x0 + $cut_space)}]
     }
     set columns_here [expr {($x1 - $x0 - 2 * $enclosure - $cut) / $cut_pitch + 1}]
@@ -450,6 +450,11 @@ foreach name {VDD VSS} {
     error "supply: no piece of $name could be placed"
   }
   set skipped [expr {[dict exists $added "$name skipped"] ? [dict get $added "$name skipped"] : 0}]
+  foreach key [list "$name margin m9" "$name margin m9 shapes"] {
+    if {![dict exists $added $key]} {
+      dict set added $key 0
+    }
+  }
   set cuts [dict get $added "$name cuts"]
   set sizes [lmap key [lsort [dict keys $added "$name array *"]] { string cat [lindex $key 2] " " [dict get $added $key] }]
   puts [format "supply: M9 %s %d pieces of %s x %s um, %.2f um2, %d places without room for both arrays" $name $pieces \
