@@ -317,23 +317,24 @@ cannot read a figure that it reports.
 Release checks
 ~~~~~~~~~~~~~~
 
-``make release`` runs ``make release-checks`` on the layout that its own
-``make signoff`` built, after the model check and before the sign-off
-command's release bars. The target runs each check below, goes on after one
-fails, and fails at the end when any did. Each bar stands in the script or
-rule that writes the figure, so a run that ends without the figure also
-fails.
+``make release`` first builds the layout and its views. It then runs three
+targets side by side: ``make signoff-runs`` (the whole sign-offs of the grade
+and the bin with the own checks of each), ``make release-checks`` and ``make
+release-reports`` (the model check and the slack by kind of path at both
+periods). When all three have passed, it runs ``make release-version``, then
+``make drc-standin``, then the sign-off command's release bars of the grade in
+a run of their own. ``release-version`` reads the grade's sign-off report and
+the stand-in the draws of its drc check, so both follow the sign-off runs.
+``make release-checks`` runs the first six checks below side by side, goes on
+after one fails, and fails at the end when any did. Each bar stands in the
+script or rule that writes the figure, so a run that ends without the figure
+also fails.
 
 =======================  ==========================================================  ===========================================
 make target              bar                                                         held by
 =======================  ==========================================================  ===========================================
-``ir-phases``            static drop at most 2.7% (``IR_BAR``) on each net at every  ``scripts/ir_phases.py``
-                         placement that the Integration notes allow, and the
-                         excluded placements (``IR_EXCLUDED``) exactly those over
-                         2.7% at the grade
-``drc-standin``          no marker of a rule outside the stand-in's list, or away    ``scripts/drc_standin.py``
-                         from the places that the list allows for its rule, in the
-                         windows that no draw of sign-off covered
+``ir-phases``            static drop at most 2.7% (``IR_BAR``) on each net at each   ``scripts/ir_phases.py``
+                         of the 32 placements, in both configurations
 ``drc-latchup``          no marker of ACTIVE.LUP.1 and no device beyond 30 um of a   ``scripts/drc_latchup.py``
                          tie in its own well, over the whole GDS
 ``clock-margin``         clock pin margin at least 10 ps, both modes at SS and FF,   ``scripts/clock_margin_report.py``
@@ -345,8 +346,14 @@ make target              bar                                                    
 ``macro-hold``           hold slack at least 0 ps at the inputs of the seven SRAMs   ``scripts/macro_hold.tcl`` and its rule
                          at FF, an estimate
 ``release-version``      the release and version byte of the Integration notes       ``scripts/release_version.py``
-                         equal to the RTL's ``VERSION``, and every bench run and
-                         power workload of both configurations at that version
+                         equal to the RTL's ``VERSION``, every bench run and power
+                         workload of both configurations at that version, the die
+                         of the Floorplan chapter equal to the abstract's and the
+                         final DEF's, and the insertion of the Clock tree chapter
+                         equal to the grade's sign-off report and the routing log
+``drc-standin``          every marker of the deck in the 160 windows of a rule in    ``scripts/drc_standin.py``
+                         the stand-in's list, with every shape on both sides of it
+                         of a kind that the list allows for that rule
 =======================  ==========================================================  ===========================================
 
 On the layout of release 3.0 (run checks31-3.0, run record Release checks
@@ -354,19 +361,21 @@ for 3.1) the clock pin margin was 40.2 ps (axi_clk late) and 61.1 ps (clk
 late) at FF for the grade and the bin, the worst enable slack +44.6 ps, the
 worst SRAM pin hold +25.1 ps and the latch-up run clean.
 
-The drop and the stand-in are described below. ``make release-faults`` plants
-one bad input for each of the other four bars (``flow/release_faults.mk``)
-and fails unless each check then fails and prints its line. The clock and
-enable faults are constraints files written by ``tests/faults/delay_pin.py``,
-a copy of the functional constraints in which the net into one pin has a
-fixed delay (the timer's ``set_assigned_delay``). The latch-up fault is a copy of the
-GDS without four tap cells (``scripts/drc_latchup_plant.py``). The deck's
-two lines do not mark such a gap, because the devices of the well still join
-a cluster that holds ties (run record Latch-up rule on the release 2.0
-layout), so the fault reads the deck reports of the last clean run of ``make
+The drop and the stand-in are described below. ``make release-faults``
+(``flow/release_faults.mk``) plants one bad input for each of the clock,
+enable, hold and latch-up bars and three for ``release-version``, and fails
+unless each check then fails and prints its line. The clock and enable faults
+are constraints files written by ``tests/faults/delay_pin.py``, a copy of the
+functional constraints in which the net into one pin has a fixed delay (the
+timer's ``set_assigned_delay``). The latch-up fault is a copy of the GDS
+without four tap cells (``scripts/drc_latchup_plant.py``). The deck's two
+lines do not mark such a gap, because the devices of the well still join a
+cluster that holds ties (run record Latch-up rule on the release 2.0 layout),
+so the fault reads the deck reports of the last clean run of ``make
 drc-latchup`` and only the distance survey runs on the planted GDS.
 
-In run checks31-faults on the layout of release 3.0 each fault was caught.
+In run checks31-faults on the layout of release 3.0 each of the first four
+faults was caught.
 
 ========================  ==============================================  ==================================================
 make target               bad input                                       the check printed
@@ -382,21 +391,54 @@ make target               bad input                                       the ch
                           and 60.9 um between x 40 and 140 um             30 um of a tie in two places, the farthest 62.19 um
 ========================  ==============================================  ==================================================
 
+The three faults of ``release-version`` are copies of a chapter in which
+``tests/faults/stale_figure.py`` puts back a figure of layout 4.0-h, as the
+chapters stood at the release commit of 4.0. Each is caught when the check
+fails with a ``release_version: mismatch`` line that names the stale figure.
+
+===========================  ==============================================================
+make target                  stale figure
+===========================  ==============================================================
+``fault-release-die``        the Floorplan chapter's die, 159.840 x 99.900 um, 15,968 um2
+``fault-release-insertion``  the Clock tree chapter's insertion at sign-off, 196.5 ps on clk
+``fault-release-routed``     the Clock tree chapter's insertion after routing, 196.5 ps
+===========================  ==============================================================
+
 ``release-version`` reads the Integration notes, which must hold exactly one
 sentence that begins ``The present release is``, in this form (line breaks
 may fall between any two words)::
 
-   The present release is 4.0, with version byte 0x40.
+   The present release is 4.1, with version byte 0x41.
 
 The release is the two hex digits of ``VERSION`` in ``rtl/txd_regs.sv``
-(0x40 is release 4.0), and the byte must equal ``VERSION``. So must the
+(0x41 is release 4.1), and the byte must equal ``VERSION``. So must the
 ``+version`` of every bench run in ``design.json`` and ``design_1000.json``
 and the ``version`` of the power workload in both sign-off configurations.
+
+The check also holds two chapters to the build. The Floorplan chapter must
+have exactly one table row ``die  W x H um, A um2``. Its width and height must
+equal the ``SIZE`` of the abstract view and the ``DIEAREA`` of the final DEF
+within 0.5 nm, and its area the abstract's within 0.5 um2. The Clock tree
+chapter must hold exactly one sentence of each of these forms::
+
+   Sign-off's mean register arrival at SS, with the constraints' driver on each clock pin, is X ps on clk and Y ps on axi_clk
+   At SS after routing it is X ps
+
+The first pair must equal the figures ``clock_arrival_clk_func_SS_ns`` and
+``clock_arrival_axi_clk_func_SS_ns`` of the grade's sign-off report within
+0.05 ps. The report must list the final DEF and GDS among its inputs with
+their present checksums, so a report of another layout cannot be read. The
+second figure must equal the mean of the ``route: clk slow registers`` line
+of the routing log, which a metal-only stepping takes from its base, since
+the stepping keeps the base's clock tree (``RELEASE_ROUTE_LOG``).
+``RELEASE_FLOORPLAN``, ``RELEASE_CLOCK_TREE`` and ``RELEASE_SIGNOFF_OUT`` name
+other chapters and another sign-off folder.
+
 The check fails on a mismatch, with exit 1, and on a missing file or a
-sentence, parameter or version that it cannot read, with exit 2. It failed on
-the chapter of release 3.1, which names release 3.0 and byte 0x30 against
-``VERSION`` 0x31, and passed on a copy of that chapter with release 3.1 and
-byte 0x31.
+sentence, row, parameter, figure or version that it cannot read, with exit 2.
+Before it read the chapters' die and insertion, it failed on the chapter of
+release 3.1, which names release 3.0 and byte 0x30 against ``VERSION`` 0x31,
+and passed on a copy of that chapter with release 3.1 and byte 0x31.
 
 ``make release`` also runs the bin's whole sign-off under the release bars
 (``BIN_RELEASE=--release`` to ``make signoff-runs``), because the sign-off
@@ -551,49 +593,75 @@ placement of the block on the chip's bump array, each from its own feed file
 one of the orientations R0, MX, MY and R180, one of the two phases of the
 array (a VDD or a VSS bump at (25, 25) um of the placed outline) and the array
 as it is, moved 25 um east, 25 um north, or both, which gives 32 placements.
-All 32 run, those that the Integration notes exclude among them, for the
-grade (``signoff/txd_1200.toml``, 3.6 mW for each SRAM) and for the bin
+All 32 run, an excluded one among them, for the grade
+(``signoff/txd_1200.toml``, 3.6 mW for each SRAM) and for the bin
 (``signoff/txd.toml``, 3 mW), each configuration into its own folder under
 ``build/signoff/ir_phases``, 64 runs in all. Every run is a make target of its
 own, and the target starts five of them side by side, each sign-off run with
 one thread, so that the job count holds when ``make ir-phases`` is called from
 another make. Each run deletes its copies of the layout, netlist and
 parasitics and its compiled workload once it ends, and keeps its report, logs
-and the voltage and current files, about 140 MB. ``IR_CONFIGS`` and ``IR_VARIANTS`` select fewer runs, and
-``SIGNOFF_CONFIG=signoff/txd.toml`` gives the bin alone.
+and the voltage and current files, about 140 MB. ``IR_CONFIGS`` and
+``IR_VARIANTS`` select fewer runs, and ``SIGNOFF_CONFIG=signoff/txd.toml``
+gives the bin alone.
 
 ``scripts/ir_phases.py`` then writes the table of the drop on each net for
 each configuration, and ``make ir-table`` writes the tables alone from the
 runs that are there. These settings of ``flow/ir_phases.mk`` hold the table:
 
-===================  ====================================  ==================================================
-variable             value                                 use
-===================  ====================================  ==================================================
-``IR_BAR``           2.7                                   drop in % that no allowed placement may exceed on
-                                                           either net, in both configurations
-``IR_LIMIT``         3                                     limit of record, given with the worst placement
-``IR_EXCLUDED``      ``mx mx_vss r180_x25 r180_vss_x25``   placements that the Integration notes do not allow
-``IR_RULE_CONFIG``   ``signoff/txd_1200.toml``             configuration whose drop decides the placements
-===================  ====================================  ==================================================
+===================  ========================================  ==================================================
+variable             value                                     use
+===================  ========================================  ==================================================
+``IR_BAR``           2.7                                       drop in % that no placement outside
+                                                               ``IR_EXCLUDED`` may exceed on either net, in both
+                                                               configurations
+``IR_LIMIT``         3                                         limit of record, given with the worst placement
+``IR_REQUIRED``      all 32 placements                         placements that the grade must hold within the
+                                                               bar: the 28 that release 3.1 allowed
+                                                               (``IR_ALLOWED_31``) and the four that release 4.0
+                                                               added (``IR_ALLOWED_40``), less ``IR_EXCLUDED``
+``IR_EXCLUDED``      empty                                     placements taken off the required list, each with
+                                                               its reason and best figure
+``IR_RULE_CONFIG``   ``signoff/txd_1200.toml``                 configuration whose drop decides the placements
+===================  ========================================  ==================================================
+
+A chip floorplan may already rest on any placement that an earlier release
+allowed, so a placement leaves the required list only by being named in
+``IR_EXCLUDED``. The run then fails unless the grade's drop there is over the
+bar.
 
 The script exits with 2 when a run left no report, its report is of another
 configuration, its ir check did not run to an end, it did not read the final
 DEF, a net was not fed at every point of its feed file, an item of the report
-cannot be read, the worst pin of a voltage file is not the one that the
-report names, or an excluded placement was not run. It exits with 1 when an
-allowed placement is over the bar on either net, and for the grade when the
-excluded list is not exactly the placements over the bar on either net. An
-excluded placement is judged by neither bar. ``make ir-phases`` fails when
-either table fails, so a selection by ``IR_VARIANTS`` that leaves out an
-excluded placement fails for the grade. The script exited with 1 on the
-release 1.0 layout, whose MX drop was over 3% at both phases, and on the
-release 3.0 layout with most VDD bumps taken out of a feed file
-(``IR_PLANT``, run record Drop at every placement). With its bar and list it
-passed on the 64 runs of the release 3.1 layout, and failed there with MX
-left off the list (``allowed but over the bar: mx VDD 2.895 %``) and with
-R180 added to it (``excluded but within the bar: r180``), run record Release
-checks for 4.0. The Integration notes (Bump alignment) give the table of the
-present release.
+cannot be read, or the worst pin of a voltage file is not the one that the
+report names. It also exits with 2 when an excluded placement was not run,
+and for the grade when a required one was not run. It exits with 1 when a
+placement outside ``IR_EXCLUDED`` is over the bar on either net in either
+configuration. The bar is then the least of ``IR_BAR``, ``IR_LIMIT`` and the
+report's own limit. For the grade it also exits with 1 when a placement is
+both required and excluded, when a placement that ran is neither, and when an
+excluded placement is within the bar. An excluded placement is judged by no
+bar. ``make ir-phases`` fails when either table fails, so a selection by
+``IR_VARIANTS`` that leaves out a required placement fails for the grade.
+
+The script exited with 1 on the release 1.0 layout, whose MX drop was over 3%
+at both phases, and on the release 3.0 layout with most VDD bumps taken out of
+a feed file (``IR_PLANT``, run record Drop at every placement). With the 32
+placements required, the table over the 64 runs of run release-4.0-clean
+failed on the four placements that release 4.0 had left out (run
+drop-4.0-required, run record Supply at the west end of the macro row):
+
+.. code-block:: text
+
+   required but over the bar: my VSS 2.945 % (bar 2.7 %)
+   required but over the bar: my_vss VDD 2.918 % (bar 2.7 %)
+   required but over the bar: r180 VDD 2.918 % (bar 2.7 %)
+   required but over the bar: r180_vss VSS 2.945 % (bar 2.7 %)
+   ir_phases: FAIL, 0 placements without figures, 4 failures against the bar and the lists
+
+Naming the four in ``IR_EXCLUDED`` gave a pass on the same runs, and naming
+``r0`` as well failed with ``excluded but within the bar: r0``. The
+Integration notes (Bump alignment) give the table of the present release.
 
 DRC draws
 ~~~~~~~~~
@@ -624,8 +692,8 @@ compared with the layout window by window: placements of the top cell (cells
 and vias), cells whose shapes differ, and the top cell's own shapes layer by
 layer. A window whose box, grown by the 2 um halo, meets a difference has
 changed, and the earlier draws of it do not count. ``make drc-undrawn``
-writes the list for ``DRC_STANDIN_GDS`` from the draws that ``DRC_DRAWS``
-names, with ``DRC_EARLIER_GDS`` as the earlier file, and stops on a draw of
+writes the undrawn and drawn lists for ``DRC_STANDIN_GDS`` from the draws
+that ``DRC_DRAWS`` names, with ``DRC_EARLIER_GDS`` as the earlier file, and stops on a draw of
 any other GDS and on a draw that has not finished. In a metal-only stepping the
 earlier file is the base's GDS. The flow's own layout has none, so only draws
 of its own GDS count. On the trial stepping of 3.0 it found 4 changed windows,
@@ -635,85 +703,108 @@ Stand-in
 ~~~~~~~~
 
 ``make drc-standin`` (``scripts/drc_standin.py``) runs the platform's own
-KLayout deck on the windows of that list, as a stand-in for the drc check
-where no draw of the layout reached. It cuts each window from the GDS with a
-halo of 2 um, draws the SRAM macros, which have no layout, as their LEF pins,
-and runs the deck flat on the flattened clip, one thread a window. An LEF
-obstruction that covers a whole macro (each fakeram LEF has one on M1 to M4)
-is a routing blockage, not metal, and is not drawn. Markers whose centre lies
-in the window are the window's own, and each of them is judged. The others
-belong to the neighbouring window.
+KLayout deck on every window of sign-off's grid, the 160 windows of 16 by 10,
+whether a draw of sign-off reached the window or not. Sign-off's draws judge
+their stock rules by count alone, so the stand-in judges every marker by the
+shapes at it. It cuts each window from the GDS with a halo of 2 um, draws the
+SRAM macros, which have no layout, as their LEF pins, and runs the deck flat
+on the flattened clip. Each deck run takes one thread, and as many windows
+run at once as make has threads. An LEF obstruction that covers a whole
+macro (each fakeram LEF has one on M1 to M4) is a routing blockage, not
+metal, and is not drawn. Markers whose centre lies in the window are the
+window's own, and each of them is judged. The others belong to the
+neighbouring window. ``DRC_STANDIN_WINDOWS=build/txd/drc_standin/undrawn.txt``
+runs only the windows that no draw reached. A window's deck report is taken
+again only when its clip, the deck and the KLayout version are those of the
+report's run.
 
 The stand-in also reads the DEF that the GDS was streamed from
-(``DRC_STANDIN_DEF``, by default the GDS's name with ``.def``). From it, it
-takes the special nets' wires layer by layer and the names of the vias that
-only the special nets place, which together make up the power grid. It stops
-when the DEF's die differs from ``DRC_DIE``, when the GDS places the macros
-otherwise than the DEF, and when one via is placed by both the special and
-the routed nets.
+(``DRC_STANDIN_DEF``, by default the GDS's name with ``.def``). The DEF names
+the owner of every shape at a marker: a routed net and whether the shape is
+its wire, patch or via, ``grid VDD`` or ``grid VSS``, a kit cell by its
+instance, or a macro by its instance. A shape of the GDS that the DEF does not
+hold counts as a routed wire. The stand-in stops when the DEF's die differs
+from ``DRC_DIE``, when the GDS places the macros otherwise than the DEF, and
+when one via is placed by both the special and the routed nets.
 
 A marker passes only when its rule stands in ``flow/drc_standin_rules.toml``
-and the marker lies at a place that the list allows for that rule. Each entry
-of the list gives its reason and its evidence. The places are:
+and the shapes on both sides of it are of a kind that the list allows for
+that rule. Each entry of the list gives its reason and its evidence. A routed
+wire or router patch is allowed at no place but ``lef_spacing``. The places
+are:
 
-============  ================================================================
-place         the marker
-============  ================================================================
-anywhere      any marker of the rule
-cells         every shape of the rule's layers (given in the entry) at the
-              marker lies in one of the kit's standard cells, read in the GDS
-              before it is cut
-vias          every such shape lies in a placed via
-macros        every such shape is a pin or supply stripe of a macro's LEF
-grid          every such shape is a wire of the DEF's special nets or a via
-              that only they place
-cuts          the marker lies within the rule's reach (0.005 um unless the
-              entry gives another) of an edge of the clip that lies inside the
-              die, so that the deck saw shapes that the clip had cut
-============  ================================================================
+===============  ================================================================
+place            every shape of the rule's layers at the marker
+===============  ================================================================
+``cells``        lies in one of the kit's standard cells, read in the GDS before
+                 it is cut
+``macros``       is a pin or supply stripe of a macro's LEF
+``grid``         is a wire of the DEF's special nets or a via that only they
+                 place
+``vias``         is a via placed by a routed net, with its own pads
+``cuts``         (no shape is judged) the marker lies within the rule's reach
+                 (0.005 um unless the entry gives another) of an edge of the
+                 clip that lies inside the die, so that the deck saw shapes that
+                 the clip had cut
+``lef_spacing``  is a routed wire, patch, via pad or grid shape, the deck's edge
+                 pair is found again, and the gap is at least the entry's
+                 spacing, which the technology LEF gives the router at any
+                 parallel run length
+===============  ================================================================
 
-The shapes at a marker are those of the rule's layers within 2 nm of the
-marker's box, each cut to that area. A wire of the top cell that the special
-nets do not draw counts as a routed wire, whether a routed net of the DEF
-draws it or not, so no wire of a signal is taken for the grid. A shape whose
-part at the marker lies inside a macro's LEF shapes is not counted, because
-it adds no edge there. The router ends an M4 wire on an SRAM pin in that way,
-because the wire's end point is the pin's centre and its extension is half
-its width, so the wire's end lies on the pin's inner edge, 24 nm from the
-stripe. A routed wire that reaches past the pin is counted, and a marker at
-it is refused for every place but anywhere.
+``lef_spacing`` stands alone in its entry and suits only a rule of the deck's
+edge lines. A gap under its spacing breaks the LEF itself and is refused.
 
-The list holds the rules that the draws of sign-off count as stock (such
-markers do not fail its check) and two that only the stand-in finds. Each
-rule is limited to the places where the stand-in found it, and the entries
-at macros, grid and anywhere give evidence from the geometry of the fakeram
-LEFs, the tech LEF or the grid in the DEF:
+The deck's edge rules (M4.S.2 to M4.S.5, M5.S.2 to M5.S.5, M8.S.3 and M8.W.2)
+mark one edge of a gap, and sometimes the edge on one side alone. For each of
+them the stand-in runs the deck's own line again on the window's clip, finds
+the edge pair of every marker and takes the shapes that end on each of its two
+edges. Each line must read in the deck exactly as the script holds it, or the
+run stops. A marker that the line does not give again, or that has no shape
+across its gap, is refused. A marked via cut is judged on its via's own metal
+where that alone gives the marker, so an M6 wire that joins a VIA56 pad takes
+no part in V5.M6.AUX.2. For the other rules the shapes at a marker are those
+of the rule's layers within 2 nm of the marker's box (``across`` in the entry
+widens this). A routed wire or via whose part at the marker lies inside a
+macro's LEF shapes is not counted, because it adds no edge there. The router
+ends an M4 wire on an SRAM pin in that way, because the wire's end point is
+the pin's centre and its extension is half its width, so the wire's end lies
+on the pin's inner edge, 24 nm from the stripe. A routed wire that reaches
+past the pin is counted, and a marker at it is refused.
+
+The list holds these rules. Each is limited to the places where the stand-in
+found it, and the entries at macros and grid give evidence from the geometry
+of the fakeram LEFs, the tech LEF or the grid in the DEF:
 
 =======================================  ============  ===========================================
 rules                                    places        origin
 =======================================  ============  ===========================================
 GATE.S.1, GATE.ACTIVE.S.4, LIG.S.4-5,    cells         the kit's cell layouts
 LIG.LISD.S.7, M1.S.2, V0.S.1, V1.S.4
-M4.S.2                                   macros        SRAM signal pins 24 nm from the ends of
-                                                       the SRAM's own M4 supply stripes
-M4.S.3                                   vias, macros  the same pins tip to tip with the stripes,
-                                                       and M4 pads of placed vias
-M4.S.4                                   vias          M4 pads of placed vias
+M4.S.2                                   macros, grid  SRAM signal pins 24 nm from the ends of
+                                                       the SRAM's own M4 supply stripes, with the
+                                                       grid's ``VIA45_1_4_114_114`` pad flush on
+                                                       a stripe's end
+M4.S.3                                   macros, grid  the same pins tip to tip with the stripes
+M4.S.5, M5.S.5                           lef_spacing,  short runs of routed M4 and M5 on adjacent
+                                         24 nm         tracks at the tech LEF's spacing
 V2.M3.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2,   grid          the grid's via stacks, M8 straps, their
 V7.M8.AUX.2, M8.S.3, M8.S.6, M8.S.7,                   widened segments and fill shapes, and
 M8.S.8, M8.W.2, M9.S.8                                 the M9 straps 500 nm apart
+V5.M6.AUX.2                              vias, grid    every V5 in its via's own M6 pad, since
+                                                       the deck's line compares the cut across
+                                                       the horizontal M6
 ACTIVE.LUP.1                             cuts, 30 um   devices whose taps lie outside the clip
-M4.S.5, M5.S.5                           anywhere      runs of 44 nm or less at one spacing,
-                                                       which the tech LEF allows
-V5.M6.AUX.2                              anywhere      every V5, since the deck's line compares
-                                                       the cut across the horizontal M6
 =======================================  ============  ===========================================
 
-Both fakeram LEFs draw each signal pin as an M4 square of 24 nm at the
-macro's edge and the VDD and VSS stripes on M4 from 48 nm inside it, so a pin
-within a stripe's height ends 24 nm from the stripe where the deck asks 40
-nm. M4.S.5 and M5.S.5 are allowed anywhere because any gap under 24 nm also
-marks M4.S.1 or M5.S.1, which are not listed.
+M4.S.4 is not listed, so each of its markers is refused. Both fakeram LEFs
+draw each signal pin as an M4 square of 24 nm at the macro's edge and the VDD
+and VSS stripes on M4 from 48 nm inside it, so a pin within a stripe's height
+ends 24 nm from the stripe where the deck asks 40 nm. The tech LEF gives M4
+and M5 a spacing of 24 nm at any parallel run length, and the router keeps
+it, while the deck marks edges under 25 nm apart that run side by side for
+44 nm or less. Such short runs are not fixed in the layout. They stay open for
+the next base layers, which need the rule given to the router.
 
 The place cuts suits only a marker that the clip itself makes. A marker that
 runs the length of a strap reaches the cut edges of every clip that it
@@ -725,65 +816,87 @@ and ``make drc-latchup`` checks it over the whole GDS (Latch-up rule). A
 marker that runs the whole width of the die, such as those of M8.S.7, counts
 once in every window that it crosses.
 
-The report lists each window's markers by rule, and for every rule the
-stand-in's markers, those whose centre lies over a macro, those on cuts,
-those on macro shapes alone and on grid shapes alone, the places allowed, the
-markers refused, and the stock markers of sign-off's draws, taken from each
-draw's marker list and held to its stock marker figure. It counts the markers
-on macro shapes that had a routed wire or via inside a pin. For windows of
-the list that draws of the same GDS covered, it sets the stand-in's markers
-by rule beside sign-off's (``make drc-standin-drawn`` runs such a list). Each
-refused marker is printed with its window, rule, box and the owners of the
-shapes at it, and the run fails. It also fails when a rule of the list is not
-one of the deck's, when the list, the layout, the DEF, the deck or the window
-list is missing or cannot be read, when a place lies off the grid, when the
-deck exits with an error or does not finish, and when a window gives no
-report or a report without rules.
+The report lists each window as drawn or not drawn by sign-off with its
+markers by rule. For every rule it gives the stand-in's markers and those
+refused in drawn and in undrawn windows, the places allowed, the markers
+judged across a gap, the owners of the shapes at the allowed markers, and the
+markers with a routed wire or via inside a macro's shape. In the windows that
+draws of the same GDS covered (``drawn.txt`` of ``make drc-undrawn``), it
+sets the stand-in's markers by rule beside the stock markers of sign-off's
+draws, taken from each draw's marker list and held to its stock marker
+figure. ``make drc-standin-drawn`` runs the stand-in on the drawn windows of
+``DRC_DRAWN_WINDOWS`` alone. Each refused marker is printed with its window,
+rule, box, reason and the shapes and owners on each side of it, and the run
+fails. ``refused.txt`` beside the report holds every refused marker, the
+distinct sets of shapes at them and the routed nets at them. The run also
+fails when a rule of the list is not one of the deck's, when the list, the
+layout, the DEF, the deck or the window list is missing or cannot be read,
+when a place lies off the grid, when the deck exits with an error or does not
+finish, and when a window gives no report or a report without rules.
 
-``make drc-standin-fault`` plants two kinds of fault in windows that no draw
-covered and runs the stand-in on those windows. ``tests/faults/drc_spacing.py``
-adds to the GDS an M2 bar 54 nm wide and 200 nm long 10 nm from an M2 wire in
-9,0, in the channel between ``u_lvl_wht`` and ``u_lvl_idtx``, and in 15,3 at
-the east edge. ``tests/faults/drc_macro_pin.py`` takes the first SRAM pin
-that lies within a stripe's height and has a routed M4 wire on it, adds to
-the DEF a segment of that net's M4 that ends 12 nm from the stripe, and names
-the window of the marker, which lies over the macro. The planted DEF is
-streamed again with ``scripts/gds_merge.py``. The target fails unless the
-stand-in fails on refused markers, names an M2 rule in each M2 window and
-refuses an M4 marker with a routed wire in the pin's window. On the 4.0
-layout it printed (run drc-standin-fault-4.0-h, run record DRC of release 4.0):
+``make drc-window-lists`` (``scripts/drc_windows.py --check``) holds every
+window list of ``flow/drc.mk`` (``DRC_DRAWN_WINDOWS``, ``DRC_FAULT_WINDOWS``,
+``DRC_FAULT_PIN_WINDOWS`` and ``DRC_FAULT_TIP_WINDOWS``) to the grid, and runs
+before every stand-in target. In run drc-lists-offgrid (run record DRC
+stand-in for release 4.1) it printed:
 
 .. code-block:: text
 
-   drc_macro_pin: window 1,0: u_inbuf0.u_macro pin rd_out[0] (net _06797_) at (18.856, 0.048; 18.880, 0.072) um, ...
-   drc_standin: refused: window 9,0 M2.S.1 at (96.626, 4.760; 96.856, 4.770) um, a rule outside the list
-   drc_standin: refused: window 15,3 M2.S.1 at (152.345, 32.256; 152.575, 32.266) um, a rule outside the list
-   drc_standin: refused: window 1,0 M4.S.2 at (18.844, 0.048; 18.844, 0.072) um, allowed only on a macro's own shapes; shapes of routed wire
-   drc_standin: FAIL, 3 markers outside the allowed rules and places: M2.S.1 2, M4.S.2 1
+   drc_windows: DRC_DRAWN_WINDOWS: 12 places, all on the 16 x 10 grid
+   drc_windows: DRC_FAULT_WINDOWS: 17,5 lies off the 16 x 10 grid
 
-The stand-in as it was before it judged macros by shape passed the same kind
-of plant on the 3.1 layout. A bar of one track's width (18 nm) at the M2 gap
-gave no marker at all, because the deck's M2.S.1 leaves out every marker
-that touches an edge of 36 nm or less, and M2.S.2 every marker that touches a
-longer one. The deck therefore does not mark a narrow wire too close along a
-wire, in sign-off's draws or in the stand-in, and the M2 plant is wide. The
-router's rule check covers such wires on the final DEF (Router's rule check).
+and the stand-in stopped on a window file holding 17,5 with ``17,5 lies off
+the 16 x 10 grid``.
 
-The shapes at a marker are those that its own box touches. Where the deck
-marks an edge on one side of a gap only, the shape across the gap is not
-judged. Such a case is one M4.S.3 and M4.S.4 marker on the end of a grid
-stack's M4 pad in window 9,6 of the 4.0 layout, with the router's M4 via pads
-33 nm away.
+``make drc-standin-fault`` plants three kinds of fault and runs the stand-in
+on their windows. ``tests/faults/drc_spacing.py`` adds to the GDS an M2 bar
+54 nm wide and 200 nm long 10 nm from an M2 wire in 9,0, in the channel
+between ``u_lvl_wht`` and ``u_lvl_idtx``, and in 15,3 at the east edge.
+``tests/faults/drc_macro_pin.py`` takes the first SRAM pin that lies within a
+stripe's height and has a routed M4 wire on it, and adds to the DEF a segment
+of that net's M4 that ends 12 nm from the stripe, with its marker over the
+macro. ``tests/faults/drc_tip.py`` draws the M4 wire end of one signal net to
+20 nm tip to tip from another net's wire end on the adjacent track, in the
+first window of ``DRC_FAULT_TIP_WINDOWS`` that sign-off draws and where the
+new piece keeps clear of every other M4 shape. The planted DEF is streamed
+again with ``scripts/gds_merge.py``. The target fails unless the stand-in
+fails on refused markers and ``refused.txt`` holds an M2 marker in each M2
+window, an M4 marker at the pin wire's net and the macro, and an M4.S.3 or
+M4.S.4 marker with both nets of the tip pair. On the 4.0 layout it printed
+(run drc-standin-fault-4.0, run record DRC stand-in for release 4.1):
+
+.. code-block:: text
+
+   drc_tip: window 9,6: M4 wire of net _22720_ (92.157, 60.192; 92.469, 60.216) drawn east to x 92.533 um, 20 nm tip to tip from the wire of net _22655_ (92.553, 60.240; 93.117, 60.264) on the adjacent track
+   window 9,0 (not drawn) M2.S.1 at (96.365, 5.300; 96.595, 5.310) um, a rule outside the list; shapes: M2 (96.048, 5.310; 97.362, 5.328) net1142 wire, M2 (96.380, 5.246; 96.580, 5.300) no wire of the DEF
+   window 1,0 (not drawn) M4.S.2 at (18.844, 0.048; 18.844, 0.072) um, allowed only at grid or macro LEF shapes; marker side: M4 (18.844, 0.048; 18.880, 0.072) _06797_ wire; across: M4 (2.208, 0.000; 18.832, 0.096) macro u_inbuf0.u_macro
+   window 9,6 (drawn) M4.S.3 at (92.533, 60.192; 92.533, 60.216) um, allowed only at grid or macro LEF shapes; marker side: M4 (92.433, 60.192; 92.533, 60.216) _22720_ wire; across: M4 (92.545, 60.240; 92.585, 60.264) _22655_ via VIA34
+   drc-standin-fault: caught in 1,0 15,3 9,0 9,6
+
+The deck marks the planted tip pair on the new wire's end alone, and the far
+side, the VIA34 pad of ``_22655_`` 12 nm away, is found from the marker's
+edge pair. The other refusals of that run were the 4.0 layout's own markers
+in the four windows.
+
+A bar of one track's width (18 nm) at the M2 gap gave no marker at all on the
+3.1 layout, because the deck's M2.S.1 leaves out every marker that touches an
+edge of 36 nm or less, and M2.S.2 every marker that touches a longer one. The
+deck therefore does not mark a narrow wire too close along a wire, in
+sign-off's draws or in the stand-in, and the M2 plant is wide. The router's
+rule check covers such wires on the final DEF (Router's rule check).
 
 The stand-in was also seen to fail on a list with a misspelt rule and on a
 list that held M8.S.7 and M8.S.8 to macros and cuts, whose markers at the
-die's north and south edges it refused. With the shapes judged, it refused
-all 18 M4.S.2 markers of window 1,0 on the 3.1 GDS when the list held M4.S.2
-to the grid, and all 128 V4.M5.AUX.2 markers there when the list held that
-rule to macros. On the 4.0 GDS it passed on the 24 windows that none of 35
-draws covered, with 23,486 markers, 333 of them on macro shapes alone and
-20,912 on grid shapes alone (run drc-standin-4.0-h), and on 12 windows that the
-draws judged clean, with 16,285 (run drc-standin-drawn-4.0-h).
+die's north and south edges it refused. On all 160 windows of the 4.0 GDS
+(run drc-standin-160-4.0, 124 windows drawn by sign-off), with a list that
+did not yet hold M4.S.5 and M5.S.5, it judged 261,922 markers and refused
+3,906: M4.S.3 126, M4.S.4 80, M4.S.5 2,814 and M5.S.5 886. The 206 M4.S.3 and
+M4.S.4 markers form 84 pairs of shapes, each the 160 nm M4 pad of a VDD rail
+stack (``VIA45_1_2_114_114``) with a signal net's VIA34 pad (81 pairs) or
+router patch (3 pairs) under 40 nm from it on the neighbouring track. In the
+drawn windows the stand-in found exactly sign-off's counts of M4.S.5 (2,776)
+and M5.S.5 (846), and its 123 refused M4.S.3 markers there were the 123 that
+sign-off counts as stock. The run records hold no run of the present list.
 
 Latch-up rule
 ~~~~~~~~~~~~~

@@ -199,10 +199,14 @@ project's own checks of each.
 adds the hand-off views and, side by side with the sign-offs, the release
 checks with their bars (the drop at all 32 placements of both configurations,
 latch-up over the whole GDS, the clock pin margin of the grade and the bin,
-the clock gate enables, the SRAM pin hold and the release and version of the
-Integration notes) and the reports (the model check and the slack by kind of
-path at both periods), then the DRC stand-in on the windows that sign-off's
-draw left and the release bars of both configurations
+the clock gate enables and the SRAM pin hold) and the reports (the model check
+and the slack by kind of path at both periods). After them come `make
+release-version`, which holds the release and version byte of the
+Integration notes, the die of the Floorplan chapter and the clock insertion of
+the Clock tree chapter to the RTL, the layout and the grade's sign-off report,
+then the DRC stand-in on all 160 windows of the die and the grade's release
+bars (the bin's sign-off runs under its own). `make release-faults` plants
+faults for the clock, enable, hold, latch-up and version checks
 ([doc/checks.rst](doc/checks.rst)). `make trial` takes the 4.0 layout through
 a trial metal-only stepping of the version byte to 0xCF and signs it off with
 `signoff/txd_trial.toml`. `make views` writes the hand-off views and `make
