@@ -199,13 +199,20 @@ the edge. No supply shape then lies outside the die.
 With the chip's bumps on a 50 um grid as the only feed points, each bump pad of
 16 um lands on six or seven M9 straps of its net. The Integration notes
 (Supply, Bump alignment) give the feed points and the static drop at each
-alignment of the bump array. On the present layout the drop stays within the
-2.7% bar at every placement but MY and R180 with the array on the block's
-corner, where u_inbuf0, at the west end of the macro row, lies 8 to 25 um
-from the nearest bump column and its supply pins reach 2.92 to 2.95%. Those
-four placements are not allowed (``IR_EXCLUDED`` in ``flow/ir_phases.mk``).
-The grids that were tried before this one are described in the run record
-Power grid.
+alignment of the bump array. On the base layers of release 4.0 the drop
+stayed within the 2.7% bar at every placement but MY and R180 with the array
+on the block's corner, where u_inbuf0, at the west end of the macro row, lies
+8 to 25 um from the nearest bump column and its supply pins reached 2.92 to
+2.95%. The metal-only stepping 4.1 adds supply metal above the signal layers
+(``flow/eco_supply.tcl``): an M9 piece 0.42 um wide in each 0.5 um gap
+between two M9 straps, joined to two M8 straps of its net by V8 arrays, the
+M8 straps carried on to the die edges, and in each M9 margin the outer VSS
+strap widened to 0.99 um with a second VSS strap of 0.99 um at the die edge,
+0.5 um from it (the LEF's spacing beside M9 under 1 um wide). All 32
+placements are then required to stay within the bar (``IR_REQUIRED`` in
+``flow/ir_phases.mk``). The grids that were tried before this one are
+described in the run record Power grid, and the supply metal of 4.1 in the
+run record Supply at the west end of the macro row.
 
 Clock plan
 ----------

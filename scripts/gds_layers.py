@@ -96,17 +96,27 @@ def main():
     # the same cells in each
     lines = []
     faults = []
-    base_cells = {cell.name for cell in base.each_cell()}
-    changed_cells = {cell.name for cell in changed.each_cell()}
-    if base_cells != changed_cells:
-        faults.append(f"cells differ: {sorted(base_cells ^ changed_cells)[:10]}")
-
     # instances of the top: cells of the kit and macros in the same places, and vias, which the
     # stream writes as cells of metal and cut shapes alone, counted by the layers that they hold
     def via_layers(layout, cell):
         layers = {layout.get_info(index).layer for index in layout.layer_indexes()
                   if not cell.bbox_per_layer(index).empty()}
         return sorted(METAL[layer] for layer in layers) if layers and layers <= set(METAL) else None
+
+    # a via cell that only one GDS holds must lie on the changed layers alone
+    base_cells = {cell.name for cell in base.each_cell()}
+    changed_cells = {cell.name for cell in changed.each_cell()}
+    new_vias = []
+    for name in sorted(base_cells ^ changed_cells):
+        layout = changed if name in changed_cells else base
+        layers = via_layers(layout, layout.cell(name))
+        if layers is None or not set(layers) <= allowed:
+            faults.append(f"cell {name} is only in the {'changed' if layout is changed else 'base'} GDS"
+                          + ("" if layers is None else f", a via on {' '.join(layers)}"))
+        else:
+            new_vias.append(f"{name} ({' '.join(layers)}, {'added' if layout is changed else 'removed'})")
+    if new_vias:
+        lines.append(f"gds_layers: via cells in one GDS only, on changed layers: {', '.join(new_vias)}")
 
     def placements(layout):
         top = layout.cell(args.top)
