@@ -8,6 +8,15 @@ views by which releases are compared are also kept in ``views/`` at the top of
 the repository. The scripts are ``flow/views.mk`` and the ``flow/views_*``
 files.
 
+The views of release 4.1 are written from its metal-only stepping, whose
+final stage is the changed routed database. Its abstract equals release
+4.0's, because the supply metal that 4.1 adds lies inside the blockage and
+the pins are unchanged, and its timing models, constraints with resolved port
+budgets, power report and scan description were written again. Figures in
+this chapter that name run release-4.0-main are of the 4.0 layout; the
+checks of the 4.1 views (sign-off's rebuilt check and ``make model-check``)
+are recorded in the run record Release 4.1.
+
 Views
 -----
 

@@ -5,15 +5,19 @@ The block is placed twice on the chip, once per encoder pipeline. Each copy
 is the same hard macro, ``txd``, with its own clocks, resets, sample stream,
 reconstruction port, entropy-coder port, register interface and scan chains.
 
-The present release is 4.0, with version byte 0x40. It has new base layers
-in an outline of 159.84 x 100 um, laid out for the 1,200 MHz grade with clk
-at 833 ps and axi_clk at 1,666 ps (``signoff/txd_1200.toml``). The 1,000 MHz
-bin is the same layout with clk at 1,000 ps and axi_clk at 2,000 ps
+The present release is 4.1, with version byte 0x41. It is a metal-only
+stepping of release 4.0, whose base layers it keeps, in an outline of
+159.84 x 100 um, laid out for the 1,200 MHz grade with clk at 833 ps and
+axi_clk at 1,666 ps (``signoff/txd_1200.toml``). The 1,000 MHz bin is the
+same layout with clk at 1,000 ps and axi_clk at 2,000 ps
 (``signoff/txd.toml``), so a copy of either speed is the same hard macro.
-Every figure in this chapter is of that layout and of the views built from
-it, and each names its run. Run release-4.0-main built the layout, its views
-and reports from the release candidate, and ran the whole sign-off of the
-grade and of the bin on it. Earlier releases are described in their run records.
+The stepping moves the version byte's bit 0 to its tie-high net, routes the
+signal nets of 84 M4 tip-to-tip pairs again, and adds supply metal over the
+west end of the macro row (``runs/release_4.1.rst``). Every figure in this
+chapter is of that layout and of the views built from it, and each names its
+run. Figures of the release 4.0 layout that the stepping does not change
+(outline, pins, clock tree) keep the run release-4.0-main that measured them.
+Earlier releases are described in their run records.
 
 ========================================================  ===============================================
 view                                                      used at the chip for
@@ -105,10 +109,14 @@ are centred 2.2 um from the west and the east edge, and the first and the
 last VDD strap 3.36 um from them, so the pattern is symmetric about the
 middle of the die. The power grid script stops when it is not
 (``flow/pdn.tcl``). A copy mirrored east to west (MY or R180) therefore has
-each net's straps where an R0 copy has them, and its placement needs no shift
+each net's straps where an R0 copy has them, and the straps need no shift
 against the bump array (``scripts/bump_sources.py`` finds a shift of 0 um on
-the final DEF). The signal pins follow the preferred directions of the kit,
-horizontal on M4 and vertical on M5.
+the final DEF). The mirror does move the macro row's west end, and with it
+u_inbuf0, against the bump columns: with the array as it is, the nearest
+column lies 8 to 25 um east of u_inbuf0 in MY and R180. A mirrored copy therefore needs the drop of its own placement,
+which Bump alignment gives for all 32, and on release 4.0 MY and R180 with
+the array as it is were over the bar. The signal pins follow the preferred
+directions of the kit, horizontal on M4 and vertical on M5.
 
 =========================  ==================================  ================================================
 orientation (DEF)          pin edges                           use
@@ -211,82 +219,38 @@ placement is allowed when the grade's drop at TT is at most 2.7% on both
 rails, so that it stays within 3% with a tenth more current than the
 estimate, whose SRAM part rests on typical-only views.
 
-The bar and the placements that are not allowed are set once, in
-``flow/ir_phases.mk``:
+The bar, the required placements and any placement that is not allowed are
+set once, in ``flow/ir_phases.mk``:
 
-===============  ================================  ==============================================
-variable         value                             meaning
-===============  ================================  ==============================================
-``IR_BAR``       2.7                               drop in % that no allowed placement may
-                                                   exceed, at either speed
-``IR_EXCLUDED``  ``my my_vss r180 r180_vss``       placements not allowed: MY and R180 with the
-                                                   array as it is, at both phases
-===============  ================================  ==============================================
+================  ================================  ==============================================
+variable          value                             meaning
+================  ================================  ==============================================
+``IR_BAR``        2.7                               drop in % that no allowed placement may
+                                                    exceed, at either speed
+``IR_REQUIRED``   all 32 placements                 the 28 that release 3.1 allowed and the four
+                                                    that release 4.0 added; the run fails when one
+                                                    of them is over the bar at the grade
+``IR_EXCLUDED``   none                              placements not allowed
+================  ================================  ==============================================
 
-In MY and R180 with the array as it is, the nearest bump column lies 8 to
-25 um east of u_inbuf0 at the west end of the macro row, and the drop at its
-supply pins is 2.92 to 2.95% at the grade (run release-4.0-main), over the
-bar. Release 3.1 allowed these four and excluded MX with the array as it is
-and R180 with the array moved 25 um east, which release 4.0 allows. Four of
-the 28 placements that release 3.1 allowed are therefore not allowed on
-release 4.0, which is open (README).
+Release 4.0 did not allow MY and R180 with the array as it is (2.92 to 2.95%
+at u_inbuf0, the SRAM at the west end of the macro row, whose nearest bump
+column lies 8 to 25 um east of it). Release 4.1 adds supply metal above the
+signal layers (``flow/eco_supply.tcl``): an M9 piece in each gap between two
+M9 straps, joined to the M8 straps of its net by V8 arrays at both ends, and
+the M8 straps carried to the die edges. The current of an SRAM pin then
+spreads over M8 and the pieces to the straps of both neighbouring bump
+columns. ``make release`` runs all 32 placements at both speeds on the
+release layout, and the drop at every placement of release 4.1, with the
+tables of release 4.0 beside it, is in the release record
+(``runs/release_4.1.rst``). ``make ir-phases`` fails unless every required
+placement is within the bar at the grade, every allowed placement is within
+it at the bin, and the excluded list equals the placements over it (Own
+sign-off checks chapter, Drop at bump alignments).
 
-``make ir-phases`` runs all 32 placements at both speeds and fails unless
-every allowed placement is within the bar and the excluded list equals the
-placements whose grade drop is over it (Own sign-off checks chapter, Drop at
-bump alignments).
-
-The drop at every placement, sign-off's ir check at TT in run
-release-4.0-clean (``make ir-phases``; the tables are
-``build/signoff/ir_phases/txd_1200.txt`` and ``txd.txt``), in % of the
-supply on VDD and VSS, at the grade (3.6 mW an SRAM) and at the bin (3 mW).
-"+25 x" and "+25 y" move the array 25 um east and north of the outline's
-corner. The worst allowed placement is R0 with VSS at (25, 25) and MX, 2.581%
-on VDD at u_inbuf0 (0.119 points under the bar), and the worst of all is MY
-with VDD at (25, 25), 2.945% on VSS at u_inbuf0, 0.055 points under 3%. At the
-bin every placement is within the bar, the worst 2.465%.
-
-==================================  ==================  ================  =======
-placement                           grade VDD / VSS %   bin VDD / VSS %   allowed
-==================================  ==================  ================  =======
-R0, VDD at (25, 25)                 2.22 / 2.54         1.86 / 2.12       yes
-R0, VDD at (25, 25) +25 x           1.96 / 2.23         1.64 / 1.86       yes
-R0, VDD at (25, 25) +25 y           1.90 / 2.06         1.59 / 1.73       yes
-R0, VDD at (25, 25) +25 x +25 y     2.01 / 1.94         1.68 / 1.62       yes
-R0, VSS at (25, 25)                 2.58 / 2.25         2.16 / 1.88       yes
-R0, VSS at (25, 25) +25 x           2.24 / 1.93         1.87 / 1.61       yes
-R0, VSS at (25, 25) +25 y           2.01 / 1.94         1.69 / 1.62       yes
-R0, VSS at (25, 25) +25 x +25 y     1.88 / 2.05         1.57 / 1.71       yes
-MX, VDD at (25, 25)                 2.58 / 2.25         2.16 / 1.88       yes
-MX, VDD at (25, 25) +25 x           2.24 / 1.93         1.87 / 1.61       yes
-MX, VDD at (25, 25) +25 y           1.90 / 2.06         1.59 / 1.73       yes
-MX, VDD at (25, 25) +25 x +25 y     2.01 / 1.94         1.68 / 1.62       yes
-MX, VSS at (25, 25)                 2.22 / 2.54         1.86 / 2.12       yes
-MX, VSS at (25, 25) +25 x           1.96 / 2.23         1.64 / 1.86       yes
-MX, VSS at (25, 25) +25 y           2.01 / 1.94         1.69 / 1.62       yes
-MX, VSS at (25, 25) +25 x +25 y     1.88 / 2.05         1.57 / 1.71       yes
-MY, VDD at (25, 25)                 2.14 / 2.94         1.79 / 2.46       no
-MY, VDD at (25, 25) +25 x           2.13 / 2.11         1.78 / 1.77       yes
-MY, VDD at (25, 25) +25 y           2.20 / 2.10         1.84 / 1.76       yes
-MY, VDD at (25, 25) +25 x +25 y     1.87 / 1.99         1.57 / 1.66       yes
-MY, VSS at (25, 25)                 2.92 / 2.17         2.44 / 1.81       no
-MY, VSS at (25, 25) +25 x           2.07 / 2.14         1.73 / 1.79       yes
-MY, VSS at (25, 25) +25 y           2.00 / 2.17         1.68 / 1.81       yes
-MY, VSS at (25, 25) +25 x +25 y     1.94 / 1.85         1.63 / 1.55       yes
-R180, VDD at (25, 25)               2.92 / 2.17         2.44 / 1.81       no
-R180, VDD at (25, 25) +25 x         2.07 / 2.14         1.73 / 1.79       yes
-R180, VDD at (25, 25) +25 y         2.20 / 2.10         1.84 / 1.76       yes
-R180, VDD at (25, 25) +25 x +25 y   1.87 / 1.99         1.57 / 1.66       yes
-R180, VSS at (25, 25)               2.14 / 2.94         1.79 / 2.46       no
-R180, VSS at (25, 25) +25 x         2.13 / 2.11         1.78 / 1.77       yes
-R180, VSS at (25, 25) +25 y         2.00 / 2.17         1.68 / 1.81       yes
-R180, VSS at (25, 25) +25 x +25 y   1.94 / 1.85         1.63 / 1.55       yes
-==================================  ==================  ================  =======
-
-At R0 with VDD at (25, 25), the placement of ``signoff/txd_bumps.toml``,
-sign-off's own drop at the grade in run release-4.0-main is 2.223% (15.6 mV
-at the supply pins of u_rec_dct) on VDD and 2.535% (17.7 mV at u_inbuf0) on
-VSS, and at the bin 1.861% and 2.122% at the same pins.
+The drop at R0 with VDD at (25, 25), the placement of
+``signoff/txd_bumps.toml``, is sign-off's own ir check in each whole sign-off
+of the release.
 
 Placements between the points of the grid were not run. With both copies on
 the grid the origins differ by a multiple of 25 um in x and in y, and every

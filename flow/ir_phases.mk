@@ -5,9 +5,9 @@ SIGNOFF_CONFIG ?= signoff/txd_1200.toml
 BIN_CONFIG ?= signoff/txd.toml
 IR_OUT ?= build/signoff/ir_phases
 
-# Each run is mostly one thread (workload, power, then one net at a time), so five runs of
-# one thread go side by side within a budget of six threads.
-IR_JOBS := 5
+# Each run is mostly one thread (workload, power, then one net at a time), so six runs of
+# one thread go side by side beside the sign-off runs of make release (eight threads).
+IR_JOBS := 6
 IR_THREADS := 1
 
 # both configurations by default; SIGNOFF_CONFIG=signoff/txd.toml alone gives the bin

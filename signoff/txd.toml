@@ -106,19 +106,19 @@ needs = ["build/txd/final/txd.v"]
 # whenever a source of those stages differs from the one that was built
 [[fault]]
 name = "pin_off_edge"
-build = "python3 tests/faults/move_pin.py build/txd/place/txd.def ec_valid west"
-command = "make -o build/txd/place/txd.def check-floorplan"
+build = "python3 tests/faults/move_pin.py $base/place/txd.def ec_valid west"
+command = "make -o $base/place/txd.def check-floorplan START_DEF=$base/floorplan/txd.def CHECK_DEF=$base/place/txd.def"
 says = "off: ec_valid (east)"
-needs = ["build/txd/floorplan/txd.def", "build/txd/place/txd.def"]
+needs = ["$base/floorplan/txd.def", "$base/place/txd.def"]
 
 # one spare of each kind in u_dct misconnected: a gate input left open, a flop on the unit's gated clock, a
 # reset gate off the reset and a clock gate off scan_en
 [[fault]]
 name = "spares_misconnected"
-build = "python3 tests/faults/damage_spares.py build/txd/final/txd.v build/txd/place/spares.txt u_dct"
+build = "python3 tests/faults/damage_spares.py build/txd/final/txd.v $base/place/spares.txt u_dct"
 command = "make check-spares DESIGN_FILE=design_1000.json CHECKS_BUILD=build/txd/checks_1000"
 says = "in the kinds clock_gate, flop, nand, reset"
-needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/place/spares.txt"]
+needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "$base/place/spares.txt"]
 
 # a version bit's TIELO moved 30 um west of its buffer, where a tie left free in placement could drift
 [[fault]]
@@ -126,7 +126,7 @@ name = "version_tie_far"
 build = "python3 tests/faults/move_cell.py build/txd/final/txd.def 'u_regs.g_version[3].u_tie.u_low' -30"
 command = "make check-spares DESIGN_FILE=design_1000.json CHECKS_BUILD=build/txd/checks_1000"
 says = "in the kinds version"
-needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "build/txd/place/spares.txt"]
+needs = ["build/txd/final/txd.v", "build/txd/final/txd.def", "$base/place/spares.txt"]
 
 # a stale SRAM read: one wrapper's clock gate follows the write enable, so its reads get no edge and the
 # netlist SRAM model leaves the data unknown
@@ -140,7 +140,7 @@ needs = ["build/txd/final/txd.v", "build/txd/checks_1000/models/asap7_cells.v"]
 # the same stale read in the synthesized netlist, which sign-off's gate-level runs read
 [[fault]]
 name = "sram_read_gatesim"
-build = "python3 tests/faults/drop_sram_read.py $layout/synth/txd.v u_rec_dct"
+build = "python3 tests/faults/drop_sram_read.py $layout/reference/txd.v u_rec_dct"
 fails = "gatesim"
 
 # hand-off views kept in views/ by make views-commit, equal to those of each build

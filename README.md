@@ -9,12 +9,19 @@ sends its levels to the entropy coder and its reconstruction back to the
 predictor. It takes one block every 8 cycles and returns each reconstruction
 at most 46 cycles after the block's last beat.
 
-Release 4.0 is the block on its fourth base layers, laid out anew by this
-checkout's flow in a 1.6:1 outline of 159.84 x 100.0 um (15,984 um2, against
-19,126 um2 for release 3.1). The function is that of release 3.1, and the ID
-register reads 0x54584440 (base stepping 4, metal stepping 0). Release 4.0 is
-commit `9afd974` ([runs/release_4.0.rst](runs/release_4.0.rst)); earlier
-releases build from their own commits ([runs/releases.rst](runs/releases.rst)).
+Release 4.1 is a metal-only stepping of release 4.0, the block on its fourth
+base layers in a 1.6:1 outline of 159.84 x 100.0 um (15,984 um2). It keeps
+every cell of 4.0 in its place and changes metal alone: the version byte's
+bit 0 moves to its tie-high net, so that the ID register reads 0x54584441
+(base stepping 4, metal stepping 1); the signal nets of 84 M4 tip-to-tip
+pairs that the DRC stand-in found on 4.0 are routed again beside keep-out
+boxes; and supply metal on M8 and M9 brings the drop at the west end of the
+macro row under the bar for the mirrored placements that 4.0 did not allow.
+The function is that of releases 3.1 and 4.0. Release 4.0 is commit
+`9afd974` ([runs/release_4.0.rst](runs/release_4.0.rst)), rebuilt by
+`make base` as the stepping's base; earlier releases build from their own
+commits ([runs/releases.rst](runs/releases.rst)). The release record of 4.1
+is [runs/release_4.1.rst](runs/release_4.1.rst).
 
 ![floorplan](doc/floorplan.png)
 
@@ -28,11 +35,14 @@ east and north edges. The routed view is
 
 ## Targets and results
 
-Figures of run release-4.0-main, the build of the release layout in the
-working checkout (run table, runs 4.0-l and release-4.0-main), with release
-3.1 at 1,200 MHz (run release-3.1-clean) beside them. Run release-4.0-clean,
-`make release` in a clean clone of the release commit with an empty build
-folder, rebuilt the same files ([runs/release_4.0.rst](runs/release_4.0.rst)).
+The table gives release 4.0 (run release-4.0-main, commit 9afd974), the base
+of release 4.1, with release 3.1 beside it. Release 4.1 changes metal alone;
+its whole sign-offs, drop at every placement and DRC are those of `make
+release` in a clean clone of the release commit, recorded with the table of
+4.0 against 4.1 in [runs/release_4.1.rst](runs/release_4.1.rst). In the
+working checkout (run release-4.1-main) the grade's sign-off of the 4.1
+layout gave setup +39.2 ps, hold +12.2 ps, 53.278 mW and a drop at R0 of
+2.29%, the same timing and power as 4.0 to 0.01 ps and 0.001 mW.
 
 | target | limit | 4.0 at 1,200 MHz | 4.0 at 1,000 MHz | 3.1 at 1,200 MHz | status |
 |---|---|---|---|---|---|
@@ -64,49 +74,44 @@ folder, rebuilt the same files ([runs/release_4.0.rst](runs/release_4.0.rst)).
 
 ## Status
 
-Closed: run release-4.0-clean, `make release` in a clean clone of the release
-commit with an empty build folder, built the layout from synthesis, with
-files equal to the working checkout's (run release-4.0-main), and passed the
-whole sign-off of the grade (SIGNOFF PASS, 30 checks, ten planted faults) and
-of the bin under the release bars (SIGNOFF PASS, eleven planted faults, the
-clock gate fault of the bin's idle check among them), the own checks of both
-configurations, every release check with its bar (the drop at all 32
-placements of both configurations with 28 allowed within 2.7%, latch-up
-clean, the clock pin margin of the grade and the bin, gate enables, SRAM pin
-hold, the release and version of the Integration notes) and the model check.
-Its DRC stand-in failed on two markers (below), so `make release` ended
-there with exit 2; the grade's release bars, the step after it, ran in the
-same clone with the same command line (SIGNOFF PASS, eleven planted
-faults). The committed views equal the built ones (rebuilt, 11 of 11 and 12
-of 12). The trial metal-only stepping of the release layout (version 0x40 to
-0xCF by five pin moves on M2) passed its checks and its sign-off with
-[frozen] ([runs/trial_stepping_4.0.rst](runs/trial_stepping_4.0.rst)). CI
-(`.ci/run` on a clean clone of main at 9dddabd, empty HOME) passed in 6 min
-53 s; the later commits change documents only.
+Release 4.1 (this commit onwards): the stepping is built by `make` from
+release 4.0's routed database, which `make base` rebuilds from 9afd974 and
+holds to its checksums. In the working checkout the router's rule check over
+the final DEF passed (0 violations), the layer comparison passed (base layers
+equal, V7 unchanged), the DRC stand-in passed on all 160 windows, the
+stepping's equivalence proof and its three plants passed, and the grade's
+drop at MY and R180 on the array's corner was 2.663 and 2.692%, under the
+2.7% bar. `make release` in a clean clone is the release's verdict; its
+outcome is recorded in [runs/release_4.1.rst](runs/release_4.1.rst) and here
+once it has run.
+
+Release 4.0: run release-4.0-clean, `make release` in a clean clone of
+9afd974, passed both whole sign-offs, the own checks, every release check and
+the model check, and then exited 2 at the DRC stand-in on the pair of window
+6,3; the grade's release bars were run by hand after it
+([runs/release_4.0.rst](runs/release_4.0.rst)).
 
 Open and caveats:
 
-- Drop: four placements that release 3.1 allowed, MY and R180 with the bump
-  array on the block's corner, are at 2.92 to 2.95% at u_inbuf0, over the
-  2.7% bar, and are not allowed on 4.0; the nearest bump column then lies 8 to
-  25 um east of that macro at the west end of the row
-  ([doc/integration.rst](doc/integration.rst), Bump alignment). MX at the
-  corner and R180 moved 25 um east, which 3.1 did not allow, are allowed.
-  Above the rails the grid carries current sideways on M8 alone; moving the
-  row east or adding horizontal straps over u_inbuf0 is work for the next
-  base layers.
-- DRC: `make release` stops at the DRC stand-in, which refused two markers of
-  M4.S.3 and M4.S.4 (tip to tip spacing of M4 ends on adjacent tracks) at
-  (63.577, 34.770) um in window 6,3, in channel 2, because the shapes at them
-  include a routed wire. Sign-off's draw at seed 2 judged that window clean,
-  since sign-off counts those rules among the ones that stock blocks break;
-  the router's rule check (`make route-drc`) finds no violation there. The
-  marker was not traced to its pair of shapes, and the layout was not
-  changed for it. 38 of the 160 windows were drawn by no sign-off draw and
-  rest on the stand-in ([runs/drc_4.0.rst](runs/drc_4.0.rst)). The deck
-  marks no narrow M2 or M3 wire too close along another, in the stand-in or
-  in sign-off's draws; the router's own rule check over the final DEF stands
-  in for it (`make route-drc`).
+- Drop: release 4.1 adds supply metal on M8 and M9 so that all 32
+  placements, 3.1's 28 and the four that 4.0 added, are required within the
+  2.7% bar. The worst of them, MY with VSS at (25, 25), was 2.692% in the
+  working checkout, 0.008 points under the bar; the room is small, and more
+  SRAM current than the estimate would take it over. For the next base layers
+  the macro row's west end moves east of the die edge, or u_inbuf0 gets
+  stacks at the centres of its M4 stripes.
+- DRC: the stand-in judges every marker by the shapes on both sides of it
+  over all 160 windows. The 84 M4 tip-to-tip pairs that it found on 4.0, each
+  a signal net's via pad or patch beside a rail stack's M4 pad, are routed
+  again in 4.1. The 3,700 short parallel runs of routed M4 and M5 (M4.S.5,
+  M5.S.5) are not fixed: they are allowed where both sides are routed or grid
+  shapes at least the technology LEF's 24 nm apart, which the router keeps,
+  and the next base layers need the rule given to the router. The markers on
+  the added supply metal are allowed as grid shapes under the entries whose
+  evidence was measured on the 4.0 grid; that evidence was not measured
+  again on the 4.1 grid. The deck marks no narrow M2 or M3 wire too close
+  along another; the router's own rule check over the final DEF stands in
+  (`make route-drc`).
 - The worst setup path, +39.2 ps at SS (run release-4.0-main), is met by
   sizing. It still starts at the input's active bank, whose start flop
   drives 6 pins, and now ends in the WHT lane's first stage, about 60 um east
