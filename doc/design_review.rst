@@ -755,12 +755,15 @@ reads open. Bench runs are named by their ``+test=`` argument
        6,3, so an M4 tip to tip short could reach the chip's GDS and the
        release cannot be repeated by its own command.
      - major
-     - Open in release 4.1. The pair is the end of the router's patch on
-       net3480's M4 pad at its V3 and V4 stack, 23 nm from the M4 pad of a
-       grid stack, and the stepping routes net3480 again beside a keep-out
-       box (``flow/eco/release_4_1_reroute.txt``). make release must exit 0
-       in a clean clone of the 4.1 commit.
-     - open (release 4.1); run release-4.0-clean
+     - Release 4.1 routes the pair's net again beside a keep-out box. The
+       pair is the end of the router's patch on net3480's M4 pad at its V3
+       and V4 stack, 23 nm from the M4 pad of a VDD rail stack; the stand-in
+       found 83 more of the same kind on 4.0, and the stepping routes all 82
+       nets again, each beside a box on M4 next to the grid pad
+       (``flow/eco/release_4_1_reroute.txt``, generated from the stand-in's
+       refused pairs). make release must exit 0 in a clean clone of the 4.1
+       release commit.
+     - run record Release 4.1; make release of the 4.1 release commit
    * - H45
      - Tip to tip and end-of-line markers were judged by shape in 12 drawn
        windows only, the shape across a one-sided marker was not judged,
@@ -769,24 +772,33 @@ reads open. Bench runs are named by their ``+test=`` argument
        the 3.x grid, so a routed pair like that of 6,3 in a drawn window
        ships unseen.
      - major
-     - Open in release 4.1. After the release commit the drawn and fault
-       window lists were moved to the 16 by 10 grid. The judgement of every
-       tip to tip and end-of-line rule over all 160 windows, both sides of
-       a one-sided marker, evidence for each entry allowed anywhere, plants
-       on the release GDS and a check of the lists against the grid are not
-       in yet.
-     - open (release 4.1)
+     - The stand-in runs all 160 windows and judges every marker by the
+       shapes on both sides of the gap, the far side found by the deck's own
+       line run again on the window, each shape named from the DEF; a routed
+       wire, patch or via pad of a signal net is refused, except M4.S.5 and
+       M5.S.5 at the LEF's own spacing between routed shapes (place
+       lef_spacing, evidence from the technology LEF), which stay open for
+       the next base layers. V5.M6.AUX.2 is allowed only at a placed via's
+       own pad. Every window list is checked against the grid, and a third
+       plant, a routed M4 tip-to-tip pair in a drawn window, takes its GDS
+       from DRC_STANDIN_GDS.
+     - make drc-standin, drc-window-lists (fails on 17,5) and
+       drc-standin-fault (three plants caught); run records DRC stand-in for
+       release 4.1 and Release 4.1
    * - H46
      - MY and R180 with the bump array on the block's corner, which 3.1
        allowed, are at 2.92 to 2.95% at u_inbuf0 and are excluded, and the
        excluded list follows what was measured, so a chip floorplan built on
        3.1's list overruns the drop budget.
      - major
-     - Open in release 4.1, whose sign-off configurations allow supply metal
-       on M8 and V8 over the west end of the macro row. A list of required
-       placements that ir-phases fails on, and the Integration notes'
-       Orientation section corrected, are not in yet.
-     - open (release 4.1); run release-4.0-clean (ir-phases)
+     - ir-phases holds a required list of all 32 placements (3.1's 28 and
+       the four that 4.0 added) and fails when one is over the bar at the
+       grade (it failed on 4.0's figures). Release 4.1 adds supply metal on
+       M8, M9 and V8 (``flow/eco_supply.tcl``), which brought MY and R180 on
+       the array's corner to 2.663 and 2.692% in the working checkout, and
+       the Orientation section says what a mirrored copy needs.
+     - make ir-phases in make release; run records Supply at the west end of
+       the macro row and Release 4.1
    * - H47
      - At the release commit the Floorplan chapter gave the die of layout
        4.0-h (159.840 x 99.900 um, 15,968 um2) and the Clock tree chapter
