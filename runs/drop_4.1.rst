@@ -93,67 +93,77 @@ of ``make ir-phases`` on the grade.
    gaps of a net take the pairs of M8 straps in turn (3,954 pieces). The deck
    found only the grid's own M9.S.8, but the current now zigzags between
    gaps on M8, and ``my`` stayed over the bar.
-3. Run drop-4.1-a3, the chosen metal: the pieces of attempt 2, and the die's
-   margins, which the grid leaves empty. The outer VSS straps widen to
-   1.92 um, a VDD strap of 0.49 um runs 120 nm beside each at the die edge,
-   and every M8 strap runs on to the die edges, with cut arrays where they
-   cross new M9 of their own net.
+3. Run drop-4.1-a3: the pieces of attempt 2, and the die's margins, which
+   the grid leaves empty. The outer VSS straps widened to 1.92 um, a VDD
+   strap of 0.49 um ran 120 nm beside each at the die edge, and every M8
+   strap runs on to the die edges, with cut arrays where they cross new M9
+   of their own net. The router's rule check over the final DEF refused it
+   with four M9 spacing violations, because the tech LEF asks 1 um beside M9
+   of 1 um and wider over a run of 1.8 um, both from the margin strap and
+   from the first VDD strap 0.5 um away.
+4. Run drop-4.1-a3b, the chosen metal: attempt 3 with margins that keep that
+   spacing. Each outer VSS strap widens to 0.99 um, and a second VSS strap
+   0.99 um wide runs 0.5 um beyond it at the die edge. VDD gets no margin
+   strap.
 
 Drop in % of the supply at 1,200 MHz, VDD / VSS, worst net in bold:
 
-===========  ===================  ===================  ===================  ===================
-placement    4.0                  attempt 1            attempt 2            attempt 3
-===========  ===================  ===================  ===================  ===================
-my           2.141 / **2.945**    1.899 / **2.511**    2.016 / **2.728**    2.016 / **2.630**
-my_vss       **2.918** / 2.169    **2.471** / 1.951    **2.692** / 2.059    **2.664** / 2.058
-r180         **2.918** / 2.169    **2.471** / 1.951    not run              **2.664** / 2.058
-r180_vss     2.141 / **2.945**    1.899 / **2.511**    not run              2.016 / **2.630**
-r0           2.223 / **2.535**    1.971 / **2.166**    not run              2.094 / **2.266**
-r0_vss       **2.581** / 2.246    **2.178** / 2.011    not run              **2.348** / 2.125
-mx           **2.581** / 2.246    **2.178** / 2.011    not run              **2.348** / 2.125
-===========  ===================  ===================  ===================  ===================
+===========  =================  =================  =================  =================  =================
+placement    4.0                attempt 1          attempt 2          attempt 3          chosen (3b)
+===========  =================  =================  =================  =================  =================
+my           2.141 / **2.945**  1.899 / **2.511**  2.016 / **2.728**  2.016 / **2.630**  2.016 / **2.663**
+my_vss       **2.918** / 2.169  **2.471** / 1.951  **2.692** / 2.059  **2.664** / 2.058  **2.692** / 2.058
+r180         **2.918** / 2.169  **2.471** / 1.951  not run            **2.664** / 2.058  not run
+r180_vss     2.141 / **2.945**  1.899 / **2.511**  not run            2.016 / **2.630**  not run
+r0           2.223 / **2.535**  1.971 / **2.166**  not run            2.094 / **2.266**  2.095 / **2.286**
+r0_vss       **2.581** / 2.246  **2.178** / 2.011  not run            **2.348** / 2.125  **2.378** / 2.125
+mx           **2.581** / 2.246  **2.178** / 2.011  not run            **2.348** / 2.125  **2.378** / 2.125
+===========  =================  =================  =================  =================  =================
 
 ``r180`` and ``r180_vss`` give the figures of ``my_vss`` and ``my`` on every
 layout, because a flip north to south on the 100 um die swaps the phase of
 the array.
 
-Run drop-4.1-a3 went on to all 32 placements of the grade. Every one is within
-the bar, and none is higher than on 4.0 on either net. The worst is 2.664% on
-VDD at ``my_vss`` and ``r180``, 0.036 points under it, and the worst of the 28
-that release 4.0 allowed fell from 2.581% to 2.348% (``r0_vss`` and ``mx``).
-``make ir-table`` could not judge these runs, because the test layout lay
-outside the checkout and sign-off lists only the project's own files among
-the inputs of a run, so the table found no run that read the layout. The
-figures above were read from the runs' reports, each with the feed points of
-its feed file.
+Run drop-4.1-a3 went on to all 32 placements of the grade. Every one was
+within the bar, and none higher than on 4.0 on either net, the worst 2.664%.
+On the chosen layout only the five placements of the last column were run.
+Its worst, 2.692% on VDD at ``my_vss``, is 0.008 points under the bar, and
+equals attempt 2's, since VDD gained nothing at the margins. ``make
+ir-table`` could not judge these runs, because the test layouts lay outside
+the checkout and sign-off lists only the project's own files among the
+inputs of a run, so the table found no run that read the layout. The figures
+above were read from the runs' reports, each with the feed points of its
+feed file.
 
 The chosen metal
 ----------------
 
-``flow/eco_supply.tcl`` is sourced in a layout session on the routed
-database. It stops if a signal wire or via reaches M8 or M9, if the straps
+``flow/eco_supply.tcl`` of commit 0a7194f is sourced in a layout session on
+the routed database. It stops if a signal wire or via reaches M8 or M9, if the straps
 or the M8 pitch are not the grid's, if any M9, or a V8 cut within 57 nm, lies
 in a gap or a margin, or if it has run on the database before. The pieces
 and the margin shapes carry no DEF shape type, so ``scripts/bump_sources.py``
 still takes the feed points from the straps alone (the feed files of all
-32 placements of attempt 3 equal those of 4.0). On the 4.0 database it prints:
+32 placements of attempt 3 and the five of the chosen layout equal those of
+4.0). On the 4.0 database it prints:
 
 .. code-block:: text
 
    supply: M9 VDD 1977 pieces of 0.420 x 1.794 um, 1430.32 um2, 0 places without room for both arrays
-   supply: M9 VDD 2 straps in the margins, 95.82 um2
+   supply: M9 VDD 0 straps in the margins, 0.00 um2
    supply: M8 VDD 120 straps carried to the die edges, 103.68 um2
-   supply: V8 VDD 8212 arrays, 73222 cuts, 117.155 um2 (1x2 3954, 2x2 41, 2x3 93, 2x4 234, 4x4 3770, 4x5 120)
+   supply: V8 VDD 8092 arrays, 70822 cuts, 113.315 um2 (1x2 3954, 2x2 41, 2x3 93, 2x4 234, 4x4 3770)
    supply: M9 VSS 1977 pieces of 0.420 x 1.794 um, 1430.32 um2, 0 places without room for both arrays
-   supply: M9 VSS 2 straps in the margins, 246.41 um2
+   supply: M9 VSS 4 straps in the margins, 258.14 um2
    supply: M8 VSS 120 straps carried to the die edges, 103.68 um2
-   supply: V8 VSS 8197 arrays, 78032 cuts, 124.851 um2 (1x2 3954, 2x2 36, 2x3 98, 2x4 204, 4x15 120, 4x4 3785)
+   supply: V8 VSS 8317 arrays, 78032 cuts, 124.851 um2 (1x2 3954, 2x2 36, 2x3 98, 2x4 204, 4x10 120, 4x4 3785, 4x5 120)
    supply: nothing added on M7 or below
 
-``scripts/gds_layers.py`` against the 4.0 GDS finds every base layer and M1
-to M7 equal, 207.16 um2 more M8, 3,202.87 um2 more M9 and 16,409 V8 arrays
-added. It still fails, because the arrays are seven new via cells, which its
-check of a stepping does not accept.
+The router's rule check (``flow/route_drc.tcl``) over the chosen layout's
+final DEF passes with 0 violations. On attempt 3, ``scripts/gds_layers.py``
+against the 4.0 GDS found every base layer and M1 to M7 equal, M8, M9 and V8
+alone changed, and failed on the new via cells of the arrays, which it did
+not then accept.
 
 DRC
 ---
@@ -163,22 +173,24 @@ of commit a4956c2) ran the flow's deck on all 160 windows of the GDS of
 attempt 3, and an earlier copy of it on those of attempt 1. On
 attempt 3 no marker of M8, V8 or M9 lies in a window but those of the grid's
 own rules (M8.S.3, M8.S.6, M8.S.7, M8.S.8, M8.W.2 and M9.S.8), and none is
-refused. Markers of other M9 rules and of V8.W.1 occur only where a window's
+refused. The chosen layout differs from it only at the margins, and its 20
+windows at the west and east edges (columns 0 and 15) gave the same. Markers of other M9 rules and of V8.W.1 occur only where a window's
 clip cuts a piece, in the 2 um halo, as the grid's M8 does. The stand-in
 still fails on 3,906 markers of M4.S.3, M4.S.4, M4.S.5 and M5.S.5 at routed
-wires, the same count on attempt 1. Those layers are equal to 4.0's, so the
+wires, the same count on attempt 1 (138 of them in the 20 edge windows). Those layers are equal to 4.0's, so the
 markers are the base's.
 
 Limits
 ------
 
-The margin left is small, 0.036 points on VDD. Three things hold it there.
+The margin left is very small, 0.008 points on VDD. Three things hold it there.
 The deck's spacing rules by edge length keep the pieces of a gap 1.45 um
 apart, so each gap joins only every other pair of M8 straps. The M9 straps
 are pins of the abstract and set the bump landings, so the pieces cannot
 widen them. And u_inbuf0 stands at the west end of the row, where the 159.84
 um die puts the nearest bump column of a mirrored copy 8 to 25 um east of it,
-with only 1.87 um of margin beyond the outer strap. For the next base layers
+with only 1.87 um of margin beyond the outer strap, where the tech LEF's
+1 um spacing beside wide M9 leaves no room for a VDD strap. For the next base layers
 the row or the die should be placed so that a bump column lies over
 u_inbuf0 in MY and R180 as it does in R0, the M8 and M9 grid should run to
 the die edges from the start, and an M9 pattern with more metal than straps
@@ -187,9 +199,11 @@ of 0.66 um at 1.16 um should be drawn and checked with the deck.
 Not run
 -------
 
-- The bin (``signoff/txd.toml``) on any of the layouts.
-- Sign-off's drc, grid and routing checks, the router's rule check over the
-  final DEF, and the timing of the stepping. No signal lies on M8 or M9, so
+- The bin (``signoff/txd.toml``) on any of the layouts, and 27 of the 32
+  placements of the grade on the chosen layout.
+- The stand-in on the 140 inner windows of the chosen layout, whose M8, V8
+  and M9 equal attempt 3's there.
+- Sign-off's drc, grid and routing checks, and the timing of the stepping. No signal lies on M8 or M9, so
   the signal parasitics are expected to stay as they are.
 - New SRAM stacks at the centres of the M4 stripes, where the solver puts
   the SRAM's current, which would have to pass signal wires on M5 to M7.
