@@ -177,8 +177,8 @@ refused. The chosen layout differs from it only at the margins, and its 20
 windows at the west and east edges (columns 0 and 15) gave the same. Markers of other M9 rules and of V8.W.1 occur only where a window's
 clip cuts a piece, in the 2 um halo, as the grid's M8 does. The stand-in
 still fails on 3,906 markers of M4.S.3, M4.S.4, M4.S.5 and M5.S.5 at routed
-wires, the same count on attempt 1 (138 of them in the 20 edge windows). Those layers are equal to 4.0's, so the
-markers are the base's.
+wires, the same count on attempt 1 (138 of them in the 20 edge windows).
+Those layers are equal to 4.0's, so the markers are the base's.
 
 Limits
 ------
@@ -190,8 +190,8 @@ are pins of the abstract and set the bump landings, so the pieces cannot
 widen them. And u_inbuf0 stands at the west end of the row, where the 159.84
 um die puts the nearest bump column of a mirrored copy 8 to 25 um east of it,
 with only 1.87 um of margin beyond the outer strap, where the tech LEF's
-1 um spacing beside wide M9 leaves no room for a VDD strap. For the next base layers
-the row or the die should be placed so that a bump column lies over
+1 um spacing beside wide M9 leaves no room for a VDD strap. For the next
+base layers the row or the die should be placed so that a bump column lies over
 u_inbuf0 in MY and R180 as it does in R0, the M8 and M9 grid should run to
 the die edges from the start, and an M9 pattern with more metal than straps
 of 0.66 um at 1.16 um should be drawn and checked with the deck.
@@ -203,8 +203,9 @@ Not run
   placements of the grade on the chosen layout.
 - The stand-in on the 140 inner windows of the chosen layout, whose M8, V8
   and M9 equal attempt 3's there.
-- Sign-off's drc, grid and routing checks, and the timing of the stepping. No signal lies on M8 or M9, so
-  the signal parasitics are expected to stay as they are.
+- Sign-off's drc, grid and routing checks, and the timing of the stepping.
+  No signal lies on M8 or M9, so the signal parasitics are expected to stay
+  as they are.
 - New SRAM stacks at the centres of the M4 stripes, where the solver puts
   the SRAM's current, which would have to pass signal wires on M5 to M7.
 - The hand-off views of the stepping, which must carry the new M9 and the
