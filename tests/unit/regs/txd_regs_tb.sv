@@ -3,7 +3,7 @@ module txd_regs_tb;
   localparam int RANDOM_WRITES = 3000;
   localparam int RANDOM_READS = 3000;
   localparam int RESET_CYCLES = 8;
-  localparam logic [31:0] BLOCK_ID = 32'h5458_4440;
+  localparam logic [31:0] BLOCK_ID = 32'h5458_4441;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
