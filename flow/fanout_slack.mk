@@ -13,14 +13,17 @@ FANOUT_RUN = sta -no_splash -no_init -threads 1 -exit scripts/fanout_slack.tcl
 
 .PHONY: fanout-slack
 
-# nets routed again by the stepping, beside the pin moves of its patch
+# nets routed again by the stepping, beside the pin moves of its patch; clock nets of the tree
+# (clknet_*) reach clock pins, which the script does not follow, and are left to sign-off's clock
+# and timing checks of the whole layout
 FANOUT_REROUTE ?= $(ECO_REROUTE)
 
 # every net that the patch names, before or after the change, and every net routed again
 $(FANOUT_WORK)/nets.txt: $(FANOUT_PATCH) $(FANOUT_REROUTE)
 	@mkdir -p $(@D)
 	{ awk '!/^#/ && NF == 4 { print $$3; print $$4 }' $(FANOUT_PATCH); \
-	  $(if $(FANOUT_REROUTE),awk '!/^#/ && NF == 6 { print $$1 }' $(FANOUT_REROUTE);) } | grep -v '^-$$' | sort -u > $@.new
+	  $(if $(FANOUT_REROUTE),awk '{ sub(/#.*/, "") } NF == 6 && $$1 !~ /^clknet_/ { print $$1 }' $(FANOUT_REROUTE);) } \
+	  | grep -v '^-$$' | sort -u > $@.new
 	test -s $@.new
 	mv $@.new $@
 
