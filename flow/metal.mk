@@ -138,6 +138,7 @@ check-eco-plants: $(BASE_DIR)/checked $(BUILD)/synth/txd.v
 check-layout-plants: PLANT_FINAL = $(BUILD)/final
 check-layout-plants: PLANT_BASE = $(BASE_BUILD)/final
 check-layout-plants: PLANT_PATCH = $(ECO_PATCH)
+check-layout-plants: PLANT_REROUTE = $(ECO_REROUTE)
 check-layout-plants: PLANT_LAYERS = $(ECO_LAYERS)
 check-layout-plants: PLANT_PIN_LAYERS = $(ECO_PIN_LAYERS)
 check-layout-plants: PLANT_WORK = $(BUILD)/layout_plants

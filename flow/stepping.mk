@@ -95,7 +95,7 @@ trial-route-drc: $(STEP_BUILD)/final/route_drc.rpt
 define layout_plants
 	rm -rf $(PLANT_WORK)
 	mkdir -p $(PLANT_WORK)/jog/final $(PLANT_WORK)/close_pair/final
-	python3 tests/faults/stepping_wires.py jog --def $(PLANT_FINAL)/txd.def --patch $(PLANT_PATCH) \
+	python3 tests/faults/stepping_wires.py jog --def $(PLANT_FINAL)/txd.def --patch $(PLANT_PATCH) $(if $(PLANT_REROUTE),--reroute $(PLANT_REROUTE)) \
 	  --out $(PLANT_WORK)/jog/final/txd.def
 	$(PYTHON_EXE) scripts/gds_merge.py $(PLANT_WORK)/jog/final/txd.def $(PLANT_WORK)/jog/final/txd.gds txd \
 	  $(KIT_DIR)/KLayout/asap7.lyt $(GDS_LEFS) -- $(GDS_CELLS) > $(PLANT_WORK)/jog/merge.log 2>&1 \
@@ -104,7 +104,7 @@ define layout_plants
 	  --top txd --allowed $(PLANT_LAYERS) --pin-layers $(PLANT_PIN_LAYERS) --lef $(GDS_LEFS) \
 	  --report $(PLANT_WORK)/jog/layers.rpt,$(PLANT_WORK)/jog/layers.log,changed outside the cell pins)
 	@grep -m1 "outside every cell pin" $(PLANT_WORK)/jog/layers.log || { echo "$@: the via at the jog's end was not found"; exit 1; }
-	python3 tests/faults/stepping_wires.py close-pair --def $(PLANT_FINAL)/txd.def --patch $(PLANT_PATCH) \
+	python3 tests/faults/stepping_wires.py close-pair --def $(PLANT_FINAL)/txd.def --patch $(PLANT_PATCH) $(if $(PLANT_REROUTE),--reroute $(PLANT_REROUTE)) \
 	  --out $(PLANT_WORK)/close_pair/final/txd.def
 	$(call caught,DRC_DEF=$(PLANT_WORK)/close_pair/final/txd.def DRC_REPORT=$(PLANT_WORK)/close_pair/final/route_drc.rpt \
 	  THREADS=$(ROUTE_DRC_THREADS) $(PNR_RUN) flow/route_drc.tcl,$(PLANT_WORK)/close_pair/route_drc.log,^route_drc: Metal Spacing on M2)

@@ -117,12 +117,22 @@ def main():
     parser.add_argument("kind", choices=("jog", "close-pair"))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--patch", required=True)
+    parser.add_argument("--reroute", help="nets that the stepping routes again, one a line with its keep-out box")
     parser.add_argument("--out", required=True)
     parser.add_argument("--length", type=float, default=0.144, help="um of the M1 jog")
     parser.add_argument("--gap", type=float, default=0.010, help="um between the M2 wire and the planted one")
     args = parser.parse_args()
 
     nets = read_patch(args.patch)
+    if args.reroute:
+        try:
+            with open(args.reroute) as handle:
+                for line in handle:
+                    words = line.split("#")[0].split()
+                    if words and words[0] not in nets:
+                        nets.append(words[0])
+        except OSError as error:
+            fail(error)
     try:
         with open(args.def_file) as handle:
             lines = handle.readlines()
