@@ -204,6 +204,45 @@ row; column 0 west, row 0 south): 0,0 1,0 2,0 6,0 7,0 8,0 9,0 13,0 0,1 1,1 3,1
 4,1 7,1 8,1 12,1 0,2 1,2 4,2 7,2 8,2 11,2 13,2 0,3 1,3 3,3 4,3 8,3 9,3 11,3
 12,3 13,3 15,3 15,6 0,9 9,9 15,9. The stand-in judged them with the rest.
 
+The 4.1 layout
+--------------
+
+After this record's runs on 4.0, M4.S.5 and M5.S.5 returned to the list at a
+place of their own, ``lef_spacing``: a marker passes only where the deck's
+edge pair is found again on the clip, every shape on both sides is a routed
+or grid shape, and the gap is at least the technology LEF's 24 nm, the
+spacing that the router keeps at any parallel run length. A gap under 24 nm
+is refused. This is a decision on the list, not a fix: the 3,700 short runs
+stay in the layout, and the next base layers need the rule given to the
+router (README, open items).
+
+The stepping 4.1 routes the signal nets of the 84 tip-to-tip pairs again
+beside keep-out boxes (run record Release 4.1). Runs on 4.1 layouts:
+
+======================  =====================================  ==========================================
+run                     layout                                 verdict
+======================  =====================================  ==========================================
+drc-standin-160-4.1a    the 84 nets routed again, supply of    pass, 261,604 markers in 160 windows, none
+                        the third attempt (1.99 um margin      refused: M4.S.3 739 on macros and grid,
+                        strap)                                 M4.S.4 0, M4.S.5 2,812 and M5.S.5 892 at
+                                                               lef_spacing
+drc-standin-edge-4.1    release layout, the 20 windows of      pass, 26,735 markers, none refused
+                        columns 0 and 15, where the margin
+                        straps changed
+drc-standin-fault-4.1   release GDS and DEF                    the three plants caught in 1,0, 9,0, 15,3
+                                                               and 9,6, and no other marker refused
+drc41-seed1 to 4        release GDS, sign-off's drc at seeds   PASS each, 36 windows a draw
+                        1 to 4 (working checkout)
+======================  =====================================  ==========================================
+
+The supply metal of 4.1 raises the grid's own markers (M8.S.3 from 38,012 to
+51,592, M8.S.6 from 26,499 to 36,411, M8.W.2 from 19,419 to 26,078, M9.S.8
+from 1,036 to 1,360 in run drc-standin-160-4.1a against drc-standin-160-4.0).
+They are allowed as grid shapes under entries whose evidence was measured on
+the 4.0 grid; the geometry of the new pieces, margin straps and V8 arrays was
+not measured into that evidence. The stand-in over all 160 windows of the
+release GDS is a step of ``make release`` (run record Release 4.1).
+
 Not run and open
 ----------------
 
