@@ -74,16 +74,29 @@ layout gave setup +39.2 ps, hold +12.2 ps, 53.278 mW and a drop at R0 of
 
 ## Status
 
-Release 4.1 (this commit onwards): the stepping is built by `make` from
-release 4.0's routed database, which `make base` rebuilds from 9afd974 and
-holds to its checksums. In the working checkout the router's rule check over
-the final DEF passed (0 violations), the layer comparison passed (base layers
-equal, V7 unchanged), the DRC stand-in passed on all 160 windows, the
-stepping's equivalence proof and its three plants passed, and the grade's
-drop at MY and R180 on the array's corner was 2.663 and 2.692%, under the
-2.7% bar. `make release` in a clean clone is the release's verdict; its
-outcome is recorded in [runs/release_4.1.rst](runs/release_4.1.rst) and here
-once it has run.
+Release 4.1 is commit b758986. Run release-4.1-clean, `make release` in a
+clean clone of it with an empty build folder, rebuilt release 4.0 from
+9afd974 (checksums of the 4.0 record), built the stepping, and passed the
+router's rule check over the final DEF, the layer comparison (base layers and
+V7 equal), the stepping's equivalence proof, the rebuilt views (11 of 11, 12
+of 12), the whole sign-off of the grade (SIGNOFF PASS, 31 checks, [frozen],
+ten planted faults) and of the bin under the release bars (SIGNOFF PASS, 31
+checks, eleven planted faults), the own checks of both, every release check
+(all 32 placements required and within 2.7% at the grade, worst 2.692%;
+latch-up clean; clock pin margins; gate enables; SRAM pin hold) and the model
+check. It then stopped at the stepping's layout plants, which needed two
+routed nets of the patch (4.1 moves one pin), so `make release` exited 2.
+Commit 48d7324 fixed the plants; in the same clone the remaining steps of the
+release recipe, run by hand (run release-4.1-tail), passed: the plants, the
+fan-out timing, path kinds, release-version (die 159.840 x 100.000 um,
+insertion 204.1 ps), the DRC stand-in over all 160 windows (pass, no marker
+refused) and the grade's release bars (SIGNOFF PASS, 31 checks, eleven planted
+faults). A second clean clone of
+48d7324 runs `make release` from the start (run release-4.1-clean2), and
+was still running when this status was written (its grade sign-off had
+passed); its verdict is not recorded here. CI (`.ci/run` on a clean clone of 1ff23ed, empty HOME) passed
+in 18 min 28 s under the load of the release runs; CI of the release commit
+itself failed at the register file's unit test, which expected the ID of 4.0.
 
 Release 4.0: run release-4.0-clean, `make release` in a clean clone of
 9afd974, passed both whole sign-offs, the own checks, every release check and
