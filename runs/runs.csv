@@ -111,3 +111,10 @@ release-4.0-main,c73fe50,working checkout on the release layout 4.0-l: grade and
 release-4.0-clean,9afd974,make release in a clean clone of 9afd974 (2 h 27 min): grade SIGNOFF PASS; bin SIGNOFF PASS under the release bars; own checks; release checks all pass (ir-phases 64 runs; latch-up clean); model check PASS; stand-in FAIL (2 markers of M4.S.3/M4.S.4 at a routed wire in window 6;3); grade release bars run after it in the same clone SIGNOFF PASS,39.2,0.0,12.2,0,0,5857,39723,release_4.0.rst
 trial-4.0-l-checks,9afd974,make trial-checks on the release layout 4.0-l (five pin moves; M2 +0.270/-1.080 um; M3 +0.036 um on bit 3; M1 only inside pins; route-drc 0 violations; both plants caught; clock pin margin 39.6/65.8 ps),,,,,0,5857,39723,trial_stepping_4.0.rst
 trial-4.0-l,9afd974,sign-off of the trial on the release layout with [frozen] and --record (the command line of make trial by hand after trial-checks; SIGNOFF PASS; 30 checks; seven planted faults),39.2,0.0,12.2,0,0,5857,39723,trial_stepping_4.0.rst
+drc-standin-160-4.0,c8657fc,DRC stand-in on all 160 windows of the 4.0 GDS with the judgement by shape (FAIL; 261922 markers; 3906 refused: 84 M4 tip-to-tip pairs at rail stack pads and 3700 short M4 and M5 runs),,,,,3906,5857,39723,drc_4.1.rst
+drc-standin-160-4.1a,a4956c2,DRC stand-in on all 160 windows of the 4.1 stepping with M4.S.5 and M5.S.5 at lef_spacing (pass; 261604 markers; none refused),,,,,0,5857,39723,drc_4.1.rst
+drop-4.1-a3b,0a7194f,supply metal of 4.1 with the corrected margin straps (MY and R180 on the array's corner 2.663 and 2.692%; router's rule check clean),,,,,0,5857,39723,drop_4.1.rst
+release-4.1-main,b758986,working checkout on the 4.1 stepping: grade whole sign-off SIGNOFF PASS; release-version pass,39.2,0.0,12.2,0,0,5857,39723,release_4.1.rst
+release-4.1-clean,b758986,make release in a clean clone of b758986: both whole sign-offs SIGNOFF PASS (31 checks); own checks; release checks all pass (ir-phases 64 runs; 32 required within 2.7%); model check PASS; FAIL at check-layout-plants (exit 2),39.2,0.0,12.2,0,0,5857,39723,release_4.1.rst
+release-4.1-tail,48d7324,the release recipe's remaining steps by hand in the clone of release-4.1-clean (layout plants caught; release-version pass; stand-in 160 windows pass; grade release bars SIGNOFF PASS),39.2,0.0,12.2,0,0,5857,39723,release_4.1.rst
+release-4.1-clean2,48d7324,make release in a clean clone of 48d7324 (grade sign-off passed; stopped with its session during ir-phases; no verdict),,,,,,5857,39723,release_4.1.rst

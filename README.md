@@ -30,73 +30,75 @@ SRAM macros along the south edge, the cells shaded by unit, the DCT_DCT lane
 in the band above the macro row, the other lanes with their rate tables, the
 selector and the register file along the north edge, the output unit between
 the level macros and the east pins, and the pins by interface on the west,
-east and north edges. The routed view is
-[doc/layout_routed.png](doc/layout_routed.png).
+east and north edges. Release 4.1 places every cell as 4.0 does. The routed
+view of the 4.1 layout (working checkout, run release-4.1-main, signal
+layers) is [doc/layout_routed.png](doc/layout_routed.png).
 
 ## Targets and results
 
-The table gives release 4.0 (run release-4.0-main, commit 9afd974), the base
-of release 4.1, with release 3.1 beside it. Release 4.1 changes metal alone;
-its whole sign-offs, drop at every placement and DRC are those of `make
-release` in a clean clone of the release commit, recorded with the table of
-4.0 against 4.1 in [runs/release_4.1.rst](runs/release_4.1.rst). In the
-working checkout (run release-4.1-main) the grade's sign-off of the 4.1
-layout gave setup +39.2 ps, hold +12.2 ps, 53.278 mW and a drop at R0 of
-2.29%, the same timing and power as 4.0 to 0.01 ps and 0.001 mW.
+The table gives release 4.1 at both clocks, from `make release` in a clean
+clone of release commit b758986 (run release-4.1-clean) unless named
+otherwise, with release 4.0 (run release-4.0-clean, commit 9afd974), its
+base, beside it. Release 4.1 changes metal alone, so the cells, their
+threshold mix and the clock tree are those of 4.0. The full table of 4.0
+against 4.1, with the drop at all 32 placements and slack by kind of path,
+is in [runs/release_4.1.rst](runs/release_4.1.rst).
 
-| target | limit | 4.0 at 1,200 MHz | 4.0 at 1,000 MHz | 3.1 at 1,200 MHz | status |
+| target | limit | 4.1 at 1,200 MHz | 4.1 at 1,000 MHz | 4.0 at 1,200 MHz | status |
 |---|---|---|---|---|---|
-| die area, outline | at most 16,000 um2, 1.6:1 | 159.84 x 100.0 um, 15,984 um2 (1.598:1) | same | 174.906 x 109.350 um, 19,126 um2 | met |
-| power at sign-off's corner TT, workload run | at most 3.1's: 53.339 / 44.624 mW | 53.278 mW | 44.574 mW | 53.339 mW | met |
-| clock clk, SS 0.63 V 100 C, 5% OCV, 30 ps | setup slack >= 0 | +39.2 ps at 833 ps | +206.2 ps at 1,000 ps | +38.7 ps | met |
-| hold at SS and FF, 8 ps | hold slack >= 0 | +12.2 ps at FF, +30.5 ps at SS | same | +10.5 ps, +27.8 ps | met |
-| scan shift mode, 100 MHz | setup and hold >= 0 | +744.6 ps setup, +12.2 ps hold | same | +733.0 ps, +10.5 ps | met |
-| ID register | version byte tells the releases apart | 0x54584440 | same | 0x54584431 | met |
+| die area, outline | at most 16,000 um2, 1.6:1 | 159.84 x 100.0 um, 15,984 um2 (1.598:1) | same | same | met |
+| power at sign-off's corner TT, workload run | at most 3.1's: 53.339 / 44.624 mW | 53.278 mW | 44.574 mW | 53.278 mW | met |
+| clock clk, SS 0.63 V 100 C, 5% OCV, 30 ps | setup slack >= 0 | +39.2 ps at 833 ps | +206.2 ps at 1,000 ps | +39.2 ps | met |
+| hold at SS and FF, 8 ps | hold slack >= 0 | +12.2 ps at FF, +30.5 ps at SS | same | same | met |
+| scan shift mode, 100 MHz | setup and hold >= 0 | +743.2 ps setup, +12.2 ps hold | same | +744.6 ps, +12.2 ps | met |
+| ID register | version byte tells the releases apart | 0x54584441 | same | 0x54584440 | met |
 | block interval (workload run) | <= 8 cycles | 8.0 cycles | 8.0 | 8.0 | met |
 | latency, last beat to last reconstruction beat | <= 46 cycles | 41 cycles, worst of all runs | 41 | 41 | met |
-| Vt mix after leakage recovery | SLVT <= 25%, RVT >= 35% | SLVT 7.0%, RVT 83.4%, LVT 9.6% | same | SLVT 6.6%, RVT 84.1% | met |
-| idle power, standard cells at TT | <= 15% of sustained | 0.837 mW against 19.348 mW, 4.3% | 0.703 against 16.128 mW, 4.4% | 4.2% | met |
-| idle power, whole block with SRAMs at TT | <= 15% of sustained | 1.740 mW against 36.083 mW, 4.8% | 1.606 against 30.228 mW, 5.3% | 4.7% | met |
-| static IR drop per rail at R0 | <= 3%, 3.6 mW per SRAM (3 mW at 1,000 MHz) | VDD 2.22%, VSS 2.53% | VDD 1.86%, VSS 2.12% | 2.27%, 2.54% | met |
-| static IR drop at every allowed placement | <= 2.7% (bar), 3% limit of record | 28 of 32 placements allowed, worst allowed 2.581% on VDD (R0 with VSS at (25, 25), and MX); MY and R180 with the array on the corner 2.92 to 2.95%, excluded | all 32 within 2.7%, worst 2.465% | 28 allowed, worst 2.601% | met for the 28 allowed; open: MY and R180 at the array's origin, which 3.1 allowed, are at 2.92 to 2.95% |
-| clock insertion at SS (sign-off's mean arrival) | planned down from 214 ps | clk 204.1 ps, axi_clk 205.0 ps | same | 214.2 / 216.7 ps | met |
-| clock pin margin (largest passing skew) | at least 10 ps | FF: axi_clk late 39.6 ps, clk late 65.8 ps; SS: 87.9 / 98.0 ps inside, 80.4 ps with the ports | FF 39.6 / 65.8 ps; SS 89.2 / 151.3 ps, with the ports the same | FF 40.2 / 58.0 ps | met |
-| clock gate enables at SS | setup slack >= 0 | worst +47.9 ps (u_lvl_wht's SRAM gate) | more | +44.6 ps | met |
-| SRAM pin hold at FF | >= 0, an estimate | +26.2 ps (u_inbuf1) | same | +25.1 ps | met |
-| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; rails on M1 and M2, straps on M8 and M9 | same | same | met |
-| DRC (flow's KLayout deck) | no rule beyond a stock block's | 0 judged markers in sign-off's draw of each run and in 10 further draws (seeds 1 to 10): 122 of 160 windows drawn on the release GDS; latch-up over the whole GDS clean; the stand-in refused 2 markers (below) | same layout | 153 of 198 windows drawn | open: `make release` stops at the stand-in on 2 markers of M4.S.3 and M4.S.4 at a routed wire in window 6,3; 38 windows never drawn by sign-off rest on the stand-in; the deck marks no narrow M2 or M3 wire too close along another, and the router's rule check over the final DEF stands in (`make route-drc`, 0 violations) |
-| LVS, equivalence, RTL match | pass | pass | pass | pass | met |
+| Vt mix after leakage recovery | SLVT <= 25%, RVT >= 35% | SLVT 7.0%, RVT 83.4%, LVT 9.6% (cells of 4.0) | same | same | met |
+| idle power, standard cells at TT | <= 15% of sustained | 0.837 mW against 19.349 mW, 4.3% | 0.703 against 16.128 mW, 4.4% | 4.3% | met |
+| idle power, whole block with SRAMs at TT | <= 15% of sustained | 1.740 mW against 36.084 mW, 4.8% | 1.606 against 30.229 mW, 5.3% | 4.8% | met |
+| static IR drop per rail at R0 | <= 3%, 3.6 mW per SRAM (3 mW at 1,000 MHz) | VDD 2.10%, VSS 2.29% | VDD 1.75%, VSS 1.91% | 2.22%, 2.54% | met |
+| static IR drop at every required placement | <= 2.7% (bar), 3% limit of record | all 32 required and within the bar, worst 2.692% on VDD (MY with VSS at (25, 25), and R180) | all 32, worst 2.253% | 28 allowed, worst 2.581%; MY and R180 with the array on the corner 2.92 to 2.95%, excluded | met; the worst placement is 0.008 points under the bar (open items) |
+| clock insertion at SS (sign-off's mean arrival) | planned down from 214 ps | clk 204.1 ps, axi_clk 205.0 ps | same | same | met |
+| clock pin margin (largest passing skew) | at least 10 ps | FF: axi_clk late 39.6 ps, clk late 65.8 ps; SS: 87.9 / 98.0 ps inside, 80.4 ps with the ports | FF 39.6 / 65.8 ps | same | met |
+| clock gate enables at SS | setup slack >= 0 | worst +47.9 ps (u_lvl_wht's SRAM gate) | more | +47.9 ps | met |
+| SRAM pin hold at FF | >= 0, an estimate | +26.2 ps (u_inbuf1) | same | +26.2 ps | met |
+| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; rails on M1 and M2, straps on M8 and M9 with 4.1's M9 pieces and V8 arrays | same | same, without the added supply metal | met |
+| DRC (flow's KLayout deck) | no rule beyond a stock block's | 0 judged markers in sign-off's draw of each configuration and at seeds 1 to 4; the stand-in over all 160 windows refuses no marker (run release-4.1-tail); latch-up over the whole GDS clean | same layout | the stand-in refused 2 markers at a routed wire in window 6,3 | met, with open items: short M4 and M5 runs allowed at the technology LEF's spacing, grid evidence measured on the 4.0 grid, no check of narrow M2 or M3 wires along another (the router's rule check over the final DEF, `make route-drc`, 0 violations, stands in) |
+| LVS, equivalence, RTL match | pass | pass; the stepping's equivalence with 4.0's netlist and the patch proved | pass | pass | met |
 | coverage (lines, branches) | >= 90% | 100%, 100% | same | same | met |
-| mutants (all, control) | >= 85%, >= 70% | 96.7% (29 of 30), 95% (19 of 20) | same | 93.3%, 95% | met |
-| hand-off views | rebuilt equal to the committed ones; models within bounds of flat timing | 11 of 11 equal to the clean run's; model check worst -4.24 ps (ec_ready hold, within -5 ps) | 12 of 12 equal | 11 of 11, -0.71 ps | met |
-| size | plan about 43,500 logic and 50,000 placed cells, ceiling 100,000 | 33,980 in the synthesized netlist (sign-off's count, SRAMs aside), 39,723 placed | same | 34,296, 39,379 | below plan |
+| mutants (all, control) | >= 85%, >= 70% | 93.3% (28 of 30), 95% (19 of 20) | same | 96.7%, 95% | met |
+| hand-off views | rebuilt equal to the committed ones; models within bounds of flat timing | 11 of 11 equal; model check worst -4.23 ps (ec_ready hold, within -5 ps) | 12 of 12 equal | 11 of 11, -4.24 ps | met |
+| size | plan about 43,500 logic and 50,000 placed cells, ceiling 100,000 | 33,980 in the synthesized netlist (sign-off's count, SRAMs aside), 39,723 placed | same | same | below plan |
 
 
 ## Status
 
-Release 4.1 is commit b758986. Run release-4.1-clean, `make release` in a
-clean clone of it with an empty build folder, rebuilt release 4.0 from
-9afd974 (checksums of the 4.0 record), built the stepping, and passed the
-router's rule check over the final DEF, the layer comparison (base layers and
-V7 equal), the stepping's equivalence proof, the rebuilt views (11 of 11, 12
-of 12), the whole sign-off of the grade (SIGNOFF PASS, 31 checks, [frozen],
-ten planted faults) and of the bin under the release bars (SIGNOFF PASS, 31
-checks, eleven planted faults), the own checks of both, every release check
-(all 32 placements required and within 2.7% at the grade, worst 2.692%;
-latch-up clean; clock pin margins; gate enables; SRAM pin hold) and the model
-check. It then stopped at the stepping's layout plants, which needed two
-routed nets of the patch (4.1 moves one pin), so `make release` exited 2.
-Commit 48d7324 fixed the plants; in the same clone the remaining steps of the
-release recipe, run by hand (run release-4.1-tail), passed: the plants, the
-fan-out timing, path kinds, release-version (die 159.840 x 100.000 um,
-insertion 204.1 ps), the DRC stand-in over all 160 windows (pass, no marker
-refused) and the grade's release bars (SIGNOFF PASS, 31 checks, eleven planted
-faults). A second clean clone of
-48d7324 runs `make release` from the start (run release-4.1-clean2), and
-was still running when this status was written (its grade sign-off had
-passed); its verdict is not recorded here. CI (`.ci/run` on a clean clone of 1ff23ed, empty HOME) passed
-in 18 min 28 s under the load of the release runs; CI of the release commit
-itself failed at the register file's unit test, which expected the ID of 4.0.
+Release 4.1 is released from the commit that brought this paragraph. Its
+hash, and the verdict of `make release` in a clean clone of it with an empty
+build folder (run release-4.1-final), are recorded in
+[runs/release_4.1.rst](runs/release_4.1.rst). The layout it builds is that
+of the first release commit of 4.1, b758986: no commit since then changes
+the RTL, the stepping's patch, the supply metal or any flow step that makes
+the layout.
+
+The first release commit, b758986, did not finish `make release`. Its clean
+run (run release-4.1-clean) rebuilt release 4.0 from 9afd974 to the
+checksums of the 4.0 record, built the stepping and passed the router's rule
+check over the final DEF, the layer comparison (base layers and V7 equal),
+the stepping's equivalence proof, the rebuilt views (11 of 11, 12 of 12),
+both whole sign-offs (SIGNOFF PASS, 31 checks each, the bin under the release
+bars), the own checks, every release check and the model check, and then
+exited 2 at the stepping's layout plants, which needed two routed nets of
+the patch where 4.1 moves one pin. After the fix (48d7324) the remaining
+steps passed by hand in the same clone (run release-4.1-tail): the layout
+plants, release-version, the DRC stand-in over all 160 windows with no
+marker refused and the grade's release bars (SIGNOFF PASS). A clean
+`make release` of 48d7324 (run release-4.1-clean2) passed its grade
+sign-off and ended without a verdict, stopped with its session during the
+drop runs. The later commits fixed the fan-out timing's net list (f71e330)
+and the register file's unit test (1ff23ed), and added the design review's
+answers, the Checks chapter and the run records.
 
 Release 4.0: run release-4.0-clean, `make release` in a clean clone of
 9afd974, passed both whole sign-offs, the own checks, every release check and
@@ -108,8 +110,8 @@ Open and caveats:
 
 - Drop: release 4.1 adds supply metal on M8 and M9 so that all 32
   placements, 3.1's 28 and the four that 4.0 added, are required within the
-  2.7% bar. The worst of them, MY with VSS at (25, 25), was 2.692% in the
-  working checkout, 0.008 points under the bar; the room is small, and more
+  2.7% bar. The worst of them, MY with VSS at (25, 25), was 2.692% (runs
+  release-4.1-main and release-4.1-clean), 0.008 points under the bar; the room is small, and more
   SRAM current than the estimate would take it over. For the next base layers
   the macro row's west end moves east of the die edge, or u_inbuf0 gets
   stacks at the centres of its M4 stripes.
@@ -158,12 +160,11 @@ Open and caveats:
   retimed, u_gate_dct split by region, a target set for each level, and the
   input and WHT branches balanced
   ([runs/release_4.0.rst](runs/release_4.0.rst), 3.1 against 4.0).
-- At the release commit the Floorplan and Clock tree chapters give the
-  99.9 um die and the 196.5 ps of layout 4.0-h, and the README is release
-  3.1's. `make release-version` now holds both figures to the build, and has
-  not yet run inside `make release`
-  ([runs/release_4.0.rst](runs/release_4.0.rst), Documents at the release
-  commit).
+- At release 4.0's commit the Floorplan and Clock tree chapters gave the
+  99.9 um die and the 196.5 ps of layout 4.0-h, and the README was release
+  3.1's ([runs/release_4.0.rst](runs/release_4.0.rst), Documents at the
+  release commit). `make release-version` now holds both figures to the
+  build inside `make release`.
 - Leakage recovery swaps down to its setup floor, the routed worst slack;
   199 endpoints lie within 10 ps of the worst at SS.
 - Every SRAM figure rests on the kit's abstract, typical-only SRAM views:
