@@ -789,8 +789,9 @@ M4.S.3                                   macros, grid  the same pins tip to tip 
 M4.S.5, M5.S.5                           lef_spacing,  short runs of routed M4 and M5 on adjacent
                                          24 nm         tracks at the tech LEF's spacing
 V2.M3.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2,   grid          the grid's via stacks, M8 straps, their
-V7.M8.AUX.2, M8.S.3, M8.S.6, M8.S.7,                   widened segments and fill shapes, and
-M8.S.8, M8.W.2, M9.S.8                                 the M9 straps 500 nm apart
+V7.M8.AUX.2, M8.S.3, M8.S.6, M8.S.7,                   widened segments and fill shapes, the M9
+M8.S.8, M8.W.2, M9.S.8                                 straps 500 nm apart, and the M9 pieces
+                                                       and margin straps of release 4.1
 V5.M6.AUX.2                              vias, grid    every V5 in its via's own M6 pad, since
                                                        the deck's line compares the cut across
                                                        the horizontal M6
@@ -805,6 +806,14 @@ and M5 a spacing of 24 nm at any parallel run length, and the router keeps
 it, while the deck marks edges under 25 nm apart that run side by side for
 44 nm or less. Such short runs are not fixed in the layout. They stay open for
 the next base layers, which need the rule given to the router.
+
+The counts in the grid entries' evidence are those of ``make
+drc-grid-alone``, which runs the deck flat over the whole die on a layout of
+the grid's own shapes from M2 to M9 (the DEF's special wires and the vias
+that the special nets place) and writes its markers by rule. It leaves out
+M1 and V1, since the deck's V1 lines do not finish on the rails' cuts. It
+fails when the DEF has no special nets, the grid draws no M8 or M9, or the
+deck fails, runs out of time or writes no report.
 
 The place cuts suits only a marker that the clip itself makes. A marker that
 runs the length of a strap reaches the cut edges of every clip that it

@@ -23,7 +23,7 @@ DRC_MACRO_LEFS := $(filter $(KIT_DIR)/lef/fakeram%,$(GDS_LEFS))
 # that no draw reached.
 DRC_STANDIN_WINDOWS ?= $(DRC_STANDIN_WORK)/all.txt
 
-.PHONY: drc-undrawn drc-standin drc-standin-drawn drc-standin-fault drc-window-lists
+.PHONY: drc-undrawn drc-standin drc-standin-drawn drc-standin-fault drc-window-lists drc-grid-alone
 
 $(DRC_STANDIN_WORK)/all.txt: scripts/drc_windows.py FORCE
 	@mkdir -p $(@D)
@@ -153,3 +153,17 @@ drc-latchup:
 	$(PYTHON_EXE) scripts/drc_latchup.py --gds $(LATCHUP_GDS) --def $(LATCHUP_DEF) --deck $(DRC_DECK) --lef $(GDS_LEFS) \
 	  --tap-cell $(LATCHUP_TAP) --die $(DRC_DIE) --grid $(DRC_GRID) --mode $(LATCHUP_MODE) --threads $(THREADS) --work $(BUILD)/drc_latchup \
 	  --report $(LATCHUP_REPORTS)/latchup.lyrdb --summary $(LATCHUP_REPORTS)/latchup.txt
+
+# The deck flat over the whole die on the power grid's own shapes, for the evidence of the list's
+# grid entries. M1 and V1 are left out, since the deck's V1 lines do not finish in an hour on the
+# rails' million cuts. DRC_GRID_DEF=$(BASE_BUILD)/final/txd.def measures a stepping's base.
+DRC_GRID_DEF ?= $(BUILD)/final/txd.def
+DRC_GRID_WORK ?= $(BUILD)/drc_grid_alone
+DRC_GRID_LAYERS ?= 20/0 25/0 30/0 35/0 40/0 45/0 50/0 55/0 60/0 65/0 70/0 75/0 80/0 85/0 90/0
+
+drc-grid-alone:
+	@mkdir -p $(DRC_GRID_WORK)
+	$(PYTHON_EXE) scripts/grid_alone.py $(DRC_GRID_DEF) $(DRC_GRID_WORK) --deck $(DRC_DECK) --tech $(DRC_TECH) \
+	  --lef $(firstword $(GDS_LEFS)) --layers $(DRC_GRID_LAYERS) > $(DRC_GRID_WORK)/grid_alone.log 2>&1 \
+	  || (tail -5 $(DRC_GRID_WORK)/grid_alone.log; false)
+	@grep -E "^grid_alone:" $(DRC_GRID_WORK)/grid_alone.log

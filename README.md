@@ -64,7 +64,7 @@ is in [runs/release_4.1.rst](runs/release_4.1.rst).
 | clock gate enables at SS | setup slack >= 0 | worst +47.9 ps (u_lvl_wht's SRAM gate) | more | +47.9 ps | met |
 | SRAM pin hold at FF | >= 0, an estimate | +26.2 ps (u_inbuf1) | same | +26.2 ps | met |
 | routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; rails on M1 and M2, straps on M8 and M9 with 4.1's M9 pieces and V8 arrays | same | same, without the added supply metal | met |
-| DRC (flow's KLayout deck) | no rule beyond a stock block's | 0 judged markers in sign-off's draw of each configuration and at seeds 1 to 4; the stand-in over all 160 windows refuses no marker (run release-4.1-tail); latch-up over the whole GDS clean | same layout | the stand-in refused 2 markers at a routed wire in window 6,3 | met, with open items: short M4 and M5 runs allowed at the technology LEF's spacing, grid evidence measured on the 4.0 grid, no check of narrow M2 or M3 wires along another (the router's rule check over the final DEF, `make route-drc`, 0 violations, stands in) |
+| DRC (flow's KLayout deck) | no rule beyond a stock block's | 0 judged markers in sign-off's draw of each configuration and at seeds 1 to 4; the stand-in over all 160 windows refuses no marker (run release-4.1-tail); latch-up over the whole GDS clean | same layout | the stand-in refused 2 markers at a routed wire in window 6,3 | met, with open items: short M4 and M5 runs allowed at the technology LEF's spacing, no check of narrow M2 or M3 wires along another (the router's rule check over the final DEF, `make route-drc`, 0 violations, stands in) |
 | LVS, equivalence, RTL match | pass | pass; the stepping's equivalence with 4.0's netlist and the patch proved | pass | pass | met |
 | coverage (lines, branches) | >= 90% | 100%, 100% | same | same | met |
 | mutants (all, control) | >= 85%, >= 70% | 93.3% (28 of 30), 95% (19 of 20) | same | 96.7%, 95% | met |
@@ -121,10 +121,10 @@ Open and caveats:
   again in 4.1. The 3,700 short parallel runs of routed M4 and M5 (M4.S.5,
   M5.S.5) are not fixed: they are allowed where both sides are routed or grid
   shapes at least the technology LEF's 24 nm apart, which the router keeps,
-  and the next base layers need the rule given to the router. The markers on
-  the added supply metal are allowed as grid shapes under the entries whose
-  evidence was measured on the 4.0 grid; that evidence was not measured
-  again on the 4.1 grid. The deck marks no narrow M2 or M3 wire too close
+  and the next base layers need the rule given to the router. The grid
+  entries' evidence gives the 4.1 grid's geometry and its markers on the
+  grid alone (`make drc-grid-alone`, M2 to M9; M1 and V1 left out, since
+  the deck's V1 lines do not finish on the rails' cuts). The deck marks no narrow M2 or M3 wire too close
   along another; the router's own rule check over the final DEF stands in
   (`make route-drc`).
 - The worst setup path, +39.2 ps at SS (run release-4.0-main), is met by
