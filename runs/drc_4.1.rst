@@ -235,13 +235,71 @@ drc41-seed1 to 4        release GDS, sign-off's drc at seeds   PASS each, 36 win
                         1 to 4 (working checkout)
 ======================  =====================================  ==========================================
 
-The supply metal of 4.1 raises the grid's own markers (M8.S.3 from 38,012 to
-51,592, M8.S.6 from 26,499 to 36,411, M8.W.2 from 19,419 to 26,078, M9.S.8
-from 1,036 to 1,360 in run drc-standin-160-4.1a against drc-standin-160-4.0).
-They are allowed as grid shapes under entries whose evidence was measured on
-the 4.0 grid; the geometry of the new pieces, margin straps and V8 arrays was
-not measured into that evidence. The stand-in over all 160 windows of the
-release GDS is a step of ``make release`` (run record Release 4.1).
+The grid alone
+--------------
+
+An earlier text of this record said that the supply metal of 4.1 raised the
+grid's markers (M8.S.3 from 38,012 to 51,592, and others). That compared the
+124 drawn windows of run release-4.0-clean with all 160 windows, and a run on
+the third attempt's supply metal. Over all 160 windows the release layout
+(run release-4.1-tail) and 4.0 (run drc-standin-160-4.0) give the same
+M8.S.3 (51,592), M8.S.6 (36,411), M8.S.7 (2,149) and V7.M8.AUX.2 (44,701);
+M8.W.2 falls from 26,266 to 26,078, M8.S.8 rises from 202 to 216 and M9.S.8
+from 1,340 to 1,360.
+
+``make drc-grid-alone`` (``scripts/grid_alone.py``) runs the deck flat over
+the whole die on a layout of the grid's own shapes from M2 up, the DEF's
+special wires and the vias that the special nets place. Its V7, M8, V8 and
+M9 equal those of the release GDS (no XOR area on any of the four). Run
+grid-alone-4.1, on the base's DEF and the release DEF:
+
+==============  ========  ========  ==========================================
+rule            4.0       4.1       on 4.1
+==============  ========  ========  ==========================================
+M8.S.3          51,592    51,592    no M8 edge under 80 nm added
+M8.S.6          36,303    36,303    187 fill shapes at the old strap ends now
+                                    lie beside the carried-on strap
+M8.S.7          364       364       the 119 strap gaps run from die edge to
+                                    die edge
+M8.S.8          47        48        one merged marker splits in two
+M8.W.2          26,266    26,078    94 fill shapes no longer run past a strap
+                                    end (188 markers)
+M9.S.8          134       136       the two 550 nm gaps beside the margin
+                                    straps
+V2.M3.AUX.2     33,810    33,810    no shape added
+V4.M5.AUX.2     5,429     5,429     no shape added
+V5.M6.AUX.2     19,636    19,636    no shape added
+V6.M7.AUX.2     5,429     5,429     no shape added
+V7.M8.AUX.2     44,701    44,701    no shape added
+M4.W.3          66        66        the 33 three-cut VIA45 stacks' M4 pads,
+                                    which in the layout stand flush on
+                                    u_inbuf0's M4 stripes
+==============  ========  ========  ==========================================
+
+The added metal is 3,954 M9 pieces, four M9 shapes in the margins, 240 M8
+strap ends of 400 by 2,160 nm and 148,854 V8 cuts (141,654 under the pieces,
+7,200 in the VSS margin arrays). It marks no V8 rule and no M9 rule other
+than M9.S.8. The pieces lie 40 nm from the straps over 1.594 um and end in
+50 nm steps at 1.794 um, 6 nm under the 1.8 um parallel run at which the
+technology LEF asks more than 40 nm. The widened outer straps stand exactly
+the LEF's 500 nm from their neighbours, and the V8 cuts 58 nm apart against
+the LEF's 57 nm. The evidence of the grid entries M8.S.3, M8.S.6, M8.S.7,
+M8.S.8, M8.W.2 and M9.S.8 now gives the 4.1 geometry and counts.
+
+M4.W.3 is not on the list and is no marker of the layout: without the macro
+the three-cut stacks' 322 by 96 nm pads stand alone, and in the GDS they
+merge with u_inbuf0's stripes, which the stand-in draws from the LEF.
+Sign-off's draw in run release-4.1-clean marked no M4.W.3; whether its
+draws, which see the macro as an empty cell, reached these pads at x 2.2 to
+2.5 um and y 0 to 40 um was not checked.
+
+On a copy of the release DEF without its SPECIALNETS section the target
+fails (``grid_alone: nospecial.def: no SPECIALNETS``, make exit 2).
+
+The M1 rails and their V1 cuts are left out: the deck's V1 lines on the
+rails' 1,086,840 cuts had not finished after ten minutes on one thread. The
+whole grid with every layer was run on 4.1 alone in 40 clips of 20 um with a
+2 um halo, where no M1, V1 or M2 rule marked anything.
 
 Not run and open
 ----------------
@@ -256,6 +314,5 @@ Not run and open
   the GDS that the DEF does not hold counts as a routed wire. The fakeram
   macros have no layout, and only their LEF pins, stripes and obstructions are
   judged.
-- The grid entries keep the evidence of the 4.0 grid measured for the last
-  record. The grid-alone measurement is not a make target.
+- ``make drc-grid-alone`` leaves out M1 and V1 (above).
 - Latch-up was not run again.

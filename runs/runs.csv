@@ -118,3 +118,4 @@ release-4.1-main,b758986,working checkout on the 4.1 stepping: grade whole sign-
 release-4.1-clean,b758986,make release in a clean clone of b758986: both whole sign-offs SIGNOFF PASS (31 checks); own checks; release checks all pass (ir-phases 64 runs; 32 required within 2.7%); model check PASS; FAIL at check-layout-plants (exit 2),39.2,0.0,12.2,0,0,5857,39723,release_4.1.rst
 release-4.1-tail,48d7324,the release recipe's remaining steps by hand in the clone of release-4.1-clean (layout plants caught; release-version pass; stand-in 160 windows pass; grade release bars SIGNOFF PASS),39.2,0.0,12.2,0,0,5857,39723,release_4.1.rst
 release-4.1-clean2,48d7324,make release in a clean clone of 48d7324 (grade sign-off passed; stopped with its session during ir-phases; no verdict),,,,,,5857,39723,release_4.1.rst
+grid-alone-4.1,68af9a8,make drc-grid-alone on the base 4.0 DEF and the release 4.1 DEF (deck flat over the die on the grid's shapes from M2 up; 12 rules marked on each; M8.W.2 26266 -> 26078; M9.S.8 134 -> 136; no V8 rule),,,,,,5857,39723,drc_4.1.rst
