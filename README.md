@@ -74,10 +74,10 @@ is in [runs/release_4.1.rst](runs/release_4.1.rst).
 
 ## Status
 
-Release 4.1 is released from the commit that brought this paragraph. Its
-hash, and the verdict of `make release` in a clean clone of it with an empty
-build folder (run release-4.1-final), are recorded in
-[runs/release_4.1.rst](runs/release_4.1.rst). The layout it builds is that
+Release 4.1 is released again from a commit that holds the final chapters
+and flow lists, the parent of the commit that records the verdict of `make
+release` in a clean clone of it with an empty build folder (run
+release-4.1-final) in [runs/release_4.1.rst](runs/release_4.1.rst). The layout it builds is that
 of the first release commit of 4.1, b758986: no commit since then changes
 the RTL, the stepping's patch, the supply metal or any flow step that makes
 the layout.
@@ -97,8 +97,9 @@ marker refused and the grade's release bars (SIGNOFF PASS). A clean
 `make release` of 48d7324 (run release-4.1-clean2) passed its grade
 sign-off and ended without a verdict, stopped with its session during the
 drop runs. The later commits fixed the fan-out timing's net list (f71e330)
-and the register file's unit test (1ff23ed), and added the design review's
-answers, the Checks chapter and the run records.
+and the register file's unit test (1ff23ed), added `make drc-grid-alone`
+with the grid entries' evidence for the 4.1 grid (68af9a8), and brought the
+design review's answers, the Checks chapter and the run records.
 
 Release 4.0: run release-4.0-clean, `make release` in a clean clone of
 9afd974, passed both whole sign-offs, the own checks, every release check and
