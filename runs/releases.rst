@@ -22,6 +22,9 @@ release  commit     what it is                                  record
 4.0      9afd974    fourth base layers in a 1.6:1 outline of    runs/release_4.0.rst
                     15,984 um2 (19,126 um2 before), same
                     function as 3.1, version 0x40
+4.1      cc08f5b    metal-only stepping of 4.0: 84 M4 tip to    runs/release_4.1.rst
+                    tip pairs routed again, supply metal on
+                    M8, M9 and V8, version 0x41
 =======  =========  ==========================================  ===========================
 
 Release 3.1 added STATUS bit 3, PROTO_SEEN, which tells the chip's firmware

@@ -36,9 +36,10 @@ layers) is [doc/layout_routed.png](doc/layout_routed.png).
 
 ## Targets and results
 
-The table gives release 4.1 at both clocks, from `make release` in a clean
-clone of release commit b758986 (run release-4.1-clean) unless named
-otherwise, with release 4.0 (run release-4.0-clean, commit 9afd974), its
+The table gives release 4.1 at both clocks, from `make release` in clean
+clones of the first release commit b758986 (run release-4.1-clean) and of
+the release commit cc08f5b (run release-4.1-final), which gave the same
+layout files and figures, unless named otherwise, with release 4.0 (run release-4.0-clean, commit 9afd974), its
 base, beside it. Release 4.1 changes metal alone, so the cells, their
 threshold mix and the clock tree are those of 4.0. The full table of 4.0
 against 4.1, with the drop at all 32 placements and slack by kind of path,
@@ -74,10 +75,15 @@ is in [runs/release_4.1.rst](runs/release_4.1.rst).
 
 ## Status
 
-Release 4.1 is released again from a commit that holds the final chapters
-and flow lists, the parent of the commit that records the verdict of `make
-release` in a clean clone of it with an empty build folder (run
-release-4.1-final) in [runs/release_4.1.rst](runs/release_4.1.rst). The layout it builds is that
+Release 4.1 is commit cc08f5b. `make release` in a clean clone of it with
+an empty build folder (run release-4.1-final, 2 h 27 min) exited 0: both
+whole sign-offs SIGNOFF PASS (31 checks each, the bin under the release
+bars), the own checks, every release check (all 32 placements within 2.7%,
+worst 2.692%), the model check, the stepping and layout plants,
+release-version, the DRC stand-in over all 160 windows with no marker
+refused, and the grade's release bars (SIGNOFF PASS, eleven planted faults)
+([runs/release_4.1.rst](runs/release_4.1.rst)). CI (`.ci/run` on a clean
+clone of cc08f5b, empty HOME) passed in 8 min 7 s. The layout it builds is that
 of the first release commit of 4.1, b758986: no commit since then changes
 the RTL, the stepping's patch, the supply metal or any flow step that makes
 the layout.
