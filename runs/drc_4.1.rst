@@ -233,7 +233,18 @@ drc-standin-fault-4.1   release GDS and DEF                    the three plants 
                                                                and 9,6, and no other marker refused
 drc41-seed1 to 4        release GDS, sign-off's drc at seeds   PASS each, 36 windows a draw
                         1 to 4 (working checkout)
+drc41-seed5 to 8        release GDS, sign-off's drc at seeds   PASS each, 0 judged markers, 66,417 to
+                        5 to 8 (working checkout, after the    71,577 stock markers in 18 to 20 rules
+                        release)
 ======================  =====================================  ==========================================
+
+Draws 1 to 8 of the release GDS reached 114 of the 160 windows
+(``scripts/drc_windows.py`` over their window layouts). The 46 that no draw
+reached are 0,0 1,0 2,0 6,0 7,0 8,0 9,0 13,0 0,1 1,1 3,1 4,1 7,1 8,1 11,1
+12,1 0,2 1,2 4,2 5,2 7,2 8,2 11,2 12,2 13,2 0,3 1,3 3,3 4,3 8,3 9,3 11,3
+12,3 13,3 15,3 10,4 1,6 5,6 15,6 15,8 0,9 3,9 7,9 9,9 11,9 15,9, among them
+every window over u_inbuf0's west end (column 0, rows 0 to 3). The stand-in
+judged all 160 in run release-4.1-final.
 
 The grid alone
 --------------
@@ -289,9 +300,16 @@ M8.S.8, M8.W.2 and M9.S.8 now gives the 4.1 geometry and counts.
 M4.W.3 is not on the list and is no marker of the layout: without the macro
 the three-cut stacks' 322 by 96 nm pads stand alone, and in the GDS they
 merge with u_inbuf0's stripes, which the stand-in draws from the LEF.
-Sign-off's draw in run release-4.1-clean marked no M4.W.3; whether its
-draws, which see the macro as an empty cell, reached these pads at x 2.2 to
-2.5 um and y 0 to 40 um was not checked.
+No sign-off draw at seeds 1 to 8 reached windows 0,0 to 0,3, where these
+pads lie, so sign-off's view of them is not known. Its draws take the
+fakeram macros as their LEF pins, which hold the stripes. On a flat clip of
+the release GDS over x 0 to 12 um and y 0 to 42 um, without the macro's
+shapes, the deck marks the 66 pad ends as M4.W.3 (besides markers at the
+clip's cut edges). M4.W.3 is not among the stock rules that any draw has
+reported, so a draw that sees the pads without the stripes may fail on
+them. The stepping cannot move these pads, which are 4.0's grid;
+for the next base layers the three-cut stacks are to take pads whose height
+is an odd multiple of the M4 width, or sit off the stripes' ends.
 
 On a copy of the release DEF without its SPECIALNETS section the target
 fails (``grid_alone: nospecial.def: no SPECIALNETS``, make exit 2).

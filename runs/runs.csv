@@ -120,3 +120,4 @@ release-4.1-tail,48d7324,the release recipe's remaining steps by hand in the clo
 release-4.1-clean2,48d7324,make release in a clean clone of 48d7324 (grade sign-off passed; stopped with its session during ir-phases; no verdict),,,,,,5857,39723,release_4.1.rst
 grid-alone-4.1,68af9a8,make drc-grid-alone on the base 4.0 DEF and the release 4.1 DEF (deck flat over the die on the grid's shapes from M2 up; 12 rules marked on each; M8.W.2 26266 -> 26078; M9.S.8 134 -> 136; no V8 rule),,,,,,5857,39723,drc_4.1.rst
 release-4.1-final,cc08f5b,make release in a clean clone of cc08f5b (2 h 27 min; exit 0): both whole sign-offs SIGNOFF PASS (31 checks); own checks; release checks all pass (ir-phases 64 runs; 32 required within 2.7%; worst 2.692%); model check PASS; plants caught; release-version pass; stand-in 160 windows pass; grade release bars SIGNOFF PASS,39.2,0.0,12.2,0,0,5857,39723,release_4.1.rst
+drc41-seed5-8,e856935,sign-off drc draws of the 4.1 release GDS at seeds 5 to 8 in the working checkout (all PASS; 0 judged markers; seeds 1 to 8 drew 114 of 160 windows; none of 0;0 to 0;3),,,,,0,5857,39723,drc_4.1.rst

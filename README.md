@@ -134,6 +134,14 @@ Open and caveats:
   the deck's V1 lines do not finish on the rails' cuts). The deck marks no narrow M2 or M3 wire too close
   along another; the router's own rule check over the final DEF stands in
   (`make route-drc`).
+- DRC at the west end: no sign-off draw at seeds 1 to 8 reached the four
+  windows over u_inbuf0's west end, where the grid's 33 three-cut VIA45
+  stacks draw M4 pads 96 nm tall on the macro's stripe ends. Without the
+  macro's shapes the deck marks their ends as M4.W.3, which no draw has
+  reported as a stock rule, so a draw of those windows may fail. These are
+  4.0's grid shapes; the next base layers are to give the stacks pads of an
+  odd multiple of the M4 width or move them off the stripe ends
+  ([runs/drc_4.1.rst](runs/drc_4.1.rst)).
 - The worst setup path, +39.2 ps at SS (run release-4.0-main), is met by
   sizing. It still starts at the input's active bank, whose start flop
   drives 6 pins, and now ends in the WHT lane's first stage, about 60 um east
