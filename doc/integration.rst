@@ -269,15 +269,15 @@ axi_clk     axi_clk     1,666 ps (bin 2,000 ps),     10 ns, the same    0.760 / 
 ==========  ==========  ===========================  =================  ===============================
 
 clk and axi_clk must come from one divider, with axi_clk rising on every
-other rising edge of clk at the pins. Paths between the two clocks inside
-the block are timed as synchronous, at one clk period in each direction. The
-skew between the two clock pins of a copy must stay within 10 ps at every
-corner and in both modes. The block's constraints add these 10 ps to the
-uncertainty of every path between the clocks (40 ps setup, 18 ps hold), so
-its signed-off slack holds while the chip keeps the skew. The models contain
-no path between the clocks inside the block, so chip timing must check the
-skew itself. In scan shift both pins carry the 100 MHz test clock with the
-same edges.
+other rising edge of clk at the pins. Both clocks are timed with a 50% duty
+cycle. Paths between the two clocks inside the block are timed as
+synchronous, at one clk period in each direction. The skew between the two
+clock pins of a copy must stay within 10 ps at every corner and in both
+modes. The block's constraints add these 10 ps to the uncertainty of every
+path between the clocks (40 ps setup, 18 ps hold), so its signed-off slack
+holds while the chip keeps the skew. The models contain no path between the
+clocks inside the block, so chip timing must check the skew itself. In scan
+shift both pins carry the 100 MHz test clock with the same edges.
 
 Each clock pin drives one buffer placed beside it, which drives the wire to
 its tree's root: a BUFx12f on clk, and on axi_clk two BUFx4 delay cells ahead
@@ -387,8 +387,8 @@ After power-up the chip brings up each copy in this order:
 
 1. Start both clocks from the divider, with scan_mode and scan_en low.
 2. Hold rst_n low for at least 16 clk cycles and axi_rst_n low for at least
-   8 axi_clk cycles, then release both. in_ready stays low during the core
-   reset and for three cycles after it.
+   8 axi_clk cycles, then release both. in_ready stays low until the core
+   reset ends, three cycles after rst_n rises.
 3. Write all 24 rate-table words (RATE_DCT, RATE_IDTX and RATE_WHT, 0x100
    to 0x15C), which have no reset, and take each write response.
 4. Set CTRL.RUN, for example by writing 0x0000000F, which also keeps the

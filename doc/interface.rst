@@ -2,8 +2,9 @@ Interface
 =========
 
 This is what the block shows at its ports and registers. The numbers and
-rules here are the ones that the testbench checks. Arithmetic results are
-defined in the Arithmetic chapter.
+rules here are the ones that the testbench checks, except those listed in
+the Verification chapter under Not checked. Arithmetic results are defined in
+the Arithmetic chapter.
 
 Ports
 -----
@@ -68,10 +69,12 @@ not send a block before the last reconstruction beat of its previous block.
 
 The block accepts a last beat no earlier than 8 cycles after the previous
 block's last beat. in_ready can also be low because all 64 slots are in use,
-because CTRL.RUN is clear, because a rate-table write is waiting, or during
-and for three cycles after a core reset. in_ready depends on the beat's
-position in the block and not on in_valid. A master may hold in_valid low
-between beats.
+because CTRL.RUN is clear, because a rate-table write is waiting, or while
+the core reset is active, which ends three cycles after rst_n rises. A slot
+freed by a last level beat in cycle j can be taken by a first beat from
+cycle j+2. in_ready depends on the beat's position in the block and not on
+in_valid. A master may hold in_valid low between beats. Once in_valid is
+high, it and the beat hold until the transfer.
 
 Descriptor:
 
@@ -131,8 +134,11 @@ row 3. Levels are signed, two's complement. A beat transfers when ec_valid and
 ec_ready are both high. Once ec_valid is high, it and the beat's fields hold
 until the transfer. A block's slot is freed when its last level beat
 transfers, and a block is held in its slot for as long as the entropy coder
-stalls. At the target rate the entropy coder must take a block's four beats
-within 8 cycles on average.
+stalls. To sustain one block every 8 cycles, the entropy coder must take
+each level beat in the cycle in which it is offered, because each level
+macro can be read in only four cycles of eight. While ec_ready stays high
+from a time at which every slot is free, the last level beat of each later
+block transfers at most 46 cycles after its last input beat.
 
 Register interface
 ------------------
@@ -142,15 +148,16 @@ ignored. A write applies its byte strobes to RW fields. An address that is not
 listed reads 0 and answers SLVERR (2) to reads and writes, and such a write
 changes nothing. Every other access answers OKAY (0).
 
-The slave takes one write and one read at a time. It raises awready and
-wready together for one cycle, in the second axi_clk cycle in which awvalid
-and wvalid are both high and no write response is waiting. It raises arready
-for one cycle in the second cycle in which arvalid is high and no read
-response is waiting. bvalid follows the write handshake by one cycle, except
-for rate-table writes (below), and rvalid follows the read handshake by one
-cycle. A read and a write that are accepted at the same edge are independent.
-If they name the same register, the read returns the value from before the
-write.
+The slave takes one write and one read at a time. It raises awready and wready
+together for one cycle, in the second axi_clk cycle in which awvalid and
+wvalid are both high and no write response is waiting. It raises arready for
+one cycle in the second cycle in which arvalid is high and no read response is
+waiting. Cycles of an AXI reset do not count. bvalid follows the write
+handshake by one cycle, except for rate-table writes (below), and rvalid
+follows the read handshake by one cycle. A read and a write that are accepted
+at the same edge are independent. If they name the same register, the read
+returns the value from before the write. A read returns the core fields as
+they stand in the clk cycle that ends at its handshake edge.
 
 =======  ============  ====  ==========  ===============================================
 address  name          type  reset       contents
@@ -159,8 +166,10 @@ address  name          type  reset       contents
 0x004    CTRL          RW    0x0000000E  bit 0 RUN, bit 1 DCT_EN, bit 2 IDTX_EN,
                                          bit 3 WHT_EN; other bits read 0
 0x008    STATUS        RO    see below   bit 0 core reset active, bit 1 rate-table write
-                                         waiting, bit 2 input stopped, bit 3 PROTO_SEEN
-                                         (below), bits 14:8 slots in use (0 to 64)
+                                         waiting, bit 2 input stopped at a block boundary
+                                         by a clear RUN or a held rate-table write, bit 3
+                                         PROTO_SEEN (below), bits 14:8 slots in use (0 to
+                                         64)
 0x00C    COUNT_CLEAR   WO    0           write 1 to bit k to clear counter k below
 0x010    COUNT_DCT     RO    0           blocks that chose DCT_DCT (counter 0)
 0x014    COUNT_IDTX    RO    0           blocks that chose IDTX (counter 1)
@@ -249,13 +258,15 @@ Rate-table writes
 -----------------
 
 A write to a rate table is accepted like any other, and then held. The input
-stops at the next block boundary, so the block being received is finished,
-and no first beat is accepted after that. Once every accepted block has left
-the rate stages of all three lanes, the entry is written and bvalid rises. The
-input starts again in the cycle after bvalid rises, without waiting for
-bready. So every block whose first beat was accepted before bvalid uses the
-old entries, and every later block uses the new ones. A read of the table
-while the write is held returns the old contents.
+stops at the next block boundary, so the block being received is finished, and
+no first beat is accepted after that. Once every accepted block has left the
+rate stages of all three lanes, the entry is written and bvalid rises, at most
+26 clk cycles after the later of the write's handshake and the last beat of
+the block being received. The input starts again in the cycle after bvalid
+rises, without waiting for bready. So every block whose first beat was
+accepted before bvalid uses the old entries, and every later block uses the
+new ones. A read of the table while the write is held returns the old
+contents.
 
 Resets
 ------
@@ -292,7 +303,7 @@ axi_rst_n falls. From R on, the core sees RUN clear and all three enables set,
 so a first beat in the clk cycle that begins at R, or later, is refused. A
 first beat before R is taken under the CTRL value of its cycle. Blocks already
 accepted finish with the enables sampled at their first beat, and their
-outputs follow as usual.
+outputs follow as usual. A counter clear accepted at R or before it acts.
 
 A rate-table write that is held when the AXI reset acts has one of these
 outcomes, where W is the axi_clk edge at which the entry would be written,

@@ -91,14 +91,16 @@ scan_out            low in every cycle
 
 The first-beat rule is checked in both directions in every run. The bench
 keeps, for each clk cycle, the CTRL value and the held rate-table write that
-the core sees in it: a CTRL write takes effect in the cycle that begins at
-its handshake edge, an AXI reset in the cycle that begins at edge R, a held
-write from its handshake edge until the edge at which bvalid rises. A first
-beat transferred in cycle k is an error unless RUN was set and no rate-table
-write was held in cycles k-1 and k, and the block is scored with the enables
-of cycle k. A beat in the first position that is refused although RUN was set
-and no write was held in both cycles, with a slot free (see below), is also
-an error.
+the core sees in it: a CTRL write takes effect in the cycle that begins at its
+handshake edge, an AXI reset in the cycle that begins at edge R, a held write
+from its handshake edge until the edge at which bvalid rises. A first beat
+transferred in cycle k is an error unless RUN was set and no rate-table write
+was held in cycles k-1 and k, and the block is scored with the enables of
+cycle k. A beat in the first position that is refused although RUN was set and
+no write was held in both cycles, with a slot free, is also an error. A slot
+counts as free when fewer than 64 slots were in use at the start of the cycle
+before, so a slot freed by a last level beat in cycle j counts from cycle j+2
+(Interface chapter, Sample stream).
 
 Runs
 ----
@@ -282,11 +284,6 @@ also print the cycles that their isolated blocks and sweeps measured.
 Rules applied where the specification gives no cycle
 -----------------------------------------------------
 
-The Interface chapter does not give the cycle from which a freed slot can be
-taken. The bench asks for in_ready on a first beat only when fewer than 64
-slots were in use at the start of the cycle before, so a slot freed by a last
-level beat in cycle j is required from cycle j+2. The block takes it then.
-
 Outside the held-write sweep the bench does not know W. After an AXI reset
 that meets a held write, it accepts the old or the new contents of that word
 at its next read-back and follows the value read. The write must be abandoned
@@ -449,6 +446,18 @@ value, which the scoreboard reports (see Unknown values).
 
 Not checked
 -----------
+
+No run holds the block to these rules of the Interface chapter: bvalid of a
+held rate-table write within 26 clk cycles of the later of its handshake and
+the last beat of the block being received, the last level beat within 46
+cycles of the last input beat while ec_ready stays high, the level macros'
+four read cycles in eight behind the entropy coder's rate, STATUS bit 2 while
+a rate-table write is held (the held-write read masks it), and a counter
+clear that meets an AXI reset. The count-clear and PROTO_SEEN sweeps take a
+read to return the core fields of the clk cycle that ends at its handshake
+edge, and check that rule only as far as their expected values depend on it.
+The bench's master keeps in_valid, in_first, in_data and, on a first beat,
+in_desc until the transfer, so a master that drops them is not run.
 
 Counter wrap is checked only by the run ``wrap``, which sign-off does not
 run and CI runs as a unit bench (``tests/unit/wrap/run.sh``). The loss of a count that meets a clear is checked for COUNT_PROTO alone,
